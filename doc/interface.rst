@@ -96,11 +96,18 @@ line         WORD_A     frame number
 line         WORD_B     [5:0] line, [7:6] decimation, [11:8] front ends masked,
                         [15:12] front ends lost during the frame, [16] RESTART,
                         [17] last line of the frame, [18] FLAGGED
+trace        WORD_A     [15:0] dump index of the packet's first entry (the oldest entry
+                        is 0), [18:16] probe point, [28:24] column, [31] last packet
+                        of the dump
+trace        WORD_B     [12:0] dump index of the trigger entry, [13] trigger seen,
+                        [31:16] dumps sent since the core reset, modulo 65,536
 link ready   both       zero
 ============ ========== ============================================================
 
 A line packet's payload is DEPTHS / 2^DECIMATION IQ words of 4 bytes, each
-with I in bits [15:0] and Q in bits [31:16]. Response status is 0 OK,
+with I in bits [15:0] and Q in bits [31:16]. A trace packet's payload is up to
+256 trace entries of 8 bytes, bits [31:0] of the entry first and then bits
+[53:32] zero-extended, with the entry formats of the specification. Response status is 0 OK,
 1 BAD_ADDRESS, 2 BUSY (table write refused), 3 READ_ONLY, 4 RESET (the core
 was in reset or was reset while the command was open).
 
@@ -146,6 +153,26 @@ Address  Name             Type  Reset        Content
 0x0030   HISTORY_SELECT   RW    0            [4:0] column, [15:5] sample index
 0x0031   HISTORY_DATA     RO    -            sample at HISTORY_SELECT, sign-extended
 0x0040+h FIR_COEFF        RW    0            s18, h = 0 to 6, h6 the centre tap
+0x0050   SPI_COMMAND      RW    0            [15:0] data, [22:16] front-end register address,
+                                             [23] read, [25:24] front end; a write starts the
+                                             transaction, refused with BUSY while SPI_BUSY
+0x0051   SPI_STATUS       RO    0            [15:0] data of the last read, [16] SPI_BUSY
+0x0052   SPI_POWER_DOWN   RW    0            [3:0] fe_power_down of each front end
+0x0060   TRACE_CONTROL    WO    0            [0] ARM, [1] STOP, [2] FORCE, [3] DUMP; reads as 0
+0x0061   TRACE_STATUS     RO    0            [2:0] state (0 IDLE, 1 ARMED, 2 TRIGGERED, 3 DONE,
+                                             4 DUMPING), [3] TRIGGER_SEEN, [4] WRAPPED,
+                                             [28:16] ENTRIES (0 to 4,096)
+0x0062   TRACE_PROBE      RW    0            [2:0] probe point, [12:8] column
+0x0063   TRACE_TRIGGER    RW    0            enables [0] frame, [1] angle, [2] line, [3] depth,
+                                             [4] value, [5] flag; FLAGS [8] LOST,
+                                             [9] CHECK_ERROR, [10] OFFSET_CHANGED,
+                                             [11] REF_RESET, [12] CAPTURE_ABORTED
+0x0064   TRACE_FRAME      RW    0            frame number to match
+0x0065   TRACE_POSITION   RW    0            [2:0] angle, [13:8] line, [24:16] depth
+0x0066   TRACE_VALUE      RW    0            value to match
+0x0067   TRACE_VALUE_MASK RW    0            bits of the value that are compared
+0x0068   TRACE_POST       RW    2048         0 to 4,095, entries after the trigger
+0x0069   TRACE_TRIGGER_AT RO    0            dump index of the trigger entry
 0x1000   TRANSMIT_TABLE   RW    0            4,096 entries, angle x 512 + depth, u16
 0x2000   APODIZATION      RW    0            2,048 entries, line x 32 + column, u8
 0x2800   MIXER_COS        RW    0            512 entries by depth, s18
@@ -153,7 +180,9 @@ Address  Name             Type  Reset        Content
 ======== ================ ===== ============ ==============================================
 
 Writes to the tables and to FIR_COEFF are refused with BUSY unless
-TABLES_WRITABLE is set. HISTORY_DATA answers BUSY unless the sequencer is idle.
+TABLES_WRITABLE is set. Writes to TRACE_PROBE through TRACE_POST are refused
+with BUSY unless the trace is IDLE or DONE, and so are ARM outside IDLE and
+DONE and DUMP outside DONE. HISTORY_DATA answers BUSY unless the sequencer is idle.
 Reads of the tables return the stored value. An address that is not listed
 answers BAD_ADDRESS.
 
@@ -176,4 +205,15 @@ Core reset while a line packet is being sent        The packet is padded to its 
                                                     next line packet has RESTART set.
 usb reset while a packet is being sent              The packet is abandoned. The host resynchronizes
                                                     with the sync sequence.
+Line packet and trace packet both waiting           They are sent in turn, one whole packet each.
+Trace dump while frames stream                      Each line packet waits for at most one trace
+                                                    packet. A response waits for at most one packet.
+Core reset or usb reset during a dump               The open trace packet is padded (core) or
+                                                    abandoned (usb). After a usb reset the trace
+                                                    stays DONE and can be dumped again.
+SPI_COMMAND written while a transaction runs        Refused with BUSY; the running one completes.
+Core reset during an SPI transaction                Select rises at once and the transaction is
+                                                    cut short. SPI_COMMAND is accepted in the
+                                                    first cycle after the reset ends.
+Front-end clock loss during an SPI transaction      The transaction completes normally.
 =================================================== =====================================================

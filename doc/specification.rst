@@ -625,6 +625,164 @@ write answered RESET            A core reset between a write's execution and its
                                 response is RESET, and a read after the reset returns the default.
 =============================== ===================================================================
 
+Trace capture
+-------------
+
+The trace unit records one probe point at a time into a circular buffer of
+4,096 entries of 54 bits (12 EBRs, four banks of 1K x 54), stops a set number
+of entries after a trigger, and sends the buffer to the host as trace packets
+between line packets, so frames keep streaming during a dump. It runs in the
+core domain. Every probe signal is registered at its source before it reaches
+the trace multiplexer, so the traced logic sees one extra load and nothing else.
+A build parameter (TRACE_TAPS, default 1) removes the unit and its taps, and its
+registers then answer BAD_ADDRESS.
+
+Probe points
+~~~~~~~~~~~~
+
+TRACE_PROBE selects the point and, for the per-column points, the column j
+(front end j >> 3, channel j & 7). An entry is written for every cycle in which
+the point has a valid word. The bits of an entry are:
+
+===== ========================= ================================================================ ===========================
+Point Name                      Entry                                                            Written
+===== ========================= ================================================================ ===========================
+0     CAPTURE_WORDS             [11:0] data word of column j, [23:12] frame-line word, [35:24]   every word of front end
+                                marker word (bits as in the gearbox, bit 0 earliest), [51:36]    j >> 3, 31.25 M/s
+                                sample label m [15:0], [52] word aligned, [53] aligned
+1     DELAY                     [16:0] delay D of column j, [26:17] even-bank read address,      every issued pixel
+                                [36:27] odd-bank read address, [37] D inside the capture
+                                window, [46:38] depth, [52:47] line, [53] zero
+2     CHANNEL_SUM               [25:0] channel sum S, [31:26] sign extension, [40:32] depth,      every channel sum
+                                [46:41] line, [49:47] angle, [50] first angle, [51] last angle
+3     ACCUMULATOR_INPUT         [31:0] weighted sum w x S (sign-extended), fields [51:32] as     every accumulator update
+                                CHANNEL_SUM
+4     ACCUMULATOR_OUTPUT        [23:0] compounded sum written back, or [17:0] the frame store    every accumulator write
+                                word on the last angle, sign-extended to 32 bits, fields [51:32]
+                                as CHANNEL_SUM
+5     IQ_OUTPUT                 [31:0] IQ word as sent (Q in [31:16]), [40:32] output depth      every IQ word of a line
+                                index, [46:41] line
+6     EVENTS                    [31:0] core cycle count, [53:32] event bits, below               every cycle with an event
+===== ========================= ================================================================ ===========================
+
+The event bits of point 6 are [0] capture_request, [1] capture_done,
+[2] capture_aborted, [3] pass_start, [4] frame_done, [8:5] event_clock_lost,
+[12:9] event_check_error, [16:13] event_offset_changed, [17] event_ref_reset,
+[18] first pixel of a frame and [21:19] zero.
+
+CAPTURE_WORDS is taken in the capture domain of front end j >> 3. Its entries
+cross into the core through a 16-entry dual-clock FIFO per front end with Gray
+pointers, which the core drains one entry a cycle, faster than words arrive.
+The FIFO is reset by either side's reset, and entries lost to a reset or to a
+clock loss are simply missing from the trace. The column select reaches the
+capture domain as a level that the host changes only while the trace is idle.
+
+Trigger
+~~~~~~~
+
+The trigger fires on the first entry, written while the trace is armed, for
+which every condition enabled in TRACE_TRIGGER holds:
+
+=============== ===================================================================================
+Condition       Holds when
+=============== ===================================================================================
+frame           the current frame number equals TRACE_FRAME
+angle           the current angle index equals TRACE_POSITION.ANGLE
+line            the entry's line equals TRACE_POSITION.LINE (points 1 to 5)
+depth           the entry's depth equals TRACE_POSITION.DEPTH (points 1 to 4; point 5 compares the
+                output depth index)
+value           (entry[31:0] XOR TRACE_VALUE) AND TRACE_VALUE_MASK is zero
+flag            one of the events selected by TRACE_TRIGGER.FLAGS has occurred since the trace was
+                armed (LOST, CHECK_ERROR, OFFSET_CHANGED, REF_RESET, capture aborted)
+=============== ===================================================================================
+
+The line and depth conditions never hold for points 0 and 6. The current frame
+and angle are those of the acquisition in progress (the frame number that its
+line packets will carry, and the angle index of the pass), except for point 5,
+where the frame is the one being read out and the angle condition never holds.
+With no condition enabled the trigger fires on the first entry, and
+TRACE_CONTROL.FORCE fires it at once. After the trigger the unit writes
+TRACE_POST more entries, the trigger entry not counted, and stops. The buffer
+then holds up to 4,095 - TRACE_POST entries before the trigger, fewer if fewer
+were written. TRACE_CONTROL.STOP stops recording without a trigger.
+
+States and readout
+~~~~~~~~~~~~~~~~~~
+
+============ ======================================================================================
+State        Meaning
+============ ======================================================================================
+IDLE         after reset; nothing recorded
+ARMED        recording, waiting for the trigger (TRACE_CONTROL.ARM from IDLE or DONE)
+TRIGGERED    recording the TRACE_POST entries after the trigger
+DONE         stopped; the buffer holds TRACE_STATUS.ENTRIES entries
+DUMPING      sending the buffer (TRACE_CONTROL.DUMP from DONE); returns to DONE
+============ ======================================================================================
+
+ARM in any state but IDLE and DONE, and DUMP in any state but DONE, are
+refused with BUSY and change nothing. STOP and FORCE are ignored outside ARMED
+and TRIGGERED.
+
+A dump sends the entries oldest first as trace packets of at most 256 entries
+of 8 bytes, so a trace packet is never longer than a full-rate line packet
+(2,048 payload bytes) and the response latency bound holds. Entry e goes out as
+entry[31:0] in the first four bytes and {10'b0, entry[53:32]} in the next four.
+A stream arbiter in the core takes whole packets from the readout and the trace
+unit in turn when both wait, so a dump of 4,096 entries (16 packets) delays each
+line packet by at most one trace packet. A core reset clears the trace. A fall
+of the stream's ready level abandons the dump, and the trace stays DONE so that
+the host can dump it again.
+
+Front-end SPI
+-------------
+
+Each front end has its own SPI port (clock, select, data out, data in) and a
+power-down pin. The SPI master runs in the core domain and serves one
+transaction at a time on the front end that SPI_COMMAND names. Its pins are
+registered outputs of the core clock, so fe_spi_clock is a data signal and no
+new clock domain is made.
+
+A transaction is 24 bits, most significant bit first: [23] read, [22:16]
+register address, [15:0] data. The clock idles low (mode 0) and runs at core
+clock / 8 (6.25 MHz, 160 ns). Clocks are numbered 0 to 23, and bit 23 - k is on
+fe_spi_mosi during clock k. The master:
+
+1. drives fe_spi_select_n low with bit 23 on fe_spi_mosi, and raises the clock
+   80 ns later;
+2. gives 24 clocks, each high for 80 ns and low for 80 ns, and changes
+   fe_spi_mosi 40 ns after each falling edge;
+3. in a read, takes fe_spi_miso at the core clock edge 20 ns before the falling
+   edge of clocks 8 to 23, the first giving bit 15 of the read data;
+4. raises fe_spi_select_n 80 ns after the last falling edge and keeps it high
+   for at least 160 ns before the next transaction.
+
+The front end samples fe_spi_mosi on the rising edge. In a read it drives data
+bit 15 - (k - 8) during clock k, for k from 8 to 23, changing it after the
+falling edge of clock k - 1, and ignores fe_spi_mosi during those clocks. That
+leaves 140 ns from a falling edge at the pin to the sample for the round trip
+through the pins and the front end's output delay, which the timing budget
+gives. fe_spi_miso passes one register before the master uses it.
+
+A transaction takes 80 + 24 x 160 + 80 ns = 4.0 us, plus 160 ns of idle select.
+SPI_STATUS.BUSY is set from the accepted write of SPI_COMMAND to the end of the
+idle time. A write of SPI_COMMAND while BUSY is refused with BUSY. The read data
+of the last read stays in SPI_STATUS until the next read ends.
+
+fe_power_down follows SPI_POWER_DOWN. A front end that is powered down stops its
+bit clock and is handled as a clock loss. SPI transactions do not depend on the
+front end's bit clock, so they complete normally during a clock loss, and the
+host may reconfigure a front end that has lost its clock.
+
+================ ======================================================================================
+Reset            Effect on the SPI port
+================ ======================================================================================
+core             Asynchronous: select high, clock and data low at once, any transaction cut short,
+                 SPI_POWER_DOWN cleared. A front end discards a transaction whose select rose
+                 early. SPI_COMMAND is accepted in the first cycle after the reset ends.
+capN, ref        None. Transactions to that front end go on.
+usb              None. A transaction in progress completes, and its response may be dropped.
+================ ======================================================================================
+
 Frame timing
 ------------
 
