@@ -763,7 +763,8 @@ leaves 140 ns from a falling edge at the pin to the sample for the round trip
 through the pins and the front end's output delay, which the timing budget
 gives. fe_spi_miso passes one register before the master uses it.
 
-A transaction takes 80 + 24 x 160 + 80 ns = 4.0 us, plus 160 ns of idle select.
+Select stays low for 80 + 23 x 160 + 80 + 80 ns = 3.92 us, so a transaction
+with its 160 ns of idle select takes 4.08 us (204 core cycles).
 SPI_STATUS.BUSY is set from the accepted write of SPI_COMMAND to the end of the
 idle time. A write of SPI_COMMAND while BUSY is refused with BUSY. The read data
 of the last read stays in SPI_STATUS until the next read ends.
@@ -779,6 +780,8 @@ Reset            Effect on the SPI port
 core             Asynchronous: select high, clock and data low at once, any transaction cut short,
                  SPI_POWER_DOWN cleared. A front end discards a transaction whose select rose
                  early. SPI_COMMAND is accepted in the first cycle after the reset ends.
+                 The idle select time still holds, since no core reset is shorter than
+                 32 osc cycles (1 us).
 capN, ref        None. Transactions to that front end go on.
 usb              None. A transaction in progress completes, and its response may be dropped.
 ================ ======================================================================================
