@@ -1,9 +1,9 @@
 Saraburi-rca external timing budget
 ===================================
 
-The FPGA meets four clocked interfaces at its pins: the LVDS outputs of the
+The FPGA meets five clocked interfaces at its pins: the LVDS outputs of the
 four front ends, the synchronous FIFO of the USB bridge, the board oscillator
-that feeds the PLL, and the pulser trigger. nextpnr does not time the pins
+that feeds the PLL, the pulser trigger and the SPI ports of the front ends. nextpnr does not time the pins
 against the clocks of the parts outside, so each interface gets a budget here,
 built from the device figures, the routed design where it reports a delay, and
 figures for the board and the parts around the FPGA.
@@ -174,14 +174,78 @@ The spread of 3.1 ns is a tenth of a sample. The pulser is assumed to accept
 an asynchronous edge. An I/O register for pulser_trigger would take the
 routed part out of the budget and fix the delay between builds.
 
+SPI to the front ends
+---------------------
+
+The SPI master drives fe_spi_clock, fe_spi_select_n and fe_spi_mosi from
+registers on the core clock, so the front end sees its SPI clock as one more
+data pin. Every output is launched by the same clock edge type, and the
+budget is the spread between two output paths against the nominal spacing of
+the specification. The pin registers sit in the fabric in the subsystem RTL
+and have not been routed yet, so the late register-to-pad figure is assumed.
+The early figure is the I/O register's, the shortest such path.
+
+Clock, data and select at the front end, relative to its rising clock edge:
+
+=================================================== ======== ======== ===========================
+Item                                                Setup    Hold     Source
+=================================================== ======== ======== ===========================
+MOSI change to the rising edge, and rising edge to  40.00    120.00   specification
+the next change
+Select fall to the first rising edge, and last      80.00    160.00   specification
+rising edge to the select rise
+Register clock to output and route to the pad,      4.89     4.89     6.00 assumed (not routed),
+spread between two pins (6.00 - 1.11)                                 1.11 cell timing
+LVCMOS25 output buffer, spread (1.84 - 1.84)        0.00     0.00     cell timing
+Slow slew rate, spread                              2.00     2.00     assumed
+Trace mismatch between clock and data or select     0.20     0.20     assumed
+Front-end setup / hold of MOSI and select           5.00     5.00     assumed
+MOSI margin (40.00 or 120.00 - 12.09)               27.91    107.91
+Select margin (80.00 or 160.00 - 12.09)             67.91    147.91
+=================================================== ======== ======== ===========================
+
+The rising and falling edges of fe_spi_clock take the same register and pad
+path, so its 80 ns high and low times change only by the difference between
+its rise and fall times, which we assume the 2 ns slew allowance covers.
+
+Front end to FPGA (fe_spi_miso). The core edge that launches the falling edge
+of clock k - 1 starts the round trip, and the input register samples bit
+15 - (k - 8) 140 ns later. The front end changes the bit again after the
+falling edge of clock k, whose launching core edge comes 20 ns after the
+sample.
+
+=================================================== ======== ======== ===========================
+Item                                                Late     Early    Source
+=================================================== ======== ======== ===========================
+Register clock to output and route to the pad       6.00     1.11     assumed (not routed), cell
+                                                                      timing (I/O register)
+LVCMOS25 output buffer                              1.84     1.84     cell timing
+Slow slew rate                                      2.00     0.00     assumed
+Clock trace to the front end                        0.50     0.50     assumed
+Front-end data output delay after its falling       20.00    2.00     assumed
+clock edge
+Data trace to the FPGA                              0.50     0.50     assumed
+LVCMOS25 input buffer                               0.94     0.86     cell timing
+Route from the pad to the input register            4.00     0.50     assumed (not routed)
+MISO at the input register after the launching      35.78    7.31
+core edge
+Clock skew between output and input registers       0.50     0.50     assumed
+Input register setup / hold                         0.38     0.29     cell timing
+Setup margin (140.00 - 35.78 - 0.50 - 0.38)         103.34
+Hold margin (20.00 + 7.31 - 0.50 - 0.29)                     26.52
+=================================================== ======== ======== ===========================
+
+Both directions close with wide margins. The front end's output delay may grow
+to 123 ns before the read setup fails, and the spread between two output paths
+to 35 ns before MOSI setup does, so the assumed figures matter far less than
+they do for the USB FIFO.
+
 Static pins
 -----------
 
-The front-end SPI pins are idle in this build: fe_spi_clock and fe_spi_mosi
-are held low, fe_spi_select_n high and fe_power_down low, and fe_spi_miso is
-not used. pulser_enable and status_led follow register levels, and reset_n is
-asynchronous and passes a two-flop synchronizer. None of them needs a timing
-budget. An SPI master added later needs one here.
+fe_power_down, pulser_enable and status_led follow register levels, and
+reset_n is asynchronous and passes a two-flop synchronizer. None of them needs
+a timing budget.
 
 Open figures
 ------------
@@ -197,4 +261,6 @@ confirmed:
 * the oscillator jitter, the PLL input jitter tolerance and phase detector
   range;
 * the pulser's input and the ref to oscillator phase in the fabric;
+* the front end's SPI setup, hold and output delay, and the routed delays of
+  the SPI pins;
 * every board trace and skew figure.
