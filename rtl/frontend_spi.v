@@ -26,9 +26,10 @@ module frontend_spi (
   localparam [7:0] STATUS_READ_ONLY   = 8'd3;
 
   // TRANSACTION STEPS
-  // A step is one core cycle counted from the accepted write. The pins show each step's
-  // levels one cycle later, so every pin time below is relative to the select fall.
-  localparam [7:0] FIRST_READ_STEP = 8'd72;    // 20 ns before the falling edge of clock 8
+  // A step is one core cycle counted from the accepted write, and the pin registers take
+  // a step's levels at its end. The select falls after step 0 and clock k falls after
+  // step 8 + 8k. MISO is shifted in one step after its input register sampled it.
+  localparam [7:0] FIRST_READ_STEP = 8'd72;    // sample taken 20 ns before clock 8 falls
   localparam [7:0] CLOCK_END       = 8'd192;   // last falling edge
   localparam [7:0] READ_DONE       = 8'd193;
   localparam [7:0] SELECT_END      = 8'd196;   // select rises 80 ns after the last falling edge
