@@ -1,5 +1,7 @@
 // Compounding accumulator with a bypassed read-modify-write loop, one line per RAM.
-module accumulator (
+module accumulator #(
+  parameter TRACE_TAPS = 1
+) (
   input  wire          clock,
   input  wire          reset,
 
@@ -17,7 +19,17 @@ module accumulator (
   output wire          store_write,
   output wire [5:0]    store_line,
   output wire [8:0]    store_depth,
-  output reg  [17:0]   store_data
+  output reg  [17:0]   store_data,
+
+  // TRACE TAPS
+  // Fields are {last, first, angle, line, depth}.
+  output wire          trace_update_valid,
+  output wire [23:0]   trace_update_term,
+  output wire [19:0]   trace_update_fields,
+  output wire          trace_result_valid,
+  output wire [23:0]   trace_result_sum,
+  output wire [17:0]   trace_result_store,
+  output wire [19:0]   trace_result_fields
 );
 
   localparam LINES = 64;
@@ -178,5 +190,63 @@ module accumulator (
       store_data = 18'h1FFFF;
     else
       store_data = quotient + {17'd0, bypass_sum_1[5]};
+
+  // TRACE TAPS
+  // The update is taken at the add stage and the result at the write stage. The angle and the
+  // first flag travel beside the loop only for the taps.
+  generate
+    if (TRACE_TAPS) begin : trace
+      reg  [2:0]  arrival_angle;
+      reg  [2:0]  read_angle;
+      reg  [2:0]  add_angle;
+      reg  [2:0]  write_angle;
+      reg         write_first;
+      reg         update_valid;
+      reg  [23:0] update_term;
+      reg  [19:0] update_fields;
+      reg         result_valid;
+      reg  [23:0] result_sum;
+      reg  [17:0] result_store;
+      reg  [19:0] result_fields;
+
+      always @(posedge clock or posedge reset)
+        if (reset) begin
+          update_valid <= 1'b0;
+          result_valid <= 1'b0;
+        end else begin
+          update_valid <= add_valid;
+          result_valid <= bypass_valid[1];
+        end
+
+      always @(posedge clock) begin
+        arrival_angle <= sum_angle;
+        read_angle    <= arrival_angle;
+        add_angle     <= read_angle;
+        write_angle   <= add_angle;
+        write_first   <= add_first;
+        update_term   <= add_term;
+        update_fields <= {add_last, add_first, add_angle, add_address};
+        result_sum    <= bypass_sum_1;
+        result_store  <= store_data;
+        result_fields <= {write_last, write_first, write_angle, bypass_address_1};
+      end
+
+      assign trace_update_valid  = update_valid;
+      assign trace_update_term   = update_term;
+      assign trace_update_fields = update_fields;
+      assign trace_result_valid  = result_valid;
+      assign trace_result_sum    = result_sum;
+      assign trace_result_store  = result_store;
+      assign trace_result_fields = result_fields;
+    end else begin : no_trace
+      assign trace_update_valid  = 1'b0;
+      assign trace_update_term   = 24'd0;
+      assign trace_update_fields = 20'd0;
+      assign trace_result_valid  = 1'b0;
+      assign trace_result_sum    = 24'd0;
+      assign trace_result_store  = 18'd0;
+      assign trace_result_fields = 20'd0;
+    end
+  endgenerate
 
 endmodule

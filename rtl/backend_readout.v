@@ -31,7 +31,13 @@ module backend_readout (
   input  wire [10:0]   stream_free,
   input  wire          stream_ready,
   output reg           stream_write,
-  output reg  [35:0]   stream_word
+  output reg  [35:0]   stream_word,
+
+  // STREAM ARBITER AND TRACE
+  output wire          packet_pending,      // a line waits to start
+  output reg           packet_open,         // through the cycle of the packet's last word
+  output wire          packet_start,
+  output wire [5:0]    packet_line
 );
 
   localparam [1:0] STATE_WAIT  = 2'd0;
@@ -52,7 +58,6 @@ module backend_readout (
   reg  [9:0]  step;
   reg  [1:0]  settle;
   reg  [1:0]  header_phase;
-  reg         packet_open;
   reg         abandoned;
   reg         restart_pending;
   reg         restart_sent;
@@ -82,6 +87,9 @@ module backend_readout (
   assign line_read  = stepping && step == head_depths - 10'd1;
   assign idle       = state == STATE_WAIT;
   assign frame_finished = drained && last_line;
+  assign packet_pending = state == STATE_WAIT && head_valid;
+  assign packet_start   = start;
+  assign packet_line    = line;
 
   // LINE SEQUENCE
   always @(posedge clock or posedge reset)

@@ -1,5 +1,7 @@
 // Receive beamformer subsystem: capture, beamforming, compounding, readout and host link.
-module beamformer (
+module beamformer #(
+  parameter TRACE_TAPS = 1
+) (
   input  wire        osc_clock,
   input  wire        ref_clock,
   input  wire        core_clock,
@@ -136,11 +138,14 @@ module beamformer (
   wire [32*10-1:0] history_address_odd;
   wire [32*18-1:0] history_data_even;
   wire [32*18-1:0] history_data_odd;
+  wire [2:0]    trace_channel;
+  wire [3:0]    trace_capture_valid;
+  wire [4*54-1:0] trace_capture_entry;
 
   genvar front_end;
   generate
     for (front_end = 0; front_end < 4; front_end = front_end + 1) begin : capture
-      frontend_capture #(.COLUMNS(8)) front_end_capture (
+      frontend_capture #(.COLUMNS(8), .TRACE_TAPS(TRACE_TAPS)) front_end_capture (
         .fe_bit_clock          (fe_bit_clock[front_end]),
         .fe_data               (fe_data[front_end*8 +: 8]),
         .fe_frame              (fe_frame[front_end]),
@@ -175,7 +180,10 @@ module beamformer (
         .history_address_even  (history_address_even[front_end*80 +: 80]),
         .history_address_odd   (history_address_odd[front_end*80 +: 80]),
         .history_data_even     (history_data_even[front_end*144 +: 144]),
-        .history_data_odd      (history_data_odd[front_end*144 +: 144])
+        .history_data_odd      (history_data_odd[front_end*144 +: 144]),
+        .trace_channel         (trace_channel),
+        .trace_valid           (trace_capture_valid[front_end]),
+        .trace_entry           (trace_capture_entry[front_end*54 +: 54])
       );
     end
   endgenerate
@@ -245,6 +253,17 @@ module beamformer (
   wire        reg_response;
   wire [7:0]  reg_status;
   wire [31:0] reg_read_data;
+  wire        file_request;
+  wire        file_response;
+  wire [7:0]  file_status;
+  wire [31:0] file_read_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire        spi_request;                   // the SPI master is not in this build
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire        trace_request;
+  wire        trace_response;
+  wire [7:0]  trace_status;
+  wire [31:0] trace_read_data;
   wire        sequencer_idle;
   wire        readout_drained;
   wire [3:0]  fe_masked;
@@ -292,13 +311,13 @@ module beamformer (
     .clock                   (core_clock),
     .reset                   (core_reset),
     .power_on_reset          (core_power_on_reset),
-    .reg_request             (reg_request),
+    .reg_request             (file_request),
     .reg_write               (reg_write),
     .reg_address             (reg_address),
     .reg_write_data          (reg_write_data),
-    .reg_response            (reg_response),
-    .reg_status              (reg_status),
-    .reg_read_data           (reg_read_data),
+    .reg_response            (file_response),
+    .reg_status              (file_status),
+    .reg_read_data           (file_read_data),
     .sequencer_idle          (sequencer_idle),
     .readout_drained         (readout_drained),
     .fe_aligned              (fe_aligned),
@@ -354,6 +373,30 @@ module beamformer (
     .readback_data           (readback_data)
   );
 
+  register_router #(.TRACE_PRESENT(TRACE_TAPS)) router (
+    .clock           (core_clock),
+    .reset           (core_reset),
+    .reg_request     (reg_request),
+    .reg_write       (reg_write),
+    .reg_address     (reg_address),
+    .reg_write_data  (reg_write_data),
+    .reg_response    (reg_response),
+    .reg_status      (reg_status),
+    .reg_read_data   (reg_read_data),
+    .file_request    (file_request),
+    .file_response   (file_response),
+    .file_status     (file_status),
+    .file_read_data  (file_read_data),
+    .spi_request     (spi_request),
+    .spi_response    (1'b0),
+    .spi_status      (8'd0),
+    .spi_read_data   (32'd0),
+    .trace_request   (trace_request),
+    .trace_response  (trace_response),
+    .trace_status    (trace_status),
+    .trace_read_data (trace_read_data)
+  );
+
   // SEQUENCER
   wire        pass_start;
   wire        issue_valid;
@@ -377,8 +420,16 @@ module beamformer (
   wire [3:0]  frame_info_masked;
   wire [3:0]  frame_info_lost;
   wire        frame_info_flagged;
+  wire [31:0] trace_frame;
+  wire [2:0]  trace_angle;
+  wire        trace_capture_request;
+  wire        trace_capture_done;
+  wire        trace_capture_aborted;
+  wire        trace_pass_start;
+  wire        trace_frame_done;
+  wire        trace_first_pixel;
 
-  sequencer frame_sequencer (
+  sequencer #(.TRACE_TAPS(TRACE_TAPS)) frame_sequencer (
     .clock                   (core_clock),
     .reset                   (core_reset),
     .run                     (run),
@@ -435,7 +486,15 @@ module beamformer (
     .frame_info_decimation   (frame_info_decimation),
     .frame_info_masked       (frame_info_masked),
     .frame_info_lost         (frame_info_lost),
-    .frame_info_flagged      (frame_info_flagged)
+    .frame_info_flagged      (frame_info_flagged),
+    .trace_frame             (trace_frame),
+    .trace_angle             (trace_angle),
+    .trace_capture_request   (trace_capture_request),
+    .trace_capture_done      (trace_capture_done),
+    .trace_capture_aborted   (trace_capture_aborted),
+    .trace_pass_start        (trace_pass_start),
+    .trace_frame_done        (trace_frame_done),
+    .trace_first_pixel       (trace_first_pixel)
   );
 
   // PIXEL PIPELINE
@@ -446,8 +505,19 @@ module beamformer (
   wire [2:0]  sum_angle;
   wire        sum_first;
   wire        sum_last;
+  wire             trace_delay_valid;
+  wire [5:0]       trace_delay_line;
+  wire [8:0]       trace_delay_depth;
+  wire [32*16-1:0] trace_delay_sum;
+  wire             trace_delay_transmit_high;
+  wire [32*10-1:0] trace_delay_address_even;
+  wire [32*10-1:0] trace_delay_address_odd;
+  wire [31:0]      trace_delay_inside;
+  wire             trace_sum_valid;
+  wire [25:0]      trace_sum_value;
+  wire [19:0]      trace_sum_fields;
 
-  pixel_pipeline pipeline (
+  pixel_pipeline #(.TRACE_TAPS(TRACE_TAPS)) pipeline (
     .clock                (core_clock),
     .reset                (core_reset),
     .issue_valid          (issue_valid),
@@ -485,7 +555,18 @@ module beamformer (
     .history_address_even (history_address_even),
     .history_address_odd  (history_address_odd),
     .history_data_even    (history_data_even),
-    .history_data_odd     (history_data_odd)
+    .history_data_odd     (history_data_odd),
+    .trace_delay_valid         (trace_delay_valid),
+    .trace_delay_line          (trace_delay_line),
+    .trace_delay_depth         (trace_delay_depth),
+    .trace_delay_sum           (trace_delay_sum),
+    .trace_delay_transmit_high (trace_delay_transmit_high),
+    .trace_delay_address_even  (trace_delay_address_even),
+    .trace_delay_address_odd   (trace_delay_address_odd),
+    .trace_delay_inside        (trace_delay_inside),
+    .trace_sum_valid           (trace_sum_valid),
+    .trace_sum_value           (trace_sum_value),
+    .trace_sum_fields          (trace_sum_fields)
   );
 
   // COMPOUNDING AND READOUT
@@ -493,8 +574,26 @@ module beamformer (
   wire        stream_ready;
   wire        stream_write;
   wire [35:0] stream_word;
+  wire [10:0] line_free;
+  wire        line_ready;
+  wire        line_write;
+  wire [35:0] line_word;
+  wire        line_pending;
+  wire        line_open;
+  wire        trace_update_valid;
+  wire [23:0] trace_update_term;
+  wire [19:0] trace_update_fields;
+  wire        trace_result_valid;
+  wire [23:0] trace_result_sum;
+  wire [17:0] trace_result_store;
+  wire [19:0] trace_result_fields;
+  wire        trace_iq_line_start;
+  wire        trace_iq_valid;
+  wire [31:0] trace_iq_word;
+  wire [5:0]  trace_iq_line;
+  wire [31:0] trace_iq_frame;
 
-  frame_backend backend (
+  frame_backend #(.TRACE_TAPS(TRACE_TAPS)) backend (
     .clock                 (core_clock),
     .reset                 (core_reset),
     .sum_valid             (sum_valid),
@@ -520,11 +619,140 @@ module beamformer (
     .mixer_data            (mixer_data),
     .fir_coefficients      (fir_coefficients),
     .readout_drained       (readout_drained),
-    .stream_free           (stream_free),
-    .stream_ready          (stream_ready),
-    .stream_write          (stream_write),
-    .stream_word           (stream_word)
+    .stream_free           (line_free),
+    .stream_ready          (line_ready),
+    .stream_write          (line_write),
+    .stream_word           (line_word),
+    .packet_pending        (line_pending),
+    .packet_open           (line_open),
+    .trace_update_valid    (trace_update_valid),
+    .trace_update_term     (trace_update_term),
+    .trace_update_fields   (trace_update_fields),
+    .trace_result_valid    (trace_result_valid),
+    .trace_result_sum      (trace_result_sum),
+    .trace_result_store    (trace_result_store),
+    .trace_result_fields   (trace_result_fields),
+    .trace_iq_line_start   (trace_iq_line_start),
+    .trace_iq_valid        (trace_iq_valid),
+    .trace_iq_word         (trace_iq_word),
+    .trace_iq_line         (trace_iq_line),
+    .trace_iq_frame        (trace_iq_frame)
   );
+
+  // TRACE CAPTURE
+  // Without the trace, the line packets go straight to the host link and the trace registers
+  // answer BAD_ADDRESS from the router.
+  generate
+    if (TRACE_TAPS) begin : trace
+      wire [3:0]      fifo_valid;
+      wire [4*54-1:0] fifo_entry;
+      wire [10:0]     trace_free;
+      wire            trace_ready;
+      wire            trace_write;
+      wire [35:0]     trace_word;
+      wire            trace_pending;
+      wire            trace_open;
+
+      for (front_end = 0; front_end < 4; front_end = front_end + 1) begin : crossing
+        trace_fifo #(.WIDTH(54)) fifo (
+          .write_clock  (capture_clock[front_end]),
+          .write_reset  (capture_reset[front_end]),
+          .write_enable (trace_capture_valid[front_end]),
+          .write_entry  (trace_capture_entry[front_end*54 +: 54]),
+          .read_clock   (core_clock),
+          .read_reset   (core_reset),
+          .read_valid   (fifo_valid[front_end]),
+          .read_entry   (fifo_entry[front_end*54 +: 54])
+        );
+      end
+
+      trace_capture unit (
+        .clock                 (core_clock),
+        .reset                 (core_reset),
+        .reg_request           (trace_request),
+        .reg_write             (reg_write),
+        .reg_address           (reg_address),
+        .reg_write_data        (reg_write_data),
+        .reg_response          (trace_response),
+        .reg_status            (trace_status),
+        .reg_read_data         (trace_read_data),
+        .capture_channel       (trace_channel),
+        .capture_valid         (fifo_valid),
+        .capture_entry         (fifo_entry),
+        .delay_valid           (trace_delay_valid),
+        .delay_line            (trace_delay_line),
+        .delay_depth           (trace_delay_depth),
+        .delay_sum             (trace_delay_sum),
+        .delay_transmit_high   (trace_delay_transmit_high),
+        .delay_address_even    (trace_delay_address_even),
+        .delay_address_odd     (trace_delay_address_odd),
+        .delay_inside          (trace_delay_inside),
+        .sum_valid             (trace_sum_valid),
+        .sum_value             (trace_sum_value),
+        .sum_fields            (trace_sum_fields),
+        .update_valid          (trace_update_valid),
+        .update_term           (trace_update_term),
+        .update_fields         (trace_update_fields),
+        .result_valid          (trace_result_valid),
+        .result_sum            (trace_result_sum),
+        .result_store          (trace_result_store),
+        .result_fields         (trace_result_fields),
+        .iq_line_start         (trace_iq_line_start),
+        .iq_valid              (trace_iq_valid),
+        .iq_word               (trace_iq_word),
+        .iq_line               (trace_iq_line),
+        .iq_frame              (trace_iq_frame),
+        .current_frame         (trace_frame),
+        .current_angle         (trace_angle),
+        .event_capture_request (trace_capture_request),
+        .event_capture_done    (trace_capture_done),
+        .event_capture_aborted (trace_capture_aborted),
+        .event_pass_start      (trace_pass_start),
+        .event_frame_done      (trace_frame_done),
+        .event_first_pixel     (trace_first_pixel),
+        .event_clock_lost      (event_clock_lost),
+        .event_check_error     (event_check_error),
+        .event_offset_changed  (event_offset_changed),
+        .event_ref_reset       (event_ref_reset),
+        .stream_free           (trace_free),
+        .stream_ready          (trace_ready),
+        .stream_write          (trace_write),
+        .stream_word           (trace_word),
+        .packet_pending        (trace_pending),
+        .packet_open           (trace_open)
+      );
+
+      stream_arbiter arbiter (
+        .clock         (core_clock),
+        .reset         (core_reset),
+        .stream_free   (stream_free),
+        .stream_ready  (stream_ready),
+        .stream_write  (stream_write),
+        .stream_word   (stream_word),
+        .line_pending  (line_pending),
+        .line_open     (line_open),
+        .line_write    (line_write),
+        .line_word     (line_word),
+        .line_free     (line_free),
+        .line_ready    (line_ready),
+        .trace_pending (trace_pending),
+        .trace_open    (trace_open),
+        .trace_write   (trace_write),
+        .trace_word    (trace_word),
+        .trace_free    (trace_free),
+        .trace_ready   (trace_ready)
+      );
+    end else begin : no_trace
+      assign trace_channel   = 3'd0;
+      assign trace_response  = 1'b0;
+      assign trace_status    = 8'd0;
+      assign trace_read_data = 32'd0;
+      assign stream_write    = line_write;
+      assign stream_word     = line_word;
+      assign line_free       = stream_free;
+      assign line_ready      = stream_ready;
+    end
+  endgenerate
 
   // HOST LINK
   host_link link (

@@ -1,6 +1,7 @@
 // Receive and transmit delay of every column, turned into history read addresses.
 module delay_generator #(
-  parameter SQUARE_ROOT_STEPS_PER_STAGE = 3
+  parameter SQUARE_ROOT_STEPS_PER_STAGE = 3,
+  parameter TRACE_TAPS = 1
 ) (
   input  wire            clock,
   input  wire            reset,
@@ -40,7 +41,18 @@ module delay_generator #(
   output reg  [19:0]     pixel_side,         // line, depth, angle, first, last
   output reg             pixel_begin,        // first depth of a line
   output reg             readback_slot,
-  output reg  [4:0]      readback_slot_column
+  output reg  [4:0]      readback_slot_column,
+
+  // TRACE TAPS
+  // The sums and TX[15] lead the other fields by one cycle.
+  output wire            trace_valid,
+  output wire [5:0]      trace_line,
+  output wire [8:0]      trace_depth,
+  output wire [32*16-1:0] trace_sum,
+  output wire            trace_transmit_high,
+  output wire [32*10-1:0] trace_address_even,
+  output wire [32*10-1:0] trace_address_odd,
+  output wire [31:0]     trace_inside
 );
 
   localparam ROOT_LATENCY = (15 + SQUARE_ROOT_STEPS_PER_STAGE - 1) / SQUARE_ROOT_STEPS_PER_STAGE;
@@ -500,6 +512,58 @@ module delay_generator #(
                                             (delay_tag[c] && delay_inside && !total[15] &&
                                              {1'b0, total[14:4]} < pass_last_sample);
       end
+    end
+  endgenerate
+
+  // TRACE TAPS
+  // The addresses are taken as presented to the RAMs, and the delays beside them a cycle
+  // earlier, when they leave the adders. TX[15] is kept apart from the 15-bit sum.
+  generate
+    if (TRACE_TAPS) begin : trace
+      reg              transmit_high;
+      reg              tap_transmit_high;
+      reg  [32*16-1:0] tap_sum;
+      reg              tap_valid;
+      reg  [5:0]       tap_line;
+      reg  [8:0]       tap_depth;
+      reg  [32*10-1:0] tap_address_even;
+      reg  [32*10-1:0] tap_address_odd;
+      reg  [31:0]      tap_inside;
+
+      always @(posedge clock or posedge reset)
+        if (reset)
+          tap_valid <= 1'b0;
+        else
+          tap_valid <= pixel_valid;
+
+      always @(posedge clock) begin
+        transmit_high     <= root_transmit[15];
+        tap_transmit_high <= transmit_high;
+        tap_sum           <= delay;
+        tap_line          <= pixel_side[19:14];
+        tap_depth         <= pixel_side[13:5];
+        tap_address_even  <= history_address_even;
+        tap_address_odd   <= history_address_odd;
+        tap_inside        <= column_valid;
+      end
+
+      assign trace_valid         = tap_valid;
+      assign trace_line          = tap_line;
+      assign trace_depth         = tap_depth;
+      assign trace_sum           = tap_sum;
+      assign trace_transmit_high = tap_transmit_high;
+      assign trace_address_even  = tap_address_even;
+      assign trace_address_odd   = tap_address_odd;
+      assign trace_inside        = tap_inside;
+    end else begin : no_trace
+      assign trace_valid         = 1'b0;
+      assign trace_line          = 6'd0;
+      assign trace_depth         = 9'd0;
+      assign trace_sum           = {32*16{1'b0}};
+      assign trace_transmit_high = 1'b0;
+      assign trace_address_even  = {32*10{1'b0}};
+      assign trace_address_odd   = {32*10{1'b0}};
+      assign trace_inside        = 32'd0;
     end
   endgenerate
 

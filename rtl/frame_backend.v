@@ -1,5 +1,7 @@
 // Accumulator, frame store, line interlock, readout queue, demodulator and stream packet writer.
-module frame_backend (
+module frame_backend #(
+  parameter TRACE_TAPS = 1
+) (
   input  wire          clock,
   input  wire          reset,
 
@@ -36,7 +38,23 @@ module frame_backend (
   input  wire [10:0]   stream_free,
   input  wire          stream_ready,
   output wire          stream_write,
-  output wire [35:0]   stream_word
+  output wire [35:0]   stream_word,
+  output wire          packet_pending,
+  output wire          packet_open,
+
+  // TRACE TAPS
+  output wire          trace_update_valid,
+  output wire [23:0]   trace_update_term,
+  output wire [19:0]   trace_update_fields,
+  output wire          trace_result_valid,
+  output wire [23:0]   trace_result_sum,
+  output wire [17:0]   trace_result_store,
+  output wire [19:0]   trace_result_fields,
+  output wire          trace_iq_line_start,
+  output wire          trace_iq_valid,
+  output wire [31:0]   trace_iq_word,
+  output wire [5:0]    trace_iq_line,
+  output wire [31:0]   trace_iq_frame
 );
 
   // ACCUMULATOR
@@ -45,7 +63,7 @@ module frame_backend (
   wire [8:0]   store_depth;
   wire [17:0]  store_data;
 
-  accumulator accumulator (
+  accumulator #(.TRACE_TAPS(TRACE_TAPS)) accumulator (
     .clock         (clock),
     .reset         (reset),
     .sum_valid     (sum_valid),
@@ -59,7 +77,14 @@ module frame_backend (
     .store_write   (store_write),
     .store_line    (store_line),
     .store_depth   (store_depth),
-    .store_data    (store_data)
+    .store_data    (store_data),
+    .trace_update_valid  (trace_update_valid),
+    .trace_update_term   (trace_update_term),
+    .trace_update_fields (trace_update_fields),
+    .trace_result_valid  (trace_result_valid),
+    .trace_result_sum    (trace_result_sum),
+    .trace_result_store  (trace_result_store),
+    .trace_result_fields (trace_result_fields)
   );
 
   // FRAME STORE
@@ -155,6 +180,8 @@ module frame_backend (
   wire         iq_valid;
   wire [31:0]  iq_word;
   wire         demodulator_busy;
+  wire         packet_start;
+  wire [5:0]   packet_line;
 
   backend_readout readout (
     .clock            (clock),
@@ -182,7 +209,11 @@ module frame_backend (
     .stream_free      (stream_free),
     .stream_ready     (stream_ready),
     .stream_write     (stream_write),
-    .stream_word      (stream_word)
+    .stream_word      (stream_word),
+    .packet_pending   (packet_pending),
+    .packet_open      (packet_open),
+    .packet_start     (packet_start),
+    .packet_line      (packet_line)
   );
 
   assign readout_drained = queue_count == 2'd0 && readout_idle;
@@ -206,5 +237,43 @@ module frame_backend (
     .iq_word          (iq_word),
     .busy             (demodulator_busy)
   );
+
+  // TRACE TAPS
+  generate
+    if (TRACE_TAPS) begin : trace
+      reg         iq_line_start;
+      reg         iq_tap_valid;
+      reg  [31:0] iq_tap_word;
+      reg  [5:0]  iq_line;
+      reg  [31:0] iq_frame;
+
+      always @(posedge clock or posedge reset)
+        if (reset) begin
+          iq_line_start <= 1'b0;
+          iq_tap_valid  <= 1'b0;
+        end else begin
+          iq_line_start <= packet_start;
+          iq_tap_valid  <= iq_valid;
+        end
+
+      always @(posedge clock) begin
+        iq_tap_word <= iq_word;
+        iq_line     <= packet_line;
+        iq_frame    <= queue_number[0];
+      end
+
+      assign trace_iq_line_start = iq_line_start;
+      assign trace_iq_valid      = iq_tap_valid;
+      assign trace_iq_word       = iq_tap_word;
+      assign trace_iq_line       = iq_line;
+      assign trace_iq_frame      = iq_frame;
+    end else begin : no_trace
+      assign trace_iq_line_start = 1'b0;
+      assign trace_iq_valid      = 1'b0;
+      assign trace_iq_word       = 32'd0;
+      assign trace_iq_line       = 6'd0;
+      assign trace_iq_frame      = 32'd0;
+    end
+  endgenerate
 
 endmodule

@@ -1,6 +1,7 @@
 // One front end: bit clock, deserializers, word and sample alignment, and the history banks of its columns.
 module frontend_capture #(
-  parameter COLUMNS = 8
+  parameter COLUMNS = 8,
+  parameter TRACE_TAPS = 1
 ) (
   // pins
   input  wire                  fe_bit_clock,
@@ -43,7 +44,12 @@ module frontend_capture #(
   input  wire [COLUMNS*10-1:0] history_address_even,
   input  wire [COLUMNS*10-1:0] history_address_odd,
   output wire [COLUMNS*18-1:0] history_data_even,
-  output wire [COLUMNS*18-1:0] history_data_odd
+  output wire [COLUMNS*18-1:0] history_data_odd,
+
+  // trace tap
+  input  wire [2:0]            trace_channel,
+  output wire                  trace_valid,
+  output wire [53:0]           trace_entry
 );
 
   localparam LANES  = COLUMNS + 2;   // data, frame line, marker
@@ -679,5 +685,55 @@ module frontend_capture #(
       capture_written <= !capture_held_core && (status_seen[3] ^ status_previous[3]);
       capture_late    <= !capture_held_core && (status_seen[4] ^ status_previous[4]);
     end
+
+  // TRACE TAP
+  // Every word is copied with the state around it, and the channel is picked from the copy. The
+  // label of a word is counted up in the cycle after it, so it is taken a cycle later than the
+  // word, which holds for three cycles.
+  generate
+    if (TRACE_TAPS) begin : trace
+      wire [2:0]          channel;
+      reg  [12*LANES-1:0] tap_word;
+      reg  [15:0]         tap_label;
+      reg  [1:0]          tap_word_state;
+      reg                 tap_aligned;
+      reg  [1:0]          tap_valid;
+      reg                 entry_valid;
+      reg  [53:0]         entry;
+
+      lib_synchronizer #(.WIDTH(3)) trace_channel_sync (
+        .clock    (capture_clock),
+        .reset    (capture_reset),
+        .data_in  (trace_channel),
+        .data_out (channel)
+      );
+
+      always @(posedge capture_clock or posedge capture_reset)
+        if (capture_reset) begin
+          tap_valid   <= 2'd0;
+          entry_valid <= 1'b0;
+        end else begin
+          tap_valid   <= {tap_valid[0], word_valid};
+          entry_valid <= tap_valid[1];
+        end
+
+      always @(posedge capture_clock) begin
+        tap_word       <= word;
+        tap_label      <= label[15:0];
+        tap_word_state <= word_state;
+        tap_aligned    <= sample_aligned;
+        if (tap_valid[1])
+          entry <= {tap_aligned, tap_word_state == WORD_LOCKED, tap_label,
+                    tap_word[12*MARKER +: 12], tap_word[12*FRAME +: 12],
+                    tap_word[12*channel +: 12]};
+      end
+
+      assign trace_valid = entry_valid;
+      assign trace_entry = entry;
+    end else begin : no_trace
+      assign trace_valid = 1'b0;
+      assign trace_entry = 54'd0;
+    end
+  endgenerate
 
 endmodule

@@ -1,5 +1,7 @@
 // Delay generation, history read, interpolation, apodization and channel sum, one pixel per clock.
-module pixel_pipeline (
+module pixel_pipeline #(
+  parameter TRACE_TAPS = 1
+) (
   input  wire             clock,
   input  wire             reset,
 
@@ -47,7 +49,20 @@ module pixel_pipeline (
   output wire [32*10-1:0] history_address_even,
   output wire [32*10-1:0] history_address_odd,
   input  wire [32*18-1:0] history_data_even,
-  input  wire [32*18-1:0] history_data_odd
+  input  wire [32*18-1:0] history_data_odd,
+
+  // TRACE TAPS
+  output wire             trace_delay_valid,
+  output wire [5:0]       trace_delay_line,
+  output wire [8:0]       trace_delay_depth,
+  output wire [32*16-1:0] trace_delay_sum,
+  output wire             trace_delay_transmit_high,
+  output wire [32*10-1:0] trace_delay_address_even,
+  output wire [32*10-1:0] trace_delay_address_odd,
+  output wire [31:0]      trace_delay_inside,
+  output wire             trace_sum_valid,
+  output wire [25:0]      trace_sum_value,
+  output wire [19:0]      trace_sum_fields      // last, first, angle, line, depth
 );
 
   wire [32*4-1:0] column_fraction;
@@ -59,7 +74,7 @@ module pixel_pipeline (
   wire            readback_slot;
   wire [4:0]      readback_slot_column;
 
-  delay_generator generator (
+  delay_generator #(.TRACE_TAPS(TRACE_TAPS)) generator (
     .clock                (clock),
     .reset                (reset),
     .issue_valid          (issue_valid),
@@ -91,7 +106,15 @@ module pixel_pipeline (
     .pixel_side           (pixel_side),
     .pixel_begin          (pixel_begin),
     .readback_slot        (readback_slot),
-    .readback_slot_column (readback_slot_column)
+    .readback_slot_column (readback_slot_column),
+    .trace_valid          (trace_delay_valid),
+    .trace_line           (trace_delay_line),
+    .trace_depth          (trace_delay_depth),
+    .trace_sum            (trace_delay_sum),
+    .trace_transmit_high  (trace_delay_transmit_high),
+    .trace_address_even   (trace_delay_address_even),
+    .trace_address_odd    (trace_delay_address_odd),
+    .trace_inside         (trace_delay_inside)
   );
 
   channel_datapath channels (
@@ -121,5 +144,33 @@ module pixel_pipeline (
     .readback_valid       (readback_valid),
     .readback_data        (readback_data)
   );
+
+  // TRACE TAPS
+  generate
+    if (TRACE_TAPS) begin : trace
+      reg         tap_valid;
+      reg  [25:0] tap_value;
+      reg  [19:0] tap_fields;
+
+      always @(posedge clock or posedge reset)
+        if (reset)
+          tap_valid <= 1'b0;
+        else
+          tap_valid <= sum_valid;
+
+      always @(posedge clock) begin
+        tap_value  <= sum_value;
+        tap_fields <= {sum_last, sum_first, sum_angle, sum_line, sum_depth};
+      end
+
+      assign trace_sum_valid  = tap_valid;
+      assign trace_sum_value  = tap_value;
+      assign trace_sum_fields = tap_fields;
+    end else begin : no_trace
+      assign trace_sum_valid  = 1'b0;
+      assign trace_sum_value  = 26'd0;
+      assign trace_sum_fields = 20'd0;
+    end
+  endgenerate
 
 endmodule

@@ -8,7 +8,9 @@ module register_router #(
   // FROM THE HOST LINK
   input  wire        reg_request,
   input  wire        reg_write,
-  input  wire [15:0] reg_address,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire [15:0] reg_address,            // the low bits are decoded by each target
+  /* verilator lint_on UNUSEDSIGNAL */
   input  wire [31:0] reg_write_data,
   output reg         reg_response,
   output reg  [7:0]  reg_status,

@@ -1,5 +1,7 @@
 // Frame loop with the parameter shadow, capture requests and pixel issue under the line interlock.
-module sequencer (
+module sequencer #(
+  parameter TRACE_TAPS = 1
+) (
   input  wire         clock,
   input  wire         reset,
 
@@ -68,7 +70,17 @@ module sequencer (
   output reg  [1:0]   frame_info_decimation,
   output reg  [3:0]   frame_info_masked,
   output reg  [3:0]   frame_info_lost,
-  output reg          frame_info_flagged
+  output reg          frame_info_flagged,
+
+  // TRACE TAPS
+  output wire [31:0]  trace_frame,
+  output wire [2:0]   trace_angle,
+  output wire         trace_capture_request,
+  output wire         trace_capture_done,
+  output wire         trace_capture_aborted,
+  output wire         trace_pass_start,
+  output wire         trace_frame_done,
+  output wire         trace_first_pixel
 );
 
   localparam [2:0] STATE_IDLE            = 3'd0;
@@ -338,5 +350,55 @@ module sequencer (
       fe_masked <= register_fe_mask | ~fe_usable | fe_lost;
     else
       fe_masked <= ~frame_set | lost_now;
+
+  // TRACE TAPS
+  // The first pixel of a frame is decoded from copies of the issue registers.
+  generate
+    if (TRACE_TAPS) begin : trace
+      reg  [31:0] tap_frame;
+      reg  [2:0]  tap_angle;
+      reg  [4:0]  tap_events;              // frame done, pass start, aborted, done, request
+      reg         tap_issue_valid;
+      reg         tap_issue_first;
+      reg  [5:0]  tap_issue_line;
+      reg  [8:0]  tap_issue_depth;
+
+      always @(posedge clock or posedge reset)
+        if (reset) begin
+          tap_events      <= 5'd0;
+          tap_issue_valid <= 1'b0;
+        end else begin
+          tap_events      <= {frame_done, pass_start, capture_aborted, capture_done, capture_request};
+          tap_issue_valid <= issue_valid;
+        end
+
+      always @(posedge clock) begin
+        tap_frame       <= frame_number;
+        tap_angle       <= angle;
+        tap_issue_first <= issue_first;
+        tap_issue_line  <= issue_line;
+        tap_issue_depth <= issue_depth;
+      end
+
+      assign trace_frame           = tap_frame;
+      assign trace_angle           = tap_angle;
+      assign trace_capture_request = tap_events[0];
+      assign trace_capture_done    = tap_events[1];
+      assign trace_capture_aborted = tap_events[2];
+      assign trace_pass_start      = tap_events[3];
+      assign trace_frame_done      = tap_events[4];
+      assign trace_first_pixel     = tap_issue_valid && tap_issue_first && tap_issue_line == 6'd0
+                                     && tap_issue_depth == 9'd0;
+    end else begin : no_trace
+      assign trace_frame           = 32'd0;
+      assign trace_angle           = 3'd0;
+      assign trace_capture_request = 1'b0;
+      assign trace_capture_done    = 1'b0;
+      assign trace_capture_aborted = 1'b0;
+      assign trace_pass_start      = 1'b0;
+      assign trace_frame_done      = 1'b0;
+      assign trace_first_pixel     = 1'b0;
+    end
+  endgenerate
 
 endmodule
