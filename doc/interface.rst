@@ -100,7 +100,8 @@ trace        WORD_A     [15:0] dump index of the packet's first entry (the oldes
                         is 0), [18:16] probe point, [28:24] column, [31] last packet
                         of the dump
 trace        WORD_B     [12:0] dump index of the trigger entry, [13] trigger seen,
-                        [31:16] dumps sent since the core reset, modulo 65,536
+                        [31:16] dumps completed since the core reset before this one,
+                        modulo 65,536
 link ready   both       zero
 ============ ========== ============================================================
 

@@ -136,6 +136,10 @@ usb, core        register requests and responses         toggle handshake with h
                                                          levels both ways
 core, usb        stream words                            dual-clock FIFO with Gray pointers; flushed
                                                          on a reset of either side
+cap, core        trace entries (CAPTURE_WORDS)           16-entry FIFO of flops with Gray pointers;
+                                                         both pointers cleared by either side's reset
+core, cap        trace column select                     synchronized level, changed only while the
+                                                         trace is not recording
 ================ ======================================= ===========================================
 
 Sample-time base and sample zero
@@ -648,15 +652,16 @@ the point has a valid word. The bits of an entry are:
 Point Name                      Entry                                                            Written
 ===== ========================= ================================================================ ===========================
 0     CAPTURE_WORDS             [11:0] data word of column j, [23:12] frame-line word, [35:24]   every word of front end
-                                marker word (bits as in the gearbox, bit 0 earliest), [51:36]    j >> 3, 31.25 M/s
+                                marker word (bits as in the gearbox, bit 11 earliest), [51:36]   j >> 3, 31.25 M/s
                                 sample label m [15:0], [52] word aligned, [53] aligned
 1     DELAY                     [16:0] delay D of column j, [26:17] even-bank read address,      every issued pixel
-                                [36:27] odd-bank read address, [37] D inside the capture
-                                window, [46:38] depth, [52:47] line, [53] zero
+                                [36:27] odd-bank read address, [37] column valid (D inside
+                                the capture window, column inside and enabled), [46:38]
+                                depth, [52:47] line, [53] zero
 2     CHANNEL_SUM               [25:0] channel sum S, [31:26] sign extension, [40:32] depth,      every channel sum
                                 [46:41] line, [49:47] angle, [50] first angle, [51] last angle
-3     ACCUMULATOR_INPUT         [31:0] weighted sum w x S (sign-extended), fields [51:32] as     every accumulator update
-                                CHANNEL_SUM
+3     ACCUMULATOR_INPUT         [31:0] weighted term t = (S x G) >>> 12, sign-extended, fields   every accumulator update
+                                [51:32] as CHANNEL_SUM
 4     ACCUMULATOR_OUTPUT        [23:0] compounded sum written back, or [17:0] the frame store    every accumulator write
                                 word on the last angle, sign-extended to 32 bits, fields [51:32]
                                 as CHANNEL_SUM
@@ -669,6 +674,27 @@ The event bits of point 6 are [0] capture_request, [1] capture_done,
 [2] capture_aborted, [3] pass_start, [4] frame_done, [8:5] event_clock_lost,
 [12:9] event_check_error, [16:13] event_offset_changed, [17] event_ref_reset,
 [18] first pixel of a frame and [21:19] zero.
+
+Every probe signal passes one register at its source, so an entry records the
+cycle before the one in which its tap register holds it. The unit then spends a
+cycle forming the entry (three for DELAY, which selects the column in two
+stages), a cycle on the trigger comparisons, and writes the buffer at the end of
+the next cycle. The EVENTS cycle count is the count in the forming cycle, one
+cycle after the events of the entry.
+
+============================ ==============================================================================
+Point                        Tap register loads from
+============================ ==============================================================================
+CAPTURE_WORDS                the word and its label, three capture cycles after the word is complete, then
+                             the crossing (two to four core cycles)
+DELAY                        the history read addresses in the cycle they are presented to the RAMs, and D
+                             in the cycle before, when it leaves the adders
+CHANNEL_SUM                  sum_valid and the sum at the pixel_pipeline output
+ACCUMULATOR_INPUT            the add stage (cycle c+2 of the accumulator pipeline)
+ACCUMULATOR_OUTPUT           the write register (cycle c+3)
+IQ_OUTPUT                    the demodulator output, a cycle before the word is written to the stream
+EVENTS                       the pulses of the sequencer, the monitor and the backend
+============================ ==============================================================================
 
 CAPTURE_WORDS is taken in the capture domain of front end j >> 3. Its entries
 cross into the core through a 16-entry dual-clock FIFO per front end with Gray
@@ -701,7 +727,8 @@ and angle are those of the acquisition in progress (the frame number that its
 line packets will carry, and the angle index of the pass), except for point 5,
 where the frame is the one being read out and the angle condition never holds.
 With no condition enabled the trigger fires on the first entry, and
-TRACE_CONTROL.FORCE fires it at once. After the trigger the unit writes
+TRACE_CONTROL.FORCE makes the next entry the trigger entry whatever the
+conditions. After the trigger the unit writes
 TRACE_POST more entries, the trigger entry not counted, and stops. The buffer
 then holds up to 4,095 - TRACE_POST entries before the trigger, fewer if fewer
 were written. TRACE_CONTROL.STOP stops recording without a trigger.
@@ -725,8 +752,10 @@ and TRIGGERED.
 
 A dump sends the entries oldest first as trace packets of at most 256 entries
 of 8 bytes, so a trace packet is never longer than a full-rate line packet
-(2,048 payload bytes) and the response latency bound holds. Entry e goes out as
-entry[31:0] in the first four bytes and {10'b0, entry[53:32]} in the next four.
+(2,048 payload bytes) and the response latency bound holds. A dump of an empty
+buffer is one packet with no payload and the last-packet bit set. Entry e goes
+out as entry[31:0] in the first four bytes and {10'b0, entry[53:32]} in the next
+four.
 A stream arbiter in the core takes whole packets from the readout and the trace
 unit in turn when both wait, so a dump of 4,096 entries (16 packets) delays each
 line packet by at most one trace packet. A core reset clears the trace. A fall
@@ -858,6 +887,10 @@ pixel_pipeline              core                         delay generator, histor
                                                          apodization, channel sum
 frame_backend               core                         accumulator, frame store, line busy bits, readout
                                                          queue, IQ demodulator, stream packet writer
+register_router             core                         register bus split to registers, SPI master and trace
+trace_capture               core                         trace registers, probe select, trigger, buffer, dump
+trace_fifo (x4)             capN, core                   CAPTURE_WORDS crossing of each front end
+stream_arbiter              core                         line and trace packets into the stream FIFO
 host_link                   usb, core side ports         bridge protocol, command parser, response and
                                                          stream mux, stream FIFO, register requests
 =========================== ============================ =========================================================
@@ -964,14 +997,27 @@ run, single                            registers, sequencer     CONTROL.RUN, pul
 Stream words
 ~~~~~~~~~~~~
 
-frame_backend writes line packets into the stream FIFO of host_link as 36-bit
-words. Bits [35:32] are a tag: 1 for header word 0 (TYPE in [7:0], LENGTH in
-[23:8]), 2 for WORD_A, 3 for WORD_B, 0 for a payload word. The three header
-words come first, then LENGTH / 4 payload words. frame_backend starts a packet
-only when the FIFO has room for all of it (stream_free) and the far side is
-ready (stream_ready). When stream_ready falls it abandons the open packet and
-sets RESTART in its next one. Its first packet after its own reset also carries
-RESTART.
+frame_backend writes line packets and trace_capture writes trace packets into
+the stream FIFO of host_link as 36-bit words, through stream_arbiter. Bits
+[35:32] are a tag: 1 for header word 0 (TYPE in [7:0], LENGTH in [23:8]), 2 for
+WORD_A, 3 for WORD_B, 0 for a payload word. The three header words come first,
+then LENGTH / 4 payload words. A writer starts a packet only when the FIFO has
+room for all of it (stream_free) and the far side is ready (stream_ready), and
+at least three cycles after its own last word, because words written three or
+more cycles before a start show in stream_free. When stream_ready falls
+frame_backend abandons the open packet and sets RESTART in its next one. Its
+first packet after its own reset also carries RESTART.
+
+Each writer reports a pending level (a packet waits to start) and an open level
+(from the start through the cycle of the packet's last word). The arbiter
+passes stream_free to one writer, the owner, and zero to the other, so only the
+owner can start. When the other writer is pending and the owner has no packet
+open and has sent one since it took over, or is not pending, the arbiter
+withdraws stream_free for a cycle. If the owner started a packet in that cycle
+it keeps the stream until the packet ends, and otherwise the other writer
+becomes the owner and sees stream_free three cycles after the last word
+written. While no dump runs frame_backend stays the owner and sees stream_free
+unchanged.
 
 Register bus
 ~~~~~~~~~~~~

@@ -40,6 +40,12 @@ SPECIFICATION = [
      'classes': {'dual-clock RAM', 'Gray pointer'}, 'name': r'stream\.(words|write_pointer_sync)$'},
     {'from': 'usb', 'to': 'core', 'row': 'core, usb: stream words (read pointer)',
      'classes': {'Gray pointer'}, 'name': r'stream\.read_pointer_sync$'},
+    {'from': 'cap', 'to': 'core', 'row': 'cap, core: trace entries (CAPTURE_WORDS)',
+     'classes': {'held bus', 'Gray pointer'}, 'name': r'crossing\[\d+\]\.fifo\.write_pointer_sync$'},
+    {'from': 'core', 'to': 'cap', 'row': 'cap, core: trace entries (read pointer)',
+     'classes': {'Gray pointer'}, 'name': r'crossing\[\d+\]\.fifo\.read_pointer_sync$'},
+    {'from': 'core', 'to': 'cap', 'row': 'core, cap: trace column select',
+     'classes': {'synchronizer'}, 'name': r'front_end_capture\.trace\.trace_channel_sync$'},
     {'from': '*', 'to': '*', 'row': 'Resets: ready levels',
      'classes': {'reset release', 'synchronizer'}, 'name': r'(_ready_sync|_held_sync|_ready_core_sync)$'},
     {'from': 'core', 'to': 'osc', 'row': 'Resets: DOMAIN_RESET requests and capture hold',
@@ -53,7 +59,7 @@ SPECIFICATION = [
 ]
 
 # Synchronizer instances whose bits are read together as a Gray-coded pointer
-GRAY_POINTERS = r'stream\.(read|write)_pointer_sync$'
+GRAY_POINTERS = r'(stream|fifo)\.(read|write)_pointer_sync$'
 
 # Clock kinds by the name of the net that feeds each global buffer
 CLOCK_KINDS = [

@@ -146,7 +146,13 @@ module fpga_top (
   assign usb_siwu_n = usb_siwu_n_q;
 
   // SUBSYSTEM
-  beamformer subsystem (
+`ifdef TRACE_TAPS_REMOVED
+  localparam TRACE_TAPS = 0;
+`else
+  localparam TRACE_TAPS = 1;
+`endif
+
+  beamformer #(.TRACE_TAPS(TRACE_TAPS)) subsystem (
     .osc_clock       (osc_clock),
     .ref_clock       (ref_clock),
     .core_clock      (core_clock),

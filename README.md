@@ -98,11 +98,18 @@ Each item says what is missing or weak and why.
 - **LVDS budget rests on assumed figures**: the front end's valid window and
   the speed grade 7 DDRX2 setup and hold (the 400 MHz figure of the I/O note
   is used). nextpnr does not time the I/O cells.
-- **Trace capture is not built** (4,000 LUTs and 12 EBRs in the budget), so
-  there are no trace packets and the trace-dump latency test of review finding
-  6 cannot run.
+- **Trace capture has only its unit testbench.** tests/unit/trace checks the
+  registers, every trigger condition, the pre- and post-trigger counts, the
+  packet format on synthetic probe inputs and the packet alternation of the
+  stream arbiter. No top-level test dumps a trace yet, so the taps in the
+  pipeline, the CAPTURE_WORDS crossings and the trace-dump latency test of
+  review finding 6 are not checked in the whole design, and the crossing check
+  has rows for the trace FIFOs that no routed run has exercised.
 - **SPI to the front ends is not built.** Its pins are held idle and the front
-  ends keep their power-on settings.
+  ends keep their power-on settings. The register router already sends
+  0x0050 to 0x005F to the SPI target, whose response is tied off, so a host
+  access there is never answered and holds the register bus until a core
+  reset.
 - **The depth-dependent receive aperture** that follows this build is not
   started.
 - **Delay generator size**: 12,602 LUT4 against the 11,000 estimate, from the
