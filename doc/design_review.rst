@@ -80,7 +80,8 @@ Findings
      - Host link unit test: response during a line packet (passes).
        Top-level register_latency_full: 60 reads during full-rate packets,
        at most 2,045 bytes and 68.6 us before the response (passes). Trace
-       capture is not built, so trace dumps are not tested.
+       unit test: trace packets of at most 256 entries, alternating with
+       line packets (passes). No top-level test dumps a trace yet.
    * - 7
      - The crossing table did not list the ref-to-core and ref-to-cap
        handshakes that the sample-zero scheme uses.

@@ -72,6 +72,8 @@ with unchanged inputs does nothing.
 | Same, earlier commits | same | all four seeds met at 00cf3c0; at 05c9c62 seed 3 missed capture clock 0 (84.7 MHz), which led to the fix in 98a921a | runs/2026-12-21-full-pnr | 00cf3c0, 05c9c62 |
 | Clock crossings bounded in the routed delays | every crossing on a listed structure, within its bound | met on every routed seed, least margin 5.56 ns | runs/2026-12-21-full-pnr | 98a921a |
 | Bitstream | packs | met, seed 1 | runs/2026-12-21-full-pnr | 00cf3c0, 98a921a |
+| Trace unit out of context | 66.7 MHz | met with HeAP: 119.8 MHz, 2,410 LUT4, 990 FF, 12 DP16KD; the flow's static placer stalled on the block RAMs and did not finish | runs/2026-12-21-ooc-trace-capture | 18a2f7b |
+| Trace unit testbench (registers, triggers, counts, packets, arbiter) | every check passes, planted faults caught | met: 398 passed, 0 failed; 4 of 4 planted faults caught | tests/unit/trace | 18a2f7b |
 | Top-level testbench, CI set (short frames, stalls, errors, resets, drifting clocks) | every IQ word equal to the model | met: 18 passed, 0 failed | runs/2026-12-21-top-testbench | 05c9c62 and 2fba3a6 |
 | Smoke test on the synthesized netlist | passes | met: smoke set 3 of 3 in Verilator and Icarus, and the CI set 18 of 18 in Verilator, no difference from the RTL | runs/2026-12-21-netlist-smoke | 98a921a |
 | Four-state Icarus run after reset | no unknown control output | met: smoke set 3 passed, 0 failed | runs/2026-12-21-top-testbench | c8eeb16 |
@@ -105,6 +107,9 @@ Each item says what is missing or weak and why.
   pipeline, the CAPTURE_WORDS crossings and the trace-dump latency test of
   review finding 6 are not checked in the whole design, and the crossing check
   has rows for the trace FIFOs that no routed run has exercised.
+- **Static placer and the trace unit.** Out of context, the static placer of
+  the flow target stalls with three quarters of the trace buffer's block RAMs
+  overlapping, so the trace unit's Fmax comes from a HeAP run.
 - **SPI to the front ends is not built.** Its pins are held idle and the front
   ends keep their power-on settings. The register router already sends
   0x0050 to 0x005F to the SPI target, whose response is tied off, so a host
