@@ -19,7 +19,7 @@ The static placer of the flow target never legalised the block RAMs. It spread t
 Info: overlap: COMB=0.0%, FF=0.0%, RAM=75.0%, MUL=0.0%
 ```
 
-for more than 19,000 iterations, so we stopped it. Nine of the twelve DP16KD sat on three positions. The blocks that hold the same slice of the entry in the four banks share every net except their write enable, and with no placed I/O in an out-of-context run nothing pulls them apart. Per-bank read enables in a scratch copy brought the overlap down to 50 % and then stalled again, and a second seed stalled at 50 % as well. The whole-design runs place the same RAMs next to fixed pins, and the flow's other units converge, so we did not change the flow. The HeAP placer on the flow's netlist finishes in under two minutes.
+for more than 28,000 iterations (28 minutes), so we stopped it. Nine of the twelve DP16KD sat on three positions. The blocks that hold the same slice of the entry in the four banks share every net except their write enable, and with no placed I/O in an out-of-context run nothing pulls them apart. Per-bank read enables in a scratch copy brought the overlap down to 50 % and then stalled again, and a second seed stalled at 50 % as well. The whole-design runs place the same RAMs next to fixed pins, and the flow's other units converge, so we did not change the flow. The HeAP placer on the flow's netlist finishes in under two minutes.
 
 ## Critical path
 
