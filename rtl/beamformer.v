@@ -118,7 +118,8 @@ module beamformer (
   wire [3:0]    divider_reset;
   wire [3:0]    align_enable;
   wire [4*8-1:0] align_latency;
-  wire [4*3-1:0] align_phase;
+  wire [4*4-1:0] align_position;
+  wire [4*8-1:0] align_shift;
   wire [3:0]    clock_activity;
   wire [3:0]    capture_ready;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -160,7 +161,8 @@ module beamformer (
         .core_reset            (core_reset),
         .align_enable          (align_enable[front_end]),
         .adc_latency           (align_latency[front_end*8 +: 8]),
-        .nominal_phase         (align_phase[front_end*3 +: 3]),
+        .reference_position    (align_position[front_end*4 +: 4]),
+        .reference_shift       (align_shift[front_end*8 +: 8]),
         .start_offset          (start_offset),
         .capture_length        (capture_length),
         .clock_activity        (clock_activity[front_end]),
@@ -206,6 +208,7 @@ module beamformer (
     .capture_ready        (capture_ready),
     .aligned              (aligned),
     .sample_offset        (sample_offset),
+    .arrival_position     (arrival_position),
     .check_error          (check_error),
     .capture_written      (capture_written),
     .capture_late         (capture_late),
@@ -214,7 +217,8 @@ module beamformer (
     .fe_hold_reset        (fe_hold_reset),
     .align_enable         (align_enable),
     .align_latency        (align_latency),
-    .align_phase          (align_phase),
+    .align_position       (align_position),
+    .align_shift          (align_shift),
     .ref_ready            (ref_ready),
     .trigger_idle         (trigger_idle),
     .trigger_report       (trigger_report),

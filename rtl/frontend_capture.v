@@ -28,7 +28,8 @@ module frontend_capture #(
   input  wire                  core_reset,
   input  wire                  align_enable,
   input  wire [7:0]            adc_latency,
-  input  wire [2:0]            nominal_phase,
+  input  wire [3:0]            reference_position,
+  input  wire [7:0]            reference_shift,
   input  wire [15:0]           start_offset,
   input  wire [11:0]           capture_length,
   output wire                  clock_activity,
@@ -275,14 +276,20 @@ module frontend_capture #(
 
   // The core holds the parameters from before it raises align_enable until
   // it lowers it. The word holding the marker arrival will carry B - offset,
-  // where offset is ADC_LATENCY + 1 + word_shift and word_shift is -1, 0 or
-  // +1, so the three offsets and the position limits of the shifts are
-  // worked out once, here.
-  reg [15:0] offset_early;           // word_shift -1
-  reg [15:0] offset_nominal;         // word_shift 0
-  reg [15:0] offset_late;            // word_shift +1
-  reg [4:0]  shift_late_from;        // positions at or above: +1
-  reg [4:0]  shift_early_below;      // positions below: -1
+  // where offset is ADC_LATENCY + 1 + word_shift, and word_shift is the
+  // reference shift -1, 0 or +1, whichever puts the arrival nearest the
+  // reference arrival. The three offsets and the position limits are worked
+  // out from the reference, and again from every marker that is accepted.
+  reg [15:0] offset_early;           // reference shift - 1
+  reg [15:0] offset_nominal;         // reference shift
+  reg [15:0] offset_late;            // reference shift + 1
+  reg [4:0]  shift_late_from;        // positions at or above: + 1
+  reg [4:0]  shift_early_below;      // positions below: - 1
+  reg        reference_update;
+  reg [15:0] marker_offset;
+  reg [3:0]  marker_position_held;
+
+  wire [15:0] reference_base = {8'd0, adc_latency} + {{8{reference_shift[7]}}, reference_shift};
 
   always @(posedge capture_clock or posedge capture_reset)
     if (capture_reset) begin
@@ -295,11 +302,17 @@ module frontend_capture #(
     end else begin
       align_enabled_previous <= align_enabled;
       if (align_enabled && !align_enabled_previous) begin
-        offset_early      <= {8'd0, adc_latency};
-        offset_nominal    <= {8'd0, adc_latency} + 16'd1;
-        offset_late       <= {8'd0, adc_latency} + 16'd2;
-        shift_late_from   <= {1'b0, nominal_phase, 1'b0} + 5'd6;
-        shift_early_below <= ({1'b0, nominal_phase, 1'b0} < 5'd6) ? 5'd0 : {1'b0, nominal_phase, 1'b0} - 5'd6;
+        offset_early      <= reference_base;
+        offset_nominal    <= reference_base + 16'd1;
+        offset_late       <= reference_base + 16'd2;
+        shift_late_from   <= {1'b0, reference_position} + 5'd6;
+        shift_early_below <= (reference_position < 4'd6) ? 5'd0 : {1'b0, reference_position} - 5'd6;
+      end else if (reference_update) begin
+        offset_early      <= marker_offset - 16'd1;
+        offset_nominal    <= marker_offset;
+        offset_late       <= marker_offset + 16'd1;
+        shift_late_from   <= {1'b0, marker_position_held} + 5'd6;
+        shift_early_below <= (marker_position_held < 4'd6) ? 5'd0 : {1'b0, marker_position_held} - 5'd6;
       end
     end
 
@@ -372,17 +385,12 @@ module frontend_capture #(
       end
     end
 
-  // Word chosen by the nominal phase P, relative to the word holding the
-  // arrival: the one whose start lies nearest to P sixths of a sample before
-  // the first edge that saw the marker. It carries instant
-  // B - ADC_LATENCY - 1. Positions are in bits, so the word after is chosen
-  // from 2P + 6 up and the word before below 2P - 6.
+  // Word shift nearest the reference: with the reference at position r, the
+  // word after is chosen from r + 6 up and the word before below r - 6.
   wire shift_late  = {1'b0, position_first} >= shift_late_from;
   wire shift_early = {1'b0, position_first} <  shift_early_below;
 
   reg        seen_second;
-  reg [15:0] marker_offset;
-  reg [3:0]  marker_position_held;
   reg        marker_regular;
   reg [3:0]  previous_position;
   reg [31:0] expected_count;
@@ -415,10 +423,19 @@ module frontend_capture #(
   reg [2:0]  agreements;
   reg [15:0] aligned_offset;
   reg [3:0]  aligned_position;
+  reg        track_toggle;
+  reg        marker_passed;
 
   // The fourth regular marker loads the count of its word.
   assign alignment_complete = alignment_allowed && !sample_aligned && seen_second
                             && agreements == 3'd3 && marker_regular;
+
+  // After alignment a frame word off its pattern, a marker that does not
+  // agree with the running count, or a missing marker ends the alignment
+  // and is reported as a check error.
+  wire check_failure = frame_bad
+                    || (seen_second && label != marker_label)
+                    || (word_valid && !marker_seen && words_since_marker > MARKER_SPACING + 7'd1);
 
   always @(posedge capture_clock or posedge capture_reset)
     if (capture_reset) begin
@@ -427,7 +444,22 @@ module frontend_capture #(
       check_failed     <= 1'b0;
       aligned_offset   <= 16'd0;
       aligned_position <= 4'd0;
+      track_toggle     <= 1'b0;
+      marker_passed    <= 1'b0;
+      reference_update <= 1'b0;
     end else begin
+      // The marker taken at alignment, and every marker that passes its check
+      // after it, becomes the reference for the next. The offset and position
+      // go to the core on a held bus with a toggle. Both act a cycle later,
+      // off the compare, and the next marker is 64 words away.
+      marker_passed    <= alignment_allowed && sample_aligned && seen_second && !check_failure;
+      reference_update <= alignment_complete || marker_passed;
+      if (marker_passed) begin
+        aligned_offset   <= marker_offset;
+        aligned_position <= marker_position_held;
+        track_toggle     <= ~track_toggle;
+      end
+
       if (!alignment_allowed) begin
         sample_aligned <= 1'b0;
         agreements     <= 3'd0;
@@ -443,16 +475,9 @@ module frontend_capture #(
           end else
             agreements <= 3'd1;
         end
-      end else begin
-        // After alignment a frame word off its pattern, a marker that does not
-        // agree with the running count, or a missing marker ends the alignment
-        // and is reported as a check error.
-        if (frame_bad
-            || (seen_second && label != marker_label)
-            || (word_valid && !marker_seen && words_since_marker > MARKER_SPACING + 7'd1)) begin
-          sample_aligned <= 1'b0;
-          check_failed   <= 1'b1;
-        end
+      end else if (check_failure) begin
+        sample_aligned <= 1'b0;
+        check_failed   <= 1'b1;
       end
     end
 
@@ -633,7 +658,7 @@ module frontend_capture #(
 
   assign capture_ready = ~capture_held_core;
 
-  wire [4:0] status_seen;
+  wire [5:0] status_seen;
 
   lib_synchronizer #(.WIDTH(3)) status_sync (
     .clock    (core_clock),
@@ -642,22 +667,23 @@ module frontend_capture #(
     .data_out (status_seen[2:0])
   );
 
-  lib_synchronizer #(.WIDTH(2)) toggle_sync (
+  lib_synchronizer #(.WIDTH(3)) toggle_sync (
     .clock    (core_clock),
     .reset    (core_reset | capture_held_core),
-    .data_in  ({late_toggle, done_toggle}),
-    .data_out (status_seen[4:3])
+    .data_in  ({track_toggle, late_toggle, done_toggle}),
+    .data_out (status_seen[5:3])
   );
 
   assign word_aligned = status_seen[0];
 
-  reg [4:1] status_previous;
+  reg [5:1] status_previous;
 
-  // The offset and position are held while the domain stays aligned, so they
-  // are taken when the aligned level arrives and aligned follows a cycle later.
+  // The offset and position are taken when the aligned level arrives, and
+  // aligned follows a cycle later. After that they change only with the track
+  // toggle, and stay held for a marker interval.
   always @(posedge core_clock or posedge core_reset)
     if (core_reset) begin
-      status_previous  <= 4'd0;
+      status_previous  <= 5'd0;
       aligned          <= 1'b0;
       sample_offset    <= 16'd0;
       arrival_position <= 4'd0;
@@ -665,11 +691,11 @@ module frontend_capture #(
       capture_written  <= 1'b0;
       capture_late     <= 1'b0;
     end else begin
-      status_previous <= status_seen[4:1];
+      status_previous <= status_seen[5:1];
       if (capture_held_core)
-        status_previous[4:3] <= 2'b00;
+        status_previous[5:3] <= 3'b000;
 
-      if (status_seen[1] && !status_previous[1]) begin
+      if ((status_seen[1] && !status_previous[1]) || (status_seen[5] ^ status_previous[5])) begin
         sample_offset    <= aligned_offset;
         arrival_position <= aligned_position;
       end

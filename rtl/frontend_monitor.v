@@ -11,6 +11,7 @@ module frontend_monitor #(
   input  wire [FRONT_ENDS-1:0]    capture_ready,
   input  wire [FRONT_ENDS-1:0]    aligned,
   input  wire [FRONT_ENDS*16-1:0] sample_offset,
+  input  wire [FRONT_ENDS*4-1:0]  arrival_position,
   input  wire [FRONT_ENDS-1:0]    check_error,
   input  wire [FRONT_ENDS-1:0]    capture_written,
   input  wire [FRONT_ENDS-1:0]    capture_late,
@@ -21,7 +22,8 @@ module frontend_monitor #(
   output wire [FRONT_ENDS-1:0]    fe_hold_reset,
   output wire [FRONT_ENDS-1:0]    align_enable,
   output wire [FRONT_ENDS*8-1:0]  align_latency,
-  output wire [FRONT_ENDS*3-1:0]  align_phase,
+  output wire [FRONT_ENDS*4-1:0]  align_position,
+  output wire [FRONT_ENDS*8-1:0]  align_shift,
 
   // trigger
   input  wire                     ref_ready,
@@ -135,19 +137,32 @@ module frontend_monitor #(
       reg        hold_reset;
       reg        enable;
       reg [7:0]  latency;
-      reg [2:0]  phase;
+      reg [3:0]  position;
+      reg [7:0]  shift;
+      reg        nominal;
       reg        lost;
       reg        in_state_aligned;
       reg        mismatch;
       reg        adopt_offset;
-      reg        adopt_now;
       reg        offset_taken;
+      reg        tracking;
       reg [15:0] offset;
+      reg [3:0]  offset_position;
       reg        lost_event;
       reg        changed_event;
       reg        error_event;
-      reg [15:0] reference_offset;
+      reg [3:0]  reference_position;
+      reg [7:0]  reference_shift;
       reg        reference_valid;
+
+      // Arrival u = q - 12 k in bit positions, continuous across word edges,
+      // compared with the reference arrival.
+      wire [7:0]  offset_shift  = offset[7:0] - latency - 8'd1;
+      wire [7:0]  shift_change  = offset_shift - reference_shift;
+      wire [11:0] arrival_move  = {8'd0, offset_position} - {8'd0, reference_position}
+                                - {{2{shift_change[7]}}, shift_change, 2'b00}
+                                - {{1{shift_change[7]}}, shift_change, 3'b000};
+      wire        arrival_ambiguous = $signed(arrival_move) >= 12'sd6 || $signed(arrival_move) <= -12'sd6;
 
       always @(posedge core_clock or posedge core_reset)
         if (core_reset) begin
@@ -160,14 +175,17 @@ module frontend_monitor #(
           hold_reset       <= 1'b1;
           enable           <= 1'b0;
           latency          <= 8'd0;
-          phase            <= 3'd0;
+          position         <= 4'd0;
+          shift            <= 8'd0;
+          nominal          <= 1'b0;
           lost             <= 1'b1;
           in_state_aligned <= 1'b0;
           mismatch         <= 1'b0;
           adopt_offset     <= 1'b0;
-          adopt_now        <= 1'b0;
           offset_taken     <= 1'b0;
+          tracking         <= 1'b0;
           offset           <= 16'd0;
+          offset_position  <= 4'd0;
           lost_event       <= 1'b0;
           changed_event    <= 1'b0;
           error_event      <= 1'b0;
@@ -192,6 +210,7 @@ module frontend_monitor #(
             enable           <= 1'b0;
             lost             <= 1'b1;
             in_state_aligned <= 1'b0;
+            tracking         <= 1'b0;
           end else
             case (state)
               STATE_ABSENT: begin
@@ -233,16 +252,20 @@ module frontend_monitor #(
                 end
 
               // The parameters are latched while align_enable is low and
-              // held from the cycle before it rises.
+              // held from the cycle before it rises. With no reference, or
+              // after FE_REALIGN, the reference is the nominal phase.
               STATE_RELEASE:
                 if (capture_ready[front_end] && !enable) begin
                   state      <= STATE_ALIGN;
                   enable     <= 1'b1;
                   align_time <= 12'd0;
                 end else begin
-                  enable  <= 1'b0;
-                  latency <= adc_latency;
-                  phase   <= nominal_phase[3*front_end +: 3];
+                  enable   <= 1'b0;
+                  latency  <= adc_latency;
+                  nominal  <= adopt_offset || !reference_valid;
+                  position <= (adopt_offset || !reference_valid) ? {nominal_phase[3*front_end +: 3], 1'b0}
+                                                                  : reference_position;
+                  shift    <= (adopt_offset || !reference_valid) ? 8'd0 : reference_shift;
                 end
 
               STATE_ALIGN:
@@ -253,55 +276,73 @@ module frontend_monitor #(
                   state      <= STATE_ABSENT;
                   hold_reset <= 1'b1;
                 end else if (aligned[front_end]) begin
-                  state        <= STATE_ALIGNED;
-                  offset       <= sample_offset[16*front_end +: 16];
-                  offset_taken <= 1'b1;
-                  adopt_now    <= adopt_offset;
-                  adopt_offset <= 1'b0;
+                  state           <= STATE_ALIGNED;
+                  offset          <= sample_offset[16*front_end +: 16];
+                  offset_position <= arrival_position[4*front_end +: 4];
+                  offset_taken    <= 1'b1;
                 end else if (ref_ready && align_time != ALIGN_TIMEOUT)
                   align_time <= align_time + 12'd1;
 
               default: begin
                 in_state_aligned <= 1'b1;
+                offset           <= sample_offset[16*front_end +: 16];
+                offset_position  <= arrival_position[4*front_end +: 4];
                 if (!capture_ready[front_end]) begin
                   state            <= STATE_RELEASE;
                   lost             <= 1'b1;
                   in_state_aligned <= 1'b0;
+                  tracking         <= 1'b0;
                 end else if (realign_request && !acquisition_active) begin
                   state            <= STATE_ABSENT;
                   hold_reset       <= 1'b1;
                   enable           <= 1'b0;
                   in_state_aligned <= 1'b0;
+                  tracking         <= 1'b0;
                 end else if (!aligned[front_end]) begin
-                  // A ref reset: the domain realigns by itself.
+                  // A ref reset: the domain realigns by itself from its own
+                  // last accepted marker.
                   state            <= STATE_ALIGN;
                   in_state_aligned <= 1'b0;
                   align_time       <= 12'd0;
+                  tracking         <= 1'b0;
                 end
               end
             endcase
 
           // OFFSET CHECK
+          // An alignment from the nominal phase becomes the reference. Any
+          // other must arrive within half a word of the reference, or the
+          // word shift is ambiguous and the front end stays lost until
+          // FE_REALIGN.
           if (offset_taken) begin
-            lost <= 1'b0;
-            if (adopt_now || !reference_valid)
-              mismatch <= 1'b0;
-            else if (offset != reference_offset) begin
+            nominal <= 1'b0;
+            if (nominal) begin
+              adopt_offset <= fe_realign[front_end];
+              mismatch     <= 1'b0;
+              lost         <= 1'b0;
+              tracking     <= 1'b1;
+            end else if (arrival_ambiguous) begin
               mismatch      <= 1'b1;
+              lost          <= 1'b1;
               changed_event <= 1'b1;
+            end else begin
+              lost     <= mismatch;
+              tracking <= !mismatch;
             end
           end
         end
 
-      // The reference offset is kept from power-on, so a slip across a core
-      // reset is still caught.
+      // The reference is kept from power-on, so a slip across a core reset
+      // is still caught. It follows the accepted markers while aligned.
       always @(posedge core_clock or posedge por_reset)
         if (por_reset) begin
-          reference_offset <= 16'd0;
-          reference_valid  <= 1'b0;
-        end else if (offset_taken && (adopt_now || !reference_valid)) begin
-          reference_offset <= offset;
-          reference_valid  <= 1'b1;
+          reference_position <= 4'd0;
+          reference_shift    <= 8'd0;
+          reference_valid    <= 1'b0;
+        end else if (tracking || (offset_taken && nominal)) begin
+          reference_position <= offset_position;
+          reference_shift    <= offset_shift;
+          reference_valid    <= 1'b1;
         end
 
       assign clock_stop[front_end]           = stop;
@@ -309,7 +350,8 @@ module frontend_monitor #(
       assign fe_hold_reset[front_end]        = hold_reset;
       assign align_enable[front_end]         = enable;
       assign align_latency[8*front_end +: 8] = latency;
-      assign align_phase[3*front_end +: 3]   = phase;
+      assign align_position[4*front_end +: 4] = position;
+      assign align_shift[8*front_end +: 8]    = shift;
       assign fe_lost[front_end]              = lost;
       assign fe_offset[16*front_end +: 16]   = offset;
       assign event_clock_lost[front_end]     = lost_event;
