@@ -500,6 +500,10 @@ module frontend_capture #(
   // start instant is worked out in the cycles after T arrives, and the
   // capture is armed if its first word is still ahead. If it has passed,
   // nothing is written and the capture is reported done and late.
+  // A slip shows only at the next marker, so a capture is reported done at
+  // the first marker check that passes after its last word is written. A
+  // check that fails ends the alignment instead, and the core drops the
+  // front end from the acquisition as it does on a clock loss.
   integer    write_column;
   reg [1:0]  trigger_step;
   reg [31:0] start_sum;
@@ -507,6 +511,7 @@ module frontend_capture #(
   reg [11:0] length;
   reg [11:0] last_index;
   reg        armed;
+  reg        done_pending;
   reg        done_toggle;
   reg        late_toggle;
   reg        write_even;
@@ -547,6 +552,7 @@ module frontend_capture #(
       length              <= 12'd0;
       last_index          <= 12'd0;
       armed               <= 1'b0;
+      done_pending        <= 1'b0;
       done_toggle         <= 1'b0;
       late_toggle         <= 1'b0;
       write_even          <= 1'b0;
@@ -563,8 +569,13 @@ module frontend_capture #(
       end
 
       if (write_now && last_in_window) begin
-        armed       <= 1'b0;
-        done_toggle <= ~done_toggle;
+        armed        <= 1'b0;
+        done_pending <= 1'b1;
+      end
+
+      if (done_pending && marker_passed) begin
+        done_pending <= 1'b0;
+        done_toggle  <= ~done_toggle;
       end
 
       case (trigger_step)
@@ -590,6 +601,7 @@ module frontend_capture #(
 
       if (!sample_aligned) begin
         armed        <= 1'b0;
+        done_pending <= 1'b0;
         trigger_step <= 2'd0;
       end
 
@@ -598,6 +610,7 @@ module frontend_capture #(
         trigger_acknowledge <= 1'b0;
         trigger_step        <= 2'd0;
         armed               <= 1'b0;
+        done_pending        <= 1'b0;
       end else if (trigger_arrived) begin
         trigger_previous    <= trigger_seen;
         trigger_acknowledge <= trigger_seen;
@@ -611,6 +624,7 @@ module frontend_capture #(
 
       if (core_held) begin
         armed        <= 1'b0;
+        done_pending <= 1'b0;
         trigger_step <= 2'd0;
         done_toggle  <= 1'b0;
         late_toggle  <= 1'b0;
