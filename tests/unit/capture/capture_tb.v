@@ -99,6 +99,7 @@ module capture_tb;
   wire [3:0]  capture_ready;
   wire [3:0]  aligned;
   wire [63:0] sample_offset;
+  wire [15:0] arrival_position;
   wire [3:0]  check_error;
   wire [3:0]  capture_written;
   wire [3:0]  capture_late;
@@ -107,7 +108,8 @@ module capture_tb;
   wire [3:0]  fe_hold_reset;
   wire [3:0]  align_enable;
   wire [31:0] align_latency;
-  wire [11:0] align_phase;
+  wire [15:0] align_position;
+  wire [31:0] align_shift;
   reg         capture_request = 1'b0;
   reg  [3:0]  capture_set = 4'b0011;
   wire        capture_done;
@@ -133,6 +135,7 @@ module capture_tb;
     .capture_ready        (capture_ready),
     .aligned              (aligned),
     .sample_offset        (sample_offset),
+    .arrival_position     (arrival_position),
     .check_error          (check_error),
     .capture_written      (capture_written),
     .capture_late         (capture_late),
@@ -141,7 +144,8 @@ module capture_tb;
     .fe_hold_reset        (fe_hold_reset),
     .align_enable         (align_enable),
     .align_latency        (align_latency),
-    .align_phase          (align_phase),
+    .align_position       (align_position),
+    .align_shift          (align_shift),
     .ref_ready            (ref_ready),
     .trigger_idle         (trigger_idle),
     .trigger_report       (trigger_report),
@@ -173,7 +177,6 @@ module capture_tb;
   wire [287:0] history_data_odd;
   wire [3:0]   capture_clock;
   wire [3:0]   word_aligned;
-  wire [15:0]  arrival_position;
 
   genvar front_end;
   generate
@@ -198,7 +201,8 @@ module capture_tb;
         .core_reset            (core_reset),
         .align_enable          (align_enable[front_end]),
         .adc_latency           (align_latency[8*front_end +: 8]),
-        .nominal_phase         (align_phase[3*front_end +: 3]),
+        .reference_position    (align_position[4*front_end +: 4]),
+        .reference_shift       (align_shift[8*front_end +: 8]),
         .start_offset          (start_offset),
         .capture_length        (capture_length),
         .clock_activity        (clock_activity[front_end]),
@@ -282,6 +286,9 @@ module capture_tb;
   integer offset_changed_events [0:1];
   integer ref_reset_events = 0;
   integer late_events = 0;
+  integer written_events = 0;         // capture_written of front end 0
+  reg [3:0] lost_at_done = 4'd0;      // fe_lost in the cycle of capture_done
+  real    done_time = 0.0;
   integer aborted_events = 0;
   integer early_trigger_violations = 0;
   integer trigger_arrivals = 0;
@@ -304,6 +311,11 @@ module capture_tb;
     if (event_ref_reset) ref_reset_events = ref_reset_events + 1;
     if (|capture_late) late_events = late_events + 1;
     if (capture_aborted) aborted_events = aborted_events + 1;
+    if (capture_written[0]) written_events = written_events + 1;
+    if (capture_done) begin
+      lost_at_done = fe_lost;
+      done_time    = $realtime;
+    end
   end
 
   // T BEFORE THE CAPTURE START
@@ -524,6 +536,93 @@ module capture_tb;
     end
   endtask
 
+  // Front end 0 aligned from nominal phase P at skew s by FE_REALIGN.
+  task realign_at;
+    input [2:0] phase;
+    input real  skew;
+    begin
+      nominal_phase[2:0] = phase;
+      source0.skew = skew;
+      pulse_realign(0);
+      wait_core(40);
+      wait_usable(4'b0011, 60);
+      $display("%0t: front end 0 aligned at P %0d, s %5.2f ns: position %0d, offset %0d", $time, phase, skew,
+               arrival_position[3:0], fe_offset[15:0]);
+    end
+  endtask
+
+  // Clock of front end 0 stopped for 5 us with the skew stepped meanwhile,
+  // optionally with a reset of the ref, core and capture domains.
+  task clock_down_step;
+    input real skew;
+    input      full_reset;
+    begin
+      source0.clock_enabled = 1'b0;
+      #(2_000);
+      source0.skew = skew;
+      if (full_reset) begin
+        @(negedge core_clock);
+        ref_domain_reset     = 1'b1;
+        core_domain_reset    = 1'b1;
+        capture_domain_reset = 4'b0011;
+        #(1024);
+        ref_domain_reset     = 1'b0;
+        core_domain_reset    = 1'b0;
+        capture_domain_reset = 4'b0000;
+      end
+      #(3_000);
+      source0.clock_enabled = 1'b1;
+      wait_usable(4'b0011, 80);
+      $display("%0t: front end 0 back at s %5.2f ns: position %0d, offset %0d, usable %b", $time, skew,
+               arrival_position[3:0], fe_offset[15:0], fe_usable[0]);
+    end
+  endtask
+
+  // Wall time at which the last sample of the latest capture has left front
+  // end 0.
+  function real last_sample_time;
+    input dummy;
+    begin
+      last_sample_time = (last_trigger + start_offset + capture_length + last_trigger_base + source0.latency) * 32.0
+                         + source0.skew;
+    end
+  endfunction
+
+  // An acquisition with a 96 ns gap on front end 0 the given time before
+  // the end. START_OFFSET is chosen so that the last sample falls about half
+  // a marker interval before the marker that checks it.
+  task gap_near_end;
+    input [11:0] length;
+    input real   before_end;
+    reg [31:0]   end_count;
+    reg [15:0]   offset;
+    real         gap_time;
+    begin
+      written_before = written_events;
+      events_before  = check_error_events[0];
+      @(negedge core_clock);
+      end_count = sample_count + trigger_lead + 2 + length - 1 + adc_latency + 1;
+      offset    = (32 - end_count) & 63;
+      report_seen = 1'b0;
+      fork
+        acquire(4'b0011, offset, length);
+        begin
+          wait (report_seen);
+          gap_time = last_sample_time(0) - before_end;
+          $display("%0t: gap at %0.0f ns, last marker before the end at count %0d, end at %0d", $time, gap_time,
+                   (last_trigger + offset + length - 1 + adc_latency + 1) & ~32'd63,
+                   last_trigger + offset + length - 1 + adc_latency + 1);
+          if (gap_time > $realtime)
+            #(gap_time - $realtime);
+          source0.clock_enabled = 1'b0;
+          #(96);
+          source0.clock_enabled = 1'b1;
+        end
+      join
+      compare_history(1, length);
+    end
+  endtask
+
   // SCENARIOS
   integer step;
   integer attempt;
@@ -535,6 +634,8 @@ module capture_tb;
   real    arrival;
   integer events_before;
   integer lost_before;
+  integer written_before;
+  integer changed_before;
   reg     bad_input;
   integer sweep_history_errors;
   integer sweep_mismatches;
@@ -765,6 +866,119 @@ module capture_tb;
     check(fe_usable[1:0] == 2'b11 && fe_offset[15:0] == offset_first && fe_offset[31:16] == offset_second
           && offset_changed_events[0] + offset_changed_events[1] == 0, "core reset: realigned with the offsets kept from power-on");
     capture_and_check(4'b0011, 16'd3, 12'd64, "after core reset");
+
+
+    // ARRIVAL REFERENCE
+    // Front end 0 is aligned from the nominal phase by FE_REALIGN, its clock
+    // stops for 5 us and the skew steps while it is down. Sample zero must
+    // stay at history address 0 with no flag. The nominal window of P = 3
+    // ends near 4.7 ns and that of P = 5 near 26 ns, each within a bit of
+    // that after the dropped edge above, so every step crosses an edge by at
+    // least 3 ns. The offset in use moves by one word, or stays where the
+    // nominal rule would move it.
+    realign_at(3'd3, 8.5);
+    capture_and_check(4'b0011, 16'd0, 12'd64, "lower window edge, before");
+    offset_first  = fe_offset[15:0];
+    events_before = offset_changed_events[0] + check_error_events[0];
+    clock_down_step(1.0, 0);
+    check(fe_usable[0] && fe_offset[15:0] == offset_first - 1 && offset_changed_events[0] + check_error_events[0] == events_before,
+          "lower window edge, clock down: realigned one word over, no flag");
+    capture_and_check(4'b0011, 16'd0, 12'd64, "lower window edge, clock down");
+    pulse_ref_reset;
+    wait_usable(4'b0011, 40);
+    check(fe_usable[0] && fe_offset[15:0] == offset_first - 1 && offset_changed_events[0] + check_error_events[0] == events_before,
+          "lower window edge, then ref reset: same offset, no flag");
+    capture_and_check(4'b0011, 16'd0, 12'd64, "lower window edge, then ref reset");
+
+    realign_at(3'd5, 20.0);
+    capture_and_check(4'b0011, 16'd0, 12'd64, "upper window edge, before");
+    offset_first  = fe_offset[15:0];
+    events_before = offset_changed_events[0] + check_error_events[0];
+    clock_down_step(29.5, 0);
+    check(fe_usable[0] && fe_offset[15:0] == offset_first && offset_changed_events[0] + check_error_events[0] == events_before,
+          "upper window edge, clock down: same offset, no flag");
+    capture_and_check(4'b0011, 16'd0, 12'd64, "upper window edge, clock down");
+
+    // The skew drifts across the lower edge at 0.1 ns/us while the clock
+    // runs, and a ref reset follows. The markers in between move the
+    // reference, so neither a check nor the realignment slips.
+    realign_at(3'd3, 8.5);
+    offset_first  = fe_offset[15:0];
+    events_before = offset_changed_events[0] + check_error_events[0] + clock_lost_events[0];
+    source0.skew_rate = -0.0001;
+    #(75_000);
+    source0.skew_rate = 0.0;
+    $display("%0t: drift ended at s %5.2f ns", $time, source0.skew);
+    capture_and_check(4'b0011, 16'd0, 12'd64, "drift across the lower edge");
+    pulse_ref_reset;
+    wait_usable(4'b0011, 40);
+    check(fe_usable[0] && fe_offset[15:0] == offset_first - 1
+          && offset_changed_events[0] + check_error_events[0] + clock_lost_events[0] == events_before,
+          "drift across the lower edge, then ref reset: one word over, no event");
+    capture_and_check(4'b0011, 16'd0, 12'd64, "drift across the lower edge, then ref reset");
+
+    // The step while the clock is down is followed by a reset of the ref,
+    // core and capture domains together. Only the reference kept from
+    // power-on can place the word.
+    realign_at(3'd3, 8.5);
+    offset_first  = fe_offset[15:0];
+    events_before = offset_changed_events[0] + check_error_events[0];
+    clock_down_step(1.0, 1);
+    check(fe_usable[0] && fe_offset[15:0] == offset_first - 1 && offset_changed_events[0] + check_error_events[0] == events_before,
+          "lower window edge, full reset: realigned one word over, no flag");
+    capture_and_check(4'b0011, 16'd0, 12'd64, "lower window edge, full reset");
+
+    // A step of 16 ns moves the arrival by exactly half a word (6 positions),
+    // so the word shift is ambiguous. The front end must be flagged and stay
+    // masked, and FE_REALIGN takes it back from the nominal phase.
+    realign_at(3'd3, 18.0);
+    position_first = arrival_position[3:0];
+    events_before  = offset_changed_events[0];
+    lost_before    = check_error_events[0];
+    clock_down_step(2.0, 0);
+    wait_core(200);
+    check(offset_changed_events[0] == events_before + 1 && fe_lost[0] && !fe_usable[0],
+          "half-word step: STICKY.FE_OFFSET_CHANGED, masked at once");
+    $display("%0t: half-word step, positions %0d then %0d, offset %0d", $time, position_first,
+             arrival_position[3:0], fe_offset[15:0]);
+    #(30_000);
+    acquire(4'b0011, 16'd0, 12'd64);
+    compare_history(1, 64);
+    check(outcome == 1 && lost_at_done[0] && fe_lost[0] && !fe_usable[0] && history_errors == 0
+          && offset_changed_events[0] == events_before + 1 && check_error_events[0] == lost_before,
+          "half-word step: still masked 30 us later, capture done without it");
+    realign_at(3'd5, 2.0);
+    check(fe_usable[0] && !fe_lost[0] && offset_changed_events[0] == events_before + 1,
+          "half-word step: FE_REALIGN takes the nominal phase again");
+    capture_and_check(4'b0011, 16'd0, 12'd64, "after FE_REALIGN");
+    realign_at(3'd3, 16.0);
+
+    // CAPTURE DONE AFTER THE NEXT MARKER
+    // A 96 ns gap in the last marker interval of a capture, once 1 us before
+    // the end of 2,048 samples and once 0.5 us before the end of 64. No
+    // marker is checked between the gap and the last sample, so only the
+    // check after the last sample can keep the slipped words out.
+    offset_first   = fe_offset[15:0];
+    changed_before = offset_changed_events[0];
+    gap_near_end(12'd2048, 1000.0);
+    check(outcome == 1 && lost_at_done[0] && written_events == written_before
+          && check_error_events[0] == events_before + 1 && history_errors == 0,
+          "96 ns gap 1 us before the end of 2,048 samples: not done, check error, front end 0 left out");
+    wait_usable(4'b0011, 60);
+    capture_and_check(4'b0011, 16'd0, 12'd64, "after the gap near the end");
+
+    gap_near_end(12'd64, 500.0);
+    check(outcome == 1 && lost_at_done[0] && written_events == written_before
+          && check_error_events[0] == events_before + 1 && history_errors == 0,
+          "96 ns gap in the last marker interval of 64 samples: not done, check error, front end 0 left out");
+    wait_usable(4'b0011, 60);
+    check(fe_usable[0] && fe_offset[15:0] == offset_first && offset_changed_events[0] == changed_before,
+          "gaps near the end: realigned to the same offset, no flag");
+
+    // The check after the last sample costs at most one marker interval.
+    capture_and_check(4'b0011, 16'd0, 12'd2048, "done after the next marker");
+    $display("%0t: last sample to capture_done %0.0f ns", $time, done_time - last_sample_time(0));
+    check(done_time - last_sample_time(0) < 64 * 32.0 + 500.0, "capture done within a marker interval of the last sample");
 
     // Crossings and timing
     check(trigger_arrivals > 0 && early_trigger_violations == 0, "T arrives before the capture start in every capture domain");
