@@ -149,7 +149,8 @@ Address  Name             Type  Reset        Content
 0x001D   FE_MASK          RW    0            [3:0] front ends masked by the host
 0x0020+a ANGLE_WEIGHT     RW    255          u8, weight of angle a, a = 0 to 7
 0x0028+f NOMINAL_PHASE    RW    3            0 to 5, sixths of a sample, power-on reset only
-0x002C+f FE_OFFSET        RO    0            sample offset of front end f at its last alignment
+0x002C+f FE_OFFSET        RO    0            sample offset in use by front end f,
+                                             ADC_LATENCY + 1 + k of its last accepted marker
 0x0030   HISTORY_SELECT   RW    0            [4:0] column, [15:5] sample index
 0x0031   HISTORY_DATA     RO    -            sample at HISTORY_SELECT, sign-extended
 0x0040+h FIR_COEFF        RW    0            s18, h = 0 to 6, h6 the centre tap

@@ -94,14 +94,14 @@ the domain is held.
 ================ ===================================================================================
 Reset alone      Effect on the other domains
 ================ ===================================================================================
-ref              The sample count restarts. All four front ends realign. A trigger request in
-                 flight is cancelled and the angle is captured again. The frame is flagged
-                 (header bit FLAGGED).
+ref              The sample count restarts. All four front ends realign, each against its own
+                 last accepted marker. A trigger request in flight is cancelled and the angle
+                 is captured again. The frame is flagged (header bit FLAGGED).
 core             The frame in progress is lost. The usb side answers any command already taken
                  with status RESET, discards the rest of a command being received, pads an open
                  stream packet to its length with zeros and drops the stream FIFO contents. The
                  next line packet carries RESTART. Registers return to their defaults, except the
-                 nominal phases, which are held from power-on.
+                 nominal phases and the arrival references, which are held from power-on.
 capN             That front end is masked until it realigns and unmasked at the next frame
                  boundary. The other 24 channels keep imaging.
 usb              The usb side enters hunt state and discards host bytes until it sees the sync
@@ -125,9 +125,13 @@ ref, cap         trigger time T                          request and acknowledge
                                                          bus; latency below TRIGGER_LEAD
 ref, cap         marker with the full ref count          marker sampled on both capture edges,
                                                          count on a held bus
-core, cap        enable, realign, static parameters      synchronized levels; parameters held while
-                                                         the capture is idle
-cap, core        done, aligned, offset, errors           synchronized levels, values by handshake
+core, cap        enable, realign, static parameters,     synchronized levels; parameters held while
+                 arrival reference                       the capture is idle, the reference while
+                                                         align_enable is high
+cap, core        done, aligned, offset, arrival, errors  synchronized levels and toggles; offset and
+                                                         arrival on a held bus, taken when aligned
+                                                         rises and at each toggle of an accepted
+                                                         marker, at most one a marker interval
 cap, core        clock activity                          toggle divided by 16 on power-on reset only,
                                                          synchronized in core
 osc, all         domain resets                           asynchronous assert, synchronous release in
@@ -188,29 +192,82 @@ placing a marker from the ref domain:
    marker bit that differs from the last bit of the previous marker word, and
    the phase is p = q >> 1 in sixths of a sample. Both divider restart phases
    sample at the same edges, so q does not depend on the restart phase.
-5. With P the nominal phase (register NOMINAL_PHASE, one per front end, 0 to 5,
-   default 3, reset by power-on only), the word shift k is +1 if q >= 2P + 6,
-   -1 if q < 2P - 6 and 0 otherwise. The word holding the arrival is given the
-   instant B - ADC_LATENCY - 1 - k. This is the word whose first bit started
-   nearest to P sixths of a sample before the arrival, taken at the centre of
-   bit q, so ties cannot occur. Because the arrival includes the
-   synchronizer delay, the window of skews that a given P labels correctly is
-   not centred on P. With P = 3 the capture testbench's sweep labels every
-   word correctly for skews from 4.7 ns to 32 ns and one sample off below
-   4.7 ns, so NOMINAL_PHASE must be set for the board's skew.
+5. The word holding the arrival is given the instant B - ADC_LATENCY - 1 - k,
+   where k is the word shift. Measured from the start of the word given
+   B - ADC_LATENCY - 1, the arrival then lies at u = q - 12k bit positions.
+   Unlike q, u does not wrap at a word edge: it falls by one position for
+   every 2.67 ns of added skew. k is chosen against a reference arrival, a
+   position r and a shift j (u_ref = r - 12j): k = j + 1 if q >= r + 6,
+   k = j - 1 if q < r - 6 and k = j otherwise. This puts u nearest to
+   u_ref, from u_ref - 6 to u_ref + 5.
 6. The count is loaded at the fourth successive marker that shows the same q.
    A marker that lies between two edges, or a clock divider that restarts in
    the other phase, cannot move the count by a sample.
 
-The core keeps the sample offset of each front end (ADC_LATENCY + 1 + k), as
-seen at the first alignment after power-on. A realignment that gives a different offset is flagged in STICKY and the front
-end stays masked until the host writes FE_REALIGN.
+The first alignment after power-on, and the first after the host writes
+FE_REALIGN, take the nominal phase P as their reference (r = 2P, j = 0), with
+P from the register NOMINAL_PHASE (one per front end, 0 to 5, default 3, reset
+by power-on only). The rule is then k = +1 if q >= 2P + 6, -1 if q < 2P - 6
+and 0 otherwise, which picks the word whose first bit started nearest to P
+sixths of a sample before the arrival, taken at the centre of bit q, so ties
+cannot occur. Because the arrival includes the synchronizer delay, the window
+of skews that a given P labels correctly is not centred on P. With P = 3 the
+capture testbench's sweep labels every word correctly for skews from 4.7 ns
+to 32 ns and one sample off below 4.7 ns, so NOMINAL_PHASE must be set for
+the board's skew at power-on. Later alignments follow the arrival and do not
+depend on P.
+
+Arrival reference
+~~~~~~~~~~~~~~~~~
+
+Sample zero must stay at the same history address relative to the trigger
+across resets and realignments, because a front end one sample off defocuses
+the image with no other sign. The reference therefore follows the arrival.
+The marker that completes an alignment, and every later marker that passes
+its check, is accepted, and its q and k become the capture domain's reference
+for the next marker. The capture domain sends q and the offset
+ADC_LATENCY + 1 + k of each accepted marker to the core. While a front end is
+aligned and not flagged, the core copies q and k of each accepted marker into
+its reference, registers reset by power-on only, with k in 8 bits of two's
+complement (the skew range of 0 to 32 ns needs -2 to +2). Each time the core
+raises align_enable (after power-on, a reset of the core or of that capture
+domain, a clock loss, a check error or FE_REALIGN) the capture domain takes
+its reference from the core: the held one, or the nominal phase as above. A
+realignment after a ref reset keeps the domain's own reference. FE_OFFSET
+reads the offset in use, ADC_LATENCY + 1 + k of the last accepted marker,
+which moves by one when the arrival crosses a word edge, with the sample zero
+address unchanged.
+
+The skew is assumed to move by less than half a word (16 ns, 6 positions)
+between the last accepted marker and a realignment. The offset check of each
+alignment that uses a held reference compares its arrival u with u_ref of the
+core's reference. A move abs(u - u_ref) of 6 positions or more is ambiguous, and
+then the front end:
+
+* sets its bit of STICKY.FE_OFFSET_CHANGED,
+* is treated as lost at once: masked, and its bit set in the LOST field of
+  the header of the frame in progress,
+* stays masked in later frames, with its reference unchanged, until the host
+  writes FE_REALIGN. The realignment that follows uses the nominal phase, and
+  its arrival becomes the reference.
+
+An alignment from the nominal phase is not checked. q is measured in steps of
+2 positions (a sixth of a sample), so the measured move is within 2 positions
+of the true one. A skew that moves by less than 10.7 ns (4 positions) is
+therefore labelled correctly with no flag, one that moves by up to 13.3 ns is
+labelled correctly or flagged, and a larger move can be taken for a move the
+other way and come back one sample off with no flag. A step of a multiple of
+5.33 ns that keeps the bit-clock polarity moves the measured u by exactly 2
+positions per 5.33 ns, so a step of exactly 16 ns is flagged unless the
+marker falls on a sampling edge.
 
 After alignment every marker is checked: its word's label must equal
-B - ADC_LATENCY - 1 - k with q as measured at that marker, a marker must come
-within 66 words of the last one, and every word of the frame line must match
-its pattern. A mismatch, from a gap in the bit clock too short for the activity monitor or from a slipped word,
-is handled as a clock loss.
+B - ADC_LATENCY - 1 - k with k chosen by the rule above against the previous
+accepted marker, a marker must come within 66 words of the last one, and
+every word of the frame line must match its pattern. The running count is
+exact while the domain stays aligned, so a skew that drifts across a word
+edge moves k and passes. A mismatch, from a gap in the bit clock too short
+for the activity monitor or from a slipped word, is handled as a clock loss.
 
 Front-end loss and realignment
 ------------------------------
@@ -233,6 +290,18 @@ Sample i is written to bank i mod 2 at address i >> 1, sign-extended to 18
 bits. The write port is in the capture domain and the read port in the core.
 The core reads a capture only after every unmasked front end has reported the
 capture done.
+
+A slip shows only at the next marker check, up to 64 samples after it
+happens. A front end therefore reports its capture done only when the first
+marker check after its last sample is written has passed. That check covers
+every word up to the marker's own, so the report comes up to one marker
+interval (64 samples, 2.05 us) after the last sample. If that check, or a
+frame-line check before it, fails, the front end is handled as a clock loss
+before capture_done: its eight channels are masked for the pass, its bit of
+STICKY.FE_CHECK_ERROR is set, and its bit is set in the LOST field of the
+frame header. LOST is used rather than FLAGGED because it names the front end
+whose channels are missing from the data, while FLAGGED marks an event of the
+whole frame (a ref reset) after which every channel is still used.
 
 Delay generator
 ---------------
@@ -790,9 +859,10 @@ Frame timing
 Step                                        Time
 =========================================== =======================
 Capture, 2,048 samples at 31.25 MHz         65.5 us
+Marker check after the last sample          2.0 us at most
 Beamforming pass, 32,768 pixels at 50 MHz   655.4 us
-One angle                                   720.9 us
-Eight angles                                5.77 ms, 173 frames/s
+One angle                                   723.0 us at most
+Eight angles                                5.78 ms, 173 frames/s
 =========================================== =======================
 
 A full frame is 32,768 IQ words of 4 bytes, or 131,072 bytes plus 64 headers
@@ -835,10 +905,16 @@ Response latency                one full-rate packet, 2,060 bytes, plus    69 us
 =============================== ========================================== ==========================
 
 The requirements give about 5.8 ms per eight-angle frame and roughly 170
-frames/s. Our arithmetic gives 8 x (65.5 + 655.4) us = 5.77 ms and 173.4
-frames/s, and 131,072 bytes per frame at that rate is 22.7 MB/s of IQ, or
-22.8 MB/s with the 64 line headers. These figures agree with the
+frames/s. Our arithmetic gives 8 x (65.5 + 2.0 + 655.4) us = 5.78 ms and
+172.9 frames/s, and 131,072 bytes per frame at that rate is 22.7 MB/s of IQ,
+or 22.8 MB/s with the 64 line headers. These figures agree with the
 requirements' rounded ones, so no figure had to be chosen over another.
+
+The marker check after the last sample costs up to one marker interval per
+angle (64 samples, 2.05 us), or 16.4 us per eight-angle frame, and about half
+that on average. The full-size top-level run measured 5.808 ms a frame
+(172.1 frames/s) without it, so with it a frame takes at most 5.824 ms, or
+171.7 frames/s, above the 170 frames/s required.
 
 Subsystem structure
 -------------------
@@ -922,16 +998,18 @@ Signal                                 From, to                 Meaning
 capture_request                        sequencer, capture       pulse: trigger and capture one acquisition
 capture_set[3:0]                       sequencer, capture       front ends that take part, held
 capture_done                           capture, sequencer       pulse: every front end of capture_set that is
-                                                                still unmasked has written CAPTURE_LENGTH
+                                                                still unmasked has written CAPTURE_LENGTH and
+                                                                passed the marker check after it
 capture_aborted                        capture, sequencer       pulse: a ref reset cancelled the acquisition,
                                                                 which the sequencer repeats
-fe_usable[3:0]                         monitor, sequencer       clock present, aligned, offset unchanged
-fe_lost[3:0]                           monitor, sequencer       level: clock absent or check failed, masked at once
+fe_usable[3:0]                         monitor, sequencer       clock present, aligned, arrival not ambiguous
+fe_lost[3:0]                           monitor, sequencer       level: clock absent, check failed or arrival
+                                                                ambiguous, masked at once
 fe_aligned[3:0], fe_clock_present[3:0] monitor, registers       STATUS fields
 event_clock_lost[3:0],                 monitor, registers       pulses into STICKY
 event_offset_changed[3:0],
 event_check_error[3:0], event_ref_reset
-fe_offset[4 x 16]                      monitor, registers       FE_OFFSET
+fe_offset[4 x 16]                      monitor, registers       FE_OFFSET, the offset in use
 fe_realign[3:0]                        registers, monitor       pulse from CONTROL.FE_REALIGN
 fe_hold_reset[3:0]                     monitor, reset control   hold the capture domain in reset
 start_offset[15:0], capture_length     registers, capture       shadowed by the sequencer, held during capture
