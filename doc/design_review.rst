@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading added
 findings 9 to 12, and the first placement of the pin plan added finding 13,
-which changed the bank plan. Each finding holds for the plan as first written.
+which changed the bank plan. Each finding holds for the plan as first written,
+except findings 14 and 15, which hold for the first complete build, where
+they were listed as known issues.
 The table gives the fix that the specification now carries and the test or
 run that covers it, with its result.
 
@@ -154,3 +156,38 @@ Findings
        move to banks 7 and 2.
      - Pin check against the Trellis database and a full place and route
        with the real I/O (pin plan run, passes).
+   * - 14
+     - With the default nominal phase the offset is always ADC_LATENCY + 1,
+       so the offset check never fires. A front end whose skew moves past an
+       edge of the nominal window while its clock is down (below 4.7 ns at
+       P = 3) realigns one sample off, unmasked and unflagged.
+     - critical
+     - The word shift is chosen nearest the arrival u = q - 12k of the last
+       accepted marker, held in the core from power-on and followed at every
+       marker. A move of half a word or more is flagged
+       (STICKY.FE_OFFSET_CHANGED) and the front end stays lost until
+       FE_REALIGN. The nominal phase is used only after power-on and
+       FE_REALIGN.
+     - Capture unit test: steps across the window edges of P = 3 and P = 5
+       with the clock down, then a ref reset, a drift across an edge then a
+       ref reset, a step then a full reset, each with sample zero at address
+       0 and no flag; a 16 ns step flagged and masked until FE_REALIGN
+       (pass; 16 of these checks fail on the previous RTL). The top-level
+       tests are listed separately. The existing phase_sweep moves the skew
+       by up to 20 ns with the clock down and now fails (README, known
+       issues).
+   * - 15
+     - A gap in a bit clock is caught at the next marker, up to 2 us later,
+       so a capture that ends inside that window keeps the slipped data and
+       is beamformed unflagged.
+     - major
+     - A front end reports its capture done only after the marker check
+       that follows its last sample has passed. A failed check drops it from
+       the pass as a clock loss (LOST in the header). Up to 2.05 us per
+       angle, 16.4 us per frame.
+     - Capture unit test: 96 ns gap 1 us before the end of 2,048 samples and
+       0.5 us before the end of 64, each with no marker between gap and end:
+       front end 0 left out before capture_done with a check error, front
+       end 1 exact; capture_done within 1.7 us of the last sample (pass; the
+       gap checks fail on the previous RTL). The top-level tests are listed
+       separately.

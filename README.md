@@ -113,14 +113,26 @@ Each item says what is missing or weak and why.
   side share one LVDS bank (6 and 3) and their control pins moved to banks 7
   and 2 (review finding 13).
 - **Nominal phase window**: with NOMINAL_PHASE at its default of 3, a
-  transport skew below 4.7 ns labels samples one early. NOMINAL_PHASE must be
-  set for the board.
-- **Weak offset check**: with the default nominal phase the sample offset is
-  always ADC_LATENCY + 1, so a skew that moves past the window edge while a
-  front end is down realigns one sample off without a flag. Comparing the
-  arrival position across realignments would catch it; not built.
-- **A slip from a bit-clock gap is flagged at the next marker**, up to 2 us
-  later, so a capture that ends inside that window keeps the slipped data.
+  transport skew below 4.7 ns at power-on or at FE_REALIGN labels samples one
+  early, and the arrival reference then keeps that label. NOMINAL_PHASE must
+  be set for the board.
+- **Arrival tolerance**: the word shift follows the arrival of the last
+  accepted marker, so a skew that moves by more than 13.3 ns (5 positions)
+  while a clock is down can be taken for a move the other way and come back
+  one sample off with no flag. Only a measured move of exactly half a word is
+  flagged. A position known modulo one word cannot tell the two apart.
+- **Top-level phase_sweep expects the nominal rule.** It steps every skew
+  from the drifting value (6 to 26 ns) straight to 6 ns with the clocks down,
+  and at the end from 26 ns back to the drifting value: moves of up to 20 ns,
+  beyond the arrival tolerance. It now fails (a front end one sample off at
+  step 0, two flagged at the end), and usb_reset and core_reset after it fail
+  only because it leaves those front ends flagged or one sample off (each
+  passes when run alone). The test must move the skew in steps under 10.7 ns
+  or write FE_REALIGN after each step. The CI set is 15 of 18 until then.
+- **Capture done waits for the next marker check**, up to one marker
+  interval (2.05 us) per angle and 16.4 us per frame, about half that on
+  average. The full-size rate is 171.7 frames/s at worst by arithmetic from
+  the last measured 172.1; the full-size set has not been rerun.
 - **ECP5 primitive models are behavioural**, written from the documentation,
   with no timing, metastability or GSR, and none is checked on hardware. Their
   assumptions (sim/ecp5/README.md): IDDRX2F gives Q0 earliest to Q3 latest one
