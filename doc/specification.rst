@@ -295,9 +295,10 @@ A slip shows only at the next marker check, up to 64 samples after it
 happens. A front end therefore reports its capture done only when the first
 marker check after its last sample is written has passed. That check covers
 every word up to the marker's own, so the report comes up to one marker
-interval (64 samples, 2.05 us) after the last sample. If that check, or a
-frame-line check before it, fails, the front end is handled as a clock loss
-before capture_done: its eight channels are masked for the pass, its bit of
+interval (64 samples, 2.05 us), plus a few cycles of synchronizer delay, after
+the last sample has left the front end. If that check, or a frame-line
+check before it, fails, the front end is handled as a clock loss before
+capture_done: its eight channels are masked for the pass, its bit of
 STICKY.FE_CHECK_ERROR is set, and its bit is set in the LOST field of the
 frame header. LOST is used rather than FLAGGED because it names the front end
 whose channels are missing from the data, while FLAGGED marks an event of the
