@@ -129,6 +129,9 @@ Each item says what is missing or weak and why.
   only because it leaves those front ends flagged or one sample off (each
   passes when run alone). The test must move the skew in steps under 10.7 ns
   or write FE_REALIGN after each step. The CI set is 15 of 18 until then.
+- **`make -C flow ooc-frontend_capture` fails at packing**, because nextpnr
+  requires DELAYG on a top-level port. The capture unit's timing is taken with
+  the fabric stand-ins of runs/2026-12-21-ooc-capture instead.
 - **Capture done waits for the next marker check**, up to one marker
   interval (2.05 us) per angle and 16.4 us per frame, about half that on
   average. The full-size rate is 171.7 frames/s at worst by arithmetic from
