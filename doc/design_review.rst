@@ -189,5 +189,6 @@ Findings
        0.5 us before the end of 64, each with no marker between gap and end:
        front end 0 left out before capture_done with a check error, front
        end 1 exact; capture_done within 1.7 us of the last sample (pass; the
-       gap checks fail on the previous RTL). The top-level tests are listed
-       separately.
+       gap checks fail on the previous RTL). Top-level frame_rate at full
+       size: 171.9 frames/s (passes). The top-level tests of the gap are
+       listed separately.

@@ -73,12 +73,14 @@ with unchanged inputs does nothing.
 | Clock crossings bounded in the routed delays | every crossing on a listed structure, within its bound | met on every routed seed, least margin 5.56 ns | runs/2026-12-21-full-pnr | 98a921a |
 | Bitstream | packs | met, seed 1 | runs/2026-12-21-full-pnr | 00cf3c0, 98a921a |
 | Top-level testbench, CI set (short frames, stalls, errors, resets, drifting clocks) | every IQ word equal to the model | met: 18 passed, 0 failed | runs/2026-12-21-top-testbench | 05c9c62 and 2fba3a6 |
+| Top-level CI set after the arrival reference and capture-done check | every IQ word equal to the model | missed: 15 passed, 3 failed (phase_sweep, and usb_reset and core_reset after it, see known issues) | - | 6593644 |
 | Smoke test on the synthesized netlist | passes | met: smoke set 3 of 3 in Verilator and Icarus, and the CI set 18 of 18 in Verilator, no difference from the RTL | runs/2026-12-21-netlist-smoke | 98a921a |
 | Four-state Icarus run after reset | no unknown control output | met: smoke set 3 passed, 0 failed | runs/2026-12-21-top-testbench | c8eeb16 |
 | CI (`make ci` from a clean clone, empty HOME) | passes, about 20 minutes | met: 543,210 passed, 0 failed in 4.5 minutes | .ci/run | 2fba3a6 |
 | Planted faults | every fault caught | met: 4 of 4 (one in the pin constraints) | tests/mutation/faults.tsv | 4bc878d |
 | Line coverage of the RTL by the CI set | 90 % | met: 96.7 % (1,792 of 1,853 lines) | runs/2026-12-21-coverage | 05c9c62 |
 | Top-level testbench, full-size frames (64 x 512, 8 angles, 2,048 samples) | every IQ word equal to the model, at least 170 frames/s | met: 8 passed, 0 failed; 172.1 frames/s, 5.808 ms a frame, 32,908 core cycles a pass | runs/2026-12-21-top-testbench | 05c9c62, again 8 of 8 at 98a921a |
+| Top-level frame_rate alone, full size, after the capture-done check | at least 170 frames/s | met: 171.9 frames/s, 5.816 ms a frame, 32,960 core cycles a pass | - | 6593644 |
 
 ## Known issues
 
@@ -134,8 +136,8 @@ Each item says what is missing or weak and why.
   the fabric stand-ins of runs/2026-12-21-ooc-capture instead.
 - **Capture done waits for the next marker check**, up to one marker
   interval (2.05 us) per angle and 16.4 us per frame, about half that on
-  average. The full-size rate is 171.7 frames/s at worst by arithmetic from
-  the last measured 172.1; the full-size set has not been rerun.
+  average. frame_rate alone at full size now gives 171.9 frames/s (5.816 ms a
+  frame, from 5.808 ms); the rest of the full-size set has not been rerun.
 - **ECP5 primitive models are behavioural**, written from the documentation,
   with no timing, metastability or GSR, and none is checked on hardware. Their
   assumptions (sim/ecp5/README.md): IDDRX2F gives Q0 earliest to Q3 latest one
