@@ -133,7 +133,10 @@ Each item says what is missing or weak and why.
   or write FE_REALIGN after each step. The CI set is 15 of 18 until then.
 - **`make -C flow ooc-frontend_capture` fails at packing**, because nextpnr
   requires DELAYG on a top-level port. The capture unit's timing is taken with
-  the fabric stand-ins of runs/2026-12-21-ooc-capture instead.
+  the fabric stand-ins of runs/2026-12-21-ooc-capture instead (seeds 1 to 4
+  at 6593644: 155.8, 156.1, 165.9 and 164.3 MHz against 125). That run's
+  in-context harness still connects the old nominal_phase port, so only its
+  out-of-context part runs.
 - **Capture done waits for the next marker check**, up to one marker
   interval (2.05 us) per angle and 16.4 us per frame, about half that on
   average. frame_rate alone at full size now gives 171.9 frames/s (5.816 ms a
