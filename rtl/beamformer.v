@@ -44,7 +44,7 @@ module beamformer (
   wire [3:0] capture_reset_request;
   wire [3:0] capture_reset;
   wire [3:0] capture_clock;
-  wire       core_power_on_reset;
+  wire       core_configuration_reset;
   wire       osc_power_on_reset;
   wire       reset_request_ref;
   wire       reset_request_core;
@@ -53,25 +53,25 @@ module beamformer (
   wire [3:0] fe_hold_reset;
 
   reset_controller resets (
-    .osc_clock             (osc_clock),
-    .power_on_reset        (power_on_reset),
-    .reset_n               (board_reset_n),
-    .pll_lock              (pll_lock),
-    .ref_clock             (ref_clock),
-    .core_clock            (core_clock),
-    .usb_clock             (usb_clock),
-    .capture_clock         (capture_clock),
-    .reset_request_ref     (reset_request_ref),
-    .reset_request_core    (reset_request_core),
-    .reset_request_usb     (reset_request_usb),
-    .reset_request_capture (reset_request_capture),
-    .fe_hold_reset         (fe_hold_reset),
-    .ref_reset             (ref_reset),
-    .core_reset            (core_reset),
-    .usb_reset             (usb_reset),
-    .capture_reset         (capture_reset_request),
-    .core_power_on_reset   (core_power_on_reset),
-    .osc_power_on_reset    (osc_power_on_reset)
+    .osc_clock                (osc_clock),
+    .power_on_reset           (power_on_reset),
+    .reset_n                  (board_reset_n),
+    .pll_lock                 (pll_lock),
+    .ref_clock                (ref_clock),
+    .core_clock               (core_clock),
+    .usb_clock                (usb_clock),
+    .capture_clock            (capture_clock),
+    .reset_request_ref        (reset_request_ref),
+    .reset_request_core       (reset_request_core),
+    .reset_request_usb        (reset_request_usb),
+    .reset_request_capture    (reset_request_capture),
+    .fe_hold_reset            (fe_hold_reset),
+    .ref_reset                (ref_reset),
+    .core_reset               (core_reset),
+    .usb_reset                (usb_reset),
+    .capture_reset            (capture_reset_request),
+    .core_configuration_reset (core_configuration_reset),
+    .osc_power_on_reset       (osc_power_on_reset)
   );
 
   // SAMPLE-TIME BASE
@@ -188,7 +188,8 @@ module beamformer (
   wire        capture_done;
   wire        capture_aborted;
   wire [7:0]  adc_latency;
-  wire [11:0] nominal_phase;
+  wire [11:0] register_nominal_phase;
+  wire [3:0]  nominal_phase_write;
   wire [3:0]  fe_realign;
   wire [3:0]  fe_usable;
   wire [3:0]  fe_lost;
@@ -203,7 +204,7 @@ module beamformer (
   frontend_monitor #(.FRONT_ENDS(4)) monitor (
     .core_clock           (core_clock),
     .core_reset           (core_reset),
-    .por_reset            (core_power_on_reset),
+    .configuration_reset  (core_configuration_reset),
     .clock_activity       (clock_activity),
     .capture_ready        (capture_ready),
     .aligned              (aligned),
@@ -228,7 +229,8 @@ module beamformer (
     .capture_done         (capture_done),
     .capture_aborted      (capture_aborted),
     .adc_latency          (adc_latency),
-    .nominal_phase        (nominal_phase),
+    .nominal_phase        (register_nominal_phase),
+    .nominal_phase_write  (nominal_phase_write),
     .fe_realign           (fe_realign),
     .fe_usable            (fe_usable),
     .fe_lost              (fe_lost),
@@ -273,7 +275,6 @@ module beamformer (
   wire [7:0]  register_adc_latency;
   wire [3:0]  register_fe_mask;
   wire [63:0] register_angle_weights;
-  wire [11:0] register_nominal_phase;
 
   wire         transmit_write;
   wire [11:0]  transmit_address;
@@ -295,7 +296,7 @@ module beamformer (
   registers register_file (
     .clock                   (core_clock),
     .reset                   (core_reset),
-    .power_on_reset          (core_power_on_reset),
+    .configuration_reset     (core_configuration_reset),
     .reg_request             (reg_request),
     .reg_write               (reg_write),
     .reg_address             (reg_address),
@@ -340,6 +341,7 @@ module beamformer (
     .register_fe_mask        (register_fe_mask),
     .register_angle_weights  (register_angle_weights),
     .register_nominal_phase  (register_nominal_phase),
+    .nominal_phase_write     (nominal_phase_write),
     .transmit_write          (transmit_write),
     .transmit_address        (transmit_address),
     .transmit_data           (transmit_data),
@@ -404,7 +406,6 @@ module beamformer (
     .register_adc_latency    (register_adc_latency),
     .register_fe_mask        (register_fe_mask),
     .register_angle_weights  (register_angle_weights),
-    .register_nominal_phase  (register_nominal_phase),
     .fe_usable               (fe_usable),
     .fe_lost                 (fe_lost),
     .event_ref_reset         (event_ref_reset),
@@ -416,7 +417,6 @@ module beamformer (
     .capture_length          (capture_length),
     .trigger_lead            (trigger_lead),
     .adc_latency             (adc_latency),
-    .nominal_phase           (nominal_phase),
     .pass_start              (pass_start),
     .issue_valid             (issue_valid),
     .issue_line              (issue_line),

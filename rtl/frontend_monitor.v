@@ -4,7 +4,7 @@ module frontend_monitor #(
 ) (
   input  wire                     core_clock,
   input  wire                     core_reset,
-  input  wire                     por_reset,
+  input  wire                     configuration_reset,
 
   // front-end status
   input  wire [FRONT_ENDS-1:0]    clock_activity,
@@ -38,6 +38,7 @@ module frontend_monitor #(
   output reg                      capture_aborted,
   input  wire [7:0]               adc_latency,
   input  wire [FRONT_ENDS*3-1:0]  nominal_phase,
+  input  wire [FRONT_ENDS-1:0]    nominal_phase_write,
   input  wire [FRONT_ENDS-1:0]    fe_realign,
   output wire [FRONT_ENDS-1:0]    fe_usable,
   output wire [FRONT_ENDS-1:0]    fe_lost,
@@ -139,7 +140,9 @@ module frontend_monitor #(
       reg [7:0]  latency;
       reg [3:0]  position;
       reg [7:0]  shift;
+      reg [2:0]  phase;
       reg        nominal;
+      reg        realigning;
       reg        lost;
       reg        in_state_aligned;
       reg        mismatch;
@@ -155,6 +158,8 @@ module frontend_monitor #(
       reg [7:0]  reference_shift;
       reg        reference_valid;
 
+      wire        use_nominal = !reference_valid || (adopt_offset && mismatch);
+
       // Arrival u = q - 12 k in bit positions, continuous across word edges,
       // compared with the reference arrival.
       wire [7:0]  offset_shift  = offset[7:0] - latency - 8'd1;
@@ -162,7 +167,16 @@ module frontend_monitor #(
       wire [11:0] arrival_move  = {8'd0, offset_position} - {8'd0, reference_position}
                                 - {{2{shift_change[7]}}, shift_change, 2'b00}
                                 - {{1{shift_change[7]}}, shift_change, 3'b000};
-      wire        arrival_ambiguous = $signed(arrival_move) >= 12'sd6 || $signed(arrival_move) <= -12'sd6;
+      wire        arrival_far   = $signed(arrival_move) >= 12'sd6 || $signed(arrival_move) <= -12'sd6;
+      wire        arrival_near  = $signed(arrival_move) < 12'sd4 && $signed(arrival_move) > -12'sd4;
+
+      // Word shift that the nominal rule gives for the same arrival position
+      wire [4:0]  phase_double  = {1'b0, phase, 1'b0};
+      wire [7:0]  nominal_shift = ({1'b0, offset_position} >= phase_double + 5'd6) ? 8'd1
+                                : ({1'b0, offset_position} + 5'd6 < phase_double) ? 8'hFF : 8'd0;
+
+      // A move of 4 or 5 positions is taken only where the nominal rule agrees.
+      wire        arrival_ambiguous = arrival_far || (!arrival_near && offset_shift != nominal_shift);
 
       always @(posedge core_clock or posedge core_reset)
         if (core_reset) begin
@@ -177,7 +191,9 @@ module frontend_monitor #(
           latency          <= 8'd0;
           position         <= 4'd0;
           shift            <= 8'd0;
+          phase            <= 3'd0;
           nominal          <= 1'b0;
+          realigning       <= 1'b0;
           lost             <= 1'b1;
           in_state_aligned <= 1'b0;
           mismatch         <= 1'b0;
@@ -252,20 +268,23 @@ module frontend_monitor #(
                 end
 
               // The parameters are latched while align_enable is low and
-              // held from the cycle before it rises. With no reference, or
-              // after FE_REALIGN, the reference is the nominal phase.
+              // held from the cycle before it rises. With no valid reference,
+              // or at FE_REALIGN of a flagged front end, the reference is the
+              // nominal phase.
               STATE_RELEASE:
                 if (capture_ready[front_end] && !enable) begin
-                  state      <= STATE_ALIGN;
-                  enable     <= 1'b1;
-                  align_time <= 12'd0;
+                  state        <= STATE_ALIGN;
+                  enable       <= 1'b1;
+                  align_time   <= 12'd0;
+                  adopt_offset <= fe_realign[front_end];
                 end else begin
-                  enable   <= 1'b0;
-                  latency  <= adc_latency;
-                  nominal  <= adopt_offset || !reference_valid;
-                  position <= (adopt_offset || !reference_valid) ? {nominal_phase[3*front_end +: 3], 1'b0}
-                                                                  : reference_position;
-                  shift    <= (adopt_offset || !reference_valid) ? 8'd0 : reference_shift;
+                  enable     <= 1'b0;
+                  latency    <= adc_latency;
+                  phase      <= nominal_phase[3*front_end +: 3];
+                  realigning <= adopt_offset;
+                  nominal    <= use_nominal;
+                  position   <= use_nominal ? {nominal_phase[3*front_end +: 3], 1'b0} : reference_position;
+                  shift      <= use_nominal ? 8'd0 : reference_shift;
                 end
 
               STATE_ALIGN:
@@ -310,17 +329,16 @@ module frontend_monitor #(
             endcase
 
           // OFFSET CHECK
-          // An alignment from the nominal phase becomes the reference. Any
-          // other must arrive within half a word of the reference, or the
-          // word shift is ambiguous and the front end stays lost until
-          // FE_REALIGN.
+          // An alignment from the nominal phase becomes the reference, and
+          // clears a flag only when FE_REALIGN asked for it. Any other is
+          // checked against the reference, and an ambiguous word shift keeps
+          // the front end lost until FE_REALIGN.
           if (offset_taken) begin
             nominal <= 1'b0;
             if (nominal) begin
-              adopt_offset <= fe_realign[front_end];
-              mismatch     <= 1'b0;
-              lost         <= 1'b0;
-              tracking     <= 1'b1;
+              mismatch <= mismatch && !realigning;
+              lost     <= mismatch && !realigning;
+              tracking <= !mismatch || realigning;
             end else if (arrival_ambiguous) begin
               mismatch      <= 1'b1;
               lost          <= 1'b1;
@@ -332,17 +350,25 @@ module frontend_monitor #(
           end
         end
 
-      // The reference is kept from power-on, so a slip across a core reset
-      // is still caught. It follows the accepted markers while aligned.
-      always @(posedge core_clock or posedge por_reset)
-        if (por_reset) begin
+      // REFERENCE
+      // Kept from configuration, so a slip across a core reset or the board
+      // pin is still caught. It follows the accepted markers while aligned.
+      // A write of NOMINAL_PHASE makes the next alignment from the core use
+      // the nominal rule, and one that raced the latched phase is not valid.
+      always @(posedge core_clock or posedge configuration_reset)
+        if (configuration_reset) begin
           reference_position <= 4'd0;
           reference_shift    <= 8'd0;
           reference_valid    <= 1'b0;
-        end else if (tracking || (offset_taken && nominal)) begin
-          reference_position <= offset_position;
-          reference_shift    <= offset_shift;
-          reference_valid    <= 1'b1;
+        end else begin
+          if (tracking || (offset_taken && nominal)) begin
+            reference_position <= offset_position;
+            reference_shift    <= offset_shift;
+          end
+          if (nominal_phase_write[front_end])
+            reference_valid <= 1'b0;
+          else if (offset_taken && nominal && phase == nominal_phase[3*front_end +: 3])
+            reference_valid <= 1'b1;
         end
 
       assign clock_stop[front_end]           = stop;

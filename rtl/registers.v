@@ -2,7 +2,7 @@
 module registers (
   input  wire         clock,
   input  wire         reset,
-  input  wire         power_on_reset,
+  input  wire         configuration_reset,
 
   // REGISTER BUS
   input  wire         reg_request,
@@ -55,6 +55,7 @@ module registers (
   output reg  [3:0]   register_fe_mask,
   output reg  [63:0]  register_angle_weights,
   output reg  [11:0]  register_nominal_phase,
+  output reg  [3:0]   nominal_phase_write,
 
   // TABLE WRITE PORTS
   output reg          transmit_write,
@@ -381,6 +382,7 @@ module registers (
       run                     <= 1'b0;
       single                  <= 1'b0;
       fe_realign              <= 4'd0;
+      nominal_phase_write     <= 4'd0;
       trigger_enable          <= 1'b0;
       reset_request           <= 7'd0;
       reset_request_hold      <= 3'd0;
@@ -401,8 +403,9 @@ module registers (
       register_angle_weights  <= {8{8'd255}};
       history_select          <= 16'd0;
     end else begin
-      single     <= 1'b0;
-      fe_realign <= 4'd0;
+      single              <= 1'b0;
+      fe_realign          <= 4'd0;
+      nominal_phase_write <= 4'd0;
 
       // The request is held for eight cycles to be seen by the slower osc clock.
       if (reset_request_hold != 3'd0)
@@ -441,17 +444,19 @@ module registers (
             for (weight_entry = 0; weight_entry < 8; weight_entry = weight_entry + 1)
               if (field_index == weight_entry[2:0])
                 register_angle_weights[weight_entry*8 +: 8] <= request_data[7:0];
+          8'b0010_10??: nominal_phase_write[unit_index] <= 1'b1;
           8'h30: history_select          <= request_data[15:0];
           default: ;
         endcase
     end
 
   // NOMINAL PHASES
-  // These survive a core reset and return to their defaults only from power-on.
+  // These survive a core reset and the board pin, and return to their defaults only
+  // from the configuration reset.
   integer phase_entry;
 
-  always @(posedge clock or posedge power_on_reset)
-    if (power_on_reset)
+  always @(posedge clock or posedge configuration_reset)
+    if (configuration_reset)
       register_nominal_phase <= {4{3'd3}};
     else if (write_low_page && request_address[7:2] == 6'b0010_10)
       for (phase_entry = 0; phase_entry < 4; phase_entry = phase_entry + 1)

@@ -23,7 +23,7 @@ module reset_controller (
   output wire       core_reset,
   output wire       usb_reset,
   output wire [3:0] capture_reset,
-  output wire       core_power_on_reset,
+  output wire       core_configuration_reset,
   output wire       osc_power_on_reset
 );
 
@@ -55,7 +55,8 @@ module reset_controller (
   );
 
   // POWER-ON AND PIN
-  // The pin also clears the logic kept from power-on, so it acts as a full board reset.
+  // The pin resets every domain and the clock dividers as power-on does. The nominal
+  // phases and arrival references take the configuration reset alone, below.
   reg [4:0] power_on_count;
   reg       power_on_level;
 
@@ -181,10 +182,11 @@ module reset_controller (
   // own output clocks the capture domain and could never release a synchronizer there.
   assign osc_power_on_reset = power_on_source;
 
-  lib_reset_synchronizer core_power_on_release (
+  // CONFIGURATION RESET
+  lib_reset_synchronizer core_configuration_release (
     .clock     (core_clock),
-    .reset_in  (power_on_source),
-    .reset_out (core_power_on_reset)
+    .reset_in  (osc_reset),
+    .reset_out (core_configuration_reset)
   );
 
   genvar unit;

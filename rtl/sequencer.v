@@ -25,7 +25,6 @@ module sequencer (
   input  wire [7:0]   register_adc_latency,
   input  wire [3:0]   register_fe_mask,
   input  wire [63:0]  register_angle_weights,
-  input  wire [11:0]  register_nominal_phase,
 
   // FRONT ENDS
   input  wire [3:0]   fe_usable,
@@ -41,7 +40,6 @@ module sequencer (
   output reg  [11:0]  capture_length,
   output reg  [15:0]  trigger_lead,
   output reg  [7:0]   adc_latency,
-  output reg  [11:0]  nominal_phase,
 
   // PIXEL BUS
   output reg          pass_start,
@@ -143,7 +141,6 @@ module sequencer (
       capture_length   <= 12'd2048;
       trigger_lead     <= 16'd64;
       adc_latency      <= 8'd8;
-      nominal_phase    <= {4{3'd3}};
       depth_start      <= 15'd0;
       depth_step       <= 15'd32;
       line_start       <= -16'sd1544;
@@ -161,7 +158,6 @@ module sequencer (
       capture_length   <= register_capture_length;
       trigger_lead     <= register_trigger_lead;
       adc_latency      <= register_adc_latency;
-      nominal_phase    <= register_nominal_phase;
       depth_start      <= register_depth_start;
       depth_step       <= register_depth_step;
       line_start       <= register_line_start;
