@@ -45,7 +45,7 @@ module tb_control;
   // DESIGN
   wire        ref_reset, core_reset, usb_reset;
   wire [3:0]  capture_reset;
-  wire        core_power_on_reset;
+  wire        core_configuration_reset;
   wire        osc_power_on_reset;
   wire        reset_request_ref, reset_request_core, reset_request_usb;
   wire [3:0]  reset_request_capture;
@@ -77,6 +77,7 @@ module tb_control;
   wire [3:0]  register_fe_mask;
   wire [63:0] register_angle_weights;
   wire [11:0] register_nominal_phase;
+  wire [3:0]  nominal_phase_write;
 
   wire        transmit_write;
   wire [11:0] transmit_address;
@@ -103,7 +104,6 @@ module tb_control;
   wire [11:0] capture_length;
   wire [15:0] trigger_lead;
   wire [7:0]  adc_latency;
-  wire [11:0] nominal_phase;
 
   wire        pass_start, issue_valid, issue_first, issue_last;
   wire [5:0]  issue_line;
@@ -124,31 +124,31 @@ module tb_control;
   wire        frame_info_flagged;
 
   reset_controller reset_controller (
-    .osc_clock              (osc_clock),
-    .power_on_reset         (power_on_reset),
-    .reset_n                (reset_n),
-    .pll_lock               (pll_lock),
-    .ref_clock              (ref_clock),
-    .core_clock             (core_clock),
-    .usb_clock              (usb_clock),
-    .capture_clock          (capture_clock),
-    .reset_request_ref      (reset_request_ref),
-    .reset_request_core     (reset_request_core),
-    .reset_request_usb      (reset_request_usb),
-    .reset_request_capture  (reset_request_capture),
-    .fe_hold_reset          (fe_hold_reset),
-    .ref_reset              (ref_reset),
-    .core_reset             (core_reset),
-    .usb_reset              (usb_reset),
-    .capture_reset          (capture_reset),
-    .core_power_on_reset    (core_power_on_reset),
-    .osc_power_on_reset     (osc_power_on_reset)
+    .osc_clock                (osc_clock),
+    .power_on_reset           (power_on_reset),
+    .reset_n                  (reset_n),
+    .pll_lock                 (pll_lock),
+    .ref_clock                (ref_clock),
+    .core_clock               (core_clock),
+    .usb_clock                (usb_clock),
+    .capture_clock            (capture_clock),
+    .reset_request_ref        (reset_request_ref),
+    .reset_request_core       (reset_request_core),
+    .reset_request_usb        (reset_request_usb),
+    .reset_request_capture    (reset_request_capture),
+    .fe_hold_reset            (fe_hold_reset),
+    .ref_reset                (ref_reset),
+    .core_reset               (core_reset),
+    .usb_reset                (usb_reset),
+    .capture_reset            (capture_reset),
+    .core_configuration_reset (core_configuration_reset),
+    .osc_power_on_reset       (osc_power_on_reset)
   );
 
   registers registers (
     .clock                   (core_clock),
     .reset                   (core_reset),
-    .power_on_reset          (core_power_on_reset),
+    .configuration_reset     (core_configuration_reset),
     .reg_request             (reg_request),
     .reg_write               (reg_write),
     .reg_address             (reg_address),
@@ -193,6 +193,7 @@ module tb_control;
     .register_fe_mask        (register_fe_mask),
     .register_angle_weights  (register_angle_weights),
     .register_nominal_phase  (register_nominal_phase),
+    .nominal_phase_write     (nominal_phase_write),
     .transmit_write          (transmit_write),
     .transmit_address        (transmit_address),
     .transmit_data           (transmit_data),
@@ -233,7 +234,6 @@ module tb_control;
     .register_adc_latency    (register_adc_latency),
     .register_fe_mask        (register_fe_mask),
     .register_angle_weights  (register_angle_weights),
-    .register_nominal_phase  (register_nominal_phase),
     .fe_usable               (fe_usable),
     .fe_lost                 (fe_lost),
     .event_ref_reset         (event_ref_reset),
@@ -245,7 +245,6 @@ module tb_control;
     .capture_length          (capture_length),
     .trigger_lead            (trigger_lead),
     .adc_latency             (adc_latency),
-    .nominal_phase           (nominal_phase),
     .pass_start              (pass_start),
     .issue_valid             (issue_valid),
     .issue_line              (issue_line),
@@ -569,6 +568,8 @@ module tb_control;
   reg [17:0] last_mixer_data;
   integer realign_pulses = 0;
   reg [3:0]  last_realign;
+  integer phase_write_pulses = 0;
+  reg [3:0]  last_phase_write;
 
   always @(posedge core_clock) begin
     if (transmit_write) begin
@@ -590,11 +591,15 @@ module tb_control;
       realign_pulses = realign_pulses + 1;
       last_realign   = fe_realign;
     end
+    if (nominal_phase_write != 4'd0) begin
+      phase_write_pulses = phase_write_pulses + 1;
+      last_phase_write   = nominal_phase_write;
+    end
   end
 
   // RESET EDGE RECORDER
-  // Indices: 0 ref, 1 core, 2 usb, 3 to 6 cap0-3, 7 core power-on, 8 osc power-on.
-  wire [8:0]  reset_vector = {osc_power_on_reset, core_power_on_reset, capture_reset,
+  // Indices: 0 ref, 1 core, 2 usb, 3 to 6 cap0-3, 7 core configuration, 8 osc power-on.
+  wire [8:0]  reset_vector = {osc_power_on_reset, core_configuration_reset, capture_reset,
                               usb_reset, core_reset, ref_reset};
   reg  [8:0]  reset_previous = 9'd0;
   integer     reset_rises [0:8];
@@ -816,7 +821,7 @@ module tb_control;
       check(depth_start == 15'd0 && depth_step == 15'd32 && line_start == 16'hF9F8 && line_step == 16'd49
             && column_pitch == 15'd98 && capture_length == 12'd2048, "pipeline parameters at defaults");
       check(start_offset == 16'd0 && trigger_lead == 16'd64 && adc_latency == 8'd8
-            && nominal_phase == 12'o3333, "capture parameters at defaults");
+            && register_nominal_phase == 12'o3333, "capture parameters at defaults");
       check(angle_weights == {8{8'd255}} && fir_coefficients == 126'd0, "weights and coefficients at defaults");
       check(!run && !trigger_enable && fe_realign == 4'd0, "control outputs at defaults");
     end
@@ -847,9 +852,11 @@ module tb_control;
       core_cycles(2);
       check(angle_weights[47:40] == 8'hA7 && angle_weights[39:32] == 8'd255,
             "idle shadow passes ANGLE_WEIGHT 5 to the backend");
+      phase_write_pulses = 0;
       write_expect(16'h002A, 32'd4, OK, "NOMINAL_PHASE 2 write");
       core_cycles(2);
-      check(nominal_phase == 12'o3433, "nominal_phase follows the register while idle");
+      check(register_nominal_phase == 12'o3433 && phase_write_pulses == 1 && last_phase_write == 4'b0100,
+            "NOMINAL_PHASE 2 write: value out, one pulse of nominal_phase_write 2");
 
       // clamping of frame sizes
       write_expect(16'h0010, 32'd0, OK, "LINES 0");
@@ -866,8 +873,10 @@ module tb_control;
       read_expect(16'h0013, 32'd100, OK, "CAPTURE_LENGTH 101 reads 100");
       write_expect(16'h001A, 32'd99, OK, "COLUMN_PITCH 99");
       read_expect(16'h001A, 32'd98, OK, "COLUMN_PITCH 99 reads 98");
+      phase_write_pulses = 0;
       write_expect(16'h0029, 32'd7, OK, "NOMINAL_PHASE 1 write 7");
       read_expect(16'h0029, 32'd5, OK, "NOMINAL_PHASE 7 reads 5");
+      check(phase_write_pulses == 1 && last_phase_write == 4'b0010, "NOMINAL_PHASE 1 write: one pulse of nominal_phase_write 1");
 
       // sticky flags
       @(posedge core_clock);
@@ -1254,22 +1263,37 @@ module tb_control;
       read_expect(16'h0029, 32'd5, OK, "NOMINAL_PHASE kept through the core reset");
       read_expect(16'h0003, 32'd0, OK, "RUN back at its default");
       read_expect(16'h0001, 32'h0001_F0F7, OK, "sequencer idle after the core reset");
-      check(capture_length == 12'd2048 && nominal_phase == 12'o3453, "sequencer outputs back at defaults");
+      check(capture_length == 12'd2048 && register_nominal_phase == 12'o3453,
+            "sequencer outputs back at defaults, nominal phases kept");
       expect_all(64, 512, 8);
     end
   endtask
 
+  // The pin resets every domain and the dividers, but the nominal phases and
+  // arrival references are cleared only by the configuration reset.
   task test_pin_reset;
     begin
       clear_reset_record;
       reset_n = 1'b0;
       #(300);
-      check(ref_reset && core_reset && usb_reset && capture_reset == 4'hF && core_power_on_reset
-            && osc_power_on_reset, "board pin asserts every reset");
+      check(ref_reset && core_reset && usb_reset && capture_reset == 4'hF && osc_power_on_reset,
+            "board pin asserts every domain reset and the divider power-on reset");
       reset_n = 1'b1;
       wait (!core_reset);
       core_cycles(2);
-      read_expect(16'h0029, 32'd3, OK, "board pin returns NOMINAL_PHASE to its default");
+      check(reset_rises[7] == 0 && !core_configuration_reset, "board pin leaves the configuration reset alone");
+      read_expect(16'h0029, 32'd5, OK, "board pin keeps NOMINAL_PHASE");
+
+      clear_reset_record;
+      power_on_reset = 1'b1;
+      #(300);
+      check(ref_reset && core_reset && usb_reset && capture_reset == 4'hF && osc_power_on_reset
+            && core_configuration_reset, "configuration reset asserts every reset");
+      power_on_reset = 1'b0;
+      wait (!core_reset);
+      core_cycles(2);
+      check(reset_rises[7] == 1 && !core_configuration_reset, "configuration reset released");
+      read_expect(16'h0029, 32'd3, OK, "configuration reset returns NOMINAL_PHASE to its default");
     end
   endtask
 
@@ -1280,7 +1304,7 @@ module tb_control;
     #400 pll_lock = 1'b1;
     wait (!core_reset);
     core_cycles(10);
-    check(!ref_reset && !usb_reset && capture_reset == 4'd0 && !core_power_on_reset && !osc_power_on_reset,
+    check(!ref_reset && !usb_reset && capture_reset == 4'd0 && !core_configuration_reset && !osc_power_on_reset,
           "every domain leaves reset after power-on");
     core_cycles(4);
 
