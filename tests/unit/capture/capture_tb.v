@@ -31,17 +31,19 @@ module capture_tb;
 
   // RESETS
   reg       por = 1'b1;
+  reg       pin = 1'b0;             // board reset pin: every domain and the dividers, not the configuration
   reg       ref_domain_reset = 1'b0;
   reg       core_domain_reset = 1'b0;
   reg [3:0] capture_domain_reset = 4'd0;
 
   wire ref_reset;
   wire core_reset;
-  wire core_por_reset;
+  wire core_configuration_reset;
+  wire power_on = por | pin;
 
-  lib_reset_synchronizer ref_reset_sync (.clock(ref_clock), .reset_in(por | ref_domain_reset), .reset_out(ref_reset));
-  lib_reset_synchronizer core_reset_sync (.clock(core_clock), .reset_in(por | core_domain_reset), .reset_out(core_reset));
-  lib_reset_synchronizer core_por_sync (.clock(core_clock), .reset_in(por), .reset_out(core_por_reset));
+  lib_reset_synchronizer ref_reset_sync (.clock(ref_clock), .reset_in(power_on | ref_domain_reset), .reset_out(ref_reset));
+  lib_reset_synchronizer core_reset_sync (.clock(core_clock), .reset_in(power_on | core_domain_reset), .reset_out(core_reset));
+  lib_reset_synchronizer core_configuration_sync (.clock(core_clock), .reset_in(por), .reset_out(core_configuration_reset));
 
   // FRONT ENDS
   wire [3:0]  fe_bit_clock;
@@ -116,6 +118,7 @@ module capture_tb;
   wire        capture_aborted;
   reg  [7:0]  adc_latency = 8'd8;
   reg  [11:0] nominal_phase = {4{3'd3}};
+  reg  [3:0]  nominal_phase_write = 4'd0;
   reg  [3:0]  fe_realign = 4'd0;
   wire [3:0]  fe_usable;
   wire [3:0]  fe_lost;
@@ -130,7 +133,7 @@ module capture_tb;
   frontend_monitor monitor (
     .core_clock           (core_clock),
     .core_reset           (core_reset),
-    .por_reset            (core_por_reset),
+    .configuration_reset  (core_configuration_reset),
     .clock_activity       (clock_activity),
     .capture_ready        (capture_ready),
     .aligned              (aligned),
@@ -156,6 +159,7 @@ module capture_tb;
     .capture_aborted      (capture_aborted),
     .adc_latency          (adc_latency),
     .nominal_phase        (nominal_phase),
+    .nominal_phase_write  (nominal_phase_write),
     .fe_realign           (fe_realign),
     .fe_usable            (fe_usable),
     .fe_lost              (fe_lost),
@@ -185,10 +189,10 @@ module capture_tb;
         .fe_bit_clock          (fe_bit_clock[front_end]),
         .fe_data               (fe_data[8*front_end +: 8]),
         .fe_frame              (fe_frame[front_end]),
-        .por_reset             (por),
+        .por_reset             (power_on),
         .clock_stop            (clock_stop[front_end]),
         .divider_reset         (divider_reset[front_end]),
-        .capture_reset_request (por | fe_hold_reset[front_end] | capture_domain_reset[front_end]),
+        .capture_reset_request (power_on | fe_hold_reset[front_end] | capture_domain_reset[front_end]),
         .capture_clock         (capture_clock[front_end]),
         .capture_reset         (capture_reset[front_end]),
         .ref_reset             (ref_reset),
@@ -536,45 +540,128 @@ module capture_tb;
     end
   endtask
 
-  // Front end 0 aligned from nominal phase P at skew s by FE_REALIGN.
-  task realign_at;
+  // NOMINAL_PHASE write for front end 0
+  task write_phase;
     input [2:0] phase;
-    input real  skew;
     begin
-      nominal_phase[2:0] = phase;
-      source0.skew = skew;
-      pulse_realign(0);
-      wait_core(40);
-      wait_usable(4'b0011, 60);
-      $display("%0t: front end 0 aligned at P %0d, s %5.2f ns: position %0d, offset %0d", $time, phase, skew,
-               arrival_position[3:0], fe_offset[15:0]);
+      @(negedge core_clock);
+      nominal_phase[2:0]     = phase;
+      nominal_phase_write[0] = 1'b1;
+      @(negedge core_clock);
+      nominal_phase_write[0] = 1'b0;
     end
   endtask
 
-  // Clock of front end 0 stopped for 5 us with the skew stepped meanwhile,
-  // optionally with a reset of the ref, core and capture domains.
-  task clock_down_step;
-    input real skew;
-    input      full_reset;
+  task pulse_pin;
     begin
+      @(negedge core_clock);
+      pin = 1'b1;
+      #(1024);
+      pin = 1'b0;
+    end
+  endtask
+
+  // Arrival u = q - 12 k of front end 0 at its last accepted marker
+  function integer arrival_now;
+    input dummy;
+    integer shift;
+    begin
+      shift       = fe_offset[15:0];
+      shift       = shift - adc_latency - 1;
+      arrival_now = arrival_position[3:0];
+      arrival_now = arrival_now - 12 * shift;
+    end
+  endfunction
+
+  task wait_aligned;
+    input integer limit_us;
+    integer cycles;
+    begin
+      cycles = 0;
+      while (!fe_aligned[0] && cycles < limit_us * 50) begin
+        @(posedge core_clock);
+        cycles = cycles + 1;
+      end
+      wait_core(4);
+    end
+  endtask
+
+  // Front end 0 aligned by the bring-up procedure, NOMINAL_PHASE then
+  // FE_REALIGN, at skew s and the given clock polarity. Its clock is stopped
+  // for 2 us meanwhile, so the skew and polarity change without a slip.
+  task realign_at;
+    input [2:0] phase;
+    input real  skew;
+    input       inverted;
+    begin
+      write_phase(phase);
       source0.clock_enabled = 1'b0;
       #(2_000);
-      source0.skew = skew;
-      if (full_reset) begin
-        @(negedge core_clock);
-        ref_domain_reset     = 1'b1;
-        core_domain_reset    = 1'b1;
-        capture_domain_reset = 4'b0011;
-        #(1024);
-        ref_domain_reset     = 1'b0;
-        core_domain_reset    = 1'b0;
-        capture_domain_reset = 4'b0000;
-      end
+      source0.skew           = skew;
+      source0.clock_inverted = inverted;
+      source0.clock_enabled  = 1'b1;
+      pulse_realign(0);
+      wait_core(40);
+      wait_usable(4'b0011, 80);
+      $display("%0t: front end 0 aligned at P %0d, s %5.2f ns, inverted %0d: position %0d, offset %0d, u %0d", $time,
+               phase, skew, inverted, arrival_position[3:0], fe_offset[15:0], arrival_now(0));
+    end
+  endtask
+
+  // Skew of front end 0 drifted at 0.1 ns/us with the clock running, then
+  // held for three marker intervals so that the reference follows.
+  task drift_to;
+    input real skew;
+    begin
+      source0.skew_rate = (skew > source0.skew) ? 0.0001 : -0.0001;
+      while ((source0.skew_rate > 0.0 && source0.skew < skew) || (source0.skew_rate < 0.0 && source0.skew > skew))
+        #(100);
+      source0.skew_rate = 0.0;
+      wait_core(300);
+      $display("%0t: drift ended at s %5.2f ns: position %0d, offset %0d, u %0d", $time, source0.skew,
+               arrival_position[3:0], fe_offset[15:0], arrival_now(0));
+    end
+  endtask
+
+  // Clock of front end 0 stopped for 5 us while its skew steps, restarted
+  // with the given polarity, optionally across a board pin reset. The
+  // measured move u - u0 must be the one planned, so that the case takes
+  // the branch of the offset check it is meant for. An accepted front end
+  // must place sample zero at address 0.
+  integer move_before;
+  integer move_changed;
+
+  task step_case;
+    input real    skew;
+    input         inverted;
+    input         pin_reset;
+    input integer move;
+    input         flagged;
+    input [8*56-1:0] name;
+    begin
+      move_before  = arrival_now(0);
+      move_changed = offset_changed_events[0];
+      source0.clock_enabled = 1'b0;
+      #(2_000);
+      source0.skew           = skew;
+      source0.clock_inverted = inverted;
+      if (pin_reset)
+        pulse_pin;
       #(3_000);
       source0.clock_enabled = 1'b1;
-      wait_usable(4'b0011, 80);
-      $display("%0t: front end 0 back at s %5.2f ns: position %0d, offset %0d, usable %b", $time, skew,
-               arrival_position[3:0], fe_offset[15:0], fe_usable[0]);
+      wait_aligned(80);
+      wait_usable(4'b0011, 20);
+      $display("%0t: %0s: s %5.2f ns, inverted %0d: position %0d, offset %0d, u %0d then %0d, usable %b, flagged %0d",
+               $time, name, skew, inverted, arrival_position[3:0], fe_offset[15:0], move_before, arrival_now(0),
+               fe_usable[0], offset_changed_events[0] - move_changed);
+      check(arrival_now(0) - move_before == move, {name, ": measured move as planned"});
+      if (flagged)
+        check(offset_changed_events[0] == move_changed + 1 && fe_lost[0] && !fe_usable[0],
+              {name, ": STICKY.FE_OFFSET_CHANGED, masked"});
+      else begin
+        check(fe_usable[0] && offset_changed_events[0] == move_changed, {name, ": usable, no flag"});
+        capture_and_check(4'b0011, 16'd0, 12'd64, name);
+      end
     end
   endtask
 
@@ -649,12 +736,14 @@ module capture_tb;
       step_failures = 0;
       boundary_steps = 0;
       for (step = 0; step < SWEEP_STEPS; step = step + 1) begin
-        source0.skew = 0.25 + step * 32.0 / SWEEP_STEPS;
-        arrival = 32.0 + MARKER_DELAY - source0.skew + 32.0 / 12.0;
+        // The phase is written before the skew steps, so that FE_REALIGN
+        // follows the step as closely as before.
+        arrival = 32.0 + MARKER_DELAY - (0.25 + step * 32.0 / SWEEP_STEPS) + 32.0 / 12.0;
         if (tracking)
-          nominal_phase[2:0] = (arrival >= 32.0) ? 3'd5 : $rtoi(arrival / (32.0 / 6.0));
+          write_phase((arrival >= 32.0) ? 3'd5 : $rtoi(arrival / (32.0 / 6.0)));
         else
-          nominal_phase[2:0] = 3'd3;
+          write_phase(3'd3);
+        source0.skew = 0.25 + step * 32.0 / SWEEP_STEPS;
         // last sampling edge of the word before instant B - ADC_LATENCY
         edge_before = source0.skew - 32.0 + 10.5 * 32.0 / 12.0;
         shift = (!tracking && edge_before < MARKER_DELAY) ? 1 : 0;
@@ -759,7 +848,7 @@ module capture_tb;
 
     // Drift at the default nominal phase: 8 ns to 28 ns over 200 us while
     // capturing, with no realignment.
-    nominal_phase[2:0] = 3'd3;
+    write_phase(3'd3);
     source0.skew = 8.0;
     pulse_realign(0);
     wait_core(40);
@@ -868,90 +957,127 @@ module capture_tb;
     capture_and_check(4'b0011, 16'd3, 12'd64, "after core reset");
 
 
-    // ARRIVAL REFERENCE
-    // Front end 0 is aligned from the nominal phase by FE_REALIGN, its clock
-    // stops for 5 us and the skew steps while it is down. Sample zero must
-    // stay at history address 0 with no flag. The nominal window of P = 3
-    // ends near 4.7 ns and that of P = 5 near 26 ns, each within a bit of
-    // that after the dropped edge above, so every step crosses an edge by at
-    // least 3 ns. The offset in use moves by one word, or stays where the
-    // nominal rule would move it.
-    realign_at(3'd3, 8.5);
-    capture_and_check(4'b0011, 16'd0, 12'd64, "lower window edge, before");
-    offset_first  = fe_offset[15:0];
-    events_before = offset_changed_events[0] + check_error_events[0];
-    clock_down_step(1.0, 0);
-    check(fe_usable[0] && fe_offset[15:0] == offset_first - 1 && offset_changed_events[0] + check_error_events[0] == events_before,
-          "lower window edge, clock down: realigned one word over, no flag");
-    capture_and_check(4'b0011, 16'd0, 12'd64, "lower window edge, clock down");
-    pulse_ref_reset;
-    wait_usable(4'b0011, 40);
-    check(fe_usable[0] && fe_offset[15:0] == offset_first - 1 && offset_changed_events[0] + check_error_events[0] == events_before,
-          "lower window edge, then ref reset: same offset, no flag");
-    capture_and_check(4'b0011, 16'd0, 12'd64, "lower window edge, then ref reset");
+    // NOMINAL PHASE AND ARRIVAL REFERENCE
+    // From here front end 0 runs with its clock not inverted, so positions
+    // are even, except where a step inverts it to give an odd move. Measured
+    // arrivals: u = 12 below 4.7 ns, 10 to 10.0 ns, 8 to 15.4 ns, 6 to 20.7 ns,
+    // 4 to 26.0 ns and 2 to 31.4 ns; inverted, u = 13 below 2.3 ns, 11 to
+    // 7.7 ns, 9 to 13.0 ns, 7 to 18.3 ns, 5 to 23.7 ns and 3 to 29.0 ns. P = 3
+    // labels u up to 11 correctly, P = 5 labels u from 4 to 15.
 
-    realign_at(3'd5, 20.0);
-    capture_and_check(4'b0011, 16'd0, 12'd64, "upper window edge, before");
-    offset_first  = fe_offset[15:0];
-    events_before = offset_changed_events[0] + check_error_events[0];
-    clock_down_step(29.5, 0);
-    check(fe_usable[0] && fe_offset[15:0] == offset_first && offset_changed_events[0] + check_error_events[0] == events_before,
-          "upper window edge, clock down: same offset, no flag");
-    capture_and_check(4'b0011, 16'd0, 12'd64, "upper window edge, clock down");
+    // Bring-up at a skew outside the window of P = 3, as at power-on: one
+    // sample early, as the nominal rule predicts. FE_REALIGN alone keeps the
+    // held reference and with it the label.
+    realign_at(3'd3, 2.0, 1'b0);
+    acquire(4'b0011, 16'd0, 12'd64);
+    compare_shifted(0, 64, 1);
+    check(outcome == 1 && history_errors == 0, "P 3 at 2.0 ns: labelled one sample early, as the rule predicts");
+    events_before = offset_changed_events[0];
+    pulse_realign(0);
+    wait_core(40);
+    wait_usable(4'b0011, 60);
+    acquire(4'b0011, 16'd0, 12'd64);
+    compare_shifted(0, 64, 1);
+    check(outcome == 1 && history_errors == 0 && fe_usable[0] && offset_changed_events[0] == events_before,
+          "FE_REALIGN alone: held reference kept, still one sample early");
 
-    // The skew drifts across the lower edge at 0.1 ns/us while the clock
-    // runs, and a ref reset follows. The markers in between move the
-    // reference, so neither a check nor the realignment slips.
-    realign_at(3'd3, 8.5);
-    offset_first  = fe_offset[15:0];
-    events_before = offset_changed_events[0] + check_error_events[0] + clock_lost_events[0];
-    source0.skew_rate = -0.0001;
-    #(75_000);
-    source0.skew_rate = 0.0;
-    $display("%0t: drift ended at s %5.2f ns", $time, source0.skew);
-    capture_and_check(4'b0011, 16'd0, 12'd64, "drift across the lower edge");
-    pulse_ref_reset;
-    wait_usable(4'b0011, 40);
-    check(fe_usable[0] && fe_offset[15:0] == offset_first - 1
-          && offset_changed_events[0] + check_error_events[0] + clock_lost_events[0] == events_before,
-          "drift across the lower edge, then ref reset: one word over, no event");
-    capture_and_check(4'b0011, 16'd0, 12'd64, "drift across the lower edge, then ref reset");
-
-    // The step while the clock is down is followed by a reset of the ref,
-    // core and capture domains together. Only the reference kept from
-    // power-on can place the word.
-    realign_at(3'd3, 8.5);
-    offset_first  = fe_offset[15:0];
-    events_before = offset_changed_events[0] + check_error_events[0];
-    clock_down_step(1.0, 1);
-    check(fe_usable[0] && fe_offset[15:0] == offset_first - 1 && offset_changed_events[0] + check_error_events[0] == events_before,
-          "lower window edge, full reset: realigned one word over, no flag");
-    capture_and_check(4'b0011, 16'd0, 12'd64, "lower window edge, full reset");
-
-    // A step of 16 ns moves the arrival by exactly half a word (6 positions),
-    // so the word shift is ambiguous. The front end must be flagged and stay
-    // masked, and FE_REALIGN takes it back from the nominal phase.
-    realign_at(3'd3, 18.0);
-    position_first = arrival_position[3:0];
-    events_before  = offset_changed_events[0];
-    lost_before    = check_error_events[0];
-    clock_down_step(2.0, 0);
+    // A NOMINAL_PHASE write leaves an aligned front end alone, and its next
+    // alignment from the core, here after a clock loss, uses the new P.
+    write_phase(3'd5);
     wait_core(200);
-    check(offset_changed_events[0] == events_before + 1 && fe_lost[0] && !fe_usable[0],
-          "half-word step: STICKY.FE_OFFSET_CHANGED, masked at once");
-    $display("%0t: half-word step, positions %0d then %0d, offset %0d", $time, position_first,
-             arrival_position[3:0], fe_offset[15:0]);
+    check(fe_usable[0] && offset_changed_events[0] == events_before, "NOMINAL_PHASE write: front end 0 stays usable");
+    source0.clock_enabled = 1'b0;
+    #(5_000);
+    source0.clock_enabled = 1'b1;
+    wait_aligned(80);
+    wait_usable(4'b0011, 20);
+    check(fe_usable[0] && fe_offset[15:0] == 16'd8 && offset_changed_events[0] == events_before,
+          "NOMINAL_PHASE write, then clock loss: aligned by the nominal rule with P 5");
+    capture_and_check(4'b0011, 16'd0, 12'd64, "NOMINAL_PHASE write, then clock loss");
+
+    // Drift out of the window of P = 3 with the clock running. The reference
+    // follows, FE_OFFSET drops by one, and neither FE_REALIGN, a ref reset
+    // nor the board pin moves sample zero.
+    realign_at(3'd3, 8.0, 1'b0);
+    offset_first = fe_offset[15:0];
+    drift_to(3.0);
+    check(fe_usable[0] && fe_offset[15:0] == offset_first - 1 && offset_changed_events[0] == events_before,
+          "drift out of the window: FE_OFFSET one lower, no flag");
+    capture_and_check(4'b0011, 16'd0, 12'd64, "drift out of the window");
+    pulse_realign(0);
+    wait_core(40);
+    wait_usable(4'b0011, 60);
+    check(fe_usable[0] && fe_offset[15:0] == offset_first - 1 && offset_changed_events[0] == events_before,
+          "drift out of the window, FE_REALIGN: held reference kept");
+    capture_and_check(4'b0011, 16'd0, 12'd64, "drift out of the window, FE_REALIGN");
+    pulse_ref_reset;
+    wait_usable(4'b0011, 40);
+    check(fe_usable[0] && fe_offset[15:0] == offset_first - 1 && offset_changed_events[0] == events_before,
+          "drift out of the window, ref reset: same offset, no flag");
+    capture_and_check(4'b0011, 16'd0, 12'd64, "drift out of the window, ref reset");
+    pulse_pin;
+    wait_core(40);
+    wait_usable(4'b0011, 80);
+    check(fe_usable[1:0] == 2'b11 && fe_offset[15:0] == offset_first - 1 && offset_changed_events[0] == events_before,
+          "drift out of the window, board pin: same offset, no flag");
+    capture_and_check(4'b0011, 16'd0, 12'd64, "drift out of the window, board pin");
+
+    // OFFSET CHECK BRANCHES
+    // Steps with the clock down across the lower edge of P = 3: moves under
+    // 4 positions are taken whatever the nominal rule gives, moves of 4 and
+    // 5 only where it agrees. One step goes through the board pin.
+    realign_at(3'd3, 7.0, 1'b0);
+    step_case(1.0, 1'b1, 1'b0, 3, 1'b0, "P 3, move 3 out of the window, nominal disagrees");
+    step_case(9.0, 1'b0, 1'b0, -3, 1'b0, "P 3, move 3 into the window, nominal agrees");
+    step_case(3.0, 1'b0, 1'b1, 2, 1'b0, "P 3, move 2 out of the window, board pin");
+    step_case(13.0, 1'b0, 1'b0, -4, 1'b0, "P 3, move 4 into the window, nominal agrees");
+    step_case(1.0, 1'b1, 1'b0, 5, 1'b1, "P 3, move 5 out of the window, nominal disagrees");
+    realign_at(3'd3, 7.0, 1'b0);
+    step_case(3.0, 1'b0, 1'b0, 2, 1'b0, "P 3, move 2 out of the window");
+    step_case(15.0, 1'b1, 1'b0, -5, 1'b0, "P 3, move 5 into the window, nominal agrees");
+    step_case(10.5, 1'b1, 1'b0, 2, 1'b0, "P 3, move 2 inside the window");
+    step_case(1.0, 1'b1, 1'b0, 4, 1'b1, "P 3, move 4 out of the window, nominal disagrees");
+
+    // The same across the upper edge of P = 5.
+    realign_at(3'd5, 17.0, 1'b0);
+    step_case(27.0, 1'b1, 1'b0, -3, 1'b0, "P 5, move 3 out of the window, nominal disagrees");
+    step_case(18.0, 1'b0, 1'b0, 3, 1'b0, "P 5, move 3 into the window, nominal agrees");
+    step_case(29.0, 1'b0, 1'b0, -4, 1'b1, "P 5, move 4 out of the window, nominal disagrees");
+    realign_at(3'd5, 22.5, 1'b0);
+    step_case(28.5, 1'b0, 1'b0, -2, 1'b0, "P 5, move 2 out of the window");
+    step_case(17.0, 1'b0, 1'b0, 4, 1'b0, "P 5, move 4 into the window, nominal agrees");
+    step_case(26.5, 1'b1, 1'b0, -3, 1'b0, "P 5, move 3 out of the window");
+    step_case(12.5, 1'b0, 1'b0, 5, 1'b0, "P 5, move 5 into the window, nominal agrees");
+    step_case(26.5, 1'b1, 1'b0, -5, 1'b1, "P 5, move 5 out of the window, nominal disagrees");
+
+    // Steps of 19.5 and 17 ns, beyond half a word less the measurement step:
+    // the shift nearest the reference is one word off and measures 4 and 5
+    // positions the other way, and the nominal rule catches both.
+    realign_at(3'd3, 28.5, 1'b0);
+    step_case(9.0, 1'b0, 1'b0, -4, 1'b1, "P 3, 19.5 ns step, shift one word off");
+    realign_at(3'd3, 28.5, 1'b0);
+    step_case(11.5, 1'b1, 1'b0, -5, 1'b1, "P 3, 17 ns step, shift one word off");
+
+    // A move of half a word is ambiguous whatever the nominal rule gives.
+    // The front end stays masked until FE_REALIGN, which then takes the
+    // nominal rule without a NOMINAL_PHASE write.
+    realign_at(3'd3, 28.5, 1'b0);
+    lost_before = check_error_events[0];
+    step_case(12.5, 1'b0, 1'b0, -6, 1'b1, "P 3, half-word move");
+    events_before = offset_changed_events[0];
     #(30_000);
     acquire(4'b0011, 16'd0, 12'd64);
     compare_history(1, 64);
     check(outcome == 1 && lost_at_done[0] && fe_lost[0] && !fe_usable[0] && history_errors == 0
-          && offset_changed_events[0] == events_before + 1 && check_error_events[0] == lost_before,
-          "half-word step: still masked 30 us later, capture done without it");
-    realign_at(3'd5, 2.0);
-    check(fe_usable[0] && !fe_lost[0] && offset_changed_events[0] == events_before + 1,
-          "half-word step: FE_REALIGN takes the nominal phase again");
-    capture_and_check(4'b0011, 16'd0, 12'd64, "after FE_REALIGN");
-    realign_at(3'd3, 16.0);
+          && offset_changed_events[0] == events_before && check_error_events[0] == lost_before,
+          "half-word move: still masked 30 us later, capture done without it");
+    pulse_realign(0);
+    wait_core(40);
+    wait_usable(4'b0011, 60);
+    check(fe_usable[0] && !fe_lost[0] && fe_offset[15:0] == 16'd9 && offset_changed_events[0] == events_before,
+          "half-word move: FE_REALIGN alone takes the nominal rule");
+    capture_and_check(4'b0011, 16'd0, 12'd64, "half-word move, after FE_REALIGN");
+    realign_at(3'd3, 16.0, 1'b1);
 
     // CAPTURE DONE AFTER THE NEXT MARKER
     // A 96 ns gap in the last marker interval of a capture, once 1 us before
