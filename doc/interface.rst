@@ -148,7 +148,10 @@ Address  Name             Type  Reset        Content
 0x001C   ADC_LATENCY      RW    8            samples
 0x001D   FE_MASK          RW    0            [3:0] front ends masked by the host
 0x0020+a ANGLE_WEIGHT     RW    255          u8, weight of angle a, a = 0 to 7
-0x0028+f NOMINAL_PHASE    RW    3            0 to 5, sixths of a sample, power-on reset only
+0x0028+f NOMINAL_PHASE    RW    3            0 to 5, sixths of a sample; reset only by the
+                                             configuration reset (not by reset_n, a core
+                                             reset or DOMAIN_RESET); a write invalidates the
+                                             arrival reference of front end f
 0x002C+f FE_OFFSET        RO    0            sample offset in use by front end f,
                                              ADC_LATENCY + 1 + k of its last accepted marker
 0x0030   HISTORY_SELECT   RW    0            [4:0] column, [15:5] sample index

@@ -76,9 +76,15 @@ Resets
 
 Each domain has its own reset, asserted asynchronously and released
 synchronously in that domain. The reset controller runs on the osc clock from
-power-on reset and the board reset pin. It can also assert any single domain's
-reset for 32 osc cycles on a request from the DOMAIN_RESET register, and it
-asserts a capture domain's reset while that front end's clock is absent.
+the configuration reset and the board reset pin (reset_n). The configuration
+reset is the subsystem's power_on_reset input, which the FPGA holds from
+configuration until its PLL has been locked for 128 osc cycles. The pin and
+the configuration reset both assert every domain's reset and restart the
+clock dividers, but only the configuration reset clears the nominal phases
+and the arrival references of the front ends, so these survive the pin and
+every domain reset. The controller can also assert any single domain's reset
+for 32 osc cycles on a request from the DOMAIN_RESET register, and it asserts
+a capture domain's reset while that front end's clock is absent.
 
 Every crossing has a joint reset. The reset of each domain is synchronized into
 its partner domains as a ready level, low while the domain is in reset and for
@@ -88,8 +94,8 @@ pointers and packet state. No port accepts a transfer while the logic behind
 it is in reset.
 
 The clock-activity divider of each capture domain, and the clock divider
-itself, run from power-on reset only, so a returning clock can be seen while
-the domain is held.
+itself, are reset only by the pin and the configuration reset, so a returning
+clock can be seen while the domain is held.
 
 ================ ===================================================================================
 Reset alone      Effect on the other domains
@@ -101,13 +107,19 @@ core             The frame in progress is lost. The usb side answers any command
                  with status RESET, discards the rest of a command being received, pads an open
                  stream packet to its length with zeros and drops the stream FIFO contents. The
                  next line packet carries RESTART. Registers return to their defaults, except the
-                 nominal phases and the arrival references, which are held from power-on.
+                 nominal phases and the arrival references, which only the configuration reset
+                 clears. Every front end realigns against its held reference.
 capN             That front end is masked until it realigns and unmasked at the next frame
                  boundary. The other 24 channels keep imaging.
 usb              The usb side enters hunt state and discards host bytes until it sees the sync
                  sequence. The core sees the stream FIFO read side go away, drops the open line,
                  and restarts with RESTART at the next line. Commands in the core complete, but
                  their responses are dropped.
+pin (reset_n)    Every domain is reset, with the effects of all the rows above together, and the
+                 capture clock dividers restart. The nominal phases and the arrival references
+                 are kept, so every front end realigns against its held reference.
+configuration    As the pin, and the nominal phases return to 3 and the arrival references are
+                 cleared, so the next alignment of every front end uses the nominal rule.
 ================ ===================================================================================
 
 Crossings
@@ -132,8 +144,8 @@ cap, core        done, aligned, offset, arrival, errors  synchronized levels and
                                                          arrival on a held bus, taken when aligned
                                                          rises and at each toggle of an accepted
                                                          marker, at most one a marker interval
-cap, core        clock activity                          toggle divided by 16 on power-on reset only,
-                                                         synchronized in core
+cap, core        clock activity                          toggle divided by 16, reset by the pin and the
+                                                         configuration reset only, synchronized in core
 osc, all         domain resets                           asynchronous assert, synchronous release in
                                                          each domain
 usb, core        register requests and responses         toggle handshake with held bus; ready
@@ -204,18 +216,23 @@ placing a marker from the ref domain:
    A marker that lies between two edges, or a clock divider that restarts in
    the other phase, cannot move the count by a sample.
 
-The first alignment after power-on, and the first after the host writes
-FE_REALIGN, take the nominal phase P as their reference (r = 2P, j = 0), with
-P from the register NOMINAL_PHASE (one per front end, 0 to 5, default 3, reset
-by power-on only). The rule is then k = +1 if q >= 2P + 6, -1 if q < 2P - 6
-and 0 otherwise, which picks the word whose first bit started nearest to P
-sixths of a sample before the arrival, taken at the centre of bit q, so ties
-cannot occur. Because the arrival includes the synchronizer delay, the window
-of skews that a given P labels correctly is not centred on P. With P = 3 the
-capture testbench's sweep labels every word correctly for skews from 4.7 ns
-to 32 ns and one sample off below 4.7 ns, so NOMINAL_PHASE must be set for
-the board's skew at power-on. Later alignments follow the arrival and do not
-depend on P.
+An alignment without a valid arrival reference (next section) takes the
+nominal phase P as its reference (r = 2P, j = 0), with P from the register
+NOMINAL_PHASE (one per front end, 0 to 5, default 3, reset only by the
+configuration reset). This nominal rule is k = +1 if q >= 2P + 6, -1 if
+q < 2P - 6 and 0 otherwise, which picks the word whose first bit started
+nearest to P sixths of a sample before the arrival, taken at the centre of
+bit q, so ties cannot occur. Because the arrival includes the synchronizer
+delay, the window of skews that a given P labels correctly is not centred on
+P. With P = 3 the capture testbench's sweep labels every word correctly for
+skews from 4.7 ns to 32 ns and one sample off below 4.7 ns.
+
+The first alignment after the configuration reset uses P = 3, before the
+host can write NOMINAL_PHASE. The host brings a front end up for the board's
+skew by writing NOMINAL_PHASE and then FE_REALIGN for that front end. The
+write invalidates the reference, so the realignment uses the nominal rule
+with the new P. Later alignments follow the arrival, and P enters them only
+through the offset check.
 
 Arrival reference
 ~~~~~~~~~~~~~~~~~
@@ -228,38 +245,79 @@ its check, is accepted, and its q and k become the capture domain's reference
 for the next marker. The capture domain sends q and the offset
 ADC_LATENCY + 1 + k of each accepted marker to the core. While a front end is
 aligned and not flagged, the core copies q and k of each accepted marker into
-its reference, registers reset by power-on only, with k in 8 bits of two's
-complement (the skew range of 0 to 32 ns needs -2 to +2). Each time the core
-raises align_enable (after power-on, a reset of the core or of that capture
-domain, a clock loss, a check error or FE_REALIGN) the capture domain takes
-its reference from the core: the held one, or the nominal phase as above. A
-realignment after a ref reset keeps the domain's own reference. FE_OFFSET
-reads the offset in use, ADC_LATENCY + 1 + k of the last accepted marker,
-which moves by one when the arrival crosses a word edge, with the sample zero
-address unchanged.
+its reference, registers cleared only by the configuration reset, with k in 8
+bits of two's complement (the skew range of 0 to 32 ns needs -2 to +2).
+FE_OFFSET reads the offset in use, ADC_LATENCY + 1 + k of the last accepted
+marker, which moves by one when the arrival crosses a word edge, with the
+sample zero address unchanged.
 
-The skew is assumed to move by less than half a word (16 ns, 6 positions)
-between the last accepted marker and a realignment. The offset check of each
-alignment that uses a held reference compares its arrival u with u_ref of the
-core's reference. A move abs(u - u_ref) of 6 positions or more is ambiguous, and
-then the front end:
+The reference of a front end becomes valid when an alignment by the nominal
+rule is accepted, and stays valid until the configuration reset or a write of
+NOMINAL_PHASE for that front end, whether or not the value changes. After
+such a write the front end stays aligned and its reference keeps following the
+markers, but its next alignment from the core uses the nominal rule. A
+nominal alignment whose P was latched before the write does not make the
+reference valid.
+
+Each time the core raises align_enable (after the configuration reset, the
+pin, a reset of the core or of that capture domain, a clock loss, a check
+error or FE_REALIGN), it latches P and passes a reference to the capture
+domain: the held one if it is valid, otherwise the nominal phase. FE_REALIGN
+keeps a valid reference, except for a front end flagged by the offset check
+below, which it realigns by the nominal rule. A realignment after a ref reset
+keeps the capture domain's own reference.
+
+Offset check
+~~~~~~~~~~~~
+
+An alignment that uses a held reference is checked. Its measured move is
+d = u - u_ref, in bit positions, against the core's reference, and k_P is the
+word shift that the nominal rule, with the latched P, gives for the same q.
+
+=============== ================================================
+abs(d)          Result
+=============== ================================================
+0 to 3          accepted
+4 or 5          accepted if k = k_P, otherwise ambiguous
+6               ambiguous
+=============== ================================================
+
+An ambiguous front end:
 
 * sets its bit of STICKY.FE_OFFSET_CHANGED,
 * is treated as lost at once: masked, and its bit set in the LOST field of
   the header of the frame in progress,
 * stays masked in later frames, with its reference unchanged, until the host
-  writes FE_REALIGN. The realignment that follows uses the nominal phase, and
-  its arrival becomes the reference.
+  writes FE_REALIGN. The realignment that follows uses the nominal rule, and
+  its arrival becomes the reference. A reset of the core or the pin clears
+  the flag, and the next alignment is checked again against the held
+  reference.
 
-An alignment from the nominal phase is not checked. q is measured in steps of
-2 positions (a sixth of a sample), so the measured move is within 2 positions
-of the true one. A skew that moves by less than 10.7 ns (4 positions) is
-therefore labelled correctly with no flag, one that moves by up to 13.3 ns is
-labelled correctly or flagged, and a larger move can be taken for a move the
-other way and come back one sample off with no flag. A step of a multiple of
-5.33 ns that keeps the bit-clock polarity moves the measured u by exactly 2
-positions per 5.33 ns, so a step of exactly 16 ns is flagged unless the
-marker falls on a sampling edge.
+An alignment by the nominal rule is not checked. The capture domain samples
+the marker every 2 positions, so a measured position lies up to 2 positions
+after the true arrival, and d with the right k lies within 2 positions of the
+true move (one position is 2.67 ns). The capture domain keeps d from -6 to
++5, so a measured move outside that range is taken for one 12 positions the
+other way, with the wrong k. That needs a true move of more than 10.7 ns, and
+it is flagged unless d then lands in a row that is accepted, which needs more
+than 13.3 ns. The check therefore gives:
+
+==================== ===================================================================
+True move            Result
+==================== ===================================================================
+under 5.3 ns         labelled correctly
+5.3 to 13.3 ns       labelled correctly, or flagged where the skew has left the nominal
+                     window or the measured move reaches half a word
+13.3 to 18.7 ns      labelled correctly or flagged inside the nominal window; outside it,
+                     may come back one sample off with no flag
+over 18.7 ns         may come back one sample off with no flag
+==================== ===================================================================
+
+A silent slip thus needs either a move of more than 13.3 ns to a skew outside
+the nominal window, or a move of more than 18.7 ns. While the bit clock keeps
+its polarity against the data, q keeps its parity and d is even, so these
+limits are 16 ns and 21.3 ns. The skew is assumed to move by less than 5.3 ns
+between the last accepted marker and a realignment.
 
 After alignment every marker is checked: its word's label must equal
 B - ADC_LATENCY - 1 - k with k chosen by the rule above against the previous
@@ -1015,7 +1073,9 @@ fe_realign[3:0]                        registers, monitor       pulse from CONTR
 fe_hold_reset[3:0]                     monitor, reset control   hold the capture domain in reset
 start_offset[15:0], capture_length     registers, capture       shadowed by the sequencer, held during capture
 [11:0], trigger_lead[15:0],
-adc_latency[7:0], nominal_phase[4 x 3]
+adc_latency[7:0]
+nominal_phase[4 x 3]                   registers, monitor       NOMINAL_PHASE, not shadowed
+nominal_phase_write[3:0]               registers, monitor       pulse on a write of NOMINAL_PHASE f
 transmit_write, transmit_address[11:0] registers, pipeline      transmit table write port
 transmit_data[15:0]
 apodization_write, apodization_address registers, pipeline      apodization table write port
