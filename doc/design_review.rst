@@ -6,7 +6,8 @@ requirements and working concrete cases through it. A second reading added
 findings 9 to 12, and the first placement of the pin plan added finding 13,
 which changed the bank plan. Each finding holds for the plan as first written,
 except findings 14 and 15, which hold for the first complete build, where
-they were listed as known issues.
+they were listed as known issues, and finding 16, which a review of the fix
+for findings 14 and 15 added.
 The table gives the fix that the specification now carries and the test or
 run that covers it, with its result.
 
@@ -192,3 +193,38 @@ Findings
        gap checks fail on the previous RTL). Top-level frame_rate at full
        size: 171.9 frames/s (passes). The top-level tests of the gap are
        listed separately.
+   * - 16
+     - The fix for findings 14 and 15 left three faults. The board reset pin
+       drove the power-on level that cleared the arrival references and
+       NOMINAL_PHASE, so a pin pulse after the skew had drifted out of the
+       window of P realigned one sample off with no flag. FE_REALIGN always
+       dropped a valid reference for the nominal phase, the first alignment
+       used P = 3 before the host could write NOMINAL_PHASE, and a later
+       write had no effect. With the shift nearest the reference alone, a
+       move of 13.3 to 16 ns could come back one sample off with no flag and
+       a larger one slipped silently, where the nominal rule labels any skew
+       inside its window.
+     - major
+     - The references and NOMINAL_PHASE take the configuration reset alone
+       (the FPGA's power-on reset from its PLL lock counter), and the pin
+       resets every domain and the dividers. FE_REALIGN keeps a valid
+       reference and realigns a flagged front end by the nominal rule. A
+       write of NOMINAL_PHASE invalidates the reference, so bring-up is a
+       NOMINAL_PHASE write, then FE_REALIGN, and the monitor takes the
+       register unshadowed. The offset check takes a measured move of 4 or 5
+       positions only where the nominal rule gives the same shift. A silent
+       slip then needs a move of more than 13.3 ns to a skew outside the
+       nominal window, or more than 18.7 ns.
+     - Control unit test: the pin leaves the configuration reset and
+       NOMINAL_PHASE alone, the configuration reset returns it to 3, and each
+       write gives one pulse (pass; 4 checks fail on the previous RTL).
+       Capture unit test: bring-up at 2.0 ns with P = 3, FE_REALIGN alone,
+       a NOMINAL_PHASE write then a clock loss; a drift out of the window
+       then FE_REALIGN, a ref reset and the pin; measured moves of 2 to 5
+       positions across the lower edge of P = 3 and the upper edge of P = 5,
+       the nominal rule agreeing and disagreeing; steps of 17 and 19.5 ns
+       whose nearest shift is one word off, flagged; a half-word move
+       released by FE_REALIGN alone (pass; 14 checks fail on the previous
+       RTL, 16 with the cross-check applied to every move, 2 with FE_REALIGN
+       never taking the nominal rule). The top-level phase_sweep still fails
+       (README, known issues).

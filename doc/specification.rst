@@ -256,8 +256,8 @@ rule is accepted, and stays valid until the configuration reset or a write of
 NOMINAL_PHASE for that front end, whether or not the value changes. After
 such a write the front end stays aligned and its reference keeps following the
 markers, but its next alignment from the core uses the nominal rule. A
-nominal alignment whose P was latched before the write does not make the
-reference valid.
+nominal alignment does not make the reference valid if NOMINAL_PHASE differs,
+when it is accepted, from the P that it latched.
 
 Each time the core raises align_enable (after the configuration reset, the
 pin, a reset of the core or of that capture domain, a clock loss, a check

@@ -114,15 +114,20 @@ Each item says what is missing or weak and why.
   every bank's first edge-clock user edge clock 0, so both front ends of a
   side share one LVDS bank (6 and 3) and their control pins moved to banks 7
   and 2 (review finding 13).
-- **Nominal phase window**: with NOMINAL_PHASE at its default of 3, a
-  transport skew below 4.7 ns at power-on or at FE_REALIGN labels samples one
-  early, and the arrival reference then keeps that label. NOMINAL_PHASE must
-  be set for the board.
+- **Nominal phase window**: the first alignment after configuration uses
+  NOMINAL_PHASE at its default of 3, so a transport skew below 4.7 ns labels
+  samples one early, and the arrival reference keeps that label through the
+  board pin, resets and FE_REALIGN. The host must write NOMINAL_PHASE for the
+  board and then FE_REALIGN each front end.
 - **Arrival tolerance**: the word shift follows the arrival of the last
-  accepted marker, so a skew that moves by more than 13.3 ns (5 positions)
-  while a clock is down can be taken for a move the other way and come back
-  one sample off with no flag. Only a measured move of exactly half a word is
-  flagged. A position known modulo one word cannot tell the two apart.
+  accepted marker, and a measured move of 4 or 5 positions is taken only
+  where the nominal rule gives the same shift. A skew that moves by more than
+  13.3 ns while a clock is down can still come back one sample off with no
+  flag if it ends outside the nominal window, and one that moves by more than
+  18.7 ns can do so anywhere (16 and 21.3 ns while the bit clock keeps its
+  polarity). A position known modulo one word cannot tell such a move from
+  one the other way. A move of 5.3 to 13.3 ns that ends outside the nominal
+  window can be flagged although its label is right.
 - **Top-level phase_sweep expects the nominal rule.** It steps every skew
   from the drifting value (6 to 26 ns) straight to 6 ns with the clocks down,
   and at the end from 26 ns back to the drifting value: moves of up to 20 ns,
