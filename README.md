@@ -80,6 +80,8 @@ with unchanged inputs does nothing.
 | Planted faults | every fault caught | met: 4 of 4 (one in the pin constraints) | tests/mutation/faults.tsv | 4bc878d |
 | Line coverage of the RTL by the CI set | 90 % | met: 96.7 % (1,792 of 1,853 lines) | runs/2026-12-21-coverage | 05c9c62 |
 | Top-level testbench, full-size frames (64 x 512, 8 angles, 2,048 samples) | every IQ word equal to the model, at least 170 frames/s | met: 8 passed, 0 failed; 172.1 frames/s, 5.808 ms a frame, 32,908 core cycles a pass | runs/2026-12-21-top-testbench | 05c9c62, again 8 of 8 at 98a921a |
+| Top-level CI set after review finding 16 (configuration reset, FE_REALIGN, nominal cross-check) | every IQ word equal to the model | missed: 15 passed, 3 failed (phase_sweep flags front ends 0 and 1, and usb_reset and core_reset after it, see known issues) | - | 13ffbe2 |
+| frontend_monitor out of context after review finding 16 | 66.7 MHz | met: 82.2 MHz | - | 13ffbe2 |
 | Top-level frame_rate alone, full size, after the capture-done check | at least 170 frames/s | met: 171.9 frames/s, 5.816 ms a frame, 32,960 core cycles a pass | - | 6593644 |
 
 ## Known issues
@@ -131,11 +133,17 @@ Each item says what is missing or weak and why.
 - **Top-level phase_sweep expects the nominal rule.** It steps every skew
   from the drifting value (6 to 26 ns) straight to 6 ns with the clocks down,
   and at the end from 26 ns back to the drifting value: moves of up to 20 ns,
-  beyond the arrival tolerance. It now fails (a front end one sample off at
-  step 0, two flagged at the end), and usb_reset and core_reset after it fail
-  only because it leaves those front ends flagged or one sample off (each
-  passes when run alone). The test must move the skew in steps under 10.7 ns
-  or write FE_REALIGN after each step. The CI set is 15 of 18 until then.
+  beyond the arrival tolerance. With the nominal cross-check of the offset
+  check it fails by flags, not by a wrong label: at step 0 front end 1 comes
+  back flagged and masked (FE_OFFSET 10, its nearest shift one word off), the
+  test stops there, and after the return to the drifting skew
+  STICKY.FE_OFFSET_CHANGED is set for front ends 0 and 1. usb_reset and
+  core_reset after it fail because those front ends stay masked, and a core
+  reset checks them again against the held references (each passes when run
+  alone). The test must move
+  the skew in steps under 5.3 ns, or write NOMINAL_PHASE and then FE_REALIGN
+  after each step (FE_REALIGN alone now keeps the held reference). The CI set
+  is 15 of 18 until then.
 - **`make -C flow ooc-frontend_capture` fails at packing**, because nextpnr
   requires DELAYG on a top-level port. The capture unit's timing is taken with
   the fabric stand-ins of runs/2026-12-21-ooc-capture instead (seeds 1 to 4
