@@ -76,9 +76,15 @@ Resets
 
 Each domain has its own reset, asserted asynchronously and released
 synchronously in that domain. The reset controller runs on the osc clock from
-power-on reset and the board reset pin. It can also assert any single domain's
-reset for 32 osc cycles on a request from the DOMAIN_RESET register, and it
-asserts a capture domain's reset while that front end's clock is absent.
+the configuration reset and the board reset pin (reset_n). The configuration
+reset is the subsystem's power_on_reset input, which the FPGA holds from
+configuration until its PLL has been locked for 128 osc cycles. The pin and
+the configuration reset both assert every domain's reset and restart the
+clock dividers, but only the configuration reset clears the nominal phases
+and the arrival references of the front ends, so these survive the pin and
+every domain reset. The controller can also assert any single domain's reset
+for 32 osc cycles on a request from the DOMAIN_RESET register, and it asserts
+a capture domain's reset while that front end's clock is absent.
 
 Every crossing has a joint reset. The reset of each domain is synchronized into
 its partner domains as a ready level, low while the domain is in reset and for
@@ -88,26 +94,32 @@ pointers and packet state. No port accepts a transfer while the logic behind
 it is in reset.
 
 The clock-activity divider of each capture domain, and the clock divider
-itself, run from power-on reset only, so a returning clock can be seen while
-the domain is held.
+itself, are reset only by the pin and the configuration reset, so a returning
+clock can be seen while the domain is held.
 
 ================ ===================================================================================
 Reset alone      Effect on the other domains
 ================ ===================================================================================
-ref              The sample count restarts. All four front ends realign. A trigger request in
-                 flight is cancelled and the angle is captured again. The frame is flagged
-                 (header bit FLAGGED).
+ref              The sample count restarts. All four front ends realign, each against its own
+                 last accepted marker. A trigger request in flight is cancelled and the angle
+                 is captured again. The frame is flagged (header bit FLAGGED).
 core             The frame in progress is lost. The usb side answers any command already taken
                  with status RESET, discards the rest of a command being received, pads an open
                  stream packet to its length with zeros and drops the stream FIFO contents. The
                  next line packet carries RESTART. Registers return to their defaults, except the
-                 nominal phases, which are held from power-on.
+                 nominal phases and the arrival references, which only the configuration reset
+                 clears. Every front end realigns against its held reference.
 capN             That front end is masked until it realigns and unmasked at the next frame
                  boundary. The other 24 channels keep imaging.
 usb              The usb side enters hunt state and discards host bytes until it sees the sync
                  sequence. The core sees the stream FIFO read side go away, drops the open line,
                  and restarts with RESTART at the next line. Commands in the core complete, but
                  their responses are dropped.
+pin (reset_n)    Every domain is reset, with the effects of all the rows above together, and the
+                 capture clock dividers restart. The nominal phases and the arrival references
+                 are kept, so every front end realigns against its held reference.
+configuration    As the pin, and the nominal phases return to 3 and the arrival references are
+                 cleared, so the next alignment of every front end uses the nominal rule.
 ================ ===================================================================================
 
 Crossings
@@ -125,11 +137,15 @@ ref, cap         trigger time T                          request and acknowledge
                                                          bus; latency below TRIGGER_LEAD
 ref, cap         marker with the full ref count          marker sampled on both capture edges,
                                                          count on a held bus
-core, cap        enable, realign, static parameters      synchronized levels; parameters held while
-                                                         the capture is idle
-cap, core        done, aligned, offset, errors           synchronized levels, values by handshake
-cap, core        clock activity                          toggle divided by 16 on power-on reset only,
-                                                         synchronized in core
+core, cap        enable, realign, static parameters,     synchronized levels; parameters held while
+                 arrival reference                       the capture is idle, the reference while
+                                                         align_enable is high
+cap, core        done, aligned, offset, arrival, errors  synchronized levels and toggles; offset and
+                                                         arrival on a held bus, taken when aligned
+                                                         rises and at each toggle of an accepted
+                                                         marker, at most one a marker interval
+cap, core        clock activity                          toggle divided by 16, reset by the pin and the
+                                                         configuration reset only, synchronized in core
 osc, all         domain resets                           asynchronous assert, synchronous release in
                                                          each domain
 usb, core        register requests and responses         toggle handshake with held bus; ready
@@ -192,29 +208,128 @@ placing a marker from the ref domain:
    marker bit that differs from the last bit of the previous marker word, and
    the phase is p = q >> 1 in sixths of a sample. Both divider restart phases
    sample at the same edges, so q does not depend on the restart phase.
-5. With P the nominal phase (register NOMINAL_PHASE, one per front end, 0 to 5,
-   default 3, reset by power-on only), the word shift k is +1 if q >= 2P + 6,
-   -1 if q < 2P - 6 and 0 otherwise. The word holding the arrival is given the
-   instant B - ADC_LATENCY - 1 - k. This is the word whose first bit started
-   nearest to P sixths of a sample before the arrival, taken at the centre of
-   bit q, so ties cannot occur. Because the arrival includes the
-   synchronizer delay, the window of skews that a given P labels correctly is
-   not centred on P. With P = 3 the capture testbench's sweep labels every
-   word correctly for skews from 4.7 ns to 32 ns and one sample off below
-   4.7 ns, so NOMINAL_PHASE must be set for the board's skew.
+5. The word holding the arrival is given the instant B - ADC_LATENCY - 1 - k,
+   where k is the word shift. Measured from the start of the word given
+   B - ADC_LATENCY - 1, the arrival then lies at u = q - 12k bit positions.
+   Unlike q, u does not wrap at a word edge: it falls by one position for
+   every 2.67 ns of added skew. k is chosen against a reference arrival, a
+   position r and a shift j (u_ref = r - 12j): k = j + 1 if q >= r + 6,
+   k = j - 1 if q < r - 6 and k = j otherwise. This puts u nearest to
+   u_ref, from u_ref - 6 to u_ref + 5.
 6. The count is loaded at the fourth successive marker that shows the same q.
    A marker that lies between two edges, or a clock divider that restarts in
    the other phase, cannot move the count by a sample.
 
-The core keeps the sample offset of each front end (ADC_LATENCY + 1 + k), as
-seen at the first alignment after power-on. A realignment that gives a different offset is flagged in STICKY and the front
-end stays masked until the host writes FE_REALIGN.
+An alignment without a valid arrival reference (next section) takes the
+nominal phase P as its reference (r = 2P, j = 0), with P from the register
+NOMINAL_PHASE (one per front end, 0 to 5, default 3, reset only by the
+configuration reset). This nominal rule is k = +1 if q >= 2P + 6, -1 if
+q < 2P - 6 and 0 otherwise, which picks the word whose first bit started
+nearest to P sixths of a sample before the arrival, taken at the centre of
+bit q, so ties cannot occur. Because the arrival includes the synchronizer
+delay, the window of skews that a given P labels correctly is not centred on
+P. With P = 3 the capture testbench's sweep labels every word correctly for
+skews from 4.7 ns to 32 ns and one sample off below 4.7 ns.
+
+The first alignment after the configuration reset uses P = 3, before the
+host can write NOMINAL_PHASE. The host brings a front end up for the board's
+skew by writing NOMINAL_PHASE and then FE_REALIGN for that front end. The
+write invalidates the reference, so the realignment uses the nominal rule
+with the new P. Later alignments follow the arrival, and P enters them only
+through the offset check.
+
+Arrival reference
+~~~~~~~~~~~~~~~~~
+
+Sample zero must stay at the same history address relative to the trigger
+across resets and realignments, because a front end one sample off defocuses
+the image with no other sign. The reference therefore follows the arrival.
+The marker that completes an alignment, and every later marker that passes
+its check, is accepted, and its q and k become the capture domain's reference
+for the next marker. The capture domain sends q and the offset
+ADC_LATENCY + 1 + k of each accepted marker to the core. While a front end is
+aligned and not flagged, the core copies q and k of each accepted marker into
+its reference, registers cleared only by the configuration reset, with k in 8
+bits of two's complement (the skew range of 0 to 32 ns needs -2 to +2).
+FE_OFFSET reads the offset in use, ADC_LATENCY + 1 + k of the last accepted
+marker, which moves by one when the arrival crosses a word edge, with the
+sample zero address unchanged.
+
+The reference of a front end becomes valid when an alignment by the nominal
+rule is accepted, and stays valid until the configuration reset or a write of
+NOMINAL_PHASE for that front end, whether or not the value changes. After
+such a write the front end stays aligned and its reference keeps following the
+markers, but its next alignment from the core uses the nominal rule. A
+nominal alignment does not make the reference valid if NOMINAL_PHASE differs,
+when it is accepted, from the P that it latched.
+
+Each time the core raises align_enable (after the configuration reset, the
+pin, a reset of the core or of that capture domain, a clock loss, a check
+error or FE_REALIGN), it latches P and passes a reference to the capture
+domain: the held one if it is valid, otherwise the nominal phase. FE_REALIGN
+keeps a valid reference, except for a front end flagged by the offset check
+below, which it realigns by the nominal rule. A realignment after a ref reset
+keeps the capture domain's own reference.
+
+Offset check
+~~~~~~~~~~~~
+
+An alignment that uses a held reference is checked. Its measured move is
+d = u - u_ref, in bit positions, against the core's reference, and k_P is the
+word shift that the nominal rule, with the latched P, gives for the same q.
+
+=============== ================================================
+abs(d)          Result
+=============== ================================================
+0 to 3          accepted
+4 or 5          accepted if k = k_P, otherwise ambiguous
+6               ambiguous
+=============== ================================================
+
+An ambiguous front end:
+
+* sets its bit of STICKY.FE_OFFSET_CHANGED,
+* is treated as lost at once: masked, and its bit set in the LOST field of
+  the header of the frame in progress,
+* stays masked in later frames, with its reference unchanged, until the host
+  writes FE_REALIGN. The realignment that follows uses the nominal rule, and
+  its arrival becomes the reference. A reset of the core or the pin clears
+  the flag, and the next alignment is checked again against the held
+  reference.
+
+An alignment by the nominal rule is not checked. The capture domain samples
+the marker every 2 positions, so a measured position lies up to 2 positions
+after the true arrival, and d with the right k lies within 2 positions of the
+true move (one position is 2.67 ns). The capture domain keeps d from -6 to
++5, so a measured move outside that range is taken for one 12 positions the
+other way, with the wrong k. That needs a true move of more than 10.7 ns, and
+it is flagged unless d then lands in a row that is accepted, which needs more
+than 13.3 ns. The check therefore gives:
+
+==================== ===================================================================
+True move            Result
+==================== ===================================================================
+under 5.3 ns         labelled correctly
+5.3 to 13.3 ns       labelled correctly, or flagged where the skew has left the nominal
+                     window or the measured move reaches half a word
+13.3 to 18.7 ns      labelled correctly or flagged inside the nominal window; outside it,
+                     may come back one sample off with no flag
+over 18.7 ns         may come back one sample off with no flag
+==================== ===================================================================
+
+A silent slip thus needs either a move of more than 13.3 ns to a skew outside
+the nominal window, or a move of more than 18.7 ns. While the bit clock keeps
+its polarity against the data, q keeps its parity and d is even, so these
+limits are 16 ns and 21.3 ns. The skew is assumed to move by less than 5.3 ns
+between the last accepted marker and a realignment.
 
 After alignment every marker is checked: its word's label must equal
-B - ADC_LATENCY - 1 - k with q as measured at that marker, a marker must come
-within 66 words of the last one, and every word of the frame line must match
-its pattern. A mismatch, from a gap in the bit clock too short for the activity monitor or from a slipped word,
-is handled as a clock loss.
+B - ADC_LATENCY - 1 - k with k chosen by the rule above against the previous
+accepted marker, a marker must come within 66 words of the last one, and
+every word of the frame line must match its pattern. The running count is
+exact while the domain stays aligned, so a skew that drifts across a word
+edge moves k and passes. A mismatch, from a gap in the bit clock too short
+for the activity monitor or from a slipped word, is handled as a clock loss.
 
 Front-end loss and realignment
 ------------------------------
@@ -237,6 +352,19 @@ Sample i is written to bank i mod 2 at address i >> 1, sign-extended to 18
 bits. The write port is in the capture domain and the read port in the core.
 The core reads a capture only after every unmasked front end has reported the
 capture done.
+
+A slip shows only at the next marker check, up to 64 samples after it
+happens. A front end therefore reports its capture done only when the first
+marker check after its last sample is written has passed. That check covers
+every word up to the marker's own, so the report comes up to one marker
+interval (64 samples, 2.05 us), plus a few cycles of synchronizer delay, after
+the last sample has left the front end. If that check, or a frame-line
+check before it, fails, the front end is handled as a clock loss before
+capture_done: its eight channels are masked for the pass, its bit of
+STICKY.FE_CHECK_ERROR is set, and its bit is set in the LOST field of the
+frame header. LOST is used rather than FLAGGED because it names the front end
+whose channels are missing from the data, while FLAGGED marks an event of the
+whole frame (a ref reset) after which every channel is still used.
 
 Delay generator
 ---------------
@@ -822,9 +950,10 @@ Frame timing
 Step                                        Time
 =========================================== =======================
 Capture, 2,048 samples at 31.25 MHz         65.5 us
+Marker check after the last sample          2.0 us at most
 Beamforming pass, 32,768 pixels at 50 MHz   655.4 us
-One angle                                   720.9 us
-Eight angles                                5.77 ms, 173 frames/s
+One angle                                   723.0 us at most
+Eight angles                                5.78 ms, 173 frames/s
 =========================================== =======================
 
 A full frame is 32,768 IQ words of 4 bytes, or 131,072 bytes plus 64 headers
@@ -867,10 +996,16 @@ Response latency                one full-rate packet, 2,060 bytes, plus    69 us
 =============================== ========================================== ==========================
 
 The requirements give about 5.8 ms per eight-angle frame and roughly 170
-frames/s. Our arithmetic gives 8 x (65.5 + 655.4) us = 5.77 ms and 173.4
-frames/s, and 131,072 bytes per frame at that rate is 22.7 MB/s of IQ, or
-22.8 MB/s with the 64 line headers. These figures agree with the
+frames/s. Our arithmetic gives 8 x (65.5 + 2.0 + 655.4) us = 5.78 ms and
+172.9 frames/s, and 131,072 bytes per frame at that rate is 22.7 MB/s of IQ,
+or 22.8 MB/s with the 64 line headers. These figures agree with the
 requirements' rounded ones, so no figure had to be chosen over another.
+
+The marker check after the last sample costs up to one marker interval per
+angle (64 samples, 2.05 us), or 16.4 us per eight-angle frame, and about half
+that on average. The full-size top-level run measured 5.808 ms a frame
+(172.1 frames/s) without it, so with it a frame takes at most 5.824 ms, or
+171.7 frames/s, above the 170 frames/s required.
 
 Subsystem structure
 -------------------
@@ -958,21 +1093,25 @@ Signal                                 From, to                 Meaning
 capture_request                        sequencer, capture       pulse: trigger and capture one acquisition
 capture_set[3:0]                       sequencer, capture       front ends that take part, held
 capture_done                           capture, sequencer       pulse: every front end of capture_set that is
-                                                                still unmasked has written CAPTURE_LENGTH
+                                                                still unmasked has written CAPTURE_LENGTH and
+                                                                passed the marker check after it
 capture_aborted                        capture, sequencer       pulse: a ref reset cancelled the acquisition,
                                                                 which the sequencer repeats
-fe_usable[3:0]                         monitor, sequencer       clock present, aligned, offset unchanged
-fe_lost[3:0]                           monitor, sequencer       level: clock absent or check failed, masked at once
+fe_usable[3:0]                         monitor, sequencer       clock present, aligned, arrival not ambiguous
+fe_lost[3:0]                           monitor, sequencer       level: clock absent, check failed or arrival
+                                                                ambiguous, masked at once
 fe_aligned[3:0], fe_clock_present[3:0] monitor, registers       STATUS fields
 event_clock_lost[3:0],                 monitor, registers       pulses into STICKY
 event_offset_changed[3:0],
 event_check_error[3:0], event_ref_reset
-fe_offset[4 x 16]                      monitor, registers       FE_OFFSET
+fe_offset[4 x 16]                      monitor, registers       FE_OFFSET, the offset in use
 fe_realign[3:0]                        registers, monitor       pulse from CONTROL.FE_REALIGN
 fe_hold_reset[3:0]                     monitor, reset control   hold the capture domain in reset
 start_offset[15:0], capture_length     registers, capture       shadowed by the sequencer, held during capture
 [11:0], trigger_lead[15:0],
-adc_latency[7:0], nominal_phase[4 x 3]
+adc_latency[7:0]
+nominal_phase[4 x 3]                   registers, monitor       NOMINAL_PHASE, not shadowed
+nominal_phase_write[3:0]               registers, monitor       pulse on a write of NOMINAL_PHASE f
 transmit_write, transmit_address[11:0] registers, pipeline      transmit table write port
 transmit_data[15:0]
 apodization_write, apodization_address registers, pipeline      apodization table write port

@@ -44,7 +44,7 @@ module beamformer #(
   wire [3:0] capture_reset_request;
   wire [3:0] capture_reset;
   wire [3:0] capture_clock;
-  wire       core_power_on_reset;
+  wire       core_configuration_reset;
   wire       osc_power_on_reset;
   wire       reset_request_ref;
   wire       reset_request_core;
@@ -53,25 +53,25 @@ module beamformer #(
   wire [3:0] fe_hold_reset;
 
   reset_controller resets (
-    .osc_clock             (osc_clock),
-    .power_on_reset        (power_on_reset),
-    .reset_n               (board_reset_n),
-    .pll_lock              (pll_lock),
-    .ref_clock             (ref_clock),
-    .core_clock            (core_clock),
-    .usb_clock             (usb_clock),
-    .capture_clock         (capture_clock),
-    .reset_request_ref     (reset_request_ref),
-    .reset_request_core    (reset_request_core),
-    .reset_request_usb     (reset_request_usb),
-    .reset_request_capture (reset_request_capture),
-    .fe_hold_reset         (fe_hold_reset),
-    .ref_reset             (ref_reset),
-    .core_reset            (core_reset),
-    .usb_reset             (usb_reset),
-    .capture_reset         (capture_reset_request),
-    .core_power_on_reset   (core_power_on_reset),
-    .osc_power_on_reset    (osc_power_on_reset)
+    .osc_clock                (osc_clock),
+    .power_on_reset           (power_on_reset),
+    .reset_n                  (board_reset_n),
+    .pll_lock                 (pll_lock),
+    .ref_clock                (ref_clock),
+    .core_clock               (core_clock),
+    .usb_clock                (usb_clock),
+    .capture_clock            (capture_clock),
+    .reset_request_ref        (reset_request_ref),
+    .reset_request_core       (reset_request_core),
+    .reset_request_usb        (reset_request_usb),
+    .reset_request_capture    (reset_request_capture),
+    .fe_hold_reset            (fe_hold_reset),
+    .ref_reset                (ref_reset),
+    .core_reset               (core_reset),
+    .usb_reset                (usb_reset),
+    .capture_reset            (capture_reset_request),
+    .core_configuration_reset (core_configuration_reset),
+    .osc_power_on_reset       (osc_power_on_reset)
   );
 
   // SAMPLE-TIME BASE
@@ -118,7 +118,8 @@ module beamformer #(
   wire [3:0]    divider_reset;
   wire [3:0]    align_enable;
   wire [4*8-1:0] align_latency;
-  wire [4*3-1:0] align_phase;
+  wire [4*4-1:0] align_position;
+  wire [4*8-1:0] align_shift;
   wire [3:0]    clock_activity;
   wire [3:0]    capture_ready;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -163,7 +164,8 @@ module beamformer #(
         .core_reset            (core_reset),
         .align_enable          (align_enable[front_end]),
         .adc_latency           (align_latency[front_end*8 +: 8]),
-        .nominal_phase         (align_phase[front_end*3 +: 3]),
+        .reference_position    (align_position[front_end*4 +: 4]),
+        .reference_shift       (align_shift[front_end*8 +: 8]),
         .start_offset          (start_offset),
         .capture_length        (capture_length),
         .clock_activity        (clock_activity[front_end]),
@@ -192,7 +194,8 @@ module beamformer #(
   wire        capture_done;
   wire        capture_aborted;
   wire [7:0]  adc_latency;
-  wire [11:0] nominal_phase;
+  wire [11:0] register_nominal_phase;
+  wire [3:0]  nominal_phase_write;
   wire [3:0]  fe_realign;
   wire [3:0]  fe_usable;
   wire [3:0]  fe_lost;
@@ -207,11 +210,12 @@ module beamformer #(
   frontend_monitor #(.FRONT_ENDS(4)) monitor (
     .core_clock           (core_clock),
     .core_reset           (core_reset),
-    .por_reset            (core_power_on_reset),
+    .configuration_reset  (core_configuration_reset),
     .clock_activity       (clock_activity),
     .capture_ready        (capture_ready),
     .aligned              (aligned),
     .sample_offset        (sample_offset),
+    .arrival_position     (arrival_position),
     .check_error          (check_error),
     .capture_written      (capture_written),
     .capture_late         (capture_late),
@@ -220,7 +224,8 @@ module beamformer #(
     .fe_hold_reset        (fe_hold_reset),
     .align_enable         (align_enable),
     .align_latency        (align_latency),
-    .align_phase          (align_phase),
+    .align_position       (align_position),
+    .align_shift          (align_shift),
     .ref_ready            (ref_ready),
     .trigger_idle         (trigger_idle),
     .trigger_report       (trigger_report),
@@ -230,7 +235,8 @@ module beamformer #(
     .capture_done         (capture_done),
     .capture_aborted      (capture_aborted),
     .adc_latency          (adc_latency),
-    .nominal_phase        (nominal_phase),
+    .nominal_phase        (register_nominal_phase),
+    .nominal_phase_write  (nominal_phase_write),
     .fe_realign           (fe_realign),
     .fe_usable            (fe_usable),
     .fe_lost              (fe_lost),
@@ -287,7 +293,6 @@ module beamformer #(
   wire [7:0]  register_adc_latency;
   wire [3:0]  register_fe_mask;
   wire [63:0] register_angle_weights;
-  wire [11:0] register_nominal_phase;
 
   wire         transmit_write;
   wire [11:0]  transmit_address;
@@ -309,7 +314,7 @@ module beamformer #(
   registers register_file (
     .clock                   (core_clock),
     .reset                   (core_reset),
-    .power_on_reset          (core_power_on_reset),
+    .configuration_reset     (core_configuration_reset),
     .reg_request             (file_request),
     .reg_write               (reg_write),
     .reg_address             (reg_address),
@@ -354,6 +359,7 @@ module beamformer #(
     .register_fe_mask        (register_fe_mask),
     .register_angle_weights  (register_angle_weights),
     .register_nominal_phase  (register_nominal_phase),
+    .nominal_phase_write     (nominal_phase_write),
     .transmit_write          (transmit_write),
     .transmit_address        (transmit_address),
     .transmit_data           (transmit_data),
@@ -450,7 +456,6 @@ module beamformer #(
     .register_adc_latency    (register_adc_latency),
     .register_fe_mask        (register_fe_mask),
     .register_angle_weights  (register_angle_weights),
-    .register_nominal_phase  (register_nominal_phase),
     .fe_usable               (fe_usable),
     .fe_lost                 (fe_lost),
     .event_ref_reset         (event_ref_reset),
@@ -462,7 +467,6 @@ module beamformer #(
     .capture_length          (capture_length),
     .trigger_lead            (trigger_lead),
     .adc_latency             (adc_latency),
-    .nominal_phase           (nominal_phase),
     .pass_start              (pass_start),
     .issue_valid             (issue_valid),
     .issue_line              (issue_line),

@@ -4,13 +4,14 @@ module frontend_monitor #(
 ) (
   input  wire                     core_clock,
   input  wire                     core_reset,
-  input  wire                     por_reset,
+  input  wire                     configuration_reset,
 
   // front-end status
   input  wire [FRONT_ENDS-1:0]    clock_activity,
   input  wire [FRONT_ENDS-1:0]    capture_ready,
   input  wire [FRONT_ENDS-1:0]    aligned,
   input  wire [FRONT_ENDS*16-1:0] sample_offset,
+  input  wire [FRONT_ENDS*4-1:0]  arrival_position,
   input  wire [FRONT_ENDS-1:0]    check_error,
   input  wire [FRONT_ENDS-1:0]    capture_written,
   input  wire [FRONT_ENDS-1:0]    capture_late,
@@ -21,7 +22,8 @@ module frontend_monitor #(
   output wire [FRONT_ENDS-1:0]    fe_hold_reset,
   output wire [FRONT_ENDS-1:0]    align_enable,
   output wire [FRONT_ENDS*8-1:0]  align_latency,
-  output wire [FRONT_ENDS*3-1:0]  align_phase,
+  output wire [FRONT_ENDS*4-1:0]  align_position,
+  output wire [FRONT_ENDS*8-1:0]  align_shift,
 
   // trigger
   input  wire                     ref_ready,
@@ -36,6 +38,7 @@ module frontend_monitor #(
   output reg                      capture_aborted,
   input  wire [7:0]               adc_latency,
   input  wire [FRONT_ENDS*3-1:0]  nominal_phase,
+  input  wire [FRONT_ENDS-1:0]    nominal_phase_write,
   input  wire [FRONT_ENDS-1:0]    fe_realign,
   output wire [FRONT_ENDS-1:0]    fe_usable,
   output wire [FRONT_ENDS-1:0]    fe_lost,
@@ -135,19 +138,45 @@ module frontend_monitor #(
       reg        hold_reset;
       reg        enable;
       reg [7:0]  latency;
+      reg [3:0]  position;
+      reg [7:0]  shift;
       reg [2:0]  phase;
+      reg        nominal;
+      reg        realigning;
       reg        lost;
       reg        in_state_aligned;
       reg        mismatch;
       reg        adopt_offset;
-      reg        adopt_now;
       reg        offset_taken;
+      reg        tracking;
       reg [15:0] offset;
+      reg [3:0]  offset_position;
       reg        lost_event;
       reg        changed_event;
       reg        error_event;
-      reg [15:0] reference_offset;
+      reg [3:0]  reference_position;
+      reg [7:0]  reference_shift;
       reg        reference_valid;
+
+      wire        use_nominal = !reference_valid || (adopt_offset && mismatch);
+
+      // Arrival u = q - 12 k in bit positions, continuous across word edges,
+      // compared with the reference arrival.
+      wire [7:0]  offset_shift  = offset[7:0] - latency - 8'd1;
+      wire [7:0]  shift_change  = offset_shift - reference_shift;
+      wire [11:0] arrival_move  = {8'd0, offset_position} - {8'd0, reference_position}
+                                - {{2{shift_change[7]}}, shift_change, 2'b00}
+                                - {{1{shift_change[7]}}, shift_change, 3'b000};
+      wire        arrival_far   = $signed(arrival_move) >= 12'sd6 || $signed(arrival_move) <= -12'sd6;
+      wire        arrival_near  = $signed(arrival_move) < 12'sd4 && $signed(arrival_move) > -12'sd4;
+
+      // Word shift that the nominal rule gives for the same arrival position
+      wire [4:0]  phase_double  = {1'b0, phase, 1'b0};
+      wire [7:0]  nominal_shift = ({1'b0, offset_position} >= phase_double + 5'd6) ? 8'd1
+                                : ({1'b0, offset_position} + 5'd6 < phase_double) ? 8'hFF : 8'd0;
+
+      // A move of 4 or 5 positions is taken only where the nominal rule agrees.
+      wire        arrival_ambiguous = arrival_far || (!arrival_near && offset_shift != nominal_shift);
 
       always @(posedge core_clock or posedge core_reset)
         if (core_reset) begin
@@ -160,14 +189,19 @@ module frontend_monitor #(
           hold_reset       <= 1'b1;
           enable           <= 1'b0;
           latency          <= 8'd0;
+          position         <= 4'd0;
+          shift            <= 8'd0;
           phase            <= 3'd0;
+          nominal          <= 1'b0;
+          realigning       <= 1'b0;
           lost             <= 1'b1;
           in_state_aligned <= 1'b0;
           mismatch         <= 1'b0;
           adopt_offset     <= 1'b0;
-          adopt_now        <= 1'b0;
           offset_taken     <= 1'b0;
+          tracking         <= 1'b0;
           offset           <= 16'd0;
+          offset_position  <= 4'd0;
           lost_event       <= 1'b0;
           changed_event    <= 1'b0;
           error_event      <= 1'b0;
@@ -192,6 +226,7 @@ module frontend_monitor #(
             enable           <= 1'b0;
             lost             <= 1'b1;
             in_state_aligned <= 1'b0;
+            tracking         <= 1'b0;
           end else
             case (state)
               STATE_ABSENT: begin
@@ -233,16 +268,23 @@ module frontend_monitor #(
                 end
 
               // The parameters are latched while align_enable is low and
-              // held from the cycle before it rises.
+              // held from the cycle before it rises. With no valid reference,
+              // or at FE_REALIGN of a flagged front end, the reference is the
+              // nominal phase.
               STATE_RELEASE:
                 if (capture_ready[front_end] && !enable) begin
-                  state      <= STATE_ALIGN;
-                  enable     <= 1'b1;
-                  align_time <= 12'd0;
+                  state        <= STATE_ALIGN;
+                  enable       <= 1'b1;
+                  align_time   <= 12'd0;
+                  adopt_offset <= fe_realign[front_end];
                 end else begin
-                  enable  <= 1'b0;
-                  latency <= adc_latency;
-                  phase   <= nominal_phase[3*front_end +: 3];
+                  enable     <= 1'b0;
+                  latency    <= adc_latency;
+                  phase      <= nominal_phase[3*front_end +: 3];
+                  realigning <= adopt_offset;
+                  nominal    <= use_nominal;
+                  position   <= use_nominal ? {nominal_phase[3*front_end +: 3], 1'b0} : reference_position;
+                  shift      <= use_nominal ? 8'd0 : reference_shift;
                 end
 
               STATE_ALIGN:
@@ -253,55 +295,80 @@ module frontend_monitor #(
                   state      <= STATE_ABSENT;
                   hold_reset <= 1'b1;
                 end else if (aligned[front_end]) begin
-                  state        <= STATE_ALIGNED;
-                  offset       <= sample_offset[16*front_end +: 16];
-                  offset_taken <= 1'b1;
-                  adopt_now    <= adopt_offset;
-                  adopt_offset <= 1'b0;
+                  state           <= STATE_ALIGNED;
+                  offset          <= sample_offset[16*front_end +: 16];
+                  offset_position <= arrival_position[4*front_end +: 4];
+                  offset_taken    <= 1'b1;
                 end else if (ref_ready && align_time != ALIGN_TIMEOUT)
                   align_time <= align_time + 12'd1;
 
               default: begin
                 in_state_aligned <= 1'b1;
+                offset           <= sample_offset[16*front_end +: 16];
+                offset_position  <= arrival_position[4*front_end +: 4];
                 if (!capture_ready[front_end]) begin
                   state            <= STATE_RELEASE;
                   lost             <= 1'b1;
                   in_state_aligned <= 1'b0;
+                  tracking         <= 1'b0;
                 end else if (realign_request && !acquisition_active) begin
                   state            <= STATE_ABSENT;
                   hold_reset       <= 1'b1;
                   enable           <= 1'b0;
                   in_state_aligned <= 1'b0;
+                  tracking         <= 1'b0;
                 end else if (!aligned[front_end]) begin
-                  // A ref reset: the domain realigns by itself.
+                  // A ref reset: the domain realigns by itself from its own
+                  // last accepted marker.
                   state            <= STATE_ALIGN;
                   in_state_aligned <= 1'b0;
                   align_time       <= 12'd0;
+                  tracking         <= 1'b0;
                 end
               end
             endcase
 
           // OFFSET CHECK
+          // An alignment from the nominal phase becomes the reference, and
+          // clears a flag only when FE_REALIGN asked for it. Any other is
+          // checked against the reference, and an ambiguous word shift keeps
+          // the front end lost until FE_REALIGN.
           if (offset_taken) begin
-            lost <= 1'b0;
-            if (adopt_now || !reference_valid)
-              mismatch <= 1'b0;
-            else if (offset != reference_offset) begin
+            nominal <= 1'b0;
+            if (nominal) begin
+              mismatch <= mismatch && !realigning;
+              lost     <= mismatch && !realigning;
+              tracking <= !mismatch || realigning;
+            end else if (arrival_ambiguous) begin
               mismatch      <= 1'b1;
+              lost          <= 1'b1;
               changed_event <= 1'b1;
+            end else begin
+              lost     <= mismatch;
+              tracking <= !mismatch;
             end
           end
         end
 
-      // The reference offset is kept from power-on, so a slip across a core
-      // reset is still caught.
-      always @(posedge core_clock or posedge por_reset)
-        if (por_reset) begin
-          reference_offset <= 16'd0;
-          reference_valid  <= 1'b0;
-        end else if (offset_taken && (adopt_now || !reference_valid)) begin
-          reference_offset <= offset;
-          reference_valid  <= 1'b1;
+      // REFERENCE
+      // Kept from configuration, so a slip across a core reset or the board
+      // pin is still caught. It follows the accepted markers while aligned.
+      // A write of NOMINAL_PHASE makes the next alignment from the core use
+      // the nominal rule, and one that raced the latched phase is not valid.
+      always @(posedge core_clock or posedge configuration_reset)
+        if (configuration_reset) begin
+          reference_position <= 4'd0;
+          reference_shift    <= 8'd0;
+          reference_valid    <= 1'b0;
+        end else begin
+          if (tracking || (offset_taken && nominal)) begin
+            reference_position <= offset_position;
+            reference_shift    <= offset_shift;
+          end
+          if (nominal_phase_write[front_end])
+            reference_valid <= 1'b0;
+          else if (offset_taken && nominal && phase == nominal_phase[3*front_end +: 3])
+            reference_valid <= 1'b1;
         end
 
       assign clock_stop[front_end]           = stop;
@@ -309,7 +376,8 @@ module frontend_monitor #(
       assign fe_hold_reset[front_end]        = hold_reset;
       assign align_enable[front_end]         = enable;
       assign align_latency[8*front_end +: 8] = latency;
-      assign align_phase[3*front_end +: 3]   = phase;
+      assign align_position[4*front_end +: 4] = position;
+      assign align_shift[8*front_end +: 8]    = shift;
       assign fe_lost[front_end]              = lost;
       assign fe_offset[16*front_end +: 16]   = offset;
       assign event_clock_lost[front_end]     = lost_event;
