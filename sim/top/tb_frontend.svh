@@ -101,10 +101,14 @@
   end
 
   // Transport skew of front end f for sample m, a triangle of 16 ns +/- the
-  // drift amplitude, a quarter period apart between front ends.
+  // drift amplitude, a quarter period apart between front ends, unless overridden.
   function automatic longint skew(input int f, input longint m);
-    longint position;
     if (skew_override[f] >= 0) return skew_override[f];
+    return drift_skew(f, m);
+  endfunction
+
+  function automatic longint drift_skew(input int f, input longint m);
+    longint position;
     if (skew_fixed >= 0) return skew_fixed;
     position = (m + f * drift_period / 4) % drift_period;
     if (position < drift_period / 2)

@@ -688,15 +688,51 @@
   // Transport skew stepped across 6 to 26 ns, a little under two capture
   // clock periods, with every front end realigned at each step, once with
   // each bit-clock polarity. Sample zero must stay where it was.
+  // Moves the skew of every front end, with its clock stopped, to base + f x 0.7 ns, or back
+  // to its drift when base is negative, in steps of at most 3 ns with a realignment after
+  // each. A drift that slow is what the offset check of the specification tracks.
+  task automatic walk_skews(input longint base);
+    longint goal;
+    longint current;
+    longint sample;
+    bit     arrived;
+    arrived = 0;
+    while (!arrived) begin
+      for (int f = 0; f < 4; f++) fe_stopped[f] = 1;
+      wait_status(32'h0000_F000, 32'h0, 50 * US, "every clock absent");
+      sample = ($time - OSC_START) / OSC_PERIOD - adc_latency;
+      arrived = 1;
+      for (int f = 0; f < 4; f++) begin
+        current = fe_skew_now[f];
+        goal = base < 0 ? drift_skew(f, sample) : base + f * 700;
+        if (goal - current > 3 * NS) begin
+          skew_override[f] = current + 3 * NS;
+          arrived = 0;
+        end else if (current - goal > 3 * NS) begin
+          skew_override[f] = current - 3 * NS;
+          arrived = 0;
+        end else
+          skew_override[f] = base < 0 ? -1 : goal;
+      end
+      for (int f = 0; f < 4; f++) fe_stopped[f] = 0;
+      wait_aligned(4'hF, 500 * US);
+    end
+  endtask
+
+  // The sweep crosses a whole capture cycle in steps of 20 ns / (steps - 1), up in the
+  // first polarity and down in the other, with a realignment at every step.
   task automatic test_phase_sweep(input int steps);
     longint value;
     bit     failed;
+    int     index;
     failed = 0;
+    walk_skews(6 * NS);
     for (int polarity = 0; polarity < 2 && !failed; polarity++)
       for (int step = 0; step < steps && !failed; step++) begin
         for (int f = 0; f < 4; f++) fe_stopped[f] = 1;
         wait_status(32'h0000_F000, 32'h0, 50 * US, "every clock absent");
-        value = 6 * NS + step * 20 * NS / (steps - 1);
+        index = polarity == 0 ? step : steps - 1 - step;
+        value = 6 * NS + index * 20 * NS / (steps - 1);
         for (int f = 0; f < 4; f++) begin
           skew_override[f] = value + f * 700;
           if (step == 0 && frontend_inverted(f) != polarity) fe_skip_edges[f] = 1;
@@ -716,14 +752,11 @@
       end
 
     // back to the drifting skew and the first polarity
-    for (int f = 0; f < 4; f++) fe_stopped[f] = 1;
-    wait_status(32'h0000_F000, 32'h0, 50 * US, "every clock absent");
     for (int f = 0; f < 4; f++) begin
-      skew_override[f] = -1;
+      fe_stopped[f] = 1;
       if (frontend_inverted(f)) fe_skip_edges[f] = 1;
     end
-    for (int f = 0; f < 4; f++) fe_stopped[f] = 0;
-    wait_aligned(4'hF, 500 * US);
+    walk_skews(-1);
     reg_expect(REG_STICKY, 32'h0000_00F0, 32'h0, "STICKY.FE_OFFSET_CHANGED after the sweep");
     clear_sticky();
   endtask
