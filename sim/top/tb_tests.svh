@@ -441,10 +441,9 @@
     frames_at_run_start = frames_done;
     start_run();
     wait_frames(base + 1, 2 * frame_budget());
-    // one full-rate packet and the response itself at the slower of the
-    // bridge rate and the host link's own 30 MB/s, plus the register bus
-    // bound and the crossings
-    bound = (2060 + 20) * 1000 * NS / (megabytes_per_second < 30 ? megabytes_per_second : 30) + 3 * US;
+    // one full-rate packet and the response itself at the bridge rate, plus
+    // the register bus bound and the crossings
+    bound = (2060 + 20) * 1000 * NS / megabytes_per_second + 3 * US;
     worst = 0;
     worst_bytes = 0;
     during_packets = 0;
@@ -900,6 +899,7 @@
     interval = trigger_time[(trigger_count - 1) % TRIGGER_SLOTS] - trigger_time[(trigger_count - 2) % TRIGGER_SLOTS];
     stop_run(2 * frame_budget());
     host_rate(0);
+    report_readout_rate(base + 1, frames_done);
     window = (64 + start_offset + capture_length + adc_latency) * OSC_PERIOD;
     pass_cycles = (interval - window) / (20 * NS);
     note($sformatf("frame period %0d ns, %0d.%0d frames/s", period / NS, 64'd1000000000000 / period,
@@ -945,6 +945,10 @@
     add_test("decimation");
     add_test("back_pressure");
     add_test("register_latency");
+    add_test("link_flow_none");
+    add_test("link_flow_random");
+    add_test("link_flow_burst");
+    add_test("link_flow_rate");
     add_test("table_write_busy");
     add_test("smaller_next_frame");
     add_test("ref_reset");
@@ -1008,6 +1012,7 @@
     else if (name == "usb_reset") test_usb_reset();
     else if (name == "core_reset") test_core_reset();
     else if (name == "frame_rate") test_frame_rate(6);
+    else if (name.len() > 10 && name.substr(0, 9) == "link_flow_") test_link_flow(flow_code(name.substr(10, name.len() - 1)));
     else if (name == "clock_loss_mid_pass") test_clock_loss_mid_pass(1);
     else error("unknown test");
     // a link that a test left broken is recovered for the next test

@@ -106,6 +106,7 @@ module tb_top;
   `include "tb_host.svh"
   `include "tb_scoreboard.svh"
   `include "tb_tests.svh"
+  `include "tb_link_tests.svh"
 
   // WATCHDOG
   longint timeout_ms = 50;

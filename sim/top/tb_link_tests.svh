@@ -1,0 +1,182 @@
+  // LINK BYTE STREAM UNDER BRIDGE REFUSALS
+  localparam int LINK_FLOW_COMMANDS = 100;           // at least, per frame
+  localparam int LINK_FLOW_OPEN = 24;
+
+  logic [31:0] flow_expected [0:CMD_SLOTS-1];
+  bit          flow_checked [0:CMD_SLOTS-1];
+
+  // Random-data writes of HISTORY_SELECT and reads of registers whose values
+  // are known stream in while two frames are formed and read out, with
+  // usb_txe_n and usb_rxf_n refusing by the same pattern. Every byte count
+  // must come out exact: 7 bytes per command in, 12 per response and a whole
+  // packet per line out.
+  task automatic test_link_flow(input int pattern);
+    logic [15:0] address [0:31];
+    logic [31:0] value [0:31];
+    logic [31:0] data;
+    logic [31:0] select;
+    int          known;
+    int          pick;
+    int          id;
+    int          first_command;
+    int          responses_before;
+    int          lines_before;
+    int          frames_before;
+    int          mismatches;
+    int          reads;
+    int          writes;
+    longint      to_before;
+    longint      from_before;
+    longint      cycles_before;
+    longint      txe_before;
+    longint      rxf_before;
+    longint      line_bytes;
+    bit          ok;
+
+    if (pattern < 0) begin
+      error("unknown refusal pattern");
+      return;
+    end
+
+    // values to expect, read with the bridge always ready
+    known = 0;
+    for (int k = 0; k < 32; k++) begin
+      logic [15:0] candidate;
+      candidate = (k < 8) ? 16'h0010 + k : (k < 16) ? 16'h0020 + (k - 8) : (k < 20) ? REG_FE_OFFSET + (k - 16)
+                  : (k < 27) ? REG_FIR_COEFF + (k - 20) : (k == 27) ? REG_ID : (k < 31) ? 16'h0018 + (k - 28)
+                  : 16'h001C;
+      reg_read(candidate, data);
+      address[known] = candidate;
+      value[known] = data;
+      known++;
+    end
+    reg_read(REG_HISTORY_SELECT, select);
+    if (test_errors != 0) return;
+
+    // The CI traffic never fills the chip's buffer, so the rate pattern
+    // runs without one.
+    bridge_flow(pattern, pattern);
+    if (pattern == FLOW_RATE) begin
+      tx_buffer = 2000;
+      rx_buffer = 2000;
+    end
+    first_command = cmd_next;
+    responses_before = responses_seen;
+    lines_before = lines_checked;
+    frames_before = frames_done;
+    to_before = bytes_to_fpga;
+    from_before = bytes_from_fpga;
+    cycles_before = usb_cycles;
+    txe_before = txe_ready_cycles;
+    rxf_before = rxf_ready_cycles;
+    reads = 0;
+    writes = 0;
+
+    for (int frame = 0; frame < 2; frame++) begin
+      start_normal_frame();
+      for (int k = 0; k < LINK_FLOW_COMMANDS || (frames_done < frames_before + frame + 1 && k < 8 * LINK_FLOW_COMMANDS);
+           k++) begin
+        while (cmd_next - response_next >= LINK_FLOW_OPEN && rx_mode == RX_NORMAL) #(100 * NS);
+        if (rx_mode != RX_NORMAL) break;
+        pick = $urandom_range(99);
+        if (pick < 40) begin
+          data = $urandom;
+          send_command(OPCODE_WRITE, REG_HISTORY_SELECT, data, ALLOW_OK, id);
+          select = data & 32'h0000FFFF;
+          flow_checked[id % CMD_SLOTS] = 0;
+          writes++;
+        end else if (pick < 55) begin
+          send_command(OPCODE_READ, REG_HISTORY_SELECT, $urandom, ALLOW_OK, id);
+          flow_expected[id % CMD_SLOTS] = select;
+          flow_checked[id % CMD_SLOTS] = 1;
+          reads++;
+        end else begin
+          pick = $urandom_range(known - 1);
+          send_command(OPCODE_READ, address[pick], $urandom, ALLOW_OK, id);
+          flow_expected[id % CMD_SLOTS] = value[pick];
+          flow_checked[id % CMD_SLOTS] = 1;
+          reads++;
+        end
+      end
+      wait_all_commands(ok);
+      wait_frames(frames_before + frame + 1, frame_budget());
+      wait_idle(200 * US);
+      if (!ok || rx_mode != RX_NORMAL) break;
+    end
+    if (rx_mode == RX_NORMAL) wait_all_commands(ok);
+    while ($time - last_rx_time < 5 * US) #(1 * US);
+    note($sformatf("host bytes %0d to %0d, FPGA bytes %0d to %0d", to_before + 1, bytes_to_fpga, from_before + 1,
+                   bytes_from_fpga));
+
+    // contents
+    mismatches = 0;
+    for (int k = first_command; k < cmd_next; k++)
+      if (flow_checked[k % CMD_SLOTS] && cmd_done[k % CMD_SLOTS] && cmd_result[k % CMD_SLOTS] !== flow_expected[k % CMD_SLOTS]) begin
+        mismatches++;
+        if (mismatches <= 5)
+          error($sformatf("command %0d reads %04h as %08h, expected %08h", k, cmd_address[k % CMD_SLOTS],
+                          cmd_result[k % CMD_SLOTS], flow_expected[k % CMD_SLOTS]));
+      end
+
+    // byte counts in both directions
+    line_bytes = (lines_checked - lines_before) * (12 + 4 * (depths >> programmed_decimation));
+    if (bytes_to_fpga - to_before != 7 * (cmd_next - first_command))
+      error($sformatf("%0d host bytes taken for %0d commands of 7 bytes", bytes_to_fpga - to_before,
+                      cmd_next - first_command));
+    if (responses_seen - responses_before != cmd_next - first_command)
+      error($sformatf("%0d responses to %0d commands", responses_seen - responses_before, cmd_next - first_command));
+    if (lines_checked - lines_before != 2 * programmed_lines)
+      error($sformatf("%0d line packets, expected %0d", lines_checked - lines_before, 2 * programmed_lines));
+    if (bytes_from_fpga - from_before != 12 * (responses_seen - responses_before) + line_bytes)
+      error($sformatf("%0d bytes from the FPGA, the packets received hold %0d", bytes_from_fpga - from_before,
+                      12 * (responses_seen - responses_before) + line_bytes));
+    if (rx_mode != RX_NORMAL || packet_position != 0) error("packet framing lost");
+    bridge_flow_default();
+    tx_buffer = USB_BUFFER;
+    rx_buffer = USB_BUFFER;
+    reg_expect(REG_STICKY, STICKY_BAD_OPCODE, 32'h0, "STICKY.BAD_OPCODE after the stream");
+    reg_write(REG_HISTORY_SELECT, 32'h0);
+    note($sformatf("%s: %0d writes, %0d reads, %0d lines, %0d bytes in, %0d out; txe_n ready %0d %%, rxf_n ready %0d %%",
+                   flow_name(pattern), writes, reads, lines_checked - lines_before, bytes_to_fpga - to_before,
+                   bytes_from_fpga - from_before, 100 * (txe_ready_cycles - txe_before) / (usb_cycles - cycles_before),
+                   100 * (rxf_ready_cycles - rxf_before) / (usb_cycles - cycles_before)));
+  endtask
+
+  // READOUT RATE
+  // The time from the first byte of a frame's first line packet to the end
+  // of its last, over the frames of a run.
+  longint readout_start [0:255];
+  longint packet_began = 0;
+  int     readout_frame = -1;
+  int     position_seen = 0;
+
+  initial begin : readout_monitor
+    forever begin
+      @(posedge usb_clock);
+      if (packet_position != 0 && position_seen == 0) packet_began = $time;
+      position_seen = packet_position;
+      if (rx_mode == RX_NORMAL && packet_type == 2 && packet_position >= 12 && packet_header[8][5:0] == 0
+          && readout_frame != frames_done) begin
+        readout_frame = frames_done;
+        readout_start[frames_done % 256] = packet_began;
+      end
+    end
+  end
+
+  task automatic report_readout_rate(input int first, input int last);
+    longint bytes;
+    longint time_sum;
+    int     count;
+    bytes = 0;
+    time_sum = 0;
+    count = 0;
+    for (int f = first; f < last; f++) begin
+      time_sum = time_sum + frame_done_time[f % 256] - readout_start[f % 256];
+      count++;
+    end
+    if (count == 0) return;
+    bytes = count * programmed_lines * (12 + 4 * (depths >> programmed_decimation));
+    note($sformatf("readout of %0d frames: %0d bytes each in %0d ns on average, %0d.%0d MB/s", count,
+                   bytes / count, time_sum / count / NS, bytes * 1000000 / time_sum,
+                   (bytes * 10000000 / time_sum) % 10));
+  endtask
