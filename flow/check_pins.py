@@ -18,6 +18,10 @@ LVDS_BANKS = {2, 3, 6, 7}
 # oscillator must sit on one of them for the PLL placed at EHXPLL_UL.
 UL_PLL_BANK0_INPUTS = {'ULC_GPLL1T_IN', 'PCLKT0_0', 'PCLKT0_1'}
 
+# The usb clock feeds the UR PLL, which nextpnr reaches from PCLKT1_0 on a dedicated route
+# (JPADDIA to JREFCLK0_6). Other pads have not been tried.
+UR_PLL_INPUTS = {'PCLKT1_0'}
+
 STANDARD_VOLTAGE = {'LVDS': 2.5, 'LVCMOS25': 2.5, 'LVCMOS33': 3.3}
 
 
@@ -203,8 +207,9 @@ def main():
                 used.append(complement)
         if kind == 'bit_clock' and not info['function'].startswith('PCLKT'):
             errors.append(f'{name} is on {site} ({info["function"] or "no clock function"}), not a PCLK true pin')
-        if kind == 'usb_clock' and not re.match(r'(PCLKT|GR_PCLK)1_', info['function']):
-            errors.append(f'{name} is on {site} ({info["function"] or "no clock function"}), not a bank 1 clock pin')
+        if kind == 'usb_clock' and info['function'] not in UR_PLL_INPUTS:
+            errors.append(f'{name} is on {site} ({info["function"] or "no clock function"}), '
+                          'which does not feed the UR PLL directly')
         if kind == 'oscillator' and info['function'] not in UL_PLL_BANK0_INPUTS:
             errors.append(f'{name} is on {site} ({info["function"] or "no clock function"}), '
                           'which does not feed the UL PLL directly')
@@ -220,7 +225,7 @@ def main():
                 errors.append(f'bank {info["bank"]} mixes {other[0]} V ({other[1]}) and {voltage} V ({name})')
 
     clocks = {('PORT', 'osc_clock'): 31.25, ('PORT', 'usb_clock'): 60.0, ('NET', 'ref_clock'): 31.25,
-              ('NET', 'core_clock'): 50.0}
+              ('NET', 'core_clock'): 50.0, ('NET', 'usb_io_clock'): 60.0}
     clocks.update({('PORT', f'fe_bit_clock_p[{f}]'): 187.5 for f in range(4)})
     clocks.update({('NET', f'subsystem.capture_clock[{f}]'): 93.75 for f in range(4)})
     for clock, expected in clocks.items():

@@ -7,15 +7,19 @@ import sys
 # Expected constraint of each clock, by what drives its global buffer
 EXPECTED_MHZ = {
     ('pad', 'osc_clock'): 31.25,
-    ('pad', 'usb_clock'): 60.0,
-    ('pll', 'CLKOP'): 31.25,
-    ('pll', 'CLKOS'): 50.0,
+    ('pll', 'EHXPLL_UL.CLKOP'): 31.25,
+    ('pll', 'EHXPLL_UL.CLKOS'): 50.0,
+    ('pll', 'EHXPLL_UR.CLKOP'): 60.0,
+    ('pll', 'EHXPLL_UR.CLKOS'): 60.0,
     ('clkdiv', None): 93.75,
 }
 
-# Registers that every usb pin must have in its I/O cell
-USB_REGISTERS = {'usb_data': {'in', 'out', 'tri'}, 'usb_rxf_n': {'in'}, 'usb_txe_n': {'in'},
-                 'usb_rd_n': {'out'}, 'usb_wr_n': {'out'}, 'usb_oe_n': {'out'}, 'usb_siwu_n': {'out'}}
+# Registers that every usb and pulser pin must have in its I/O cell. The usb inputs are sampled
+# on the falling edge of the usb clock.
+IO_REGISTERS = {'usb_data': {'in', 'out', 'tri'}, 'usb_rxf_n': {'in'}, 'usb_txe_n': {'in'},
+                'usb_rd_n': {'out'}, 'usb_wr_n': {'out'}, 'usb_oe_n': {'out'}, 'usb_siwu_n': {'out'},
+                'pulser_trigger': {'out'}, 'pulser_enable': {'out'}}
+INVERTED_INPUTS = {'usb_data', 'usb_rxf_n', 'usb_txe_n'}
 
 REGISTER_PORTS = {'Q', 'INFF', 'RXDATA0', 'RXDATA1', 'RXDATA2', 'RXDATA3'} | {f'DO{i}' for i in range(36)} \
     | {f'DOA{i}' for i in range(18)} | {f'DOB{i}' for i in range(18)}
@@ -110,7 +114,8 @@ def clock_source(design, clock):
                 port_name = design.pad_port(cell)
                 return ('pad', port_name), f'pad {port_name} ({design.bel(cell)})'
             if kind == 'EHXPLLL':
-                return ('pll', port), f'PLL {port} ({design.bel(cell)})'
+                site = design.bel(cell).rsplit('/', 1)[-1]
+                return ('pll', f'{site}.{port}'), f'PLL {port} ({design.bel(cell)})'
             if kind == 'CLKDIVF':
                 return ('clkdiv', None), f'CLKDIVF {design.bel(cell)}'
             return ('fabric', None), f'{kind} {cell}.{port}'
@@ -206,7 +211,7 @@ def section_io_registers(design, lines, errors):
     for io_name in sorted(ios, key=design.pad_port):
         port = design.pad_port(io_name)
         base = port.split('[')[0]
-        if base not in USB_REGISTERS:
+        if base not in IO_REGISTERS:
             continue
         params = logic.get(io_name, {}).get('parameters', {})
         found = set()
@@ -216,7 +221,7 @@ def section_io_registers(design, lines, errors):
             found.add('out')
         if params.get('TSREG.OUTREGMODE') == 'FF':
             found.add('tri')
-        wanted = USB_REGISTERS[base]
+        wanted = IO_REGISTERS[base]
         data_in = ios[io_name]['connections'].get('I', [])
         constant = any('$PACKER_' in name for name in design.net_names(data_in))
         status = 'ok'
@@ -226,9 +231,16 @@ def section_io_registers(design, lines, errors):
             else:
                 status = 'MISSING ' + ', '.join(sorted(wanted - found))
                 errors.append(f'{port} lacks I/O registers: {", ".join(sorted(wanted - found))}')
-        rows.append((port, design.bel(io_name), ', '.join(sorted(found)) or '-', status))
-    need(rows, 'no usb pins found in the routed design')
-    lines += ['## usb I/O registers', ''] + table(['Pin', 'Site', 'Registers in I/O cell', 'Status'], rows) + ['']
+        edge = '-'
+        if 'in' in found:
+            edge = 'falling' if params.get('CLKIMUX', '').strip() == 'INV' else 'rising'
+            if (edge == 'falling') != (base in INVERTED_INPUTS):
+                status = f'input on the {edge} edge'
+                errors.append(f'{port} samples on the {edge} edge')
+        rows.append((port, design.bel(io_name), ', '.join(sorted(found)) or '-', edge, status))
+    need(rows, 'no usb or pulser pins found in the routed design')
+    lines += ['## usb and pulser I/O registers', '']
+    lines += table(['Pin', 'Site', 'Registers in I/O cell', 'Input edge', 'Status'], rows) + ['']
 
 
 def section_edge_clocks(design, lines, errors):
@@ -264,8 +276,17 @@ def section_edge_clocks(design, lines, errors):
             route = f'global buffer {design.bel(cell)}'
             cell, _ = design.drivers.get(design.cells[cell]['connections']['CLKI'][0], (None, None))
         need(cell and design.cells[cell]['type'] == 'TRELLIS_IO', f'PLL {name} has no pad reference')
+        feedback = 'no feedback input'
+        source = design.drivers.get(pll['connections'].get('CLKFB', [None])[0])
+        if source and design.cells[source[0]]['type'] == 'DCCA':
+            origin = design.drivers.get(design.cells[source[0]]['connections']['CLKI'][0])
+            feedback = f'feedback through global buffer {design.bel(source[0])}'
+            if origin:
+                feedback += f' from {origin[1]}'
+        elif source:
+            feedback = f'feedback from {source[0]}.{source[1]}'
         lines += [f'PLL {name} at {design.bel(name)}, reference from pad {design.pad_port(cell)} '
-                  f'({design.bel(cell)}) through {route}.', '']
+                  f'({design.bel(cell)}) through {route}, {feedback}.', '']
 
 
 def main():

@@ -1,4 +1,4 @@
-// FPGA top level: pads, PLL, usb I/O registers and power-on reset around the beamformer.
+// FPGA top level: pads, PLLs, usb and pulser I/O registers and power-on reset around the beamformer.
 module fpga_top (
   input  wire        osc_clock,
   input  wire        reset_n,
@@ -73,6 +73,67 @@ module fpga_top (
     .CLKINTFB     ()
   );
 
+  // USB PLL
+  // The usb pins are clocked from this PLL, not from the pad's clock tree, so that the clock at
+  // their I/O registers is tied to the bridge's edge. CLKOP is the feedback and runs through its
+  // own global buffer to CLKFB, which takes the tree insertion out of the loop. CLKOS drives the
+  // usb domain, 2/8 of a VCO cycle (0.35 ns) behind the feedback, the centre of the window in the
+  // USB section of the timing budget.
+  wire usb_feedback_raw;
+  wire usb_feedback_clock;
+  wire usb_io_clock;
+  wire usb_pll_lock;
+
+  (* BEL = "X125/Y4/EHXPLL_UR" *)
+  EHXPLLL #(
+    .CLKI_DIV         (1),
+    .CLKFB_DIV        (1),
+    .FEEDBK_PATH      ("CLKOP"),
+    .CLKOP_ENABLE     ("ENABLED"),
+    .CLKOP_DIV        (12),
+    .CLKOP_CPHASE     (11),
+    .CLKOP_FPHASE     (0),
+    .CLKOS_ENABLE     ("ENABLED"),
+    .CLKOS_DIV        (12),
+    .CLKOS_CPHASE     (11),
+    .CLKOS_FPHASE     (2),
+    .OUTDIVIDER_MUXA  ("DIVA"),
+    .OUTDIVIDER_MUXB  ("DIVB"),
+    .PLLRST_ENA       ("DISABLED"),
+    .INTFB_WAKE       ("DISABLED"),
+    .STDBY_ENABLE     ("DISABLED"),
+    .DPHASE_SOURCE    ("DISABLED")
+  ) usb_pll (
+    .CLKI         (usb_clock),
+    .CLKFB        (usb_feedback_clock),
+    .PHASESEL1    (1'b0),
+    .PHASESEL0    (1'b0),
+    .PHASEDIR     (1'b0),
+    .PHASESTEP    (1'b0),
+    .PHASELOADREG (1'b0),
+    .STDBY        (1'b0),
+    .PLLWAKESYNC  (1'b0),
+    .RST          (1'b0),
+    .ENCLKOP      (1'b1),
+    .ENCLKOS      (1'b1),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .CLKOP        (usb_feedback_raw),
+    .CLKOS        (usb_io_clock),
+    .CLKOS2       (),
+    .CLKOS3       (),
+    .LOCK         (usb_pll_lock),
+    .INTLOCK      (),
+    .REFCLK       (),
+    .CLKINTFB     ()
+  );
+
+  DCCA usb_feedback_buffer (
+    .CLKI (usb_feedback_raw),
+    .CE   (1'b1),
+    .CLKO (usb_feedback_clock)
+  );
+
   // POWER-ON RESET
   // Held from configuration until the PLL has been locked for 128 osc cycles, then released for good.
   wire pll_lock_osc;
@@ -96,10 +157,14 @@ module fpga_top (
   wire power_on_reset = !lock_count[7];
 
   // USB I/O REGISTERS
-  // Every usb pin has exactly one register, packed into its I/O cell. keep stops synthesis from
-  // merging registers with equal inputs (the eight data releases, or two strobes the subsystem
-  // drives alike), because one register cannot sit in two I/O cells. The release register is
-  // inverted (1 releases the pin) so that it feeds the pad directly. The strobes power up inactive.
+  // Every usb pin has exactly one register in its I/O cell. keep stops synthesis from merging
+  // registers with equal inputs (the eight data releases, or two strobes the subsystem drives
+  // alike), because one register cannot sit in two I/O cells. The release register is inverted
+  // (1 releases the pin) so that it feeds the pad directly. The strobes power up inactive.
+  // The inputs are sampled on the falling edge, where the bridge's outputs for the coming rising
+  // edge are settled, which is what gives the budget its width. usb_data and usb_rxf_n are then
+  // retimed to the rising edge, and usb_txe_n goes to the subsystem half a cycle early so that it
+  // can choose the byte for the edge after next.
   wire [7:0] usb_data_out;
   wire       usb_data_oe;
   wire       usb_rd_n_core;
@@ -117,11 +182,23 @@ module fpga_top (
   (* syn_useioff = 1, ioff_dir = "output" *) reg       usb_oe_n_q = 1'b1;
   (* syn_useioff = 1, ioff_dir = "output" *) reg       usb_siwu_n_q = 1'b1;
 
+  reg  [7:0] usb_data_in_retimed;
+  reg        usb_rxf_n_retimed = 1'b1;
+
   (* keep *)
-  always @(posedge usb_clock) begin
-    usb_data_in_q  <= usb_data;
-    usb_rxf_n_q    <= usb_rxf_n;
-    usb_txe_n_q    <= usb_txe_n;
+  always @(negedge usb_io_clock) begin
+    usb_data_in_q <= usb_data;
+    usb_rxf_n_q   <= usb_rxf_n;
+    usb_txe_n_q   <= usb_txe_n;
+  end
+
+  always @(posedge usb_io_clock) begin
+    usb_data_in_retimed <= usb_data_in_q;
+    usb_rxf_n_retimed   <= usb_rxf_n_q;
+  end
+
+  (* keep *)
+  always @(posedge usb_io_clock) begin
     usb_data_out_q <= usb_data_out;
     usb_rd_n_q     <= usb_rd_n_core;
     usb_wr_n_q     <= usb_wr_n_core;
@@ -133,7 +210,7 @@ module fpga_top (
   generate
     for (lane = 0; lane < 8; lane = lane + 1) begin : usb_lane
       (* keep *)
-      always @(posedge usb_clock)
+      always @(posedge usb_io_clock)
         usb_data_release_q[lane] <= !usb_data_oe;
 
       assign usb_data[lane] = usb_data_release_q[lane] ? 1'bz : usb_data_out_q[lane];
@@ -145,15 +222,34 @@ module fpga_top (
   assign usb_oe_n   = usb_oe_n_q;
   assign usb_siwu_n = usb_siwu_n_q;
 
+  // PULSER I/O REGISTERS
+  // The subsystem gives the trigger's next state, so the I/O register rises at instant T itself
+  // and the delay to the pin does not depend on placement.
+  wire pulser_trigger_next;
+  wire pulser_enable_ref;
+
+  (* syn_useioff = 1, ioff_dir = "output" *) reg pulser_trigger_q = 1'b0;
+  (* syn_useioff = 1, ioff_dir = "output" *) reg pulser_enable_q = 1'b0;
+
+  (* keep *)
+  always @(posedge ref_clock) begin
+    pulser_trigger_q <= pulser_trigger_next;
+    pulser_enable_q  <= pulser_enable_ref;
+  end
+
+  assign pulser_trigger = pulser_trigger_q;
+  assign pulser_enable  = pulser_enable_q;
+
   // SUBSYSTEM
   beamformer subsystem (
     .osc_clock       (osc_clock),
     .ref_clock       (ref_clock),
     .core_clock      (core_clock),
-    .usb_clock       (usb_clock),
+    .usb_clock       (usb_io_clock),
     .power_on_reset  (power_on_reset),
     .board_reset_n   (reset_n),
     .pll_lock        (pll_lock),
+    .usb_pll_lock    (usb_pll_lock),
     .fe_data         (fe_data_p),
     .fe_frame        (fe_frame_p),
     .fe_bit_clock    (fe_bit_clock_p),
@@ -162,17 +258,17 @@ module fpga_top (
     .fe_spi_mosi     (fe_spi_mosi),
     .fe_spi_miso     (fe_spi_miso),
     .fe_power_down   (fe_power_down),
-    .usb_data_in     (usb_data_in_q),
+    .usb_data_in     (usb_data_in_retimed),
     .usb_data_out    (usb_data_out),
     .usb_data_oe     (usb_data_oe),
-    .usb_rxf_n       (usb_rxf_n_q),
+    .usb_rxf_n       (usb_rxf_n_retimed),
     .usb_txe_n       (usb_txe_n_q),
     .usb_rd_n        (usb_rd_n_core),
     .usb_wr_n        (usb_wr_n_core),
     .usb_oe_n        (usb_oe_n_core),
     .usb_siwu_n      (usb_siwu_n_core),
-    .pulser_trigger  (pulser_trigger),
-    .pulser_enable   (pulser_enable),
+    .pulser_trigger_next (pulser_trigger_next),
+    .pulser_enable   (pulser_enable_ref),
     .status_led      (status_led)
   );
 

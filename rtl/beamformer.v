@@ -7,6 +7,7 @@ module beamformer (
   input  wire        power_on_reset,
   input  wire        board_reset_n,
   input  wire        pll_lock,
+  input  wire        usb_pll_lock,
 
   // FRONT ENDS
   input  wire [31:0] fe_data,
@@ -31,8 +32,8 @@ module beamformer (
   output wire        usb_oe_n,
   output wire        usb_siwu_n,
 
-  // PULSER AND STATUS
-  output wire        pulser_trigger,
+  // PULSER AND STATUS, REF DOMAIN
+  output wire        pulser_trigger_next,      // to an output register clocked by ref_clock
   output wire        pulser_enable,
   output wire [1:0]  status_led
 );
@@ -57,6 +58,7 @@ module beamformer (
     .power_on_reset        (power_on_reset),
     .reset_n               (board_reset_n),
     .pll_lock              (pll_lock),
+    .usb_pll_lock          (usb_pll_lock),
     .ref_clock             (ref_clock),
     .core_clock            (core_clock),
     .usb_clock             (usb_clock),
@@ -84,6 +86,7 @@ module beamformer (
   // points for the trace capture, which has no consumer in this build.
   /* verilator lint_off UNUSEDSIGNAL */
   wire [31:0] sample_count;
+  wire        pulser_trigger;
   wire        trigger_request;
   wire        trigger_idle;
   wire        trigger_report;
@@ -105,6 +108,7 @@ module beamformer (
     .trigger_time        (trigger_time),
     .trigger_acknowledge (trigger_acknowledge),
     .pulser_trigger      (pulser_trigger),
+    .pulser_trigger_next (pulser_trigger_next),
     .trigger_request     (trigger_request),
     .trigger_lead        (trigger_lead),
     .trigger_idle        (trigger_idle),
@@ -562,7 +566,14 @@ module beamformer (
   assign fe_spi_mosi     = 4'b0000;
   assign fe_power_down   = 4'b0000;
 
-  assign pulser_enable = trigger_enable;
+  // PULSER ENABLE
+  lib_synchronizer #(.WIDTH(1)) pulser_enable_sync (
+    .clock    (ref_clock),
+    .reset    (ref_reset),
+    .data_in  (trigger_enable),
+    .data_out (pulser_enable)
+  );
+
   assign status_led    = {~sequencer_idle, pll_lock};
 
 endmodule

@@ -38,16 +38,17 @@ module host_bridge (
   reg  [1:0] mode;
 
   // ROUND TRIP
-  // A strobe or offer made in cycle t is at the pins for the edge that ends cycle t + 1, and the
-  // flags that decided it are seen in cycle t + 2.
+  // A strobe made in cycle t is at the pins for the edge that ends cycle t + 1, and the rxf_n
+  // that decided it is seen in cycle t + 2. usb_txe_n comes half a cycle early instead: in cycle
+  // t it is the bridge's flag for the edge that ends cycle t, where the offer made in cycle t - 1
+  // is at the pins.
   reg        read_strobe;
   reg        read_strobe_1;
   reg        read_strobe_2;
-  reg        offered_1;
-  reg        offered_2;
+  reg        offered;                  // usb_wr_n low at the pins for the edge ending this cycle
 
   wire       byte_received = read_strobe_2 && !usb_rxf_n;
-  wire       byte_accepted = offered_2 && !usb_txe_n;
+  wire       byte_accepted = offered && !usb_txe_n;
 
   // RECEIVE BUFFER
   reg  [63:0] receive_slots;           // eight bytes, kept as registers
@@ -81,9 +82,10 @@ module host_bridge (
     end
 
   // SEND BUFFER
-  // The byte offered next is chosen in the cycle that learns whether the last offer was taken,
-  // so a refused byte is offered again and the one behind it is never sent first. Offers are
-  // therefore at most one every two cycles, because txe_n may rise and fall again at any edge.
+  // Slot 0 holds the byte at the pins. The byte for the edge after that is chosen in the same
+  // cycle that learns whether the bridge takes the one at the pins, so every cycle can carry an
+  // offer and no byte is lost, repeated or reordered whatever usb_txe_n does. Only usb_txe_n and
+  // offered reach the pins in this cycle, through half a cycle of logic.
   reg  [7:0] send_slot_0;
   reg  [7:0] send_slot_1;
   reg  [7:0] send_slot_2;
@@ -92,7 +94,7 @@ module host_bridge (
 
   wire [2:0] send_left  = send_count - {2'd0, byte_accepted};
   wire       send_push  = send_valid && send_ready;
-  wire       offer      = mode == MODE_WRITE && !offered_1 && send_left != 3'd0;
+  wire       offer      = mode == MODE_WRITE && send_left != 3'd0;
 
   assign send_ready   = send_count != 3'd4;
   assign usb_data_out = byte_accepted ? send_slot_1 : send_slot_0;
@@ -125,14 +127,15 @@ module host_bridge (
   // BUS MODE
   // A write burst of WRITE_BURST offers runs before the bus turns for waiting host bytes, and a
   // read burst ends after READ_BURST strobes when bytes wait to be sent. Refused offers count,
-  // so commands are still read while the host takes no data.
+  // so commands are still read while the host takes no data. An offer made in the last write
+  // cycle is at the pins with the bus still driven, and is settled like any other.
   reg  [3:0] read_streak;
   reg  [4:0] write_streak;
 
   wire       write_wanted = send_count != 3'd0 || send_waiting;
   wire       read_wanted  = !usb_rxf_n && read_room;
   wire       leave_read   = write_wanted && (usb_rxf_n || !read_room || read_streak == READ_BURST);
-  wire       leave_write  = read_wanted && !offer && (!write_wanted || write_streak == WRITE_BURST);
+  wire       leave_write  = read_wanted && (!write_wanted || write_streak == WRITE_BURST);
 
   always @(posedge clock or posedge reset)
     if (reset) begin
@@ -140,16 +143,14 @@ module host_bridge (
       read_strobe   <= 1'b0;
       read_strobe_1 <= 1'b0;
       read_strobe_2 <= 1'b0;
-      offered_1     <= 1'b0;
-      offered_2     <= 1'b0;
+      offered       <= 1'b0;
       read_streak   <= 4'd0;
       write_streak  <= 5'd0;
     end else begin
       read_strobe   <= 1'b0;
       read_strobe_1 <= read_strobe;
       read_strobe_2 <= read_strobe_1;
-      offered_1     <= offer;
-      offered_2     <= offered_1;
+      offered       <= offer;
 
       case (mode)
         MODE_IDLE:
@@ -176,7 +177,7 @@ module host_bridge (
         default: begin
           if (leave_write)
             mode <= MODE_IDLE;
-          if (offered_2 && write_streak != WRITE_BURST)
+          if (offered && write_streak != WRITE_BURST)
             write_streak <= write_streak + 5'd1;
         end
       endcase

@@ -4,6 +4,7 @@ module reset_controller (
   input  wire       power_on_reset,
   input  wire       reset_n,                    // board pin, asynchronous
   input  wire       pll_lock,                   // asynchronous
+  input  wire       usb_pll_lock,               // asynchronous, low while the bridge clock is away
 
   // DOMAIN CLOCKS
   input  wire       ref_clock,
@@ -33,6 +34,7 @@ module reset_controller (
   wire osc_reset;
   wire pin_released;
   wire lock_sync;
+  wire usb_lock_sync;
 
   lib_reset_synchronizer osc_reset_synchronizer (
     .clock     (osc_clock),
@@ -47,11 +49,11 @@ module reset_controller (
     .data_out (pin_released)
   );
 
-  lib_synchronizer #(.WIDTH(1)) lock_synchronizer (
+  lib_synchronizer #(.WIDTH(2)) lock_synchronizer (
     .clock    (osc_clock),
     .reset    (osc_reset),
-    .data_in  (pll_lock),
-    .data_out (lock_sync)
+    .data_in  ({usb_pll_lock, pll_lock}),
+    .data_out ({usb_lock_sync, lock_sync})
   );
 
   // POWER-ON AND PIN
@@ -87,6 +89,24 @@ module reset_controller (
       lock_count <= lock_count + 5'd1;
     else
       lock_level <= 1'b0;
+
+  // USB PLL LOCK
+  // The usb clock comes from a PLL on the bridge's clock, so a stopped bridge clock holds the
+  // usb domain until the PLL has locked again for 32 cycles.
+  reg [4:0] usb_lock_count;
+  reg       usb_lock_level;
+
+  always @(posedge osc_clock or posedge osc_reset)
+    if (osc_reset) begin
+      usb_lock_count <= 5'd0;
+      usb_lock_level <= 1'b1;
+    end else if (!usb_lock_sync) begin
+      usb_lock_count <= 5'd0;
+      usb_lock_level <= 1'b1;
+    end else if (usb_lock_count != STRETCH_LAST)
+      usb_lock_count <= usb_lock_count + 5'd1;
+    else
+      usb_lock_level <= 1'b0;
 
   // DOMAIN RESET REQUESTS
   // A request starts its own 32-cycle count here, so a core reset asked for by a core
@@ -154,7 +174,7 @@ module reset_controller (
       power_on_source <= power_on_level;
       ref_source      <= power_on_level | lock_level | request_level[0];
       core_source     <= power_on_level | lock_level | request_level[1];
-      usb_source      <= power_on_level | request_level[2];
+      usb_source      <= power_on_level | usb_lock_level | request_level[2];
       capture_source  <= {4{power_on_level}} | request_level[6:3] | hold_sync;
     end
 

@@ -16,6 +16,7 @@ module sample_timebase #(
   output reg  [31:0]           trigger_time,
   input  wire [FRONT_ENDS-1:0] trigger_acknowledge,
   output reg                   pulser_trigger,
+  output wire                  pulser_trigger_next,     // for an output register at the pin
 
   // core domain
   input  wire                  trigger_request,
@@ -145,6 +146,13 @@ module sample_timebase #(
     end
 
   // PULSER
+  // The next state is a port of its own, so the pin can have its own register that rises at
+  // instant T with no routed delay in front of the pad.
+  wire pulse_start = pulse_armed && sample_count + 32'd1 == trigger_time;
+  wire pulse_end   = pulser_trigger && pulse_remaining == 3'd0;
+
+  assign pulser_trigger_next = !pulse_end && (pulser_trigger || (!(!delivering && request_arrived) && pulse_start));
+
   always @(posedge ref_clock or posedge ref_reset)
     if (ref_reset) begin
       pulse_armed     <= 1'b0;
@@ -153,18 +161,15 @@ module sample_timebase #(
     end else begin
       if (!delivering && request_arrived)
         pulse_armed <= 1'b1;
-      else if (pulse_armed && sample_count + 32'd1 == trigger_time) begin
+      else if (pulse_start) begin
         pulse_armed     <= 1'b0;
-        pulser_trigger  <= 1'b1;
         pulse_remaining <= 3'd7;
       end
 
-      if (pulser_trigger) begin
-        if (pulse_remaining == 3'd0)
-          pulser_trigger <= 1'b0;
-        else
-          pulse_remaining <= pulse_remaining - 3'd1;
-      end
+      if (pulser_trigger && pulse_remaining != 3'd0)
+        pulse_remaining <= pulse_remaining - 3'd1;
+
+      pulser_trigger <= pulser_trigger_next;
     end
 
   // CORE SIDE

@@ -24,6 +24,7 @@ module tb_control;
   reg         power_on_reset = 1'b1;
   reg         reset_n        = 1'b1;
   reg         pll_lock       = 1'b0;
+  reg         usb_pll_lock   = 1'b0;
   reg  [3:0]  fe_hold_reset  = 4'd0;
 
   reg         reg_request    = 1'b0;
@@ -128,6 +129,7 @@ module tb_control;
     .power_on_reset         (power_on_reset),
     .reset_n                (reset_n),
     .pll_lock               (pll_lock),
+    .usb_pll_lock           (usb_pll_lock),
     .ref_clock              (ref_clock),
     .core_clock             (core_clock),
     .usb_clock              (usb_clock),
@@ -1273,11 +1275,30 @@ module tb_control;
     end
   endtask
 
+  // A lost bridge clock unlocks the usb PLL, which holds the usb domain alone.
+  task test_usb_lock;
+    real released;
+    begin
+      clear_reset_record;
+      usb_pll_lock = 1'b0;
+      #(300);
+      check(usb_reset && !core_reset && !ref_reset && capture_reset == 4'd0,
+            "usb PLL unlock asserts the usb reset alone");
+      usb_pll_lock = 1'b1;
+      released = $realtime;
+      wait (!usb_reset);
+      check($realtime - released >= 32 * 32, "usb reset held 32 osc cycles after the usb PLL locks");
+      check(reset_rises[1] == 0 && reset_rises[0] == 0, "no core or ref reset from the usb PLL");
+      core_cycles(4);
+    end
+  endtask
+
   // MAIN SEQUENCE
   initial begin
     expect_all(64, 512, 8);
     #200 power_on_reset = 1'b0;
     #400 pll_lock = 1'b1;
+    usb_pll_lock = 1'b1;
     wait (!core_reset);
     core_cycles(10);
     check(!ref_reset && !usb_reset && capture_reset == 4'd0 && !core_power_on_reset && !osc_power_on_reset,
@@ -1295,6 +1316,7 @@ module tb_control;
     test_frame_info;
     test_history;
     test_domain_resets;
+    test_usb_lock;
     test_pin_reset;
 
     check(responses_missing == 0, "every request answered");

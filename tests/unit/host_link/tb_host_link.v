@@ -92,7 +92,8 @@ module tb_host_link;
   );
 
   // I/O REGISTERS
-  // One register each way, as in the FPGA I/O cells.
+  // One register each way, as in the FPGA I/O cells. The inputs are sampled on the falling edge,
+  // usb_data and usb_rxf_n retimed to the rising edge, usb_txe_n passed on half a cycle early.
   reg  [7:0] pin_data    = 8'h00;
   reg        pin_data_oe = 1'b0;
   reg        pin_rd_n    = 1'b1;
@@ -107,10 +108,18 @@ module tb_host_link;
                  : !pin_oe_n ? chip_data
                  : pin_data_oe ? pin_data : 8'hzz;
 
+  reg  [7:0] data_in_f;
+  reg        rxf_n_f = 1'b1;
+
+  always @(negedge usb_clock) begin
+    data_in_f <= bus;
+    rxf_n_f   <= chip_rxf_n;
+    txe_n_q   <= chip_txe_n;
+  end
+
   always @(posedge usb_clock) begin
-    data_in_q   <= bus;
-    rxf_n_q     <= chip_rxf_n;
-    txe_n_q     <= chip_txe_n;
+    data_in_q   <= data_in_f;
+    rxf_n_q     <= rxf_n_f;
     pin_data    <= link_data_out;
     pin_data_oe <= link_data_oe;
     pin_rd_n    <= link_rd_n;
