@@ -27,12 +27,13 @@ clean:
 
 # Each mutant breaks one rule in a copy of the RTL, and the bench must report failures for it.
 # nopad, nodiscard and syncup are the three counterexamples of the Murphi host link model.
-MUTANTS := nopad nodiscard syncup every-cycle no-rxf response-late stray-write half-reset late-response
+MUTANTS := nopad nodiscard syncup txe-late no-advance no-rxf response-late stray-write half-reset late-response
 
 mutant_nopad         := 's/(if \(sender == PACKET_LINE && !core_ready\)\n\s*)padding <= 1.b1;/$${1}sender <= PACKET_NONE;/'
 mutant_nodiscard     := 's/cancelled <= 1.b1;/stage <= STAGE_IDLE;/'
 mutant_syncup        := 's/else if \(hunting && byte_taken\)/else if (byte_taken)/; s/sync_found = hunting && /sync_found = /'
-mutant_every-cycle   := 's/MODE_WRITE && !offered_1 && /MODE_WRITE \&\& /'
+mutant_txe-late      := 's/wire       byte_accepted = offered && !usb_txe_n;/reg txe_late = 1; always @(posedge clock) txe_late <= usb_txe_n; wire byte_accepted = offered \&\& !txe_late;/'
+mutant_no-advance    := 's/assign usb_data_out = byte_accepted \? send_slot_1 : send_slot_0;/assign usb_data_out = send_slot_0;/'
 mutant_no-rxf        := 's/byte_received = read_strobe_2 && !usb_rxf_n;/byte_received = read_strobe_2;/'
 mutant_response-late := 's/slot_start = sender == PACKET_NONE && slot != PACKET_NONE;/slot_start = sender == PACKET_NONE \&\& slot != PACKET_NONE \&\& !line_held;/'
 mutant_stray-write   := 's/\(stream_write && stream_ready\)/(stream_write)/'
@@ -47,7 +48,8 @@ mutants: $(BUILD)/tb_host_link.vvp
 	    nopad)         file=host_link.v   ; edit=$(mutant_nopad) ;; \
 	    nodiscard)     file=host_link.v   ; edit=$(mutant_nodiscard) ;; \
 	    syncup)        file=host_link.v   ; edit=$(mutant_syncup) ;; \
-	    every-cycle)   file=host_bridge.v ; edit=$(mutant_every-cycle) ;; \
+	    txe-late)      file=host_bridge.v ; edit=$(mutant_txe-late) ;; \
+	    no-advance)    file=host_bridge.v ; edit=$(mutant_no-advance) ;; \
 	    no-rxf)        file=host_bridge.v ; edit=$(mutant_no-rxf) ;; \
 	    response-late) file=host_link.v   ; edit=$(mutant_response-late) ;; \
 	    stray-write)   file=host_link.v   ; edit=$(mutant_stray-write) ;; \

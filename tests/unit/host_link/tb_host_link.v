@@ -139,11 +139,16 @@ module tb_host_link;
   integer    rx_gate = -1;            // bytes the chip may still hand over, -1 for no limit
   integer    rx_stall_percent = 0;    // cycles with rxf_n high although bytes wait
   integer    tx_gate = -1;            // bytes the chip may still take
-  integer    txe_mode = 0;            // 0 ready, 1 random, 2 long stretches, 3 blocked
+  integer    txe_mode = 0;            // 0 ready, 1 random, 2 long stretches, 3 blocked, 4 random runs
   integer    txe_percent = 50;        // high cycles in random mode
   integer    txe_low_run = 400;
   integer    txe_high_run = 3000;
   integer    txe_phase = 0;
+  integer    txe_run_max = 6;         // longest run of either level in mode 4
+  integer    txe_run_left = 0;
+  reg        txe_run_level = 1'b0;
+  integer    txe_low_cycles = 0;      // edges with txe_n low, counted while txe_counting
+  reg        txe_counting = 1'b0;
   integer    bytes_to_fpga = 0;
   integer    bytes_from_fpga = 0;
   integer    last_activity = 0;
@@ -165,6 +170,9 @@ module tb_host_link;
       if (rx_gate > 0)
         rx_gate = rx_gate - 1;
     end
+
+    if (txe_counting && !chip_txe_n)
+      txe_low_cycles = txe_low_cycles + 1;
 
     // FPGA to host
     if (!pin_wr_n && !chip_txe_n) begin
@@ -203,6 +211,14 @@ module tb_host_link;
            if (txe_phase >= txe_low_run + txe_high_run)
              txe_phase = 0;
            next_txe_n = txe_phase >= txe_low_run;
+         end
+      4: begin
+           if (txe_run_left == 0) begin
+             txe_run_level = !txe_run_level;
+             txe_run_left  = 1 + $unsigned($random(seed)) % txe_run_max;
+           end
+           txe_run_left = txe_run_left - 1;
+           next_txe_n   = txe_run_level;
          end
       default: next_txe_n = 1'b1;
     endcase
@@ -947,9 +963,9 @@ module tb_host_link;
     $display("  response after %0d bytes of the open packet", last_response_bytes - bytes_before);
     test_end;
 
-    test_begin("throughput with txe_n low: one byte every two cycles");
+    test_begin("throughput with txe_n low: one byte every cycle");
     writer_words = 512;
-    writer_lines = 8;
+    writer_lines = 16;
     while (line_headers == 0 || writer_state == 0) @(posedge usb_clock);
     wait_usb(200);
     bytes_before = bytes_from_fpga;
@@ -957,7 +973,53 @@ module tb_host_link;
     wait_usb(20000);
     $display("  %0d bytes in 20000 usb cycles", bytes_from_fpga - bytes_before);
     check(bytes_from_fpga - bytes_before >= 9000, "at least 0.45 byte per cycle");
+    check(bytes_from_fpga - bytes_before >= 19900, "a byte on every cycle but at packet starts");
     wait_settled(200000);
+    test_end;
+
+    // Every edge with txe_n low must take a byte while the stream FIFO holds data, and the host
+    // checks every payload byte, so a lost, repeated or reordered byte fails the packet.
+    for (index = 0; index < 5; index = index + 1) begin
+      case (index)
+        0: begin test_begin("single refusals on 10 % of edges"); txe_mode = 1; txe_percent = 10; end
+        1: begin test_begin("single refusals on 50 % of edges"); txe_mode = 1; txe_percent = 50; end
+        2: begin test_begin("single refusals on 90 % of edges"); txe_mode = 1; txe_percent = 90; end
+        3: begin test_begin("refusals in random runs of 1 to 6 edges"); txe_mode = 4; txe_run_max = 6; end
+        default: begin test_begin("refusals in random runs of 1 to 40 edges"); txe_mode = 4; txe_run_max = 40; end
+      endcase
+      lines_before = line_count;
+      writer_words = 512;
+      writer_gap_percent = 0;
+      writer_lines = index == 2 ? 4 : 8;
+      while (line_headers == lines_before || writer_state == 0) @(posedge usb_clock);
+      wait_usb(100);
+      bytes_before = bytes_from_fpga;
+      txe_low_cycles = 0;
+      txe_counting = 1'b1;
+      wait_usb(index == 2 ? 20000 : 6000);
+      txe_counting = 1'b0;
+      $display("  %0d bytes on %0d edges with txe_n low", bytes_from_fpga - bytes_before, txe_low_cycles);
+      check(bytes_from_fpga - bytes_before >= txe_low_cycles - 30, "a byte taken on every edge with txe_n low");
+      wait_settled(400000);
+      check(line_count - lines_before == (index == 2 ? 4 : 8), "every line packet intact");
+      check(padded_count == 0, "no padding");
+      txe_mode = 0;
+      test_end;
+    end
+
+    test_begin("host bytes read on every cycle while the command buffer has room");
+    count = response_count;
+    index = to_tail;
+    for (id = 0; id < 3000; id = id + 1)
+      push_byte(8'hFF);
+    send_command(1'b0, 16'h0044, EXPECT_NORMAL, id);
+    while (to_head == index) @(posedge usb_clock);
+    start_cycle = usb_cycle;
+    while (to_head < index + 3000) @(posedge usb_clock);
+    $display("  3000 no-operations read in %0d usb cycles", usb_cycle - start_cycle);
+    check(usb_cycle - start_cycle <= 3010, "one host byte per cycle");
+    wait_settled(20000);
+    check(response_count - count == 1, "the command after them answered");
     test_end;
 
     // MODEL COUNTEREXAMPLE: OPEN COMMAND NOT DISCARDED

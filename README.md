@@ -84,17 +84,21 @@ with unchanged inputs does nothing.
 
 Each item says what is missing or weak and why.
 
-- **Host link rate.** The usb pins are registered at the FPGA, so the host
-  link learns whether the bridge took a byte two cycles after offering it, and
-  it offers a byte at most every other cycle. Writes therefore peak at 30 MB/s,
-  not the bridge's 42 MB/s. A full-rate frame still leaves in 4.39 ms of the
-  5.1 ms window (173 frames/s holds), but the response latency bound is 69 us
-  rather than 49 us.
-- **USB FIFO timing budget does not close** with the assumed bridge figures:
-  hold -2.89 ns on the inputs and setup -0.03 ns on the outputs, both set by
-  the assumed 2 to 3.5 ns clock insertion. A DELAYG in SCLK_ZEROHOLD mode on
-  the inputs, or a zero-delay PLL on usb_clock, is the likely fix; neither is
-  built. The bridge's own figures are assumed (doc/timing_budget.rst).
+- **USB FIFO budget rests on assumed figures.** With the usb PLL it closes
+  with 0.65 ns (input setup at the falling edge) and 0.92 ns (output setup),
+  but the PLL's reference route from D13, its static phase offset, jitter and
+  duty cycle, and the difference between the global branches to the usb I/O
+  cells and to CLKFB are assumed, because nextpnr has no delay figures for
+  them. The bridge's own figures are assumed too. The CLKOS phase setting must
+  be checked at bring-up (doc/timing_budget.rst).
+- **Host link writes depend on a half-cycle path**: the byte for the edge
+  after next is chosen from usb_txe_n within half a usb cycle of its falling
+  edge sample. nextpnr times it within the usb clock constraint, and the out
+  of context run with the I/O registers meets 80 MHz, but a slower placement
+  of the bridge logic would show first there.
+- **Pulser pins at a ref reset**: the I/O registers of pulser_trigger and
+  pulser_enable have no reset, so a ref reset ends a pulse at the next ref
+  edge rather than at once, and a stopped ref clock leaves the pin as it was.
 - **LVDS budget rests on assumed figures**: the front end's valid window and
   the speed grade 7 DDRX2 setup and hold (the 400 MHz figure of the I/O note
   is used). nextpnr does not time the I/O cells.
@@ -129,7 +133,8 @@ Each item says what is missing or weak and why.
   falling edge and never gives a short pulse; CLKDIVF is modelled for DIV 2.0
   only, with its phase after reset set by the first CLKI edge; DELAYG and
   DELAYF delay only in USER_DEFINED mode; DCCA retimes CE on the falling edge;
-  EHXPLLL supports CLKOP feedback only and locks after about 2.3 us.
+  EHXPLLL supports CLKOP feedback only, has no insertion delay, rounds FPHASE
+  to half VCO cycles and locks after about 2.3 us.
   MULT18X18D and the EBRs are inferred from the RTL, so no model is needed.
 - **Host restart while the link is up** gets no LINK_READY, because the sync
   sequence is then only no-operations. Such a host must first reset the usb
