@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading added
 findings 9 to 12, and the first placement of the pin plan added finding 13,
-which changed the bank plan. Each finding holds for the plan as first written.
+which changed the bank plan. The first external timing budget added findings
+14 and 16, and the host link rate it forced added finding 15. Each finding holds for the plan as first written.
 The table gives the fix that the specification now carries and the test or
 run that covers it, with its result.
 
@@ -154,3 +155,46 @@ Findings
        move to banks 7 and 2.
      - Pin check against the Trellis database and a full place and route
        with the real I/O (pin plan run, passes).
+   * - 14
+     - usb_clock reaches the usb I/O registers through the primary clock
+       network, 2 to 3.5 ns after the pin (assumed). With the bridge's assumed
+       figures the inputs miss hold by 2.89 ns and the outputs miss the
+       bridge's setup by 0.03 ns.
+     - critical
+     - A PLL at EHXPLL_UR takes usb_clock on its dedicated input (D13) and
+       feeds back through its own global buffer, which takes the tree out of
+       the clock at the I/O registers. CLKOS, 0.35 ns late, clocks the usb
+       domain. Inputs are sampled on its falling edge. The usb reset follows
+       the PLL's lock.
+     - Timing budget: least margin 0.65 ns (input setup) and 0.92 ns (output
+       setup), on assumed PLL and routing figures. Whole-design place and route
+       of seed 1 with the PLL (see the run record of the usb clocking). Control
+       unit test: usb PLL unlock holds the usb domain alone (passes).
+   * - 15
+     - With usb_txe_n registered at the rising edge, the host link learns
+       whether the bridge took a byte two cycles after offering it, so it
+       offers at most every other cycle: writes peak at 30 MB/s against the
+       bridge's 42 MB/s and a response can wait 69 us behind a full-rate
+       packet.
+     - major
+     - usb_txe_n is sampled on the falling edge before the edge it applies to,
+       and the byte for the edge after is chosen in the same half cycle, so a
+       byte is offered on every edge and a refused byte is offered again
+       before any later one. Reads were already every edge.
+     - Host link unit test: a byte on 19,964 of 20,000 edges with txe_n low;
+       single refusals on 10, 50 and 90 % of edges and runs of 1 to 6 and 1 to
+       40 edges, a byte on every edge with txe_n low and every payload byte
+       checked; 3,000 host bytes read in 2,999 cycles (pass, seeds 1 to 3 and
+       two core clock ratios). Mutants with usb_txe_n a cycle late, or with
+       no advance after a taken byte, fail it. Top-level CI set 18 of 18.
+   * - 16
+     - pulser_trigger leaves a fabric register, so its delay after the ref
+       edge includes a routed path that changes with every build.
+     - minor
+     - The pulse register's next state loads an output register in the I/O
+       cell on ref_clock, so the pin still rises at instant T. pulser_enable
+       passes a ref-domain synchronizer into an I/O register too.
+     - Timing budget: 3.01 to 3.54 ns from the ref edge at the I/O cell, cell
+       timing only. Place and route report: both pulser pins have their output
+       register in the I/O cell. Top-level CI set: every trigger on an
+       oscillator edge and 8 ref cycles long (passes).

@@ -22,7 +22,7 @@ fe_spi_select_n[f]     out   4       LVCMOS25     front-end SPI select
 fe_spi_mosi[f]         out   4       LVCMOS25     front-end SPI data out
 fe_spi_miso[f]         in    4       LVCMOS25     front-end SPI data in
 fe_power_down[f]       out   4       LVCMOS25     front-end power-down
-usb_clock              in    1       LVCMOS33     60 MHz from the bridge chip
+usb_clock              in    1       LVCMOS33     60 MHz from the bridge chip, usb PLL reference
 usb_data[7:0]          inout 8       LVCMOS33     FIFO data
 usb_rxf_n              in    1       LVCMOS33     host data available
 usb_txe_n              in    1       LVCMOS33     room for data to the host
@@ -31,7 +31,7 @@ usb_wr_n               out   1       LVCMOS33     write strobe
 usb_oe_n               out   1       LVCMOS33     FPGA drives the data bus when high
 usb_siwu_n             out   1       LVCMOS33     send immediate, held high
 pulser_trigger         out   1       LVCMOS33     high for 8 ref cycles from instant T
-pulser_enable          out   1       LVCMOS33     CONTROL.TRIGGER_ENABLE
+pulser_enable          out   1       LVCMOS33     CONTROL.TRIGGER_ENABLE, up to 3 ref cycles late
 status_led[1:0]        out   2       LVCMOS33     PLL lock, imaging
 ====================== ===== ======= ============ ==============================================
 
@@ -42,7 +42,11 @@ The bridge chip runs the 245-style synchronous FIFO protocol on usb_clock.
 The FPGA reads a byte on each rising edge where it holds usb_rd_n low and the
 chip holds usb_rxf_n low, after asserting usb_oe_n for at least one cycle. It
 writes a byte on each rising edge where it holds usb_wr_n low and the chip
-holds usb_txe_n low.
+holds usb_txe_n low. It can hold either strobe low on every edge, and a byte
+refused at one edge is offered again at the next edge with usb_wr_n low, ahead
+of any later byte. The FPGA samples usb_data, usb_rxf_n and usb_txe_n on the
+falling edge before the rising edge they apply to. The pin rules are listed in
+the specification, section Host link.
 
 Commands
 ~~~~~~~~

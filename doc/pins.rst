@@ -36,7 +36,7 @@ Every clock enters on a pin with a dedicated clock path.
 Clock              Pin      Function   Path
 ================== ======== ========== =====================================================
 osc_clock          A12      PCLKT0_0   reference mux of the PLL at EHXPLL_UL, primary clock
-usb_clock          D13      PCLKT1_0   primary clock
+usb_clock          D13      PCLKT1_0   reference mux of the PLL at EHXPLL_UR
 fe_bit_clock_p[0]  H2       PCLKT6_0   left ECLKSYNCB, bank 6 edge clock, left CLKDIVF
 fe_bit_clock_p[1]  H3       PCLKT6_1   left ECLKSYNCB, bank 6 edge clock, left CLKDIVF
 fe_bit_clock_p[2]  H25      PCLKT3_0   right ECLKSYNCB, bank 3 edge clock, right CLKDIVF
@@ -49,6 +49,12 @@ PCLKT0_1). The top level places the PLL there. Because the osc domain also
 clocks fabric, nextpnr promotes the pad to a global clock and feeds the PLL
 from that global buffer. The feedback runs on the global network too, so the ref
 edges stay aligned with the osc edges seen by the fabric.
+
+D13 reaches the reference mux of the upper-right PLL on a dedicated route
+(JREFCLK0_6), which nextpnr uses because the pad feeds nothing else. That PLL
+makes the usb clock, and its feedback runs from CLKOP through its own global
+buffer back to CLKFB (FPGA timing budget, USB synchronous FIFO). The usb pad
+clocks no fabric directly.
 
 A side's two CLKDIVF take edge clock 0 and edge clock 1 of that side, and each
 edge clock reaches the IOLOGIC of one bank. Both front ends of a side are
@@ -120,31 +126,34 @@ USB FIFO and board pins
 Signal            Pin    Bank  Standard     I/O register
 ================= ====== ===== ============ ======================================
 usb_clock         D13    1     LVCMOS33     -
-usb_data[0]       B13    1     LVCMOS33     input, output, tristate
-usb_data[1]       B14    1     LVCMOS33     input, output, tristate
-usb_data[2]       A14    1     LVCMOS33     input, output, tristate
-usb_data[3]       A15    1     LVCMOS33     input, output, tristate
-usb_data[4]       D16    1     LVCMOS33     input, output, tristate
-usb_data[5]       E16    1     LVCMOS33     input, output, tristate
-usb_data[6]       B16    1     LVCMOS33     input, output, tristate
-usb_data[7]       C16    1     LVCMOS33     input, output, tristate
-usb_rxf_n         A16    1     LVCMOS33     input
-usb_txe_n         A17    1     LVCMOS33     input
+usb_data[0]       B13    1     LVCMOS33     input (falling), output, tristate
+usb_data[1]       B14    1     LVCMOS33     input (falling), output, tristate
+usb_data[2]       A14    1     LVCMOS33     input (falling), output, tristate
+usb_data[3]       A15    1     LVCMOS33     input (falling), output, tristate
+usb_data[4]       D16    1     LVCMOS33     input (falling), output, tristate
+usb_data[5]       E16    1     LVCMOS33     input (falling), output, tristate
+usb_data[6]       B16    1     LVCMOS33     input (falling), output, tristate
+usb_data[7]       C16    1     LVCMOS33     input (falling), output, tristate
+usb_rxf_n         A16    1     LVCMOS33     input (falling)
+usb_txe_n         A17    1     LVCMOS33     input (falling)
 usb_rd_n          B17    1     LVCMOS33     output
 usb_wr_n          C17    1     LVCMOS33     output
 usb_oe_n          D17    1     LVCMOS33     output
 usb_siwu_n        E17    1     LVCMOS33     output
 osc_clock         A12    0     LVCMOS33     -
 reset_n           AA22   4     LVCMOS33     -
-pulser_trigger    AB24   4     LVCMOS33     -
-pulser_enable     AA24   4     LVCMOS33     -
+pulser_trigger    AB24   4     LVCMOS33     output, ref_clock
+pulser_enable     AA24   4     LVCMOS33     output, ref_clock
 status_led[0]     AB25   4     LVCMOS33     -
 status_led[1]     AA25   4     LVCMOS33     -
 ================= ====== ===== ============ ======================================
 
-Every usb pin passes through exactly one register on usb_clock, placed in its
-I/O cell, so the subsystem sees the inputs one cycle late and its outputs reach
-the pins one cycle later. The data and strobe outputs use 8 mA and fast slew,
+Every usb pin passes through exactly one register on the usb PLL's clock,
+placed in its I/O cell. The inputs are sampled on the falling edge. The data
+and usb_rxf_n are then retimed in the fabric, so the subsystem sees them one
+cycle late, while usb_txe_n reaches it half a cycle early. The outputs reach
+the pins one cycle after the subsystem drives them. Both pulser pins have an
+output register on ref_clock in their I/O cells. The data and strobe outputs use 8 mA and fast slew,
 and the usb inputs and reset_n have pull-ups. A register whose input the
 subsystem holds constant (usb_siwu_n, held high) is folded into a constant by
 synthesis, which leaves the pin static.
@@ -160,13 +169,15 @@ and fails on:
   a port;
 * a pin in another bank or with another standard than this plan;
 * an LVDS pin that is not the A or C pin of a pair in banks 2, 3, 6 or 7;
-* a bit clock that is not on a PCLKT pin, a usb_clock that is not on a bank 1
-  clock pin, or an oscillator pin that does not feed the upper-left PLL;
+* a bit clock that is not on a PCLKT pin, a usb_clock that is not on PCLKT1_0
+  (the pad found to feed the upper-right PLL directly), or an oscillator pin
+  that does not feed the upper-left PLL;
 * two ports on one pad, counting the N pin of every pair;
 * a bank with both 2.5 V and 3.3 V standards;
 * a clock without a FREQUENCY constraint;
 * a pin of the tables above that differs from the LPF.
 
 The edge clock and divider of each front end, and the I/O registers of the usb
-pins, can only be seen in the placed design. The flow report lists both and
-fails if a register is missing or a divider is fed from the wrong edge clock.
+and pulser pins, can only be seen in the placed design. The flow report lists
+both and fails if a register is missing, a usb input is sampled on the rising
+edge, or a divider is fed from the wrong edge clock.

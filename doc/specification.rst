@@ -63,7 +63,7 @@ osc      31.25 MHz    board oscillator pin, before the PLL                  rese
 ref      31.25 MHz    PLL CLKOP, also the PLL feedback                      sample-time counter, trigger, marker
 core     50 MHz       PLL CLKOS                                             sequencer, registers, beamforming, readout
 cap0-3   93.75 MHz    front-end bit clock (187.5 MHz) divided by 2          gearbox, word alignment, history write
-usb      60 MHz       bridge chip CLKOUT                                    bridge protocol, stream FIFO read side
+usb      60 MHz       usb PLL CLKOS, locked to the bridge chip CLKOUT       bridge protocol, stream FIFO read side
 ======== ============ ===================================================== ==========================================
 
 The PLL runs its VCO at 750 MHz. CLKOP divides by 24 and feeds back, so the
@@ -71,14 +71,23 @@ ref edges are phase-locked to the board oscillator and fall on the ADC sample
 instants. CLKOS divides by 15 for the core clock. The 187.5 MHz bit clocks
 drive only the input deserializers.
 
+A second PLL takes the bridge's CLKOUT and runs its VCO at 720 MHz. CLKOP
+divides by 12 and feeds back through the global network, and CLKOS divides by
+12 with a small phase offset for the usb domain. Its edges at the usb I/O
+registers are thereby tied to the bridge's edges. The usb inputs are sampled
+on the falling edge of this clock and the outputs launched on the rising edge
+(FPGA timing budget, USB synchronous FIFO).
+
 Resets
 ------
 
 Each domain has its own reset, asserted asynchronously and released
 synchronously in that domain. The reset controller runs on the osc clock from
 power-on reset and the board reset pin. It can also assert any single domain's
-reset for 32 osc cycles on a request from the DOMAIN_RESET register, and it
-asserts a capture domain's reset while that front end's clock is absent.
+reset for 32 osc cycles on a request from the DOMAIN_RESET register. It
+asserts a capture domain's reset while that front end's clock is absent, and
+the usb domain's reset while the usb PLL is unlocked (bridge clock stopped)
+and for 32 osc cycles after it locks.
 
 Every crossing has a joint reset. The reset of each domain is synchronized into
 its partner domains as a ready level, low while the domain is in reset and for
@@ -471,6 +480,52 @@ responses share the link, and the mux switches only between packets, taking a
 pending response first. No packet is longer than a full-rate line packet
 (12 + 2,048 bytes).
 
+Bridge pins
+~~~~~~~~~~~
+
+An edge below is a rising edge of usb_clock at the bridge. The bridge takes a
+byte from the FPGA at an edge where usb_wr_n and usb_txe_n are both low, and
+gives one at an edge where usb_rd_n and usb_rxf_n are both low. The FPGA
+drives its pins from registers on the usb PLL's clock and obeys these rules:
+
+=============================== ===================================================================
+Rule                            Pin behaviour
+=============================== ===================================================================
+write on every edge             In write mode, usb_wr_n is low at every edge for which the FPGA
+                                has a byte. It may stay low across any number of edges, taken or
+                                refused.
+order after an edge             After an edge that takes the byte on usb_data, the next edge
+                                carries the next byte of the stream. After an edge with usb_wr_n
+                                low and usb_txe_n high, the next edge with usb_wr_n low carries
+                                the same byte again. This holds for any pattern of usb_txe_n,
+                                single refused edges included, so no byte is lost, repeated or
+                                reordered.
+usb_txe_n timing                usb_txe_n for an edge is sampled on the falling edge before it, so
+                                it must be valid from the bridge's output delay after the previous
+                                edge (FPGA timing budget, USB synchronous FIFO).
+read on every edge              In read mode, usb_rd_n is low at every edge while the 8-byte
+                                command buffer has room for the bytes in flight. A byte is taken
+                                only at an edge with usb_rxf_n low, so usb_rd_n low with
+                                usb_rxf_n high transfers nothing.
+read enable                     usb_oe_n is low at every edge with usb_rd_n low and at the edge
+                                before it.
+bus turnaround                  The FPGA releases usb_data one usb cycle before it pulls usb_oe_n
+                                low, and drives usb_data again one cycle after usb_oe_n has risen.
+                                usb_rd_n and usb_wr_n are never low at the same edge, and usb_wr_n
+                                is low only at edges where the FPGA drives usb_data.
+bursts                          While host bytes wait, a write burst ends when nothing is left to
+                                send or after 16 edges with usb_wr_n low, taken or refused. While
+                                bytes wait to be sent, a read burst ends after 8 edges with
+                                usb_rd_n low, or when usb_rxf_n is high or the command buffer is
+                                full. With nothing to send the bus stays in read mode.
+usb_siwu_n                      held high
+=============================== ===================================================================
+
+Writes therefore run at up to one byte an edge, 60 MB/s offered, and the
+bridge's own rate of about 42 MB/s (70 % of 60 MB/s, a bridge figure that is
+assumed) is the limit. Reads run at up to 60 MB/s while the command parser
+takes bytes.
+
 Host link model
 ---------------
 
@@ -796,14 +851,11 @@ Eight angles                                5.77 ms, 173 frames/s
 =========================================== =======================
 
 A full frame is 32,768 IQ words of 4 bytes, or 131,072 bytes plus 64 headers
-of 12 bytes. At 173 frames/s that is 22.8 MB/s against 42 MB/s for the bridge
-at 70 % of 60 MB/s. The usb I/O is registered at the pins, so the host link
-learns whether the bridge took a byte two cycles after offering it. It offers
-a byte at most every other cycle so that a refused byte is offered again
-before any later one, which caps its writes at 30 MB/s. A full-rate readout
-then takes 4.39 ms, within the 5.1 ms of the next frame's capture and seven
-earlier angles, so the frame rate is 173 frames/s at every decimation. At the
-bridge's 42 MB/s it would take 3.14 ms.
+of 12 bytes (131,840 bytes). At 173 frames/s that is 22.8 MB/s against 42 MB/s
+for the bridge at 70 % of 60 MB/s. The host link offers a byte on every usb
+cycle, so the bridge sets the rate. A full-rate readout takes 3.14 ms at
+42 MB/s, within the 5.1 ms of the next frame's capture and seven earlier
+angles, so the frame rate is 173 frames/s at every decimation.
 
 Sizes and margins
 -----------------
@@ -825,12 +877,12 @@ Multipliers                     64 channel, 4 compounding, 16 demodulator  72 of
                                 = 84
 LUTs                            45,800 estimated of 83,640                 45 % free
 Bridge                          22.8 MB/s of 42 MB/s at 173 frames/s       46 % of the bridge free
-Host link writes                one byte every other usb cycle, 30 MB/s    7.2 MB/s above 22.8 MB/s
-                                peak
-Readout window                  4.39 ms at 30 MB/s, 5.1 ms available       0.7 ms
+Host link writes                one byte every usb cycle, 60 MB/s          19.2 MB/s above 22.8 MB/s
+                                offered, 42 MB/s at the bridge             at the bridge's 42 MB/s
+Readout window                  3.14 ms at 42 MB/s, 5.1 ms available       2.0 ms
 Stream FIFO                     1,024 words of 36 bits                     one full-rate packet of
                                                                            515 words, 509 to spare
-Response latency                one full-rate packet, 2,060 bytes, plus    69 us at 30 MB/s
+Response latency                one full-rate packet, 2,060 bytes, plus    49 us at 42 MB/s
                                 the 12-byte response
 =============================== ========================================== ==========================
 

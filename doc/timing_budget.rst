@@ -61,12 +61,47 @@ USB synchronous FIFO
 --------------------
 
 The bridge drives usb_clock at 60 MHz (16.67 ns) and launches its outputs on
-the rising edge. The FPGA samples and launches every usb pin in a register in
-its I/O cell, clocked by usb_clock through the primary clock network. The
-clock therefore reaches the I/O registers one insertion delay after the pin.
-nextpnr does not report that delay, and we did not find it in a document.
+the rising edge. usb_clock enters on D13 (PCLKT1_0), which reaches the
+reference input of the upper-right PLL (EHXPLL_UR) on a dedicated route. That
+PLL runs its VCO at 720 MHz and gives two 60 MHz outputs. CLKOP is only the
+feedback. It passes its own global buffer and the global network to CLKFB, so
+the loop aligns the clock at the end of a global branch with the reference at
+the PLL. CLKOS (usb_io_clock) clocks the usb domain and every usb I/O register
+through the same kind of branch, and its phase setting (CLKOS_FPHASE 2, a
+quarter of a VCO cycle, 0.35 ns late) centres the window below. The clock at
+the I/O registers therefore follows the bridge's edge by the pad buffer and
+the reference route, not by the clock tree.
 
-Bridge to FPGA (usb_data, usb_rxf_n, usb_txe_n):
+The usb outputs are launched on the rising edge of usb_io_clock. The inputs
+(usb_data, usb_rxf_n, usb_txe_n) are sampled on its falling edge, which falls
+between the bridge's edges where the bridge's outputs for the next edge have
+settled. The falling-edge sample of usb_txe_n tells the host link whether the
+bridge takes the byte at the pins before it must choose the next one. With
+every input on the falling edge, C (below) may lie anywhere in a window of
+4.07 ns. With usb_data and usb_rxf_n on the rising edge and only usb_txe_n on
+the falling edge, the window would be 1.41 ns, because the rising-edge hold
+and the falling-edge setup would both bound the same clock.
+
+Times below are after the bridge's rising edge at its own clock pin.
+
+Clock at the usb I/O registers:
+
+=================================================== ======== ======== ===========================
+Item                                                Late     Early    Source
+=================================================== ======== ======== ===========================
+Clock trace, bridge to usb_clock pin                0.30     0.30     assumed
+LVCMOS33 input buffer, clock pin                    1.06     0.96     cell timing
+Dedicated route, pad to PLL reference input         1.50     0.50     assumed
+PLL static phase offset and jitter                  0.30     -0.30    assumed
+Branch to the I/O registers less branch to CLKFB    0.40     -0.40    assumed
+CLKOS phase setting, 2/8 of 1.389 ns                0.35     0.35     PLL setting
+Rising edge at the I/O registers (C)                3.91     1.41
+Half period with the duty-cycle error               8.53     8.13     assumed (50 +/- 1.2 %)
+Falling edge at the input registers (F)             12.44    9.54
+=================================================== ======== ======== ===========================
+
+Bridge to FPGA (usb_data, usb_rxf_n, usb_txe_n), sampled at F for the
+bridge's next edge:
 
 =================================================== ======== ======== ===========================
 Item                                                Late     Early    Source
@@ -75,49 +110,57 @@ Bridge output valid after its clock edge            7.15     1.00     assumed
 Data trace                                          0.30     0.30     assumed
 LVCMOS33 input buffer                               1.06     0.96     cell timing
 Data at the input register                          8.51     2.26
-Clock trace, bridge to usb_clock pin                0.30     0.30     assumed
-LVCMOS33 input buffer, clock pin                    1.06     0.96     cell timing
-Primary clock insertion to the I/O register         3.50     2.00     assumed
-Clock at the input register                         4.86     3.26
 Input register setup / hold                         0.38     0.29     cell timing
-Setup margin (next edge, 16.67 + 3.26 - 0.38 -      11.04
-8.51)
-Hold margin (2.26 - 4.86 - 0.29)                             -2.89
+Setup margin (9.54 - 0.38 - 8.51)                   0.65
+Hold margin (16.67 + 2.26 - 12.44 - 0.29)                    6.20
 =================================================== ======== ======== ===========================
 
-FPGA to bridge (usb_data, usb_rd_n, usb_wr_n, usb_oe_n):
+FPGA to bridge (usb_data, usb_rd_n, usb_wr_n, usb_oe_n), launched at C for
+the bridge's next edge:
 
 =================================================== ======== ======== ===========================
 Item                                                Late     Early    Source
 =================================================== ======== ======== ===========================
-Clock at the output register (as above)             4.86     3.26
+Clock at the output register (C)                    3.91     1.41
 Output register clock to output                     1.11     1.11     cell timing
 LVCMOS33 output buffer                              2.43     1.90     cell timing
 Data trace                                          0.30     0.30     assumed
-Data at the bridge after its clock edge             8.70     6.57
+Data at the bridge                                  7.75     4.72
 Bridge input setup / hold                           8.00     0.00     assumed
-Setup margin (16.67 - 8.70 - 8.00)                  -0.03
-Hold margin (6.57 - 0.00)                                    6.57
+Setup margin (16.67 - 7.75 - 8.00)                  0.92
+Hold margin (4.72 - 0.00)                                    4.72
 =================================================== ======== ======== ===========================
 
-With these figures the interface does not close. The read direction fails
-hold, because the bridge may change its outputs 1 ns after the edge that the
-FPGA's registers see up to 4.9 ns later. The write direction has no setup
-margin. Both results rest on assumed figures, so they give the figures the
-bridge and the clock network must meet:
+The interface closes with at least 0.65 ns on every path. The two setup
+margins bound it, and they move in opposite directions with the phase
+setting: one step of CLKOS_FPHASE (0.17 ns) moves 0.17 ns from one to the
+other. If the reference route or the branch difference measures outside its
+assumed range, the phase setting is changed to recentre C, as long as the
+spread of C stays below 4.07 ns.
 
-* The bridge must hold its outputs at least 3.9 ns after its clock edge, or
-  the FPGA inputs must be made zero-hold. A DELAYG in SCLK_ZEROHOLD mode on
-  usb_data, usb_rxf_n and usb_txe_n is the usual way, and sampling on the
-  falling edge is the other (setup margin 2.7 ns, hold margin 5.4 ns with the
-  figures above).
-* The bridge's input setup time must stay below 7.97 ns, or the insertion
-  delay below 3.5 ns.
+usb_data and usb_rxf_n are retimed to the rising edge in the fabric, half a
+cycle after F. usb_txe_n goes to the host link directly, and the byte for the
+edge after next is chosen from it within that half cycle. Both paths end in
+registers on usb_io_clock, so nextpnr times them as half-cycle paths within
+the usb clock's own constraint.
 
 The output enable path (usb_data released by its tristate register, 0.90 ns
 clock to output and 2.16 to 2.78 ns buffer in the cell timing) is shorter than
 the data path, and the bus protocol leaves a full cycle between the FPGA's
 release and the bridge driving the bus.
+
+The budget rests on these figures of the routed design, which nextpnr shows in
+its routing but does not time (its delay model has no figures for the global
+network or the PLL reference route):
+
+* usb_clock reaches the PLL on the dedicated route from the pad (JPADDIA of
+  the D13 PIO to JREFCLK0_6 of EHXPLL_UR) with no fabric in it.
+* usb_io_clock and the feedback each leave their own DCC in the top row and
+  pass the centre mux, a spine and a horizontal branch, to the usb I/O cells
+  in row 0 and to CLKFB beside the PLL in row 4. The budget assumes that the
+  two insertions differ by less than 0.4 ns.
+* The half-cycle paths from the falling-edge input registers meet the
+  usb_io_clock constraint (the place and route report).
 
 Board oscillator and PLL
 ------------------------
@@ -155,32 +198,38 @@ Pulser trigger
 pulser_trigger rises at sample instant T and stays high for 8 ref cycles. The
 ADCs sample on the oscillator edges, so what matters is the delay of the
 trigger edge at the pulser after the oscillator edge of instant T, which must
-be constant and well below one sample (32 ns). The trigger comes from a fabric
-register, not an I/O register, so its routed delay belongs to one build.
+be constant and well below one sample (32 ns). The trigger leaves from an
+output register in the I/O cell of its pin, clocked by ref_clock and loaded
+with the next state of the pulse register in the subsystem. No fabric route
+lies between the register and the pad, so the delay after the ref edge at the
+I/O cell comes from the cell timing alone and is the same in every build.
 
 =================================================== ======== ======== ===========================
 Item                                                Late     Early    Source
 =================================================== ======== ======== ===========================
-ref edge in the fabric after the oscillator pin     3.00     0.50     assumed (pin path and PLL
-                                                                      phase offset)
-Register clock to output and route to the pad       3.04     2.96     routed
-LVCMOS33 output buffer                              2.43     1.90     cell timing
+ref edge at the I/O register after the oscillator   3.00     0.50     assumed (pin path and PLL
+pin                                                                   phase offset)
+Output register clock to output                     1.11     1.11     cell timing
+LVCMOS33 output buffer, 8 mA fast slew              2.43     1.90     cell timing
 Trace to the pulser                                 0.50     0.50     assumed
-Trigger at the pulser after instant T               8.97     5.86
-Margin to one sample (32.00 - 8.97)                 23.03
+Trigger at the pulser after instant T               7.04     4.01
+Margin to one sample (32.00 - 7.04)                 24.96
 =================================================== ======== ======== ===========================
 
-The spread of 3.1 ns is a tenth of a sample. The pulser is assumed to accept
-an asynchronous edge. An I/O register for pulser_trigger would take the
-routed part out of the budget and fix the delay between builds.
+The trigger reaches its pin 3.01 to 3.54 ns after the ref edge at its I/O
+cell. The spread of 3.0 ns at the pulser is almost all the assumed ref phase,
+which is a property of the device and the PLL setting and does not change
+between builds. The pulser is assumed to accept an asynchronous edge.
+pulser_enable leaves from an I/O register on ref_clock as well, behind a
+two-flop synchronizer from its core register.
 
 Static pins
 -----------
 
 The front-end SPI pins are idle in this build: fe_spi_clock and fe_spi_mosi
 are held low, fe_spi_select_n high and fe_power_down low, and fe_spi_miso is
-not used. pulser_enable and status_led follow register levels, and reset_n is
-asynchronous and passes a two-flop synchronizer. None of them needs a timing
+not used. status_led follows register levels, and reset_n is asynchronous and
+passes a two-flop synchronizer. None of them needs a timing
 budget. An SPI master added later needs one here.
 
 Open figures
@@ -191,9 +240,10 @@ confirmed:
 
 * the front end's data valid window around its bit-clock edges, and the
   FPGA's DDRX2 centered setup and hold at speed grade 7;
-* the bridge's output valid range and input setup and hold, and the primary
-  clock insertion from usb_clock to the I/O registers, of which the read hold
-  and write setup fail with the figures assumed here;
+* the bridge's output valid range and input setup and hold;
+* the usb PLL's reference route, static phase offset, jitter and duty cycle,
+  and the difference between the global branches to the usb I/O cells and to
+  its CLKFB;
 * the oscillator jitter, the PLL input jitter tolerance and phase detector
   range;
 * the pulser's input and the ref to oscillator phase in the fabric;
