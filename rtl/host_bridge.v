@@ -41,14 +41,17 @@ module host_bridge (
   // A strobe made in cycle t is at the pins for the edge that ends cycle t + 1, and the rxf_n
   // that decided it is seen in cycle t + 2. usb_txe_n comes half a cycle early instead: in cycle
   // t it is the bridge's flag for the edge that ends cycle t, where the offer made in cycle t - 1
-  // is at the pins.
+  // is at the pins. It feeds only the pin outputs, and a retimed copy feeds everything else.
   reg        read_strobe;
   reg        read_strobe_1;
   reg        read_strobe_2;
   reg        offered;                  // usb_wr_n low at the pins for the edge ending this cycle
+  reg        offered_last;             // same for the edge that ended the last cycle
+  reg        txe_last_n;               // usb_txe_n of that edge
 
   wire       byte_received = read_strobe_2 && !usb_rxf_n;
   wire       byte_accepted = offered && !usb_txe_n;
+  wire       byte_taken    = offered_last && !txe_last_n;
 
   // RECEIVE BUFFER
   reg  [63:0] receive_slots;           // eight bytes, kept as registers
@@ -82,22 +85,27 @@ module host_bridge (
     end
 
   // SEND BUFFER
-  // Slot 0 holds the byte at the pins. The byte for the edge after that is chosen in the same
-  // cycle that learns whether the bridge takes the one at the pins, so every cycle can carry an
-  // offer and no byte is lost, repeated or reordered whatever usb_txe_n does. Only usb_txe_n and
-  // offered reach the pins in this cycle, through half a cycle of logic.
+  // The slots hold the bytes not yet known to be taken, oldest first, and learn of a taken byte
+  // one cycle after its edge. The byte at the pins for the edge ending this cycle is byte_now.
+  // The next pin values are prepared from registers both for that byte taken and for it refused,
+  // and usb_txe_n picks one within the half cycle left. So every edge can carry an offer, and no
+  // byte is lost, repeated or reordered whatever usb_txe_n does.
   reg  [7:0] send_slot_0;
   reg  [7:0] send_slot_1;
   reg  [7:0] send_slot_2;
   reg  [7:0] send_slot_3;
   reg  [2:0] send_count;
 
-  wire [2:0] send_left  = send_count - {2'd0, byte_accepted};
-  wire       send_push  = send_valid && send_ready;
-  wire       offer      = mode == MODE_WRITE && send_left != 3'd0;
+  wire [2:0] send_left   = send_count - {2'd0, byte_taken};
+  wire       send_push   = send_valid && send_ready;
+  wire [7:0] byte_now    = byte_taken ? send_slot_1 : send_slot_0;
+  wire [7:0] byte_next   = byte_taken ? send_slot_2 : send_slot_1;
+  wire       offer_kept  = mode == MODE_WRITE && send_left != 3'd0;
+  wire       offer_moved = mode == MODE_WRITE && send_left > 3'd1;
+  wire       offer       = byte_accepted ? offer_moved : offer_kept;
 
   assign send_ready   = send_count != 3'd4;
-  assign usb_data_out = byte_accepted ? send_slot_1 : send_slot_0;
+  assign usb_data_out = byte_accepted ? byte_next : byte_now;
   assign usb_wr_n     = !offer;
 
   // The slots are reset so the data bus never carries undefined bits while it is driven.
@@ -109,7 +117,7 @@ module host_bridge (
       send_slot_3 <= 8'd0;
       send_count  <= 3'd0;
     end else begin
-      if (byte_accepted) begin
+      if (byte_taken) begin
         send_slot_0 <= send_slot_1;
         send_slot_1 <= send_slot_2;
         send_slot_2 <= send_slot_3;
@@ -144,6 +152,8 @@ module host_bridge (
       read_strobe_1 <= 1'b0;
       read_strobe_2 <= 1'b0;
       offered       <= 1'b0;
+      offered_last  <= 1'b0;
+      txe_last_n    <= 1'b1;
       read_streak   <= 4'd0;
       write_streak  <= 5'd0;
     end else begin
@@ -151,6 +161,8 @@ module host_bridge (
       read_strobe_1 <= read_strobe;
       read_strobe_2 <= read_strobe_1;
       offered       <= offer;
+      offered_last  <= offered;
+      txe_last_n    <= usb_txe_n;
 
       case (mode)
         MODE_IDLE:

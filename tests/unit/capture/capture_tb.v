@@ -59,6 +59,7 @@ module capture_tb;
   wire [31:0] trigger_time;
   wire [3:0]  trigger_acknowledge;
   wire        pulser_trigger;
+  wire        pulser_trigger_next;
   wire        trigger_request;
   reg  [15:0] trigger_lead = 16'd64;
   wire        trigger_idle;
@@ -80,6 +81,7 @@ module capture_tb;
     .trigger_time        (trigger_time),
     .trigger_acknowledge (trigger_acknowledge),
     .pulser_trigger      (pulser_trigger),
+    .pulser_trigger_next (pulser_trigger_next),
     .trigger_request     (trigger_request),
     .trigger_lead        (trigger_lead),
     .trigger_idle        (trigger_idle),
@@ -325,6 +327,20 @@ module capture_tb;
 
   reg pulser_previous = 1'b0;
   integer pulse_length = 0;
+
+  // The pin's I/O register, loaded from the next state, must follow the pulse register exactly.
+  reg pulser_pin = 1'b0;
+  reg pulser_reset_previous = 1'b1;
+
+  always @(posedge ref_clock)
+    pulser_pin <= pulser_trigger_next;
+
+  always @(posedge ref_clock) begin
+    #2;
+    if (!ref_reset && !pulser_reset_previous && pulser_pin !== pulser_trigger)
+      pulser_errors = pulser_errors + 1;
+    pulser_reset_previous = ref_reset;
+  end
 
   always @(posedge ref_clock) begin
     #2;

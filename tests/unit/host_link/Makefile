@@ -32,8 +32,8 @@ MUTANTS := nopad nodiscard syncup txe-late no-advance no-rxf response-late stray
 mutant_nopad         := 's/(if \(sender == PACKET_LINE && !core_ready\)\n\s*)padding <= 1.b1;/$${1}sender <= PACKET_NONE;/'
 mutant_nodiscard     := 's/cancelled <= 1.b1;/stage <= STAGE_IDLE;/'
 mutant_syncup        := 's/else if \(hunting && byte_taken\)/else if (byte_taken)/; s/sync_found = hunting && /sync_found = /'
-mutant_txe-late      := 's/wire       byte_accepted = offered && !usb_txe_n;/reg txe_late = 1; always @(posedge clock) txe_late <= usb_txe_n; wire byte_accepted = offered \&\& !txe_late;/'
-mutant_no-advance    := 's/assign usb_data_out = byte_accepted \? send_slot_1 : send_slot_0;/assign usb_data_out = send_slot_0;/'
+mutant_txe-late      := 's/wire       byte_accepted = offered && !usb_txe_n;/wire       byte_accepted = offered \&\& !txe_last_n;/'
+mutant_no-advance    := 's/assign usb_data_out = byte_accepted \? byte_next : byte_now;/assign usb_data_out = byte_now;/'
 mutant_no-rxf        := 's/byte_received = read_strobe_2 && !usb_rxf_n;/byte_received = read_strobe_2;/'
 mutant_response-late := 's/slot_start = sender == PACKET_NONE && slot != PACKET_NONE;/slot_start = sender == PACKET_NONE \&\& slot != PACKET_NONE \&\& !line_held;/'
 mutant_stray-write   := 's/\(stream_write && stream_ready\)/(stream_write)/'
