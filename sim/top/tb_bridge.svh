@@ -35,19 +35,13 @@
   bit           control_unknown_seen = 0;
   int           timing_errors = 0;
 
-  // Refusal patterns of each direction, defaults from the plusargs
-  int           txe_pattern = FLOW_NONE;
-  int           rxf_pattern = FLOW_NONE;
-  int           default_txe_pattern = FLOW_NONE;
-  int           default_rxf_pattern = FLOW_NONE;
-  int           txe_percent = 30;                   // FLOW_RANDOM: refused cycles
-  int           rxf_percent = 30;
-  int           txe_burst = 16;                     // FLOW_BURST: mean refused run, ready runs twice as long
-  int           rxf_burst = 16;
-  int           txe_run = 0;
-  int           rxf_run = 0;
-  bit           txe_run_refused = 0;
-  bit           rxf_run_refused = 0;
+  // Refusal patterns, index 0 for usb_txe_n and 1 for usb_rxf_n
+  int           flow_pattern [0:1] = '{FLOW_NONE, FLOW_NONE};
+  int           flow_default [0:1] = '{FLOW_NONE, FLOW_NONE};
+  int           flow_percent [0:1] = '{30, 30};    // FLOW_RANDOM: refused cycles
+  int           flow_burst [0:1] = '{16, 16};      // FLOW_BURST: mean refused run, ready runs twice as long
+  int           flow_run [0:1] = '{0, 0};
+  bit           flow_run_refused [0:1] = '{0, 0};
 
   // Deliberate faults that the integrity checks must catch
   longint       drop_from_fpga = -1;                // byte number, counted from 1
@@ -83,20 +77,21 @@
 
   initial begin : bridge_options
     string name;
-    if ($value$plusargs("txe_pattern=%s", name)) default_txe_pattern = flow_code(name);
-    if ($value$plusargs("rxf_pattern=%s", name)) default_rxf_pattern = flow_code(name);
-    void'($value$plusargs("txe_percent=%d", txe_percent));
-    void'($value$plusargs("rxf_percent=%d", rxf_percent));
-    void'($value$plusargs("txe_burst=%d", txe_burst));
-    void'($value$plusargs("rxf_burst=%d", rxf_burst));
+    int    number;
+    if ($value$plusargs("txe_pattern=%s", name)) flow_default[0] = flow_code(name);
+    if ($value$plusargs("rxf_pattern=%s", name)) flow_default[1] = flow_code(name);
+    if ($value$plusargs("txe_percent=%d", number)) flow_percent[0] = number;
+    if ($value$plusargs("rxf_percent=%d", number)) flow_percent[1] = number;
+    if ($value$plusargs("txe_burst=%d", number)) flow_burst[0] = number;
+    if ($value$plusargs("rxf_burst=%d", number)) flow_burst[1] = number;
     void'($value$plusargs("drop_from_fpga=%d", drop_from_fpga));
     void'($value$plusargs("drop_to_fpga=%d", drop_to_fpga));
-    if (default_txe_pattern < 0 || default_rxf_pattern < 0) begin
+    if (flow_default[0] < 0 || flow_default[1] < 0) begin
       $display("FAIL setup: unknown refusal pattern in +txe_pattern or +rxf_pattern");
       tests_failed++;
       finish_run();
     end
-    bridge_flow(default_txe_pattern, default_rxf_pattern);
+    bridge_flow(flow_default[0], flow_default[1]);
   end
 
   // Refusal patterns: usb_txe_n (FPGA to host) and usb_rxf_n (host to FPGA).
@@ -104,36 +99,36 @@
   // a side that moves a byte every cycle finds 70 % of cycles ready once the
   // buffer is spent. With a buffer of two bytes that holds from the start.
   task automatic bridge_flow(input int transmit, input int receive);
-    txe_pattern = transmit;
-    rxf_pattern = receive;
-    txe_run = 0;
-    rxf_run = 0;
+    flow_pattern[0] = transmit;
+    flow_pattern[1] = receive;
+    flow_run[0] = 0;
+    flow_run[1] = 0;
     tx_rate = (transmit == FLOW_RATE) ? USB_RATE_BRIDGE : USB_RATE_FULL;
     rx_rate = (receive == FLOW_RATE) ? USB_RATE_BRIDGE : USB_RATE_FULL;
   endtask
 
   task automatic bridge_flow_default;
-    bridge_flow(default_txe_pattern, default_rxf_pattern);
+    bridge_flow(flow_default[0], flow_default[1]);
   endtask
 
   // Host throughput in MB/s, or the default pattern's when zero.
   task automatic host_rate(input int megabytes_per_second);
-    if (megabytes_per_second <= 0) tx_rate = (txe_pattern == FLOW_RATE) ? USB_RATE_BRIDGE : USB_RATE_FULL;
+    if (megabytes_per_second <= 0) tx_rate = (flow_pattern[0] == FLOW_RATE) ? USB_RATE_BRIDGE : USB_RATE_FULL;
     else if (megabytes_per_second >= 60) tx_rate = USB_RATE_FULL;
     else tx_rate = megabytes_per_second * 1000 / 60;
   endtask
 
-  function automatic bit flow_refuses(input int pattern, input int percent, input int burst, ref int run,
-                                      ref bit run_refused);
-    case (pattern)
-      FLOW_RANDOM: return $urandom_range(99) < percent;
+  function automatic bit flow_refuses(input int side);
+    case (flow_pattern[side])
+      FLOW_RANDOM: return $urandom_range(99) < flow_percent[side];
       FLOW_BURST: begin
-        if (run == 0) begin
-          run_refused = !run_refused;
-          run = run_refused ? $urandom_range(2 * burst - 1, 1) : $urandom_range(4 * burst - 1, 1);
+        if (flow_run[side] == 0) begin
+          flow_run_refused[side] = !flow_run_refused[side];
+          flow_run[side] = flow_run_refused[side] ? $urandom_range(2 * flow_burst[side] - 1, 1)
+                                                  : $urandom_range(4 * flow_burst[side] - 1, 1);
         end
-        run = run - 1;
-        return run_refused;
+        flow_run[side] = flow_run[side] - 1;
+        return flow_run_refused[side];
       end
       default: return 0;
     endcase
@@ -257,10 +252,8 @@
       if (tx_credit > tx_buffer) tx_credit = tx_buffer;
       rx_credit = rx_credit + rx_rate;
       if (rx_credit > rx_buffer) rx_credit = rx_buffer;
-      next_txe_n = txe_hold || tx_credit < 1000
-                   || flow_refuses(txe_pattern, txe_percent, txe_burst, txe_run, txe_run_refused);
-      next_rxf_n = to_fpga.size() == 0 || rx_credit < 1000
-                   || flow_refuses(rxf_pattern, rxf_percent, rxf_burst, rxf_run, rxf_run_refused);
+      next_txe_n = flow_refuses(0) || txe_hold || tx_credit < 1000;
+      next_rxf_n = flow_refuses(1) || to_fpga.size() == 0 || rx_credit < 1000;
       next_data = (to_fpga.size() != 0) ? to_fpga[0] : chip_data;
 
       #(USB_VALID_EARLY / 2);

@@ -10,7 +10,8 @@ The testbench drives `fpga_top` at its pins only. It models the board oscillator
 | Front ends | Sample m leaves at (m + ADC_LATENCY) x 32 ns + s, 12 bits MSB first on 8 pairs, two bits per bit-clock period, clock edges mid-bit, frame line high for the first six bits. The skew s of each front end is a triangle of 16 ns +/- 10 ns over 50,000 samples, a quarter period apart between front ends. |
 | Sample values | The trigger instant T is the oscillator edge at which `pulser_trigger` rises. Sample m carries the case's `channels.hex` value of the current angle while m - T - START_OFFSET lies in the capture, and hashed noise otherwise. Angles are counted per frame, and a test that cancels a capture sets the angle to be triggered again. |
 | Front-end faults | Per front end: clock and data stopped and restarted, one bit-clock edge dropped (later edges come with the other polarity), or a gap of whole samples (3 samples is 96 ns). |
-| Bridge chip | 60 MHz `usb_clock`. Host bytes are taken at a rising edge with `usb_rd_n` and `usb_rxf_n` low, after `usb_oe_n` has been low for a cycle. FPGA bytes are taken at a rising edge with `usb_wr_n` and `usb_txe_n` low. `usb_txe_n` follows a 512-byte credit filled at the host rate, or is held high to stop the host. The chip samples the FPGA 0.5 ns before its edge and drives 1 ns after it. |
+| Bridge chip | 60 MHz `usb_clock`. The chip samples `usb_rd_n`, `usb_wr_n`, `usb_oe_n` and `usb_data` at its rising edge and checks 8.0 ns setup and 0 ns hold against their last change. A host byte is taken at an edge with `usb_rd_n` and `usb_rxf_n` low, after `usb_oe_n` was low at the edge before. An FPGA byte is taken at an edge with `usb_wr_n` and `usb_txe_n` low. `usb_rxf_n`, `usb_txe_n` and the read data are unknown from 1.0 ns after the edge and valid from 7.15 ns, and the data pins follow `usb_oe_n` with the same window. Both sides driving `usb_data` is an error (in Verilator only where the values differ, since the bus has no z there). `usb_txe_n` also follows a 512-byte buffer drained at the host rate, or is held high to stop the host. |
+| Refusals | Each flag refuses by one pattern: none, random (high on a cycle with probability `+txe_percent` / `+rxf_percent`, default 30), burst (high runs of mean `+txe_burst` / `+rxf_burst` cycles, default 16, ready runs twice as long) or rate (42 MB/s behind the chip buffer, so a side that moves a byte every cycle finds 70 % of cycles ready). `+txe_pattern` and `+rxf_pattern` set the default for a run. `+drop_from_fpga=N` and `+drop_to_fpga=N` make the chip lose byte N of that direction, to show that the checks catch it. |
 | Host | Sync after 100 us of quiet, LINK_READY, commands with up to 2,048 open, every packet parsed by its header, every response matched to the oldest open command by address, write bit and allowed status. After a missing response or lost framing the host resynchronizes before the next test. |
 
 Line packets are checked against a queue of expected frames. Each entry gives the line count, decimation, the front-end mask of the expected data and the header values allowed for masked, lost, FLAGGED and RESTART. The frame number must count up by one, and it must restart at the power-on value after a core reset. The expected IQ at a larger decimation than the case's is taken from `iq.hex` by keeping every 2^(d - DECIMATION) word.
@@ -40,6 +41,7 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 | decimation | frames at DECIMATION + 1 and + 2 |
 | back_pressure | host stops for 800 us in a RUN; frame numbers consecutive, data intact, no more triggers while stopped than the stream FIFO, the frame store and the frame being formed account for |
 | register_latency | 40 reads during RUN frames at 42 MB/s; latency within 2,080 bytes at the bridge rate plus 3 us |
+| link_flow_none, link_flow_random, link_flow_burst, link_flow_rate | both flags refusing by the pattern (rate with a two-byte buffer): two frames while at least 100 commands per frame stream in, random-data writes of HISTORY_SELECT and reads of 32 registers of known value; every read value, 7 host bytes taken per command, one response per command and exactly 12 bytes per response plus whole line packets from the FPGA, STICKY.BAD_OPCODE clear |
 | table_write_busy | table and FIR writes during a frame answered BUSY, HISTORY_DATA BUSY, TABLES_WRITABLE clear, STICKY.TABLE_WRITE_REFUSED, nothing changed, writes accepted once writable |
 | smaller_next_frame | frame N (4 lines, front end 2 masked) held in the bridge until frame N+1 (2 lines, unmasked, decimation + 1) has triggered; each frame's packets carry its own size and flags |
 | ref_reset | ref reset in mid-capture: the angle is triggered again, every line FLAGGED, data exact, STICKY.REF_RESET, offsets unchanged, sample zero at address 0 |
@@ -52,7 +54,7 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 
 `soak` (not in either set, run with `+only=soak +soak_frames=N`) runs frames back to back while the skews drift, checking sample zero after each.
 
-Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_rate (RUN at 42 MB/s, at least 170 frames/s, trigger interval and cycles per pass reported), register_latency_full, back_pressure_20ms and clock_loss_mid_pass (a 5 us stop in the last pass leaves that frame exact).
+Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_rate (RUN at 42 MB/s, at least 170 frames/s, trigger interval, cycles per pass and the readout rate in MB/s reported), register_latency_full, back_pressure_20ms and clock_loss_mid_pass (a 5 us stop in the last pass leaves that frame exact).
 
 ## Choices where the specification is silent
 
@@ -64,6 +66,7 @@ Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_
 - READOUT_DRAINED may rise while lines still wait in the stream FIFO, so after a run the host waits for the link to fall quiet.
 - A dropped bit-clock edge leaves the clock inverted from then on, as a toggling source that misses one toggle would.
 - A host that resynchronizes while the link is up gets no LINK_READY, because the sync sequence is then seven no-operations. The recovery between tests accepts 100 us of silence instead.
+- The bridge's 42 MB/s is modelled as its 512-byte buffer drained evenly at that rate, not in bulk packets.
 
 ## Limits
 
@@ -71,4 +74,6 @@ Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_
 - In the CI case a line packet is 140 bytes, so the latency bound is only tested in earnest by the full set.
 - The stream FIFO holds a whole CI frame, so smaller_next_frame holds the frame in the bridge. Whether the readout itself ran late is not visible at the pins.
 - Loss in mid-pass is tested only in the full set, because a CI pass lasts 2.6 us.
+- The FPGA outputs change at the clock edge in an RTL run, without the pad and board delays of the timing budget, so the setup check shows only which edge launches each output. The bridge output window is modelled, the FPGA side of the budget is not.
+- The Verilator build has no z on `usb_data`, so an FPGA that drives the bus while the bridge is released, or writes with the bus released, is seen only in the Icarus smoke run.
 - The front-end model follows the specification as read here, and the primitive models carry the assumptions of their own note. No hardware has checked either.
