@@ -7,6 +7,7 @@ IODB    ?= /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
 SEED    ?= 1
 SEEDS   ?= 1 2 3 4
 DEVICE  := --85k --package CABGA554 --speed 7
+VARIANT ?=
 
 # Every output directory is named by a hash of its sources, scripts, constraints and tool
 # versions, so a rerun with unchanged inputs finds its outputs and does nothing. SOURCES
@@ -21,7 +22,16 @@ endif
 .SECONDARY:
 
 # SYNTHESIS
-SYNTH_HASH := $(shell python3 $(FLOW)/sources.py hash $(SOURCES) --extra $(FLOW)/synth.ys $(FLOW)/Makefile --tool yosys)
+# VARIANT=notaps builds without the trace unit and its taps.
+ifeq ($(VARIANT),)
+DEFINES :=
+else ifeq ($(VARIANT),notaps)
+DEFINES := -DTRACE_TAPS_REMOVED
+else
+$(error unknown VARIANT $(VARIANT), expected notaps or nothing)
+endif
+
+SYNTH_HASH := $(shell python3 $(FLOW)/sources.py hash $(SOURCES) --extra $(FLOW)/synth.ys $(FLOW)/Makefile --text "$(VARIANT)" --tool yosys)
 ifneq ($(.SHELLSTATUS),0)
 $(error cannot hash the synthesis inputs)
 endif
@@ -35,11 +45,11 @@ synth: $(SYNTH_JSON)
 $(SYNTH_JSON):
 	mkdir -p $(SYNTH_DIR)
 	cd $(SYNTH_DIR) && yosys -q -l yosys.log \
-	  -p "read_verilog $(SOURCE_FILES); script $(FLOW)/synth.ys; write_json fpga_top.partial.json"
+	  -p "read_verilog $(DEFINES) $(SOURCE_FILES); script $(FLOW)/synth.ys; write_json fpga_top.partial.json"
 	mv $(SYNTH_DIR)/fpga_top.partial.json $@
 
 # PLACE AND ROUTE
-PNR_HASH := $(shell python3 $(FLOW)/sources.py hash $(SOURCES) --extra $(FLOW)/synth.ys $(FLOW)/Makefile $(LPF) --tool yosys nextpnr-ecp5)
+PNR_HASH := $(shell python3 $(FLOW)/sources.py hash $(SOURCES) --extra $(FLOW)/synth.ys $(FLOW)/Makefile $(LPF) $(FLOW)/floorplan.py --text "$(VARIANT)" --tool yosys nextpnr-ecp5)
 ifneq ($(.SHELLSTATUS),0)
 $(error cannot hash the place and route inputs)
 endif
@@ -51,8 +61,8 @@ check-pins:
 
 $(PNR_DIR)/seed-%/routed.json: $(SYNTH_JSON) | check-pins
 	mkdir -p $(dir $@)
-	cd $(dir $@) && nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --seed $* \
-	  --report report.json --detailed-timing-report --textcfg saraburi.config --write routed.partial.json -l nextpnr.log -q
+	cd $(dir $@) && nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pre-place $(FLOW)/floorplan.py --placer static \
+	  --router router2 --seed $* --report report.json --detailed-timing-report --textcfg saraburi.config --write routed.partial.json -l nextpnr.log -q
 	mv $(dir $@)routed.partial.json $@
 
 $(PNR_DIR)/seed-%/report.md: $(PNR_DIR)/seed-%/routed.json $(FLOW)/report.py
