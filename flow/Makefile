@@ -62,7 +62,7 @@ check-pins:
 $(PNR_DIR)/seed-%/routed.json: $(SYNTH_JSON) | check-pins
 	mkdir -p $(dir $@)
 	cd $(dir $@) && nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pre-place $(FLOW)/floorplan.py --placer static \
-	  --router router2 --seed $* --report report.json --detailed-timing-report --textcfg saraburi.config --write routed.partial.json -l nextpnr.log -q
+	  --seed $* --report report.json --detailed-timing-report --textcfg saraburi.config --write routed.partial.json -l nextpnr.log -q
 	mv $(dir $@)routed.partial.json $@
 
 $(PNR_DIR)/seed-%/report.md: $(PNR_DIR)/seed-%/routed.json $(FLOW)/report.py
