@@ -1,0 +1,78 @@
+import re
+
+FRONT_ENDS = 4
+LANES = 8
+ROW_MARGIN = 8      # rows above and below a front end's pads
+RAM_SITES = 2       # EBR sites in a region for each history RAM
+
+# Only the history RAMs are constrained. The static placer ignores regions until it legalises,
+# and legalising thousands of region-bound LUTs and flops from far outside their region did not
+# finish in 10 minutes. The RAMs are legalised first and then held, so the solver draws the
+# capture logic towards them and its pads.
+
+
+def location(bel_name):
+    match = re.match(r'X(\d+)/Y(\d+)/', bel_name)
+    if not match:
+        raise RuntimeError(f'floorplan: cannot read bel {bel_name}')
+    return int(match.group(1)), int(match.group(2))
+
+
+# SITES
+ram_sites = []
+fabric = []
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind == 'DP16KD':
+        ram_sites.append((ctx.getBelLocation(bel).x, ctx.getBelLocation(bel).y))
+    elif kind == 'TRELLIS_COMB':
+        fabric.append((ctx.getBelLocation(bel).x, ctx.getBelLocation(bel).y))
+left, right = min(x for x, _ in fabric), max(x for x, _ in fabric)
+top, bottom = min(y for _, y in fabric), max(y for _, y in fabric)
+
+# PADS
+# The cell map's iterator works only in a plain loop, so the cells are copied once.
+netlist = []
+for name, cell in ctx.cells:
+    netlist.append((name, cell))
+
+# The LPF has already fixed every pad, so each LVDS pad's bel gives its bank edge and row.
+pads = {}
+for name, cell in netlist:
+    if cell.type == 'TRELLIS_IO' and 'B' in cell.ports and cell.ports['B'].net is not None:
+        pads[cell.ports['B'].net.name] = location(str(cell.attrs['BEL']))
+
+# REGIONS
+for front_end in range(FRONT_ENDS):
+    ports = [f'fe_data_p[{front_end * LANES + lane}]' for lane in range(LANES)] + [f'fe_frame_p[{front_end}]']
+    missing = [port for port in ports if port not in pads]
+    if missing:
+        raise RuntimeError(f'floorplan: no pad for {", ".join(missing)}')
+    columns = {pads[port][0] for port in ports}
+    rows = [pads[port][1] for port in ports]
+    if columns not in ({left - 2}, {right + 2}):
+        raise RuntimeError(f'floorplan: front end {front_end} pads are not all in one side bank: {sorted(columns)}')
+    on_left = columns == {left - 2}
+
+    prefix = f'subsystem.capture[{front_end}].front_end_capture.'
+    rams = [name for name, cell in netlist if name.startswith(prefix) and cell.type == 'DP16KD']
+    if not rams:
+        raise RuntimeError(f'floorplan: no history RAM under {prefix}')
+
+    # Grow the region inward from the bank until it holds enough EBR sites.
+    y0, y1 = max(top, min(rows) - ROW_MARGIN), min(bottom, max(rows) + ROW_MARGIN)
+    width = 1
+    while True:
+        x0, x1 = (left, left + width - 1) if on_left else (right - width + 1, right)
+        sites = sum(1 for x, y in ram_sites if x0 <= x <= x1 and y0 <= y <= y1)
+        if sites >= RAM_SITES * len(rams):
+            break
+        if width > right - left:
+            raise RuntimeError(f'floorplan: the RAMs of front end {front_end} do not fit beside its bank')
+        width += 1
+
+    region = f'capture{front_end}'
+    ctx.createRectangularRegion(region, x0, y0, x1, y1)
+    for name in rams:
+        ctx.constrainCellToRegion(name, region)
+    print(f'floorplan: {region} X{x0}..X{x1} Y{y0}..Y{y1}, {len(rams)} history RAMs in {sites} EBR sites')
