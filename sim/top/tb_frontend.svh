@@ -134,6 +134,7 @@
       bit         invert;
       int         gap_left;
       bit         send;
+      bit         sent_all;
       wait (case_ready);
       m = 0;
       invert = 0;
@@ -147,16 +148,19 @@
           gap_left = fe_gap_samples[f];
           fe_gap_samples[f] = 0;
         end
+        sent_all = 1;
         for (int b = 0; b < 12; b++) begin
           bit_start = sample_start + (b * OSC_PERIOD) / 12;
           if (bit_start > $time) #(bit_start - $time);
-          send = !fe_stopped[f] && gap_left == 0;
+          send = !fe_stopped[f] && !frontend_powered_down(f) && gap_left == 0;
+          sent_all = sent_all && send;
           if (send) begin
             for (int c = 0; c < 8; c++) data[c] = word[c][11 - b];
             frame = (b < 6);
           end
           #(OSC_PERIOD / 24);
-          send = !fe_stopped[f] && gap_left == 0;
+          send = !fe_stopped[f] && !frontend_powered_down(f) && gap_left == 0;
+          sent_all = sent_all && send;
           if (send) begin
             // A dropped edge leaves the clock level alone, so every later
             // edge comes with the other polarity.
@@ -169,6 +173,7 @@
             fe_edges[f] = fe_edges[f] + 1;
           end
         end
+        log_sent_word(f, m, word[trace_column % 8], sent_all);
         if (gap_left > 0) gap_left = gap_left - 1;
         m = m + 1;
       end

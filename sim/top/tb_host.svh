@@ -220,7 +220,7 @@
     case (packet_type)
       1: handle_response(header_word(4), header_word(8));
       2: check_line(header_word(4), header_word(8), packet_length);
-      3: trace_packets = trace_packets + 1;
+      3: receive_trace_packet(header_word(4), header_word(8), packet_length);
       4: begin
         if (header_word(4) != 0 || header_word(8) != 0) error("LINK_READY words are not zero");
         if (rx_mode != RX_EXPECT_READY) error("LINK_READY while the link was up");

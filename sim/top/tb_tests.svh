@@ -955,6 +955,8 @@
     add_test("phase_sweep");
     add_test("usb_reset");
     add_test("core_reset");
+    plan_trace_ci();
+    plan_spi_ci();
   endtask
 
   task automatic plan_full;
@@ -963,6 +965,7 @@
     add_test("single_frames");
     add_test("history_sample_zero");
     add_test("frame_rate");
+    add_test("frame_rate_traced");
     add_test("register_latency_full");
     add_test("back_pressure_20ms");
     add_test("clock_loss_mid_pass");
@@ -1009,6 +1012,9 @@
     else if (name == "core_reset") test_core_reset();
     else if (name == "frame_rate") test_frame_rate(6);
     else if (name == "clock_loss_mid_pass") test_clock_loss_mid_pass(1);
+    else if (name == "frame_rate_traced") test_frame_rate_traced(4);
+    else if (trace_test_known(name)) run_trace_test(name);
+    else if (spi_test_known(name)) run_spi_test(name);
     else error("unknown test");
     // a link that a test left broken is recovered for the next test
     if (rx_mode != RX_NORMAL || link_suspect) begin

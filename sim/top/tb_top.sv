@@ -62,7 +62,7 @@ module tb_top;
   wire  [3:0]  fe_spi_clock;
   wire  [3:0]  fe_spi_select_n;
   wire  [3:0]  fe_spi_mosi;
-  wire  [3:0]  fe_spi_miso = 4'b0000;
+  wire  [3:0]  fe_spi_miso;
   wire  [3:0]  fe_power_down;
   logic        usb_clock = 1'b0;
   wire  [7:0]  usb_data;
@@ -102,10 +102,14 @@ module tb_top;
 
   `include "tb_case.svh"
   `include "tb_frontend.svh"
+  `include "tb_frontend_spi.svh"
   `include "tb_bridge.svh"
   `include "tb_host.svh"
+  `include "tb_trace.svh"
   `include "tb_scoreboard.svh"
   `include "tb_tests.svh"
+  `include "tb_trace_tests.svh"
+  `include "tb_spi_tests.svh"
 
   // WATCHDOG
   longint timeout_ms = 50;
