@@ -18,7 +18,7 @@ module beamformer #(
   output wire [3:0]  fe_spi_select_n,
   output wire [3:0]  fe_spi_mosi,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  wire [3:0]  fe_spi_miso,             // SPI port idle in this build
+  input  wire [3:0]  fe_spi_miso,
   /* verilator lint_on UNUSEDSIGNAL */
   output wire [3:0]  fe_power_down,
 
@@ -257,9 +257,10 @@ module beamformer #(
   wire        file_response;
   wire [7:0]  file_status;
   wire [31:0] file_read_data;
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire        spi_request;                   // the SPI master is not in this build
-  /* verilator lint_on UNUSEDSIGNAL */
+  wire        spi_request;
+  wire        spi_response;
+  wire [7:0]  spi_status;
+  wire [31:0] spi_read_data;
   wire        trace_request;
   wire        trace_response;
   wire [7:0]  trace_status;
@@ -388,9 +389,9 @@ module beamformer #(
     .file_status     (file_status),
     .file_read_data  (file_read_data),
     .spi_request     (spi_request),
-    .spi_response    (1'b0),
-    .spi_status      (8'd0),
-    .spi_read_data   (32'd0),
+    .spi_response    (spi_response),
+    .spi_status      (spi_status),
+    .spi_read_data   (spi_read_data),
     .trace_request   (trace_request),
     .trace_response  (trace_response),
     .trace_status    (trace_status),
@@ -783,12 +784,23 @@ module beamformer #(
     .event_bad_opcode (event_bad_opcode)
   );
 
-  // FRONT-END CONTROL PINS
-  // The front ends keep their power-on register settings; the SPI port is idle.
-  assign fe_spi_clock    = 4'b0000;
-  assign fe_spi_select_n = 4'b1111;
-  assign fe_spi_mosi     = 4'b0000;
-  assign fe_power_down   = 4'b0000;
+  // FRONT-END SPI
+  frontend_spi spi (
+    .clock           (core_clock),
+    .reset           (core_reset),
+    .reg_request     (spi_request),
+    .reg_write       (reg_write),
+    .reg_address     (reg_address),
+    .reg_write_data  (reg_write_data),
+    .reg_response    (spi_response),
+    .reg_status      (spi_status),
+    .reg_read_data   (spi_read_data),
+    .fe_spi_clock    (fe_spi_clock),
+    .fe_spi_select_n (fe_spi_select_n),
+    .fe_spi_mosi     (fe_spi_mosi),
+    .fe_spi_miso     (fe_spi_miso),
+    .fe_power_down   (fe_power_down)
+  );
 
   assign pulser_enable = trigger_enable;
   assign status_led    = {~sequencer_idle, pll_lock};

@@ -170,8 +170,8 @@
     // power-down pin
     always @(fe_power_down[f]) if (checking()) begin
       if (fe_power_down[f] !== 1'b0 && fe_power_down[f] !== 1'b1) spi_error(f, "fe_power_down unknown");
-      else if (fe_power_down[f] !== power_down_seen)
-        note($sformatf("front end %0d %s", f, fe_power_down[f] ? "powered down" : "powered up"));
+      else if (fe_power_down[f] === 1'b1 && power_down_seen !== 1'b1) note($sformatf("front end %0d powered down", f));
+      else if (fe_power_down[f] === 1'b0 && power_down_seen === 1'b1) note($sformatf("front end %0d powered up", f));
       power_down_seen = fe_power_down[f];
     end
   end

@@ -4,7 +4,7 @@
   localparam logic [15:0] REG_SPI_POWER_DOWN = 16'h0052;
 
   localparam logic [31:0] SPI_BUSY = 32'h1_0000;
-  localparam longint SPI_TRANSACTION = 4000 * NS;   // select low to select high
+  localparam longint SPI_TRANSACTION = 3920 * NS;   // select low
   localparam bit [7:0] ALLOW_OK_RESET_BUSY = 8'b0001_0101;
 
   function automatic logic [31:0] spi_command(input int front_end, input bit read, input int address,

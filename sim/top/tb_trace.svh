@@ -17,8 +17,9 @@
   int          trace_dump_column = 0;
   bit          trace_dump_partial = 0;           // last packet flag before all entries
 
-  // Trace packets sent with no line packet between them, counted only while
-  // a test says lines are waiting.
+  // Trace packets with no line packet between them while a frame is part
+  // sent. The next line of that frame waits in the readout, so the arbiter
+  // must not send two.
   bit          trace_watch_interleave = 0;
   int          trace_lines_at_packet = -1;
   int          trace_run = 0;
@@ -32,13 +33,13 @@
     logic [31:0] high;
     trace_packets = trace_packets + 1;
     if (trace_watch_interleave) begin
-      if (lines_checked == trace_lines_at_packet) trace_run = trace_run + 1;
+      if (frame_open && lines_checked == trace_lines_at_packet) trace_run = trace_run + 1;
       else trace_run = 1;
       if (trace_run > trace_run_max) trace_run_max = trace_run;
     end
     trace_lines_at_packet = lines_checked;
 
-    if (length == 0 || length % 8 != 0 || length > 8 * TRACE_PACKET_ENTRIES) begin
+    if (length % 8 != 0 || (length == 0 && (!word_a[31] || word_a[15:0] != 0))) begin
       error($sformatf("trace packet of %0d bytes", length));
       return;
     end

@@ -186,18 +186,18 @@
   // return to DONE.
   task automatic trace_dump(input longint timeout, output bit ok);
     int     dumps_before;
-    int     frames_before;
+    int     lines_before;
     longint deadline;
     dumps_before = trace_dumps_done;
-    frames_before = frames_done;
+    lines_before = lines_checked;
     reg_write(REG_TRACE_CONTROL, TRACE_DUMP);
     deadline = $time + timeout;
     while (trace_dumps_done == dumps_before && $time < deadline) #(1 * US);
     ok = trace_dumps_done != dumps_before;
     if (!ok) error($sformatf("trace dump not received within %0d us (%0d entries so far)", timeout / US,
                              trace_received));
-    else note($sformatf("trace dump %0d: %0d entries in %0d packets, %0d frames received meanwhile",
-                        trace_last_number, trace_entries_in_dump, trace_packets_in_dump, frames_done - frames_before));
+    else note($sformatf("trace dump %0d: %0d entries in %0d packets, %0d line packets received meanwhile",
+                        trace_last_number, trace_entries_in_dump, trace_packets_in_dump, lines_checked - lines_before));
     if (ok) trace_wait_state(TRACE_DONE, 200 * US, ok);
   endtask
 
@@ -216,7 +216,7 @@
     if (seen != expect_seen) error($sformatf("TRIGGER_SEEN %0d, expected %0d", seen, expect_seen));
     if (trace_entries_in_dump != entries)
       error($sformatf("dump of %0d entries, ENTRIES %0d", trace_entries_in_dump, entries));
-    if (trace_packets_in_dump != (entries + TRACE_PACKET_ENTRIES - 1) / TRACE_PACKET_ENTRIES)
+    if (trace_packets_in_dump != (entries == 0 ? 1 : (entries + TRACE_PACKET_ENTRIES - 1) / TRACE_PACKET_ENTRIES))
       error($sformatf("%0d trace packets for %0d entries", trace_packets_in_dump, entries));
     if (trace_dump_point != point || trace_dump_column != column)
       error($sformatf("dump of point %0d column %0d, expected point %0d column %0d", trace_dump_point,
@@ -347,7 +347,7 @@
         trace_mismatch(e, $sformatf("angle %0d line %0d depth %0d: D %05h, expected %05h", angle_of[e], l, k,
                                     entry[16:0], delay[16:0]));
       if (entry[37] != in_window)
-        trace_mismatch(e, $sformatf("angle %0d line %0d depth %0d: in_window-window bit %0d for n = %0d", angle_of[e],
+        trace_mismatch(e, $sformatf("angle %0d line %0d depth %0d: column-valid bit %0d for n = %0d", angle_of[e],
                                     l, k, entry[37], sample));
       if (in_window && (entry[26:17] != ((sample + 1) >> 1) || entry[36:27] != (sample >> 1)))
         trace_mismatch(e, $sformatf("angle %0d line %0d depth %0d: bank addresses %0d %0d for n = %0d", angle_of[e],
@@ -498,8 +498,7 @@
         trace_mismatch(e, $sformatf("sample %0d: data %03h, sent %03h", m, entry[11:0], sent_value[slot]));
       frame_word = entry[23:12];
       if (!frame_word_known) begin
-        if (frame_word != 12'hFC0 && frame_word != 12'h03F)
-          trace_mismatch(e, $sformatf("frame-line word %03h", frame_word));
+        if (frame_word != 12'hFC0) trace_mismatch(e, $sformatf("frame-line word %03h, expected FC0", frame_word));
         frame_word_known = 1;
       end else if (frame_word != trace_entry[e - 1][23:12] && trace_entry[e - 1][53])
         trace_mismatch(e, $sformatf("frame-line word %03h after %03h", frame_word, trace_entry[e - 1][23:12]));
@@ -512,8 +511,9 @@
         have_previous = 0;
       end
       if (have_previous) begin
+        // bit 11 is the earliest
         q = -1;
-        for (int b = 11; b >= 0; b--) if (marker[b] != previous_marker[11]) q = b;
+        for (int b = 0; b < 12; b++) if (q < 0 && marker[11 - b] != previous_marker[0]) q = b;
         if (q >= 0) begin
           arrivals++;
           if ((m + adc_latency + 1) % 64 != 0)
@@ -526,9 +526,40 @@
       have_previous = 1;
     end
     trace_summary("CAPTURE_WORDS", aligned_entries);
+    if (trace_mismatches != 0) label_offset_diagnosis(count);
     note($sformatf("%0d marker arrivals; labels %0d to %0d around the gap", arrivals, last_before_gap,
                    first_after_gap));
     if (aligned_entries > 128 && arrivals == 0) error("no marker arrival in the traced words");
+  endfunction
+
+  // Finds the label offset that best matches the data to the words sent,
+  // over the first 64 aligned entries.
+  function automatic void label_offset_diagnosis(input int count);
+    int     best;
+    int     best_matches;
+    int     matches;
+    int     compared;
+    longint m;
+    int     slot;
+    best = 0;
+    best_matches = -1;
+    for (int d = -512; d <= 512; d++) begin
+      matches = 0;
+      compared = 0;
+      for (int e = 0; e < count && compared < 64; e++) begin
+        if (!trace_entry[e][53]) continue;
+        compared++;
+        m = instant_from_label(trace_entry[e][51:36]) + d;
+        slot = m % SENT_SLOTS;
+        if (sent_instant[slot] == m && sent_whole[slot] && sent_value[slot] == trace_entry[e][11:0]) matches++;
+      end
+      if (matches > best_matches) begin
+        best_matches = matches;
+        best = d;
+      end
+    end
+    note($sformatf("the data of %0d of 64 aligned entries equals the word sent at label %s%0d", best_matches,
+                   best < 0 ? "- " : "+ ", best < 0 ? -best : best));
   endfunction
 
   // TESTS
@@ -541,6 +572,7 @@
     logic [31:0] data;
     logic [15:0] address [0:6];
     logic [31:0] written [0:6];
+    bit          ok;
     address = '{REG_TRACE_PROBE, REG_TRACE_TRIGGER, REG_TRACE_FRAME, REG_TRACE_POSITION, REG_TRACE_VALUE,
                 REG_TRACE_VALUE_MASK, REG_TRACE_POST};
     written = '{32'h0000_1F06, 32'h0000_1F3F, 32'h1234_5678, 32'h01FF_3F07, 32'hDEAD_BEEF, 32'h0F0F_0F0F, 32'd4095};
@@ -586,6 +618,11 @@
     reg_write(REG_TRACE_POST, 2048);
     reg_write(REG_TRACE_TRIGGER, 0);
     reg_write(REG_TRACE_FRAME, 0);
+
+    // an empty buffer is dumped as one packet with no payload
+    trace_dump(200 * US, ok);
+    if (ok && (trace_entries_in_dump != 0 || trace_packets_in_dump != 1))
+      error($sformatf("empty dump of %0d entries in %0d packets", trace_entries_in_dump, trace_packets_in_dump));
   endtask
 
   // Trace armed before a run, the dump sent while frames stream.
@@ -783,6 +820,7 @@
     longint   last_before;
     longint   first_after;
     int       missing;
+    int       base;
     bit       ok;
     bit [3:0] fe_bit;
     front_end = 1;
@@ -804,9 +842,10 @@
     wait_aligned(4'hF, 500 * US);
     trace_wait_state(TRACE_DONE, 200 * US, ok);
     if (ok) begin
+      base = frames_done;
       start_normal_frame();
       trace_dump(2000 * US, ok);
-      wait_frames(frames_done + 1, frame_budget());
+      wait_frames(base + 1, frame_budget());
       wait_idle(200 * US);
     end
     reg_expect(REG_STICKY, fe_bit, fe_bit, "STICKY.FE_CLOCK_LOST");
@@ -829,7 +868,8 @@
     end
     if (aligned_entries < trigger_at + 100)
       error($sformatf("%0d aligned words in the trace, %0d before the loss", aligned_entries, trigger_at));
-    note($sformatf("clock stopped for %0d ns", (restart_time - stop_time) / NS));
+    note($sformatf("clock stopped for %0d ns from sample %0d", (restart_time - stop_time) / NS,
+                   (stop_time - OSC_START) / OSC_PERIOD - adc_latency));
   endtask
 
   // Register reads while a dump of full-size trace packets and RUN frames
@@ -891,7 +931,8 @@
     if (worst_bytes > 2060 + 12)
       error($sformatf("%0d bytes passed before a response, more than one full-rate packet", worst_bytes));
     if (during < 8) error($sformatf("only %0d reads were sent during a trace packet", during));
-    if (trace_run_max > 1) error($sformatf("%0d trace packets in a row while frames streamed", trace_run_max));
+    if (trace_run_max > 1)
+      error($sformatf("%0d trace packets in a row between two line packets of one frame", trace_run_max));
     if (frames_done == frames_before) error("no frame arrived during the dump");
     note($sformatf("%0d reads during trace packets, worst latency %0d ns (bound %0d ns), worst %0d bytes between, %0d frames during the dump",
                    during, worst / NS, bound / NS, worst_bytes, frames_done - frames_before));
