@@ -536,29 +536,29 @@
   // over the first 64 aligned entries.
   function automatic void label_offset_diagnosis(input int count);
     int     best;
-    int     best_matches;
-    int     matches;
+    int     best_hits;
+    int     hits;
     int     compared;
     longint m;
     int     slot;
     best = 0;
-    best_matches = -1;
+    best_hits = -1;
     for (int d = -512; d <= 512; d++) begin
-      matches = 0;
+      hits = 0;
       compared = 0;
       for (int e = 0; e < count && compared < 64; e++) begin
         if (!trace_entry[e][53]) continue;
         compared++;
         m = instant_from_label(trace_entry[e][51:36]) + d;
         slot = m % SENT_SLOTS;
-        if (sent_instant[slot] == m && sent_whole[slot] && sent_value[slot] == trace_entry[e][11:0]) matches++;
+        if (sent_instant[slot] == m && sent_whole[slot] && sent_value[slot] == trace_entry[e][11:0]) hits++;
       end
-      if (matches > best_matches) begin
-        best_matches = matches;
+      if (hits > best_hits) begin
+        best_hits = hits;
         best = d;
       end
     end
-    note($sformatf("the data of %0d of 64 aligned entries equals the word sent at label %s%0d", best_matches,
+    note($sformatf("the data of %0d of 64 aligned entries equals the word sent at label %s%0d", best_hits,
                    best < 0 ? "- " : "+ ", best < 0 ? -best : best));
   endfunction
 

@@ -11,7 +11,10 @@ The testbench drives `fpga_top` at its pins only. It models the board oscillator
 | Sample values | The trigger instant T is the oscillator edge at which `pulser_trigger` rises. Sample m carries the case's `channels.hex` value of the current angle while m - T - START_OFFSET lies in the capture, and hashed noise otherwise. Angles are counted per frame, and a test that cancels a capture sets the angle to be triggered again. |
 | Front-end faults | Per front end: clock and data stopped and restarted, one bit-clock edge dropped (later edges come with the other polarity), or a gap of whole samples (3 samples is 96 ns). |
 | Bridge chip | 60 MHz `usb_clock`. Host bytes are taken at a rising edge with `usb_rd_n` and `usb_rxf_n` low, after `usb_oe_n` has been low for a cycle. FPGA bytes are taken at a rising edge with `usb_wr_n` and `usb_txe_n` low. `usb_txe_n` follows a 512-byte credit filled at the host rate, or is held high to stop the host. The chip samples the FPGA 0.5 ns before its edge and drives 1 ns after it. |
+| Front-end SPI | One model per front end on its `fe_spi_*` pins, with 128 registers of 16 bits. Checks mode 0, 80 ns from select to the first rising edge, clock high and low for 80 ns, MOSI changing only while the clock is low and at least 40 ns after the falling edge and 40 ns before the rising edge, 80 ns from the last falling edge to select, 160 ns of idle select and 24 clocks (each to 1 ns). A read drives MISO 25 ns after the falling edge of clock k - 1 for clocks 8 to 23. A transaction whose select rises early is discarded and counted. Every violation counts as a test error. `fe_power_down` high stops that front end's bit clock. |
 | Host | Sync after 100 us of quiet, LINK_READY, commands with up to 2,048 open, every packet parsed by its header, every response matched to the oldest open command by address, write bit and allowed status. After a missing response or lost framing the host resynchronizes before the next test. |
+
+Trace packets are collected into the entries of one dump. The host checks that the first packet starts at index 0, that each packet starts where the last ended and repeats the first packet's point, column and WORD_B, that the dump counter counts up by one, that no entry has bits above 53 and that the payload is whole entries. The last-packet bit closes the dump. For CAPTURE_WORDS the front-end model logs the word it sent for every sample of the traced column, with whether all twelve bits went out.
 
 Line packets are checked against a queue of expected frames. Each entry gives the line count, decimation, the front-end mask of the expected data and the header values allowed for masked, lost, FLAGGED and RESTART. The frame number must count up by one, and it must restart at the power-on value after a core reset. The expected IQ at a larger decimation than the case's is taken from `iq.hex` by keeping every 2^(d - DECIMATION) word.
 
@@ -49,6 +52,22 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 | phase_sweep | skew of all front ends stepped from 6 to 26 ns in six steps, with the bit clock as sent and then inverted; at each step every front end loses its clock and realigns, and a frame, FE_OFFSET and sample zero are checked |
 | usb_reset | reset while a line packet is sent: host resyncs, the first line after the break has RESTART. Reset with sync bytes streaming from the request on: exactly one LINK_READY |
 | core_reset | six resets with reads streaming, each starting one usb cycle later: one response per command in order, the programmed value, then RESET, then the default. Reset during a line packet: packet padded with zeros to its length, nothing after it, registers at defaults, next frame has RESTART and restarts the frame number |
+| trace_registers | trace register reset values and read-back, READ_ONLY and BAD_ADDRESS, DUMP in IDLE and ARMED and ARM in ARMED answered BUSY, register writes while armed answered BUSY and changing nothing, STOP and FORCE ignored in IDLE, an empty dump is one packet |
+| trace_delay | DELAY of column 13, triggered on angle, line and depth, armed before a RUN and dumped while it runs: TRIGGER_AT is the pixel's index, every D equals TX + R computed from the case's registers, the column-valid bit and both bank addresses agree with n = D >> 4, pixels in issue order |
+| trace_channel_sum | CHANNEL_SUM triggered on a value: the trigger entry is the first sum equal to it in issue order, every entry equals `channel_sum.hex` |
+| trace_accumulator | ACCUMULATOR_OUTPUT armed during a RUN and triggered on the frame number three ahead: the trigger entry is that frame's first write, the entry before it the last write of the frame before, last-angle entries equal `frame_store.hex` and the others the sum of (S x G) >>> 12 |
+| trace_iq | IQ_OUTPUT triggered on line and output depth: every entry equals `iq.hex` |
+| trace_events_force | EVENTS with a trigger that never fires, FORCE after three frames: capture request, capture done and pass start per angle, the first pixel after the first pass start and frame done after the last, in that order, and capture requests spaced as the pulser triggers to 200 ns |
+| trace_stop | CHANNEL_SUM of one SINGLE frame, STOP: TRIGGER_SEEN clear, 256 entries in one packet equal to the model from the frame's first sum, and a second dump identical with the dump counter one higher |
+| trace_capture_loss | CAPTURE_WORDS of column 11, armed in the first capture, triggered by LOST from a 5 us stop of front end 1's bit clock: every aligned word equals the word sent for its label, labels consecutive with a single gap, marker arrivals on instants B - ADC_LATENCY - 1, frame-line word FC0, at most four words before the stop missing, words again after realignment; the frame matches the model with front end 1 masked, offsets unchanged |
+| trace_dump_latency | CHANNEL_SUM triggered on the last pixel of the tenth frame of a RUN at 42 MB/s (buffer wrapped, 16 packets) and dumped while the run goes on, reads sent during trace packets: latency within 2,080 bytes at 30 MB/s plus 3 us, at most 2,072 bytes before a response, never two trace packets between two lines of one frame, every entry equal to `channel_sum.hex` |
+| spi_registers | SPI register reset values, READ_ONLY and BAD_ADDRESS, a power-on value read from every front end, a write and read-back on every front end, SPI_COMMAND read-back, a command while busy answered BUSY while the running one completes |
+| spi_imaging | writes and reads of every front end while RUN frames stream; the frames stay exact |
+| spi_clock_loss | a write to front end 2 whose bit clock stops in mid-transaction completes; writes and reads while the clock is absent; realigned with the offset unchanged |
+| spi_power_down | SPI_POWER_DOWN drives `fe_power_down`, the front end's clock loss is flagged, its SPI port answers, a frame while it is down has it masked, and it realigns after power-up |
+| spi_resets | a transaction across a ref reset, a cap reset of its own front end and a usb reset (with resynchronization) completes; a core reset in mid-transaction cuts it short (discarded, register unchanged), clears SPI_POWER_DOWN, and of the commands streaming behind the reset the first one not answered RESET is accepted, each accepted one reaches the front end and the register holds the last |
+
+Full set: `frame_rate_traced` runs the frame-rate test with a CHANNEL_SUM trace armed on a frame that never comes; the trace must still be armed and wrapped at the end.
 
 `soak` (not in either set, run with `+only=soak +soak_frames=N`) runs frames back to back while the skews drift, checking sample zero after each.
 
@@ -65,9 +84,13 @@ Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_
 - A dropped bit-clock edge leaves the clock inverted from then on, as a toggling source that misses one toggle would.
 - A host that resynchronizes while the link is up gets no LINK_READY, because the sync sequence is then seven no-operations. The recovery between tests accepts 100 us of silence instead.
 
+- The angle, line, depth and value conditions are tested with the trace armed while idle, so the pre-trigger count is exact. Armed during a run, as for the frame condition, only its bound is checked.
+- DELAY entries carry no angle. The angle is counted from the trigger entry, whose angle is known, at every return to line 0 depth 0.
+- CAPTURE_WORDS words that the front end finished sending just before its clock stopped may be lost in the deserializer and the crossing. Four are allowed.
+
 ## Limits
 
-- An access in the first cycle after a ref or capture reset cannot be placed from the pins. The core-reset sweep covers six command phases only.
+- An access in the first cycle after a ref or capture reset cannot be placed from the pins. Neither can an SPI_COMMAND in the first cycle after a core reset: spi_resets streams commands behind the reset and checks that the first one not answered RESET is accepted. The core-reset sweep covers six command phases only.
 - In the CI case a line packet is 140 bytes, so the latency bound is only tested in earnest by the full set.
 - The stream FIFO holds a whole CI frame, so smaller_next_frame holds the frame in the bridge. Whether the readout itself ran late is not visible at the pins.
 - Loss in mid-pass is tested only in the full set, because a CI pass lasts 2.6 us.
