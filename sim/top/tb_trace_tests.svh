@@ -462,7 +462,8 @@
   // arrival on an instant B - ADC_LATENCY - 1 (NOMINAL_PHASE 3 gives k = 0).
   // Returns the labels around the first gap.
   function automatic void check_capture_entries(input int count, output longint last_before_gap,
-                                                output longint first_after_gap, output int aligned_entries);
+                                                output longint first_after_gap, output int aligned_entries,
+                                                output int offset);
     logic [53:0] entry;
     logic [11:0] frame_word;
     logic [11:0] marker;
@@ -474,6 +475,7 @@
     int          q;
     bit          have_previous;
     bit          frame_word_known;
+    int          hits;
     trace_mismatches = 0;
     last_before_gap = -1;
     first_after_gap = -1;
@@ -482,6 +484,9 @@
     have_previous = 0;
     frame_word_known = 0;
     previous_m = -1;
+    offset = label_offset(count, hits);
+    if (hits < 60) trace_mismatch(0, $sformatf("no label offset fits the first aligned words (best %0d of 64)", hits));
+    note($sformatf("label = instant - %0d modulo 65,536", 16'(-offset)));
     for (int e = 0; e < count; e++) begin
       entry = trace_entry[e];
       if (!entry[53]) begin
@@ -490,7 +495,7 @@
       end
       aligned_entries++;
       if (!entry[52]) trace_mismatch(e, "aligned without word alignment");
-      m = instant_from_label(entry[51:36]);
+      m = instant_from_label(entry[51:36] + offset[15:0]);
       slot = m % SENT_SLOTS;
       if (sent_instant[slot] != m) trace_mismatch(e, $sformatf("label %0d is no longer in the log of sent words", m));
       else if (!sent_whole[slot]) trace_mismatch(e, $sformatf("sample %0d was not sent whole", m));
@@ -516,7 +521,7 @@
         for (int b = 0; b < 12; b++) if (q < 0 && marker[11 - b] != previous_marker[0]) q = b;
         if (q >= 0) begin
           arrivals++;
-          if ((m + adc_latency + 1) % 64 != 0)
+          if ((entry[51:36] + adc_latency + 1) % 64 != 0)
             trace_mismatch(e, $sformatf("marker arrives at bit %0d of sample %0d, not an instant B - ADC_LATENCY - 1",
                                         q, m));
         end
@@ -526,40 +531,39 @@
       have_previous = 1;
     end
     trace_summary("CAPTURE_WORDS", aligned_entries);
-    if (trace_mismatches != 0) label_offset_diagnosis(count);
     note($sformatf("%0d marker arrivals; labels %0d to %0d around the gap", arrivals, last_before_gap,
                    first_after_gap));
     if (aligned_entries > 128 && arrivals == 0) error("no marker arrival in the traced words");
   endfunction
 
-  // Finds the label offset that best matches the data to the words sent,
-  // over the first 64 aligned entries.
-  function automatic void label_offset_diagnosis(input int count);
+  // The ref count starts at its own reset, so a label is the testbench's
+  // instant less a constant. The constant is the offset that makes the
+  // first 64 aligned words equal the words sent, and every word must then
+  // fit it.
+  function automatic int label_offset(input int count, output int hits);
     int     best;
-    int     best_hits;
-    int     hits;
     int     compared;
+    int     found;
     longint m;
     int     slot;
     best = 0;
-    best_hits = -1;
-    for (int d = -512; d <= 512; d++) begin
-      hits = 0;
+    hits = -1;
+    for (int d = 0; d < 65536; d++) begin
+      found = 0;
       compared = 0;
       for (int e = 0; e < count && compared < 64; e++) begin
         if (!trace_entry[e][53]) continue;
         compared++;
-        m = instant_from_label(trace_entry[e][51:36]) + d;
+        m = instant_from_label(trace_entry[e][51:36] + d[15:0]);
         slot = m % SENT_SLOTS;
-        if (sent_instant[slot] == m && sent_whole[slot] && sent_value[slot] == trace_entry[e][11:0]) hits++;
+        if (sent_instant[slot] == m && sent_whole[slot] && sent_value[slot] == trace_entry[e][11:0]) found++;
       end
-      if (hits > best_hits) begin
-        best_hits = hits;
+      if (found > hits) begin
+        hits = found;
         best = d;
       end
     end
-    note($sformatf("the data of %0d of 64 aligned entries equals the word sent at label %s%0d", best_hits,
-                   best < 0 ? "- " : "+ ", best < 0 ? -best : best));
+    return best;
   endfunction
 
   // TESTS
@@ -821,6 +825,7 @@
     longint   first_after;
     int       missing;
     int       base;
+    int       offset;
     bit       ok;
     bit [3:0] fe_bit;
     front_end = 1;
@@ -853,17 +858,17 @@
     clear_sticky();
     if (!ok) return;
     trace_check_dump(POINT_CAPTURE_WORDS, column, post, 1, trigger_at, entries);
-    check_capture_entries(entries, last_before, first_after, aligned_entries);
+    check_capture_entries(entries, last_before, first_after, aligned_entries, offset);
     if (last_before < 0) error("no gap in the labels across the clock loss");
     else begin
       // words the front end finished before the stop but the trace lacks
       missing = 0;
       for (longint m = last_before + 1; sent_instant[m % SENT_SLOTS] == m && sent_whole[m % SENT_SLOTS]; m++)
         missing++;
-      if (missing > 4) error($sformatf("%0d words sent before the loss are missing from the trace", missing));
+      if (missing > 8) error($sformatf("%0d words sent before the loss are missing from the trace", missing));
       note($sformatf("%0d words sent whole before the loss are missing, %0d samples without a word", missing,
                      first_after - last_before - 1));
-      if (trigger_at == 0 || trace_entry[trigger_at - 1][51:36] != last_before[15:0])
+      if (trigger_at == 0 || 16'(trace_entry[trigger_at - 1][51:36] + offset[15:0]) != last_before[15:0])
         error("the entry before the trigger is not the last word before the loss");
     end
     if (aligned_entries < trigger_at + 100)

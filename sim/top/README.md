@@ -59,7 +59,7 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 | trace_iq | IQ_OUTPUT triggered on line and output depth: every entry equals `iq.hex` |
 | trace_events_force | EVENTS with a trigger that never fires, FORCE after three frames: capture request, capture done and pass start per angle, the first pixel after the first pass start and frame done after the last, in that order, and capture requests spaced as the pulser triggers to 200 ns |
 | trace_stop | CHANNEL_SUM of one SINGLE frame, STOP: TRIGGER_SEEN clear, 256 entries in one packet equal to the model from the frame's first sum, and a second dump identical with the dump counter one higher |
-| trace_capture_loss | CAPTURE_WORDS of column 11, armed in the first capture, triggered by LOST from a 5 us stop of front end 1's bit clock: every aligned word equals the word sent for its label, labels consecutive with a single gap, marker arrivals on instants B - ADC_LATENCY - 1, frame-line word FC0, at most four words before the stop missing, words again after realignment; the frame matches the model with front end 1 masked, offsets unchanged |
+| trace_capture_loss | CAPTURE_WORDS of column 11, armed in the first capture, triggered by LOST from a 5 us stop of front end 1's bit clock: every aligned word equals the word sent at its label plus one offset for the whole trace, labels consecutive with a single gap, marker arrivals on labels B - ADC_LATENCY - 1, frame-line word FC0, at most eight words before the stop missing, words again after realignment; the frame matches the model with front end 1 masked, offsets unchanged |
 | trace_dump_latency | CHANNEL_SUM triggered on the last pixel of the tenth frame of a RUN at 42 MB/s (buffer wrapped, 16 packets) and dumped while the run goes on, reads sent during trace packets: latency within 2,080 bytes at 30 MB/s plus 3 us, at most 2,072 bytes before a response, never two trace packets between two lines of one frame, every entry equal to `channel_sum.hex` |
 | spi_registers | SPI register reset values, READ_ONLY and BAD_ADDRESS, a power-on value read from every front end, a write and read-back on every front end, SPI_COMMAND read-back, a command while busy answered BUSY while the running one completes |
 | spi_imaging | writes and reads of every front end while RUN frames stream; the frames stay exact |
@@ -86,7 +86,8 @@ Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_
 
 - The angle, line, depth and value conditions are tested with the trace armed while idle, so the pre-trigger count is exact. Armed during a run, as for the frame condition, only its bound is checked.
 - DELAY entries carry no angle. The angle is counted from the trigger entry, whose angle is known, at every return to line 0 depth 0.
-- CAPTURE_WORDS words that the front end finished sending just before its clock stopped may be lost in the deserializer and the crossing. Four are allowed.
+- CAPTURE_WORDS labels are counts of the ref domain, which starts at its own reset, so they differ from the testbench's instants by a constant that the pins do not show. The constant is taken from the first 64 aligned words of each dump, and every other word must fit it, across the clock loss included.
+- CAPTURE_WORDS words that the front end finished sending just before its clock stopped may be lost in the deserializer, the tap and the crossing's reset. Eight are allowed.
 
 ## Limits
 
