@@ -79,8 +79,10 @@ Findings
      - No packet is longer than a full-rate line packet (12 + 2,048 bytes).
      - Host link unit test: response during a line packet (passes).
        Top-level register_latency_full: 60 reads during full-rate packets,
-       at most 2,045 bytes and 68.6 us before the response (passes). Trace
-       capture is not built, so trace dumps are not tested.
+       at most 2,045 bytes and 68.6 us before the response (passes).
+       Top-level trace_dump_latency: 16 reads during the trace packets of a
+       4,096-entry dump while frames stream, at most 2,045 bytes and 68.6 us
+       before the response (passes).
    * - 7
      - The crossing table did not list the ref-to-core and ref-to-cap
        handshakes that the sample-zero scheme uses.

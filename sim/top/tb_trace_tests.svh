@@ -486,7 +486,7 @@
     previous_m = -1;
     offset = label_offset(count, hits);
     if (hits < 60) trace_mismatch(0, $sformatf("no label offset fits the first aligned words (best %0d of 64)", hits));
-    note($sformatf("label = instant - %0d modulo 65,536", 16'(-offset)));
+    note($sformatf("label = instant - %0d modulo 65,536", offset));
     for (int e = 0; e < count; e++) begin
       entry = trace_entry[e];
       if (!entry[53]) begin

@@ -98,18 +98,23 @@ Each item says what is missing or weak and why.
 - **LVDS budget rests on assumed figures**: the front end's valid window and
   the speed grade 7 DDRX2 setup and hold (the 400 MHz figure of the I/O note
   is used). nextpnr does not time the I/O cells.
-- **Trace capture has only its unit testbench.** tests/unit/trace checks the
-  registers, every trigger condition, the pre- and post-trigger counts, the
-  packet format on synthetic probe inputs and the packet alternation of the
-  stream arbiter. No top-level test dumps a trace yet, so the taps in the
-  pipeline, the CAPTURE_WORDS crossings and the trace-dump latency test of
-  review finding 6 are not checked in the whole design, and the crossing check
-  has rows for the trace FIFOs that no routed run has exercised.
-- **SPI to the front ends is not built.** Its pins are held idle and the front
-  ends keep their power-on settings. The register router already sends
-  0x0050 to 0x005F to the SPI target, whose response is tied off, so a host
-  access there is never answered and holds the register bus until a core
-  reset.
+- **Trace capture is tested at the top level on short frames only.** The CI
+  set dumps every probe point but ACCUMULATOR_INPUT while frames stream, and
+  runs the trace-dump latency test of review finding 6 with full-size trace
+  packets (worst 68.6 us and 2,045 bytes before a response, within the bound).
+  The check that a line never waits for two trace packets covers only lines
+  after the first of their frame. In the short dumps of trace_delay, trace_iq
+  and others no line packet arrived during the dump although frames were
+  running; whether a first line waited through two trace packets there was not
+  determined. CAPTURE_WORDS labels are compared with the front-end model
+  through an offset taken from the data, because the ref count's origin is not
+  visible at the pins. The crossing check has rows for the trace FIFOs that no
+  routed run has exercised.
+- **SPI to the front ends is tested against a pin-level model** of the front
+  end's port (timing to 1 ns, reads, cut-short transactions, power-down) in the
+  top-level CI set. The front-end model follows the specification as read
+  here; no front-end data sheet or hardware has checked it. An SPI_COMMAND in
+  the first cycle after a core reset cannot be placed from the pins.
 - **The depth-dependent receive aperture** that follows this build is not
   started.
 - **Delay generator size**: 12,602 LUT4 against the 11,000 estimate, from the
