@@ -24,6 +24,7 @@
   int          trace_lines_at_packet = -1;
   int          trace_run = 0;
   int          trace_run_max = 0;
+  string       trace_order = "";                 // line packets between the trace packets of a dump
 
   function automatic void receive_trace_packet(input logic [31:0] word_a, input logic [31:0] word_b,
                                                input int length);
@@ -37,6 +38,7 @@
       else trace_run = 1;
       if (trace_run > trace_run_max) trace_run_max = trace_run;
     end
+    trace_order = {trace_order, $sformatf(" %0dL T", lines_checked - trace_lines_at_packet)};
     trace_lines_at_packet = lines_checked;
 
     if (length % 8 != 0 || (length == 0 && (!word_a[31] || word_a[15:0] != 0))) begin

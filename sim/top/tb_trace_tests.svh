@@ -190,6 +190,8 @@
     longint deadline;
     dumps_before = trace_dumps_done;
     lines_before = lines_checked;
+    trace_lines_at_packet = lines_checked;
+    trace_order = "";
     reg_write(REG_TRACE_CONTROL, TRACE_DUMP);
     deadline = $time + timeout;
     while (trace_dumps_done == dumps_before && $time < deadline) #(1 * US);
@@ -198,6 +200,7 @@
                              trace_received));
     else note($sformatf("trace dump %0d: %0d entries in %0d packets, %0d line packets received meanwhile",
                         trace_last_number, trace_entries_in_dump, trace_packets_in_dump, lines_checked - lines_before));
+    if (ok) note($sformatf("packet order from the DUMP write:%s", trace_order));
     if (ok) trace_wait_state(TRACE_DONE, 200 * US, ok);
   endtask
 

@@ -103,10 +103,9 @@ Each item says what is missing or weak and why.
   runs the trace-dump latency test of review finding 6 with full-size trace
   packets (worst 68.6 us and 2,045 bytes before a response, within the bound).
   The check that a line never waits for two trace packets covers only lines
-  after the first of their frame. In the short dumps of trace_delay, trace_iq
-  and others no line packet arrived during the dump although frames were
-  running; whether a first line waited through two trace packets there was not
-  determined. CAPTURE_WORDS labels are compared with the front-end model
+  after the first of their frame, because the host cannot see when a frame's
+  first line became ready. A dump of two packets fits the stream FIFO and
+  arrives back to back, ahead of the next frame's lines. CAPTURE_WORDS labels are compared with the front-end model
   through an offset taken from the data, because the ref count's origin is not
   visible at the pins. The crossing check has rows for the trace FIFOs that no
   routed run has exercised.
