@@ -910,7 +910,7 @@
       return;
     end
 
-    bound = (2060 + 20) * 1000 * NS / 30 + 3 * US;
+    bound = (2060 + 20) * 1000 * NS / 42 + 3 * US;
     worst = 0;
     worst_bytes = 0;
     during = 0;
