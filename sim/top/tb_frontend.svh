@@ -78,6 +78,7 @@
   bit     fe_stopped [0:3];
   int     fe_skip_edges [0:3];
   int     fe_gap_samples [0:3];
+  longint fe_gap_sample [0:3];                      // first sample of the last gap
   longint fe_edges [0:3];
   longint fe_skew_now [0:3];
   bit     fe_inverted [0:3];                        // bit clock polarity after dropped edges
@@ -146,6 +147,7 @@
         if (fe_gap_samples[f] > 0) begin
           gap_left = fe_gap_samples[f];
           fe_gap_samples[f] = 0;
+          fe_gap_sample[f] = m;
         end
         for (int b = 0; b < 12; b++) begin
           bit_start = sample_start + (b * OSC_PERIOD) / 12;

@@ -170,7 +170,9 @@
       error($sformatf("frame %0d: line %0d beyond %0d lines", word_a, line, fx_lines[frame_slot]));
     end else begin
       mask = fx_data_mask[frame_slot];
-      if (!iq_available(mask, fx_decimation[frame_slot])) begin
+      if (mask < 0) begin
+        // a frame the model cannot give, checked by its header only
+      end else if (!iq_available(mask, fx_decimation[frame_slot])) begin
         error($sformatf("no expected IQ for front-end mask %b at decimation %0d", mask[3:0], fx_decimation[frame_slot]));
       end else if (packet_serial == pad_serial) begin
         // prefix as expected, then zero bytes from wherever the reset fell

@@ -953,6 +953,11 @@
     add_test("missing_edge");
     add_test("gap_96ns");
     add_test("phase_sweep");
+    add_test("realign_lower_edge");
+    add_test("realign_upper_edge");
+    add_test("realign_ambiguous");
+    add_test("realign_board_reset");
+    add_test("late_slip");
     add_test("usb_reset");
     add_test("core_reset");
   endtask
@@ -966,6 +971,7 @@
     add_test("register_latency_full");
     add_test("back_pressure_20ms");
     add_test("clock_loss_mid_pass");
+    add_test("late_slip_full");
   endtask
 
   task automatic plan_smoke;
@@ -1009,6 +1015,8 @@
     else if (name == "core_reset") test_core_reset();
     else if (name == "frame_rate") test_frame_rate(6);
     else if (name == "clock_loss_mid_pass") test_clock_loss_mid_pass(1);
+    else if (realign_test(name)) run_realign_test(name);
+    else if (late_slip_test(name)) run_late_slip_test(name);
     else error("unknown test");
     // a link that a test left broken is recovered for the next test
     if (rx_mode != RX_NORMAL || link_suspect) begin

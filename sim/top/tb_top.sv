@@ -106,6 +106,8 @@ module tb_top;
   `include "tb_host.svh"
   `include "tb_scoreboard.svh"
   `include "tb_tests.svh"
+  `include "tb_realign.svh"
+  `include "tb_late_slip.svh"
 
   // WATCHDOG
   longint timeout_ms = 50;
