@@ -73,12 +73,16 @@ with unchanged inputs does nothing.
 | Clock crossings bounded in the routed delays | every crossing on a listed structure, within its bound | met on every routed seed, least margin 5.56 ns | runs/2026-12-21-full-pnr | 98a921a |
 | Bitstream | packs | met, seed 1 | runs/2026-12-21-full-pnr | 00cf3c0, 98a921a |
 | Top-level testbench, CI set (short frames, stalls, errors, resets, drifting clocks) | every IQ word equal to the model | met: 18 passed, 0 failed | runs/2026-12-21-top-testbench | 05c9c62 and 2fba3a6 |
+| Top-level CI set after the arrival reference and capture-done check | every IQ word equal to the model | missed: 15 passed, 3 failed (phase_sweep, and usb_reset and core_reset after it, see known issues) | - | 6593644 |
 | Smoke test on the synthesized netlist | passes | met: smoke set 3 of 3 in Verilator and Icarus, and the CI set 18 of 18 in Verilator, no difference from the RTL | runs/2026-12-21-netlist-smoke | 98a921a |
 | Four-state Icarus run after reset | no unknown control output | met: smoke set 3 passed, 0 failed | runs/2026-12-21-top-testbench | c8eeb16 |
 | CI (`make ci` from a clean clone, empty HOME) | passes, about 20 minutes | met: 543,210 passed, 0 failed in 4.5 minutes | .ci/run | 2fba3a6 |
 | Planted faults | every fault caught | met: 4 of 4 (one in the pin constraints) | tests/mutation/faults.tsv | 4bc878d |
 | Line coverage of the RTL by the CI set | 90 % | met: 96.7 % (1,792 of 1,853 lines) | runs/2026-12-21-coverage | 05c9c62 |
 | Top-level testbench, full-size frames (64 x 512, 8 angles, 2,048 samples) | every IQ word equal to the model, at least 170 frames/s | met: 8 passed, 0 failed; 172.1 frames/s, 5.808 ms a frame, 32,908 core cycles a pass | runs/2026-12-21-top-testbench | 05c9c62, again 8 of 8 at 98a921a |
+| Top-level CI set after review finding 16 (configuration reset, FE_REALIGN, nominal cross-check) | every IQ word equal to the model | missed: 15 passed, 3 failed (phase_sweep flags front ends 0 and 1, and usb_reset and core_reset after it, see known issues) | - | 13ffbe2 |
+| frontend_monitor out of context after review finding 16 | 66.7 MHz | met: 82.2 MHz | - | 13ffbe2 |
+| Top-level frame_rate alone, full size, after the capture-done check | at least 170 frames/s | met: 171.9 frames/s, 5.816 ms a frame, 32,960 core cycles a pass | - | 6593644 |
 
 ## Known issues
 
@@ -112,15 +116,44 @@ Each item says what is missing or weak and why.
   every bank's first edge-clock user edge clock 0, so both front ends of a
   side share one LVDS bank (6 and 3) and their control pins moved to banks 7
   and 2 (review finding 13).
-- **Nominal phase window**: with NOMINAL_PHASE at its default of 3, a
-  transport skew below 4.7 ns labels samples one early. NOMINAL_PHASE must be
-  set for the board.
-- **Weak offset check**: with the default nominal phase the sample offset is
-  always ADC_LATENCY + 1, so a skew that moves past the window edge while a
-  front end is down realigns one sample off without a flag. Comparing the
-  arrival position across realignments would catch it; not built.
-- **A slip from a bit-clock gap is flagged at the next marker**, up to 2 us
-  later, so a capture that ends inside that window keeps the slipped data.
+- **Nominal phase window**: the first alignment after configuration uses
+  NOMINAL_PHASE at its default of 3, so a transport skew below 4.7 ns labels
+  samples one early, and the arrival reference keeps that label through the
+  board pin, resets and FE_REALIGN. The host must write NOMINAL_PHASE for the
+  board and then FE_REALIGN each front end.
+- **Arrival tolerance**: the word shift follows the arrival of the last
+  accepted marker, and a measured move of 4 or 5 positions is taken only
+  where the nominal rule gives the same shift. A skew that moves by more than
+  13.3 ns while a clock is down can still come back one sample off with no
+  flag if it ends outside the nominal window, and one that moves by more than
+  18.7 ns can do so anywhere (16 and 21.3 ns while the bit clock keeps its
+  polarity). A position known modulo one word cannot tell such a move from
+  one the other way. A move of 5.3 to 13.3 ns that ends outside the nominal
+  window can be flagged although its label is right.
+- **Top-level phase_sweep expects the nominal rule.** It steps every skew
+  from the drifting value (6 to 26 ns) straight to 6 ns with the clocks down,
+  and at the end from 26 ns back to the drifting value: moves of up to 20 ns,
+  beyond the arrival tolerance. With the nominal cross-check of the offset
+  check it fails by flags, not by a wrong label: at step 0 front end 1 comes
+  back flagged and masked (FE_OFFSET 10, its nearest shift one word off), the
+  test stops there, and after the return to the drifting skew
+  STICKY.FE_OFFSET_CHANGED is set for front ends 0 and 1. usb_reset and
+  core_reset after it fail because those front ends stay masked, and a core
+  reset checks them again against the held references (each passes when run
+  alone). The test must move
+  the skew in steps under 5.3 ns, or write NOMINAL_PHASE and then FE_REALIGN
+  after each step (FE_REALIGN alone now keeps the held reference). The CI set
+  is 15 of 18 until then.
+- **`make -C flow ooc-frontend_capture` fails at packing**, because nextpnr
+  requires DELAYG on a top-level port. The capture unit's timing is taken with
+  the fabric stand-ins of runs/2026-12-21-ooc-capture instead (seeds 1 to 4
+  at 6593644: 155.8, 156.1, 165.9 and 164.3 MHz against 125). That run's
+  in-context harness still connects the old nominal_phase port, so only its
+  out-of-context part runs.
+- **Capture done waits for the next marker check**, up to one marker
+  interval (2.05 us) per angle and 16.4 us per frame, about half that on
+  average. frame_rate alone at full size now gives 171.9 frames/s (5.816 ms a
+  frame, from 5.808 ms); the rest of the full-size set has not been rerun.
 - **ECP5 primitive models are behavioural**, written from the documentation,
   with no timing, metastability or GSR, and none is checked on hardware. Their
   assumptions (sim/ecp5/README.md): IDDRX2F gives Q0 earliest to Q3 latest one
