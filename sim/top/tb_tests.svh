@@ -952,12 +952,12 @@
     add_test("clock_loss");
     add_test("missing_edge");
     add_test("gap_96ns");
-    add_test("phase_sweep");
     add_test("realign_lower_edge");
     add_test("realign_upper_edge");
     add_test("realign_ambiguous");
     add_test("realign_board_reset");
     add_test("late_slip");
+    add_test("phase_sweep");
     add_test("usb_reset");
     add_test("core_reset");
   endtask

@@ -7,9 +7,9 @@ The testbench drives `fpga_top` at its pins only. It models the board oscillator
 | Model | Behaviour |
 |---|---|
 | Oscillator | 31.25 MHz, rising edge m is sample instant m. `reset_n` is released after 2 us. |
-| Front ends | Sample m leaves at (m + ADC_LATENCY) x 32 ns + s, 12 bits MSB first on 8 pairs, two bits per bit-clock period, clock edges mid-bit, frame line high for the first six bits. The skew s of each front end is a triangle of 16 ns +/- 10 ns over 50,000 samples, a quarter period apart between front ends. |
+| Front ends | Sample m leaves at (m + ADC_LATENCY) x 32 ns + s, 12 bits MSB first on 8 pairs, two bits per bit-clock period, clock edges mid-bit, frame line high for the first six bits. The skew s of each front end is a triangle of 16 ns +/- 10 ns over 50,000 samples, a quarter period apart between front ends, or a fixed value per front end set by a test (0 to 40 ns are used). A test changes it only while that clock is stopped or the board reset is asserted. |
 | Sample values | The trigger instant T is the oscillator edge at which `pulser_trigger` rises. Sample m carries the case's `channels.hex` value of the current angle while m - T - START_OFFSET lies in the capture, and hashed noise otherwise. Angles are counted per frame, and a test that cancels a capture sets the angle to be triggered again. |
-| Front-end faults | Per front end: clock and data stopped and restarted, one bit-clock edge dropped (later edges come with the other polarity), or a gap of whole samples (3 samples is 96 ns). |
+| Front-end faults | Per front end: clock and data stopped and restarted, one bit-clock edge dropped (later edges come with the other polarity), or a gap of whole samples (3 samples is 96 ns), placed at a chosen sample. |
 | Bridge chip | 60 MHz `usb_clock`. Host bytes are taken at a rising edge with `usb_rd_n` and `usb_rxf_n` low, after `usb_oe_n` has been low for a cycle. FPGA bytes are taken at a rising edge with `usb_wr_n` and `usb_txe_n` low. `usb_txe_n` follows a 512-byte credit filled at the host rate, or is held high to stop the host. The chip samples the FPGA 0.5 ns before its edge and drives 1 ns after it. |
 | Host | Sync after 100 us of quiet, LINK_READY, commands with up to 2,048 open, every packet parsed by its header, every response matched to the oldest open command by address, write bit and allowed status. After a missing response or lost framing the host resynchronizes before the next test. |
 
@@ -46,13 +46,17 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 | cap_reset | cap0 reset in mid-capture: frame matches the model with front end 0 masked and says so in the header, realignment, next frame unmasked |
 | clock_loss | front end 1 stopped in mid-capture and across the frame boundary: both frames match the masked model, LOST, STATUS and STICKY; realigned with no host write; next frame unmasked and exact, offset unchanged. Then stopped again during realignment |
 | missing_edge, gap_96ns | one bit-clock edge dropped (front end 2) or 96 ns gap (front end 3) in mid-capture: masked, FE_CHECK_ERROR, realigned, sample zero unchanged |
+| realign_lower_edge, realign_upper_edge | front end 2 walked in realigned steps of at most 8 ns to 1 ns inside an edge of the window that NOMINAL_PHASE 3 labels correctly, then stopped and brought back 1 ns past the edge and back again: at each step no STICKY.FE_OFFSET_CHANGED, unmasked, next frame exact, sample zero at its address, FE_OFFSET ADC_LATENCY + 1 + k with k following the arrival; then back to the drifting skew |
+| realign_ambiguous | front end 2 stopped and brought back 16 ns (half a word) away: STICKY.FE_OFFSET_CHANGED, masked in two frames that match the masked model, then FE_REALIGN: unmasked, exact, sample zero in place |
+| realign_board_reset | front end 2 1 ns above the lower edge, then the board reset pin while its skew steps 2 ns past the edge: link and programming again, no STICKY bit, nothing masked, NOMINAL_PHASE 3, sample zero in place, FE_OFFSET of every front end as its skew gives it |
+| late_slip | the marker phase is found from the slipped history of a mid-capture gap, then a 96 ns gap in front end 3 1 us before the end of the first capture of a frame (or just after its last marker word, if that lies later): LOST names front end 3, FLAGGED clear, data equal to the masked model, STICKY.FE_CHECK_ERROR; the same in the last angle (header only, the model has no frame with one angle masked); realigned and the next frame exact |
 | phase_sweep | skew of all front ends stepped from 6 to 26 ns in six steps, with the bit clock as sent and then inverted; at each step every front end loses its clock and realigns, and a frame, FE_OFFSET and sample zero are checked |
 | usb_reset | reset while a line packet is sent: host resyncs, the first line after the break has RESTART. Reset with sync bytes streaming from the request on: exactly one LINK_READY |
 | core_reset | six resets with reads streaming, each starting one usb cycle later: one response per command in order, the programmed value, then RESET, then the default. Reset during a line packet: packet padded with zeros to its length, nothing after it, registers at defaults, next frame has RESTART and restarts the frame number |
 
-`soak` (not in either set, run with `+only=soak +soak_frames=N`) runs frames back to back while the skews drift, checking sample zero after each.
+`soak` (not in either set, run with `+only=soak +soak_frames=N`) runs frames back to back while the skews drift, checking sample zero after each. `skew_scan` (not in either set, `+only=skew_scan +scan_from_ps=A +scan_to_ps=B +scan_step_ps=C`) realigns front end 2 at each skew of a range and reports whether sample zero stayed in place. On the RTL before the arrival reference it put the lower window edge between 4.0 and 4.1 ns and the upper one between 36.0 and 36.2 ns, one sample above. The capture unit test finds 4.71 ns, because its marker path is 0.7 ns slower.
 
-Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_rate (RUN at 42 MB/s, at least 170 frames/s, trigger interval and cycles per pass reported), register_latency_full, back_pressure_20ms and clock_loss_mid_pass (a 5 us stop in the last pass leaves that frame exact).
+Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_rate (RUN at 42 MB/s, at least 170 frames/s, trigger interval and cycles per pass reported), register_latency_full, back_pressure_20ms, clock_loss_mid_pass (a 5 us stop in the last pass leaves that frame exact) and late_slip_full (late_slip on a 2,048-sample capture, first angle only).
 
 ## Choices where the specification is silent
 
@@ -71,4 +75,6 @@ Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_
 - In the CI case a line packet is 140 bytes, so the latency bound is only tested in earnest by the full set.
 - The stream FIFO holds a whole CI frame, so smaller_next_frame holds the frame in the bridge. Whether the readout itself ran late is not visible at the pins.
 - Loss in mid-pass is tested only in the full set, because a CI pass lasts 2.6 us.
+- The ref count's origin is not visible at the pins, so late_slip finds the marker phase from the history of a slipped capture, which rests on the capture writing the slipped words up to the marker that catches them. No ref reset may fall between that and the gap.
+- The realignment tests move one front end only, and the skew never drifts across a window edge while a front end stays aligned.
 - The front-end model follows the specification as read here, and the primitive models carry the assumptions of their own note. No hardware has checked either.
