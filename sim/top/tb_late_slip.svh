@@ -81,12 +81,13 @@
         if (slipped != due) ends[c] = index;
       end
     end
-    if (ends[0] < 0 || ends[0] != ends[1]) begin
-      error($sformatf("no slipped run after the gap at address %0d (ends %0d and %0d): marker phase unknown",
-                      gap - first, ends[0], ends[1]));
+    // Stale words can match the slipped sample by chance, so the shorter
+    // run of the two columns counts.
+    if (ends[0] < 0 || ends[1] < 0) begin
+      error($sformatf("no slipped run after the gap at address %0d: marker phase unknown", gap - first));
       return;
     end
-    run_end = ends[0];
+    run_end = ends[0] < ends[1] ? ends[0] : ends[1];
     marker_phase = modulo(first + run_end + adc_latency + 1 + GAP_SAMPLES, MARKER_INTERVAL);
     note($sformatf("gap at address %0d, slipped to address %0d: markers at sample index %0d modulo 64",
                    gap - first, run_end, marker_phase));

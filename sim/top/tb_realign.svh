@@ -1,30 +1,17 @@
   // SKEW STEPS WHILE A FRONT END IS DOWN
-  // Lower edge of the window that NOMINAL_PHASE 3 labels correctly, as found
-  // by skew_scan at the top level (between 4.0 and 4.1 ns, where the capture
-  // unit test with its slower marker path finds 4.71 ns). The upper edge lies
-  // one sample above it. The arrival phase changes every 16/3 ns of skew from
-  // the edge on, so AMBIGUOUS_FROM is a phase centre and a 16 ns jump from it
-  // moves the arrival by exactly half a word.
+  // The arrival phase changes every 16/3 ns of skew, so a 16 ns jump from
+  // the middle of a phase moves the arrival by exactly half a word. On the
+  // RTL before the arrival reference, skew_scan put the word edge of the
+  // nominal rule with NOMINAL_PHASE 3 between 4.0 and 4.1 ns (the capture
+  // unit test finds 4.71 ns), and AMBIGUOUS_FROM is a phase centre from it.
+  // The edge tests find the word edge themselves, by FE_OFFSET, because the
+  // reference keeps sample zero in place on both sides of it.
   localparam longint WINDOW_LOW = 4050;               // ps
-  localparam longint WINDOW_HIGH = WINDOW_LOW + OSC_PERIOD;
-  localparam longint PAST_EDGE = 1000;                // ps beyond an edge
+  localparam longint EDGE_STEP = 1000;                // ps, a step near an edge
   localparam longint SKEW_STEP_LIMIT = 8000;          // ps, under half a word
   localparam longint PHASE_STEP = OSC_PERIOD / 6;
   localparam longint AMBIGUOUS_FROM = WINDOW_LOW + PHASE_STEP + PHASE_STEP / 2;
   localparam longint AMBIGUOUS_JUMP = 3 * PHASE_STEP;
-
-  // FE_OFFSET in use at a given skew: the word shift follows the arrival
-  // across the window edges, so sample zero keeps its address.
-  function automatic logic [31:0] expected_offset(input longint value);
-    if (value < WINDOW_LOW) return adc_latency;
-    if (value >= WINDOW_HIGH) return adc_latency + 2;
-    return adc_latency + 1;
-  endfunction
-
-  task automatic check_offset(input int f, input longint value);
-    reg_expect(REG_FE_OFFSET + f, 32'hFFFFFFFF, expected_offset(value),
-               $sformatf("FE_OFFSET of front end %0d at a skew of %0d ps", f, value));
-  endtask
 
   // Skew the drift model gives front end f for the sample now at the pins.
   function automatic longint drift_skew(input int f);
@@ -60,22 +47,54 @@
   endtask
 
   // Skew moved while down, realigned with no host access, and checked: no
-  // offset flag, unmasked, next frame exact, sample zero where it was, and
-  // FE_OFFSET as the skew gives it.
-  task automatic realign_at(input int f, input longint value, input string what);
+  // offset flag, unmasked, next frame exact, sample zero where it was. The
+  // FE_OFFSET read after it is returned.
+  task automatic realign_at(input int f, input longint value, input string what, output logic [31:0] offset);
     bit [3:0] fe_bit;
     int       errors_before;
+    int       status;
     fe_bit = 4'b1 << f;
     errors_before = test_errors;
-    note($sformatf("front end %0d: skew %0d ps to %0d ps while down (%s)", f, current_skew(f), value, what));
     skew_while_down(f, value);
     wait_aligned(4'hF, 500 * US);
     reg_expect(REG_STICKY, {fe_bit, 4'h0}, 32'h0, "STICKY.FE_OFFSET_CHANGED after realignment");
     reg_expect(REG_STATUS, {20'h0, fe_bit, 8'h0}, 32'h0, "STATUS.FE_MASKED after realignment");
     frame_and_history();
-    check_offset(f, value);
+    reg_read_status(REG_FE_OFFSET + f, ALLOW_OK, offset, status);
     clear_sticky();
+    note($sformatf("front end %0d: skew %0d ps while down (%s), FE_OFFSET %0d", f, value, what, offset));
     if (test_errors != errors_before) note($sformatf("the step to %0d ps failed (%s)", value, what));
+  endtask
+
+  // A step that must leave FE_OFFSET as it was.
+  task automatic realign_same(input int f, input longint value, input string what);
+    logic [31:0] before;
+    logic [31:0] after;
+    reg_read(REG_FE_OFFSET + f, before);
+    realign_at(f, value, what, after);
+    if (after !== before) error($sformatf("FE_OFFSET %0d after a %s step, %0d before", after, what, before));
+  endtask
+
+  // Steps of EDGE_STEP from front end f's skew until FE_OFFSET moves, which
+  // must be by one in the direction of the step; up to twelve steps.
+  task automatic cross_edge(input int f, input longint step, output longint crossed);
+    logic [31:0] before;
+    logic [31:0] after;
+    longint      value;
+    crossed = -1;
+    reg_read(REG_FE_OFFSET + f, before);
+    value = current_skew(f);
+    for (int k = 0; k < 12 && crossed < 0 && test_errors == 0 && value + step >= 0; k++) begin
+      value = value + step;
+      realign_at(f, value, step > 0 ? "towards the upper edge" : "towards the lower edge", after);
+      if (after !== before) begin
+        crossed = value;
+        if (after !== before + (step > 0 ? 1 : -1))
+          error($sformatf("FE_OFFSET %0d after crossing a word edge at %0d ps, %0d before", after, value, before));
+      end
+    end
+    if (crossed < 0 && test_errors == 0)
+      error($sformatf("FE_OFFSET of front end %0d unchanged up to %0d ps: no word edge crossed", f, value));
   endtask
 
   // Steps of at most SKEW_STEP_LIMIT from wherever front end f is to value.
@@ -87,7 +106,7 @@
       if (value > now + SKEW_STEP_LIMIT) next = now + SKEW_STEP_LIMIT;
       else if (value < now - SKEW_STEP_LIMIT) next = now - SKEW_STEP_LIMIT;
       else next = value;
-      realign_at(f, next, "approach");
+      realign_same(f, next, "approach");
       now = next;
     end
   endtask
@@ -105,11 +124,10 @@
         wait_aligned(4'hF, 500 * US);
         reg_expect(REG_STICKY, {4'b1 << f, 4'h0}, 32'h0, "STICKY.FE_OFFSET_CHANGED back on the drift");
         frame_and_history();
-        check_offset(f, drift_skew(f));
         clear_sticky();
         return;
       end
-      realign_at(f, target > now ? now + SKEW_STEP_LIMIT : now - SKEW_STEP_LIMIT, "towards the drift");
+      realign_same(f, target > now ? now + SKEW_STEP_LIMIT : now - SKEW_STEP_LIMIT, "towards the drift");
     end
     if (test_errors == 0) error($sformatf("front end %0d did not reach the drift", f));
   endtask
@@ -139,35 +157,49 @@
     end
   endtask
 
-  // Across the lower edge of the window and back, each way about 1 ns past it.
+  // Across the lower word edge in 1 ns steps and back over it.
   task automatic test_realign_lower_edge(input int f);
-    walk_skew(f, WINDOW_LOW + PAST_EDGE);
+    longint crossed;
+    walk_skew(f, WINDOW_LOW + 4 * EDGE_STEP);
     if (test_errors != 0) return;
-    realign_at(f, WINDOW_LOW - PAST_EDGE, "lower edge, downwards");
-    realign_at(f, WINDOW_LOW + PAST_EDGE, "lower edge, upwards");
+    cross_edge(f, -EDGE_STEP, crossed);
+    if (crossed < 0) return;
+    cross_edge(f, EDGE_STEP, crossed);
+    if (crossed < 0) return;
     return_to_drift(f);
   endtask
 
   task automatic test_realign_upper_edge(input int f);
-    walk_skew(f, WINDOW_HIGH - PAST_EDGE);
+    longint crossed;
+    walk_skew(f, WINDOW_LOW + OSC_PERIOD - 4 * EDGE_STEP);
     if (test_errors != 0) return;
-    realign_at(f, WINDOW_HIGH + PAST_EDGE, "upper edge, upwards");
-    realign_at(f, WINDOW_HIGH - PAST_EDGE, "upper edge, downwards");
+    cross_edge(f, EDGE_STEP, crossed);
+    if (crossed < 0) return;
+    cross_edge(f, -EDGE_STEP, crossed);
+    if (crossed < 0) return;
     return_to_drift(f);
   endtask
 
-  // The board reset pin pulsed while the skew of front end f steps past the
-  // lower edge, so the first alignment after the reset meets the new skew.
-  // The pin keeps the arrival references, so sample zero stays in place.
+  // Front end f is put 1 ns above the lower word edge, and the board reset
+  // pin is pulsed while its skew steps 2 ns down, past the edge, so the first
+  // alignment after the reset meets the new skew. The pin keeps the arrival
+  // references, so sample zero stays in place and FE_OFFSET drops by one.
   task automatic test_realign_board_reset(input int f);
-    bit ok;
-    walk_skew(f, WINDOW_LOW + PAST_EDGE);
+    bit          ok;
+    longint      crossed;
+    logic [31:0] offset;
+    logic [31:0] offsets [0:3];
+    walk_skew(f, WINDOW_LOW + 4 * EDGE_STEP);
     if (test_errors != 0) return;
-    note($sformatf("board reset, front end %0d: skew %0d ps to %0d ps", f, current_skew(f), WINDOW_LOW - PAST_EDGE));
+    cross_edge(f, -EDGE_STEP, crossed);
+    if (crossed < 0) return;
+    realign_at(f, crossed + EDGE_STEP, "1 ns above the lower edge", offset);
+    for (int k = 0; k < 4; k++) reg_read(REG_FE_OFFSET + k, offsets[k]);
+    note($sformatf("board reset, front end %0d: skew %0d ps to %0d ps", f, current_skew(f), crossed - EDGE_STEP));
     reset_n = 1'b0;
     fe_stopped[f] = 1;
     #(2 * US);
-    skew_override[f] = WINDOW_LOW - PAST_EDGE;
+    skew_override[f] = crossed - EDGE_STEP;
     #(1 * US);
     fe_stopped[f] = 0;
     #(2 * US);
@@ -183,7 +215,9 @@
     reg_expect(REG_STATUS, 32'h0000_0F00, 32'h0, "STATUS.FE_MASKED after the board reset");
     for (int k = 0; k < 4; k++) reg_expect(16'h0028 + k, 32'hFFFFFFFF, 3, "NOMINAL_PHASE after the board reset");
     frame_and_history();
-    for (int k = 0; k < 4; k++) check_offset(k, current_skew(k));
+    for (int k = 0; k < 4; k++)
+      reg_expect(REG_FE_OFFSET + k, 32'hFFFFFFFF, k == f ? offsets[k] - 1 : offsets[k],
+                 $sformatf("FE_OFFSET of front end %0d after the board reset", k));
     return_to_drift(f);
   endtask
 
@@ -215,7 +249,7 @@
     reg_expect(REG_STATUS, {20'h0, fe_bit, 8'h0}, 32'h0, "STATUS.FE_MASKED after FE_REALIGN");
     reg_expect(REG_STICKY, {fe_bit, 4'h0}, 32'h0, "STICKY.FE_OFFSET_CHANGED after FE_REALIGN");
     frame_and_history();
-    check_offset(f, AMBIGUOUS_FROM + AMBIGUOUS_JUMP);
+    reg_expect(REG_FE_OFFSET + f, 32'hFFFFFFFF, adc_latency + 1, "FE_OFFSET after FE_REALIGN by the nominal rule");
     clear_sticky();
     return_to_drift(f);
   endtask
