@@ -68,29 +68,30 @@
 
   // A step that must leave FE_OFFSET as it was.
   task automatic realign_same(input int f, input longint value, input string what);
-    logic [31:0] before;
-    logic [31:0] after;
-    reg_read(REG_FE_OFFSET + f, before);
-    realign_at(f, value, what, after);
-    if (after !== before) error($sformatf("FE_OFFSET %0d after a %s step, %0d before", after, what, before));
+    logic [31:0] offset_before;
+    logic [31:0] offset_after;
+    reg_read(REG_FE_OFFSET + f, offset_before);
+    realign_at(f, value, what, offset_after);
+    if (offset_after !== offset_before)
+      error($sformatf("FE_OFFSET %0d after a %s step, %0d before", offset_after, what, offset_before));
   endtask
 
   // Steps of EDGE_STEP from front end f's skew until FE_OFFSET moves, which
   // must be by one in the direction of the step; up to twelve steps.
   task automatic cross_edge(input int f, input longint step, output longint crossed);
-    logic [31:0] before;
-    logic [31:0] after;
+    logic [31:0] offset_before;
+    logic [31:0] offset_after;
     longint      value;
     crossed = -1;
-    reg_read(REG_FE_OFFSET + f, before);
+    reg_read(REG_FE_OFFSET + f, offset_before);
     value = current_skew(f);
     for (int k = 0; k < 12 && crossed < 0 && test_errors == 0 && value + step >= 0; k++) begin
       value = value + step;
-      realign_at(f, value, step > 0 ? "towards the upper edge" : "towards the lower edge", after);
-      if (after !== before) begin
+      realign_at(f, value, step > 0 ? "towards the upper edge" : "towards the lower edge", offset_after);
+      if (offset_after !== offset_before) begin
         crossed = value;
-        if (after !== before + (step > 0 ? 1 : -1))
-          error($sformatf("FE_OFFSET %0d after crossing a word edge at %0d ps, %0d before", after, value, before));
+        if (offset_after !== offset_before + (step > 0 ? 1 : -1))
+          error($sformatf("FE_OFFSET %0d after crossing a word edge at %0d ps, %0d before", offset_after, value, offset_before));
       end
     end
     if (crossed < 0 && test_errors == 0)
