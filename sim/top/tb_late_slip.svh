@@ -44,8 +44,10 @@
       error($sformatf("gap of front end %0d began at sample %0d, not %0d", f, fe_gap_sample[f], m));
   endtask
 
-  // A gap in front end f a quarter into the first capture of a frame; the
-  // history of its first column then shows where the next marker fell.
+  // A gap in front end f a quarter into the last capture of a frame; the
+  // history of its first and last columns then shows where the next marker
+  // fell. An earlier capture would be overwritten by the later angles once
+  // the front end has realigned.
   task automatic find_marker_phase(input int f);
     bit [3:0]    fe_bit;
     int          angle;
@@ -59,8 +61,8 @@
     logic [11:0] due;
     fe_bit = 4'b1 << f;
     columns = '{8 * f, 8 * f + 7};
-    start_frame(fe_bit, only(0) | only(fe_bit), only(0) | only(fe_bit), 1, ANY);
-    wait_triggers(frame_trigger_base + 1, 200 * US);
+    start_frame(angles > 1 ? -1 : fe_bit, only(0), only(fe_bit), angles == 1, ANY);
+    wait_triggers(frame_trigger_base + angles, frame_budget());
     angle = last_trigger_angle();
     first = last_trigger_instant() + start_offset;
     gap = first + capture_length / 4;

@@ -114,8 +114,9 @@
 
   // Back to the drift, in steps short enough for the realignment to follow.
   task automatic return_to_drift(input int f);
-    longint target;
-    longint now;
+    longint      target;
+    longint      now;
+    logic [31:0] offset;
     for (int k = 0; k < 8 && test_errors == 0; k++) begin
       now = current_skew(f);
       target = drift_skew(f) + 2 * NS * (drift_skew(f) > now ? 1 : -1);
@@ -128,7 +129,8 @@
         clear_sticky();
         return;
       end
-      realign_same(f, target > now ? now + SKEW_STEP_LIMIT : now - SKEW_STEP_LIMIT, "towards the drift");
+      // the first step can cross back over a word edge, so FE_OFFSET may move
+      realign_at(f, target > now ? now + SKEW_STEP_LIMIT : now - SKEW_STEP_LIMIT, "towards the drift", offset);
     end
     if (test_errors == 0) error($sformatf("front end %0d did not reach the drift", f));
   endtask
