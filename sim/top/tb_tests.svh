@@ -989,6 +989,11 @@
     add_test("clock_loss");
     add_test("missing_edge");
     add_test("gap_96ns");
+    add_test("realign_lower_edge");
+    add_test("realign_upper_edge");
+    add_test("realign_ambiguous");
+    add_test("realign_board_reset");
+    add_test("late_slip");
     add_test("phase_sweep");
     add_test("usb_reset");
     add_test("core_reset");
@@ -1006,6 +1011,7 @@
     add_test("register_latency_full");
     add_test("back_pressure_20ms");
     add_test("clock_loss_mid_pass");
+    add_test("late_slip_full");
   endtask
 
   task automatic plan_smoke;
@@ -1053,6 +1059,8 @@
     else if (name == "frame_rate_traced") test_frame_rate_traced(4);
     else if (trace_test_known(name)) run_trace_test(name);
     else if (spi_test_known(name)) run_spi_test(name);
+    else if (realign_test(name)) run_realign_test(name);
+    else if (late_slip_test(name)) run_late_slip_test(name);
     else error("unknown test");
     // a link that a test left broken is recovered for the next test
     if (rx_mode != RX_NORMAL || link_suspect) begin

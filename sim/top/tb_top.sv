@@ -111,6 +111,8 @@ module tb_top;
   `include "tb_link_tests.svh"
   `include "tb_trace_tests.svh"
   `include "tb_spi_tests.svh"
+  `include "tb_realign.svh"
+  `include "tb_late_slip.svh"
 
   // WATCHDOG
   longint timeout_ms = 50;

@@ -7,9 +7,9 @@ The testbench drives `fpga_top` at its pins only. It models the board oscillator
 | Model | Behaviour |
 |---|---|
 | Oscillator | 31.25 MHz, rising edge m is sample instant m. `reset_n` is released after 2 us. |
-| Front ends | Sample m leaves at (m + ADC_LATENCY) x 32 ns + s, 12 bits MSB first on 8 pairs, two bits per bit-clock period, clock edges mid-bit, frame line high for the first six bits. The skew s of each front end is a triangle of 16 ns +/- 10 ns over 50,000 samples, a quarter period apart between front ends. |
+| Front ends | Sample m leaves at (m + ADC_LATENCY) x 32 ns + s, 12 bits MSB first on 8 pairs, two bits per bit-clock period, clock edges mid-bit, frame line high for the first six bits. The skew s of each front end is a triangle of 16 ns +/- 10 ns over 50,000 samples, a quarter period apart between front ends, or a fixed value per front end set by a test (0 to 40 ns are used). A test changes it only while that clock is stopped or the board reset is asserted. |
 | Sample values | The trigger instant T is the oscillator edge at which `pulser_trigger` rises. Sample m carries the case's `channels.hex` value of the current angle while m - T - START_OFFSET lies in the capture, and hashed noise otherwise. Angles are counted per frame, and a test that cancels a capture sets the angle to be triggered again. |
-| Front-end faults | Per front end: clock and data stopped and restarted, one bit-clock edge dropped (later edges come with the other polarity), or a gap of whole samples (3 samples is 96 ns). |
+| Front-end faults | Per front end: clock and data stopped and restarted, one bit-clock edge dropped (later edges come with the other polarity), or a gap of whole samples (3 samples is 96 ns), placed at a chosen sample. |
 | Bridge chip | 60 MHz `usb_clock`. The chip samples `usb_rd_n`, `usb_wr_n`, `usb_oe_n` and `usb_data` at its rising edge and checks 8.0 ns setup and 0 ns hold against their last change. A host byte is taken at an edge with `usb_rd_n` and `usb_rxf_n` low, after `usb_oe_n` was low at the edge before. An FPGA byte is taken at an edge with `usb_wr_n` and `usb_txe_n` low. `usb_rxf_n`, `usb_txe_n` and the read data are unknown from 1.0 ns after the edge and valid from 7.15 ns, and the data pins follow `usb_oe_n` with the same window. Both sides driving `usb_data` is an error (in Verilator only where the values differ, since the bus has no z there). `usb_txe_n` also follows a 512-byte buffer drained at the host rate, or is held high to stop the host. |
 | Refusals | Each flag refuses by one pattern: none, random (high on a cycle with probability `+txe_percent` / `+rxf_percent`, default 30), burst (high runs of mean `+txe_burst` / `+rxf_burst` cycles, default 16, ready runs twice as long) or rate (42 MB/s behind the chip buffer, so a side that moves a byte every cycle finds 70 % of cycles ready). `+txe_pattern` and `+rxf_pattern` set the default for a run. `+drop_from_fpga=N` and `+drop_to_fpga=N` make the chip lose byte N of that direction, to show that the checks catch it. |
 | Front-end SPI | One model per front end on its `fe_spi_*` pins, with 128 registers of 16 bits. Checks mode 0, 80 ns from select to the first rising edge, clock high and low for 80 ns, MOSI changing only while the clock is low and at least 40 ns after the falling edge and 40 ns before the rising edge, 80 ns from the last falling edge to select, 160 ns of idle select and 24 clocks (each to 1 ns). A read drives MISO 25 ns after the falling edge of clock k - 1 for clocks 8 to 23. A transaction whose select rises early is discarded and counted. Every violation counts as a test error. `fe_power_down` high stops that front end's bit clock. |
@@ -51,6 +51,10 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 | cap_reset | cap0 reset in mid-capture: frame matches the model with front end 0 masked and says so in the header, realignment, next frame unmasked |
 | clock_loss | front end 1 stopped in mid-capture and across the frame boundary: both frames match the masked model, LOST, STATUS and STICKY; realigned with no host write; next frame unmasked and exact, offset unchanged. Then stopped again during realignment |
 | missing_edge, gap_96ns | one bit-clock edge dropped (front end 2) or 96 ns gap (front end 3) in mid-capture: masked, FE_CHECK_ERROR, realigned, sample zero unchanged |
+| realign_lower_edge, realign_upper_edge | front end 2 walked in realigned steps of at most 8 ns (FE_OFFSET unchanged) to 4 ns inside an edge of the window of NOMINAL_PHASE 3, then stopped and brought back in 1 ns steps until FE_OFFSET moves, which must be by one in the direction of the step, and back over the edge the same way: at each step no STICKY.FE_OFFSET_CHANGED, unmasked, next frame exact, sample zero at its address; then back to the drifting skew |
+| realign_ambiguous | front end 2 stopped and brought back 16 ns (half a word) away: STICKY.FE_OFFSET_CHANGED, masked in two frames that match the masked model, then FE_REALIGN: unmasked, exact, sample zero in place |
+| realign_board_reset | front end 2 put 1 ns above the lower word edge, then the board reset pin while its skew steps 2 ns down: link and programming again, no STICKY bit, nothing masked, NOMINAL_PHASE 3, sample zero in place, FE_OFFSET of front end 2 one lower and of the others unchanged |
+| late_slip | the marker phase is found from the slipped history of a mid-capture gap, then a 96 ns gap in front end 3 1 us before the end of the first capture of a frame (or just after its last marker word, if that lies later): LOST names front end 3, FLAGGED clear, data equal to the masked model, STICKY.FE_CHECK_ERROR; the same in the last angle (header only, the model has no frame with one angle masked); realigned and the next frame exact |
 | phase_sweep | skew of all front ends stepped from 6 to 26 ns in six steps, with the bit clock as sent and then inverted; at each step every front end loses its clock and realigns, and a frame, FE_OFFSET and sample zero are checked |
 | usb_reset | reset while a line packet is sent: host resyncs, the first line after the break has RESTART. Reset with sync bytes streaming from the request on: exactly one LINK_READY |
 | core_reset | six resets with reads streaming, each starting one usb cycle later: one response per command in order, the programmed value, then RESET, then the default. Reset during a line packet: packet padded with zeros to its length, nothing after it, registers at defaults, next frame has RESTART and restarts the frame number |
@@ -71,9 +75,9 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 
 Full set: `frame_rate_traced` runs the frame-rate test with a CHANNEL_SUM trace armed on a frame that never comes; the trace must still be armed and wrapped at the end.
 
-`soak` (not in either set, run with `+only=soak +soak_frames=N`) runs frames back to back while the skews drift, checking sample zero after each.
+`soak` (not in either set, run with `+only=soak +soak_frames=N`) runs frames back to back while the skews drift, checking sample zero after each. `skew_scan` (not in either set, `+only=skew_scan +scan_from_ps=A +scan_to_ps=B +scan_step_ps=C`) realigns front end 2 at each skew of a range and reports whether sample zero stayed in place. On the RTL before the arrival reference it put the lower window edge between 4.0 and 4.1 ns and the upper one between 36.0 and 36.2 ns, one sample above. The capture unit test finds 4.71 ns, because its marker path is 0.7 ns slower.
 
-Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_rate (RUN at 42 MB/s, at least 170 frames/s, trigger interval, cycles per pass and the readout rate in MB/s reported), register_latency_full, back_pressure_20ms and clock_loss_mid_pass (a 5 us stop in the last pass leaves that frame exact).
+Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_rate (RUN at 42 MB/s, at least 170 frames/s, trigger interval, cycles per pass and the readout rate in MB/s reported), register_latency_full, back_pressure_20ms, clock_loss_mid_pass (a 5 us stop in the last pass leaves that frame exact), late_slip_full (late_slip on a 2,048-sample capture, first angle only) and frame_rate_traced (frame_rate with a CHANNEL_SUM trace armed that never fires).
 
 ## Choices where the specification is silent
 
@@ -100,4 +104,6 @@ Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_
 - Loss in mid-pass is tested only in the full set, because a CI pass lasts 2.6 us.
 - The FPGA outputs change at the clock edge in an RTL run, without the pad and board delays of the timing budget, so the setup check shows only which edge launches each output. The bridge output window is modelled, the FPGA side of the budget is not.
 - The Verilator build has no z on `usb_data`, so an FPGA that drives the bus while the bridge is released, or writes with the bus released, is seen only in the Icarus smoke run.
+- The ref count's origin is not visible at the pins, so late_slip finds the marker phase from the history of a slipped capture, which rests on the capture writing the slipped words up to the marker that catches them. No ref reset may fall between that and the gap.
+- The realignment tests move one front end only, and the skew never drifts across a window edge while a front end stays aligned.
 - The front-end model follows the specification as read here, and the primitive models carry the assumptions of their own note. No hardware has checked either.
