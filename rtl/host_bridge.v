@@ -41,7 +41,8 @@ module host_bridge (
   // A strobe made in cycle t is at the pins for the edge that ends cycle t + 1, and the rxf_n
   // that decided it is seen in cycle t + 2. usb_txe_n comes half a cycle early instead: in cycle
   // t it is the bridge's flag for the edge that ends cycle t, where the offer made in cycle t - 1
-  // is at the pins. It feeds only the pin outputs, and a retimed copy feeds everything else.
+  // is at the pins. It feeds only the pin outputs and their copy in offered, and a retimed copy
+  // feeds everything else.
   reg        read_strobe;
   reg        read_strobe_1;
   reg        read_strobe_2;
