@@ -10,7 +10,6 @@ EXPECTED_MHZ = {
     ('pll', 'EHXPLL_UL.CLKOP'): 31.25,
     ('pll', 'EHXPLL_UL.CLKOS'): 50.0,
     ('pll', 'EHXPLL_UR.CLKOP'): 60.0,
-    ('pll', 'EHXPLL_UR.CLKOS'): 60.0,
     ('clkdiv', None): 93.75,
 }
 
@@ -285,6 +284,12 @@ def section_edge_clocks(design, lines, errors):
                 feedback += f' from {origin[1]}'
         elif source:
             feedback = f'feedback from {source[0]}.{source[1]}'
+        feedback_bits = pll['connections'].get('CLKFB', [])
+        routing = ''.join(design.module['netnames'][n]['attributes'].get('ROUTING', '')
+                          for n in design.net_names(feedback_bits))
+        if not routing.strip():
+            errors.append(f'PLL {name} has no routed feedback to CLKFB')
+            feedback += ', NOT ROUTED'
         lines += [f'PLL {name} at {design.bel(name)}, reference from pad {design.pad_port(cell)} '
                   f'({design.bel(cell)}) through {route}, {feedback}.', '']
 

@@ -75,12 +75,10 @@ module fpga_top (
 
   // USB PLL
   // The usb pins are clocked from this PLL, not from the pad's clock tree, so that the clock at
-  // their I/O registers is tied to the bridge's edge. CLKOP is the feedback and runs through its
-  // own global buffer to CLKFB, which takes the tree insertion out of the loop. CLKOS drives the
-  // usb domain, 2/8 of a VCO cycle (0.35 ns) behind the feedback, the centre of the window in the
-  // USB section of the timing budget.
-  wire usb_feedback_raw;
-  wire usb_feedback_clock;
+  // their I/O registers is tied to the bridge's edge. CLKOP drives the usb domain through its own
+  // global buffer, and CLKFB takes the same global net, which takes the tree insertion out of the
+  // loop. The buffer is instantiated here because nextpnr keeps CLKFB off a buffer it inserts.
+  wire usb_pll_clock;
   wire usb_io_clock;
   wire usb_pll_lock;
 
@@ -93,19 +91,14 @@ module fpga_top (
     .CLKOP_DIV        (12),
     .CLKOP_CPHASE     (11),
     .CLKOP_FPHASE     (0),
-    .CLKOS_ENABLE     ("ENABLED"),
-    .CLKOS_DIV        (12),
-    .CLKOS_CPHASE     (11),
-    .CLKOS_FPHASE     (2),
     .OUTDIVIDER_MUXA  ("DIVA"),
-    .OUTDIVIDER_MUXB  ("DIVB"),
     .PLLRST_ENA       ("DISABLED"),
     .INTFB_WAKE       ("DISABLED"),
     .STDBY_ENABLE     ("DISABLED"),
     .DPHASE_SOURCE    ("DISABLED")
   ) usb_pll (
     .CLKI         (usb_clock),
-    .CLKFB        (usb_feedback_clock),
+    .CLKFB        (usb_io_clock),
     .PHASESEL1    (1'b0),
     .PHASESEL0    (1'b0),
     .PHASEDIR     (1'b0),
@@ -115,11 +108,11 @@ module fpga_top (
     .PLLWAKESYNC  (1'b0),
     .RST          (1'b0),
     .ENCLKOP      (1'b1),
-    .ENCLKOS      (1'b1),
+    .ENCLKOS      (1'b0),
     .ENCLKOS2     (1'b0),
     .ENCLKOS3     (1'b0),
-    .CLKOP        (usb_feedback_raw),
-    .CLKOS        (usb_io_clock),
+    .CLKOP        (usb_pll_clock),
+    .CLKOS        (),
     .CLKOS2       (),
     .CLKOS3       (),
     .LOCK         (usb_pll_lock),
@@ -128,10 +121,10 @@ module fpga_top (
     .CLKINTFB     ()
   );
 
-  DCCA usb_feedback_buffer (
-    .CLKI (usb_feedback_raw),
+  DCCA usb_clock_buffer (
+    .CLKI (usb_pll_clock),
     .CE   (1'b1),
-    .CLKO (usb_feedback_clock)
+    .CLKO (usb_io_clock)
   );
 
   // POWER-ON RESET

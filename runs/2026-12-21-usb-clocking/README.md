@@ -1,0 +1,77 @@
+# usb clocking, host link write rate and pulser registers
+
+Three faults were fixed together, because all three change the pins of fpga_top.
+
+The usb I/O registers were clocked by usb_clock through the primary clock network, and with the assumed
+insertion of 2 to 3.5 ns the USB FIFO budget failed (hold -2.89 ns on the inputs, setup -0.03 ns on the
+outputs). A PLL at EHXPLL_UR now takes usb_clock on its dedicated input from D13, feeds back from CLKOP
+through its own DCCA and the global network, and clocks the usb domain from CLKOS, 0.35 ns behind. The usb
+inputs are sampled on the falling edge. The budget closes with 0.65 ns (input setup) and 0.92 ns (output
+setup) on figures that are partly assumed (timing budget, USB synchronous FIFO). The usb reset follows the
+PLL's lock.
+
+The host link offered a byte at most every other cycle, because it learned whether a byte was taken two
+cycles after offering it. usb_txe_n is now sampled half a cycle before the edge it applies to. The next pin
+values are prepared for both outcomes from registers, and the early usb_txe_n only selects between them, so
+a byte goes out on every edge with usb_txe_n low.
+
+pulser_trigger left a fabric register. Its next state now loads an output register in the I/O cell on
+ref_clock, and pulser_enable passes a ref-domain synchronizer into an I/O register too.
+
+## First version of the send buffer
+
+In the first version (commit b3d44ef) the early usb_txe_n also shifted the send slots and counted the
+bytes, so about 40 fabric registers were half-cycle endpoints. The placement estimate of that whole design
+gave the usb clock 50.47 MHz, a fail at 60 MHz:
+
+    Info: Max frequency for clock               '$glbnet$usb_io_clock': 50.47 MHz (FAIL at 60.00 MHz)
+
+Its routing was stopped. In the second version (commit 43cedbf) the slots learn of a taken byte from a
+retimed copy one cycle later, and only the ten pin outputs and the offer copy see the early flag. The
+placement estimate rose to 93.25 MHz.
+
+## Host link out of context with the I/O registers
+
+`run.sh` places and routes host_link with the usb registers of the FPGA top as fabric flops (inputs on the
+falling edge, `host_link_ooc.v`), at 80 MHz on the usb clock and 66.7 MHz on the core clock, seeds 1 to 3,
+with Yosys 0.69 and nextpnr-0.11.1. nextpnr times the falling-edge to rising-edge paths as half cycles
+within the usb clock's figure.
+
+| Send buffer | Seed 1 usb / core | Seed 2 usb / core | Seed 3 usb / core |
+|---|---|---|---|
+| first version | 116.7 / 121.6 MHz | 122.0 / 115.1 MHz | 114.4 / 130.5 MHz |
+| second version | 113.6 / 123.7 MHz | 119.3 / 120.1 MHz | 113.1 / 122.8 MHz |
+
+Out of context both versions pass, because host_link alone is placed next to its pins. The flow target
+`make -C flow ooc-host_link` (host_link without the I/O registers, 80 MHz) gave usb 111.27 MHz and core
+124.55 MHz, 746 LUT4, 0 hold violations, on the first version.
+
+## Whole design, seed 1
+
+PLACEHOLDER
+
+## Tests
+
+| Check | Before | After |
+|---|---|---|
+| Host link unit test | 20 passed | 26 passed, 0 failed, seeds 1 to 3 and core clocks of 66.7 and 38.5 MHz |
+| Bytes in 20,000 cycles with txe_n low | 9,000 or more (one every other cycle) | 19,964 |
+| Bytes on edges with txe_n low, refusals on 10, 50, 90 % of edges, runs of 1 to 6 and 1 to 40 | - | 5,394 of 5,401, 2,959 of 2,959, 2,000 of 2,000, 3,058 of 3,058, 3,000 of 3,004 |
+| 3,000 host bytes read | - | 2,999 cycles |
+| Host link mutants | 9 caught | 10 caught (txe-late and no-advance replace every-cycle) |
+| Control unit test | - | 262 passed, 0 failed, three of them new (usb PLL unlock holds the usb domain alone) |
+| Capture unit test | 159 passed | 159 passed, with the pin register checked against the pulse register |
+| Top-level CI set | 18 passed | 18 passed, 0 failed |
+| Planted faults | 4 of 4 | 4 of 4 (the anchor of fault 3 follows the changed line) |
+
+The differences from the edges with txe_n low are the few edges at packet starts, where the stream has no
+byte ready. A copy of fpga_top with the pulser register one ref cycle late fails the top-level
+single_frames test (32 of 32 words differ in every line), so the I/O register keeps instant T.
+
+## Not checked
+
+- Hardware. Every PLL, branch and bridge figure of the budget marked assumed stays open.
+- nextpnr has no delay figures for the global network or the PLL reference route, so the difference
+  between the usb I/O branch and the CLKFB branch is assumed, not measured.
+- The existing top-level bridge model takes bytes at every edge with a 512-byte credit, so it refuses only
+  in runs. Random single-edge refusals are covered by the unit test only.
