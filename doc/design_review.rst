@@ -161,15 +161,17 @@ Findings
        figures the inputs miss hold by 2.89 ns and the outputs miss the
        bridge's setup by 0.03 ns.
      - critical
-     - A PLL at EHXPLL_UR takes usb_clock on its dedicated input (D13) and
-       feeds back through its own global buffer, which takes the tree out of
-       the clock at the I/O registers. CLKOS, 0.35 ns late, clocks the usb
-       domain. Inputs are sampled on its falling edge. The usb reset follows
+     - A PLL at EHXPLL_UR takes usb_clock on its dedicated input (D13). Its
+       CLKOP drives the usb domain through a global buffer whose net is also
+       the feedback, which takes the tree out of the clock at the I/O
+       registers. Inputs are sampled on its falling edge. The usb reset follows
        the PLL's lock.
-     - Timing budget: least margin 0.65 ns (input setup) and 0.92 ns (output
+     - Timing budget: least margin 0.30 ns (input setup) and 1.27 ns (output
        setup), on assumed PLL and routing figures. Whole-design place and route
-       of seed 1 with the PLL (see the run record of the usb clocking). Control
-       unit test: usb PLL unlock holds the usb domain alone (passes).
+       of seed 1 (run record of the usb clocking); a first version with a
+       separate feedback net routed without error but left CLKFB unconnected,
+       which the flow report now fails. Control unit test: usb PLL unlock holds
+       the usb domain alone (passes).
    * - 15
      - With usb_txe_n registered at the rising edge, the host link learns
        whether the bridge took a byte two cycles after offering it, so it

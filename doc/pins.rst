@@ -47,14 +47,15 @@ A12 is both a primary clock pin and one of the bank 0 pads that the reference
 mux of the upper-left PLL takes directly (with A2, ULC_GPLL1T_IN, and E11,
 PCLKT0_1). The top level places the PLL there. Because the osc domain also
 clocks fabric, nextpnr promotes the pad to a global clock and feeds the PLL
-from that global buffer. The feedback runs on the global network too, so the ref
-edges stay aligned with the osc edges seen by the fabric.
+from that global buffer. The feedback returns to CLKFB on a short fabric route
+beside the PLL, because nextpnr keeps CLKFB off a global buffer it inserts, so
+the ref edges in the fabric follow the osc edges by about one global insertion.
 
 D13 reaches the reference mux of the upper-right PLL on a dedicated route
 (JREFCLK0_6), which nextpnr uses because the pad feeds nothing else. That PLL
-makes the usb clock, and its feedback runs from CLKOP through its own global
-buffer back to CLKFB (FPGA timing budget, USB synchronous FIFO). The usb pad
-clocks no fabric directly.
+makes the usb clock. Its CLKOP passes a global buffer instantiated in the top
+level, and the global net drives both the usb domain and CLKFB (FPGA timing
+budget, USB synchronous FIFO). The usb pad clocks no fabric directly.
 
 A side's two CLKDIVF take edge clock 0 and edge clock 1 of that side, and each
 edge clock reaches the IOLOGIC of one bank. Both front ends of a side are

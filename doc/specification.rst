@@ -63,7 +63,7 @@ osc      31.25 MHz    board oscillator pin, before the PLL                  rese
 ref      31.25 MHz    PLL CLKOP, also the PLL feedback                      sample-time counter, trigger, marker
 core     50 MHz       PLL CLKOS                                             sequencer, registers, beamforming, readout
 cap0-3   93.75 MHz    front-end bit clock (187.5 MHz) divided by 2          gearbox, word alignment, history write
-usb      60 MHz       usb PLL CLKOS, locked to the bridge chip CLKOUT       bridge protocol, stream FIFO read side
+usb      60 MHz       usb PLL CLKOP, locked to the bridge chip CLKOUT       bridge protocol, stream FIFO read side
 ======== ============ ===================================================== ==========================================
 
 The PLL runs its VCO at 750 MHz. CLKOP divides by 24 and feeds back, so the
@@ -72,11 +72,11 @@ instants. CLKOS divides by 15 for the core clock. The 187.5 MHz bit clocks
 drive only the input deserializers.
 
 A second PLL takes the bridge's CLKOUT and runs its VCO at 720 MHz. CLKOP
-divides by 12 and feeds back through the global network, and CLKOS divides by
-12 with a small phase offset for the usb domain. Its edges at the usb I/O
-registers are thereby tied to the bridge's edges. The usb inputs are sampled
-on the falling edge of this clock and the outputs launched on the rising edge
-(FPGA timing budget, USB synchronous FIFO).
+divides by 12 and drives the usb domain through a global buffer, and the same
+global net is the PLL's feedback. Its edges at the usb I/O registers are
+thereby tied to the bridge's edges. The usb inputs are sampled on the falling
+edge of this clock and the outputs launched on the rising edge (FPGA timing
+budget, USB synchronous FIFO).
 
 Resets
 ------

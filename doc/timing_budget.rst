@@ -63,14 +63,12 @@ USB synchronous FIFO
 The bridge drives usb_clock at 60 MHz (16.67 ns) and launches its outputs on
 the rising edge. usb_clock enters on D13 (PCLKT1_0), which reaches the
 reference input of the upper-right PLL (EHXPLL_UR) on a dedicated route. That
-PLL runs its VCO at 720 MHz and gives two 60 MHz outputs. CLKOP is only the
-feedback. It passes its own global buffer and the global network to CLKFB, so
-the loop aligns the clock at the end of a global branch with the reference at
-the PLL. CLKOS (usb_io_clock) clocks the usb domain and every usb I/O register
-through the same kind of branch, and its phase setting (CLKOS_FPHASE 2, a
-quarter of a VCO cycle, 0.35 ns late) centres the window below. The clock at
-the I/O registers therefore follows the bridge's edge by the pad buffer and
-the reference route, not by the clock tree.
+PLL runs its VCO at 720 MHz, and CLKOP divides by 12. CLKOP passes a global
+buffer (DCCA) onto the global network as usb_io_clock, which clocks the usb
+domain and every usb I/O register and also returns to CLKFB. The loop
+therefore aligns the clock at the end of a global branch with the reference
+at the PLL, and the clock at the I/O registers follows the bridge's edge by
+the pad buffer and the reference route, not by the clock tree.
 
 The usb outputs are launched on the rising edge of usb_io_clock. The inputs
 (usb_data, usb_rxf_n, usb_txe_n) are sampled on its falling edge, which falls
@@ -81,6 +79,13 @@ every input on the falling edge, C (below) may lie anywhere in a window of
 4.07 ns. With usb_data and usb_rxf_n on the rising edge and only usb_txe_n on
 the falling edge, the window would be 1.41 ns, because the rising-edge hold
 and the falling-edge setup would both bound the same clock.
+
+A phase offset between the feedback and the usb clock would need a second
+global net for the feedback. nextpnr 0.11.1 hands out global networks in
+order and gives a net with a user that is not a clock input (CLKFB is one)
+only networks 0 to 7. The design already has eight global nets, so a separate
+feedback net was left unrouted without an error. The usb clock is therefore
+its own feedback, with no phase setting.
 
 Times below are after the bridge's rising edge at its own clock pin.
 
@@ -94,10 +99,9 @@ LVCMOS33 input buffer, clock pin                    1.06     0.96     cell timin
 Dedicated route, pad to PLL reference input         1.50     0.50     assumed
 PLL static phase offset and jitter                  0.30     -0.30    assumed
 Branch to the I/O registers less branch to CLKFB    0.40     -0.40    assumed
-CLKOS phase setting, 2/8 of 1.389 ns                0.35     0.35     PLL setting
-Rising edge at the I/O registers (C)                3.91     1.41
+Rising edge at the I/O registers (C)                3.56     1.06
 Half period with the duty-cycle error               8.53     8.13     assumed (50 +/- 1.2 %)
-Falling edge at the input registers (F)             12.44    9.54
+Falling edge at the input registers (F)             12.09    9.19
 =================================================== ======== ======== ===========================
 
 Bridge to FPGA (usb_data, usb_rxf_n, usb_txe_n), sampled at F for the
@@ -111,8 +115,8 @@ Data trace                                          0.30     0.30     assumed
 LVCMOS33 input buffer                               1.06     0.96     cell timing
 Data at the input register                          8.51     2.26
 Input register setup / hold                         0.38     0.29     cell timing
-Setup margin (9.54 - 0.38 - 8.51)                   0.65
-Hold margin (16.67 + 2.26 - 12.44 - 0.29)                    6.20
+Setup margin (9.19 - 0.38 - 8.51)                   0.30
+Hold margin (16.67 + 2.26 - 12.09 - 0.29)                    6.55
 =================================================== ======== ======== ===========================
 
 FPGA to bridge (usb_data, usb_rd_n, usb_wr_n, usb_oe_n), launched at C for
@@ -121,22 +125,24 @@ the bridge's next edge:
 =================================================== ======== ======== ===========================
 Item                                                Late     Early    Source
 =================================================== ======== ======== ===========================
-Clock at the output register (C)                    3.91     1.41
+Clock at the output register (C)                    3.56     1.06
 Output register clock to output                     1.11     1.11     cell timing
 LVCMOS33 output buffer                              2.43     1.90     cell timing
 Data trace                                          0.30     0.30     assumed
-Data at the bridge                                  7.75     4.72
+Data at the bridge                                  7.40     4.37
 Bridge input setup / hold                           8.00     0.00     assumed
-Setup margin (16.67 - 7.75 - 8.00)                  0.92
-Hold margin (4.72 - 0.00)                                    4.72
+Setup margin (16.67 - 7.40 - 8.00)                  1.27
+Hold margin (4.37 - 0.00)                                    4.37
 =================================================== ======== ======== ===========================
 
-The interface closes with at least 0.65 ns on every path. The two setup
-margins bound it, and they move in opposite directions with the phase
-setting: one step of CLKOS_FPHASE (0.17 ns) moves 0.17 ns from one to the
-other. If the reference route or the branch difference measures outside its
-assumed range, the phase setting is changed to recentre C, as long as the
-spread of C stays below 4.07 ns.
+The interface closes with at least 0.30 ns on every path. The input setup at
+the falling edge and the output setup bound it, and the window for C is
+0.76 to 4.83 ns against the 1.06 to 3.56 ns found here. The input setup is the
+thinner side, so a reference route or branch difference that measures early
+costs margin there first. The PLL's CLKOP phase cannot move C, because CLKOP
+is the feedback, so if the measured figures leave the window the remedy is a
+second global net for the feedback with a phase offset on the usb clock, which
+needs a global net freed elsewhere or a newer nextpnr.
 
 usb_data and usb_rxf_n are retimed to the rising edge in the fabric, half a
 cycle after F. usb_txe_n goes to the host link directly, and the byte for the
@@ -155,10 +161,11 @@ network or the PLL reference route):
 
 * usb_clock reaches the PLL on the dedicated route from the pad (JPADDIA of
   the D13 PIO to JREFCLK0_6 of EHXPLL_UR) with no fabric in it.
-* usb_io_clock and the feedback each leave their own DCC in the top row and
-  pass the centre mux, a spine and a horizontal branch, to the usb I/O cells
-  in row 0 and to CLKFB beside the PLL in row 4. The budget assumes that the
-  two insertions differ by less than 0.4 ns.
+* usb_io_clock leaves its DCC in the top row and passes the centre mux, a
+  spine and a horizontal branch to the usb I/O cells in row 0, and another
+  branch of the same net to CLKFB beside the PLL in row 4. The budget assumes
+  that the two branches differ by less than 0.4 ns. The flow report fails if
+  CLKFB is not routed.
 * The half-cycle paths from the falling-edge input registers meet the
   usb_io_clock constraint (the place and route report).
 
@@ -167,10 +174,11 @@ Board oscillator and PLL
 
 The 31.25 MHz oscillator enters on A12, a primary clock pin that also reaches
 the reference multiplexer of the upper-left PLL. Because the osc domain clocks
-fabric as well, the PLL takes its reference from the pin's global buffer, and
-its feedback (CLKOP) runs on the global network too. The ref edges in the
-fabric are then aligned with the oscillator edges at the PLL's reference
-input.
+fabric as well, the PLL takes its reference from the pin's global buffer. Its
+feedback (CLKOP) returns to CLKFB on a short fabric route beside the PLL, not
+through the global network, because nextpnr keeps CLKFB off the global buffer
+it inserts. The ref edges therefore leave the PLL aligned with the oscillator
+at the PLL's reference input and reach the fabric one global insertion later.
 
 =================================================== ==================== ===========================
 Item                                                Figure               Source
@@ -207,19 +215,24 @@ I/O cell comes from the cell timing alone and is the same in every build.
 =================================================== ======== ======== ===========================
 Item                                                Late     Early    Source
 =================================================== ======== ======== ===========================
-ref edge at the I/O register after the oscillator   3.00     0.50     assumed (pin path and PLL
-pin                                                                   phase offset)
+Oscillator pin to the PLL reference (pad buffer      4.56     2.96     cell timing, assumed
+and global insertion, 2.0 to 3.5 ns)                                  insertion
+Feedback route beside the PLL                       -0.50    -1.00    assumed
+Global insertion of ref_clock to the I/O cell       3.50     2.00     assumed
+ref edge at the I/O register after the oscillator   7.56     3.96
+pin
 Output register clock to output                     1.11     1.11     cell timing
 LVCMOS33 output buffer, 8 mA fast slew              2.43     1.90     cell timing
 Trace to the pulser                                 0.50     0.50     assumed
-Trigger at the pulser after instant T               7.04     4.01
-Margin to one sample (32.00 - 7.04)                 24.96
+Trigger at the pulser after instant T               11.60    7.47
+Margin to one sample (32.00 - 11.60)                20.40
 =================================================== ======== ======== ===========================
 
 The trigger reaches its pin 3.01 to 3.54 ns after the ref edge at its I/O
-cell. The spread of 3.0 ns at the pulser is almost all the assumed ref phase,
-which is a property of the device and the PLL setting and does not change
-between builds. The pulser is assumed to accept an asynchronous edge.
+cell. The spread of 4.1 ns at the pulser is almost all the assumed clock
+network figures. The pin fixes the I/O cell and its branch of the global
+network, so none of them depends on placement and the delay is the same in
+every build. The pulser is assumed to accept an asynchronous edge.
 pulser_enable leaves from an I/O register on ref_clock as well, behind a
 two-flop synchronizer from its core register.
 
@@ -246,5 +259,6 @@ confirmed:
   its CLKFB;
 * the oscillator jitter, the PLL input jitter tolerance and phase detector
   range;
-* the pulser's input and the ref to oscillator phase in the fabric;
+* the pulser's input, the global insertions of the osc and ref clocks and the
+  upper-left PLL's feedback route;
 * every board trace and skew figure.

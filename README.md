@@ -85,12 +85,17 @@ with unchanged inputs does nothing.
 Each item says what is missing or weak and why.
 
 - **USB FIFO budget rests on assumed figures.** With the usb PLL it closes
-  with 0.65 ns (input setup at the falling edge) and 0.92 ns (output setup),
+  with 0.30 ns (input setup at the falling edge) and 1.27 ns (output setup),
   but the PLL's reference route from D13, its static phase offset, jitter and
   duty cycle, and the difference between the global branches to the usb I/O
   cells and to CLKFB are assumed, because nextpnr has no delay figures for
-  them. The bridge's own figures are assumed too. The CLKOS phase setting must
-  be checked at bring-up (doc/timing_budget.rst).
+  them. The bridge's own figures are assumed too. There is no phase setting to
+  recentre the window, because the usb clock is its own feedback: nextpnr
+  0.11.1 left a separate feedback net, the design's ninth global, unrouted
+  without an error (doc/timing_budget.rst).
+- **The ref PLL's feedback is a fabric route**, not the global network as the
+  plan assumed, so the ref edges follow the oscillator by about one global
+  insertion. The pulser budget now carries that (assumed) delay.
 - **Host link writes depend on a half-cycle path**: the byte for the edge
   after next is chosen from usb_txe_n within half a usb cycle of its falling
   edge sample. nextpnr times it within the usb clock constraint, and the out

@@ -32,8 +32,7 @@ first bring-up is the only full check.
 - DCCA retimes CE on the falling edge of CLKI and holds CLKO low while disabled.
 - EHXPLLL supports CLKOP feedback only and has no insertion delay, so CLKOP follows CLKI with no
   offset whatever path CLKFB takes; CLKFB is only counted to decide LOCK. The other outputs are
-  offset by their CPHASE and FPHASE, with FPHASE rounded to half VCO cycles (the usb PLL's 0.35 ns
-  becomes 0.69 ns). A reference that stops or drifts by more than 0.5 % drops LOCK and stops the
+  offset by their CPHASE and FPHASE, with FPHASE rounded to half VCO cycles. A reference that stops or drifts by more than 0.5 % drops LOCK and stops the
   outputs, which is how a stopped bridge clock reaches the usb reset.
 
 ## Use
