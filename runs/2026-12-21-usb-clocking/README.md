@@ -4,11 +4,11 @@ Three faults were fixed together, because all three change the pins of fpga_top.
 
 The usb I/O registers were clocked by usb_clock through the primary clock network, and with the assumed
 insertion of 2 to 3.5 ns the USB FIFO budget failed (hold -2.89 ns on the inputs, setup -0.03 ns on the
-outputs). A PLL at EHXPLL_UR now takes usb_clock on its dedicated input from D13, feeds back from CLKOP
-through its own DCCA and the global network, and clocks the usb domain from CLKOS, 0.35 ns behind. The usb
-inputs are sampled on the falling edge. The budget closes with 0.65 ns (input setup) and 0.92 ns (output
-setup) on figures that are partly assumed (timing budget, USB synchronous FIFO). The usb reset follows the
-PLL's lock.
+outputs). A PLL at EHXPLL_UR now takes usb_clock on its dedicated input from D13. Its CLKOP passes a DCCA
+onto the global network as usb_io_clock, which clocks the usb domain and returns to CLKFB, so the tree
+insertion is inside the loop. The usb inputs are sampled on the falling edge. The budget closes with
+0.30 ns (input setup) and 1.27 ns (output setup) on figures that are partly assumed (timing budget, USB
+synchronous FIFO). The usb reset follows the PLL's lock.
 
 The host link offered a byte at most every other cycle, because it learned whether a byte was taken two
 cycles after offering it. usb_txe_n is now sampled half a cycle before the edge it applies to. The next pin
@@ -18,17 +18,33 @@ a byte goes out on every edge with usb_txe_n low.
 pulser_trigger left a fabric register. Its next state now loads an output register in the I/O cell on
 ref_clock, and pulser_enable passes a ref-domain synchronizer into an I/O register too.
 
-## First version of the send buffer
+## Three versions
 
-In the first version (commit b3d44ef) the early usb_txe_n also shifted the send slots and counted the
-bytes, so about 40 fabric registers were half-cycle endpoints. The placement estimate of that whole design
-gave the usb clock 50.47 MHz, a fail at 60 MHz:
+| Commit | usb clocking | Send buffer | Whole design, seed 1 |
+|---|---|---|---|
+| b3d44ef | CLKOS to the usb domain, 0.35 ns late; CLKOP through its own DCCA to CLKFB | early usb_txe_n shifts the slots | placement estimate 50.47 MHz on the usb clock, a fail; routing stopped |
+| 43cedbf | same | slots follow a retimed usb_txe_n | routed, every clock met, but CLKFB of the usb PLL unrouted |
+| 3a95cc8 | CLKOP through a DCCA to the usb domain and CLKFB | same | below |
+
+In the first version the early usb_txe_n also shifted the send slots and counted the bytes, so about 40
+fabric registers were half-cycle endpoints, and the placement estimate gave the usb clock 50.47 MHz:
 
     Info: Max frequency for clock               '$glbnet$usb_io_clock': 50.47 MHz (FAIL at 60.00 MHz)
 
-Its routing was stopped. In the second version (commit 43cedbf) the slots learn of a taken byte from a
-retimed copy one cycle later, and only the ten pin outputs and the offer copy see the early flag. The
-placement estimate rose to 93.25 MHz.
+In the second version the slots learn of a taken byte from a retimed copy one cycle later, and only the
+pin outputs and the offer copy see the early flag. Its estimate was 93.25 MHz and it routed at 104.85 MHz
+on the usb clock with every other clock met and no hold violation. Its configuration, however, has no
+CLKFB arc for the usb PLL (`arc: W1_REFCLK0 W1_JREFCLK0_6` but no `W1_CLKFB`), and the feedback net has an
+empty route, so the PLL would never lock. nextpnr 0.11.1 hands out global networks in order and gives a
+net with a user that is not a clock input only networks 0 to 7. The feedback net was the design's ninth
+global net, so it was skipped without a warning, while the same structure in a small trial design was
+routed. The flow report now fails on a PLL whose CLKFB net has no route. Run on the second version's
+routed design it reports:
+
+    - PLL usb_pll has no routed feedback to CLKFB
+
+The third version gives up the phase offset and feeds back from the usb clock's own global net, which
+leaves eight global nets.
 
 ## Host link out of context with the I/O registers
 
@@ -39,12 +55,14 @@ within the usb clock's figure.
 
 | Send buffer | Seed 1 usb / core | Seed 2 usb / core | Seed 3 usb / core |
 |---|---|---|---|
-| first version | 116.7 / 121.6 MHz | 122.0 / 115.1 MHz | 114.4 / 130.5 MHz |
-| second version | 113.6 / 123.7 MHz | 119.3 / 120.1 MHz | 113.1 / 122.8 MHz |
+| first (b3d44ef) | 116.7 / 121.6 MHz | 122.0 / 115.1 MHz | 114.4 / 130.5 MHz |
+| second (43cedbf) | 113.6 / 123.7 MHz | 119.3 / 120.1 MHz | 113.1 / 122.8 MHz |
 
-Out of context both versions pass, because host_link alone is placed next to its pins. The flow target
+Out of context both send buffers pass, because host_link alone is placed next to its pins, while in the
+whole design only the second kept the half-cycle paths short. The flow target
 `make -C flow ooc-host_link` (host_link without the I/O registers, 80 MHz) gave usb 111.27 MHz and core
-124.55 MHz, 746 LUT4, 0 hold violations, on the first version.
+124.55 MHz (746 LUT4) on the first send buffer, and usb 118.12 MHz and core 123.40 MHz (759 LUT4) on the
+second, with no hold violation on either.
 
 ## Whole design, seed 1
 
