@@ -71,6 +71,8 @@ with unchanged inputs does nothing.
 | Whole design, every clock with real I/O, seeds 1 to 4 | 50, 31.25, 60 and 93.75 MHz, no hold violation | met on seeds 1, 2 and 3 (seed 4 had not finished routing): core 64.6 to 76.2 MHz, capture 111.2 to 152.4 MHz, usb 96.3 to 112.1 MHz | runs/2026-12-21-full-pnr, third run | 98a921a |
 | Same, earlier commits | same | all four seeds met at 00cf3c0; at 05c9c62 seed 3 missed capture clock 0 (84.7 MHz), which led to the fix in 98a921a | runs/2026-12-21-full-pnr | 00cf3c0, 05c9c62 |
 | Clock crossings bounded in the routed delays | every crossing on a listed structure, within its bound | met on every routed seed, least margin 5.56 ns | runs/2026-12-21-full-pnr | 98a921a |
+| USB FIFO timing budget | closes with the assumed figures | met: least margin 0.30 ns (input setup), 1.27 ns (output setup), on assumed PLL, clock network and bridge figures | doc/timing_budget.rst | 923693b |
+| Whole design with the usb PLL and I/O registers on the pulser pins, seed 1 | every clock met, no hold violation, usb PLL feedback routed | met: usb 92.88 MHz, core 76.60 MHz, capture 123.35 to 147.78 MHz, 0 hold violations | runs/2026-12-21-usb-clocking | 3a95cc8 |
 | Bitstream | packs | met, seed 1 | runs/2026-12-21-full-pnr | 00cf3c0, 98a921a |
 | Top-level testbench, CI set (short frames, stalls, errors, resets, drifting clocks) | every IQ word equal to the model | met: 18 passed, 0 failed | runs/2026-12-21-top-testbench | 05c9c62 and 2fba3a6 |
 | Smoke test on the synthesized netlist | passes | met: smoke set 3 of 3 in Verilator and Icarus, and the CI set 18 of 18 in Verilator, no difference from the RTL | runs/2026-12-21-netlist-smoke | 98a921a |

@@ -66,7 +66,34 @@ second, with no hold violation on either.
 
 ## Whole design, seed 1
 
-PLACEHOLDER
+`make -C flow pnr SEED=1` at commit 3a95cc8 (synthesis synth-472cfa57c9f2, place and route
+pnr-b2a0b8ee92f5), nextpnr-0.11.1 with the static placer, 51 minutes after synthesis. Every clock met its
+constraint with no hold violation:
+
+| Clock | Source | Target MHz | Fmax MHz | Slack ns |
+|---|---|---|---|---|
+| core_clock | PLL CLKOS (EHXPLL_UL) | 50.00 | 76.60 | 6.94 |
+| osc_clock | pad osc_clock | 31.25 | 221.29 | 27.48 |
+| ref_clock | PLL CLKOP (EHXPLL_UL) | 31.25 | 93.05 | 21.25 |
+| capture_clock[0] | CLKDIVF X0/Y46/CLKDIV0 | 93.76 | 123.35 | 2.56 |
+| capture_clock[1] | CLKDIVF X0/Y46/CLKDIV1 | 93.76 | 136.86 | 3.36 |
+| capture_clock[2] | CLKDIVF X126/Y46/CLKDIV0 | 93.76 | 147.78 | 3.90 |
+| capture_clock[3] | CLKDIVF X126/Y46/CLKDIV1 | 93.76 | 135.08 | 3.26 |
+| usb_io_clock | PLL CLKOP (EHXPLL_UR) | 60.00 | 92.88 | 5.90 |
+
+    Summary: worst setup slack 2.56 ns (subsystem.capture_clock[0]), 0 hold violations, 26229 LUT4, 176 DP16KD.
+    PLL usb_pll at X125/Y4/EHXPLL_UR, reference from pad usb_clock (X71/Y0/PIOA) through dedicated input,
+    feedback through global buffer X67/Y0/TDCC0 from CLKOP.
+
+usb_io_clock is routed on global 7, and the configuration has both `arc: W1_CLKFB W1_JCLKFB3` and
+`arc: W1_REFCLK0 W1_JREFCLK0_6` for the usb PLL. All 13 usb input and output pins and both pulser pins have
+their registers in the I/O cell, the usb inputs on the falling edge (usb_siwu_n is constant and folded). The
+worst usb path is a full-cycle path inside host_link (10.77 ns), so the half-cycle paths from the
+falling-edge registers are shorter than 5.4 ns. The worst ref path (10.75 ns, 31 levels) ends at the
+pulser_trigger I/O register, from the trigger time compare, against a 32 ns period.
+
+The report check for the input edge was also run on a copy of the second version's routed design with
+usb_txe_n set to the rising edge, and it failed with `usb_txe_n samples on the rising edge`.
 
 ## Tests
 
