@@ -14,18 +14,12 @@
   localparam longint AMBIGUOUS_JUMP = 3 * PHASE_STEP;
 
   // Skew the drift model gives front end f for the sample now at the pins.
-  function automatic longint drift_skew(input int f);
-    longint saved;
-    longint value;
-    saved = skew_override[f];
-    skew_override[f] = -1;
-    value = skew(f, ($time - OSC_START) / OSC_PERIOD - adc_latency);
-    skew_override[f] = saved;
-    return value;
+  function automatic longint drift_skew_now(input int f);
+    return drift_skew(f, ($time - OSC_START) / OSC_PERIOD - adc_latency);
   endfunction
 
   function automatic longint current_skew(input int f);
-    return skew_override[f] >= 0 ? skew_override[f] : drift_skew(f);
+    return skew_override[f] >= 0 ? skew_override[f] : drift_skew_now(f);
   endfunction
 
   // The clock of front end f stops, its skew is set while the core sees it
@@ -119,9 +113,9 @@
     logic [31:0] offset;
     for (int k = 0; k < 8 && test_errors == 0; k++) begin
       now = current_skew(f);
-      target = drift_skew(f) + 2 * NS * (drift_skew(f) > now ? 1 : -1);
+      target = drift_skew_now(f) + 2 * NS * (drift_skew_now(f) > now ? 1 : -1);
       if (target - now <= SKEW_STEP_LIMIT && now - target <= SKEW_STEP_LIMIT) begin
-        note($sformatf("front end %0d: skew %0d ps back to the drift (%0d ps)", f, now, drift_skew(f)));
+        note($sformatf("front end %0d: skew %0d ps back to the drift (%0d ps)", f, now, drift_skew_now(f)));
         skew_while_down(f, -1);
         wait_aligned(4'hF, 500 * US);
         reg_expect(REG_STICKY, {4'b1 << f, 4'h0}, 32'h0, "STICKY.FE_OFFSET_CHANGED back on the drift");

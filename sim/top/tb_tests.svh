@@ -693,17 +693,15 @@
   task automatic walk_skews(input longint base);
     longint goal;
     longint current;
-    longint sample;
     bit     arrived;
     arrived = 0;
     while (!arrived) begin
       for (int f = 0; f < 4; f++) fe_stopped[f] = 1;
       wait_status(32'h0000_F000, 32'h0, 50 * US, "every clock absent");
-      sample = ($time - OSC_START) / OSC_PERIOD - adc_latency;
       arrived = 1;
       for (int f = 0; f < 4; f++) begin
         current = fe_skew_now[f];
-        goal = base < 0 ? drift_skew(f, sample) : base + f * 700;
+        goal = base < 0 ? drift_skew_now(f) : base + f * 700;
         if (goal - current > 3 * NS) begin
           skew_override[f] = current + 3 * NS;
           arrived = 0;

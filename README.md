@@ -71,6 +71,8 @@ with unchanged inputs does nothing.
 | Whole design, every clock with real I/O, seeds 1 to 4 | 50, 31.25, 60 and 93.75 MHz, no hold violation | met on seeds 1, 2 and 3 (seed 4 had not finished routing): core 64.6 to 76.2 MHz, capture 111.2 to 152.4 MHz, usb 96.3 to 112.1 MHz | runs/2026-12-21-full-pnr, third run | 98a921a |
 | Same, earlier commits | same | all four seeds met at 00cf3c0; at 05c9c62 seed 3 missed capture clock 0 (84.7 MHz), which led to the fix in 98a921a | runs/2026-12-21-full-pnr | 00cf3c0, 05c9c62 |
 | Clock crossings bounded in the routed delays | every crossing on a listed structure, within its bound | met on every routed seed, least margin 5.56 ns | runs/2026-12-21-full-pnr | 98a921a |
+| USB FIFO timing budget | closes with the assumed figures | met: least margin 0.30 ns (input setup), 1.27 ns (output setup), on assumed PLL, clock network and bridge figures | doc/timing_budget.rst | 923693b |
+| Whole design with the usb PLL and I/O registers on the pulser pins, seed 1 | every clock met, no hold violation, usb PLL feedback routed | met: usb 92.88 MHz, core 76.60 MHz, capture 123.35 to 147.78 MHz, 0 hold violations | runs/2026-12-21-usb-clocking | 3a95cc8 |
 | Bitstream | packs | met, seed 1 | runs/2026-12-21-full-pnr | 00cf3c0, 98a921a |
 | Trace unit out of context | 66.7 MHz | met with HeAP: 119.8 MHz, 2,410 LUT4, 990 FF, 12 DP16KD; the flow's static placer stalled on the block RAMs and did not finish | runs/2026-12-21-ooc-trace-capture | 18a2f7b |
 | Trace unit testbench (registers, triggers, counts, packets, arbiter) | every check passes, planted faults caught | met: 398 passed, 0 failed; 4 of 4 planted faults caught | tests/unit/trace | 18a2f7b |
@@ -91,12 +93,17 @@ with unchanged inputs does nothing.
 Each item says what is missing or weak and why.
 
 - **USB FIFO budget rests on assumed figures.** With the usb PLL it closes
-  with 0.65 ns (input setup at the falling edge) and 0.92 ns (output setup),
+  with 0.30 ns (input setup at the falling edge) and 1.27 ns (output setup),
   but the PLL's reference route from D13, its static phase offset, jitter and
   duty cycle, and the difference between the global branches to the usb I/O
   cells and to CLKFB are assumed, because nextpnr has no delay figures for
-  them. The bridge's own figures are assumed too. The CLKOS phase setting must
-  be checked at bring-up (doc/timing_budget.rst).
+  them. The bridge's own figures are assumed too. There is no phase setting to
+  recentre the window, because the usb clock is its own feedback: nextpnr
+  0.11.1 left a separate feedback net, the design's ninth global, unrouted
+  without an error (doc/timing_budget.rst).
+- **The ref PLL's feedback is a fabric route**, not the global network as the
+  plan assumed, so the ref edges follow the oscillator by about one global
+  insertion. The pulser budget now carries that (assumed) delay.
 - **Host link writes depend on a half-cycle path**: the byte for the edge
   after next is chosen from usb_txe_n within half a usb cycle of its falling
   edge sample. nextpnr times it within the usb clock constraint, and the out
