@@ -1027,9 +1027,57 @@
     if ($value$plusargs("then=%s", next)) add_test(next);
   endtask
 
-  task automatic run_test(input string name);
-    current_test = name;
-    $display("---- %s at %0d ns", name, $time / NS);
+  // TEST DISPATCH
+  // Each group of tests runs from an initial block of its own. Verilator builds one
+  // coroutine per initial block, and a single one holding every test took most of the
+  // build time.
+  string dispatch_name;
+  int    dispatch_group = 0;
+
+  function automatic int test_group(input string name);
+    if (name == "link_sync_id" ||
+        name == "register_map" ||
+        name == "program_case" ||
+        name == "single_frames" ||
+        name == "history_sample_zero" ||
+        name == "decimation" ||
+        name == "back_pressure" ||
+        name == "back_pressure_20ms" ||
+        name == "register_latency" ||
+        name == "register_latency_full" ||
+        name == "table_write_busy" ||
+        name == "smaller_next_frame")
+      return 1;
+    if (name == "ref_reset" ||
+        name == "cap_reset" ||
+        name == "clock_loss" ||
+        name == "missing_edge" ||
+        name == "gap_96ns" ||
+        name == "phase_sweep" ||
+        name == "soak" ||
+        name == "usb_reset" ||
+        name == "core_reset")
+      return 2;
+    if (name == "frame_rate" ||
+        name.len() > 10 && name.substr(0, 9) == "link_flow_" ||
+        name == "clock_loss_mid_pass" ||
+        name == "frame_rate_traced")
+      return 3;
+    if (trace_test_known(name))
+      return 4;
+    if (spi_test_known(name))
+      return 5;
+    if (realign_test(name))
+      return 6;
+    if (late_slip_test(name))
+      return 7;
+    return 0;
+  endfunction
+
+  initial forever begin : test_group_1
+    string name;
+    wait (dispatch_group == 1);
+    name = dispatch_name;
     if (name == "link_sync_id") test_link_sync_id();
     else if (name == "register_map") test_register_map();
     else if (name == "program_case") test_program_case();
@@ -1042,7 +1090,14 @@
     else if (name == "register_latency_full") test_register_latency(42, 60);
     else if (name == "table_write_busy") test_table_write_busy();
     else if (name == "smaller_next_frame") test_smaller_next_frame();
-    else if (name == "ref_reset") test_ref_reset();
+    dispatch_group = 0;
+  end
+
+  initial forever begin : test_group_2
+    string name;
+    wait (dispatch_group == 2);
+    name = dispatch_name;
+    if (name == "ref_reset") test_ref_reset();
     else if (name == "cap_reset") test_cap_reset(0);
     else if (name == "clock_loss") test_clock_loss(1);
     else if (name == "missing_edge") test_short_gap(2, 1);
@@ -1051,15 +1106,59 @@
     else if (name == "soak") test_soak(soak_frames);
     else if (name == "usb_reset") test_usb_reset();
     else if (name == "core_reset") test_core_reset();
-    else if (name == "frame_rate") test_frame_rate(6);
+    dispatch_group = 0;
+  end
+
+  initial forever begin : test_group_3
+    string name;
+    wait (dispatch_group == 3);
+    name = dispatch_name;
+    if (name == "frame_rate") test_frame_rate(6);
     else if (name.len() > 10 && name.substr(0, 9) == "link_flow_") test_link_flow(flow_code(name.substr(10, name.len() - 1)));
     else if (name == "clock_loss_mid_pass") test_clock_loss_mid_pass(1);
     else if (name == "frame_rate_traced") test_frame_rate_traced(4);
-    else if (trace_test_known(name)) run_trace_test(name);
-    else if (spi_test_known(name)) run_spi_test(name);
-    else if (realign_test(name)) run_realign_test(name);
-    else if (late_slip_test(name)) run_late_slip_test(name);
-    else error("unknown test");
+    dispatch_group = 0;
+  end
+
+  initial forever begin : test_group_4
+    string name;
+    wait (dispatch_group == 4);
+    name = dispatch_name;
+    if (trace_test_known(name)) run_trace_test(name);
+    dispatch_group = 0;
+  end
+
+  initial forever begin : test_group_5
+    string name;
+    wait (dispatch_group == 5);
+    name = dispatch_name;
+    if (spi_test_known(name)) run_spi_test(name);
+    dispatch_group = 0;
+  end
+
+  initial forever begin : test_group_6
+    string name;
+    wait (dispatch_group == 6);
+    name = dispatch_name;
+    if (realign_test(name)) run_realign_test(name);
+    dispatch_group = 0;
+  end
+
+  initial forever begin : test_group_7
+    string name;
+    wait (dispatch_group == 7);
+    name = dispatch_name;
+    if (late_slip_test(name)) run_late_slip_test(name);
+    dispatch_group = 0;
+  end
+
+  task automatic run_test(input string name);
+    current_test = name;
+    $display("---- %s at %0d ns", name, $time / NS);
+    dispatch_name = name;
+    dispatch_group = test_group(name);
+    if (dispatch_group == 0) error("unknown test");
+    else wait (dispatch_group == 0);
     // a link that a test left broken is recovered for the next test
     if (rx_mode != RX_NORMAL || link_suspect) begin
       bit ok;
