@@ -31,6 +31,7 @@ model:
 
 full:
 	$(MAKE) -C flow full
+	$(MAKE) -C flow variants
 	$(MAKE) -C tests/top full
 	$(MAKE) -C tests/netlist
 

@@ -17,7 +17,7 @@ ifneq ($(.SHELLSTATUS),0)
 $(error source list $(SOURCES) does not expand)
 endif
 
-.PHONY: synth pnr pnr-seeds bitstream check-pins check-pins-test pack-test crossings full
+.PHONY: synth pnr pnr-seeds bitstream check-pins check-pins-test pack-test crossings full variants pnr-dir
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -101,6 +101,18 @@ crossings: $(foreach seed,$(SEEDS),$(PNR_DIR)/seed-$(seed)/crossings.md)
 # FULL-SIZE RESULTS
 full: pnr-seeds crossings $(PNR_DIR)/seed-$(SEED)/placement.png
 	$(MAKE) -f $(FLOW)/Makefile bitstream SEED=$(SEED)
+
+# TRACE TAPS AGAINST NO TAPS
+# The same seeds with the trace unit and its taps removed, and each clock's worst path in both.
+pnr-dir:
+	@echo $(PNR_DIR)
+
+variants:
+	$(MAKE) -f $(FLOW)/Makefile pnr-seeds crossings
+	$(MAKE) -f $(FLOW)/Makefile pnr-seeds crossings VARIANT=notaps
+	python3 $(FLOW)/compare_variants.py $$($(MAKE) -s --no-print-directory -f $(FLOW)/Makefile pnr-dir) \
+	  $$($(MAKE) -s --no-print-directory -f $(FLOW)/Makefile pnr-dir VARIANT=notaps) > $(PNR_DIR)/variants.md
+	@cat $(PNR_DIR)/variants.md
 
 # BITSTREAM
 $(PNR_DIR)/seed-%/saraburi.bit: $(PNR_DIR)/seed-%/report.md
