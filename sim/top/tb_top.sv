@@ -65,6 +65,11 @@ module tb_top;
   wire  [3:0]  fe_spi_miso;
   wire  [3:0]  fe_power_down;
   logic        usb_clock = 1'b0;
+  wire         usb_clock_at_pin;
+
+  // The bridge clock reaches the FPGA pin after the board trace and input buffer of the timing
+  // budget, so the usb PLL's edges, and the FPGA's outputs, follow the bridge's own edge.
+  assign #(1360ps) usb_clock_at_pin = usb_clock;
   wire  [7:0]  usb_data;
   logic        usb_rxf_n = 1'b1;
   logic        usb_txe_n = 1'b1;
@@ -87,7 +92,7 @@ module tb_top;
     .fe_spi_mosi     (fe_spi_mosi),
     .fe_spi_miso     (fe_spi_miso),
     .fe_power_down   (fe_power_down),
-    .usb_clock       (usb_clock),
+    .usb_clock       (usb_clock_at_pin),
     .usb_data        (usb_data),
     .usb_rxf_n       (usb_rxf_n),
     .usb_txe_n       (usb_txe_n),
