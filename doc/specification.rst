@@ -152,7 +152,9 @@ core, cap        enable, realign, static parameters,     synchronized levels; pa
 cap, core        done, aligned, offset, arrival, errors  synchronized levels and toggles; offset and
                                                          arrival on a held bus, taken when aligned
                                                          rises and at each toggle of an accepted
-                                                         marker, at most one a marker interval
+                                                         marker, at most one a marker interval; a
+                                                         capture reset clears the toggles on both
+                                                         sides
 cap, core        clock activity                          toggle divided by 16, reset by the pin and the
                                                          configuration reset only, synchronized in core
 osc, all         domain resets                           asynchronous assert, synchronous release in
@@ -161,11 +163,32 @@ usb, core        register requests and responses         toggle handshake with h
                                                          levels both ways
 core, usb        stream words                            dual-clock FIFO with Gray pointers; flushed
                                                          on a reset of either side
-cap, core        trace entries (CAPTURE_WORDS)           16-entry FIFO of flops with Gray pointers;
-                                                         both pointers cleared by either side's reset
+cap, core        trace entries (CAPTURE_WORDS)           16-entry FIFO of flops with Gray pointers,
+                                                         an entry read only after its write pointer
+                                                         has crossed; both pointers cleared by
+                                                         either side's reset
 core, cap        trace column select                     synchronized level, changed only while the
-                                                         trace is not recording
+                                                         trace is not recording; a core reset stops
+                                                         the trace before it clears the column
+core, ref        pulser enable (CONTROL.TRIGGER_ENABLE)  synchronized level, up to 3 ref cycles late;
+                                                         the core reset clears the register and the
+                                                         ref reset the synchronizer, so either
+                                                         holds the pin low
+PLL lock, osc    lock of the PLL and the usb PLL         asynchronous, synchronized in osc; a domain
+                                                         reset is released 32 osc cycles after lock
+PLL lock, core   lock status                             asynchronous, synchronized in core for the
+                                                         status register
+osc, usb         usb domain reset, usb PLL lock          asynchronous assert, synchronous release in
+                                                         usb; held while the usb PLL is unlocked
 ================ ======================================= ===========================================
+
+The FPGA top level also synchronizes the PLL lock in osc for its power-on
+count. The crossing check of the routed design matches every crossing to a
+row of this table by its class and by the synchronizer, RAM or reset
+synchronizer it lands on. The routed delay into a synchronizer or a reset
+synchronizer is bounded by one period of the destination clock, and into a
+held bus or a Gray pointer by one period of the faster clock. The PLL lock
+is asynchronous and has no bound.
 
 Sample-time base and sample zero
 --------------------------------

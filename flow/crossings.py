@@ -24,12 +24,16 @@ SPECIFICATION = [
      'classes': {'synchronizer'}, 'name': r'timebase\.acknowledge_syncs\[\d+\]\.acknowledge_sync$'},
     {'from': 'ref', 'to': 'cap', 'row': 'ref, cap: marker with the full ref count',
      'classes': {'synchronizer', 'held bus'}, 'name': r'front_end_capture\.marker_(rise|fall)_sync$'},
-    {'from': 'core', 'to': 'cap', 'row': 'core, cap: enable, realign, static parameters',
+    {'from': 'core', 'to': 'cap', 'row': 'core, cap: enable, realign, static parameters, arrival reference',
      'classes': {'synchronizer', 'held bus'}, 'name': r'front_end_capture\.align_enable_sync$'},
-    {'from': 'cap', 'to': 'core', 'row': 'cap, core: done, aligned, offset, errors',
+    {'from': 'cap', 'to': 'core', 'row': 'cap, core: done, aligned, offset, arrival, errors',
      'classes': {'synchronizer', 'held bus'}, 'name': r'front_end_capture\.(status_sync|toggle_sync)$'},
     {'from': 'cap', 'to': 'core', 'row': 'cap, core: clock activity',
      'classes': {'synchronizer'}, 'name': r'front_end_capture\.activity_sync$'},
+    {'from': 'core', 'to': 'ref', 'row': 'core, ref: pulser enable (CONTROL.TRIGGER_ENABLE)',
+     'classes': {'synchronizer'}, 'name': r'(^|\.)pulser_enable_sync$'},
+    {'from': 'osc', 'to': 'usb', 'row': 'osc, usb: usb domain reset, usb PLL lock',
+     'classes': {'reset release'}, 'name': r'resets\.usb_release$'},
     {'from': 'osc', 'to': '*', 'row': 'osc, all: domain resets',
      'classes': {'reset release'}, 'name': r''},
     {'from': 'usb', 'to': 'core', 'row': 'usb, core: register requests and responses',
@@ -54,19 +58,21 @@ SPECIFICATION = [
      'classes': {'clock restart'}, 'name': r''},
     {'from': 'core', 'to': 'cap', 'row': 'Front-end loss: edge clock stop, divider and deserializer reset',
      'classes': {'clock restart'}, 'name': r''},
-    {'from': 'async', 'to': '*', 'row': 'PLL lock, asynchronous',
-     'classes': {'asynchronous input'}, 'name': r''},
+    {'from': 'async', 'to': 'osc', 'row': 'PLL lock, osc: lock of the PLL and the usb PLL',
+     'classes': {'asynchronous input'}, 'name': r'(^|\.)lock_synchronizer$'},
+    {'from': 'async', 'to': 'core', 'row': 'PLL lock, core: lock status',
+     'classes': {'asynchronous input'}, 'name': r'register_file\.pll_lock_synchronizer$'},
 ]
 
 # Synchronizer instances whose bits are read together as a Gray-coded pointer
 GRAY_POINTERS = r'(stream|fifo)\.(read|write)_pointer_sync$'
 
-# Clock kinds by the name of the net that feeds each global buffer
+# Clock kinds by the name of the clock net ahead of any global buffer that nextpnr inserts
 CLOCK_KINDS = [
     (r'^osc_clock$', 'osc'),
     (r'^ref_clock$', 'ref'),
     (r'^core_clock$', 'core'),
-    (r'^usb_clock$', 'usb'),
+    (r'^usb_io_clock$', 'usb'),
     (r'capture_clock\[(\d+)\]$', 'cap'),
 ]
 
@@ -243,6 +249,9 @@ class Clocks:
             if driver is None or netlist.cells[driver[0]]['type'] not in ('DCCA', 'TRELLIS_ECLKBUF'):
                 break
             kind = netlist.cells[driver[0]]['type']
+            # A global buffer that the design places itself names its own clock (usb_io_clock).
+            if kind == 'DCCA' and any(not n.startswith('$') for n in netlist.names.get(current, [])):
+                break
             current = netlist.bit(driver[0], 'CLKI' if kind == 'DCCA' else 'ECLKI')
         driver = netlist.drivers.get(current)
         if driver and netlist.cells[driver[0]]['type'] == 'TRELLIS_IO':
