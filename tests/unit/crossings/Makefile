@@ -1,13 +1,13 @@
 ROOT    := $(abspath ../../..)
 BUILD   := $(ROOT)/build/unit/crossings
 CHECK   := python3 $(ROOT)/flow/crossings.py
-LIBRARY := $(ROOT)/rtl/lib/lib_synchronizer.v $(ROOT)/rtl/lib/lib_reset_synchronizer.v
+LIBRARY := $(ROOT)/rtl/lib/lib_synchronizer.v $(ROOT)/rtl/lib/lib_reset_synchronizer.v $(ROOT)/rtl/trace_fifo.v
 DESIGN  := crossing_pair.v
 DEVICE  := --85k --package CABGA554 --speed 7
 RESULTS := $(BUILD)/results.txt
 
 # Each case: variant, expected exit status and a phrase the output must contain
-CASES := good-passes unsynchronized-fails logic-fails slow-fails unlisted-fails \
+CASES := good-passes unsynchronized-fails logic-fails slow-fails unlisted-fails fifo-unlisted-fails \
          missing-report truncated-netlist unfinished-log no-net-timings
 
 .PHONY: all cases clean $(addprefix case-,$(CASES))
@@ -44,8 +44,9 @@ $(BUILD)/%/routed.json: $(BUILD)/%/synth.json crossing_pair.lpf
 	mv $(dir $@)routed.partial.json $@
 
 # BROKEN INPUTS
-# slow scales every routed delay forty times, unlisted renames the request synchronizer so that
-# no row of the crossing table names it, and the rest are damaged or missing files.
+# slow scales every routed delay forty times, unlisted renames the request synchronizer and
+# fifo-unlisted the trace FIFO so that no row of the crossing table names them, and the rest are
+# damaged or missing files.
 $(BUILD)/slow/report.json: $(BUILD)/good/routed.json
 	mkdir -p $(dir $@)
 	python3 -c "import json, sys; r = json.load(open(sys.argv[1])); \
@@ -55,6 +56,10 @@ $(BUILD)/slow/report.json: $(BUILD)/good/routed.json
 $(BUILD)/unlisted/routed.json: $(BUILD)/good/routed.json
 	mkdir -p $(dir $@)
 	sed 's/timebase\.request_sync/timebase.spare_sync/g' $< > $@
+
+$(BUILD)/fifo-unlisted/routed.json: $(BUILD)/good/routed.json
+	mkdir -p $(dir $@)
+	sed 's/crossing\[0\]\.fifo\./crossing[0].queue./g' $< > $@
 
 $(BUILD)/truncated/routed.json: $(BUILD)/good/routed.json
 	mkdir -p $(dir $@)
@@ -92,6 +97,10 @@ case-slow-fails: $(BUILD)/slow/report.json
 
 case-unlisted-fails: $(BUILD)/unlisted/routed.json
 	@$(call expect,unlisted-fails,1,timebase.spare_sync from core to ref is not in the crossing table,\
+	  $<,$(BUILD)/good/report.json,$(BUILD)/good/nextpnr.log)
+
+case-fifo-unlisted-fails: $(BUILD)/fifo-unlisted/routed.json
+	@$(call expect,fifo-unlisted-fails,1,crossing\[0\].queue.write_pointer_sync from cap to core is not in the crossing table,\
 	  $<,$(BUILD)/good/report.json,$(BUILD)/good/nextpnr.log)
 
 case-missing-report: $(BUILD)/good/routed.json

@@ -1,13 +1,17 @@
-// Two-clock pair for the crossing check: a request toggle, a report toggle with a held bus and a ready level.
+// Clock pair for the crossing check: a request toggle, a report toggle with a held bus, a ready level and a trace FIFO.
 module crossing_pair (
   input  wire        core_clock,
   input  wire        ref_clock,
+  input  wire [1:0]  capture_clock,       // bit 0 only, named as the capture clocks of the design
   input  wire        start,
   input  wire        hold,
   input  wire [15:0] lead,
+  input  wire [7:0]  entry,
   output wire [31:0] report_time,
   output wire        reported,
-  output wire [15:0] lead_seen
+  output wire [15:0] lead_seen,
+  output wire        entry_valid,
+  output wire [7:0]  entry_seen
 );
 
   pair_timebase timebase (
@@ -20,6 +24,37 @@ module crossing_pair (
     .reported    (reported),
     .lead_seen   (lead_seen)
   );
+
+  // TRACE FIFO
+  reg       capture_hold;
+  reg       entry_write;
+  reg [7:0] entry_held;
+  reg       core_hold;
+
+  always @(posedge capture_clock[0]) begin
+    capture_hold <= hold;
+    entry_write  <= start;
+    entry_held   <= entry;
+  end
+
+  always @(posedge core_clock)
+    core_hold <= hold;
+
+  genvar index;
+  generate
+    for (index = 0; index < 1; index = index + 1) begin : crossing
+      trace_fifo #(.WIDTH(8)) fifo (
+        .write_clock  (capture_clock[0]),
+        .write_reset  (capture_hold),
+        .write_enable (entry_write),
+        .write_entry  (entry_held),
+        .read_clock   (core_clock),
+        .read_reset   (core_hold),
+        .read_valid   (entry_valid),
+        .read_entry   (entry_seen)
+      );
+    end
+  endgenerate
 
 endmodule
 
