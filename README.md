@@ -71,6 +71,7 @@ with unchanged inputs does nothing.
 | Whole design, every clock with real I/O, seeds 1 to 4 | 50, 31.25, 60 and 93.75 MHz, no hold violation | met on seeds 1, 2 and 3 (seed 4 had not finished routing): core 64.6 to 76.2 MHz, capture 111.2 to 152.4 MHz, usb 96.3 to 112.1 MHz | runs/2026-12-21-full-pnr, third run | 98a921a |
 | Same, earlier commits | same | all four seeds met at 00cf3c0; at 05c9c62 seed 3 missed capture clock 0 (84.7 MHz), which led to the fix in 98a921a | runs/2026-12-21-full-pnr | 00cf3c0, 05c9c62 |
 | Clock crossings bounded in the routed delays | every crossing on a listed structure, within its bound | met on every routed seed, least margin 5.56 ns | runs/2026-12-21-full-pnr | 98a921a |
+| Clock crossings with the usb PLL clock, pulser enable synchronizer, trace FIFOs and arrival toggle | same | met on four seeds without and four with the trace unit, and on the usb PLL feedback run; least margin 3.71 ns | runs/2026-12-21-full-pnr, crossing check section | 0c9a9e2 |
 | USB FIFO timing budget | closes with the assumed figures | met: least margin 0.30 ns (input setup), 1.27 ns (output setup), on assumed PLL, clock network and bridge figures | doc/timing_budget.rst | 923693b |
 | Whole design with the usb PLL and I/O registers on the pulser pins, seed 1 | every clock met, no hold violation, usb PLL feedback routed | met: usb 92.88 MHz, core 76.60 MHz, capture 123.35 to 147.78 MHz, 0 hold violations | runs/2026-12-21-usb-clocking | 3a95cc8 |
 | Bitstream | packs | met, seed 1 | runs/2026-12-21-full-pnr | 00cf3c0, 98a921a |
@@ -124,8 +125,7 @@ Each item says what is missing or weak and why.
   first line became ready. A dump of two packets fits the stream FIFO and
   arrives back to back, ahead of the next frame's lines. CAPTURE_WORDS labels are compared with the front-end model
   through an offset taken from the data, because the ref count's origin is not
-  visible at the pins. The crossing check has rows for the trace FIFOs that no
-  routed run has exercised.
+  visible at the pins.
 - **SPI to the front ends is tested against a pin-level model** of the front
   end's port (timing to 1 ns, reads, cut-short transactions, power-down) in the
   top-level CI set. The front-end model follows the specification as read

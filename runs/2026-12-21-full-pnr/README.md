@@ -133,3 +133,45 @@ logic is not held near its bank, and the architecture's floorplan (capture
 logic and history RAMs beside each bank) is not constrained yet.
 
 ![placement, third run, seed 1](placement-run3-seed1.png)
+
+## Crossing check after the usb PLL, pulser enable and trace FIFOs
+
+Two later whole-design runs (folders pnr-6ba0405e5608, without the trace unit,
+and pnr-bc6a6c1b2b46, with it) and seed 1 of the usb PLL feedback run
+(pnr-b2a0b8ee92f5, which predates the arrival reference) failed the crossing
+check:
+
+    - core to ref, subsystem.pulser_enable_sync: synchronizer subsystem.pulser_enable_sync
+      from core to ref is not in the crossing table
+    - core to usb_io_clock, subsystem.link.stream.write_pointer_sync: Gray pointer ...
+      from core to usb_io_clock is not in the crossing table
+
+Every error came from the table and the clock names, none from the design.
+The usb domain is now clocked by usb_io_clock, the output of a global buffer
+that the design places itself, and the check named it after the buffer's
+input (usb_pll_clock) or did not know it as usb. The check now stops at such
+a buffer, and the usb kind is usb_io_clock alone, so a register on the pad
+clock would fail. The table gained rows for pulser_enable_sync (core to ref),
+the PLL locks into osc and core (limited to the lock synchronizers) and the
+usb domain reset that follows the usb PLL lock.
+
+| Folder | Seed | Pins | Groups | Result | Least margin ns |
+|---|---|---|---|---|---|
+| pnr-6ba0405e5608 | 1 | 1,580 | 189 | pass | 3.94 |
+| pnr-6ba0405e5608 | 2 | 1,580 | 189 | pass | 4.43 |
+| pnr-6ba0405e5608 | 3 | 1,580 | 189 | pass | 3.71 |
+| pnr-6ba0405e5608 | 4 | 1,580 | 189 | pass | 4.16 |
+| pnr-bc6a6c1b2b46 | 1 | 1,848 | 205 | pass | 3.98 |
+| pnr-bc6a6c1b2b46 | 2 | 1,848 | 205 | pass | 4.08 |
+| pnr-bc6a6c1b2b46 | 3 | 1,848 | 205 | pass | 4.48 |
+| pnr-bc6a6c1b2b46 | 4 | 1,848 | 205 | pass | 3.90 |
+| pnr-b2a0b8ee92f5 (usb run) | 1 | 1,432 | 189 | pass | 6.11 |
+
+The least margin is always the core to capture held bus under
+align_enable_sync, now 6.2 to 7.0 ns against 10.67 ns. It fell from about
+6 ns because the arrival reference adds the reference shift to ADC_LATENCY
+in the capture domain (32 logic levels). The trace FIFOs pass on every seed
+with the trace unit: Gray pointers 1.1 to 1.9 ns, entries 2.5 to 3.9 ns
+from the LUT RAM under write_pointer_sync. Their joint-reset synchronizers
+were merged by synthesis with the capture domain's own ready synchronizers,
+which have the same clock and input.
