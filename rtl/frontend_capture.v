@@ -465,6 +465,8 @@ module frontend_capture #(
         aligned_position <= marker_position_held;
         track_toggle     <= ~track_toggle;
       end
+      if (core_held)
+        track_toggle <= 1'b0;
 
       if (!alignment_allowed) begin
         sample_aligned <= 1'b0;
