@@ -276,3 +276,29 @@ Findings
        timing only. Place and route report: both pulser pins have their output
        register in the I/O cell. Top-level CI set: every trigger on an
        oscillator edge and 8 ref cycles long (passes).
+   * - 20
+     - The fix for findings 17 to 19 left these faults. When the bridge clock
+       stops, the usb PLL keeps clocking the usb domain while the bridge's
+       outputs are frozen, and the usb reset follows only when LOCK falls and
+       passes the reset synchronizers, 6 or more usb cycles later. A frozen
+       host data byte of 0x0F with usb_rxf_n low is read four times, so a
+       write to FE_MASK becomes 0x0F0F0F0F and masks every front end, and its
+       response is dropped. A frozen usb_txe_n low counts bytes as sent that
+       never left. The crossing table had no rows for the new pulser enable
+       synchronizer and the usb PLL lock. At a 45 % PLL duty cycle the input
+       setup margin of the usb budget is -0.33 ns.
+     - major
+     - Crossing rows added for pulser_enable_sync (core to ref), the PLL
+       locks (into osc and core) and the usb release, and the check names the
+       usb domain by its own global buffer. The stopped bridge clock is open:
+       a check that samples the usb_clock pad on both edges of usb_io_clock
+       and commits no byte of an edge that failed it was built and passes its
+       unit tests, but it needs a routed delay of 4.26 to 6.82 ns from the pad
+       to its sampling flops, which nothing in the build sets, and with a
+       shorter route it would reset a running link. It is not in this build.
+       The duty-cycle miss rests on an assumed figure and is open.
+     - Crossing check: every crossing on a listed structure on seeds 1 to 4
+       of both variants of the last whole-design run (runs/2026-12-21-full-pnr),
+       and a copy with the synchronizer renamed fails. Timing budget:
+       half-cycle paths at 45 / 55 % (2.12 ns), input setup at 45 % (-0.33 ns,
+       open). The stopped clock: known issue, no test in the CI set.

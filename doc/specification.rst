@@ -420,7 +420,7 @@ n, f                 D >> 4, D & 15                           u13, u4
 ==================== ======================================== ===========================
 
 COLUMN_PITCH is even, so x_col is exact. A column contributes to the pixel
-only when z < 2^15, |dx| < 2^15, n + 1 < CAPTURE_LENGTH and its front end is
+only when z < 2^15, abs(dx) < 2^15, n + 1 < CAPTURE_LENGTH and its front end is
 not masked. Otherwise its product below is zero.
 
 The hardware forms Z2 and X2 by exact integer recurrences and one square root
@@ -1147,7 +1147,8 @@ issue_last       1      last angle of the frame (to the frame store)
 pass_start       1      one-cycle pulse at least 64 cycles before a pass's first pixel
 sum_valid        1      a channel sum leaves pixel_pipeline
 sum_value        26     channel sum S
-sum_line, sum_depth, sum_angle, sum_first, sum_last      the issue fields, delayed
+sum_line ...     -      sum_line, sum_depth, sum_angle, sum_first and sum_last, the issue
+                        fields, delayed
 ================ ====== =========================================================
 
 pixel_pipeline also takes the frame's DEPTH_START, DEPTH_STEP, LINE_START,
@@ -1178,7 +1179,8 @@ fe_lost[3:0]                           monitor, sequencer       level: clock abs
 fe_aligned[3:0], fe_clock_present[3:0] monitor, registers       STATUS fields
 event_clock_lost[3:0],                 monitor, registers       pulses into STICKY
 event_offset_changed[3:0],
-event_check_error[3:0], event_ref_reset
+event_check_error[3:0],
+event_ref_reset
 fe_offset[4 x 16]                      monitor, registers       FE_OFFSET, the offset in use
 fe_realign[3:0]                        registers, monitor       pulse from CONTROL.FE_REALIGN
 fe_hold_reset[3:0]                     monitor, reset control   hold the capture domain in reset
@@ -1203,7 +1205,8 @@ frame_info_lines[6:0],                                          runs, held from 
 frame_info_depths[9:0],                                         the first pixel of the next frame's last pass;
 frame_info_decimation[1:0],                                     lost and flagged keep gathering until the
 frame_info_masked[3:0],                                         frame's frame_done
-frame_info_lost[3:0], frame_info_flagged
+frame_info_lost[3:0],
+frame_info_flagged
 frame_done                             backend, registers       pulse: a frame entered the readout queue
 line_busy[63:0]                        backend, sequencer       line holds unread data
 readout_drained                        backend, registers       queue empty and nothing left in the readout

@@ -150,6 +150,31 @@ edge after next is chosen from it within that half cycle. Both paths end in
 registers on usb_io_clock, so nextpnr times them as half-cycle paths within
 the usb clock's own constraint.
 
+Half-cycle paths at the worst duty cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr times a path from a falling-edge register to a rising-edge one as half
+the period, 8.33 ns at 60 MHz, because it assumes a 50 % duty cycle. We did not
+find the duty-cycle figure of the sysCLOCK PLL outputs in the data sheet, so a
+duty cycle of 45 to 55 % is assumed here, which leaves 7.50 ns for the shorter
+phase. The routed figures are those of the whole-design run in the run record
+of the usb clocking, where the worst usb path was a full-cycle path of
+10.77 ns (92.88 MHz), so every half-cycle path there took at most 5.38 ns.
+
+=================================================== ======== ======== ========================
+Path                                                Routed   Allowed  Margin at 45 / 55 %
+=================================================== ======== ======== ========================
+usb_data and usb_rxf_n, falling-edge register to    5.38     7.50     2.12
+the rising-edge retiming register
+usb_txe_n to the usb_data, usb_wr_n and offered     5.38     7.50     2.12
+registers (the offer)
+=================================================== ======== ======== ========================
+
+Both hold with 2.12 ns. The pin budget above uses a 50 +/- 1.2 % duty cycle.
+At 45 % the falling edge comes 0.63 ns earlier and the input setup margin
+becomes -0.33 ns, so the PLL's duty cycle is one of the figures that decide
+whether the interface closes.
+
 The output enable path (usb_data released by its tristate register, 0.90 ns
 clock to output and 2.16 to 2.78 ns buffer in the cell timing) is shorter than
 the data path, and the bus protocol leaves a full cycle between the FPGA's
