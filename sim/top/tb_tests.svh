@@ -963,6 +963,11 @@
 
   // TEST LISTS
   task automatic add_test(input string name);
+    if (plan_size == PLAN_LIMIT) begin
+      setup_errors++;
+      $display("test plan longer than %0d tests: %s not run", PLAN_LIMIT, name);
+      return;
+    end
     plan[plan_size] = name;
     plan_size = plan_size + 1;
   endtask

@@ -21,7 +21,8 @@ module tb_top;
   int    setup_errors = 0;
   int    tests_passed = 0;
   int    tests_failed = 0;
-  string plan [0:39];
+  localparam int PLAN_LIMIT = 96;
+  string plan [0:PLAN_LIMIT-1];
   int    plan_size = 0;
   int    plan_index = 0;
 
