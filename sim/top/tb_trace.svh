@@ -94,34 +94,3 @@
   function automatic void trace_abandon_dump;
     trace_open = 0;
   endfunction
-
-  // WORDS AS SENT
-  // The data word of the traced column for every sample instant, with
-  // whether all twelve bits went out.
-  localparam int SENT_SLOTS = 131072;
-  int          trace_column = 0;
-  logic [11:0] sent_value [0:SENT_SLOTS-1];
-  longint      sent_instant [0:SENT_SLOTS-1];
-  bit          sent_whole [0:SENT_SLOTS-1];
-
-  initial for (int k = 0; k < SENT_SLOTS; k++) sent_instant[k] = -1;
-
-  function automatic void log_sent_word(input int front_end, input longint m, input logic [11:0] value,
-                                        input bit whole);
-    int slot;
-    if (front_end != trace_column / 8) return;
-    slot = m % SENT_SLOTS;
-    sent_value[slot] = value;
-    sent_instant[slot] = m;
-    sent_whole[slot] = whole;
-  endfunction
-
-  // Latest instant at or before the present with the given low 16 bits.
-  function automatic longint instant_from_label(input logic [15:0] label);
-    longint now;
-    longint m;
-    now = ($time - OSC_START) / OSC_PERIOD - adc_latency;
-    m = (now & ~longint'(16'hFFFF)) | label;
-    if (m > now) m = m - 65536;
-    return m;
-  endfunction

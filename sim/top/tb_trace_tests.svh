@@ -128,14 +128,15 @@
   endfunction
 
   // D of column j at (a, l, k); geometric is clear where the column cannot contribute.
-  function automatic longint model_delay(input int a, input int l, input int k, input int j, output bit geometric);
+  task automatic model_delay(input int a, input int l, input int k, input int j, output longint delay,
+                             output bit geometric);
     longint z;
     longint dx;
     z = model_depth_start + k * model_depth_step;
     dx = model_line_start + l * model_line_step - (2 * j - 31) * model_column_pitch / 2;
     geometric = z < (1 << 15) && dx < (1 << 15) && dx > -(1 << 15);
-    return model_transmit[a * 512 + k] + square_root(z * z + dx * dx);
-  endfunction
+    delay = model_transmit[a * 512 + k] + square_root(z * z + dx * dx);
+  endtask
 
   // TRACE CONTROL
   task automatic trace_setup(input int point, input int column, input logic [31:0] trigger,
@@ -312,8 +313,8 @@
 
   // DELAY of one column; the entry carries no angle, so the angle is counted
   // from the trigger entry, whose angle is known.
-  function automatic void check_delay_entries(input int column, input int count, input int trigger_at,
-                                              input int trigger_angle);
+  task automatic check_delay_entries(input int column, input int count, input int trigger_at,
+                                     input int trigger_angle);
     logic [53:0] entry;
     int          angle_of [0:TRACE_DEPTH-1];
     int          l;
@@ -341,7 +342,7 @@
       if (e > 0 && !issue_follows(angle_of[e - 1], trace_entry[e - 1][52:47], trace_entry[e - 1][46:38],
                                   angle_of[e], l, k))
         trace_mismatch(e, $sformatf("line %0d depth %0d out of issue order", l, k));
-      delay = model_delay(angle_of[e], l, k, column, geometric);
+      model_delay(angle_of[e], l, k, column, delay, geometric);
       if (!geometric) continue;
       compared++;
       sample = delay >> 4;
@@ -357,7 +358,7 @@
                                     l, k, entry[26:17], entry[36:27], sample));
     end
     trace_summary("DELAY", compared);
-  endfunction
+  endtask
 
   function automatic void check_iq_entries(input int count);
     logic [53:0] entry;
@@ -464,9 +465,9 @@
   // it, labels consecutive, the frame-line word constant and every marker
   // arrival on an instant B - ADC_LATENCY - 1 (NOMINAL_PHASE 3 gives k = 0).
   // Returns the labels around the first gap.
-  function automatic void check_capture_entries(input int count, output longint last_before_gap,
-                                                output longint first_after_gap, output int aligned_entries,
-                                                output int offset);
+  task automatic check_capture_entries(input int count, output longint last_before_gap,
+                                       output longint first_after_gap, output int aligned_entries,
+                                       output int offset);
     logic [53:0] entry;
     logic [11:0] frame_word;
     logic [11:0] marker;
@@ -487,7 +488,7 @@
     have_previous = 0;
     frame_word_known = 0;
     previous_m = -1;
-    offset = label_offset(count, hits);
+    label_offset(count, offset, hits);
     if (hits < 60) trace_mismatch(0, $sformatf("no label offset fits the first aligned words (best %0d of 64)", hits));
     note($sformatf("label = instant - %0d modulo 65,536", offset));
     for (int e = 0; e < count; e++) begin
@@ -537,14 +538,13 @@
     note($sformatf("%0d marker arrivals; labels %0d to %0d around the gap", arrivals, last_before_gap,
                    first_after_gap));
     if (aligned_entries > 128 && arrivals == 0) error("no marker arrival in the traced words");
-  endfunction
+  endtask
 
   // The ref count starts at its own reset, so a label is the testbench's
   // instant less a constant. The constant is the offset that makes the
   // first 64 aligned words equal the words sent, and every word must then
   // fit it.
-  function automatic int label_offset(input int count, output int hits);
-    int     best;
+  task automatic label_offset(input int count, output int best, output int hits);
     int     compared;
     int     found;
     longint m;
@@ -566,8 +566,7 @@
         best = d;
       end
     end
-    return best;
-  endfunction
+  endtask
 
   // TESTS
   task automatic test_trace_registers;
