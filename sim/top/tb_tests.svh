@@ -963,6 +963,11 @@
 
   // TEST LISTS
   task automatic add_test(input string name);
+    if (plan_size >= PLAN_SLOTS) begin
+      $display("FAIL setup: no room in the test plan for %s", name);
+      tests_failed++;
+      return;
+    end
     plan[plan_size] = name;
     plan_size = plan_size + 1;
   endtask

@@ -21,7 +21,8 @@ module tb_top;
   int    setup_errors = 0;
   int    tests_passed = 0;
   int    tests_failed = 0;
-  string plan [0:39];
+  localparam int PLAN_SLOTS = 64;
+  string plan [0:PLAN_SLOTS-1];
   int    plan_size = 0;
   int    plan_index = 0;
 
