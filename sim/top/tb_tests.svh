@@ -963,9 +963,9 @@
 
   // TEST LISTS
   task automatic add_test(input string name);
-    if (plan_size == PLAN_LIMIT) begin
-      setup_errors++;
-      $display("test plan longer than %0d tests: %s not run", PLAN_LIMIT, name);
+    if (plan_size >= PLAN_SLOTS) begin
+      $display("FAIL setup: no room in the test plan for %s", name);
+      tests_failed++;
       return;
     end
     plan[plan_size] = name;

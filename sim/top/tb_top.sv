@@ -21,8 +21,8 @@ module tb_top;
   int    setup_errors = 0;
   int    tests_passed = 0;
   int    tests_failed = 0;
-  localparam int PLAN_LIMIT = 96;
-  string plan [0:PLAN_LIMIT-1];
+  localparam int PLAN_SLOTS = 64;
+  string plan [0:PLAN_SLOTS-1];
   int    plan_size = 0;
   int    plan_index = 0;
 
@@ -111,8 +111,8 @@ module tb_top;
   `include "tb_frontend_spi.svh"
   `include "tb_bridge.svh"
   `include "tb_host.svh"
-  `include "tb_trace.svh"
   `include "tb_scoreboard.svh"
+  `include "tb_trace.svh"
   `include "tb_tests.svh"
   `include "tb_link_tests.svh"
   `include "tb_trace_tests.svh"
