@@ -19,6 +19,7 @@ def checks():
         unit = os.path.basename(os.path.dirname(makefile))
         found.append((f'unit-{unit}', f'make -C tests/unit/{unit}'))
     found += [('top', 'make -C tests/top'),
+              ('icarus-elaborate', 'make -C tests/top icarus-elaborate'),
               ('pins', 'make -C flow check-pins-test'),
               ('pack', 'make -C flow pack-test'),
               ('faults', 'python3 tests/mutation/mutate.py run')]

@@ -28,7 +28,7 @@ MASKS := 1 2 4 8
 SIM_ARGS ?=
 SEED ?= 1
 
-.PHONY: ci full smoke-icarus cases
+.PHONY: ci full smoke-icarus icarus-elaborate cases
 
 ci: $(BUILD)/verilator/tb_top $(CASES)/short/.done
 	$(RUN) $(BUILD)/short.log 1500 $(BUILD)/verilator/tb_top +case=$(CASES)/short +tests=ci +timeout_ms=40 \
@@ -61,5 +61,11 @@ $(BUILD)/verilator/tb_top: $(TB) $(TB_INCLUDES) $(DUT_SOURCES)
 $(BUILD)/icarus/tb_top.vvp: $(TB) $(TB_INCLUDES) $(DUT_SOURCES)
 	mkdir -p $(BUILD)/icarus
 	$(IVERILOG) -g2012 -s tb_top -I $(ROOT)/sim/top -o $@ $(TB) $(DUT_SOURCES)
+
+# The four-state run is outside CI, so CI at least checks that Icarus still elaborates the testbench.
+icarus-elaborate:
+	@if $(MAKE) --no-print-directory $(BUILD)/icarus/tb_top.vvp > $(BUILD)/icarus-elaborate.log 2>&1; \
+	then echo "PASS icarus-elaborate"; echo "1 passed, 0 failed"; \
+	else tail -n 20 $(BUILD)/icarus-elaborate.log; echo "FAIL icarus-elaborate"; echo "0 passed, 1 failed"; exit 1; fi
 
 include $(ROOT)/tests/top/coverage.mk
