@@ -175,3 +175,93 @@ with the trace unit: Gray pointers 1.1 to 1.9 ns, entries 2.5 to 3.9 ns
 from the LUT RAM under write_pointer_sync. Their joint-reset synchronizers
 were merged by synthesis with the capture domain's own ready synchronizers,
 which have the same clock and input.
+
+## Fourth run: commit 0ae7031, trace capture, SPI and the usb PLL
+
+This is the first run of the whole design at its full size: trace capture
+(12 EBRs, 16-entry capture-domain FIFOs and taps), the SPI master, the usb PLL
+with falling-edge inputs, the pulser I/O registers, the arrival reference and
+the capture-done check, with the history RAM floorplan of
+runs/2026-12-21-floorplan. Commands: `make -C flow full` (folder
+pnr-bd99f6f36fa5) and `make -C flow variants`, which routes the same seeds
+with the trace unit and its taps removed (VARIANT=notaps, folder
+pnr-d000b65e44ea) and tables both. Eight runs went side by side.
+
+Fmax in MHz with the trace unit:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clock | 50.00 | 72.61 | 76.85 | 73.32 | 73.74 |
+| ref_clock | 31.25 | 77.68 | 74.88 | 80.43 | 77.99 |
+| osc_clock | 31.25 | 260.89 | 255.56 | 268.46 | 235.40 |
+| usb_io_clock | 60.00 | 100.87 | 101.70 | 95.91 | 99.31 |
+| capture_clock[0] | 93.75 | 120.98 | 132.03 | 126.02 | 124.13 |
+| capture_clock[1] | 93.75 | 126.06 | 133.07 | 130.89 | 131.67 |
+| capture_clock[2] | 93.75 | 118.98 | 126.01 | 123.72 | 120.47 |
+| capture_clock[3] | 93.75 | 121.02 | 106.56 | 125.25 | 128.07 |
+| worst setup slack (ns) | | 2.26 | 1.28 | 2.58 | 2.37 |
+| hold violations | | 0 | 0 | 0 | 0 |
+| least crossing margin (ns) | | 3.47 | 3.57 | 3.96 | 3.81 |
+| router1 time (s) | | 966 | 1,025 | 1,322 | 1,036 |
+
+Every seed meets every clock with no hold violation, and every crossing is on
+a listed structure within its bound (1,848 destination pins in 205 groups).
+The four routes took 16 to 22 minutes, against 28 to 100 minutes for the
+smaller design before the floorplan. Seed 1's bitstream packs (1,362,226
+bytes).
+
+Utilization (seed 1): 31,080 LUT4, 29,049 FF, 188 of 208 DP16KD, 82
+MULT18X18D, 2 EHXPLLL, 4 CLKDIVF, 8 DCCA, 36 IOLOGIC and 15 SIOLOGIC. Every
+usb and pulser pin has its register in the I/O cell, and the usb inputs take
+the falling edge (report section "usb and pulser I/O registers").
+
+Worst paths (seed 1):
+
+    13.77 ns core   18 levels  monitor.front_ends[2].offset_shift -> offset_taken
+    12.87 ns ref    37 levels  timebase.request_sync -> pulser_trigger I/O register
+     9.91 ns usb     9 levels  link.answer_status -> stream.words CEB
+     8.41 ns cap2    5 levels  word_state -> word
+     8.27 ns cap0    8 levels  start_ahead -> ...
+     8.26 ns cap3   11 levels  trace.crossing[3].fifo.write_push -> fifo storage WRE
+
+### Trace taps against no taps
+
+Least Fmax over the four seeds, each clock, with the trace unit and with it
+removed (the per-seed table is build/fpga/pnr-bd99f6f36fa5/variants.md):
+
+| Clock | With taps, MHz (seed) | Without, MHz (seed) | Least slack with / without, ns |
+|---|---|---|---|
+| core_clock | 72.61 (1) | 67.14 (2) | 6.23 / 5.11 |
+| ref_clock | 74.88 (2) | 75.13 (1) | 18.65 / 18.69 |
+| osc_clock | 235.40 (4) | 235.29 (1) | 27.75 / 27.75 |
+| usb_io_clock | 95.91 (3) | 88.26 (1) | 6.24 / 5.34 |
+| capture_clock[0] | 120.98 (1) | 124.94 (3) | 2.40 / 2.66 |
+| capture_clock[1] | 126.06 (1) | 129.68 (4) | 2.73 / 2.95 |
+| capture_clock[2] | 118.98 (1) | 126.98 (1) | 2.26 / 2.79 |
+| capture_clock[3] | 106.56 (2) | 127.78 (4) | 1.28 / 2.84 |
+
+The core, ref, osc and usb clocks move within the seed-to-seed spread, in both
+directions, so the core-side taps do not move their timing. The capture
+clocks lose 0.3 to 1.6 ns of least slack with the trace unit. Two causes show
+in the reports. The write side of each trace FIFO (its LUT RAM, write pointer
+and push) is capture-domain logic, and the placer puts all 56 LUT RAM cells
+near the centre of the die, so on seed 1 the cap3 path from write_push to the
+FIFO's write enable is 8.26 ns. And on seed 2 the worst cap3 path (4.69 ns
+against 5.33 ns) is a half-cycle path from the capture reset synchronizer to
+the reset of the falling-edge marker synchronizer, routed across 36 rows
+because front end 3's logic sits near the centre (X73 to X82, its bank at
+X126). Neither path exists without the trace unit in that placement, but both
+are placement, not tap, delays: every tap is a register on its source. Every
+capture clock still meets with at least 1.28 ns. Holding each front end's
+capture logic and FIFO write side beside its bank is the fix; the floorplan
+constrains only the history RAMs so far (runs/2026-12-21-floorplan).
+
+Without the trace unit: 27,612 LUT4, 26,002 FF, 176 DP16KD; every clock met
+on seeds 1 to 4, worst slack 2.66 to 2.79 ns, no hold violation, crossings
+pass with least margin 4.04 to 4.25 ns.
+
+![placement, fourth run, seed 1](placement-run4-seed1.png)
+
+The third run's seed 4 finished after this record's third section was
+written: router1 took 5,996 s, capture clock 0 reached 95.30 MHz (0.17 ns of
+slack), no hold violation, crossings passed with 5.50 ns.
