@@ -252,8 +252,8 @@ the reset of the falling-edge marker synchronizer, routed across 36 rows
 because front end 3's logic sits near the centre (X73 to X82, its bank at
 X126). The FIFO path exists only with the trace unit; the reset path exists in
 both builds and is long here because of where the placer put front end 3's
-logic. Both are placement delays, not tap delays: every tap is a register on
-its source, and no traced path got longer through its extra load. Every
+logic. Both come from placement, not from the tap registers, which load
+their sources once each. Every
 capture clock still meets with at least 1.28 ns. Holding each front end's
 capture logic and FIFO write side beside its bank is the fix; the floorplan
 constrains only the history RAMs so far (runs/2026-12-21-floorplan).
