@@ -84,9 +84,10 @@ Findings
      - Host link unit test: response during a line packet (passes).
        Top-level register_latency_full: 60 reads during full-rate packets,
        at most 2,045 bytes and 68.6 us before the response (passes).
-       Top-level trace_dump_latency: 16 reads during the trace packets of a
-       4,096-entry dump while frames stream, at most 2,045 bytes and 68.6 us
-       before the response (passes).
+       With the every-edge host link, top-level trace_dump_latency: 16 reads
+       during the trace packets of a 4,096-entry dump while frames stream at
+       42 MB/s, at most 2,045 bytes and 48.8 us before the response, against
+       52.5 us (passes).
    * - 7
      - The crossing table did not list the ref-to-core and ref-to-cap
        handshakes that the sample-zero scheme uses.
@@ -176,10 +177,15 @@ Findings
        with the clock down, then a ref reset, a drift across an edge then a
        ref reset, a step then a full reset, each with sample zero at address
        0 and no flag; a 16 ns step flagged and masked until FE_REALIGN
-       (pass; 16 of these checks fail on the previous RTL). The top-level
-       tests are listed separately. The existing phase_sweep moves the skew
-       by up to 20 ns with the clock down and now fails (README, known
-       issues).
+       (pass; 16 of these checks fail on the previous RTL). Top-level
+       realign_lower_edge and realign_upper_edge (front end 2 stepped 1 ns at
+       a time across each word edge with its clock down: sample zero in place,
+       no flag, frames exact), realign_ambiguous (a 16 ns jump flagged and
+       masked until FE_REALIGN) and realign_board_reset (the pin pulsed while
+       the skew steps across the edge) pass; at a commit before the fix
+       realign_lower_edge gave every IQ word one sample off. phase_sweep now
+       walks the skew in steps of at most 3 ns, since its jumps of up to
+       20 ns lie outside the tolerance of finding 16, and passes.
    * - 15
      - A gap in a bit clock is caught at the next marker, up to 2 us later,
        so a capture that ends inside that window keeps the slipped data and
@@ -229,8 +235,8 @@ Findings
        whose nearest shift is one word off, flagged; a half-word move
        released by FE_REALIGN alone (pass; 14 checks fail on the previous
        RTL, 16 with the cross-check applied to every move, 2 with FE_REALIGN
-       never taking the nominal rule). The top-level phase_sweep still fails
-       (README, known issues).
+       never taking the nominal rule). Top-level CI set with these tests
+       and the stepped phase_sweep: 41 passed, 0 failed.
    * - 17
      - usb_clock reaches the usb I/O registers through the primary clock
        network, 2 to 3.5 ns after the pin (assumed). With the bridge's assumed
@@ -264,7 +270,10 @@ Findings
        40 edges, a byte on every edge with txe_n low and every payload byte
        checked; 3,000 host bytes read in 2,999 cycles (pass, seeds 1 to 3 and
        two core clock ratios). Mutants with usb_txe_n a cycle late, or with
-       no advance after a taken byte, fail it. Top-level CI set 18 of 18.
+       no advance after a taken byte, fail it. Top-level link_flow tests
+       under no, random, burst and 42 MB/s refusals pass, and full-size
+       frame_rate at 42 MB/s gives 42.1 MB/s of readout and 172.1 frames/s
+       (runs/2026-12-21-top-testbench).
    * - 19
      - pulser_trigger leaves a fabric register, so its delay after the ref
        edge includes a routed path that changes with every build.

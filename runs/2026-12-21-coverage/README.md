@@ -120,3 +120,15 @@ The coverage build takes about 3 minutes and the CI set about 80 s on it. The fu
 - A line is covered when any point on it is hit, so an `if` line counts even when one side of the test never occurs.
 - Registers without a reset start from random values, and lines reached only from those values in the first cycles count as covered (iq_demodulator.v 89, and 91 with seed 3).
 - The point check compares the coverage file with the points found in the generated C++ of the model build. It depends on the form of Verilator 5.046's generated code and must be checked again after a Verilator update.
+
+## With trace capture, SPI, the usb PLL and the arrival reference (commit 36d408c)
+
+`make -C tests/top JOBS=4 coverage` on the CI set of 41 tests: 41 passed, 0
+failed, and line coverage 97.5 % (2,434 of 2,496 lines), against 96.7 % (1,792
+of 1,853) before. The new units: frontend_spi.v 100 %, trace_fifo.v 100 %,
+trace_capture.v 97.8 % (393 to 398 and 419 uncovered), stream_arbiter.v
+97.6 % (63), register_router.v 89.4 % (67 and 68, the BAD_ADDRESS answer of a
+build without the trace unit, which the CI build never is). registers.v fell
+to 91.8 %: the lines uncovered are the clamping of out-of-range frame
+parameters and the NOMINAL_PHASE write pulse of an unwritten unit. The
+build took 11.8 minutes with eight place-and-route runs beside it.
