@@ -39,7 +39,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs side by side: lint of the subsystem, the model tests, every unit
-testbench, the top-level testbench on short frames (Verilator), the pin check,
+testbench, the top-level testbench on short frames (Verilator), an Icarus
+elaboration of that testbench, the pin check,
 whole-design synthesis with nextpnr's packing for the device, and the planted
 faults, and it ends with one `N passed, N failed` line. Logs are in
 build/ci/.
@@ -50,6 +51,7 @@ Outside CI:
 |---|---|
 | `make model` | both Murphi models, their variants and planted bugs (needs Debian's rumur) |
 | `make -C flow full` | synthesis, place and route on seeds 1 to 4, reports, crossing check, placement picture, bitstream of seed 1 |
+| `make -C flow variants` | the same seeds with the trace unit and its taps removed, and each clock's Fmax and slack in both |
 | `make -C tests/top full` | the top-level testbench on full-size frames (about an hour) |
 | `make -C tests/top smoke-icarus` | short four-state run in Icarus |
 | `make -C tests/top coverage` | line coverage of the RTL by the CI set |
@@ -62,75 +64,101 @@ with unchanged inputs does nothing.
 
 ## Status
 
+Figures at the latest commits; older rows are kept where no later run
+replaces them.
+
 | Item | Target | Result | Record | Commit |
 |---|---|---|---|---|
 | Fixed point against floating point, point and cyst phantoms at full size | 0.5 dB in CR, CNR and GCNR, one pixel in 6 dB widths | met: 0.01 dB in CR, 0.008 dB in GCNR, 0.07 px at most | runs/2026-12-21-word-widths | 013f6bd |
 | Accumulator pipeline model (Murphi) | no error, under 5 min | met: 1,252,687 states in 24 to 36 s; 5 planted bugs caught | specification, Accumulator pipeline model | ee2f95c |
 | Host link model (Murphi) | no error, under 5 min | met: 12,424,550 states in 51 s; 3 planted bugs caught | specification, Host link model | 7ae6499 |
-| Unit timing out of context, a third above the clock | 66.7 MHz core, 125 MHz capture, 80 MHz usb | met: delay generator 93.1, channel datapath 138.2, frame backend 79.7 (accumulator 77.9), registers and sequencer 119.9, capture 152 to 171, host link 109.0 usb and 117.4 core | runs/2026-12-21-ooc-* | 00cf3c0 and earlier |
-| Whole design, every clock with real I/O, seeds 1 to 4 | 50, 31.25, 60 and 93.75 MHz, no hold violation | met on seeds 1, 2 and 3 (seed 4 had not finished routing): core 64.6 to 76.2 MHz, capture 111.2 to 152.4 MHz, usb 96.3 to 112.1 MHz | runs/2026-12-21-full-pnr, third run | 98a921a |
-| Same, earlier commits | same | all four seeds met at 00cf3c0; at 05c9c62 seed 3 missed capture clock 0 (84.7 MHz), which led to the fix in 98a921a | runs/2026-12-21-full-pnr | 00cf3c0, 05c9c62 |
-| Clock crossings bounded in the routed delays | every crossing on a listed structure, within its bound | met on every routed seed, least margin 5.56 ns | runs/2026-12-21-full-pnr | 98a921a |
-| Clock crossings with the usb PLL clock, pulser enable synchronizer, trace FIFOs and arrival toggle | same | met on four seeds without and four with the trace unit, and on the usb PLL feedback run; least margin 3.71 ns | runs/2026-12-21-full-pnr, crossing check section | 0c9a9e2 |
-| USB FIFO timing budget | closes with the assumed figures | met: least margin 0.30 ns (input setup), 1.27 ns (output setup), on assumed PLL, clock network and bridge figures | doc/timing_budget.rst | 923693b |
-| Whole design with the usb PLL and I/O registers on the pulser pins, seed 1 | every clock met, no hold violation, usb PLL feedback routed | met: usb 92.88 MHz, core 76.60 MHz, capture 123.35 to 147.78 MHz, 0 hold violations | runs/2026-12-21-usb-clocking | 3a95cc8 |
-| Bitstream | packs | met, seed 1 | runs/2026-12-21-full-pnr | 00cf3c0, 98a921a |
-| Trace unit out of context | 66.7 MHz | met with HeAP: 119.8 MHz, 2,410 LUT4, 990 FF, 12 DP16KD; the flow's static placer stalled on the block RAMs and did not finish | runs/2026-12-21-ooc-trace-capture | 18a2f7b |
-| Trace unit testbench (registers, triggers, counts, packets, arbiter) | every check passes, planted faults caught | met: 398 passed, 0 failed; 4 of 4 planted faults caught | tests/unit/trace | 18a2f7b |
-| Top-level testbench, CI set (short frames, stalls, errors, resets, drifting clocks) | every IQ word equal to the model | met: 18 passed, 0 failed | runs/2026-12-21-top-testbench | 05c9c62 and 2fba3a6 |
-| Top-level CI set after the arrival reference and capture-done check | every IQ word equal to the model | missed: 15 passed, 3 failed (phase_sweep, and usb_reset and core_reset after it, see known issues) | - | 6593644 |
-| Smoke test on the synthesized netlist | passes | met: smoke set 3 of 3 in Verilator and Icarus, and the CI set 18 of 18 in Verilator, no difference from the RTL | runs/2026-12-21-netlist-smoke | 98a921a |
-| Four-state Icarus run after reset | no unknown control output | met: smoke set 3 passed, 0 failed | runs/2026-12-21-top-testbench | c8eeb16 |
-| CI (`make ci` from a clean clone, empty HOME) | passes, about 20 minutes | met: 543,210 passed, 0 failed in 4.5 minutes | .ci/run | 2fba3a6 |
-| Planted faults | every fault caught | met: 4 of 4 (one in the pin constraints) | tests/mutation/faults.tsv | 4bc878d |
-| Line coverage of the RTL by the CI set | 90 % | met: 96.7 % (1,792 of 1,853 lines) | runs/2026-12-21-coverage | 05c9c62 |
-| Top-level testbench, full-size frames (64 x 512, 8 angles, 2,048 samples) | every IQ word equal to the model, at least 170 frames/s | met: 8 passed, 0 failed; 172.1 frames/s, 5.808 ms a frame, 32,908 core cycles a pass | runs/2026-12-21-top-testbench | 05c9c62, again 8 of 8 at 98a921a |
-| Top-level CI set after review finding 16 (configuration reset, FE_REALIGN, nominal cross-check) | every IQ word equal to the model | missed: 15 passed, 3 failed (phase_sweep flags front ends 0 and 1, and usb_reset and core_reset after it, see known issues) | - | 13ffbe2 |
-| frontend_monitor out of context after review finding 16 | 66.7 MHz | met: 82.2 MHz | - | 13ffbe2 |
-| Top-level frame_rate alone, full size, after the capture-done check | at least 170 frames/s | met: 171.9 frames/s, 5.816 ms a frame, 32,960 core cycles a pass | - | 6593644 |
+| Unit timing out of context, a third above the clock | 66.7 MHz core, 125 MHz capture, 80 MHz usb | met: delay generator 93.1, channel datapath 138.2, frame backend 79.7, registers and sequencer 119.9, frontend_monitor 82.2, trace unit 119.8 (HeAP placer, see known issues), SPI master 238.8, host link 118.1 usb and 123.4 core, capture 155.8 to 165.9 (fabric stand-ins) | runs/2026-12-21-ooc-* | 00cf3c0 to 8d6e48b |
+| Whole design at full size, every clock with real I/O, seeds 1 to 4 | 50, 31.25, 60 and 93.75 MHz, no hold violation | met on all four seeds: core 72.6 to 76.9 MHz, usb 95.9 to 101.7 MHz, capture 106.6 to 133.1 MHz, worst slack 1.28 ns, 0 hold violations; router 16 to 22 min a seed | runs/2026-12-21-full-pnr, fourth run | 0ae7031 |
+| Trace taps against no taps, same seeds | taps do not move timing | core, ref, osc and usb within the seed spread; capture clocks lose 0.3 to 1.6 ns of least slack through placement (trace FIFO write side, and front end 3's logic near the centre on seed 2), all still met | runs/2026-12-21-full-pnr, fourth run | 0ae7031 |
+| Utilization | within the device | 31,080 LUT4 (37 %), 29,049 FF, 188 of 208 DP16KD, 82 MULT18X18D, 2 PLLs | runs/2026-12-21-full-pnr, fourth run | 0ae7031 |
+| Clock crossings bounded in the routed delays | every crossing on a listed structure, within its bound | met on seeds 1 to 4 with and without the trace unit; least margin 3.47 ns (1,848 destination pins in 205 groups) | runs/2026-12-21-full-pnr, fourth run | 0ae7031 |
+| Bitstream | packs | met, seed 1 | runs/2026-12-21-full-pnr, fourth run | 0ae7031 |
+| Seed 4 routing (98a921a took 100 min) | every seed finishes | met: history RAM floorplan beside each bank; router1 526 to 1,018 s on the design before trace capture, 822 to 1,322 s at full size | runs/2026-12-21-floorplan | dd3e465, 0ae7031 |
+| USB FIFO timing budget | closes with the assumed figures | met at a 50 % duty cycle: least margin 0.30 ns (input setup), 1.27 ns (output setup); missed at the assumed 45 % worst duty cycle (-0.33 ns input setup) | doc/timing_budget.rst | 923693b |
+| Host link writes and response latency | a byte on every edge the bridge is ready, 42 MB/s; response within one full-rate packet at 42 MB/s | met: 42.1 MB/s readout, 3.13 ms a frame, worst read latency 48.8 us against 52.5 us | runs/2026-12-21-top-testbench | 265dc33 |
+| SPI master unit testbench | every check passes, timing mutants caught | met: 211 passed, 0 failed; 5 of 5 mutants caught | tests/unit/spi | f6bc6b7 |
+| Trace unit testbench | every check passes, planted faults caught | met: 398 passed, 0 failed; 4 of 4 planted faults caught | tests/unit/trace | 18a2f7b |
+| Top-level testbench, CI set (short frames, stalls, errors, resets, drifting clocks, trace, SPI, realignment, late slip, link flow) | every IQ word equal to the model, every check passes | met: 41 passed, 0 failed | runs/2026-12-21-top-testbench | 2d0c219 |
+| Top-level testbench, full-size set | every IQ word equal to the model, at least 170 frames/s, with a trace armed | running at the time of writing; frame_rate passed: 171.9 frames/s, 5.816 ms a frame, 42.1 MB/s of readout | runs/2026-12-21-top-testbench | 36d408c |
+| Four-state Icarus run after reset | no unknown control output | met: smoke set 3 passed, 0 failed | runs/2026-12-21-top-testbench | 2d0c219 |
+| Smoke test on the synthesized netlist | passes | not rerun since 98a921a (smoke 3 of 3 and CI set 18 of 18 there) | runs/2026-12-21-netlist-smoke | 98a921a |
+| Line coverage of the RTL by the CI set | 90 % | met: 97.5 % (2,434 of 2,496 lines) | runs/2026-12-21-coverage | 36d408c |
+| CI (`make ci` from a clean clone, empty HOME) | passes, about 20 minutes | met: 544,092 passed, 0 failed in 9.5 minutes (41 top-level tests) | .ci/run | 0c0161a |
+| Planted faults | every fault caught | met: 4 of 4 (one in the pin constraints) | tests/mutation/faults.tsv | 8d6e48b |
 
 ## Known issues
 
 Each item says what is missing or weak and why.
 
-- **USB FIFO budget rests on assumed figures.** With the usb PLL it closes
-  with 0.30 ns (input setup at the falling edge) and 1.27 ns (output setup),
-  but the PLL's reference route from D13, its static phase offset, jitter and
-  duty cycle, and the difference between the global branches to the usb I/O
-  cells and to CLKFB are assumed, because nextpnr has no delay figures for
-  them. The bridge's own figures are assumed too. There is no phase setting to
-  recentre the window, because the usb clock is its own feedback: nextpnr
-  0.11.1 left a separate feedback net, the design's ninth global, unrouted
-  without an error (doc/timing_budget.rst).
+- **Stopped bridge clock (review finding 20).** When the bridge clock stops,
+  the usb PLL keeps clocking the usb domain while the bridge's outputs are
+  frozen, and the usb reset follows only when the PLL's LOCK falls and passes
+  the reset synchronizers. Until then a frozen host byte can be read again
+  (a write to FE_MASK can become 0x0F0F0F0F from a frozen 0x0F) and a frozen
+  usb_txe_n counts bytes as sent. A check that samples the usb_clock pad on
+  both edges of the usb clock and commits no byte of an edge that fails it was
+  designed and unit-tested, but it needs a routed delay of 4.26 to 6.82 ns
+  from the pad to its sampling flops, which nothing in the build sets, and
+  with a shorter route it would reset a running link. It is not in this build,
+  and no top-level test stops the bridge clock.
+- **USB FIFO budget rests on assumed figures and misses at 45 % duty
+  cycle.** With the usb PLL it closes with 0.30 ns (input setup at the falling
+  edge) and 1.27 ns (output setup) at a 50 % duty cycle. The PLL's reference
+  route from D13, its static phase offset, jitter and duty cycle, and the
+  difference between the global branches to the usb I/O cells and to CLKFB
+  are assumed, because nextpnr has no delay figures for them, and so are the
+  bridge's own figures. At the assumed worst duty cycle of 45 % the input
+  setup margin is -0.33 ns. There is no phase setting left to recentre the
+  window, because the usb clock is its own feedback: nextpnr 0.11.1 left a
+  separate feedback net, the design's ninth global, unrouted without an error
+  (doc/timing_budget.rst).
+- **Host link writes depend on half-cycle paths**: the byte for the edge
+  after next is chosen from usb_txe_n within half a usb cycle of its falling
+  edge sample. nextpnr times them at 8.33 ns; at 45 % duty they had 2.12 ns
+  of margin on the usb clocking run, not yet read again at full size.
 - **The ref PLL's feedback is a fabric route**, not the global network as the
   plan assumed, so the ref edges follow the oscillator by about one global
-  insertion. The pulser budget now carries that (assumed) delay.
-- **Host link writes depend on a half-cycle path**: the byte for the edge
-  after next is chosen from usb_txe_n within half a usb cycle of its falling
-  edge sample. nextpnr times it within the usb clock constraint, and the out
-  of context run with the I/O registers meets 80 MHz, but a slower placement
-  of the bridge logic would show first there.
+  insertion. The pulser budget carries that (assumed) delay.
 - **Pulser pins at a ref reset**: the I/O registers of pulser_trigger and
   pulser_enable have no reset, so a ref reset ends a pulse at the next ref
   edge rather than at once, and a stopped ref clock leaves the pin as it was.
 - **LVDS budget rests on assumed figures**: the front end's valid window and
   the speed grade 7 DDRX2 setup and hold (the 400 MHz figure of the I/O note
   is used). nextpnr does not time the I/O cells.
-- **Trace capture is tested at the top level on short frames only.** The CI
-  set dumps every probe point but ACCUMULATOR_INPUT while frames stream, and
-  runs the trace-dump latency test of review finding 6 with full-size trace
-  packets (worst 68.6 us and 2,045 bytes before a response, within the bound).
-  The check that a line never waits for two trace packets covers only lines
-  after the first of their frame, because the host cannot see when a frame's
-  first line became ready. A dump of two packets fits the stream FIFO and
-  arrives back to back, ahead of the next frame's lines. CAPTURE_WORDS labels are compared with the front-end model
-  through an offset taken from the data, because the ref count's origin is not
-  visible at the pins.
+- **Capture clocks lose margin with the trace unit.** At full size the
+  capture clocks' least slack falls by 0.3 to 1.6 ns against the build
+  without the trace unit (worst 1.28 ns, capture clock 3, seed 2), from the
+  placement of the trace FIFOs' write side near the centre and of front end
+  3's logic away from its bank. The floorplan constrains only the history
+  RAMs: constraining the capture logic too made the static placer's last
+  step run for more than 6 minutes without finishing, and the HeAP placer
+  failed with the regions (runs/2026-12-21-floorplan). The worst capture path
+  on two seeds is a half-cycle path from the capture reset synchronizer to the
+  falling-edge marker synchronizer's reset.
+- **Trace unit timed out of context with HeAP only**: the flow's static
+  placer stalled on the trace buffer's block RAMs out of context. In the whole
+  design it places them.
+- **Trace capture at the top level**: the CI set dumps every probe point but
+  ACCUMULATOR_INPUT while frames stream. The check that a line never waits
+  for two trace packets covers only lines after the first of their frame,
+  because the host cannot see when a frame's first line became ready.
+  CAPTURE_WORDS labels are compared with the front-end model through an offset
+  taken from the data, because the ref count's origin is not visible at the
+  pins, so a constant label error would not be seen there. Up to 8 words sent
+  just before a clock loss can be missing from a trace; the specification
+  gives no number.
 - **SPI to the front ends is tested against a pin-level model** of the front
-  end's port (timing to 1 ns, reads, cut-short transactions, power-down) in the
-  top-level CI set. The front-end model follows the specification as read
-  here; no front-end data sheet or hardware has checked it. An SPI_COMMAND in
-  the first cycle after a core reset cannot be placed from the pins.
+  end's port (timing to 1 ns, reads, cut-short transactions, power-down). The
+  model follows the specification as read here; no front-end data sheet or
+  hardware has checked it. An SPI_COMMAND in the first cycle after a core
+  reset cannot be placed from the pins (the unit testbench does it). The SPI
+  pins leave fabric registers, so their pad delay is routed, within the
+  budget's 6 ns allowance but not fixed between builds.
 - **The depth-dependent receive aperture** that follows this build is not
   started.
 - **Delay generator size**: 12,602 LUT4 against the 11,000 estimate, from the
@@ -140,7 +168,7 @@ Each item says what is missing or weak and why.
   every bank's first edge-clock user edge clock 0, so both front ends of a
   side share one LVDS bank (6 and 3) and their control pins moved to banks 7
   and 2 (review finding 13).
-- **Nominal phase window**: the first alignment after configuration uses
+- **Nominal phase at bring-up**: the first alignment after configuration uses
   NOMINAL_PHASE at its default of 3, so a transport skew below 4.7 ns labels
   samples one early, and the arrival reference keeps that label through the
   board pin, resets and FE_REALIGN. The host must write NOMINAL_PHASE for the
@@ -151,33 +179,25 @@ Each item says what is missing or weak and why.
   13.3 ns while a clock is down can still come back one sample off with no
   flag if it ends outside the nominal window, and one that moves by more than
   18.7 ns can do so anywhere (16 and 21.3 ns while the bit clock keeps its
-  polarity). A position known modulo one word cannot tell such a move from
-  one the other way. A move of 5.3 to 13.3 ns that ends outside the nominal
-  window can be flagged although its label is right.
-- **Top-level phase_sweep expects the nominal rule.** It steps every skew
-  from the drifting value (6 to 26 ns) straight to 6 ns with the clocks down,
-  and at the end from 26 ns back to the drifting value: moves of up to 20 ns,
-  beyond the arrival tolerance. With the nominal cross-check of the offset
-  check it fails by flags, not by a wrong label: at step 0 front end 1 comes
-  back flagged and masked (FE_OFFSET 10, its nearest shift one word off), the
-  test stops there, and after the return to the drifting skew
-  STICKY.FE_OFFSET_CHANGED is set for front ends 0 and 1. usb_reset and
-  core_reset after it fail because those front ends stay masked, and a core
-  reset checks them again against the held references (each passes when run
-  alone). The test must move
-  the skew in steps under 5.3 ns, or write NOMINAL_PHASE and then FE_REALIGN
-  after each step (FE_REALIGN alone now keeps the held reference). The CI set
-  is 15 of 18 until then.
+  polarity). A move of 5.3 to 13.3 ns that ends outside the nominal window can
+  be flagged although its label is right. The top-level phase_sweep now walks
+  the skew in steps of at most 3 ns; its earlier jumps of up to 20 ns are
+  outside this tolerance.
+- **Word edge of the realignment tests**: with the arrival reference, FE_OFFSET
+  of front end 2 changes between 1.05 and 2.05 ns and between 33.05 and
+  34.05 ns of skew, where the previous build's word edge was at 4.0 to 4.1 and
+  36.0 to 36.2 ns. Sample zero stays in place on both sides; the cause of the
+  move is not found. The realignment tests move one front end at a time, and
+  no test drifts a skew across a word edge while the front end stays aligned.
+- **late_slip finds the marker phase from the history** of a slipped capture,
+  which rests on the capture writing slipped words up to the marker that
+  catches them; the specification does not promise that.
 - **`make -C flow ooc-frontend_capture` fails at packing**, because nextpnr
   requires DELAYG on a top-level port. The capture unit's timing is taken with
-  the fabric stand-ins of runs/2026-12-21-ooc-capture instead (seeds 1 to 4
-  at 6593644: 155.8, 156.1, 165.9 and 164.3 MHz against 125). That run's
-  in-context harness still connects the old nominal_phase port, so only its
-  out-of-context part runs.
-- **Capture done waits for the next marker check**, up to one marker
-  interval (2.05 us) per angle and 16.4 us per frame, about half that on
-  average. frame_rate alone at full size now gives 171.9 frames/s (5.816 ms a
-  frame, from 5.808 ms); the rest of the full-size set has not been rerun.
+  the fabric stand-ins of runs/2026-12-21-ooc-capture instead, whose
+  in-context harness still connects the old nominal_phase port.
+- **Capture done waits for the next marker check**, up to one marker interval
+  (2.05 us) per angle and 16.4 us per frame.
 - **ECP5 primitive models are behavioural**, written from the documentation,
   with no timing, metastability or GSR, and none is checked on hardware. Their
   assumptions (sim/ecp5/README.md): IDDRX2F gives Q0 earliest to Q3 latest one
@@ -187,7 +207,10 @@ Each item says what is missing or weak and why.
   only, with its phase after reset set by the first CLKI edge; DELAYG and
   DELAYF delay only in USER_DEFINED mode; DCCA retimes CE on the falling edge;
   EHXPLLL supports CLKOP feedback only, has no insertion delay, rounds FPHASE
-  to half VCO cycles and locks after about 2.3 us.
+  to half VCO cycles, locks after about 2.3 us and stops its outputs within
+  two reference periods of a stopped reference. The top-level testbench
+  delays the bridge clock by 1.36 ns to the FPGA pin, the budget's trace and
+  input buffer, so that the model PLL's edges follow the bridge's.
   MULT18X18D and the EBRs are inferred from the RTL, so no model is needed.
 - **Host restart while the link is up** gets no LINK_READY, because the sync
   sequence is then only no-operations. Such a host must first reset the usb
@@ -195,27 +218,28 @@ Each item says what is missing or weak and why.
 - **A write answered RESET may have executed**, and a write answered OK just
   before a core reset is undone. After RESET, a resynchronization or RESTART
   the host must read back or rewrite its settings.
-- **Table mirrors**: the register block keeps read copies of the transmit,
-  apodization and mixer tables in 6 EBRs so that table reads return the stored
-  value. With the trace buffer that would be 190 of 208 EBRs.
+- **EBR use**: 188 of 208 EBRs, of which 6 hold read copies of the transmit,
+  apodization and mixer tables so that table reads return the stored value.
 - **Issue order is assumed** by the pixel pipeline (lines ascending from 0,
   depths ascending, at least 16 depths). The sequencer meets it; nothing
   checks it inside the pipeline.
-- **Capture clock 0 has the least margin** and depends on placement: 1.7 to
-  2.6 ns of slack on three seeds of the latest commit, but 84.7 MHz (a miss)
-  on one seed of the commit before the word-enable fix. The capture logic and
-  history RAMs of each front end are not yet constrained to their bank, as the
-  plan's floorplan intends.
-- **Place and route run time** is 27 to 80 minutes a seed, mostly routing, so
-  full-size runs stay outside CI.
+- **Place and route run time** is 16 to 22 minutes a seed at full size with
+  eight runs side by side, so full-size runs stay outside CI.
 - **Protocol models are small and abstract**: the host link model's crossings
   are taken whole or withdrawn, so the Gray-pointer and phantom-toggle hazards
-  at a reset rest on the RTL tests. A single-threaded run of the host link
-  model would exceed five minutes, so `make model` runs it on all cores.
+  at a reset rest on the RTL tests, and it does not model the every-edge pin
+  rules. A single-threaded run of the host link model would exceed five
+  minutes, so `make model` runs it on all cores.
 - **Crossing check bounds**: nextpnr's per-pin arrival is the latest over all
   launching clocks, so the figures are upper bounds, and held-bus recognition
   is structural.
+- **Netlist smoke test not rerun** at full size since 98a921a; the four-state
+  Icarus run covers the smoke set only, and CI checks only that Icarus
+  elaborates the testbench.
 - **Top-level testbench limits**: an access in the first cycle after a ref or
   capture reset cannot be placed from the pins (the unit testbenches do it);
-  the skew drifts within 16 +/- 10 ns, not the full 0 to 32 ns; expected
-  outputs exist only for no mask and single front-end masks.
+  the drifting skew stays within 16 +/- 10 ns, and only the realignment tests
+  go beyond it; expected outputs exist only for no mask and single front-end
+  masks; the bridge model refuses in runs at the top level, and single-edge
+  refusals are tested only in the host link unit testbench; the bridge's
+  42 MB/s drain is modelled as even, not as 512-byte packets.

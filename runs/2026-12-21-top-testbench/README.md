@@ -94,3 +94,33 @@ not elaborate frontend_capture, which used a register before declaring it.
   from the pins. The unit testbenches of the capture side and control make it.
 - The skew drifts within 16 +/- 10 ns, not over the full 0 to 32 ns.
 - Expected outputs exist for no mask and for each single front end masked.
+
+## CI set at full design size (commit 0c0161a)
+
+The CI set grew to 41 tests with the link-flow tests (every-edge host link
+under no, random, burst and 42 MB/s refusals), the realignment and late-slip
+tests, and the trace and SPI tests. `bash .ci/run` from a clean clone with an
+empty HOME:
+
+    PASS link_sync_id ... PASS core_reset          (the 18 earlier tests)
+    PASS link_flow_none, link_flow_random, link_flow_burst, link_flow_rate
+    PASS realign_lower_edge, realign_upper_edge, realign_ambiguous, realign_board_reset
+    PASS late_slip
+    PASS trace_registers, trace_delay, trace_channel_sum, trace_accumulator,
+         trace_iq, trace_events_force, trace_stop, trace_capture_loss
+      note at 15513428 ns: 16 reads during trace packets, worst latency 48816 ns
+        (bound 52523 ns), worst 2045 bytes between, 9 frames during the dump
+    PASS trace_dump_latency
+    PASS spi_registers, spi_imaging, spi_clock_loss, spi_power_down, spi_resets
+    PASS top: 41 passed in 554 s
+    544092 passed, 0 failed          (whole CI, 9.5 minutes)
+
+Two testbench faults were found on the way. All the tests had been inlined
+into one Verilator coroutine of 240,000 lines, which took over 25 minutes to
+compile; each group of tests now runs from an initial block of its own and
+the testbench builds in about 4.5 minutes. The test plan held 40 entries, so
+the 41st test ran with an empty name; the plan now holds 64 and an overflow
+fails setup. The bridge clock also reaches the FPGA pin 1.36 ns after the
+bridge's edge, because with the usb PLL fed back from its own global net the
+model PLL's edge fell in the bridge model's time step and the bridge saw
+usb_rd_n a cycle early.
