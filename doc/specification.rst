@@ -1054,12 +1054,13 @@ Delay word                      D < 2^17 in 1/16 sample; n < 2^13          n is 
 Accumulator word                abs(t) < 2^24 x 255 / 2^12 < 2^20;         8 angles fit 24 bits with
                                 eight angles < 2^23                        no saturation
 Frame store                     64 x 512 x 18 bits = 32 x 1Kx18 EBR        one frame
-EBRs                            64 history, 4 transmit, 2 apodization,      24 of 208 free (12 %)
-                                64 accumulator, 32 frame store,
-                                2 demodulator, 12 trace, 4 FIFO = 184
+EBRs                            64 history, 4 transmit, 2 apodization,      24 of 208 free (12 %) in
+                                64 accumulator, 32 frame store,            the plan; 188 used in the
+                                2 demodulator, 12 trace, 4 FIFO = 184      build with the table copies
 Multipliers                     64 channel, 4 compounding, 16 demodulator  72 of 156 free
                                 = 84
-LUTs                            45,800 estimated of 83,640                 45 % free
+LUTs                            45,800 estimated of 83,640; 31,080 LUT4    45 % free in the plan,
+                                in the build                               63 % in the build
 Bridge                          22.8 MB/s of 42 MB/s at 173 frames/s       46 % of the bridge free
 Host link writes                one byte every usb cycle, 60 MB/s          19.2 MB/s above 22.8 MB/s
                                 offered, 42 MB/s at the bridge             at the bridge's 42 MB/s
@@ -1080,7 +1081,8 @@ The marker check after the last sample costs up to one marker interval per
 angle (64 samples, 2.05 us), or 16.4 us per eight-angle frame, and about half
 that on average. The full-size top-level run measured 5.808 ms a frame
 (172.1 frames/s) without it, so with it a frame takes at most 5.824 ms, or
-171.7 frames/s, above the 170 frames/s required.
+171.7 frames/s, above the 170 frames/s required. With it the full-size run
+measures 5.816 ms a frame, 171.9 frames/s.
 
 Subsystem structure
 -------------------
