@@ -1054,7 +1054,7 @@ Delay word                      D < 2^17 in 1/16 sample; n < 2^13          n is 
 Accumulator word                abs(t) < 2^24 x 255 / 2^12 < 2^20;         8 angles fit 24 bits with
                                 eight angles < 2^23                        no saturation
 Frame store                     64 x 512 x 18 bits = 32 x 1Kx18 EBR        one frame
-EBRs                            64 history, 4 transmit, 2 apodization,      24 of 208 free (12 %) in
+EBRs                            64 history, 4 transmit, 2 apodization,     24 of 208 free (12 %) in
                                 64 accumulator, 32 frame store,            the plan; 188 used in the
                                 2 demodulator, 12 trace, 4 FIFO = 184      build with the table copies
 Multipliers                     64 channel, 4 compounding, 16 demodulator  72 of 156 free
