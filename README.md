@@ -80,7 +80,7 @@ replaces them.
 | Bitstream | packs | met, seed 1 | runs/2026-12-21-full-pnr, fourth run | 0ae7031 |
 | Seed 4 routing (98a921a took 100 min) | every seed finishes | met: history RAM floorplan beside each bank; router1 526 to 1,018 s on the design before trace capture, 822 to 1,322 s at full size | runs/2026-12-21-floorplan | dd3e465, 0ae7031 |
 | USB FIFO timing budget | closes with the assumed figures | met at a 50 % duty cycle: least margin 0.30 ns (input setup), 1.27 ns (output setup); missed at the assumed 45 % worst duty cycle (-0.33 ns input setup) | doc/timing_budget.rst | 923693b |
-| Host link writes and response latency | a byte on every edge the bridge is ready, 42 MB/s; response within one full-rate packet at 42 MB/s | met: 42.1 MB/s readout, 3.13 ms a frame, worst read latency 48.8 us against 52.5 us | runs/2026-12-21-top-testbench | 265dc33 |
+| Host link writes and response latency | a byte on every edge the bridge is ready, 42 MB/s; response within one full-rate packet at 42 MB/s | met at full size: 42.1 MB/s readout (3.13 ms a frame) and 171.9 frames/s; worst read latency 48.8 us against 52.5 us during full-rate packets and during a trace dump | runs/2026-12-21-top-testbench | 36d408c |
 | SPI master unit testbench | every check passes, timing mutants caught | met: 211 passed, 0 failed; 5 of 5 mutants caught | tests/unit/spi | f6bc6b7 |
 | Trace unit testbench | every check passes, planted faults caught | met: 398 passed, 0 failed; 4 of 4 planted faults caught | tests/unit/trace | 18a2f7b |
 | Top-level testbench, CI set (short frames, stalls, errors, resets, drifting clocks, trace, SPI, realignment, late slip, link flow) | every IQ word equal to the model, every check passes | met: 41 passed, 0 failed | runs/2026-12-21-top-testbench | 2d0c219 |
