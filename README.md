@@ -86,7 +86,7 @@ replaces them.
 | Top-level testbench, CI set (short frames, stalls, errors, resets, drifting clocks, trace, SPI, realignment, late slip, link flow) | every IQ word equal to the model, every check passes | met: 41 passed, 0 failed | runs/2026-12-21-top-testbench | 2d0c219 |
 | Top-level testbench, full-size set | every IQ word equal to the model, at least 170 frames/s, with a trace armed | running at the time of writing; frame_rate passed: 171.9 frames/s, 5.816 ms a frame, 42.1 MB/s of readout | runs/2026-12-21-top-testbench | 36d408c |
 | Four-state Icarus run after reset | no unknown control output | met: smoke set 3 passed, 0 failed | runs/2026-12-21-top-testbench | 2d0c219 |
-| Smoke test on the synthesized netlist | passes | not rerun since 98a921a (smoke 3 of 3 and CI set 18 of 18 there) | runs/2026-12-21-netlist-smoke | 98a921a |
+| Smoke test on the synthesized netlist | passes | met: smoke set 3 passed, 0 failed in Verilator (the CI set was not run on the netlist at this size) | runs/2026-12-21-netlist-smoke | 0ae7031 |
 | Line coverage of the RTL by the CI set | 90 % | met: 97.5 % (2,434 of 2,496 lines) | runs/2026-12-21-coverage | 36d408c |
 | CI (`make ci` from a clean clone, empty HOME) | passes, about 20 minutes | met: 544,092 passed, 0 failed in 9.5 minutes (41 top-level tests) | .ci/run | 0c0161a |
 | Planted faults | every fault caught | met: 4 of 4 (one in the pin constraints) | tests/mutation/faults.tsv | 8d6e48b |
@@ -233,8 +233,9 @@ Each item says what is missing or weak and why.
 - **Crossing check bounds**: nextpnr's per-pin arrival is the latest over all
   launching clocks, so the figures are upper bounds, and held-bus recognition
   is structural.
-- **Netlist smoke test not rerun** at full size since 98a921a; the four-state
-  Icarus run covers the smoke set only, and CI checks only that Icarus
+- **Netlist and four-state runs cover the smoke set only**: the netlist smoke
+  test passes at full size but the CI set was not run on the netlist, the
+  four-state Icarus run covers the smoke set, and CI checks only that Icarus
   elaborates the testbench.
 - **Top-level testbench limits**: an access in the first cycle after a ref or
   capture reset cannot be placed from the pins (the unit testbenches do it);

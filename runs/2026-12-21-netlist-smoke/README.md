@@ -116,3 +116,10 @@ FAIL link_sync_id (3 errors)
   is not checked here. The pin check covers the constraints.
 - The bad-input runs show that a wrong netlist can fail. They do not measure how many single faults
   the smoke set would catch.
+
+## At the full-size design (RTL of commit 0ae7031)
+
+`make -C tests/netlist` with trace capture, SPI, the usb PLL and the arrival
+reference in the netlist: 3 passed, 0 failed (link_sync_id, program_case,
+single_frames), 22 minutes including synthesis and the Verilator build. The
+CI set was not run on the netlist this time.
