@@ -199,9 +199,11 @@ Findings
        0.5 us before the end of 64, each with no marker between gap and end:
        front end 0 left out before capture_done with a check error, front
        end 1 exact; capture_done within 1.7 us of the last sample (pass; the
-       gap checks fail on the previous RTL). Top-level frame_rate at full
-       size: 171.9 frames/s (passes). The top-level tests of the gap are
-       listed separately.
+       gap checks fail on the previous RTL). Top-level late_slip (short
+       capture, CI set) and late_slip_full (a 96 ns gap in the last marker
+       interval of a 2,048-sample capture): LOST in the header and the frame
+       equal to the masked model (pass). Top-level frame_rate at full size:
+       171.9 frames/s (passes).
    * - 16
      - The fix for findings 14 and 15 left three faults. The board reset pin
        drove the power-on level that cleared the arrival references and

@@ -84,7 +84,7 @@ replaces them.
 | SPI master unit testbench | every check passes, timing mutants caught | met: 211 passed, 0 failed; 5 of 5 mutants caught | tests/unit/spi | f6bc6b7 |
 | Trace unit testbench | every check passes, planted faults caught | met: 398 passed, 0 failed; 4 of 4 planted faults caught | tests/unit/trace | 18a2f7b |
 | Top-level testbench, CI set (short frames, stalls, errors, resets, drifting clocks, trace, SPI, realignment, late slip, link flow) | every IQ word equal to the model, every check passes | met: 41 passed, 0 failed | runs/2026-12-21-top-testbench | 2d0c219 |
-| Top-level testbench, full-size set | every IQ word equal to the model, at least 170 frames/s, with a trace armed | running at the time of writing; frame_rate passed: 171.9 frames/s, 5.816 ms a frame, 42.1 MB/s of readout | runs/2026-12-21-top-testbench | 36d408c |
+| Top-level testbench, full-size set | every IQ word equal to the model, at least 170 frames/s, with a trace armed | met: 10 passed, 0 failed; 171.9 frames/s with and without a trace armed, 5.816 ms a frame, 42.1 MB/s of readout, late_slip_full passes | runs/2026-12-21-top-testbench | 36d408c |
 | Four-state Icarus run after reset | no unknown control output | met: smoke set 3 passed, 0 failed | runs/2026-12-21-top-testbench | 2d0c219 |
 | Smoke test on the synthesized netlist | passes | met: smoke set 3 passed, 0 failed in Verilator (the CI set was not run on the netlist at this size) | runs/2026-12-21-netlist-smoke | 0ae7031 |
 | Line coverage of the RTL by the CI set | 90 % | met: 97.5 % (2,434 of 2,496 lines) | runs/2026-12-21-coverage | 36d408c |

@@ -124,3 +124,28 @@ fails setup. The bridge clock also reaches the FPGA pin 1.36 ns after the
 bridge's edge, because with the usb PLL fed back from its own global net the
 model PLL's edge fell in the bridge model's time step and the bridge saw
 usb_rd_n a cycle early.
+
+## Full-size set at the full-size design (commit 36d408c)
+
+`make -C tests/top full`: 64 lines x 512 depths, 8 angles, 2,048-sample
+captures, the bridge at 42 MB/s. 10 passed, 0 failed in 87 minutes of wall
+time (with place and route beside it):
+
+    PASS frame_rate
+      note: readout of 6 frames: 131840 bytes each in 3129869 ns on average, 42.1 MB/s
+      note: frame period 5816320 ns, 171.9 frames/s
+    PASS frame_rate_traced          (a CHANNEL_SUM trace armed that never fires)
+      note: readout of 4 frames: 131840 bytes each in 3131387 ns on average, 42.1 MB/s
+      note: frame period 5816325 ns, 171.9 frames/s
+    PASS register_latency_full
+      note: 60 reads, 60 sent during a line packet, worst latency 48816 ns (bound 52523 ns)
+    PASS back_pressure_20ms
+    PASS clock_loss_mid_pass
+    PASS late_slip_full             (a 96 ns gap in the last marker interval of a
+                                     2,048-sample capture: LOST in the header, the
+                                     frame equal to the masked model)
+
+Every IQ word equals the model in every test. The frame period grew from
+5.808 ms to 5.816 ms with the capture-done check (up to 2.05 us an angle),
+and the readout at 42.1 MB/s takes 3.13 ms of the 5.1 ms window, against
+4.40 ms at the earlier 30 MB/s.
