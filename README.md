@@ -152,6 +152,11 @@ Each item says what is missing or weak and why.
   pins, so a constant label error would not be seen there. Up to 8 words sent
   just before a clock loss can be missing from a trace; the specification
   gives no number.
+- **Trace FIFO at a reset**: the read-valid flag of each capture-domain trace
+  FIFO is cleared asynchronously by the joint reset, so an entry can appear
+  or be lost at a reset edge. Only the default build (TRACE_TAPS = 1) is
+  linted in CI; lint of the build without the trace unit shows only
+  unused-signal warnings.
 - **SPI to the front ends is tested against a pin-level model** of the front
   end's port (timing to 1 ns, reads, cut-short transactions, power-down). The
   model follows the specification as read here; no front-end data sheet or
@@ -159,6 +164,14 @@ Each item says what is missing or weak and why.
   reset cannot be placed from the pins (the unit testbench does it). The SPI
   pins leave fabric registers, so their pad delay is routed, within the
   budget's 6 ns allowance but not fixed between builds.
+- **SPI idle time after a core reset** is not enforced by the master; it
+  relies on every core reset lasting at least 32 osc cycles (about 1 us),
+  longer than the 160 ns the front end needs between transactions.
+- **core_reset depends on the bridge's pace**: with random refusals on both
+  bridge flags for the whole CI run, the targeted line packet can finish
+  before the reset lands and the scoreboard checks the wrong packet (21 of 22
+  passed in that run); with burst refusals, and in the CI set's default,
+  it passes. The RTL pads the packet open at the reset as specified.
 - **The depth-dependent receive aperture** that follows this build is not
   started.
 - **Delay generator size**: 12,602 LUT4 against the 11,000 estimate, from the
