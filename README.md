@@ -74,7 +74,7 @@ replaces them.
 | Host link model (Murphi) | no error, under 5 min | met: 12,424,550 states in 51 s; 3 planted bugs caught | specification, Host link model | 7ae6499 |
 | Unit timing out of context, a third above the clock | 66.7 MHz core, 125 MHz capture, 80 MHz usb | met: delay generator 93.1, channel datapath 138.2, frame backend 79.7, registers and sequencer 119.9, frontend_monitor 82.2, trace unit 119.8 (HeAP placer, see known issues), SPI master 238.8, host link 118.1 usb and 123.4 core, capture 155.8 to 165.9 (fabric stand-ins) | runs/2026-12-21-ooc-* | 00cf3c0 to 8d6e48b |
 | Whole design at full size, every clock with real I/O, seeds 1 to 4 | 50, 31.25, 60 and 93.75 MHz, no hold violation | met on all four seeds: core 72.6 to 76.9 MHz, usb 95.9 to 101.7 MHz, capture 106.6 to 133.1 MHz, worst slack 1.28 ns, 0 hold violations; router 16 to 22 min a seed | runs/2026-12-21-full-pnr, fourth run | 0ae7031 |
-| Trace taps against no taps, same seeds | taps do not move timing | core, ref, osc and usb within the seed spread; capture clocks lose 0.3 to 1.6 ns of least slack through placement (trace FIFO write side, and front end 3's logic near the centre on seed 2), all still met | runs/2026-12-21-full-pnr, fourth run | 0ae7031 |
+| Trace taps against no taps, same seeds | taps do not move timing | partly met: core, ref, osc and usb within the seed spread; capture clocks lose 0.3 to 1.6 ns of least slack through placement (trace FIFO write side, and front end 3's logic near the centre on seed 2), all still met | runs/2026-12-21-full-pnr, fourth run | 0ae7031 |
 | Utilization | within the device | 31,080 LUT4 (37 %), 29,049 FF, 188 of 208 DP16KD, 82 MULT18X18D, 2 PLLs | runs/2026-12-21-full-pnr, fourth run | 0ae7031 |
 | Clock crossings bounded in the routed delays | every crossing on a listed structure, within its bound | met on seeds 1 to 4 with and without the trace unit; least margin 3.47 ns (1,848 destination pins in 205 groups) | runs/2026-12-21-full-pnr, fourth run | 0ae7031 |
 | Bitstream | packs | met, seed 1 | runs/2026-12-21-full-pnr, fourth run | 0ae7031 |

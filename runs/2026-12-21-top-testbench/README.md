@@ -149,3 +149,12 @@ Every IQ word equals the model in every test. The frame period grew from
 5.808 ms to 5.816 ms with the capture-done check (up to 2.05 us an angle),
 and the readout at 42.1 MB/s takes 3.13 ms of the 5.1 ms window, against
 4.40 ms at the earlier 30 MB/s.
+
+## Four-state run (commit 2d0c219)
+
+`make -C tests/top smoke-icarus` after the trace and SPI tests were made to
+elaborate in Icarus 13 (functions with output arguments became tasks, and
+declarations moved ahead of their first use): 3 passed, 0 failed, with no
+unknown value on a usb or pulser control output after reset. A copy of
+fpga_top with pulser_enable driven to x fails it (1 passed, 2 failed). CI now
+checks that Icarus elaborates the testbench.
