@@ -56,58 +56,34 @@ module reset_controller (
     .data_out ({usb_lock_sync, lock_sync})
   );
 
-  // POWER-ON AND PIN
-  // The pin resets every domain and the clock dividers as power-on does. The nominal
-  // phases and arrival references take the configuration reset alone, below.
-  reg [4:0] power_on_count;
-  reg       power_on_level;
+  // POWER-ON, PIN AND PLL LOCKS
+  // Each level is held while its cause lasts and for 32 cycles after. The pin resets every
+  // domain and the clock dividers as power-on does; the nominal phases and arrival references
+  // take the configuration reset alone, below. The ref and core clocks come from the PLL and
+  // the usb clock from a PLL on the bridge's clock, so a stopped bridge clock holds the usb
+  // domain until that PLL has locked again.
+  wire [2:0]  hold_cause = {!usb_lock_sync, !lock_sync, !pin_released};
+  reg  [14:0] hold_count;                    // five bits per cause
+  reg  [2:0]  hold_level;
+  integer     cause;
 
   always @(posedge osc_clock or posedge osc_reset)
     if (osc_reset) begin
-      power_on_count <= 5'd0;
-      power_on_level <= 1'b1;
-    end else if (!pin_released) begin
-      power_on_count <= 5'd0;
-      power_on_level <= 1'b1;
-    end else if (power_on_count != STRETCH_LAST)
-      power_on_count <= power_on_count + 5'd1;
-    else
-      power_on_level <= 1'b0;
+      hold_count <= 15'd0;
+      hold_level <= 3'b111;
+    end else
+      for (cause = 0; cause < 3; cause = cause + 1)
+        if (hold_cause[cause]) begin
+          hold_count[cause*5 +: 5] <= 5'd0;
+          hold_level[cause]        <= 1'b1;
+        end else if (hold_count[cause*5 +: 5] != STRETCH_LAST)
+          hold_count[cause*5 +: 5] <= hold_count[cause*5 +: 5] + 5'd1;
+        else
+          hold_level[cause] <= 1'b0;
 
-  // PLL LOCK
-  // The ref and core clocks come from the PLL, so their domains wait 32 cycles after lock.
-  reg [4:0] lock_count;
-  reg       lock_level;
-
-  always @(posedge osc_clock or posedge osc_reset)
-    if (osc_reset) begin
-      lock_count <= 5'd0;
-      lock_level <= 1'b1;
-    end else if (!lock_sync) begin
-      lock_count <= 5'd0;
-      lock_level <= 1'b1;
-    end else if (lock_count != STRETCH_LAST)
-      lock_count <= lock_count + 5'd1;
-    else
-      lock_level <= 1'b0;
-
-  // USB PLL LOCK
-  // The usb clock comes from a PLL on the bridge's clock, so a stopped bridge clock holds the
-  // usb domain until the PLL has locked again for 32 cycles.
-  reg [4:0] usb_lock_count;
-  reg       usb_lock_level;
-
-  always @(posedge osc_clock or posedge osc_reset)
-    if (osc_reset) begin
-      usb_lock_count <= 5'd0;
-      usb_lock_level <= 1'b1;
-    end else if (!usb_lock_sync) begin
-      usb_lock_count <= 5'd0;
-      usb_lock_level <= 1'b1;
-    end else if (usb_lock_count != STRETCH_LAST)
-      usb_lock_count <= usb_lock_count + 5'd1;
-    else
-      usb_lock_level <= 1'b0;
+  wire power_on_level = hold_level[0];
+  wire lock_level     = hold_level[1];
+  wire usb_lock_level = hold_level[2];
 
   // DOMAIN RESET REQUESTS
   // A request starts its own 32-cycle count here, so a core reset asked for by a core
