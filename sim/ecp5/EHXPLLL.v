@@ -38,7 +38,8 @@ module EHXPLLL #(
   parameter DPHASE_SOURCE    = "DISABLED",
   parameter PLLRST_ENA       = "DISABLED",
   parameter INTFB_WAKE       = "DISABLED",
-  parameter LOCK_CYCLES      = 64          // model only: reference periods from start to LOCK
+  parameter LOCK_CYCLES      = 64,         // model only: reference periods from start to LOCK
+  parameter LOSS_CYCLES      = 64          // model only: reference periods from the last edge to LOCK low
 ) (
   input  wire CLKI,
   input  wire CLKFB,
@@ -104,8 +105,10 @@ module EHXPLLL #(
     end
 
   // ACQUISITION
-  // Eight reference periods within 0.1 % start the VCO, a period off by more than 0.5 % or a
-  // stopped reference stops it, and LOCK follows LOCK_CYCLES periods of a correct feedback.
+  // Eight reference periods within 0.1 % start the VCO, a period off by more than 0.5 % stops it,
+  // and LOCK follows LOCK_CYCLES periods of a correct feedback. A reference that stops leaves the
+  // VCO running at its last frequency (free_running) and LOCK high for LOSS_CYCLES periods. The
+  // first edge after the gap is off by far more than 0.5 %, so the VCO stops and acquires anew.
   real    last_edge = -1.0;
   real    period = 0.0;
   real    window_start = 0.0;
@@ -119,6 +122,7 @@ module EHXPLLL #(
   reg     running = 1'b0;
   reg     feedback_good = 1'b0;
   reg     first_window = 1'b1;
+  reg     free_running = 1'b0;
 
   always @(posedge CLKI or posedge RST)
     if (RST) begin
@@ -149,6 +153,7 @@ module EHXPLLL #(
             lock_count     = 0;
             feedback_edges = 0;
             first_window   = 1'b1;
+            free_running   = 1'b0;
             running        <= 1'b1;
           end
         end else begin
@@ -180,12 +185,12 @@ module EHXPLLL #(
   // A stopped reference gives no edge to compare, so it is watched separately.
   always begin
     wait (running);
-    #(3.0 * period);
-    if (running && $realtime - last_edge > 2.5 * period) begin
-      running       = 1'b0;
+    #(0.25 * period);
+    if (running && !free_running && $realtime - last_edge > 1.25 * period)
+      free_running = 1'b1;
+    if (running && free_running && $realtime - last_edge > LOSS_CYCLES * period) begin
       LOCK          = 1'b0;
       feedback_good = 1'b0;
-      stable_count  = 0;
     end
   end
 
@@ -220,11 +225,16 @@ module EHXPLLL #(
     half_index     = 0;
     while (running) begin
       if (half_index == WINDOW_HALF_TICKS) begin
-        wait (!running || window_index != current_window);
-        current_window = window_index;
-        tick_start     = window_start;
-        tick_half      = vco_half;
-        half_index     = 0;
+        wait (!running || window_index != current_window || free_running);
+        if (window_index != current_window) begin
+          current_window = window_index;
+          tick_start     = window_start;
+          tick_half      = vco_half;
+        end else if ($realtime > tick_start + WINDOW_HALF_TICKS * tick_half)
+          tick_start = $realtime;
+        else
+          tick_start = tick_start + WINDOW_HALF_TICKS * tick_half;
+        half_index = 0;
       end else begin
         tick_time = tick_start + half_index * tick_half;
         if (tick_time > $realtime)
@@ -242,6 +252,7 @@ module EHXPLLL #(
         end
       end
     end
+    free_running = 1'b0;
     CLKOP  = 1'b0;
     CLKOS  = 1'b0;
     CLKOS2 = 1'b0;

@@ -275,6 +275,7 @@
       usb_clock = 1'b0;
       #(500);
       check_bus("after the falling edge");
+      bridge_clock_stop(edge_time);
     end
   end
 

@@ -963,6 +963,11 @@
 
   // TEST LISTS
   task automatic add_test(input string name);
+    if (plan_size > $high(plan)) begin
+      $display("FAIL setup: no room in the plan for %s", name);
+      tests_failed++;
+      return;
+    end
     plan[plan_size] = name;
     plan_size = plan_size + 1;
   endtask
@@ -995,6 +1000,7 @@
     add_test("phase_sweep");
     add_test("usb_reset");
     add_test("core_reset");
+    plan_clock_stop_ci();
     plan_trace_ci();
     plan_spi_ci();
   endtask
@@ -1059,6 +1065,7 @@
     else if (spi_test_known(name)) run_spi_test(name);
     else if (realign_test(name)) run_realign_test(name);
     else if (late_slip_test(name)) run_late_slip_test(name);
+    else if (clock_stop_test_known(name)) run_clock_stop_test(name);
     else error("unknown test");
     // a link that a test left broken is recovered for the next test
     if (rx_mode != RX_NORMAL || link_suspect) begin

@@ -21,7 +21,7 @@ module tb_top;
   int    setup_errors = 0;
   int    tests_passed = 0;
   int    tests_failed = 0;
-  string plan [0:39];
+  string plan [0:63];
   int    plan_size = 0;
   int    plan_index = 0;
 
@@ -113,6 +113,7 @@ module tb_top;
   `include "tb_spi_tests.svh"
   `include "tb_realign.svh"
   `include "tb_late_slip.svh"
+  `include "tb_clock_stop.svh"
 
   // WATCHDOG
   longint timeout_ms = 50;

@@ -1,0 +1,175 @@
+  // BRIDGE CLOCK STOP
+  // The bridge stops usb_clock low at the end of a cycle whose outputs meet the armed condition,
+  // keeps every output as it was set for the edge that never comes, and restarts the clock on
+  // its own grid after stop_length.
+  localparam int STOP_NONE = 0;
+  localparam int STOP_HOST_BYTE = 1;                 // host byte stop_byte shown, usb_rxf_n low
+  localparam int STOP_LINE_WRITE = 2;                // usb_txe_n low for an offer inside a line payload
+  localparam longint STOP_STROBE_DEADLINE = 50 * NS; // from the last edge, strobes high after it
+
+  int     stop_condition = STOP_NONE;
+  longint stop_byte = 0;                             // counted from 1, as bytes_to_fpga
+  longint stop_length = 4 * US;
+  bit     clock_stopped = 0;
+  int     clock_stops = 0;
+  longint stop_edge_time = 0;                        // last rising edge before the stop
+  longint restart_time = 0;
+  int     stop_strobe_errors = 0;
+
+  function automatic bit stop_due;
+    case (stop_condition)
+      STOP_HOST_BYTE: return usb_rxf_n === 1'b0 && to_fpga.size() != 0 && bytes_to_fpga + 1 == stop_byte;
+      STOP_LINE_WRITE: return usb_txe_n === 1'b0 && usb_wr_n === 1'b0 && rx_mode == RX_NORMAL && packet_type == 2
+                              && packet_position > 12 && packet_position < 12 + packet_length;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Called by the bridge with usb_clock low, after the outputs for the next edge are set.
+  task automatic bridge_clock_stop(input longint edge_time);
+    longint resume;
+    if (!stop_due()) return;
+    stop_condition = STOP_NONE;
+    clock_stopped = 1;
+    clock_stops++;
+    stop_edge_time = edge_time;
+    stop_strobe_errors = 0;
+    resume = $time + stop_length;
+    note($sformatf("bridge clock stopped after the edge at %0d ns, usb_rxf_n %b, usb_txe_n %b, data %02h", edge_time / NS,
+                   usb_rxf_n, usb_txe_n, chip_data));
+
+    // strobes inactive while the clock is away
+    wait_until(edge_time + STOP_STROBE_DEADLINE);
+    while ($time < resume) begin
+      if (usb_rd_n !== 1'b1 || usb_wr_n !== 1'b1) begin
+        stop_strobe_errors++;
+        if (stop_strobe_errors == 1)
+          error($sformatf("usb_rd_n %b, usb_wr_n %b %0d ns after the last bridge edge, with the clock stopped",
+                          usb_rd_n, usb_wr_n, ($time - edge_time) / NS));
+      end
+      #(1 * NS);
+    end
+
+    // back on the bridge's grid, at least half a period after the stop
+    usb_cycles = (($time + USB_HALF - USB_START) * 3 + 49999) / 50000 - 1;
+    restart_time = USB_START + (usb_cycles + 1) * 50000 / 3;
+    clock_stopped = 0;
+    if (stop_strobe_errors != 0)
+      note($sformatf("strobes active for %0d ns of the stop", stop_strobe_errors));
+  endtask
+
+  task automatic arm_clock_stop(input int condition, input longint byte_number, output bit ok);
+    longint deadline;
+    int     stops_before;
+    stops_before = clock_stops;
+    stop_byte = byte_number;
+    stop_condition = condition;
+    deadline = $time + 20 * US;
+    while (clock_stops == stops_before && $time < deadline) #(10 * NS);
+    ok = clock_stops != stops_before;
+    if (!ok) begin
+      stop_condition = STOP_NONE;
+      error("the bridge clock stop condition was never met");
+      return;
+    end
+    while (clock_stopped) #(10 * NS);
+  endtask
+
+  // The bridge clock is back: the FPGA must be in hunt state, so it sends nothing until the
+  // sync sequence and then answers it with LINK_READY.
+  task automatic resync_after_stop(output bit ok);
+    longint from_restart;
+    rx_mode = RX_DISCARD;
+    from_restart = bytes_from_fpga;
+    wait_until(restart_time + 50 * US);
+    if (bytes_from_fpga != from_restart)
+      error($sformatf("%0d bytes from the FPGA after the bridge clock returned, before the sync sequence",
+                      bytes_from_fpga - from_restart));
+    link_sync(ok);
+    link_suspect = 0;
+  endtask
+
+  // A write of HISTORY_SELECT stops with its first data byte on the pins. Repeated, that byte
+  // makes a whole command (0x3C3C) and then bad opcodes.
+  task automatic test_usb_clock_stop_command;
+    localparam logic [31:0] BEFORE = 32'h0000_1234;
+    localparam logic [31:0] WRITTEN = 32'h0000_5A3C;
+    logic [31:0] data;
+    int          id;
+    bit          ok;
+
+    reg_write(REG_HISTORY_SELECT, BEFORE);
+    reg_read(REG_STICKY, data);
+    reg_write(REG_STICKY, data & STICKY_BAD_OPCODE);
+    reg_expect(REG_STICKY, STICKY_BAD_OPCODE, 32'h0, "STICKY.BAD_OPCODE before the stop");
+    if (test_errors != 0) return;
+
+    while (to_fpga.size() != 0) #(100 * NS);
+    send_command(OPCODE_WRITE, REG_HISTORY_SELECT, WRITTEN, ALLOW_OK_OR_RESET, id);
+    arm_clock_stop(STOP_HOST_BYTE, bytes_to_fpga + 4, ok);
+    if (!ok) return;
+    resync_after_stop(ok);
+    if (!ok) return;
+
+    reg_read(REG_HISTORY_SELECT, data);
+    if (data[15:0] == {2{WRITTEN[7:0]}})
+      error($sformatf("HISTORY_SELECT %08h, built from the frozen byte %02h", data, WRITTEN[7:0]));
+    else if (data[15:0] != BEFORE[15:0])
+      error($sformatf("HISTORY_SELECT %08h, expected %08h (the bridge never gave the write's data)", data, BEFORE));
+    reg_expect(REG_STICKY, STICKY_BAD_OPCODE, 32'h0, "STICKY.BAD_OPCODE after the stop");
+    reg_expect(REG_ID, 32'hFFFFFFFF, 32'h52430001, "ID after the stop");
+    reg_write(REG_HISTORY_SELECT, 32'h0);
+  endtask
+
+  // The clock stops in a line packet's payload while the bridge is ready. The open packet is
+  // lost with the link, and the first line after LINK_READY must say so with RESTART.
+  task automatic test_usb_clock_stop_packet;
+    int base;
+    int cut_serial;
+    int cut_position;
+    bit ok;
+
+    host_rate(0);
+    base = frames_done;
+    start_normal_frame();
+    wait_line_packet(40, 2000 * US, ok);
+    if (!ok) return;
+    arm_clock_stop(STOP_LINE_WRITE, 0, ok);
+    if (!ok) return;
+    cut_serial = packet_serial;
+    cut_position = packet_position;
+    note($sformatf("line %0d of frame %0d cut after %0d of %0d bytes", packet_header[8][5:0], frame_number,
+                   cut_position, 12 + packet_length));
+    resync_after_stop(ok);
+    if (!ok) return;
+
+    // the rest of the frame, if any, starts with RESTART
+    resume_after_break = 1;
+    #(100 * US);
+    if (frames_done == base) begin
+      abandon_frame();
+      note("the rest of the frame was lost with the link");
+    end
+    wait_idle(300 * US);
+    restart_pending = resume_after_break;
+    resume_after_break = 0;
+    start_normal_frame();
+    wait_frames(frames_done + 1, frame_budget());
+    wait_idle(200 * US);
+    reg_expect(REG_STICKY, STICKY_BAD_OPCODE, 32'h0, "STICKY.BAD_OPCODE after the stop");
+  endtask
+
+  // TEST LIST
+  task automatic plan_clock_stop_ci;
+    add_test("usb_clock_stop_command");
+    add_test("usb_clock_stop_packet");
+  endtask
+
+  function automatic bit clock_stop_test_known(input string name);
+    return name == "usb_clock_stop_command" || name == "usb_clock_stop_packet";
+  endfunction
+
+  task automatic run_clock_stop_test(input string name);
+    if (name == "usb_clock_stop_command") test_usb_clock_stop_command();
+    else test_usb_clock_stop_packet();
+  endtask

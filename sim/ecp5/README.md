@@ -32,8 +32,17 @@ first bring-up is the only full check.
 - DCCA retimes CE on the falling edge of CLKI and holds CLKO low while disabled.
 - EHXPLLL supports CLKOP feedback only and has no insertion delay, so CLKOP follows CLKI with no
   offset whatever path CLKFB takes; CLKFB is only counted to decide LOCK. The other outputs are
-  offset by their CPHASE and FPHASE, with FPHASE rounded to half VCO cycles. A reference that stops or drifts by more than 0.5 % drops LOCK and stops the
-  outputs, which is how a stopped bridge clock reaches the usb reset.
+  offset by their CPHASE and FPHASE, with FPHASE rounded to half VCO cycles. A reference period
+  that differs by more than 0.5 % from the last drops LOCK and stops the outputs until the VCO has
+  acquired again.
+- EHXPLLL with a reference that stops: the VCO runs on at its last frequency and LOCK stays high
+  for LOSS_CYCLES reference periods (64) after the last reference edge, so the outputs keep
+  clocking logic whose inputs no longer move. A charge-pump PLL behaves in this way, because its
+  phase detector needs reference edges to act on and its VCO does not stop without them. The
+  delay to LOCK low is an assumed figure, not one from the device data. The model holds the last
+  frequency where a real VCO drifts, and stretches one output phase by a quarter reference period
+  where it notices the stop. The first reference edge after the gap fails the period check, so
+  the outputs stop and the PLL acquires anew.
 
 ## Use
 
