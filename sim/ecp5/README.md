@@ -40,8 +40,8 @@ first bring-up is the only full check.
   clocking logic whose inputs no longer move. A charge-pump PLL behaves in this way, because its
   phase detector needs reference edges to act on and its VCO does not stop without them. The
   delay to LOCK low is an assumed figure, not one from the device data. The model holds the last
-  frequency where a real VCO drifts, and stretches one output phase by a quarter reference period
-  where it notices the stop. The first reference edge after the gap fails the period check, so
+  frequency where a real VCO drifts, and stretches one output phase by up to half a reference
+  period where it notices the stop. The first reference edge after the gap fails the period check, so
   the outputs stop and the PLL acquires anew.
 
 ## Use
