@@ -215,6 +215,34 @@ module fpga_top (
   assign usb_oe_n   = usb_oe_n_q;
   assign usb_siwu_n = usb_siwu_n_q;
 
+  // USB CLOCK CHECK
+  // The bridge clock pad is sampled as data on both edges of usb_io_clock. The PLL locks the two
+  // clocks, so the pad's edges would fall on the sampling edges if the pad came straight in. The
+  // route from the pad must delay it by about a quarter cycle (timing budget, USB clock check),
+  // and the simulation gives it that delay. A running bridge clock is then low at the rising edge
+  // and high at the falling edge, and a stopped one gives two equal levels. usb_clock_seen in a
+  // cycle says that the bridge edge which began the cycle before happened.
+  wire usb_clock_probe;
+
+`ifdef SYNTHESIS
+  assign usb_clock_probe = usb_clock;
+`else
+  assign #(4.2) usb_clock_probe = usb_clock;
+`endif
+
+  (* keep *) reg usb_clock_level_rise = 1'b0;
+  (* keep *) reg usb_clock_level_fall = 1'b0;
+  reg            usb_clock_seen = 1'b0;
+
+  always @(posedge usb_io_clock)
+    usb_clock_level_rise <= usb_clock_probe;
+
+  always @(negedge usb_io_clock)
+    usb_clock_level_fall <= usb_clock_probe;
+
+  always @(posedge usb_io_clock)
+    usb_clock_seen <= !usb_clock_level_rise && usb_clock_level_fall;
+
   // PULSER I/O REGISTERS
   // The subsystem gives the trigger's next state, so the I/O register rises at instant T itself
   // and the delay to the pin does not depend on placement.
@@ -249,6 +277,7 @@ module fpga_top (
     .board_reset_n   (reset_n),
     .pll_lock        (pll_lock),
     .usb_pll_lock    (usb_pll_lock),
+    .usb_clock_seen  (usb_clock_seen),
     .fe_data         (fe_data_p),
     .fe_frame        (fe_frame_p),
     .fe_bit_clock    (fe_bit_clock_p),

@@ -10,6 +10,7 @@ module beamformer #(
   input  wire        board_reset_n,
   input  wire        pll_lock,
   input  wire        usb_pll_lock,
+  input  wire        usb_clock_seen,          // bridge edge of the last usb cycle seen, high without a usb PLL
 
   // FRONT ENDS
   input  wire [31:0] fe_data,
@@ -47,6 +48,7 @@ module beamformer #(
   wire [3:0] capture_clock;
   wire       core_configuration_reset;
   wire       osc_power_on_reset;
+  wire       usb_clock_stopped;
   wire       reset_request_ref;
   wire       reset_request_core;
   wire       reset_request_usb;
@@ -59,6 +61,7 @@ module beamformer #(
     .reset_n                  (board_reset_n),
     .pll_lock                 (pll_lock),
     .usb_pll_lock             (usb_pll_lock),
+    .usb_clock_stopped        (usb_clock_stopped),
     .ref_clock                (ref_clock),
     .core_clock               (core_clock),
     .usb_clock                (usb_clock),
@@ -774,6 +777,8 @@ module beamformer #(
     .usb_wr_n         (usb_wr_n),
     .usb_oe_n         (usb_oe_n),
     .usb_siwu_n       (usb_siwu_n),
+    .bridge_edge_seen     (usb_clock_seen),
+    .bridge_clock_stopped (usb_clock_stopped),
     .core_clock       (core_clock),
     .core_reset       (core_reset),
     .reg_request      (reg_request),

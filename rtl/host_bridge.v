@@ -23,7 +23,11 @@ module host_bridge (
   input  wire       send_valid,
   input  wire [7:0] send_byte,
   output wire       send_ready,
-  input  wire       send_waiting      // more bytes will follow soon
+  input  wire       send_waiting,     // more bytes will follow soon
+
+  // BRIDGE CLOCK CHECK
+  input  wire       edge_seen,        // the bridge edge that began the last cycle happened
+  output reg        clock_stopped     // a check failed, held until the usb reset
 );
 
   localparam [1:0] MODE_IDLE  = 2'd0;   // neither side drives the bus
@@ -32,10 +36,23 @@ module host_bridge (
   localparam [1:0] MODE_WRITE = 2'd3;   // FPGA drives, write offers
 
   localparam [3:0] RECEIVE_DEPTH = 4'd8;
+  localparam [2:0] SEND_DEPTH    = 3'd5;
   localparam [3:0] READ_BURST    = 4'd8;
   localparam [4:0] WRITE_BURST   = 5'd16;
 
   reg  [1:0] mode;
+
+  // CLOCK CHECK
+  // The bridge's edges are only known to have happened one cycle after the falling-edge sample
+  // of the pad, so every transfer waits for its edge's check before it counts. A failed check
+  // stops the strobes at once and stays until the usb reset, which it requests.
+  wire       halted = clock_stopped || !edge_seen;
+
+  always @(posedge clock or posedge reset)
+    if (reset)
+      clock_stopped <= 1'b0;
+    else if (!edge_seen)
+      clock_stopped <= 1'b1;
 
   // ROUND TRIP
   // A strobe made in cycle t is at the pins for the edge that ends cycle t + 1, and the rxf_n
@@ -49,10 +66,15 @@ module host_bridge (
   reg        offered;                  // usb_wr_n low at the pins for the edge ending this cycle
   reg        offered_last;             // same for the edge that ended the last cycle
   reg        txe_last_n;               // usb_txe_n of that edge
+  reg        sampled_last;             // byte_sampled in the last cycle
+  reg  [7:0] sampled_byte;
+  reg        presumed_last;            // byte_presumed in the last cycle
 
-  wire       byte_received = read_strobe_2 && !usb_rxf_n;
+  wire       byte_sampled  = read_strobe_2 && !usb_rxf_n;
+  wire       byte_received = sampled_last && edge_seen && !clock_stopped;
   wire       byte_accepted = offered && !usb_txe_n;
-  wire       byte_taken    = offered_last && !txe_last_n;
+  wire       byte_presumed = offered_last && !txe_last_n;
+  wire       byte_taken    = presumed_last && edge_seen && !clock_stopped;
 
   // RECEIVE BUFFER
   reg  [63:0] receive_slots;           // eight bytes, kept as registers
@@ -62,15 +84,20 @@ module host_bridge (
 
   wire       receive_pop   = receive_take && receive_valid;
   wire [3:0] receive_after = receive_count + {3'd0, byte_received} - {3'd0, receive_pop};
-  wire [3:0] in_flight     = {3'd0, read_strobe_1} + {3'd0, read_strobe};
+  wire [3:0] in_flight     = {3'd0, read_strobe_1} + {3'd0, read_strobe} + {3'd0, byte_sampled}
+                           + {3'd0, sampled_last};
   wire       read_room     = receive_after + in_flight < RECEIVE_DEPTH;
 
   assign receive_valid = receive_count != 4'd0;
   assign receive_byte  = receive_slots[8 * receive_head +: 8];
 
   always @(posedge clock)
+    if (byte_sampled)
+      sampled_byte <= usb_data_in;
+
+  always @(posedge clock)
     if (byte_received)
-      receive_slots[8 * receive_tail +: 8] <= usb_data_in;
+      receive_slots[8 * receive_tail +: 8] <= sampled_byte;
 
   always @(posedge clock or posedge reset)
     if (reset) begin
@@ -86,28 +113,40 @@ module host_bridge (
     end
 
   // SEND BUFFER
-  // The slots hold the bytes not yet known to be taken, oldest first, and learn of a taken byte
-  // one cycle after its edge. The byte at the pins for the edge ending this cycle is byte_now.
-  // The next pin values are prepared from registers both for that byte taken and for it refused,
-  // and usb_txe_n picks one within the half cycle left. So every edge can carry an offer, and no
-  // byte is lost, repeated or reordered whatever usb_txe_n does.
+  // The slots hold the bytes not yet known to be taken, oldest first. A byte counts as taken
+  // two cycles after its edge, when that edge's check has passed (byte_taken), and the byte of
+  // the edge after it is presumed taken meanwhile (byte_presumed). The byte at the pins for the
+  // edge ending this cycle is byte_now. The next pin values are prepared from registers both for
+  // that byte taken and for it refused, and usb_txe_n picks one within the half cycle left. So
+  // every edge can carry an offer, and no byte is lost, repeated or reordered whatever usb_txe_n
+  // does.
   reg  [7:0] send_slot_0;
   reg  [7:0] send_slot_1;
   reg  [7:0] send_slot_2;
   reg  [7:0] send_slot_3;
+  reg  [7:0] send_slot_4;
   reg  [2:0] send_count;
 
   wire [2:0] send_left   = send_count - {2'd0, byte_taken};
+  wire [1:0] send_ahead  = {1'b0, byte_taken} + {1'b0, byte_presumed};
+  wire [2:0] offer_left  = send_count - {1'b0, send_ahead};
   wire       send_push   = send_valid && send_ready;
-  wire [7:0] byte_now    = byte_taken ? send_slot_1 : send_slot_0;
-  wire [7:0] byte_next   = byte_taken ? send_slot_2 : send_slot_1;
-  wire       offer_kept  = mode == MODE_WRITE && send_left != 3'd0;
-  wire       offer_moved = mode == MODE_WRITE && send_left > 3'd1;
+  wire       offer_kept  = mode == MODE_WRITE && offer_left != 3'd0;
+  wire       offer_moved = mode == MODE_WRITE && offer_left > 3'd1;
   wire       offer       = byte_accepted ? offer_moved : offer_kept;
+  reg  [7:0] byte_now;
+  reg  [7:0] byte_next;
 
-  assign send_ready   = send_count != 3'd4;
+  always @(*)
+    case (send_ahead)
+      2'd0:    begin byte_now = send_slot_0; byte_next = send_slot_1; end
+      2'd1:    begin byte_now = send_slot_1; byte_next = send_slot_2; end
+      default: begin byte_now = send_slot_2; byte_next = send_slot_3; end
+    endcase
+
+  assign send_ready   = send_count != SEND_DEPTH;
   assign usb_data_out = byte_accepted ? byte_next : byte_now;
-  assign usb_wr_n     = !offer;
+  assign usb_wr_n     = !(offer && !halted);
 
   // The slots are reset so the data bus never carries undefined bits while it is driven.
   always @(posedge clock or posedge reset)
@@ -116,19 +155,22 @@ module host_bridge (
       send_slot_1 <= 8'd0;
       send_slot_2 <= 8'd0;
       send_slot_3 <= 8'd0;
+      send_slot_4 <= 8'd0;
       send_count  <= 3'd0;
     end else begin
       if (byte_taken) begin
         send_slot_0 <= send_slot_1;
         send_slot_1 <= send_slot_2;
         send_slot_2 <= send_slot_3;
+        send_slot_3 <= send_slot_4;
       end
       if (send_push)
         case (send_left)
           3'd0:    send_slot_0 <= send_byte;
           3'd1:    send_slot_1 <= send_byte;
           3'd2:    send_slot_2 <= send_byte;
-          default: send_slot_3 <= send_byte;
+          3'd3:    send_slot_3 <= send_byte;
+          default: send_slot_4 <= send_byte;
         endcase
       send_count <= send_left + {2'd0, send_push};
     end
@@ -155,15 +197,19 @@ module host_bridge (
       offered       <= 1'b0;
       offered_last  <= 1'b0;
       txe_last_n    <= 1'b1;
+      sampled_last  <= 1'b0;
+      presumed_last <= 1'b0;
       read_streak   <= 4'd0;
       write_streak  <= 5'd0;
     end else begin
       read_strobe   <= 1'b0;
-      read_strobe_1 <= read_strobe;
+      read_strobe_1 <= read_strobe && !halted;
       read_strobe_2 <= read_strobe_1;
-      offered       <= offer;
+      offered       <= offer && !halted;
       offered_last  <= offered;
       txe_last_n    <= usb_txe_n;
+      sampled_last  <= byte_sampled;
+      presumed_last <= byte_presumed;
 
       case (mode)
         MODE_IDLE:
@@ -196,7 +242,7 @@ module host_bridge (
       endcase
     end
 
-  assign usb_rd_n    = !read_strobe;
+  assign usb_rd_n    = !(read_strobe && !halted);
   assign usb_oe_n    = mode != MODE_READ;
   assign usb_data_oe = mode == MODE_WRITE;
   assign usb_siwu_n  = 1'b1;

@@ -12,6 +12,8 @@ module host_link (
   output wire        usb_wr_n,
   output wire        usb_oe_n,
   output wire        usb_siwu_n,
+  input  wire        bridge_edge_seen,         // the bridge edge that began the last cycle happened
+  output wire        bridge_clock_stopped,     // to the reset controller
 
   // CORE DOMAIN
   input  wire        core_clock,
@@ -126,7 +128,9 @@ module host_link (
     .send_valid    (send_valid),
     .send_byte     (send_byte),
     .send_ready    (send_ready),
-    .send_waiting  (send_waiting)
+    .send_waiting  (send_waiting),
+    .edge_seen     (bridge_edge_seen),
+    .clock_stopped (bridge_clock_stopped)
   );
 
   // STREAM FIFO

@@ -5,6 +5,7 @@ module reset_controller (
   input  wire       reset_n,                    // board pin, asynchronous
   input  wire       pll_lock,                   // asynchronous
   input  wire       usb_pll_lock,               // asynchronous, low while the bridge clock is away
+  input  wire       usb_clock_stopped,          // usb domain, from a failed bridge clock check until the usb reset
 
   // DOMAIN CLOCKS
   input  wire       ref_clock,
@@ -35,6 +36,7 @@ module reset_controller (
   wire pin_released;
   wire lock_sync;
   wire usb_lock_sync;
+  wire usb_stop_sync;
 
   lib_reset_synchronizer osc_reset_synchronizer (
     .clock     (osc_clock),
@@ -49,11 +51,11 @@ module reset_controller (
     .data_out (pin_released)
   );
 
-  lib_synchronizer #(.WIDTH(2)) lock_synchronizer (
+  lib_synchronizer #(.WIDTH(3)) lock_synchronizer (
     .clock    (osc_clock),
     .reset    (osc_reset),
-    .data_in  ({usb_pll_lock, pll_lock}),
-    .data_out ({usb_lock_sync, lock_sync})
+    .data_in  ({usb_clock_stopped, usb_pll_lock, pll_lock}),
+    .data_out ({usb_stop_sync, usb_lock_sync, lock_sync})
   );
 
   // POWER-ON AND PIN
@@ -108,6 +110,25 @@ module reset_controller (
       usb_lock_count <= usb_lock_count + 5'd1;
     else
       usb_lock_level <= 1'b0;
+
+  // USB CLOCK STOP
+  // The host link holds usb_clock_stopped until the usb reset clears it, so the reset is kept
+  // for 32 cycles after the level falls. The usb PLL may report lock for a while after the bridge
+  // clock has stopped, and this path does not wait for it.
+  reg [4:0] usb_stop_count;
+  reg       usb_stop_level;
+
+  always @(posedge osc_clock or posedge osc_reset)
+    if (osc_reset) begin
+      usb_stop_count <= STRETCH_LAST;
+      usb_stop_level <= 1'b0;
+    end else if (usb_stop_sync) begin
+      usb_stop_count <= 5'd0;
+      usb_stop_level <= 1'b1;
+    end else if (usb_stop_count != STRETCH_LAST)
+      usb_stop_count <= usb_stop_count + 5'd1;
+    else
+      usb_stop_level <= 1'b0;
 
   // DOMAIN RESET REQUESTS
   // A request starts its own 32-cycle count here, so a core reset asked for by a core
@@ -175,7 +196,7 @@ module reset_controller (
       power_on_source <= power_on_level;
       ref_source      <= power_on_level | lock_level | request_level[0];
       core_source     <= power_on_level | lock_level | request_level[1];
-      usb_source      <= power_on_level | usb_lock_level | request_level[2];
+      usb_source      <= power_on_level | usb_lock_level | request_level[2] | usb_stop_sync | usb_stop_level;
       capture_source  <= {4{power_on_level}} | request_level[6:3] | hold_sync;
     end
 

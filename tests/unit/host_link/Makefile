@@ -27,14 +27,16 @@ clean:
 
 # Each mutant breaks one rule in a copy of the RTL, and the bench must report failures for it.
 # nopad, nodiscard and syncup are the three counterexamples of the Murphi host link model.
-MUTANTS := nopad nodiscard syncup txe-late no-advance no-rxf response-late stray-write half-reset late-response
+MUTANTS := nopad nodiscard syncup txe-late no-advance no-rxf response-late stray-write half-reset late-response read-unchecked write-unchecked
 
 mutant_nopad         := 's/(if \(sender == PACKET_LINE && !core_ready\)\n\s*)padding <= 1.b1;/$${1}sender <= PACKET_NONE;/'
 mutant_nodiscard     := 's/cancelled <= 1.b1;/stage <= STAGE_IDLE;/'
 mutant_syncup        := 's/else if \(hunting && byte_taken\)/else if (byte_taken)/; s/sync_found = hunting && /sync_found = /'
 mutant_txe-late      := 's/wire       byte_accepted = offered && !usb_txe_n;/wire       byte_accepted = offered \&\& !txe_last_n;/'
 mutant_no-advance    := 's/assign usb_data_out = byte_accepted \? byte_next : byte_now;/assign usb_data_out = byte_now;/'
-mutant_no-rxf        := 's/byte_received = read_strobe_2 && !usb_rxf_n;/byte_received = read_strobe_2;/'
+mutant_no-rxf        := 's/byte_sampled  = read_strobe_2 && !usb_rxf_n;/byte_sampled  = read_strobe_2;/'
+mutant_read-unchecked  := 's/byte_received = sampled_last && edge_seen && !clock_stopped;/byte_received = sampled_last;/'
+mutant_write-unchecked := 's/byte_taken    = presumed_last && edge_seen && !clock_stopped;/byte_taken    = presumed_last;/'
 mutant_response-late := 's/slot_start = sender == PACKET_NONE && slot != PACKET_NONE;/slot_start = sender == PACKET_NONE \&\& slot != PACKET_NONE \&\& !line_held;/'
 mutant_stray-write   := 's/\(stream_write && stream_ready\)/(stream_write)/'
 mutant_half-reset    := 's/read_joint_reset \(usb_joint_reset\)/read_joint_reset (usb_reset)/'
@@ -55,6 +57,8 @@ mutants: $(BUILD)/tb_host_link.vvp
 	    stray-write)   file=host_link.v   ; edit=$(mutant_stray-write) ;; \
 	    half-reset)    file=host_link.v   ; edit=$(mutant_half-reset) ;; \
 	    late-response) file=host_link.v   ; edit=$(mutant_late-response) ;; \
+	    read-unchecked)  file=host_bridge.v ; edit=$(mutant_read-unchecked) ;; \
+	    write-unchecked) file=host_bridge.v ; edit=$(mutant_write-unchecked) ;; \
 	  esac ; \
 	  perl -0pi -e "$$edit" $$directory/$$file ; \
 	  if cmp -s $(ROOT)/rtl/$$file $$directory/$$file ; then echo "mutant $$mutant changed nothing" ; exit 1 ; fi ; \

@@ -62,6 +62,28 @@ module tb_host_link;
   reg  [7:0]  data_in_q;
   reg         rxf_n_q = 1'b1;
   reg         txe_n_q = 1'b1;
+  wire        link_clock_stopped;
+
+  // BRIDGE CLOCK PAD
+  // usb_clock stands for the usb PLL's clock, which keeps running when the bridge stops its own.
+  // The pad reaches the sampling flops a quarter cycle late, as the FPGA's route must place it.
+  reg  bridge_running = 1'b1;
+  reg  pad_clock      = 1'b0;
+  reg  pad_rise       = 1'b0;
+  reg  pad_fall       = 1'b0;
+  reg  edge_seen      = 1'b0;
+
+  always @(usb_clock)
+    if (bridge_running)
+      pad_clock <= #4.2 usb_clock;
+
+  always @(posedge usb_clock) begin
+    pad_rise  <= pad_clock;
+    edge_seen <= !pad_rise && pad_fall;
+  end
+
+  always @(negedge usb_clock)
+    pad_fall <= pad_clock;
 
   host_link link (
     .usb_clock        (usb_clock),
@@ -75,6 +97,8 @@ module tb_host_link;
     .usb_wr_n         (link_wr_n),
     .usb_oe_n         (link_oe_n),
     .usb_siwu_n       (link_siwu_n),
+    .bridge_edge_seen     (edge_seen),
+    .bridge_clock_stopped (link_clock_stopped),
     .core_clock       (core_clock),
     .core_reset       (core_reset),
     .reg_request      (reg_request),
@@ -157,7 +181,7 @@ module tb_host_link;
   reg        next_txe_n;
   reg        next_rxf_n;
 
-  always @(posedge usb_clock) begin : bridge_chip
+  always @(posedge usb_clock) if (bridge_running) begin : bridge_chip
     // host to FPGA
     if (!pin_rd_n && !chip_rxf_n) begin
       if (pin_oe_n || !oe_was_low)
@@ -660,6 +684,19 @@ module tb_host_link;
         endcase
     end
 
+  // LINK COUNTS
+  // Bytes that the link commits each way, from its own transfer signals, to set against the
+  // bridge's counts.
+  integer link_received = 0;
+  integer link_taken    = 0;
+
+  always @(posedge usb_clock) begin
+    if (link.bridge.byte_received === 1'b1)
+      link_received = link_received + 1;
+    if (link.bridge.byte_taken === 1'b1)
+      link_taken = link_taken + 1;
+  end
+
   // ================================================================================
   // TEST TASKS
   // ================================================================================
@@ -735,6 +772,51 @@ module tb_host_link;
       #(nanoseconds);
       @(posedge usb_clock);
       usb_reset <= 1'b0;
+      @(posedge usb_clock);
+    end
+  endtask
+
+  // The bridge has stopped after its edge in cycle stop_cycle. The pins must be inactive from
+  // cycle stop_cycle + 3 and the link must ask for the usb reset in that cycle. The testbench then
+  // resets the usb side as the reset controller does, restarts the bridge clock and resyncs.
+  integer stop_cycle;
+  integer stop_flag_cycle;
+  integer stop_late_strobes;
+  integer stop_phantom_strobes;
+
+  task watch_stop;
+    begin
+      stop_flag_cycle = -1;
+      stop_late_strobes = 0;
+      stop_phantom_strobes = 0;
+      repeat (60) begin
+        @(negedge usb_clock);
+        if (usb_cycle >= stop_cycle + 3 && (pin_rd_n !== 1'b1 || pin_wr_n !== 1'b1))
+          stop_late_strobes = stop_late_strobes + 1;
+        if (usb_cycle < stop_cycle + 3 && (!pin_rd_n || !pin_wr_n))
+          stop_phantom_strobes = stop_phantom_strobes + 1;
+        if (link_clock_stopped === 1'b1 && stop_flag_cycle < 0)
+          stop_flag_cycle = usb_cycle;
+      end
+      $display("  strobes low for %0d edges after the last one, stop flagged %0d cycles after it",
+               stop_phantom_strobes, stop_flag_cycle - stop_cycle);
+      check(stop_late_strobes == 0, "usb_rd_n and usb_wr_n high from the third cycle after the last edge");
+      check(stop_flag_cycle >= 0 && stop_flag_cycle <= stop_cycle + 3, "usb reset requested in that cycle");
+    end
+  endtask
+
+  task restart_bridge;
+    begin
+      #(2.9);
+      usb_reset = 1'b1;
+      #1;
+      check(link_clock_stopped === 1'b0, "stop flag cleared by the usb reset");
+      wait_usb(50);
+      @(negedge usb_clock);
+      #1;
+      bridge_running = 1'b1;
+      wait_usb(10);
+      @(posedge usb_clock) usb_reset <= 1'b0;
       @(posedge usb_clock);
     end
   endtask
@@ -1228,6 +1310,66 @@ module tb_host_link;
     check(padded_count == 1, "short line padded to its length");
     padding_allowed = 1'b0;
     restart_after_padding = 1'b1;
+    test_end;
+
+    // BRIDGE CLOCK STOPPED
+    // The bridge stops after the edge that takes the address's high byte, showing the first data
+    // byte with usb_rxf_n low from then on. Read four times, the frozen byte would write
+    // FE_MASK = 0x0F0F0F0F and mask every front end.
+    test_begin("bridge clock stops mid-command, rxf_n low: nothing committed after it");
+    wait_settled(20000);
+    requests_before = request_count;
+    count = bytes_to_fpga - link_received;
+    index = to_tail;
+    send_command(1'b1, 16'h001D, EXPECT_LOST, id);
+    command_data[id] = 32'h0F0F_0F0F;
+    for (id_a = 3; id_a < 7; id_a = id_a + 1)
+      to_fpga[(index + id_a) % QUEUE] = 8'h0F;
+    while (to_head < index + 3) begin
+      @(posedge usb_clock);
+      #1;
+    end
+    stop_cycle = usb_cycle;
+    bridge_running = 1'b0;
+    check(chip_rxf_n === 1'b0 && chip_data === 8'h0F, "bridge frozen on the first data byte");
+    watch_stop;
+    check(bytes_to_fpga - link_received == count, "host bytes committed equal the bytes the bridge gave");
+    check(link.taken == 3'd3, "parser holds opcode and address only");
+    wait_core(40);
+    check(request_count == requests_before, "no register request from the frozen byte");
+    restart_bridge;
+    host_resync;
+    check(command_runs[id] == 0, "FE_MASK not written");
+    send_command(1'b0, 16'h001D, EXPECT_NORMAL, id_b);
+    wait_settled(20000);
+    check(command_answers[id_b] == 1, "link works after the bridge clock returns");
+    check(command_answers[id] == 0, "the cut command is not answered");
+    test_end;
+
+    // The bridge stops inside the payload with usb_txe_n low and its clock low.
+    test_begin("bridge clock stops in a line packet, txe_n low: nothing counted after it");
+    txe_mode = 0;
+    restart_before = restart_count;
+    lines_before = line_headers;
+    count = bytes_from_fpga - link_taken;
+    writer_words = 512;
+    writer_lines = 2;
+    while (line_headers == lines_before) @(posedge usb_clock);
+    wait_from_fpga(bytes_from_fpga + 500, 10000);
+    @(posedge usb_clock);
+    #1;
+    stop_cycle = usb_cycle;
+    @(negedge usb_clock);
+    #1;
+    bridge_running = 1'b0;
+    check(chip_txe_n === 1'b0, "bridge frozen with txe_n low");
+    watch_stop;
+    check(bytes_from_fpga - link_taken == count, "bytes counted as taken equal the bytes the bridge took");
+    restart_bridge;
+    host_resync;
+    writer_lines = writer_lines + 1;
+    wait_settled(200000);
+    check(restart_count - restart_before >= 1, "line after the stop carries RESTART");
     test_end;
 
     // SUMMARY OF EVERY COMMAND
