@@ -25,6 +25,7 @@ module tb_control;
   reg         reset_n        = 1'b1;
   reg         pll_lock       = 1'b0;
   reg         usb_pll_lock   = 1'b0;
+  reg         usb_clock_stopped = 1'b0;
   reg  [3:0]  fe_hold_reset  = 4'd0;
 
   reg         reg_request    = 1'b0;
@@ -130,6 +131,7 @@ module tb_control;
     .reset_n                  (reset_n),
     .pll_lock                 (pll_lock),
     .usb_pll_lock             (usb_pll_lock),
+    .usb_clock_stopped        (usb_clock_stopped),
     .ref_clock                (ref_clock),
     .core_clock               (core_clock),
     .usb_clock                (usb_clock),
@@ -1317,6 +1319,34 @@ module tb_control;
     end
   endtask
 
+  // The host link's clock check raises its stop level at a usb edge while the usb PLL still
+  // reports lock, and the usb reset clears the level, as in the host link.
+  always @(posedge usb_reset)
+    usb_clock_stopped = 1'b0;
+
+  task test_usb_clock_stop;
+    real raised;
+    real released;
+    begin
+      clear_reset_record;
+      @(posedge usb_clock);
+      usb_clock_stopped <= 1'b1;
+      #1;
+      raised = $realtime;
+      wait (usb_reset);
+      $display("  usb reset %0.1f ns after the stop level", $realtime - raised);
+      check($realtime - raised <= 3 * 32 + 1, "usb reset within three osc cycles of the stop level");
+      released = $realtime;
+      #1;
+      check(!usb_clock_stopped, "stop level cleared by the usb reset");
+      check(!core_reset && !ref_reset && capture_reset == 4'd0, "clock stop resets the usb domain alone");
+      wait (!usb_reset);
+      check($realtime - released >= 32 * 32, "usb reset held 32 osc cycles after the stop level falls");
+      check(reset_rises[1] == 0 && reset_rises[0] == 0, "no core or ref reset from the clock stop");
+      core_cycles(4);
+    end
+  endtask
+
   // MAIN SEQUENCE
   initial begin
     expect_all(64, 512, 8);
@@ -1341,6 +1371,7 @@ module tb_control;
     test_history;
     test_domain_resets;
     test_usb_lock;
+    test_usb_clock_stop;
     test_pin_reset;
 
     check(responses_missing == 0, "every request answered");
