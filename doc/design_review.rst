@@ -7,8 +7,9 @@ findings 9 to 12, and the first placement of the pin plan added finding 13,
 which changed the bank plan. Each finding holds for the plan as first written,
 except findings 14 and 15, which hold for the first complete build, where
 they were listed as known issues, finding 16, which a review of the fix for
-findings 14 and 15 added, and findings 17 to 19, which the first external
-timing budget and the host link rate it forced added.
+findings 14 and 15 added, findings 17 to 19, which the first external
+timing budget and the host link rate it forced added, and finding 20, which
+a review of the usb clocking added.
 The table gives the fix that the specification now carries and the test or
 run that covers it, with its result.
 
@@ -276,3 +277,29 @@ Findings
        timing only. Place and route report: both pulser pins have their output
        register in the I/O cell. Top-level CI set: every trigger on an
        oscillator edge and 8 ref cycles long (passes).
+   * - 20
+     - When the bridge clock stops (cable pulled, bridge suspended), the usb
+       PLL keeps running and the bridge's outputs hold their last levels.
+       The usb reset came only after the PLL's lock fell and passed the reset
+       controller (at least 96 to 128 ns, and the lock's own delay unbudgeted).
+       Stopped mid-command on the first data byte of a write to FE_MASK with
+       usb_rxf_n low, the FPGA read 0x0F four times, wrote FE_MASK =
+       0x0F0F0F0F and lost the response in the reset. With usb_txe_n frozen
+       low every cycle counted a byte as taken, so a line's tail could be lost
+       with no flag.
+     - major
+     - The usb_clock pad is sampled on both edges of the usb clock, and a
+       host byte is used, or a written byte counted as taken, only after the
+       check of its own edge has passed. A failed check holds usb_rd_n and
+       usb_wr_n high from three cycles after the last edge and raises a stop
+       level that asserts the usb reset within three osc cycles and holds it
+       32 osc cycles after it falls. The check needs a pad route of 4.26 to
+       6.82 ns, which the next whole-design run must confirm.
+     - Host link unit test: bridge clock stopped mid-command with usb_rxf_n
+       low and inside a line packet with usb_txe_n low; no byte used after
+       the stop, no register request, strobes high from the third cycle,
+       stop level in that cycle (pass, 28 of 28, seeds 1 to 3 and two core
+       clock ratios; the old RTL fails both, 26 passed, 2 failed, with the
+       FE_MASK write executed). Mutants without the check on either side
+       fail it. Control unit test: the stop level resets the usb domain alone
+       in 82 ns and for 32 osc cycles after (272 passed).

@@ -92,8 +92,11 @@ and the arrival references of the front ends, so these survive the pin and
 every domain reset. The controller can also assert any single domain's reset
 for 32 osc cycles on a request from the DOMAIN_RESET register. It asserts a
 capture domain's reset while that front end's clock is absent, and the usb
-domain's reset while the usb PLL is unlocked (bridge clock stopped) and for 32
-osc cycles after it locks.
+domain's reset while the usb PLL is unlocked and for 32 osc cycles after it
+locks. The usb PLL keeps running for a while after the bridge clock stops, so
+the host link also checks the bridge clock itself at every edge (Bridge clock
+stop) and raises a stop level, which asserts the usb reset within three osc
+cycles and holds it for 32 osc cycles after the level falls.
 
 Every crossing has a joint reset. The reset of each domain is synchronized into
 its partner domains as a ready level, low while the domain is in reset and for
@@ -123,7 +126,9 @@ capN             That front end is masked until it realigns and unmasked at the 
 usb              The usb side enters hunt state and discards host bytes until it sees the sync
                  sequence. The core sees the stream FIFO read side go away, drops the open line,
                  and restarts with RESTART at the next line. Commands in the core complete, but
-                 their responses are dropped.
+                 their responses are dropped. It is asserted by a DOMAIN_RESET request, by the
+                 usb PLL's lock falling and by a failed bridge clock check, and no host byte
+                 read and no byte written at an edge after the bridge clock stopped is used.
 pin (reset_n)    Every domain is reset, with the effects of all the rows above together, and the
                  capture clock dividers restart. The nominal phases and the arrival references
                  are kept, so every front end realigns against its held reference.
@@ -657,6 +662,48 @@ Writes therefore run at up to one byte an edge, 60 MB/s offered, and the
 bridge's own rate of about 42 MB/s (70 % of 60 MB/s, a bridge figure that is
 assumed) is the limit. Reads run at up to 60 MB/s while the command parser
 takes bytes.
+
+Bridge clock stop
+~~~~~~~~~~~~~~~~~
+
+The bridge stops its clock when the USB cable is pulled or the bridge is
+suspended, and its outputs then hold their last levels, possibly usb_rxf_n or
+usb_txe_n low. The usb PLL keeps running for a while, so the FPGA would
+otherwise go on reading the frozen byte and counting frozen offers as taken.
+The FPGA samples the usb_clock pad on both edges of its own usb clock, and an
+edge of the bridge is taken as seen when the pad was low at the rising edge
+and high at the falling edge that follow it (FPGA timing budget, USB clock
+check). Every transfer waits for the check of its own edge: a host byte is
+used, and a written byte counts as taken, only in the cycle after its edge's
+check passed. The pins behave as follows when edge k is the last edge of the
+bridge and cycle k the usb cycle that it begins:
+
+=============================== ===================================================================
+Item                            Pin behaviour
+=============================== ===================================================================
+transfers used                  Every byte transferred at edge k or earlier, either way. None
+                                sampled or offered for edge k + 1 or later.
+bytes in doubt                  The host bytes sampled for edges k + 1 to k + 3 and the written
+                                bytes presumed taken at them, at most three each way, because the
+                                strobes for those edges left before the first failed check. Each
+                                waits for its own edge's check, which fails, so none is used.
+strobes                         usb_rd_n and usb_wr_n may still be low at edges k + 1 to k + 3, and
+                                are high from the usb clock's rising edge three cycles after edge k
+                                (50 ns) until the usb reset, and high through it.
+usb reset                       The stop level rises in cycle k + 3, and the usb reset follows
+                                within three osc cycles (96 ns) and lasts 32 osc cycles after the
+                                reset has cleared the level, or until the usb PLL has locked again
+                                for 32 osc cycles if that is later.
+bridge clock still stopped      After each release the check fails again within three cycles and
+                                the usb reset repeats, until the bridge clock returns or the usb
+                                PLL loses lock. No byte moves meanwhile.
+=============================== ===================================================================
+
+A command cut by the stop is neither executed nor answered, and a line packet
+cut by it is followed by RESTART at the next line, as for any usb reset. The
+host learns of the stop from its own USB stack and resynchronizes. The bridge
+clock input of the silicon build is the usb clock itself, so there the check
+input is tied high.
 
 Host link model
 ---------------

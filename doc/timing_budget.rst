@@ -150,6 +150,83 @@ edge after next is chosen from it within that half cycle. Both paths end in
 registers on usb_io_clock, so nextpnr times them as half-cycle paths within
 the usb clock's own constraint.
 
+Half-cycle paths at the worst duty cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr times a path from a falling-edge register to a rising-edge one as half
+the period, 8.33 ns at 60 MHz, because it assumes a 50 % duty cycle. We did not
+find the duty-cycle figure of the sysCLOCK PLL outputs in the data sheet, so a
+duty cycle of 45 to 55 % is assumed here, which leaves 7.50 ns for the shorter
+phase. The routed figures are those of the whole-design run in the run record
+of the usb clocking, where the worst usb path was a full-cycle path of
+10.77 ns (92.88 MHz), so every half-cycle path there took at most 5.38 ns.
+
+=================================================== ======== ======== ========================
+Path                                                Routed   Allowed  Margin at 45 / 55 %
+=================================================== ======== ======== ========================
+usb_data and usb_rxf_n, falling-edge register to    5.38     7.50     2.12
+the rising-edge retiming register
+usb_txe_n to the usb_data, usb_wr_n and offered     5.38     7.50     2.12
+registers (the offer)
+usb clock check, falling sample to usb_clock_seen   5.38     7.50     2.12
+=================================================== ======== ======== ========================
+
+All three hold with 2.12 ns on the figures of that run. The send buffer has
+changed since (the offer now also waits for the clock check), so the figures
+must be read again from the next whole-design run. The pin budget above uses
+a 50 +/- 1.2 % duty cycle. At 45 % the falling edge F comes 0.63 ns earlier,
+and the input setup margin becomes -0.33 ns, so the PLL's duty cycle is one of
+the figures that decide whether the interface closes.
+
+USB clock check
+~~~~~~~~~~~~~~~
+
+usb_clock is sampled as data by two flops on usb_io_clock, one on each edge,
+to see within one cycle that the bridge clock has stopped. The PLL holds the
+clock at the flops (C) within 2.5 ns of the pad's own edges, so the pad must
+reach the flops late enough that its edges fall between the two sampling
+edges. A running clock is then low at the rising edge and high at the falling
+edge. A stopped clock is a constant level, which can never be sampled near a
+transition, so it always fails the check and can never pass it through
+metastability. A sampling edge placed too near a pad edge can only fail a
+running clock, which costs a usb reset and a resynchronization of the host.
+
+The figures below are after the bridge's rising edge at its clock pin, with r
+the route from the pad's input buffer to the sampling flops, and C as above.
+
+=================================================== ======== ======== ===========================
+Item                                                Late     Early    Source
+=================================================== ======== ======== ===========================
+Clock trace and input buffer to the pad net         1.36     1.26     as above
+Rising edge at the sampling flops (C)               3.56     1.06     as above
+High time of usb_io_clock, 45 to 55 %               9.17     7.50     assumed
+High time of the bridge clock, 45 to 55 %           9.17     7.50     assumed
+Flop setup / hold                                   0.38     0.29     cell timing
+=================================================== ======== ======== ===========================
+
+=================================================== ====================== ===========================
+Condition                                           Margin                 Bound on r
+=================================================== ====================== ===========================
+Pad rises after C and its hold (low at C)           1.26 + r - 3.56 - 0.29 r >= 2.59
+Pad fell before C and its setup                     1.06 - 0.38 -          r <= 6.82
+                                                    (1.36 + r - 16.67
+                                                    + 9.17)
+Pad rises before the falling edge and its setup     1.06 + 7.50 - 0.38 -   r <= 6.82
+                                                    (1.36 + r)
+Pad falls after the falling edge and its hold       1.26 + r + 7.50 -      r >= 4.26
+                                                    (3.56 + 9.17 + 0.29)
+=================================================== ====================== ===========================
+
+The check therefore needs r between 4.26 and 6.82 ns, a margin of 1.28 ns
+each way at r = 5.54 ns. A direct route from the pad to a flop nearby is
+shorter than that, so the route must carry a delay of its own. nextpnr does
+not time the pad input, and the routed r has not been taken yet, because the
+whole-design run comes after this change. The simulation delays the pad by
+4.2 ns against a PLL clock that has no insertion delay, which puts both
+sampling edges a quarter cycle from the pad's edges. The result register
+(usb_clock_seen) gives the falling-edge sample half a cycle and the rising-edge
+sample a whole cycle to settle.
+
 The output enable path (usb_data released by its tristate register, 0.90 ns
 clock to output and 2.16 to 2.78 ns buffer in the cell timing) is shorter than
 the data path, and the bus protocol leaves a full cycle between the FPGA's
@@ -321,6 +398,8 @@ confirmed:
 * the usb PLL's reference route, static phase offset, jitter and duty cycle,
   and the difference between the global branches to the usb I/O cells and to
   its CLKFB;
+* the routed delay from the usb_clock pad to the clock check flops, which
+  must lie between 4.26 and 6.82 ns;
 * the oscillator jitter, the PLL input jitter tolerance and phase detector
   range;
 * the pulser's input, the global insertions of the osc and ref clocks and the

@@ -219,7 +219,7 @@ module fpga_top (
   // The bridge clock pad is sampled as data on both edges of usb_io_clock. The PLL locks the two
   // clocks, so the pad's edges would fall on the sampling edges if the pad came straight in. The
   // route from the pad must delay it by about a quarter cycle (timing budget, USB clock check),
-  // and the simulation gives it that delay. A running bridge clock is then low at the rising edge
+  // and the simulation gives it 4.2 ns. A running bridge clock is then low at the rising edge
   // and high at the falling edge, and a stopped one gives two equal levels. usb_clock_seen in a
   // cycle says that the bridge edge which began the cycle before happened.
   wire usb_clock_probe;
@@ -227,7 +227,11 @@ module fpga_top (
 `ifdef SYNTHESIS
   assign usb_clock_probe = usb_clock;
 `else
-  assign #(4.2) usb_clock_probe = usb_clock;
+  // The DELAYG model stands for the route here (168 steps of 25 ps), in its own time unit.
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(168)) usb_clock_route (
+    .A (usb_clock),
+    .Z (usb_clock_probe)
+  );
 `endif
 
   (* keep *) reg usb_clock_level_rise = 1'b0;

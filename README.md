@@ -73,6 +73,7 @@ with unchanged inputs does nothing.
 | Clock crossings bounded in the routed delays | every crossing on a listed structure, within its bound | met on every routed seed, least margin 5.56 ns | runs/2026-12-21-full-pnr | 98a921a |
 | USB FIFO timing budget | closes with the assumed figures | met: least margin 0.30 ns (input setup), 1.27 ns (output setup), on assumed PLL, clock network and bridge figures | doc/timing_budget.rst | 923693b |
 | Whole design with the usb PLL and I/O registers on the pulser pins, seed 1 | every clock met, no hold violation, usb PLL feedback routed | met: usb 92.88 MHz, core 76.60 MHz, capture 123.35 to 147.78 MHz, 0 hold violations | runs/2026-12-21-usb-clocking | 3a95cc8 |
+| Host link with the bridge clock check (review finding 20) | no byte used after a stopped bridge clock, strobes high three cycles after its last edge | met in the unit test: 28 passed, 0 failed, seeds 1 to 3 and two core clock ratios, 12 of 12 mutants caught; out of context usb 119.06 MHz and core 124.58 MHz against 80 (815 LUT4); the pad route that the check needs is not yet confirmed (see known issues) | doc/timing_budget.rst | see git log |
 | Bitstream | packs | met, seed 1 | runs/2026-12-21-full-pnr | 00cf3c0, 98a921a |
 | Trace unit out of context | 66.7 MHz | met with HeAP: 119.8 MHz, 2,410 LUT4, 990 FF, 12 DP16KD; the flow's static placer stalled on the block RAMs and did not finish | runs/2026-12-21-ooc-trace-capture | 18a2f7b |
 | Trace unit testbench (registers, triggers, counts, packets, arbiter) | every check passes, planted faults caught | met: 398 passed, 0 failed; 4 of 4 planted faults caught | tests/unit/trace | 18a2f7b |
@@ -104,6 +105,24 @@ Each item says what is missing or weak and why.
 - **The ref PLL's feedback is a fabric route**, not the global network as the
   plan assumed, so the ref edges follow the oscillator by about one global
   insertion. The pulser budget now carries that (assumed) delay.
+- **Bridge clock check needs a pad route of 4.26 to 6.82 ns.** The
+  usb_clock pad is sampled on both edges of the usb PLL's clock, which the PLL
+  aligns with the pad's own edges, so the route from the pad to the two
+  sampling flops must delay it by about a quarter cycle (timing budget, USB
+  clock check). Nothing in the build sets that delay yet, a direct route is
+  shorter, and the whole-design run that would report it has not been done
+  since the change. A route outside the window fails a running clock and
+  resets the usb side (a resynchronization), but it cannot pass a stopped one.
+  A DELAYG on the pad was not used, because the pad also feeds the PLL on its
+  dedicated route and that combination was not tried in nextpnr.
+- **usb PLL duty cycle**: the USB budget assumes 50 +/- 1.2 %. At 45 % the
+  input setup at the falling edge fails by 0.33 ns. The half-cycle paths inside
+  the FPGA hold with 2.12 ns at 45 / 55 % on the figures of the last
+  whole-design run.
+- **Bridge clock stopped with the usb PLL locked**: the usb reset repeats about
+  every 36 osc cycles until the PLL loses lock or the bridge clock returns. No
+  byte moves meanwhile. A bridge clock whose last high phase is cut short
+  before the falling-edge sample loses the byte of that edge.
 - **Host link writes depend on a half-cycle path**: the byte for the edge
   after next is chosen from usb_txe_n within half a usb cycle of its falling
   edge sample. nextpnr times it within the usb clock constraint, and the out
