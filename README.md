@@ -206,13 +206,11 @@ Each item says what is missing or weak and why.
   only, with its phase after reset set by the first CLKI edge; DELAYG and
   DELAYF delay only in USER_DEFINED mode; DCCA retimes CE on the falling edge;
   EHXPLLL supports CLKOP feedback only, has no insertion delay, rounds FPHASE
-  to half VCO cycles and locks after about 2.3 us. It also stops its outputs
-  within two reference periods of a stopped CLKI, where the device keeps
-  running, so at the top level a stopped bridge clock freezes the usb domain
-  before the bridge clock check acts. A check of the stop at the top level
-  needs a model that keeps CLKOP running (a stand-alone run of fpga_top with
-  the model: the check passed on 3,527 of 3,527 locked cycles of a running
-  bridge clock, and a stop gave the usb reset through the lock only).
+  to half VCO cycles and locks after about 2.3 us. With a stopped CLKI it
+  keeps its VCO running at the last frequency and drops LOCK 64 reference
+  periods later, an assumed figure, and it stretches one output cycle by up
+  to half a period where it notices the stop. The top-level tests
+  usb_clock_stop_command and usb_clock_stop_packet rest on this behaviour.
   MULT18X18D and the EBRs are inferred from the RTL, so no model is needed.
 - **Host restart while the link is up** gets no LINK_READY, because the sync
   sequence is then only no-operations. Such a host must first reset the usb
