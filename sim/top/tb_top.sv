@@ -119,6 +119,7 @@ module tb_top;
   `include "tb_spi_tests.svh"
   `include "tb_realign.svh"
   `include "tb_late_slip.svh"
+  `include "tb_clock_stop.svh"
 
   // WATCHDOG
   longint timeout_ms = 50;
