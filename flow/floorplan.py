@@ -76,3 +76,31 @@ for front_end in range(FRONT_ENDS):
     for name in rams:
         ctx.constrainCellToRegion(name, region)
     print(f'floorplan: {region} X{x0}..X{x1} Y{y0}..Y{y1}, {len(rams)} history RAMs in {sites} EBR sites')
+
+# USB PAD SAMPLES
+# The registers that sample usb_data and the usb_clock pad are in the fabric, so each is kept
+# beside its own pad, where its routed delay from the pad stays inside the window of the timing
+# budget (checked in the report).
+PAD_REGISTERS = {f'usb_data_in_q[{bit}]': f'usb_data[{bit}]' for bit in range(8)}
+PAD_REGISTERS.update({'usb_clock_high': 'usb_clock', 'usb_clock_low': 'usb_clock'})
+PAD_REACH = 2       # columns either side of the pad, rows below the edge
+
+pad_sites = {}
+for name, cell in netlist:
+    if cell.type == 'TRELLIS_IO' and 'B' in cell.ports and cell.ports['B'].net is not None:
+        pad_sites[cell.ports['B'].net.name] = location(str(cell.attrs['BEL']))
+
+for register, pad in PAD_REGISTERS.items():
+    cells = [name for name, cell in netlist
+             if cell.type == 'TRELLIS_FF' and 'Q' in cell.ports and cell.ports['Q'].net is not None
+             and cell.ports['Q'].net.name == register]
+    if len(cells) != 1 or pad not in pad_sites:
+        raise RuntimeError(f'floorplan: register {register} ({len(cells)} cells) or its pad {pad} not found')
+    x, y = pad_sites[pad]
+    if top < y < bottom:
+        raise RuntimeError(f'floorplan: pad {pad} is not on the top or bottom edge')
+    y0, y1 = (top, top + PAD_REACH - 1) if y < top else (bottom - PAD_REACH + 1, bottom)
+    region = 'pad_' + re.sub(r'\W', '_', register)
+    ctx.createRectangularRegion(region, x - PAD_REACH, y0, x + PAD_REACH, y1)
+    ctx.constrainCellToRegion(cells[0], region)
+    print(f'floorplan: {region} X{x - PAD_REACH}..X{x + PAD_REACH} Y{y0}..Y{y1}')

@@ -77,9 +77,16 @@ module fpga_top (
   // The usb pins are clocked from this PLL, not from the pad's clock tree, so that the clock at
   // their I/O registers is tied to the bridge's edge. CLKOP drives the usb domain through its own
   // global buffer, and CLKFB takes the same global net, which takes the tree insertion out of the
-  // loop. The buffer is instantiated here because nextpnr keeps CLKFB off a buffer it inserts.
+  // loop. The buffers are instantiated here because nextpnr keeps CLKFB off a buffer it inserts.
+  // CLKOS samples the inputs 7.5 VCO cycles (10.42 ns) after CLKOP, and CLKOS2 checks the bridge
+  // clock 3.5 VCO cycles (4.86 ns) after it (timing budget, USB synchronous FIFO). Only rising
+  // edges are used for the pins, so the outputs' duty cycle does not enter the budget.
   wire usb_pll_clock;
+  wire usb_pll_sample_clock;
+  wire usb_pll_check_clock;
   wire usb_io_clock;
+  wire usb_sample_clock;
+  wire usb_check_clock;
   wire usb_pll_lock;
 
   (* BEL = "X125/Y4/EHXPLL_UR" *)
@@ -91,7 +98,17 @@ module fpga_top (
     .CLKOP_DIV        (12),
     .CLKOP_CPHASE     (11),
     .CLKOP_FPHASE     (0),
+    .CLKOS_ENABLE     ("ENABLED"),
+    .CLKOS_DIV        (12),
+    .CLKOS_CPHASE     (18),
+    .CLKOS_FPHASE     (4),
+    .CLKOS2_ENABLE    ("ENABLED"),
+    .CLKOS2_DIV       (12),
+    .CLKOS2_CPHASE    (14),
+    .CLKOS2_FPHASE    (4),
     .OUTDIVIDER_MUXA  ("DIVA"),
+    .OUTDIVIDER_MUXB  ("DIVB"),
+    .OUTDIVIDER_MUXC  ("DIVC"),
     .PLLRST_ENA       ("DISABLED"),
     .INTFB_WAKE       ("DISABLED"),
     .STDBY_ENABLE     ("DISABLED"),
@@ -108,12 +125,12 @@ module fpga_top (
     .PLLWAKESYNC  (1'b0),
     .RST          (1'b0),
     .ENCLKOP      (1'b1),
-    .ENCLKOS      (1'b0),
-    .ENCLKOS2     (1'b0),
+    .ENCLKOS      (1'b1),
+    .ENCLKOS2     (1'b1),
     .ENCLKOS3     (1'b0),
     .CLKOP        (usb_pll_clock),
-    .CLKOS        (),
-    .CLKOS2       (),
+    .CLKOS        (usb_pll_sample_clock),
+    .CLKOS2       (usb_pll_check_clock),
     .CLKOS3       (),
     .LOCK         (usb_pll_lock),
     .INTLOCK      (),
@@ -125,6 +142,18 @@ module fpga_top (
     .CLKI (usb_pll_clock),
     .CE   (1'b1),
     .CLKO (usb_io_clock)
+  );
+
+  DCCA usb_sample_clock_buffer (
+    .CLKI (usb_pll_sample_clock),
+    .CE   (1'b1),
+    .CLKO (usb_sample_clock)
+  );
+
+  DCCA usb_check_clock_buffer (
+    .CLKI (usb_pll_check_clock),
+    .CE   (1'b1),
+    .CLKO (usb_check_clock)
   );
 
   // POWER-ON RESET
@@ -154,10 +183,13 @@ module fpga_top (
   // registers with equal inputs (the eight data releases, or two strobes the subsystem drives
   // alike), because one register cannot sit in two I/O cells. The release register is inverted
   // (1 releases the pin) so that it feeds the pad directly. The strobes power up inactive.
-  // The inputs are sampled on the falling edge, where the bridge's outputs for the coming rising
-  // edge are settled, which is what gives the budget its width. usb_data and usb_rxf_n are then
-  // retimed to the rising edge, and usb_txe_n goes to the subsystem half a cycle early so that it
-  // can choose the byte for the edge after next.
+  // The inputs are sampled by the sample clock, late in the cycle where the bridge's outputs for
+  // the coming edge have settled. usb_data and usb_rxf_n are then retimed to the usb clock, and
+  // usb_txe_n goes to the subsystem 6.25 ns early so that it can choose the byte for the edge
+  // after next. Both are paths between two outputs of one PLL, bounded by the flow's crossing
+  // check rather than by nextpnr. An I/O cell has one clock, which the output registers of
+  // usb_data take, so its input registers are in the fabric beside the pads, and the flow checks
+  // their routed delay from the pads against the budget.
   wire [7:0] usb_data_out;
   wire       usb_data_oe;
   wire       usb_rd_n_core;
@@ -165,7 +197,7 @@ module fpga_top (
   wire       usb_oe_n_core;
   wire       usb_siwu_n_core;
 
-  (* syn_useioff = 1, ioff_dir = "input" *)  reg [7:0] usb_data_in_q;
+  (* keep *)                                 reg [7:0] usb_data_in_q;
   (* syn_useioff = 1, ioff_dir = "input" *)  reg       usb_rxf_n_q = 1'b1;
   (* syn_useioff = 1, ioff_dir = "input" *)  reg       usb_txe_n_q = 1'b1;
   (* syn_useioff = 1, ioff_dir = "output" *) reg [7:0] usb_data_out_q;
@@ -179,7 +211,7 @@ module fpga_top (
   reg        usb_rxf_n_retimed = 1'b1;
 
   (* keep *)
-  always @(negedge usb_io_clock) begin
+  always @(posedge usb_sample_clock) begin
     usb_data_in_q <= usb_data;
     usb_rxf_n_q   <= usb_rxf_n;
     usb_txe_n_q   <= usb_txe_n;
@@ -216,36 +248,28 @@ module fpga_top (
   assign usb_siwu_n = usb_siwu_n_q;
 
   // USB CLOCK CHECK
-  // The bridge clock pad is sampled as data on both edges of usb_io_clock. The PLL locks the two
-  // clocks, so the pad's edges would fall on the sampling edges if the pad came straight in. The
-  // route from the pad must delay it by about a quarter cycle (timing budget, USB clock check),
-  // and the simulation gives it 4.2 ns. A running bridge clock is then low at the rising edge
-  // and high at the falling edge, and a stopped one gives two equal levels. usb_clock_seen in a
-  // cycle says that the bridge edge which began the cycle before happened.
-  wire usb_clock_probe;
-
-`ifdef SYNTHESIS
-  assign usb_clock_probe = usb_clock;
-`else
-  // The DELAYG model stands for the route here (168 steps of 25 ps), in its own time unit.
-  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(168)) usb_clock_route (
-    .A (usb_clock),
-    .Z (usb_clock_probe)
-  );
-`endif
-
-  (* keep *) reg usb_clock_level_rise = 1'b0;
-  (* keep *) reg usb_clock_level_fall = 1'b0;
+  // The bridge clock pad is sampled as data by the check clock, whose rising edge falls in the
+  // pad's high phase after each bridge edge and whose falling edge in the low phase before the
+  // next. A running bridge clock gives high then low, and a stopped one two equal levels. The two
+  // sampling registers are placed beside the pad, and the flow checks their routed delay against
+  // the window in the timing budget. usb_clock_seen in a usb cycle says that the bridge edge which
+  // began the cycle before happened. The samples can be metastable only while the PLL is out of
+  // lock, when the usb domain is reset anyway.
+  (* keep *) reg usb_clock_high = 1'b0;
+  (* keep *) reg usb_clock_low = 1'b1;
+  reg            usb_clock_low_held = 1'b1;
   reg            usb_clock_seen = 1'b0;
 
-  always @(posedge usb_io_clock)
-    usb_clock_level_rise <= usb_clock_probe;
+  always @(posedge usb_check_clock) begin
+    usb_clock_high     <= usb_clock;
+    usb_clock_low_held <= usb_clock_low;
+  end
 
-  always @(negedge usb_io_clock)
-    usb_clock_level_fall <= usb_clock_probe;
+  always @(negedge usb_check_clock)
+    usb_clock_low <= usb_clock;
 
   always @(posedge usb_io_clock)
-    usb_clock_seen <= !usb_clock_level_rise && usb_clock_level_fall;
+    usb_clock_seen <= usb_clock_high && !usb_clock_low_held;
 
   // PULSER I/O REGISTERS
   // The subsystem gives the trigger's next state, so the I/O register rises at instant T itself

@@ -63,18 +63,20 @@ module reset_controller (
   // domain and the clock dividers as power-on does; the nominal phases and arrival references
   // take the configuration reset alone, below. The ref and core clocks come from the PLL and
   // the usb clock from a PLL on the bridge's clock, so a stopped bridge clock holds the usb
-  // domain until that PLL has locked again.
-  wire [2:0]  hold_cause = {!usb_lock_sync, !lock_sync, !pin_released};
-  reg  [14:0] hold_count;                    // five bits per cause
-  reg  [2:0]  hold_level;
+  // domain until that PLL has locked again. The PLL can report lock for a while after the
+  // bridge clock stops, so the host link's clock check also holds it, and that level is kept
+  // by the host link until the usb reset clears it.
+  wire [3:0]  hold_cause = {usb_stop_sync, !usb_lock_sync, !lock_sync, !pin_released};
+  reg  [19:0] hold_count;                    // five bits per cause
+  reg  [3:0]  hold_level;
   integer     cause;
 
   always @(posedge osc_clock or posedge osc_reset)
     if (osc_reset) begin
-      hold_count <= 15'd0;
-      hold_level <= 3'b111;
+      hold_count <= 20'd0;
+      hold_level <= 4'b1111;
     end else
-      for (cause = 0; cause < 3; cause = cause + 1)
+      for (cause = 0; cause < 4; cause = cause + 1)
         if (hold_cause[cause]) begin
           hold_count[cause*5 +: 5] <= 5'd0;
           hold_level[cause]        <= 1'b1;
@@ -86,25 +88,7 @@ module reset_controller (
   wire power_on_level = hold_level[0];
   wire lock_level     = hold_level[1];
   wire usb_lock_level = hold_level[2];
-
-  // USB CLOCK STOP
-  // The host link holds usb_clock_stopped until the usb reset clears it, so the reset is kept
-  // for 32 cycles after the level falls. The usb PLL may report lock for a while after the bridge
-  // clock has stopped, and this path does not wait for it.
-  reg [4:0] usb_stop_count;
-  reg       usb_stop_level;
-
-  always @(posedge osc_clock or posedge osc_reset)
-    if (osc_reset) begin
-      usb_stop_count <= STRETCH_LAST;
-      usb_stop_level <= 1'b0;
-    end else if (usb_stop_sync) begin
-      usb_stop_count <= 5'd0;
-      usb_stop_level <= 1'b1;
-    end else if (usb_stop_count != STRETCH_LAST)
-      usb_stop_count <= usb_stop_count + 5'd1;
-    else
-      usb_stop_level <= 1'b0;
+  wire usb_stop_level = hold_level[3];
 
   // DOMAIN RESET REQUESTS
   // A request starts its own 32-cycle count here, so a core reset asked for by a core
