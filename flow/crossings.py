@@ -62,6 +62,10 @@ SPECIFICATION = [
      'classes': {'asynchronous input'}, 'name': r'(^|\.)lock_synchronizer$'},
     {'from': 'async', 'to': 'core', 'row': 'PLL lock, core: lock status',
      'classes': {'asynchronous input'}, 'name': r'register_file\.pll_lock_synchronizer$'},
+    {'from': 'usb_sample', 'to': 'usb', 'row': 'usb sample, usb: usb input samples',
+     'classes': {'phase-locked'}, 'name': r''},
+    {'from': 'usb_check', 'to': 'usb', 'row': 'usb check, usb: bridge clock check',
+     'classes': {'phase-locked'}, 'name': r''},
 ]
 
 # Synchronizer instances whose bits are read together as a Gray-coded pointer
@@ -73,6 +77,8 @@ CLOCK_KINDS = [
     (r'^ref_clock$', 'ref'),
     (r'^core_clock$', 'core'),
     (r'^usb_io_clock$', 'usb'),
+    (r'^usb_sample_clock$', 'usb_sample'),
+    (r'^usb_check_clock$', 'usb_check'),
     (r'capture_clock\[(\d+)\]$', 'cap'),
 ]
 
@@ -84,7 +90,15 @@ BOUND_RULES = {
     'reset release': 'destination period',
     'held bus': 'faster period',
     'Gray pointer': 'faster period',
+    'phase-locked': 'phase',
 }
+
+# Two outputs of one PLL with equal dividers keep a fixed phase, so any logic may pass between
+# them, within the time from the launching edge to the next capturing edge less the difference
+# between their global branches and the largest register setup (timing budget, USB synchronous
+# FIFO).
+PHASE_BRANCH_ALLOWANCE = 0.4
+PHASE_SETUP_ALLOWANCE = 0.4
 
 QUALIFIER_REGISTERS = 3     # registers allowed between a qualifying synchronizer and a held-bus capture
 SETUP_ALLOWANCE = 0.5       # ns, nextpnr's pair delays include the setup time that the traced arrivals lack
@@ -271,6 +285,22 @@ class Clocks:
             if match:
                 return kind, kind + (match.group(1) if match.groups() else '')
         return label, label
+
+    def pll_output(self, label):
+        """PLL cell and output port behind a clock, through its global buffer, or None."""
+        netlist = self.netlist
+        for bit in self.seen.get(label, ()):
+            current = bit
+            for _ in range(3):
+                driver = netlist.drivers.get(current)
+                if driver is None:
+                    break
+                if netlist.cells[driver[0]]['type'] == 'EHXPLLL':
+                    return driver
+                if netlist.cells[driver[0]]['type'] != 'DCCA':
+                    break
+                current = netlist.bit(driver[0], 'CLKI')
+        return None
 
     def period(self, label):
         names = {label}
@@ -619,6 +649,36 @@ def match_row(kind_from, kind_to, crossing_class, name):
     return None
 
 
+def parameter(cell, name):
+    value = cell.get('parameters', {}).get(name)
+    need(value is not None, f'PLL parameter {name} missing')
+    if isinstance(value, int):
+        return value
+    value = value.strip()
+    return int(value, 2) if len(value) >= 8 and set(value) <= {'0', '1'} else int(value)
+
+
+def phase_bound(netlist, clocks, launch, capture):
+    """Time from a launching edge to the next capturing edge of two outputs of one PLL, less
+    the allowances, or None where the two clocks are not such a pair."""
+    source, target = clocks.pll_output(launch), clocks.pll_output(capture)
+    if source is None or target is None or source[0] != target[0]:
+        return None
+    pll = netlist.cells[source[0]]
+    divider = {port: parameter(pll, f'{port}_DIV') for port in (source[1], target[1])}
+    need(divider[source[1]] == divider[target[1]], f'{source[0]}: {source[1]} and {target[1]} divide differently')
+    period = clocks.period(capture)
+    need(period is not None, f'no period known for {capture}')
+    steps = divider[target[1]]
+
+    def phase(port):
+        return parameter(pll, f'{port}_CPHASE') + parameter(pll, f'{port}_FPHASE') / 8.0 - (steps - 1)
+
+    offset = (phase(target[1]) - phase(source[1])) % steps
+    time = (offset if offset > 0 else steps) * period / steps
+    return time - PHASE_BRANCH_ALLOWANCE - PHASE_SETUP_ALLOWANCE
+
+
 def bound(rule, launch_period, capture_period):
     if rule == 'destination period':
         return capture_period
@@ -656,7 +716,16 @@ def check(netlist, timing, synchronizers, clocks, crossings, rams, log_pairs):
 
     # CLASSES, ROWS AND BOUNDS
     for crossing in crossings:
-        crossing_class, name, fault = classify(netlist, timing, synchronizers, crossing)
+        locked = phase_bound(netlist, clocks, crossing['launch'], crossing['capture']) \
+            if crossing['capture'] and not crossing['launch'].startswith('async:') else None
+        if locked is not None:
+            crossing_class, name, fault = 'phase-locked', instance_of(crossing['cell']), None
+            inverted = [c for c in crossing['sources'] if netlist.cells[c].get('parameters', {}).get('CLKMUX', '')
+                        .strip() == 'INV']
+            if crossing['edge'] != 'rising' or inverted:
+                fault = 'phase-locked crossing launched or captured on a falling edge'
+        else:
+            crossing_class, name, fault = classify(netlist, timing, synchronizers, crossing)
         kind_from, short_from = clocks.kind(crossing['launch'])
         kind_to, short_to = clocks.kind(crossing['capture']) if crossing['capture'] else ('-', '-')
         row = match_row(kind_from, kind_to, crossing_class, name)
@@ -666,7 +735,7 @@ def check(netlist, timing, synchronizers, clocks, crossings, rams, log_pairs):
         rule = BOUND_RULES.get(crossing_class)
         launch_period = clocks.period(crossing['launch'])
         capture_period = clocks.period(crossing['capture']) if crossing['capture'] else None
-        limit = bound(rule, launch_period, capture_period)
+        limit = locked if locked is not None else bound(rule, launch_period, capture_period)
         delay = crossing['delay']
         if fault is None and rule and limit is None:
             fault = f'no clock period known for the {rule}'
@@ -773,7 +842,9 @@ def render(clocks, groups, reported, traced, errors):
     lines += ['Delay is the latest routed arrival that nextpnr reports at the destination pins, clock-to-out and '
               'logic included and setup excluded. Where a pin also has paths from other clocks it is the latest of '
               'them all, so it bounds the crossing from above. Synchronizer and reset-synchronizer inputs are bounded '
-              'by one destination period, held buses and Gray pointers by one period of the faster clock. The '
+              'by one destination period, held buses and Gray pointers by one period of the faster clock, and paths '
+              f'between two outputs of one PLL by the time between their edges less {PHASE_BRANCH_ALLOWANCE} ns of '
+              f'branch difference and {PHASE_SETUP_ALLOWANCE} ns of setup. The '
               'qualifier of a held bus is the synchronizer that controls its capture, with the registers between. '
               'Count is destination pins, or RAM blocks.', '']
     lines += table(['From', 'To', 'Class', 'Destination', 'Count', 'Source', 'Qualifier', 'Levels', 'Delay ns',

@@ -8,7 +8,8 @@ RESULTS := $(BUILD)/results.txt
 
 # Each case: variant, expected exit status and a phrase the output must contain
 CASES := good-passes unsynchronized-fails logic-fails slow-fails unlisted-fails fifo-unlisted-fails \
-         missing-report truncated-netlist unfinished-log no-net-timings
+         missing-report truncated-netlist unfinished-log no-net-timings \
+         phase-good-passes phase-late-fails phase-falling-fails
 
 .PHONY: all cases clean $(addprefix case-,$(CASES))
 .DELETE_ON_ERROR:
@@ -42,6 +43,30 @@ $(BUILD)/%/routed.json: $(BUILD)/%/synth.json crossing_pair.lpf
 	  --lpf-allow-unconstrained --out-of-context --placer static --report report.json --detailed-timing-report \
 	  --write routed.partial.json -l nextpnr.log -q > /dev/null 2>&1
 	mv $(dir $@)routed.partial.json $@
+
+# PHASE-LOCKED PAIR
+# Two outputs of one PLL on a real pad, because nextpnr cannot route a PLL reference out of
+# context. falling captures the pair on the falling edge of the feedback clock.
+define_phase_good    :=
+define_phase_falling := -DFALLING_CAPTURE
+
+$(BUILD)/phase-%/synth.json: phase_pair.v
+	mkdir -p $(dir $@)
+	yosys -q -l $(dir $@)yosys.log -p "read_verilog $(define_phase_$*) phase_pair.v; \
+	  synth_ecp5 -nowidelut -top phase_pair -json $@"
+
+$(BUILD)/phase-%/routed.json: $(BUILD)/phase-%/synth.json phase_pair.lpf
+	cd $(dir $@) && nextpnr-ecp5 $(DEVICE) --json synth.json --lpf $(CURDIR)/phase_pair.lpf \
+	  --lpf-allow-unconstrained --placer static --report report.json --detailed-timing-report \
+	  --write routed.partial.json -l nextpnr.log -q > /dev/null 2>&1
+	mv $(dir $@)routed.partial.json $@
+
+# late moves CLKOS to half a VCO cycle before CLKOP, which leaves less than the allowances.
+$(BUILD)/phase-late/routed.json: $(BUILD)/phase-good/routed.json
+	mkdir -p $(dir $@)
+	sed 's/"CLKOS_CPHASE": "00000000000000000000000000010010"/"CLKOS_CPHASE": "00000000000000000000000000010110"/' \
+	  $< > $@
+	grep -q '"CLKOS_CPHASE": "00000000000000000000000000010110"' $@
 
 # BROKEN INPUTS
 # slow scales every routed delay forty times, unlisted renames the request synchronizer and
@@ -116,3 +141,15 @@ case-unfinished-log: $(BUILD)/unfinished/nextpnr.log
 case-no-net-timings: $(BUILD)/untimed/report.json
 	@$(call expect,no-net-timings,1,has no detailed_net_timings,$(BUILD)/good/routed.json,$<,\
 	  $(BUILD)/good/nextpnr.log)
+
+case-phase-good-passes: $(BUILD)/phase-good/routed.json
+	@$(call expect,phase-good-passes,0,usb_sample | usb | phase-locked,$<,$(BUILD)/phase-good/report.json,\
+	  $(BUILD)/phase-good/nextpnr.log)
+
+case-phase-late-fails: $(BUILD)/phase-late/routed.json
+	@$(call expect,phase-late-fails,1,delay above the bound,$<,$(BUILD)/phase-good/report.json,\
+	  $(BUILD)/phase-good/nextpnr.log)
+
+case-phase-falling-fails: $(BUILD)/phase-falling/routed.json
+	@$(call expect,phase-falling-fails,1,on a falling edge,$<,$(BUILD)/phase-falling/report.json,\
+	  $(BUILD)/phase-falling/nextpnr.log)
