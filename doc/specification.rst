@@ -74,9 +74,21 @@ drive only the input deserializers.
 A second PLL takes the bridge's CLKOUT and runs its VCO at 720 MHz. CLKOP
 divides by 12 and drives the usb domain through a global buffer, and the same
 global net is the PLL's feedback. Its edges at the usb I/O registers are
-thereby tied to the bridge's edges. The usb inputs are sampled on the falling
-edge of this clock and the outputs launched on the rising edge (FPGA timing
-budget, USB synchronous FIFO).
+thereby tied to the bridge's edges, and the outputs are launched on them. Two
+more outputs of the same PLL, also divided by 12, have global buffers of their
+own and clock only registers at the pins:
+
+================ ====== ==================== ==================================================
+Clock            Output After CLKOP          Registers
+================ ====== ==================== ==================================================
+usb_sample_clock CLKOS  7.5 VCO, 10.42 ns    usb_data, usb_rxf_n and usb_txe_n, rising edge
+usb_check_clock  CLKOS2 3.5 VCO, 4.86 ns     usb_clock pad, both edges (Bridge clock stop)
+================ ====== ==================== ==================================================
+
+Every pin register uses a rising edge except the pad check, so the PLL's duty
+cycle enters only the check's window (FPGA timing budget, USB synchronous
+FIFO). The samples pass to the usb clock with fixed phase, as synchronous
+paths of 6.25 ns and 11.81 ns, and are retimed there.
 
 Resets
 ------
@@ -185,6 +197,10 @@ PLL lock, core   lock status                             asynchronous, synchroni
                                                          status register
 osc, usb         usb domain reset, usb PLL lock          asynchronous assert, synchronous release in
                                                          usb; held while the usb PLL is unlocked
+usb sample, usb  usb input samples                       outputs of one PLL with fixed phase; any
+                                                         logic within 6.25 ns less the allowances
+usb check, usb   bridge clock check                      outputs of one PLL with fixed phase; any
+                                                         logic within 11.81 ns less the allowances
 ================ ======================================= ===========================================
 
 The FPGA top level also synchronizes the PLL lock in osc for its power-on
@@ -192,7 +208,10 @@ count. The crossing check of the routed design matches every crossing to a
 row of this table by its class and by the synchronizer, RAM or reset
 synchronizer it lands on. The routed delay into a synchronizer or a reset
 synchronizer is bounded by one period of the destination clock, and into a
-held bus or a Gray pointer by one period of the faster clock. The PLL lock
+held bus or a Gray pointer by one period of the faster clock. A path between
+two outputs of the usb PLL is bounded by the time from its launching edge to
+the next capturing edge, less 0.4 ns for the difference between their global
+branches and 0.4 ns of setup. The PLL lock
 is asynchronous and has no bound.
 
 Sample-time base and sample zero
@@ -660,9 +679,9 @@ order after an edge             After an edge that takes the byte on usb_data, t
                                 the same byte again. This holds for any pattern of usb_txe_n,
                                 single refused edges included, so no byte is lost, repeated or
                                 reordered.
-usb_txe_n timing                usb_txe_n for an edge is sampled on the falling edge before it, so
-                                it must be valid from the bridge's output delay after the previous
-                                edge (FPGA timing budget, USB synchronous FIFO).
+usb_txe_n timing                usb_txe_n for an edge is sampled by usb_sample_clock 10.42 ns after
+                                the previous edge, so it must be valid from the bridge's output
+                                delay after that edge (FPGA timing budget, USB synchronous FIFO).
 read on every edge              In read mode, usb_rd_n is low at every edge while the 8-byte
                                 command buffer has room for the bytes in flight. A byte is taken
                                 only at an edge with usb_rxf_n low, so usb_rd_n low with
@@ -693,10 +712,12 @@ The bridge stops its clock when the USB cable is pulled or the bridge is
 suspended, and its outputs then hold their last levels, possibly usb_rxf_n or
 usb_txe_n low. The usb PLL keeps running for a while, so the FPGA would
 otherwise go on reading the frozen byte and counting frozen offers as taken.
-The FPGA samples the usb_clock pad on both edges of its own usb clock, and an
-edge of the bridge is taken as seen when the pad was low at the rising edge
-and high at the falling edge that follow it (FPGA timing budget, USB clock
-check). Every transfer waits for the check of its own edge: a host byte is
+The FPGA samples the usb_clock pad on both edges of usb_check_clock, whose
+rising edge falls in the pad's high phase after each bridge edge and its
+falling edge in the low phase before the next. An edge of the bridge is taken
+as seen when the pad was low at the falling edge before it and high at the
+rising edge after it (FPGA timing budget, USB synchronous FIFO). Every
+transfer waits for the check of its own edge: a host byte is
 used, and a written byte counts as taken, only in the cycle after its edge's
 check passed. The pins behave as follows when edge k is the last edge of the
 bridge and cycle k the usb cycle that it begins:

@@ -10,15 +10,28 @@ EXPECTED_MHZ = {
     ('pll', 'EHXPLL_UL.CLKOP'): 31.25,
     ('pll', 'EHXPLL_UL.CLKOS'): 50.0,
     ('pll', 'EHXPLL_UR.CLKOP'): 60.0,
+    ('pll', 'EHXPLL_UR.CLKOS'): 60.0,
+    ('pll', 'EHXPLL_UR.CLKOS2'): 60.0,
     ('clkdiv', None): 93.75,
 }
 
-# Registers that every usb and pulser pin must have in its I/O cell. The usb inputs are sampled
-# on the falling edge of the usb clock.
-IO_REGISTERS = {'usb_data': {'in', 'out', 'tri'}, 'usb_rxf_n': {'in'}, 'usb_txe_n': {'in'},
+# Registers that every usb and pulser pin must have in its I/O cell, and the clock of each. The
+# usb_data inputs are sampled in the fabric, because the I/O cell's one clock serves its outputs.
+IO_REGISTERS = {'usb_data': {'out', 'tri'}, 'usb_rxf_n': {'in'}, 'usb_txe_n': {'in'},
                 'usb_rd_n': {'out'}, 'usb_wr_n': {'out'}, 'usb_oe_n': {'out'}, 'usb_siwu_n': {'out'},
                 'pulser_trigger': {'out'}, 'pulser_enable': {'out'}}
-INVERTED_INPUTS = {'usb_data', 'usb_rxf_n', 'usb_txe_n'}
+IO_CLOCKS = {'usb_rxf_n': 'usb_sample_clock', 'usb_txe_n': 'usb_sample_clock', 'usb_data': 'usb_io_clock',
+             'usb_rd_n': 'usb_io_clock', 'usb_wr_n': 'usb_io_clock', 'usb_oe_n': 'usb_io_clock',
+             'usb_siwu_n': 'usb_io_clock'}
+
+# USB PAD SAMPLES
+# Fabric registers that sample a usb pad, and the window of routed delay from the pad that the
+# timing budget (USB synchronous FIFO) allows, as offsets from the phase of the sampling clock
+# after the usb clock. A register must sit inside its window by PAD_MARGIN.
+PAD_REGISTERS = {f'usb_data_in_q[{bit}]': ('usb_data', (-14.70, -7.85)) for bit in range(8)}
+PAD_REGISTERS.update({'usb_clock_high': ('usb_clock', (-4.53, -2.37)),
+                      'usb_clock_low': ('usb_clock', (-4.53, -2.37))})
+PAD_MARGIN = 0.5
 
 REGISTER_PORTS = {'Q', 'INFF', 'RXDATA0', 'RXDATA1', 'RXDATA2', 'RXDATA3'} | {f'DO{i}' for i in range(36)} \
     | {f'DOA{i}' for i in range(18)} | {f'DOB{i}' for i in range(18)}
@@ -228,21 +241,89 @@ def section_io_registers(design, lines, errors):
             if constant and 'in' not in wanted:
                 status = 'constant output, register folded'
             else:
-                status = 'MISSING ' + ', '.join(sorted(wanted - found))
-                errors.append(f'{port} lacks I/O registers: {", ".join(sorted(wanted - found))}')
-        edge = '-'
-        if 'in' in found:
-            edge = 'falling' if params.get('CLKIMUX', '').strip() == 'INV' else 'rising'
-            if (edge == 'falling') != (base in INVERTED_INPUTS):
-                status = f'input on the {edge} edge'
-                errors.append(f'{port} samples on the {edge} edge')
-        rows.append((port, design.bel(io_name), ', '.join(sorted(found)) or '-', edge, status))
+                missing, extra = sorted(wanted - found), sorted(found - wanted)
+                status = ' '.join(filter(None, ['MISSING ' + ', '.join(missing) if missing else '',
+                                                'EXTRA ' + ', '.join(extra) if extra else '']))
+                errors.append(f'{port} I/O registers: {status.lower()}')
+        clock = '-'
+        if found:
+            clock_names = design.net_names(logic[io_name]['connections'].get('CLK', []))
+            clock = min(clock_names, key=len) if clock_names else '-'
+            inverted = [mux for mux in ('CLKIMUX', 'CLKOMUX') if params.get(mux, '').strip() == 'INV']
+            if base in IO_CLOCKS and IO_CLOCKS[base] not in clock_names:
+                status = f'clocked by {clock}'
+                errors.append(f'{port} I/O registers are clocked by {clock}, not {IO_CLOCKS[base]}')
+            if inverted:
+                status = 'falling edge'
+                errors.append(f'{port} I/O registers use the falling edge ({", ".join(inverted)})')
+        rows.append((port, design.bel(io_name), ', '.join(sorted(found)) or '-', clock, status))
     need(rows, 'no usb or pulser pins found in the routed design')
     lines += ['## usb and pulser I/O registers', '']
-    lines += table(['Pin', 'Site', 'Registers in I/O cell', 'Input edge', 'Status'], rows) + ['']
+    lines += table(['Pin', 'Site', 'Registers in I/O cell', 'Clock', 'Status'], rows) + ['']
 
 
-def section_edge_clocks(design, lines, errors):
+def pll_phase(design, clock_bits):
+    """Phase in ns of the PLL output behind a clock net after that PLL's CLKOP, and the output."""
+    driver = design.drivers.get(clock_bits[0]) if clock_bits else None
+    if driver and design.cells[driver[0]]['type'] == 'DCCA':
+        driver = design.drivers.get(design.cells[driver[0]]['connections']['CLKI'][0])
+    need(driver and design.cells[driver[0]]['type'] == 'EHXPLLL', 'a pad sample register is not clocked by a PLL')
+    pll, port = driver
+    params = design.cells[pll]['parameters']
+
+    def number(name):
+        value = str(params.get(name, '')).strip()
+        need(value, f'PLL parameter {name} missing')
+        return int(value, 2) if len(value) >= 8 and set(value) <= {'0', '1'} else int(value)
+
+    divider = number(f'{port}_DIV')
+    need(divider == number('CLKOP_DIV'), f'{port} and CLKOP divide differently')
+    steps = (number(f'{port}_CPHASE') + number(f'{port}_FPHASE') / 8.0) \
+        - (number('CLKOP_CPHASE') + number('CLKOP_FPHASE') / 8.0)
+    period = 1000.0 / 60.0
+    return (steps % divider) * period / divider, port
+
+
+def section_pad_samples(design, report, lines, errors):
+    arrivals = {}
+    for net in report['detailed_net_timings']:
+        for end in net['endpoints']:
+            delay = end['delay']
+            arrivals[(end['cell'], end['port'])] = (min(delay), max(delay)) if isinstance(delay, list) \
+                else (delay, delay)
+    registers = {}
+    for name, cell in design.of_type('TRELLIS_FF').items():
+        for net_name in design.net_names(cell['connections'].get('Q', [])):
+            if net_name in PAD_REGISTERS:
+                registers[net_name] = name
+    rows = []
+    for register, (pad, (low, high)) in sorted(PAD_REGISTERS.items()):
+        cell = registers.get(register)
+        need(cell, f'pad sample register {register} not found')
+        connections = design.cells[cell]['connections']
+        port = next((p for p in ('DI', 'M') if p in connections and
+                     any(n.startswith(pad) for n in design.net_names(connections[p]))), None)
+        driver = design.drivers.get(connections[port][0]) if port else None
+        need(driver and design.cells[driver[0]]['type'] == 'TRELLIS_IO',
+             f'{register} is not fed straight from the {pad} pad')
+        need((cell, port) in arrivals, f'no routed delay for {register} in the timing report')
+        shortest, longest = arrivals[(cell, port)]
+        phase, output = pll_phase(design, connections.get('CLK', []))
+        window = (phase + low + PAD_MARGIN, phase + high - PAD_MARGIN)
+        status = 'ok'
+        if shortest < window[0] or longest > window[1]:
+            status = 'OUTSIDE'
+            errors.append(f'{register}: routed delay from {pad} {shortest:.2f} to {longest:.2f} ns, '
+                          f'outside {window[0]:.2f} to {window[1]:.2f} ns')
+        rows.append((register, design.bel(cell), f'{output} +{phase:.2f}', f'{longest:.2f}',
+                     f'{window[0]:.2f} to {window[1]:.2f}', status))
+    lines += ['## usb pad samples in the fabric', '',
+              f'Routed delay from the pad buffer to the register, against the window of the timing budget less '
+              f'{PAD_MARGIN} ns on each side:', '']
+    lines += table(['Register', 'Site', 'Clock phase ns', 'Routed ns', 'Window ns', 'Status'], rows) + ['']
+
+
+def section_edge_clocks(design, full_log, lines, errors):
     rows = []
     dividers = design.of_type('CLKDIVF')
     need(dividers, 'no CLKDIVF in the routed design')
@@ -290,6 +371,14 @@ def section_edge_clocks(design, lines, errors):
         if not routing.strip():
             errors.append(f'PLL {name} has no routed feedback to CLKFB')
             feedback += ', NOT ROUTED'
+        for feedback_net in design.net_names(feedback_bits):
+            network = re.search(rf'routing clock net {re.escape(feedback_net)} using global (\d+)', full_log)
+            if network is None:
+                errors.append(f'PLL {name} feedback {feedback_net} is not on a global network')
+                feedback += ', NOT GLOBAL'
+            elif int(network.group(1)) > 7:
+                errors.append(f'PLL {name} feedback {feedback_net} is on global {network.group(1)}, which '
+                              f'cannot reach CLKFB')
         lines += [f'PLL {name} at {design.bel(name)}, reference from pad {design.pad_port(cell)} '
                   f'({design.bel(cell)}) through {route}, {feedback}.', '']
 
@@ -321,7 +410,8 @@ def main():
         section_paths(report, lines, labels)
         if not args.ooc:
             section_io_registers(design, lines, errors)
-            section_edge_clocks(design, lines, errors)
+            section_pad_samples(design, report, lines, errors)
+            section_edge_clocks(design, full_log, lines, errors)
 
         warnings = sorted(set(re.findall(r'^Warning: (.*)$', full_log, re.M)))
         lines += ['## Warnings', ''] + ([f'- {w}' for w in warnings] or ['none']) + ['']

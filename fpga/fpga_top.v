@@ -138,13 +138,17 @@ module fpga_top (
     .CLKINTFB     ()
   );
 
-  DCCA usb_clock_buffer (
+  // nextpnr 0.11.1 hands out global networks in reverse order of the netlist's cell names, the
+  // ones it inserts itself first, and only networks 0 to 7 reach a CLKFB. The usb clock buffer's
+  // name therefore sorts after the other two, so that it takes network 7. The flow report fails
+  // if it does not.
+  DCCA usb_io_clock_buffer (
     .CLKI (usb_pll_clock),
     .CE   (1'b1),
     .CLKO (usb_io_clock)
   );
 
-  DCCA usb_sample_clock_buffer (
+  DCCA usb_input_sample_buffer (
     .CLKI (usb_pll_sample_clock),
     .CE   (1'b1),
     .CLKO (usb_sample_clock)
