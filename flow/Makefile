@@ -49,7 +49,7 @@ $(SYNTH_JSON):
 	mv $(SYNTH_DIR)/fpga_top.partial.json $@
 
 # PLACE AND ROUTE
-PNR_HASH := $(shell python3 $(FLOW)/sources.py hash $(SOURCES) --extra $(FLOW)/synth.ys $(FLOW)/Makefile $(LPF) $(FLOW)/floorplan.py --text "$(VARIANT)" --tool yosys nextpnr-ecp5)
+PNR_HASH := $(shell python3 $(FLOW)/sources.py hash $(SOURCES) --extra $(FLOW)/synth.ys $(FLOW)/Makefile $(LPF) $(FLOW)/floorplan.py $(FLOW)/clock_routes.py --text "$(VARIANT)" --tool yosys nextpnr-ecp5)
 ifneq ($(.SHELLSTATUS),0)
 $(error cannot hash the place and route inputs)
 endif
@@ -61,13 +61,13 @@ check-pins:
 
 $(PNR_DIR)/seed-%/routed.json: $(SYNTH_JSON) | check-pins
 	mkdir -p $(dir $@)
-	cd $(dir $@) && nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pre-place $(FLOW)/floorplan.py --placer static \
+	cd $(dir $@) && nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pre-place $(FLOW)/floorplan.py --post-route $(FLOW)/clock_routes.py --placer static \
 	  --seed $* --report report.json --detailed-timing-report --textcfg saraburi.config --write routed.partial.json -l nextpnr.log -q
 	mv $(dir $@)routed.partial.json $@
 
 $(PNR_DIR)/seed-%/report.md: $(PNR_DIR)/seed-%/routed.json $(FLOW)/report.py
 	python3 $(FLOW)/report.py --log $(dir $@)nextpnr.log --report $(dir $@)report.json \
-	  --routed $< --out $@
+	  --routed $< --clock-routes $(dir $@)clock_routes.json --out $@
 
 $(PNR_DIR)/seed-%/placement.png: $(PNR_DIR)/seed-%/routed.json $(FLOW)/plot_placement.py
 	python3 $(FLOW)/plot_placement.py $< $@

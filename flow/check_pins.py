@@ -54,7 +54,7 @@ def read_ports(path):
     bits = []
     pattern = re.compile(r'^\s*(input|output|inout)\s+wire\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*,?\s*(?://.*)?$')
     for line in header.group(1).splitlines():
-        if not line.strip() or line.strip().startswith('//'):
+        if not line.strip() or line.strip().startswith('//') or re.match(r'^\s*\(\*[^*]*\*\)\s*$', line):
             continue
         match = pattern.match(line)
         if not match:

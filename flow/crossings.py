@@ -64,8 +64,10 @@ SPECIFICATION = [
      'classes': {'asynchronous input'}, 'name': r'register_file\.pll_lock_synchronizer$'},
     {'from': 'usb_sample', 'to': 'usb', 'row': 'usb sample, usb: usb input samples',
      'classes': {'phase-locked'}, 'name': r''},
-    {'from': 'usb_check', 'to': 'usb', 'row': 'usb check, usb: bridge clock check',
-     'classes': {'phase-locked'}, 'name': r''},
+    {'from': 'bridge', 'to': 'usb_sample', 'row': 'bridge, usb sample: bridge clock toggle',
+     'classes': {'bridge clock sample'}, 'name': r'(^|\.)usb_clock_toggle_sample$'},
+    {'from': 'usb', 'to': 'osc', 'row': 'usb, osc: bridge clock stop level',
+     'classes': {'synchronizer'}, 'name': r'resets\.lock_synchronizer$'},
 ]
 
 # Synchronizer instances whose bits are read together as a Gray-coded pointer
@@ -78,7 +80,7 @@ CLOCK_KINDS = [
     (r'^core_clock$', 'core'),
     (r'^usb_io_clock$', 'usb'),
     (r'^usb_sample_clock$', 'usb_sample'),
-    (r'^usb_check_clock$', 'usb_check'),
+    (r'^usb_clock$', 'bridge'),
     (r'capture_clock\[(\d+)\]$', 'cap'),
 ]
 
@@ -91,6 +93,7 @@ BOUND_RULES = {
     'held bus': 'faster period',
     'Gray pointer': 'faster period',
     'phase-locked': 'phase',
+    'bridge clock sample': 'phase',
 }
 
 # Two outputs of one PLL with equal dividers keep a fixed phase, so any logic may pass between
@@ -99,6 +102,13 @@ BOUND_RULES = {
 # FIFO).
 PHASE_BRANCH_ALLOWANCE = 0.4
 PHASE_SETUP_ALLOWANCE = 0.4
+
+# The bridge clock toggle is launched by the usb_clock pad itself, which is the usb PLL's
+# reference. The sampling edge comes at the earliest its phase after CLKOP less the reference
+# figures of the budget (PHASE_SAMPLE_EARLIEST) after the pad's edge, so the toggle's arrival,
+# which for a clock through the fabric includes that clock's route, must fit in between, less
+# the setup allowance.
+PHASE_SAMPLE_EARLIEST = -0.70
 
 QUALIFIER_REGISTERS = 3     # registers allowed between a qualifying synchronizer and a held-bus capture
 SETUP_ALLOWANCE = 0.5       # ns, nextpnr's pair delays include the setup time that the traced arrivals lack
@@ -658,25 +668,47 @@ def parameter(cell, name):
     return int(value, 2) if len(value) >= 8 and set(value) <= {'0', '1'} else int(value)
 
 
-def phase_bound(netlist, clocks, launch, capture):
-    """Time from a launching edge to the next capturing edge of two outputs of one PLL, less
-    the allowances, or None where the two clocks are not such a pair."""
-    source, target = clocks.pll_output(launch), clocks.pll_output(capture)
-    if source is None or target is None or source[0] != target[0]:
+def pll_phase(netlist, clocks, label):
+    """PLL cell, divider and phase in VCO cycles after CLKOP of a clock, or None."""
+    output = clocks.pll_output(label)
+    if output is None:
         return None
-    pll = netlist.cells[source[0]]
-    divider = {port: parameter(pll, f'{port}_DIV') for port in (source[1], target[1])}
-    need(divider[source[1]] == divider[target[1]], f'{source[0]}: {source[1]} and {target[1]} divide differently')
+    pll = netlist.cells[output[0]]
+
+    def cycles(port):
+        return parameter(pll, f'{port}_CPHASE') + parameter(pll, f'{port}_FPHASE') / 8.0 - parameter(pll, f'{port}_DIV')
+
+    return output[0], parameter(pll, f'{output[1]}_DIV'), cycles(output[1]) - cycles('CLKOP')
+
+
+def phase_bound(netlist, clocks, launch, capture):
+    """Time from a launching edge to the next capturing edge of two outputs of one PLL with equal
+    dividers, less the allowances, or None where the two clocks are not such a pair."""
+    source, target = pll_phase(netlist, clocks, launch), pll_phase(netlist, clocks, capture)
+    if source is None or target is None or source[0] != target[0] or source[1] != target[1]:
+        return None
     period = clocks.period(capture)
     need(period is not None, f'no period known for {capture}')
-    steps = divider[target[1]]
-
-    def phase(port):
-        return parameter(pll, f'{port}_CPHASE') + parameter(pll, f'{port}_FPHASE') / 8.0 - (steps - 1)
-
-    offset = (phase(target[1]) - phase(source[1])) % steps
+    steps = source[1]
+    offset = (target[2] - source[2]) % steps
     time = (offset if offset > 0 else steps) * period / steps
     return time - PHASE_BRANCH_ALLOWANCE - PHASE_SETUP_ALLOWANCE
+
+
+def reference_bound(netlist, clocks, crossing):
+    """Bound on a path launched by the pad that is a PLL's reference into one of its outputs."""
+    target = pll_phase(netlist, clocks, crossing['capture'])
+    if target is None or len(crossing['sources']) != 1:
+        return None
+    pll = netlist.cells[target[0]]
+    reference = netlist.bit(target[0], 'CLKI')
+    source = next(iter(crossing['sources']))
+    if reference is None or netlist.bit(source, 'CLK') != reference:
+        return None
+    period = clocks.period(crossing['capture'])
+    need(period is not None, f'no period known for {crossing["capture"]}')
+    phase = (target[2] % target[1]) * period / target[1]
+    return phase + PHASE_SAMPLE_EARLIEST - PHASE_SETUP_ALLOWANCE
 
 
 def bound(rule, launch_period, capture_period):
@@ -705,6 +737,11 @@ def display_name(netlist, cell, crossing_class, name):
     return name
 
 
+def crossing_name(netlist, cell):
+    register = netlist.register_name(cell)
+    return register if register else instance_of(cell)
+
+
 def check(netlist, timing, synchronizers, clocks, crossings, rams, log_pairs):
     errors = []
     groups = {}
@@ -716,9 +753,19 @@ def check(netlist, timing, synchronizers, clocks, crossings, rams, log_pairs):
 
     # CLASSES, ROWS AND BOUNDS
     for crossing in crossings:
-        locked = phase_bound(netlist, clocks, crossing['launch'], crossing['capture']) \
-            if crossing['capture'] and not crossing['launch'].startswith('async:') else None
-        if locked is not None:
+        plain = crossing['capture'] and not crossing['launch'].startswith('async:')
+        locked = phase_bound(netlist, clocks, crossing['launch'], crossing['capture']) if plain else None
+        # Only the bridge clock pad launches registers on a PLL's reference on purpose. The osc
+        # pad is also a reference, but its crossings pass synchronizers.
+        bridge = clocks.kind(crossing['launch'])[0] == 'bridge'
+        referenced = reference_bound(netlist, clocks, crossing) if plain and bridge and locked is None \
+            else None
+        if referenced is not None:
+            locked = referenced
+            crossing_class, name, fault = 'bridge clock sample', crossing_name(netlist, crossing['cell']), None
+            if crossing['edge'] != 'rising':
+                fault = 'reference sample captured on a falling edge'
+        elif locked is not None:
             crossing_class, name, fault = 'phase-locked', instance_of(crossing['cell']), None
             inverted = [c for c in crossing['sources'] if netlist.cells[c].get('parameters', {}).get('CLKMUX', '')
                         .strip() == 'INV']
@@ -785,6 +832,8 @@ def check(netlist, timing, synchronizers, clocks, crossings, rams, log_pairs):
     # Every pair of clocks that nextpnr found a path between must also have turned up in the trace.
     by_net = {name: clocks.label(bits[0]) for name, bits in netlist.net_bits.items()
               if name.startswith('$glbnet$') and len(bits) == 1 and isinstance(bits[0], int)}
+    for label in clocks.seen:
+        by_net.setdefault(label + '$TRELLIS_IO_IN', label)
     traced = {}
     for group in groups.values():
         if group['delay'] is not None:
@@ -844,7 +893,8 @@ def render(clocks, groups, reported, traced, errors):
               'them all, so it bounds the crossing from above. Synchronizer and reset-synchronizer inputs are bounded '
               'by one destination period, held buses and Gray pointers by one period of the faster clock, and paths '
               f'between two outputs of one PLL by the time between their edges less {PHASE_BRANCH_ALLOWANCE} ns of '
-              f'branch difference and {PHASE_SETUP_ALLOWANCE} ns of setup. The '
+              f'branch difference and {PHASE_SETUP_ALLOWANCE} ns of setup, and the bridge clock toggle by its '
+              'sampling phase less the reference figures (its arrival includes its clock route). The '
               'qualifier of a held bus is the synchronizer that controls its capture, with the registers between. '
               'Count is destination pins, or RAM blocks.', '']
     lines += table(['From', 'To', 'Class', 'Destination', 'Count', 'Source', 'Qualifier', 'Levels', 'Delay ns',

@@ -78,17 +78,24 @@ for front_end in range(FRONT_ENDS):
     print(f'floorplan: {region} X{x0}..X{x1} Y{y0}..Y{y1}, {len(rams)} history RAMs in {sites} EBR sites')
 
 # USB PAD SAMPLES
-# The registers that sample usb_data and the usb_clock pad are in the fabric, so each is kept
-# beside its own pad, where its routed delay from the pad stays inside the window of the timing
-# budget (checked in the report).
+# The registers that sample usb_data and the bridge clock toggle are in the fabric, so each is
+# kept beside its own pad, where its routed delay from the pad stays inside the window of the
+# timing budget (checked in the report).
 PAD_REGISTERS = {f'usb_data_in_q[{bit}]': f'usb_data[{bit}]' for bit in range(8)}
-PAD_REGISTERS.update({'usb_clock_high': 'usb_clock', 'usb_clock_low': 'usb_clock'})
+PAD_REGISTERS.update({'usb_clock_toggle': 'usb_clock', 'usb_clock_toggle_sample': 'usb_clock'})
 PAD_REACH = 2       # columns either side of the pad, rows below the edge
 
 pad_sites = {}
 for name, cell in netlist:
     if cell.type == 'TRELLIS_IO' and 'B' in cell.ports and cell.ports['B'].net is not None:
         pad_sites[cell.ports['B'].net.name] = location(str(cell.attrs['BEL']))
+
+
+def edge_rows(y, reach):
+    if top < y < bottom:
+        raise RuntimeError(f'floorplan: a usb pad at row {y} is not on the top or bottom edge')
+    return (top, top + reach - 1) if y < top else (bottom - reach + 1, bottom)
+
 
 for register, pad in PAD_REGISTERS.items():
     cells = [name for name, cell in netlist
@@ -97,10 +104,29 @@ for register, pad in PAD_REGISTERS.items():
     if len(cells) != 1 or pad not in pad_sites:
         raise RuntimeError(f'floorplan: register {register} ({len(cells)} cells) or its pad {pad} not found')
     x, y = pad_sites[pad]
-    if top < y < bottom:
-        raise RuntimeError(f'floorplan: pad {pad} is not on the top or bottom edge')
-    y0, y1 = (top, top + PAD_REACH - 1) if y < top else (bottom - PAD_REACH + 1, bottom)
+    y0, y1 = edge_rows(y, PAD_REACH)
     region = 'pad_' + re.sub(r'\W', '_', register)
     ctx.createRectangularRegion(region, x - PAD_REACH, y0, x + PAD_REACH, y1)
     ctx.constrainCellToRegion(cells[0], region)
     print(f'floorplan: {region} X{x - PAD_REACH}..X{x + PAD_REACH} Y{y0}..Y{y1}')
+
+# USB OFFER
+# The last LUT before each usb_data and usb_wr_n output register takes usb_txe_n from the sample
+# clock, a path that nextpnr does not time (6.25 ns less the allowances, checked by the crossing
+# check). These LUTs are kept in the rows under the usb pads.
+OFFER_NET = r'(^|\.)(usb_data_out\[\d\]|usb_wr_n|usb_wr_n_core)$'
+OFFER_LUTS = 9
+OFFER_ROWS = 4
+
+offer_cells = [name for name, cell in netlist
+               if cell.type == 'TRELLIS_COMB' and 'F' in cell.ports and cell.ports['F'].net is not None
+               and re.search(OFFER_NET, cell.ports['F'].net.name)]
+if len(offer_cells) != OFFER_LUTS:
+    raise RuntimeError(f'floorplan: found {len(offer_cells)} offer LUTs, expected {OFFER_LUTS}')
+usb_pads = [site for port, site in pad_sites.items() if port.startswith('usb_')]
+x0, x1 = min(x for x, _ in usb_pads) - PAD_REACH, max(x for x, _ in usb_pads) + PAD_REACH
+y0, y1 = edge_rows(usb_pads[0][1], OFFER_ROWS)
+ctx.createRectangularRegion('usb_offer', x0, y0, x1, y1)
+for name in offer_cells:
+    ctx.constrainCellToRegion(name, 'usb_offer')
+print(f'floorplan: usb_offer X{x0}..X{x1} Y{y0}..Y{y1}, {len(offer_cells)} LUTs')

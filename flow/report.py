@@ -29,9 +29,19 @@ IO_CLOCKS = {'usb_rxf_n': 'usb_sample_clock', 'usb_txe_n': 'usb_sample_clock', '
 # timing budget (USB synchronous FIFO) allows, as offsets from the phase of the sampling clock
 # after the usb clock. A register must sit inside its window by PAD_MARGIN.
 PAD_REGISTERS = {f'usb_data_in_q[{bit}]': ('usb_data', (-14.70, -7.85)) for bit in range(8)}
-PAD_REGISTERS.update({'usb_clock_high': ('usb_clock', (-4.53, -2.37)),
-                      'usb_clock_low': ('usb_clock', (-4.53, -2.37))})
 PAD_MARGIN = 0.5
+
+# BRIDGE CLOCK CHECK
+# The toggle on the bridge clock pad reaches its sample register after the pad buffer (1.26 to
+# 1.36 ns after the bridge edge) and its routed arrival, which for a clock through the fabric
+# includes the clock's own route, and the sample clock's rising edge comes 0.66 to 3.96 ns plus
+# its phase after the bridge edge, all from the timing budget. Setup and hold at the sample
+# register are 0.00 and 0.27 ns.
+TOGGLE_REGISTER = 'usb_clock_toggle'
+TOGGLE_SAMPLE = 'usb_clock_toggle_sample'
+PAD_BUFFER = (1.26, 1.36)
+SAMPLE_CLOCK = (0.66, 3.96)
+SAMPLE_SETUP_HOLD = (0.00, 0.27)
 
 REGISTER_PORTS = {'Q', 'INFF', 'RXDATA0', 'RXDATA1', 'RXDATA2', 'RXDATA3'} | {f'DO{i}' for i in range(36)} \
     | {f'DOA{i}' for i in range(18)} | {f'DOB{i}' for i in range(18)}
@@ -323,6 +333,48 @@ def section_pad_samples(design, report, lines, errors):
     lines += table(['Register', 'Site', 'Clock phase ns', 'Routed ns', 'Window ns', 'Status'], rows) + ['']
 
 
+def section_bridge_check(design, report, clock_routes, lines, errors):
+    arrivals = {}
+    for net in report['detailed_net_timings']:
+        for end in net['endpoints']:
+            delay = end['delay']
+            arrivals[(end['cell'], end['port'])] = (min(delay), max(delay)) if isinstance(delay, list) \
+                else (delay, delay)
+    cells = {}
+    for name, cell in design.of_type('TRELLIS_FF').items():
+        for net_name in design.net_names(cell['connections'].get('Q', [])):
+            if net_name in (TOGGLE_REGISTER, TOGGLE_SAMPLE):
+                cells[net_name] = name
+    need(TOGGLE_REGISTER in cells and TOGGLE_SAMPLE in cells, 'bridge clock toggle or its sample register not found')
+    toggle, sample = cells[TOGGLE_REGISTER], cells[TOGGLE_SAMPLE]
+    routes = [r for r in clock_routes if r['cell'] == toggle and r['port'] == 'CLK']
+    need(len(routes) == 1, f'no routed delay from the usb_clock pad to {toggle}.CLK in the clock routes')
+    clock_route = routes[0]['delay']
+    connections = design.cells[sample]['connections']
+    port = next((p for p in ('DI', 'M') if p in connections and
+                 TOGGLE_REGISTER in design.net_names(connections[p])), None)
+    need(port and (sample, port) in arrivals, f'no routed arrival of the toggle at {sample}')
+    shortest, longest = arrivals[(sample, port)]
+    phase, output = pll_phase(design, connections.get('CLK', []))
+    need(shortest >= clock_route, f'the toggle arrival ({shortest:.2f} ns) does not include its clock route '
+                                  f'({clock_route:.2f} ns), which the margins below rely on')
+    setup = SAMPLE_CLOCK[0] + phase - (PAD_BUFFER[1] + longest) - SAMPLE_SETUP_HOLD[0]
+    period = 1000.0 / 60.0
+    hold = period + PAD_BUFFER[0] + shortest - (SAMPLE_CLOCK[1] + phase) - SAMPLE_SETUP_HOLD[1]
+    status = 'ok'
+    if min(setup, hold) < PAD_MARGIN:
+        status = 'FAIL'
+        errors.append(f'bridge clock toggle sample: setup {setup:.2f} ns, hold {hold:.2f} ns, '
+                      f'below {PAD_MARGIN} ns')
+    lines += ['## Bridge clock check', '',
+              'Toggle on the usb_clock pad taken by the sample clock: its routed clock route, its arrival at the '
+              'sample register (clock route, clock to output and route) and the margins of the timing budget:', '']
+    lines += table(['Toggle', 'Sample', 'Clock route ns', 'Arrival ns', 'Sample clock', 'Setup ns', 'Hold ns',
+                    'Status'],
+                   [(design.bel(toggle), design.bel(sample), f'{clock_route:.2f}', f'{longest:.2f}',
+                     f'{output} +{phase:.2f}', f'{setup:.2f}', f'{hold:.2f}', status)]) + ['']
+
+
 def section_edge_clocks(design, full_log, lines, errors):
     rows = []
     dividers = design.of_type('CLKDIVF')
@@ -356,6 +408,12 @@ def section_edge_clocks(design, full_log, lines, errors):
             route = f'global buffer {design.bel(cell)}'
             cell, _ = design.drivers.get(design.cells[cell]['connections']['CLKI'][0], (None, None))
         need(cell and design.cells[cell]['type'] == 'TRELLIS_IO', f'PLL {name} has no pad reference')
+        if route == 'dedicated input':
+            reference = ''.join(design.module['netnames'][n]['attributes'].get('ROUTING', '')
+                                for n in design.net_names(pll['connections']['CLKI']))
+            if not re.search(r'JPADDIA_PIO->[^;]*JREFCLK', reference):
+                errors.append(f'PLL {name} reference does not take the dedicated route from its pad')
+                route = 'NOT the dedicated input'
         feedback = 'no feedback input'
         source = design.drivers.get(pll['connections'].get('CLKFB', [None])[0])
         if source and design.cells[source[0]]['type'] == 'DCCA':
@@ -371,7 +429,8 @@ def section_edge_clocks(design, full_log, lines, errors):
         if not routing.strip():
             errors.append(f'PLL {name} has no routed feedback to CLKFB')
             feedback += ', NOT ROUTED'
-        for feedback_net in design.net_names(feedback_bits):
+        buffered = source and design.cells[source[0]]['type'] == 'DCCA'
+        for feedback_net in design.net_names(feedback_bits) if buffered else []:
             network = re.search(rf'routing clock net {re.escape(feedback_net)} using global (\d+)', full_log)
             if network is None:
                 errors.append(f'PLL {name} feedback {feedback_net} is not on a global network')
@@ -389,6 +448,7 @@ def main():
     parser.add_argument('--report', required=True)
     parser.add_argument('--routed', required=True)
     parser.add_argument('--ooc', action='store_true')
+    parser.add_argument('--clock-routes', help='clock_routes.json written by flow/clock_routes.py')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
@@ -411,6 +471,9 @@ def main():
         if not args.ooc:
             section_io_registers(design, lines, errors)
             section_pad_samples(design, report, lines, errors)
+            need(args.clock_routes, 'no clock routes given (--clock-routes)')
+            clock_routes = json.load(open(args.clock_routes))
+            section_bridge_check(design, report, clock_routes, lines, errors)
             section_edge_clocks(design, full_log, lines, errors)
 
         warnings = sorted(set(re.findall(r'^Warning: (.*)$', full_log, re.M)))

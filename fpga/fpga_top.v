@@ -1,6 +1,7 @@
 // FPGA top level: pads, PLLs, usb and pulser I/O registers and power-on reset around the beamformer.
 module fpga_top (
-  input  wire        osc_clock,
+  (* noglobal *)
+  input  wire        osc_clock,          // see the PLL section
   input  wire        reset_n,
   input  wire [31:0] fe_data_p,        // index f*8+c
   input  wire [3:0]  fe_frame_p,
@@ -10,6 +11,7 @@ module fpga_top (
   output wire [3:0]  fe_spi_mosi,
   input  wire [3:0]  fe_spi_miso,
   output wire [3:0]  fe_power_down,
+  (* noglobal *)
   input  wire        usb_clock,
   inout  wire [7:0]  usb_data,
   input  wire        usb_rxf_n,
@@ -28,7 +30,10 @@ module fpga_top (
   wire core_clock;
   wire pll_lock;
 
-  // VCO 750 MHz: CLKOP /24 is the ref clock and the feedback, CLKOS /15 the core clock
+  // VCO 750 MHz: CLKOP /24 is the ref clock and the feedback, CLKOS /15 the core clock.
+  // osc_clock reaches the PLL on its dedicated route and the osc domain's registers through the
+  // fabric, which nextpnr times with the skew. Every global network that a CLKFB can reach is
+  // then left for the other seven clocks, whatever order nextpnr hands them out in.
   (* BEL = "X1/Y4/EHXPLL_UL" *)
   EHXPLLL #(
     .CLKI_DIV         (1),
@@ -78,16 +83,15 @@ module fpga_top (
   // their I/O registers is tied to the bridge's edge. CLKOP drives the usb domain through its own
   // global buffer, and CLKFB takes the same global net, which takes the tree insertion out of the
   // loop. The buffers are instantiated here because nextpnr keeps CLKFB off a buffer it inserts.
-  // CLKOS samples the inputs 7.5 VCO cycles (10.42 ns) after CLKOP, and CLKOS2 checks the bridge
-  // clock 3.5 VCO cycles (4.86 ns) after it (timing budget, USB synchronous FIFO). Only rising
-  // edges are used for the pins, so the outputs' duty cycle does not enter the budget.
+  // CLKOS samples the inputs 7.5 VCO cycles (10.42 ns) after CLKOP, on its rising edge, so the
+  // PLL's duty cycle enters no pin path (timing budget, USB synchronous FIFO). The subsystem
+  // resets the PLL after a bridge clock stop.
   wire usb_pll_clock;
   wire usb_pll_sample_clock;
-  wire usb_pll_check_clock;
   wire usb_io_clock;
   wire usb_sample_clock;
-  wire usb_check_clock;
   wire usb_pll_lock;
+  wire usb_pll_reset;
 
   (* BEL = "X125/Y4/EHXPLL_UR" *)
   EHXPLLL #(
@@ -102,14 +106,9 @@ module fpga_top (
     .CLKOS_DIV        (12),
     .CLKOS_CPHASE     (18),
     .CLKOS_FPHASE     (4),
-    .CLKOS2_ENABLE    ("ENABLED"),
-    .CLKOS2_DIV       (12),
-    .CLKOS2_CPHASE    (14),
-    .CLKOS2_FPHASE    (4),
     .OUTDIVIDER_MUXA  ("DIVA"),
     .OUTDIVIDER_MUXB  ("DIVB"),
-    .OUTDIVIDER_MUXC  ("DIVC"),
-    .PLLRST_ENA       ("DISABLED"),
+    .PLLRST_ENA       ("ENABLED"),
     .INTFB_WAKE       ("DISABLED"),
     .STDBY_ENABLE     ("DISABLED"),
     .DPHASE_SOURCE    ("DISABLED")
@@ -123,14 +122,14 @@ module fpga_top (
     .PHASELOADREG (1'b0),
     .STDBY        (1'b0),
     .PLLWAKESYNC  (1'b0),
-    .RST          (1'b0),
+    .RST          (usb_pll_reset),
     .ENCLKOP      (1'b1),
     .ENCLKOS      (1'b1),
-    .ENCLKOS2     (1'b1),
+    .ENCLKOS2     (1'b0),
     .ENCLKOS3     (1'b0),
     .CLKOP        (usb_pll_clock),
     .CLKOS        (usb_pll_sample_clock),
-    .CLKOS2       (usb_pll_check_clock),
+    .CLKOS2       (),
     .CLKOS3       (),
     .LOCK         (usb_pll_lock),
     .INTLOCK      (),
@@ -138,26 +137,16 @@ module fpga_top (
     .CLKINTFB     ()
   );
 
-  // nextpnr 0.11.1 hands out global networks in reverse order of the netlist's cell names, the
-  // ones it inserts itself first, and only networks 0 to 7 reach a CLKFB. The usb clock buffer's
-  // name therefore sorts after the other two, so that it takes network 7. The flow report fails
-  // if it does not.
   DCCA usb_io_clock_buffer (
     .CLKI (usb_pll_clock),
     .CE   (1'b1),
     .CLKO (usb_io_clock)
   );
 
-  DCCA usb_input_sample_buffer (
+  DCCA usb_sample_clock_buffer (
     .CLKI (usb_pll_sample_clock),
     .CE   (1'b1),
     .CLKO (usb_sample_clock)
-  );
-
-  DCCA usb_check_clock_buffer (
-    .CLKI (usb_pll_check_clock),
-    .CE   (1'b1),
-    .CLKO (usb_check_clock)
   );
 
   // POWER-ON RESET
@@ -252,28 +241,27 @@ module fpga_top (
   assign usb_siwu_n = usb_siwu_n_q;
 
   // USB CLOCK CHECK
-  // The bridge clock pad is sampled as data by the check clock, whose rising edge falls in the
-  // pad's high phase after each bridge edge and whose falling edge in the low phase before the
-  // next. A running bridge clock gives high then low, and a stopped one two equal levels. The two
-  // sampling registers are placed beside the pad, and the flow checks their routed delay against
-  // the window in the timing budget. usb_clock_seen in a usb cycle says that the bridge edge which
-  // began the cycle before happened. The samples can be metastable only while the PLL is out of
-  // lock, when the usb domain is reset anyway.
-  (* keep *) reg usb_clock_high = 1'b0;
-  (* keep *) reg usb_clock_low = 1'b1;
-  reg            usb_clock_low_held = 1'b1;
+  // A register on the bridge clock pad itself toggles at every bridge edge, and the sample clock
+  // takes it late in each cycle, far from its change. A stopped bridge clock leaves two equal
+  // samples. usb_clock_seen in a usb cycle says that the bridge edge which began the cycle before
+  // happened. The toggle and its samples are placed beside the pad, and the flow checks their
+  // routed delays against the budget. The samples can be metastable only while the PLL is out
+  // of lock, when the usb domain is held in reset.
+  (* keep *) reg usb_clock_toggle = 1'b0;
+  (* keep *) reg usb_clock_toggle_sample = 1'b0;
+  reg            usb_clock_toggle_last = 1'b0;
   reg            usb_clock_seen = 1'b0;
 
-  always @(posedge usb_check_clock) begin
-    usb_clock_high     <= usb_clock;
-    usb_clock_low_held <= usb_clock_low;
+  always @(posedge usb_clock)
+    usb_clock_toggle <= !usb_clock_toggle;
+
+  always @(posedge usb_sample_clock) begin
+    usb_clock_toggle_sample <= usb_clock_toggle;
+    usb_clock_toggle_last   <= usb_clock_toggle_sample;
   end
 
-  always @(negedge usb_check_clock)
-    usb_clock_low <= usb_clock;
-
   always @(posedge usb_io_clock)
-    usb_clock_seen <= usb_clock_high && !usb_clock_low_held;
+    usb_clock_seen <= usb_clock_toggle_sample != usb_clock_toggle_last;
 
   // PULSER I/O REGISTERS
   // The subsystem gives the trigger's next state, so the I/O register rises at instant T itself
@@ -310,6 +298,7 @@ module fpga_top (
     .pll_lock        (pll_lock),
     .usb_pll_lock    (usb_pll_lock),
     .usb_clock_seen  (usb_clock_seen),
+    .usb_pll_reset   (usb_pll_reset),
     .fe_data         (fe_data_p),
     .fe_frame        (fe_frame_p),
     .fe_bit_clock    (fe_bit_clock_p),

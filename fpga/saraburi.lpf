@@ -5,7 +5,6 @@ FREQUENCY NET "core_clock" 50 MHz;
 FREQUENCY PORT "usb_clock" 60 MHz;
 FREQUENCY NET "usb_io_clock" 60 MHz;
 FREQUENCY NET "usb_sample_clock" 60 MHz;
-FREQUENCY NET "usb_check_clock" 60 MHz;
 FREQUENCY PORT "fe_bit_clock_p[0]" 187.5 MHz;
 FREQUENCY PORT "fe_bit_clock_p[1]" 187.5 MHz;
 FREQUENCY PORT "fe_bit_clock_p[2]" 187.5 MHz;

@@ -11,6 +11,7 @@ module beamformer #(
   input  wire        pll_lock,
   input  wire        usb_pll_lock,
   input  wire        usb_clock_seen,          // bridge edge of the last usb cycle seen, high without a usb PLL
+  output wire        usb_pll_reset,           // after a bridge clock stop, unused without a usb PLL
 
   // FRONT ENDS
   input  wire [31:0] fe_data,
@@ -62,6 +63,7 @@ module beamformer #(
     .pll_lock                 (pll_lock),
     .usb_pll_lock             (usb_pll_lock),
     .usb_clock_stopped        (usb_clock_stopped),
+    .usb_pll_reset            (usb_pll_reset),
     .ref_clock                (ref_clock),
     .core_clock               (core_clock),
     .usb_clock                (usb_clock),

@@ -26,7 +26,8 @@ module reset_controller (
   output wire       usb_reset,
   output wire [3:0] capture_reset,
   output wire       core_configuration_reset,
-  output wire       osc_power_on_reset
+  output wire       osc_power_on_reset,
+  output wire       usb_pll_reset                // restarts the usb PLL after a bridge clock stop
 );
 
   localparam [4:0] STRETCH_LAST = 5'd31;
@@ -89,6 +90,11 @@ module reset_controller (
   wire lock_level     = hold_level[1];
   wire usb_lock_level = hold_level[2];
   wire usb_stop_level = hold_level[3];
+
+  // The usb PLL is reset while the stop level lasts, so that it drops its lock and acquires the
+  // bridge clock anew when it returns. A clock back at another phase is then never used before
+  // the usb reset has followed a fresh lock.
+  assign usb_pll_reset = usb_stop_level;
 
   // DOMAIN RESET REQUESTS
   // A request starts its own 32-cycle count here, so a core reset asked for by a core

@@ -9,7 +9,7 @@ RESULTS := $(BUILD)/results.txt
 # Each case: variant, expected exit status and a phrase the output must contain
 CASES := good-passes unsynchronized-fails logic-fails slow-fails unlisted-fails fifo-unlisted-fails \
          missing-report truncated-netlist unfinished-log no-net-timings \
-         phase-good-passes phase-late-fails phase-falling-fails
+         phase-good-passes phase-late-fails phase-falling-fails phase-unequal-fails phase-toggle-early-fails
 
 .PHONY: all cases clean $(addprefix case-,$(CASES))
 .DELETE_ON_ERROR:
@@ -49,6 +49,7 @@ $(BUILD)/%/routed.json: $(BUILD)/%/synth.json crossing_pair.lpf
 # context. falling captures the pair on the falling edge of the feedback clock.
 define_phase_good    :=
 define_phase_falling := -DFALLING_CAPTURE
+define_phase_unequal := -DUNEQUAL_DIVIDERS
 
 $(BUILD)/phase-%/synth.json: phase_pair.v
 	mkdir -p $(dir $@)
@@ -67,6 +68,14 @@ $(BUILD)/phase-late/routed.json: $(BUILD)/phase-good/routed.json
 	sed 's/"CLKOS_CPHASE": "00000000000000000000000000010010"/"CLKOS_CPHASE": "00000000000000000000000000010110"/' \
 	  $< > $@
 	grep -q '"CLKOS_CPHASE": "00000000000000000000000000010110"' $@
+
+# toggle-early moves CLKOS to 1.5 VCO cycles after CLKOP, too soon after the reference edge for
+# the toggle that the reference pad clocks.
+$(BUILD)/phase-toggle-early/routed.json: $(BUILD)/phase-good/routed.json
+	mkdir -p $(dir $@)
+	sed 's/"CLKOS_CPHASE": "00000000000000000000000000010010"/"CLKOS_CPHASE": "00000000000000000000000000001100"/' \
+	  $< > $@
+	grep -q '"CLKOS_CPHASE": "00000000000000000000000000001100"' $@
 
 # BROKEN INPUTS
 # slow scales every routed delay forty times, unlisted renames the request synchronizer and
@@ -143,7 +152,7 @@ case-no-net-timings: $(BUILD)/untimed/report.json
 	  $(BUILD)/good/nextpnr.log)
 
 case-phase-good-passes: $(BUILD)/phase-good/routed.json
-	@$(call expect,phase-good-passes,0,usb_sample | usb | phase-locked,$<,$(BUILD)/phase-good/report.json,\
+	@$(call expect,phase-good-passes,0,bridge | usb_sample | bridge clock sample,$<,$(BUILD)/phase-good/report.json,\
 	  $(BUILD)/phase-good/nextpnr.log)
 
 case-phase-late-fails: $(BUILD)/phase-late/routed.json
@@ -153,3 +162,11 @@ case-phase-late-fails: $(BUILD)/phase-late/routed.json
 case-phase-falling-fails: $(BUILD)/phase-falling/routed.json
 	@$(call expect,phase-falling-fails,1,on a falling edge,$<,$(BUILD)/phase-falling/report.json,\
 	  $(BUILD)/phase-falling/nextpnr.log)
+
+case-phase-unequal-fails: $(BUILD)/phase-unequal/routed.json
+	@$(call expect,phase-unequal-fails,1,no synchronizer from the same clock controls the capture,$<,\
+	  $(BUILD)/phase-unequal/report.json,$(BUILD)/phase-unequal/nextpnr.log)
+
+case-phase-toggle-early-fails: $(BUILD)/phase-toggle-early/routed.json
+	@$(call expect,phase-toggle-early-fails,1,usb_clock_toggle_sample: delay above the bound,$<,\
+	  $(BUILD)/phase-good/report.json,$(BUILD)/phase-good/nextpnr.log)
