@@ -74,21 +74,20 @@ drive only the input deserializers.
 A second PLL takes the bridge's CLKOUT and runs its VCO at 720 MHz. CLKOP
 divides by 12 and drives the usb domain through a global buffer, and the same
 global net is the PLL's feedback. Its edges at the usb I/O registers are
-thereby tied to the bridge's edges, and the outputs are launched on them. Two
-more outputs of the same PLL, also divided by 12, have global buffers of their
-own and clock only registers at the pins:
+thereby tied to the bridge's edges, and the outputs are launched on them.
+CLKOS, also divided by 12 but 7.5 VCO cycles (10.42 ns) later, is
+usb_sample_clock. It has a global buffer of its own and clocks only the
+samples of usb_data, usb_rxf_n and usb_txe_n, on its rising edge, late in the
+bridge's cycle where its outputs have settled. No pin register uses a falling
+edge, so the PLL's duty cycle enters no pin path (FPGA timing budget, USB
+synchronous FIFO). The samples pass to the usb clock with fixed phase, as
+synchronous paths of 6.25 ns, and are retimed there.
 
-================ ====== ==================== ==================================================
-Clock            Output After CLKOP          Registers
-================ ====== ==================== ==================================================
-usb_sample_clock CLKOS  7.5 VCO, 10.42 ns    usb_data, usb_rxf_n and usb_txe_n, rising edge
-usb_check_clock  CLKOS2 3.5 VCO, 4.86 ns     usb_clock pad, both edges (Bridge clock stop)
-================ ====== ==================== ==================================================
-
-Every pin register uses a rising edge except the pad check, so the PLL's duty
-cycle enters only the check's window (FPGA timing budget, USB synchronous
-FIFO). The samples pass to the usb clock with fixed phase, as synchronous
-paths of 6.25 ns and 11.81 ns, and are retimed there.
+The osc clock reaches the osc domain's registers through the fabric rather
+than a global network, with its skew timed by nextpnr. The device's global
+networks that can reach a PLL's feedback input are then enough for the other
+seven clocks and the usb PLL's feedback, whatever order nextpnr hands them out
+in.
 
 Resets
 ------
@@ -199,8 +198,11 @@ osc, usb         usb domain reset, usb PLL lock          asynchronous assert, sy
                                                          usb; held while the usb PLL is unlocked
 usb sample, usb  usb input samples                       outputs of one PLL with fixed phase; any
                                                          logic within 6.25 ns less the allowances
-usb check, usb   bridge clock check                      outputs of one PLL with fixed phase; any
-                                                         logic within 11.81 ns less the allowances
+bridge, sample   bridge clock toggle                     the usb PLL's reference and its output;
+                                                         sampled 9.72 ns or more after the pad edge,
+                                                         less the allowance
+usb, osc         bridge clock stop level                 synchronized level, cleared only by the usb
+                                                         reset
 ================ ======================================= ===========================================
 
 The FPGA top level also synchronizes the PLL lock in osc for its power-on
@@ -211,7 +213,8 @@ synchronizer is bounded by one period of the destination clock, and into a
 held bus or a Gray pointer by one period of the faster clock. A path between
 two outputs of the usb PLL is bounded by the time from its launching edge to
 the next capturing edge, less 0.4 ns for the difference between their global
-branches and 0.4 ns of setup. The PLL lock
+branches and 0.4 ns of setup, and the bridge clock toggle by the earliest
+sampling edge after the pad's edge, less 0.4 ns of setup. The PLL lock
 is asynchronous and has no bound.
 
 Sample-time base and sample zero
@@ -712,12 +715,11 @@ The bridge stops its clock when the USB cable is pulled or the bridge is
 suspended, and its outputs then hold their last levels, possibly usb_rxf_n or
 usb_txe_n low. The usb PLL keeps running for a while, so the FPGA would
 otherwise go on reading the frozen byte and counting frozen offers as taken.
-The FPGA samples the usb_clock pad on both edges of usb_check_clock, whose
-rising edge falls in the pad's high phase after each bridge edge and its
-falling edge in the low phase before the next. An edge of the bridge is taken
-as seen when the pad was low at the falling edge before it and high at the
-rising edge after it (FPGA timing budget, USB synchronous FIFO). Every
-transfer waits for the check of its own edge: a host byte is
+A register clocked by the usb_clock pad itself toggles at every bridge edge,
+and usb_sample_clock samples it late in each usb cycle, far from its change
+(FPGA timing budget, USB synchronous FIFO). An edge of the bridge is taken as
+seen when the sample differs from the one before. Every transfer waits for the
+check of its own edge: a host byte is
 used, and a written byte counts as taken, only in the cycle after its edge's
 check passed. The pins behave as follows when edge k is the last edge of the
 bridge and cycle k the usb cycle that it begins:
@@ -735,12 +737,13 @@ strobes                         usb_rd_n and usb_wr_n may still be low at edges 
                                 are high from the usb clock's rising edge three cycles after edge k
                                 (50 ns) until the usb reset, and high through it.
 usb reset                       The stop level rises in cycle k + 3, and the usb reset follows
-                                within three osc cycles (96 ns) and lasts 32 osc cycles after the
-                                reset has cleared the level, or until the usb PLL has locked again
-                                for 32 osc cycles if that is later.
-bridge clock still stopped      After each release the check fails again within three cycles and
-                                the usb reset repeats, until the bridge clock returns or the usb
-                                PLL loses lock. No byte moves meanwhile.
+                                within three osc cycles (96 ns). The level also resets the usb PLL
+                                for 32 osc cycles after the usb reset has cleared it, so the PLL
+                                drops its lock, and the usb reset lasts until the PLL has locked
+                                again and for 32 osc cycles after.
+bridge clock returns            The PLL acquires the bridge clock anew from its reset, so a clock
+                                that returns at another phase is never used before a fresh lock.
+                                The link then hunts for the sync sequence as after any usb reset.
 =============================== ===================================================================
 
 A command cut by the stop is neither executed nor answered, and a line packet

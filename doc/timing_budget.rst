@@ -63,33 +63,36 @@ USB synchronous FIFO
 The bridge drives usb_clock at 60 MHz (16.67 ns) and launches its outputs on
 the rising edge. usb_clock enters on D13 (PCLKT1_0), which reaches the
 reference input of the upper-right PLL (EHXPLL_UR) on a dedicated route. That
-PLL runs its VCO at 720 MHz, and CLKOP divides by 12. CLKOP passes a global
-buffer (DCCA) onto the global network as usb_io_clock, which clocks the usb
-domain and every usb I/O register and also returns to CLKFB. The loop
-therefore aligns the clock at the end of a global branch with the reference
-at the PLL, and the clock at the I/O registers follows the bridge's edge by
-the pad buffer and the reference route, not by the clock tree.
+PLL runs its VCO at 720 MHz (1.389 ns) and divides it by 12 for two outputs,
+each on its own global buffer:
 
-The usb outputs are launched on the rising edge of usb_io_clock. The inputs
-(usb_data, usb_rxf_n, usb_txe_n) are sampled on its falling edge, which falls
-between the bridge's edges where the bridge's outputs for the next edge have
-settled. The falling-edge sample of usb_txe_n tells the host link whether the
-bridge takes the byte at the pins before it must choose the next one. With
-every input on the falling edge, C (below) may lie anywhere in a window of
-4.07 ns. With usb_data and usb_rxf_n on the rising edge and only usb_txe_n on
-the falling edge, the window would be 1.41 ns, because the rising-edge hold
-and the falling-edge setup would both bound the same clock.
+* CLKOP is usb_io_clock. It clocks the usb domain and the output registers,
+  and its global net returns to CLKFB, so the loop aligns its edge at the end
+  of a global branch with the reference at the PLL and takes the clock tree
+  out of the budget.
+* CLKOS is usb_sample_clock, 7.5 VCO cycles (10.42 ns) after CLKOP. Its rising
+  edge samples usb_rxf_n and usb_txe_n in their I/O cells and usb_data in
+  fabric registers beside the pads, because a usb_data pad's I/O cell has a
+  single clock, which its output and release registers take.
 
-A phase offset between the feedback and the usb clock would need a second
-global net for the feedback. nextpnr 0.11.1 hands out global networks in
-order and gives a net with a user that is not a clock input (CLKFB is one)
-only networks 0 to 7. The design already has eight global nets, so a separate
-feedback net was left unrouted without an error. The usb clock is therefore
-its own feedback, with no phase setting.
+The phase comes from the PLL's CPHASE and FPHASE settings, in whole and eighth
+VCO cycles after CLKOP, so it holds to the VCO's own accuracy. No pin register
+uses a falling edge, so the PLL's duty cycle enters no path. The sample point
+sits late in the bridge's cycle, where its outputs have settled, and the host
+link still has 6.25 ns after it to choose the byte for the edge after next
+from usb_txe_n.
+
+nextpnr 0.11.1 gives a global net with a user that is not a clock input (CLKFB
+is one) only networks 0 to 7, and it hands out networks in an order that the
+design does not control. The design therefore has eight global nets, with the
+osc clock in the fabric (specification, Clocks), so usb_io_clock always finds
+one of them. The flow report fails unless usb_io_clock is on one of networks
+0 to 7 and reaches CLKFB, and unless usb_clock takes the dedicated route to the
+PLL.
 
 Times below are after the bridge's rising edge at its own clock pin.
 
-Clock at the usb I/O registers:
+Clocks at the usb registers:
 
 =================================================== ======== ======== ===========================
 Item                                                Late     Early    Source
@@ -98,13 +101,17 @@ Clock trace, bridge to usb_clock pin                0.30     0.30     assumed
 LVCMOS33 input buffer, clock pin                    1.06     0.96     cell timing
 Dedicated route, pad to PLL reference input         1.50     0.50     assumed
 PLL static phase offset and jitter                  0.30     -0.30    assumed
-Branch to the I/O registers less branch to CLKFB    0.40     -0.40    assumed
-Rising edge at the I/O registers (C)                3.56     1.06
-Half period with the duty-cycle error               8.53     8.13     assumed (50 +/- 1.2 %)
-Falling edge at the input registers (F)             12.09    9.19
+Branch to the registers less branch to CLKFB        0.40     -0.40    assumed
+usb_io_clock rising edge (C)                        3.56     1.06
+CLKOS phase, 7.5 VCO cycles                         10.42    10.42    PLL settings
+Branch of usb_sample_clock less usb_io_clock        0.40     -0.40    assumed
+usb_sample_clock rising edge (S)                    14.38    11.08
 =================================================== ======== ======== ===========================
 
-Bridge to FPGA (usb_data, usb_rxf_n, usb_txe_n), sampled at F for the
+nextpnr gives the dedicated route from the pad to the PLL as ROUTE_REF ns,
+inside the assumed range.
+
+Bridge to FPGA, usb_rxf_n and usb_txe_n in their I/O cells at S, for the
 bridge's next edge:
 
 =================================================== ======== ======== ===========================
@@ -115,8 +122,24 @@ Data trace                                          0.30     0.30     assumed
 LVCMOS33 input buffer                               1.06     0.96     cell timing
 Data at the input register                          8.51     2.26
 Input register setup / hold                         0.38     0.29     cell timing
-Setup margin (9.19 - 0.38 - 8.51)                   0.30
-Hold margin (16.67 + 2.26 - 12.09 - 0.29)                    6.55
+Setup margin (11.08 - 0.38 - 8.51)                  2.19
+Hold margin (16.67 + 2.26 - 14.38 - 0.29)                    4.26
+=================================================== ======== ======== ===========================
+
+Bridge to FPGA, usb_data in fabric registers at S. The route from the pad
+buffer is routed, and the flow report fails a register that is not at least
+0.5 ns inside the window that keeps both margins positive (-3.78 to 2.07 ns
+for this phase):
+
+=================================================== ======== ======== ===========================
+Item                                                Late     Early    Source
+=================================================== ======== ======== ===========================
+Data at the pad buffer output (as above)            8.51     2.26
+Route from the pad buffer to the register           R_DATA_LATE     R_DATA_EARLY     routed, seeds SEED_LIST
+Data at the register                                DATA_LATE     DATA_EARLY
+Register setup / hold                               0.00     0.27     cell timing
+Setup margin (11.08 - 0.00 - DATA_LATE)                  DATA_SETUP
+Hold margin (16.67 + DATA_EARLY - 14.38 - 0.27)                    DATA_HOLD
 =================================================== ======== ======== ===========================
 
 FPGA to bridge (usb_data, usb_rd_n, usb_wr_n, usb_oe_n), launched at C for
@@ -135,64 +158,60 @@ Setup margin (16.67 - 7.40 - 8.00)                  1.27
 Hold margin (4.37 - 0.00)                                    4.37
 =================================================== ======== ======== ===========================
 
-The interface closes with at least 0.30 ns on every path. The input setup at
-the falling edge and the output setup bound it, and the window for C is
-0.76 to 4.83 ns against the 1.06 to 3.56 ns found here. The input setup is the
-thinner side, so a reference route or branch difference that measures early
-costs margin there first. The PLL's CLKOP phase cannot move C, because CLKOP
-is the feedback, so if the measured figures leave the window the remedy is a
-second global net for the feedback with a phase offset on the usb clock, which
-needs a global net freed elsewhere or a newer nextpnr.
-
-usb_data and usb_rxf_n are retimed to the rising edge in the fabric, half a
-cycle after F. usb_txe_n goes to the host link directly, and the byte for the
-edge after next is chosen from it within that half cycle. Both paths end in
-registers on usb_io_clock, so nextpnr times them as half-cycle paths within
-the usb clock's own constraint.
-
-Half-cycle paths at the worst duty cycle
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-nextpnr times a path from a falling-edge register to a rising-edge one as half
-the period, 8.33 ns at 60 MHz, because it assumes a 50 % duty cycle. We did not
-find the duty-cycle figure of the sysCLOCK PLL outputs in the data sheet, so a
-duty cycle of 45 to 55 % is assumed here, which leaves 7.50 ns for the shorter
-phase. The routed figures are those of the whole-design run in the run record
-of the usb clocking, where the worst usb path was a full-cycle path of
-10.77 ns (92.88 MHz), so every half-cycle path there took at most 5.38 ns.
-
-=================================================== ======== ======== ========================
-Path                                                Routed   Allowed  Margin at 45 / 55 %
-=================================================== ======== ======== ========================
-usb_data and usb_rxf_n, falling-edge register to    5.38     7.50     2.12
-the rising-edge retiming register
-usb_txe_n to the usb_data, usb_wr_n and offered     5.38     7.50     2.12
-registers (the offer)
-=================================================== ======== ======== ========================
-
-Both hold with 2.12 ns. The pin budget above uses a 50 +/- 1.2 % duty cycle.
-At 45 % the falling edge comes 0.63 ns earlier and the input setup margin
-becomes -0.33 ns, so the PLL's duty cycle is one of the figures that decide
-whether the interface closes.
-
 The output enable path (usb_data released by its tristate register, 0.90 ns
 clock to output and 2.16 to 2.78 ns buffer in the cell timing) is shorter than
 the data path, and the bus protocol leaves a full cycle between the FPGA's
 release and the bridge driving the bus.
 
-The budget rests on these figures of the routed design, which nextpnr shows in
-its routing but does not time (its delay model has no figures for the global
-network or the PLL reference route):
+Paths from the samples to the usb clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+usb_data and usb_rxf_n are retimed to usb_io_clock, and usb_txe_n chooses the
+byte and usb_wr_n for the edge after next in the last LUT before each output
+register. Both run from S to the next C, 6.25 ns, less 0.40 ns for the two
+branches and 0.40 ns of setup (at most 0.38 ns in the cell timing), which
+leaves 5.45 ns for clock to output, routing and logic. nextpnr does not relate
+two outputs of one PLL and so does not time these paths or draw their logic
+together, so the floorplan keeps the last LUT of each usb output in the rows
+under the usb pads, and the crossing check bounds the paths from the PLL
+settings with the routed arrivals. On seeds SEED_LIST the latest arrival is
+SAMPLE_ROUTED ns against 5.45 ns.
+
+Bridge clock check
+~~~~~~~~~~~~~~~~~~
+
+A register beside the usb_clock pad, clocked by the pad through the fabric,
+toggles at every bridge edge, and a second register beside it samples the
+toggle at S (specification, Bridge clock stop). Its routed arrival at the
+sample register includes the route of its own clock from the pad buffer, so
+the sample holds if the pad buffer (1.36 ns late) and that arrival come before
+the earliest S, and the next edge's toggle (16.67 + 1.26 ns, plus the
+shortest arrival) after the latest S and the hold time:
+
+=================================================== ======== ======== ===========================
+Item                                                Figure   Margin   Source
+=================================================== ======== ======== ===========================
+Clock route from the pad buffer to the toggle       TOG_CLOCK            routed
+Toggle arrival at the sample register               TOG_ARRIVAL            routed, clock route included
+Setup (11.08 - 1.36 - arrival)                               TOG_SETUP
+Hold (16.67 + 1.26 + arrival - 14.38 - 0.27)                 TOG_HOLD
+=================================================== ======== ======== ===========================
+
+The check holds for any arrival up to 9.72 ns, so it does not depend on the
+duty cycle of the bridge or the PLL.
+
+The interface closes on every path with at least MIN_MARGIN ns on the assumed
+figures. The budget rests on these figures of the routed design, which nextpnr
+shows in its routing but does not time (its delay model has no figures for the
+global network):
 
 * usb_clock reaches the PLL on the dedicated route from the pad (JPADDIA of
-  the D13 PIO to JREFCLK0_6 of EHXPLL_UR) with no fabric in it.
-* usb_io_clock leaves its DCC in the top row and passes the centre mux, a
-  spine and a horizontal branch to the usb I/O cells in row 0, and another
-  branch of the same net to CLKFB beside the PLL in row 4. The budget assumes
-  that the two branches differ by less than 0.4 ns. The flow report fails if
-  CLKFB is not routed.
-* The half-cycle paths from the falling-edge input registers meet the
-  usb_io_clock constraint (the place and route report).
+  the D13 PIO to JREFCLK of EHXPLL_UR) with no fabric in it.
+* usb_io_clock and usb_sample_clock each leave their DCC in the top row and
+  pass the centre mux, a spine and a horizontal branch to the usb pins in row
+  0, and usb_io_clock has another branch to CLKFB beside the PLL in row 4. The
+  budget assumes that the two branches at the usb pins, and the one to CLKFB,
+  differ by less than 0.4 ns.
 
 Board oscillator and PLL
 ------------------------
@@ -343,9 +362,9 @@ confirmed:
 * the front end's data valid window around its bit-clock edges, and the
   FPGA's DDRX2 centered setup and hold at speed grade 7;
 * the bridge's output valid range and input setup and hold;
-* the usb PLL's reference route, static phase offset, jitter and duty cycle,
-  and the difference between the global branches to the usb I/O cells and to
-  its CLKFB;
+* the usb PLL's reference route, static phase offset and jitter, and the
+  differences between the global branches of its two outputs at the usb pins
+  and to its CLKFB;
 * the oscillator jitter, the PLL input jitter tolerance and phase detector
   range;
 * the pulser's input, the global insertions of the osc and ref clocks and the

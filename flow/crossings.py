@@ -64,7 +64,7 @@ SPECIFICATION = [
      'classes': {'asynchronous input'}, 'name': r'register_file\.pll_lock_synchronizer$'},
     {'from': 'usb_sample', 'to': 'usb', 'row': 'usb sample, usb: usb input samples',
      'classes': {'phase-locked'}, 'name': r''},
-    {'from': 'bridge', 'to': 'usb_sample', 'row': 'bridge, usb sample: bridge clock toggle',
+    {'from': 'bridge', 'to': 'usb_sample', 'row': 'bridge, sample: bridge clock toggle',
      'classes': {'bridge clock sample'}, 'name': r'(^|\.)usb_clock_toggle_sample$'},
     {'from': 'usb', 'to': 'osc', 'row': 'usb, osc: bridge clock stop level',
      'classes': {'synchronizer'}, 'name': r'resets\.lock_synchronizer$'},
