@@ -6,12 +6,10 @@ import sys
 
 # Expected constraint of each clock, by what drives its global buffer
 EXPECTED_MHZ = {
-    ('pad', 'osc_clock'): 31.25,
     ('pll', 'EHXPLL_UL.CLKOP'): 31.25,
     ('pll', 'EHXPLL_UL.CLKOS'): 50.0,
     ('pll', 'EHXPLL_UR.CLKOP'): 60.0,
     ('pll', 'EHXPLL_UR.CLKOS'): 60.0,
-    ('pll', 'EHXPLL_UR.CLKOS2'): 60.0,
     ('clkdiv', None): 93.75,
 }
 
@@ -30,6 +28,12 @@ IO_CLOCKS = {'usb_rxf_n': 'usb_sample_clock', 'usb_txe_n': 'usb_sample_clock', '
 # after the usb clock. A register must sit inside its window by PAD_MARGIN.
 PAD_REGISTERS = {f'usb_data_in_q[{bit}]': ('usb_data', (-14.70, -7.85)) for bit in range(8)}
 PAD_MARGIN = 0.5
+
+# Global nets at most, so that nextpnr's networks 0 to 7, the only ones that reach a CLKFB, are
+# enough whatever order it hands them out in, and the latest reference route that the budget
+# assumes from a clock pad to its PLL.
+GLOBAL_NETS = 8
+REFERENCE_ROUTE_LATE = 1.50
 
 # BRIDGE CLOCK CHECK
 # The toggle on the bridge clock pad reaches its sample register after the pad buffer (1.26 to
@@ -375,7 +379,16 @@ def section_bridge_check(design, report, clock_routes, lines, errors):
                      f'{output} +{phase:.2f}', f'{setup:.2f}', f'{hold:.2f}', status)]) + ['']
 
 
-def section_edge_clocks(design, full_log, lines, errors):
+def section_globals(full_log, lines, errors):
+    networks = re.findall(r'routing clock net (\S+) using global (\d+)', full_log)
+    need(networks, 'the log shows no global network routing')
+    if len(networks) > GLOBAL_NETS:
+        errors.append(f'{len(networks)} global nets, more than {GLOBAL_NETS}, so a CLKFB may find no network')
+    lines += ['## Global networks', '']
+    lines += table(['Net', 'Network'], [(net.replace('$glbnet$', ''), index) for net, index in networks]) + ['']
+
+
+def section_edge_clocks(design, full_log, clock_routes, lines, errors):
     rows = []
     dividers = design.of_type('CLKDIVF')
     need(dividers, 'no CLKDIVF in the routed design')
@@ -424,6 +437,12 @@ def section_edge_clocks(design, full_log, lines, errors):
         elif source:
             feedback = f'feedback from {source[0]}.{source[1]}'
         feedback_bits = pll['connections'].get('CLKFB', [])
+        reference_route = [r['delay'] for r in clock_routes if r['cell'] == name and r['port'] == 'CLKI']
+        need(len(reference_route) == 1, f'no routed delay of the reference of PLL {name} in the clock routes')
+        route += f' ({reference_route[0]:.2f} ns routed)'
+        if reference_route[0] > REFERENCE_ROUTE_LATE:
+            errors.append(f'PLL {name} reference route {reference_route[0]:.2f} ns exceeds the budget\'s '
+                          f'{REFERENCE_ROUTE_LATE} ns')
         routing = ''.join(design.module['netnames'][n]['attributes'].get('ROUTING', '')
                           for n in design.net_names(feedback_bits))
         if not routing.strip():
@@ -474,7 +493,8 @@ def main():
             need(args.clock_routes, 'no clock routes given (--clock-routes)')
             clock_routes = json.load(open(args.clock_routes))
             section_bridge_check(design, report, clock_routes, lines, errors)
-            section_edge_clocks(design, full_log, lines, errors)
+            section_globals(full_log, lines, errors)
+            section_edge_clocks(design, full_log, clock_routes, lines, errors)
 
         warnings = sorted(set(re.findall(r'^Warning: (.*)$', full_log, re.M)))
         lines += ['## Warnings', ''] + ([f'- {w}' for w in warnings] or ['none']) + ['']

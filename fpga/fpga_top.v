@@ -1,7 +1,6 @@
 // FPGA top level: pads, PLLs, usb and pulser I/O registers and power-on reset around the beamformer.
 module fpga_top (
-  (* noglobal *)
-  input  wire        osc_clock,          // see the PLL section
+  input  wire        osc_clock,
   input  wire        reset_n,
   input  wire [31:0] fe_data_p,        // index f*8+c
   input  wire [3:0]  fe_frame_p,
@@ -11,7 +10,6 @@ module fpga_top (
   output wire [3:0]  fe_spi_mosi,
   input  wire [3:0]  fe_spi_miso,
   output wire [3:0]  fe_power_down,
-  (* noglobal *)
   input  wire        usb_clock,
   inout  wire [7:0]  usb_data,
   input  wire        usb_rxf_n,
@@ -32,8 +30,9 @@ module fpga_top (
 
   // VCO 750 MHz: CLKOP /24 is the ref clock and the feedback, CLKOS /15 the core clock.
   // osc_clock reaches the PLL on its dedicated route and the osc domain's registers through the
-  // fabric, which nextpnr times with the skew. Every global network that a CLKFB can reach is
-  // then left for the other seven clocks, whatever order nextpnr hands them out in.
+  // fabric (the synthesis script marks it), which nextpnr times with the skew. The design then
+  // has eight global nets, so the usb PLL's feedback finds a network that reaches CLKFB whatever
+  // order nextpnr hands them out in.
   (* BEL = "X1/Y4/EHXPLL_UL" *)
   EHXPLLL #(
     .CLKI_DIV         (1),

@@ -43,8 +43,8 @@ module host_bridge (
   reg  [1:0] mode;
 
   // CLOCK CHECK
-  // The bridge's edges are only known to have happened one cycle after the falling-edge sample
-  // of the pad, so every transfer waits for its edge's check before it counts. A failed check
+  // A bridge edge is only known to have happened in the cycle after the one it began, so every
+  // transfer waits for its edge's check before it counts. A failed check
   // stops the strobes at once and stays until the usb reset, which it requests.
   wire       halted = clock_stopped || !edge_seen;
 
@@ -56,7 +56,7 @@ module host_bridge (
 
   // ROUND TRIP
   // A strobe made in cycle t is at the pins for the edge that ends cycle t + 1, and the rxf_n
-  // that decided it is seen in cycle t + 2. usb_txe_n comes half a cycle early instead: in cycle
+  // that decided it is seen in cycle t + 2. usb_txe_n comes 6.25 ns early instead: in cycle
   // t it is the bridge's flag for the edge that ends cycle t, where the offer made in cycle t - 1
   // is at the pins. It feeds only the pin outputs and their copy in offered, and a retimed copy
   // feeds everything else.
