@@ -742,9 +742,17 @@ usb reset                       The stop level rises in cycle k + 3, and the usb
                                 drops its lock, and the usb reset lasts until the PLL has locked
                                 again and for 32 osc cycles after.
 bridge clock returns            The PLL acquires the bridge clock anew from its reset, so a clock
-                                that returns at another phase is never used before a fresh lock.
-                                The link then hunts for the sync sequence as after any usb reset.
+                                that returns after a stop is never used before a fresh lock. The
+                                link then hunts for the sync sequence as after any usb reset.
 =============================== ===================================================================
+
+The check sees an edge that is missing at the sample, so a stop, or a pause
+that loses an edge, is caught. A bridge edge that comes late by less than
+about 9 ns (the toggle's margin in the FPGA timing budget) is still seen,
+although the inputs lose their setup once it is late by more than their
+least setup margin (2.19 ns). The bridge clock is therefore assumed to have
+no stretched cycle or phase step beyond that margin short of a stop, which is
+among the budget's open figures.
 
 A command cut by the stop is neither executed nor answered, and a line packet
 cut by it is followed by RESTART at the next line, as for any usb reset. The

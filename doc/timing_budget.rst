@@ -216,13 +216,15 @@ global network):
 Board oscillator and PLL
 ------------------------
 
-The 31.25 MHz oscillator enters on A12, a primary clock pin that also reaches
-the reference multiplexer of the upper-left PLL. Because the osc domain clocks
-fabric as well, the PLL takes its reference from the pin's global buffer. Its
-feedback (CLKOP) returns to CLKFB on a short fabric route beside the PLL, not
-through the global network, because nextpnr keeps CLKFB off the global buffer
-it inserts. The ref edges therefore leave the PLL aligned with the oscillator
-at the PLL's reference input and reach the fabric one global insertion later.
+The 31.25 MHz oscillator enters on A12, a primary clock pin with a dedicated
+route to the reference multiplexer of the upper-left PLL. The osc domain takes
+the pin through the fabric instead of a global network (specification,
+Clocks), so the PLL's reference takes the dedicated route, which the flow
+report checks. Its feedback (CLKOP) returns to CLKFB on a short fabric route
+beside the PLL, not through the global network, because nextpnr keeps CLKFB off
+the global buffer it inserts. The ref edges therefore leave the PLL aligned
+with the oscillator at the PLL's reference input and reach the fabric one
+global insertion later.
 
 =================================================== ==================== ===========================
 Item                                                Figure               Source
@@ -259,21 +261,21 @@ I/O cell comes from the cell timing alone and is the same in every build.
 =================================================== ======== ======== ===========================
 Item                                                Late     Early    Source
 =================================================== ======== ======== ===========================
-Oscillator pin to the PLL reference (pad buffer      4.56     2.96     cell timing, assumed
-and global insertion, 2.0 to 3.5 ns)                                  insertion
+Oscillator pin to the PLL reference (pad buffer      2.56     1.46     cell timing, assumed
+and dedicated route, 0.5 to 1.5 ns)                                   route
 Feedback route beside the PLL                       -0.50    -1.00    assumed
 Global insertion of ref_clock to the I/O cell       3.50     2.00     assumed
-ref edge at the I/O register after the oscillator   7.56     3.96
+ref edge at the I/O register after the oscillator   5.56     2.46
 pin
 Output register clock to output                     1.11     1.11     cell timing
 LVCMOS33 output buffer, 8 mA fast slew              2.43     1.90     cell timing
 Trace to the pulser                                 0.50     0.50     assumed
-Trigger at the pulser after instant T               11.60    7.47
-Margin to one sample (32.00 - 11.60)                20.40
+Trigger at the pulser after instant T               9.60     5.97
+Margin to one sample (32.00 - 9.60)                 22.40
 =================================================== ======== ======== ===========================
 
 The trigger reaches its pin 3.01 to 3.54 ns after the ref edge at its I/O
-cell. The spread of 4.1 ns at the pulser is almost all the assumed clock
+cell. The spread of 3.6 ns at the pulser is almost all the assumed clock
 network figures. The pin fixes the I/O cell and its branch of the global
 network, so none of them depends on placement and the delay is the same in
 every build. The pulser is assumed to accept an asynchronous edge.
@@ -361,14 +363,17 @@ confirmed:
 
 * the front end's data valid window around its bit-clock edges, and the
   FPGA's DDRX2 centered setup and hold at speed grade 7;
-* the bridge's output valid range and input setup and hold;
+* the bridge's output valid range and input setup and hold, and that its
+  clock has no stretched cycle or phase step beyond the least input setup
+  margin (2.19 ns) short of a stop, which the bridge clock check would not
+  see;
 * the usb PLL's reference route, static phase offset and jitter, and the
   differences between the global branches of its two outputs at the usb pins
   and to its CLKFB;
 * the oscillator jitter, the PLL input jitter tolerance and phase detector
   range;
-* the pulser's input, the global insertions of the osc and ref clocks and the
-  upper-left PLL's feedback route;
+* the pulser's input, the global insertion of the ref clock, the oscillator's
+  dedicated route to the upper-left PLL and that PLL's feedback route;
 * the front end's SPI setup, hold and output delay, and the routed delays of
   the SPI pins;
 * every board trace and skew figure.
