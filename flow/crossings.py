@@ -830,8 +830,14 @@ def check(netlist, timing, synchronizers, clocks, crossings, rams, log_pairs):
 
     # CROSS-CHECK AGAINST NEXTPNR
     # Every pair of clocks that nextpnr found a path between must also have turned up in the trace.
+    def pad_driven(bit):
+        driver = netlist.drivers.get(bit)
+        return driver is not None and netlist.cells[driver[0]]['type'] == 'TRELLIS_IO'
+
+    # nextpnr names a clock after its global net or, for a clock through the fabric, after any
+    # name of the pad buffer's output net.
     by_net = {name: clocks.label(bits[0]) for name, bits in netlist.net_bits.items()
-              if name.startswith('$glbnet$') and len(bits) == 1 and isinstance(bits[0], int)}
+              if len(bits) == 1 and isinstance(bits[0], int) and (name.startswith('$glbnet$') or pad_driven(bits[0]))}
     for label in clocks.seen:
         by_net.setdefault(label + '$TRELLIS_IO_IN', label)
     traced = {}
