@@ -48,15 +48,18 @@
   longint       drop_to_fpga = -1;
 
   // Last change of each FPGA output, for the setup and hold checks
+  // The time stamps wait in processes of their own, because an always block with a plain
+  // sensitivity list is combinational logic to Verilator, which never runs one that reads none
+  // of its signals.
   longint       changed_wr_n = 0;
   longint       changed_rd_n = 0;
-  longint       changed_oe_n = 0;
+  longint       changed_oe_n = -1;
   longint       changed_data = 0;
 
-  always @(usb_wr_n) changed_wr_n = $time;
-  always @(usb_rd_n) changed_rd_n = $time;
-  always @(usb_oe_n) changed_oe_n = $time;
-  always @(usb_data) changed_data = $time;
+  initial forever begin @(usb_wr_n); changed_wr_n = $time; end
+  initial forever begin @(usb_rd_n); changed_rd_n = $time; end
+  initial forever begin @(usb_oe_n); changed_oe_n = $time; end
+  initial forever begin @(usb_data); changed_data = $time; end
 
   function automatic int flow_code(input string name);
     if (name == "none") return FLOW_NONE;
@@ -138,6 +141,38 @@
     timing_errors++;
     if (timing_errors <= 20) error(message);
   endfunction
+
+  // OUTPUT WINDOW
+  // The pin must see the clock USB_PIN_DELAY after the bridge, and every bridge output must
+  // change inside the window after the edge that launched it, which is the window of the timing
+  // budget. The data pins turn on and off after usb_oe_n instead, in a window of the same size.
+  localparam longint USB_PIN_DELAY = 1360;           // ps, bridge clock to the FPGA pin
+  longint       bridge_edge_time = -1;
+  longint       bridge_clock_change = -1;
+
+  initial forever begin @(posedge usb_clock); bridge_edge_time = $time; end
+  initial forever begin @(usb_clock); bridge_clock_change = $time; end
+
+  function automatic void check_window(input string name, input longint launch, input string from);
+    longint after;
+    if (launch < 0 || $time == 0) return;
+    after = $time - launch;
+    if (after < USB_VALID_EARLY || after > USB_VALID_LATE)
+      timing_error($sformatf("bridge output %s changed %0d ps after %s, outside %0d to %0d ps", name, after, from,
+                             USB_VALID_EARLY, USB_VALID_LATE));
+  endfunction
+
+  initial forever begin @(usb_rxf_n); check_window("usb_rxf_n", bridge_edge_time, "the bridge edge"); end
+  initial forever begin @(usb_txe_n); check_window("usb_txe_n", bridge_edge_time, "the bridge edge"); end
+  initial forever begin @(chip_data); check_window("usb_data", bridge_edge_time, "the bridge edge"); end
+  initial forever begin @(chip_drive or chip_settled); check_window("usb_data enable", changed_oe_n, "usb_oe_n"); end
+
+  initial forever begin
+    @(usb_clock_at_pin);
+    if ($time > 0 && bridge_clock_change >= 0 && $time - bridge_clock_change != USB_PIN_DELAY)
+      timing_error($sformatf("usb_clock at the pin %0d ps after the bridge, %0d ps expected",
+                             $time - bridge_clock_change, USB_PIN_DELAY));
+  end
 
   // Data pins follow usb_oe_n through the bridge's output window, and hold
   // unknown bits while they change.
