@@ -306,11 +306,12 @@
       chip_data = next_data;
       #(500);
       check_bus("inside the cycle");
-      #(edge_time + USB_HALF - $time);
+      bridge_clock_stop(edge_time, 1'b1);
+      wait_until(edge_time + USB_HALF);
       usb_clock = 1'b0;
       #(500);
       check_bus("after the falling edge");
-      bridge_clock_stop(edge_time);
+      bridge_clock_stop(edge_time, 1'b0);
     end
   end
 

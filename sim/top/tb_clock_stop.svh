@@ -1,15 +1,18 @@
   // BRIDGE CLOCK STOP
-  // The bridge stops usb_clock low at the end of a cycle whose outputs meet the armed condition,
+  // The bridge stops usb_clock high or low in a cycle whose outputs meet the armed condition,
   // keeps every output as it was set for the edge that never comes, and restarts the clock on
   // its own grid after stop_length.
   localparam int STOP_NONE = 0;
   localparam int STOP_HOST_BYTE = 1;                 // host byte stop_byte shown, usb_rxf_n low
-  localparam int STOP_LINE_WRITE = 2;                // usb_txe_n low for an offer inside a line payload
+  localparam int STOP_LINE_WRITE = 2;                // usb_txe_n low for an offer after payload byte stop_byte
   localparam longint STOP_STROBE_DEADLINE = 60 * NS; // from the last edge, strobes high after it
+  localparam longint STOP_SHORT = 800 * NS;          // the usb PLL keeps LOCK through it
+  localparam longint STOP_LONG = 4 * US;             // the usb PLL loses LOCK in it
 
   int     stop_condition = STOP_NONE;
-  longint stop_byte = 0;                             // counted from 1, as bytes_to_fpga
-  longint stop_length = 4 * US;
+  longint stop_byte = 0;                             // host byte counted from 1, as bytes_to_fpga
+  bit     stop_level = 0;                            // usb_clock level held while stopped
+  longint stop_length = STOP_LONG;
   bit     clock_stopped = 0;
   int     clock_stops = 0;
   longint stop_edge_time = 0;                        // last rising edge before the stop
@@ -20,27 +23,32 @@
     case (stop_condition)
       STOP_HOST_BYTE: return usb_rxf_n === 1'b0 && to_fpga.size() != 0 && bytes_to_fpga + 1 == stop_byte;
       STOP_LINE_WRITE: return usb_txe_n === 1'b0 && usb_wr_n === 1'b0 && rx_mode == RX_NORMAL && packet_type == 2
-                              && packet_position > 12 && packet_position < 12 + packet_length;
+                              && packet_position > 12 + stop_byte && packet_position < 12 + packet_length;
       default: return 0;
     endcase
   endfunction
 
-  // Called by the bridge with usb_clock low, after the outputs for the next edge are set.
-  task automatic bridge_clock_stop(input longint edge_time);
+  // Called by the bridge after the outputs for the next edge are set, once with usb_clock still
+  // high and once after it fell.
+  task automatic bridge_clock_stop(input longint edge_time, input bit level);
     longint resume;
-    if (!stop_due()) return;
+    string  level_name;
+    if (level != stop_level || !stop_due()) return;
+    level_name = "low";
+    if (level) level_name = "high";
     stop_condition = STOP_NONE;
     clock_stopped = 1;
     clock_stops++;
     stop_edge_time = edge_time;
     stop_strobe_errors = 0;
     resume = $time + stop_length;
-    note($sformatf("bridge clock stopped after the edge at %0d ns, usb_rxf_n %b, usb_txe_n %b, data %02h", edge_time / NS,
-                   usb_rxf_n, usb_txe_n, chip_data));
+    note($sformatf("bridge clock stopped %s after the edge at %0d ns for %0d ns, usb_rxf_n %b, usb_txe_n %b, data %02h",
+                   level_name, edge_time / NS, stop_length / NS, usb_rxf_n, usb_txe_n, chip_data));
 
     // strobes inactive while the clock is away
-    // The specification gives three usb cycles (50 ns). The PLL model stretches one cycle by up
-    // to half a period where it notices the stop, so the check starts 10 ns later.
+    // The specification gives three usb cycles (50 ns) from the FPGA's clock, which follows the
+    // bridge by USB_PIN_DELAY. The PLL model stretches one cycle by up to half a period where it
+    // notices the stop, so the check starts at 61 ns.
     wait_until(edge_time + STOP_STROBE_DEADLINE + 1 * NS);
     while ($time < resume) begin
       if (usb_rd_n !== 1'b1 || usb_wr_n !== 1'b1) begin
@@ -55,16 +63,23 @@
     // back on the bridge's grid, at least half a period after the stop
     usb_cycles = (($time + USB_HALF - USB_START) * 3 + 49999) / 50000 - 1;
     restart_time = USB_START + (usb_cycles + 1) * 50000 / 3;
+    if (level) begin
+      wait_until(restart_time - USB_HALF);
+      usb_clock = 1'b0;
+    end
     clock_stopped = 0;
     if (stop_strobe_errors != 0)
       note($sformatf("strobes active for %0d ns of the stop", stop_strobe_errors));
   endtask
 
-  task automatic arm_clock_stop(input int condition, input longint byte_number, output bit ok);
+  task automatic arm_clock_stop(input int condition, input longint byte_number, input bit level, input longint length,
+                                output bit ok);
     longint deadline;
     int     stops_before;
     stops_before = clock_stops;
     stop_byte = byte_number;
+    stop_level = level;
+    stop_length = length;
     stop_condition = condition;
     deadline = $time + 20 * US;
     while (clock_stops == stops_before && $time < deadline) #(10 * NS);
@@ -91,9 +106,10 @@
     link_suspect = 0;
   endtask
 
-  // A write of HISTORY_SELECT stops with its first data byte on the pins. Repeated, that byte
-  // makes a whole command (0x3C3C) and then bad opcodes.
-  task automatic test_usb_clock_stop_command;
+  // A write of HISTORY_SELECT stops with one of its bytes on the pins. Taken four times, the
+  // first data byte (0x3C) makes 0x3C3C. Taken once, the last one (0x00) completes the write
+  // with the value sent, which the bridge never gave, and taken again it is a bad opcode.
+  task automatic test_usb_clock_stop_command(input int frozen_byte, input bit level, input longint length);
     localparam logic [31:0] BEFORE = 32'h0000_1234;
     localparam logic [31:0] WRITTEN = 32'h0000_5A3C;
     logic [31:0] data;
@@ -108,7 +124,7 @@
 
     while (to_fpga.size() != 0) #(100 * NS);
     send_command(OPCODE_WRITE, REG_HISTORY_SELECT, WRITTEN, ALLOW_OK_OR_RESET, id);
-    arm_clock_stop(STOP_HOST_BYTE, bytes_to_fpga + 4, ok);
+    arm_clock_stop(STOP_HOST_BYTE, bytes_to_fpga + frozen_byte, level, length, ok);
     if (!ok) return;
     resync_after_stop(ok);
     if (!ok) return;
@@ -116,32 +132,62 @@
     reg_read(REG_HISTORY_SELECT, data);
     if (data[15:0] == {2{WRITTEN[7:0]}})
       error($sformatf("HISTORY_SELECT %08h, built from the frozen byte %02h", data, WRITTEN[7:0]));
+    else if (data[15:0] == WRITTEN[15:0])
+      error($sformatf("HISTORY_SELECT %08h, the write cut by the stop was executed", data));
     else if (data[15:0] != BEFORE[15:0])
-      error($sformatf("HISTORY_SELECT %08h, expected %08h (the bridge never gave the write's data)", data, BEFORE));
+      error($sformatf("HISTORY_SELECT %08h, expected %08h", data, BEFORE));
     reg_expect(REG_STICKY, STICKY_BAD_OPCODE, 32'h0, "STICKY.BAD_OPCODE after the stop");
     reg_expect(REG_ID, 32'hFFFFFFFF, 32'h52430001, "ID after the stop");
     reg_write(REG_HISTORY_SELECT, 32'h0);
   endtask
 
+  // Payload bytes of the open line packet, which the bridge took at the last edge or before,
+  // against the model.
+  function automatic void check_cut_packet;
+    int          slot;
+    int          line;
+    int          mask;
+    int          bytes;
+    int          wrong;
+    logic [31:0] expected;
+    slot = frame_open ? frame_slot : fx_head % FX_SLOTS;
+    if (!frame_open && fx_head == fx_tail) begin
+      error("line packet cut with no frame expected");
+      return;
+    end
+    line = packet_header[8][5:0];
+    mask = fx_data_mask[slot];
+    bytes = packet_position - 12;
+    if (mask < 0 || !iq_available(mask, fx_decimation[slot])) begin
+      note("no expected IQ for the cut line, payload not compared");
+      return;
+    end
+    wrong = 0;
+    for (int k = 0; k < bytes; k++) begin
+      expected = expected_iq(mask, line, k / 4, fx_decimation[slot]);
+      if (packet_words[k / 4][8 * (k % 4) +: 8] !== expected[8 * (k % 4) +: 8]) wrong++;
+    end
+    if (wrong != 0) error($sformatf("%0d of the %0d payload bytes taken before the stop differ from the model", wrong, bytes));
+  endfunction
+
   // The clock stops in a line packet's payload while the bridge is ready. The open packet is
   // lost with the link, and the first line after LINK_READY must say so with RESTART.
-  task automatic test_usb_clock_stop_packet;
-    int base;
-    int cut_serial;
-    int cut_position;
-    bit ok;
+  task automatic test_usb_clock_stop_packet(input int payload_before, input bit level, input longint length);
+    int  base;
+    int  cut_position;
+    bit  ok;
 
     host_rate(0);
     base = frames_done;
     start_normal_frame();
     wait_line_packet(40, 2000 * US, ok);
     if (!ok) return;
-    arm_clock_stop(STOP_LINE_WRITE, 0, ok);
+    arm_clock_stop(STOP_LINE_WRITE, payload_before, level, length, ok);
     if (!ok) return;
-    cut_serial = packet_serial;
     cut_position = packet_position;
-    note($sformatf("line %0d of frame %0d cut after %0d of %0d bytes", packet_header[8][5:0], frame_number,
+    note($sformatf("line %0d of frame %0d cut after %0d of %0d bytes", packet_header[8][5:0], header_word(4),
                    cut_position, 12 + packet_length));
+    check_cut_packet();
     resync_after_stop(ok);
     if (!ok) return;
 
@@ -164,14 +210,19 @@
   // TEST LIST
   task automatic plan_clock_stop_ci;
     add_test("usb_clock_stop_command");
+    add_test("usb_clock_stop_command_high");
     add_test("usb_clock_stop_packet");
+    add_test("usb_clock_stop_packet_high");
   endtask
 
   function automatic bit clock_stop_test_known(input string name);
-    return name == "usb_clock_stop_command" || name == "usb_clock_stop_packet";
+    return name == "usb_clock_stop_command" || name == "usb_clock_stop_command_high"
+           || name == "usb_clock_stop_packet" || name == "usb_clock_stop_packet_high";
   endfunction
 
   task automatic run_clock_stop_test(input string name);
-    if (name == "usb_clock_stop_command") test_usb_clock_stop_command();
-    else test_usb_clock_stop_packet();
+    if (name == "usb_clock_stop_command") test_usb_clock_stop_command(4, 1'b0, STOP_LONG);
+    else if (name == "usb_clock_stop_command_high") test_usb_clock_stop_command(7, 1'b1, STOP_SHORT);
+    else if (name == "usb_clock_stop_packet") test_usb_clock_stop_packet(0, 1'b0, STOP_LONG);
+    else test_usb_clock_stop_packet(64, 1'b1, STOP_SHORT);
   endtask
