@@ -79,11 +79,16 @@ for front_end in range(FRONT_ENDS):
 
 # USB PAD SAMPLES
 # The registers that sample usb_data and the bridge clock toggle are in the fabric, so each is
-# kept beside its own pad, where its routed delay from the pad stays inside the window of the
-# timing budget (checked in the report).
+# fixed in the row next to its own pad, where its routed delay from the pad stays inside the
+# window of the timing budget (checked in the report). The last LUT before each usb_data and
+# usb_wr_n output register takes usb_txe_n from the sample clock, a path that nextpnr does not
+# time (6.25 ns less the allowances, checked by the crossing check), so it is fixed in the next
+# row. Fixed sites rather than regions, because the static placer's legaliser stalled on small
+# regions on three seeds out of four.
 PAD_REGISTERS = {f'usb_data_in_q[{bit}]': f'usb_data[{bit}]' for bit in range(8)}
 PAD_REGISTERS.update({'usb_clock_toggle': 'usb_clock', 'usb_clock_toggle_sample': 'usb_clock'})
-PAD_REACH = 2       # columns either side of the pad, rows below the edge
+OFFER_NET = r'(^|\.)(usb_data_out\[(\d)\]|usb_wr_n|usb_wr_n_core)$'
+OFFER_LUTS = 9
 
 pad_sites = {}
 for name, cell in netlist:
@@ -91,42 +96,55 @@ for name, cell in netlist:
         pad_sites[cell.ports['B'].net.name] = location(str(cell.attrs['BEL']))
 
 
-def edge_rows(y, reach):
+def fabric_row(y, step):
+    """Row of the fabric next to a pad on the top or bottom edge, step rows in."""
     if top < y < bottom:
         raise RuntimeError(f'floorplan: a usb pad at row {y} is not on the top or bottom edge')
-    return (top, top + reach - 1) if y < top else (bottom - reach + 1, bottom)
+    return top + step if y < top else bottom - step
+
+
+slots = {}          # (x, y, slice) -> clock net of the registers in it, or 'lut'
+
+
+def site(x, y, kind, clock=None):
+    """Next free flop or LUT site of a tile, with flops of one clock sharing a slice."""
+    for letter in 'ABCD':
+        key = (x, y, letter)
+        taken = slots.setdefault(key, {'clock': None, 'ff': 0, 'lut': 0})
+        if kind == 'ff' and taken['ff'] < 2 and taken['clock'] in (None, clock):
+            taken['clock'] = clock
+            taken['ff'] += 1
+            return f'X{x}/Y{y}/SLICE{letter}.FF{taken["ff"] - 1}'
+        if kind == 'lut' and taken['lut'] < 2:
+            taken['lut'] += 1
+            return f'X{x}/Y{y}/SLICE{letter}.K{taken["lut"] - 1}'
+    raise RuntimeError(f'floorplan: no free {kind} site at X{x}/Y{y}')
 
 
 for register, pad in PAD_REGISTERS.items():
-    cells = [name for name, cell in netlist
+    cells = [(name, cell) for name, cell in netlist
              if cell.type == 'TRELLIS_FF' and 'Q' in cell.ports and cell.ports['Q'].net is not None
              and cell.ports['Q'].net.name == register]
     if len(cells) != 1 or pad not in pad_sites:
         raise RuntimeError(f'floorplan: register {register} ({len(cells)} cells) or its pad {pad} not found')
+    name, cell = cells[0]
     x, y = pad_sites[pad]
-    y0, y1 = edge_rows(y, PAD_REACH)
-    region = 'pad_' + re.sub(r'\W', '_', register)
-    ctx.createRectangularRegion(region, x - PAD_REACH, y0, x + PAD_REACH, y1)
-    ctx.constrainCellToRegion(cells[0], region)
-    print(f'floorplan: {region} X{x - PAD_REACH}..X{x + PAD_REACH} Y{y0}..Y{y1}')
+    bel = site(x, fabric_row(y, 0), 'ff', cell.ports['CLK'].net.name)
+    cell.setAttr('BEL', bel)
+    print(f'floorplan: {register} at {bel}')
 
-# USB OFFER
-# The last LUT before each usb_data and usb_wr_n output register takes usb_txe_n from the sample
-# clock, a path that nextpnr does not time (6.25 ns less the allowances, checked by the crossing
-# check). These LUTs are kept in the rows under the usb pads.
-OFFER_NET = r'(^|\.)(usb_data_out\[\d\]|usb_wr_n|usb_wr_n_core)$'
-OFFER_LUTS = 9
-OFFER_ROWS = 4
-
-offer_cells = [name for name, cell in netlist
-               if cell.type == 'TRELLIS_COMB' and 'F' in cell.ports and cell.ports['F'].net is not None
-               and re.search(OFFER_NET, cell.ports['F'].net.name)]
+offer_cells = []
+for name, cell in netlist:
+    if cell.type == 'TRELLIS_COMB' and 'F' in cell.ports and cell.ports['F'].net is not None:
+        match = re.search(OFFER_NET, cell.ports['F'].net.name)
+        if match:
+            offer_cells.append((name, cell, f'usb_data[{match.group(3)}]' if match.group(3) else 'usb_wr_n'))
 if len(offer_cells) != OFFER_LUTS:
     raise RuntimeError(f'floorplan: found {len(offer_cells)} offer LUTs, expected {OFFER_LUTS}')
-usb_pads = [site for port, site in pad_sites.items() if port.startswith('usb_')]
-x0, x1 = min(x for x, _ in usb_pads) - PAD_REACH, max(x for x, _ in usb_pads) + PAD_REACH
-y0, y1 = edge_rows(usb_pads[0][1], OFFER_ROWS)
-ctx.createRectangularRegion('usb_offer', x0, y0, x1, y1)
-for name in offer_cells:
-    ctx.constrainCellToRegion(name, 'usb_offer')
-print(f'floorplan: usb_offer X{x0}..X{x1} Y{y0}..Y{y1}, {len(offer_cells)} LUTs')
+for name, cell, pad in offer_cells:
+    if pad not in pad_sites:
+        raise RuntimeError(f'floorplan: no pad {pad} for offer LUT {name}')
+    x, y = pad_sites[pad]
+    bel = site(x, fabric_row(y, 1), 'lut')
+    cell.setAttr('BEL', bel)
+    print(f'floorplan: offer LUT for {pad} at {bel}')
