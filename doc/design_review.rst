@@ -8,7 +8,9 @@ which changed the bank plan. Each finding holds for the plan as first written,
 except findings 14 and 15, which hold for the first complete build, where
 they were listed as known issues, finding 16, which a review of the fix for
 findings 14 and 15 added, and findings 17 to 19, which the first external
-timing budget and the host link rate it forced added.
+timing budget and the host link rate it forced added, and finding 21,
+which the independent readings and the first whole-design run of the fix for
+finding 20 added.
 The table gives the fix that the specification now carries and the test or
 run that covers it, with its result.
 
@@ -248,8 +250,9 @@ Findings
      - A PLL at EHXPLL_UR takes usb_clock on its dedicated input (D13). Its
        CLKOP drives the usb domain through a global buffer whose net is also
        the feedback, which takes the tree out of the clock at the I/O
-       registers. Inputs are sampled on its falling edge. The usb reset follows
-       the PLL's lock.
+       registers. Inputs were sampled on its falling edge, which finding 21
+       replaced by a second output of the PLL. The usb reset follows the PLL's
+       lock.
      - Timing budget: least margin 0.30 ns (input setup) and 1.27 ns (output
        setup), on assumed PLL and routing figures. Whole-design place and route
        of seed 1 (run record of the usb clocking); a first version with a
@@ -263,8 +266,9 @@ Findings
        bridge's 42 MB/s and a response can wait 69 us behind a full-rate
        packet.
      - major
-     - usb_txe_n is sampled on the falling edge before the edge it applies to,
-       and the byte for the edge after is chosen in the same half cycle, so a
+     - usb_txe_n is sampled before the edge it applies to (on the falling edge,
+       and since finding 21 by the usb PLL's sample clock 10.42 ns after the
+       previous edge), and the byte for the edge after is chosen in time, so a
        byte is offered on every edge and a refused byte is offered again
        before any later one. Reads were already every edge.
      - Host link unit test: a byte on 19,964 of 20,000 edges with txe_n low;
@@ -301,15 +305,49 @@ Findings
      - major
      - Crossing rows added for pulser_enable_sync (core to ref), the PLL
        locks (into osc and core) and the usb release, and the check names the
-       usb domain by its own global buffer. The stopped bridge clock is open:
-       a check that samples the usb_clock pad on both edges of usb_io_clock
-       and commits no byte of an edge that failed it was built and passes its
-       unit tests, but it needs a routed delay of 4.26 to 6.82 ns from the pad
-       to its sampling flops, which nothing in the build sets, and with a
-       shorter route it would reset a running link. It is not in this build.
-       The duty-cycle miss rests on an assumed figure and is open.
-     - Crossing check: every crossing on a listed structure on seeds 1 to 4
-       of both variants of the last whole-design run (runs/2026-12-21-full-pnr),
-       and a copy with the synchronizer renamed fails. Timing budget:
-       half-cycle paths at 45 / 55 % (2.12 ns), input setup at 45 % (-0.33 ns,
-       open). The stopped clock: known issue, no test in the CI set.
+       usb domain by its own global buffer. The stopped clock and the duty
+       cycle were first left open. Both are fixed with finding 21: a second
+       output of the usb PLL samples the inputs on its rising edge, a toggle on
+       the bridge clock pad shows every bridge edge at that sample, and a host
+       byte is used, or a written byte counted as taken, only after the check
+       of its own edge has passed. A failed check holds usb_rd_n and usb_wr_n
+       high from three cycles after the last edge, resets the usb domain and
+       resets the usb PLL, which must then lock again.
+     - Crossing check: every crossing on a listed structure (run record of
+       the usb sample clock). Host link unit test: bridge clock stopped
+       mid-command with usb_rxf_n low and inside a line packet with usb_txe_n
+       low, no byte used after the stop, no register request, strobes high
+       from the third cycle (28 passed; mutants without the check fail it).
+       Top-level CI set: CLOCK_STOP_RESULT.
+   * - 21
+     - Two independent readings of the usb change against the requirements,
+       and its first place and route, found these faults. With a third global
+       net for a check clock (ten in all), nextpnr 0.11.1 left usb_io_clock
+       off the global network without an error, because it gives a net with a
+       CLKFB user only networks 0 to 7 and hands them out in an order the
+       design does not control. The crossing check stopped on the ref PLL's
+       outputs of unequal dividers, and the report's feedback check failed
+       the ref PLL. The stop level's crossing from usb to osc was in no table.
+       A bridge clock that came back at another phase while LOCK was still
+       high passed the check, with usb_rxf_n and usb_txe_n then missing setup
+       by 0.31 ns. A falling-to-rising path of the check clock and the
+       dedicated reference route were not checked by the flow. A stretched
+       bridge cycle later than the inputs' setup margin but earlier than the
+       check's is not seen.
+     - major
+     - The check clock is gone: a register on the bridge clock pad toggles at
+       every edge and the sample clock takes it, with no falling edge and
+       9.72 ns of reach. The osc clock reaches its registers through the
+       fabric, so the design has eight global nets and the report fails
+       above eight or when usb_io_clock is not on networks 0 to 7. The stop
+       level resets the usb PLL, so a returning clock is used only after a
+       fresh lock. Unequal dividers are ordinary crossings, the feedback check
+       applies to a buffered CLKFB, the usb to osc row is in both tables, and
+       the report checks the dedicated reference route and its delay. The
+       stretched-cycle limit is an assumed bridge figure in the timing budget.
+     - Crossing check unit cases: 15 passed, among them unequal dividers, a
+       late sample phase, a falling-edge capture and an early toggle sample,
+       each failing as it should. The report fails the previous routed
+       design (usb_data with an input register on the falling edge). Whole
+       design: PNR_RESULT. Unit test of the usb PLL phases and its reset, and
+       the control unit test of the PLL reset: UNIT_RESULT.

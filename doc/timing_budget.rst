@@ -171,18 +171,16 @@ byte and usb_wr_n for the edge after next in the last LUT before each output
 register. Both run from S to the next C, 6.25 ns, less 0.40 ns for the two
 branches and 0.40 ns of setup (at most 0.38 ns in the cell timing), which
 leaves 5.45 ns for clock to output, routing and logic. nextpnr does not relate
-two outputs of one PLL and so does not time these paths or draw their logic
-together, so the floorplan keeps the last LUT of each usb output in the rows
-under the usb pads, and the crossing check bounds the paths from the PLL
-settings with the routed arrivals. On seeds SEED_LIST the latest arrival is
-SAMPLE_ROUTED ns against 5.45 ns.
+two outputs of one PLL, so it reports these paths without timing them, and the
+crossing check bounds them from the PLL settings with the routed arrivals. On
+seeds SEED_LIST the latest arrival is SAMPLE_ROUTED ns against 5.45 ns.
 
 Bridge clock check
 ~~~~~~~~~~~~~~~~~~
 
-A register beside the usb_clock pad, clocked by the pad through the fabric,
-toggles at every bridge edge, and a second register beside it samples the
-toggle at S (specification, Bridge clock stop). Its routed arrival at the
+A register clocked by the usb_clock pad through the fabric toggles at every
+bridge edge, and a register fixed beside the pad samples the toggle at S
+(specification, Bridge clock stop). Its routed arrival at the
 sample register includes the route of its own clock from the pad buffer, so
 the sample holds if the pad buffer (1.36 ns late) and that arrival come before
 the earliest S, and the next edge's toggle (16.67 + 1.26 ns, plus the

@@ -78,17 +78,14 @@ for front_end in range(FRONT_ENDS):
     print(f'floorplan: {region} X{x0}..X{x1} Y{y0}..Y{y1}, {len(rams)} history RAMs in {sites} EBR sites')
 
 # USB PAD SAMPLES
-# The registers that sample usb_data and the bridge clock toggle are in the fabric, so each is
-# fixed in the row next to its own pad, where its routed delay from the pad stays inside the
-# window of the timing budget (checked in the report). The last LUT before each usb_data and
-# usb_wr_n output register takes usb_txe_n from the sample clock, a path that nextpnr does not
-# time (6.25 ns less the allowances, checked by the crossing check), so it is fixed in the next
-# row. Fixed sites rather than regions, because the static placer's legaliser stalled on small
-# regions on three seeds out of four.
+# The registers that sample usb_data, and the one that samples the bridge clock toggle, are in
+# the fabric, so each is fixed in the row next to its own pad, where its routed delay from the
+# pad stays inside the window of the timing budget (checked in the report). Fixed sites rather
+# than regions, because the static placer's legaliser stalled on small regions on three seeds out
+# of four. Only registers fed straight from a pad or a register are fixed: a register that a LUT
+# feeds forms a cluster with it, and fixing one half of a cluster crashed the placer.
 PAD_REGISTERS = {f'usb_data_in_q[{bit}]': f'usb_data[{bit}]' for bit in range(8)}
-PAD_REGISTERS.update({'usb_clock_toggle': 'usb_clock', 'usb_clock_toggle_sample': 'usb_clock'})
-OFFER_NET = r'(^|\.)(usb_data_out\[(\d)\]|usb_wr_n|usb_wr_n_core)$'
-OFFER_LUTS = 9
+PAD_REGISTERS['usb_clock_toggle_sample'] = 'usb_clock'
 
 pad_sites = {}
 for name, cell in netlist:
@@ -96,29 +93,25 @@ for name, cell in netlist:
         pad_sites[cell.ports['B'].net.name] = location(str(cell.attrs['BEL']))
 
 
-def fabric_row(y, step):
-    """Row of the fabric next to a pad on the top or bottom edge, step rows in."""
+def fabric_row(y):
+    """Row of the fabric next to a pad on the top or bottom edge."""
     if top < y < bottom:
         raise RuntimeError(f'floorplan: a usb pad at row {y} is not on the top or bottom edge')
-    return top + step if y < top else bottom - step
+    return top if y < top else bottom
 
 
-slots = {}          # (x, y, slice) -> clock net of the registers in it, or 'lut'
+slots = {}          # (x, y, slice) -> clock net and flops taken
 
 
-def site(x, y, kind, clock=None):
-    """Next free flop or LUT site of a tile, with flops of one clock sharing a slice."""
+def flop_site(x, y, clock):
+    """Next free flop site of a tile, with flops of one clock sharing a slice."""
     for letter in 'ABCD':
-        key = (x, y, letter)
-        taken = slots.setdefault(key, {'clock': None, 'ff': 0, 'lut': 0})
-        if kind == 'ff' and taken['ff'] < 2 and taken['clock'] in (None, clock):
+        taken = slots.setdefault((x, y, letter), {'clock': None, 'ff': 0})
+        if taken['ff'] < 2 and taken['clock'] in (None, clock):
             taken['clock'] = clock
             taken['ff'] += 1
             return f'X{x}/Y{y}/SLICE{letter}.FF{taken["ff"] - 1}'
-        if kind == 'lut' and taken['lut'] < 2:
-            taken['lut'] += 1
-            return f'X{x}/Y{y}/SLICE{letter}.K{taken["lut"] - 1}'
-    raise RuntimeError(f'floorplan: no free {kind} site at X{x}/Y{y}')
+    raise RuntimeError(f'floorplan: no free flop site at X{x}/Y{y}')
 
 
 for register, pad in PAD_REGISTERS.items():
@@ -128,23 +121,11 @@ for register, pad in PAD_REGISTERS.items():
     if len(cells) != 1 or pad not in pad_sites:
         raise RuntimeError(f'floorplan: register {register} ({len(cells)} cells) or its pad {pad} not found')
     name, cell = cells[0]
+    inputs = [cell.ports[port].net for port in ('DI', 'M') if port in cell.ports and cell.ports[port].net]
+    feeder = inputs[0].driver.cell if len(inputs) == 1 else None
+    if feeder is None or feeder.type not in ('TRELLIS_IO', 'TRELLIS_FF'):
+        raise RuntimeError(f'floorplan: {register} is not fed straight from a pad or a register')
     x, y = pad_sites[pad]
-    bel = site(x, fabric_row(y, 0), 'ff', cell.ports['CLK'].net.name)
+    bel = flop_site(x, fabric_row(y), cell.ports['CLK'].net.name)
     cell.setAttr('BEL', bel)
     print(f'floorplan: {register} at {bel}')
-
-offer_cells = []
-for name, cell in netlist:
-    if cell.type == 'TRELLIS_COMB' and 'F' in cell.ports and cell.ports['F'].net is not None:
-        match = re.search(OFFER_NET, cell.ports['F'].net.name)
-        if match:
-            offer_cells.append((name, cell, f'usb_data[{match.group(3)}]' if match.group(3) else 'usb_wr_n'))
-if len(offer_cells) != OFFER_LUTS:
-    raise RuntimeError(f'floorplan: found {len(offer_cells)} offer LUTs, expected {OFFER_LUTS}')
-for name, cell, pad in offer_cells:
-    if pad not in pad_sites:
-        raise RuntimeError(f'floorplan: no pad {pad} for offer LUT {name}')
-    x, y = pad_sites[pad]
-    bel = site(x, fabric_row(y, 1), 'lut')
-    cell.setAttr('BEL', bel)
-    print(f'floorplan: offer LUT for {pad} at {bel}')

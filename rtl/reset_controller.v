@@ -67,7 +67,11 @@ module reset_controller (
   // domain until that PLL has locked again. The PLL can report lock for a while after the
   // bridge clock stops, so the host link's clock check also holds it, and that level is kept
   // by the host link until the usb reset clears it.
-  wire [3:0]  hold_cause = {usb_stop_sync, !usb_lock_sync, !lock_sync, !pin_released};
+  // A stop level counts only while the usb domain is out of reset. It also resets the usb PLL,
+  // so one held over a usb reset would stop the only clock that could clear it.
+  reg         usb_source;
+  wire        usb_stop_cause = usb_stop_sync && !usb_source;
+  wire [3:0]  hold_cause = {usb_stop_cause, !usb_lock_sync, !lock_sync, !pin_released};
   reg  [19:0] hold_count;                    // five bits per cause
   reg  [3:0]  hold_level;
   integer     cause;
@@ -148,7 +152,6 @@ module reset_controller (
   reg       power_on_source;
   reg       ref_source;
   reg       core_source;
-  reg       usb_source;
   reg [3:0] capture_source;
 
   always @(posedge osc_clock or posedge osc_reset)
@@ -162,7 +165,7 @@ module reset_controller (
       power_on_source <= power_on_level;
       ref_source      <= power_on_level | lock_level | request_level[0];
       core_source     <= power_on_level | lock_level | request_level[1];
-      usb_source      <= power_on_level | usb_lock_level | request_level[2] | usb_stop_sync | usb_stop_level;
+      usb_source      <= power_on_level | usb_lock_level | request_level[2] | usb_stop_cause | usb_stop_level;
       capture_source  <= {4{power_on_level}} | request_level[6:3] | hold_sync;
     end
 
