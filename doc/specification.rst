@@ -107,7 +107,10 @@ domain's reset while the usb PLL is unlocked and for 32 osc cycles after it
 locks. The usb PLL keeps running for a while after the bridge clock stops, so
 the host link also checks the bridge clock itself at every edge (Bridge clock
 stop) and raises a stop level, which asserts the usb reset within three osc
-cycles and holds it for 32 osc cycles after the level falls.
+cycles and holds it, and resets the usb PLL, for 32 osc cycles after the level
+falls. The level counts only while the usb domain is out of reset, so a level
+left over a usb reset cannot hold the PLL in reset and stop the clock that
+would clear it.
 
 Every crossing has a joint reset. The reset of each domain is synchronized into
 its partner domains as a ready level, low while the domain is in reset and for

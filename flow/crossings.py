@@ -683,7 +683,7 @@ def pll_phase(netlist, clocks, label):
 
 def phase_bound(netlist, clocks, launch, capture):
     """Time from a launching edge to the next capturing edge of two outputs of one PLL with equal
-    dividers, less the allowances, or None where the two clocks are not such a pair."""
+    dividers, or None where the two clocks are not such a pair."""
     source, target = pll_phase(netlist, clocks, launch), pll_phase(netlist, clocks, capture)
     if source is None or target is None or source[0] != target[0] or source[1] != target[1]:
         return None
@@ -691,8 +691,7 @@ def phase_bound(netlist, clocks, launch, capture):
     need(period is not None, f'no period known for {capture}')
     steps = source[1]
     offset = (target[2] - source[2]) % steps
-    time = (offset if offset > 0 else steps) * period / steps
-    return time - PHASE_BRANCH_ALLOWANCE - PHASE_SETUP_ALLOWANCE
+    return (offset if offset > 0 else steps) * period / steps
 
 
 def reference_bound(netlist, clocks, crossing):
@@ -751,7 +750,29 @@ def check(netlist, timing, synchronizers, clocks, crossings, rams, log_pairs):
                                        'bound': limit, 'rule': rule, 'pair': pair,
                                        'row': row['row'] if row else '-', 'stages': None})
 
+    def pad_driven(bit):
+        driver = netlist.drivers.get(bit)
+        return driver is not None and netlist.cells[driver[0]]['type'] == 'TRELLIS_IO'
+
+    # nextpnr names a clock after its global net or, for a clock through the fabric, after any
+    # name of the pad buffer's output net.
+    by_net = {name: clocks.label(bits[0]) for name, bits in netlist.net_bits.items()
+              if len(bits) == 1 and isinstance(bits[0], int) and (name.startswith('$glbnet$') or pad_driven(bits[0]))}
+    for label in clocks.seen:
+        by_net.setdefault(label + '$TRELLIS_IO_IN', label)
+    reported = {}
+    for start, end, delay in log_pairs:
+        if '<async>' in (start, end):
+            continue
+        pair = (by_net.get(start, start), by_net.get(end, end))
+        if pair[0] != pair[1]:
+            reported[pair] = max(reported.get(pair, 0.0), delay)
+
     # CLASSES, ROWS AND BOUNDS
+    # A traced arrival is the latest at its pin from any clock, and a pin that a phase-locked path
+    # reaches is also reached from its own clock with a whole period. nextpnr's worst path of the
+    # clock pair, setup included, is then the figure to hold against the time between the edges
+    # less the branch allowance; without it the traced arrival takes the setup allowance too.
     for crossing in crossings:
         plain = crossing['capture'] and not crossing['launch'].startswith('async:')
         locked = phase_bound(netlist, clocks, crossing['launch'], crossing['capture']) if plain else None
@@ -767,6 +788,12 @@ def check(netlist, timing, synchronizers, clocks, crossings, rams, log_pairs):
                 fault = 'reference sample captured on a falling edge'
         elif locked is not None:
             crossing_class, name, fault = 'phase-locked', instance_of(crossing['cell']), None
+            pair = (crossing['launch'], crossing['capture'])
+            if pair in reported:
+                crossing['delay'] = reported[pair]
+                locked -= PHASE_BRANCH_ALLOWANCE
+            else:
+                locked -= PHASE_BRANCH_ALLOWANCE + PHASE_SETUP_ALLOWANCE
             inverted = [c for c in crossing['sources'] if netlist.cells[c].get('parameters', {}).get('CLKMUX', '')
                         .strip() == 'INV']
             if crossing['edge'] != 'rising' or inverted:
@@ -830,29 +857,12 @@ def check(netlist, timing, synchronizers, clocks, crossings, rams, log_pairs):
 
     # CROSS-CHECK AGAINST NEXTPNR
     # Every pair of clocks that nextpnr found a path between must also have turned up in the trace.
-    def pad_driven(bit):
-        driver = netlist.drivers.get(bit)
-        return driver is not None and netlist.cells[driver[0]]['type'] == 'TRELLIS_IO'
-
-    # nextpnr names a clock after its global net or, for a clock through the fabric, after any
-    # name of the pad buffer's output net.
-    by_net = {name: clocks.label(bits[0]) for name, bits in netlist.net_bits.items()
-              if len(bits) == 1 and isinstance(bits[0], int) and (name.startswith('$glbnet$') or pad_driven(bits[0]))}
-    for label in clocks.seen:
-        by_net.setdefault(label + '$TRELLIS_IO_IN', label)
     traced = {}
     for group in groups.values():
         if group['delay'] is not None:
             traced[group['pair']] = max(traced.get(group['pair']) or 0.0, group['delay'])
         else:
             traced.setdefault(group['pair'], None)
-    reported = {}
-    for start, end, delay in log_pairs:
-        if '<async>' in (start, end):
-            continue
-        pair = (by_net.get(start, start), by_net.get(end, end))
-        if pair[0] != pair[1]:
-            reported[pair] = max(reported.get(pair, 0.0), delay)
     for pair, delay in sorted(reported.items()):
         if pair not in traced:
             errors.append(f'nextpnr reports a {delay:.2f} ns path from {pair[0]} to {pair[1]} that the trace '
@@ -899,7 +909,9 @@ def render(clocks, groups, reported, traced, errors):
               'them all, so it bounds the crossing from above. Synchronizer and reset-synchronizer inputs are bounded '
               'by one destination period, held buses and Gray pointers by one period of the faster clock, and paths '
               f'between two outputs of one PLL by the time between their edges less {PHASE_BRANCH_ALLOWANCE} ns of '
-              f'branch difference and {PHASE_SETUP_ALLOWANCE} ns of setup, and the bridge clock toggle by its '
+              'branch difference, with nextpnr\'s worst path of the pair (setup included) as their delay where it '
+              f'reports one and the traced arrival and {PHASE_SETUP_ALLOWANCE} ns of setup otherwise, and the bridge '
+              'clock toggle by its '
               'sampling phase less the reference figures (its arrival includes its clock route). The '
               'qualifier of a held bus is the synchronizer that controls its capture, with the registers between. '
               'Count is destination pins, or RAM blocks.', '']

@@ -6,6 +6,8 @@ import sys
 
 # Expected constraint of each clock, by what drives its global buffer
 EXPECTED_MHZ = {
+    ('fabric pad', 'osc_clock'): 31.25,
+    ('fabric pad', 'usb_clock'): 60.0,
     ('pll', 'EHXPLL_UL.CLKOP'): 31.25,
     ('pll', 'EHXPLL_UL.CLKOS'): 50.0,
     ('pll', 'EHXPLL_UR.CLKOP'): 60.0,
@@ -145,6 +147,12 @@ def clock_source(design, clock):
             if kind == 'CLKDIVF':
                 return ('clkdiv', None), f'CLKDIVF {design.bel(cell)}'
             return ('fabric', None), f'{kind} {cell}.{port}'
+    # A clock that reaches its registers through the fabric, straight from its pad buffer
+    for bits in [net['bits'] for net_name, net in design.module['netnames'].items() if net_name == name][:1]:
+        driver = design.drivers.get(bits[0])
+        if driver and design.cells[driver[0]]['type'] == 'TRELLIS_IO':
+            port_name = design.pad_port(driver[0])
+            return ('fabric pad', port_name), f'pad {port_name} through the fabric'
     return ('unknown', None), 'no global buffer'
 
 

@@ -117,7 +117,7 @@ module host_bridge (
   // two cycles after its edge, when that edge's check has passed (byte_taken), and the byte of
   // the edge after it is presumed taken meanwhile (byte_presumed). The byte at the pins for the
   // edge ending this cycle is byte_now. The next pin values are prepared from registers both for
-  // that byte taken and for it refused, and usb_txe_n picks one within the half cycle left. So
+  // that byte taken and for it refused, and usb_txe_n picks one within the 6.25 ns left. So
   // every edge can carry an offer, and no byte is lost, repeated or reordered whatever usb_txe_n
   // does.
   reg  [7:0] send_slot_0;
@@ -133,9 +133,14 @@ module host_bridge (
   wire       send_push   = send_valid && send_ready;
   wire       offer_kept  = mode == MODE_WRITE && offer_left != 3'd0;
   wire       offer_moved = mode == MODE_WRITE && offer_left > 3'd1;
-  wire       offer       = byte_accepted ? offer_moved : offer_kept;
-  reg  [7:0] byte_now;
-  reg  [7:0] byte_next;
+
+  // Both outcomes are kept as nets of their own, so that usb_txe_n passes a single LUT to each
+  // pin register. The path starts 6.25 ns before the pins' clock edge, on another clock that
+  // nextpnr does not relate, so synthesis must not fold the flag deeper into the logic.
+  (* keep *) wire       strobe_kept  = offer_kept && !halted;
+  (* keep *) wire       strobe_moved = offer_moved && !halted;
+  (* keep *) reg  [7:0] byte_now;
+  (* keep *) reg  [7:0] byte_next;
 
   always @(*)
     case (send_ahead)
@@ -146,7 +151,7 @@ module host_bridge (
 
   assign send_ready   = send_count != SEND_DEPTH;
   assign usb_data_out = byte_accepted ? byte_next : byte_now;
-  assign usb_wr_n     = !(offer && !halted);
+  assign usb_wr_n     = !(byte_accepted ? strobe_moved : strobe_kept);
 
   // The slots are reset so the data bus never carries undefined bits while it is driven.
   always @(posedge clock or posedge reset)
@@ -205,7 +210,7 @@ module host_bridge (
       read_strobe   <= 1'b0;
       read_strobe_1 <= read_strobe && !halted;
       read_strobe_2 <= read_strobe_1;
-      offered       <= offer && !halted;
+      offered       <= byte_accepted ? strobe_moved : strobe_kept;
       offered_last  <= offered;
       txe_last_n    <= usb_txe_n;
       sampled_last  <= byte_sampled;

@@ -95,32 +95,29 @@ replaces them.
 
 Each item says what is missing or weak and why.
 
-- **Stopped bridge clock (review finding 20).** When the bridge clock stops,
-  the usb PLL keeps clocking the usb domain while the bridge's outputs are
-  frozen, and the usb reset follows only when the PLL's LOCK falls and passes
-  the reset synchronizers. Until then a frozen host byte can be read again
-  (a write to FE_MASK can become 0x0F0F0F0F from a frozen 0x0F) and a frozen
-  usb_txe_n counts bytes as sent. A check that samples the usb_clock pad on
-  both edges of the usb clock and commits no byte of an edge that fails it was
-  designed and unit-tested, but it needs a routed delay of 4.26 to 6.82 ns
-  from the pad to its sampling flops, which nothing in the build sets, and
-  with a shorter route it would reset a running link. It is not in this build,
-  and no top-level test stops the bridge clock.
-- **USB FIFO budget rests on assumed figures and misses at 45 % duty
-  cycle.** With the usb PLL it closes with 0.30 ns (input setup at the falling
-  edge) and 1.27 ns (output setup) at a 50 % duty cycle. The PLL's reference
-  route from D13, its static phase offset, jitter and duty cycle, and the
-  difference between the global branches to the usb I/O cells and to CLKFB
-  are assumed, because nextpnr has no delay figures for them, and so are the
-  bridge's own figures. At the assumed worst duty cycle of 45 % the input
-  setup margin is -0.33 ns. There is no phase setting left to recentre the
-  window, because the usb clock is its own feedback: nextpnr 0.11.1 left a
-  separate feedback net, the design's ninth global, unrouted without an error
-  (doc/timing_budget.rst).
-- **Host link writes depend on half-cycle paths**: the byte for the edge
-  after next is chosen from usb_txe_n within half a usb cycle of its falling
-  edge sample. nextpnr times them at 8.33 ns; at 45 % duty they had 2.12 ns
-  of margin on the usb clocking run, not yet read again at full size.
+- **USB FIFO budget rests on assumed figures.** It closes with at least
+  MIN_MARGIN ns on every path, but the PLL's reference route, static phase
+  offset and jitter, the differences between the global branches of the usb
+  PLL's two outputs and its feedback, and the bridge's own figures are
+  assumed, because nextpnr has no delay figures for the global network and
+  the bridge's data sheet figures are not confirmed (doc/timing_budget.rst).
+- **The sample-to-usb paths are not timed by nextpnr.** The usb inputs are
+  sampled by a second output of the usb PLL, and nextpnr does not relate two
+  outputs of one PLL, so it neither times these paths nor draws their logic
+  together. The crossing check bounds them from the PLL settings (least
+  margin SAMPLE_MARGIN ns on seeds 1 to 4).
+- **Bridge clock check and stretched cycles.** The check sees a bridge edge
+  missing at the sample, so a stop or a pause that loses an edge resets the
+  usb side and the usb PLL. A bridge edge late by more than the inputs' setup
+  margin (2.19 ns) but less than the check's reach (about 9 ns) is not seen,
+  so the bridge clock is assumed to have no such stretched cycle or phase
+  step. The testbench's PLL model drops its lock on any period error above
+  0.5 %, so no top-level test can show a phase step.
+- **Eight global nets at most.** nextpnr 0.11.1 gives a net with a CLKFB
+  user only global networks 0 to 7, in an order the design does not control,
+  so the design keeps eight global nets and the osc clock reaches its
+  registers through the fabric (timed by nextpnr with its skew). A further
+  clock needs a global net freed first; the flow report fails above eight.
 - **The ref PLL's feedback is a fabric route**, not the global network as the
   plan assumed, so the ref edges follow the oscillator by about one global
   insertion. The pulser budget carries that (assumed) delay.
