@@ -337,7 +337,7 @@ Findings
      - major
      - The check clock is gone: a register on the bridge clock pad toggles at
        every edge and the sample clock takes it, with no falling edge and
-       9.72 ns of reach. The osc clock reaches its registers through the
+       9.47 ns of reach. The osc clock reaches its registers through the
        fabric, so the design has eight global nets and the report fails
        above eight or when usb_io_clock is not on networks 0 to 7. The stop
        level resets the usb PLL, so a returning clock is used only after a

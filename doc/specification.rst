@@ -202,7 +202,7 @@ osc, usb         usb domain reset, usb PLL lock          asynchronous assert, sy
 usb sample, usb  usb input samples                       outputs of one PLL with fixed phase; any
                                                          logic within 6.25 ns less the allowances
 bridge, sample   bridge clock toggle                     the usb PLL's reference and its output;
-                                                         sampled 9.72 ns or more after the pad edge,
+                                                         sampled 9.47 ns or more after the pad edge,
                                                          less the allowance
 usb, osc         bridge clock stop level                 synchronized level, cleared only by the usb
                                                          reset
@@ -753,7 +753,8 @@ The check sees an edge that is missing at the sample, so a stop, or a pause
 that loses an edge, is caught. A bridge edge that comes late by less than
 about 9 ns (the toggle's margin in the FPGA timing budget) is still seen,
 although the inputs lose their setup once it is late by more than their
-least setup margin (2.19 ns). The bridge clock is therefore assumed to have
+least setup margin (FPGA timing budget, USB synchronous FIFO). The bridge
+clock is therefore assumed to have
 no stretched cycle or phase step beyond that margin short of a stop, which is
 among the budget's open figures.
 

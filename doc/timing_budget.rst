@@ -99,17 +99,17 @@ Item                                                Late     Early    Source
 =================================================== ======== ======== ===========================
 Clock trace, bridge to usb_clock pin                0.30     0.30     assumed
 LVCMOS33 input buffer, clock pin                    1.06     0.96     cell timing
-Dedicated route, pad to PLL reference input         1.50     0.50     assumed
+Dedicated route, pad to PLL reference input         1.50     0.25     assumed, routed
 PLL static phase offset and jitter                  0.30     -0.30    assumed
 Branch to the registers less branch to CLKFB        0.40     -0.40    assumed
-usb_io_clock rising edge (C)                        3.56     1.06
+usb_io_clock rising edge (C)                        3.56     0.81
 CLKOS phase, 7.5 VCO cycles                         10.42    10.42    PLL settings
 Branch of usb_sample_clock less usb_io_clock        0.40     -0.40    assumed
-usb_sample_clock rising edge (S)                    14.38    11.08
+usb_sample_clock rising edge (S)                    14.38    10.83
 =================================================== ======== ======== ===========================
 
-nextpnr gives the dedicated route from the pad to the PLL as ROUTE_REF ns,
-inside the assumed range.
+nextpnr gives the dedicated route from the pad to the PLL as 0.25 ns, which
+is taken as its early figure; the late figure is assumed.
 
 Bridge to FPGA, usb_rxf_n and usb_txe_n in their I/O cells at S, for the
 bridge's next edge:
@@ -122,13 +122,13 @@ Data trace                                          0.30     0.30     assumed
 LVCMOS33 input buffer                               1.06     0.96     cell timing
 Data at the input register                          8.51     2.26
 Input register setup / hold                         0.38     0.29     cell timing
-Setup margin (11.08 - 0.38 - 8.51)                  2.19
+Setup margin (10.83 - 0.38 - 8.51)                  1.94
 Hold margin (16.67 + 2.26 - 14.38 - 0.29)                    4.26
 =================================================== ======== ======== ===========================
 
 Bridge to FPGA, usb_data in fabric registers at S. The route from the pad
 buffer is routed, and the flow report fails a register that is not at least
-0.5 ns inside the window that keeps both margins positive (-3.78 to 2.07 ns
+0.5 ns inside the window that keeps both margins positive (-3.78 to 1.82 ns
 for this phase):
 
 =================================================== ======== ======== ===========================
@@ -138,7 +138,7 @@ Data at the pad buffer output (as above)            8.51     2.26
 Route from the pad buffer to the register           R_DATA_LATE     R_DATA_EARLY     routed, seeds SEED_LIST
 Data at the register                                DATA_LATE     DATA_EARLY
 Register setup / hold                               0.00     0.27     cell timing
-Setup margin (11.08 - 0.00 - DATA_LATE)                  DATA_SETUP
+Setup margin (10.83 - 0.00 - DATA_LATE)                  DATA_SETUP
 Hold margin (16.67 + DATA_EARLY - 14.38 - 0.27)                    DATA_HOLD
 =================================================== ======== ======== ===========================
 
@@ -148,14 +148,14 @@ the bridge's next edge:
 =================================================== ======== ======== ===========================
 Item                                                Late     Early    Source
 =================================================== ======== ======== ===========================
-Clock at the output register (C)                    3.56     1.06
+Clock at the output register (C)                    3.56     0.81
 Output register clock to output                     1.11     1.11     cell timing
 LVCMOS33 output buffer                              2.43     1.90     cell timing
 Data trace                                          0.30     0.30     assumed
-Data at the bridge                                  7.40     4.37
+Data at the bridge                                  7.40     4.12
 Bridge input setup / hold                           8.00     0.00     assumed
 Setup margin (16.67 - 7.40 - 8.00)                  1.27
-Hold margin (4.37 - 0.00)                                    4.37
+Hold margin (4.12 - 0.00)                                    4.12
 =================================================== ======== ======== ===========================
 
 The output enable path (usb_data released by its tristate register, 0.90 ns
@@ -169,11 +169,13 @@ Paths from the samples to the usb clock
 usb_data and usb_rxf_n are retimed to usb_io_clock, and usb_txe_n chooses the
 byte and usb_wr_n for the edge after next in the last LUT before each output
 register. Both run from S to the next C, 6.25 ns, less 0.40 ns for the two
-branches and 0.40 ns of setup (at most 0.38 ns in the cell timing), which
-leaves 5.45 ns for clock to output, routing and logic. nextpnr does not relate
-two outputs of one PLL, so it reports these paths without timing them, and the
-crossing check bounds them from the PLL settings with the routed arrivals. On
-seeds SEED_LIST the latest arrival is SAMPLE_ROUTED ns against 5.45 ns.
+branch difference, which leaves 5.85 ns for clock to output, routing, logic
+and setup. nextpnr does not relate two outputs of one PLL, so it reports these
+paths without timing them, and the crossing check holds nextpnr's worst path of
+the pair (setup included) to the 5.85 ns derived from the PLL settings. Each
+usb_data and usb_wr_n output register is one LUT from usb_txe_n, because the
+host link keeps both outcomes as nets of their own. On seeds SEED_LIST the worst
+path is SAMPLE_ROUTED ns against 5.85 ns.
 
 Bridge clock check
 ~~~~~~~~~~~~~~~~~~
@@ -191,11 +193,11 @@ Item                                                Figure   Margin   Source
 =================================================== ======== ======== ===========================
 Clock route from the pad buffer to the toggle       TOG_CLOCK            routed
 Toggle arrival at the sample register               TOG_ARRIVAL            routed, clock route included
-Setup (11.08 - 1.36 - arrival)                               TOG_SETUP
+Setup (10.83 - 1.36 - arrival)                               TOG_SETUP
 Hold (16.67 + 1.26 + arrival - 14.38 - 0.27)                 TOG_HOLD
 =================================================== ======== ======== ===========================
 
-The check holds for any arrival up to 9.72 ns, so it does not depend on the
+The check holds for any arrival up to 9.47 ns, so it does not depend on the
 duty cycle of the bridge or the PLL.
 
 The interface closes on every path with at least MIN_MARGIN ns on the assumed
@@ -363,8 +365,7 @@ confirmed:
   FPGA's DDRX2 centered setup and hold at speed grade 7;
 * the bridge's output valid range and input setup and hold, and that its
   clock has no stretched cycle or phase step beyond the least input setup
-  margin (2.19 ns) short of a stop, which the bridge clock check would not
-  see;
+  margin short of a stop, which the bridge clock check would not see;
 * the usb PLL's reference route, static phase offset and jitter, and the
   differences between the global branches of its two outputs at the usb pins
   and to its CLKFB;

@@ -108,7 +108,7 @@ PHASE_SETUP_ALLOWANCE = 0.4
 # figures of the budget (PHASE_SAMPLE_EARLIEST) after the pad's edge, so the toggle's arrival,
 # which for a clock through the fabric includes that clock's route, must fit in between, less
 # the setup allowance.
-PHASE_SAMPLE_EARLIEST = -0.70
+PHASE_SAMPLE_EARLIEST = -0.95
 
 QUALIFIER_REGISTERS = 3     # registers allowed between a qualifying synchronizer and a held-bus capture
 SETUP_ALLOWANCE = 0.5       # ns, nextpnr's pair delays include the setup time that the traced arrivals lack

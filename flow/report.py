@@ -28,7 +28,7 @@ IO_CLOCKS = {'usb_rxf_n': 'usb_sample_clock', 'usb_txe_n': 'usb_sample_clock', '
 # Fabric registers that sample a usb pad, and the window of routed delay from the pad that the
 # timing budget (USB synchronous FIFO) allows, as offsets from the phase of the sampling clock
 # after the usb clock. A register must sit inside its window by PAD_MARGIN.
-PAD_REGISTERS = {f'usb_data_in_q[{bit}]': ('usb_data', (-14.70, -7.85)) for bit in range(8)}
+PAD_REGISTERS = {f'usb_data_in_q[{bit}]': ('usb_data', (-14.70, -8.10)) for bit in range(8)}
 PAD_MARGIN = 0.5
 
 # Global nets at most, so that nextpnr's networks 0 to 7, the only ones that reach a CLKFB, are
@@ -40,13 +40,13 @@ REFERENCE_ROUTE_LATE = 1.50
 # BRIDGE CLOCK CHECK
 # The toggle on the bridge clock pad reaches its sample register after the pad buffer (1.26 to
 # 1.36 ns after the bridge edge) and its routed arrival, which for a clock through the fabric
-# includes the clock's own route, and the sample clock's rising edge comes 0.66 to 3.96 ns plus
+# includes the clock's own route, and the sample clock's rising edge comes 0.41 to 3.96 ns plus
 # its phase after the bridge edge, all from the timing budget. Setup and hold at the sample
 # register are 0.00 and 0.27 ns.
 TOGGLE_REGISTER = 'usb_clock_toggle'
 TOGGLE_SAMPLE = 'usb_clock_toggle_sample'
 PAD_BUFFER = (1.26, 1.36)
-SAMPLE_CLOCK = (0.66, 3.96)
+SAMPLE_CLOCK = (0.41, 3.96)
 SAMPLE_SETUP_HOLD = (0.00, 0.27)
 
 REGISTER_PORTS = {'Q', 'INFF', 'RXDATA0', 'RXDATA1', 'RXDATA2', 'RXDATA3'} | {f'DO{i}' for i in range(36)} \

@@ -109,7 +109,7 @@ Each item says what is missing or weak and why.
 - **Bridge clock check and stretched cycles.** The check sees a bridge edge
   missing at the sample, so a stop or a pause that loses an edge resets the
   usb side and the usb PLL. A bridge edge late by more than the inputs' setup
-  margin (2.19 ns) but less than the check's reach (about 9 ns) is not seen,
+  margin (1.94 ns) but less than the check's reach (about 9 ns) is not seen,
   so the bridge clock is assumed to have no such stretched cycle or phase
   step. The testbench's PLL model drops its lock on any period error above
   0.5 %, so no top-level test can show a phase step.
