@@ -109,6 +109,8 @@ module EHXPLLL #(
   // and LOCK follows LOCK_CYCLES periods of a correct feedback. A reference that stops leaves the
   // VCO running at its last frequency (free_running) and LOCK high for LOSS_CYCLES periods. The
   // first edge after the gap is off by far more than 0.5 %, so the VCO stops and acquires anew.
+  // RST stops the VCO and drops LOCK at once, and acquisition starts again from the first
+  // reference edge after it falls.
   real    last_edge = -1.0;
   real    period = 0.0;
   real    window_start = 0.0;
@@ -124,8 +126,12 @@ module EHXPLLL #(
   reg     first_window = 1'b1;
   reg     free_running = 1'b0;
 
-  always @(posedge CLKI or posedge RST)
-    if (RST) begin
+  // An unknown level on an enabled RST counts as asserted, so an undriven reset cannot let the
+  // PLL lock.
+  wire reset = PLLRST_ENA == "ENABLED" && RST !== 1'b0;
+
+  always @(posedge CLKI or posedge reset)
+    if (reset) begin
       running       <= 1'b0;
       LOCK          <= 1'b0;
       stable_count  = 0;

@@ -49,9 +49,9 @@ run:
 	@cat $(BUILD)/results.txt
 	@awk '/^PASS/ { passed++ } /^FAIL/ { failed++ } END { printf "%d passed, %d failed\n", passed, failed ; exit failed > 0 || passed != 2 }' $(BUILD)/results.txt
 
-# Each mutant moves one phase, in a copy of the top level or of the PLL model, and the run must
-# fail for it.
-MUTANTS := sample-phase check-phase fine-phase
+# Each mutant moves one phase or disables the PLL reset, in a copy of the top level or of the
+# PLL model, and the run must fail for it.
+MUTANTS := sample-phase fine-phase reset-disabled reset-ignored
 
 mutants:
 	@set -e ; for mutant in $(MUTANTS) ; do \
@@ -59,8 +59,9 @@ mutants:
 	  cp $(TOP) $$directory/fpga_top.v ; cp $(MODELS)/EHXPLLL.v $(MODELS)/DCCA.v $$directory/ecp5/ ; \
 	  case $$mutant in \
 	    sample-phase) file=fpga_top.v      ; perl -0pi -e 's/(\.CLKOS_FPHASE\s+)\(4\)/$${1}(0)/' $$directory/$$file ;; \
-	    check-phase)  file=fpga_top.v      ; perl -0pi -e 's/(\.CLKOS2_CPHASE\s+)\(14\)/$${1}(15)/' $$directory/$$file ;; \
 	    fine-phase)   file=ecp5/EHXPLLL.v  ; perl -0pi -e 's/ \+ \(fphase \+ 2\) \/ 4;/;/' $$directory/$$file ;; \
+	    reset-disabled) file=fpga_top.v    ; perl -0pi -e 's/(\.PLLRST_ENA\s+)\("ENABLED"\)(\s*,(?:(?!EHXPLLL).)*?\)\s*usb_pll\s*\()/$${1}("DISABLED")$$2/s' $$directory/$$file ;; \
+	    reset-ignored)  file=ecp5/EHXPLLL.v ; perl -0pi -e 's/(wire reset = )[^;]*;/$${1}1\x27b0;/' $$directory/$$file ;; \
 	  esac ; \
 	  original=$(TOP) ; [ $$file = fpga_top.v ] || original=$(MODELS)/EHXPLLL.v ; \
 	  if cmp -s $$original $$directory/$$file ; then echo "mutant $$mutant changed nothing" ; exit 1 ; fi ; \

@@ -10,8 +10,6 @@ module tb_usb_clocking;
 
   // PHASES AFTER CLKOP
   localparam real SAMPLE_PHASE = 10416.7;      // ps, 7.5 VCO cycles at 720 MHz
-  localparam real CHECK_PHASE  = 4861.1;       // ps, 3.5 VCO cycles
-  localparam real HALF_PERIOD  = 8333.3;
   localparam real TOLERANCE    = 20.0;         // ps, the reference sits on a 1 ps grid
 
   // RESULTS
@@ -68,11 +66,10 @@ module tb_usb_clocking;
   // USB PLL AND BUFFERS, AS BUILT
   wire usb_pll_clock;
   wire usb_pll_sample_clock;
-  wire usb_pll_check_clock;
   wire usb_io_clock;
   wire usb_sample_clock;
-  wire usb_check_clock;
   wire usb_pll_lock;
+  reg  usb_pll_reset = 1'b0;
 
   EHXPLLL #(
 `include "usb_pll_parameters.vh"
@@ -86,14 +83,14 @@ module tb_usb_clocking;
     .PHASELOADREG (1'b0),
     .STDBY        (1'b0),
     .PLLWAKESYNC  (1'b0),
-    .RST          (1'b0),
+    .RST          (usb_pll_reset),
     .ENCLKOP      (1'b1),
     .ENCLKOS      (1'b1),
-    .ENCLKOS2     (1'b1),
+    .ENCLKOS2     (1'b0),
     .ENCLKOS3     (1'b0),
     .CLKOP        (usb_pll_clock),
     .CLKOS        (usb_pll_sample_clock),
-    .CLKOS2       (usb_pll_check_clock),
+    .CLKOS2       (),
     .CLKOS3       (),
     .LOCK         (usb_pll_lock),
     .INTLOCK      (),
@@ -103,21 +100,20 @@ module tb_usb_clocking;
 
   DCCA usb_clock_buffer (.CLKI(usb_pll_clock), .CE(1'b1), .CLKO(usb_io_clock));
   DCCA usb_sample_clock_buffer (.CLKI(usb_pll_sample_clock), .CE(1'b1), .CLKO(usb_sample_clock));
-  DCCA usb_check_clock_buffer (.CLKI(usb_pll_check_clock), .CE(1'b1), .CLKO(usb_check_clock));
 
   // MEASUREMENT
   // Every edge is measured from the last rising edge of usb_io_clock while LOCK is high.
-  // Index 0 is the sample clock's rising edge, 1 and 2 the check clock's rising and falling
-  // edges, 3 the usb clock's period and 4 its delay after the pin.
+  // Index 0 is the sample clock's rising edge, 1 the usb clock's period and 2 its delay after
+  // the pin.
   real    io_edge = -1.0;
   real    pin_edge = -1.0;
-  real    low [0:4];
-  real    high [0:4];
-  integer count [0:4];
+  real    low [0:2];
+  real    high [0:2];
+  integer count [0:2];
   integer index;
 
   task clear_measurements;
-    for (index = 0; index < 5; index = index + 1) begin
+    for (index = 0; index < 3; index = index + 1) begin
       low[index]   = 1.0e9;
       high[index]  = -1.0e9;
       count[index] = 0;
@@ -136,7 +132,7 @@ module tb_usb_clocking;
     pin_edge = $realtime;
 
   always @(posedge usb_io_clock) begin
-    if (usb_pll_lock && io_edge >= 0.0) record(3, $realtime - io_edge);
+    if (usb_pll_lock && io_edge >= 0.0) record(1, $realtime - io_edge);
     io_edge = $realtime;
   end
 
@@ -144,17 +140,21 @@ module tb_usb_clocking;
   // divider of 8), so the edge between can be 1 ps off the pin. The pin edge is read 2 ps later.
   always @(posedge usb_io_clock) begin
     #(2);
-    if (usb_pll_lock && pin_edge >= 0.0) record(4, io_edge - pin_edge);
+    if (usb_pll_lock && pin_edge >= 0.0) record(2, io_edge - pin_edge);
   end
 
   always @(posedge usb_sample_clock)
     if (usb_pll_lock && io_edge >= 0.0) record(0, $realtime - io_edge);
 
-  always @(posedge usb_check_clock)
-    if (usb_pll_lock && io_edge >= 0.0) record(1, $realtime - io_edge);
+  // OUTPUTS IN RESET
+  integer reset_edges = 0;
+  integer reset_lock_rises = 0;
 
-  always @(negedge usb_check_clock)
-    if (usb_pll_lock && io_edge >= 0.0) record(2, $realtime - io_edge);
+  always @(posedge usb_pll_clock or posedge usb_pll_sample_clock)
+    if (usb_pll_reset) reset_edges = reset_edges + 1;
+
+  always @(posedge usb_pll_lock)
+    if (usb_pll_reset) reset_lock_rises = reset_lock_rises + 1;
 
   function near(input integer which, input real expected);
     near = count[which] > 0 && low[which] > expected - TOLERANCE && high[which] < expected + TOLERANCE;
@@ -167,13 +167,16 @@ module tb_usb_clocking;
   task check_phases(input integer minimum);
     begin
       report(0, "sample clock rise");
-      report(1, "check clock rise");
-      report(2, "check clock fall");
-      report(3, "usb clock period");
-      check(count[0] >= minimum && count[1] >= minimum && count[2] >= minimum, "too few edges measured");
+      report(1, "usb clock period");
+      check(count[0] >= minimum, "too few edges measured");
       check(near(0, SAMPLE_PHASE), "usb_sample_clock rises 10.42 ns after usb_io_clock");
-      check(near(1, CHECK_PHASE), "usb_check_clock rises 4.86 ns after usb_io_clock");
-      check(near(2, CHECK_PHASE + HALF_PERIOD), "usb_check_clock falls 13.19 ns after usb_io_clock");
+    end
+  endtask
+
+  task check_pin_phase(input integer minimum);
+    begin
+      report(2, "usb clock after the pin");
+      check(count[2] >= minimum && low[2] > -TOLERANCE && high[2] < TOLERANCE, "usb_io_clock rises with the pin");
     end
   endtask
 
@@ -191,8 +194,6 @@ module tb_usb_clocking;
 
   // SEQUENCE
   real    sample_at;
-  real    check_rise_at;
-  real    check_fall_at;
   real    lock_lost_at;
   real    stop_at;
   reg     locked;
@@ -205,29 +206,23 @@ module tb_usb_clocking;
     check(locked, "LOCK within 20 us");
     test_end;
 
-    test_begin("sample and check clock phases after usb_io_clock");
+    test_begin("sample clock phase after usb_io_clock");
     clear_measurements;
     #(20000000);
     check_phases(1000);
-    report(4, "usb clock after the pin");
-    check(count[4] >= 1000 && low[4] > -TOLERANCE && high[4] < TOLERANCE, "usb_io_clock rises with the pin");
+    check_pin_phase(1000);
     test_end;
 
     // The window is taken at the pin, with no input buffer or route, as in the top-level run.
-    test_begin("sample and check edges inside the bridge's windows");
-    sample_at     = PIN_DELAY + high[4] + high[0];
-    check_rise_at = high[4] + high[1];
-    check_fall_at = high[4] + high[2];
+    test_begin("sample edge inside the bridge's window");
+    sample_at = PIN_DELAY + high[2] + high[0];
     $display("  sample %.2f ns after the bridge edge: %.2f ns after valid, %.2f ns before the next change",
              sample_at / 1000.0, (sample_at - VALID_LATE) / 1000.0,
              (16666.7 + VALID_EARLY - sample_at) / 1000.0);
-    $display("  check %.2f ns into the pin's high phase, %.2f ns into its low phase",
-             check_rise_at / 1000.0, (check_fall_at - HALF_PERIOD) / 1000.0);
     check(sample_at - VALID_LATE > 0.0, "usb_sample_clock after the bridge outputs are valid");
     check(16666.7 + VALID_EARLY - sample_at > 0.0, "usb_sample_clock before the bridge outputs change");
-    check(check_rise_at > 0.0 && check_rise_at < HALF_PERIOD, "check clock rises while the pin is high");
-    check(check_fall_at > HALF_PERIOD && check_fall_at < 2.0 * HALF_PERIOD,
-          "check clock falls while the pin is low");
+    check(sample_at - PIN_DELAY > 0.0 && sample_at - PIN_DELAY < 16666.7,
+          "usb_sample_clock between two pin edges, where the clock check toggle is steady");
     test_end;
 
     // A stop shorter than the loss time: the outputs run on with LOCK high and keep their phases.
@@ -239,7 +234,7 @@ module tb_usb_clocking;
     stop_at = $realtime;
     #(800000);
     check(usb_pll_lock === 1'b1, "LOCK still high at the end of the stop");
-    check(count[3] >= 40, "usb_io_clock kept running");
+    check(count[1] >= 40, "usb_io_clock kept running");
     check_phases(40);
     bridge_running = 1'b1;
     wait (bridge_clock === 1'b0);
@@ -273,6 +268,62 @@ module tb_usb_clocking;
     clear_measurements;
     #(5000000);
     check_phases(250);
+    test_end;
+
+    // RESET
+    // The reset controller holds RST for at least 32 osc cycles (1.02 us) with the bridge
+    // clock running, as after a stop shorter than the loss time.
+    test_begin("RST with the reference running stops the outputs and drops LOCK");
+    reset_edges = 0;
+    reset_lock_rises = 0;
+    #(1234);
+    usb_pll_reset = 1'b1;
+    #(1);
+    check(usb_pll_lock === 1'b0, "LOCK low 1 ps after RST rises");
+    #(5000);
+    reset_edges = 0;
+    #(2000000);
+    $display("  %0d output edges in 2 us of RST", reset_edges);
+    check(reset_edges == 0, "CLKOP and CLKOS stopped while RST is high");
+    check(usb_pll_lock === 1'b0 && reset_lock_rises == 0, "LOCK low while RST is high");
+    check(usb_pll_clock === 1'b0 && usb_pll_sample_clock === 1'b0, "CLKOP and CLKOS held low");
+    usb_pll_reset = 1'b0;
+    test_end;
+
+    test_begin("lock again after RST, same phases");
+    wait_lock(200, locked);
+    check(locked, "LOCK again within 20 us of RST falling");
+    clear_measurements;
+    #(5000000);
+    check_phases(250);
+    check_pin_phase(250);
+    test_end;
+
+    // As in the design: the stop raises RST while the PLL still holds LOCK, and the clock comes
+    // back on its own grid while RST is still high.
+    test_begin("RST through a 0.8 us stop high, lock again from the returned clock");
+    wait (bridge_clock === 1'b1);
+    #(2000);
+    bridge_running = 1'b0;
+    #(100000);
+    reset_lock_rises = 0;
+    usb_pll_reset = 1'b1;
+    #(1);
+    check(usb_pll_lock === 1'b0, "LOCK low 1 ps after RST rises");
+    #(5000);
+    reset_edges = 0;
+    #(695000);
+    bridge_running = 1'b1;
+    #(1500000);
+    $display("  %0d output edges in 2.2 us of RST", reset_edges);
+    check(reset_edges == 0 && reset_lock_rises == 0, "outputs stopped and LOCK low through RST, clock back or not");
+    usb_pll_reset = 1'b0;
+    wait_lock(200, locked);
+    check(locked, "LOCK again within 20 us of RST falling");
+    clear_measurements;
+    #(5000000);
+    check_phases(250);
+    check_pin_phase(250);
     test_end;
 
     $display("%0d passed, %0d failed", passed, failed);

@@ -43,6 +43,11 @@ first bring-up is the only full check.
   frequency where a real VCO drifts, and stretches one output phase by up to half a reference
   period where it notices the stop. The first reference edge after the gap fails the period check, so
   the outputs stop and the PLL acquires anew.
+- EHXPLLL RST acts only when PLLRST_ENA is "ENABLED", the setting that enables the reset input.
+  RST is asynchronous. It drops LOCK at once, stops every output low within half a VCO cycle and
+  clears the acquisition, so the PLL starts again from the first reference edge after RST falls
+  and needs the same eight stable periods and LOCK_CYCLES as at start-up. The outputs come back at
+  their programmed phases. An unknown level on an enabled RST counts as asserted.
 
 ## Use
 
