@@ -24,7 +24,7 @@ run: $(BUILD)/tb_control.vvp
 	  test $$status -eq 0 && tail -n 1 $(BUILD)/tb_control.log | grep -Eq '^[0-9]+ passed, 0 failed$$'
 
 # Each mutant breaks one rule in a copy of the RTL, and the bench must report failures for it.
-MUTANTS := interlock busy stretch shadow
+MUTANTS := interlock busy stretch shadow pll-reset-short pll-reset-lock
 
 mutants:
 	@set -e ; for mutant in $(MUTANTS) ; do \
@@ -35,6 +35,8 @@ mutants:
 	    busy)      sed -i 's/tables_writable = sequencer_idle \& readout_drained/tables_writable = readout_drained/' $$directory/registers.v ;; \
 	    stretch)   sed -i "s/STRETCH_LAST = 5'd31/STRETCH_LAST = 5'd15/" $$directory/reset_controller.v ;; \
 	    shadow)    sed -i 's/wire        shadow_load    = state == STATE_IDLE || frame_start;/wire        shadow_load    = 1'"'"'b1;/' $$directory/sequencer.v ;; \
+	    pll-reset-short) sed -i 's/assign usb_pll_reset = usb_stop_level;/assign usb_pll_reset = usb_stop_sync;/' $$directory/reset_controller.v ;; \
+	    pll-reset-lock)  sed -i 's/assign usb_pll_reset = usb_stop_level;/assign usb_pll_reset = usb_stop_level | usb_lock_level;/' $$directory/reset_controller.v ;; \
 	  esac ; \
 	  cat $$directory/registers.v $$directory/sequencer.v $$directory/reset_controller.v > $$directory/all.v ; \
 	  if cat $(UNITS) | cmp -s - $$directory/all.v ; then echo "mutant $$mutant changed nothing" ; exit 1 ; fi ; \

@@ -49,6 +49,7 @@ module tb_control;
   wire [3:0]  capture_reset;
   wire        core_configuration_reset;
   wire        osc_power_on_reset;
+  wire        usb_pll_reset;
   wire        reset_request_ref, reset_request_core, reset_request_usb;
   wire [3:0]  reset_request_capture;
 
@@ -146,7 +147,8 @@ module tb_control;
     .usb_reset                (usb_reset),
     .capture_reset            (capture_reset),
     .core_configuration_reset (core_configuration_reset),
-    .osc_power_on_reset       (osc_power_on_reset)
+    .osc_power_on_reset       (osc_power_on_reset),
+    .usb_pll_reset            (usb_pll_reset)
   );
 
   registers registers (
@@ -636,6 +638,57 @@ module tb_control;
     for (index = 0; index < 9; index = index + 1)
       reset_rises[index] = 0;
   endtask
+
+  // USB PLL RESET MONITOR
+  // usb_pll_reset follows the stop level within three osc cycles and is held for 32 osc cycles
+  // after it falls. Outside that, and outside the configuration reset with its own 32 cycles, it
+  // must be low. Three cycles of synchronizer latency are allowed on the fall as on the rise.
+  localparam real PLL_RESET_RISE_LIMIT = 3 * OSC_PERIOD + 1.0;
+  localparam real PLL_RESET_HOLD       = 32 * OSC_PERIOD;
+  localparam real PLL_RESET_FALL_LIMIT = 35 * OSC_PERIOD;
+
+  real    stop_rise_time      = -1.0e9;
+  real    stop_fall_time      = -1.0e9;
+  real    power_on_fall_time  = -1.0e9;
+  real    pll_reset_rise_time = -1.0e9;
+  real    pll_reset_fall_time = -1.0e9;
+  integer pll_reset_rises     = 0;
+
+  always @(posedge usb_clock_stopped)
+    stop_rise_time = $realtime;
+
+  always @(negedge usb_clock_stopped)
+    stop_fall_time = $realtime;
+
+  always @(negedge power_on_reset)
+    power_on_fall_time = $realtime;
+
+  always @(posedge usb_pll_reset) begin
+    pll_reset_rises     = pll_reset_rises + 1;
+    pll_reset_rise_time = $realtime;
+    if (!power_on_reset && $realtime - stop_rise_time > PLL_RESET_RISE_LIMIT)
+      monitor_fail("usb_pll_reset rose with no stop level or configuration reset");
+  end
+
+  always @(posedge usb_clock_stopped) begin
+    #(PLL_RESET_RISE_LIMIT);
+    if (usb_pll_reset !== 1'b1)
+      monitor_fail("usb_pll_reset not high three osc cycles after the stop level");
+  end
+
+  always @(negedge usb_pll_reset) begin
+    pll_reset_fall_time = $realtime;
+    if (usb_clock_stopped !== 1'b0)
+      monitor_fail("usb_pll_reset fell with the stop level high");
+    if ($realtime - stop_fall_time < PLL_RESET_HOLD)
+      monitor_fail("usb_pll_reset fell less than 32 osc cycles after the stop level");
+  end
+
+  always @(negedge osc_clock)
+    if (usb_pll_reset !== 1'b0 && power_on_reset !== 1'b1 && usb_clock_stopped !== 1'b1
+        && $realtime - stop_fall_time > PLL_RESET_FALL_LIMIT
+        && $realtime - power_on_fall_time > PLL_RESET_FALL_LIMIT)
+      monitor_fail("usb_pll_reset high with no stop level or configuration reset to hold it");
 
   // REGISTER ACCESS
   localparam [7:0] OK = 8'd0, BAD_ADDRESS = 8'd1, BUSY = 8'd2, READ_ONLY = 8'd3;
@@ -1329,6 +1382,7 @@ module tb_control;
     real released;
     begin
       clear_reset_record;
+      pll_reset_rises = 0;
       @(posedge usb_clock);
       usb_clock_stopped <= 1'b1;
       #1;
@@ -1340,9 +1394,25 @@ module tb_control;
       #1;
       check(!usb_clock_stopped, "stop level cleared by the usb reset");
       check(!core_reset && !ref_reset && capture_reset == 4'd0, "clock stop resets the usb domain alone");
+      check(usb_pll_reset === 1'b1 && pll_reset_rise_time >= raised - 1.0
+            && pll_reset_rise_time - raised <= PLL_RESET_RISE_LIMIT,
+            "usb_pll_reset within three osc cycles of the stop level");
+      $display("  usb_pll_reset %0.1f ns after the stop level", pll_reset_rise_time - raised);
+
+      // The PLL unlocks under its reset and locks again after it.
+      wait (!usb_pll_reset);
+      $display("  usb_pll_reset fell %0.1f ns after the stop level fell", $realtime - stop_fall_time);
+      check($realtime - stop_fall_time >= PLL_RESET_HOLD && $realtime - stop_fall_time <= PLL_RESET_FALL_LIMIT,
+            "usb_pll_reset held 32 osc cycles after the stop level falls");
+      check(usb_reset, "usb reset still held at the end of usb_pll_reset");
+      usb_pll_lock = 1'b0;
+      #(10 * OSC_PERIOD);
+      usb_pll_lock = 1'b1;
+      released = $realtime;
       wait (!usb_reset);
-      check($realtime - released >= 32 * 32, "usb reset held 32 osc cycles after the stop level falls");
+      check($realtime - released >= 32 * 32, "usb reset held 32 osc cycles after the usb PLL locks again");
       check(reset_rises[1] == 0 && reset_rises[0] == 0, "no core or ref reset from the clock stop");
+      check(pll_reset_rises == 1 && !usb_pll_reset, "one usb_pll_reset pulse for one stop");
       core_cycles(4);
     end
   endtask
@@ -1357,6 +1427,8 @@ module tb_control;
     core_cycles(10);
     check(!ref_reset && !usb_reset && capture_reset == 4'd0 && !core_configuration_reset && !osc_power_on_reset,
           "every domain leaves reset after power-on");
+    check(usb_pll_reset === 1'b0 && pll_reset_fall_time - power_on_fall_time <= PLL_RESET_FALL_LIMIT,
+          "usb_pll_reset low once the power-on hold has run out");
     core_cycles(4);
 
     test_defaults;
