@@ -6,8 +6,8 @@
   localparam int STOP_HOST_BYTE = 1;                 // host byte stop_byte shown, usb_rxf_n low
   localparam int STOP_LINE_WRITE = 2;                // usb_txe_n low for an offer after payload byte stop_byte
   localparam longint STOP_STROBE_DEADLINE = 60 * NS; // from the last edge, strobes high after it
-  localparam longint STOP_SHORT = 800 * NS;          // the usb PLL keeps LOCK through it
-  localparam longint STOP_LONG = 4 * US;             // the usb PLL loses LOCK in it
+  localparam longint STOP_SHORT = 800 * NS;          // shorter than the model PLL's loss time
+  localparam longint STOP_LONG = 4 * US;             // longer than it
 
   int     stop_condition = STOP_NONE;
   longint stop_byte = 0;                             // host byte counted from 1, as bytes_to_fpga
@@ -18,6 +18,56 @@
   longint stop_edge_time = 0;                        // last rising edge before the stop
   longint restart_time = 0;
   int     stop_strobe_errors = 0;
+
+  // USB PLL
+  // The usb PLL's RST and LOCK pins and the usb domain reset are probed inside the FPGA top
+  // level, because no pin shows them.
+  longint usb_pll_lock_fall_time = 0;
+  longint usb_pll_lock_rise_time = 0;
+  longint usb_pll_reset_rise_time = 0;
+  longint usb_pll_reset_fall_time = 0;
+  bit     usb_pll_trace = 0;
+  longint first_strobe_time = 0;                     // first strobe low after the stop
+
+  always @(negedge usb_rd_n or negedge usb_wr_n)
+    if (clock_stops != 0 && first_strobe_time == 0 && $time > stop_edge_time + STOP_STROBE_DEADLINE)
+      first_strobe_time = $time;
+
+  initial usb_pll_trace = $test$plusargs("usb_pll_trace");
+
+  always @(negedge dut.usb_pll.LOCK) begin
+    usb_pll_lock_fall_time = $time;
+    if (usb_pll_trace) note("usb PLL LOCK low");
+  end
+
+  always @(posedge dut.usb_pll.LOCK) begin
+    usb_pll_lock_rise_time = $time;
+    if (usb_pll_trace) note("usb PLL LOCK high");
+  end
+
+  always @(posedge dut.usb_pll.RST) begin
+    usb_pll_reset_rise_time = $time;
+    if (usb_pll_trace) note("usb PLL RST high");
+  end
+
+  always @(negedge dut.usb_pll.RST) begin
+    usb_pll_reset_fall_time = $time;
+    if (usb_pll_trace) note("usb PLL RST low");
+  end
+
+  longint usb_reset_rise_time = 0;
+  longint usb_reset_release_time = 0;                // first usb reset release after the stop
+
+  always @(posedge dut.subsystem.resets.usb_reset) begin
+    usb_reset_rise_time = $time;
+    if (usb_pll_trace) note("usb reset high");
+  end
+
+  always @(negedge dut.subsystem.resets.usb_reset) begin
+    if (usb_reset_release_time == 0 && clock_stops != 0 && $time > stop_edge_time)
+      usb_reset_release_time = $time;
+    if (usb_pll_trace) note("usb reset low");
+  end
 
   function automatic bit stop_due;
     case (stop_condition)
@@ -41,6 +91,8 @@
     clock_stops++;
     stop_edge_time = edge_time;
     stop_strobe_errors = 0;
+    first_strobe_time = 0;
+    usb_reset_release_time = 0;
     resume = $time + stop_length;
     note($sformatf("bridge clock stopped %s after the edge at %0d ns for %0d ns, usb_rxf_n %b, usb_txe_n %b, data %02h",
                    level_name, edge_time / NS, stop_length / NS, usb_rxf_n, usb_txe_n, chip_data));
@@ -106,6 +158,36 @@
     link_suspect = 0;
   endtask
 
+  // The stop level resets the usb PLL, so LOCK falls even in a stop shorter than the loss
+  // time, and the link may only come back after a lock that followed the reset.
+  task automatic check_usb_pll_restart;
+    note($sformatf("after the last edge: usb PLL RST %0d to %0d ns, LOCK low at %0d ns and high at %0d ns, usb reset released at %0d ns, first strobe at %0d ns",
+                   (usb_pll_reset_rise_time - stop_edge_time) / NS, (usb_pll_reset_fall_time - stop_edge_time) / NS,
+                   (usb_pll_lock_fall_time - stop_edge_time) / NS, (usb_pll_lock_rise_time - stop_edge_time) / NS,
+                   (usb_reset_release_time - stop_edge_time) / NS, (first_strobe_time - stop_edge_time) / NS));
+    if (usb_pll_reset_rise_time <= stop_edge_time)
+      error("usb PLL not reset after the bridge clock stop");
+    else if (usb_pll_reset_fall_time <= usb_pll_reset_rise_time)
+      error("usb PLL reset still held after the link came back");
+    if (usb_pll_lock_fall_time <= stop_edge_time)
+      error("usb PLL LOCK did not fall after the bridge clock stop");
+    else if (usb_pll_lock_fall_time > restart_time)
+      error("usb PLL LOCK fell only after the bridge clock returned");
+    if (usb_pll_lock_rise_time <= usb_pll_reset_fall_time)
+      error("usb PLL did not lock again after its reset");
+    if (usb_reset_rise_time <= stop_edge_time)
+      error("no usb reset after the bridge clock stop");
+    if (usb_reset_release_time == 0)
+      error("usb reset not released after the bridge clock stop");
+    else if (usb_reset_release_time < usb_pll_lock_rise_time + 32 * OSC_PERIOD)
+      error($sformatf("usb reset released %0d ns after the stop, less than 32 osc cycles after the fresh lock",
+                      (usb_reset_release_time - stop_edge_time) / NS));
+    if (first_strobe_time == 0)
+      error("no strobe from the FPGA after the bridge clock returned");
+    else if (first_strobe_time <= usb_pll_lock_rise_time)
+      error($sformatf("FPGA strobe %0d ns before the usb PLL locked again", (usb_pll_lock_rise_time - first_strobe_time) / NS));
+  endtask
+
   // A write of HISTORY_SELECT stops with one of its bytes on the pins. Taken four times, the
   // first data byte (0x3C) makes 0x3C3C. Taken once, the last one (0x00) completes the write
   // with the value sent, which the bridge never gave, and taken again it is a bad opcode.
@@ -128,6 +210,7 @@
     if (!ok) return;
     resync_after_stop(ok);
     if (!ok) return;
+    check_usb_pll_restart();
 
     reg_read(REG_HISTORY_SELECT, data);
     if (data[15:0] == {2{WRITTEN[7:0]}})
@@ -190,6 +273,7 @@
     check_cut_packet();
     resync_after_stop(ok);
     if (!ok) return;
+    check_usb_pll_restart();
 
     // the rest of the frame, if any, starts with RESTART
     resume_after_break = 1;

@@ -12,7 +12,7 @@ The testbench drives `fpga_top` at its pins only. It models the board oscillator
 | Front-end faults | Per front end: clock and data stopped and restarted, one bit-clock edge dropped (later edges come with the other polarity), or a gap of whole samples (3 samples is 96 ns), placed at a chosen sample. |
 | Bridge chip | 60 MHz `usb_clock`. The chip samples `usb_rd_n`, `usb_wr_n`, `usb_oe_n` and `usb_data` at its rising edge and checks 8.0 ns setup and 0 ns hold against their last change. A host byte is taken at an edge with `usb_rd_n` and `usb_rxf_n` low, after `usb_oe_n` was low at the edge before. An FPGA byte is taken at an edge with `usb_wr_n` and `usb_txe_n` low. `usb_rxf_n`, `usb_txe_n` and the read data are unknown from 1.0 ns after the edge and valid from 7.15 ns, and the data pins follow `usb_oe_n` with the same window. A change of any of them outside its window is an error, and so is a `usb_clock` edge that reaches the FPGA pin other than 1.36 ns after the bridge's own. Both sides driving `usb_data` is an error (in Verilator only where the values differ, since the bus has no z there). `usb_txe_n` also follows a 512-byte buffer drained at the host rate, or is held high to stop the host. |
 | Refusals | Each flag refuses by one pattern: none, random (high on a cycle with probability `+txe_percent` / `+rxf_percent`, default 30), burst (high runs of mean `+txe_burst` / `+rxf_burst` cycles, default 16, ready runs twice as long) or rate (42 MB/s behind the chip buffer, so a side that moves a byte every cycle finds 70 % of cycles ready). `+txe_pattern` and `+rxf_pattern` set the default for a run. `+drop_from_fpga=N` and `+drop_to_fpga=N` make the chip lose byte N of that direction, to show that the checks catch it. |
-| Bridge clock stop | A test arms a condition and a level, and the bridge stops `usb_clock` at that level in the first cycle whose outputs meet it: host byte N shown with `usb_rxf_n` low, or `usb_txe_n` low with `usb_wr_n` low after payload byte N of a line packet. A high stop holds the clock before its falling edge, a low one after it. Every bridge output stays as it was set for the edge that never comes, and the clock restarts on its own grid after the stop (4 us, or 0.8 us, which the usb PLL rides out with LOCK high) with the bridge's queue as it was. From 60 ns after the last edge until the restart, `usb_rd_n` and `usb_wr_n` must be high. The specification gives 50 ns (three usb cycles), and the PLL model stretches one cycle by up to half a period at the stop. |
+| Bridge clock stop | A test arms a condition and a level, and the bridge stops `usb_clock` at that level in the first cycle whose outputs meet it: host byte N shown with `usb_rxf_n` low, or `usb_txe_n` low with `usb_wr_n` low after payload byte N of a line packet. A high stop holds the clock before its falling edge, a low one after it. Every bridge output stays as it was set for the edge that never comes, and the clock restarts on its own grid after the stop (4 us, or 0.8 us, which is shorter than the PLL model's 1.07 us loss time) with the bridge's queue as it was. From 60 ns after the last edge until the restart, `usb_rd_n` and `usb_wr_n` must be high. The specification gives 50 ns (three usb cycles), and the PLL model stretches one cycle by up to half a period at the stop. The usb PLL's RST and LOCK and the usb domain reset are probed inside `fpga_top`, since no pin shows them. |
 | Front-end SPI | One model per front end on its `fe_spi_*` pins, with 128 registers of 16 bits. Checks mode 0, 80 ns from select to the first rising edge, clock high and low for 80 ns, MOSI changing only while the clock is low and at least 40 ns after the falling edge and 40 ns before the rising edge, 80 ns from the last falling edge to select, 160 ns of idle select and 24 clocks (each to 1 ns). A read drives MISO 25 ns after the falling edge of clock k - 1 for clocks 8 to 23. A transaction whose select rises early is discarded and counted. Every violation counts as a test error. `fe_power_down` high stops that front end's bit clock. |
 | Host | Sync after 100 us of quiet, LINK_READY, commands with up to 2,048 open, every packet parsed by its header, every response matched to the oldest open command by address, write bit and allowed status. After a missing response or lost framing the host resynchronizes before the next test. |
 
@@ -59,8 +59,8 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 | phase_sweep | skew of all front ends stepped from 6 to 26 ns in six steps, with the bit clock as sent and then inverted; at each step every front end loses its clock and realigns, and a frame, FE_OFFSET and sample zero are checked |
 | usb_reset | reset while a line packet is sent: host resyncs, the first line after the break has RESTART. Reset with sync bytes streaming from the request on: exactly one LINK_READY |
 | core_reset | six resets with reads streaming, each starting one usb cycle later: one response per command in order, the programmed value, then RESET, then the default. Reset during a line packet: packet padded with zeros to its length, nothing after it, registers at defaults, next frame has RESTART and restarts the frame number |
-| usb_clock_stop_command, usb_clock_stop_command_high | HISTORY_SELECT holds 0x1234, and the bridge clock stops low for 4 us while the first data byte (0x3C) of a write of 0x5A3C is on the pins, or high for 0.8 us while its last byte (0x00) is. Strobes high from 61 ns after the last edge to the restart. After the restart nothing comes from the FPGA for 50 us, the sync sequence brings LINK_READY, HISTORY_SELECT still holds 0x1234 (0x3C3C would be the first data byte taken four times, 0x5A3C the last one taken once), STICKY.BAD_OPCODE is clear |
-| usb_clock_stop_packet, usb_clock_stop_packet_high | the bridge clock stops low for 4 us at the first offer of a line packet's payload, or high for 0.8 us after 64 payload bytes, with `usb_txe_n` and `usb_wr_n` low. The payload bytes taken before the stop equal the model, strobes are high from 61 ns after the last edge to the restart, nothing comes for 50 us after it, LINK_READY follows the sync sequence, the first line packet after it carries RESTART, every line received is exact, the next frame is exact, STICKY.BAD_OPCODE is clear |
+| usb_clock_stop_command, usb_clock_stop_command_high | HISTORY_SELECT holds 0x1234, and the bridge clock stops low for 4 us while the first data byte (0x3C) of a write of 0x5A3C is on the pins, or high for 0.8 us while its last byte (0x00) is. Strobes high from 61 ns after the last edge to the restart. After the restart nothing comes from the FPGA for 50 us, the sync sequence brings LINK_READY, HISTORY_SELECT still holds 0x1234 (0x3C3C would be the first data byte taken four times, 0x5A3C the last one taken once), STICKY.BAD_OPCODE is clear. In both, the usb PLL is reset after the last edge, LOCK falls before the clock returns, the PLL locks again after its reset, and the usb reset is released, and the first strobe comes, only after that fresh lock |
+| usb_clock_stop_packet, usb_clock_stop_packet_high | the bridge clock stops low for 4 us at the first offer of a line packet's payload, or high for 0.8 us after 64 payload bytes, with `usb_txe_n` and `usb_wr_n` low. The payload bytes taken before the stop equal the model, strobes are high from 61 ns after the last edge to the restart, nothing comes for 50 us after it, LINK_READY follows the sync sequence, the first line packet after it carries RESTART, every line received is exact, the next frame is exact, STICKY.BAD_OPCODE is clear, and the usb PLL restarts as in the command tests |
 | trace_registers | trace register reset values and read-back, READ_ONLY and BAD_ADDRESS, DUMP in IDLE and ARMED and ARM in ARMED answered BUSY, register writes while armed answered BUSY and changing nothing, STOP and FORCE ignored in IDLE, an empty dump is one packet |
 | trace_delay | DELAY of column 13, triggered on angle, line and depth, armed before a RUN and dumped while it runs: TRIGGER_AT is the pixel's index, every D equals TX + R computed from the case's registers, the column-valid bit and both bank addresses agree with n = D >> 4, pixels in issue order |
 | trace_channel_sum | CHANNEL_SUM triggered on a value: the trigger entry is the first sum equal to it in issue order, every entry equals `channel_sum.hex` |
