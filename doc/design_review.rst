@@ -318,7 +318,12 @@ Findings
        mid-command with usb_rxf_n low and inside a line packet with usb_txe_n
        low, no byte used after the stop, no register request, strobes high
        from the third cycle (28 passed; mutants without the check fail it).
-       Top-level CI set: CLOCK_STOP_RESULT.
+       Top-level CI set: usb_clock_stop_command, usb_clock_stop_command_high,
+       usb_clock_stop_packet and usb_clock_stop_packet_high stop the bridge
+       clock low for 4 us and high for 0.8 us in a command and in a line
+       packet; no frozen byte is used, the strobes are high from 60 ns, the
+       PLL is reset and the link runs again only after a fresh lock (45 of 45
+       passed at dbfcaae). With usb_clock_seen forced high all four fail.
    * - 21
      - Two independent readings of the usb change against the requirements,
        and its first place and route, found these faults. With a third global
@@ -350,4 +355,8 @@ Findings
        each failing as it should. The report fails the previous routed
        design (usb_data with an input register on the falling edge). Whole
        design: PNR_RESULT. Unit test of the usb PLL phases and its reset, and
-       the control unit test of the PLL reset: UNIT_RESULT.
+       the control unit test of the PLL reset: 2 of 2 and 277 passed, with 4
+       and 6 planted faults caught. A first version of the PLL reset held a
+       stop level over the usb reset and, with random initial values, held
+       the PLL in reset for good; the top-level CI set failed 45 of 45 and the
+       stop level now counts only outside the usb reset.

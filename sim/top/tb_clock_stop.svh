@@ -58,6 +58,9 @@
   longint usb_reset_rise_time = 0;
   longint usb_reset_release_time = 0;                // first usb reset release after the stop
 
+  // The synthesized netlist has no hierarchy, so there the usb reset is not probed and its checks
+  // are left out.
+`ifndef NETLIST_DUT
   always @(posedge dut.subsystem.resets.usb_reset) begin
     usb_reset_rise_time = $time;
     if (usb_pll_trace) note("usb reset high");
@@ -68,6 +71,7 @@
       usb_reset_release_time = $time;
     if (usb_pll_trace) note("usb reset low");
   end
+`endif
 
   function automatic bit stop_due;
     case (stop_condition)
@@ -175,6 +179,7 @@
       error("usb PLL LOCK fell only after the bridge clock returned");
     if (usb_pll_lock_rise_time <= usb_pll_reset_fall_time)
       error("usb PLL did not lock again after its reset");
+`ifndef NETLIST_DUT
     if (usb_reset_rise_time <= stop_edge_time)
       error("no usb reset after the bridge clock stop");
     if (usb_reset_release_time == 0)
@@ -182,6 +187,7 @@
     else if (usb_reset_release_time < usb_pll_lock_rise_time + 32 * OSC_PERIOD)
       error($sformatf("usb reset released %0d ns after the stop, less than 32 osc cycles after the fresh lock",
                       (usb_reset_release_time - stop_edge_time) / NS));
+`endif
     if (first_strobe_time == 0)
       error("no strobe from the FPGA after the bridge clock returned");
     else if (first_strobe_time <= usb_pll_lock_rise_time)

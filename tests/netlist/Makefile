@@ -102,7 +102,8 @@ DUT := $(NETLIST) $(CELL_LIBRARY) $(MODELS) $(ECP5_MODELS)
 
 netlist: $(NETLIST) $(SIM_DIR)/cells.txt
 
-TOP_MAKE := $(MAKE) --no-print-directory -C $(ROOT)/tests/top BUILD=$(SIM_DIR) CASES=$(CASES) DUT_SOURCES="$(DUT)"
+TOP_MAKE := $(MAKE) --no-print-directory -C $(ROOT)/tests/top BUILD=$(SIM_DIR) CASES=$(CASES) DUT_SOURCES="$(DUT)" \
+  DEFINES=-DNETLIST_DUT
 
 testbench: netlist
 	$(TOP_MAKE) $(TESTBENCH)

@@ -27,6 +27,7 @@ MASKS := 1 2 4 8
 
 SIM_ARGS ?=
 SEED ?= 1
+DEFINES ?=                     # -DNETLIST_DUT for the synthesized netlist
 
 .PHONY: ci full smoke-icarus icarus-elaborate cases
 
@@ -54,13 +55,13 @@ $(CASES)/%/.done: $(ROOT)/tests/cases/top_%.txt $(MODEL_SOURCES)
 
 $(BUILD)/verilator/tb_top: $(TB) $(TB_INCLUDES) $(DUT_SOURCES)
 	mkdir -p $(BUILD)/verilator
-	$(VERILATOR) --binary --timing -j $(JOBS) -Wno-fatal --timescale 1ns/1ps --x-assign unique --x-initial unique \
+	$(VERILATOR) --binary --timing -j $(JOBS) -Wno-fatal --timescale 1ns/1ps --x-assign unique --x-initial unique $(DEFINES) \
 	  --top-module tb_top -I$(ROOT)/sim/top --Mdir $(BUILD)/verilator -o tb_top $(TB) $(DUT_SOURCES) \
 	  > $(BUILD)/verilator.log 2>&1 || { tail -n 40 $(BUILD)/verilator.log; exit 1; }
 
 $(BUILD)/icarus/tb_top.vvp: $(TB) $(TB_INCLUDES) $(DUT_SOURCES)
 	mkdir -p $(BUILD)/icarus
-	$(IVERILOG) -g2012 -s tb_top -I $(ROOT)/sim/top -o $@ $(TB) $(DUT_SOURCES)
+	$(IVERILOG) -g2012 -s tb_top -I $(ROOT)/sim/top $(DEFINES) -o $@ $(TB) $(DUT_SOURCES)
 
 # The four-state run is outside CI, so CI at least checks that Icarus still elaborates the testbench.
 icarus-elaborate:

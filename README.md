@@ -217,8 +217,10 @@ Each item says what is missing or weak and why.
   only, with its phase after reset set by the first CLKI edge; DELAYG and
   DELAYF delay only in USER_DEFINED mode; DCCA retimes CE on the falling edge;
   EHXPLLL supports CLKOP feedback only, has no insertion delay, rounds FPHASE
-  to half VCO cycles, locks after about 2.3 us and stops its outputs within
-  two reference periods of a stopped reference. The top-level testbench
+  to half VCO cycles, locks after about 2.3 us, runs on with LOCK high for 64
+  reference periods after its reference stops (an assumed figure), drops LOCK
+  on any reference period 0.5 % off, and honours RST only with PLLRST_ENA
+  enabled. The top-level testbench
   delays the bridge clock by 1.36 ns to the FPGA pin, the budget's trace and
   input buffer, so that the model PLL's edges follow the bridge's.
   MULT18X18D and the EBRs are inferred from the RTL, so no model is needed.
