@@ -306,13 +306,19 @@ def pll_phase(design, clock_bits):
     return (steps % divider) * period / divider, port
 
 
-def section_pad_samples(design, report, lines, errors):
+def routed_arrivals(report):
+    """Shortest and longest routed delay to each (cell, port) in nextpnr's timing report."""
     arrivals = {}
     for net in report['detailed_net_timings']:
         for end in net['endpoints']:
             delay = end['delay']
             arrivals[(end['cell'], end['port'])] = (min(delay), max(delay)) if isinstance(delay, list) \
                 else (delay, delay)
+    return arrivals
+
+
+def section_pad_samples(design, report, lines, errors):
+    arrivals = routed_arrivals(report)
     registers = {}
     for name, cell in design.of_type('TRELLIS_FF').items():
         for net_name in design.net_names(cell['connections'].get('Q', [])):
@@ -346,12 +352,7 @@ def section_pad_samples(design, report, lines, errors):
 
 
 def section_bridge_check(design, report, clock_routes, lines, errors):
-    arrivals = {}
-    for net in report['detailed_net_timings']:
-        for end in net['endpoints']:
-            delay = end['delay']
-            arrivals[(end['cell'], end['port'])] = (min(delay), max(delay)) if isinstance(delay, list) \
-                else (delay, delay)
+    arrivals = routed_arrivals(report)
     cells = {}
     for name, cell in design.of_type('TRELLIS_FF').items():
         for net_name in design.net_names(cell['connections'].get('Q', [])):
