@@ -352,11 +352,17 @@ Findings
        stretched-cycle limit is an assumed bridge figure in the timing budget.
      - Crossing check unit cases: 15 passed, among them unequal dividers, a
        late sample phase, a falling-edge capture and an early toggle sample,
-       each failing as it should. The report fails the previous routed
-       design (usb_data with an input register on the falling edge). Whole
-       design: PNR_RESULT. Unit test of the usb PLL phases and its reset, and
-       the control unit test of the PLL reset: 2 of 2 and 277 passed, with 4
-       and 6 planted faults caught. A first version of the PLL reset held a
-       stop level over the usb reset and, with random initial values, held
-       the PLL in reset for good; the top-level CI set failed 45 of 45 and the
-       stop level now counts only outside the usb reset.
+       each failing as it should. The report fails the previous routed design
+       (usb_data with an input register on the falling edge). Whole design on
+       seeds 1 to 4 at commit 670d22c: every clock met, no hold violation,
+       worst slack 2.24 ns, crossings passed with a least margin of 2.07 ns
+       (usb sample to usb against 5.85 ns), the usb_data samples 0.86 to 1.12
+       ns from their pads inside the -3.78 to 1.82 ns window, the toggle
+       sample 7.47 ns setup and 5.07 ns hold, eight global nets with
+       usb_io_clock on network 7, and the bitstream of seed 1 packed (place
+       and route run of the usb sample clock). Unit test of the usb PLL phases
+       and its reset, and the control unit test of the PLL reset: 2 of 2 and
+       277 passed, with 4 and 6 planted faults caught. A first version of the
+       PLL reset held a stop level over the usb reset and, with random initial
+       values, held the PLL in reset for good; the top-level CI set failed 45
+       of 45 and the stop level now counts only outside the usb reset.

@@ -127,16 +127,16 @@ USB FIFO and board pins
 Signal            Pin    Bank  Standard     I/O register
 ================= ====== ===== ============ ======================================
 usb_clock         D13    1     LVCMOS33     -
-usb_data[0]       B13    1     LVCMOS33     input (falling), output, tristate
-usb_data[1]       B14    1     LVCMOS33     input (falling), output, tristate
-usb_data[2]       A14    1     LVCMOS33     input (falling), output, tristate
-usb_data[3]       A15    1     LVCMOS33     input (falling), output, tristate
-usb_data[4]       D16    1     LVCMOS33     input (falling), output, tristate
-usb_data[5]       E16    1     LVCMOS33     input (falling), output, tristate
-usb_data[6]       B16    1     LVCMOS33     input (falling), output, tristate
-usb_data[7]       C16    1     LVCMOS33     input (falling), output, tristate
-usb_rxf_n         A16    1     LVCMOS33     input (falling)
-usb_txe_n         A17    1     LVCMOS33     input (falling)
+usb_data[0]       B13    1     LVCMOS33     output, tristate (input in fabric)
+usb_data[1]       B14    1     LVCMOS33     output, tristate (input in fabric)
+usb_data[2]       A14    1     LVCMOS33     output, tristate (input in fabric)
+usb_data[3]       A15    1     LVCMOS33     output, tristate (input in fabric)
+usb_data[4]       D16    1     LVCMOS33     output, tristate (input in fabric)
+usb_data[5]       E16    1     LVCMOS33     output, tristate (input in fabric)
+usb_data[6]       B16    1     LVCMOS33     output, tristate (input in fabric)
+usb_data[7]       C16    1     LVCMOS33     output, tristate (input in fabric)
+usb_rxf_n         A16    1     LVCMOS33     input, usb_sample_clock
+usb_txe_n         A17    1     LVCMOS33     input, usb_sample_clock
 usb_rd_n          B17    1     LVCMOS33     output
 usb_wr_n          C17    1     LVCMOS33     output
 usb_oe_n          D17    1     LVCMOS33     output
@@ -149,12 +149,18 @@ status_led[0]     AB25   4     LVCMOS33     -
 status_led[1]     AA25   4     LVCMOS33     -
 ================= ====== ===== ============ ======================================
 
-Every usb pin passes through exactly one register on the usb PLL's clock,
-placed in its I/O cell. The inputs are sampled on the falling edge. The data
-and usb_rxf_n are then retimed in the fabric, so the subsystem sees them one
-cycle late, while usb_txe_n reaches it half a cycle early. The outputs reach
-the pins one cycle after the subsystem drives them. Both pulser pins have an
-output register on ref_clock in their I/O cells. The data and strobe outputs use 8 mA and fast slew,
+Every usb output passes through exactly one register on usb_io_clock, placed
+in its I/O cell. The inputs usb_rxf_n and usb_txe_n are sampled in their I/O
+cells on the rising edge of usb_sample_clock, the usb PLL's second output
+10.42 ns after usb_io_clock. A usb_data I/O cell has one clock, which its
+output register needs, so the data inputs are sampled on usb_sample_clock by
+fabric registers fixed beside their pads, and the flow report checks their
+routed delay from the pad (timing budget, USB synchronous FIFO). The data and
+the usb_rxf_n sample are then retimed to usb_io_clock, so the subsystem sees
+them one cycle late, while the usb_txe_n sample reaches it before the edge it
+applies to. The outputs reach the pins one cycle after the subsystem drives
+them. Both pulser pins have an output register on ref_clock in their I/O
+cells. The data and strobe outputs use 8 mA and fast slew,
 and the usb inputs and reset_n have pull-ups. A register whose input the
 subsystem holds constant (usb_siwu_n, held high) is folded into a constant by
 synthesis, which leaves the pin static.

@@ -135,11 +135,11 @@ for this phase):
 Item                                                Late     Early    Source
 =================================================== ======== ======== ===========================
 Data at the pad buffer output (as above)            8.51     2.26
-Route from the pad buffer to the register           R_DATA_LATE     R_DATA_EARLY     routed, seeds SEED_LIST
-Data at the register                                DATA_LATE     DATA_EARLY
+Route from the pad buffer to the register           1.12     0.86     routed, seeds 1 to 4
+Data at the register                                9.63     3.12
 Register setup / hold                               0.00     0.27     cell timing
-Setup margin (10.83 - 0.00 - DATA_LATE)                  DATA_SETUP
-Hold margin (16.67 + DATA_EARLY - 14.38 - 0.27)                    DATA_HOLD
+Setup margin (10.83 - 0.00 - 9.63)                  1.20
+Hold margin (16.67 + 3.12 - 14.38 - 0.27)                    5.14
 =================================================== ======== ======== ===========================
 
 FPGA to bridge (usb_data, usb_rd_n, usb_wr_n, usb_oe_n), launched at C for
@@ -174,8 +174,9 @@ and setup. nextpnr does not relate two outputs of one PLL, so it reports these
 paths without timing them, and the crossing check holds nextpnr's worst path of
 the pair (setup included) to the 5.85 ns derived from the PLL settings. Each
 usb_data and usb_wr_n output register is one LUT from usb_txe_n, because the
-host link keeps both outcomes as nets of their own. On seeds SEED_LIST the worst
-path is SAMPLE_ROUTED ns against 5.85 ns.
+host link keeps both outcomes as nets of their own. On seeds 1 to 4 the worst
+path is 3.36 to 3.78 ns against 5.85 ns (place and route run of the usb
+sample clock).
 
 Bridge clock check
 ~~~~~~~~~~~~~~~~~~
@@ -188,19 +189,19 @@ the sample holds if the pad buffer (1.36 ns late) and that arrival come before
 the earliest S, and the next edge's toggle (16.67 + 1.26 ns, plus the
 shortest arrival) after the latest S and the hold time:
 
-=================================================== ======== ======== ===========================
-Item                                                Figure   Margin   Source
-=================================================== ======== ======== ===========================
-Clock route from the pad buffer to the toggle       TOG_CLOCK            routed
-Toggle arrival at the sample register               TOG_ARRIVAL            routed, clock route included
-Setup (10.83 - 1.36 - arrival)                               TOG_SETUP
-Hold (16.67 + 1.26 + arrival - 14.38 - 0.27)                 TOG_HOLD
-=================================================== ======== ======== ===========================
+=================================================== ============ ======== ============================
+Item                                                Figure       Margin   Source
+=================================================== ============ ======== ============================
+Clock route from the pad buffer to the toggle       0.77 to 0.95          routed
+Toggle arrival at the sample register               1.79 to 2.00          routed, clock route included
+Setup (10.83 - 1.36 - arrival)                                   7.47
+Hold (16.67 + 1.26 + arrival - 14.38 - 0.27)                     5.07
+=================================================== ============ ======== ============================
 
 The check holds for any arrival up to 9.47 ns, so it does not depend on the
 duty cycle of the bridge or the PLL.
 
-The interface closes on every path with at least MIN_MARGIN ns on the assumed
+The interface closes on every path with at least 1.20 ns on the assumed
 figures. The budget rests on these figures of the routed design, which nextpnr
 shows in its routing but does not time (its delay model has no figures for the
 global network):
