@@ -44,8 +44,10 @@ chip holds usb_rxf_n low, after asserting usb_oe_n for at least one cycle. It
 writes a byte on each rising edge where it holds usb_wr_n low and the chip
 holds usb_txe_n low. It can hold either strobe low on every edge, and a byte
 refused at one edge is offered again at the next edge with usb_wr_n low, ahead
-of any later byte. The FPGA samples usb_data, usb_rxf_n and usb_txe_n on the
-falling edge before the rising edge they apply to. The pin rules are listed in
+of any later byte. The FPGA samples usb_data, usb_rxf_n and usb_txe_n on a
+second output of its usb PLL, 10.42 ns after its own usb clock edge and
+6.25 ns before the next, and uses a byte only after it has seen the bridge
+edge that made it (specification, Bridge clock stop). The pin rules are listed in
 the specification, section Host link.
 
 Commands
