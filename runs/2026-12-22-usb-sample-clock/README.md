@@ -127,6 +127,7 @@ These versions were placed and routed on the way; their folders are not kept.
 |---|---|
 | CI from a clean clone with an empty HOME (`.ci/run`) | 544,115 passed, 0 failed; top-level CI set 45 passed, 0 failed, among them usb_clock_stop_command, usb_clock_stop_command_high, usb_clock_stop_packet and usb_clock_stop_packet_high |
 | Netlist smoke (`make -C tests/netlist smoke`) | 3 passed, 0 failed in Verilator |
+| Full-size set (`make -C tests/top full`) | 10 passed, 0 failed in 78 minutes beside place and route; 42.1 MB/s of readout, 171.9 frames/s with and without a trace armed, worst read latency 48.8 us against 52.5 us |
 | Crossing check unit cases | 15 passed, among them unequal dividers, a late sample phase, a falling-edge capture and an early toggle sample, which fail as they should |
 | usb PLL unit test (phases and reset) | 2 passed; 4 planted faults caught |
 
