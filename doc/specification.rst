@@ -74,9 +74,20 @@ drive only the input deserializers.
 A second PLL takes the bridge's CLKOUT and runs its VCO at 720 MHz. CLKOP
 divides by 12 and drives the usb domain through a global buffer, and the same
 global net is the PLL's feedback. Its edges at the usb I/O registers are
-thereby tied to the bridge's edges. The usb inputs are sampled on the falling
-edge of this clock and the outputs launched on the rising edge (FPGA timing
-budget, USB synchronous FIFO).
+thereby tied to the bridge's edges, and the outputs are launched on them.
+CLKOS, also divided by 12 but 7.5 VCO cycles (10.42 ns) later, is
+usb_sample_clock. It has a global buffer of its own and clocks only the
+samples of usb_data, usb_rxf_n and usb_txe_n, on its rising edge, late in the
+bridge's cycle where its outputs have settled. No pin register uses a falling
+edge, so the PLL's duty cycle enters no pin path (FPGA timing budget, USB
+synchronous FIFO). The samples pass to the usb clock with fixed phase, as
+synchronous paths of 6.25 ns, and are retimed there.
+
+The osc clock reaches the osc domain's registers through the fabric rather
+than a global network, with its skew timed by nextpnr. The device's global
+networks that can reach a PLL's feedback input are then enough for the other
+seven clocks and the usb PLL's feedback, whatever order nextpnr hands them out
+in.
 
 Resets
 ------
@@ -92,8 +103,14 @@ and the arrival references of the front ends, so these survive the pin and
 every domain reset. The controller can also assert any single domain's reset
 for 32 osc cycles on a request from the DOMAIN_RESET register. It asserts a
 capture domain's reset while that front end's clock is absent, and the usb
-domain's reset while the usb PLL is unlocked (bridge clock stopped) and for 32
-osc cycles after it locks.
+domain's reset while the usb PLL is unlocked and for 32 osc cycles after it
+locks. The usb PLL keeps running for a while after the bridge clock stops, so
+the host link also checks the bridge clock itself at every edge (Bridge clock
+stop) and raises a stop level, which asserts the usb reset within three osc
+cycles and holds it, and resets the usb PLL, for 32 osc cycles after the level
+falls. The level counts only while the usb domain is out of reset, so a level
+left over a usb reset cannot hold the PLL in reset and stop the clock that
+would clear it.
 
 Every crossing has a joint reset. The reset of each domain is synchronized into
 its partner domains as a ready level, low while the domain is in reset and for
@@ -123,7 +140,9 @@ capN             That front end is masked until it realigns and unmasked at the 
 usb              The usb side enters hunt state and discards host bytes until it sees the sync
                  sequence. The core sees the stream FIFO read side go away, drops the open line,
                  and restarts with RESTART at the next line. Commands in the core complete, but
-                 their responses are dropped.
+                 their responses are dropped. It is asserted by a DOMAIN_RESET request, by the
+                 usb PLL's lock falling and by a failed bridge clock check, and no host byte
+                 read and no byte written at an edge after the bridge clock stopped is used.
 pin (reset_n)    Every domain is reset, with the effects of all the rows above together, and the
                  capture clock dividers restart. The nominal phases and the arrival references
                  are kept, so every front end realigns against its held reference.
@@ -180,6 +199,13 @@ PLL lock, core   lock status                             asynchronous, synchroni
                                                          status register
 osc, usb         usb domain reset, usb PLL lock          asynchronous assert, synchronous release in
                                                          usb; held while the usb PLL is unlocked
+usb sample, usb  usb input samples                       outputs of one PLL with fixed phase; any
+                                                         logic within 6.25 ns less the allowances
+bridge, sample   bridge clock toggle                     the usb PLL's reference and its output;
+                                                         sampled 9.47 ns or more after the pad edge,
+                                                         less the allowance
+usb, osc         bridge clock stop level                 synchronized level, cleared only by the usb
+                                                         reset
 ================ ======================================= ===========================================
 
 The FPGA top level also synchronizes the PLL lock in osc for its power-on
@@ -187,7 +213,11 @@ count. The crossing check of the routed design matches every crossing to a
 row of this table by its class and by the synchronizer, RAM or reset
 synchronizer it lands on. The routed delay into a synchronizer or a reset
 synchronizer is bounded by one period of the destination clock, and into a
-held bus or a Gray pointer by one period of the faster clock. The PLL lock
+held bus or a Gray pointer by one period of the faster clock. A path between
+two outputs of the usb PLL is bounded by the time from its launching edge to
+the next capturing edge, less 0.4 ns for the difference between their global
+branches and 0.4 ns of setup, and the bridge clock toggle by the earliest
+sampling edge after the pad's edge, less 0.4 ns of setup. The PLL lock
 is asynchronous and has no bound.
 
 Sample-time base and sample zero
@@ -655,9 +685,9 @@ order after an edge             After an edge that takes the byte on usb_data, t
                                 the same byte again. This holds for any pattern of usb_txe_n,
                                 single refused edges included, so no byte is lost, repeated or
                                 reordered.
-usb_txe_n timing                usb_txe_n for an edge is sampled on the falling edge before it, so
-                                it must be valid from the bridge's output delay after the previous
-                                edge (FPGA timing budget, USB synchronous FIFO).
+usb_txe_n timing                usb_txe_n for an edge is sampled by usb_sample_clock 10.42 ns after
+                                the previous edge, so it must be valid from the bridge's output
+                                delay after that edge (FPGA timing budget, USB synchronous FIFO).
 read on every edge              In read mode, usb_rd_n is low at every edge while the 8-byte
                                 command buffer has room for the bytes in flight. A byte is taken
                                 only at an edge with usb_rxf_n low, so usb_rd_n low with
@@ -680,6 +710,59 @@ Writes therefore run at up to one byte an edge, 60 MB/s offered, and the
 bridge's own rate of about 42 MB/s (70 % of 60 MB/s, a bridge figure that is
 assumed) is the limit. Reads run at up to 60 MB/s while the command parser
 takes bytes.
+
+Bridge clock stop
+~~~~~~~~~~~~~~~~~
+
+The bridge stops its clock when the USB cable is pulled or the bridge is
+suspended, and its outputs then hold their last levels, possibly usb_rxf_n or
+usb_txe_n low. The usb PLL keeps running for a while, so the FPGA would
+otherwise go on reading the frozen byte and counting frozen offers as taken.
+A register clocked by the usb_clock pad itself toggles at every bridge edge,
+and usb_sample_clock samples it late in each usb cycle, far from its change
+(FPGA timing budget, USB synchronous FIFO). An edge of the bridge is taken as
+seen when the sample differs from the one before. Every transfer waits for the
+check of its own edge: a host byte is
+used, and a written byte counts as taken, only in the cycle after its edge's
+check passed. The pins behave as follows when edge k is the last edge of the
+bridge and cycle k the usb cycle that it begins:
+
+=============================== ===================================================================
+Item                            Pin behaviour
+=============================== ===================================================================
+transfers used                  Every byte transferred at edge k or earlier, either way. None
+                                sampled or offered for edge k + 1 or later.
+bytes in doubt                  The host bytes sampled for edges k + 1 to k + 3 and the written
+                                bytes presumed taken at them, at most three each way, because the
+                                strobes for those edges left before the first failed check. Each
+                                waits for its own edge's check, which fails, so none is used.
+strobes                         usb_rd_n and usb_wr_n may still be low at edges k + 1 to k + 3, and
+                                are high from the usb clock's rising edge three cycles after edge k
+                                (50 ns) until the usb reset, and high through it.
+usb reset                       The stop level rises in cycle k + 3, and the usb reset follows
+                                within three osc cycles (96 ns). The level also resets the usb PLL
+                                for 32 osc cycles after the usb reset has cleared it, so the PLL
+                                drops its lock, and the usb reset lasts until the PLL has locked
+                                again and for 32 osc cycles after.
+bridge clock returns            The PLL acquires the bridge clock anew from its reset, so a clock
+                                that returns after a stop is never used before a fresh lock. The
+                                link then hunts for the sync sequence as after any usb reset.
+=============================== ===================================================================
+
+The check sees an edge that is missing at the sample, so a stop, or a pause
+that loses an edge, is caught. A bridge edge that comes late by less than
+about 9 ns (the toggle's margin in the FPGA timing budget) is still seen,
+although the inputs lose their setup once it is late by more than their
+least setup margin (FPGA timing budget, USB synchronous FIFO). The bridge
+clock is therefore assumed to have
+no stretched cycle or phase step beyond that margin short of a stop, which is
+among the budget's open figures.
+
+A command cut by the stop is neither executed nor answered, and a line packet
+cut by it is followed by RESTART at the next line, as for any usb reset. The
+host learns of the stop from its own USB stack and resynchronizes. The bridge
+clock input of the silicon build is the usb clock itself, so there the check
+input is tied high.
 
 Host link model
 ---------------

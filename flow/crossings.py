@@ -62,6 +62,12 @@ SPECIFICATION = [
      'classes': {'asynchronous input'}, 'name': r'(^|\.)lock_synchronizer$'},
     {'from': 'async', 'to': 'core', 'row': 'PLL lock, core: lock status',
      'classes': {'asynchronous input'}, 'name': r'register_file\.pll_lock_synchronizer$'},
+    {'from': 'usb_sample', 'to': 'usb', 'row': 'usb sample, usb: usb input samples',
+     'classes': {'phase-locked'}, 'name': r''},
+    {'from': 'bridge', 'to': 'usb_sample', 'row': 'bridge, sample: bridge clock toggle',
+     'classes': {'bridge clock sample'}, 'name': r'(^|\.)usb_clock_toggle_sample$'},
+    {'from': 'usb', 'to': 'osc', 'row': 'usb, osc: bridge clock stop level',
+     'classes': {'synchronizer'}, 'name': r'resets\.lock_synchronizer$'},
 ]
 
 # Synchronizer instances whose bits are read together as a Gray-coded pointer
@@ -73,6 +79,8 @@ CLOCK_KINDS = [
     (r'^ref_clock$', 'ref'),
     (r'^core_clock$', 'core'),
     (r'^usb_io_clock$', 'usb'),
+    (r'^usb_sample_clock$', 'usb_sample'),
+    (r'^usb_clock$', 'bridge'),
     (r'capture_clock\[(\d+)\]$', 'cap'),
 ]
 
@@ -84,7 +92,23 @@ BOUND_RULES = {
     'reset release': 'destination period',
     'held bus': 'faster period',
     'Gray pointer': 'faster period',
+    'phase-locked': 'phase',
+    'bridge clock sample': 'phase',
 }
+
+# Two outputs of one PLL with equal dividers keep a fixed phase, so any logic may pass between
+# them, within the time from the launching edge to the next capturing edge less the difference
+# between their global branches and the largest register setup (timing budget, USB synchronous
+# FIFO).
+PHASE_BRANCH_ALLOWANCE = 0.4
+PHASE_SETUP_ALLOWANCE = 0.4
+
+# The bridge clock toggle is launched by the usb_clock pad itself, which is the usb PLL's
+# reference. The sampling edge comes at the earliest its phase after CLKOP less the reference
+# figures of the budget (PHASE_SAMPLE_EARLIEST) after the pad's edge, so the toggle's arrival,
+# which for a clock through the fabric includes that clock's route, must fit in between, less
+# the setup allowance.
+PHASE_SAMPLE_EARLIEST = -0.95
 
 QUALIFIER_REGISTERS = 3     # registers allowed between a qualifying synchronizer and a held-bus capture
 SETUP_ALLOWANCE = 0.5       # ns, nextpnr's pair delays include the setup time that the traced arrivals lack
@@ -271,6 +295,22 @@ class Clocks:
             if match:
                 return kind, kind + (match.group(1) if match.groups() else '')
         return label, label
+
+    def pll_output(self, label):
+        """PLL cell and output port behind a clock, through its global buffer, or None."""
+        netlist = self.netlist
+        for bit in self.seen.get(label, ()):
+            current = bit
+            for _ in range(3):
+                driver = netlist.drivers.get(current)
+                if driver is None:
+                    break
+                if netlist.cells[driver[0]]['type'] == 'EHXPLLL':
+                    return driver
+                if netlist.cells[driver[0]]['type'] != 'DCCA':
+                    break
+                current = netlist.bit(driver[0], 'CLKI')
+        return None
 
     def period(self, label):
         names = {label}
@@ -619,6 +659,57 @@ def match_row(kind_from, kind_to, crossing_class, name):
     return None
 
 
+def parameter(cell, name):
+    value = cell.get('parameters', {}).get(name)
+    need(value is not None, f'PLL parameter {name} missing')
+    if isinstance(value, int):
+        return value
+    value = value.strip()
+    return int(value, 2) if len(value) >= 8 and set(value) <= {'0', '1'} else int(value)
+
+
+def pll_phase(netlist, clocks, label):
+    """PLL cell, divider and phase in VCO cycles after CLKOP of a clock, or None."""
+    output = clocks.pll_output(label)
+    if output is None:
+        return None
+    pll = netlist.cells[output[0]]
+
+    def cycles(port):
+        return parameter(pll, f'{port}_CPHASE') + parameter(pll, f'{port}_FPHASE') / 8.0 - parameter(pll, f'{port}_DIV')
+
+    return output[0], parameter(pll, f'{output[1]}_DIV'), cycles(output[1]) - cycles('CLKOP')
+
+
+def phase_bound(netlist, clocks, launch, capture):
+    """Time from a launching edge to the next capturing edge of two outputs of one PLL with equal
+    dividers, or None where the two clocks are not such a pair."""
+    source, target = pll_phase(netlist, clocks, launch), pll_phase(netlist, clocks, capture)
+    if source is None or target is None or source[0] != target[0] or source[1] != target[1]:
+        return None
+    period = clocks.period(capture)
+    need(period is not None, f'no period known for {capture}')
+    steps = source[1]
+    offset = (target[2] - source[2]) % steps
+    return (offset if offset > 0 else steps) * period / steps
+
+
+def reference_bound(netlist, clocks, crossing):
+    """Bound on a path launched by the pad that is a PLL's reference into one of its outputs."""
+    target = pll_phase(netlist, clocks, crossing['capture'])
+    if target is None or len(crossing['sources']) != 1:
+        return None
+    pll = netlist.cells[target[0]]
+    reference = netlist.bit(target[0], 'CLKI')
+    source = next(iter(crossing['sources']))
+    if reference is None or netlist.bit(source, 'CLK') != reference:
+        return None
+    period = clocks.period(crossing['capture'])
+    need(period is not None, f'no period known for {crossing["capture"]}')
+    phase = (target[2] % target[1]) * period / target[1]
+    return phase + PHASE_SAMPLE_EARLIEST - PHASE_SETUP_ALLOWANCE
+
+
 def bound(rule, launch_period, capture_period):
     if rule == 'destination period':
         return capture_period
@@ -645,6 +736,11 @@ def display_name(netlist, cell, crossing_class, name):
     return name
 
 
+def crossing_name(netlist, cell):
+    register = netlist.register_name(cell)
+    return register if register else instance_of(cell)
+
+
 def check(netlist, timing, synchronizers, clocks, crossings, rams, log_pairs):
     errors = []
     groups = {}
@@ -654,9 +750,56 @@ def check(netlist, timing, synchronizers, clocks, crossings, rams, log_pairs):
                                        'bound': limit, 'rule': rule, 'pair': pair,
                                        'row': row['row'] if row else '-', 'stages': None})
 
+    def pad_driven(bit):
+        driver = netlist.drivers.get(bit)
+        return driver is not None and netlist.cells[driver[0]]['type'] == 'TRELLIS_IO'
+
+    # nextpnr names a clock after its global net or, for a clock through the fabric, after any
+    # name of the pad buffer's output net.
+    by_net = {name: clocks.label(bits[0]) for name, bits in netlist.net_bits.items()
+              if len(bits) == 1 and isinstance(bits[0], int) and (name.startswith('$glbnet$') or pad_driven(bits[0]))}
+    for label in clocks.seen:
+        by_net.setdefault(label + '$TRELLIS_IO_IN', label)
+    reported = {}
+    for start, end, delay in log_pairs:
+        if '<async>' in (start, end):
+            continue
+        pair = (by_net.get(start, start), by_net.get(end, end))
+        if pair[0] != pair[1]:
+            reported[pair] = max(reported.get(pair, 0.0), delay)
+
     # CLASSES, ROWS AND BOUNDS
+    # A traced arrival is the latest at its pin from any clock, and a pin that a phase-locked path
+    # reaches is also reached from its own clock with a whole period. nextpnr's worst path of the
+    # clock pair, setup included, is then the figure to hold against the time between the edges
+    # less the branch allowance; without it the traced arrival takes the setup allowance too.
     for crossing in crossings:
-        crossing_class, name, fault = classify(netlist, timing, synchronizers, crossing)
+        plain = crossing['capture'] and not crossing['launch'].startswith('async:')
+        locked = phase_bound(netlist, clocks, crossing['launch'], crossing['capture']) if plain else None
+        # Only the bridge clock pad launches registers on a PLL's reference on purpose. The osc
+        # pad is also a reference, but its crossings pass synchronizers.
+        bridge = clocks.kind(crossing['launch'])[0] == 'bridge'
+        referenced = reference_bound(netlist, clocks, crossing) if plain and bridge and locked is None \
+            else None
+        if referenced is not None:
+            locked = referenced
+            crossing_class, name, fault = 'bridge clock sample', crossing_name(netlist, crossing['cell']), None
+            if crossing['edge'] != 'rising':
+                fault = 'reference sample captured on a falling edge'
+        elif locked is not None:
+            crossing_class, name, fault = 'phase-locked', instance_of(crossing['cell']), None
+            pair = (crossing['launch'], crossing['capture'])
+            if pair in reported:
+                crossing['delay'] = reported[pair]
+                locked -= PHASE_BRANCH_ALLOWANCE
+            else:
+                locked -= PHASE_BRANCH_ALLOWANCE + PHASE_SETUP_ALLOWANCE
+            inverted = [c for c in crossing['sources'] if netlist.cells[c].get('parameters', {}).get('CLKMUX', '')
+                        .strip() == 'INV']
+            if crossing['edge'] != 'rising' or inverted:
+                fault = 'phase-locked crossing launched or captured on a falling edge'
+        else:
+            crossing_class, name, fault = classify(netlist, timing, synchronizers, crossing)
         kind_from, short_from = clocks.kind(crossing['launch'])
         kind_to, short_to = clocks.kind(crossing['capture']) if crossing['capture'] else ('-', '-')
         row = match_row(kind_from, kind_to, crossing_class, name)
@@ -666,7 +809,7 @@ def check(netlist, timing, synchronizers, clocks, crossings, rams, log_pairs):
         rule = BOUND_RULES.get(crossing_class)
         launch_period = clocks.period(crossing['launch'])
         capture_period = clocks.period(crossing['capture']) if crossing['capture'] else None
-        limit = bound(rule, launch_period, capture_period)
+        limit = locked if locked is not None else bound(rule, launch_period, capture_period)
         delay = crossing['delay']
         if fault is None and rule and limit is None:
             fault = f'no clock period known for the {rule}'
@@ -714,21 +857,12 @@ def check(netlist, timing, synchronizers, clocks, crossings, rams, log_pairs):
 
     # CROSS-CHECK AGAINST NEXTPNR
     # Every pair of clocks that nextpnr found a path between must also have turned up in the trace.
-    by_net = {name: clocks.label(bits[0]) for name, bits in netlist.net_bits.items()
-              if name.startswith('$glbnet$') and len(bits) == 1 and isinstance(bits[0], int)}
     traced = {}
     for group in groups.values():
         if group['delay'] is not None:
             traced[group['pair']] = max(traced.get(group['pair']) or 0.0, group['delay'])
         else:
             traced.setdefault(group['pair'], None)
-    reported = {}
-    for start, end, delay in log_pairs:
-        if '<async>' in (start, end):
-            continue
-        pair = (by_net.get(start, start), by_net.get(end, end))
-        if pair[0] != pair[1]:
-            reported[pair] = max(reported.get(pair, 0.0), delay)
     for pair, delay in sorted(reported.items()):
         if pair not in traced:
             errors.append(f'nextpnr reports a {delay:.2f} ns path from {pair[0]} to {pair[1]} that the trace '
@@ -773,7 +907,12 @@ def render(clocks, groups, reported, traced, errors):
     lines += ['Delay is the latest routed arrival that nextpnr reports at the destination pins, clock-to-out and '
               'logic included and setup excluded. Where a pin also has paths from other clocks it is the latest of '
               'them all, so it bounds the crossing from above. Synchronizer and reset-synchronizer inputs are bounded '
-              'by one destination period, held buses and Gray pointers by one period of the faster clock. The '
+              'by one destination period, held buses and Gray pointers by one period of the faster clock, and paths '
+              f'between two outputs of one PLL by the time between their edges less {PHASE_BRANCH_ALLOWANCE} ns of '
+              'branch difference, with nextpnr\'s worst path of the pair (setup included) as their delay where it '
+              f'reports one and the traced arrival and {PHASE_SETUP_ALLOWANCE} ns of setup otherwise, and the bridge '
+              'clock toggle by its '
+              'sampling phase less the reference figures (its arrival includes its clock route). The '
               'qualifier of a held bus is the synchronizer that controls its capture, with the registers between. '
               'Count is destination pins, or RAM blocks.', '']
     lines += table(['From', 'To', 'Class', 'Destination', 'Count', 'Source', 'Qualifier', 'Levels', 'Delay ns',

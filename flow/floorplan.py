@@ -76,3 +76,81 @@ for front_end in range(FRONT_ENDS):
     for name in rams:
         ctx.constrainCellToRegion(name, region)
     print(f'floorplan: {region} X{x0}..X{x1} Y{y0}..Y{y1}, {len(rams)} history RAMs in {sites} EBR sites')
+
+# USB PAD SAMPLES
+# The registers that sample usb_data, and the one that samples the bridge clock toggle, are in
+# the fabric, so each is fixed in the row next to its own pad, where its routed delay from the
+# pad stays inside the window of the timing budget (checked in the report). Fixed sites rather
+# than regions, because the static placer's legaliser stalled on small regions on three seeds out
+# of four. Only registers fed straight from a pad or a register are fixed: a register that a LUT
+# feeds forms a cluster with it, and fixing one half of a cluster crashed the placer.
+PAD_REGISTERS = {f'usb_data_in_q[{bit}]': f'usb_data[{bit}]' for bit in range(8)}
+PAD_REGISTERS['usb_clock_toggle_sample'] = 'usb_clock'
+
+pad_sites = {}
+for name, cell in netlist:
+    if cell.type == 'TRELLIS_IO' and 'B' in cell.ports and cell.ports['B'].net is not None:
+        pad_sites[cell.ports['B'].net.name] = location(str(cell.attrs['BEL']))
+
+
+def fabric_row(y):
+    """Row of the fabric next to a pad on the top or bottom edge."""
+    if top < y < bottom:
+        raise RuntimeError(f'floorplan: a usb pad at row {y} is not on the top or bottom edge')
+    return top if y < top else bottom
+
+
+slots = {}          # (x, y, slice) -> clock net and flops taken
+
+
+def flop_site(x, y, clock):
+    """Next free flop site of a tile, with flops of one clock sharing a slice."""
+    for letter in 'ABCD':
+        taken = slots.setdefault((x, y, letter), {'clock': None, 'ff': 0})
+        if taken['ff'] < 2 and taken['clock'] in (None, clock):
+            taken['clock'] = clock
+            taken['ff'] += 1
+            return f'X{x}/Y{y}/SLICE{letter}.FF{taken["ff"] - 1}'
+    raise RuntimeError(f'floorplan: no free flop site at X{x}/Y{y}')
+
+
+for register, pad in PAD_REGISTERS.items():
+    cells = [(name, cell) for name, cell in netlist
+             if cell.type == 'TRELLIS_FF' and 'Q' in cell.ports and cell.ports['Q'].net is not None
+             and cell.ports['Q'].net.name == register]
+    if len(cells) != 1 or pad not in pad_sites:
+        raise RuntimeError(f'floorplan: register {register} ({len(cells)} cells) or its pad {pad} not found')
+    name, cell = cells[0]
+    inputs = [cell.ports[port].net for port in ('DI', 'M') if port in cell.ports and cell.ports[port].net]
+    feeder = inputs[0].driver.cell if len(inputs) == 1 else None
+    if feeder is None or feeder.type not in ('TRELLIS_IO', 'TRELLIS_FF'):
+        raise RuntimeError(f'floorplan: {register} is not fed straight from a pad or a register')
+    x, y = pad_sites[pad]
+    bel = flop_site(x, fabric_row(y), cell.ports['CLK'].net.name)
+    cell.setAttr('BEL', bel)
+    print(f'floorplan: {register} at {bel}')
+
+# OSC DOMAIN
+# The osc clock reaches its registers through the fabric, so they are kept in one block beside its
+# pad, where the clock's skew stays well below the shortest register-to-register path (two seeds
+# of four failed hold with the registers spread over the die).
+OSC_WIDTH = 12
+OSC_ROWS = 12
+
+osc_pad = [cell for name, cell in netlist if cell.type == 'TRELLIS_IO' and 'B' in cell.ports
+           and cell.ports['B'].net is not None and cell.ports['B'].net.name == 'osc_clock']
+if len(osc_pad) != 1 or osc_pad[0].ports['O'].net is None:
+    raise RuntimeError('floorplan: no osc_clock pad buffer')
+osc_net = osc_pad[0].ports['O'].net.name
+osc_cells = [name for name, cell in netlist
+             if cell.type == 'TRELLIS_FF' and 'CLK' in cell.ports and cell.ports['CLK'].net is not None
+             and cell.ports['CLK'].net.name == osc_net]
+if not osc_cells:
+    raise RuntimeError('floorplan: no register on the osc clock')
+x, y = location(str(osc_pad[0].attrs['BEL']))
+y0, y1 = (top, top + OSC_ROWS - 1) if y < top else (bottom - OSC_ROWS + 1, bottom)
+x0 = max(left, min(right - OSC_WIDTH + 1, x - OSC_WIDTH // 2))
+ctx.createRectangularRegion('osc_domain', x0, y0, x0 + OSC_WIDTH - 1, y1)
+for name in osc_cells:
+    ctx.constrainCellToRegion(name, 'osc_domain')
+print(f'floorplan: osc_domain X{x0}..X{x0 + OSC_WIDTH - 1} Y{y0}..Y{y1}, {len(osc_cells)} registers')

@@ -6,19 +6,48 @@ import sys
 
 # Expected constraint of each clock, by what drives its global buffer
 EXPECTED_MHZ = {
-    ('pad', 'osc_clock'): 31.25,
+    ('fabric pad', 'osc_clock'): 31.25,
+    ('fabric pad', 'usb_clock'): 60.0,
     ('pll', 'EHXPLL_UL.CLKOP'): 31.25,
     ('pll', 'EHXPLL_UL.CLKOS'): 50.0,
     ('pll', 'EHXPLL_UR.CLKOP'): 60.0,
+    ('pll', 'EHXPLL_UR.CLKOS'): 60.0,
     ('clkdiv', None): 93.75,
 }
 
-# Registers that every usb and pulser pin must have in its I/O cell. The usb inputs are sampled
-# on the falling edge of the usb clock.
-IO_REGISTERS = {'usb_data': {'in', 'out', 'tri'}, 'usb_rxf_n': {'in'}, 'usb_txe_n': {'in'},
+# Registers that every usb and pulser pin must have in its I/O cell, and the clock of each. The
+# usb_data inputs are sampled in the fabric, because the I/O cell's one clock serves its outputs.
+IO_REGISTERS = {'usb_data': {'out', 'tri'}, 'usb_rxf_n': {'in'}, 'usb_txe_n': {'in'},
                 'usb_rd_n': {'out'}, 'usb_wr_n': {'out'}, 'usb_oe_n': {'out'}, 'usb_siwu_n': {'out'},
                 'pulser_trigger': {'out'}, 'pulser_enable': {'out'}}
-INVERTED_INPUTS = {'usb_data', 'usb_rxf_n', 'usb_txe_n'}
+IO_CLOCKS = {'usb_rxf_n': 'usb_sample_clock', 'usb_txe_n': 'usb_sample_clock', 'usb_data': 'usb_io_clock',
+             'usb_rd_n': 'usb_io_clock', 'usb_wr_n': 'usb_io_clock', 'usb_oe_n': 'usb_io_clock',
+             'usb_siwu_n': 'usb_io_clock'}
+
+# USB PAD SAMPLES
+# Fabric registers that sample a usb pad, and the window of routed delay from the pad that the
+# timing budget (USB synchronous FIFO) allows, as offsets from the phase of the sampling clock
+# after the usb clock. A register must sit inside its window by PAD_MARGIN.
+PAD_REGISTERS = {f'usb_data_in_q[{bit}]': ('usb_data', (-14.70, -8.10)) for bit in range(8)}
+PAD_MARGIN = 0.5
+
+# Global nets at most, so that nextpnr's networks 0 to 7, the only ones that reach a CLKFB, are
+# enough whatever order it hands them out in, and the latest reference route that the budget
+# assumes from a clock pad to its PLL.
+GLOBAL_NETS = 8
+REFERENCE_ROUTE_LATE = 1.50
+
+# BRIDGE CLOCK CHECK
+# The toggle on the bridge clock pad reaches its sample register after the pad buffer (1.26 to
+# 1.36 ns after the bridge edge) and its routed arrival, which for a clock through the fabric
+# includes the clock's own route, and the sample clock's rising edge comes 0.41 to 3.96 ns plus
+# its phase after the bridge edge, all from the timing budget. Setup and hold at the sample
+# register are 0.00 and 0.27 ns.
+TOGGLE_REGISTER = 'usb_clock_toggle'
+TOGGLE_SAMPLE = 'usb_clock_toggle_sample'
+PAD_BUFFER = (1.26, 1.36)
+SAMPLE_CLOCK = (0.41, 3.96)
+SAMPLE_SETUP_HOLD = (0.00, 0.27)
 
 REGISTER_PORTS = {'Q', 'INFF', 'RXDATA0', 'RXDATA1', 'RXDATA2', 'RXDATA3'} | {f'DO{i}' for i in range(36)} \
     | {f'DOA{i}' for i in range(18)} | {f'DOB{i}' for i in range(18)}
@@ -118,6 +147,12 @@ def clock_source(design, clock):
             if kind == 'CLKDIVF':
                 return ('clkdiv', None), f'CLKDIVF {design.bel(cell)}'
             return ('fabric', None), f'{kind} {cell}.{port}'
+    # A clock that reaches its registers through the fabric, straight from its pad buffer
+    for bits in [net['bits'] for net_name, net in design.module['netnames'].items() if net_name == name][:1]:
+        driver = design.drivers.get(bits[0])
+        if driver and design.cells[driver[0]]['type'] == 'TRELLIS_IO':
+            port_name = design.pad_port(driver[0])
+            return ('fabric pad', port_name), f'pad {port_name} through the fabric'
     return ('unknown', None), 'no global buffer'
 
 
@@ -228,21 +263,141 @@ def section_io_registers(design, lines, errors):
             if constant and 'in' not in wanted:
                 status = 'constant output, register folded'
             else:
-                status = 'MISSING ' + ', '.join(sorted(wanted - found))
-                errors.append(f'{port} lacks I/O registers: {", ".join(sorted(wanted - found))}')
-        edge = '-'
-        if 'in' in found:
-            edge = 'falling' if params.get('CLKIMUX', '').strip() == 'INV' else 'rising'
-            if (edge == 'falling') != (base in INVERTED_INPUTS):
-                status = f'input on the {edge} edge'
-                errors.append(f'{port} samples on the {edge} edge')
-        rows.append((port, design.bel(io_name), ', '.join(sorted(found)) or '-', edge, status))
+                missing, extra = sorted(wanted - found), sorted(found - wanted)
+                status = ' '.join(filter(None, ['MISSING ' + ', '.join(missing) if missing else '',
+                                                'EXTRA ' + ', '.join(extra) if extra else '']))
+                errors.append(f'{port} I/O registers: {status.lower()}')
+        clock = '-'
+        if found:
+            clock_names = design.net_names(logic[io_name]['connections'].get('CLK', []))
+            clock = min(clock_names, key=len) if clock_names else '-'
+            inverted = [mux for mux in ('CLKIMUX', 'CLKOMUX') if params.get(mux, '').strip() == 'INV']
+            if base in IO_CLOCKS and IO_CLOCKS[base] not in clock_names:
+                status = f'clocked by {clock}'
+                errors.append(f'{port} I/O registers are clocked by {clock}, not {IO_CLOCKS[base]}')
+            if inverted:
+                status = 'falling edge'
+                errors.append(f'{port} I/O registers use the falling edge ({", ".join(inverted)})')
+        rows.append((port, design.bel(io_name), ', '.join(sorted(found)) or '-', clock, status))
     need(rows, 'no usb or pulser pins found in the routed design')
     lines += ['## usb and pulser I/O registers', '']
-    lines += table(['Pin', 'Site', 'Registers in I/O cell', 'Input edge', 'Status'], rows) + ['']
+    lines += table(['Pin', 'Site', 'Registers in I/O cell', 'Clock', 'Status'], rows) + ['']
 
 
-def section_edge_clocks(design, lines, errors):
+def pll_phase(design, clock_bits):
+    """Phase in ns of the PLL output behind a clock net after that PLL's CLKOP, and the output."""
+    driver = design.drivers.get(clock_bits[0]) if clock_bits else None
+    if driver and design.cells[driver[0]]['type'] == 'DCCA':
+        driver = design.drivers.get(design.cells[driver[0]]['connections']['CLKI'][0])
+    need(driver and design.cells[driver[0]]['type'] == 'EHXPLLL', 'a pad sample register is not clocked by a PLL')
+    pll, port = driver
+    params = design.cells[pll]['parameters']
+
+    def number(name):
+        value = str(params.get(name, '')).strip()
+        need(value, f'PLL parameter {name} missing')
+        return int(value, 2) if len(value) >= 8 and set(value) <= {'0', '1'} else int(value)
+
+    divider = number(f'{port}_DIV')
+    need(divider == number('CLKOP_DIV'), f'{port} and CLKOP divide differently')
+    steps = (number(f'{port}_CPHASE') + number(f'{port}_FPHASE') / 8.0) \
+        - (number('CLKOP_CPHASE') + number('CLKOP_FPHASE') / 8.0)
+    period = 1000.0 / 60.0
+    return (steps % divider) * period / divider, port
+
+
+def routed_arrivals(report):
+    """Shortest and longest routed delay to each (cell, port) in nextpnr's timing report."""
+    arrivals = {}
+    for net in report['detailed_net_timings']:
+        for end in net['endpoints']:
+            delay = end['delay']
+            arrivals[(end['cell'], end['port'])] = (min(delay), max(delay)) if isinstance(delay, list) \
+                else (delay, delay)
+    return arrivals
+
+
+def section_pad_samples(design, report, lines, errors):
+    arrivals = routed_arrivals(report)
+    registers = {}
+    for name, cell in design.of_type('TRELLIS_FF').items():
+        for net_name in design.net_names(cell['connections'].get('Q', [])):
+            if net_name in PAD_REGISTERS:
+                registers[net_name] = name
+    rows = []
+    for register, (pad, (low, high)) in sorted(PAD_REGISTERS.items()):
+        cell = registers.get(register)
+        need(cell, f'pad sample register {register} not found')
+        connections = design.cells[cell]['connections']
+        port = next((p for p in ('DI', 'M') if p in connections and
+                     any(n.startswith(pad) for n in design.net_names(connections[p]))), None)
+        driver = design.drivers.get(connections[port][0]) if port else None
+        need(driver and design.cells[driver[0]]['type'] == 'TRELLIS_IO',
+             f'{register} is not fed straight from the {pad} pad')
+        need((cell, port) in arrivals, f'no routed delay for {register} in the timing report')
+        shortest, longest = arrivals[(cell, port)]
+        phase, output = pll_phase(design, connections.get('CLK', []))
+        window = (phase + low + PAD_MARGIN, phase + high - PAD_MARGIN)
+        status = 'ok'
+        if shortest < window[0] or longest > window[1]:
+            status = 'OUTSIDE'
+            errors.append(f'{register}: routed delay from {pad} {shortest:.2f} to {longest:.2f} ns, '
+                          f'outside {window[0]:.2f} to {window[1]:.2f} ns')
+        rows.append((register, design.bel(cell), f'{output} +{phase:.2f}', f'{longest:.2f}',
+                     f'{window[0]:.2f} to {window[1]:.2f}', status))
+    lines += ['## usb pad samples in the fabric', '',
+              f'Routed delay from the pad buffer to the register, against the window of the timing budget less '
+              f'{PAD_MARGIN} ns on each side:', '']
+    lines += table(['Register', 'Site', 'Clock phase ns', 'Routed ns', 'Window ns', 'Status'], rows) + ['']
+
+
+def section_bridge_check(design, report, clock_routes, lines, errors):
+    arrivals = routed_arrivals(report)
+    cells = {}
+    for name, cell in design.of_type('TRELLIS_FF').items():
+        for net_name in design.net_names(cell['connections'].get('Q', [])):
+            if net_name in (TOGGLE_REGISTER, TOGGLE_SAMPLE):
+                cells[net_name] = name
+    need(TOGGLE_REGISTER in cells and TOGGLE_SAMPLE in cells, 'bridge clock toggle or its sample register not found')
+    toggle, sample = cells[TOGGLE_REGISTER], cells[TOGGLE_SAMPLE]
+    routes = [r for r in clock_routes if r['cell'] == toggle and r['port'] == 'CLK']
+    need(len(routes) == 1, f'no routed delay from the usb_clock pad to {toggle}.CLK in the clock routes')
+    clock_route = routes[0]['delay']
+    connections = design.cells[sample]['connections']
+    port = next((p for p in ('DI', 'M') if p in connections and
+                 TOGGLE_REGISTER in design.net_names(connections[p])), None)
+    need(port and (sample, port) in arrivals, f'no routed arrival of the toggle at {sample}')
+    shortest, longest = arrivals[(sample, port)]
+    phase, output = pll_phase(design, connections.get('CLK', []))
+    need(shortest >= clock_route, f'the toggle arrival ({shortest:.2f} ns) does not include its clock route '
+                                  f'({clock_route:.2f} ns), which the margins below rely on')
+    setup = SAMPLE_CLOCK[0] + phase - (PAD_BUFFER[1] + longest) - SAMPLE_SETUP_HOLD[0]
+    period = 1000.0 / 60.0
+    hold = period + PAD_BUFFER[0] + shortest - (SAMPLE_CLOCK[1] + phase) - SAMPLE_SETUP_HOLD[1]
+    status = 'ok'
+    if min(setup, hold) < PAD_MARGIN:
+        status = 'FAIL'
+        errors.append(f'bridge clock toggle sample: setup {setup:.2f} ns, hold {hold:.2f} ns, '
+                      f'below {PAD_MARGIN} ns')
+    lines += ['## Bridge clock check', '',
+              'Toggle on the usb_clock pad taken by the sample clock: its routed clock route, its arrival at the '
+              'sample register (clock route, clock to output and route) and the margins of the timing budget:', '']
+    lines += table(['Toggle', 'Sample', 'Clock route ns', 'Arrival ns', 'Sample clock', 'Setup ns', 'Hold ns',
+                    'Status'],
+                   [(design.bel(toggle), design.bel(sample), f'{clock_route:.2f}', f'{longest:.2f}',
+                     f'{output} +{phase:.2f}', f'{setup:.2f}', f'{hold:.2f}', status)]) + ['']
+
+
+def section_globals(full_log, lines, errors):
+    networks = re.findall(r'routing clock net (\S+) using global (\d+)', full_log)
+    need(networks, 'the log shows no global network routing')
+    if len(networks) > GLOBAL_NETS:
+        errors.append(f'{len(networks)} global nets, more than {GLOBAL_NETS}, so a CLKFB may find no network')
+    lines += ['## Global networks', '']
+    lines += table(['Net', 'Network'], [(net.replace('$glbnet$', ''), index) for net, index in networks]) + ['']
+
+
+def section_edge_clocks(design, full_log, clock_routes, lines, errors):
     rows = []
     dividers = design.of_type('CLKDIVF')
     need(dividers, 'no CLKDIVF in the routed design')
@@ -275,6 +430,12 @@ def section_edge_clocks(design, lines, errors):
             route = f'global buffer {design.bel(cell)}'
             cell, _ = design.drivers.get(design.cells[cell]['connections']['CLKI'][0], (None, None))
         need(cell and design.cells[cell]['type'] == 'TRELLIS_IO', f'PLL {name} has no pad reference')
+        if route == 'dedicated input':
+            reference = ''.join(design.module['netnames'][n]['attributes'].get('ROUTING', '')
+                                for n in design.net_names(pll['connections']['CLKI']))
+            if not re.search(r'JPADDIA_PIO->[^;]*JREFCLK', reference):
+                errors.append(f'PLL {name} reference does not take the dedicated route from its pad')
+                route = 'NOT the dedicated input'
         feedback = 'no feedback input'
         source = design.drivers.get(pll['connections'].get('CLKFB', [None])[0])
         if source and design.cells[source[0]]['type'] == 'DCCA':
@@ -285,11 +446,26 @@ def section_edge_clocks(design, lines, errors):
         elif source:
             feedback = f'feedback from {source[0]}.{source[1]}'
         feedback_bits = pll['connections'].get('CLKFB', [])
+        reference_route = [r['delay'] for r in clock_routes if r['cell'] == name and r['port'] == 'CLKI']
+        need(len(reference_route) == 1, f'no routed delay of the reference of PLL {name} in the clock routes')
+        route += f' ({reference_route[0]:.2f} ns routed)'
+        if reference_route[0] > REFERENCE_ROUTE_LATE:
+            errors.append(f'PLL {name} reference route {reference_route[0]:.2f} ns exceeds the budget\'s '
+                          f'{REFERENCE_ROUTE_LATE} ns')
         routing = ''.join(design.module['netnames'][n]['attributes'].get('ROUTING', '')
                           for n in design.net_names(feedback_bits))
         if not routing.strip():
             errors.append(f'PLL {name} has no routed feedback to CLKFB')
             feedback += ', NOT ROUTED'
+        buffered = source and design.cells[source[0]]['type'] == 'DCCA'
+        for feedback_net in design.net_names(feedback_bits) if buffered else []:
+            network = re.search(rf'routing clock net {re.escape(feedback_net)} using global (\d+)', full_log)
+            if network is None:
+                errors.append(f'PLL {name} feedback {feedback_net} is not on a global network')
+                feedback += ', NOT GLOBAL'
+            elif int(network.group(1)) > 7:
+                errors.append(f'PLL {name} feedback {feedback_net} is on global {network.group(1)}, which '
+                              f'cannot reach CLKFB')
         lines += [f'PLL {name} at {design.bel(name)}, reference from pad {design.pad_port(cell)} '
                   f'({design.bel(cell)}) through {route}, {feedback}.', '']
 
@@ -300,6 +476,7 @@ def main():
     parser.add_argument('--report', required=True)
     parser.add_argument('--routed', required=True)
     parser.add_argument('--ooc', action='store_true')
+    parser.add_argument('--clock-routes', help='clock_routes.json written by flow/clock_routes.py')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
@@ -321,7 +498,12 @@ def main():
         section_paths(report, lines, labels)
         if not args.ooc:
             section_io_registers(design, lines, errors)
-            section_edge_clocks(design, lines, errors)
+            section_pad_samples(design, report, lines, errors)
+            need(args.clock_routes, 'no clock routes given (--clock-routes)')
+            clock_routes = json.load(open(args.clock_routes))
+            section_bridge_check(design, report, clock_routes, lines, errors)
+            section_globals(full_log, lines, errors)
+            section_edge_clocks(design, full_log, clock_routes, lines, errors)
 
         warnings = sorted(set(re.findall(r'^Warning: (.*)$', full_log, re.M)))
         lines += ['## Warnings', ''] + ([f'- {w}' for w in warnings] or ['none']) + ['']

@@ -28,7 +28,11 @@ module fpga_top (
   wire core_clock;
   wire pll_lock;
 
-  // VCO 750 MHz: CLKOP /24 is the ref clock and the feedback, CLKOS /15 the core clock
+  // VCO 750 MHz: CLKOP /24 is the ref clock and the feedback, CLKOS /15 the core clock.
+  // osc_clock reaches the PLL on its dedicated route and the osc domain's registers through the
+  // fabric (the synthesis script marks it), which nextpnr times with the skew. The design then
+  // has eight global nets, so the usb PLL's feedback finds a network that reaches CLKFB whatever
+  // order nextpnr hands them out in.
   (* BEL = "X1/Y4/EHXPLL_UL" *)
   EHXPLLL #(
     .CLKI_DIV         (1),
@@ -77,10 +81,16 @@ module fpga_top (
   // The usb pins are clocked from this PLL, not from the pad's clock tree, so that the clock at
   // their I/O registers is tied to the bridge's edge. CLKOP drives the usb domain through its own
   // global buffer, and CLKFB takes the same global net, which takes the tree insertion out of the
-  // loop. The buffer is instantiated here because nextpnr keeps CLKFB off a buffer it inserts.
+  // loop. The buffers are instantiated here because nextpnr keeps CLKFB off a buffer it inserts.
+  // CLKOS samples the inputs 7.5 VCO cycles (10.42 ns) after CLKOP, on its rising edge, so the
+  // PLL's duty cycle enters no pin path (timing budget, USB synchronous FIFO). The subsystem
+  // resets the PLL after a bridge clock stop.
   wire usb_pll_clock;
+  wire usb_pll_sample_clock;
   wire usb_io_clock;
+  wire usb_sample_clock;
   wire usb_pll_lock;
+  wire usb_pll_reset;
 
   (* BEL = "X125/Y4/EHXPLL_UR" *)
   EHXPLLL #(
@@ -91,8 +101,13 @@ module fpga_top (
     .CLKOP_DIV        (12),
     .CLKOP_CPHASE     (11),
     .CLKOP_FPHASE     (0),
+    .CLKOS_ENABLE     ("ENABLED"),
+    .CLKOS_DIV        (12),
+    .CLKOS_CPHASE     (18),
+    .CLKOS_FPHASE     (4),
     .OUTDIVIDER_MUXA  ("DIVA"),
-    .PLLRST_ENA       ("DISABLED"),
+    .OUTDIVIDER_MUXB  ("DIVB"),
+    .PLLRST_ENA       ("ENABLED"),
     .INTFB_WAKE       ("DISABLED"),
     .STDBY_ENABLE     ("DISABLED"),
     .DPHASE_SOURCE    ("DISABLED")
@@ -106,13 +121,13 @@ module fpga_top (
     .PHASELOADREG (1'b0),
     .STDBY        (1'b0),
     .PLLWAKESYNC  (1'b0),
-    .RST          (1'b0),
+    .RST          (usb_pll_reset),
     .ENCLKOP      (1'b1),
-    .ENCLKOS      (1'b0),
+    .ENCLKOS      (1'b1),
     .ENCLKOS2     (1'b0),
     .ENCLKOS3     (1'b0),
     .CLKOP        (usb_pll_clock),
-    .CLKOS        (),
+    .CLKOS        (usb_pll_sample_clock),
     .CLKOS2       (),
     .CLKOS3       (),
     .LOCK         (usb_pll_lock),
@@ -121,10 +136,16 @@ module fpga_top (
     .CLKINTFB     ()
   );
 
-  DCCA usb_clock_buffer (
+  DCCA usb_io_clock_buffer (
     .CLKI (usb_pll_clock),
     .CE   (1'b1),
     .CLKO (usb_io_clock)
+  );
+
+  DCCA usb_sample_clock_buffer (
+    .CLKI (usb_pll_sample_clock),
+    .CE   (1'b1),
+    .CLKO (usb_sample_clock)
   );
 
   // POWER-ON RESET
@@ -154,10 +175,13 @@ module fpga_top (
   // registers with equal inputs (the eight data releases, or two strobes the subsystem drives
   // alike), because one register cannot sit in two I/O cells. The release register is inverted
   // (1 releases the pin) so that it feeds the pad directly. The strobes power up inactive.
-  // The inputs are sampled on the falling edge, where the bridge's outputs for the coming rising
-  // edge are settled, which is what gives the budget its width. usb_data and usb_rxf_n are then
-  // retimed to the rising edge, and usb_txe_n goes to the subsystem half a cycle early so that it
-  // can choose the byte for the edge after next.
+  // The inputs are sampled by the sample clock, late in the cycle where the bridge's outputs for
+  // the coming edge have settled. usb_data and usb_rxf_n are then retimed to the usb clock, and
+  // usb_txe_n goes to the subsystem 6.25 ns early so that it can choose the byte for the edge
+  // after next. Both are paths between two outputs of one PLL, bounded by the flow's crossing
+  // check rather than by nextpnr. An I/O cell has one clock, which the output registers of
+  // usb_data take, so its input registers are in the fabric beside the pads, and the flow checks
+  // their routed delay from the pads against the budget.
   wire [7:0] usb_data_out;
   wire       usb_data_oe;
   wire       usb_rd_n_core;
@@ -165,7 +189,7 @@ module fpga_top (
   wire       usb_oe_n_core;
   wire       usb_siwu_n_core;
 
-  (* syn_useioff = 1, ioff_dir = "input" *)  reg [7:0] usb_data_in_q;
+  (* keep *)                                 reg [7:0] usb_data_in_q;
   (* syn_useioff = 1, ioff_dir = "input" *)  reg       usb_rxf_n_q = 1'b1;
   (* syn_useioff = 1, ioff_dir = "input" *)  reg       usb_txe_n_q = 1'b1;
   (* syn_useioff = 1, ioff_dir = "output" *) reg [7:0] usb_data_out_q;
@@ -179,7 +203,7 @@ module fpga_top (
   reg        usb_rxf_n_retimed = 1'b1;
 
   (* keep *)
-  always @(negedge usb_io_clock) begin
+  always @(posedge usb_sample_clock) begin
     usb_data_in_q <= usb_data;
     usb_rxf_n_q   <= usb_rxf_n;
     usb_txe_n_q   <= usb_txe_n;
@@ -215,6 +239,29 @@ module fpga_top (
   assign usb_oe_n   = usb_oe_n_q;
   assign usb_siwu_n = usb_siwu_n_q;
 
+  // USB CLOCK CHECK
+  // A register on the bridge clock pad itself toggles at every bridge edge, and the sample clock
+  // takes it late in each cycle, far from its change. A stopped bridge clock leaves two equal
+  // samples. usb_clock_seen in a usb cycle says that the bridge edge which began the cycle before
+  // happened. The toggle and its samples are placed beside the pad, and the flow checks their
+  // routed delays against the budget. The samples can be metastable only while the PLL is out
+  // of lock, when the usb domain is held in reset.
+  (* keep *) reg usb_clock_toggle = 1'b0;
+  (* keep *) reg usb_clock_toggle_sample = 1'b0;
+  reg            usb_clock_toggle_last = 1'b0;
+  reg            usb_clock_seen = 1'b0;
+
+  always @(posedge usb_clock)
+    usb_clock_toggle <= !usb_clock_toggle;
+
+  always @(posedge usb_sample_clock) begin
+    usb_clock_toggle_sample <= usb_clock_toggle;
+    usb_clock_toggle_last   <= usb_clock_toggle_sample;
+  end
+
+  always @(posedge usb_io_clock)
+    usb_clock_seen <= usb_clock_toggle_sample != usb_clock_toggle_last;
+
   // PULSER I/O REGISTERS
   // The subsystem gives the trigger's next state, so the I/O register rises at instant T itself
   // and the delay to the pin does not depend on placement.
@@ -249,6 +296,8 @@ module fpga_top (
     .board_reset_n   (reset_n),
     .pll_lock        (pll_lock),
     .usb_pll_lock    (usb_pll_lock),
+    .usb_clock_seen  (usb_clock_seen),
+    .usb_pll_reset   (usb_pll_reset),
     .fe_data         (fe_data_p),
     .fe_frame        (fe_frame_p),
     .fe_bit_clock    (fe_bit_clock_p),

@@ -5,6 +5,7 @@ module reset_controller (
   input  wire       reset_n,                    // board pin, asynchronous
   input  wire       pll_lock,                   // asynchronous
   input  wire       usb_pll_lock,               // asynchronous, low while the bridge clock is away
+  input  wire       usb_clock_stopped,          // usb domain, from a failed bridge clock check until the usb reset
 
   // DOMAIN CLOCKS
   input  wire       ref_clock,
@@ -25,7 +26,8 @@ module reset_controller (
   output wire       usb_reset,
   output wire [3:0] capture_reset,
   output wire       core_configuration_reset,
-  output wire       osc_power_on_reset
+  output wire       osc_power_on_reset,
+  output wire       usb_pll_reset                // restarts the usb PLL after a bridge clock stop
 );
 
   localparam [4:0] STRETCH_LAST = 5'd31;
@@ -35,6 +37,7 @@ module reset_controller (
   wire pin_released;
   wire lock_sync;
   wire usb_lock_sync;
+  wire usb_stop_sync;
 
   lib_reset_synchronizer osc_reset_synchronizer (
     .clock     (osc_clock),
@@ -49,11 +52,11 @@ module reset_controller (
     .data_out (pin_released)
   );
 
-  lib_synchronizer #(.WIDTH(2)) lock_synchronizer (
+  lib_synchronizer #(.WIDTH(3)) lock_synchronizer (
     .clock    (osc_clock),
     .reset    (osc_reset),
-    .data_in  ({usb_pll_lock, pll_lock}),
-    .data_out ({usb_lock_sync, lock_sync})
+    .data_in  ({usb_clock_stopped, usb_pll_lock, pll_lock}),
+    .data_out ({usb_stop_sync, usb_lock_sync, lock_sync})
   );
 
   // POWER-ON, PIN AND PLL LOCKS
@@ -61,18 +64,24 @@ module reset_controller (
   // domain and the clock dividers as power-on does; the nominal phases and arrival references
   // take the configuration reset alone, below. The ref and core clocks come from the PLL and
   // the usb clock from a PLL on the bridge's clock, so a stopped bridge clock holds the usb
-  // domain until that PLL has locked again.
-  wire [2:0]  hold_cause = {!usb_lock_sync, !lock_sync, !pin_released};
-  reg  [14:0] hold_count;                    // five bits per cause
-  reg  [2:0]  hold_level;
+  // domain until that PLL has locked again. The PLL can report lock for a while after the
+  // bridge clock stops, so the host link's clock check also holds it, and that level is kept
+  // by the host link until the usb reset clears it.
+  // A stop level counts only while the usb domain is out of reset. It also resets the usb PLL,
+  // so one held over a usb reset would stop the only clock that could clear it.
+  reg         usb_source;
+  wire        usb_stop_cause = usb_stop_sync && !usb_source;
+  wire [3:0]  hold_cause = {usb_stop_cause, !usb_lock_sync, !lock_sync, !pin_released};
+  reg  [19:0] hold_count;                    // five bits per cause
+  reg  [3:0]  hold_level;
   integer     cause;
 
   always @(posedge osc_clock or posedge osc_reset)
     if (osc_reset) begin
-      hold_count <= 15'd0;
-      hold_level <= 3'b111;
+      hold_count <= 20'd0;
+      hold_level <= 4'b1111;
     end else
-      for (cause = 0; cause < 3; cause = cause + 1)
+      for (cause = 0; cause < 4; cause = cause + 1)
         if (hold_cause[cause]) begin
           hold_count[cause*5 +: 5] <= 5'd0;
           hold_level[cause]        <= 1'b1;
@@ -84,6 +93,12 @@ module reset_controller (
   wire power_on_level = hold_level[0];
   wire lock_level     = hold_level[1];
   wire usb_lock_level = hold_level[2];
+  wire usb_stop_level = hold_level[3];
+
+  // The usb PLL is reset while the stop level lasts, so that it drops its lock and acquires the
+  // bridge clock anew when it returns. A clock back at another phase is then never used before
+  // the usb reset has followed a fresh lock.
+  assign usb_pll_reset = usb_stop_level;
 
   // DOMAIN RESET REQUESTS
   // A request starts its own 32-cycle count here, so a core reset asked for by a core
@@ -137,7 +152,6 @@ module reset_controller (
   reg       power_on_source;
   reg       ref_source;
   reg       core_source;
-  reg       usb_source;
   reg [3:0] capture_source;
 
   always @(posedge osc_clock or posedge osc_reset)
@@ -151,7 +165,7 @@ module reset_controller (
       power_on_source <= power_on_level;
       ref_source      <= power_on_level | lock_level | request_level[0];
       core_source     <= power_on_level | lock_level | request_level[1];
-      usb_source      <= power_on_level | usb_lock_level | request_level[2];
+      usb_source      <= power_on_level | usb_lock_level | request_level[2] | usb_stop_cause | usb_stop_level;
       capture_source  <= {4{power_on_level}} | request_level[6:3] | hold_sync;
     end
 

@@ -1000,6 +1000,7 @@
     add_test("phase_sweep");
     add_test("usb_reset");
     add_test("core_reset");
+    plan_clock_stop_ci();
     plan_trace_ci();
     plan_spi_ci();
   endtask
@@ -1076,6 +1077,8 @@
       return 6;
     if (late_slip_test(name))
       return 7;
+    if (clock_stop_test_known(name))
+      return 8;
     return 0;
   endfunction
 
@@ -1154,6 +1157,14 @@
     wait (dispatch_group == 7);
     name = dispatch_name;
     if (late_slip_test(name)) run_late_slip_test(name);
+    dispatch_group = 0;
+  end
+
+  initial forever begin : test_group_8
+    string name;
+    wait (dispatch_group == 8);
+    name = dispatch_name;
+    if (clock_stop_test_known(name)) run_clock_stop_test(name);
     dispatch_group = 0;
   end
 
