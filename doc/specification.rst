@@ -83,11 +83,14 @@ edge, so the PLL's duty cycle enters no pin path (FPGA timing budget, USB
 synchronous FIFO). The samples pass to the usb clock with fixed phase, as
 synchronous paths of 6.25 ns, and are retimed there.
 
-The osc clock reaches the osc domain's registers through the fabric rather
-than a global network, with its skew timed by nextpnr. The device's global
-networks that can reach a PLL's feedback input are then enough for the other
-seven clocks and the usb PLL's feedback, whatever order nextpnr hands them out
-in.
+The osc clock reaches the PLL on the dedicated route from its pin and the osc
+domain through a global buffer of its own, the ninth global net. Only global
+networks 0 to 7 can reach a PLL's feedback input, so the buffer of the usb
+clock takes its network before the osc and sample clocks' buffers (FPGA timing
+budget, USB synchronous FIFO), and the flow report fails if the usb PLL's
+feedback is on another network or a buffer has none. An osc domain clocked
+through the fabric instead failed nextpnr's hold check from the clock's skew
+(design review, finding 22).
 
 Resets
 ------

@@ -83,12 +83,15 @@ link still has 6.25 ns after it to choose the byte for the edge after next
 from usb_txe_n.
 
 nextpnr 0.11.1 gives a global net with a user that is not a clock input (CLKFB
-is one) only networks 0 to 7, and it hands out networks in an order that the
-design does not control. The design therefore has eight global nets, with the
-osc clock in the fabric (specification, Clocks), so usb_io_clock always finds
-one of them. The flow report fails unless usb_io_clock is on one of networks
-0 to 7 and reaches CLKFB, and unless usb_clock takes the dedicated route to the
-PLL.
+is one) only networks 0 to 7, and skips such a net without an error once those
+are taken. It hands out networks buffer by buffer: first the six buffers it
+inserts itself (ref, core and the four capture clocks), then the design's own
+buffers, which were seen to go in the reverse order of their names. The usb
+buffer's name (usb_io_clock_buffer) sorts after those of the sample clock and
+the osc clock, so it takes the seventh network, and the design's nine global
+nets fit. The flow report fails unless usb_io_clock is on one of networks 0
+to 7 and reaches CLKFB, unless every global buffer has a network, and unless
+usb_clock takes the dedicated route to the PLL.
 
 Times below are after the bridge's rising edge at its own clock pin.
 
@@ -219,9 +222,8 @@ Board oscillator and PLL
 
 The 31.25 MHz oscillator enters on A12, a primary clock pin with a dedicated
 route to the reference multiplexer of the upper-left PLL. The osc domain takes
-the pin through the fabric instead of a global network (specification,
-Clocks), so the PLL's reference takes the dedicated route, which the flow
-report checks. Its feedback (CLKOP) returns to CLKFB on a short fabric route
+the pin through a global buffer of its own (specification, Clocks), so the
+PLL's reference takes the dedicated route, which the flow report checks. Its feedback (CLKOP) returns to CLKFB on a short fabric route
 beside the PLL, not through the global network, because nextpnr keeps CLKFB off
 the global buffer it inserts. The ref edges therefore leave the PLL aligned
 with the oscillator at the PLL's reference input and reach the fabric one

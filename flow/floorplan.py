@@ -129,28 +129,3 @@ for register, pad in PAD_REGISTERS.items():
     bel = flop_site(x, fabric_row(y), cell.ports['CLK'].net.name)
     cell.setAttr('BEL', bel)
     print(f'floorplan: {register} at {bel}')
-
-# OSC DOMAIN
-# The osc clock reaches its registers through the fabric, so they are kept in one block beside its
-# pad, where the clock's skew stays well below the shortest register-to-register path (two seeds
-# of four failed hold with the registers spread over the die).
-OSC_WIDTH = 12
-OSC_ROWS = 12
-
-osc_pad = [cell for name, cell in netlist if cell.type == 'TRELLIS_IO' and 'B' in cell.ports
-           and cell.ports['B'].net is not None and cell.ports['B'].net.name == 'osc_clock']
-if len(osc_pad) != 1 or osc_pad[0].ports['O'].net is None:
-    raise RuntimeError('floorplan: no osc_clock pad buffer')
-osc_net = osc_pad[0].ports['O'].net.name
-osc_cells = [name for name, cell in netlist
-             if cell.type == 'TRELLIS_FF' and 'CLK' in cell.ports and cell.ports['CLK'].net is not None
-             and cell.ports['CLK'].net.name == osc_net]
-if not osc_cells:
-    raise RuntimeError('floorplan: no register on the osc clock')
-x, y = location(str(osc_pad[0].attrs['BEL']))
-y0, y1 = (top, top + OSC_ROWS - 1) if y < top else (bottom - OSC_ROWS + 1, bottom)
-x0 = max(left, min(right - OSC_WIDTH + 1, x - OSC_WIDTH // 2))
-ctx.createRectangularRegion('osc_domain', x0, y0, x0 + OSC_WIDTH - 1, y1)
-for name in osc_cells:
-    ctx.constrainCellToRegion(name, 'osc_domain')
-print(f'floorplan: osc_domain X{x0}..X{x0 + OSC_WIDTH - 1} Y{y0}..Y{y1}, {len(osc_cells)} registers')

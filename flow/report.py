@@ -6,7 +6,7 @@ import sys
 
 # Expected constraint of each clock, by what drives its global buffer
 EXPECTED_MHZ = {
-    ('fabric pad', 'osc_clock'): 31.25,
+    ('pad', 'osc_clock'): 31.25,
     ('fabric pad', 'usb_clock'): 60.0,
     ('pll', 'EHXPLL_UL.CLKOP'): 31.25,
     ('pll', 'EHXPLL_UL.CLKOS'): 50.0,
@@ -31,10 +31,7 @@ IO_CLOCKS = {'usb_rxf_n': 'usb_sample_clock', 'usb_txe_n': 'usb_sample_clock', '
 PAD_REGISTERS = {f'usb_data_in_q[{bit}]': ('usb_data', (-14.70, -8.10)) for bit in range(8)}
 PAD_MARGIN = 0.5
 
-# Global nets at most, so that nextpnr's networks 0 to 7, the only ones that reach a CLKFB, are
-# enough whatever order it hands them out in, and the latest reference route that the budget
-# assumes from a clock pad to its PLL.
-GLOBAL_NETS = 8
+# The latest reference route that the budget assumes from a clock pad to its PLL.
 REFERENCE_ROUTE_LATE = 1.50
 
 # BRIDGE CLOCK CHECK
@@ -388,11 +385,15 @@ def section_bridge_check(design, report, clock_routes, lines, errors):
                      f'{output} +{phase:.2f}', f'{setup:.2f}', f'{hold:.2f}', status)]) + ['']
 
 
-def section_globals(full_log, lines, errors):
+def section_globals(design, full_log, lines, errors):
     networks = re.findall(r'routing clock net (\S+) using global (\d+)', full_log)
     need(networks, 'the log shows no global network routing')
-    if len(networks) > GLOBAL_NETS:
-        errors.append(f'{len(networks)} global nets, more than {GLOBAL_NETS}, so a CLKFB may find no network')
+    # nextpnr skips, without a message, a buffer that drives a CLKFB once networks 0 to 7 are taken.
+    routed = {net for net, _ in networks}
+    for name, buffer in sorted(design.of_type('DCCA').items()):
+        nets = design.net_names(buffer['connections'].get('CLKO', []))
+        if not routed & set(nets):
+            errors.append(f'global buffer {name} ({", ".join(nets) or "no net"}) was given no global network')
     lines += ['## Global networks', '']
     lines += table(['Net', 'Network'], [(net.replace('$glbnet$', ''), index) for net, index in networks]) + ['']
 
@@ -502,7 +503,7 @@ def main():
             need(args.clock_routes, 'no clock routes given (--clock-routes)')
             clock_routes = json.load(open(args.clock_routes))
             section_bridge_check(design, report, clock_routes, lines, errors)
-            section_globals(full_log, lines, errors)
+            section_globals(design, full_log, lines, errors)
             section_edge_clocks(design, full_log, clock_routes, lines, errors)
 
         warnings = sorted(set(re.findall(r'^Warning: (.*)$', full_log, re.M)))

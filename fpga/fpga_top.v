@@ -29,10 +29,7 @@ module fpga_top (
   wire pll_lock;
 
   // VCO 750 MHz: CLKOP /24 is the ref clock and the feedback, CLKOS /15 the core clock.
-  // osc_clock reaches the PLL on its dedicated route and the osc domain's registers through the
-  // fabric (the synthesis script marks it), which nextpnr times with the skew. The design then
-  // has eight global nets, so the usb PLL's feedback finds a network that reaches CLKFB whatever
-  // order nextpnr hands them out in.
+  // osc_clock reaches the PLL on its dedicated route.
   (* BEL = "X1/Y4/EHXPLL_UL" *)
   EHXPLLL #(
     .CLKI_DIV         (1),
@@ -142,10 +139,26 @@ module fpga_top (
     .CLKO (usb_io_clock)
   );
 
-  DCCA usb_sample_clock_buffer (
+  DCCA usb_input_clock_buffer (
     .CLKI (usb_pll_sample_clock),
     .CE   (1'b1),
     .CLKO (usb_sample_clock)
+  );
+
+  // OSC DOMAIN CLOCK
+  // osc_clock reaches the osc domain through a global buffer of its own, the design's ninth
+  // global net. Only global networks 0 to 7 reach a CLKFB, and nextpnr 0.11.1 hands out the
+  // networks buffer by buffer: first the buffers it inserts itself, then the design's own, which
+  // were seen to go in the reverse order of their names. usb_io_clock_buffer's name sorts after
+  // this buffer's and usb_input_clock_buffer's, so it takes its network before them, and the flow
+  // report fails if the usb PLL's feedback is not on networks 0 to 7 or if a buffer was left
+  // without a network.
+  wire osc_domain_clock;
+
+  DCCA osc_clock_buffer (
+    .CLKI (osc_clock),
+    .CE   (1'b1),
+    .CLKO (osc_domain_clock)
   );
 
   // POWER-ON RESET
@@ -154,13 +167,13 @@ module fpga_top (
   reg  [7:0] lock_count = 8'd0;
 
   lib_synchronizer #(.WIDTH(1)) lock_synchronizer (
-    .clock    (osc_clock),
+    .clock    (osc_domain_clock),
     .reset    (1'b0),
     .data_in  (pll_lock),
     .data_out (pll_lock_osc)
   );
 
-  always @(posedge osc_clock)
+  always @(posedge osc_domain_clock)
     if (!lock_count[7]) begin
       if (pll_lock_osc)
         lock_count <= lock_count + 8'd1;
@@ -288,7 +301,7 @@ module fpga_top (
 `endif
 
   beamformer #(.TRACE_TAPS(TRACE_TAPS)) subsystem (
-    .osc_clock       (osc_clock),
+    .osc_clock       (osc_domain_clock),
     .ref_clock       (ref_clock),
     .core_clock      (core_clock),
     .usb_clock       (usb_io_clock),

@@ -1,5 +1,6 @@
 # CLOCKS
 FREQUENCY PORT "osc_clock" 31.25 MHz;
+FREQUENCY NET "osc_domain_clock" 31.25 MHz;
 FREQUENCY NET "ref_clock" 31.25 MHz;
 FREQUENCY NET "core_clock" 50 MHz;
 FREQUENCY PORT "usb_clock" 60 MHz;
