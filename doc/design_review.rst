@@ -366,3 +366,20 @@ Findings
        PLL reset held a stop level over the usb reset and, with random initial
        values, held the PLL in reset for good; the top-level CI set failed 45
        of 45 and the stop level now counts only outside the usb reset.
+   * - 22
+     - The build without the trace unit, which the flow routes to compare
+       timing, failed nextpnr's hold check on seed 4 by 0.05 ns in the osc
+       domain. The osc clock reached its registers through the fabric, and
+       between two registers of a synchronizer in adjacent tiles its skew was
+       0.87 ns, more than the register-to-register path had, inside the block
+       that the floorplan keeps the osc registers in. Any rebuild could fail
+       the same way.
+     - major
+     - The osc domain takes a global buffer of its own, the ninth global net,
+       and the floorplan's osc block is gone. Only networks 0 to 7 reach a
+       CLKFB, so the buffers are named such that usb_io_clock takes its
+       network before the osc and sample clocks (nextpnr hands out the
+       design's own buffers in the reverse order of their names, as seen),
+       and the flow report fails a global buffer that got no network as well
+       as a usb PLL feedback off networks 0 to 7.
+     - OSC_RESULT

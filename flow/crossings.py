@@ -75,7 +75,7 @@ GRAY_POINTERS = r'(stream|fifo)\.(read|write)_pointer_sync$'
 
 # Clock kinds by the name of the clock net ahead of any global buffer that nextpnr inserts
 CLOCK_KINDS = [
-    (r'^osc_(domain_)?clock$', 'osc'),
+    (r'^osc_(?:domain_)?clock$', 'osc'),
     (r'^ref_clock$', 'ref'),
     (r'^core_clock$', 'core'),
     (r'^usb_io_clock$', 'usb'),
