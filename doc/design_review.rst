@@ -382,4 +382,12 @@ Findings
        design's own buffers in the reverse order of their names, as seen),
        and the flow report fails a global buffer that got no network as well
        as a usb PLL feedback off networks 0 to 7.
-     - OSC_RESULT
+     - Place and route run of the osc global buffer, at commit 6d75570:
+       seeds 1 to 4 of the design and of the build without the trace unit,
+       every clock met, 0 hold violations in all eight, osc_domain_clock on
+       network 8 and usb_io_clock on network 6 reaching CLKFB in all eight,
+       crossings passed (least margin 2.13 ns and 1.57 ns). The report fails
+       the routed design of seed 1 with the osc buffer's network removed
+       from its log (global buffer osc_clock_buffer was given no global
+       network). Top-level CI set 45 passed and netlist smoke 3 passed on
+       the new top level. This replaces the eight-net rule of finding 21.

@@ -88,7 +88,7 @@ are taken. It hands out networks buffer by buffer: first the six buffers it
 inserts itself (ref, core and the four capture clocks), then the design's own
 buffers, which were seen to go in the reverse order of their names. The usb
 buffer's name (usb_io_clock_buffer) sorts after those of the sample clock and
-the osc clock, so it takes the seventh network, and the design's nine global
+the osc clock, so it takes network 6, and the design's nine global
 nets fit. The flow report fails unless usb_io_clock is on one of networks 0
 to 7 and reaches CLKFB, unless every global buffer has a network, and unless
 usb_clock takes the dedicated route to the PLL.
@@ -138,10 +138,10 @@ for this phase):
 Item                                                Late     Early    Source
 =================================================== ======== ======== ===========================
 Data at the pad buffer output (as above)            8.51     2.26
-Route from the pad buffer to the register           1.12     0.86     routed, seeds 1 to 4
-Data at the register                                9.63     3.12
+Route from the pad buffer to the register           0.95     0.86     routed, seeds 1 to 4
+Data at the register                                9.46     3.12
 Register setup / hold                               0.00     0.27     cell timing
-Setup margin (10.83 - 0.00 - 9.63)                  1.20
+Setup margin (10.83 - 0.00 - 9.46)                  1.37
 Hold margin (16.67 + 3.12 - 14.38 - 0.27)                    5.14
 =================================================== ======== ======== ===========================
 
@@ -178,8 +178,8 @@ paths without timing them, and the crossing check holds nextpnr's worst path of
 the pair (setup included) to the 5.85 ns derived from the PLL settings. Each
 usb_data and usb_wr_n output register is one LUT from usb_txe_n, because the
 host link keeps both outcomes as nets of their own. On seeds 1 to 4 the worst
-path is 3.36 to 3.78 ns against 5.85 ns (place and route run of the usb
-sample clock).
+path is 3.27 to 3.72 ns against 5.85 ns (place and route run of the osc
+global buffer).
 
 Bridge clock check
 ~~~~~~~~~~~~~~~~~~
@@ -195,17 +195,18 @@ shortest arrival) after the latest S and the hold time:
 =================================================== ============ ======== ============================
 Item                                                Figure       Margin   Source
 =================================================== ============ ======== ============================
-Clock route from the pad buffer to the toggle       0.77 to 0.95          routed
-Toggle arrival at the sample register               1.79 to 2.00          routed, clock route included
-Setup (10.83 - 1.36 - arrival)                                   7.47
-Hold (16.67 + 1.26 + arrival - 14.38 - 0.27)                     5.07
+Clock route from the pad buffer to the toggle       0.95 to 1.03          routed
+Toggle arrival at the sample register               1.92 to 2.25          routed, clock route included
+Setup (10.83 - 1.36 - arrival)                                   7.22
+Hold (16.67 + 1.26 + arrival - 14.38 - 0.27)                     5.20
 =================================================== ============ ======== ============================
 
 The check holds for any arrival up to 9.47 ns, so it does not depend on the
 duty cycle of the bridge or the PLL.
 
-The interface closes on every path with at least 1.20 ns on the assumed
-figures. The budget rests on these figures of the routed design, which nextpnr
+The interface closes on every path with at least 1.27 ns on the assumed
+figures (output setup), with the routed figures of seeds 1 to 4 of the place
+and route run of the osc global buffer. The budget rests on these figures of the routed design, which nextpnr
 shows in its routing but does not time (its delay model has no figures for the
 global network):
 

@@ -73,20 +73,20 @@ replaces them.
 | Accumulator pipeline model (Murphi) | no error, under 5 min | met: 1,252,687 states in 24 to 36 s; 5 planted bugs caught | specification, Accumulator pipeline model | ee2f95c |
 | Host link model (Murphi) | no error, under 5 min | met: 12,424,550 states in 51 s; 3 planted bugs caught | specification, Host link model | 7ae6499 |
 | Unit timing out of context, a third above the clock | 66.7 MHz core, 125 MHz capture, 80 MHz usb | met: delay generator 93.1, channel datapath 138.2, frame backend 79.7, registers and sequencer 119.9, frontend_monitor 82.2, trace unit 119.8 (HeAP placer, see known issues), SPI master 238.8, host link 118.1 usb and 123.4 core, capture 155.8 to 165.9 (fabric stand-ins) | runs/2026-12-21-ooc-* | 00cf3c0 to 8d6e48b |
-| Whole design at full size, every clock with real I/O, seeds 1 to 4 | 50, 31.25, 60 and 93.75 MHz, no hold violation | met on all four seeds: core 71.2 to 74.9 MHz, usb 83.6 to 103.7 MHz, capture 118.6 to 136.0 MHz, worst slack 2.24 ns, 0 hold violations; router1 12 to 46 min a seed | runs/2026-12-22-usb-sample-clock | 670d22c |
-| Trace taps against no taps, same seeds | taps do not move timing | partly met: core, ref, osc and usb within the seed spread; capture clocks lose 0.3 to 1.6 ns of least slack through placement (trace FIFO write side, and front end 3's logic near the centre on seed 2), all still met | runs/2026-12-21-full-pnr, fourth run | 0ae7031 |
-| Utilization | within the device | 31,092 LUT4 (37 %), 29,080 FF, 188 of 208 DP16KD, 82 MULT18X18D, 2 PLLs, 8 global nets of 8 usable | runs/2026-12-22-usb-sample-clock | 670d22c |
-| Clock crossings bounded in the routed delays | every crossing on a listed structure, within its bound | met on seeds 1 to 4; least margin 2.07 ns, usb sample to usb (1,871 destination pins in 209 groups); the build without the trace unit was last checked at 0ae7031 | runs/2026-12-22-usb-sample-clock | 670d22c |
-| Bitstream | packs | met, seed 1 | runs/2026-12-22-usb-sample-clock | 670d22c |
+| Whole design at full size, every clock with real I/O, seeds 1 to 4 | 50, 31.25, 60 and 93.75 MHz, no hold violation | met on all four seeds: core 69.0 to 76.9 MHz, usb 86.4 to 108.8 MHz, capture 112.7 to 141.0 MHz, worst slack 1.79 ns, 0 hold violations; router1 13 to 17 min a seed | runs/2026-12-22-osc-global | 6d75570 |
+| Trace taps against no taps, same seeds | taps do not move timing | partly met: core, ref and osc within the seed spread; usb 5.09 to 7.47 ns of slack with taps against 6.20 to 6.73 without; the capture clocks lose up to 1.31 ns of least slack on some seeds and gain up to 0.62 ns on others; every clock met and no hold violation in both builds | runs/2026-12-22-osc-global | 6d75570 |
+| Utilization | within the device | 31,093 LUT4 (37 %), 29,080 FF, 188 of 208 DP16KD, 82 MULT18X18D, 2 PLLs, 9 global nets | runs/2026-12-22-osc-global | 6d75570 |
+| Clock crossings bounded in the routed delays | every crossing on a listed structure, within its bound | met on seeds 1 to 4 with and without the trace unit; least margin 2.13 ns with it (1,871 destination pins in 209 groups) and 1.57 ns without, both usb sample to usb | runs/2026-12-22-osc-global | 6d75570 |
+| Bitstream | packs | met, seed 1 | runs/2026-12-22-osc-global | 6d75570 |
 | Seed 4 routing (98a921a took 100 min) | every seed finishes | met: history RAM floorplan beside each bank; router1 526 to 1,018 s on the design before trace capture, 822 to 1,322 s at full size | runs/2026-12-21-floorplan | dd3e465, 0ae7031 |
-| USB FIFO timing budget | closes with the assumed figures | met: least margin 1.20 ns (usb_data setup with the routed 1.12 ns pad route), 1.27 ns output setup, 1.94 ns usb_rxf_n and usb_txe_n setup; the inputs are sampled on the rising edge of a second PLL output, so the duty cycle no longer enters; the bridge clock check has 7.47 ns setup and 5.07 ns hold | doc/timing_budget.rst, runs/2026-12-22-usb-sample-clock | 670d22c |
+| USB FIFO timing budget | closes with the assumed figures | met: least margin 1.27 ns (output setup), 1.37 ns usb_data setup with the routed 0.95 ns pad route, 1.94 ns usb_rxf_n and usb_txe_n setup; the inputs are sampled on the rising edge of a second PLL output, so the duty cycle no longer enters; the bridge clock check has 7.22 ns setup and 5.20 ns hold | doc/timing_budget.rst, runs/2026-12-22-osc-global | 6d75570 |
 | Host link writes and response latency | a byte on every edge the bridge is ready, 42 MB/s; response within one full-rate packet at 42 MB/s | met at full size: 42.1 MB/s readout (3.13 ms a frame) and 171.9 frames/s; worst read latency 48.8 us against 52.5 us during full-rate packets and during a trace dump | runs/2026-12-21-top-testbench, runs/2026-12-22-usb-sample-clock | f81e2c2 |
 | SPI master unit testbench | every check passes, timing mutants caught | met: 211 passed, 0 failed; 5 of 5 mutants caught | tests/unit/spi | f6bc6b7 |
 | Trace unit testbench | every check passes, planted faults caught | met: 398 passed, 0 failed; 4 of 4 planted faults caught | tests/unit/trace | 18a2f7b |
-| Top-level testbench, CI set (short frames, stalls, errors, resets, drifting clocks, trace, SPI, realignment, late slip, link flow, bridge clock stops) | every IQ word equal to the model, every check passes | met: 45 passed, 0 failed | runs/2026-12-21-top-testbench, runs/2026-12-22-usb-sample-clock | f81e2c2 |
+| Top-level testbench, CI set (short frames, stalls, errors, resets, drifting clocks, trace, SPI, realignment, late slip, link flow, bridge clock stops) | every IQ word equal to the model, every check passes | met: 45 passed, 0 failed | runs/2026-12-21-top-testbench, runs/2026-12-22-usb-sample-clock | b6217c3 |
 | Top-level testbench, full-size set | every IQ word equal to the model, at least 170 frames/s, with a trace armed | met: 10 passed, 0 failed; 171.9 frames/s with and without a trace armed, 5.816 ms a frame, 42.1 MB/s of readout, late_slip_full passes | runs/2026-12-21-top-testbench, runs/2026-12-22-usb-sample-clock | f81e2c2 |
 | Four-state Icarus run after reset | no unknown control output | met: smoke set 3 passed, 0 failed | runs/2026-12-21-top-testbench | 2d0c219 |
-| Smoke test on the synthesized netlist | passes | met: smoke set 3 passed, 0 failed in Verilator (the CI set was not run on the netlist at this size) | runs/2026-12-21-netlist-smoke, runs/2026-12-22-usb-sample-clock | f81e2c2 |
+| Smoke test on the synthesized netlist | passes | met: smoke set 3 passed, 0 failed in Verilator (the CI set was not run on the netlist at this size) | runs/2026-12-21-netlist-smoke, runs/2026-12-22-osc-global | b6217c3 |
 | Line coverage of the RTL by the CI set | 90 % | met: 97.5 % (2,434 of 2,496 lines) | runs/2026-12-21-coverage | 36d408c |
 | CI (`make ci` from a clean clone, empty HOME) | passes, about 20 minutes | met: 544,115 passed, 0 failed in 9 minutes (45 top-level tests) | .ci/run | f81e2c2 |
 | Planted faults | every fault caught | met: 4 of 4 (one in the pin constraints) | tests/mutation/faults.tsv | 8d6e48b |
@@ -96,7 +96,7 @@ replaces them.
 Each item says what is missing or weak and why.
 
 - **USB FIFO budget rests on assumed figures.** It closes with at least
-  1.20 ns on every path, but the PLL's reference route, static phase
+  1.27 ns on every path, but the PLL's reference route, static phase
   offset and jitter, the differences between the global branches of the usb
   PLL's two outputs and its feedback, and the bridge's own figures are
   assumed, because nextpnr has no delay figures for the global network and
@@ -105,8 +105,8 @@ Each item says what is missing or weak and why.
   sampled by a second output of the usb PLL, and nextpnr does not relate two
   outputs of one PLL, so it neither times these paths nor draws their logic
   together. The crossing check bounds them from the PLL settings (least
-  margin 2.07 ns on seeds 1 to 4, place and route run of the usb sample
-  clock).
+  margin 2.13 ns on seeds 1 to 4, and 1.57 ns on the build without the trace
+  unit, place and route run of the osc global buffer).
 - **Bridge clock check and stretched cycles.** The check sees a bridge edge
   missing at the sample, so a stop or a pause that loses an edge resets the
   usb side and the usb PLL. A bridge edge late by more than the inputs' setup
@@ -114,11 +114,17 @@ Each item says what is missing or weak and why.
   so the bridge clock is assumed to have no such stretched cycle or phase
   step. The testbench's PLL model drops its lock on any period error above
   0.5 %, so no top-level test can show a phase step.
-- **Eight global nets at most.** nextpnr 0.11.1 gives a net with a CLKFB
-  user only global networks 0 to 7, in an order the design does not control,
-  so the design keeps eight global nets and the osc clock reaches its
-  registers through the fabric (timed by nextpnr with its skew). A further
-  clock needs a global net freed first; the flow report fails above eight.
+- **The usb PLL's feedback network rests on nextpnr's order.** nextpnr
+  0.11.1 gives a net with a CLKFB user only global networks 0 to 7 and skips
+  it without an error once they are taken. The design has nine global nets,
+  and usb_io_clock gets network 6 only because nextpnr hands out the
+  design's own buffers after its six inserted ones and, as seen, in the
+  reverse order of their names. A nextpnr that hands them out otherwise, or
+  two more clocks that nextpnr buffers itself, can leave the feedback without
+  a network; the flow
+  report then fails (feedback off networks 0 to 7, or a buffer without a
+  network). The osc clock through the fabric, which kept eight global nets,
+  failed hold by 0.05 ns on one seed of the build without the trace unit.
 - **The ref PLL's feedback is a fabric route**, not the global network as the
   plan assumed, so the ref edges follow the oscillator by about one global
   insertion. The pulser budget carries that (assumed) delay.
@@ -129,10 +135,12 @@ Each item says what is missing or weak and why.
   the speed grade 7 DDRX2 setup and hold (the 400 MHz figure of the I/O note
   is used). nextpnr does not time the I/O cells.
 - **Capture clocks lose margin with the trace unit.** At full size the
-  capture clocks' least slack falls by 0.3 to 1.6 ns against the build
-  without the trace unit (worst 1.28 ns, capture clock 3, seed 2), from the
+  capture clocks' least slack falls by up to 1.31 ns on some seeds against
+  the build without the trace unit and rises by up to 0.62 ns on others
+  (worst 1.79 ns, capture clock 0, seed 4, place and route run of the osc
+  global buffer; 0.3 to 1.6 ns lost and worst 1.28 ns at 0ae7031, from the
   placement of the trace FIFOs' write side near the centre and of front end
-  3's logic away from its bank. The floorplan constrains only the history
+  3's logic away from its bank). The floorplan constrains only the history
   RAMs: constraining the capture logic too made the static placer's last
   step run for more than 6 minutes without finishing, and the HeAP placer
   failed with the regions (runs/2026-12-21-floorplan). The worst capture path

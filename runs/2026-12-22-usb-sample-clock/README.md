@@ -21,6 +21,11 @@ and Bridge clock stop):
 - The osc clock reaches its registers through the fabric, kept in one
   12 x 12 block beside the osc pad, so that the design has eight global nets.
 
+The build without the trace unit later failed hold by 0.05 ns on one seed
+from the skew of that fabric osc clock, and the osc domain now has a global
+buffer of its own (run record of the osc global buffer). The figures below
+are those of this run.
+
 Commit 670d22c, synthesis folder synth-64657c939277, place and route folder
 pnr-d29333078faf. Tools: Yosys 0.69+post (`synth_ecp5 -nowidelut -iopad`),
 nextpnr-ecp5 0.11.1 with `--placer static`, ecppack. Command:
