@@ -366,3 +366,28 @@ Findings
        PLL reset held a stop level over the usb reset and, with random initial
        values, held the PLL in reset for good; the top-level CI set failed 45
        of 45 and the stop level now counts only outside the usb reset.
+   * - 22
+     - The build without the trace unit, which the flow routes to compare
+       timing, failed nextpnr's hold check on seed 4 by 0.05 ns in the osc
+       domain. The osc clock reached its registers through the fabric, and
+       between two registers of a synchronizer in adjacent tiles its skew was
+       0.87 ns, more than the register-to-register path had, inside the block
+       that the floorplan keeps the osc registers in. Any rebuild could fail
+       the same way.
+     - major
+     - The osc domain takes a global buffer of its own, the ninth global net,
+       and the floorplan's osc block is gone. Only networks 0 to 7 reach a
+       CLKFB, so the buffers are named such that usb_io_clock takes its
+       network before the osc and sample clocks (nextpnr hands out the
+       design's own buffers in the reverse order of their names, as seen),
+       and the flow report fails a global buffer that got no network as well
+       as a usb PLL feedback off networks 0 to 7.
+     - Place and route run of the osc global buffer, at commit 6d75570:
+       seeds 1 to 4 of the design and of the build without the trace unit,
+       every clock met, 0 hold violations in all eight, osc_domain_clock on
+       network 8 and usb_io_clock on network 6 reaching CLKFB in all eight,
+       crossings passed (least margin 2.13 ns and 1.57 ns). The report fails
+       the routed design of seed 1 with the osc buffer's network removed
+       from its log (global buffer osc_clock_buffer was given no global
+       network). Top-level CI set 45 passed and netlist smoke 3 passed on
+       the new top level. This replaces the eight-net rule of finding 21.
