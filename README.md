@@ -80,11 +80,11 @@ replaces them.
 | Bitstream | packs | met, seed 1 | runs/2026-12-22-osc-global | 6d75570 |
 | Seed 4 routing (98a921a took 100 min) | every seed finishes | met: history RAM floorplan beside each bank; router1 526 to 1,018 s on the design before trace capture, 822 to 1,322 s at full size | runs/2026-12-21-floorplan | dd3e465, 0ae7031 |
 | USB FIFO timing budget | closes with the assumed figures | met: least margin 1.27 ns (output setup), 1.37 ns usb_data setup with the routed 0.95 ns pad route, 1.94 ns usb_rxf_n and usb_txe_n setup; the inputs are sampled on the rising edge of a second PLL output, so the duty cycle no longer enters; the bridge clock check has 7.22 ns setup and 5.20 ns hold | doc/timing_budget.rst, runs/2026-12-22-osc-global | 6d75570 |
-| Host link writes and response latency | a byte on every edge the bridge is ready, 42 MB/s; response within one full-rate packet at 42 MB/s | met at full size: 42.1 MB/s readout (3.13 ms a frame) and 171.9 frames/s; worst read latency 48.8 us against 52.5 us during full-rate packets and during a trace dump | runs/2026-12-21-top-testbench, runs/2026-12-22-usb-sample-clock | f81e2c2 |
+| Host link writes and response latency | a byte on every edge the bridge is ready, 42 MB/s; response within one full-rate packet at 42 MB/s | met at full size: 42.1 MB/s readout (3.13 ms a frame) and 171.9 frames/s; worst read latency 48.8 us against 52.5 us during full-rate packets and during a trace dump | runs/2026-12-21-top-testbench, runs/2026-12-22-osc-global | f198d63 |
 | SPI master unit testbench | every check passes, timing mutants caught | met: 211 passed, 0 failed; 5 of 5 mutants caught | tests/unit/spi | f6bc6b7 |
 | Trace unit testbench | every check passes, planted faults caught | met: 398 passed, 0 failed; 4 of 4 planted faults caught | tests/unit/trace | 18a2f7b |
 | Top-level testbench, CI set (short frames, stalls, errors, resets, drifting clocks, trace, SPI, realignment, late slip, link flow, bridge clock stops) | every IQ word equal to the model, every check passes | met: 45 passed, 0 failed | runs/2026-12-21-top-testbench, runs/2026-12-22-usb-sample-clock | b6217c3 |
-| Top-level testbench, full-size set | every IQ word equal to the model, at least 170 frames/s, with a trace armed | met: 10 passed, 0 failed; 171.9 frames/s with and without a trace armed, 5.816 ms a frame, 42.1 MB/s of readout, late_slip_full passes | runs/2026-12-21-top-testbench, runs/2026-12-22-usb-sample-clock | f81e2c2 |
+| Top-level testbench, full-size set | every IQ word equal to the model, at least 170 frames/s, with a trace armed | met: 10 passed, 0 failed; 171.9 frames/s with and without a trace armed, 5.816 ms a frame, 42.1 MB/s of readout, late_slip_full passes | runs/2026-12-21-top-testbench, runs/2026-12-22-osc-global | f198d63 |
 | Four-state Icarus run after reset | no unknown control output | met: smoke set 3 passed, 0 failed | runs/2026-12-21-top-testbench | 2d0c219 |
 | Smoke test on the synthesized netlist | passes | met: smoke set 3 passed, 0 failed in Verilator (the CI set was not run on the netlist at this size) | runs/2026-12-21-netlist-smoke, runs/2026-12-22-osc-global | b6217c3 |
 | Line coverage of the RTL by the CI set | 90 % | met: 97.5 % (2,434 of 2,496 lines) | runs/2026-12-21-coverage | 36d408c |

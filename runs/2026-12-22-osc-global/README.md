@@ -129,6 +129,8 @@ Excerpts of seed 1's report and crossing check:
 | Top-level CI set (`make -C tests/top ci`) at b6217c3 | 45 passed, 0 failed |
 | Netlist smoke (`make -C tests/netlist smoke`) at b6217c3 | 3 passed, 0 failed in Verilator |
 | Crossing check unit cases | 15 passed |
+| Full-size set (`make -C tests/top full`) at f198d63 | 10 passed, 0 failed in 76 minutes; 42.1 MB/s of readout, 171.9 frames/s with and without a trace armed, worst read latency 48.8 us against 52.5 us |
+| CI from a clean clone with an empty HOME (`.ci/run`) at f198d63 | 544,115 passed, 0 failed in 9.3 minutes |
 
 ## Not checked
 
