@@ -87,7 +87,7 @@ replaces them.
 | Top-level testbench, full-size set | every IQ word equal to the model, at least 170 frames/s, with a trace armed | met: 10 passed, 0 failed; 171.9 frames/s with and without a trace armed, 5.816 ms a frame, 42.1 MB/s of readout, late_slip_full passes | runs/2026-12-21-top-testbench, runs/2026-12-22-osc-global | f198d63 |
 | Four-state Icarus run after reset | no unknown control output | met: smoke set 3 passed, 0 failed | runs/2026-12-21-top-testbench | 2d0c219 |
 | Smoke test on the synthesized netlist | passes | met: smoke set 3 passed, 0 failed in Verilator (the CI set was not run on the netlist at this size) | runs/2026-12-21-netlist-smoke, runs/2026-12-22-osc-global | b6217c3 |
-| Line coverage of the RTL by the CI set | 90 % | met: 97.5 % (2,434 of 2,496 lines) | runs/2026-12-21-coverage | 36d408c |
+| Line coverage of the RTL by the CI set | 90 % | met: 97.6 % (2,447 of 2,505 lines) | runs/2026-12-21-coverage (method) | 627c6a1 |
 | CI (`make ci` from a clean clone, empty HOME) | passes, about 20 minutes | met: 544,115 passed, 0 failed in 8.3 minutes (45 top-level tests) | .ci/run | 6d75570 |
 | Planted faults | every fault caught | met: 4 of 4 (one in the pin constraints) | tests/mutation/faults.tsv | 8d6e48b |
 
