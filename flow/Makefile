@@ -8,6 +8,8 @@ SEED    ?= 1
 SEEDS   ?= 1 2 3 4
 DEVICE  := --85k --package CABGA554 --speed 7
 VARIANT ?=
+PLACER  ?= static
+FLOORPLAN ?= $(FLOW)/floorplan.py
 
 # Every output directory is named by a hash of its sources, scripts, constraints and tool
 # versions, so a rerun with unchanged inputs finds its outputs and does nothing. SOURCES
@@ -49,7 +51,7 @@ $(SYNTH_JSON):
 	mv $(SYNTH_DIR)/fpga_top.partial.json $@
 
 # PLACE AND ROUTE
-PNR_HASH := $(shell python3 $(FLOW)/sources.py hash $(SOURCES) --extra $(FLOW)/synth.ys $(FLOW)/Makefile $(LPF) $(FLOW)/floorplan.py $(FLOW)/clock_routes.py --text "$(VARIANT)" --tool yosys nextpnr-ecp5)
+PNR_HASH := $(shell python3 $(FLOW)/sources.py hash $(SOURCES) --extra $(FLOW)/synth.ys $(FLOW)/Makefile $(LPF) $(FLOORPLAN) $(FLOW)/clock_routes.py --text "$(VARIANT) $(PLACER)" --tool yosys nextpnr-ecp5)
 ifneq ($(.SHELLSTATUS),0)
 $(error cannot hash the place and route inputs)
 endif
@@ -61,7 +63,7 @@ check-pins:
 
 $(PNR_DIR)/seed-%/routed.json: $(SYNTH_JSON) | check-pins
 	mkdir -p $(dir $@)
-	cd $(dir $@) && nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pre-place $(FLOW)/floorplan.py --post-route $(FLOW)/clock_routes.py --placer static \
+	cd $(dir $@) && nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pre-place $(FLOORPLAN) --post-route $(FLOW)/clock_routes.py --placer $(PLACER) \
 	  --seed $* --report report.json --detailed-timing-report --textcfg saraburi.config --write routed.partial.json -l nextpnr.log -q
 	mv $(dir $@)routed.partial.json $@
 

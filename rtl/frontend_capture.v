@@ -156,9 +156,21 @@ module frontend_capture #(
     .data_out (marker_rise)
   );
 
+  // The falling-edge synchronizer is released by a reset synchronizer of its
+  // own on the falling edge, so that the release is a whole-cycle path. The
+  // two synchronizers can then leave reset a cycle apart, which no alignment
+  // sees, because it needs four regular markers after the release.
+  wire marker_fall_reset;
+
+  lib_reset_synchronizer marker_fall_reset_sync (
+    .clock     (capture_clock_inverted),
+    .reset_in  (capture_reset_request | ref_reset),
+    .reset_out (marker_fall_reset)
+  );
+
   lib_synchronizer #(.WIDTH(1)) marker_fall_sync (
     .clock    (capture_clock_inverted),
-    .reset    (marker_sync_reset),
+    .reset    (marker_fall_reset),
     .data_in  (marker_toggle),
     .data_out (marker_fall)
   );
