@@ -18,7 +18,8 @@ def checks():
     for makefile in sorted(glob.glob(os.path.join(ROOT, 'tests', 'unit', '*', 'Makefile'))):
         unit = os.path.basename(os.path.dirname(makefile))
         found.append((f'unit-{unit}', f'make -C tests/unit/{unit}'))
-    found += [('top', 'make -C tests/top'),
+    found += [('handoff', 'make -C tests/handoff'),
+              ('top', 'make -C tests/top'),
               ('icarus-elaborate', 'make -C tests/top icarus-elaborate'),
               ('pins', 'make -C flow check-pins-test'),
               ('pack', 'make -C flow pack-test'),
