@@ -18,6 +18,8 @@ build.
 | doc/design_review.rst | review findings with their fixes and the tests that cover them |
 | doc/pins.rst | pin and bank plan |
 | doc/timing_budget.rst | timing budgets of the external interfaces |
+| doc/asic_handoff.rst | ASIC hand-off: subsystem files, library cells and memory wrappers in silicon, clocks and resets at the boundary, tests to reuse |
+| doc/bringup.rst | board bring-up: link, nominal phase and realignment, tables, frames, trace, flags, clock and reset plan, pins, floorplan |
 | runs/ | records of the runs that decided something |
 
 ## Layout
