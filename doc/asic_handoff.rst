@@ -218,15 +218,15 @@ Test                            Use in the ASIC flow
 Hand-off check
 --------------
 
-``make -C tests/handoff`` runs in CI and checks that:
+``make -C tests/handoff`` runs in CI and checks three things:
 
-* every module in ``fpga/lib`` and ``fpga/mem`` has a silicon version of the
+* Every module in ``fpga/lib`` and ``fpga/mem`` has a silicon version of the
   same name in ``rtl/lib`` or ``rtl/mem``, with the same parameters and
-  defaults, and the same port names, directions, ranges and signedness at the
-  defaults and again with each integer parameter moved on its own;
+  defaults. Their port names, directions, ranges and signedness must agree at
+  the defaults and again with each integer parameter moved on its own.
 * ``beamformer`` elaborates from ``rtl/``, ``rtl/lib`` and ``rtl/mem`` alone,
-  at TRACE_TAPS 1 and 0;
-* no file of the subsystem RTL instantiates an ECP5 cell, in any generate
+  at TRACE_TAPS 1 and 0.
+* No file of the subsystem RTL instantiates an ECP5 cell, in any generate
   branch. The list of cells is read at run time from the cell library that
   yosys ships for the ECP5 and from the models in ``sim/ecp5``.
 

@@ -36,18 +36,20 @@ The first alignment after configuration uses NOMINAL_PHASE at its default of
 3, which labels every sample correctly for a transport skew from 4.7 ns to
 32 ns and one sample early below 4.7 ns. The arrival reference keeps whatever
 label that alignment gave, through the board reset pin, every domain reset and
-FE_REALIGN, so a wrong label stays until the next configuration. For every
-front end whose skew is outside the window of P = 3, the host therefore:
+FE_REALIGN, so a wrong label stays until the host writes NOMINAL_PHASE. For
+every front end whose skew is outside the window of P = 3, the host therefore:
 
 #. writes NOMINAL_PHASE for that front end with the value for the board's
-   skew, which also invalidates its arrival reference;
-#. writes CONTROL with the FE_REALIGN bit of that front end set;
+   skew, which also invalidates its arrival reference,
+#. writes CONTROL with the FE_REALIGN bit of that front end set,
 #. waits for FE_ALIGNED and reads FE_OFFSET (ADC_LATENCY + 1 + k).
 
 Note that a write of CONTROL sets RUN and TRIGGER_ENABLE as well, so a write
 of FE_REALIGN must carry their present values. NOMINAL_PHASE survives every
 reset but the configuration reset, so this step is repeated after every
-configuration only. The specification explains the rule and its windows
+configuration only. P counts sixths of a sample (5.33 ns), and the
+specification gives the window of P = 3 alone, so the value chosen for a board
+is confirmed with a known input as below. The specification explains the rule
 (Labelling samples in the capture domain, Arrival reference), and the README
 lists it under the known issue "Nominal phase at bring-up".
 
