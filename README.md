@@ -42,8 +42,10 @@ The test command, which CI runs through `.ci/run`:
 
 It runs side by side: lint of the subsystem, the model tests, every unit
 testbench, the top-level testbench on short frames (Verilator), an Icarus
-elaboration of that testbench, the pin check,
-whole-design synthesis with nextpnr's packing for the device, and the planted
+elaboration of that testbench, the pin check, the hand-off check
+(every FPGA library cell and memory wrapper has the ports of its silicon
+version, and the subsystem RTL instantiates no ECP5 cell), whole-design
+synthesis with nextpnr's packing for the device, and the planted
 faults, and it ends with one `N passed, N failed` line. Logs are in
 build/ci/.
 
@@ -91,6 +93,8 @@ replaces them.
 | Smoke test on the synthesized netlist | passes | met: smoke set 3 passed, 0 failed in Verilator (the CI set was not run on the netlist at this size) | runs/2026-12-21-netlist-smoke, runs/2026-12-22-osc-global | b6217c3 |
 | Line coverage of the RTL by the CI set | 90 % | met: 97.6 % (2,447 of 2,505 lines) | runs/2026-12-21-coverage (method) | 627c6a1 |
 | CI (`make ci` from a clean clone, empty HOME) | passes, about 20 minutes | met: 544,115 passed, 0 failed in 8.3 minutes (45 top-level tests) | .ci/run | 6d75570 |
+| Hand-off check: FPGA library cells and memory wrappers against their silicon versions, no ECP5 cell in the subsystem RTL | every port and parameter equal, no FPGA cell | met: 55 passed, 0 failed, 12 planted bad inputs caught | tests/handoff | 4b46c3b |
+| Capture logic beside its bank (floorplan) | the architecture's placement | not met after three attempts; RAM-only floorplan kept, least capture slack 1.79 ns; gearbox sites 1.45 ns | runs/2026-12-22-capture-floorplan | fafddd7 |
 | Planted faults | every fault caught | met: 4 of 4 (one in the pin constraints) | tests/mutation/faults.tsv | 8d6e48b |
 
 ## Known issues
@@ -142,12 +146,27 @@ Each item says what is missing or weak and why.
   (worst 1.79 ns, capture clock 0, seed 4, place and route run of the osc
   global buffer; 0.3 to 1.6 ns lost and worst 1.28 ns at 0ae7031, from the
   placement of the trace FIFOs' write side near the centre and of front end
-  3's logic away from its bank). The floorplan constrains only the history
-  RAMs: constraining the capture logic too made the static placer's last
-  step run for more than 6 minutes without finishing, and the HeAP placer
-  failed with the regions (runs/2026-12-21-floorplan). The worst capture path
-  on two seeds is a half-cycle path from the capture reset synchronizer to the
-  falling-edge marker synchronizer's reset.
+  3's logic away from its bank).
+- **Capture logic is not held beside its bank.** The floorplan constrains
+  only the history RAMs, and the capture logic's median column is 38 to 52
+  columns from the left bank and 40 to 53 from the right. Three attempts to
+  hold it there missed (runs/2026-12-21-floorplan,
+  runs/2026-12-22-capture-floorplan): regions per front end and regions per
+  side both stall the static placer's legalisation and leave HeAP with a
+  monitor cell packed with capture carry logic and no legal site, and fixing
+  the 564 gearbox registers beside their pads placed and routed but did not
+  draw the rest of the logic to the bank and lowered the worst seed's least
+  capture slack to 1.45 ns (fafddd7). The best figure stays the RAM-only
+  floorplan's 1.79 ns at 6d75570. The longest capture net runs about 80 tiles
+  from the write address logic to the history RAMs. The RAM-only floorplan
+  has not been placed and routed since the falling-edge marker reset change
+  below.
+- **Falling-edge marker reset**: the half-cycle path from the capture reset
+  synchronizer to the falling-edge marker synchronizer's reset, the worst
+  capture path on two seeds at 6d75570, now has a whole cycle through a
+  falling-edge reset synchronizer of its own (fafddd7). The capture unit
+  testbench and the top-level CI set pass with it, and no capture clock's
+  worst path ends on a falling edge on the four seeds of the gearbox attempt.
 - **Trace unit timed out of context with HeAP only**: the flow's static
   placer stalled on the trace buffer's block RAMs out of context. In the whole
   design it places them.
@@ -180,6 +199,16 @@ Each item says what is missing or weak and why.
   before the reset lands and the scoreboard checks the wrong packet (21 of 22
   passed in that run); with burst refusals, and in the CI set's default,
   it passes. The RTL pads the packet open at the reset as specified.
+- **FPGA and silicon cells differ in behaviour**: the hand-off check compares
+  ports only. The silicon lib_clock_divider stops its output in reset and the
+  FPGA one does not, which only the front-end monitor's order (clock stopped
+  before the divider reset) hides. The silicon lib_input_delay is a wire in
+  simulation, and no synchronizer model goes metastable. The usb pin register
+  stages and the bridge clock check sit in fpga_top, outside the subsystem
+  RTL, so a chip top level must repeat them to keep the host link's round
+  trip.
+- **CONTROL write sets RUN and TRIGGER_ENABLE too**, so firmware that writes
+  FE_REALIGN alone stops frames and disables the pulser (doc/bringup.rst).
 - **The depth-dependent receive aperture** that follows this build is not
   started.
 - **Delay generator size**: 12,602 LUT4 against the 11,000 estimate, from the
