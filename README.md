@@ -156,8 +156,13 @@ Each item says what is missing or weak and why.
   monitor cell packed with capture carry logic and no legal site, and fixing
   the 564 gearbox registers beside their pads placed and routed but did not
   draw the rest of the logic to the bank and lowered the worst seed's least
-  capture slack to 1.45 ns (fafddd7). The best figure stays the RAM-only
-  floorplan's 1.79 ns at 6d75570. The longest capture net runs about 80 tiles
+  capture slack to 1.45 ns (fafddd7). The flow report halves a half-cycle
+  path's period without halving its slack, so the RAM-only floorplan's
+  1.79 ns at 6d75570 (capture clock 0, seed 4, set by the half-cycle path
+  below) is a true least slack of about 0.90 ns, from a reading of the
+  routed reports that is not yet in main. The gearbox attempt's figures have
+  no half-cycle path and stand as reported. Which floorplan is better is
+  therefore not settled. The longest capture net runs about 80 tiles
   from the write address logic to the history RAMs. The RAM-only floorplan
   has not been placed and routed since the falling-edge marker reset change
   below.
