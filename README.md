@@ -94,7 +94,7 @@ replaces them.
 | Line coverage of the RTL by the CI set | 90 % | met: 97.6 % (2,447 of 2,505 lines) | runs/2026-12-21-coverage (method) | 627c6a1 |
 | CI (`make ci` from a clean clone, empty HOME) | passes, about 20 minutes | met: 544,170 passed, 0 failed in 8.5 minutes (45 top-level tests, hand-off check) | .ci/run | 2a04374 |
 | Hand-off check: FPGA library cells and memory wrappers against their silicon versions, no ECP5 cell in the subsystem RTL | every port and parameter equal, no FPGA cell | met: 55 passed, 0 failed, 12 planted bad inputs caught | tests/handoff | 4b46c3b |
-| Capture logic beside its bank (floorplan) | the architecture's placement | not met after three attempts; RAM-only floorplan kept, least capture slack 1.79 ns; gearbox sites 1.45 ns | runs/2026-12-22-capture-floorplan | fafddd7 |
+| Capture logic beside its bank (floorplan) | the architecture's placement | not met after three attempts; RAM-only floorplan kept, least capture slack 1.79 ns as reported (about 0.90 ns true, see known issues); gearbox sites 1.45 ns | runs/2026-12-22-capture-floorplan | fafddd7 |
 | Planted faults | every fault caught | met: 4 of 4 (one in the pin constraints) | tests/mutation/faults.tsv | 8d6e48b |
 
 ## Known issues
