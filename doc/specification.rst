@@ -167,7 +167,10 @@ ref, core        trigger time T, trigger sent            toggle handshake with h
 ref, cap         trigger time T                          request and acknowledge toggles with a held
                                                          bus; latency below TRIGGER_LEAD
 ref, cap         marker with the full ref count          marker sampled on both capture edges,
-                                                         count on a held bus
+                                                         count on a held bus; the falling-edge
+                                                         synchronizer has a reset synchronizer of
+                                                         its own on the falling edge, fed by the
+                                                         capture and ref resets
 core, cap        enable, realign, static parameters,     synchronized levels; parameters held while
                  arrival reference                       the capture is idle, the reference while
                                                          align_enable is high

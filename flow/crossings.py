@@ -24,6 +24,8 @@ SPECIFICATION = [
      'classes': {'synchronizer'}, 'name': r'timebase\.acknowledge_syncs\[\d+\]\.acknowledge_sync$'},
     {'from': 'ref', 'to': 'cap', 'row': 'ref, cap: marker with the full ref count',
      'classes': {'synchronizer', 'held bus'}, 'name': r'front_end_capture\.marker_(rise|fall)_sync$'},
+    {'from': 'ref', 'to': 'cap', 'row': 'ref, cap: marker with the full ref count',
+     'classes': {'reset release'}, 'name': r'front_end_capture\.marker_fall_reset_sync$'},
     {'from': 'core', 'to': 'cap', 'row': 'core, cap: enable, realign, static parameters, arrival reference',
      'classes': {'synchronizer', 'held bus'}, 'name': r'front_end_capture\.align_enable_sync$'},
     {'from': 'cap', 'to': 'core', 'row': 'cap, core: done, aligned, offset, arrival, errors',
