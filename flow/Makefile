@@ -131,6 +131,15 @@ OOC_FREQ_host_link        := 80
 OOC_FREQ_sample_timebase  := 41.7
 OOC_FREQ_reset_controller := 41.7
 
+# Where each unit sits in the whole design, so that its picture takes the unit's colour
+OOC_PATH_delay_generator  := subsystem.pipeline.generator
+OOC_PATH_channel_datapath := subsystem.pipeline.channels
+OOC_PATH_pixel_pipeline   := subsystem.pipeline
+OOC_PATH_frame_backend    := subsystem.backend
+OOC_PATH_trace_capture    := subsystem.trace.unit
+OOC_PATH_host_link        := subsystem.link
+OOC_PATH_registers        := subsystem.register_file
+
 ooc-%:
 	$(MAKE) -f $(FLOW)/Makefile ooc UNIT=$*
 
@@ -164,5 +173,5 @@ $(OOC_DIR)/report.md: $(OOC_DIR)/routed.json $(FLOW)/report.py
 	  --routed $< --out $@
 
 $(OOC_DIR)/placement.png: $(OOC_DIR)/routed.json $(FLOW)/plot_placement.py
-	python3 $(FLOW)/plot_placement.py $< $@
+	python3 $(FLOW)/plot_placement.py $< $@ $(if $(OOC_PATH_$(UNIT)),--instance '=$(OOC_PATH_$(UNIT)).')
 endif
