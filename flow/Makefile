@@ -124,9 +124,58 @@ $(PNR_DIR)/seed-%/saraburi.bit: $(PNR_DIR)/seed-%/report.md
 bitstream: check-pins $(PNR_DIR)/seed-$(SEED)/saraburi.bit
 	@ls -l $(PNR_DIR)/seed-$(SEED)/saraburi.bit
 
+# CAPTURE UNIT
+# DELAYG and IDDRX2F must sit on a pad, so frontend_capture cannot be placed out of context. One
+# unit is placed in the device instead, on the pins of front end 0 taken from the LPF, with its
+# other ports behind harness registers and every clock a third above its own. Run it with make -j2.
+CAPTURE_SEEDS ?= 1 2 3 4
+CAPTURE_SOURCES := $(filter-out $(ROOT)/fpga/fpga_top.v,$(SOURCE_FILES)) $(ROOT)/fpga/ooc/capture_unit_top.v
+CAPTURE_HASH := $(shell python3 $(FLOW)/sources.py hash $(SOURCES) --extra $(FLOW)/Makefile $(LPF) \
+  $(ROOT)/fpga/ooc/capture_unit_top.v $(ROOT)/fpga/ooc/capture_unit.lpf --text "$(PLACER)" --tool yosys nextpnr-ecp5)
+ifneq ($(.SHELLSTATUS),0)
+$(error cannot hash the inputs of the capture unit)
+endif
+CAPTURE_DIR := $(BUILD)/ooc/capture_unit-$(CAPTURE_HASH)
+
+.PHONY: capture-unit ooc-frontend_capture
+
+ooc-frontend_capture: capture-unit
+
+capture-unit: $(foreach seed,$(CAPTURE_SEEDS),$(CAPTURE_DIR)/seed-$(seed)/report.md) \
+  $(CAPTURE_DIR)/seed-$(firstword $(CAPTURE_SEEDS))/placement.png
+	@grep -H '^Summary:' $(filter %.md,$^)
+	@echo "capture unit: $(CAPTURE_DIR)"
+
+# Front end 0's lines of the LPF, under the harness's port names
+$(CAPTURE_DIR)/capture_unit.lpf: $(LPF) $(ROOT)/fpga/ooc/capture_unit.lpf
+	mkdir -p $(CAPTURE_DIR)
+	grep -E '^(LOCATE COMP|IOBUF PORT) "(fe_bit_clock_p\[0\]|fe_frame_p\[0\]|fe_data_p\[[0-7]\])"' $(LPF) \
+	  | sed -e 's/fe_bit_clock_p\[0\]/fe_bit_clock/' -e 's/fe_frame_p\[0\]/fe_frame/' > $@.partial
+	test "$$(grep -c '^LOCATE' $@.partial) $$(grep -c '^IOBUF' $@.partial)" = "10 10"
+	cat $(ROOT)/fpga/ooc/capture_unit.lpf >> $@.partial
+	mv $@.partial $@
+
+$(CAPTURE_DIR)/capture_unit.json:
+	mkdir -p $(CAPTURE_DIR)
+	cd $(CAPTURE_DIR) && yosys -q -l yosys.log \
+	  -p "read_verilog $(CAPTURE_SOURCES); synth_ecp5 -nowidelut -iopad -top capture_unit_top; check -assert; \
+	      tee -o stat.txt stat; write_json capture_unit.partial.json"
+	mv $(CAPTURE_DIR)/capture_unit.partial.json $@
+
+$(CAPTURE_DIR)/seed-%/routed.json: $(CAPTURE_DIR)/capture_unit.json $(CAPTURE_DIR)/capture_unit.lpf
+	mkdir -p $(dir $@)
+	cd $(dir $@) && nextpnr-ecp5 $(DEVICE) --json $< --lpf $(CAPTURE_DIR)/capture_unit.lpf --placer $(PLACER) --freq 125 \
+	  --threads 1 --seed $* --report report.json --detailed-timing-report --write routed.partial.json -l nextpnr.log -q
+	mv $(dir $@)routed.partial.json $@
+
+$(CAPTURE_DIR)/seed-%/report.md: $(CAPTURE_DIR)/seed-%/routed.json $(FLOW)/report.py
+	python3 $(FLOW)/report.py --ooc --log $(dir $@)nextpnr.log --report $(dir $@)report.json --routed $< --out $@
+
+$(CAPTURE_DIR)/seed-%/placement.png: $(CAPTURE_DIR)/seed-%/routed.json $(FLOW)/plot_placement.py
+	python3 $(FLOW)/plot_placement.py $< $@ --instance 'capture.=subsystem.capture[0].front_end_capture.'
+
 # OUT-OF-CONTEXT UNITS
 # Each unit is timed about a third above its own clock.
-OOC_FREQ_frontend_capture := 125
 OOC_FREQ_host_link        := 80
 OOC_FREQ_sample_timebase  := 41.7
 OOC_FREQ_reset_controller := 41.7
@@ -144,6 +193,9 @@ ooc-%:
 	$(MAKE) -f $(FLOW)/Makefile ooc UNIT=$*
 
 ifdef UNIT
+ifeq ($(UNIT),frontend_capture)
+$(error frontend_capture is placed on its pads by the capture-unit target)
+endif
 OOC_FREQ ?= $(or $(OOC_FREQ_$(UNIT)),66.7)
 OOC_HASH := $(shell python3 $(FLOW)/sources.py hash $(SOURCES) --extra $(FLOW)/Makefile --text "$(UNIT) $(OOC_FREQ)" --tool yosys nextpnr-ecp5)
 ifneq ($(.SHELLSTATUS),0)
