@@ -19,7 +19,7 @@ ifneq ($(.SHELLSTATUS),0)
 $(error source list $(SOURCES) does not expand)
 endif
 
-.PHONY: synth pnr pnr-seeds bitstream check-pins check-pins-test pack-test crossings full variants pnr-dir
+.PHONY: synth utilization pnr pnr-seeds bitstream check-pins check-pins-test pack-test crossings full variants pnr-dir
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -49,6 +49,20 @@ $(SYNTH_JSON):
 	cd $(SYNTH_DIR) && yosys -q -l yosys.log \
 	  -p "read_verilog $(DEFINES) $(SOURCE_FILES); script $(FLOW)/synth.ys; write_json fpga_top.partial.json"
 	mv $(SYNTH_DIR)/fpga_top.partial.json $@
+
+# UTILIZATION BY UNIT
+# A second synthesis keeps the hierarchy, so that every module's cells can be counted to its unit.
+HIERARCHY_DIR := $(BUILD)/fpga/hierarchy-$(SYNTH_HASH)
+
+$(HIERARCHY_DIR)/hierarchy.json:
+	mkdir -p $(HIERARCHY_DIR)
+	cd $(HIERARCHY_DIR) && yosys -q -l yosys.log \
+	  -p "read_verilog $(DEFINES) $(SOURCE_FILES); synth_ecp5 -nowidelut -iopad -noflatten -top fpga_top; \
+	      tee -q -o stat.txt stat; write_json hierarchy.partial.json"
+	mv $(HIERARCHY_DIR)/hierarchy.partial.json $@
+
+utilization: $(HIERARCHY_DIR)/hierarchy.json $(SYNTH_JSON) $(FLOW)/utilization.py
+	python3 $(FLOW)/utilization.py --stat $(HIERARCHY_DIR)/stat.txt --netlist $< --flat $(SYNTH_DIR)/stat.txt
 
 # PLACE AND ROUTE
 PNR_HASH := $(shell python3 $(FLOW)/sources.py hash $(SOURCES) --extra $(FLOW)/synth.ys $(FLOW)/Makefile $(LPF) $(FLOORPLAN) $(FLOW)/clock_routes.py --text "$(VARIANT) $(PLACER)" --tool yosys nextpnr-ecp5)
