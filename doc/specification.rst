@@ -1170,6 +1170,63 @@ that on average. The full-size top-level run measured 5.808 ms a frame
 171.7 frames/s, above the 170 frames/s required. With it the full-size run
 measures 5.816 ms a frame, 171.9 frames/s.
 
+Utilization by unit
+~~~~~~~~~~~~~~~~~~~
+
+We count each unit of the plan's unit table in the synthesized design. The
+table below is the output of ``make -C flow utilization`` at commit 5a1ea81. That
+target synthesizes the design a second time with its hierarchy kept and
+counts the cells of every module into the unit of its instance, so a unit
+contains its submodules. LUT4 counts the LUT sites taken, two for each carry
+cell (CCU2C) and four for each 16 x 4 distributed RAM, as nextpnr counts them.
+The estimates and the plan's block counts are shown as they stand.
+
+====================================================================== ======= ======== ========== ======= ====== ==== ========== ====
+Unit                                                                      LUT4 Estimate Difference      FF DP16KD Plan MULT18X18D Plan
+====================================================================== ======= ======== ========== ======= ====== ==== ========== ====
+LVDS capture, gearing, word alignment                                    5,004    5,500       -9 %   4,728      0    0          0    0
+Banked sample history                                                        0    4,000     -100 %       0     64   64          0    0
+Delay generator and transmit table                                      12,617   11,000      +15 %  11,687      4    4          0    0
+Interpolation, apodization, channel sum                                  2,739   11,500      -76 %   6,094      2    2         64   64
+Compounding accumulator                                                  2,420    2,500       -3 %     325     64   64          2    4
+RF frame store                                                             567      300      +89 %      23     32   32          0    0
+IQ demodulation and decimation                                           2,099    2,500      -16 %   2,364      2    2         16   16
+Sequencer, sample-time base, registers, SPI, clock and memory wrappers   2,791    3,000       -7 %   2,016      6    0          0    0
+Trace capture                                                            3,016    4,000      -25 %   1,378     12   12          0    0
+Host bridge, register bus, stream mux                                      980    1,500      -35 %     818      2    4          0    0
+Whole design                                                            32,233   45,800      -30 %  29,433    188  184         82   84
+Flat synthesis                                                          31,032                      29,088    188              82
+====================================================================== ======= ======== ========== ======= ====== ==== ========== ====
+
+With its hierarchy kept the design counts 3.9 % more LUT4 and 1.2 % more FF
+than the flow's flat synthesis, because module boundaries stop constant
+propagation, the removal of unused outputs and the sharing of logic, and ABC
+maps each module alone. nextpnr packs the flat netlist of the same RTL into
+31,144 LUT4 on every seed, the flat count plus its route-through LUTs. The trace tap of every front end is
+counted in the capture unit and the other taps in the unit that holds them.
+
+The units far from their estimates:
+
+- The banked sample history is its 64 EBRs and no logic. The write address
+  and window logic is in the capture unit, the read addresses come from the
+  delay generator and the channel datapath takes the read data directly.
+- Interpolation, apodization and channel sum need 2,739 LUT4, because the
+  interpolation and apodization products are in the 64 MULT18X18D and the two
+  16-input adder trees are carry chains of 692 LUT4, so the unit is mostly
+  pipeline registers.
+- The delay generator is 15 % over, from its 32 digit-recurrence square roots
+  of 271 LUT4 each (8,672 in all).
+- The RF frame store spreads 64 lines over 32 EBRs, so its 567 LUT4 are the
+  select of one 18-bit word among 32 RAM outputs and the decode of the 64
+  read and write enables.
+- The host bridge, register bus and stream mux are 35 % under. Of their 980
+  LUT4, 387 are the command parser, response mux and register requests, 322
+  the bridge-chip side, 107 the stream FIFO, 89 the register router and 75
+  the stream arbiter. The stream FIFO holds its 1,024 words of 36 bits in two
+  1K x 18 RAMs rather than the plan's four.
+- The six EBRs of the sequencer row are the read copies of the transmit,
+  apodization and mixer tables in the register file.
+
 Subsystem structure
 -------------------
 
