@@ -1178,8 +1178,8 @@ table below is the output of ``make -C flow utilization`` at commit 5a1ea81. Tha
 target synthesizes the design a second time with its hierarchy kept and
 counts the cells of every module into the unit of its instance, so a unit
 contains its submodules. LUT4 counts the LUT sites taken, two for each carry
-cell (CCU2C) and four for each 16 x 4 distributed RAM, as nextpnr counts them.
-The estimates and the plan's block counts are shown as they stand.
+cell (CCU2C) and four for each 16 x 4 distributed RAM. The estimates and the
+plan's block counts are shown as they stand.
 
 ====================================================================== ======= ======== ========== ======= ====== ==== ========== ====
 Unit                                                                      LUT4 Estimate Difference      FF DP16KD Plan MULT18X18D Plan
