@@ -69,16 +69,22 @@ module trace_fifo #(
     .data_out (read_gray_seen)
   );
 
-  wire [4:0] write_used = write_pointer - from_gray(read_gray_seen);
-  wire       write_push = write_enable && write_used != ENTRIES;
+  // The full flag is registered, so that the pointer compare stays off the RAM write enable.
+  // It is taken from the read pointer of the cycle before, which can only be behind, so the
+  // flag can stay set a cycle longer than needed but never lets an entry overwrite another.
+  reg        write_full;
+  wire       write_push = write_enable && !write_full;
+  wire [4:0] write_pointer_next = write_pointer + {4'd0, write_push};
 
   always @(posedge write_clock or posedge write_joint_reset)
     if (write_joint_reset) begin
       write_pointer <= 5'd0;
       write_gray    <= 5'd0;
-    end else if (write_push) begin
-      write_pointer <= write_pointer + 5'd1;
-      write_gray    <= to_gray(write_pointer + 5'd1);
+      write_full    <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer_next;
+      write_gray    <= to_gray(write_pointer_next);
+      write_full    <= write_pointer_next - from_gray(read_gray_seen) == ENTRIES;
     end
 
   always @(posedge write_clock)
