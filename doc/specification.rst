@@ -336,6 +336,54 @@ keeps a valid reference, except for a front end flagged by the offset check
 below, which it realigns by the nominal rule. A realignment after a ref reset
 keeps the capture domain's own reference.
 
+Word edges
+~~~~~~~~~~
+
+The capture domain samples the marker at the centre of every other bit. With
+the bit clock as sent (rising in the middle of bit 0) these are the even bits
+of each word, and with the bit clock inverted against the data, as after a
+dropped edge, the odd ones. Let d be the delay from the ref edge of instant B
+to the marker's arrival at the synchronizers. The arrival then lies
+32 ns + d - s after the start of the word given B - ADC_LATENCY - 1, and it is
+taken at the first sampling edge after it. It passes from one word to the
+next where it meets the last sampling edge of a word, the centre of bit 10
+(as sent) or of bit 11 (inverted). This happens at the word edge
+
+* e = 32 ns + d - 10.5 x 2.67 ns = 4.0 ns + d with the bit clock as sent,
+* e = 32 ns + d - 11.5 x 2.67 ns = 1.33 ns + d with it inverted,
+
+and again every 32 ns above it. A front end that labels its samples
+correctly reads
+
+    FE_OFFSET = ADC_LATENCY + 1 + floor((s - e) / 32 ns),
+
+so FE_OFFSET steps up by one at s = e and at s = e + 32 ns, whatever
+NOMINAL_PHASE is. At s = e itself the arrival meets a sampling edge, and
+either value can be read with the same labels. The nominal phase P decides
+only whether the first alignment labels correctly. The nominal rule's window
+is the 32 ns of skew from e + (3 - P) x 5.33 ns, so with P = 3 its edges are
+the word edges. A front end aligned by the nominal rule outside its window
+keeps an FE_OFFSET, and a sample zero, one off, and its FE_OFFSET steps at the
+same skews. Inverting the bit clock moves every edge, and the window, down by
+2.67 ns, so at a fixed skew between the two polarities' edges it moves
+FE_OFFSET by one with sample zero in place.
+
+The testbenches check these figures (ADC_LATENCY 8 in both):
+
+===================================== ========= ============== ============== ==================
+Testbench                             d         e, as sent     e, inverted    FE_OFFSET
+===================================== ========= ============== ============== ==================
+top level (NOMINAL_PHASE 3)           0         4.00, 36.00 ns 1.33, 33.33 ns 8 below e, 9 from
+                                                                              e, 10 from e + 32
+capture unit (marker routed 0.71 ns)  0.71 ns   4.71 ns        2.04 ns        8 below e, 9 from e
+===================================== ========= ============== ============== ==================
+
+In the top level the marker reaches the synchronizers at the ref edge,
+because the PLL model has no insertion delay, and the front-end model rounds
+the bit times to 1 ps, which puts its edges at 4.001 and 1.334 ns. On the
+board d is the ref clock's insertion delay and the route to the
+synchronizers, and the skew at which FE_OFFSET steps gives the edge.
+
 Offset check
 ~~~~~~~~~~~~
 
