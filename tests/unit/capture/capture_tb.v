@@ -589,6 +589,29 @@ module capture_tb;
     end
   endfunction
 
+  // WORD EDGE RULE
+  // The marker arrives MARKER_DELAY after its ref edge and is seen at the
+  // first sampling edge after that, at the centre of an even bit (clock as
+  // sent) or an odd bit (inverted). The word edge is the skew at which the
+  // arrival meets the last sampling edge of a word, and FE_OFFSET of a front
+  // end labelled correctly is ADC_LATENCY + 1 plus the word edges below s.
+  function real word_edge;
+    input inverted;
+    begin
+      word_edge = 32.0 + MARKER_DELAY - ((inverted ? 11.0 : 10.0) + 0.5) * 32.0 / 12.0;
+    end
+  endfunction
+
+  function integer rule_offset;
+    input real skew;
+    input      inverted;
+    real       words;
+    begin
+      words = (skew - word_edge(inverted)) / 32.0;
+      rule_offset = adc_latency + 1 + $rtoi(words + 1000.0) - 1000;
+    end
+  endfunction
+
   task wait_aligned;
     input integer limit_us;
     integer cycles;
@@ -798,6 +821,11 @@ module capture_tb;
                  shift, sweep_history_errors, sweep_mismatches);
         if (seen_phases != 3 || sweep_history_errors != 0 || sweep_mismatches != 0)
           step_failures = step_failures + 1;
+        else if (tracking && offset_first != rule_offset(source0.skew, source0.clock_inverted)) begin
+          $display("sweep s %5.2f ns: offset %0d, the word edge rule gives %0d", source0.skew, offset_first,
+                   rule_offset(source0.skew, source0.clock_inverted));
+          step_failures = step_failures + 1;
+        end
       end
       if (!tracking && boundary_steps == 0)
         step_failures = step_failures + 1;
@@ -977,8 +1005,8 @@ module capture_tb;
     // From here front end 0 runs with its clock not inverted, so positions
     // are even, except where a step inverts it to give an odd move. Measured
     // arrivals: u = 12 below 4.7 ns, 10 to 10.0 ns, 8 to 15.4 ns, 6 to 20.7 ns,
-    // 4 to 26.0 ns and 2 to 31.4 ns; inverted, u = 13 below 2.3 ns, 11 to
-    // 7.7 ns, 9 to 13.0 ns, 7 to 18.3 ns, 5 to 23.7 ns and 3 to 29.0 ns. P = 3
+    // 4 to 26.0 ns and 2 to 31.4 ns; inverted, u = 13 below 2.0 ns, 11 to
+    // 7.4 ns, 9 to 12.7 ns, 7 to 18.0 ns, 5 to 23.4 ns and 3 to 28.7 ns. P = 3
     // labels u up to 11 correctly, P = 5 labels u from 4 to 15.
 
     // Bring-up at a skew outside the window of P = 3, as at power-on: one
@@ -1093,6 +1121,26 @@ module capture_tb;
     check(fe_usable[0] && !fe_lost[0] && fe_offset[15:0] == 16'd9 && offset_changed_events[0] == events_before,
           "half-word move: FE_REALIGN alone takes the nominal rule");
     capture_and_check(4'b0011, 16'd0, 12'd64, "half-word move, after FE_REALIGN");
+
+    // WORD EDGES
+    // With each polarity, front end 0 drifts with its clock running to a
+    // quarter of a nanosecond above its word edge, below it and back. At each
+    // point FE_OFFSET must be the rule's, with no flag, and the labels right.
+    for (attempt = 0; attempt < 2; attempt = attempt + 1) begin
+      arrival = word_edge(attempt);
+      realign_at(3'd3, arrival + 3.0, attempt);
+      events_before = check_error_events[0] + offset_changed_events[0] + clock_lost_events[0];
+      for (step = 0; step < 3; step = step + 1) begin
+        drift_to(arrival + ((step == 1) ? -0.25 : 0.25));
+        $display("%0t: word edge %5.2f ns, inverted %0d: s %5.2f ns, offset %0d, rule %0d", $time, arrival, attempt,
+                 source0.skew, fe_offset[15:0], rule_offset(source0.skew, attempt));
+        check(fe_usable[0] && fe_offset[15:0] == rule_offset(source0.skew, attempt),
+              "word edge: FE_OFFSET as the rule gives it, front end 0 usable");
+        capture_and_check(4'b0011, 16'd0, 12'd64, "word edge");
+      end
+      check(check_error_events[0] + offset_changed_events[0] + clock_lost_events[0] == events_before,
+            "word edge: no event while drifting across it");
+    end
     realign_at(3'd3, 16.0, 1'b1);
 
     // CAPTURE DONE AFTER THE NEXT MARKER
