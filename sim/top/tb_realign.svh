@@ -1,17 +1,47 @@
-  // SKEW STEPS WHILE A FRONT END IS DOWN
-  // The arrival phase changes every 16/3 ns of skew, so a 16 ns jump from
-  // the middle of a phase moves the arrival by exactly half a word. On the
-  // RTL before the arrival reference, skew_scan put the word edge of the
-  // nominal rule with NOMINAL_PHASE 3 between 4.0 and 4.1 ns (the capture
-  // unit test finds 4.71 ns), and AMBIGUOUS_FROM is a phase centre from it.
-  // The edge tests find the word edge themselves, by FE_OFFSET, because the
-  // reference keeps sample zero in place on both sides of it.
-  localparam longint WINDOW_LOW = 4050;               // ps
+  // WORD EDGES
+  // The marker toggle reaches the capture flops at the ref edge itself here,
+  // because the PLL model has no insertion delay and the RTL none either. The
+  // word edge of the specification's rule is then 32 ns less the centre of bit
+  // 10 (bit clock as sent) or of bit 11 (inverted), with the bit times rounded
+  // to the picosecond as the front-end model sends them: 4001 ps and 1334 ps.
+  localparam longint MARKER_DELAY = 0;                // ps
   localparam longint EDGE_STEP = 1000;                // ps, a step near an edge
   localparam longint SKEW_STEP_LIMIT = 8000;          // ps, under half a word
   localparam longint PHASE_STEP = OSC_PERIOD / 6;
-  localparam longint AMBIGUOUS_FROM = WINDOW_LOW + PHASE_STEP + PHASE_STEP / 2;
+
+  function automatic longint word_edge_for(input bit inverted);
+    longint last_bit;
+    last_bit = inverted ? 11 : 10;
+    return OSC_PERIOD - (last_bit * OSC_PERIOD / 12 + OSC_PERIOD / 24) + MARKER_DELAY;
+  endfunction
+
+  function automatic longint word_edge(input int f);
+    return word_edge_for(frontend_inverted(f));
+  endfunction
+
+  // FE_OFFSET that the rule gives front end f at skew value, ADC_LATENCY + 1
+  // and one more for every word edge at or below the skew.
+  function automatic int rule_offset(input int f, input longint value);
+    longint above;
+    above = value - word_edge(f);
+    return adc_latency + 1 + int'(above >= 0 ? above / OSC_PERIOD : -((-above + OSC_PERIOD - 1) / OSC_PERIOD));
+  endfunction
+
+  function automatic string polarity_name(input int f);
+    return frontend_inverted(f) ? "inverted" : "as sent";
+  endfunction
+
+  // A half-word jump from the centre of a phase, one and a half phases above
+  // the lower word edge, measures exactly six positions.
+  function automatic longint ambiguous_from(input int f);
+    return word_edge(f) + PHASE_STEP + PHASE_STEP / 2;
+  endfunction
+
   localparam longint AMBIGUOUS_JUMP = 3 * PHASE_STEP;
+
+  // Set to drop one bit-clock edge at the next restart of a front end's clock,
+  // which inverts the bit clock against the data without a slip.
+  bit flip_while_down [0:3] = '{0, 0, 0, 0};
 
   // Skew the drift model gives front end f for the sample now at the pins.
   function automatic longint drift_skew_now(input int f);
@@ -28,6 +58,8 @@
     fe_stopped[f] = 1;
     wait_status({16'h0, 4'b1 << f, 12'h0}, 32'h0, 50 * US, "clock absent");
     skew_override[f] = value;
+    if (flip_while_down[f]) fe_skip_edges[f] = 1;
+    flip_while_down[f] = 0;
     #(1 * US);
     fe_stopped[f] = 0;
   endtask
@@ -41,8 +73,8 @@
   endtask
 
   // Skew moved while down, realigned with no host access, and checked: no
-  // offset flag, unmasked, next frame exact, sample zero where it was. The
-  // FE_OFFSET read after it is returned.
+  // offset flag, unmasked, next frame exact, sample zero where it was, and
+  // FE_OFFSET as the word edge rule gives it. The FE_OFFSET read is returned.
   task automatic realign_at(input int f, input longint value, input string what, output logic [31:0] offset);
     bit [3:0] fe_bit;
     int       errors_before;
@@ -56,54 +88,76 @@
     frame_and_history();
     reg_read_status(REG_FE_OFFSET + f, ALLOW_OK, offset, status);
     clear_sticky();
-    note($sformatf("front end %0d: skew %0d ps while down (%s), FE_OFFSET %0d", f, value, what, offset));
+    note($sformatf("front end %0d: skew %0d ps while down (%s), bit clock %s, FE_OFFSET %0d", f, value, what,
+                   polarity_name(f), offset));
+    if (offset !== rule_offset(f, value))
+      error($sformatf("FE_OFFSET %0d at a skew of %0d ps, bit clock %s: the word edge at %0d ps gives %0d", offset,
+                      value, polarity_name(f), word_edge(f), rule_offset(f, value)));
     if (test_errors != errors_before) note($sformatf("the step to %0d ps failed (%s)", value, what));
   endtask
 
-  // A step that must leave FE_OFFSET as it was.
-  task automatic realign_same(input int f, input longint value, input string what);
-    logic [31:0] offset_before;
-    logic [31:0] offset_after;
-    reg_read(REG_FE_OFFSET + f, offset_before);
-    realign_at(f, value, what, offset_after);
-    if (offset_after !== offset_before)
-      error($sformatf("FE_OFFSET %0d after a %s step, %0d before", offset_after, what, offset_before));
-  endtask
-
-  // Steps of EDGE_STEP from front end f's skew until FE_OFFSET moves, which
-  // must be by one in the direction of the step; up to twelve steps.
-  task automatic cross_edge(input int f, input longint step, output longint crossed);
-    logic [31:0] offset_before;
-    logic [31:0] offset_after;
-    longint      value;
-    crossed = -1;
-    reg_read(REG_FE_OFFSET + f, offset_before);
-    value = current_skew(f);
-    for (int k = 0; k < 12 && crossed < 0 && test_errors == 0 && value + step >= 0; k++) begin
-      value = value + step;
-      realign_at(f, value, step > 0 ? "towards the upper edge" : "towards the lower edge", offset_after);
-      if (offset_after !== offset_before) begin
-        crossed = value;
-        if (offset_after !== offset_before + (step > 0 ? 1 : -1))
-          error($sformatf("FE_OFFSET %0d after crossing a word edge at %0d ps, %0d before", offset_after, value, offset_before));
-      end
-    end
-    if (crossed < 0 && test_errors == 0)
-      error($sformatf("FE_OFFSET of front end %0d unchanged up to %0d ps: no word edge crossed", f, value));
-  endtask
-
-  // Steps of at most SKEW_STEP_LIMIT from wherever front end f is to value.
+  // Steps of at most SKEW_STEP_LIMIT from wherever front end f is to value,
+  // each checked against the rule.
   task automatic walk_skew(input int f, input longint value);
-    longint now;
-    longint next;
+    longint      now;
+    longint      next;
+    logic [31:0] offset;
     now = current_skew(f);
     while (now != value && test_errors == 0) begin
       if (value > now + SKEW_STEP_LIMIT) next = now + SKEW_STEP_LIMIT;
       else if (value < now - SKEW_STEP_LIMIT) next = now - SKEW_STEP_LIMIT;
       else next = value;
-      realign_same(f, next, "approach");
+      realign_at(f, next, "approach", offset);
       now = next;
     end
+  endtask
+
+  // The bit clock of front end f inverted while it is down, at the same skew.
+  // Between the two polarities' edges this moves FE_OFFSET by one.
+  task automatic invert_while_down(input int f);
+    logic [31:0] offset;
+    flip_while_down[f] = 1;
+    realign_at(f, current_skew(f), "bit clock polarity changed", offset);
+  endtask
+
+  // Front end f walked to one and a half steps from its word edge on one
+  // side (+1 above, -1 below), then half a step from it, half a step across
+  // it and back. FE_OFFSET must move by one exactly at the two steps over the
+  // edge that the rule places, so an edge that moves by more than half a step
+  // fails.
+  task automatic cross_edge(input int f, input longint edge_skew, input int side);
+    logic [31:0] offset_before;
+    logic [31:0] offset_after;
+    int          direction;
+    note($sformatf("front end %0d: bit clock %s, word edge at %0d ps by the rule", f, polarity_name(f), edge_skew));
+    walk_skew(f, edge_skew + side * (3 * EDGE_STEP / 2));
+    for (int k = 0; k < 3 && test_errors == 0; k++) begin
+      direction = k == 1 ? -side : side;
+      reg_read(REG_FE_OFFSET + f, offset_before);
+      realign_at(f, edge_skew + direction * (EDGE_STEP / 2), k == 0 ? "towards the edge" : "across the edge", offset_after);
+      if (k > 0 && offset_after !== offset_before + (k == 1 ? -side : side))
+        error($sformatf("FE_OFFSET %0d after the step over the word edge at %0d ps, %0d before", offset_after, edge_skew,
+                        offset_before));
+    end
+  endtask
+
+  // One edge crossed with the bit clock as found and then with the other
+  // polarity, and front end f put back on the drift with its polarity as
+  // found. Edge 0 is the lower word edge, approached from above, and edge 1
+  // the upper one, 32 ns higher, approached from below.
+  task automatic cross_both_polarities(input int f, input int edge_number);
+    bit inverted_before;
+    int side;
+    inverted_before = frontend_inverted(f);
+    side = edge_number == 0 ? 1 : -1;
+    cross_edge(f, word_edge(f) + edge_number * OSC_PERIOD, side);
+    if (test_errors != 0) return;
+    invert_while_down(f);
+    cross_edge(f, word_edge(f) + edge_number * OSC_PERIOD, side);
+    if (test_errors != 0) return;
+    flip_while_down[f] = frontend_inverted(f) != inverted_before;
+    return_to_drift(f);
+    if (frontend_inverted(f) != inverted_before) error("bit clock polarity not restored after the edge steps");
   endtask
 
   // Back to the drift, in steps short enough for the realignment to follow.
@@ -120,6 +174,7 @@
         wait_aligned(4'hF, 500 * US);
         reg_expect(REG_STICKY, {4'b1 << f, 4'h0}, 32'h0, "STICKY.FE_OFFSET_CHANGED back on the drift");
         frame_and_history();
+        reg_expect(REG_FE_OFFSET + f, 32'hFFFFFFFF, rule_offset(f, drift_skew_now(f)), "FE_OFFSET back on the drift");
         clear_sticky();
         return;
       end
@@ -154,49 +209,32 @@
     end
   endtask
 
-  // Across the lower word edge in 1 ns steps and back over it.
   task automatic test_realign_lower_edge(input int f);
-    longint crossed;
-    walk_skew(f, WINDOW_LOW + 4 * EDGE_STEP);
-    if (test_errors != 0) return;
-    cross_edge(f, -EDGE_STEP, crossed);
-    if (crossed < 0) return;
-    cross_edge(f, EDGE_STEP, crossed);
-    if (crossed < 0) return;
-    return_to_drift(f);
+    cross_both_polarities(f, 0);
   endtask
 
   task automatic test_realign_upper_edge(input int f);
-    longint crossed;
-    walk_skew(f, WINDOW_LOW + OSC_PERIOD - 4 * EDGE_STEP);
-    if (test_errors != 0) return;
-    cross_edge(f, EDGE_STEP, crossed);
-    if (crossed < 0) return;
-    cross_edge(f, -EDGE_STEP, crossed);
-    if (crossed < 0) return;
-    return_to_drift(f);
+    cross_both_polarities(f, 1);
   endtask
 
-  // Front end f is put 1 ns above the lower word edge, and the board reset
+  // Front end f is put 1 ns above its lower word edge, and the board reset
   // pin is pulsed while its skew steps 2 ns down, past the edge, so the first
   // alignment after the reset meets the new skew. The pin keeps the arrival
   // references, so sample zero stays in place and FE_OFFSET drops by one.
   task automatic test_realign_board_reset(input int f);
     bit          ok;
-    longint      crossed;
-    logic [31:0] offset;
+    longint      edge_skew;
     logic [31:0] offsets [0:3];
-    walk_skew(f, WINDOW_LOW + 4 * EDGE_STEP);
+    edge_skew = word_edge(f);
+    walk_skew(f, edge_skew + EDGE_STEP);
     if (test_errors != 0) return;
-    cross_edge(f, -EDGE_STEP, crossed);
-    if (crossed < 0) return;
-    realign_at(f, crossed + EDGE_STEP, "1 ns above the lower edge", offset);
     for (int k = 0; k < 4; k++) reg_read(REG_FE_OFFSET + k, offsets[k]);
-    note($sformatf("board reset, front end %0d: skew %0d ps to %0d ps", f, current_skew(f), crossed - EDGE_STEP));
+    note($sformatf("board reset, front end %0d: skew %0d ps to %0d ps, bit clock %s", f, current_skew(f),
+                   edge_skew - EDGE_STEP, polarity_name(f)));
     reset_n = 1'b0;
     fe_stopped[f] = 1;
     #(2 * US);
-    skew_override[f] = crossed - EDGE_STEP;
+    skew_override[f] = edge_skew - EDGE_STEP;
     #(1 * US);
     fe_stopped[f] = 0;
     #(2 * US);
@@ -215,6 +253,7 @@
     for (int k = 0; k < 4; k++)
       reg_expect(REG_FE_OFFSET + k, 32'hFFFFFFFF, k == f ? offsets[k] - 1 : offsets[k],
                  $sformatf("FE_OFFSET of front end %0d after the board reset", k));
+    reg_expect(REG_FE_OFFSET + f, 32'hFFFFFFFF, rule_offset(f, edge_skew - EDGE_STEP), "FE_OFFSET by the rule after the board reset");
     return_to_drift(f);
   endtask
 
@@ -224,11 +263,11 @@
   task automatic test_realign_ambiguous(input int f);
     bit [3:0] fe_bit;
     fe_bit = 4'b1 << f;
-    walk_skew(f, AMBIGUOUS_FROM);
+    walk_skew(f, ambiguous_from(f));
     if (test_errors != 0) return;
     note($sformatf("front end %0d: skew %0d ps to %0d ps while down (half a word)", f, current_skew(f),
-                   AMBIGUOUS_FROM + AMBIGUOUS_JUMP));
-    skew_while_down(f, AMBIGUOUS_FROM + AMBIGUOUS_JUMP);
+                   ambiguous_from(f) + AMBIGUOUS_JUMP));
+    skew_while_down(f, ambiguous_from(f) + AMBIGUOUS_JUMP);
     wait_status({16'h0, fe_bit, 12'h0}, {16'h0, fe_bit, 12'h0}, 100 * US, "clock present");
     #(100 * US);
     reg_expect(REG_STICKY, {fe_bit, 4'h0}, {fe_bit, 4'h0}, "STICKY.FE_OFFSET_CHANGED after a half-word jump");

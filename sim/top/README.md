@@ -52,9 +52,9 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 | cap_reset | cap0 reset in mid-capture: frame matches the model with front end 0 masked and says so in the header, realignment, next frame unmasked |
 | clock_loss | front end 1 stopped in mid-capture and across the frame boundary: both frames match the masked model, LOST, STATUS and STICKY; realigned with no host write; next frame unmasked and exact, offset unchanged. Then stopped again during realignment |
 | missing_edge, gap_96ns | one bit-clock edge dropped (front end 2) or 96 ns gap (front end 3) in mid-capture: masked, FE_CHECK_ERROR, realigned, sample zero unchanged |
-| realign_lower_edge, realign_upper_edge | front end 2 walked in realigned steps of at most 8 ns (FE_OFFSET unchanged) to 4 ns inside an edge of the window of NOMINAL_PHASE 3, then stopped and brought back in 1 ns steps until FE_OFFSET moves, which must be by one in the direction of the step, and back over the edge the same way: at each step no STICKY.FE_OFFSET_CHANGED, unmasked, next frame exact, sample zero at its address; then back to the drifting skew |
+| realign_lower_edge, realign_upper_edge | front end 2 walked in realigned steps of at most 8 ns to 1.5 ns inside its lower (or upper) word edge as the specification's rule places it (4.0 or 36.0 ns with the bit clock as sent, 1.33 or 33.33 ns inverted), then half a step from the edge, half a step across it and back, first with the bit clock as found and then, after inverting it while down, with the other polarity: at every step FE_OFFSET as the rule gives it (so it moves by one exactly at the two steps over the edge), no STICKY.FE_OFFSET_CHANGED, unmasked, next frame exact, sample zero at its address; then back to the drifting skew with the polarity as found |
 | realign_ambiguous | front end 2 stopped and brought back 16 ns (half a word) away: STICKY.FE_OFFSET_CHANGED, masked in two frames that match the masked model, then FE_REALIGN: unmasked, exact, sample zero in place |
-| realign_board_reset | front end 2 put 1 ns above the lower word edge, then the board reset pin while its skew steps 2 ns down: link and programming again, no STICKY bit, nothing masked, NOMINAL_PHASE 3, sample zero in place, FE_OFFSET of front end 2 one lower and of the others unchanged |
+| realign_board_reset | front end 2 put 1 ns above its lower word edge by the rule, then the board reset pin while its skew steps 2 ns down, past the edge: link and programming again, no STICKY bit, nothing masked, NOMINAL_PHASE 3, sample zero in place, FE_OFFSET of front end 2 one lower, as the rule gives it, and of the others unchanged |
 | late_slip | the marker phase is found from the slipped history of a mid-capture gap, then a 96 ns gap in front end 3 1 us before the end of the first capture of a frame (or just after its last marker word, if that lies later): LOST names front end 3, FLAGGED clear, data equal to the masked model, STICKY.FE_CHECK_ERROR; the same in the last angle (header only, the model has no frame with one angle masked); realigned and the next frame exact |
 | phase_sweep | skew of all front ends stepped from 6 to 26 ns in six steps, with the bit clock as sent and then inverted; at each step every front end loses its clock and realigns, and a frame, FE_OFFSET and sample zero are checked |
 | usb_reset | reset while a line packet is sent: host resyncs, the first line after the break has RESTART. Reset with sync bytes streaming from the request on: exactly one LINK_READY |
