@@ -996,6 +996,7 @@
     add_test("realign_upper_edge");
     add_test("realign_ambiguous");
     add_test("realign_board_reset");
+    add_test("drift_word_edge");
     add_test("late_slip");
     add_test("phase_sweep");
     add_test("usb_reset");
@@ -1079,6 +1080,8 @@
       return 7;
     if (clock_stop_test_known(name))
       return 8;
+    if (drift_test_known(name))
+      return 9;
     return 0;
   endfunction
 

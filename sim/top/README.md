@@ -7,7 +7,7 @@ The testbench drives `fpga_top` at its pins only. It models the board oscillator
 | Model | Behaviour |
 |---|---|
 | Oscillator | 31.25 MHz, rising edge m is sample instant m. `reset_n` is released after 2 us. |
-| Front ends | Sample m leaves at (m + ADC_LATENCY) x 32 ns + s, 12 bits MSB first on 8 pairs, two bits per bit-clock period, clock edges mid-bit, frame line high for the first six bits. The skew s of each front end is a triangle of 16 ns +/- 10 ns over 50,000 samples, a quarter period apart between front ends, or a fixed value per front end set by a test (0 to 40 ns are used). A test changes it only while that clock is stopped or the board reset is asserted. |
+| Front ends | Sample m leaves at (m + ADC_LATENCY) x 32 ns + s, 12 bits MSB first on 8 pairs, two bits per bit-clock period, clock edges mid-bit, frame line high for the first six bits. The skew s of each front end is a triangle of 16 ns +/- 10 ns over 50,000 samples, a quarter period apart between front ends, or a fixed value per front end set by a test (0 to 40 ns are used). A test changes it while that clock is stopped or the board reset is asserted, or ramps it by at most 8 ps a sample with the clock running. |
 | Sample values | The trigger instant T is the oscillator edge at which `pulser_trigger` rises. Sample m carries the case's `channels.hex` value of the current angle while m - T - START_OFFSET lies in the capture, and hashed noise otherwise. Angles are counted per frame, and a test that cancels a capture sets the angle to be triggered again. |
 | Front-end faults | Per front end: clock and data stopped and restarted, one bit-clock edge dropped (later edges come with the other polarity), or a gap of whole samples (3 samples is 96 ns), placed at a chosen sample. |
 | Bridge chip | 60 MHz `usb_clock`. The chip samples `usb_rd_n`, `usb_wr_n`, `usb_oe_n` and `usb_data` at its rising edge and checks 8.0 ns setup and 0 ns hold against their last change. A host byte is taken at an edge with `usb_rd_n` and `usb_rxf_n` low, after `usb_oe_n` was low at the edge before. An FPGA byte is taken at an edge with `usb_wr_n` and `usb_txe_n` low. `usb_rxf_n`, `usb_txe_n` and the read data are unknown from 1.0 ns after the edge and valid from 7.15 ns, and the data pins follow `usb_oe_n` with the same window. A change of any of them outside its window is an error, and so is a `usb_clock` edge that reaches the FPGA pin other than 1.36 ns after the bridge's own. Both sides driving `usb_data` is an error (in Verilator only where the values differ, since the bus has no z there). `usb_txe_n` also follows a 512-byte buffer drained at the host rate, or is held high to stop the host. |
@@ -55,6 +55,7 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 | realign_lower_edge, realign_upper_edge | front end 2 walked in realigned steps of at most 8 ns to 1.5 ns inside its lower (or upper) word edge as the specification's rule places it (4.0 or 36.0 ns with the bit clock as sent, 1.33 or 33.33 ns inverted), then half a step from the edge, half a step across it and back, first with the bit clock as found and then, after inverting it while down, with the other polarity: at every step FE_OFFSET as the rule gives it (so it moves by one exactly at the two steps over the edge), no STICKY.FE_OFFSET_CHANGED, unmasked, next frame exact, sample zero at its address; then back to the drifting skew with the polarity as found |
 | realign_ambiguous | front end 2 stopped and brought back 16 ns (half a word) away: STICKY.FE_OFFSET_CHANGED, masked in two frames that match the masked model, then FE_REALIGN: unmasked, exact, sample zero in place |
 | realign_board_reset | front end 2 put 1 ns above its lower word edge by the rule, then the board reset pin while its skew steps 2 ns down, past the edge: link and programming again, no STICKY bit, nothing masked, NOMINAL_PHASE 3, sample zero in place, FE_OFFSET of front end 2 one lower, as the rule gives it, and of the others unchanged |
+| drift_word_edge | front end 0's skew ramped by 8 ps a sample (1 ns in 4 us) with its bit clock running, with each bit-clock polarity: 1 ns across its lower word edge while RUN frames stream, 1 ns back across it and down again each inside the last capture of a single frame, and 3 ns back up while RUN frames stream. Every frame equal to the unmasked model with LOST and masked clear; STATUS polled every 4 us (every front end aligned, present and unmasked) with FE_OFFSET between the rule's values at the skews of the last two polls; after each drift the history of the last capture, FE_OFFSET by the rule, STATUS and a clear STICKY. The polarity changes only with the clock down, and the test ends back on the drift with the polarity as found and the other offsets unchanged |
 | late_slip | the marker phase is found from the slipped history of a mid-capture gap, then a 96 ns gap in front end 3 1 us before the end of the first capture of a frame (or just after its last marker word, if that lies later): LOST names front end 3, FLAGGED clear, data equal to the masked model, STICKY.FE_CHECK_ERROR; the same in the last angle (header only, the model has no frame with one angle masked); realigned and the next frame exact |
 | phase_sweep | skew of all front ends stepped from 6 to 26 ns in six steps, with the bit clock as sent and then inverted; at each step every front end loses its clock and realigns, and a frame, FE_OFFSET and sample zero are checked |
 | usb_reset | reset while a line packet is sent: host resyncs, the first line after the break has RESTART. Reset with sync bytes streaming from the request on: exactly one LINK_READY |
