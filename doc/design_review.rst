@@ -391,3 +391,38 @@ Findings
        from its log (global buffer osc_clock_buffer was given no global
        network). Top-level CI set 45 passed and netlist smoke 3 passed on
        the new top level. This replaces the eight-net rule of finding 21.
+   * - 23
+     - With the arrival reference, the realignment tests found FE_OFFSET of
+       front end 2 stepping between 1.05 and 2.05 ns and between 33.05 and
+       34.05 ns of skew, where an earlier build stepped at 4.0 to 4.1 and
+       36.0 to 36.2 ns, and no rule said where the step belongs. The tests
+       only recorded where FE_OFFSET moved, so a moved alignment edge, which
+       can be a sample-zero error, would have passed. The cause is the test
+       order: missing_edge, which runs before them, drops one bit-clock edge
+       of front end 2 and leaves its bit clock inverted. The marker is then
+       sampled at the centres of the odd bits, and the edge lies 2.67 ns
+       lower. Run alone, the same tests step at 3.05 to 4.05 and 35.05 to
+       36.05 ns, and after missing_edge at 1.05 to 2.05 and 33.05 to 34.05 ns.
+     - minor
+     - The specification gives the word edge, 4.0 ns + d with the bit clock
+       as sent and 1.33 ns + d inverted, d being the marker's delay from its
+       ref edge, with FE_OFFSET = ADC_LATENCY + 1 + floor((s - e) / 32 ns)
+       for a front end that labels correctly, whatever NOMINAL_PHASE is
+       (specification, Word edges). The realignment tests and the capture
+       unit testbench check FE_OFFSET against it, with both polarities.
+     - Top-level realign_lower_edge and realign_upper_edge check FE_OFFSET at
+       every step, cross each edge half a nanosecond either side with the
+       bit clock as found and then inverted, and pass alone and after
+       missing_edge (edges at 4.001, 1.334, 36.001 and 33.334 ns by the
+       rule). drift_word_edge ramps front end 0 across its lower word edge
+       and back four times with each polarity, its clock running, while
+       frames stream and inside a capture: no flag, every frame exact, sample
+       zero in place, FE_OFFSET as the rule gives it (passes, so no
+       mislabel across the edge was found). Capture unit test: FE_OFFSET at
+       0.25 ns either side of 4.71 and 2.04 ns during a drift, and at every
+       step of the tracking sweep (445 passed). Top-level CI set 46 passed,
+       0 failed. A rule that ignores the polarity fails one unit check, and
+       realign_lower_edge after missing_edge at 3.5 ns (FE_OFFSET 9 where it
+       gives 8). A capture that keeps the nominal label where the arrival
+       moved a word later fails drift_word_edge at the first upward crossing
+       in a capture (check error, LOST, 29 of 32 words of each line differ).
