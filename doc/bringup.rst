@@ -33,8 +33,11 @@ runs, the front end aligns with no host access, and STATUS shows
 FE_CLOCK_PRESENT and then FE_ALIGNED for it.
 
 The first alignment after configuration uses NOMINAL_PHASE at its default of
-3, which labels every sample correctly for a transport skew from 4.7 ns to
-32 ns and one sample early below 4.7 ns. The arrival reference keeps whatever
+3, which labels every sample correctly for a transport skew from the word
+edge (4.0 ns plus the marker's delay d with the bit clock as sent, and 1.33 ns
+plus d with it inverted, specification, Word edges) up to 32 ns above it, and
+one sample early below the edge. The board's d has not been measured. The
+arrival reference keeps whatever
 label that alignment gave, through the board reset pin, every domain reset and
 FE_REALIGN, so a wrong label stays until the host writes NOMINAL_PHASE. For
 every front end whose skew is outside the window of P = 3, the host therefore:
