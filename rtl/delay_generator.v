@@ -567,4 +567,57 @@ module delay_generator #(
     end
   endgenerate
 
+`ifndef SYNTHESIS
+  // ISSUE ORDER CHECK
+  // The depth recurrence and the column sweep step once per pixel, so they
+  // rely on lines 0, 1, 2 and on depths 0, 1, 2 within a line after every
+  // pass start, with at least 16 depths a line for the sweep. Any other order
+  // gives wrong delays with no other sign, so each break is counted and shown.
+  // The check is kept out of the line coverage of the design.
+  /*verilator coverage_off*/
+  integer   order_errors;
+  reg       order_open;                    // a pixel of this pass was issued
+  reg [5:0] order_line;
+  reg [8:0] order_depth;
+
+  always @(posedge clock or posedge reset)
+    if (reset) begin
+      order_errors <= 0;
+      order_open   <= 1'b0;
+      order_line   <= 6'd0;
+      order_depth  <= 9'd0;
+    end else if (pass_start) begin
+      if (order_open && order_depth < 9'd15) begin
+        order_errors <= order_errors + 1;
+        if (order_errors < 10)
+          $display("ERROR: %m: line %0d of the pass ended after %0d depths, at least 16 are needed",
+                   order_line, order_depth + 9'd1);
+      end
+      order_open <= 1'b0;
+    end else if (issue_valid) begin
+      if (!order_open && (issue_line != 6'd0 || issue_depth != 9'd0)) begin
+        order_errors <= order_errors + 1;
+        if (order_errors < 10)
+          $display("ERROR: %m: pass begins at line %0d depth %0d, not at line 0 depth 0",
+                   issue_line, issue_depth);
+      end else if (order_open && issue_depth == 9'd0
+                   && (issue_line != order_line + 6'd1 || order_depth < 9'd15)) begin
+        order_errors <= order_errors + 1;
+        if (order_errors < 10)
+          $display("ERROR: %m: line %0d follows line %0d, which ended after %0d depths",
+                   issue_line, order_line, order_depth + 9'd1);
+      end else if (order_open && issue_depth != 9'd0
+                   && (issue_line != order_line || issue_depth != order_depth + 9'd1)) begin
+        order_errors <= order_errors + 1;
+        if (order_errors < 10)
+          $display("ERROR: %m: line %0d depth %0d follows line %0d depth %0d",
+                   issue_line, issue_depth, order_line, order_depth);
+      end
+      order_open  <= 1'b1;
+      order_line  <= issue_line;
+      order_depth <= issue_depth;
+    end
+  /*verilator coverage_on*/
+`endif
+
 endmodule

@@ -28,6 +28,9 @@ DELAY_RUNS := delay_normal:normal:1:0 delay_gaps:normal:2:25 delay_depth_edge:de
               delay_lateral_edge:lateral_edge:13:10 delay_capture_edge:capture_edge:15:20 \
               delay_zero:zero:7:0 delay_extreme:extreme:17:0
 
+# Issue orders that the delay generator's order check must report, on the normal case
+ORDER_FAULTS := descending_line depth_skipped short_lines line_not_zero
+
 .PHONY: all lint build cases run clean
 
 all: lint run
@@ -93,6 +96,10 @@ run: build cases
 	  set -- $$(echo $$run | tr ':' ' ') ; \
 	  $(BUILD)/delay/tb $(RANDOM_START) +case=$(BUILD)/cases/$$1 +gap=$$4 > $(BUILD)/$$1.log 2>&1 || true ; \
 	done
+	for fault in $(ORDER_FAULTS) ; do \
+	  $(BUILD)/delay/tb $(RANDOM_START) +case=$(BUILD)/cases/delay_normal +order_fault=$$fault \
+	    > $(BUILD)/delay_order_$$fault.log 2>&1 || true ; \
+	done
 	for run in $(PIXEL_RUNS) ; do \
 	  set -- $$(echo $$run | tr ':' ' ') ; \
 	  $(BUILD)/pixel/tb $(RANDOM_START) +case=$(BUILD)/cases/$$2 +gap=$$3 > $(BUILD)/pixel_$$1.log 2>&1 || true ; \
@@ -101,6 +108,7 @@ run: build cases
 	  | grep -v 'Not enough words' > $(BUILD)/pixel_four_state.log || true
 	python3 $(HERE)/summarize.py $(BUILD)/square_root.log $(BUILD)/pixel_four_state.log \
 	  $(foreach run,$(DELAY_RUNS),$(BUILD)/$(firstword $(subst :, ,$(run))).log) \
+	  $(foreach fault,$(ORDER_FAULTS),$(BUILD)/delay_order_$(fault).log) \
 	  $(foreach run,$(PIXEL_RUNS),$(BUILD)/pixel_$(firstword $(subst :, ,$(run))).log)
 
 clean:

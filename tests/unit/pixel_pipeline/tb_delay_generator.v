@@ -85,6 +85,18 @@ module tb_delay_generator;
     end
   endtask
 
+  // ORDER FAULTS
+  // A run with +order_fault=NAME issues out of order, and passes only if the
+  // delay generator's order check reports exactly the breaks planted.
+  localparam FAULT_DESCENDING_LINE = 1;
+  localparam FAULT_DEPTH_SKIPPED   = 2;
+  localparam FAULT_SHORT_LINES     = 3;
+  localparam FAULT_LINE_NOT_ZERO   = 4;
+
+  reg [255:0] fault_name;
+  integer     order_fault = 0;
+  integer     line_count, depth_count, issued_line, expected_order_errors;
+
   // CHECKER
   integer passed = 0;
   integer failed = 0;
@@ -96,7 +108,7 @@ module tb_delay_generator;
   integer column;
 
   always @(posedge clock)
-    if (pixel_valid && !reset) begin
+    if (pixel_valid && !reset && order_fault == 0) begin
       pixel_ok = 1'b1;
       if (pixel_side !== {expected_line[5:0], expected_depth[8:0], expected_angle[2:0],
                           expected_angle == 0, expected_angle == angles - 1}) begin
@@ -177,6 +189,22 @@ module tb_delay_generator;
     if (!$value$plusargs("gap=%d", gap_percent))
       gap_percent = 0;
     read_parameters;
+    if ($value$plusargs("order_fault=%s", fault_name)) begin
+      if (fault_name == "descending_line") order_fault = FAULT_DESCENDING_LINE;
+      else if (fault_name == "depth_skipped") order_fault = FAULT_DEPTH_SKIPPED;
+      else if (fault_name == "short_lines") order_fault = FAULT_SHORT_LINES;
+      else if (fault_name == "line_not_zero") order_fault = FAULT_LINE_NOT_ZERO;
+      else begin
+        $display("FATAL: unknown order fault %0s", fault_name);
+        $display("0 passed, 1 failed");
+        $finish;
+      end
+      if (lines < 3 || depths < 16) begin
+        $display("FATAL: an order fault needs at least 3 lines of 16 depths");
+        $display("0 passed, 1 failed");
+        $finish;
+      end
+    end
     random_state = seed;
     $readmemh({folder, "/transmit.hex"}, transmit);
     expected_file = $fopen({folder, "/expected.hex"}, "r");
@@ -206,14 +234,23 @@ module tb_delay_generator;
       #1 pass_start = 1'b0;
       wait_cycles = 63 + ($unsigned($random(random_state)) % 8);
       repeat (wait_cycles) @(posedge clock);
-      for (line = 0; line < lines; line = line + 1)
-        for (depth = 0; depth < depths; depth = depth + 1) begin
+      line_count  = order_fault == FAULT_LINE_NOT_ZERO ? lines - 1 : lines;
+      depth_count = order_fault == FAULT_SHORT_LINES ? 8 : depths;
+      for (line = 0; line < line_count; line = line + 1)
+        for (depth = 0; depth < depth_count; depth = depth + 1) begin
+          case (order_fault)
+            FAULT_DESCENDING_LINE: issued_line = lines - 1 - line;
+            FAULT_LINE_NOT_ZERO:   issued_line = line + 1;
+            default:               issued_line = line;
+          endcase
+          if (order_fault == FAULT_DEPTH_SKIPPED && line == 1 && depth == 5)
+            depth = 6;
           while (($unsigned($random(random_state)) % 100) < gap_percent) begin
             #1 issue_valid = 1'b0;
             @(posedge clock);
           end
           #1 issue_valid = 1'b1;
-          issue_line  = line;
+          issue_line  = issued_line;
           issue_depth = depth;
           issue_angle = angle;
           issue_first = angle == 0;
@@ -236,15 +273,32 @@ module tb_delay_generator;
       repeat (20) @(posedge clock);
     end
 
-    if (pixels_seen != angles * lines * depths) begin
-      failed = failed + 1;
-      $display("saw %0d pixels, expected %0d", pixels_seen, angles * lines * depths);
+    // order faults: breaks seen against breaks planted
+    if (order_fault != 0) begin
+      case (order_fault)
+        FAULT_DESCENDING_LINE: expected_order_errors = angles * lines;
+        FAULT_SHORT_LINES:     expected_order_errors = angles * (lines - 1) + angles - 1;
+        default:               expected_order_errors = angles;
+      endcase
+      $display("order fault %0s: %0d breaks reported, %0d planted", fault_name, dut.order_errors,
+               expected_order_errors);
+      if (dut.order_errors == expected_order_errors) $display("1 passed, 0 failed");
+      else $display("0 passed, 1 failed");
+    end else begin
+      if (dut.order_errors != 0) begin
+        failed = failed + 1;
+        $display("the order check reported %0d breaks in an ordered run", dut.order_errors);
+      end
+      if (pixels_seen != angles * lines * depths) begin
+        failed = failed + 1;
+        $display("saw %0d pixels, expected %0d", pixels_seen, angles * lines * depths);
+      end
+      if (readbacks_seen != 8) begin
+        failed = failed + 1;
+        $display("saw %0d readbacks, expected 8", readbacks_seen);
+      end
+      $display("%0d passed, %0d failed", passed, failed);
     end
-    if (readbacks_seen != 8) begin
-      failed = failed + 1;
-      $display("saw %0d readbacks, expected 8", readbacks_seen);
-    end
-    $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
 
