@@ -114,6 +114,14 @@
     bridge_flow(flow_default[0], flow_default[1]);
   endtask
 
+  // A target stated at a bridge rate is measured with no refusals on either
+  // flag, whatever the run's default, since refusals on top of the rate would
+  // drain below it. bridge_flow_default returns to the run's patterns.
+  task automatic bridge_pace(input int megabytes_per_second);
+    bridge_flow(FLOW_NONE, FLOW_NONE);
+    host_rate(megabytes_per_second);
+  endtask
+
   // Host throughput in MB/s, or the default pattern's when zero.
   task automatic host_rate(input int megabytes_per_second);
     if (megabytes_per_second <= 0) tx_rate = (flow_pattern[0] == FLOW_RATE) ? USB_RATE_BRIDGE : USB_RATE_FULL;

@@ -38,11 +38,43 @@
   bit [3:0]    last_lost = 0;
   bit          last_flagged = 0;
 
-  // Open packet at a core reset, padded with zeros from some word on
-  int       pad_serial = -1;
-  int       pad_from_word = 0;
-  bit       pad_checked = 0;
-  int       pad_zero_bytes = 0;
+  // CORE RESET FROM THE HOST
+  // The response to the DOMAIN_RESET write follows at most the packet that
+  // was being sent when the reset landed, so the cut packet is the last line
+  // packet before that response. Every packet until then is checked as one
+  // that may end in padding, and only the last may carry it.
+  int       cut_command = -1;                  // the write, or -1 when no reset is watched
+  int       cut_packets = 0;                   // line packets before its response
+  int       cut_line = -1;                     // line of the last of them
+  int       cut_zero_bytes = 0;                // its zero bytes at the end of the payload
+  bit       cut_padded = 0;                    // some of them stand where the model has data
+  int       cut_late_lines = 0;                // line packets after the response
+
+  function automatic void watch_core_reset(input int command);
+    cut_command = command;
+    cut_packets = 0;
+    cut_line = -1;
+    cut_zero_bytes = 0;
+    cut_padded = 0;
+    cut_late_lines = 0;
+  endfunction
+
+  function automatic void end_core_reset_watch;
+    cut_command = -1;
+  endfunction
+
+  // Payload bytes of the current packet that left before the FPGA had the
+  // whole reset command, which no reset can have replaced.
+  function automatic int bytes_before_reset(input int payload_bytes);
+    int     slot;
+    longint sent;
+    slot = cut_command % CMD_SLOTS;
+    if (cmd_consumed_time[slot] < 0) return payload_bytes;
+    sent = cmd_consumed_bytes[slot] - packet_start_bytes - 12;
+    if (sent < 0) return 0;
+    if (sent > payload_bytes) return payload_bytes;
+    return int'(sent);
+  endfunction
 
   function automatic int push_frame(input int frame_lines, input int frame_decimation, input int data_mask,
                                     input bit [15:0] masked_ok, input bit [15:0] lost_ok, input bit union_required,
@@ -162,6 +194,11 @@
     last_lost = lost;
     last_flagged = flagged;
 
+    if (cut_command >= 0 && cmd_done[cut_command % CMD_SLOTS]) begin
+      cut_late_lines = cut_late_lines + 1;
+      error($sformatf("frame %0d line %0d after the response to the core reset", word_a, line));
+    end
+
     // payload
     words = fx_depths[frame_slot] >> fx_decimation[frame_slot];
     if (length != 4 * words) begin
@@ -174,24 +211,38 @@
         // a frame the model cannot give, checked by its header only
       end else if (!iq_available(mask, fx_decimation[frame_slot])) begin
         error($sformatf("no expected IQ for front-end mask %b at decimation %0d", mask[3:0], fx_decimation[frame_slot]));
-      end else if (packet_serial == pad_serial) begin
-        // prefix as expected, then zero bytes from wherever the reset fell
+      end else if (cut_command >= 0 && !cmd_done[cut_command % CMD_SLOTS]) begin
+        // exact data, then zero bytes from wherever the reset fell
         int          first_zero;
+        int          fixed_bytes;
+        bit          padded;
         logic [7:0]  received;
         logic [7:0]  wanted;
+        if (cut_packets > 0 && cut_padded)
+          error($sformatf("frame %0d line %0d follows the padded line %0d before the reset's response",
+                          word_a, line, cut_line));
         first_zero = 4 * words;
         for (int k = 4 * words - 1; k >= 0 && packet_words[k / 4][8 * (k % 4) +: 8] == 8'h00; k--) first_zero = k;
+        fixed_bytes = bytes_before_reset(4 * words);
+        padded = 0;
         for (int k = 0; k < 4 * words; k++) begin
           expected = expected_iq(mask, line, k / 4, fx_decimation[frame_slot]);
           received = packet_words[k / 4][8 * (k % 4) +: 8];
           wanted = expected[8 * (k % 4) +: 8];
           if (k < first_zero && received !== wanted)
-            error($sformatf("padded packet byte %0d is %02h, neither %02h nor zero", k, received, wanted));
-          else if (k >= first_zero && k < 4 * pad_from_word && wanted != 0)
-            error($sformatf("padded packet byte %0d is zero although it left before the reset", k));
+            error($sformatf("frame %0d line %0d byte %0d is %02h, neither %02h nor padding", word_a, line, k,
+                            received, wanted));
+          else if (k >= first_zero && wanted != 0) begin
+            padded = 1;
+            if (k < fixed_bytes)
+              error($sformatf("frame %0d line %0d byte %0d is zero although it left before the reset", word_a,
+                              line, k));
+          end
         end
-        pad_zero_bytes = 4 * words - first_zero;
-        pad_checked = 1;
+        cut_packets = cut_packets + 1;
+        cut_line = line;
+        cut_zero_bytes = 4 * words - first_zero;
+        cut_padded = padded;
       end else begin
         mismatches = 0;
         for (int k = 0; k < words; k++) begin

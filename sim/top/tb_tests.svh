@@ -436,7 +436,7 @@
     longint worst;
     longint worst_bytes;
     int     during_packets;
-    host_rate(megabytes_per_second);
+    bridge_pace(megabytes_per_second);
     base = frames_done;
     frames_at_run_start = frames_done;
     start_run();
@@ -460,7 +460,7 @@
       if (cmd_gap_bytes[id % CMD_SLOTS] > worst_bytes) worst_bytes = cmd_gap_bytes[id % CMD_SLOTS];
     end
     stop_run(2 * frame_budget());
-    host_rate(0);
+    bridge_flow_default();
     if (worst > bound)
       error($sformatf("register read latency %0d ns exceeds %0d ns", worst / NS, bound / NS));
     if (worst_bytes > 2060 + 12)
@@ -838,8 +838,6 @@
     int          phase;
     int          resets;
     int          slot;
-    int          base;
-    int          lines_after_pad;
     bit          ok;
     logic [31:0] value;
 
@@ -871,35 +869,44 @@
     if (resets == 0) error("no command was answered RESET in six core resets");
     note($sformatf("%0d reads answered RESET in six core resets", resets));
     reg_expect(REG_FRAME_COUNT, 32'hFFFFFFFF, 0, "FRAME_COUNT after a core reset");
-    restart_pending = 1;
-    expected_number = first_number;
-    frames_since_reset = 0;
 
     // reset while a line packet is being sent
-    program_registers();
-    wait_aligned(4'hF, 500 * US);
-    host_rate(4);
-    response_timeout = 2000 * US;
-    base = frames_done;
-    start_normal_frame();
-    wait_line_packet(40, 2000 * US, ok);
-    if (!ok) return;
-    pad_serial = packet_serial;
-    pad_from_word = (packet_position - 12) / 4;
-    pad_checked = 0;
-    send_command(OPCODE_WRITE, REG_DOMAIN_RESET, 32'h2, ALLOW_OK_OR_RESET, first);
-    for (int k = 0; k < 6; k++) send_command(OPCODE_READ, REG_LINES, 32'h0, ALLOW_OK_OR_RESET, count);
-    wait_all_commands(ok);
-    lines_after_pad = lines_checked;
-    #(50 * US);
-    if (!pad_checked) error("the open line packet did not complete");
-    else if (pad_zero_bytes == 0) error("the open line packet was not padded with zeros");
-    else note($sformatf("open packet padded with %0d zero bytes", pad_zero_bytes));
-    if (lines_checked != lines_after_pad) error("line packets after the padded packet");
-    abandon_frame();
-    host_rate(0);
-    response_timeout = 300 * US;
-    reg_expect(REG_LINES, 32'hFFFFFFFF, 64, "LINES after a core reset");
+    // A reset that lands between two packets, or after the frame, cuts none
+    // and is repeated with a new frame.
+    for (int attempt = 1; attempt <= 4; attempt++) begin
+      restart_pending = 1;
+      expected_number = first_number;
+      frames_since_reset = 0;
+      program_registers();
+      wait_aligned(4'hF, 500 * US);
+      host_rate(4);
+      response_timeout = 2000 * US;
+      start_normal_frame();
+      wait_line_packet(40, 2000 * US, ok);
+      if (!ok) return;
+      send_command(OPCODE_WRITE, REG_DOMAIN_RESET, 32'h2, ALLOW_OK_OR_RESET, first);
+      watch_core_reset(first);
+      for (int k = 0; k < 6; k++) send_command(OPCODE_READ, REG_LINES, 32'h0, ALLOW_OK_OR_RESET, count);
+      wait_all_commands(ok);
+      #(50 * US);
+      end_core_reset_watch();
+      abandon_frame();
+      host_rate(0);
+      response_timeout = 300 * US;
+      reg_expect(REG_LINES, 32'hFFFFFFFF, 64, "LINES after a core reset");
+      if (!ok) return;
+      if (cut_packets == 0) begin
+        error("the open line packet did not complete before the reset's response");
+        break;
+      end
+      if (cut_padded) begin
+        note($sformatf("line %0d padded with %0d zero bytes, the reset's response after %0d line packets",
+                       cut_line, cut_zero_bytes, cut_packets));
+        break;
+      end
+      note($sformatf("attempt %0d: the reset fell after line %0d, between packets", attempt, cut_line));
+      if (attempt == 4) error("no core reset cut a line packet in four attempts");
+    end
 
     // the next frame carries RESTART and counts from the start
     program_registers();
@@ -920,7 +927,7 @@
     longint interval;
     longint window;
     longint pass_cycles;
-    host_rate(42);
+    bridge_pace(42);
     base = frames_done;
     frames_at_run_start = frames_done;
     start_run();
@@ -929,7 +936,7 @@
              / (frames_done - 1 - (base + 1));
     interval = trigger_time[(trigger_count - 1) % TRIGGER_SLOTS] - trigger_time[(trigger_count - 2) % TRIGGER_SLOTS];
     stop_run(2 * frame_budget());
-    host_rate(0);
+    bridge_flow_default();
     report_readout_rate(base + 1, frames_done);
     window = (64 + start_offset + capture_length + adc_latency) * OSC_PERIOD;
     pass_cycles = (interval - window) / (20 * NS);
@@ -1180,7 +1187,7 @@
       bit ok;
       if (rx_mode != RX_NORMAL) error("link not in normal state at the end of the test");
       txe_hold = 0;
-      host_rate(0);
+      bridge_flow_default();
       run_template = 0;
       link_sync(ok, 1);
       link_suspect = 0;

@@ -895,7 +895,7 @@
     longint worst_bytes;
     load_trace_model();
     post = 2000;
-    host_rate(42);
+    bridge_pace(42);
     trace_setup(POINT_CHANNEL_SUM, 0, TRIGGER_FRAME | TRIGGER_ANGLE | TRIGGER_LINE | TRIGGER_DEPTH,
                 expected_number + 10, position(angles - 1, lines - 1, depths - 1), 0, 0, post);
     base = frames_done;
@@ -905,7 +905,7 @@
     trace_wait_state(TRACE_DONE, 4 * frame_budget(), ok);
     if (!ok) begin
       stop_run(2 * frame_budget());
-      host_rate(0);
+      bridge_flow_default();
       return;
     end
 
@@ -932,7 +932,7 @@
     trace_watch_interleave = 0;
     trace_wait_state(TRACE_DONE, 200 * US, ok);
     stop_run(2 * frame_budget());
-    host_rate(0);
+    bridge_flow_default();
 
     if (worst > bound) error($sformatf("register read latency %0d ns during a dump exceeds %0d ns", worst / NS, bound / NS));
     if (worst_bytes > 2060 + 12)
