@@ -20,6 +20,7 @@ def checks():
         found.append((f'unit-{unit}', f'make -C tests/unit/{unit}'))
     found += [('handoff', 'make -C tests/handoff'),
               ('top', 'make -C tests/top'),
+              ('top-refusals', 'make -C tests/top ci-refusals'),
               ('icarus-elaborate', 'make -C tests/top icarus-elaborate'),
               ('pins', 'make -C flow check-pins-test'),
               ('pack', 'make -C flow pack-test'),

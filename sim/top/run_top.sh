@@ -10,12 +10,21 @@ mkdir -p "$(dirname "$log")"
 timeout "$limit" "$@" 2>&1 | grep --line-buffered -v -E '^- (S i m u l a t i o n|Verilator:|.*Verilog \$finish$)' | tee "$log"
 status=${PIPESTATUS[0]}
 
+# error lines of the design's own checks, the primitive models and the simulator
+errors=$(grep -c -E '^(%Error|ERROR:)' "$log")
+
 summary=$(tail -n 1 "$log")
 if [[ $summary =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
   passed=${BASH_REMATCH[1]}
   failed=${BASH_REMATCH[2]}
   if [ "$status" -ne 0 ]; then
     echo "FAIL run: simulator exited with status $status"
+    echo "$passed passed, $((failed + 1)) failed"
+    exit 1
+  fi
+  if [ "$errors" -ne 0 ]; then
+    echo "FAIL run: $errors error line(s) outside the tests, the first:"
+    grep -m 1 -E '^(%Error|ERROR:)' "$log"
     echo "$passed passed, $((failed + 1)) failed"
     exit 1
   fi

@@ -28,12 +28,19 @@ MASKS := 1 2 4 8
 SIM_ARGS ?=
 SEED ?= 1
 DEFINES ?=                     # -DNETLIST_DUT for the synthesized netlist
+REFUSALS ?= random             # refusal pattern of both bridge flags in ci-refusals
+REFUSAL_SEED ?= 2
 
-.PHONY: ci full smoke-icarus icarus-elaborate cases
+.PHONY: ci ci-refusals full smoke-icarus icarus-elaborate cases
 
 ci: $(BUILD)/verilator/tb_top $(CASES)/short/.done
 	$(RUN) $(BUILD)/short.log 1500 $(BUILD)/verilator/tb_top +case=$(CASES)/short +tests=ci +timeout_ms=40 \
 	  +verilator+rand+reset+2 +verilator+seed+$(SEED) $(SIM_ARGS)
+
+ci-refusals: $(BUILD)/verilator/tb_top $(CASES)/short/.done
+	$(RUN) $(BUILD)/short_$(strip $(REFUSALS)).log 1500 $(BUILD)/verilator/tb_top +case=$(CASES)/short +tests=ci \
+	  +timeout_ms=40 +txe_pattern=$(strip $(REFUSALS)) +rxf_pattern=$(strip $(REFUSALS)) \
+	  +verilator+rand+reset+2 +verilator+seed+$(REFUSAL_SEED) $(SIM_ARGS)
 
 full: $(BUILD)/verilator/tb_top $(CASES)/full/.done
 	$(RUN) $(BUILD)/full.log 36000 $(BUILD)/verilator/tb_top +case=$(CASES)/full +tests=full +timeout_ms=400 \
@@ -45,6 +52,19 @@ smoke-icarus: $(BUILD)/icarus/tb_top.vvp $(CASES)/short/.done
 
 cases: $(CASES)/short/.done
 
+# BUILD LOCK
+# ci and ci-refusals run side by side on one binary and one set of cases, so
+# each is made under a lock by a second make, which looks at the dates again
+# once it holds the lock and so skips what the other run has just made.
+ifeq ($(LOCKED),)
+$(CASES)/%/.done: $(ROOT)/tests/cases/top_%.txt $(MODEL_SOURCES)
+	mkdir -p $(BUILD)
+	flock $(BUILD)/.lock $(MAKE) --no-print-directory LOCKED=1 $@
+
+$(BUILD)/verilator/tb_top: $(TB) $(TB_INCLUDES) $(DUT_SOURCES)
+	mkdir -p $(BUILD)
+	flock $(BUILD)/.lock $(MAKE) --no-print-directory LOCKED=1 $@
+else
 $(CASES)/%/.done: $(ROOT)/tests/cases/top_%.txt $(MODEL_SOURCES)
 	rm -rf $(CASES)/$* $(CASES)/$*_mask*
 	cd $(ROOT) && $(PYTHON) -m model.write_case --out $(CASES)/$* $(shell cat $<)
@@ -58,6 +78,7 @@ $(BUILD)/verilator/tb_top: $(TB) $(TB_INCLUDES) $(DUT_SOURCES)
 	$(VERILATOR) --binary --timing -j $(JOBS) -Wno-fatal --timescale 1ns/1ps --x-assign unique --x-initial unique $(DEFINES) \
 	  --top-module tb_top -I$(ROOT)/sim/top --Mdir $(BUILD)/verilator -o tb_top $(TB) $(DUT_SOURCES) \
 	  > $(BUILD)/verilator.log 2>&1 || { tail -n 40 $(BUILD)/verilator.log; exit 1; }
+endif
 
 $(BUILD)/icarus/tb_top.vvp: $(TB) $(TB_INCLUDES) $(DUT_SOURCES)
 	mkdir -p $(BUILD)/icarus

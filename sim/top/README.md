@@ -11,7 +11,7 @@ The testbench drives `fpga_top` at its pins only. It models the board oscillator
 | Sample values | The trigger instant T is the oscillator edge at which `pulser_trigger` rises. Sample m carries the case's `channels.hex` value of the current angle while m - T - START_OFFSET lies in the capture, and hashed noise otherwise. Angles are counted per frame, and a test that cancels a capture sets the angle to be triggered again. |
 | Front-end faults | Per front end: clock and data stopped and restarted, one bit-clock edge dropped (later edges come with the other polarity), or a gap of whole samples (3 samples is 96 ns), placed at a chosen sample. |
 | Bridge chip | 60 MHz `usb_clock`. The chip samples `usb_rd_n`, `usb_wr_n`, `usb_oe_n` and `usb_data` at its rising edge and checks 8.0 ns setup and 0 ns hold against their last change. A host byte is taken at an edge with `usb_rd_n` and `usb_rxf_n` low, after `usb_oe_n` was low at the edge before. An FPGA byte is taken at an edge with `usb_wr_n` and `usb_txe_n` low. `usb_rxf_n`, `usb_txe_n` and the read data are unknown from 1.0 ns after the edge and valid from 7.15 ns, and the data pins follow `usb_oe_n` with the same window. A change of any of them outside its window is an error, and so is a `usb_clock` edge that reaches the FPGA pin other than 1.36 ns after the bridge's own. Both sides driving `usb_data` is an error (in Verilator only where the values differ, since the bus has no z there). `usb_txe_n` also follows a 512-byte buffer drained at the host rate, or is held high to stop the host. |
-| Refusals | Each flag refuses by one pattern: none, random (high on a cycle with probability `+txe_percent` / `+rxf_percent`, default 30), burst (high runs of mean `+txe_burst` / `+rxf_burst` cycles, default 16, ready runs twice as long) or rate (42 MB/s behind the chip buffer, so a side that moves a byte every cycle finds 70 % of cycles ready). `+txe_pattern` and `+rxf_pattern` set the default for a run. `+drop_from_fpga=N` and `+drop_to_fpga=N` make the chip lose byte N of that direction, to show that the checks catch it. |
+| Refusals | Each flag refuses by one pattern: none, random (high on a cycle with probability `+txe_percent` / `+rxf_percent`, default 30), burst (high runs of mean `+txe_burst` / `+rxf_burst` cycles, default 16, ready runs twice as long) or rate (42 MB/s behind the chip buffer, so a side that moves a byte every cycle finds 70 % of cycles ready). `+txe_pattern` and `+rxf_pattern` set the default for a run. The tests whose bound is stated at a bridge rate (register_latency, register_latency_full, trace_dump_latency, frame_rate and frame_rate_traced) set both flags to none and the host to 42 MB/s for their own run, because refusals on top of the rate would drain below it, and return to the run's default after. `+drop_from_fpga=N` and `+drop_to_fpga=N` make the chip lose byte N of that direction, to show that the checks catch it. |
 | Bridge clock stop | A test arms a condition and a level, and the bridge stops `usb_clock` at that level in the first cycle whose outputs meet it: host byte N shown with `usb_rxf_n` low, or `usb_txe_n` low with `usb_wr_n` low after payload byte N of a line packet. A high stop holds the clock before its falling edge, a low one after it. Every bridge output stays as it was set for the edge that never comes, and the clock restarts on its own grid after the stop (4 us, or 0.8 us, which is shorter than the PLL model's 1.07 us loss time) with the bridge's queue as it was. From 60 ns after the last edge until the restart, `usb_rd_n` and `usb_wr_n` must be high. The specification gives 50 ns (three usb cycles), and the PLL model stretches one cycle by up to half a period at the stop. The usb PLL's RST and LOCK and the usb domain reset are probed inside `fpga_top`, since no pin shows them. |
 | Front-end SPI | One model per front end on its `fe_spi_*` pins, with 128 registers of 16 bits. Checks mode 0, 80 ns from select to the first rising edge, clock high and low for 80 ns, MOSI changing only while the clock is low and at least 40 ns after the falling edge and 40 ns before the rising edge, 80 ns from the last falling edge to select, 160 ns of idle select and 24 clocks (each to 1 ns). A read drives MISO 25 ns after the falling edge of clock k - 1 for clocks 8 to 23. A transaction whose select rises early is discarded and counted. Every violation counts as a test error. `fe_power_down` high stops that front end's bit clock. |
 | Host | Sync after 100 us of quiet, LINK_READY, commands with up to 2,048 open, every packet parsed by its header, every response matched to the oldest open command by address, write bit and allowed status. After a missing response or lost framing the host resynchronizes before the next test. |
@@ -25,13 +25,14 @@ Line packets are checked against a queue of expected frames. Each entry gives th
 | Target | Content |
 |---|---|
 | `make -C tests/top` | CI set on the short case (4 lines x 32 depths, 2 angles, 256 samples), Verilator |
+| `make -C tests/top ci-refusals` | the CI set with both flags refusing at random for the whole run, on seed 2 (`REFUSALS=burst` for burst refusals, `REFUSAL_SEED` for another seed) |
 | `make -C tests/top full` | full case (64 x 512, 8 angles, 2,048 samples): frame rate, pass cycles, 20 ms host stop, latency at full-rate packets |
 | `make -C tests/top smoke-icarus` | link, programming and two frames in Icarus, four-state |
 | `make -C tests/top coverage` | CI set on a line-coverage build; fails below 90 % of the RTL's lines |
 
 The Makefile writes the cases with `python3 -m model.write_case` into `build/top/cases/`, once unmasked and once per single masked front end, from the arguments in `tests/cases/top_short.txt` and `tests/cases/top_full.txt`. `SIM_ARGS` passes plusargs, for example `+only=core_reset` to run one test after link set-up and programming. The design is compiled from the FPGA build's source list `flow/sources.f`, with the ECP5 primitive models of `sim/ecp5`. `DUT_SOURCES` replaces both.
 
-The run prints one PASS or FAIL line per test and ends with `N passed, N failed`. A test that is not reached before the simulation time limit is counted as failed, and `run_top.sh` fails a run that crashes, exceeds its wall-clock limit or ends without the summary line.
+The run prints one PASS or FAIL line per test and ends with `N passed, N failed`. A test that is not reached before the simulation time limit is counted as failed, and `run_top.sh` fails a run that crashes, exceeds its wall-clock limit, ends without the summary line or prints a line that begins with `%Error` or `ERROR:` (the simulator, the primitive models and the design's own checks, such as the delay generator's issue order check). `ci` and `ci-refusals` can run side by side: the binary and the cases are made under a lock in the build folder.
 
 ## Tests
 
@@ -44,7 +45,7 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 | history_sample_zero | HISTORY_DATA at addresses 0, 1, middle and last of two columns per front end equals the case's samples of the last angle |
 | decimation | frames at DECIMATION + 1 and + 2 |
 | back_pressure | host stops for 800 us in a RUN; frame numbers consecutive, data intact, no more triggers while stopped than the stream FIFO, the frame store and the frame being formed account for |
-| register_latency | 40 reads during RUN frames at 42 MB/s; latency within 2,080 bytes at the bridge rate plus 3 us |
+| register_latency | 40 reads during RUN frames at 42 MB/s with no refusals; latency within 2,080 bytes at the bridge rate plus 3 us |
 | link_flow_none, link_flow_random, link_flow_burst, link_flow_rate | both flags refusing by the pattern (rate with a two-byte buffer): two frames while at least 100 commands per frame stream in, random-data writes of HISTORY_SELECT and reads of 32 registers of known value; every read value, 7 host bytes taken per command, one response per command and exactly 12 bytes per response plus whole line packets from the FPGA, STICKY.BAD_OPCODE clear |
 | table_write_busy | table and FIR writes during a frame answered BUSY, HISTORY_DATA BUSY, TABLES_WRITABLE clear, STICKY.TABLE_WRITE_REFUSED, nothing changed, writes accepted once writable |
 | smaller_next_frame | frame N (4 lines, front end 2 masked) held in the bridge until frame N+1 (2 lines, unmasked, decimation + 1) has triggered; each frame's packets carry its own size and flags |
@@ -58,7 +59,7 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 | late_slip | the marker phase is found from the slipped history of a mid-capture gap, then a 96 ns gap in front end 3 1 us before the end of the first capture of a frame (or just after its last marker word, if that lies later): LOST names front end 3, FLAGGED clear, data equal to the masked model, STICKY.FE_CHECK_ERROR; the same in the last angle (header only, the model has no frame with one angle masked); realigned and the next frame exact |
 | phase_sweep | skew of all front ends stepped from 6 to 26 ns in six steps, with the bit clock as sent and then inverted; at each step every front end loses its clock and realigns, and a frame, FE_OFFSET and sample zero are checked |
 | usb_reset | reset while a line packet is sent: host resyncs, the first line after the break has RESTART. Reset with sync bytes streaming from the request on: exactly one LINK_READY |
-| core_reset | six resets with reads streaming, each starting one usb cycle later: one response per command in order, the programmed value, then RESET, then the default. Reset during a line packet: packet padded with zeros to its length, nothing after it, registers at defaults, next frame has RESTART and restarts the frame number |
+| core_reset | six resets with reads streaming, each starting one usb cycle later: one response per command in order, the programmed value, then RESET, then the default. Reset during a line packet: the cut packet is the last line packet before the reset's response, which follows at most the packet being sent. Every line packet until that response must equal the model, or equal it up to a point and be zero from there on, only the last may hold zeros where the model has data, bytes that left before the FPGA had the whole reset command must be data, and no line packet follows the response. A reset that cuts no packet (it fell between two, or after the frame) is repeated with a new frame, up to four times. Registers are then at their defaults, and the next frame has RESTART and restarts the frame number |
 | usb_clock_stop_command, usb_clock_stop_command_high | HISTORY_SELECT holds 0x1234, and the bridge clock stops low for 4 us while the first data byte (0x3C) of a write of 0x5A3C is on the pins, or high for 0.8 us while its last byte (0x00) is. Strobes high from 61 ns after the last edge to the restart. After the restart nothing comes from the FPGA for 50 us, the sync sequence brings LINK_READY, HISTORY_SELECT still holds 0x1234 (0x3C3C would be the first data byte taken four times, 0x5A3C the last one taken once), STICKY.BAD_OPCODE is clear. In both, the usb PLL is reset after the last edge, LOCK falls before the clock returns, the PLL locks again after its reset, and the usb reset is released, and the first strobe comes, only after that fresh lock |
 | usb_clock_stop_packet, usb_clock_stop_packet_high | the bridge clock stops low for 4 us at the first offer of a line packet's payload, or high for 0.8 us after 64 payload bytes, with `usb_txe_n` and `usb_wr_n` low. The payload bytes taken before the stop equal the model, strobes are high from 61 ns after the last edge to the restart, nothing comes for 50 us after it, LINK_READY follows the sync sequence, the first line packet after it carries RESTART, every line received is exact, the next frame is exact, STICKY.BAD_OPCODE is clear, and the usb PLL restarts as in the command tests |
 | trace_registers | trace register reset values and read-back, READ_ONLY and BAD_ADDRESS, DUMP in IDLE and ARMED and ARM in ARMED answered BUSY, register writes while armed answered BUSY and changing nothing, STOP and FORCE ignored in IDLE, an empty dump is one packet |
@@ -69,7 +70,7 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 | trace_events_force | EVENTS with a trigger that never fires, FORCE after three frames: capture request, capture done and pass start per angle, the first pixel after the first pass start and frame done after the last, in that order, and capture requests spaced as the pulser triggers to 200 ns |
 | trace_stop | CHANNEL_SUM of one SINGLE frame, STOP: TRIGGER_SEEN clear, 256 entries in one packet equal to the model from the frame's first sum, and a second dump identical with the dump counter one higher |
 | trace_capture_loss | CAPTURE_WORDS of column 11, armed in the first capture, triggered by LOST from a 5 us stop of front end 1's bit clock: every aligned word equals the word sent at its label plus one offset for the whole trace, labels consecutive with a single gap, marker arrivals on labels B - ADC_LATENCY - 1, frame-line word FC0, at most eight words before the stop missing, words again after realignment; the frame matches the model with front end 1 masked, offsets unchanged |
-| trace_dump_latency | CHANNEL_SUM triggered on the last pixel of the tenth frame of a RUN at 42 MB/s (buffer wrapped, 16 packets) and dumped while the run goes on, reads sent during trace packets: latency within 2,080 bytes at 30 MB/s plus 3 us, at most 2,072 bytes before a response, never two trace packets between two lines of one frame, every entry equal to `channel_sum.hex` |
+| trace_dump_latency | CHANNEL_SUM triggered on the last pixel of the tenth frame of a RUN at 42 MB/s with no refusals (buffer wrapped, 16 packets) and dumped while the run goes on, reads sent during trace packets: latency within 2,080 bytes at 42 MB/s plus 3 us, at most 2,072 bytes before a response, never two trace packets between two lines of one frame, every entry equal to `channel_sum.hex` |
 | spi_registers | SPI register reset values, READ_ONLY and BAD_ADDRESS, a power-on value read from every front end, a write and read-back on every front end, SPI_COMMAND read-back, a command while busy answered BUSY while the running one completes |
 | spi_imaging | writes and reads of every front end while RUN frames stream; the frames stay exact |
 | spi_clock_loss | a write to front end 2 whose bit clock stops in mid-transaction completes; writes and reads while the clock is absent; realigned with the offset unchanged |
@@ -80,7 +81,7 @@ Full set: `frame_rate_traced` runs the frame-rate test with a CHANNEL_SUM trace 
 
 `soak` (not in either set, run with `+only=soak +soak_frames=N`) runs frames back to back while the skews drift, checking sample zero after each. `skew_scan` (not in either set, `+only=skew_scan +scan_from_ps=A +scan_to_ps=B +scan_step_ps=C`) realigns front end 2 at each skew of a range and reports whether sample zero stayed in place. On the RTL before the arrival reference it put the lower window edge between 4.0 and 4.1 ns and the upper one between 36.0 and 36.2 ns, one sample above. The capture unit test finds 4.71 ns, because its marker path is 0.7 ns slower.
 
-Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_rate (RUN at 42 MB/s, at least 170 frames/s, trigger interval, cycles per pass and the readout rate in MB/s reported), register_latency_full, back_pressure_20ms, clock_loss_mid_pass (a 5 us stop in the last pass leaves that frame exact), late_slip_full (late_slip on a 2,048-sample capture, first angle only) and frame_rate_traced (frame_rate with a CHANNEL_SUM trace armed that never fires).
+Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_rate (RUN at 42 MB/s with no refusals, at least 170 frames/s, trigger interval, cycles per pass and the readout rate in MB/s reported), register_latency_full, back_pressure_20ms, clock_loss_mid_pass (a 5 us stop in the last pass leaves that frame exact), late_slip_full (late_slip on a 2,048-sample capture, first angle only) and frame_rate_traced (frame_rate with a CHANNEL_SUM trace armed that never fires).
 
 ## Choices where the specification is silent
 
