@@ -10,7 +10,8 @@ they were listed as known issues, finding 16, which a review of the fix for
 findings 14 and 15 added, and findings 17 to 19, which the first external
 timing budget and the host link rate it forced added, and finding 21,
 which the independent readings and the first whole-design run of the fix for
-finding 20 added.
+finding 20 added. Findings 23 and 24 hold for the testbench and the pixel
+pipeline of the build of finding 22.
 The table gives the fix that the specification now carries and the test or
 run that covers it, with its result.
 
@@ -391,3 +392,61 @@ Findings
        from its log (global buffer osc_clock_buffer was given no global
        network). Top-level CI set 45 passed and netlist smoke 3 passed on
        the new top level. This replaces the eight-net rule of finding 21.
+   * - 23
+     - The top-level core_reset test took the line packet being received when
+       it sent the DOMAIN_RESET write as the packet the reset would cut. With
+       random refusals on both bridge flags for the whole run, that packet can
+       end before the write reaches the core, and the scoreboard then compared
+       the packet the reset did cut with the model. core_reset alone failed on
+       4 of seeds 1 to 12 (seed 2: line 1 of frame 0, 24 of 32 words differ,
+       while the full line 0 was taken as padded with 1 zero byte). With burst
+       refusals the CI set's trace_dump_latency exceeded its bound (54,166 ns
+       against 52,523 ns), because refusals on top of the 42 MB/s drain leave
+       the bridge slower than the rate the bound is stated at.
+     - minor
+     - The scoreboard finds the cut packet from the pins. The reset's response
+       follows at most the packet that was being sent when the reset landed
+       (interface, Requests that meet), so the cut packet is the last line
+       packet before that response. Every line packet until then must equal
+       the model, or equal it up to a point and be zero after it, only the
+       last may hold zeros where the model has data, bytes that left before
+       the FPGA had the whole reset command must be data, and no line packet
+       may follow the response. A reset that cuts no packet is repeated with
+       a new frame, up to four times. The tests whose bound is stated at
+       42 MB/s (register_latency, register_latency_full, trace_dump_latency,
+       frame_rate, frame_rate_traced) run at that rate with no refusals
+       whatever the run's pattern, and keep their bounds. CI runs the CI set
+       a second time with random refusals on both flags
+       (`make -C tests/top ci-refusals`, seed 2), beside the plain set and
+       from the same binary, which is built under a lock.
+     - core_reset alone with random refusals passes on seeds 1 to 14 (the cut
+       packet is line 0 or line 1), with burst refusals on seeds 1 to 6, and
+       with host bytes refused in runs of mean 1,000 cycles on seeds 1 and 2,
+       where seed 1's first reset fell after the frame and was repeated. CI
+       set: 45 passed, 0 failed with no refusals (seed 1), with random
+       refusals (seed 2) and with burst refusals (seed 2), 722, 774 and
+       758 s side by side on a loaded machine. Through the CI runner from an
+       empty build folder, one of the two built the binary and the cases and
+       the other found them made, and the refusal set ended 39 s after the
+       plain one (587 and 626 s, both 45 passed). A host link that pads with
+       0x5A in place of zeros fails core_reset on seeds 1 and 2 (frame 0
+       line 0 byte 106 is 5a, neither 5e nor padding).
+   * - 24
+     - The delay generator's depth recurrence and column sweep step once per
+       issued pixel, so they hold only if every pass starts at line 0 depth 0,
+       each line and depth follows the last by one and a line has at least 16
+       depths. The sequencer issues that order, but nothing checked it, and a
+       pipeline fed in another order gives wrong delays with no other sign.
+     - minor
+     - In simulation only, the delay generator counts every break of the
+       order at its issue input and prints an error line. The check is left
+       out of synthesis and of the line coverage of the design. The top-level
+       run script fails a run that prints an ERROR: or %Error line, and so
+       does the pixel pipeline unit summary for an ordered run.
+     - Pixel pipeline unit testbench: 542,689 passed, 0 failed, with no error
+       line in any ordered run. Four planted orders on the five-line,
+       two-angle case are each reported with exactly the planted count: lines
+       descending (10), depth 5 of line 1 skipped (2), lines of 8 depths (9)
+       and passes starting at line 1 (2). No error line in the three CI set
+       runs of finding 23. The run script fails a run that prints an ERROR:
+       or %Error line and passes the same run without it.

@@ -464,6 +464,12 @@ START_OFFSET at 0), so the wave crosses the centre row at t0 = 15.5 x 6.125 x
 abs(sin(theta)) units after it. For angle theta the model writes
 TX = floor(16 x (z cos(theta) + t0) + 1/2), with z in units.
 
+The recurrences step once per issued pixel, so they hold only in the issue
+order: every pass starts at line 0 depth 0, each line and each depth follows
+the last by one, and a line has at least 16 depths, which the column sweep
+needs. In simulation the delay generator counts every break of that order and
+prints an error line, which fails the run.
+
 Interpolation and apodization
 -----------------------------
 
