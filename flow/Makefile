@@ -64,12 +64,13 @@ check-pins:
 $(PNR_DIR)/seed-%/routed.json: $(SYNTH_JSON) | check-pins
 	mkdir -p $(dir $@)
 	cd $(dir $@) && nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pre-place $(FLOORPLAN) --post-route $(FLOW)/clock_routes.py --placer $(PLACER) \
-	  --seed $* --report report.json --detailed-timing-report --textcfg saraburi.config --write routed.partial.json -l nextpnr.log -q
+	  --seed $* --report report.json --detailed-timing-report --textcfg saraburi.config --sdf routed.sdf \
+	  --write routed.partial.json -l nextpnr.log -q
 	mv $(dir $@)routed.partial.json $@
 
-$(PNR_DIR)/seed-%/report.md: $(PNR_DIR)/seed-%/routed.json $(FLOW)/report.py
+$(PNR_DIR)/seed-%/report.md: $(PNR_DIR)/seed-%/routed.json $(FLOW)/report.py $(FLOW)/routed_timing.py
 	python3 $(FLOW)/report.py --log $(dir $@)nextpnr.log --report $(dir $@)report.json \
-	  --routed $< --clock-routes $(dir $@)clock_routes.json --out $@
+	  --routed $< --sdf $(dir $@)routed.sdf --clock-routes $(dir $@)clock_routes.json --out $@
 
 $(PNR_DIR)/seed-%/placement.png: $(PNR_DIR)/seed-%/routed.json $(FLOW)/plot_placement.py
 	python3 $(FLOW)/plot_placement.py $< $@
@@ -156,12 +157,12 @@ $(OOC_DIR)/$(UNIT).json:
 
 $(OOC_DIR)/routed.json: $(OOC_DIR)/$(UNIT).json
 	cd $(OOC_DIR) && nextpnr-ecp5 $(DEVICE) --json $< --out-of-context --placer static --freq $(OOC_FREQ) \
-	  --report report.json --detailed-timing-report --write routed.partial.json -l nextpnr.log -q
+	  --report report.json --detailed-timing-report --sdf routed.sdf --write routed.partial.json -l nextpnr.log -q
 	mv $(OOC_DIR)/routed.partial.json $@
 
-$(OOC_DIR)/report.md: $(OOC_DIR)/routed.json $(FLOW)/report.py
+$(OOC_DIR)/report.md: $(OOC_DIR)/routed.json $(FLOW)/report.py $(FLOW)/routed_timing.py
 	python3 $(FLOW)/report.py --ooc --log $(OOC_DIR)/nextpnr.log --report $(OOC_DIR)/report.json \
-	  --routed $< --out $@
+	  --routed $< --sdf $(OOC_DIR)/routed.sdf --out $@
 
 $(OOC_DIR)/placement.png: $(OOC_DIR)/routed.json $(FLOW)/plot_placement.py
 	python3 $(FLOW)/plot_placement.py $< $@

@@ -4,6 +4,8 @@ import json
 import re
 import sys
 
+from routed_timing import TimingError, analyse
+
 # Expected constraint of each clock, by what drives its global buffer
 EXPECTED_MHZ = {
     ('pad', 'osc_clock'): 31.25,
@@ -153,13 +155,15 @@ def clock_source(design, clock):
     return ('unknown', None), 'no global buffer'
 
 
-def section_clocks(log, full_log, report, design, ooc, lines, errors, labels, summary):
+def section_clocks(log, full_log, report, design, ooc, lines, errors, labels, summary, paths):
     need('fmax' in report and report['fmax'], 'report JSON has no fmax section')
     need(re.search(r'Max frequency for clock', log), 'log has no Max frequency lines')
     rows = []
     for clock, figures in sorted(report['fmax'].items()):
         constraint, achieved = figures['constraint'], figures['achieved']
-        slack = 1000.0 / constraint - 1000.0 / achieved
+        whole, half = paths.get((clock, 'whole')), paths.get((clock, 'half'))
+        need(whole or half, f'no timed path of clock {clock} in the routed delays')
+        slack = min(entry[0] for entry in (whole, half) if entry)
         source = '-'
         if not ooc:
             key, source = clock_source(design, clock)
@@ -171,11 +175,23 @@ def section_clocks(log, full_log, report, design, ooc, lines, errors, labels, su
             elif abs(constraint - expected) > 0.02:
                 errors.append(f'clock {clock} ({source}) is constrained to {constraint:.2f} MHz, expected {expected}')
         if slack < 0:
-            errors.append(f'clock {clock} fails: {achieved:.2f} MHz against {constraint:.2f} MHz')
-        rows.append((relabel(clock, labels), source, f'{constraint:.2f}', f'{achieved:.2f}', f'{slack:.2f}'))
+            kind = 'whole-cycle' if whole and whole[0] == slack else 'half-cycle'
+            errors.append(f'clock {clock} fails: {slack:.2f} ns of slack on a {kind} path')
+        rows.append((relabel(clock, labels), source, f'{constraint:.2f}', f'{achieved:.2f}',
+                     f'{whole[0]:.2f}' if whole else '-', f'{half[0]:.2f}' if half else '-', f'{slack:.2f}'))
         if 'slack' not in summary or slack < summary['slack']:
             summary['slack'], summary['clock'] = slack, relabel(clock, labels)
-    lines += ['## Clocks', ''] + table(['Clock', 'Source', 'Target MHz', 'Fmax MHz', 'Slack ns'], rows) + ['']
+    lines += ['## Clocks', '',
+              'Slacks are taken against each path\'s own required time: a period, or half a period between '
+              'opposite edges. Fmax is nextpnr\'s, which doubles the delay of a half-cycle path, so the slack it '
+              'implies can overstate a half-cycle path\'s or miss it behind a whole-cycle path.', '']
+    lines += table(['Clock', 'Source', 'Target MHz', 'Fmax MHz', 'Whole-cycle slack ns', 'Half-cycle slack ns',
+                    'Slack ns'], rows) + ['']
+    worst = [(paths[key], key) for key in sorted(paths)]
+    lines += table(['Clock', 'Paths', 'Slack ns', 'Delay ns', 'Required ns', 'Start', 'End'],
+                   [(relabel(clock, labels), kind, f'{entry[0]:.2f}', f'{entry[2]:.2f}', f'{entry[1]:.2f}',
+                     f'{entry[3][0]}.{entry[3][1]}', f'{entry[4][0]}.{entry[4][1]}')
+                    for entry, (clock, kind) in worst]) + ['']
 
     derived = re.findall(r'Derived frequency constraint of ([0-9.]+) MHz for net (\S+)', full_log)
     if derived:
@@ -476,6 +492,8 @@ def main():
     parser.add_argument('--log', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument('--routed', required=True)
+    parser.add_argument('--sdf', required=True, help='SDF of the routed design written by nextpnr')
+    parser.add_argument('--reloaded', action='store_true', help='the SDF was written from the routed JSON read back')
     parser.add_argument('--ooc', action='store_true')
     parser.add_argument('--clock-routes', help='clock_routes.json written by flow/clock_routes.py')
     parser.add_argument('--out', required=True)
@@ -489,12 +507,14 @@ def main():
         log = full_log.rsplit('Info: Routing complete.', 1)[1]
         report = json.load(open(args.report))
         design = Design(args.routed)
+        _, timing, periods, times, compared = analyse(args.routed, report, args.sdf, args.reloaded)
+        paths = timing.paths(times, periods)
 
         lines += ['# Place and route report', '']
         summary = {}
         section_utilisation(full_log, report, lines, summary)
         labels = {}
-        section_clocks(log, full_log, report, design, args.ooc, lines, errors, labels, summary)
+        section_clocks(log, full_log, report, design, args.ooc, lines, errors, labels, summary, paths)
         summary['hold'] = section_hold(log, report, design, lines, labels)
         section_paths(report, lines, labels)
         if not args.ooc:
@@ -511,7 +531,7 @@ def main():
         for warning in warnings:
             if 'ignoring clock constraint' in warning:
                 errors.append(f'clock constraint dropped: {warning}')
-    except (ReportError, OSError, KeyError, ValueError) as error:
+    except (ReportError, TimingError, OSError, KeyError, ValueError) as error:
         errors.append(f'cannot build the report: {error!r}')
 
     if errors:

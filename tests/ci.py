@@ -21,6 +21,7 @@ def checks():
     found += [('handoff', 'make -C tests/handoff'),
               ('top', 'make -C tests/top'),
               ('icarus-elaborate', 'make -C tests/top icarus-elaborate'),
+              ('report', 'make -C tests/report'),
               ('pins', 'make -C flow check-pins-test'),
               ('pack', 'make -C flow pack-test'),
               ('faults', 'python3 tests/mutation/mutate.py run')]
