@@ -19,7 +19,7 @@ ifneq ($(.SHELLSTATUS),0)
 $(error source list $(SOURCES) does not expand)
 endif
 
-.PHONY: synth pnr pnr-seeds bitstream check-pins check-pins-test pack-test crossings full variants pnr-dir
+.PHONY: synth pnr pnr-seeds bitstream check-pins check-pins-test pack-test crossings full variants pnr-dir trace-paths
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -106,16 +106,25 @@ full: pnr-seeds crossings $(PNR_DIR)/seed-$(SEED)/placement.png
 	$(MAKE) -f $(FLOW)/Makefile bitstream SEED=$(SEED)
 
 # TRACE TAPS AGAINST NO TAPS
-# The same seeds with the trace unit and its taps removed, and each clock's worst path in both.
+# The same seeds with the trace unit and its taps removed, each clock's worst path and worst path
+# through the trace unit or a tap register in both, and the verdict of the bar.
+RTL_FILES := $(filter $(ROOT)/rtl/%,$(SOURCE_FILES))
+
+$(PNR_DIR)/seed-%/trace_paths.json: $(PNR_DIR)/seed-%/routed.json $(FLOW)/trace_paths.py $(FLOW)/routed_timing.py
+	python3 $(FLOW)/trace_paths.py --routed $< --report $(dir $@)report.json --sdf $(dir $@)routed.sdf \
+	  --rtl $(RTL_FILES) --out $@
+
+trace-paths: $(foreach seed,$(SEEDS),$(PNR_DIR)/seed-$(seed)/trace_paths.json)
+
 pnr-dir:
 	@echo $(PNR_DIR)
 
 variants:
-	$(MAKE) -f $(FLOW)/Makefile pnr-seeds crossings
-	$(MAKE) -f $(FLOW)/Makefile pnr-seeds crossings VARIANT=notaps
+	$(MAKE) -f $(FLOW)/Makefile pnr-seeds crossings trace-paths
+	$(MAKE) -f $(FLOW)/Makefile pnr-seeds crossings trace-paths VARIANT=notaps
 	python3 $(FLOW)/compare_variants.py $$($(MAKE) -s --no-print-directory -f $(FLOW)/Makefile pnr-dir) \
-	  $$($(MAKE) -s --no-print-directory -f $(FLOW)/Makefile pnr-dir VARIANT=notaps) > $(PNR_DIR)/variants.md
-	@cat $(PNR_DIR)/variants.md
+	  $$($(MAKE) -s --no-print-directory -f $(FLOW)/Makefile pnr-dir VARIANT=notaps) > $(PNR_DIR)/variants.md; \
+	  status=$$?; cat $(PNR_DIR)/variants.md; exit $$status
 
 # BITSTREAM
 $(PNR_DIR)/seed-%/saraburi.bit: $(PNR_DIR)/seed-%/report.md
