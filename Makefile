@@ -3,7 +3,7 @@ PYTHON ?= python3
 
 UNIT_TESTS := $(sort $(dir $(wildcard tests/unit/*/Makefile)))
 
-.PHONY: ci lint test-model test-units test-top synth pack model full clean
+.PHONY: ci lint test-model test-units test-top synth pack model full release-items clean
 
 ci:
 	$(PYTHON) tests/ci.py
@@ -29,11 +29,47 @@ pack:
 model:
 	$(MAKE) -C formal/murphi all mutants
 
+# RELEASE
+# Every full-size item writes its log and exit status to build/release, and release.py reads
+# them into one table of the README's status targets. Items that share a build folder run one
+# after another: the CI set, full-size set, coverage and four-state runs all build in tests/top,
+# and the CI pack check synthesizes in the flow's folder.
+RELEASE   := $(abspath $(BUILD))/release
+OOC_UNITS := delay_generator channel_datapath frame_backend registers sequencer frontend_monitor \
+             trace_capture frontend_spi host_link frontend_capture
+ITEMS     := ci model flow variants top-full coverage fourstate-top netlist fourstate-netlist word-widths \
+             $(addprefix ooc-,$(OOC_UNITS))
+
+command_ci                := $(PYTHON) tests/ci.py
+command_model             := $(MAKE) model
+command_flow              := $(MAKE) -C flow full; status=$$?; \
+                             $(MAKE) -s --no-print-directory -C flow pnr-dir > $(RELEASE)/flow.pnr; exit $$status
+command_variants          := $(MAKE) -C flow variants
+command_top-full          := $(MAKE) -C tests/top full
+command_coverage          := $(MAKE) -C tests/top coverage
+command_fourstate-top     := $(MAKE) -C tests/top fourstate-icarus
+command_netlist           := $(MAKE) -C tests/netlist TESTS=ci
+command_fourstate-netlist := $(MAKE) -C tests/netlist fourstate-icarus
+command_word-widths       := $(PYTHON) -m model.word_widths
+$(foreach unit,$(OOC_UNITS),$(eval command_ooc-$(unit) := $(MAKE) -C flow ooc-$(unit)))
+
 full:
-	$(MAKE) -C flow full
-	$(MAKE) -C flow variants
-	$(MAKE) -C tests/top full
-	$(MAKE) -C tests/netlist
+	rm -rf $(RELEASE)
+	mkdir -p $(RELEASE)
+	-$(MAKE) -k release-items
+	$(PYTHON) flow/release.py --readme README.md --logs $(RELEASE) --out $(RELEASE)/release.md
+
+release-items: $(foreach item,$(ITEMS),$(RELEASE)/$(item).status)
+
+$(RELEASE)/%.status:
+	($(command_$*)) > $(RELEASE)/$*.log 2>&1; echo $$? > $@
+
+$(RELEASE)/flow.status: $(RELEASE)/ci.status
+$(RELEASE)/variants.status: $(RELEASE)/flow.status
+$(RELEASE)/top-full.status: $(RELEASE)/ci.status
+$(RELEASE)/coverage.status: $(RELEASE)/top-full.status
+$(RELEASE)/fourstate-top.status: $(RELEASE)/coverage.status
+$(RELEASE)/fourstate-netlist.status: $(RELEASE)/netlist.status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -22,6 +22,7 @@ def checks():
               ('top', 'make -C tests/top'),
               ('icarus-elaborate', 'make -C tests/top icarus-elaborate'),
               ('report', 'make -C tests/report'),
+              ('release', 'make -C tests/release'),
               ('pins', 'make -C flow check-pins-test'),
               ('pack', 'make -C flow pack-test'),
               ('faults', 'python3 tests/mutation/mutate.py run')]

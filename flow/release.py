@@ -1,0 +1,302 @@
+#!/usr/bin/env python3
+"""Every target of the README's status table against the result of its full-size item."""
+import argparse
+import os
+import re
+import sys
+
+SUMMARY = re.compile(r'^(?:\w+: )?(\d+) passed, (\d+) failed')
+REPORT_SUMMARY = re.compile(r'^Summary: worst setup slack (-?[0-9.]+) ns \(([^)]*)\), (\d+) hold violations, '
+                            r'(\d+) LUT4, (\d+) DP16KD\.$', re.M)
+SEEDS = (1, 2, 3, 4)
+OOC_UNITS = ('delay_generator', 'channel_datapath', 'frame_backend', 'registers', 'sequencer', 'frontend_monitor',
+             'trace_capture', 'frontend_spi', 'host_link', 'frontend_capture')
+
+
+class Missing(Exception):
+    """An item that did not run or left no result."""
+
+
+class Unparsed(Exception):
+    """An item that ran but whose result could not be read."""
+
+
+class Release:
+    def __init__(self, logs):
+        self.logs = logs
+
+    def text(self, name):
+        path = os.path.join(self.logs, name)
+        try:
+            with open(path, errors='replace') as handle:
+                return handle.read()
+        except OSError:
+            raise Missing(f'{name} not found')
+
+    def status(self, item):
+        text = self.text(f'{item}.status').strip()
+        if not re.fullmatch(r'\d+', text):
+            raise Unparsed(f'{item}.status holds "{text[:40]}"')
+        return int(text)
+
+    def log(self, item):
+        self.status(item)
+        return self.text(f'{item}.log')
+
+    def summary(self, item):
+        """Passed and failed counts of the last summary line, with the item's exit status."""
+        counts = [SUMMARY.match(line.strip()) for line in self.log(item).splitlines()]
+        counts = [match for match in counts if match]
+        if not counts:
+            raise Unparsed(f'{item}.log has no "N passed, N failed" line')
+        return int(counts[-1].group(1)), int(counts[-1].group(2)), self.status(item)
+
+    def figure(self, item, pattern):
+        found = re.findall(pattern, self.log(item), re.M)
+        if not found:
+            raise Unparsed(f'{item}.log has no line matching {pattern}')
+        return found
+
+    def pnr_dir(self, item):
+        folder = os.path.join(self.logs, self.text(f'{item}.pnr').strip())
+        if not folder or not os.path.isdir(folder):
+            raise Missing(f'place and route folder {folder or "(none)"} of {item} not found')
+        return folder
+
+    def seed_file(self, item, seed, name):
+        path = os.path.join(self.pnr_dir(item), f'seed-{seed}', name)
+        try:
+            with open(path, errors='replace') as handle:
+                return handle.read()
+        except OSError:
+            raise Missing(f'seed {seed}: {name} not found')
+
+
+# CHECKS
+# Each returns (met, result text) or raises Missing or Unparsed.
+def passes(release, item, minimum=1):
+    passed, failed, status = release.summary(item)
+    return failed == 0 and passed >= minimum and status == 0, f'{passed} passed, {failed} failed, exit {status}'
+
+
+def ci_check(name):
+    def check(release):
+        log = release.log('ci')
+        match = re.search(rf'^(PASS|FAIL) {re.escape(name)}: (.*)$', log, re.M)
+        if not match:
+            raise Unparsed(f'ci.log has no result of {name}')
+        return match.group(1) == 'PASS', match.group(2).split(' in ')[0]
+    return check
+
+
+def ci_total(release):
+    return passes(release, 'ci')
+
+
+def word_widths(release):
+    misses = int(release.figure('word-widths', r'^(\d+) full-scale misses')[-1])
+    status = release.status('word-widths')
+    return misses == 0 and status == 0, f'{misses} full-scale misses, exit {status}'
+
+
+def murphi(model):
+    def check(release):
+        log = release.log('model')
+        passed = re.findall(rf'^{model}\S*: passed$', log, re.M)
+        failed = re.findall(rf'^{model}\S*: FAILED.*$', log, re.M)
+        if not passed and not failed:
+            raise Unparsed(f'model.log has no result of {model}')
+        status = release.status('model')
+        return not failed and status == 0, f'{len(passed)} passed, {len(failed)} failed, exit {status}'
+    return check
+
+
+def ooc_units(release):
+    results, met = [], True
+    for unit in OOC_UNITS:
+        try:
+            slack = float(release.figure(f'ooc-{unit}', r'^Summary: worst setup slack (-?[0-9.]+) ns')[-1])
+            met = met and slack >= 0 and release.status(f'ooc-{unit}') == 0
+            results.append(f'{unit} {slack:.2f} ns')
+        except (Missing, Unparsed) as error:
+            met = False
+            results.append(f'{unit} no result ({error})')
+    return met, 'least slack ' + ', '.join(results)
+
+
+def seed_summaries(release):
+    found = {}
+    for seed in SEEDS:
+        match = REPORT_SUMMARY.search(release.seed_file('flow', seed, 'report.md'))
+        if not match:
+            raise Unparsed(f'seed {seed}: report.md has no summary line')
+        found[seed] = match
+    return found
+
+
+def whole_design(release):
+    summaries = seed_summaries(release)
+    slacks = [float(match.group(1)) for match in summaries.values()]
+    holds = sum(int(match.group(3)) for match in summaries.values())
+    return min(slacks) >= 0 and holds == 0, (f'least slack {min(slacks):.2f} to {max(slacks):.2f} ns on seeds 1 to 4, '
+                                              f'{holds} hold violations')
+
+
+def utilization(release):
+    summaries = seed_summaries(release)
+    first = summaries[SEEDS[0]]
+    return True, f'{first.group(4)} LUT4, {first.group(5)} DP16KD'
+
+
+def every_seed(release):
+    seed_summaries(release)
+    return True, 'seeds 1 to 4 routed and reported'
+
+
+def usb_budget(release):
+    for seed in SEEDS:
+        text = release.seed_file('flow', seed, 'report.md')
+        if '## usb pad samples in the fabric' not in text or '## Bridge clock check' not in text:
+            raise Unparsed(f'seed {seed}: report.md has no pad sample or bridge clock section')
+        if '## Errors' in text:
+            return False, f'seed {seed}: report errors'
+    return True, 'pad samples and bridge clock check within their windows on seeds 1 to 4'
+
+
+def crossings(release):
+    results = []
+    for seed in SEEDS:
+        text = release.seed_file('flow', seed, 'crossings.md')
+        match = re.search(r'^Crossings: (PASS|FAIL)(.*)$', text, re.M)
+        if not match:
+            raise Unparsed(f'seed {seed}: crossings.md has no verdict')
+        if match.group(1) != 'PASS':
+            return False, f'seed {seed}: {match.group(0)}'
+        results.append(match.group(2).strip(' ,.'))
+    return True, f'PASS on seeds 1 to 4 ({results[0]} on seed 1)'
+
+
+def bitstream(release):
+    folder = release.pnr_dir('flow')
+    path = os.path.join(folder, 'seed-1', 'saraburi.bit')
+    if not os.path.isfile(path) or os.path.getsize(path) == 0:
+        raise Missing('seed 1 bitstream not found')
+    status = release.status('flow')
+    return status == 0, f'{os.path.getsize(path)} bytes, seed 1, flow exit {status}'
+
+
+def trace_taps(release):
+    verdict = release.figure('variants', r'^trace taps: (met|not met|not decided)$')[-1]
+    misses = len(re.findall(r'^- .* seed \d+: ', release.log('variants'), re.M))
+    if verdict == 'not decided':
+        raise Unparsed('the comparison of the variants did not decide')
+    return verdict == 'met', f'{verdict}' + (f', {misses} misses' if misses else '')
+
+
+def full_set(release):
+    met, text = passes(release, 'top-full')
+    rate = max(float(value) for value in release.figure('top-full', r'([0-9]+\.[0-9]+) frames/s'))
+    return met and rate >= 170.0, f'{text}; {rate:.1f} frames/s'
+
+
+def host_link(release):
+    met, text = passes(release, 'top-full')
+    rate = max(float(value) for value in release.figure('top-full', r'([0-9]+\.[0-9]+) MB/s'))
+    return met and rate >= 42.0, f'{text}; {rate:.1f} MB/s'
+
+
+def four_state(release):
+    top, top_text = passes(release, 'fourstate-top')
+    netlist, netlist_text = passes(release, 'fourstate-netlist')
+    return top and netlist, f'RTL {top_text}; netlist {netlist_text}'
+
+
+def coverage(release):
+    percent = float(release.figure('coverage', r'^total line coverage: ([0-9.]+) %')[-1])
+    met, text = passes(release, 'coverage')
+    return met and percent >= 90.0, f'{percent:.1f} %, {text}'
+
+
+# README items, by the start of their text
+CHECKS = [
+    ('Fixed point against floating point', word_widths),
+    ('Accumulator pipeline model', murphi('accumulator')),
+    ('Host link model', murphi('host_link')),
+    ('Unit timing out of context', ooc_units),
+    ('Whole design at full size', whole_design),
+    ('Trace taps against no taps', trace_taps),
+    ('Utilization', utilization),
+    ('Clock crossings', crossings),
+    ('Bitstream', bitstream),
+    ('Seed 4 routing', every_seed),
+    ('USB FIFO timing budget', usb_budget),
+    ('Host link writes and response latency', host_link),
+    ('SPI master unit testbench', ci_check('unit-spi')),
+    ('Trace unit testbench', ci_check('unit-trace')),
+    ('Top-level testbench, CI set', ci_check('top')),
+    ('Top-level testbench, full-size set', full_set),
+    ('Four-state Icarus run', four_state),
+    ('Smoke test on the synthesized netlist', lambda release: passes(release, 'netlist')),
+    ('Line coverage', coverage),
+    ('CI', ci_total),
+    ('Hand-off check', ci_check('handoff')),
+    ('Planted faults', ci_check('faults')),
+]
+
+
+def status_rows(readme):
+    """Item and target of every row of the README's Status table."""
+    try:
+        text = open(readme).read()
+    except OSError as error:
+        raise SystemExit(f'release: cannot read {readme}: {error}')
+    section = re.search(r'^## Status\n(.*?)(?=^## )', text, re.M | re.S)
+    if not section:
+        raise SystemExit(f'release: {readme} has no Status section')
+    rows = []
+    for line in section.group(1).splitlines():
+        cells = [cell.strip() for cell in line.strip().strip('|').split('|')]
+        if len(cells) >= 3 and cells[0] not in ('Item', '') and not set(cells[0]) <= {'-'}:
+            rows.append((cells[0], cells[1]))
+    if not rows:
+        raise SystemExit(f'release: the Status section of {readme} has no rows')
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--readme', required=True)
+    parser.add_argument('--logs', required=True, help='folder of the items\' logs, statuses and place and route folders')
+    parser.add_argument('--out', help='markdown table')
+    args = parser.parse_args()
+
+    release = Release(args.logs)
+    lines = ['| Item | Target | Result | Verdict |', '|---|---|---|---|']
+    counts = {'met': 0, 'MISS': 0, 'NOT RUN': 0, 'UNPARSED': 0}
+    for item, target in status_rows(args.readme):
+        check = next((check for prefix, check in CHECKS if item.startswith(prefix)), None)
+        if check is None:
+            verdict, result = 'NOT RUN', 'no full-size item gives this result'
+        else:
+            try:
+                met, result = check(release)
+                verdict = 'met' if met else 'MISS'
+            except Missing as error:
+                verdict, result = 'NOT RUN', str(error)
+            except (Unparsed, ValueError) as error:
+                verdict, result = 'UNPARSED', str(error)
+        counts[verdict] += 1
+        lines.append(f'| {item} | {target} | {result} | {verdict} |')
+    failed = counts['MISS'] + counts['NOT RUN'] + counts['UNPARSED']
+    lines += ['', f'release: {"met" if not failed else "not met"}, {counts["met"]} met, {counts["MISS"]} missed, '
+                  f'{counts["NOT RUN"]} not run, {counts["UNPARSED"]} unparsed']
+    text = '\n'.join(lines) + '\n'
+    if args.out:
+        with open(args.out, 'w') as handle:
+            handle.write(text)
+    print(text, end='')
+    return 1 if failed else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
