@@ -113,6 +113,8 @@ def murphi(model):
 
 def ooc_units(release):
     results, met = [], True
+    if not any(os.path.exists(os.path.join(release.logs, f'ooc-{unit}.status')) for unit in OOC_UNITS):
+        raise Missing('no unit was placed and routed out of context')
     for unit in OOC_UNITS:
         try:
             slack = float(release.figure(f'ooc-{unit}', r'^Summary: worst setup slack (-?[0-9.]+) ns')[-1])
