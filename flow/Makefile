@@ -19,7 +19,7 @@ ifneq ($(.SHELLSTATUS),0)
 $(error source list $(SOURCES) does not expand)
 endif
 
-.PHONY: synth utilization pnr pnr-seeds bitstream check-pins check-pins-test pack-test crossings full variants pnr-dir
+.PHONY: synth utilization pnr pnr-seeds bitstream check-pins check-pins-test pack-test crossings full variants pnr-dir trace-paths
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -78,12 +78,13 @@ check-pins:
 $(PNR_DIR)/seed-%/routed.json: $(SYNTH_JSON) | check-pins
 	mkdir -p $(dir $@)
 	cd $(dir $@) && nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pre-place $(FLOORPLAN) --post-route $(FLOW)/clock_routes.py --placer $(PLACER) \
-	  --seed $* --report report.json --detailed-timing-report --textcfg saraburi.config --write routed.partial.json -l nextpnr.log -q
+	  --seed $* --report report.json --detailed-timing-report --textcfg saraburi.config --sdf routed.sdf \
+	  --write routed.partial.json -l nextpnr.log -q
 	mv $(dir $@)routed.partial.json $@
 
-$(PNR_DIR)/seed-%/report.md: $(PNR_DIR)/seed-%/routed.json $(FLOW)/report.py
+$(PNR_DIR)/seed-%/report.md: $(PNR_DIR)/seed-%/routed.json $(FLOW)/report.py $(FLOW)/routed_timing.py
 	python3 $(FLOW)/report.py --log $(dir $@)nextpnr.log --report $(dir $@)report.json \
-	  --routed $< --clock-routes $(dir $@)clock_routes.json --out $@
+	  --routed $< --sdf $(dir $@)routed.sdf --clock-routes $(dir $@)clock_routes.json --out $@
 
 $(PNR_DIR)/seed-%/placement.png: $(PNR_DIR)/seed-%/routed.json $(FLOW)/plot_placement.py
 	python3 $(FLOW)/plot_placement.py $< $@
@@ -119,16 +120,25 @@ full: pnr-seeds crossings $(PNR_DIR)/seed-$(SEED)/placement.png
 	$(MAKE) -f $(FLOW)/Makefile bitstream SEED=$(SEED)
 
 # TRACE TAPS AGAINST NO TAPS
-# The same seeds with the trace unit and its taps removed, and each clock's worst path in both.
+# The same seeds with the trace unit and its taps removed, each clock's worst path and worst path
+# through the trace unit or a tap register in both, and the verdict of the bar.
+RTL_FILES := $(filter $(ROOT)/rtl/%,$(SOURCE_FILES))
+
+$(PNR_DIR)/seed-%/trace_paths.json: $(PNR_DIR)/seed-%/routed.json $(FLOW)/trace_paths.py $(FLOW)/routed_timing.py
+	python3 $(FLOW)/trace_paths.py --routed $< --report $(dir $@)report.json --sdf $(dir $@)routed.sdf \
+	  --rtl $(RTL_FILES) --out $@
+
+trace-paths: $(foreach seed,$(SEEDS),$(PNR_DIR)/seed-$(seed)/trace_paths.json)
+
 pnr-dir:
 	@echo $(PNR_DIR)
 
 variants:
-	$(MAKE) -f $(FLOW)/Makefile pnr-seeds crossings
-	$(MAKE) -f $(FLOW)/Makefile pnr-seeds crossings VARIANT=notaps
+	$(MAKE) -f $(FLOW)/Makefile pnr-seeds crossings trace-paths
+	$(MAKE) -f $(FLOW)/Makefile pnr-seeds crossings trace-paths VARIANT=notaps
 	python3 $(FLOW)/compare_variants.py $$($(MAKE) -s --no-print-directory -f $(FLOW)/Makefile pnr-dir) \
-	  $$($(MAKE) -s --no-print-directory -f $(FLOW)/Makefile pnr-dir VARIANT=notaps) > $(PNR_DIR)/variants.md
-	@cat $(PNR_DIR)/variants.md
+	  $$($(MAKE) -s --no-print-directory -f $(FLOW)/Makefile pnr-dir VARIANT=notaps) > $(PNR_DIR)/variants.md; \
+	  status=$$?; cat $(PNR_DIR)/variants.md; exit $$status
 
 # BITSTREAM
 $(PNR_DIR)/seed-%/saraburi.bit: $(PNR_DIR)/seed-%/report.md
@@ -231,12 +241,12 @@ $(OOC_DIR)/$(UNIT).json:
 
 $(OOC_DIR)/routed.json: $(OOC_DIR)/$(UNIT).json
 	cd $(OOC_DIR) && nextpnr-ecp5 $(DEVICE) --json $< --out-of-context --placer static --freq $(OOC_FREQ) \
-	  --report report.json --detailed-timing-report --write routed.partial.json -l nextpnr.log -q
+	  --report report.json --detailed-timing-report --sdf routed.sdf --write routed.partial.json -l nextpnr.log -q
 	mv $(OOC_DIR)/routed.partial.json $@
 
-$(OOC_DIR)/report.md: $(OOC_DIR)/routed.json $(FLOW)/report.py
+$(OOC_DIR)/report.md: $(OOC_DIR)/routed.json $(FLOW)/report.py $(FLOW)/routed_timing.py
 	python3 $(FLOW)/report.py --ooc --log $(OOC_DIR)/nextpnr.log --report $(OOC_DIR)/report.json \
-	  --routed $< --out $@
+	  --routed $< --sdf $(OOC_DIR)/routed.sdf --out $@
 
 $(OOC_DIR)/placement.png: $(OOC_DIR)/routed.json $(FLOW)/plot_placement.py
 	python3 $(FLOW)/plot_placement.py $< $@ $(if $(OOC_PATH_$(UNIT)),--instance '=$(OOC_PATH_$(UNIT)).')
