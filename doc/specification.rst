@@ -170,7 +170,9 @@ ref, cap         marker with the full ref count          marker sampled on both 
                                                          count on a held bus; the falling-edge
                                                          synchronizer has a reset synchronizer of
                                                          its own on the falling edge, fed by the
-                                                         capture and ref resets
+                                                         capture reset's osc level and the ref
+                                                         reset, so that no release into it is a
+                                                         half-cycle path
 core, cap        enable, realign, static parameters,     synchronized levels; parameters held while
                  arrival reference                       the capture is idle, the reference while
                                                          align_enable is high

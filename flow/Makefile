@@ -189,11 +189,13 @@ $(CAPTURE_DIR)/capture_unit.json:
 $(CAPTURE_DIR)/seed-%/routed.json: $(CAPTURE_DIR)/capture_unit.json $(CAPTURE_DIR)/capture_unit.lpf
 	mkdir -p $(dir $@)
 	cd $(dir $@) && nextpnr-ecp5 $(DEVICE) --json $< --lpf $(CAPTURE_DIR)/capture_unit.lpf --placer $(PLACER) --freq 125 \
-	  --threads 1 --seed $* --report report.json --detailed-timing-report --write routed.partial.json -l nextpnr.log -q
+	  --threads 1 --seed $* --report report.json --detailed-timing-report --sdf routed.sdf \
+	  --write routed.partial.json -l nextpnr.log -q
 	mv $(dir $@)routed.partial.json $@
 
-$(CAPTURE_DIR)/seed-%/report.md: $(CAPTURE_DIR)/seed-%/routed.json $(FLOW)/report.py
-	python3 $(FLOW)/report.py --ooc --log $(dir $@)nextpnr.log --report $(dir $@)report.json --routed $< --out $@
+$(CAPTURE_DIR)/seed-%/report.md: $(CAPTURE_DIR)/seed-%/routed.json $(FLOW)/report.py $(FLOW)/routed_timing.py
+	python3 $(FLOW)/report.py --ooc --log $(dir $@)nextpnr.log --report $(dir $@)report.json --routed $< \
+	  --sdf $(dir $@)routed.sdf --out $@
 
 $(CAPTURE_DIR)/seed-%/placement.png: $(CAPTURE_DIR)/seed-%/routed.json $(FLOW)/plot_placement.py
 	python3 $(FLOW)/plot_placement.py $< $@ --instance 'capture.=subsystem.capture[0].front_end_capture.'

@@ -45,6 +45,7 @@ module beamformer #(
   wire       core_reset;
   wire       usb_reset;
   wire [3:0] capture_reset_request;
+  wire [3:0] capture_reset_source;
   wire [3:0] capture_reset;
   wire [3:0] capture_clock;
   wire       core_configuration_reset;
@@ -77,6 +78,7 @@ module beamformer #(
     .core_reset               (core_reset),
     .usb_reset                (usb_reset),
     .capture_reset            (capture_reset_request),
+    .capture_reset_source     (capture_reset_source),
     .core_configuration_reset (core_configuration_reset),
     .osc_power_on_reset       (osc_power_on_reset)
   );
@@ -161,6 +163,7 @@ module beamformer #(
         .clock_stop            (clock_stop[front_end]),
         .divider_reset         (divider_reset[front_end]),
         .capture_reset_request (capture_reset_request[front_end]),
+        .capture_reset_source  (capture_reset_source[front_end]),
         .capture_clock         (capture_clock[front_end]),
         .capture_reset         (capture_reset[front_end]),
         .ref_reset             (ref_reset),

@@ -13,6 +13,7 @@ module frontend_capture #(
   input  wire                  clock_stop,
   input  wire                  divider_reset,
   input  wire                  capture_reset_request,
+  input  wire                  capture_reset_source,      // osc level behind the request
   output wire                  capture_clock,
   output wire                  capture_reset,
 
@@ -157,14 +158,15 @@ module frontend_capture #(
   );
 
   // The falling-edge synchronizer is released by a reset synchronizer of its
-  // own on the falling edge, so that the release is a whole-cycle path. The
-  // two synchronizers can then leave reset a cycle apart, which no alignment
+  // own on the falling edge, fed from the osc and ref levels rather than from
+  // the rising-edge release, so that no release is a half-cycle path. The two
+  // synchronizers can then leave reset a few cycles apart, which no alignment
   // sees, because it needs four regular markers after the release.
   wire marker_fall_reset;
 
   lib_reset_synchronizer marker_fall_reset_sync (
     .clock     (capture_clock_inverted),
-    .reset_in  (capture_reset_request | ref_reset),
+    .reset_in  (capture_reset_source | ref_reset),
     .reset_out (marker_fall_reset)
   );
 

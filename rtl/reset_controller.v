@@ -25,6 +25,7 @@ module reset_controller (
   output wire       core_reset,
   output wire       usb_reset,
   output wire [3:0] capture_reset,
+  output wire [3:0] capture_reset_source,       // osc level behind capture_reset
   output wire       core_configuration_reset,
   output wire       osc_power_on_reset,
   output wire       usb_pll_reset                // restarts the usb PLL after a bridge clock stop
@@ -168,6 +169,8 @@ module reset_controller (
       usb_source      <= power_on_level | usb_lock_level | request_level[2] | usb_stop_cause | usb_stop_level;
       capture_source  <= {4{power_on_level}} | request_level[6:3] | hold_sync;
     end
+
+  assign capture_reset_source = capture_source;
 
   // RELEASE IN EACH DOMAIN
   lib_reset_synchronizer ref_release (

@@ -52,6 +52,7 @@ module capture_unit_top (
     .clock_stop            (control[1]),
     .divider_reset         (control[2]),
     .capture_reset_request (control[3]),
+    .capture_reset_source  (control[3]),
     .capture_clock         (capture_clock),
     .capture_reset         (capture_reset),
     .ref_reset             (control[4]),

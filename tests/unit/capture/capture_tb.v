@@ -195,6 +195,7 @@ module capture_tb;
         .clock_stop            (clock_stop[front_end]),
         .divider_reset         (divider_reset[front_end]),
         .capture_reset_request (power_on | fe_hold_reset[front_end] | capture_domain_reset[front_end]),
+        .capture_reset_source  (power_on | fe_hold_reset[front_end] | capture_domain_reset[front_end]),
         .capture_clock         (capture_clock[front_end]),
         .capture_reset         (capture_reset[front_end]),
         .ref_reset             (ref_reset),
