@@ -36,7 +36,7 @@ Least margins with the trace unit are 2.50 to 2.61 ns, and without it 1.67 to
 ## Timing
 
 Every clock meets on every seed, with 0 hold violations. Fmax in MHz, and the
-least capture slack over the four capture clocks:
+least capture slack over the four capture clocks as the flow report gave it:
 
 | Seed | core (50) | usb (60) | ref (31.25) | cap0 | cap1 | cap2 | cap3 | Least capture slack (ns) | Router1 (s) |
 |---|---|---|---|---|---|---|---|---|---|
@@ -46,30 +46,39 @@ least capture slack over the four capture clocks:
 | 4 | 73.22 | 102.50 | 75.96 | 121.54 | 125.71 | 112.04 | 128.17 | 1.74 | 533 |
 
 Seed 1 routed while a second run of the same seed ran beside it, so its router
-time is not comparable. The worst path of every capture clock on every seed
-is now a rising-to-rising path inside the capture domain, so the reported
-slack is the true one:
+time is not comparable. The least capture slack above is the flow report's,
+from nextpnr's Fmax. nextpnr's Fmax doubles a half-cycle path's delay, so a
+half-cycle path can hold less slack than the path that sets Fmax and not show
+at all. The corrected report (runs/2026-12-23-trace-taps) finds one: the rising-edge
+capture reset release into the falling-edge marker reset synchronizer, which
+fafddd7 left in place. With it the true least capture slack is 2.26, 1.44,
+2.30 and 1.74 ns on seeds 1 to 4:
 
-    seed 4  capture_clock[2]  word_state -> word (gearbox word load)             8.93 ns
-    seed 4  capture_clock[0]  trace.crossing[0].fifo.write_push -> fifo.storage  8.23 ns
-    seed 1  capture_clock[3]  trace.crossing[3].fifo.write_push -> fifo.storage  8.18 ns
+    capture_clock[3], seed 2  half   1.44 ns  resets.capture[3].domain_release.stage2 -> marker_fall_reset_sync.stage2 LSR
+    capture_clock[2], seed 4  whole  1.74 ns  word_state -> word (gearbox word load)
+    capture_clock[0], seed 4  whole  2.44 ns  trace.crossing[0].fifo write push -> fifo.storage WRE
+
+e2b2b3e feeds that reset synchronizer from the capture reset's osc level
+instead, so no release into it is a half-cycle path.
 
 ## Floorplan choice
 
-| Seed | RAM-only, whole-cycle reset (ns) | Gearbox sites (ns) | RAM-only at 6d75570 as reported (ns) |
+| Seed | RAM-only, true (ns) | RAM-only, as reported (ns) | Gearbox sites, as reported (ns) |
 |---|---|---|---|
-| 1 | 2.26 | 1.45 | 2.32 |
-| 2 | 2.23 | 2.33 | 2.48 |
-| 3 | 2.30 | 1.88 | 2.33 |
-| 4 | 1.74 | 2.58 | 1.79 (about 0.90 true) |
+| 1 | 2.26 | 2.26 | 1.45 |
+| 2 | 1.44 | 2.23 | 2.33 |
+| 3 | 2.30 | 2.30 | 1.88 |
+| 4 | 1.74 | 1.74 | 2.58 |
 
-With no half-cycle path left, the RAM-only floorplan's worst seed (1.74 ns)
-is better than the gearbox sites' worst seed (1.45 ns), so the flow keeps the
-RAM-only floorplan. The capture logic still sits away from its bank
-(flow/capture_spread.py): median column 45 to 52 for the left bank and 81 to
-86 for the right, and the longest capture net spans 48 to 80 tiles, mostly
-the write address to the history RAMs. The picture (seed 4) is coloured by
-unit.
+The gearbox attempt ran the same RTL, so its figures can hide the same
+half-cycle path and are upper bounds. Its routed designs are not kept, so its
+true figures cannot be read. On the figures that are comparable (as reported)
+the RAM-only floorplan's worst seed (1.74 ns) is better than the gearbox
+sites' (1.45 ns), so the flow keeps the RAM-only floorplan. The capture logic
+still sits away from its bank (flow/capture_spread.py): median column 45 to
+52 for the left bank and 81 to 86 for the right, and the longest capture net
+spans 48 to 80 tiles, mostly the write address to the history RAMs. The
+picture (seed 4) is coloured by unit.
 
 ![placement, seed 4](placement-seed4.png)
 
