@@ -87,7 +87,7 @@ module beamformer #(
   wire [3:0]  trigger_toggle;
   wire [31:0] trigger_time;
   wire [3:0]  trigger_acknowledge;
-  // The count, trigger time, word alignment and arrival position are observation
+  // The count, word alignment and arrival position are observation
   // points for the trace capture, which has no consumer in this build.
   /* verilator lint_off UNUSEDSIGNAL */
   wire [31:0] sample_count;
@@ -95,8 +95,8 @@ module beamformer #(
   wire        trigger_request;
   wire        trigger_idle;
   wire        trigger_report;
-  wire [31:0] trigger_report_time;
   /* verilator lint_on UNUSEDSIGNAL */
+  wire [31:0] trigger_report_time;
   wire        ref_ready;
   wire [15:0] trigger_lead;
 
@@ -344,6 +344,7 @@ module beamformer #(
     .event_bad_opcode        (event_bad_opcode),
     .fe_offset               (fe_offset),
     .frame_done              (frame_done),
+    .trigger_time            (trigger_report_time),
     .run                     (run),
     .single                  (single),
     .fe_realign              (fe_realign),

@@ -27,6 +27,7 @@ module registers (
   input  wire         event_bad_opcode,
   input  wire [63:0]  fe_offset,
   input  wire         frame_done,
+  input  wire [31:0]  trigger_time,          // T of the last trigger, held until the next
 
   // CONTROL
   output reg          run,
@@ -200,6 +201,10 @@ module registers (
         8'h05: begin
           decode_read_only = 1'b1;
           decode_value     = frame_count;
+        end
+        8'h07: begin
+          decode_read_only = 1'b1;
+          decode_value     = trigger_time;
         end
         8'h10: decode_value = {25'd0, register_lines};
         8'h11: decode_value = {22'd0, register_depths};

@@ -42,6 +42,7 @@ module tb_control;
   reg  [3:0]  event_check_error    = 4'd0;
   reg         event_ref_reset      = 1'b0;
   reg         event_bad_opcode     = 1'b0;
+  reg  [31:0] last_trigger_time    = 32'd0;
   wire [63:0] fe_offset = {16'hFFFE, 16'h0003, 16'h0000, 16'h1234};
 
   // DESIGN
@@ -175,6 +176,7 @@ module tb_control;
     .event_bad_opcode        (event_bad_opcode),
     .fe_offset               (fe_offset),
     .frame_done              (frame_done_pulse),
+    .trigger_time            (last_trigger_time),
     .run                     (run),
     .single                  (single),
     .fe_realign              (fe_realign),
@@ -849,6 +851,7 @@ module tb_control;
       read_expect(16'h0003, 32'd0,   OK, "CONTROL default");
       read_expect(16'h0004, 32'd0,   OK, "DOMAIN_RESET reads zero");
       read_expect(16'h0005, 32'd0,   OK, "FRAME_COUNT default");
+      read_expect(16'h0007, 32'd0,   OK, "TRIGGER_TIME default");
       read_expect(16'h0010, 32'd64,  OK, "LINES default");
       read_expect(16'h0011, 32'd512, OK, "DEPTHS default");
       read_expect(16'h0012, 32'd8,   OK, "ANGLES default");
@@ -893,6 +896,11 @@ module tb_control;
       write_expect(16'h0005, 32'd7, READ_ONLY, "FRAME_COUNT write refused");
       read_expect(16'h0005, 32'd0, OK, "FRAME_COUNT unchanged");
       write_expect(16'h002C, 32'd7, READ_ONLY, "FE_OFFSET write refused");
+      last_trigger_time = 32'h8000_0041;
+      read_expect(16'h0007, 32'h8000_0041, OK, "TRIGGER_TIME follows the reported T");
+      write_expect(16'h0007, 32'd7, READ_ONLY, "TRIGGER_TIME write refused");
+      read_expect(16'h0007, 32'h8000_0041, OK, "TRIGGER_TIME unchanged");
+      last_trigger_time = 32'd0;
       write_expect(16'h0031, 32'd7, READ_ONLY, "HISTORY_DATA write refused");
 
       // field widths
