@@ -5,6 +5,7 @@
   localparam logic [15:0] REG_CONTROL = 16'h0003;
   localparam logic [15:0] REG_DOMAIN_RESET = 16'h0004;
   localparam logic [15:0] REG_FRAME_COUNT = 16'h0005;
+  localparam logic [15:0] REG_TRIGGER_TIME = 16'h0007;
   localparam logic [15:0] REG_LINES = 16'h0010;
   localparam logic [15:0] REG_DEPTHS = 16'h0011;
   localparam logic [15:0] REG_ANGLES = 16'h0012;
@@ -250,6 +251,7 @@
     reg_expect(REG_STICKY, 32'hFFFFFFFF, 32'h0, "STICKY after power-on");
     reg_expect(REG_CONTROL, 32'hFFFFFFFF, 32'h0, "CONTROL");
     reg_expect(REG_FRAME_COUNT, 32'hFFFFFFFF, 32'h0, "FRAME_COUNT");
+    reg_expect(REG_TRIGGER_TIME, 32'hFFFFFFFF, 32'h0, "TRIGGER_TIME before the first trigger");
     reg_expect(REG_LINES, 32'hFFFFFFFF, 64, "LINES");
     reg_expect(REG_DEPTHS, 32'hFFFFFFFF, 512, "DEPTHS");
     reg_expect(REG_ANGLES, 32'hFFFFFFFF, 8, "ANGLES");
@@ -277,6 +279,7 @@
     reg_write_status(REG_ID, 32'h1, 8'b0000_1000, status);
     reg_write_status(REG_STATUS, 32'h1, 8'b0000_1000, status);
     reg_write_status(REG_FRAME_COUNT, 32'h1, 8'b0000_1000, status);
+    reg_write_status(REG_TRIGGER_TIME, 32'h1, 8'b0000_1000, status);
     reg_write_status(REG_FE_OFFSET, 32'h1, 8'b0000_1000, status);
     reg_read_status(16'h0006, 8'b0000_0010, data, status);
     reg_write_status(16'h0006, 32'h1, 8'b0000_0010, status);
@@ -1002,6 +1005,7 @@
     add_test("core_reset");
     plan_clock_stop_ci();
     plan_trace_ci();
+    plan_trace_limits_ci();
     plan_spi_ci();
   endtask
 
@@ -1079,6 +1083,8 @@
       return 7;
     if (clock_stop_test_known(name))
       return 8;
+    if (trace_limits_test_known(name))
+      return 10;
     return 0;
   endfunction
 

@@ -39,6 +39,9 @@
 
   localparam logic [31:0] FRAME_NEVER = 32'hFFFF_FFF0;
 
+  // whole words before a clock loss that CAPTURE_WORDS can miss
+  localparam int CAPTURE_LOSS_WORDS = 3;
+
   // MODEL WORDS FOR THE TRACE
   localparam int MAX_SUM_WORDS = 8 * 64 * 512;
   logic [25:0] model_sum [0:MAX_SUM_WORDS-1];
@@ -867,7 +870,9 @@
       missing = 0;
       for (longint m = last_before + 1; sent_instant[m % SENT_SLOTS] == m && sent_whole[m % SENT_SLOTS]; m++)
         missing++;
-      if (missing > 8) error($sformatf("%0d words sent before the loss are missing from the trace", missing));
+      if (missing > CAPTURE_LOSS_WORDS)
+        error($sformatf("%0d words sent before the loss are missing from the trace, the bound is %0d", missing,
+                        CAPTURE_LOSS_WORDS));
       note($sformatf("%0d words sent whole before the loss are missing, %0d samples without a word", missing,
                      first_after - last_before - 1));
       if (trigger_at == 0 || 16'(trace_entry[trigger_at - 1][51:36] + offset[15:0]) != last_before[15:0])

@@ -38,7 +38,7 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 | Test | Checks |
 |---|---|
 | link_sync_id | LINK_READY after the sync sequence, ID, PLL_LOCK, `usb_siwu_n` high, lock LED |
-| register_map | reset values, STATUS after alignment, READ_ONLY and BAD_ADDRESS answers, a bad opcode sets STICKY.BAD_OPCODE with no response, no-operations, RW1C |
+| register_map | reset values (TRIGGER_TIME 0 before the first trigger), STATUS after alignment, READ_ONLY and BAD_ADDRESS answers, a bad opcode sets STICKY.BAD_OPCODE with no response, no-operations, RW1C |
 | program_case | every write of `registers.txt` answered OK, read-back of frame parameters and a spread of table entries, FE_OFFSET baseline |
 | single_frames | SINGLE frames compared word by word with `iq.hex` and every header field, RESTART on the first packet after power-on, ANGLES triggers per frame of 8 ref cycles each on an oscillator edge, FRAME_COUNT |
 | history_sample_zero | HISTORY_DATA at addresses 0, 1, middle and last of two columns per front end equals the case's samples of the last angle |
@@ -68,8 +68,10 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 | trace_iq | IQ_OUTPUT triggered on line and output depth: every entry equals `iq.hex` |
 | trace_events_force | EVENTS with a trigger that never fires, FORCE after three frames: capture request, capture done and pass start per angle, the first pixel after the first pass start and frame done after the last, in that order, and capture requests spaced as the pulser triggers to 200 ns |
 | trace_stop | CHANNEL_SUM of one SINGLE frame, STOP: TRIGGER_SEEN clear, 256 entries in one packet equal to the model from the frame's first sum, and a second dump identical with the dump counter one higher |
-| trace_capture_loss | CAPTURE_WORDS of column 11, armed in the first capture, triggered by LOST from a 5 us stop of front end 1's bit clock: every aligned word equals the word sent at its label plus one offset for the whole trace, labels consecutive with a single gap, marker arrivals on labels B - ADC_LATENCY - 1, frame-line word FC0, at most eight words before the stop missing, words again after realignment; the frame matches the model with front end 1 masked, offsets unchanged |
+| trace_capture_loss | CAPTURE_WORDS of column 11, armed in the first capture, triggered by LOST from a 5 us stop of front end 1's bit clock: every aligned word equals the word sent at its label plus one offset for the whole trace, labels consecutive with a single gap, marker arrivals on labels B - ADC_LATENCY - 1, frame-line word FC0, at most three words sent whole before the stop missing, words again after realignment; the frame matches the model with front end 1 masked, offsets unchanged |
 | trace_dump_latency | CHANNEL_SUM triggered on the last pixel of the tenth frame of a RUN at 42 MB/s (buffer wrapped, 16 packets) and dumped while the run goes on, reads sent during trace packets: latency within 2,080 bytes at 30 MB/s plus 3 us, at most 2,072 bytes before a response, never two trace packets between two lines of one frame, every entry equal to `channel_sum.hex` |
+| capture_loss_points | CAPTURE_WORDS of column 21 with the labels mapped through TRIGGER_TIME, front end 2 stopped 0.67 ns after the clock edge of bit j of a sample for j = 0 to 11, then at bits 6 and 7 with the restart moved by 7 bits a round until both have been stopped in both divider phases (12 more stops at most): at each stop FE_CLOCK_LOST, every entry aligned, consecutive and equal to the word sent at its label, at most three words sent whole before the stop missing, exactly 3 or 2 as the word timing gives for that bit, FE_OFFSET unchanged after realignment; the bound reached at least once |
+| capture_label_origin | CAPTURE_WORDS of column 30 armed with no trigger condition just before a SINGLE frame, 2,048 entries: every label, mapped to an instant through TRIGGER_TIME and the pulser's rising edge with no offset taken from the data, names a sample that front end 3 sent whole with the same data word, labels consecutive, and the trace holds words of the frame's capture windows |
 | spi_registers | SPI register reset values, READ_ONLY and BAD_ADDRESS, a power-on value read from every front end, a write and read-back on every front end, SPI_COMMAND read-back, a command while busy answered BUSY while the running one completes |
 | spi_imaging | writes and reads of every front end while RUN frames stream; the frames stay exact |
 | spi_clock_loss | a write to front end 2 whose bit clock stops in mid-transaction completes; writes and reads while the clock is absent; realigned with the offset unchanged |
