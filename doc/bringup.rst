@@ -101,6 +101,9 @@ as trace packets between line packets.
    with the last-packet bit. TRACE_TRIGGER_AT gives the dump index of the
    trigger entry.
 
+CAPTURE_WORDS labels are ref counts, and TRIGGER_TIME, the count at the last
+pulser trigger, relates them to that trigger (specification, Probe points).
+
 A usb reset during a dump leaves the trace DONE, so it can be dumped again. A
 core reset clears it. The probe points and entry formats are in the
 specification (Trace capture).

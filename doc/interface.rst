@@ -140,6 +140,9 @@ Address  Name             Type  Reset        Content
                                              [8] TRIGGER_ENABLE
 0x0004   DOMAIN_RESET     WO    0            [0] ref, [1] core, [2] usb, [7:4] cap0-3
 0x0005   FRAME_COUNT      RO    0            frames completed
+0x0007   TRIGGER_TIME     RO    0            T of the last trigger, the ref count at the
+                                             rising edge of pulser_trigger; cleared by a
+                                             core reset
 0x0010   LINES            RW    64           1 to 64
 0x0011   DEPTHS           RW    512          16 to 512, multiple of 16
 0x0012   ANGLES           RW    8            1 to 8

@@ -244,6 +244,14 @@ handshake latency, which a testbench assertion checks in every domain.
 History address i of every column holds the ADC sample taken at instant
 T + START_OFFSET + i, for i from 0 to CAPTURE_LENGTH - 1.
 
+The core keeps the last T returned in the read-only register TRIGGER_TIME,
+which gives the host the origin of the ref count: the pulser pin rises at the
+ref edge at which C equals TRIGGER_TIME, so count C names the sample taken
+C - TRIGGER_TIME samples after that edge. T is returned before instant T, so
+a ref reset in between leaves TRIGGER_TIME naming a pulse that never came.
+A ref reset also restarts C, and TRIGGER_TIME refers to the old count until
+the next trigger. A core reset clears it to 0.
+
 Labelling samples in the capture domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -991,9 +999,27 @@ EVENTS                       the pulses of the sequencer, the monitor and the ba
 CAPTURE_WORDS is taken in the capture domain of front end j >> 3. Its entries
 cross into the core through a 16-entry dual-clock FIFO per front end with Gray
 pointers, which the core drains one entry a cycle, faster than words arrive.
-The FIFO is reset by either side's reset, and entries lost to a reset or to a
-clock loss are simply missing from the trace. The column select reaches the
-capture domain as a level that the host changes only while the trace is idle.
+The FIFO is reset by either side's reset, and entries lost to a reset are
+simply missing from the trace. The column select reaches the capture domain as
+a level that the host changes only while the trace is idle.
+
+The label of an entry is the low 16 bits of the count C of its sample
+(Labelling samples in the capture domain), so a label L names the sample taken
+(L - TRIGGER_TIME) mod 65,536 samples after the last pulser trigger, with no
+offset to be found from the data.
+
+A clock loss leaves out at most 3 words that the front end sent whole before its
+clock stopped. Below, a capture edge is named by the bit of a sample, as sent,
+in whose middle it falls. Word m is loaded into the word register at the edge on
+bit 4 of sample m + 2 and enters the FIFO four capture cycles later, at the edge
+on bit 8 of sample m + 3. In the other divider phase these are bits 2 and 6. A
+clock that stops after the last edge of sample s therefore strands words s - 2
+to s in the capture domain. One that stops within sample s strands words s - 3
+to s - 1, or only s - 2 and s - 1 once the edge on bit 8 of s (bit 6) has
+passed. The core reads an entry a few core cycles after it enters the FIFO,
+while the loss, which resets the capture domain and with it the FIFO, is
+declared only after 1 us without clock activity. No entry that entered the FIFO
+is lost, and the stranded words are cleared by the capture reset.
 
 Trigger
 ~~~~~~~
