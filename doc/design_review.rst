@@ -10,7 +10,8 @@ they were listed as known issues, finding 16, which a review of the fix for
 findings 14 and 15 added, and findings 17 to 19, which the first external
 timing budget and the host link rate it forced added, and finding 21,
 which the independent readings and the first whole-design run of the fix for
-finding 20 added.
+finding 20 added, and findings 23 and 24, which hold for the complete
+build and came from a reading of the trace unit's limits.
 The table gives the fix that the specification now carries and the test or
 run that covers it, with its result.
 
@@ -391,3 +392,44 @@ Findings
        from its log (global buffer osc_clock_buffer was given no global
        network). Top-level CI set 45 passed and netlist smoke 3 passed on
        the new top level. This replaces the eight-net rule of finding 21.
+   * - 23
+     - A CAPTURE_WORDS trace across a front-end clock loss lacks the last
+       words sent before the loss, and the specification gave no number. The
+       top-level check allowed 8 missing words, more than the RTL can lose, so
+       a trace tap one capture cycle longer passed it.
+     - minor
+     - The bound is 3 words. Word m enters the trace FIFO at the capture edge
+       on bit 8 of sample m + 3 (bit 6 in the other divider phase), so a stop
+       strands two or three whole words in the capture domain, and the loss
+       is declared 1 us after the last edge, long after the core has read
+       every entry that entered the FIFO. The specification (Probe points)
+       gives the bound and its reason, and trace_capture_loss checks it.
+     - Top-level capture_loss_points: 19 stops of front end 2, 0.67 ns after
+       the clock edge of each bit of a sample, then bits 6 and 7 again until
+       each had been stopped in both divider phases. 3 words missing at bits
+       0 to 5 and 11, 2 at bits 8 to 10, and 2 or 3 at bits 6 and 7 by the
+       phase, as derived, and every traced word equal to the word sent
+       (passes). With one more capture cycle planted in the trace tap, by a
+       temporary edit of a copy of frontend_capture.v, it fails with 4 words
+       missing at bit 11, and trace_capture_loss, with its single stop, still
+       passes. CI set 47 passed, 0 failed.
+   * - 24
+     - CAPTURE_WORDS labels were compared with the front-end model through an
+       offset fitted to the data, because the origin of the ref count was not
+       visible at the pins. A constant label error that is a multiple of 64
+       passed every check, since the marker-arrival check sees labels only
+       modulo the marker spacing.
+     - minor
+     - Read-only register TRIGGER_TIME (0x0007) holds T of the last trigger,
+       the ref count at the rising edge of pulser_trigger, so the host maps a
+       label to a sample exactly.
+     - Top-level capture_label_origin: 2,048 entries of a trace armed just
+       before a SINGLE frame, every label mapped through TRIGGER_TIME names
+       the word sent whole with the same data, 512 of them in capture windows
+       (passes). With constant errors of 1 and of 64 planted in the tap's
+       label, by temporary edits of a copy of frontend_capture.v, it fails
+       with 1,993 and 2,011 of 2,048 entries differing, while
+       trace_capture_loss fails the error of 1 through its marker-arrival
+       check only and passes the error of 64. Control unit test 281 passed,
+       0 failed, with TRIGGER_TIME read, refused and unchanged; register_map
+       at the top level passes.

@@ -178,8 +178,8 @@
       error($sformatf("bit %0d: %0d words sent before the loss are missing, the bound is %0d", j, missing,
                       CAPTURE_LOSS_WORDS));
     else if (missing != loss_words_expected(j, 0) && missing != loss_words_expected(j, 1))
-      error($sformatf("bit %0d: %0d words missing, expected %0d or %0d by the divider phase", j, missing,
-                      loss_words_expected(j, 0), loss_words_expected(j, 1)));
+      error($sformatf("bit %0d: %0d words missing, the word timing gives %0d in one divider phase and %0d in the other",
+                      j, missing, loss_words_expected(j, 0), loss_words_expected(j, 1)));
     note($sformatf("stop after bit %0d of sample %0d: last traced %0d, %0d whole words missing", j, target, last,
                    missing));
 
@@ -232,7 +232,8 @@
     end
 
     note($sformatf("bit:missing of %0d stops:%s; largest %0d, bound %0d", round, summary, largest, CAPTURE_LOSS_WORDS));
-    if (largest != CAPTURE_LOSS_WORDS) error($sformatf("no stop point reached the bound of %0d words", CAPTURE_LOSS_WORDS));
+    if (largest != CAPTURE_LOSS_WORDS)
+      error($sformatf("at most %0d words missing at any stop, the bound is %0d", largest, CAPTURE_LOSS_WORDS));
     for (int b = 6; b <= 7; b++)
       if (!seen[2 * (b - 6)] || !seen[2 * (b - 6) + 1])
         error($sformatf("bit %0d was not stopped in both divider phases (2 missing %0d, 3 missing %0d)", b,
