@@ -1019,7 +1019,11 @@ to s - 1, or only s - 2 and s - 1 once the edge on bit 8 of s (bit 6) has
 passed. The core reads an entry a few core cycles after it enters the FIFO,
 while the loss, which resets the capture domain and with it the FIFO, is
 declared only after 1 us without clock activity. No entry that entered the FIFO
-is lost, and the stranded words are cleared by the capture reset.
+is lost, and the stranded words are cleared by the capture reset. The edges
+count a deserializer word as ready at the first capture edge after its last bit,
+as the silicon cell and the model of the ECP5 cell give it. The ECP5 latency is
+not confirmed for the device, and each further capture cycle of it can add a
+word to the bound.
 
 Trigger
 ~~~~~~~
