@@ -121,6 +121,7 @@ module tb_top;
   `include "tb_late_slip.svh"
   `include "tb_clock_stop.svh"
   `include "tb_drift.svh"
+  `include "tb_trace_limits.svh"
 
   // WATCHDOG
   longint timeout_ms = 50;
