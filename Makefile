@@ -31,13 +31,12 @@ model:
 
 # RELEASE
 # Every full-size item writes its log and exit status to build/release, and release.py reads
-# them into one table of the README's status targets. Items that share a build folder run one
-# after another: the CI set, full-size set, coverage and four-state runs all build in tests/top,
-# and the CI pack check synthesizes in the flow's folder.
+# them into one table of the README's status targets. Items that share a build folder wait for
+# the CI run, which makes the top-level binaries, the short cases and the flow's synthesis first.
 RELEASE   := $(abspath $(BUILD))/release
 OOC_UNITS := delay_generator channel_datapath frame_backend registers sequencer frontend_monitor \
              trace_capture frontend_spi host_link frontend_capture
-ITEMS     := ci model flow variants top-full coverage fourstate-top netlist fourstate-netlist word-widths \
+ITEMS     := ci model flow variants top-full coverage fourstate-top netlist fourstate-netlist word-widths utilization \
              $(addprefix ooc-,$(OOC_UNITS))
 
 command_ci                := $(PYTHON) tests/ci.py
@@ -51,6 +50,7 @@ command_fourstate-top     := $(MAKE) -C tests/top fourstate-icarus
 command_netlist           := $(MAKE) -C tests/netlist TESTS=ci
 command_fourstate-netlist := $(MAKE) -C tests/netlist fourstate-icarus
 command_word-widths       := $(PYTHON) -m model.word_widths
+command_utilization       := $(MAKE) -C flow utilization
 $(foreach unit,$(OOC_UNITS),$(eval command_ooc-$(unit) := $(MAKE) -C flow ooc-$(unit)))
 
 full:
@@ -66,9 +66,10 @@ $(RELEASE)/%.status:
 
 $(RELEASE)/flow.status: $(RELEASE)/ci.status
 $(RELEASE)/variants.status: $(RELEASE)/flow.status
+$(RELEASE)/utilization.status: $(RELEASE)/ci.status
 $(RELEASE)/top-full.status: $(RELEASE)/ci.status
-$(RELEASE)/coverage.status: $(RELEASE)/top-full.status
-$(RELEASE)/fourstate-top.status: $(RELEASE)/coverage.status
+$(RELEASE)/coverage.status: $(RELEASE)/ci.status
+$(RELEASE)/fourstate-top.status: $(RELEASE)/ci.status
 $(RELEASE)/fourstate-netlist.status: $(RELEASE)/netlist.status
 
 clean:

@@ -206,6 +206,9 @@ OOC_FREQ_host_link        := 80
 OOC_FREQ_sample_timebase  := 41.7
 OOC_FREQ_reset_controller := 41.7
 
+# The static placer stalls on the trace buffer's block RAMs out of context.
+OOC_PLACER_trace_capture := heap
+
 # Where each unit sits in the whole design, so that its picture takes the unit's colour
 OOC_PATH_delay_generator  := subsystem.pipeline.generator
 OOC_PATH_channel_datapath := subsystem.pipeline.channels
@@ -223,7 +226,8 @@ ifeq ($(UNIT),frontend_capture)
 $(error frontend_capture is placed on its pads by the capture-unit target)
 endif
 OOC_FREQ ?= $(or $(OOC_FREQ_$(UNIT)),66.7)
-OOC_HASH := $(shell python3 $(FLOW)/sources.py hash $(SOURCES) --extra $(FLOW)/Makefile --text "$(UNIT) $(OOC_FREQ)" --tool yosys nextpnr-ecp5)
+OOC_PLACER ?= $(or $(OOC_PLACER_$(UNIT)),static)
+OOC_HASH := $(shell python3 $(FLOW)/sources.py hash $(SOURCES) --extra $(FLOW)/Makefile --text "$(UNIT) $(OOC_FREQ) $(OOC_PLACER)" --tool yosys nextpnr-ecp5)
 ifneq ($(.SHELLSTATUS),0)
 $(error cannot hash the inputs of $(UNIT))
 endif
@@ -242,7 +246,7 @@ $(OOC_DIR)/$(UNIT).json:
 	mv $(OOC_DIR)/$(UNIT).partial.json $@
 
 $(OOC_DIR)/routed.json: $(OOC_DIR)/$(UNIT).json
-	cd $(OOC_DIR) && nextpnr-ecp5 $(DEVICE) --json $< --out-of-context --placer static --freq $(OOC_FREQ) \
+	cd $(OOC_DIR) && nextpnr-ecp5 $(DEVICE) --json $< --out-of-context --placer $(OOC_PLACER) --freq $(OOC_FREQ) \
 	  --report report.json --detailed-timing-report --sdf routed.sdf --write routed.partial.json -l nextpnr.log -q
 	mv $(OOC_DIR)/routed.partial.json $@
 

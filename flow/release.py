@@ -117,7 +117,8 @@ def ooc_units(release):
         raise Missing('no unit was placed and routed out of context')
     for unit in OOC_UNITS:
         try:
-            slack = float(release.figure(f'ooc-{unit}', r'^Summary: worst setup slack (-?[0-9.]+) ns')[-1])
+            slack = min(float(value) for value in
+                        release.figure(f'ooc-{unit}', r'^(?:\S+:)?Summary: worst setup slack (-?[0-9.]+) ns'))
             met = met and slack >= 0 and release.status(f'ooc-{unit}') == 0
             results.append(f'{unit} {slack:.2f} ns')
         except (Missing, Unparsed) as error:
@@ -219,8 +220,28 @@ def coverage(release):
     return met and percent >= 90.0, f'{percent:.1f} %, {text}'
 
 
+def all_of(*checks):
+    def check(release):
+        results = [one(release) for one in checks]
+        return all(met for met, _ in results), '; '.join(text for _, text in results)
+    return check
+
+
+def unit_sizes(release):
+    lut4 = release.figure('utilization', r'^LUT4: units ([0-9,]+), flat synthesis')[-1]
+    status = release.status('utilization')
+    return status == 0, f'{lut4} LUT4 by unit, exit {status}'
+
+
 # README items, by the start of their text
 CHECKS = [
+    ('Word edge rule', all_of(ci_check('top'), ci_check('unit-capture'))),
+    ('Issue order check', ci_check('unit-pixel_pipeline')),
+    ('CAPTURE_WORDS', ci_check('top')),
+    ('Bridge refusals', ci_check('top-refusals')),
+    ('Unit sizes', unit_sizes),
+    ('Flow report and release checks', all_of(ci_check('report'), ci_check('release'))),
+    ('Host restart', lambda release: passes(release, 'top-full')),
     ('Fixed point against floating point', word_widths),
     ('Accumulator pipeline model', murphi('accumulator')),
     ('Host link model', murphi('host_link')),

@@ -178,12 +178,13 @@ Each item says what is missing or weak and why.
 - **Trace capture at the top level**: the CI set dumps every probe point but
   ACCUMULATOR_INPUT while frames stream. The check that a line never waits
   for two trace packets covers only lines after the first of their frame,
-  because the host cannot see when a frame's first line became ready.
-  CAPTURE_WORDS labels are compared with the front-end model through an offset
-  taken from the data, because the ref count's origin is not visible at the
-  pins, so a constant label error would not be seen there. Up to 8 words sent
-  just before a clock loss can be missing from a trace; the specification
-  gives no number.
+  because the host cannot see when a frame's first line became ready. A
+  clock loss leaves at most 3 words sent before it out of a CAPTURE_WORDS
+  trace (specification, Probe points), a bound that rests on the modelled
+  IDDRX2F latency. The divider phase cannot be set from the pins, so
+  capture_loss_points reaches both phases by moving the clock restart.
+  TRIGGER_TIME is set when T returns to the core, shortly before the pulse,
+  so a ref reset in between leaves it naming a pulse that never fired.
 - **Trace FIFO at a reset**: the read-valid flag of each capture-domain trace
   FIFO is cleared asynchronously by the joint reset, so an entry can appear
   or be lost at a reset edge. Only the default build (TRACE_TAPS = 1) is
@@ -199,11 +200,6 @@ Each item says what is missing or weak and why.
 - **SPI idle time after a core reset** is not enforced by the master; it
   relies on every core reset lasting at least 32 osc cycles (about 1 us),
   longer than the 160 ns the front end needs between transactions.
-- **core_reset depends on the bridge's pace**: with random refusals on both
-  bridge flags for the whole CI run, the targeted line packet can finish
-  before the reset lands and the scoreboard checks the wrong packet (21 of 22
-  passed in that run); with burst refusals, and in the CI set's default,
-  it passes. The RTL pads the packet open at the reset as specified.
 - **FPGA and silicon cells differ in behaviour**: the hand-off check compares
   ports only. The silicon lib_clock_divider stops its output in reset and the
   FPGA one does not, which only the front-end monitor's order (clock stopped
@@ -216,18 +212,20 @@ Each item says what is missing or weak and why.
   FE_REALIGN alone stops frames and disables the pulser (doc/bringup.rst).
 - **The depth-dependent receive aperture** that follows this build is not
   started.
-- **Delay generator size**: 12,602 LUT4 against the 11,000 estimate, from the
-  32 digit-recurrence square roots (271 LUT4 each). The whole pixel pipeline
-  is within its combined estimate.
+- **Delay generator size**: 12,617 LUT4 against the 11,000 estimate
+  (`make -C flow utilization`), from the 32 digit-recurrence square roots
+  (271 LUT4 each). The whole pixel pipeline is within its combined estimate.
 - **Pin plan differs from the plan's one front end per bank.** nextpnr gives
   every bank's first edge-clock user edge clock 0, so both front ends of a
   side share one LVDS bank (6 and 3) and their control pins moved to banks 7
   and 2 (review finding 13).
 - **Nominal phase at bring-up**: the first alignment after configuration uses
-  NOMINAL_PHASE at its default of 3, so a transport skew below 4.7 ns labels
-  samples one early, and the arrival reference keeps that label through the
-  board pin, resets and FE_REALIGN. The host must write NOMINAL_PHASE for the
-  board and then FE_REALIGN each front end.
+  NOMINAL_PHASE at its default of 3, so a transport skew below the word edge
+  (4.0 ns + d with the bit clock as sent, 1.33 ns + d inverted; 4.71 and
+  2.04 ns in the capture unit testbench) labels samples one early, and the
+  arrival reference keeps that label through the board pin, resets and
+  FE_REALIGN. The host must write NOMINAL_PHASE for the board and then
+  FE_REALIGN each front end.
 - **Arrival tolerance**: the word shift follows the arrival of the last
   accepted marker, and a measured move of 4 or 5 positions is taken only
   where the nominal rule gives the same shift. A skew that moves by more than
@@ -238,19 +236,17 @@ Each item says what is missing or weak and why.
   be flagged although its label is right. The top-level phase_sweep now walks
   the skew in steps of at most 3 ns; its earlier jumps of up to 20 ns are
   outside this tolerance.
-- **Word edge of the realignment tests**: with the arrival reference, FE_OFFSET
-  of front end 2 changes between 1.05 and 2.05 ns and between 33.05 and
-  34.05 ns of skew, where the previous build's word edge was at 4.0 to 4.1 and
-  36.0 to 36.2 ns. Sample zero stays in place on both sides; the cause of the
-  move is not found. The realignment tests move one front end at a time, and
-  no test drifts a skew across a word edge while the front end stays aligned.
+- **Word edge and bit-clock polarity**: FE_OFFSET steps at the word edge,
+  4.0 ns + d with the bit clock as sent and 1.33 ns + d inverted, where d is
+  the marker's delay from its ref edge (specification, Word edges). No run has
+  measured d on the board. A dropped bit-clock edge inverts the bit clock, so
+  FE_OFFSET can move by one at a fixed skew with sample zero in place, which
+  is why the realignment tests once saw the edge 2.67 ns lower (design review
+  finding 23). drift_word_edge crosses only the lower word edge, because the
+  upper ones (33.33 and 36.0 ns) lie above the specified skew range.
 - **late_slip finds the marker phase from the history** of a slipped capture,
   which rests on the capture writing slipped words up to the marker that
   catches them; the specification does not promise that.
-- **`make -C flow ooc-frontend_capture` fails at packing**, because nextpnr
-  requires DELAYG on a top-level port. The capture unit's timing is taken with
-  the fabric stand-ins of runs/2026-12-21-ooc-capture instead, whose
-  in-context harness still connects the old nominal_phase port.
 - **Capture done waits for the next marker check**, up to one marker interval
   (2.05 us) per angle and 16.4 us per frame.
 - **ECP5 primitive models are behavioural**, written from the documentation,
@@ -277,9 +273,11 @@ Each item says what is missing or weak and why.
   the host must read back or rewrite its settings.
 - **EBR use**: 188 of 208 EBRs, of which 6 hold read copies of the transmit,
   apodization and mixer tables so that table reads return the stored value.
-- **Issue order is assumed** by the pixel pipeline (lines ascending from 0,
-  depths ascending, at least 16 depths). The sequencer meets it; nothing
-  checks it inside the pipeline.
+- **Issue order is checked in simulation only**: the delay generator counts
+  and prints every break of the order it needs (lines from 0, depths in step,
+  at least 16 depths a line), and the runs fail on it. Nothing checks it in
+  hardware, and a last line under 16 depths with no later pass start is not
+  caught (the DEPTHS register already requires 16).
 - **Place and route run time** is 16 to 22 minutes a seed at full size with
   eight runs side by side, so full-size runs stay outside CI.
 - **Protocol models are small and abstract**: the host link model's crossings
@@ -297,7 +295,7 @@ Each item says what is missing or weak and why.
 - **Top-level testbench limits**: an access in the first cycle after a ref or
   capture reset cannot be placed from the pins (the unit testbenches do it);
   the drifting skew stays within 16 +/- 10 ns, and only the realignment tests
-  go beyond it; expected outputs exist only for no mask and single front-end
+  and drift_word_edge go beyond it; expected outputs exist only for no mask and single front-end
   masks; the bridge model refuses in runs at the top level, and single-edge
   refusals are tested only in the host link unit testbench; the bridge's
   42 MB/s drain is modelled as even, not as 512-byte packets.
