@@ -76,5 +76,11 @@ host_link-mutants:
 	  EXPECT="TYPE out of place"
 	$(MAKE) --no-print-directory host_link RUMUR_FLAGS="--threads 1" VARIANT=nodiscard SET="DISCARD_OPEN_COMMAND=false" \
 	  EXPECT="write differs from every command sent"
-	$(MAKE) --no-print-directory host_link RUMUR_FLAGS="--threads 1" VARIANT=syncup SET="SYNC_WHILE_UP=true" \
-	  EXPECT="LINK_READY while the link is up"
+	$(MAKE) --no-print-directory host_link RUMUR_FLAGS="--threads 1" VARIANT=nohold SET="HOLD_FF_TAIL=false" \
+	  EXPECT="command made of sync bytes executed"
+	$(MAKE) --no-print-directory host_link RUMUR_FLAGS="--threads 1" VARIANT=quietonce SET="QUIET_RESTARTS=false" \
+	  EXPECT="deadlock"
+	$(MAKE) --no-print-directory host_link RUMUR_FLAGS="--threads 1" VARIANT=readyearly SET="READY_AFTER_QUIET=false" \
+	  EXPECT="deadlock"
+	$(MAKE) --no-print-directory host_link RUMUR_FLAGS="--threads 1" VARIANT=runon SET="RUN_ENDS_AT_READY=false" \
+	  EXPECT="deadlock"

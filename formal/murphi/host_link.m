@@ -12,7 +12,10 @@ const
 
   PAD_OPEN_PACKET : true;       -- core reset pads the line packet being sent
   DISCARD_OPEN_COMMAND : true;  -- core reset cancels the command being received
-  SYNC_WHILE_UP : false;        -- host also sends the sync sequence while the link is up
+  HOLD_FF_TAIL : true;          -- a command ending in 0xFF waits for the next byte or a time-out
+  QUIET_RESTARTS : true;        -- a host byte during the quiet, a new sync among them, restarts it
+  RUN_ENDS_AT_READY : true;     -- LINK_READY ends the 0xFF run, so the next sync is seen
+  READY_AFTER_QUIET : true;     -- LINK_READY waits for the quiet after a sync
 
 -- TYPES
 type
@@ -24,7 +27,7 @@ type
   Field : enum { SYNC_FIELD, TYPE_FIELD, LENGTH_FIELD, WORD_FIELD, PAYLOAD_FIELD };
   Packet : enum { NO_PACKET, RESPONSE_PACKET, READY_PACKET, LINE_PACKET };
   Stage : enum { IDLE, RECEIVING, REQUESTED, ANSWERED };
-  HostState : enum { DISCARDING, AWAITING_READY, UP };
+  HostState : enum { STARTING, DISCARDING, AWAITING_READY, UP };
   Length : 0..LINE_LENGTH;
   Position : 0..HEADER_LENGTH + LINE_LENGTH - 1;
 
@@ -33,6 +36,7 @@ type
     address : Byte;
     data : Byte;
     id : Id;                    -- ghost
+    from_sync : boolean;        -- ghost, holds a byte of a sync sequence
   end;
 
   Response : record
@@ -90,8 +94,11 @@ var
 
   -- usb side
   usb_reset : boolean;
-  hunting : boolean;
-  ones : 0..SYNC_LENGTH - 1;            -- 0xFF bytes in a row while hunting
+  hunting : boolean;                    -- hunt or quiet, usb ready level low
+  quiet : boolean;                      -- a sync was seen, LINK_READY follows the quiet
+  quiet_over : boolean;                 -- the quiet has lasted long enough
+  ones : 0..SYNC_LENGTH;                -- 0xFF bytes in a row, SYNC_LENGTH once the run is a sync
+  held : boolean;                       -- the open command ended in 0xFF and waits
   core_ready : boolean;                 -- core ready level as seen in usb
   stage : Stage;                        -- the open command
   taken : 1..COMMAND_LENGTH - 1;
@@ -194,6 +201,7 @@ end;
 procedure close_command();
 begin
   stage := IDLE;
+  held := false;
   undefine taken;
   undefine cancelled;
   undefine command;
@@ -300,45 +308,60 @@ ruleset i : Id; write : boolean; address : Byte; data : Byte do
   end;
 endruleset;
 
--- Quiet for 100 us stands for: nothing in the bridge, and nothing the FPGA owes or is sending
-rule "host sends the sync sequence after the link is quiet"
-  host_state = DISCARDING & tx_count = 0 & sender = NO_PACKET & slot = NO_PACKET & stage = IDLE
+-- The old host program stops after part of a write, and the next one starts with the sync
+-- sequence. The part cannot end before the sync bytes arrive, so they are pushed together.
+ruleset i : Id; address : Byte; k : 1..COMMAND_LENGTH - 1 do
+  rule "host restarts inside a command"
+    !calm & host_state = UP & rx_count <= RX_DEPTH - k - SYNC_LENGTH
+    & isundefined(sent[i].write) & (address = XFF | (address = X00 & k = 2))
+  ==>
+  var b : HostByte;
+  begin
+    cover outstanding_count > 0 "restart inside a command with another outstanding";
+    sent[i].write := true;
+    sent[i].address := address;
+    sent[i].data := X01;
+    sent[i].executed := false;
+
+    b.id := i;
+    b.value := X01;
+    rx[rx_count] := b;
+    if k = 2 then
+      b.value := address;
+      rx[rx_count + 1] := b;
+    endif;
+    rx_count := rx_count + k;
+
+    undefine b;
+    b.value := XFF;
+    for n := 0 to SYNC_LENGTH - 1 do rx[rx_count + n] := b; endfor;
+    rx_count := rx_count + SYNC_LENGTH;
+
+    host_state := DISCARDING;
+    undefine outstanding;
+    outstanding_count := 0;
+    undefine host_position;
+    clear_host_parse();
+    collect_ids();
+  end;
+endruleset;
+
+-- The host starts, and restarts at any point, with the sync sequence as one write. It may read
+-- and discard while the write waits for room in the bridge.
+-- A restart before the last sync sequence has left the bridge only lengthens its run.
+rule "host sends the sync sequence"
+  (host_state = STARTING | (!calm & (host_state = UP | rx_count = 0)))
   & rx_count <= RX_DEPTH - SYNC_LENGTH
 ==>
 var b : HostByte;
 begin
-  cover hunting & !usb_reset & ones > 0 "sync sequence run on from 0xFF command bytes";
+  cover host_state = UP & host_position != 0 "restart inside a packet";
+  cover host_state = UP & outstanding_count = HOST_WINDOW "restart with every command outstanding";
+  cover host_state = DISCARDING "restart before the quiet";
   undefine b;
   b.value := XFF;
   for n := 0 to SYNC_LENGTH - 1 do rx[rx_count + n] := b; endfor;
   rx_count := rx_count + SYNC_LENGTH;
-  host_state := AWAITING_READY;
-  host_position := 0;
-  clear_host_parse();
-end;
-
-rule "host sends the sync sequence while up"
-  SYNC_WHILE_UP & host_state = UP & rx_count <= RX_DEPTH - SYNC_LENGTH
-==>
-var b : HostByte;
-begin
-  undefine b;
-  b.value := XFF;
-  for n := 0 to SYNC_LENGTH - 1 do rx[rx_count + n] := b; endfor;
-  rx_count := rx_count + SYNC_LENGTH;
-end;
-
--- The time-out only fires once nothing more can come, because it is far longer than any
--- response or packet and a usb reset is far shorter than it
-rule "host times out"
-  (host_state = AWAITING_READY
-   | (host_state = UP & (outstanding_count > 0 | host_position != 0)))
-  & tx_count = 0 & rx_count = 0 & hunting & !usb_reset
-==>
-begin
-  assert link_broken "time-out with no usb reset";
-  cover outstanding_count = HOST_WINDOW "time-out with every command outstanding";
-  cover host_state = UP & host_position != 0 "time-out inside a packet";
   host_state := DISCARDING;
   undefine outstanding;
   outstanding_count := 0;
@@ -347,8 +370,38 @@ begin
   collect_ids();
 end;
 
+-- The host's 100 us without a byte stands for: its write taken, nothing in the bridge, and
+-- nothing the FPGA is sending or owes
+rule "host sees the link quiet"
+  host_state = DISCARDING & tx_count = 0 & rx_count = 0 & sender = NO_PACKET & slot = NO_PACKET
+==>
+begin
+  host_state := AWAITING_READY;
+  host_position := 0;
+  clear_host_parse();
+end;
+
+-- The time-out only fires once nothing more can come, because it is far longer than any
+-- response, packet or quiet, and a usb reset is far shorter than it
+rule "host times out"
+  (host_state = AWAITING_READY
+   | (host_state = UP & (outstanding_count > 0 | host_position != 0)))
+  & tx_count = 0 & rx_count = 0 & hunting & !quiet & !usb_reset
+==>
+begin
+  assert link_broken "time-out with no usb reset";
+  cover outstanding_count = HOST_WINDOW "time-out with every command outstanding";
+  cover host_state = UP & host_position != 0 "time-out inside a packet";
+  host_state := STARTING;
+  undefine outstanding;
+  outstanding_count := 0;
+  undefine host_position;
+  clear_host_parse();
+  collect_ids();
+end;
+
 rule "host discards a byte"
-  host_state = DISCARDING & tx_count > 0
+  (host_state = STARTING | host_state = DISCARDING) & tx_count > 0
 ==>
 begin
   if tx[0].line then line_lost := true; endif;
@@ -357,7 +410,7 @@ begin
 end;
 
 rule "host parses a byte"
-  host_state != DISCARDING & tx_count > 0
+  (host_state = AWAITING_READY | host_state = UP) & tx_count > 0
 ==>
 var b : LinkByte;
     r : Response;
@@ -440,26 +493,78 @@ begin
 end;
 
 -- USB SIDE: COMMANDS
+function next_is_ff() : boolean;
+begin
+  if rx_count = 0 then return false; endif;
+  return rx[0].value = XFF;
+end;
+
+procedure end_command();
+begin
+  held := false;
+  if cancelled | !core_ready then
+    stage := ANSWERED;
+    answer := make_response(command, RESET);
+  else
+    assert !request_full "request while another is in the crossing";
+    request_full := true;
+    request := command;
+    stage := REQUESTED;
+  endif;
+  undefine taken;
+  undefine cancelled;
+end;
+
+-- A sync discards the open command, which holds bytes of the run, and everything queued to
+-- send, and starts the quiet
+procedure take_sync();
+begin
+  assert stage = IDLE | stage = RECEIVING "sync read while a command is in the core";
+  if stage = RECEIVING then
+    cover held "sync completes the run of a held command";
+    close_command();
+  endif;
+  cover slot = RESPONSE_PACKET "sync while a response waits";
+  cover sender = LINE_PACKET & send_position > HEADER_LENGTH "sync inside the payload";
+  cover quiet "sync during the quiet";
+  cover busy "sync while the core executes a request";
+  slot := NO_PACKET;
+  undefine slot_response;
+  if sender = LINE_PACKET then line_lost := true; endif;
+  stop_sender();
+  if READY_AFTER_QUIET then
+    hunting := true;
+    quiet := true;
+  else
+    hunting := false;
+    quiet := false;
+    slot := READY_PACKET;
+    link_broken := false;
+  endif;
+end;
+
 rule "usb reads a host byte"
-  !usb_reset & rx_count > 0 & (hunting | stage = IDLE | stage = RECEIVING)
+  !usb_reset & rx_count > 0
+  & (hunting | stage = IDLE | (stage = RECEIVING & (!held | next_is_ff())))
 ==>
 var b : HostByte;
+    sync : boolean;
 begin
   b := rx[0];
   pop_rx();
 
-  if hunting then
-    if b.value != XFF then
-      ones := 0;
-    elsif ones < SYNC_LENGTH - 1 then
-      ones := ones + 1;
-    else
-      assert slot = NO_PACKET & sender = NO_PACKET & stage = IDLE "hunt with traffic left";
-      hunting := false;
-      undefine ones;
-      slot := READY_PACKET;
-      link_broken := false;
-    endif;
+  sync := b.value = XFF & ones = SYNC_LENGTH - 1;
+  if b.value != XFF then
+    ones := 0;
+  elsif ones < SYNC_LENGTH then
+    ones := ones + 1;
+  endif;
+
+  if sync then
+    take_sync();
+
+  elsif hunting | held then
+    -- discarded, or a no-operation after the held command
 
   elsif stage = IDLE then
     if b.value = X01 | b.value = X02 then
@@ -469,27 +574,35 @@ begin
       undefine command;
       command.write := b.value = X01;
       command.id := b.id;
+      command.from_sync := false;
     endif;
-
-  elsif taken = 1 then
-    command.address := b.value;
-    taken := 2;
 
   else
-    command.data := b.value;
-    undefine taken;
-    if cancelled | !core_ready then
-      stage := ANSWERED;
-      answer := make_response(command, RESET);
+    if isundefined(b.id) then command.from_sync := true; endif;
+    if taken = 1 then
+      command.address := b.value;
+      taken := 2;
     else
-      assert !request_full "request while another is in the crossing";
-      request_full := true;
-      request := command;
-      stage := REQUESTED;
+      command.data := b.value;
+      if b.value = XFF & HOLD_FF_TAIL then
+        held := true;
+      else
+        end_command();
+      endif;
     endif;
-    undefine cancelled;
   endif;
   collect_ids();
+end;
+
+-- Stands for a byte other than 0xFF, or the 60 cycles with nothing in the bridge. The sync
+-- sequence is one host write, so it never leaves the bridge empty part way.
+rule "usb releases the held command"
+  !usb_reset & held & !next_is_ff()
+==>
+begin
+  cover rx_count = 0 "held command released by the time-out";
+  cover rx_count > 0 "held command released by the next opcode";
+  end_command();
 end;
 
 rule "usb takes the core response"
@@ -512,6 +625,32 @@ begin
   slot := RESPONSE_PACKET;
   slot_response := answer;
   close_command();
+end;
+
+-- USB SIDE: QUIET
+-- The quiet of 300 us from the last host byte outlasts the host's 100 us without a byte plus
+-- the bridge's 100 us to deliver the last one, so it cannot end while the host still discards
+-- after its sync. The core has long seen the ready level fall by then. Without the restart
+-- by host bytes, a quiet that has lasted long enough ends even after a later sync.
+rule "quiet lasts long enough"
+  !QUIET_RESTARTS & !usb_reset & quiet & !quiet_over & host_state != DISCARDING & !usb_ready
+==>
+begin
+  quiet_over := true;
+end;
+
+rule "usb sends LINK_READY after the quiet"
+  !usb_reset & quiet & sender = NO_PACKET & slot = NO_PACKET
+  & ((host_state != DISCARDING & !usb_ready) | quiet_over)
+==>
+begin
+  assert stage = IDLE "command open at the end of the quiet";
+  hunting := false;
+  quiet := false;
+  quiet_over := false;
+  slot := READY_PACKET;
+  link_broken := false;
+  if RUN_ENDS_AT_READY then ones := 0; endif;
 end;
 
 -- USB SIDE: MUX
@@ -612,6 +751,7 @@ rule "core executes the request"
 ==>
 var s : Sent;
 begin
+  assert !executing.from_sync "command made of sync bytes executed";
   if executing.write then
     assert !isundefined(sent[executing.id].write) "write from no command";
     s := sent[executing.id];
@@ -743,6 +883,8 @@ begin
   usb_reset := true;
   link_broken := true;
   hunting := true;
+  quiet := false;
+  quiet_over := false;
   undefine ones;
   core_ready := false;
   close_command();
@@ -799,7 +941,7 @@ begin
   undefine tx;
   tx_count := 0;
 
-  host_state := DISCARDING;
+  host_state := STARTING;
   undefine outstanding;
   outstanding_count := 0;
   undefine host_position;
@@ -807,6 +949,8 @@ begin
 
   usb_reset := false;
   hunting := true;
+  quiet := false;
+  quiet_over := false;
   ones := 0;
   core_ready := false;
   close_command();
@@ -834,8 +978,11 @@ begin
 end;
 
 -- PROPERTIES
-invariant "host discards only while the FPGA hunts"
-  host_state = DISCARDING -> hunting;
+invariant "quiet only while the FPGA hunts"
+  quiet -> hunting;
+
+invariant "held command is open"
+  held -> stage = RECEIVING;
 
 invariant "one register request at a time"
   (request_full ? 1 : 0) + (busy & !dropping ? 1 : 0) + (response_full ? 1 : 0) <= 1;
