@@ -586,6 +586,7 @@ module beamformer #(
   wire        stream_ready;
   wire        stream_write;
   wire [35:0] stream_word;
+  wire        dump_delivered;
   wire [10:0] line_free;
   wire        line_ready;
   wire        line_write;
@@ -731,7 +732,8 @@ module beamformer #(
         .stream_write          (trace_write),
         .stream_word           (trace_word),
         .packet_pending        (trace_pending),
-        .packet_open           (trace_open)
+        .packet_open           (trace_open),
+        .dump_delivered        (dump_delivered)
       );
 
       stream_arbiter arbiter (
@@ -794,7 +796,8 @@ module beamformer #(
     .stream_word      (stream_word),
     .stream_free      (stream_free),
     .stream_ready     (stream_ready),
-    .event_bad_opcode (event_bad_opcode)
+    .event_bad_opcode (event_bad_opcode),
+    .dump_delivered   (dump_delivered)
   );
 
   // FRONT-END SPI

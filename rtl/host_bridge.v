@@ -24,6 +24,7 @@ module host_bridge (
   input  wire [7:0] send_byte,
   output wire       send_ready,
   input  wire       send_waiting,     // more bytes will follow soon
+  output wire       send_empty,       // every byte handed over has been taken by the bridge
 
   // BRIDGE CLOCK CHECK
   input  wire       edge_seen,        // the bridge edge that began the last cycle happened
@@ -150,6 +151,7 @@ module host_bridge (
     endcase
 
   assign send_ready   = send_count != SEND_DEPTH;
+  assign send_empty   = send_count == 3'd0;
   assign usb_data_out = byte_accepted ? byte_next : byte_now;
   assign usb_wr_n     = !(byte_accepted ? strobe_moved : strobe_kept);
 

@@ -32,7 +32,8 @@ module host_link (
   output reg  [10:0] stream_free,
   output reg         stream_ready,
 
-  output reg         event_bad_opcode
+  output reg         event_bad_opcode,
+  output reg         dump_delivered            // last byte of a trace dump handed to the bridge
 );
 
   localparam [7:0] OPCODE_WRITE = 8'h01;
@@ -41,6 +42,7 @@ module host_link (
 
   localparam [7:0] PACKET_SYNC    = 8'hA5;
   localparam [7:0] TYPE_RESPONSE  = 8'd1;
+  localparam [7:0] TYPE_TRACE     = 8'd3;
   localparam [7:0] TYPE_READY     = 8'd4;
   localparam [7:0] STATUS_RESET   = 8'd4;
 
@@ -59,10 +61,14 @@ module host_link (
   localparam [1:0] PACKET_READY    = 2'd2;
   localparam [1:0] PACKET_LINE     = 2'd3;
 
+  localparam [14:0] QUIET_CYCLES = 15'd18000;  // 300 us
+  localparam [5:0]  HOLD_CYCLES  = 6'd60;
+
   // READY LEVELS
   // Each side's crossing state is cleared at once by the far side's reset (held), and the
   // control logic acts on a synchronized copy (ready) that falls two cycles later.
-  // hunting is the usb ready level, so it also drives the reset synchronizer in the core domain
+  // hunting is the usb ready level, high in hunt and quiet, so it also drives the reset
+  // synchronizer in the core domain
   /* verilator lint_off SYNCASYNCNET */
   reg  hunting;
   /* verilator lint_on SYNCASYNCNET */
@@ -109,6 +115,7 @@ module host_link (
   wire [7:0] send_byte;
   wire       send_ready;
   wire       send_waiting;
+  wire       send_empty;
 
   host_bridge bridge (
     .clock         (usb_clock),
@@ -129,6 +136,7 @@ module host_link (
     .send_byte     (send_byte),
     .send_ready    (send_ready),
     .send_waiting  (send_waiting),
+    .send_empty    (send_empty),
     .edge_seen     (bridge_edge_seen),
     .clock_stopped (bridge_clock_stopped)
   );
@@ -149,7 +157,8 @@ module host_link (
     .read_clock       (usb_clock),
     .read_reset       (usb_reset),
     .read_joint_reset (usb_joint_reset),
-    .read_flush       (!core_ready),
+    .read_flush       (!core_ready || hunting),
+    .read_clear       (hunting),
     .read_valid       (fifo_valid),
     .read_word        (fifo_word),
     .read_take        (fifo_take)
@@ -163,35 +172,65 @@ module host_link (
   reg         request_toggle;
   reg         bad_opcode_toggle;
   reg         response_toggle;
+  reg         dump_toggle;
   reg  [7:0]  response_status;
   reg  [31:0] response_data;
   wire        request_seen;
   wire        bad_opcode_seen;
+  wire        dump_seen;
   wire        response_seen;
 
-  // USB DOMAIN: HUNT
-  reg  [2:0] ones;                       // 0xFF bytes in a row while hunting
-  wire       byte_taken = receive_valid && receive_take;
-  wire       sync_found = hunting && byte_taken && receive_byte == OPCODE_NOP && ones == 3'd6;
+  // USB DOMAIN: SYNC AND QUIET
+  // A run of seven 0xFF host bytes is a sync in every state, and longer runs are the same
+  // sync. The quiet restarts at every host byte and while the bridge still holds a byte to
+  // send, and the run ends with it, so a host that has sent nothing since its last sync
+  // sequence can still start again.
+  reg  [2:0]  ones;                      // 0xFF bytes in a row, 7 once the run is a sync
+  reg         quiet;
+  reg  [14:0] quiet_left;
+  wire        byte_taken = receive_valid && receive_take;
+  wire        byte_ones  = receive_byte == OPCODE_NOP;
+  wire        sync_found = byte_taken && byte_ones && ones == 3'd6;
+  wire        ready_due  = quiet && quiet_left == 15'd0 && !byte_taken;
 
   always @(posedge usb_clock or posedge usb_reset)
     if (usb_reset) begin
-      hunting <= 1'b1;
-      ones    <= 3'd0;
-    end else if (hunting && byte_taken) begin
-      if (receive_byte != OPCODE_NOP)
-        ones <= 3'd0;
-      else if (ones != 3'd6)
-        ones <= ones + 3'd1;
-      else
+      hunting    <= 1'b1;
+      quiet      <= 1'b0;
+      ones       <= 3'd0;
+      quiet_left <= QUIET_CYCLES - 15'd1;
+    end else begin
+      if (byte_taken) begin
+        if (!byte_ones)
+          ones <= 3'd0;
+        else if (ones != 3'd7)
+          ones <= ones + 3'd1;
+      end
+
+      if (sync_found) begin
+        hunting <= 1'b1;
+        quiet   <= 1'b1;
+      end else if (ready_due) begin
         hunting <= 1'b0;
+        quiet   <= 1'b0;
+        ones    <= 3'd0;
+      end
+
+      if (sync_found || (quiet && byte_taken) || !send_empty)
+        quiet_left <= QUIET_CYCLES - 15'd1;
+      else if (quiet_left != 15'd0)
+        quiet_left <= quiet_left - 15'd1;
     end
 
   // COMMAND PARSER
   // A command whose core went away while it was received keeps its framing and is answered
-  // with RESET when its last byte arrives.
+  // with RESET when its last byte arrives. A command whose last byte is 0xFF is held (taken
+  // is 7) so that a sync sequence run on from it discards it. The hold takes only 0xFF bytes,
+  // which are no-operations, and ends at any other byte or after HOLD_CYCLES cycles with no
+  // byte in the bridge.
   reg  [1:0]  stage;
   reg  [2:0]  taken;                     // bytes of the open command received
+  reg  [5:0]  hold_left;
   reg         cancelled;
   reg         command_write;
   reg  [15:0] command_address;
@@ -206,23 +245,29 @@ module host_link (
   reg  [1:0]  bad_opcode_holdoff;
 
   wire parsing        = stage == STAGE_IDLE || stage == STAGE_RECEIVING;
-  wire command_byte   = !hunting && parsing && byte_taken;
+  wire held           = stage == STAGE_RECEIVING && taken == 3'd7;
+  wire command_byte   = !hunting && parsing && !held && byte_taken;
   wire opcode_known   = receive_byte == OPCODE_WRITE || receive_byte == OPCODE_READ;
   wire command_start  = command_byte && stage == STAGE_IDLE && opcode_known;
   wire command_bad    = command_byte && stage == STAGE_IDLE && !opcode_known
                         && receive_byte != OPCODE_NOP;
   wire command_end    = command_byte && stage == STAGE_RECEIVING && taken == 3'd6;
+  wire hold_timed_out = !receive_valid && usb_rxf_n && hold_left == 6'd0;
+  wire hold_release   = held && (receive_valid ? !byte_ones : hold_timed_out);
+  wire command_done   = (command_end && !byte_ones) || hold_release;
+  wire [31:0] last_data = held ? command_data : {receive_byte, command_data[23:0]};
   reg         response_previous;
   reg         response_arrived;
   reg         response_take;
   wire        response_accept = response_arrived && !response_take;
   wire        slot_start;
   wire        line_start;
+  wire        dump_sent;
 
   wire core_fell      = core_ready_previous && !core_ready;
   wire answer_to_slot = stage == STAGE_ANSWERED && slot == PACKET_NONE;
 
-  assign receive_take = hunting || parsing;
+  assign receive_take = hunting || (parsing && !held) || (held && byte_ones);
 
   always @(posedge usb_clock or posedge usb_reset)
     if (usb_reset)
@@ -244,6 +289,14 @@ module host_link (
       command_write <= receive_byte == OPCODE_WRITE;
 
   always @(posedge usb_clock or posedge usb_reset)
+    if (usb_reset)
+      hold_left <= 6'd0;
+    else if (command_end)
+      hold_left <= HOLD_CYCLES - 6'd1;
+    else if (held && !receive_valid && usb_rxf_n && hold_left != 6'd0)
+      hold_left <= hold_left - 6'd1;
+
+  always @(posedge usb_clock or posedge usb_reset)
     if (usb_reset) begin
       stage         <= STAGE_IDLE;
       taken         <= 3'd0;
@@ -260,12 +313,15 @@ module host_link (
           end
 
         STAGE_RECEIVING:
-          if (command_end) begin
+          if (sync_found) begin
+            stage <= STAGE_IDLE;
+            taken <= 3'd0;
+          end else if (command_done) begin
             taken <= 3'd0;
             if (cancelled || !core_ready) begin
               stage         <= STAGE_ANSWERED;
               answer_status <= STATUS_RESET;
-              answer_data   <= command_write ? {receive_byte, command_data[23:0]} : 32'd0;
+              answer_data   <= command_write ? last_data : 32'd0;
             end else
               stage <= STAGE_REQUESTED;
           end else begin
@@ -295,6 +351,7 @@ module host_link (
   // REQUEST AND EVENT TOGGLES
   // A bad opcode flips its toggle at most once in three cycles, so the core clock sees every
   // flip. Later bad opcodes in that time merge into the same sticky event.
+  // The core side is held while the usb side hunts, so the toggles are cleared with it.
   always @(posedge usb_clock or posedge usb_joint_reset)
     if (usb_joint_reset) begin
       request_toggle     <= 1'b0;
@@ -303,9 +360,20 @@ module host_link (
       bad_opcode_toggle  <= 1'b0;
       bad_opcode_pending <= 1'b0;
       bad_opcode_holdoff <= 2'd0;
+      dump_toggle        <= 1'b0;
+    end else if (hunting) begin
+      request_toggle     <= 1'b0;
+      response_previous  <= 1'b0;
+      response_arrived   <= 1'b0;
+      bad_opcode_toggle  <= 1'b0;
+      bad_opcode_pending <= 1'b0;
+      bad_opcode_holdoff <= 2'd0;
+      dump_toggle        <= 1'b0;
     end else begin
-      if (stage == STAGE_RECEIVING && command_end && !cancelled && core_ready)
+      if (stage == STAGE_RECEIVING && command_done && !cancelled && core_ready)
         request_toggle <= !request_toggle;
+      if (dump_sent)
+        dump_toggle <= !dump_toggle;
       response_arrived <= response_seen != response_previous;
       if (response_accept)
         response_previous <= response_seen;
@@ -341,6 +409,8 @@ module host_link (
       slot_word_a <= 32'd0;
       slot_word_b <= 32'd0;
     end else if (sync_found)
+      slot <= PACKET_NONE;
+    else if (ready_due)
       slot <= PACKET_READY;
     else if (answer_to_slot) begin
       slot        <= PACKET_RESPONSE;
@@ -370,7 +440,7 @@ module host_link (
       line_type_length <= 24'd0;
       line_word_a      <= 32'd0;
       line_word_b      <= 32'd0;
-    end else if (line_start || !core_ready)
+    end else if (line_start || !core_ready || hunting)
       gathered <= 2'd0;
     else if (gather_take) begin
       if (fifo_tag == TAG_HEADER) begin
@@ -395,6 +465,7 @@ module host_link (
   reg  [15:0] payload_left;
   reg  [1:0]  byte_index;
   reg         padding;
+  reg         dump_end;                  // the packet is the last of a trace dump
 
   assign slot_start = sender == PACKET_NONE && slot != PACKET_NONE;
   assign line_start = sender == PACKET_NONE && slot == PACKET_NONE && stage != STAGE_ANSWERED
@@ -409,6 +480,9 @@ module host_link (
   wire byte_ready    = sender != PACKET_NONE && (in_header || (in_payload && (padding || payload_word)));
   wire byte_sent     = byte_ready && send_ready;
   wire payload_pop   = byte_sent && !in_header && !padding && byte_index == 2'd3;
+  wire line_last     = (header_left == 4'd1 && payload_left == 16'd0)
+                       || (!in_header && payload_left == 16'd1);
+  assign dump_sent   = byte_sent && sender == PACKET_LINE && line_last && dump_end && !padding;
 
   assign fifo_take    = gather_take || payload_pop;
   assign send_valid   = byte_ready;
@@ -426,8 +500,15 @@ module host_link (
       payload_left <= 16'd0;
       byte_index   <= 2'd0;
       padding      <= 1'b0;
+      dump_end     <= 1'b0;
     end else begin
-      if (slot_start) begin
+      // A sync cuts the packet being sent. Bytes already in the bridge still go out.
+      if (sync_found) begin
+        sender       <= PACKET_NONE;
+        header_left  <= 4'd0;
+        payload_left <= 16'd0;
+        padding      <= 1'b0;
+      end else if (slot_start) begin
         sender       <= slot;
         header_left  <= 4'd12;
         payload_left <= 16'd0;
@@ -442,6 +523,7 @@ module host_link (
         byte_index   <= 2'd0;
         padding      <= 1'b0;
         header_bytes <= {line_word_b, line_word_a, line_type_length};
+        dump_end     <= line_type_length[7:0] == TYPE_TRACE && line_word_a[31];
       end else begin
         // A core reset pads the open line packet with zeros to its length, and so does a
         // header word where payload is due, which stays for the next packet.
@@ -459,20 +541,18 @@ module host_link (
             payload_left <= payload_left - 16'd1;
             byte_index   <= byte_index + 2'd1;
           end
-          if ((header_left == 4'd1 && sender != PACKET_LINE)
-              || (header_left == 4'd1 && payload_left == 16'd0)
-              || (!in_header && payload_left == 16'd1))
+          if ((header_left == 4'd1 && sender != PACKET_LINE) || line_last)
             sender <= PACKET_NONE;
         end
       end
     end
 
   // CORE DOMAIN: TOGGLE SYNCHRONIZERS
-  lib_synchronizer #(.WIDTH(2)) request_toggle_sync (
+  lib_synchronizer #(.WIDTH(3)) request_toggle_sync (
     .clock    (core_clock),
     .reset    (core_joint_reset),
-    .data_in  ({bad_opcode_toggle, request_toggle}),
-    .data_out ({bad_opcode_seen, request_seen})
+    .data_in  ({dump_toggle, bad_opcode_toggle, request_toggle}),
+    .data_out ({dump_seen, bad_opcode_seen, request_seen})
   );
 
   // REGISTER REQUESTS
@@ -482,6 +562,7 @@ module host_link (
   reg request_arrived;
   reg request_take;
   reg bad_opcode_previous;
+  reg dump_previous;
   reg busy;
   reg dropping;
 
@@ -507,6 +588,8 @@ module host_link (
       bad_opcode_previous <= 1'b0;
       response_toggle     <= 1'b0;
       event_bad_opcode    <= 1'b0;
+      dump_previous       <= 1'b0;
+      dump_delivered      <= 1'b0;
     end else begin
       request_arrived <= request_seen != request_previous;
       if (request_accept)
@@ -515,6 +598,8 @@ module host_link (
         response_toggle <= !response_toggle;
       bad_opcode_previous <= bad_opcode_seen;
       event_bad_opcode    <= bad_opcode_seen != bad_opcode_previous;
+      dump_previous       <= dump_seen;
+      dump_delivered      <= dump_seen != dump_previous;
     end
 
   always @(posedge core_clock or posedge core_reset)

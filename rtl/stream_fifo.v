@@ -12,6 +12,7 @@ module stream_fifo (
   input  wire        read_reset,         // reset of the read domain alone
   input  wire        read_joint_reset,   // joint reset of the read pointer, asynchronous assertion
   input  wire        read_flush,         // synchronous, empties the head and holds it empty
+  input  wire        read_clear,         // synchronous, returns the read pointer to zero
   output reg         read_valid,
   output reg  [35:0] read_word,
   input  wire        read_take
@@ -86,6 +87,8 @@ module stream_fifo (
   // the EBR output delay stays off the packet logic. A location is handed back to the writer
   // once it has been fetched. The pointer follows the joint reset, but the head is cleared
   // synchronously by the read domain, so the logic behind it never sees an asynchronous change.
+  // read_clear must stay high until the write side has been held in reset and released, as
+  // it is through the host link's hunt and quiet.
   wire [10:0] write_gray_seen;
   reg         fetched_valid;
 
@@ -99,10 +102,14 @@ module stream_fifo (
   wire read_stored = read_pointer != from_gray(write_gray_seen);
   wire head_load   = fetched_valid && !read_flush && (!read_valid || read_take);
 
-  assign read_fetch = read_stored && (!fetched_valid || head_load);
+  assign read_fetch = read_stored && !read_clear && (!fetched_valid || head_load);
 
   always @(posedge read_clock or posedge read_joint_reset)
     if (read_joint_reset) begin
+      read_pointer  <= 11'd0;
+      read_gray     <= 11'd0;
+      fetched_valid <= 1'b0;
+    end else if (read_clear) begin
       read_pointer  <= 11'd0;
       read_gray     <= 11'd0;
       fetched_valid <= 1'b0;

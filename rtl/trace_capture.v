@@ -70,7 +70,8 @@ module trace_capture (
   output reg               stream_write,
   output reg  [35:0]       stream_word,
   output wire              packet_pending,
-  output wire              packet_open
+  output wire              packet_open,
+  input  wire              dump_delivered      // the host link sent the last byte of a dump
 );
 
   localparam [7:0] STATUS_OK          = 8'd0;
@@ -548,7 +549,7 @@ module trace_capture (
 
       if (dump_finished || dump_abandoned)
         state <= STATE_DONE;
-      if (dump_finished)
+      if (dump_delivered)
         dumps_sent <= dumps_sent + 16'd1;
     end
 

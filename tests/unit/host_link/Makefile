@@ -26,12 +26,18 @@ clean:
 	rm -rf $(BUILD)
 
 # Each mutant breaks one rule in a copy of the RTL, and the bench must report failures for it.
-# nopad, nodiscard and syncup are the three counterexamples of the Murphi host link model.
-MUTANTS := nopad nodiscard syncup txe-late no-advance no-rxf response-late stray-write half-reset late-response read-unchecked write-unchecked
+# nopad, nodiscard, nohold, quietonce, readyearly and runon are counterexamples of the Murphi
+# host link model.
+MUTANTS := nopad nodiscard nohold quietonce readyearly runon nocut noclear txe-late no-advance no-rxf response-late stray-write half-reset late-response read-unchecked write-unchecked
 
 mutant_nopad         := 's/(if \(sender == PACKET_LINE && !core_ready\)\n\s*)padding <= 1.b1;/$${1}sender <= PACKET_NONE;/'
 mutant_nodiscard     := 's/cancelled <= 1.b1;/stage <= STAGE_IDLE;/'
-mutant_syncup        := 's/else if \(hunting && byte_taken\)/else if (byte_taken)/; s/sync_found = hunting && /sync_found = /'
+mutant_nohold        := 's/wire command_done   = \(command_end && !byte_ones\) \|\| hold_release;/wire command_done   = command_end || hold_release;/'
+mutant_quietonce     := 's/if \(sync_found \|\| \(quiet && byte_taken\) \|\| !send_empty\)/if ((sync_found \&\& !quiet) || !send_empty)/'
+mutant_readyearly    := 's/15.d18000/15'"'"'d3000/'
+mutant_runon         := 's/(quiet   <= 1.b0;\n\s*)ones    <= 3.d0;/$${1}/'
+mutant_nocut         := 's/if \(sync_found\) begin(\n\s*sender       <= PACKET_NONE;)/if (1'"'"'b0) begin$${1}/'
+mutant_noclear       := 's/\.read_clear       \(hunting\)/.read_clear       (1'"'"'b0)/'
 mutant_txe-late      := 's/wire       byte_accepted = offered && !usb_txe_n;/wire       byte_accepted = offered \&\& !txe_last_n;/'
 mutant_no-advance    := 's/assign usb_data_out = byte_accepted \? byte_next : byte_now;/assign usb_data_out = byte_now;/'
 mutant_no-rxf        := 's/byte_sampled  = read_strobe_2 && !usb_rxf_n;/byte_sampled  = read_strobe_2;/'
@@ -49,7 +55,12 @@ mutants: $(BUILD)/tb_host_link.vvp
 	  case $$mutant in \
 	    nopad)         file=host_link.v   ; edit=$(mutant_nopad) ;; \
 	    nodiscard)     file=host_link.v   ; edit=$(mutant_nodiscard) ;; \
-	    syncup)        file=host_link.v   ; edit=$(mutant_syncup) ;; \
+	    nohold)        file=host_link.v   ; edit=$(mutant_nohold) ;; \
+	    quietonce)     file=host_link.v   ; edit=$(mutant_quietonce) ;; \
+	    readyearly)    file=host_link.v   ; edit=$(mutant_readyearly) ;; \
+	    runon)         file=host_link.v   ; edit=$(mutant_runon) ;; \
+	    nocut)         file=host_link.v   ; edit=$(mutant_nocut) ;; \
+	    noclear)       file=host_link.v   ; edit=$(mutant_noclear) ;; \
 	    txe-late)      file=host_bridge.v ; edit=$(mutant_txe-late) ;; \
 	    no-advance)    file=host_bridge.v ; edit=$(mutant_no-advance) ;; \
 	    no-rxf)        file=host_bridge.v ; edit=$(mutant_no-rxf) ;; \

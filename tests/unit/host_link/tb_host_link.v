@@ -58,6 +58,7 @@ module tb_host_link;
   wire [10:0] stream_free;
   wire        stream_ready;
   wire        event_bad_opcode;
+  wire        dump_delivered;
 
   reg  [7:0]  data_in_q;
   reg         rxf_n_q = 1'b1;
@@ -112,7 +113,8 @@ module tb_host_link;
     .stream_word      (stream_word),
     .stream_free      (stream_free),
     .stream_ready     (stream_ready),
-    .event_bad_opcode (event_bad_opcode)
+    .event_bad_opcode (event_bad_opcode),
+    .dump_delivered   (dump_delivered)
   );
 
   // I/O REGISTERS
@@ -176,6 +178,9 @@ module tb_host_link;
   integer    bytes_to_fpga = 0;
   integer    bytes_from_fpga = 0;
   integer    last_activity = 0;
+  integer    last_read = 0;              // cycle of the last byte handed to the FPGA
+  integer    last_written = 0;           // cycle of the last byte taken from the FPGA
+  integer    written_gap = 0;            // cycles between that byte and the one before
   integer    seed = 1;
   reg        oe_was_low = 1'b0;
   reg        next_txe_n;
@@ -191,6 +196,7 @@ module tb_host_link;
       to_head       = to_head + 1;
       bytes_to_fpga = bytes_to_fpga + 1;
       last_activity = usb_cycle;
+      last_read     = usb_cycle;
       if (rx_gate > 0)
         rx_gate = rx_gate - 1;
     end
@@ -206,6 +212,8 @@ module tb_host_link;
         error("unknown byte written");
       bytes_from_fpga = bytes_from_fpga + 1;
       last_activity   = usb_cycle;
+      written_gap     = usb_cycle - last_written;
+      last_written    = usb_cycle;
       if (tx_gate > 0)
         tx_gate = tx_gate - 1;
       host_receive(pin_data);
@@ -315,6 +323,11 @@ module tb_host_link;
   integer     last_response_lines = 0;
   integer     last_response_bytes = 0;
   integer     bad_frame_seen = 0;
+  integer     trace_count = 0;
+  integer     packet_gap = 0;             // cycles without a byte before the packet's SYNC
+  integer     packet_after_read = 0;      // cycles from the last host byte read to that SYNC
+  integer     ready_gap = 0;
+  integer     ready_after_read = 0;
 
   function [7:0] expected_status(input write, input [15:0] address);
     begin
@@ -322,6 +335,7 @@ module tb_host_link;
         4'h1:    expected_status = 8'd1;
         4'h2:    expected_status = write ? 8'd3 : 8'd0;
         4'h3:    expected_status = 8'd2;
+        4'hF:    expected_status = write ? 8'd3 : 8'd0;
         default: expected_status = 8'd0;
       endcase
     end
@@ -438,12 +452,19 @@ module tb_host_link;
           payload[host_position - 12] = value;
           host_position = host_position + 1;
           if (host_position == 12 + host_length) begin
-            check_line;
+            if (host_type == 8'd3)
+              trace_count = trace_count + 1;
+            else
+              check_line;
             host_position = 0;
           end
         end else begin
           case (host_position)
-            0:  if (value !== 8'hA5) error("packet does not start with SYNC");
+            0:  begin
+                  if (value !== 8'hA5) error("packet does not start with SYNC");
+                  packet_gap        = written_gap;
+                  packet_after_read = usb_cycle - last_read;
+                end
             1:  host_type = value;
             2:  host_length[7:0] = value;
             3:  host_length[15:8] = value;
@@ -461,6 +482,8 @@ module tb_host_link;
                   error("LINK_READY fields not zero");
                 host_state = HOST_UP;
                 host_position = 0;
+                ready_gap = packet_gap;
+                ready_after_read = packet_after_read;
               end
               8'd1: begin
                 check_response;
@@ -472,6 +495,14 @@ module tb_host_link;
                   error("line packet of a wrong length");
                 if (host_length == 16'd0) begin
                   check_line;
+                  host_position = 0;
+                end
+              end
+              8'd3: begin
+                if (host_state != HOST_UP)
+                  error("trace packet before LINK_READY");
+                if (host_length == 16'd0) begin
+                  trace_count = trace_count + 1;
                   host_position = 0;
                 end
               end
@@ -512,6 +543,17 @@ module tb_host_link;
     end
   endtask
 
+  task send_command_data(input write, input [15:0] address, input [31:0] data,
+                         input integer expect_mode, output integer id);
+    integer index;
+    begin
+      send_command(write, address, expect_mode, id);
+      command_data[id] = data;
+      for (index = 0; index < 4; index = index + 1)
+        to_fpga[(to_tail - 4 + index) % QUEUE] = data[8 * index +: 8];
+    end
+  endtask
+
   task send_sync;
     integer index;
     begin
@@ -539,6 +581,7 @@ module tb_host_link;
   integer responder_latency_fixed = -1;
   integer responder_left = 0;
   integer request_count = 0;
+  integer request_after_read = 0;        // usb cycles from the last host byte read to a request
   reg     responder_busy = 1'b0;
   reg         pending_write;
   reg  [15:0] pending_address;
@@ -553,6 +596,7 @@ module tb_host_link;
       reg_response <= 1'b0;
       if (reg_request) begin
         request_count = request_count + 1;
+        request_after_read = usb_cycle - last_read;
         if (responder_busy)
           error("register request while another is open");
         responder_busy  = 1'b1;
@@ -589,6 +633,11 @@ module tb_host_link;
     end
 
   integer bad_opcode_events = 0;
+  integer dumps_delivered = 0;
+
+  always @(posedge core_clock)
+    if (dump_delivered === 1'b1)
+      dumps_delivered = dumps_delivered + 1;
 
   always @(posedge core_clock)
     if (event_bad_opcode === 1'b1)
@@ -608,6 +657,7 @@ module tb_host_link;
   integer writer_sequence = 0;
   integer writer_settle = 0;
   integer writer_stray = 0;        // words written in the first cycles after the core reset
+  reg [7:0] writer_type = 8'd2;    // 3 writes each packet as the last of a trace dump
   reg     writer_restart_pending = 1'b1;
   reg     writer_restart_sent = 1'b0;
   reg     writer_abandoned = 1'b0;
@@ -651,7 +701,7 @@ module tb_host_link;
               writer_settle = writer_settle - 1;
             else if (writer_lines > 0 && stream_ready && stream_free >= writer_words + 3) begin
               stream_write          <= 1'b1;
-              stream_word           <= {4'd1, 8'd0, writer_words[13:0], 2'b00, 8'd2};
+              stream_word           <= {4'd1, 8'd0, writer_words[13:0], 2'b00, writer_type};
               writer_restart_sent    = writer_restart_pending;
               writer_restart_pending = 1'b0;
               writer_abandoned       = 1'b0;
@@ -660,7 +710,7 @@ module tb_host_link;
           1: begin
             stream_write <= stream_ready && !writer_abandoned;
             writer_frame  = writer_sequence / 64;
-            stream_word  <= {4'd2, writer_frame};
+            stream_word  <= writer_type == 8'd3 ? {4'd2, 1'b1, 31'd0} : {4'd2, writer_frame};
             writer_state  = 2;
           end
           2: begin
@@ -821,22 +871,39 @@ module tb_host_link;
     end
   endtask
 
-  // Host recovery: discard until quiet, send the sync sequence, wait for LINK_READY.
-  task host_resync;
+  // Host start and restart: the sync sequence first, then discard until no byte has come for
+  // 100 us, and LINK_READY must follow within 1 ms.
+  localparam HOST_QUIET   = 6000;
+  localparam HOST_TIMEOUT = 60000;
+  localparam LINK_QUIET   = 18000;
+
+  task wait_link_ready;
     integer start;
     begin
-      host_state = HOST_DISCARDING;
-      forget_outstanding;
-      while (usb_cycle - last_activity < 2000)
+      while (usb_cycle - last_written < HOST_QUIET || to_head != to_tail)
         @(posedge usb_clock);
       host_position = 0;
       host_state = HOST_AWAITING;
-      send_sync;
       start = usb_cycle;
-      while (host_state != HOST_UP && usb_cycle - start < 20000)
+      while (host_state != HOST_UP && usb_cycle - start < HOST_TIMEOUT)
         @(posedge usb_clock);
       if (host_state != HOST_UP)
-        error("no LINK_READY after the sync sequence");
+        error("no LINK_READY within 1 ms of the quiet");
+    end
+  endtask
+
+  task host_discard;
+    begin
+      host_state = HOST_DISCARDING;
+      forget_outstanding;
+    end
+  endtask
+
+  task host_resync;
+    begin
+      host_discard;
+      send_sync;
+      wait_link_ready;
     end
   endtask
 
@@ -916,11 +983,10 @@ module tb_host_link;
     wait_usb(200);
     check(ready_count == 0, "no LINK_READY before the sync sequence");
     check(bytes_from_fpga == 0, "nothing sent while hunting");
-    host_state = HOST_AWAITING;
-    send_sync;
-    wait_usb(300);
+    host_resync;
     check(ready_count == 1, "one LINK_READY after the sync sequence");
     check(host_state == HOST_UP, "host up");
+    check(ready_after_read >= LINK_QUIET, "LINK_READY after 300 us without a host byte");
     check(request_count == 0, "no register request from discarded bytes");
     check(bad_opcode_events == 0, "no bad opcode while hunting");
     test_end;
@@ -969,32 +1035,213 @@ module tb_host_link;
     check(response_count - count == 5, "only the commands are answered");
     test_end;
 
-    // MODEL COUNTEREXAMPLE: SYNC WHILE UP
-    test_begin("sync sequence while up is seven no-operations");
+    // RESTART
+    test_begin("restart while idle: LINK_READY after the quiet");
     ready_before = ready_count;
-    count = response_count;
-    send_sync;
+    requests_before = request_count;
+    host_resync;
+    check(ready_count == ready_before + 1, "one LINK_READY");
+    check(ready_after_read >= LINK_QUIET, "LINK_READY 300 us after the last host byte");
+    check(request_count == requests_before, "no register request from the sync sequence");
     send_command(1'b0, 16'h0001, EXPECT_NORMAL, id);
-    send_sync;
     wait_settled(20000);
-    check(ready_count == ready_before, "no LINK_READY");
-    check(response_count == count + 1, "the command between is answered");
+    check(command_answers[id] == 1, "command after LINK_READY answered");
     test_end;
 
-    test_begin("sync sent while up, usb reset before it is read: LINK_READY");
+    // The second sync sequence continues the 0xFF run of the first.
+    test_begin("restart again with nothing sent since the last sync sequence");
+    ready_before = ready_count;
+    host_resync;
+    host_resync;
+    check(ready_count == ready_before + 2, "a LINK_READY for each restart");
+    send_command(1'b0, 16'h0002, EXPECT_NORMAL, id);
+    wait_settled(20000);
+    check(command_answers[id] == 1, "command after LINK_READY answered");
+    test_end;
+
+    // Part of a write, then the sync sequence. Its 0xFF bytes complete the write, which must
+    // be held and then discarded. The second pass has 0xFF address and data bytes.
+    for (index = 1; index <= 12; index = index + 1) begin
+      count = index > 6 ? index - 6 : index;
+      test_name = "restart inside a command";
+      $display("test: restart after byte %0d of a write%0s", count, index > 6 ? ", 0xFF fields" : "");
+      test_errors = errors;
+      test_checks_failed = 0;
+      requests_before = request_count;
+      ready_before = ready_count;
+      id_a = response_count;
+      push_byte(8'h01);
+      for (id = 1; id < count; id = id + 1)
+        push_byte(index > 6 ? 8'hFF : 8'h10 + id);
+      wait_to_fpga(to_tail, 2000);
+      wait_usb(100);
+      host_resync;
+      check(request_count == requests_before, "no register request");
+      check(response_count == id_a, "no response");
+      check(ready_count == ready_before + 1, "one LINK_READY");
+      test_end;
+    end
+    send_command(1'b1, 16'h0003, EXPECT_NORMAL, id);
+    wait_settled(20000);
+    check(command_answers[id] == 1, "link works after them");
+
+    // A whole write ending in 0xFF just before the sync sequence contains bytes of the run.
+    test_begin("restart just after a write ending in 0xFF: write discarded");
+    requests_before = request_count;
+    ready_before = ready_count;
+    send_command_data(1'b1, 16'h2021, 32'hFFFF_0000, EXPECT_LOST, id);
+    host_discard;
+    send_sync;
+    wait_link_ready;
+    check(request_count == requests_before, "no register request");
+    check(ready_count == ready_before + 1, "one LINK_READY");
+    test_end;
+
+    test_begin("write ending in 0xFF with nothing after it: executed after the hold");
+    requests_before = request_count;
+    send_command_data(1'b1, 16'h20FF, 32'hFFFF_FFFF, EXPECT_NORMAL, id);
+    wait_settled(20000);
+    check(request_count == requests_before + 1, "one register request");
+    check(command_answers[id] == 1 && command_status[id] == 8'd3, "answered");
+    $display("  request %0d usb cycles after the last byte", request_after_read);
+    check(request_after_read >= 60 && request_after_read <= 80, "request after 60 cycles without a byte");
+    test_end;
+
+    test_begin("write ending in 0xFF, the next command right after it: no wait");
+    requests_before = request_count;
+    rx_gate = 0;
+    send_command_data(1'b1, 16'hFFFF, 32'hFFFF_FFFF, EXPECT_NORMAL, id_a);
+    send_command_data(1'b0, 16'h0004, 32'hFFFF_FFFF, EXPECT_NORMAL, id_b);
+    send_command(1'b0, 16'h0005, EXPECT_NORMAL, id_c);
+    rx_gate = -1;
+    wait_request(requests_before + 1, 2000);
+    check(request_after_read < 20, "first request as soon as the next opcode is read");
+    wait_settled(20000);
+    check(command_answers[id_a] == 1 && command_answers[id_b] == 1 && command_answers[id_c] == 1,
+          "all three answered in order");
+    check(request_count == requests_before + 3, "three register requests");
+    test_end;
+
+    test_begin("new sync sequence during the quiet starts it again");
+    ready_before = ready_count;
+    host_discard;
+    send_sync;
+    wait_usb(9000);
+    push_byte(8'h00);
+    send_sync;
+    wait_link_ready;
+    check(ready_count == ready_before + 1, "one LINK_READY");
+    $display("  LINK_READY %0d usb cycles after the last host byte", ready_after_read);
+    check(ready_after_read >= LINK_QUIET, "LINK_READY 300 us after the second sync sequence");
+    test_end;
+
+    test_begin("restart during the quiet with only 0xFF bytes: quiet starts again");
+    ready_before = ready_count;
+    host_discard;
+    send_sync;
+    wait_usb(9000);
+    send_sync;
+    wait_link_ready;
+    check(ready_count == ready_before + 1, "one LINK_READY");
+    check(ready_after_read >= LINK_QUIET, "LINK_READY 300 us after the second sync sequence");
+    send_command(1'b0, 16'h0006, EXPECT_NORMAL, id);
+    wait_settled(20000);
+    check(command_answers[id] == 1, "command after LINK_READY answered");
+    test_end;
+
+    // The host reads nothing while the response waits, so its first bytes sit in the bridge
+    // side of the link when the sync is read.
+    test_begin("restart inside a response: stale bytes, quiet from the last byte written");
+    ready_before = ready_count;
+    tx_gate = 0;
+    send_command(1'b0, 16'h0007, EXPECT_LOST, id);
+    wait_usb(400);
+    host_discard;
+    send_sync;
+    wait_to_fpga(to_tail, 2000);
+    wait_usb(50);
+    bytes_before = bytes_from_fpga;
+    tx_gate = -1;
+    wait_link_ready;
+    $display("  %0d bytes written after the sync, LINK_READY %0d cycles after the last",
+             bytes_from_fpga - bytes_before - 12, ready_gap);
+    check(bytes_from_fpga - bytes_before - 12 <= 5, "only the bytes in the pin stages go out");
+    check(ready_gap >= LINK_QUIET, "quiet counted from the last byte written");
+    check(ready_count == ready_before + 1, "one LINK_READY");
+    check(command_answers[id] == 0, "the response is not sent after LINK_READY");
+    test_end;
+
+    test_begin("restart inside a line packet: next line carries RESTART");
+    restart_before = restart_count;
+    ready_before = ready_count;
+    lines_before = line_count;
+    tx_gate = 0;
+    writer_words = 512;
+    writer_lines = 3;
+    wait_core(2000);
+    tx_gate = 12 + 900;
+    wait_from_fpga(bytes_from_fpga + 12 + 900, 10000);
+    host_discard;
+    send_sync;
+    wait_usb(500);
+    tx_gate = -1;
+    wait_link_ready;
+    writer_lines = writer_lines + 1;
+    wait_settled(200000);
+    check(ready_count == ready_before + 1, "one LINK_READY");
+    check(restart_count - restart_before >= 1, "line after LINK_READY carries RESTART");
+    check(line_count > lines_before, "lines follow LINK_READY");
+    test_end;
+
+    test_begin("restart sent while up, usb reset before it is read: LINK_READY");
     ready_before = ready_count;
     rx_gate = 0;
+    host_discard;
     send_sync;
     wait_usb(50);
     assert_usb_reset(1000);
-    ready_allowed = 1'b1;
     rx_gate = -1;
-    wait_usb(400);
-    check(ready_count == ready_before + 1, "LINK_READY from a sync sequence sent while up");
-    ready_allowed = 1'b0;
+    wait_link_ready;
+    check(ready_count == ready_before + 1, "one LINK_READY");
     send_command(1'b1, 16'h0030, EXPECT_NORMAL, id);
     wait_settled(20000);
     check(command_answers[id] == 1, "link works after it");
+    test_end;
+
+    test_begin("trace packets: one delivery per last packet of a dump");
+    count = dumps_delivered;
+    id_a = trace_count;
+    writer_type = 8'd3;
+    writer_words = 64;
+    writer_lines = 3;
+    wait_settled(100000);
+    wait_core(10);
+    check(trace_count - id_a == 3, "three trace packets");
+    check(dumps_delivered - count == 3, "three deliveries");
+    test_end;
+
+    test_begin("restart inside a trace packet: the dump is not delivered");
+    count = dumps_delivered;
+    id_a = trace_count;
+    tx_gate = 0;
+    writer_words = 512;
+    writer_lines = 1;
+    wait_core(2000);
+    tx_gate = 12 + 300;
+    wait_from_fpga(bytes_from_fpga + 12 + 300, 10000);
+    host_discard;
+    send_sync;
+    wait_usb(500);
+    tx_gate = -1;
+    wait_link_ready;
+    wait_usb(100);
+    check(dumps_delivered == count, "no delivery for the cut packet");
+    writer_lines = writer_lines + 1;
+    wait_settled(200000);
+    wait_core(10);
+    check(trace_count - id_a == 1 && dumps_delivered - count == 1, "the next dump delivered once");
+    writer_type = 8'd2;
+    last_sequence = writer_sequence - 1;
     test_end;
 
     // LINE PACKETS
@@ -1089,19 +1336,23 @@ module tb_host_link;
       test_end;
     end
 
-    test_begin("host bytes read on every cycle while the command buffer has room");
+    test_begin("a long 0xFF run: read at a byte per cycle, one LINK_READY");
     count = response_count;
+    ready_before = ready_count;
+    host_discard;
     index = to_tail;
     for (id = 0; id < 3000; id = id + 1)
       push_byte(8'hFF);
-    send_command(1'b0, 16'h0044, EXPECT_NORMAL, id);
     while (to_head == index) @(posedge usb_clock);
     start_cycle = usb_cycle;
     while (to_head < index + 3000) @(posedge usb_clock);
-    $display("  3000 no-operations read in %0d usb cycles", usb_cycle - start_cycle);
+    $display("  3000 0xFF bytes read in %0d usb cycles", usb_cycle - start_cycle);
     check(usb_cycle - start_cycle <= 3010, "one host byte per cycle");
+    wait_link_ready;
+    check(ready_count == ready_before + 1, "one LINK_READY");
+    send_command(1'b0, 16'h0044, EXPECT_NORMAL, id);
     wait_settled(20000);
-    check(response_count - count == 1, "the command after them answered");
+    check(response_count - count == 1, "the command after LINK_READY answered");
     test_end;
 
     // MODEL COUNTEREXAMPLE: OPEN COMMAND NOT DISCARDED
@@ -1227,20 +1478,18 @@ module tb_host_link;
     test_end;
 
     // FIRST CYCLE AFTER EACH RESET
-    test_begin("sync and a command in the first cycles after usb reset");
+    test_begin("sync in the first cycles after usb reset");
     ready_before = ready_count;
     #(2.9);
     usb_reset = 1'b1;
-    host_state = HOST_DISCARDING;
-    forget_outstanding;
+    host_discard;
     wait_usb(10);
-    host_position = 0;
-    host_state = HOST_AWAITING;
     send_sync;
-    send_command(1'b1, 16'h0090, EXPECT_NORMAL, id_a);
     start_cycle = usb_cycle;
     wait_usb(30);
     @(posedge usb_clock) usb_reset <= 1'b0;
+    wait_link_ready;
+    send_command(1'b1, 16'h0090, EXPECT_NORMAL, id_a);
     wait_settled(20000);
     check(ready_count == ready_before + 1, "one LINK_READY");
     check(command_answers[id_a] == 1 && command_runs[id_a] == 1, "command executed and answered");
@@ -1271,7 +1520,7 @@ module tb_host_link;
 
     // The old response comes long after the link is back, as a late register unit would answer.
     test_begin("usb reset while the core answers: late response dropped");
-    responder_latency_fixed = 5000;
+    responder_latency_fixed = 40000;
     requests_before = request_count;
     send_command(1'b1, 16'h00B0, EXPECT_LOST, id_a);
     wait_request(requests_before + 1, 5000);
@@ -1281,7 +1530,7 @@ module tb_host_link;
     send_command(1'b1, 16'h00B1, EXPECT_NORMAL, id_b);
     wait_usb(200);
     check(request_count == requests_before + 1, "new request held while the old one runs");
-    wait_request(requests_before + 2, 20000);
+    wait_request(requests_before + 2, 60000);
     responder_latency_fixed = -1;
     send_command(1'b0, 16'h00B2, EXPECT_NORMAL, id_c);
     wait_settled(40000);
@@ -1389,7 +1638,7 @@ module tb_host_link;
 
   // WATCHDOG
   initial begin
-    #20_000_000;
+    #80_000_000;
     $display("  error: simulation time limit reached in %0s", test_name);
     failed = failed + 1;
     $display("%0d passed, %0d failed", passed, failed);

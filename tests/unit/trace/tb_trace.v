@@ -55,6 +55,7 @@ module tb_trace;
   // STREAM
   reg  [10:0] stream_free  = 11'd0;
   reg         stream_ready = 1'b1;
+  reg         dump_delivered = 1'b0;
   wire        stream_write;
   wire [35:0] stream_word;
   wire [10:0] line_free, trace_free;
@@ -120,7 +121,8 @@ module tb_trace;
     .stream_write          (trace_write),
     .stream_word           (trace_word),
     .packet_pending        (trace_pending),
-    .packet_open           (trace_open)
+    .packet_open           (trace_open),
+    .dump_delivered        (dump_delivered)
   );
 
   stream_arbiter arbiter (
@@ -185,6 +187,30 @@ module tb_trace;
       if (fifo_used > 0 && !sink_hold)
         fifo_used = fifo_used - 1;
     end
+  end
+
+  // DUMP DELIVERY
+  // The host link reports the last byte of a dump sent to the bridge. Here the last word of a
+  // dump written while stream_ready is high stands for it.
+  reg         sink_trace = 1'b0;
+  reg         sink_last  = 1'b0;
+  integer     sink_left  = 0;
+
+  always @(posedge clock) begin
+    dump_delivered <= 1'b0;
+    if (stream_write && stream_ready)
+      case (stream_word[35:32])
+        4'd1: begin
+          sink_trace = stream_word[7:0] == 8'd3;
+          sink_left  = stream_word[23:8] / 4;
+        end
+        4'd2: sink_last = stream_word[31];
+        4'd3: if (sink_trace && sink_last && sink_left == 0) dump_delivered <= 1'b1;
+        default: begin
+          sink_left = sink_left - 1;
+          if (sink_trace && sink_last && sink_left == 0) dump_delivered <= 1'b1;
+        end
+      endcase
   end
 
   // LINE PACKET SOURCE
