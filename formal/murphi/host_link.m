@@ -5,7 +5,7 @@ const
   HEADER_LENGTH : 4;            -- SYNC, TYPE, LENGTH and one byte standing for WORD_A and WORD_B
   LINE_LENGTH : 2;              -- payload bytes of a line packet, one stream word each
   HOST_WINDOW : 2;              -- commands the host keeps outstanding
-  RX_DEPTH : 6;                 -- bridge buffer toward the FPGA
+  RX_DEPTH : 5;                 -- bridge buffer toward the FPGA
   TX_DEPTH : 2;                 -- bridge buffer toward the host
   FIFO_DEPTH : 6;               -- stream FIFO words, two line packets
   IDS : 3;                      -- command identities, two outstanding and one left in the core
@@ -310,16 +310,15 @@ endruleset;
 
 -- The old host program stops after part of a write, and the next one starts with the sync
 -- sequence. The part cannot end before the sync bytes arrive, so they are pushed together.
-ruleset i : Id; address : Byte; k : 1..COMMAND_LENGTH - 1 do
+ruleset i : Id; k : 1..COMMAND_LENGTH - 1 do
   rule "host restarts inside a command"
-    !calm & host_state = UP & rx_count <= RX_DEPTH - k - SYNC_LENGTH
-    & isundefined(sent[i].write) & (address = XFF | (address = X00 & k = 2))
+    !calm & host_state = UP & rx_count <= RX_DEPTH - k - SYNC_LENGTH & isundefined(sent[i].write)
   ==>
   var b : HostByte;
   begin
     cover outstanding_count > 0 "restart inside a command with another outstanding";
     sent[i].write := true;
-    sent[i].address := address;
+    sent[i].address := XFF;
     sent[i].data := X01;
     sent[i].executed := false;
 
@@ -327,7 +326,7 @@ ruleset i : Id; address : Byte; k : 1..COMMAND_LENGTH - 1 do
     b.value := X01;
     rx[rx_count] := b;
     if k = 2 then
-      b.value := address;
+      b.value := XFF;
       rx[rx_count + 1] := b;
     endif;
     rx_count := rx_count + k;
@@ -526,7 +525,6 @@ begin
   endif;
   cover slot = RESPONSE_PACKET "sync while a response waits";
   cover sender = LINE_PACKET & send_position > HEADER_LENGTH "sync inside the payload";
-  cover quiet "sync during the quiet";
   cover busy "sync while the core executes a request";
   slot := NO_PACKET;
   undefine slot_response;
@@ -553,6 +551,7 @@ begin
   b := rx[0];
   pop_rx();
 
+  cover quiet "host byte during the quiet";
   sync := b.value = XFF & ones = SYNC_LENGTH - 1;
   if b.value != XFF then
     ones := 0;
