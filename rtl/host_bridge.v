@@ -17,6 +17,7 @@ module host_bridge (
   // BYTES FROM THE HOST
   output wire       receive_valid,
   output wire [7:0] receive_byte,
+  output wire       receive_ones,     // receive_byte is 0xFF
   input  wire       receive_take,
 
   // BYTES TO THE HOST
@@ -79,6 +80,7 @@ module host_bridge (
 
   // RECEIVE BUFFER
   reg  [63:0] receive_slots;           // eight bytes, kept as registers
+  reg  [7:0]  receive_slot_ones;       // the byte in each slot is 0xFF
   reg  [2:0]  receive_head;
   reg  [2:0]  receive_tail;
   reg  [3:0]  receive_count;
@@ -91,14 +93,18 @@ module host_bridge (
 
   assign receive_valid = receive_count != 4'd0;
   assign receive_byte  = receive_slots[8 * receive_head +: 8];
+  assign receive_ones  = receive_slot_ones[receive_head];
 
   always @(posedge clock)
     if (byte_sampled)
       sampled_byte <= usb_data_in;
 
+  // The 0xFF flag is decoded on the way in, to keep the compare off the host link's sync path.
   always @(posedge clock)
-    if (byte_received)
+    if (byte_received) begin
       receive_slots[8 * receive_tail +: 8] <= sampled_byte;
+      receive_slot_ones[receive_tail]      <= sampled_byte == 8'hFF;
+    end
 
   always @(posedge clock or posedge reset)
     if (reset) begin

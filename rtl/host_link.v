@@ -110,6 +110,7 @@ module host_link (
   // BRIDGE PINS
   wire       receive_valid;
   wire [7:0] receive_byte;
+  wire       receive_ones;
   wire       receive_take;
   wire       send_valid;
   wire [7:0] send_byte;
@@ -131,6 +132,7 @@ module host_link (
     .usb_siwu_n    (usb_siwu_n),
     .receive_valid (receive_valid),
     .receive_byte  (receive_byte),
+    .receive_ones  (receive_ones),
     .receive_take  (receive_take),
     .send_valid    (send_valid),
     .send_byte     (send_byte),
@@ -189,7 +191,7 @@ module host_link (
   reg         quiet;
   reg  [14:0] quiet_left;
   wire        byte_taken = receive_valid && receive_take;
-  wire        byte_ones  = receive_byte == OPCODE_NOP;
+  wire        byte_ones  = receive_ones;
   wire        sync_found = byte_taken && byte_ones && ones == 3'd6;
   wire        ready_due  = quiet && quiet_left == 15'd0 && !byte_taken;
 
@@ -250,7 +252,7 @@ module host_link (
   wire opcode_known   = receive_byte == OPCODE_WRITE || receive_byte == OPCODE_READ;
   wire command_start  = command_byte && stage == STAGE_IDLE && opcode_known;
   wire command_bad    = command_byte && stage == STAGE_IDLE && !opcode_known
-                        && receive_byte != OPCODE_NOP;
+                        && !byte_ones;
   wire command_end    = command_byte && stage == STAGE_RECEIVING && taken == 3'd6;
   wire hold_timed_out = !receive_valid && usb_rxf_n && hold_left == 6'd0;
   wire hold_release   = held && (receive_valid ? !byte_ones : hold_timed_out);
