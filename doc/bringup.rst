@@ -16,9 +16,9 @@ been locked for 128 oscillator cycles. status_led[0] shows the PLL lock and
 status_led[1] lights while frames run.
 
 The host then brings up the link by the start procedure of the interface
-document, `Host link <interface.rst#host-link>`__, which also says how a host
-that starts while the link is already up must first reset the usb side. We check the link by reading ID (0x52430001)
-and STATUS.PLL_LOCK.
+document, `Host link <interface.rst#host-link>`__, the same sequence that a
+host uses when it restarts at any point of the stream. We check the link by
+reading ID (0x52430001) and STATUS.PLL_LOCK.
 
 A core reset returns every register but NOMINAL_PHASE to its default. After a
 response with status RESET, a resynchronization of the link or a line packet

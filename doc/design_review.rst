@@ -391,3 +391,26 @@ Findings
        from its log (global buffer osc_clock_buffer was given no global
        network). Top-level CI set 45 passed and netlist smoke 3 passed on
        the new top level. This replaces the eight-net rule of finding 21.
+   * - 23
+     - A host program restarted while the link is up receives no LINK_READY,
+       because in normal state the sync sequence is seven no-operations, so
+       such a host has to reset the usb side first. A trace dump whose last
+       packet is already in the stream FIFO counts as completed in WORD_B even
+       when a reset then cuts it.
+     - major
+     - A run of seven 0xFF host bytes is a sync in every state. It discards
+       the command holding bytes of the run, cuts the packet being sent, drops
+       queued responses, holds the core side as in hunt and starts a 300 us
+       quiet, and LINK_READY follows it. A command ending in 0xFF is held
+       until the next byte or 1 us without one. Every host byte restarts the
+       quiet and the run ends with it, because a host that has sent only 0xFF
+       bytes since its last sync sequence would otherwise never be seen again.
+       A dump counts once the link has handed its last byte to the bridge.
+     - Host link model with restarts at any point: no error in 57,315,314
+       states, 490 s on four threads, which is over the 300 s allowed, and the
+       six planted configurations caught, four of them new. Host link
+       unit testbench: 50 passed, 0 failed, with 17 of 17 mutants caught,
+       six of them new (no hold, quiet not restarted, LINK_READY after
+       3,000 cycles, run not ended, packet not cut, FIFO not cleared). Trace
+       unit testbench 398 passed, 0 failed. Top-level CI set with the new
+       start procedure: 45 passed, 0 failed.

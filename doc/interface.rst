@@ -65,18 +65,53 @@ Opcode Command                Response
 other  discarded, 1 byte      none, STICKY.BAD_OPCODE set
 ====== ====================== =======================================
 
-Opcodes and addresses never contain seven 0xFF bytes in a row, so seven 0xFF
-bytes can only be the sync sequence. After power-on and after a usb reset the
-FPGA is in hunt state: it discards host bytes and sends nothing until it has
-received seven consecutive 0xFF bytes, then sends a LINK_READY packet. A host
-starts, and recovers after a time-out, by reading and discarding until the link
-has been quiet for 100 us, sending the sync sequence and waiting for
-LINK_READY. In normal state the sync sequence is seven no-operations and
-brings no LINK_READY. A host sends 0xFF bytes only inside address and data
-fields and in the sync sequence, and sends the sync sequence only in that
-start procedure. A host that starts while the link is already up must first
-put the link into hunt state, by a DOMAIN_RESET write of the usb bit (which is
-not answered) or a board reset.
+A host sends 0xFF bytes only inside address and data fields and in the sync
+sequence, seven 0xFF bytes. No conformant command holds seven 0xFF bytes in a
+row, so such a run can only come from the sync sequence. The FPGA counts runs
+of 0xFF host bytes in every state and across command boundaries. The seventh
+byte of a run is a sync, and the rest of the run is ignored, so a run of any
+length is one sync. On a sync the FPGA:
+
+* discards the command that holds bytes of the run, without executing or
+  answering it,
+* cuts the packet being sent and drops every response not yet sent, while the
+  bytes already in its output stages to the bridge (at most five) still go
+  out,
+* discards host bytes and sends nothing until 18,000 usb cycles (300 us) have
+  passed with no host byte and no byte written to the bridge, and then sends
+  LINK_READY and returns to normal state.
+
+A new sync during the quiet, or any other host byte, starts the quiet again.
+The 0xFF run ends with the quiet, so a sync sequence sent after LINK_READY is
+a new sync even if the host has sent nothing else since the last one.
+
+A command whose last byte is 0xFF is held before it is executed, until a byte
+other than 0xFF arrives, the run reaches seven (the command is then
+discarded), or 60 usb cycles (1 us) have passed in which the bridge had no
+byte for the FPGA (usb_rxf_n high). The 0xFF bytes taken during the hold are
+no-operations. The sync sequence is the start of one host write, so its bytes
+reach the bridge in one USB packet and arrive with no such gap.
+
+After power-on and after a usb reset the FPGA is in hunt state. It discards
+host bytes and sends nothing, and a sync starts the quiet as above. A host
+starts, and restarts at any point of the stream, with this sequence:
+
+1. Send the sync sequence as the first bytes of one write to the bridge.
+2. Read and discard until no byte has arrived for 100 us.
+3. The next packet is LINK_READY. If none arrives within 1 ms after the quiet,
+   or the bytes after the quiet are not a LINK_READY header, start again at
+   step 1.
+
+After LINK_READY every command that the host had open before is void. Its
+response, if one was sent, came before the quiet and was discarded. Registers
+keep their values, so the host reads back or rewrites what it needs. Line
+packets queued before the sync are dropped, and the first line packet after
+LINK_READY has RESTART set. A DOMAIN_RESET write of the usb bit (which is not answered) and a board reset
+also leave the link in hunt state, and the host then uses the same sequence.
+A host that sends the sequence before such a reset has taken effect receives
+no LINK_READY and starts again at step 1. The sequence assumes that the bridge
+sends a partial buffer to the host within 100 us of the last byte written to
+it.
 
 Packets
 ~~~~~~~
@@ -107,7 +142,8 @@ trace        WORD_A     [15:0] dump index of the packet's first entry (the oldes
                         of the dump
 trace        WORD_B     [12:0] dump index of the trigger entry, [13] trigger seen,
                         [31:16] dumps completed since the core reset before this one,
-                        modulo 65,536
+                        modulo 65,536, where a dump is completed once the link has
+                        handed the last byte of its last packet to the bridge
 link ready   both       zero
 ============ ========== ============================================================
 
@@ -216,12 +252,28 @@ Core reset while a line packet is being sent        The packet is padded to its 
                                                     next line packet has RESTART set.
 usb reset while a packet is being sent              The packet is abandoned. The host resynchronizes
                                                     with the sync sequence.
+Host restart while a line packet is being sent      The packet is cut and abandoned. Lines queued in
+                                                    the stream FIFO are dropped, later lines wait in
+                                                    the frame store as under host back-pressure, and
+                                                    the first line packet after LINK_READY has
+                                                    RESTART set.
+Host restart with a command partly sent             The sync bytes complete the command, which is held
+                                                    and then discarded with the run. Nothing is
+                                                    executed or answered.
+Host restart with commands open                     A command already complete without a 0xFF last byte
+                                                    is executed, and its response is dropped. The
+                                                    host reads back what it needs after LINK_READY.
+Host restart during a trace dump                    The dump is abandoned and not counted in WORD_B.
+                                                    The trace stays DONE and can be dumped again.
+Sync sequence during the quiet                      The quiet starts again. One LINK_READY follows.
+Write whose last byte is 0xFF, nothing after it     Executed 1 us after its last byte.
 Line packet and trace packet both waiting           They are sent in turn, one whole packet each.
 Trace dump while frames stream                      Each line packet waits for at most one trace
                                                     packet. A response waits for at most one packet.
 Core reset or usb reset during a dump               The open trace packet is padded (core) or
                                                     abandoned (usb). After a usb reset the trace
-                                                    stays DONE and can be dumped again.
+                                                    stays DONE, can be dumped again, and the
+                                                    abandoned dump is not counted in WORD_B.
 SPI_COMMAND written while a transaction runs        Refused with BUSY; the running one completes.
 Core reset during an SPI transaction                Select rises at once and the transaction is
                                                     cut short. SPI_COMMAND is accepted in the

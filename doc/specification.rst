@@ -140,8 +140,8 @@ core             The frame in progress is lost. The usb side answers any command
                  clears. Every front end realigns against its held reference.
 capN             That front end is masked until it realigns and unmasked at the next frame
                  boundary. The other 24 channels keep imaging.
-usb              The usb side enters hunt state and discards host bytes until it sees the sync
-                 sequence. The core sees the stream FIFO read side go away, drops the open line,
+usb              The usb side enters hunt state and discards host bytes until a sync and the
+                 quiet after it (Host link, Sync, hold and quiet). The core sees the stream FIFO read side go away, drops the open line,
                  and restarts with RESTART at the next line. Commands in the core complete, but
                  their responses are dropped. It is asserted by a DOMAIN_RESET request, by the
                  usb PLL's lock falling and by a failed bridge clock check, and no host byte
@@ -668,6 +668,45 @@ responses share the link, and the mux switches only between packets, taking a
 pending response first. No packet is longer than a full-rate line packet
 (12 + 2,048 bytes).
 
+Sync, hold and quiet
+~~~~~~~~~~~~~~~~~~~~
+
+The usb side counts 0xFF host bytes in a 3-bit run counter at the parser's
+byte take, in every state. The 0xFF flag of each byte is decoded as it enters
+the 8-byte receive buffer, so the count and the sync start from a flop. The take that brings the count to seven is the
+sync, and the counter stays at seven until a byte other than 0xFF. A sync
+sets the ready level low (hunting), as a usb reset does, and starts the quiet.
+In the same cycle it closes the open command, empties the response register
+and stops the sender. The bridge's send buffer is not flushed, so up to five
+bytes already handed to it still go out. While hunting the usb side takes
+every host byte and sends nothing, the read side of the stream FIFO is held
+empty with its pointer at zero, and the crossing toggles are held clear. The
+core side sees the ready level fall at once through its reset synchronizer,
+so its request, response and stream FIFO write side are held in reset as
+after a usb reset. The line writer then drops its open packet and starts no
+line until stream_ready returns, and the trace unit abandons a running dump.
+
+The quiet is a 15-bit down counter, loaded with 17,999 at the sync, at every
+host byte taken during the quiet and in every cycle in which the bridge's
+send buffer is not empty. When it reaches zero in a cycle with no host byte
+taken, the usb side loads LINK_READY into the response register, sets the
+ready level high and clears the run counter. The first line packet after
+LINK_READY therefore carries RESTART.
+
+A command whose seventh byte is 0xFF is held, with taken at 7. The parser
+then takes only 0xFF bytes and counts them in the run. The command is
+requested, or answered RESET, when a byte other than 0xFF waits in the
+receive buffer (which is left for the next command) or when a 6-bit counter,
+loaded with 59 at the last byte, has counted 60 cycles with the receive buffer
+empty and usb_rxf_n high. A sync during the hold closes the command. A sync
+can only fall on a held command or on an idle parser, because a run of seven
+cannot fit inside one command after its opcode.
+
+The usb side toggles a dump flag when it hands the bridge the last byte of an
+unpadded trace packet whose WORD_A has the last-packet bit set. The core side
+turns each change into a one-cycle dump_delivered pulse, on which the trace
+unit counts a completed dump for WORD_B.
+
 Bridge pins
 ~~~~~~~~~~~
 
@@ -773,8 +812,8 @@ Host link model
 A Murphi model in formal/murphi checks the messages of the host link at byte
 level: host commands, responses, LINK_READY, line packets, the register
 request crossing and the stream FIFO. Resets of the core alone and of the usb
-side alone can happen at any point. A run passes only when the verifier
-finishes within 300 s and prints "No error found".
+side alone, and host restarts, can happen at any point. A run passes only when
+the verifier finishes within 300 s and prints "No error found".
 
 The link is scaled down to the smallest size at which requests still collide:
 
@@ -788,7 +827,7 @@ packet header            12 bytes                 4 bytes: SYNC, TYPE, LENGTH an
                                                   one byte for WORD_A and WORD_B
 line payload             up to 2,048 bytes        2 bytes, one stream word each
 stream FIFO              1,024 words              6 words (two line packets)
-bridge buffers           chip FIFOs               6 bytes to the FPGA, 2 to the host
+bridge buffers           chip FIFOs               5 bytes to the FPGA, 2 to the host
 host commands in flight  any                      2
 ======================== ======================== ===============================
 
@@ -796,37 +835,68 @@ The sync sequence stays one byte longer than the longest 0xFF run that a
 command can hold, so a run of sync-sequence length always ends at a command
 boundary.
 
-The host starts, and recovers after a time-out, by reading until the link is
-quiet, sending the sync sequence and waiting for LINK_READY. Once the link is
-up it writes whole commands, keeps up to two outstanding and parses every byte
-from the FPGA by SYNC, TYPE and LENGTH. The usb side holds the hunt state, the
-command parser with one command open, the request and response handshake with
-the core, one response register in front of the mux, the mux, and the byte
-sender that pads an open packet after a core reset. The core side holds the
-register block and the line packet writer.
+The host starts, recovers after a time-out and restarts by the interface's
+sequence: the sync sequence, then discarding until the link is quiet, then
+LINK_READY. It may restart at any point while it is up, awaiting LINK_READY or
+still discarding, and it may stop after the first one or two bytes of a write
+and restart at once. Once the link is up it writes whole commands, keeps up to
+two outstanding and parses every byte from the FPGA by SYNC, TYPE and LENGTH.
+The usb side holds the 0xFF run counter, the hunt and quiet states, the
+command parser with one command open and the hold of a command that ends in
+0xFF, the request and response handshake with the core, one response register
+in front of the mux, the mux, and the byte sender that pads an open packet
+after a core reset. The core side holds the register block and the line packet
+writer.
+
+The model has no time, so the timing of the restart is given as rule
+conditions. The host sees the link quiet only when its sync sequence has left
+the bridge, nothing waits in the bridge toward it and the usb side has nothing
+to send or in its response register. The quiet ends, and LINK_READY is loaded,
+only while the host is not discarding and the core has seen the ready level
+fall, because 300 us without a host byte outlast the host's 100 us plus the
+bridge's 100 us. The hold ends at a byte other than 0xFF or when the bridge
+holds no byte for the FPGA, and the sync sequence enters the bridge whole.
 
 The model checks that the host never misframes (every byte carries a ghost
 field tag that the host checks against the field it expects), that every
 command gets exactly one response in command order with matching address,
 write bit and data or is lost across a usb reset, that every register write the
 core executes equals a command the host sent and is executed at most once, that
-every line packet after lost line data carries RESTART, and that a message a
-state does not expect is an error (a core response with no request open, a
-payload word where a header belongs, LINK_READY while the link is up, a
-response or line packet before LINK_READY). Deadlock is checked in a calm mode
-that a rule may enter at any point, after which no resets or new line packets
-occur. Twelve cover properties must each be hit, among them a core reset after
-the address byte, with the request in flight and inside the payload, a usb
-reset inside the payload, and time-outs with both commands outstanding.
+every line packet after lost line data carries RESTART, that no command with a
+byte of a sync sequence is executed (a ghost flag on the command), and that a
+message a state does not expect is an error (a core response with no request
+open, a payload word where a header belongs, LINK_READY while the link is up,
+a response or line packet before LINK_READY). After a restart the first packet
+that the host takes after the quiet must therefore be LINK_READY, every command
+sent after it is answered once and in order, and no packet after it is cut.
+Deadlock is checked in a calm mode that a rule may enter at any point, after
+which no resets, restarts or new line packets occur, so a host that never
+receives LINK_READY or a response is a deadlock. The cover properties include a
+core reset after the address byte, with the request in flight and inside the
+payload, a usb reset inside the payload, time-outs with both commands
+outstanding, restarts inside a packet, with both commands outstanding and
+before the quiet, a sync on a held command, while a response waits, inside a
+payload and while the core executes a request, a host byte during the quiet,
+and a held command released by the next opcode and by the time-out.
 
 ============================== ============ ========= ========================================
 Configuration                  States       Time      Result
 ============================== ============ ========= ========================================
-default                        12,424,550   51 s      pass
-PAD_OPEN_PACKET false          245,724      7 s       host reads SYNC in place of TYPE
-DISCARD_OPEN_COMMAND false     192,745      6 s       write differs from every command sent
-SYNC_WHILE_UP true             549,532      16 s      LINK_READY while the link is up
+default                        57,315,314   490 s     pass, on four threads
+PAD_OPEN_PACKET false          309,840      7 s       host reads SYNC in place of TYPE
+DISCARD_OPEN_COMMAND false     234,030      6 s       write differs from every command sent
+HOLD_FF_TAIL false             22,323       1 s       command made of sync bytes executed
+QUIET_RESTARTS false           38,037       1 s       deadlock: LINK_READY sent while the host
+                                                      discards after its second sync sequence
+READY_AFTER_QUIET false        6,069        under 1 s deadlock: LINK_READY sent at the sync and
+                                                      discarded by the host
+RUN_ENDS_AT_READY false        21,626       under 1 s deadlock: a sync sequence after LINK_READY
+                                                      continues the old run and is not seen
 ============================== ============ ========= ========================================
+
+The planted configurations run on one thread. The default run took 490 s on
+four threads and 688 s on three of the shared build machine, longer than the
+300 s that a run is allowed, and it has not been timed on all cores.
 
 Findings
 ~~~~~~~~
@@ -839,23 +909,32 @@ Without padding, a core reset just after the SYNC byte of a line packet ends
 the packet early, and the host reads the next header's SYNC where it expects
 TYPE.
 
-The sync sequence is not safe at any time. If the host sends it while the link
-is up and a usb reset has meanwhile put the FPGA in hunt state, the FPGA sends
-LINK_READY at once while the host may still be inside an abandoned packet's
-payload. The host therefore sends 0xFF bytes only inside address and data
-fields, and the sync sequence only in its start procedure after a quiet link.
+The earlier start procedure (a quiet link first, then the sync sequence, seen
+only in hunt state) gave a host restarted while the link was up no LINK_READY,
+because the sync sequence was then only no-operations. With the sync counted in
+every state, the model finds three ways to lose LINK_READY, each kept as a
+planted configuration. Without the hold, the first sync bytes complete a
+command that the host had only begun, and it is executed before the sync is
+seen. LINK_READY sent at the sync is discarded by the host, which is still
+waiting for its quiet. A restart during the quiet that does not restart it lets
+LINK_READY come while the new host program still discards.
 
-Recovery needs the FPGA in hunt state, because in normal state the sync
-sequence is only no-operations. A host that starts while the link is already
-up, or whose time-out is shorter than the response bound, never receives
-LINK_READY. The interface specification therefore has such a host reset the
-usb side first, and the model lets the time-out fire only after a usb reset.
+A run of any length is one sync, so a host that has sent only 0xFF bytes since
+its last sync sequence continues the old run and its sync is never seen. This
+happens to a host restarted during the quiet, and to one restarted after
+LINK_READY before its first command, which then never receives LINK_READY
+again. Every host byte during the quiet therefore restarts the quiet, not only
+a new run, and the run counter is cleared when the quiet ends.
+
+The host's time-out fires only after a usb reset, as before, because the quiet
+is shorter than the time-out and every sync is answered.
 
 A write can be executed and still be answered RESET, and a write lost across a
 usb reset can have been executed. A write answered OK just before a core reset
 is undone when the registers return to their defaults. After a RESET status, a
 resynchronization or a RESTART, the host must read back or rewrite its
-settings.
+settings. A command that was complete before a sync and did not end in 0xFF is
+executed, and its response is dropped.
 
 Decisions
 ~~~~~~~~~
@@ -874,10 +953,13 @@ Decisions
 * A usb reset drops the open command, the response register and the packet
   being sent. A command already in the core still executes, and the core side
   drops its response.
-* LINK_READY is sent only on leaving hunt state, so it is always the first
-  packet after hunt and never overtakes a response.
-* stream_ready stays low from a usb reset until hunt state ends, so the stream
-  FIFO is empty during hunt and the next line carries RESTART.
+* LINK_READY is sent only at the end of the quiet, so it is always the first
+  packet after a sync and never overtakes a response.
+* A sync empties the response register and stops the sender, and the usb side
+  takes every host byte until the quiet ends.
+* stream_ready stays low from a usb reset or a sync until the quiet ends, so
+  the stream FIFO is empty during hunt and quiet and the next line carries
+  RESTART.
 * A reset of either side empties the stream FIFO. The usb side pads in place
   of words it had not yet read.
 * The usb side takes a whole header from the FIFO before it sends SYNC, so a
@@ -889,14 +971,13 @@ Decisions
   by the sender's own reset must not appear to the core as a new request.
 * A domain leaves reset only after its partner has seen the ready level fall.
 
-The model leaves out all timing (the quiet period, the time-out, the 64-cycle
-register bound, the one-packet latency bound), no-operations outside the sync
-sequence, bad opcodes, trace packets, statuses other than OK and RESET,
+The model leaves out all timing (the quiet period and the hold, which are rule
+conditions, the time-out, the 64-cycle register bound, the one-packet latency
+bound), no-operations outside the sync sequence and a hold, bad opcodes, trace packets, statuses other than OK and RESET,
 register contents, the header fields other than TYPE and LENGTH, the bridge
 control pins and the Gray-coded pointers of the stream FIFO. The crossings are
 abstract, so the phantom-toggle and Gray-pointer hazards at reset need an
-RTL-level check. At this size a single-threaded run of the default model would
-exceed five minutes, so ``make model`` runs it on all cores.
+RTL-level check. ``make model`` runs the default model on all cores.
 
 Each counterexample is a directed test of the host_link testbench:
 
@@ -910,9 +991,18 @@ no discard of the open command  A read whose data bytes are 0x01, followed at on
 no padding of the open packet   A core reset after byte k of a line packet for k = 1, 11, 12, 912
                                 and LENGTH + 11. The host counts LENGTH payload bytes, zeros from
                                 the cut, then a header with RESTART set.
-sync sequence while up          A usb reset inside a line packet, then seven 0xFF without a quiet
-                                period: LINK_READY follows the partial packet directly. After a
-                                quiet period the resynchronization succeeds.
+no hold of a 0xFF last byte     A restart after each of bytes 1 to 6 of a write, with other and with
+                                0xFF fields, and a restart right after a write ending in 0xFF: no
+                                register request. A write ending in 0xFF with nothing after it is
+                                requested 60 to 80 cycles after its last byte, and one followed by
+                                a command at once.
+quiet not restarted             A sync sequence, 9,000 cycles later a byte 0x00 and a second one,
+                                and a second sync sequence alone: one LINK_READY, at least 18,000
+                                cycles after the last host byte.
+LINK_READY before the quiet     Every restart checks LINK_READY at least 18,000 cycles after the
+ends                            last host byte, and at least 18,000 after the last byte written
+                                when a response was cut with five bytes in the bridge.
+run not ended at LINK_READY     Two restarts in a row with nothing between: a LINK_READY for each.
 no RESTART after a usb reset    A usb reset inside a line packet and a resynchronization. The first
                                 line after LINK_READY has RESTART set.
 no host time-out                A usb reset before LINK_READY leaves. The host times out,

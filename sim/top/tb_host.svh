@@ -265,28 +265,32 @@
   endfunction
 
   // LINK SYNC
-  // Discard until the link has been quiet for 100 us, purge the bytes not
-  // yet taken, send the sync sequence and wait for LINK_READY. A link that
-  // is already up takes the sync sequence as no-operations and stays
-  // silent, which a recovery accepts.
-  task automatic link_sync(output bit ok, input bit recovery = 0);
+  // Bytes still queued after a short wait are purged, as a restarted host program has lost
+  // them. Then the sync sequence, discarding until the link has been quiet for 100 us, and
+  // LINK_READY within 1 ms, else again from the sync sequence.
+  task automatic link_sync(output bit ok);
     int     ready_count_before;
     longint deadline;
+    longint sync_time;
     rx_mode = RX_DISCARD;
     drop_open_commands();
-    while ($time - last_rx_time < 100 * US) #(1 * US);
+    deadline = $time + 100 * US;
+    while (to_fpga.size() != 0 && $time < deadline) #(1 * US);
     to_fpga.delete();
     to_fpga_tag.delete();
-    packet_position = 0;
-    ready_count_before = link_ready_count;
-    rx_mode = RX_EXPECT_READY;
-    for (int k = 0; k < 7; k++) send_byte(8'hFF);
-    deadline = $time + 100 * US;
-    while (link_ready_count == ready_count_before && $time < deadline) #(100 * NS);
-    ok = link_ready_count != ready_count_before;
-    if (!ok && recovery && $time - last_rx_time >= 100 * US) begin
-      rx_mode = RX_NORMAL;
-      ok = 1;
+    ok = 0;
+    for (int attempt = 0; attempt < 3 && !ok; attempt++) begin
+      rx_mode = RX_DISCARD;
+      for (int k = 0; k < 7; k++) send_byte(8'hFF);
+      sync_time = $time;
+      while ($time - (last_rx_time > sync_time ? last_rx_time : sync_time) < 100 * US) #(1 * US);
+      packet_position = 0;
+      ready_count_before = link_ready_count;
+      rx_mode = RX_EXPECT_READY;
+      deadline = $time + 1000 * US;
+      while (link_ready_count == ready_count_before && $time < deadline) #(100 * NS);
+      ok = link_ready_count != ready_count_before;
+      if (!ok) note("no LINK_READY within 1 ms of the quiet, sync sequence again");
     end
-    if (!ok) error("no LINK_READY within 100 us of the sync sequence");
+    if (!ok) error("no LINK_READY after three sync sequences");
   endtask

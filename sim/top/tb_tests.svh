@@ -820,7 +820,7 @@
     rx_mode = RX_SCAN;
     for (int k = 0; k < 1000; k++) send_byte(8'hFF);
     cmd_dropped[id % CMD_SLOTS] = 1;
-    deadline = $time + 100 * US;
+    deadline = $time + 1000 * US;
     while (link_ready_count == ready_count_before && $time < deadline) #(100 * NS);
     if (link_ready_count == ready_count_before) error("no LINK_READY after the usb reset with sync bytes streaming");
     response_next = cmd_next;
@@ -1182,7 +1182,7 @@
       txe_hold = 0;
       host_rate(0);
       run_template = 0;
-      link_sync(ok, 1);
+      link_sync(ok);
       link_suspect = 0;
     end
     if (test_errors == 0) begin
