@@ -11,8 +11,9 @@ findings 14 and 15 added, and findings 17 to 19, which the first external
 timing budget and the host link rate it forced added, and finding 21,
 which the independent readings and the first whole-design run of the fix for
 finding 20 added. Findings 23 to 25 hold for the testbench and the pixel
-pipeline of the build of finding 22, and findings 26 and 27, which hold for
-the complete build, came from a reading of the trace unit's limits.
+pipeline of the build of finding 22, findings 26 and 27, which hold for
+the complete build, came from a reading of the trace unit's limits, and
+finding 28 came from a reading of the host link at a host restart.
 The table gives the fix that the specification now carries and the test or
 run that covers it, with its result.
 
@@ -527,3 +528,26 @@ Findings
        check only and passes the error of 64. Control unit test 281 passed,
        0 failed, with TRIGGER_TIME read, refused and unchanged; register_map
        at the top level passes.
+   * - 28
+     - A host program restarted while the link is up receives no LINK_READY,
+       because in normal state the sync sequence is seven no-operations, so
+       such a host has to reset the usb side first. A trace dump whose last
+       packet is already in the stream FIFO counts as completed in WORD_B even
+       when a reset then cuts it.
+     - major
+     - A run of seven 0xFF host bytes is a sync in every state. It discards
+       the command holding bytes of the run, cuts the packet being sent, drops
+       queued responses, holds the core side as in hunt and starts a 300 us
+       quiet, and LINK_READY follows it. A command ending in 0xFF is held
+       until the next byte or 1 us without one. Every host byte restarts the
+       quiet and the run ends with it, because a host that has sent only 0xFF
+       bytes since its last sync sequence would otherwise never be seen again.
+       A dump counts once the link has handed its last byte to the bridge.
+     - Host link model with restarts at any point: no error in 57,315,314
+       states, 490 s on four threads, which is over the 300 s allowed, and the
+       six planted configurations caught, four of them new. Host link
+       unit testbench: 50 passed, 0 failed, with 17 of 17 mutants caught,
+       six of them new (no hold, quiet not restarted, LINK_READY after
+       3,000 cycles, run not ended, packet not cut, FIFO not cleared). Trace
+       unit testbench 398 passed, 0 failed. Top-level CI set with the new
+       start procedure: 45 passed, 0 failed.
