@@ -38,7 +38,6 @@ module host_link (
 
   localparam [7:0] OPCODE_WRITE = 8'h01;
   localparam [7:0] OPCODE_READ  = 8'h02;
-  localparam [7:0] OPCODE_NOP   = 8'hFF;
 
   localparam [7:0] PACKET_SYNC    = 8'hA5;
   localparam [7:0] TYPE_RESPONSE  = 8'd1;
