@@ -266,8 +266,11 @@ Host restart with a command partly sent             The sync bytes complete the 
 Host restart with commands open                     A command already complete without a 0xFF last byte
                                                     is executed, and its response is dropped. The
                                                     host reads back what it needs after LINK_READY.
-Host restart during a trace dump                    The dump is abandoned and not counted in WORD_B.
-                                                    The trace stays DONE and can be dumped again.
+Host restart during a trace dump                    A dump whose last byte had not reached the bridge
+                                                    is abandoned and not counted in WORD_B. One whose
+                                                    last byte had, but which the host discards, is
+                                                    counted. The trace stays DONE and can be dumped
+                                                    again.
 Sync sequence during the quiet                      The quiet starts again. One LINK_READY follows.
 Write whose last byte is 0xFF, nothing after it     Executed 1 us after its last byte.
 Line packet and trace packet both waiting           They are sent in turn, one whole packet each.
