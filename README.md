@@ -41,27 +41,32 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs side by side: lint of the subsystem, the model tests, every unit
-testbench, the top-level testbench on short frames (Verilator), an Icarus
-elaboration of that testbench, the pin check, the hand-off check
-(every FPGA library cell and memory wrapper has the ports of its silicon
-version, and the subsystem RTL instantiates no ECP5 cell), whole-design
-synthesis with nextpnr's packing for the device, and the planted
-faults, and it ends with one `N passed, N failed` line. Logs are in
-build/ci/.
+testbench, the top-level testbench on short frames (Verilator) with no
+bridge refusals and again with random refusals on both bridge flags, an
+Icarus elaboration of that testbench, the tests of the flow report and of
+the release table, the pin check, the hand-off check (every FPGA library
+cell and memory wrapper has the ports of its silicon version, and the
+subsystem RTL instantiates no ECP5 cell), whole-design synthesis with
+nextpnr's packing for the device, and the planted faults, and it ends with
+one `N passed, N failed` line. Logs are in build/ci/.
 
 Outside CI:
 
 | Command | What it does |
 |---|---|
-| `make model` | both Murphi models, their variants and planted bugs (needs Debian's rumur) |
+| `make full` | every full-size item below side by side, then one table of every status target against its result (build/release/release.md); fails on a miss and on an item that did not run or could not be read |
+| `make model` | both Murphi models, their configurations and planted bugs (needs Debian's rumur) |
 | `make -C flow full` | synthesis, place and route on seeds 1 to 4, reports, crossing check, placement picture, bitstream of seed 1 |
-| `make -C flow variants` | the same seeds with the trace unit and its taps removed, and each clock's Fmax and slack in both |
+| `make -C flow variants` | the same seeds with the trace unit and its taps removed, each clock's worst path and worst trace path in both, and the trace-taps verdict |
+| `make -C flow utilization` | LUT4, FF, DP16KD and MULT18X18D by unit against the estimates |
+| `make -C flow ooc-<unit>` | one unit placed and routed alone, a third above its clock (frontend_capture on front end 0's pads, seeds 1 to 4) |
 | `make -C tests/top full` | the top-level testbench on full-size frames (about an hour) |
-| `make -C tests/top smoke-icarus` | short four-state run in Icarus |
+| `make -C tests/top ci-refusals REFUSALS=burst` | the CI set with burst refusals on both bridge flags |
+| `make -C tests/top fourstate-icarus` | resets, clock loss and bridge clock stops in Icarus, with every output known after its domain's reset |
 | `make -C tests/top coverage` | line coverage of the RTL by the CI set |
-| `make -C tests/netlist` | smoke set of the top-level testbench on the synthesized netlist |
+| `make -C tests/netlist TESTS=ci` | the CI set on the synthesized netlist |
+| `make -C tests/netlist fourstate-icarus` | the four-state set on the synthesized netlist |
 | `python3 -m model.word_widths` | fixed point against floating point at full size |
-| `make -C flow ooc-<unit>` | one unit placed and routed alone, a third above its clock |
 
 Every flow stage keys its output folder on a hash of its inputs, so a rerun
 with unchanged inputs does nothing.
