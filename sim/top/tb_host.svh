@@ -290,3 +290,115 @@
     end
     if (!ok) error("no LINK_READY within 100 us of the sync sequence");
   endtask
+
+  // HOST RESTART
+  // A restarted host program knows nothing of the link before it. It sends the sync sequence as
+  // the start of one write, reads and discards until nothing has arrived for 100 us from its own
+  // start, and then takes LINK_READY as the first packet, within 1 ms of that quiet.
+  localparam longint RESTART_QUIET = 100 * US;
+  localparam longint RESTART_READY_WAIT = 1000 * US;
+  localparam longint RESTART_QUIET_LIMIT = 1000 * US;  // for the link to fall quiet at all
+  localparam longint RESTART_SYNC_LIMIT = 100 * US;    // for the FPGA to take the sync sequence
+  localparam longint LINK_QUIET = 300 * US;            // 18,000 usb cycles
+  localparam int     RESTART_LATE_BYTES = 8;           // send buffer and pin stages
+
+  longint restart_sync_time = 0;                       // bridge edge of the seventh sync byte
+  longint restart_start_time = 0;                      // the host's write of the sync sequence
+  longint restart_quiet_from = 0;                      // last byte before LINK_READY
+  longint restart_ready_time = 0;                      // first byte of LINK_READY
+  longint restart_discarded = 0;                       // bytes the host discarded
+  longint restart_late_bytes = 0;                      // bytes written after the seventh sync byte
+  int     restart_responses_at_ready = 0;
+
+  // Step 1 alone: the sync sequence as one write, behind any bytes already queued, and the time at
+  // which the bridge gave its seventh byte. The host discards from here on.
+  task automatic send_sync_sequence(output bit ok);
+    longint target;
+    longint deadline;
+    rx_mode = RX_DISCARD;
+    packet_position = 0;
+    drop_open_commands();
+    restart_start_time = $time;
+    target = bytes_to_fpga + to_fpga.size() + 7;
+    for (int k = 0; k < 7; k++) send_byte(8'hFF);
+    deadline = $time + RESTART_SYNC_LIMIT;
+    while (bytes_to_fpga < target && $time < deadline) #(1 * NS);
+    ok = bytes_to_fpga >= target;
+    restart_sync_time = $time;
+    if (!ok)
+      error($sformatf("the FPGA took %0d of the 7 sync bytes within %0d us", 7 - (target - bytes_to_fpga),
+                      RESTART_SYNC_LIMIT / US));
+  endtask
+
+  // The whole sequence. new_run is clear where the sync bytes only continue a run of 0xFF bytes
+  // begun by an earlier sync, which must not start the quiet again.
+  task automatic host_restart(input bit new_run, output bit ok);
+    longint from_start;
+    longint from_sync;
+    longint step_start;
+    longint deadline;
+    longint at_quiet;
+    int     ready_before;
+    int     serial_before;
+
+    // step 1
+    from_start = bytes_from_fpga;
+    step_start = $time;
+    send_sync_sequence(ok);
+    txe_hold = 0;
+    if (!ok) return;
+    from_sync = bytes_from_fpga;
+
+    // step 2
+    deadline = step_start + RESTART_QUIET_LIMIT + RESTART_QUIET;
+    while ($time - (last_rx_time > step_start ? last_rx_time : step_start) < RESTART_QUIET && $time < deadline)
+      #(1 * US);
+    restart_discarded = bytes_from_fpga - from_start;
+    restart_late_bytes = bytes_from_fpga - from_sync;
+    restart_quiet_from = last_rx_time;
+    if ($time - (last_rx_time > step_start ? last_rx_time : step_start) < RESTART_QUIET) begin
+      ok = 0;
+      error($sformatf("no quiet of 100 us within %0d us of the sync sequence: %0d bytes discarded, %0d after the seventh sync byte",
+                      RESTART_QUIET_LIMIT / US, restart_discarded, restart_late_bytes));
+      return;
+    end
+    if (restart_late_bytes > RESTART_LATE_BYTES)
+      error($sformatf("%0d bytes from the FPGA after the seventh sync byte, at most %0d may follow it",
+                      restart_late_bytes, RESTART_LATE_BYTES));
+
+    // step 3
+    rx_mode = RX_EXPECT_READY;
+    packet_position = 0;
+    ready_before = link_ready_count;
+    serial_before = packet_serial;
+    at_quiet = bytes_from_fpga;
+    deadline = $time + RESTART_READY_WAIT;
+    while (bytes_from_fpga == at_quiet && $time < deadline) #(1 * NS);
+    if (bytes_from_fpga == at_quiet) begin
+      ok = 0;
+      error($sformatf("no byte within %0d us after the quiet, LINK_READY expected", RESTART_READY_WAIT / US));
+      return;
+    end
+    restart_ready_time = $time;
+    deadline = $time + 20 * US;
+    while (link_ready_count == ready_before && packet_serial == serial_before && rx_mode == RX_EXPECT_READY
+           && $time < deadline)
+      #(10 * NS);
+    ok = link_ready_count == ready_before + 1;
+    if (!ok) begin
+      error("the first packet after the quiet is not LINK_READY");
+      return;
+    end
+    restart_responses_at_ready = responses_seen;
+
+    // the link's own quiet
+    if (restart_ready_time - restart_quiet_from < LINK_QUIET - 2 * NS)
+      error($sformatf("LINK_READY %0d ns after the last byte before it, the quiet is %0d us",
+                      (restart_ready_time - restart_quiet_from) / NS, LINK_QUIET / US));
+    if (new_run && restart_ready_time - restart_sync_time < LINK_QUIET - 2 * NS)
+      error($sformatf("LINK_READY %0d ns after the sync, the quiet it starts is %0d us",
+                      (restart_ready_time - restart_sync_time) / NS, LINK_QUIET / US));
+    note($sformatf("LINK_READY %0d ns after the seventh sync byte and %0d ns after the last byte before it; %0d bytes discarded, %0d after the sync",
+                   (restart_ready_time - restart_sync_time) / NS, (restart_ready_time - restart_quiet_from) / NS,
+                   restart_discarded, restart_late_bytes));
+  endtask

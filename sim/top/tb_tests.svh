@@ -1016,6 +1016,7 @@
     add_test("back_pressure_20ms");
     add_test("clock_loss_mid_pass");
     add_test("late_slip_full");
+    plan_restart();
   endtask
 
   task automatic plan_smoke;
@@ -1079,6 +1080,8 @@
       return 7;
     if (clock_stop_test_known(name))
       return 8;
+    if (restart_test_known(name))
+      return 11;
     return 0;
   endfunction
 

@@ -120,6 +120,7 @@ module tb_top;
   `include "tb_realign.svh"
   `include "tb_late_slip.svh"
   `include "tb_clock_stop.svh"
+  `include "tb_restart.svh"
 
   // WATCHDOG
   longint timeout_ms = 50;

@@ -14,7 +14,7 @@ The testbench drives `fpga_top` at its pins only. It models the board oscillator
 | Refusals | Each flag refuses by one pattern: none, random (high on a cycle with probability `+txe_percent` / `+rxf_percent`, default 30), burst (high runs of mean `+txe_burst` / `+rxf_burst` cycles, default 16, ready runs twice as long) or rate (42 MB/s behind the chip buffer, so a side that moves a byte every cycle finds 70 % of cycles ready). `+txe_pattern` and `+rxf_pattern` set the default for a run. `+drop_from_fpga=N` and `+drop_to_fpga=N` make the chip lose byte N of that direction, to show that the checks catch it. |
 | Bridge clock stop | A test arms a condition and a level, and the bridge stops `usb_clock` at that level in the first cycle whose outputs meet it: host byte N shown with `usb_rxf_n` low, or `usb_txe_n` low with `usb_wr_n` low after payload byte N of a line packet. A high stop holds the clock before its falling edge, a low one after it. Every bridge output stays as it was set for the edge that never comes, and the clock restarts on its own grid after the stop (4 us, or 0.8 us, which is shorter than the PLL model's 1.07 us loss time) with the bridge's queue as it was. From 60 ns after the last edge until the restart, `usb_rd_n` and `usb_wr_n` must be high. The specification gives 50 ns (three usb cycles), and the PLL model stretches one cycle by up to half a period at the stop. The usb PLL's RST and LOCK and the usb domain reset are probed inside `fpga_top`, since no pin shows them. |
 | Front-end SPI | One model per front end on its `fe_spi_*` pins, with 128 registers of 16 bits. Checks mode 0, 80 ns from select to the first rising edge, clock high and low for 80 ns, MOSI changing only while the clock is low and at least 40 ns after the falling edge and 40 ns before the rising edge, 80 ns from the last falling edge to select, 160 ns of idle select and 24 clocks (each to 1 ns). A read drives MISO 25 ns after the falling edge of clock k - 1 for clocks 8 to 23. A transaction whose select rises early is discarded and counted. Every violation counts as a test error. `fe_power_down` high stops that front end's bit clock. |
-| Host | Sync after 100 us of quiet, LINK_READY, commands with up to 2,048 open, every packet parsed by its header, every response matched to the oldest open command by address, write bit and allowed status. After a missing response or lost framing the host resynchronizes before the next test. |
+| Host | Sync after 100 us of quiet, LINK_READY, commands with up to 2,048 open, every packet parsed by its header, every response matched to the oldest open command by address, write bit and allowed status. After a missing response or lost framing the host resynchronizes before the next test. The restart tests use the restart sequence of a host program that knows nothing of the link before it: the sync sequence as one write, behind any bytes already queued, then read and discard until nothing has arrived for 100 us counted from its own start, then LINK_READY as the first packet within 1 ms. It reports each step that fails. |
 
 Trace packets are collected into the entries of one dump. The host checks that the first packet starts at index 0, that each packet starts where the last ended and repeats the first packet's point, column and WORD_B, that the dump counter counts up by one, that no entry has bits above 53 and that the payload is whole entries. The last-packet bit closes the dump. For CAPTURE_WORDS the front-end model logs the word it sent for every sample of the traced column, with whether all twelve bits went out.
 
@@ -75,12 +75,18 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 | spi_clock_loss | a write to front end 2 whose bit clock stops in mid-transaction completes; writes and reads while the clock is absent; realigned with the offset unchanged |
 | spi_power_down | SPI_POWER_DOWN drives `fe_power_down`, the front end's clock loss is flagged, its SPI port answers, a frame while it is down has it masked, and it realigns after power-up |
 | spi_resets | a transaction across a ref reset, a cap reset of its own front end and a usb reset (with resynchronization) completes; a core reset in mid-transaction cuts it short (discarded, register unchanged), clears SPI_POWER_DOWN, and of the commands streaming behind the reset the first one not answered RESET is accepted, each accepted one reaches the front end and the register holds the last |
+| restart_mid_line_packet | RUN frames; the host stops reading in the second half of a line packet's payload (neither the first nor the last line of its frame) and restarts: the payload taken so far equals the model, at most 8 bytes follow the seventh sync byte, LINK_READY is the first packet after the host's 100 us quiet and comes at least 300 us after both the last byte before it and the sync, the next line packet has RESTART and goes on from the cut without repeating a line or skipping a whole frame, no response follows LINK_READY, a whole frame equal to the model, ID, LINES, HISTORY_SELECT, FE_MASK and STICKY.BAD_OPCODE read back |
+| restart_mid_trace_dump | a CHANNEL_SUM trace recorded over three RUN frames is dumped whole, then dumped again and cut in the second half of its second packet: the cut dump carries the count of completed dumps, after LINK_READY the trace reads DONE with the same ENTRIES, the next line goes on from the last one received, a new DUMP is whole, equal to the first and carries the same count as the cut one; then as restart_mid_line_packet |
+| restart_mid_command | six restarts in one RUN, each after the host stopped inside a line packet with the first k bytes of a write of FE_MASK sent (k = 1 to 6), chosen so that the sync bytes would complete it as a write of 0xF (k = 3 to 6) or to an unmapped address (k = 1, 2): FE_MASK still 0, no response after LINK_READY, RESTART and line order as above |
+| restart_idle_link | no frames and no byte for 400 us, then the restart: LINK_READY still comes only after the host's quiet; then a DOMAIN_RESET write of the usb bit and the same sequence from hunt state. Registers read back, a SINGLE frame after each |
+| restart_write_ff_tail | RUN frames; a write of TRACE_VALUE ending in three 0xFF bytes with nothing after it is executed and answered once, one ending in four 0xFF bytes followed at once by a read is read back, and one ending in 0xFF bytes followed at once by the sync sequence (host stopped inside a line packet) is neither executed nor answered |
+| restart_repeated | RUN frames; a second sync sequence 50 us after the first, with nothing between, goes on with the same run: one LINK_READY, less than 300 us after the second. Then a read and a second sync sequence 250 us after the first: the read is discarded, one LINK_READY, at least 300 us after the second |
 
 Full set: `frame_rate_traced` runs the frame-rate test with a CHANNEL_SUM trace armed on a frame that never comes; the trace must still be armed and wrapped at the end.
 
 `soak` (not in either set, run with `+only=soak +soak_frames=N`) runs frames back to back while the skews drift, checking sample zero after each. `skew_scan` (not in either set, `+only=skew_scan +scan_from_ps=A +scan_to_ps=B +scan_step_ps=C`) realigns front end 2 at each skew of a range and reports whether sample zero stayed in place. On the RTL before the arrival reference it put the lower window edge between 4.0 and 4.1 ns and the upper one between 36.0 and 36.2 ns, one sample above. The capture unit test finds 4.71 ns, because its marker path is 0.7 ns slower.
 
-Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_rate (RUN at 42 MB/s, at least 170 frames/s, trigger interval, cycles per pass and the readout rate in MB/s reported), register_latency_full, back_pressure_20ms, clock_loss_mid_pass (a 5 us stop in the last pass leaves that frame exact), late_slip_full (late_slip on a 2,048-sample capture, first angle only) and frame_rate_traced (frame_rate with a CHANNEL_SUM trace armed that never fires).
+Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_rate (RUN at 42 MB/s, at least 170 frames/s, trigger interval, cycles per pass and the readout rate in MB/s reported), register_latency_full, back_pressure_20ms, clock_loss_mid_pass (a 5 us stop in the last pass leaves that frame exact), late_slip_full (late_slip on a 2,048-sample capture, first angle only), frame_rate_traced (frame_rate with a CHANNEL_SUM trace armed that never fires) and the six restart tests. Each restart waits out a quiet of 300 us, so the restart tests take about 7 ms of simulated time and four minutes on the short case, which is why they are not in the CI set. On the short case each runs with `+only=NAME`.
 
 ## Choices where the specification is silent
 
@@ -93,6 +99,9 @@ Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_
 - A dropped bit-clock edge leaves the clock inverted from then on, as a toggling source that misses one toggle would.
 - A host that resynchronizes while the link is up gets no LINK_READY, because the sync sequence is then seven no-operations. The recovery between tests accepts 100 us of silence instead.
 - The bridge's 42 MB/s is modelled as its 512-byte buffer drained evenly at that rate, not in bulk packets.
+- At most 8 bytes (the host link's send buffer and the pin stages) may follow the seventh byte of a sync sequence.
+- The quiet before LINK_READY is counted from the later of the last byte written and the sync that started it, because a sync starts the quiet and a new sync starts it again. Counted from the last byte written alone, a restart on a link idle for 300 us would bring LINK_READY while the host still discards.
+- After a restart that cut no line packet, the next line may carry RESTART or not. After one that cut a line packet it must. Lines after the cut line may be missing if the next line carries RESTART, but the frame numbers may not go back or skip a frame.
 
 - The angle, line, depth and value conditions are tested with the trace armed while idle, so the pre-trigger count is exact. Armed during a run, as for the frame condition, only its bound is checked.
 - DELAY entries carry no angle. The angle is counted from the trigger entry, whose angle is known, at every return to line 0 depth 0.
