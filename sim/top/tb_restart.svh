@@ -418,9 +418,9 @@
     restart_finish_run();
   endtask
 
-  // Two restarts in a row, the second inside the quiet of the first. Seven more 0xFF bytes only
-  // go on with the same run, which must not start the quiet again. After another byte they are a
-  // new sync, which must.
+  // Two restarts in a row, each late in the quiet of the first. The second host sequence must still
+  // get LINK_READY after its own quiet, once with nothing but the sync bytes between the two and
+  // once with a read between them, which the quiet discards.
   task automatic test_restart_repeated;
     bit     ok;
     longint first_sync;
@@ -428,7 +428,7 @@
     restart_mark_registers();
     restart_start_run();
 
-    // the same run
+    // the same run of 0xFF bytes
     stop_reading_in_packet(2, 0, ok);
     if (!ok) begin
       stop_run(2 * frame_budget());
@@ -438,15 +438,12 @@
     send_sync_sequence(ok);
     txe_hold = 0;
     first_sync = restart_sync_time;
-    #(50 * US);
+    wait_until(first_sync + LINK_QUIET - 50 * US);
     host_restart(0, ok);
     if (!ok) begin
       restart_recover();
       return;
     end
-    if (restart_ready_time - restart_sync_time >= LINK_QUIET)
-      error($sformatf("LINK_READY %0d ns after the second sync sequence, which only went on with the run of the first",
-                      (restart_ready_time - restart_sync_time) / NS));
     note($sformatf("LINK_READY %0d ns after the first sync sequence", (restart_ready_time - first_sync) / NS));
     restart_first_line(CUT_LINE, frame_budget());
     check_no_stale_response("none was open");

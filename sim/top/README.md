@@ -80,13 +80,13 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 | restart_mid_command | six restarts in one RUN, each after the host stopped inside a line packet with the first k bytes of a write of FE_MASK sent (k = 1 to 6), chosen so that the sync bytes would complete it as a write of 0xF (k = 3 to 6) or to an unmapped address (k = 1, 2): FE_MASK still 0, no response after LINK_READY, RESTART and line order as above |
 | restart_idle_link | no frames and no byte for 400 us, then the restart: LINK_READY still comes only after the host's quiet; then a DOMAIN_RESET write of the usb bit and the same sequence from hunt state. Registers read back, a SINGLE frame after each |
 | restart_write_ff_tail | RUN frames; a write of TRACE_VALUE ending in three 0xFF bytes with nothing after it is executed and answered once, one ending in four 0xFF bytes followed at once by a read is read back, and one ending in 0xFF bytes followed at once by the sync sequence (host stopped inside a line packet) is neither executed nor answered |
-| restart_repeated | RUN frames; a second sync sequence 50 us after the first, with nothing between, goes on with the same run: one LINK_READY, less than 300 us after the second. Then a read and a second sync sequence 250 us after the first: the read is discarded, one LINK_READY, at least 300 us after the second |
+| restart_repeated | RUN frames; a second restart 250 us after the first, with nothing but its sync bytes between the two, and then a second restart 250 us after the first with a read before its sync bytes: the second host sequence gets one LINK_READY after its own quiet, at least 300 us after the second sync sequence where a read came before it, and the read is not answered |
 
 Full set: `frame_rate_traced` runs the frame-rate test with a CHANNEL_SUM trace armed on a frame that never comes; the trace must still be armed and wrapped at the end.
 
 `soak` (not in either set, run with `+only=soak +soak_frames=N`) runs frames back to back while the skews drift, checking sample zero after each. `skew_scan` (not in either set, `+only=skew_scan +scan_from_ps=A +scan_to_ps=B +scan_step_ps=C`) realigns front end 2 at each skew of a range and reports whether sample zero stayed in place. On the RTL before the arrival reference it put the lower window edge between 4.0 and 4.1 ns and the upper one between 36.0 and 36.2 ns, one sample above. The capture unit test finds 4.71 ns, because its marker path is 0.7 ns slower.
 
-Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_rate (RUN at 42 MB/s, at least 170 frames/s, trigger interval, cycles per pass and the readout rate in MB/s reported), register_latency_full, back_pressure_20ms, clock_loss_mid_pass (a 5 us stop in the last pass leaves that frame exact), late_slip_full (late_slip on a 2,048-sample capture, first angle only), frame_rate_traced (frame_rate with a CHANNEL_SUM trace armed that never fires) and the six restart tests. Each restart waits out a quiet of 300 us, so the restart tests take about 7 ms of simulated time and four minutes on the short case, which is why they are not in the CI set. On the short case each runs with `+only=NAME`.
+Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_rate (RUN at 42 MB/s, at least 170 frames/s, trigger interval, cycles per pass and the readout rate in MB/s reported), register_latency_full, back_pressure_20ms, clock_loss_mid_pass (a 5 us stop in the last pass leaves that frame exact), late_slip_full (late_slip on a 2,048-sample capture, first angle only), frame_rate_traced (frame_rate with a CHANNEL_SUM trace armed that never fires) and the six restart tests. Each restart waits out a quiet of 300 us, so the restart tests take about 6 ms of simulated time and three to five minutes on the short case, which is why they are not in the CI set. On the short case each runs with `+only=NAME`.
 
 ## Choices where the specification is silent
 
