@@ -166,7 +166,7 @@
     if (frame_open) close_open_frame();
     expected_number = -1;
     resume_after_break = 1;
-    link_sync(ok, 1);
+    link_sync(ok);
     link_suspect = 0;
     if (!ok) return;
     reg_write(REG_CONTROL, CONTROL_TRIGGER_ENABLE);

@@ -14,11 +14,13 @@ The testbench drives `fpga_top` at its pins only. It models the board oscillator
 | Refusals | Each flag refuses by one pattern: none, random (high on a cycle with probability `+txe_percent` / `+rxf_percent`, default 30), burst (high runs of mean `+txe_burst` / `+rxf_burst` cycles, default 16, ready runs twice as long) or rate (42 MB/s behind the chip buffer, so a side that moves a byte every cycle finds 70 % of cycles ready). `+txe_pattern` and `+rxf_pattern` set the default for a run. `+drop_from_fpga=N` and `+drop_to_fpga=N` make the chip lose byte N of that direction, to show that the checks catch it. |
 | Bridge clock stop | A test arms a condition and a level, and the bridge stops `usb_clock` at that level in the first cycle whose outputs meet it: host byte N shown with `usb_rxf_n` low, or `usb_txe_n` low with `usb_wr_n` low after payload byte N of a line packet. A high stop holds the clock before its falling edge, a low one after it. Every bridge output stays as it was set for the edge that never comes, and the clock restarts on its own grid after the stop (4 us, or 0.8 us, which is shorter than the PLL model's 1.07 us loss time) with the bridge's queue as it was. From 60 ns after the last edge until the restart, `usb_rd_n` and `usb_wr_n` must be high. The specification gives 50 ns (three usb cycles), and the PLL model stretches one cycle by up to half a period at the stop. The usb PLL's RST and LOCK and the usb domain reset are probed inside `fpga_top`, since no pin shows them. |
 | Front-end SPI | One model per front end on its `fe_spi_*` pins, with 128 registers of 16 bits. Checks mode 0, 80 ns from select to the first rising edge, clock high and low for 80 ns, MOSI changing only while the clock is low and at least 40 ns after the falling edge and 40 ns before the rising edge, 80 ns from the last falling edge to select, 160 ns of idle select and 24 clocks (each to 1 ns). A read drives MISO 25 ns after the falling edge of clock k - 1 for clocks 8 to 23. A transaction whose select rises early is discarded and counted. Every violation counts as a test error. `fe_power_down` high stops that front end's bit clock. |
-| Host | Sync after 100 us of quiet, LINK_READY, commands with up to 2,048 open, every packet parsed by its header, every response matched to the oldest open command by address, write bit and allowed status. After a missing response or lost framing the host resynchronizes before the next test. The restart tests use the restart sequence of a host program that knows nothing of the link before it: the sync sequence as one write, behind any bytes already queued, then read and discard until nothing has arrived for 100 us counted from its own start, then LINK_READY as the first packet within 1 ms. It reports each step that fails. |
+| Host | Sync after 100 us of quiet, LINK_READY, commands with up to 2,048 open, every packet parsed by its header, every response matched to the oldest open command by address, write bit and allowed status. After a missing response or lost framing the host resynchronizes before the next test. |
 
 Trace packets are collected into the entries of one dump. The host checks that the first packet starts at index 0, that each packet starts where the last ended and repeats the first packet's point, column and WORD_B, that the dump counter counts up by one, that no entry has bits above 53 and that the payload is whole entries. The last-packet bit closes the dump. For CAPTURE_WORDS the front-end model logs the word it sent for every sample of the traced column, with whether all twelve bits went out.
 
 Line packets are checked against a queue of expected frames. Each entry gives the line count, decimation, the front-end mask of the expected data and the header values allowed for masked, lost, FLAGGED and RESTART. The frame number must count up by one, and it must restart at the power-on value after a core reset. The expected IQ at a larger decimation than the case's is taken from `iq.hex` by keeping every 2^(d - DECIMATION) word.
+
+The restart tests use the restart sequence of a host program that knows nothing of the link before it: the sync sequence as one write, behind any bytes already queued, then read and discard until nothing has arrived for 100 us counted from its own start, then LINK_READY as the first packet within 1 ms. It reports each step that fails. The first line packet after LINK_READY is taken once its header is in, before the scoreboard sees it, and compared with the line where the stream stopped.
 
 ## Running
 
