@@ -88,7 +88,7 @@ Full set: `frame_rate_traced` runs the frame-rate test with a CHANNEL_SUM trace 
 
 `soak` (not in either set, run with `+only=soak +soak_frames=N`) runs frames back to back while the skews drift, checking sample zero after each. `skew_scan` (not in either set, `+only=skew_scan +scan_from_ps=A +scan_to_ps=B +scan_step_ps=C`) realigns front end 2 at each skew of a range and reports whether sample zero stayed in place. On the RTL before the arrival reference it put the lower window edge between 4.0 and 4.1 ns and the upper one between 36.0 and 36.2 ns, one sample above. The capture unit test finds 4.71 ns, because its marker path is 0.7 ns slower.
 
-Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_rate (RUN at 42 MB/s, at least 170 frames/s, trigger interval, cycles per pass and the readout rate in MB/s reported), register_latency_full, back_pressure_20ms, clock_loss_mid_pass (a 5 us stop in the last pass leaves that frame exact), late_slip_full (late_slip on a 2,048-sample capture, first angle only), frame_rate_traced (frame_rate with a CHANNEL_SUM trace armed that never fires) and the six restart tests. Each restart waits out a quiet of 300 us, so the restart tests take about 6 ms of simulated time and three to five minutes on the short case, which is why they are not in the CI set. On the short case each runs with `+only=NAME`.
+Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_rate (RUN at 42 MB/s, at least 170 frames/s, trigger interval, cycles per pass and the readout rate in MB/s reported), register_latency_full, back_pressure_20ms, clock_loss_mid_pass (a 5 us stop in the last pass leaves that frame exact), late_slip_full (late_slip on a 2,048-sample capture, first angle only), frame_rate_traced (frame_rate with a CHANNEL_SUM trace armed that never fires) and the six restart tests. Each restart waits out a quiet of 300 us, so the restart tests take about 7 ms of simulated time and four to five minutes on the short case, which is why they are not in the CI set. On the short case each runs with `+only=NAME`.
 
 ## Choices where the specification is silent
 
