@@ -303,7 +303,7 @@
     restart_mark_registers();
     restart_start_run();
     for (int k = 1; k <= 6; k++) begin
-      stop_reading_in_packet(2, 0, ok);
+      stop_reading_in_packet(2, k % 2 == 0, ok);
       if (!ok) break;
       for (int b = 0; b < k; b++) send_byte(partial[b]);
       while (to_fpga.size() != 0) #(100 * NS);

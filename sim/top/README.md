@@ -79,7 +79,7 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 | spi_resets | a transaction across a ref reset, a cap reset of its own front end and a usb reset (with resynchronization) completes; a core reset in mid-transaction cuts it short (discarded, register unchanged), clears SPI_POWER_DOWN, and of the commands streaming behind the reset the first one not answered RESET is accepted, each accepted one reaches the front end and the register holds the last |
 | restart_mid_line_packet | RUN frames; the host stops reading in the second half of a line packet's payload (neither the first nor the last line of its frame) and restarts: the payload taken so far equals the model, at most 8 bytes follow the seventh sync byte, LINK_READY is the first packet after the host's 100 us quiet and comes at least 300 us after both the last byte before it and the sync, the next line packet has RESTART and goes on from the cut without repeating a line or skipping a whole frame, no response follows LINK_READY, a whole frame equal to the model, ID, LINES, HISTORY_SELECT, FE_MASK and STICKY.BAD_OPCODE read back |
 | restart_mid_trace_dump | a CHANNEL_SUM trace recorded over three RUN frames is dumped whole, then dumped again and cut in the second half of its second packet: the cut dump carries the count of completed dumps, after LINK_READY the trace reads DONE with the same ENTRIES, the next line goes on from the last one received, a new DUMP is whole, equal to the first and carries the same count as the cut one; then as restart_mid_line_packet |
-| restart_mid_command | six restarts in one RUN, each after the host stopped inside a line packet with the first k bytes of a write of FE_MASK sent (k = 1 to 6), chosen so that the sync bytes would complete it as a write of 0xF (k = 3 to 6) or to an unmapped address (k = 1, 2): FE_MASK still 0, no response after LINK_READY, RESTART and line order as above |
+| restart_mid_command | six restarts in one RUN, each after the host stopped inside a line packet (for even k in the middle of its frame) with the first k bytes of a write of FE_MASK sent (k = 1 to 6), chosen so that the sync bytes would complete it as a write of 0xF (k = 3 to 6) or to an unmapped address (k = 1, 2): FE_MASK still 0, no response after LINK_READY, RESTART and line order as above |
 | restart_idle_link | no frames and no byte for 400 us, then the restart: LINK_READY still comes only after the host's quiet; then a DOMAIN_RESET write of the usb bit and the same sequence from hunt state. Registers read back, a SINGLE frame after each |
 | restart_write_ff_tail | RUN frames; a write of TRACE_VALUE ending in three 0xFF bytes with nothing after it is executed and answered once, one ending in four 0xFF bytes followed at once by a read is read back, and one ending in 0xFF bytes followed at once by the sync sequence (host stopped inside a line packet) is neither executed nor answered |
 | restart_repeated | RUN frames; a second restart 250 us after the first, with nothing but its sync bytes between the two, and then a second restart 250 us after the first with a read before its sync bytes: the second host sequence gets one LINK_READY after its own quiet, at least 300 us after the second sync sequence where a read came before it, and the read is not answered |
