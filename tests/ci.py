@@ -21,6 +21,7 @@ def checks():
     found += [('handoff', 'make -C tests/handoff'),
               ('top', 'make -C tests/top'),
               ('top-refusals', 'make -C tests/top ci-refusals'),
+              ('top-restart', 'make -C tests/top ci-restart'),
               ('icarus-elaborate', 'make -C tests/top icarus-elaborate'),
               ('report', 'make -C tests/report'),
               ('release', 'make -C tests/release'),

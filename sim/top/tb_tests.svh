@@ -1028,6 +1028,7 @@
     add_test("back_pressure_20ms");
     add_test("clock_loss_mid_pass");
     add_test("late_slip_full");
+    plan_restart();
   endtask
 
   task automatic plan_smoke;
@@ -1095,6 +1096,8 @@
       return 9;
     if (trace_limits_test_known(name))
       return 10;
+    if (restart_test_known(name))
+      return 11;
     return 0;
   endfunction
 

@@ -122,6 +122,7 @@ module tb_top;
   `include "tb_clock_stop.svh"
   `include "tb_drift.svh"
   `include "tb_trace_limits.svh"
+  `include "tb_restart.svh"
 
   // WATCHDOG
   longint timeout_ms = 50;
@@ -154,6 +155,7 @@ module tb_top;
     else if (test_set == "ci") plan_ci();
     else if (test_set == "full") plan_full();
     else if (test_set == "smoke") plan_smoke();
+    else if (test_set == "restart") plan_restart_set();
     else begin
       $display("FAIL setup: unknown test set '%s'", test_set);
       tests_failed++;

@@ -31,7 +31,7 @@ DEFINES ?=                     # -DNETLIST_DUT for the synthesized netlist
 REFUSALS ?= random             # refusal pattern of both bridge flags in ci-refusals
 REFUSAL_SEED ?= 2
 
-.PHONY: ci ci-refusals full smoke-icarus icarus-elaborate cases
+.PHONY: ci ci-refusals ci-restart full smoke-icarus icarus-elaborate cases
 
 ci: $(BUILD)/verilator/tb_top $(CASES)/short/.done
 	$(RUN) $(BUILD)/short.log 1500 $(BUILD)/verilator/tb_top +case=$(CASES)/short +tests=ci +timeout_ms=40 \
@@ -41,6 +41,11 @@ ci-refusals: $(BUILD)/verilator/tb_top $(CASES)/short/.done
 	$(RUN) $(BUILD)/short_$(strip $(REFUSALS)).log 1500 $(BUILD)/verilator/tb_top +case=$(CASES)/short +tests=ci \
 	  +timeout_ms=40 +txe_pattern=$(strip $(REFUSALS)) +rxf_pattern=$(strip $(REFUSALS)) \
 	  +verilator+rand+reset+2 +verilator+seed+$(REFUSAL_SEED) $(SIM_ARGS)
+
+# Each restart waits out the link's 300 us quiet, so the restart tests run as a set of their own.
+ci-restart: $(BUILD)/verilator/tb_top $(CASES)/short/.done
+	$(RUN) $(BUILD)/short_restart.log 1500 $(BUILD)/verilator/tb_top +case=$(CASES)/short +tests=restart \
+	  +timeout_ms=20 +verilator+rand+reset+2 +verilator+seed+$(SEED) $(SIM_ARGS)
 
 full: $(BUILD)/verilator/tb_top $(CASES)/full/.done
 	$(RUN) $(BUILD)/full.log 36000 $(BUILD)/verilator/tb_top +case=$(CASES)/full +tests=full +timeout_ms=400 \

@@ -20,6 +20,8 @@ Trace packets are collected into the entries of one dump. The host checks that t
 
 Line packets are checked against a queue of expected frames. Each entry gives the line count, decimation, the front-end mask of the expected data and the header values allowed for masked, lost, FLAGGED and RESTART. The frame number must count up by one, and it must restart at the power-on value after a core reset. The expected IQ at a larger decimation than the case's is taken from `iq.hex` by keeping every 2^(d - DECIMATION) word.
 
+The restart tests use the restart sequence of a host program that knows nothing of the link before it: the sync sequence as one write, behind any bytes already queued, then read and discard until nothing has arrived for 100 us counted from its own start, then LINK_READY as the first packet within 1 ms. It reports each step that fails. The first line packet after LINK_READY is taken once its header is in, before the scoreboard sees it, and compared with the line where the stream stopped.
+
 ## Running
 
 | Target | Content |
@@ -79,12 +81,18 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 | spi_clock_loss | a write to front end 2 whose bit clock stops in mid-transaction completes; writes and reads while the clock is absent; realigned with the offset unchanged |
 | spi_power_down | SPI_POWER_DOWN drives `fe_power_down`, the front end's clock loss is flagged, its SPI port answers, a frame while it is down has it masked, and it realigns after power-up |
 | spi_resets | a transaction across a ref reset, a cap reset of its own front end and a usb reset (with resynchronization) completes; a core reset in mid-transaction cuts it short (discarded, register unchanged), clears SPI_POWER_DOWN, and of the commands streaming behind the reset the first one not answered RESET is accepted, each accepted one reaches the front end and the register holds the last |
+| restart_mid_line_packet | RUN frames; the host stops reading in the second half of a line packet's payload (neither the first nor the last line of its frame) and restarts: the payload taken so far equals the model, at most 8 bytes follow the seventh sync byte, LINK_READY is the first packet after the host's 100 us quiet and comes at least 300 us after both the last byte before it and the sync, the next line packet has RESTART and goes on from the cut without repeating a line or skipping a whole frame, no response follows LINK_READY, a whole frame equal to the model, ID, LINES, HISTORY_SELECT, FE_MASK and STICKY.BAD_OPCODE read back |
+| restart_mid_trace_dump | a CHANNEL_SUM trace recorded over three RUN frames is dumped whole, then dumped again and cut in the second half of its second packet: the cut dump carries the count of completed dumps, after LINK_READY the trace reads DONE with the same ENTRIES, the next line goes on from the last one received, a new DUMP is whole, equal to the first and carries the same count as the cut one; then as restart_mid_line_packet |
+| restart_mid_command | six restarts in one RUN, each after the host stopped inside a line packet (for even k in the middle of its frame) with the first k bytes of a write of FE_MASK sent (k = 1 to 6), chosen so that the sync bytes would complete it as a write of 0xF (k = 3 to 6) or to an unmapped address (k = 1, 2): FE_MASK still 0, no response after LINK_READY, RESTART and line order as above |
+| restart_idle_link | no frames and no byte for 400 us, then the restart: LINK_READY still comes only after the host's quiet; then a DOMAIN_RESET write of the usb bit and the same sequence from hunt state. Registers read back, a SINGLE frame after each |
+| restart_write_ff_tail | RUN frames; a write of TRACE_VALUE ending in three 0xFF bytes with nothing after it is executed and answered once, one ending in four 0xFF bytes followed at once by a read is read back, and one ending in 0xFF bytes followed at once by the sync sequence (host stopped inside a line packet) is neither executed nor answered |
+| restart_repeated | RUN frames; a second restart 250 us after the first, with nothing but its sync bytes between the two, and then a second restart 250 us after the first with a read before its sync bytes: the second host sequence gets one LINK_READY after its own quiet, at least 300 us after the second sync sequence where a read came before it, and the read is not answered |
 
 Full set: `frame_rate_traced` runs the frame-rate test with a CHANNEL_SUM trace armed on a frame that never comes; the trace must still be armed and wrapped at the end.
 
 `soak` (not in either set, run with `+only=soak +soak_frames=N`) runs frames back to back while the skews drift, checking sample zero after each. `skew_scan` (not in either set, `+only=skew_scan +scan_from_ps=A +scan_to_ps=B +scan_step_ps=C`) realigns front end 2 at each skew of a range and reports whether sample zero stayed in place. On the RTL before the arrival reference it put the lower window edge between 4.0 and 4.1 ns and the upper one between 36.0 and 36.2 ns, one sample above. The capture unit test finds 4.71 ns, because its marker path is 0.7 ns slower.
 
-Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_rate (RUN at 42 MB/s with no refusals, at least 170 frames/s, trigger interval, cycles per pass and the readout rate in MB/s reported), register_latency_full, back_pressure_20ms, clock_loss_mid_pass (a 5 us stop in the last pass leaves that frame exact), late_slip_full (late_slip on a 2,048-sample capture, first angle only) and frame_rate_traced (frame_rate with a CHANNEL_SUM trace armed that never fires).
+Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_rate (RUN at 42 MB/s with no refusals, at least 170 frames/s, trigger interval, cycles per pass and the readout rate in MB/s reported), register_latency_full, back_pressure_20ms, clock_loss_mid_pass (a 5 us stop in the last pass leaves that frame exact), late_slip_full (late_slip on a 2,048-sample capture, first angle only) and frame_rate_traced (frame_rate with a CHANNEL_SUM trace armed that never fires), and the six restart tests. The restart tests also run in a set of their own on the short case, `make -C tests/top ci-restart`, which CI runs beside the CI set, because each restart waits out a quiet of 300 us and the six take about 7 ms of simulated time.
 
 ## Choices where the specification is silent
 
@@ -97,6 +105,9 @@ Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_
 - A dropped bit-clock edge leaves the clock inverted from then on, as a toggling source that misses one toggle would.
 - A host that resynchronizes while the link is up gets no LINK_READY, because the sync sequence is then seven no-operations. The recovery between tests accepts 100 us of silence instead.
 - The bridge's 42 MB/s is modelled as its 512-byte buffer drained evenly at that rate, not in bulk packets.
+- At most 8 bytes (the host link's send buffer and the pin stages) may follow the seventh byte of a sync sequence.
+- The quiet before LINK_READY is counted from the later of the last byte written and the sync that started it, because a sync starts the quiet and a new sync starts it again. Counted from the last byte written alone, a restart on a link idle for 300 us would bring LINK_READY while the host still discards.
+- After a restart that cut no line packet, the next line may carry RESTART or not. After one that cut a line packet it must. Lines after the cut line may be missing if the next line carries RESTART, but the frame numbers may not go back or skip a frame.
 
 - The angle, line, depth and value conditions are tested with the trace armed while idle, so the pre-trigger count is exact. Armed during a run, as for the frame condition, only its bound is checked.
 - DELAY entries carry no angle. The angle is counted from the trigger entry, whose angle is known, at every return to line 0 depth 0.
