@@ -103,7 +103,6 @@ Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_
 - Clearing RUN may let the frame under way finish. Every frame that arrives must be complete.
 - READOUT_DRAINED may rise while lines still wait in the stream FIFO, so after a run the host waits for the link to fall quiet.
 - A dropped bit-clock edge leaves the clock inverted from then on, as a toggling source that misses one toggle would.
-- A host that resynchronizes while the link is up gets no LINK_READY, because the sync sequence is then seven no-operations. The recovery between tests accepts 100 us of silence instead.
 - The bridge's 42 MB/s is modelled as its 512-byte buffer drained evenly at that rate, not in bulk packets.
 - At most 8 bytes (the host link's send buffer and the pin stages) may follow the seventh byte of a sync sequence.
 - The quiet before LINK_READY is counted from the later of the last byte written and the sync that started it, because a sync starts the quiet and a new sync starts it again. Counted from the last byte written alone, a restart on a link idle for 300 us would bring LINK_READY while the host still discards.
