@@ -1079,6 +1079,8 @@
       return 7;
     if (clock_stop_test_known(name))
       return 8;
+    if (fourstate_test_known(name))
+      return 12;
     return 0;
   endfunction
 

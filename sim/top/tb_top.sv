@@ -120,6 +120,7 @@ module tb_top;
   `include "tb_realign.svh"
   `include "tb_late_slip.svh"
   `include "tb_clock_stop.svh"
+  `include "tb_fourstate.svh"
 
   // WATCHDOG
   longint timeout_ms = 50;
@@ -152,6 +153,7 @@ module tb_top;
     else if (test_set == "ci") plan_ci();
     else if (test_set == "full") plan_full();
     else if (test_set == "smoke") plan_smoke();
+    else if (test_set == "fourstate") plan_fourstate();
     else begin
       $display("FAIL setup: unknown test set '%s'", test_set);
       tests_failed++;

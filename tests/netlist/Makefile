@@ -8,12 +8,12 @@ VVP     ?= vvp
 
 SIMULATOR    ?= verilator
 TESTS        ?= smoke
-TIMEOUT_MS   ?= $(if $(filter smoke,$(TESTS)),10,40)
+TIMEOUT_MS   ?= $(if $(filter smoke fourstate,$(TESTS)),10,40)
 SEED         ?= 1
 WALL_SECONDS ?= 7200
 SIM_ARGS     ?=
 
-.PHONY: smoke smoke-icarus prepare netlist cases testbench bad-lut FORCE
+.PHONY: smoke smoke-icarus fourstate-icarus prepare netlist cases testbench bad-lut FORCE
 .DELETE_ON_ERROR:
 
 smoke:
@@ -124,6 +124,9 @@ smoke:
 
 smoke-icarus:
 	@$(MAKE) --no-print-directory smoke SIMULATOR=icarus
+
+fourstate-icarus:
+	@$(MAKE) --no-print-directory smoke SIMULATOR=icarus TESTS=fourstate
 
 # BAD INPUT
 # One INIT bit flipped in a LUT of the synthesized netlist, by default the one in front of the

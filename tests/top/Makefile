@@ -29,7 +29,7 @@ SIM_ARGS ?=
 SEED ?= 1
 DEFINES ?=                     # -DNETLIST_DUT for the synthesized netlist
 
-.PHONY: ci full smoke-icarus icarus-elaborate cases
+.PHONY: ci full smoke-icarus fourstate-icarus fourstate-bad icarus-elaborate cases
 
 ci: $(BUILD)/verilator/tb_top $(CASES)/short/.done
 	$(RUN) $(BUILD)/short.log 1500 $(BUILD)/verilator/tb_top +case=$(CASES)/short +tests=ci +timeout_ms=40 \
@@ -42,6 +42,34 @@ full: $(BUILD)/verilator/tb_top $(CASES)/full/.done
 smoke-icarus: $(BUILD)/icarus/tb_top.vvp $(CASES)/short/.done
 	$(RUN) $(BUILD)/icarus.log 7200 $(VVP) -n $(BUILD)/icarus/tb_top.vvp +case=$(CASES)/short +tests=smoke \
 	  +timeout_ms=10 $(SIM_ARGS)
+
+# Reset, clock loss and bridge clock stop tests with the output monitor, which fails any unknown
+# output after its domain's reset.
+fourstate-icarus: $(BUILD)/icarus/tb_top.vvp $(CASES)/short/.done
+	$(RUN) $(BUILD)/fourstate-icarus.log 7200 $(VVP) -n $(BUILD)/icarus/tb_top.vvp +case=$(CASES)/short +tests=fourstate \
+	  +timeout_ms=10 $(SIM_ARGS)
+
+# BAD INPUTS
+# An output forced to x for 5 ns in a testbench of its own: status_led[1] (BAD_OUTPUT=status_led)
+# or usb_data[3] during a write (BAD_OUTPUT=usb_data). The target passes only when the smoke run
+# on it fails with the output monitor's error.
+BAD_OUTPUT ?= status_led
+BAD_DEFINE  = $(if $(filter usb_data,$(BAD_OUTPUT)),-DFOURSTATE_BAD_BUS,-DFOURSTATE_BAD_OUTPUT)
+BAD_MESSAGE = output monitor: $(if $(filter usb_data,$(BAD_OUTPUT)),usb_data is,status_led.1. is x)
+BAD_BUILD  := $(BUILD)/icarus-bad-$(BAD_OUTPUT)
+
+$(BAD_BUILD)/tb_top.vvp: $(TB) $(TB_INCLUDES) $(DUT_SOURCES)
+	mkdir -p $(BAD_BUILD)
+	$(IVERILOG) -g2012 -s tb_top -I $(ROOT)/sim/top $(DEFINES) $(BAD_DEFINE) -o $@ $(TB) $(DUT_SOURCES)
+
+fourstate-bad: $(BAD_BUILD)/tb_top.vvp $(CASES)/short/.done
+	@if $(RUN) $(BAD_BUILD)/smoke.log 7200 $(VVP) -n $< +case=$(CASES)/short +tests=smoke +timeout_ms=10 \
+	  > /dev/null; then echo "FAIL fourstate-bad: the run with an unknown $(BAD_OUTPUT) passed"; echo "0 passed, 1 failed"; exit 1; \
+	elif ! grep -q "$(BAD_MESSAGE)" $(BAD_BUILD)/smoke.log; then \
+	  grep -E "^(FAIL|  error)" $(BAD_BUILD)/smoke.log | head -n 5; \
+	  echo "FAIL fourstate-bad: the run failed without the output monitor's error"; echo "0 passed, 1 failed"; exit 1; \
+	else grep -E "bad input|  error|^FAIL|passed," $(BAD_BUILD)/smoke.log; \
+	  echo "PASS fourstate-bad: the output monitor caught the unknown $(BAD_OUTPUT)"; echo "1 passed, 0 failed"; fi
 
 cases: $(CASES)/short/.done
 

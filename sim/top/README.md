@@ -1,6 +1,6 @@
 # Top-level testbench
 
-The testbench drives `fpga_top` at its pins only. It models the board oscillator, the four ADC front ends bit by bit, the 245-style bridge chip and the host, and compares every line packet with the bit-exact model's output. It reads nothing inside the design, so the same testbench runs on the RTL and on a netlist.
+The testbench drives `fpga_top` at its pins only. It models the board oscillator, the four ADC front ends bit by bit, the 245-style bridge chip and the host, and compares every line packet with the bit-exact model's output. Apart from the usb PLL and the domain resets, which the bridge clock stop tests and the output monitor probe inside `fpga_top`, it reads nothing inside the design, so the same testbench runs on the RTL and on a netlist.
 
 ## Environment models
 
@@ -14,6 +14,7 @@ The testbench drives `fpga_top` at its pins only. It models the board oscillator
 | Refusals | Each flag refuses by one pattern: none, random (high on a cycle with probability `+txe_percent` / `+rxf_percent`, default 30), burst (high runs of mean `+txe_burst` / `+rxf_burst` cycles, default 16, ready runs twice as long) or rate (42 MB/s behind the chip buffer, so a side that moves a byte every cycle finds 70 % of cycles ready). `+txe_pattern` and `+rxf_pattern` set the default for a run. `+drop_from_fpga=N` and `+drop_to_fpga=N` make the chip lose byte N of that direction, to show that the checks catch it. |
 | Bridge clock stop | A test arms a condition and a level, and the bridge stops `usb_clock` at that level in the first cycle whose outputs meet it: host byte N shown with `usb_rxf_n` low, or `usb_txe_n` low with `usb_wr_n` low after payload byte N of a line packet. A high stop holds the clock before its falling edge, a low one after it. Every bridge output stays as it was set for the edge that never comes, and the clock restarts on its own grid after the stop (4 us, or 0.8 us, which is shorter than the PLL model's 1.07 us loss time) with the bridge's queue as it was. From 60 ns after the last edge until the restart, `usb_rd_n` and `usb_wr_n` must be high. The specification gives 50 ns (three usb cycles), and the PLL model stretches one cycle by up to half a period at the stop. The usb PLL's RST and LOCK and the usb domain reset are probed inside `fpga_top`, since no pin shows them. |
 | Front-end SPI | One model per front end on its `fe_spi_*` pins, with 128 registers of 16 bits. Checks mode 0, 80 ns from select to the first rising edge, clock high and low for 80 ns, MOSI changing only while the clock is low and at least 40 ns after the falling edge and 40 ns before the rising edge, 80 ns from the last falling edge to select, 160 ns of idle select and 24 clocks (each to 1 ns). A read drives MISO 25 ns after the falling edge of clock k - 1 for clocks 8 to 23. A transaction whose select rises early is discarded and counted. Every violation counts as a test error. `fe_power_down` high stops that front end's bit clock. |
+| Output monitor | Icarus only. Every output pin must be 0 or 1 from the first release of its domain's reset on (usb: `usb_rd_n`, `usb_wr_n`, `usb_oe_n`, `usb_siwu_n`; core: `fe_spi_clock`, `fe_spi_select_n`, `fe_spi_mosi`, `fe_power_down`, `status_led`; ref: `pulser_trigger`, `pulser_enable`), and `usb_data` must hold a known byte or be released on all eight lines while `usb_oe_n` is high and the bridge has let go of it. Each pin is taken 1 ps after it changes, so a zero-time step between two updates of one edge does not count. Every unknown value is a test error. |
 | Host | Sync after 100 us of quiet, LINK_READY, commands with up to 2,048 open, every packet parsed by its header, every response matched to the oldest open command by address, write bit and allowed status. After a missing response or lost framing the host resynchronizes before the next test. |
 
 Trace packets are collected into the entries of one dump. The host checks that the first packet starts at index 0, that each packet starts where the last ended and repeats the first packet's point, column and WORD_B, that the dump counter counts up by one, that no entry has bits above 53 and that the payload is whole entries. The last-packet bit closes the dump. For CAPTURE_WORDS the front-end model logs the word it sent for every sample of the traced column, with whether all twelve bits went out.
@@ -27,6 +28,8 @@ Line packets are checked against a queue of expected frames. Each entry gives th
 | `make -C tests/top` | CI set on the short case (4 lines x 32 depths, 2 angles, 256 samples), Verilator |
 | `make -C tests/top full` | full case (64 x 512, 8 angles, 2,048 samples): frame rate, pass cycles, 20 ms host stop, latency at full-rate packets |
 | `make -C tests/top smoke-icarus` | link, programming and two frames in Icarus, four-state |
+| `make -C tests/top fourstate-icarus` | four-state set in Icarus: the reset, clock loss and bridge clock stop tests under the output monitor (about 6 minutes) |
+| `make -C tests/top fourstate-bad` | smoke set with `status_led[1]` forced to x for 5 ns (`BAD_OUTPUT=usb_data`: `usb_data[3]` during a write), which passes only if the output monitor fails the run |
 | `make -C tests/top coverage` | CI set on a line-coverage build; fails below 90 % of the RTL's lines |
 
 The Makefile writes the cases with `python3 -m model.write_case` into `build/top/cases/`, once unmasked and once per single masked front end, from the arguments in `tests/cases/top_short.txt` and `tests/cases/top_full.txt`. `SIM_ARGS` passes plusargs, for example `+only=core_reset` to run one test after link set-up and programming. The design is compiled from the FPGA build's source list `flow/sources.f`, with the ECP5 primitive models of `sim/ecp5`. `DUT_SOURCES` replaces both.
@@ -80,6 +83,8 @@ Full set: `frame_rate_traced` runs the frame-rate test with a CHANNEL_SUM trace 
 
 `soak` (not in either set, run with `+only=soak +soak_frames=N`) runs frames back to back while the skews drift, checking sample zero after each. `skew_scan` (not in either set, `+only=skew_scan +scan_from_ps=A +scan_to_ps=B +scan_step_ps=C`) realigns front end 2 at each skew of a range and reports whether sample zero stayed in place. On the RTL before the arrival reference it put the lower window edge between 4.0 and 4.1 ns and the upper one between 36.0 and 36.2 ns, one sample above. The capture unit test finds 4.71 ns, because its marker path is 0.7 ns slower.
 
+Four-state set: link_sync_id, program_case, ref_reset, cap_reset, clock_loss, usb_clock_stop_packet, usb_reset, core_reset and output_monitor, which fails if a domain's reset was never released or nothing was checked, and reports the number of values checked. The set needs a four-state simulator and fails setup in Verilator.
+
 Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_rate (RUN at 42 MB/s, at least 170 frames/s, trigger interval, cycles per pass and the readout rate in MB/s reported), register_latency_full, back_pressure_20ms, clock_loss_mid_pass (a 5 us stop in the last pass leaves that frame exact), late_slip_full (late_slip on a 2,048-sample capture, first angle only) and frame_rate_traced (frame_rate with a CHANNEL_SUM trace armed that never fires).
 
 ## Choices where the specification is silent
@@ -107,7 +112,8 @@ Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_
 - Loss in mid-pass is tested only in the full set, because a CI pass lasts 2.6 us.
 - The FPGA outputs change at the clock edge in an RTL run, without the pad and board delays of the timing budget, so the setup check shows only which edge launches each output. The bridge output window is modelled, the FPGA side of the budget is not.
 - Which bytes the FPGA counts as taken or used during a bridge clock stop shows at the pins only through the strobes and the usb reset that must follow. The host link unit test checks the counts themselves.
-- The Verilator build has no z on `usb_data`, so an FPGA that drives the bus while the bridge is released, or writes with the bus released, is seen only in the Icarus smoke run.
+- The Verilator build has no z on `usb_data`, so an FPGA that drives the bus while the bridge is released, or writes with the bus released, is seen only in the Icarus runs. The output monitor is left out of the Verilator build for the same reason.
+- The output monitor watches a pin only from the first release of its domain's reset, and on the netlist it finds the resets by the names synthesis kept (`subsystem.resets.usb_reset` and the like). The cap domains have no output pin. A stopped ref clock or a ref reset leaves the pulser pins as they were (they have no reset), which the monitor accepts as long as the value is known.
 - The ref count's origin is not visible at the pins, so late_slip finds the marker phase from the history of a slipped capture, which rests on the capture writing the slipped words up to the marker that catches them. No ref reset may fall between that and the gap.
 - The realignment tests move one front end only, and the skew never drifts across a window edge while a front end stays aligned.
 - The front-end model follows the specification as read here, and the primitive models carry the assumptions of their own note. No hardware has checked either.
