@@ -33,7 +33,9 @@ full:
 	$(MAKE) -C flow full
 	$(MAKE) -C flow variants
 	$(MAKE) -C tests/top full
-	$(MAKE) -C tests/netlist
+	$(MAKE) -C tests/top fourstate-icarus
+	$(MAKE) -C tests/netlist TESTS=ci
+	$(MAKE) -C tests/netlist fourstate-icarus
 
 clean:
 	rm -rf $(BUILD)/*

@@ -10,7 +10,7 @@ SIMULATOR    ?= verilator
 TESTS        ?= smoke
 TIMEOUT_MS   ?= $(if $(filter smoke fourstate,$(TESTS)),10,40)
 SEED         ?= 1
-WALL_SECONDS ?= 7200
+WALL_SECONDS ?= $(if $(filter ci,$(TESTS)),14400,$(if $(filter fourstate,$(TESTS)),28800,7200))
 SIM_ARGS     ?=
 
 .PHONY: smoke smoke-icarus fourstate-icarus prepare netlist cases testbench bad-lut FORCE

@@ -1,18 +1,19 @@
-# Netlist smoke test
+# Netlist simulation
 
-The top-level testbench of `sim/top` runs its smoke set (link set-up, programming of the case and two single frames) on the synthesized netlist instead of the RTL. The netlist is synthesized from the FPGA build's source list `flow/sources.f` with `flow/synth.ys`, by the same yosys command as the flow's `synth` target, and it is kept under the same content hash in `build/netlist/synth-<hash>/`, so the folder name can be compared with the flow's `build/fpga/synth-<hash>/`. `write_verilog -noattr` turns it into one flat module of ECP5 cells, and the testbench is built from that module and the cell models below with `DUT_SOURCES`.
+The top-level testbench of `sim/top` runs its smoke set (link set-up, programming of the case and two single frames), its CI set or its four-state set on the synthesized netlist instead of the RTL. The netlist is synthesized from the FPGA build's source list `flow/sources.f` with `flow/synth.ys`, by the same yosys command as the flow's `synth` target, and it is kept under the same content hash in `build/netlist/synth-<hash>/`, so the folder name can be compared with the flow's `build/fpga/synth-<hash>/`. `write_verilog -noattr` turns it into one flat module of ECP5 cells, and the testbench is built from that module and the cell models below with `DUT_SOURCES`.
 
 ## Running
 
 | Command | Content | Time from scratch |
 |---|---|---|
 | `make -C tests/netlist` | smoke set on the netlist in Verilator | about 18 min |
-| `make -C tests/netlist TESTS=ci` | the CI set of `sim/top` on the netlist in Verilator | about 23 min more |
+| `make -C tests/netlist TESTS=ci` | the CI set of `sim/top` on the netlist in Verilator | about 2 hours more on a loaded machine |
 | `make -C tests/netlist smoke-icarus` | smoke set in Icarus, four-state | about 57 min more |
+| `make -C tests/netlist fourstate-icarus` | the four-state set of `sim/top` (resets, clock loss and a bridge clock stop under the output monitor) in Icarus | about 15 min to build and 3 to 4 hours to run |
 | `make -C tests/netlist netlist` | synthesis, simulation netlist and the cell check only | about 5 min |
 | `make -C tests/netlist bad-lut` | smoke set on a copy of the netlist with one LUT INIT bit flipped, which passes only if that run fails | about 50 min more |
 
-Synthesis takes about 4 min and the Verilator build about 11 min on 8 jobs, and both are reused while their inputs are unchanged. `SIM_ARGS` passes plusargs, for example `SIM_ARGS=+only=decimation` to run link set-up, programming and one more test. `WALL_SECONDS` (7,200) limits the run, and `NETLIST_JSON` names another synthesized netlist, which is then simulated in a `sim` folder beside it. `BAD_LUT` and `BAD_LUT_BIT` choose the damaged LUT, by default bit 0 of the one in front of the bridge write strobe. The run prints one PASS or FAIL line per test and ends with `N passed, N failed`. A synthesis or build failure ends in `0 passed, 1 failed`.
+Synthesis takes about 4 min and the Verilator build about 11 min on 8 jobs, and both are reused while their inputs are unchanged. `SIM_ARGS` passes plusargs, for example `SIM_ARGS=+only=decimation` to run link set-up, programming and one more test. `WALL_SECONDS` limits the run (7,200 s for the smoke set, 14,400 s for the CI set and 28,800 s for the four-state set), and `NETLIST_JSON` names another synthesized netlist, which is then simulated in a `sim` folder beside it. `BAD_LUT` and `BAD_LUT_BIT` choose the damaged LUT, by default bit 0 of the one in front of the bridge write strobe. The run prints one PASS or FAIL line per test and ends with `N passed, N failed`. A synthesis or build failure ends in `0 passed, 1 failed`.
 
 ## Cell models
 
@@ -40,5 +41,6 @@ These models have been checked only by the smoke and CI sets passing on the netl
 
 - The simulation has no timing. It shows that synthesis kept the logic of the RTL, not that the placed design meets its clocks.
 - The smoke set runs three tests, so a fault in logic they do not reach passes. `TESTS=ci` reaches much more of the design.
+- The output monitor of the four-state set finds the domain resets by the names synthesis kept in the flat netlist (`subsystem.resets.usb_reset`, `core_reset` and `ref_reset`). If synthesis renames them, the Icarus build fails. The bridge clock stop tests still leave out their usb reset checks on the netlist.
 - The flip-flops start at their reset value (REGSET), as the device does after configuration, where the RTL simulation in Verilator starts from random values. Event times in the log can therefore differ a little from an RTL run with the same seed.
 - The bad-input target flips one chosen bit. It shows that the run can fail, not how many single faults the smoke set would find.
