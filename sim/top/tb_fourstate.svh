@@ -104,13 +104,15 @@
   always @(bus_tick) monitor_bus();
 
   // arming at the first release of each reset that was seen high
+  // The value is looked at before the first wait, because a netlist flip-flop takes its reset
+  // value at time 0, possibly before this process starts.
   task automatic monitor_arm(input int domain);
     bit seen_high;
     seen_high = 0;
     forever begin
-      @(monitor_usb_reset or monitor_core_reset or monitor_ref_reset);
       if (monitor_reset(domain) === 1'b1) seen_high = 1;
       else if (seen_high && monitor_reset(domain) === 1'b0) break;
+      @(monitor_usb_reset or monitor_core_reset or monitor_ref_reset);
     end
     monitor_armed[domain] = 1;
     monitor_armed_time[domain] = $time;
