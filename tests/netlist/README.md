@@ -7,9 +7,9 @@ The top-level testbench of `sim/top` runs its smoke set (link set-up, programmin
 | Command | Content | Time from scratch |
 |---|---|---|
 | `make -C tests/netlist` | smoke set on the netlist in Verilator | about 18 min |
-| `make -C tests/netlist TESTS=ci` | the CI set of `sim/top` on the netlist in Verilator | about 2 hours more on a loaded machine |
+| `make -C tests/netlist TESTS=ci` | the CI set of `sim/top` on the netlist in Verilator | about 1.5 hours more on a loaded machine (26 of 45 tests in 58 min) |
 | `make -C tests/netlist smoke-icarus` | smoke set in Icarus, four-state | about 57 min more |
-| `make -C tests/netlist fourstate-icarus` | the four-state set of `sim/top` (resets, clock loss and a bridge clock stop under the output monitor) in Icarus | about 15 min to build and 3 to 4 hours to run |
+| `make -C tests/netlist fourstate-icarus` | the four-state set of `sim/top` (resets, clock loss and a bridge clock stop under the output monitor) in Icarus | about 16 min to build and, from the rate of partial runs, about 2.5 hours to run |
 | `make -C tests/netlist netlist` | synthesis, simulation netlist and the cell check only | about 5 min |
 | `make -C tests/netlist bad-lut` | smoke set on a copy of the netlist with one LUT INIT bit flipped, which passes only if that run fails | about 50 min more |
 
