@@ -6,8 +6,9 @@ RTL). The four-state set runs link set-up, programming, ref_reset, cap_reset, cl
 usb_clock_stop_packet, usb_reset and core_reset under the output monitor, which counts as an error
 every output pin of `fpga_top` that is x or z once its domain has left reset, and every unknown
 `usb_data` line while `usb_oe_n` is high and the bridge has released the bus. On the RTL every test
-passes and no output is unknown. On the netlist every test that ran passes, but neither set ran to
-its end as one run: the CI run was stopped from outside after 26 tests, and the four-state set in
+passes and no output is unknown. On the netlist every test that ran passes, apart from two output_monitor
+failures that came from the monitor itself and are fixed below, but neither set ran to its end as
+one run: the CI run was stopped from outside after 26 tests, and the four-state set in
 Icarus takes longer than the time we had. Tools were yosys 0.69, Verilator 5.046 and Icarus 13.0, on
 the 15-core machine with a load average of 13 to 23 from other runs.
 
