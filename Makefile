@@ -30,13 +30,15 @@ model:
 	$(MAKE) -C formal/murphi all mutants
 
 # RELEASE
+# The four-state set on the netlist takes about two and a half hours in Icarus, so it is left
+# out of the release and run by hand (make -C tests/netlist fourstate-icarus).
 # Every full-size item writes its log and exit status to build/release, and release.py reads
 # them into one table of the README's status targets. Items that share a build folder wait for
 # the CI run, which makes the top-level binaries, the short cases and the flow's synthesis first.
 RELEASE   := $(abspath $(BUILD))/release
 OOC_UNITS := delay_generator channel_datapath frame_backend registers sequencer frontend_monitor \
              trace_capture frontend_spi host_link frontend_capture
-ITEMS     := ci model flow variants top-full coverage fourstate-top netlist fourstate-netlist word-widths utilization \
+ITEMS     := ci model flow variants top-full coverage fourstate-top netlist word-widths utilization \
              $(addprefix ooc-,$(OOC_UNITS))
 
 command_ci                := $(PYTHON) tests/ci.py
@@ -48,7 +50,6 @@ command_top-full          := $(MAKE) -C tests/top full
 command_coverage          := $(MAKE) -C tests/top coverage
 command_fourstate-top     := $(MAKE) -C tests/top fourstate-icarus
 command_netlist           := $(MAKE) -C tests/netlist TESTS=ci
-command_fourstate-netlist := $(MAKE) -C tests/netlist fourstate-icarus
 command_word-widths       := $(PYTHON) -m model.word_widths
 command_utilization       := $(MAKE) -C flow utilization
 $(foreach unit,$(OOC_UNITS),$(eval command_ooc-$(unit) := $(MAKE) -C flow ooc-$(unit)))
@@ -70,7 +71,6 @@ $(RELEASE)/utilization.status: $(RELEASE)/ci.status
 $(RELEASE)/top-full.status: $(RELEASE)/ci.status
 $(RELEASE)/coverage.status: $(RELEASE)/ci.status
 $(RELEASE)/fourstate-top.status: $(RELEASE)/ci.status
-$(RELEASE)/fourstate-netlist.status: $(RELEASE)/netlist.status
 
 clean:
 	rm -rf $(BUILD)/*

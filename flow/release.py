@@ -209,9 +209,8 @@ def host_link(release):
 
 
 def four_state(release):
-    top, top_text = passes(release, 'fourstate-top')
-    netlist, netlist_text = passes(release, 'fourstate-netlist')
-    return top and netlist, f'RTL {top_text}; netlist {netlist_text}'
+    met, text = passes(release, 'fourstate-top')
+    return met, f'RTL {text}'
 
 
 def coverage(release):

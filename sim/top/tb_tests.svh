@@ -1098,6 +1098,8 @@
       return 10;
     if (restart_test_known(name))
       return 11;
+    if (fourstate_test_known(name))
+      return 12;
     return 0;
   endfunction
 

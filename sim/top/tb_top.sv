@@ -123,6 +123,7 @@ module tb_top;
   `include "tb_drift.svh"
   `include "tb_trace_limits.svh"
   `include "tb_restart.svh"
+  `include "tb_fourstate.svh"
 
   // WATCHDOG
   longint timeout_ms = 50;
@@ -156,6 +157,7 @@ module tb_top;
     else if (test_set == "full") plan_full();
     else if (test_set == "smoke") plan_smoke();
     else if (test_set == "restart") plan_restart_set();
+    else if (test_set == "fourstate") plan_fourstate();
     else begin
       $display("FAIL setup: unknown test set '%s'", test_set);
       tests_failed++;
