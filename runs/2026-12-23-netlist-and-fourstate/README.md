@@ -8,7 +8,7 @@ every output pin of `fpga_top` that is x or z once its domain has left reset, an
 `usb_data` line while `usb_oe_n` is high and the bridge has released the bus. On the RTL every test
 passes and no output is unknown. On the netlist every test that ran passes, apart from two output_monitor
 failures that came from the monitor itself and are fixed below, but neither set ran to its end as
-one run: the CI run was stopped from outside after 26 tests, and the four-state set in
+one run: the CI run was stopped after 26 tests by a stop meant for another run, and the four-state set in
 Icarus takes longer than the time we had. Tools were yosys 0.69, Verilator 5.046 and Icarus 13.0, on
 the 15-core machine with a load average of 13 to 23 from other runs.
 
@@ -58,9 +58,10 @@ Synthesis took 2 min 18 s, the simulation netlist and cell check 7 s, and the Ve
 14 min 22 s on 4 jobs. The netlist holds 17,250 LUT4, 6,779 CCU2C, 29,088 TRELLIS_FF, 56
 TRELLIS_DPR16X4, 188 DP16KD, 82 MULT18X18D, 81 TRELLIS_IO and the same ECP5 clock and I/O cells as
 the RTL. The run passed the first 26 tests of the CI set in 58 min of simulation (11.8 of the 17.2 ms
-that the RTL run simulates). At 22:34 the simulator was ended by a SIGTERM that came from outside the
-run: neither the run's wall-clock limit (2 h) nor its simulated-time limit had been reached, and the
-log ends without the run script's time-out line.
+that the RTL run simulates). At 22:34 the simulator was ended by a SIGTERM from a command that
+stopped every process named tb_top on the machine, meant for another top-level run: neither the
+run's wall-clock limit (2 h) nor its simulated-time limit had been reached, and the log ends without
+the run script's time-out line.
 
 ```
 PASS phase_sweep
@@ -147,4 +148,5 @@ PASS output_monitor
   the core outputs unwatched, usb_clock_stop_packet and usb_reset likewise in runs of their own,
   and core_reset was not run on the netlist in Icarus. clock_loss passed there with every domain
   watched.
-- The cause of the SIGTERM that ended the netlist CI run was not found.
+- The netlist CI run was ended by a stop meant for another run, so the CI set has not passed on the
+  netlist as one sequence.
