@@ -195,6 +195,8 @@ Each item says what is missing or weak and why.
   or be lost at a reset edge. Only the default build (TRACE_TAPS = 1) is
   linted in CI; lint of the build without the trace unit shows only
   unused-signal warnings.
+  The write side's full flag is registered from the read pointer of the
+  cycle before, so it can stay set one capture cycle longer than needed.
 - **SPI to the front ends is tested against a pin-level model** of the front
   end's port (timing to 1 ns, reads, cut-short transactions, power-down). The
   model follows the specification as read here; no front-end data sheet or
@@ -270,9 +272,19 @@ Each item says what is missing or weak and why.
   delays the bridge clock by 1.36 ns to the FPGA pin, the budget's trace and
   input buffer, so that the model PLL's edges follow the bridge's.
   MULT18X18D and the EBRs are inferred from the RTL, so no model is needed.
-- **Host restart while the link is up** gets no LINK_READY, because the sync
-  sequence is then only no-operations. Such a host must first reset the usb
-  side (DOMAIN_RESET or a board reset).
+- **Host restart** rests on an assumed bridge figure: the bridge must send a
+  partial buffer to the host within 100 us of the last byte written to it,
+  or a host can take the bridge's late bytes for the end of the quiet
+  (usb_siwu_n stays high). At a restart the lines queued in the stream FIFO
+  are dropped, and the next line carries RESTART, even when only a trace
+  packet was cut. A command that was complete before the sync and did not
+  end in 0xFF is executed and its response dropped, and a write ending in
+  0xFF with nothing after it waits 1 us. A host whose write blocks until the
+  bridge takes it must keep reading while it waits, or the link never reads
+  the sync. The top-level host tries the start procedure up to three times,
+  because a sync sent just before a DOMAIN_RESET of the usb bit takes effect
+  gets no LINK_READY. The restart tests run beside the CI set on the short
+  case; three were also run at full size.
 - **A write answered RESET may have executed**, and a write answered OK just
   before a core reset is undone. After RESET, a resynchronization or RESTART
   the host must read back or rewrite its settings.
