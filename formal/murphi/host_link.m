@@ -17,6 +17,11 @@ const
   RUN_ENDS_AT_READY : true;     -- LINK_READY ends the 0xFF run, so the next sync is seen
   READY_AFTER_QUIET : true;     -- LINK_READY waits for the quiet after a sync
 
+  HOST_RESTARTS : true;         -- sync sequence while the host is up, discarding or awaiting LINK_READY
+  PARTIAL_RESTARTS : true;      -- the host stops inside a write and restarts
+  CORE_RESETS : true;
+  USB_RESETS : true;
+
 -- TYPES
 type
   Byte : enum { X00, X01, X02, XFF };   -- opcodes 01 write, 02 read, FF no-op, 00 bad
@@ -312,7 +317,8 @@ endruleset;
 -- sequence. The part cannot end before the sync bytes arrive, so they are pushed together.
 ruleset i : Id; k : 1..COMMAND_LENGTH - 1 do
   rule "host restarts inside a command"
-    !calm & host_state = UP & rx_count <= RX_DEPTH - k - SYNC_LENGTH & isundefined(sent[i].write)
+    PARTIAL_RESTARTS & !calm & host_state = UP & rx_count <= RX_DEPTH - k - SYNC_LENGTH
+    & isundefined(sent[i].write)
   ==>
   var b : HostByte;
   begin
@@ -349,7 +355,7 @@ endruleset;
 -- and discard while the write waits for room in the bridge.
 -- A restart before the last sync sequence has left the bridge only lengthens its run.
 rule "host sends the sync sequence"
-  (host_state = STARTING | (!calm & (host_state = UP | rx_count = 0)))
+  (host_state = STARTING | (HOST_RESTARTS & !calm & (host_state = UP | rx_count = 0)))
   & rx_count <= RX_DEPTH - SYNC_LENGTH
 ==>
 var b : HostByte;
@@ -806,7 +812,7 @@ begin
 end;
 
 rule "core reset"
-  !calm & !core_reset
+  CORE_RESETS & !calm & !core_reset
 ==>
 begin
   core_reset := true;
@@ -876,7 +882,7 @@ begin
 end;
 
 rule "usb reset"
-  !calm & !usb_reset
+  USB_RESETS & !calm & !usb_reset
 ==>
 begin
   usb_reset := true;
