@@ -946,24 +946,117 @@ before the quiet, a sync on a held command, while a response waits, inside a
 payload and while the core executes a request, a host byte during the quiet,
 and a held command released by the next opcode and by the time-out.
 
-============================== ============ ========= ========================================
-Configuration                  States       Time      Result
-============================== ============ ========= ========================================
-default                        57,315,314   490 s     pass, on four threads
-PAD_OPEN_PACKET false          309,840      7 s       host reads SYNC in place of TYPE
-DISCARD_OPEN_COMMAND false     234,030      6 s       write differs from every command sent
-HOLD_FF_TAIL false             22,323       1 s       command made of sync bytes executed
-QUIET_RESTARTS false           38,037       1 s       deadlock: LINK_READY sent while the host
-                                                      discards after its second sync sequence
-READY_AFTER_QUIET false        6,069        under 1 s deadlock: LINK_READY sent at the sync and
-                                                      discarded by the host
-RUN_ENDS_AT_READY false        21,626       under 1 s deadlock: a sync sequence after LINK_READY
-                                                      continues the old run and is not seen
-============================== ============ ========= ========================================
+Configurations
+~~~~~~~~~~~~~~
 
-The planted configurations run on one thread. The default run took 490 s on
-four threads and 688 s on three of the shared build machine, longer than the
-300 s that a run is allowed, and it has not been timed on all cores.
+With every event and the sizes above, the model has 57,315,314 states and took
+490 s on four threads and 688 s on three of the shared build machine, over the
+300 s that a run is allowed. Most of these states come from core resets and
+host restarts together. Either of them with usb resets gives 12 to 13 million
+states, and both together without usb resets give 47,920,954. ``make model``
+therefore runs four smaller configurations, each on four threads. The single
+run remains the host_link target in formal/murphi, outside ``make model``.
+
+Four constants switch the events. HOST_RESTARTS allows the sync sequence while
+the host is up, discarding or awaiting LINK_READY (the sync at power-on and
+after a time-out is always sent), PARTIAL_RESTARTS allows a restart inside a
+write, and CORE_RESETS and USB_RESETS allow the two resets.
+
+============ ==================================== ================== ============ ==========
+Name         Events                               Sizes              States       Time
+============ ==================================== ================== ============ ==========
+all          every restart and reset              bridge to the host 14,960,604   59 to 65 s
+                                                  1 byte, 2 ids
+restarts-usb restarts, restarts inside a write,   full               13,144,762   76 to 86 s
+             usb resets
+resets       core and usb resets                  full               12,191,794   69 to 73 s
+partial-core restarts inside a write, core resets bridge to the host 19,063,728   94 to 95 s
+                                                  1 byte
+============ ==================================== ================== ============ ==========
+
+Full sizes are those of the table above, with three command ids. The times are
+on four threads of the shared build machine under load, over two runs. The
+verifier keeps its states unpacked, does not track the permutations of the
+command ids and allocates its state table whole at the start, which took a
+quarter off the run time of resets (90 s to 69 s). Its counterexample traces
+therefore show the ids permuted, so a failure is best traced again on one
+thread with the default options, as the planted bugs are.
+
+The configuration all has every event but a bridge of one byte toward the host
+and two command ids. The smaller bridge loses no error. The host can read a
+byte in every state and the usb side only waits for room, so a run in which the
+host lags by two bytes becomes a run with the one-byte bridge when the host
+reads each byte just before the next one is written. The usb and core sides
+take the same steps, and the host takes the same bytes in the same order, only
+earlier. A byte taken earlier can only take a response off the host's queue or
+bring it to UP sooner, which allows more host steps, not fewer, and a deadlock
+has an empty bridge in both. A third command id is in use only when the host
+restarts inside a write with two commands outstanding, or when a command that
+a usb reset left in the core meets two new ones. The other three
+configurations keep the full sizes and three ids, and each leaves out events:
+restarts-usb has no core reset, resets no restart other than the sync at
+power-on and after a time-out, and partial-core no usb reset and no sync
+sequence after power-on other than in a restart inside a write. With sync
+sequence restarts and core resets alone, two and three ids give the same
+10,912,030 states, so the third id is never in use there. No configuration
+therefore has three ids with a core reset together with a usb reset and a
+restart while the host is up, or with a core reset together with both kinds of
+restart, and the two-byte bridge never meets core resets and restarts in one
+run.
+
+Every configuration checks the three invariants and deadlock in calm mode.
+A run with a cover in front of each of the 32 assertions showed that every
+configuration reaches every assertion, except that partial-core, which has no
+usb reset, never reaches the host's time-out. The assertion there is that a
+time-out needs a usb reset, and it holds because the time-out never fires.
+
+A cover that a configuration cannot reach is deleted from its copy, because
+the verifier counts a cover that is never hit as an error, and after the four
+runs ``make model`` checks that each of the 22 covers was hit in one of them.
+all hits every cover. The others leave out:
+
+============ ===================================================================
+Name         Covers left out (hit in all and in the configurations named)
+============ ===================================================================
+restarts-usb the five core reset covers: write answered RESET after it was
+             executed, core response taken after the core reset, core reset
+             answers the request in flight, after the address byte and inside
+             the payload (resets, partial-core)
+resets       restart inside a command with another outstanding (restarts-usb,
+             partial-core), restart inside a packet, with every command
+             outstanding and before the quiet (restarts-usb), sync completes the
+             run of a held command, sync while a response waits and sync inside
+             the payload (restarts-usb, partial-core)
+partial-core restart inside a packet, with every command outstanding and before
+             the quiet (restarts-usb), the two time-out covers, sync while the
+             core executes a request, write of a lost command executed and usb
+             reset inside the payload (restarts-usb, resets)
+============ ===================================================================
+
+The planted bugs run on one thread in every configuration that has the events
+they need, and each is caught in every one of them:
+
+========================== ======================================= ============================================
+Constant                   Error                                   States to the error
+========================== ======================================= ============================================
+PAD_OPEN_PACKET false      host reads SYNC in place of TYPE        all 238,894, resets 199,672,
+                                                                   partial-core 142,209
+DISCARD_OPEN_COMMAND false write differs from every command sent   all 188,800, resets 152,556,
+                                                                   partial-core 114,657
+HOLD_FF_TAIL false         command made of sync bytes executed     all 19,166, restarts-usb 15,008,
+                                                                   partial-core 7,783
+QUIET_RESTARTS false       deadlock: LINK_READY sent while the     all 32,712, restarts-usb 24,764
+                           host discards after its second sync
+                           sequence
+READY_AFTER_QUIET false    deadlock: LINK_READY sent at the sync   all 4,209, restarts-usb 4,011, resets 2,153,
+                           and discarded by the host               partial-core 588
+RUN_ENDS_AT_READY false    deadlock: a sync sequence after         all 18,775, restarts-usb 14,062
+                           LINK_READY continues the old run and
+                           is not seen
+========================== ======================================= ============================================
+
+In the single run the same bugs were caught after 309,840, 234,030, 22,323,
+38,037, 6,069 and 21,626 states.
 
 Findings
 ~~~~~~~~
@@ -1044,7 +1137,7 @@ bound), no-operations outside the sync sequence and a hold, bad opcodes, trace p
 register contents, the header fields other than TYPE and LENGTH, the bridge
 control pins and the Gray-coded pointers of the stream FIFO. The crossings are
 abstract, so the phantom-toggle and Gray-pointer hazards at reset need an
-RTL-level check. ``make model`` runs the default model on all cores.
+RTL-level check. ``make model`` runs the four configurations above.
 
 Each counterexample is a directed test of the host_link testbench:
 
