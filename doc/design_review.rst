@@ -552,5 +552,5 @@ Findings
        unit testbench 398 passed, 0 failed. Top-level CI set with the new
        start procedure: 45 passed, 0 failed. Split into four configurations
        (specification, Host link model), the model passes with 12,191,794 to
-       19,063,728 states and 59 to 95 s each on four threads, every cover is
+       19,063,728 states and 54 to 95 s each on four threads, every cover is
        hit and each planted configuration is caught in two to four of them.

@@ -965,17 +965,17 @@ write, and CORE_RESETS and USB_RESETS allow the two resets.
 ============ ==================================== ================== ============ ==========
 Name         Events                               Sizes              States       Time
 ============ ==================================== ================== ============ ==========
-all          every restart and reset              bridge to the host 14,960,604   59 to 65 s
+all          every restart and reset              bridge to the host 14,960,604   54 to 65 s
                                                   1 byte, 2 ids
-restarts-usb restarts, restarts inside a write,   full               13,144,762   76 to 86 s
+restarts-usb restarts, restarts inside a write,   full               13,144,762   73 to 86 s
              usb resets
-resets       core and usb resets                  full               12,191,794   69 to 73 s
-partial-core restarts inside a write, core resets bridge to the host 19,063,728   94 to 95 s
+resets       core and usb resets                  full               12,191,794   65 to 73 s
+partial-core restarts inside a write, core resets bridge to the host 19,063,728   87 to 95 s
                                                   1 byte
 ============ ==================================== ================== ============ ==========
 
 Full sizes are those of the table above, with three command ids. The times are
-on four threads of the shared build machine under load, over two runs. The
+on four threads of the shared build machine under load, over three runs. The
 verifier keeps its states unpacked, does not track the permutations of the
 command ids and allocates its state table whole at the start, which took a
 quarter off the run time of resets (90 s to 69 s). Its counterexample traces
