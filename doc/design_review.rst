@@ -554,3 +554,16 @@ Findings
        (specification, Host link model), the model passes with 12,191,794 to
        19,063,728 states and 54 to 95 s each on four threads, every cover is
        hit and each planted configuration is caught in two to four of them.
+       An independent reading of the model change against the requirements
+       found two faults: the single run took longer than the five minutes
+       allowed (fixed by the split), and the interface said that a dump cut
+       by a restart is never counted in WORD_B, although the link counts it
+       once its last byte is in the bridge, which the host may still discard
+       (the interface now says so). Its own variants, a quiet counted only
+       from the last byte written (a deadlock at 28,074 states, which the
+       RTL's rule avoids) and reads with 0xFF data and partial writes with a
+       0x00 address (13,665,108 states, no error), showed no other fault.
+       Top-level restart tests (restart_mid_line_packet,
+       restart_mid_trace_dump, restart_mid_command, restart_idle_link,
+       restart_write_ff_tail, restart_repeated) pass 6 of 6 beside the CI
+       set on the short case, and all six fail on the RTL before the change.
