@@ -138,10 +138,10 @@ for this phase):
 Item                                                Late     Early    Source
 =================================================== ======== ======== ===========================
 Data at the pad buffer output (as above)            8.51     2.26
-Route from the pad buffer to the register           0.95     0.86     routed, seeds 1 to 4
-Data at the register                                9.46     3.12
+Route from the pad buffer to the register           1.12     0.86     routed, seeds 1 to 4
+Data at the register                                9.63     3.12
 Register setup / hold                               0.00     0.27     cell timing
-Setup margin (10.83 - 0.00 - 9.46)                  1.37
+Setup margin (10.83 - 0.00 - 9.63)                  1.20
 Hold margin (16.67 + 3.12 - 14.38 - 0.27)                    5.14
 =================================================== ======== ======== ===========================
 
@@ -204,9 +204,9 @@ Hold (16.67 + 1.26 + arrival - 14.38 - 0.27)                     5.20
 The check holds for any arrival up to 9.47 ns, so it does not depend on the
 duty cycle of the bridge or the PLL.
 
-The interface closes on every path with at least 1.27 ns on the assumed
-figures (output setup), with the routed figures of seeds 1 to 4 of the place
-and route run of the osc global buffer. The budget rests on these figures of the routed design, which nextpnr
+The interface closes on every path with at least 1.20 ns on the assumed
+figures (usb_data setup in the fabric registers), with the routed figures of
+seeds 1 to 4 of the release run. The budget rests on these figures of the routed design, which nextpnr
 shows in its routing but does not time (its delay model has no figures for the
 global network):
 
