@@ -195,10 +195,10 @@ shortest arrival) after the latest S and the hold time:
 =================================================== ============ ======== ============================
 Item                                                Figure       Margin   Source
 =================================================== ============ ======== ============================
-Clock route from the pad buffer to the toggle       0.95 to 1.03          routed
-Toggle arrival at the sample register               1.92 to 2.25          routed, clock route included
-Setup (10.83 - 1.36 - arrival)                                   7.22
-Hold (16.67 + 1.26 + arrival - 14.38 - 0.27)                     5.20
+Clock route from the pad buffer to the toggle       0.77 to 0.95          routed, release run
+Toggle arrival at the sample register               1.70 to 2.00          routed, clock route included
+Setup (10.83 - 1.36 - arrival)                                   7.47
+Hold (16.67 + 1.26 + arrival - 14.38 - 0.27)                     4.98
 =================================================== ============ ======== ============================
 
 The check holds for any arrival up to 9.47 ns, so it does not depend on the
