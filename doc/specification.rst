@@ -1446,7 +1446,7 @@ Utilization by unit
 ~~~~~~~~~~~~~~~~~~~
 
 We count each unit of the plan's unit table in the synthesized design. The
-table below is the output of ``make -C flow utilization`` at commit 5a1ea81. That
+table below is the output of ``make -C flow utilization`` in the release run at 57e40ae. That
 target synthesizes the design a second time with its hierarchy kept and
 counts the cells of every module into the unit of its instance, so a unit
 contains its submodules. LUT4 counts the LUT sites taken, two for each carry
@@ -1456,25 +1456,25 @@ plan's block counts are shown as they stand.
 ====================================================================== ======= ======== ========== ======= ====== ==== ========== ====
 Unit                                                                      LUT4 Estimate Difference      FF DP16KD Plan MULT18X18D Plan
 ====================================================================== ======= ======== ========== ======= ====== ==== ========== ====
-LVDS capture, gearing, word alignment                                    5,004    5,500       -9 %   4,728      0    0          0    0
+LVDS capture, gearing, word alignment                                    5,000    5,500       -9 %   4,728      0    0          0    0
 Banked sample history                                                        0    4,000     -100 %       0     64   64          0    0
 Delay generator and transmit table                                      12,617   11,000      +15 %  11,687      4    4          0    0
 Interpolation, apodization, channel sum                                  2,739   11,500      -76 %   6,094      2    2         64   64
 Compounding accumulator                                                  2,420    2,500       -3 %     325     64   64          2    4
 RF frame store                                                             567      300      +89 %      23     32   32          0    0
 IQ demodulation and decimation                                           2,099    2,500      -16 %   2,364      2    2         16   16
-Sequencer, sample-time base, registers, SPI, clock and memory wrappers   2,791    3,000       -7 %   2,016      6    0          0    0
-Trace capture                                                            3,016    4,000      -25 %   1,378     12   12          0    0
-Host bridge, register bus, stream mux                                      980    1,500      -35 %     818      2    4          0    0
-Whole design                                                            32,233   45,800      -30 %  29,433    188  184         82   84
-Flat synthesis                                                          31,032                      29,088    188              82
+Sequencer, sample-time base, registers, SPI, clock and memory wrappers   2,815    3,000       -6 %   2,016      6    0          0    0
+Trace capture                                                            2,995    4,000      -25 %   1,382     12   12          0    0
+Host bridge, register bus, stream mux                                    1,108    1,500      -26 %     854      2    4          0    0
+Whole design                                                            32,360   45,800      -29 %  29,473    188  184         82   84
+Flat synthesis                                                          31,175                      29,160    188              82
 ====================================================================== ======= ======== ========== ======= ====== ==== ========== ====
 
-With its hierarchy kept the design counts 3.9 % more LUT4 and 1.2 % more FF
+With its hierarchy kept the design counts 3.8 % more LUT4 and 1.1 % more FF
 than the flow's flat synthesis, because module boundaries stop constant
 propagation, the removal of unused outputs and the sharing of logic, and ABC
 maps each module alone. nextpnr packs the flat netlist of the same RTL into
-31,144 LUT4 on every seed, the flat count plus its route-through LUTs. The trace tap of every front end is
+31,287 LUT4 on every seed, the flat count plus its route-through LUTs. The trace tap of every front end is
 counted in the capture unit and the other taps in the unit that holds them.
 
 The units far from their estimates:
