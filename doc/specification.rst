@@ -1491,10 +1491,10 @@ The units far from their estimates:
 - The RF frame store spreads 64 lines over 32 EBRs, so its 567 LUT4 are the
   select of one 18-bit word among 32 RAM outputs and the decode of the 64
   read and write enables.
-- The host bridge, register bus and stream mux are 35 % under. Of their 980
-  LUT4, 387 are the command parser, response mux and register requests, 322
-  the bridge-chip side, 107 the stream FIFO, 89 the register router and 75
-  the stream arbiter. The stream FIFO holds its 1,024 words of 36 bits in two
+- The host bridge, register bus and stream mux are 26 % under. Their
+  1,108 LUT4 are the command parser with the restart logic, the response mux
+  and register requests, the bridge-chip side, the stream FIFO, the register
+  router and the stream arbiter. The stream FIFO holds its 1,024 words of 36 bits in two
   1K x 18 RAMs rather than the plan's four.
 - The six EBRs of the sequencer row are the read copies of the transmit,
   apodization and mixer tables in the register file.
