@@ -145,38 +145,38 @@ Each item says what is missing or weak and why.
 - **LVDS budget rests on assumed figures**: the front end's valid window and
   the speed grade 7 DDRX2 setup and hold (the 400 MHz figure of the I/O note
   is used). nextpnr does not time the I/O cells.
-- **Capture clocks lose margin with the trace unit.** At full size the
-  capture clocks' least slack falls by up to 1.31 ns on some seeds against
-  the build without the trace unit and rises by up to 0.62 ns on others
-  (worst 1.79 ns, capture clock 0, seed 4, place and route run of the osc
-  global buffer; 0.3 to 1.6 ns lost and worst 1.28 ns at 0ae7031, from the
-  placement of the trace FIFOs' write side near the centre and of front end
-  3's logic away from its bank).
+- **Trace taps move the capture clocks' slack within seed noise only in
+  part.** In the release run no clock's worst path touches the trace unit or
+  a tap register on any seed, since the trace FIFO's full flag is registered
+  (3753f98). Still, 10 of the 40 least slacks of the build with the trace
+  unit lie outside the spread of the four seeds without it: capture clock 0
+  up to 0.55 ns and capture clock 2 up to 0.69 ns below it, on paths inside
+  the capture unit whose placement the trace unit changes, osc 0.67 ns
+  below with 27 ns of slack, and capture clock 3 and usb sample above it.
+  The bar counts a gain outside the spread as a miss as well.
 - **Capture logic is not held beside its bank.** The floorplan constrains
-  only the history RAMs, and the capture logic's median column is 38 to 52
-  columns from the left bank and 40 to 53 from the right. Three attempts to
-  hold it there missed (runs/2026-12-21-floorplan,
+  only the history RAMs, and in the release run the capture logic's median
+  column is 47 to 50 for the left bank and 76 to 82 for the right. Three
+  attempts to hold it there missed (runs/2026-12-21-floorplan,
   runs/2026-12-22-capture-floorplan): regions per front end and regions per
   side both stall the static placer's legalisation and leave HeAP with a
   monitor cell packed with capture carry logic and no legal site, and fixing
   the 564 gearbox registers beside their pads placed and routed but did not
-  draw the rest of the logic to the bank and lowered the worst seed's least
-  capture slack to 1.45 ns (fafddd7). The flow report halves a half-cycle
-  path's period without halving its slack, so the RAM-only floorplan's
-  1.79 ns at 6d75570 (capture clock 0, seed 4, set by the half-cycle path
-  below) is a true least slack of about 0.90 ns, from a reading of the
-  routed reports that is not yet in main. The gearbox attempt's figures have
-  no half-cycle path and stand as reported. Which floorplan is better is
-  therefore not settled. The longest capture net runs about 80 tiles
-  from the write address logic to the history RAMs. The RAM-only floorplan
-  has not been placed and routed since the falling-edge marker reset change
-  below.
-- **Falling-edge marker reset**: the half-cycle path from the capture reset
-  synchronizer to the falling-edge marker synchronizer's reset, the worst
-  capture path on two seeds at 6d75570, now has a whole cycle through a
-  falling-edge reset synchronizer of its own (fafddd7). The capture unit
-  testbench and the top-level CI set pass with it, and no capture clock's
-  worst path ends on a falling edge on the four seeds of the gearbox attempt.
+  draw the rest of the logic to the bank and gave a worse least capture
+  slack on the worst seed (1.45 ns as reported, against 1.74 ns for the
+  RAM-only floorplan, runs/2026-12-23-floorplan-reset). Even alone on front
+  end 0's pads the static placer puts the capture logic at median column 43
+  to 48 (runs/2026-12-23-ooc-capture-unit). The longest capture net runs 52
+  to 87 tiles, mostly from the write address logic to the history RAMs. The
+  least capture slack of the release run is 1.50 ns (capture clock 0,
+  seed 2).
+- **Falling-edge marker reset**: the falling-edge marker synchronizer has a
+  reset synchronizer of its own, fed from the capture reset's osc level and
+  the ref reset (e2b2b3e), so no reset release is a half-cycle path. The
+  flow report now times each path against its own required time, because
+  nextpnr's Fmax had hidden such a path (1.44 ns on capture clock 3 before
+  the change). The only half-cycle paths left in the release run are the
+  falling-edge marker samples into the word logic, with 3.21 ns or more.
 - **Trace unit timed out of context with HeAP only**: the flow's static
   placer stalled on the trace buffer's block RAMs out of context. In the whole
   design it places them.
@@ -295,13 +295,20 @@ Each item says what is missing or weak and why.
   at least 16 depths a line), and the runs fail on it. Nothing checks it in
   hardware, and a last line under 16 depths with no later pass start is not
   caught (the DEPTHS register already requires 16).
-- **Place and route run time** is 16 to 22 minutes a seed at full size with
-  eight runs side by side, so full-size runs stay outside CI.
+- **Place and route run time** is 10 to 26 minutes of router1 a seed at full
+  size with the release run's items side by side, so full-size runs stay
+  outside CI.
 - **Protocol models are small and abstract**: the host link model's crossings
   are taken whole or withdrawn, so the Gray-pointer and phantom-toggle hazards
   at a reset rest on the RTL tests, and it does not model the every-edge pin
-  rules. A single-threaded run of the host link model would exceed five
-  minutes, so `make model` runs it on all cores.
+  rules or trace packets. It runs as four configurations, because the single
+  run with every event takes about 490 s on four threads: no configuration
+  has a third command id together with a core reset and either a usb reset
+  with a restart while the host is up or both kinds of restart, and the
+  two-byte bridge toward the host never meets core resets and restarts in one
+  run (that the one-byte bridge loses no error is argued in the
+  specification, not shown by a run). The four take about 280 to 320 s
+  together.
 - **Crossing check bounds**: nextpnr's per-pin arrival is the latest over all
   launching clocks, so the figures are upper bounds, and held-bus recognition
   is structural.
