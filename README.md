@@ -71,36 +71,57 @@ Outside CI:
 Every flow stage keys its output folder on a hash of its inputs, so a rerun
 with unchanged inputs does nothing.
 
+## Release 1.0
+
+The release commit is 57e40ae. `make full` ran from a clean checkout of it
+with an empty HOME (runs/2026-12-23-release): every full-size item side by
+side, then one table of every target below against its result. The table
+ends "not met", for the reasons in the rows marked not met below. Two items
+were settled after the release commit, on changes that touch no RTL, flow or
+testbench file: the host link model, whose single run exceeded its five
+minutes in the release run and which now runs as four configurations (7a122ce),
+and the figures of the timing budget (doc/timing_budget.rst), which now carry
+the release run's routed delays. The four-state set on the netlist takes about
+two and a half hours in Icarus and is outside the release.
+
 ## Status
 
-Figures at the latest commits; older rows are kept where no later run
-replaces them.
+Every figure is from the release run at 57e40ae unless the row names another
+commit.
 
 | Item | Target | Result | Record | Commit |
 |---|---|---|---|---|
-| Fixed point against floating point, point and cyst phantoms at full size | 0.5 dB in CR, CNR and GCNR, one pixel in 6 dB widths | met: 0.01 dB in CR, 0.008 dB in GCNR, 0.07 px at most | runs/2026-12-21-word-widths | 013f6bd |
-| Accumulator pipeline model (Murphi) | no error, under 5 min | met: 1,252,687 states in 24 to 36 s; 5 planted bugs caught | specification, Accumulator pipeline model | ee2f95c |
-| Host link model (Murphi) | no error, under 5 min | met: 12,424,550 states in 51 s; 3 planted bugs caught | specification, Host link model | 7ae6499 |
-| Unit timing out of context, a third above the clock | 66.7 MHz core, 125 MHz capture, 80 MHz usb | met: delay generator 93.1, channel datapath 138.2, frame backend 79.7, registers and sequencer 119.9, frontend_monitor 82.2, trace unit 119.8 (HeAP placer, see known issues), SPI master 238.8, host link 118.1 usb and 123.4 core, capture 155.8 to 165.9 (fabric stand-ins) | runs/2026-12-21-ooc-* | 00cf3c0 to 8d6e48b |
-| Whole design at full size, every clock with real I/O, seeds 1 to 4 | 50, 31.25, 60 and 93.75 MHz, no hold violation | met on all four seeds: core 69.0 to 76.9 MHz, usb 86.4 to 108.8 MHz, capture 112.7 to 141.0 MHz, worst slack 1.79 ns, 0 hold violations; router1 13 to 17 min a seed | runs/2026-12-22-osc-global | 6d75570 |
-| Trace taps against no taps, same seeds | taps do not move timing | partly met: core, ref and osc within the seed spread; usb 5.09 to 7.47 ns of slack with taps against 6.20 to 6.73 without; the capture clocks lose up to 1.31 ns of least slack on some seeds and gain up to 0.62 ns on others; every clock met and no hold violation in both builds | runs/2026-12-22-osc-global | 6d75570 |
-| Utilization | within the device | 31,093 LUT4 (37 %), 29,080 FF, 188 of 208 DP16KD, 82 MULT18X18D, 2 PLLs, 9 global nets | runs/2026-12-22-osc-global | 6d75570 |
-| Clock crossings bounded in the routed delays | every crossing on a listed structure, within its bound | met on seeds 1 to 4 with and without the trace unit; least margin 2.13 ns with it (1,871 destination pins in 209 groups) and 1.57 ns without, both usb sample to usb | runs/2026-12-22-osc-global | 6d75570 |
-| Bitstream | packs | met, seed 1 | runs/2026-12-22-osc-global | 6d75570 |
-| Seed 4 routing (98a921a took 100 min) | every seed finishes | met: history RAM floorplan beside each bank; router1 526 to 1,018 s on the design before trace capture, 822 to 1,322 s at full size | runs/2026-12-21-floorplan | dd3e465, 0ae7031 |
-| USB FIFO timing budget | closes with the assumed figures | met: least margin 1.27 ns (output setup), 1.37 ns usb_data setup with the routed 0.95 ns pad route, 1.94 ns usb_rxf_n and usb_txe_n setup; the inputs are sampled on the rising edge of a second PLL output, so the duty cycle no longer enters; the bridge clock check has 7.22 ns setup and 5.20 ns hold | doc/timing_budget.rst, runs/2026-12-22-osc-global | 6d75570 |
-| Host link writes and response latency | a byte on every edge the bridge is ready, 42 MB/s; response within one full-rate packet at 42 MB/s | met at full size: 42.1 MB/s readout (3.13 ms a frame) and 171.9 frames/s; worst read latency 48.8 us against 52.5 us during full-rate packets and during a trace dump | runs/2026-12-21-top-testbench, runs/2026-12-22-osc-global | f198d63 |
-| SPI master unit testbench | every check passes, timing mutants caught | met: 211 passed, 0 failed; 5 of 5 mutants caught | tests/unit/spi | f6bc6b7 |
-| Trace unit testbench | every check passes, planted faults caught | met: 398 passed, 0 failed; 4 of 4 planted faults caught | tests/unit/trace | 18a2f7b |
-| Top-level testbench, CI set (short frames, stalls, errors, resets, drifting clocks, trace, SPI, realignment, late slip, link flow, bridge clock stops) | every IQ word equal to the model, every check passes | met: 45 passed, 0 failed | runs/2026-12-21-top-testbench, runs/2026-12-22-usb-sample-clock | b6217c3 |
-| Top-level testbench, full-size set | every IQ word equal to the model, at least 170 frames/s, with a trace armed | met: 10 passed, 0 failed; 171.9 frames/s with and without a trace armed, 5.816 ms a frame, 42.1 MB/s of readout, late_slip_full passes | runs/2026-12-21-top-testbench, runs/2026-12-22-osc-global | f198d63 |
-| Four-state Icarus run after reset | no unknown control output | met: smoke set 3 passed, 0 failed | runs/2026-12-21-top-testbench | 2d0c219 |
-| Smoke test on the synthesized netlist | passes | met: smoke set 3 passed, 0 failed in Verilator (the CI set was not run on the netlist at this size) | runs/2026-12-21-netlist-smoke, runs/2026-12-22-osc-global | b6217c3 |
-| Line coverage of the RTL by the CI set | 90 % | met: 97.6 % (2,447 of 2,505 lines) | runs/2026-12-21-coverage (method) | 627c6a1 |
-| CI (`make ci` from a clean clone, empty HOME) | passes, about 20 minutes | met: 544,170 passed, 0 failed in 8.5 minutes (45 top-level tests, hand-off check) | .ci/run | 2a04374 |
-| Hand-off check: FPGA library cells and memory wrappers against their silicon versions, no ECP5 cell in the subsystem RTL | every port and parameter equal, no FPGA cell | met: 55 passed, 0 failed, 12 planted bad inputs caught | tests/handoff | 4b46c3b |
-| Capture logic beside its bank (floorplan) | the architecture's placement | not met after three attempts; RAM-only floorplan kept, least capture slack 1.79 ns as reported (about 0.90 ns true, see known issues); gearbox sites 1.45 ns | runs/2026-12-22-capture-floorplan | fafddd7 |
-| Planted faults | every fault caught | met: 4 of 4 (one in the pin constraints) | tests/mutation/faults.tsv | 8d6e48b |
+| Fixed point against floating point, point and cyst phantoms at full size | 0.5 dB in CR, CNR and GCNR, one pixel in 6 dB widths | met: 0 misses; 0.010 dB in CR, 0.008 dB in GCNR, 0.07 px at full scale, 0.29 dB in CR at -40 dB | runs/2026-12-23-release | 57e40ae |
+| Accumulator pipeline model (Murphi) | no error, under 5 min | met: 1,252,687 states in 31 s (14 s at 7a122ce); 5 planted bugs caught | specification, Accumulator pipeline model | 57e40ae |
+| Host link model (Murphi) | no error, under 5 min | met at 7a122ce: four configurations of 12,191,794 to 19,063,728 states, 54 to 87 s each on four threads, every one of 22 covers hit, 6 planted bugs caught in 2 to 4 configurations each; in the release run the single configuration (57,315,314 states) reached its 300 s limit | specification, Host link model; runs/2026-12-23-release | 7a122ce |
+| Unit timing out of context, a third above the clock | 66.7 MHz core, 125 MHz capture, 80 MHz usb | met: delay generator 92.7, channel datapath 137.3, frame backend 78.7, registers 114.0, sequencer 122.0, frontend_monitor 79.9, trace unit 123.0 (HeAP placer), SPI master 238.8, host link 109.6 usb and 118.7 core, capture unit on front end 0's pads 151.1 to 162.4 on seeds 1 to 4 | runs/2026-12-23-release, runs/2026-12-23-ooc-capture-unit | 57e40ae |
+| Whole design at full size, every clock with real I/O, seeds 1 to 4 | 50, 31.25, 60 and 93.75 MHz, no hold violation | met on all four seeds: core 68.7 to 72.4 MHz, usb 89.9 to 93.2 MHz, ref 74.2 to 80.1 MHz, capture 109.1 to 139.6 MHz; least slack 1.50 ns (capture clock 0, seed 2), every half-cycle path included; 0 hold violations; router1 578 to 1,562 s a seed | runs/2026-12-23-release | 57e40ae |
+| Trace taps against no taps, same seeds | no clock's worst path in the trace unit or a tap register, and each clock's least slack within the spread of the four seeds without the trace unit | not met: no clock's worst path touches the trace unit or a tap register on any seed (the worst trace path of a capture clock has 3.35 ns or more); 10 of 40 least slacks lie outside the seed spread, capture clock 0 up to 0.55 ns and capture clock 2 up to 0.69 ns below it on paths inside the capture unit, osc 0.67 ns below with 27 ns of slack, capture clock 3 and usb sample above it; every clock met in both builds | runs/2026-12-23-release, runs/2026-12-23-trace-taps | 57e40ae |
+| Utilization | within the device | 31,287 LUT4 (37 %), 29,160 FF, 188 of 208 DP16KD, 82 MULT18X18D, 2 PLLs, 9 global nets | runs/2026-12-23-release | 57e40ae |
+| Unit sizes against the estimates | counted by unit, estimates unchanged | 32,360 LUT4 by unit (31,175 flat); delay generator 12,617 against 11,000, channels and sum 2,739 against 11,500, frame store 567 against 300, history 0 against 4,000 (all block RAM), the rest within 26 % | specification, Sizes and margins | 57e40ae |
+| Clock crossings bounded in the routed delays | every crossing on a listed structure, within its bound | met on seeds 1 to 4 with and without the trace unit; least margin 2.34 ns with it (1,920 destination pins in 218 groups) and 1.88 ns without, both usb sample to usb | runs/2026-12-23-release | 57e40ae |
+| Bitstream | packs | met, seed 1, 1,360,766 bytes | runs/2026-12-23-release | 57e40ae |
+| USB FIFO timing budget | closes with the assumed figures | met: least margin 1.20 ns (usb_data setup with the routed 1.12 ns pad route), 1.27 ns output setup, 1.94 ns usb_rxf_n and usb_txe_n setup; every pad sample register inside its window on seeds 1 to 4; bridge clock check 7.47 ns setup and 4.98 ns hold | doc/timing_budget.rst, runs/2026-12-23-release | 57e40ae |
+| Host link writes and response latency | a byte on every edge the bridge is ready, 42 MB/s; response within one full-rate packet at 42 MB/s | met at full size: 42.1 MB/s readout (3.13 ms a frame) and 171.9 frames/s; worst read latency 48.8 us against 52.5 us during full-rate packets | runs/2026-12-23-release | 57e40ae |
+| SPI master unit testbench | every check passes, timing mutants caught | met: 211 passed, 0 failed; 5 of 5 mutants caught (f6bc6b7) | tests/unit/spi | 57e40ae |
+| Trace unit testbench | every check passes, planted faults caught | met: 406 passed, 0 failed, with the trace FIFO bench; 5 of 5 planted faults caught (3753f98) | tests/unit/trace | 57e40ae |
+| Host link unit testbench | every check passes, mutants caught | met: 50 passed, 0 failed; 17 of 17 mutants caught (feedf60) | tests/unit/host_link | 57e40ae |
+| Top-level testbench, CI set (short frames, stalls, errors, resets, drifting clocks, word-edge drift, trace and its limits, SPI, realignment, late slip, link flow, bridge clock stops) | every IQ word equal to the model, every check passes | met: 48 passed, 0 failed | runs/2026-12-23-release | 57e40ae |
+| Bridge refusals, CI set with random refusals on both bridge flags | every check passes | met: 48 passed, 0 failed (in CI); with burst refusals 45 passed, 0 failed at 343a107 | runs/2026-12-23-release | 57e40ae |
+| Host restart tests (mid line packet, mid trace dump, each byte of a write, idle link, write ending in 0xFF, repeated) | every check passes, a whole frame equal to the model after each | FULLSET_RESTART | sim/top/README.md, runs/2026-12-23-release | 57e40ae |
+| Word edge rule (specification, Word edges) | FE_OFFSET steps where the rule places it, with both bit-clock polarities, and no mislabel while a skew drifts across it | met: realignment tests and drift_word_edge pass in the CI set; capture unit testbench 445 passed | design review 23 | 57e40ae |
+| Issue order check of the pixel pipeline | every planted wrong order reported | met: 4 of 4 reported with their exact count (290c158); pixel pipeline unit 542,689 passed, 0 failed | tests/unit/pixel_pipeline | 57e40ae |
+| CAPTURE_WORDS across a clock loss | at most 3 words sent before the loss missing | met: capture_loss_points passes (19 stops, 2 or 3 missing as the word timing gives) | design review 26 | 57e40ae |
+| CAPTURE_WORDS labels against the pulser | every label exact through TRIGGER_TIME | met: capture_label_origin passes, 2,048 of 2,048 labels; planted errors of 1 and 64 caught (d23a394) | design review 27 | 57e40ae |
+| Top-level testbench, full-size set | every IQ word equal to the model, at least 170 frames/s, with a trace armed | FULLSET_RESULT | runs/2026-12-23-release | 57e40ae |
+| Four-state Icarus run (resets, clock loss, bridge clock stop) | no unknown control output after its domain's reset | met: 9 passed, 0 failed, every output known; two planted unknown outputs caught (3ee81b5) | runs/2026-12-23-netlist-and-fourstate | 57e40ae |
+| Smoke test on the synthesized netlist, run as the whole CI set | passes | met: the whole CI set, 48 passed, 0 failed, in Verilator as one sequence (the smoke set is part of it) | runs/2026-12-23-release | 57e40ae |
+| Line coverage of the RTL by the CI set | 90 % | met: 97.6 % (2,502 of 2,563 lines) | runs/2026-12-21-coverage (method) | 57e40ae |
+| CI (`make ci` from a clean clone, empty HOME) | passes, about 20 minutes | met: 544,329 passed, 0 failed in 14.2 minutes, with the full-size set running beside it (48 top-level tests, the same set with random refusals, the restart set, the flow report and release checks) | .ci/run | 5da19ee |
+| Hand-off check: FPGA library cells and memory wrappers against their silicon versions, no ECP5 cell in the subsystem RTL | every port and parameter equal, no FPGA cell | met: 55 passed, 0 failed, 12 planted bad inputs caught | tests/handoff | 57e40ae |
+| Flow report and release checks | a half-cycle path's slack reported against half a period; the release table fails on a miss, a missing item and an unparsable log | met: 5 and 5 passed | tests/report, tests/release | 57e40ae |
+| Capture logic beside its bank (floorplan) | the architecture's placement | not met after three attempts; RAM-only floorplan kept; least capture slack 1.50 ns (true, with the half-cycle paths), capture logic at median columns 47 to 50 for the left bank and 76 to 82 for the right, longest capture net 52 to 87 tiles | runs/2026-12-22-capture-floorplan, runs/2026-12-23-floorplan-reset | 57e40ae |
+| Planted faults | every fault caught | met: 4 of 4 (one in the pin constraints) | tests/mutation/faults.tsv | 57e40ae |
 
 ## Known issues
 
@@ -312,10 +333,15 @@ Each item says what is missing or weak and why.
 - **Crossing check bounds**: nextpnr's per-pin arrival is the latest over all
   launching clocks, so the figures are upper bounds, and held-bus recognition
   is structural.
-- **Netlist and four-state runs cover the smoke set only**: the netlist smoke
-  test passes at full size but the CI set was not run on the netlist, the
-  four-state Icarus run covers the smoke set, and CI checks only that Icarus
-  elaborates the testbench.
+- **Four-state run on the netlist in parts only**: the CI set passes on the
+  synthesized netlist in Verilator as one sequence (48 of 48, release run),
+  and the four-state set passes on the RTL in Icarus, but the four-state set
+  on the netlist takes about two and a half hours in Icarus. Only parts of it
+  have run (link, programming, ref_reset, cap_reset, clock_loss,
+  usb_clock_stop_packet and usb_reset passed, core_reset not run, and the core
+  outputs were unwatched in all but clock_loss,
+  runs/2026-12-23-netlist-and-fourstate). The output monitor finds the domain
+  resets in the netlist by the names synthesis kept.
 - **Top-level testbench limits**: an access in the first cycle after a ref or
   capture reset cannot be placed from the pins (the unit testbenches do it);
   the drifting skew stays within 16 +/- 10 ns, and only the realignment tests
