@@ -108,12 +108,12 @@ commit.
 | Host link unit testbench | every check passes, mutants caught | met: 50 passed, 0 failed; 17 of 17 mutants caught (feedf60) | tests/unit/host_link | 57e40ae |
 | Top-level testbench, CI set (short frames, stalls, errors, resets, drifting clocks, word-edge drift, trace and its limits, SPI, realignment, late slip, link flow, bridge clock stops) | every IQ word equal to the model, every check passes | met: 48 passed, 0 failed | runs/2026-12-23-release | 57e40ae |
 | Bridge refusals, CI set with random refusals on both bridge flags | every check passes | met: 48 passed, 0 failed (in CI); with burst refusals 45 passed, 0 failed at 343a107 | runs/2026-12-23-release | 57e40ae |
-| Host restart tests (mid line packet, mid trace dump, each byte of a write, idle link, write ending in 0xFF, repeated) | every check passes, a whole frame equal to the model after each | met on the short case beside the CI set: 8 passed, 0 failed (six restart tests after link set-up and programming); at full size five passed (all but restart_repeated, which had not finished when this landed) | sim/top/README.md, runs/2026-12-23-release | 57e40ae |
+| Host restart tests (mid line packet, mid trace dump, each byte of a write, idle link, write ending in 0xFF, repeated) | every check passes, a whole frame equal to the model after each | met on the short case beside the CI set: 8 passed, 0 failed (six restart tests after link set-up and programming); at full size all six passed in the release run | sim/top/README.md, runs/2026-12-23-release | 57e40ae |
 | Word edge rule (specification, Word edges) | FE_OFFSET steps where the rule places it, with both bit-clock polarities, and no mislabel while a skew drifts across it | met: realignment tests and drift_word_edge pass in the CI set; capture unit testbench 445 passed | design review 23 | 57e40ae |
 | Issue order check of the pixel pipeline | every planted wrong order reported | met: 4 of 4 reported with their exact count (290c158); pixel pipeline unit 542,689 passed, 0 failed | tests/unit/pixel_pipeline | 57e40ae |
 | CAPTURE_WORDS across a clock loss | at most 3 words sent before the loss missing | met: capture_loss_points passes (19 stops, 2 or 3 missing as the word timing gives) | design review 26 | 57e40ae |
 | CAPTURE_WORDS labels against the pulser | every label exact through TRIGGER_TIME | met: capture_label_origin passes, 2,048 of 2,048 labels; planted errors of 1 and 64 caught (d23a394) | design review 27 | 57e40ae |
-| Top-level testbench, full-size set | every IQ word equal to the model, at least 170 frames/s, with a trace armed | met for the ten tests of the earlier set: 10 passed, 0 failed; 171.9 frames/s with and without a trace armed, 5.816 ms a frame, 42.1 MB/s of readout, late_slip_full passes; the set now ends with the six restart tests, of which five passed and restart_repeated had not finished when this landed, so the item has no exit status | runs/2026-12-23-release | 57e40ae |
+| Top-level testbench, full-size set | every IQ word equal to the model, at least 170 frames/s, with a trace armed | met for the ten tests of the earlier set: 10 passed, 0 failed; 171.9 frames/s with and without a trace armed, 5.816 ms a frame, 42.1 MB/s of readout, late_slip_full passes; and the six restart tests at full size pass too: 16 passed, 0 failed | runs/2026-12-23-release | 57e40ae |
 | Four-state Icarus run (resets, clock loss, bridge clock stop) | no unknown control output after its domain's reset | met: 9 passed, 0 failed, every output known; two planted unknown outputs caught (3ee81b5) | runs/2026-12-23-netlist-and-fourstate | 57e40ae |
 | Smoke test on the synthesized netlist, run as the whole CI set | passes | met: the whole CI set, 48 passed, 0 failed, in Verilator as one sequence (the smoke set is part of it) | runs/2026-12-23-release | 57e40ae |
 | Line coverage of the RTL by the CI set | 90 % | met: 97.6 % (2,502 of 2,563 lines) | runs/2026-12-21-coverage (method) | 57e40ae |

@@ -11,7 +11,7 @@ and exit status to build/release. flow/release.py then reads them into one
 table of the README's status targets. Tools: Yosys 0.69+post, nextpnr-ecp5
 0.11.1 (static placer, router1), Verilator 5.046, Icarus Verilog 13.0,
 rumur from Debian's packages. The run started at 23:35 and its last item,
-the full-size set, had not ended when this record landed (02:35).
+the full-size set, ended at 02:44.
 
 ## Items
 
@@ -21,7 +21,7 @@ the full-size set, had not ended when this record landed (02:35).
 | model | `make model` | accumulator and its variants passed, planted bugs caught; host link single run stopped at its 300 s limit (exit 2) | 23:41 |
 | flow | `make -C flow full` | seeds 1 to 4 routed, every clock met, 0 hold violations, crossings passed, bitstream of seed 1 | 00:26 |
 | variants | `make -C flow variants` | the build without the trace unit on seeds 1 to 4, crossings passed; trace taps not met (exit 2) | 00:41 |
-| top-full | `make -C tests/top full` | 15 passed, 0 failed when this record landed (the ten tests of the earlier set, and five restart tests); restart_repeated still running | not ended |
+| top-full | `make -C tests/top full` | 16 passed, 0 failed (the ten tests of the earlier set and the six restart tests) | 02:44 |
 | coverage | `make -C tests/top coverage` | 97.6 % (2,502 of 2,563 lines) | 00:07 |
 | fourstate-top | `make -C tests/top fourstate-icarus` | 9 passed, 0 failed | 00:03 |
 | netlist | `make -C tests/netlist TESTS=ci` | 48 passed, 0 failed, as one sequence | 01:18 |
@@ -99,18 +99,18 @@ covers hit, and every planted bug caught.
 | Clock crossings bounded in the routed delays | every crossing on a listed structure, within its bound | PASS on seeds 1 to 4 (1920 destination pins in 218 groups, least margin 2.34 ns (usb_sample to usb, (top)) on seed 1) | met |
 | Bitstream | packs | 1360766 bytes, seed 1, flow exit 0 | met |
 | USB FIFO timing budget | closes with the assumed figures | pad samples and bridge clock check within their windows on seeds 1 to 4 | met |
-| Host link writes and response latency | a byte on every edge the bridge is ready, 42 MB/s; response within one full-rate packet at 42 MB/s | top-full.status not found | NOT RUN |
+| Host link writes and response latency | a byte on every edge the bridge is ready, 42 MB/s; response within one full-rate packet at 42 MB/s | 16 passed, 0 failed, exit 0; 42.1 MB/s | met |
 | SPI master unit testbench | every check passes, timing mutants caught | 211 passed | met |
 | Trace unit testbench | every check passes, planted faults caught | 406 passed | met |
 | Host link unit testbench | every check passes, mutants caught | 50 passed | met |
 | Top-level testbench, CI set (short frames, stalls, errors, resets, drifting clocks, word-edge drift, trace and its limits, SPI, realignment, late slip, link flow, bridge clock stops) | every IQ word equal to the model, every check passes | 48 passed | met |
 | Bridge refusals, CI set with random refusals on both bridge flags | every check passes | 48 passed | met |
-| Host restart tests (mid line packet, mid trace dump, each byte of a write, idle link, write ending in 0xFF, repeated) | every check passes, a whole frame equal to the model after each | top-full.status not found | NOT RUN |
+| Host restart tests (mid line packet, mid trace dump, each byte of a write, idle link, write ending in 0xFF, repeated) | every check passes, a whole frame equal to the model after each | 8 passed; 16 passed, 0 failed, exit 0 | met |
 | Word edge rule (specification, Word edges) | FE_OFFSET steps where the rule places it, with both bit-clock polarities, and no mislabel while a skew drifts across it | 48 passed; 445 passed | met |
 | Issue order check of the pixel pipeline | every planted wrong order reported | 542689 passed | met |
 | CAPTURE_WORDS across a clock loss | at most 3 words sent before the loss missing | 48 passed | met |
 | CAPTURE_WORDS labels against the pulser | every label exact through TRIGGER_TIME | 48 passed | met |
-| Top-level testbench, full-size set | every IQ word equal to the model, at least 170 frames/s, with a trace armed | top-full.status not found | NOT RUN |
+| Top-level testbench, full-size set | every IQ word equal to the model, at least 170 frames/s, with a trace armed | 16 passed, 0 failed, exit 0; 171.9 frames/s | met |
 | Four-state Icarus run (resets, clock loss, bridge clock stop) | no unknown control output after its domain's reset | RTL 9 passed, 0 failed, exit 0 | met |
 | Smoke test on the synthesized netlist, run as the whole CI set | passes | 48 passed, 0 failed, exit 0 | met |
 | Line coverage of the RTL by the CI set | 90 % | 97.6 %, 2 passed, 0 failed, exit 0 | met |
@@ -120,11 +120,10 @@ covers hit, and every planted bug caught.
 | Capture logic beside its bank (floorplan) | the architecture's placement | no full-size item gives this result | NOT RUN |
 | Planted faults | every fault caught | 4 passed | met |
 
-release: not met, 24 met, 3 missed, 4 not run, 0 unparsed
+release: not met, 27 met, 3 missed, 1 not run, 0 unparsed
 
 The table was made by flow/release.py with the README as landed, from the
-logs of this run while the full-size set was still running, so the three
-rows that need it read NOT RUN. The accumulator row reads MISS because the
+logs of this run. The accumulator row reads MISS because the
 model item as a whole exited 2 on the host link time-out, although the
 accumulator runs passed. The floorplan row has no item that measures it.
 
