@@ -193,6 +193,9 @@ Address  Name             Type  Reset        Content
 0x001B   TRIGGER_LEAD     RW    64           ref cycles from request to T
 0x001C   ADC_LATENCY      RW    8            samples
 0x001D   FE_MASK          RW    0            [3:0] front ends masked by the host
+0x001E   APERTURE_CONTROL RW    0x00002AAB   [14:0] APERTURE_SLOPE, u0.15, 1/(2F);
+                                             [16] APERTURE_ENABLE
+0x001F   APERTURE_MIN     RW    98           u15, 1/16 unit, least aperture half-width
 0x0020+a ANGLE_WEIGHT     RW    255          u8, weight of angle a, a = 0 to 7
 0x0028+f NOMINAL_PHASE    RW    3            0 to 5, sixths of a sample; reset only by the
                                              configuration reset (not by reset_n, a core

@@ -531,6 +531,74 @@ the last by one, and a line has at least 16 depths, which the column sweep
 needs. In simulation the delay generator counts every break of that order and
 prints an error line, which fails the run.
 
+Receive aperture
+----------------
+
+With APERTURE_ENABLE set, each pixel is formed by the columns within a
+half-width a(z) of its line, so the aperture opens with depth at a constant
+F-number until it covers the array. APERTURE_SLOPE holds 1/(2F) and
+APERTURE_MIN holds the half-width at the shallowest depths. For pixel (line l,
+depth k) and column j, with z and dx_j as the delay generator forms them:
+
+==================== ======================================== ===========================
+Quantity             Definition                               Format
+==================== ======================================== ===========================
+P                    z x APERTURE_SLOPE                       u30, 2^-19 unit
+a                    max(APERTURE_MIN, P >> 15)               u15, 1/16 unit
+inside_j             abs(dx_j) < 2^15 and abs(dx_j) <= a      bit
+o(j)                 j - 1 if dx_j >= 0, else j + 1           column index
+edge_j               inside_j and not inside_o(j)             bit
+W'                   W >> 1 if edge_j, else W                 u8
+==================== ======================================== ===========================
+
+APERTURE_SLOPE is u0.15, so the host writes round(2^14 / F), which is 16,384
+at F = 1, 10,923 at F = 1.5 and 8,192 at F = 2. F below about 0.5 cannot be
+set. P >> 15 is the floor of z / (2F), and because abs(dx_j) is an integer,
+abs(dx_j) <= floor(P / 2^15) holds exactly when abs(dx_j) <= P / 2^15.
+
+The rule adds two conditions to those of the delay generator:
+
+* A column contributes only when inside_j is set. A column outside gives a
+  zero product through the same path as a delay outside the capture.
+* The interpolated value of an inside column is multiplied by W' in place of
+  W, so p = (v x W') >>> 4. The outermost inside column on each side of the
+  line is an edge column and takes half its weight, a one-column taper that
+  lowers the ripple of a hard aperture boundary.
+
+o(j) is the neighbour one pitch further from the line. Beyond each end of
+the array the rule uses a virtual column, j = -1 and j = 32, at x_col = (2j -
+31) x COLUMN_PITCH / 2, compared like a real one. An end column is therefore
+an edge column until the aperture reaches one pitch past the end of the
+array. A column exactly under the line (dx_j = 0) has both neighbours at
+abs(dx) = COLUMN_PITCH, so its edge bit is the same whichever side it is
+counted on.
+
+inside_j and edge_j depend on the geometry alone. A masked front end, a
+delay beyond the capture or z >= 2^15 clears the column's product but does
+not make the column outside for its neighbours' edge bits. A front end lost
+inside the aperture is then a gap, not an edge: the other columns keep their
+weights, so the image of the remaining 24 channels is the same as before the
+loss less the lost channels' products, and the taper stays where the
+aperture ends.
+
+With APERTURE_ENABLE clear, every column is inside and no column is an edge,
+so the image is that of the rule without the aperture, bit for bit. The same
+holds with the enable set when a reaches past both virtual columns on every
+line. A pixel with no column inside has a zero channel sum. APERTURE_SLOPE,
+APERTURE_MIN and APERTURE_ENABLE are frame parameters and take effect at the
+next frame start, like the other frame parameters.
+
+The delay generator forms P by an exact recurrence beside z: it starts each
+line from DEPTH_START x APERTURE_SLOPE and adds DEPTH_STEP x APERTURE_SLOPE
+per pixel, and both products are formed once per pass. The column sweep
+writes abs(dx_j) and the sign of dx_j into the shadows beside X2, with abs(dx)
+of the two virtual columns, so they change at the same line boundary as the
+squares. One compare per column and per virtual column gives inside_j where
+the depth and lateral terms meet. inside_j clears the column's tag, and
+edge_j rides the square root's tag and the column's pipeline to the
+apodization stage, where it shifts W right by one. The trace's column-valid
+bit shows the tag after the aperture.
+
 Interpolation and apodization
 -----------------------------
 
