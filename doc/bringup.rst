@@ -74,6 +74,51 @@ can be read back after it is written. The bit-exact model writes a complete
 programming sequence for a case (``registers.txt``, specification,
 Verification).
 
+Receive aperture
+----------------
+
+The aperture is off after a reset, so the first images on a new board are
+those of the full array. It is set with APERTURE_CONTROL (APERTURE_SLOPE =
+round(2^14 / F) and APERTURE_ENABLE) and APERTURE_MIN, and it takes effect at
+the next frame like the other frame parameters (specification, Receive
+aperture).
+
+We choose the F-number from the columns' angular response. A column that
+still receives well at a half-angle theta off its axis supports F = 1 / (2 x
+tan(theta)), so a column usable to 30 degrees gives F = 0.87 and one usable
+to 20 degrees gives F = 1.37. A larger F-number narrows the shallow aperture,
+which lowers the near-field clutter and widens the shallow point spread
+function. F = 1.5 (10,923, the reset value) suits the test probe, whose
+columns are at 0.49 wavelength pitch.
+
+APERTURE_MIN sets the aperture near the face of the probe, where z / (2F) is
+below a pitch. It should be at least one COLUMN_PITCH (98 for the test
+probe, the reset value): below half a pitch, a shallow pixel between two
+columns has no column inside and is black, and a pixel with only one column
+inside is formed by that column alone at half weight.
+
+On a line at x_line the aperture covers the whole array once a reaches past
+both virtual columns, at z = 2F x (abs(x_line) + 33 x COLUMN_PITCH / 2).
+With the default grid and F = 1.5 that is 1.5 cm on the centre lines and 2.9
+cm on the outermost lines, and below those depths the image equals the image
+with the aperture off.
+
+We check the aperture on a board in three steps:
+
+#. Trace the column-valid probe point of one column on one line. Column j
+   turns valid at the first depth with abs(dx_j) <= a(z), so the depth index
+   of the first valid entry can be computed from the registers, and it should
+   not move with the transmit angle.
+#. Image a wire or point phantom at a shallow depth and one below the full
+   aperture depth, with APERTURE_ENABLE clear and set. The deep target must
+   give the same IQ words both ways, and the shallow one a wider lateral
+   width with the aperture on, close to the model's width for the same
+   registers.
+#. For a bit-exact check, run SINGLE frames of one angle, read the captured
+   samples of every column back through HISTORY_SELECT and HISTORY_DATA, and
+   run the bit-exact model on them with the same registers. Every IQ word of
+   the line packets must equal the model's.
+
 Frames
 ------
 
