@@ -17,6 +17,9 @@ module tb_delay_generator;
   reg [15:0] line_start, line_step;
   reg [11:0] capture_length;
   reg [31:0] channel_enable;
+  reg        aperture_enable = 1'b0;
+  reg [14:0] aperture_slope = 15'd0;
+  reg [14:0] aperture_minimum = 15'd0;
   reg        transmit_write = 1'b0;
   reg [11:0] transmit_address = 12'd0;
   reg [15:0] transmit_data = 16'd0;
@@ -26,10 +29,14 @@ module tb_delay_generator;
 
   wire [32*10-1:0] history_address_even, history_address_odd;
   wire [32*4-1:0]  column_fraction;
-  wire [31:0]      column_odd, column_valid;
+  wire [31:0]      column_odd, column_valid, column_edge;
   wire             pixel_valid, pixel_begin, readback_slot;
   wire [19:0]      pixel_side;
   wire [4:0]       readback_slot_column;
+  wire             trace_valid;
+  wire [5:0]       trace_line;
+  wire [8:0]       trace_depth;
+  wire [31:0]      trace_inside;
 
   delay_generator dut (
     .clock(clock), .reset(reset),
@@ -39,22 +46,42 @@ module tb_delay_generator;
     .depth_start(depth_start), .depth_step(depth_step), .line_start(line_start),
     .line_step(line_step), .column_pitch(column_pitch), .capture_length(capture_length),
     .channel_enable(channel_enable),
+    .aperture_enable(aperture_enable), .aperture_slope(aperture_slope), .aperture_min(aperture_minimum),
     .transmit_write(transmit_write), .transmit_address(transmit_address), .transmit_data(transmit_data),
     .readback_request(readback_request), .readback_column(readback_column), .readback_index(readback_index),
     .history_address_even(history_address_even), .history_address_odd(history_address_odd),
     .column_fraction(column_fraction), .column_odd(column_odd), .column_valid(column_valid),
+    .column_edge(column_edge),
     .pixel_valid(pixel_valid), .pixel_side(pixel_side), .pixel_begin(pixel_begin),
-    .readback_slot(readback_slot), .readback_slot_column(readback_slot_column)
+    .readback_slot(readback_slot), .readback_slot_column(readback_slot_column),
+    .trace_valid(trace_valid), .trace_line(trace_line), .trace_depth(trace_depth),
+    .trace_inside(trace_inside)
   );
 
   // CASE FILES
   reg [1023:0] folder;
   reg [15:0]   transmit [0:4095];
-  reg [31:0]   parameter_word [0:10];
+  reg [31:0]   parameter_word [0:35];
   integer lines, depths, angles, gap_percent, seed;
+
+  // Aperture of every pass, and whether the inputs change while a pass runs
+  reg        pass_enable [0:7];
+  reg [14:0] pass_slope [0:7];
+  reg [14:0] pass_minimum [0:7];
+  reg        scramble;
   integer file, status, k;
 
+  task parameter_fault;
+    input [8*60-1:0] reason;
+    begin
+      $display("FATAL: parameters.txt %0s", reason);
+      $display("0 passed, 1 failed");
+      $finish;
+    end
+  endtask
+
   task read_parameters;
+    reg [31:0] extra;
     begin
       file = $fopen({folder, "/parameters.txt"}, "r");
       if (file == 0) begin
@@ -62,14 +89,21 @@ module tb_delay_generator;
         $display("0 passed, 1 failed");
         $finish;
       end
-      for (k = 0; k < 11; k = k + 1) begin
+      for (k = 0; k < 12; k = k + 1) begin
         status = $fscanf(file, "%h\n", parameter_word[k]);
-        if (status != 1) begin
-          $display("FATAL: parameters.txt line %0d unreadable", k + 1);
-          $display("0 passed, 1 failed");
-          $finish;
-        end
+        if (status != 1)
+          parameter_fault("ends before the aperture settings");
       end
+      if (parameter_word[9] < 1 || parameter_word[9] > 8)
+        parameter_fault("gives more than 8 angles or none");
+      for (k = 12; k < 12 + 3 * parameter_word[9]; k = k + 1) begin
+        status = $fscanf(file, "%h\n", parameter_word[k]);
+        if (status != 1)
+          parameter_fault("lacks the aperture of a pass");
+      end
+      status = $fscanf(file, "%h\n", extra);
+      if (status == 1)
+        parameter_fault("is longer than its angles need");
       $fclose(file);
       depth_start    = parameter_word[0][14:0];
       depth_step     = parameter_word[1][14:0];
@@ -82,6 +116,12 @@ module tb_delay_generator;
       depths         = parameter_word[8];
       angles         = parameter_word[9];
       seed           = parameter_word[10];
+      scramble       = parameter_word[11][0];
+      for (k = 0; k < angles; k = k + 1) begin
+        pass_enable[k]  = parameter_word[12 + 3 * k][0];
+        pass_slope[k]   = parameter_word[13 + 3 * k][14:0];
+        pass_minimum[k] = parameter_word[14 + 3 * k][14:0];
+      end
     end
   endtask
 
@@ -106,6 +146,10 @@ module tb_delay_generator;
   reg [35:0] expected_word;
   reg        pixel_ok;
   integer column;
+
+  // Expected valid bits by pixel, for the trace tap
+  reg [31:0] valid_by_pixel [0:8*64*512-1];
+  reg [14:0] place_by_pixel [0:8*64*512-1];
 
   always @(posedge clock)
     if (pixel_valid && !reset && order_fault == 0) begin
@@ -140,7 +184,16 @@ module tb_delay_generator;
                      history_address_even[column*10 +: 10], history_address_odd[column*10 +: 10],
                      column_fraction[column*4 +: 4], column_odd[column], expected_word);
         end
+        if (status == 1 && !expected_word[34] && column_edge[column] !== expected_word[33]) begin
+          pixel_ok = 1'b0;
+          if (failed < 10)
+            $display("pixel %0d (l %0d k %0d a %0d) column %0d: edge %b, expected %b",
+                     pixels_seen, expected_line, expected_depth, expected_angle, column,
+                     column_edge[column], expected_word[33]);
+        end
+        valid_by_pixel[pixels_seen][column] = expected_word[32];
       end
+      place_by_pixel[pixels_seen] = {expected_line[5:0], expected_depth[8:0]};
       if (pixel_ok) passed = passed + 1; else failed = failed + 1;
       pixels_seen = pixels_seen + 1;
       expected_depth = expected_depth + 1;
@@ -152,6 +205,26 @@ module tb_delay_generator;
           expected_angle = expected_angle + 1;
         end
       end
+    end
+
+  // The trace tap must show each pixel's valid bits after the aperture, in issue order
+  integer traces_seen = 0;
+
+  always @(posedge clock)
+    if (trace_valid && !reset && order_fault == 0) begin
+      if (traces_seen >= pixels_seen) begin
+        failed = failed + 1;
+        $display("trace entry %0d ahead of its pixel", traces_seen);
+      end else if ({trace_line, trace_depth} === place_by_pixel[traces_seen] &&
+                   trace_inside === valid_by_pixel[traces_seen])
+        passed = passed + 1;
+      else begin
+        failed = failed + 1;
+        if (failed < 10)
+          $display("trace entry %0d: line %0d depth %0d inside %h, expected %h", traces_seen,
+                   trace_line, trace_depth, trace_inside, valid_by_pixel[traces_seen]);
+      end
+      traces_seen = traces_seen + 1;
     end
 
   // Readback expectations
@@ -166,19 +239,39 @@ module tb_delay_generator;
           history_address_even[readback_expected_column*10 +: 10] === (readback_expected_index + 11'd1) >> 1 &&
           history_address_odd[readback_expected_column*10 +: 10] === readback_expected_index >> 1 &&
           column_odd[readback_expected_column] === readback_expected_index[0] &&
-          column_fraction[readback_expected_column*4 +: 4] === 4'd0)
+          column_fraction[readback_expected_column*4 +: 4] === 4'd0 &&
+          column_edge === 32'd0)
         passed = passed + 1;
       else begin
         failed = failed + 1;
-        $display("readback of column %0d sample %0d: addresses %h %h",
+        $display("readback of column %0d sample %0d: addresses %h %h, edges %h",
                  readback_expected_column, readback_expected_index,
                  history_address_even[readback_expected_column*10 +: 10],
-                 history_address_odd[readback_expected_column*10 +: 10]);
+                 history_address_odd[readback_expected_column*10 +: 10], column_edge);
       end
     end
 
   // SEQUENCE
   integer angle, line, depth, wait_cycles, random_state, request;
+
+  // APERTURE INPUTS
+  // In a scrambled run the inputs take a new random value every cycle from the
+  // one after pass_start to the end of the pass, so only the values sampled
+  // with pass_start may reach the outputs.
+  reg     scrambling = 1'b0;
+  integer scramble_state = 3;
+
+  task scramble_aperture;
+    begin
+      aperture_enable  = $random(scramble_state);
+      aperture_slope   = $random(scramble_state);
+      aperture_minimum = $random(scramble_state);
+    end
+  endtask
+
+  always @(posedge clock)
+    if (scrambling)
+      #1 scramble_aperture;
 
   initial begin
     if (!$value$plusargs("case=%s", folder)) begin
@@ -230,8 +323,15 @@ module tb_delay_generator;
     for (angle = 0; angle < angles; angle = angle + 1) begin
       @(posedge clock);
       #1 pass_start = 1'b1;
+      aperture_enable  = pass_enable[angle];
+      aperture_slope   = pass_slope[angle];
+      aperture_minimum = pass_minimum[angle];
       @(posedge clock);
       #1 pass_start = 1'b0;
+      if (scramble) begin
+        scramble_aperture;
+        scrambling = 1'b1;
+      end
       wait_cycles = 63 + ($unsigned($random(random_state)) % 8);
       repeat (wait_cycles) @(posedge clock);
       line_count  = order_fault == FAULT_LINE_NOT_ZERO ? lines - 1 : lines;
@@ -259,6 +359,7 @@ module tb_delay_generator;
         end
       #1 issue_valid = 1'b0;
       repeat (40) @(posedge clock);
+      #1 scrambling = 1'b0;
     end
 
     // Readbacks with no pixel in flight
@@ -296,6 +397,10 @@ module tb_delay_generator;
       if (readbacks_seen != 8) begin
         failed = failed + 1;
         $display("saw %0d readbacks, expected 8", readbacks_seen);
+      end
+      if (traces_seen != pixels_seen) begin
+        failed = failed + 1;
+        $display("saw %0d trace entries for %0d pixels", traces_seen, pixels_seen);
       end
       $display("%0d passed, %0d failed", passed, failed);
     end

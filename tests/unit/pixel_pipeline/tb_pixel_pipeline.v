@@ -27,6 +27,7 @@ module tb_pixel_pipeline;
   reg [31:0] lines = 64, depths = 512, angles = 8, capture_length = 2048;
   reg [31:0] depth_start = 0, depth_step = 32, line_start = 32'h0000f9f8, line_step = 49;
   reg [31:0] column_pitch = 98, fe_mask = 0;
+  reg [31:0] aperture_control = 32'h00002AAB, aperture_minimum = 98;
 
   wire [31:0] channel_enable = {{8{~fe_mask[3]}}, {8{~fe_mask[2]}}, {8{~fe_mask[1]}}, {8{~fe_mask[0]}}};
 
@@ -49,6 +50,8 @@ module tb_pixel_pipeline;
     .depth_start(depth_start[14:0]), .depth_step(depth_step[14:0]), .line_start(line_start[15:0]),
     .line_step(line_step[15:0]), .column_pitch(column_pitch[14:0]),
     .capture_length(capture_length[11:0]), .channel_enable(channel_enable),
+    .aperture_enable(aperture_control[16]), .aperture_slope(aperture_control[14:0]),
+    .aperture_min(aperture_minimum[14:0]),
     .transmit_write(transmit_write), .transmit_address(transmit_address), .transmit_data(transmit_data),
     .apodization_write(apodization_write), .apodization_address(apodization_address),
     .apodization_data(apodization_data),
@@ -119,6 +122,8 @@ module tb_pixel_pipeline;
             16'h0019: line_step      = register_data;
             16'h001A: column_pitch   = register_data;
             16'h001D: fe_mask        = register_data;
+            16'h001E: aperture_control = register_data;
+            16'h001F: aperture_minimum = register_data;
             default:
               // Mixer, FIR, angle weights and timing registers do not reach this unit
               if (!((register_address >= 16'h0010 && register_address < 16'h0030) ||
