@@ -92,7 +92,12 @@ def apply_writes(writes):
             tables.mixer_sin[address - geometry.MIXER_SIN_ADDRESS] = signed(data, 18)
         else:
             raise ValueError("write to 0x%04x is not a frame parameter or table" % address)
-    frame = geometry.Frame(angle_weights=tuple(weights), **{name.lower(): value for name, value in values.items()})
+    control = values.pop("APERTURE_CONTROL")
+    if control & ~0x17FFF:
+        raise ValueError("APERTURE_CONTROL write 0x%08x sets unused bits" % control)
+    fields = {name.lower(): value for name, value in values.items()}
+    frame = geometry.Frame(angle_weights=tuple(weights), aperture_slope=control & 0x7FFF,
+                           aperture_enable=bool(control >> 16 & 1), **fields)
     frame.check()
     return frame, tables
 

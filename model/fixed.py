@@ -78,6 +78,29 @@ def column_enables(frame):
     return np.array([frame.column_enabled(j) for j in range(geometry.COLUMNS)])
 
 
+def aperture(frame):
+    """inside_j and edge_j of every line, depth and column, [LINES, DEPTHS, 32] each."""
+    shape = (frame.lines, frame.depths, geometry.COLUMNS)
+    if not frame.aperture_enable:
+        return np.ones(shape, dtype=bool), np.zeros(shape, dtype=bool)
+
+    # Half-width a is computed exactly for every z, so pixels at z >= 2^15 still get
+    # inside and edge bits, although their products are cleared by the delay rule.
+    z = np.array(geometry.depth_positions(frame), dtype=np.int64)
+    half_width = np.maximum(frame.aperture_min, (z * frame.aperture_slope) >> 15)
+    dx = (np.array(geometry.line_positions(frame), dtype=np.int64)[:, None]
+          - np.array(geometry.aperture_column_positions(frame), dtype=np.int64)[None, :])
+    distance = np.abs(dx)
+    inside = (distance < 2 ** 15)[:, None, :] & (distance[:, None, :] <= half_width[None, :, None])
+
+    # neighbour one pitch further from the line, columns offset by one for j = -1
+    real = np.arange(1, geometry.COLUMNS + 1)
+    outer = np.where(dx[:, real] >= 0, real - 1, real + 1)
+    outer_inside = np.take_along_axis(inside, np.broadcast_to(outer[:, None, :], shape), axis=2)
+    inside = inside[:, :, real]
+    return inside, inside & ~outer_inside
+
+
 def delay(frame, tables, radius, geometric, angle):
     """n, f and validity of every line, depth and column for one angle."""
     total = tables.transmit[angle, :frame.depths][None, :, None] + radius
@@ -102,13 +125,16 @@ class Result:
 def channel_sums(frame, tables, channels, statistics):
     """S for every angle, line and depth; channels is [A, CAPTURE_LENGTH, 32] of 12-bit samples."""
     radius, geometric = receive_paths(frame)
+    inside, edge = aperture(frame)
     columns = np.arange(geometry.COLUMNS)
     weights = tables.apodization[:frame.lines][:, None, :]
+    weights = np.where(edge, weights >> 1, weights)
     sums = np.zeros((frame.angles, frame.lines, frame.depths), dtype=np.int64)
     invalid = 0
     fractions = set()
     for a in range(frame.angles):
         n, f, valid = delay(frame, tables, radius, geometric, a)
+        valid &= inside
         n = np.where(valid, n, 0)
         s0 = channels[a][n, columns]
         s1 = channels[a][np.where(valid, n + 1, 0), columns]
@@ -120,6 +146,9 @@ def channel_sums(frame, tables, channels, statistics):
     statistics["column_pixels"] = int(frame.angles * radius.size)
     statistics["invalid_column_pixels"] = invalid
     statistics["fractions_used"] = len(fractions)
+    if frame.aperture_enable:
+        statistics["outside_column_pixels"] = int(frame.angles * np.count_nonzero(~inside))
+        statistics["edge_column_pixels"] = int(frame.angles * np.count_nonzero(edge))
     return sums
 
 

@@ -34,6 +34,8 @@ REGISTER_ADDRESS = {
     "TRIGGER_LEAD": 0x001B,
     "ADC_LATENCY": 0x001C,
     "FE_MASK": 0x001D,
+    "APERTURE_CONTROL": 0x001E,
+    "APERTURE_MIN": 0x001F,
 }
 ANGLE_WEIGHT_ADDRESS = 0x0020
 FIR_COEFF_ADDRESS = 0x0040
@@ -62,6 +64,9 @@ class Frame:
     trigger_lead: int = 64
     adc_latency: int = 8
     fe_mask: int = 0
+    aperture_enable: bool = False
+    aperture_slope: int = 10923         # u0.15, round(2^14 / F)
+    aperture_min: int = 98
     angle_weights: tuple = (255,) * MAX_ANGLES
 
     def check(self):
@@ -84,6 +89,10 @@ class Frame:
             problems.append("COLUMN_PITCH must be an even u15")
         if not 0 <= self.fe_mask <= 15:
             problems.append("FE_MASK is four bits")
+        if not (0 <= self.aperture_slope < 2 ** 15 and 0 <= self.aperture_min < 2 ** 15):
+            problems.append("APERTURE_SLOPE and APERTURE_MIN are u15")
+        if self.aperture_enable not in (False, True):
+            problems.append("APERTURE_ENABLE is one bit")
         if len(self.angle_weights) != MAX_ANGLES or not all(0 <= g <= 255 for g in self.angle_weights):
             problems.append("ANGLE_WEIGHT is eight u8 values")
         if problems:
@@ -105,6 +114,8 @@ class Frame:
             "TRIGGER_LEAD": self.trigger_lead,
             "ADC_LATENCY": self.adc_latency,
             "FE_MASK": self.fe_mask,
+            "APERTURE_CONTROL": self.aperture_slope | int(self.aperture_enable) << 16,
+            "APERTURE_MIN": self.aperture_min,
         }
 
     def column_enabled(self, column):
@@ -122,6 +133,18 @@ def line_positions(frame):
 
 def column_positions(frame):
     return [(2 * j - 31) * frame.column_pitch // 2 for j in range(COLUMNS)]
+
+
+def aperture_column_positions(frame):
+    """Columns -1 to 32, the two ends being virtual columns one pitch beyond the array."""
+    return [(2 * j - 31) * frame.column_pitch // 2 for j in range(-1, COLUMNS + 1)]
+
+
+def aperture_slope(f_number):
+    """APERTURE_SLOPE for an F-number, round(2^14 / F) with halves rounded up."""
+    if not f_number > 0:
+        raise ValueError("F-number must be positive")
+    return int(math.floor(2 ** 14 / f_number + 0.5))
 
 
 def angle_degrees(count):

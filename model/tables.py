@@ -28,6 +28,8 @@ class Design:
     apodization: np.ndarray     # [32]
     mixer_phase: np.ndarray     # [DEPTHS] radians
     fir: np.ndarray             # [13] full impulse response, DC gain 1
+    f_number: float = None      # receive aperture, None when APERTURE_ENABLE is clear
+    aperture_min: float = 0.0   # units
 
 
 def round_half_up(values):
@@ -64,8 +66,10 @@ def apodization_design():
     return np.sin(np.pi * (columns + 0.5) / geometry.COLUMNS) ** 2
 
 
-def apodization_table(frame):
-    weights = np.minimum(255, round_half_up(256 * apodization_design()))
+def apodization_table(frame, design=None):
+    if design is None:
+        design = apodization_design()
+    weights = np.minimum(255, round_half_up(256 * design))
     table = np.zeros((geometry.MAX_LINES, geometry.COLUMNS), dtype=np.int64)
     table[:frame.lines] = weights
     return table
@@ -120,11 +124,23 @@ def angle_weights(angles, weight=None):
 
 
 # FULL SET
-def build(frame):
+def build(frame, f_number=None, apodization=None):
+    """Integer tables and their design values.
+
+    f_number is the F the host meant when it wrote APERTURE_SLOPE, for the
+    floating-point reference. Without it an enabled aperture is taken as
+    2^14 / APERTURE_SLOPE. apodization replaces the Hann weights of every line.
+    """
+    if apodization is None:
+        apodization = apodization_design()
+    if not frame.aperture_enable:
+        f_number = None
+    elif f_number is None:
+        f_number = 2 ** 14 / frame.aperture_slope if frame.aperture_slope else math.inf
     cosine, sine = mixer_tables(frame)
     tables = Tables(
         transmit=transmit_table(frame),
-        apodization=apodization_table(frame),
+        apodization=apodization_table(frame, apodization),
         mixer_cos=cosine,
         mixer_sin=sine,
         fir=fir_coefficients(frame),
@@ -133,15 +149,17 @@ def build(frame):
     design = Design(
         angles=angles,
         crossing_times=crossing_times,
-        apodization=apodization_design(),
+        apodization=np.asarray(apodization, dtype=np.float64),
         mixer_phase=mixer_phase(frame),
         fir=fir_design(frame),
+        f_number=f_number,
+        aperture_min=frame.aperture_min / 16,
     )
     return tables, design
 
 
 def default_frame(lines=64, depths=512, angles=8, capture_length=2048, decimation=0,
-                  fe_mask=0, adc_latency=8, angle_weight=None):
+                  fe_mask=0, adc_latency=8, angle_weight=None, f_number=None, aperture_min=98):
     """Frame registers of a case: default steps, lines centred, depths fitted to the capture."""
     frame = geometry.Frame(
         lines=lines,
@@ -154,6 +172,10 @@ def default_frame(lines=64, depths=512, angles=8, capture_length=2048, decimatio
         fe_mask=fe_mask,
         adc_latency=adc_latency,
         angle_weights=angle_weights(angles, angle_weight),
+        aperture_min=aperture_min,
     )
+    if f_number is not None:
+        frame.aperture_enable = True
+        frame.aperture_slope = geometry.aperture_slope(f_number)
     frame.check()
     return frame

@@ -21,12 +21,13 @@ fills every path the capture can hold.
 
 registers.txt holds one write per line as a 4-digit hex address and 8-digit
 hex data: the transmit, apodization and mixer tables over the range the case
-uses, FIR_COEFF, then the frame parameters 0x0010 to 0x001D and ANGLE_WEIGHT
-of the angles used. Signed fields are written in their own width (s16, s18)
+uses, FIR_COEFF, then the frame parameters 0x0010 to 0x001F and ANGLE_WEIGHT
+of the angles used. APERTURE_CONTROL and APERTURE_MIN are always written, with
+the receive aperture disabled unless --aperture is given. Signed fields are written in their own width (s16, s18)
 with zeros above. The other files hold one word per line in lowercase hex, in
 the formats and orders of the specification. A summary of the fixed-point
 path (invalid column-pixels, interpolation fractions seen, saturated words)
-is printed.
+is printed, with the outside and edge column-pixels when the aperture is on.
 """
 
 
@@ -34,6 +35,13 @@ def mask_value(text):
     value = int(text, 0)
     if not 0 <= value <= 15:
         raise argparse.ArgumentTypeError("front-end mask is four bits")
+    return value
+
+
+def f_number_value(text):
+    value = float(text)
+    if not value > 0:
+        raise argparse.ArgumentTypeError("F-number must be positive")
     return value
 
 
@@ -56,6 +64,11 @@ def parse(arguments):
     parser.add_argument("--angle-weight", type=int,
                         help="ANGLE_WEIGHT of every angle used, instead of 255; "
                              "255 fills the frame store about eight times higher with eight angles")
+    parser.add_argument("--aperture", type=f_number_value, metavar="F",
+                        help="receive aperture at F-number F: sets APERTURE_ENABLE and "
+                             "APERTURE_SLOPE = round(2^14 / F)")
+    parser.add_argument("--aperture-min", type=int, default=98, metavar="N",
+                        help="APERTURE_MIN, least aperture half-width in 1/16 unit")
     return parser.parse_args(arguments)
 
 
@@ -65,8 +78,9 @@ def build_case(options):
     frame = tables.default_frame(lines=options.lines, depths=options.depths, angles=options.angles,
                                  capture_length=options.capture_length, decimation=options.decimation,
                                  fe_mask=options.masked_front_ends, adc_latency=options.adc_latency,
-                                 angle_weight=options.angle_weight)
-    table_set, design = tables.build(frame)
+                                 angle_weight=options.angle_weight, f_number=options.aperture,
+                                 aperture_min=options.aperture_min)
+    table_set, design = tables.build(frame, options.aperture)
     rng = np.random.default_rng(options.seed)
     scene = phantom.make_phantom(options.phantom, frame, rng)
     analog, samples = phantom.channel_data(frame, design, scene, rng)
