@@ -17,6 +17,7 @@ module channel_datapath (
   input  wire [32*4-1:0]  column_fraction,
   input  wire [31:0]      column_odd,
   input  wire [31:0]      column_valid,
+  input  wire [31:0]      column_edge,        // half weight
   input  wire             pixel_valid,
   input  wire [19:0]      pixel_side,
   input  wire             pixel_begin,
@@ -151,6 +152,7 @@ module channel_datapath (
   generate
     for (c = 0; c < 32; c = c + 1) begin : column
       reg        valid_1;
+      reg        edge_1, edge_2, edge_3, edge_4;
       reg [3:0]  fraction_1, fraction_2, fraction_3;
       reg        odd_1, odd_2;
       reg [11:0] even_2, odd_sample_2;
@@ -169,23 +171,27 @@ module channel_datapath (
 
       always @(posedge clock) begin
         valid_1    <= column_valid[c];
+        edge_1     <= column_edge[c];
         fraction_1 <= column_fraction[c*4 +: 4];
         odd_1      <= column_odd[c];
 
         fraction_2   <= valid_1 ? fraction_1 : 4'd0;
         odd_2        <= odd_1;
+        edge_2       <= edge_1;
         even_2       <= valid_1 ? history_data_even[c*18 +: 12] : 12'd0;
         odd_sample_2 <= valid_1 ? history_data_odd[c*18 +: 12] : 12'd0;
 
         fraction_3 <= fraction_2;
+        edge_3     <= edge_2;
         sample_3   <= first;
         slope_3    <= {second[11], second} - {first[11], first};
 
         sample_4 <= sample_3;
+        edge_4   <= edge_3;
         ramp_4   <= $signed({1'b0, fraction_3}) * slope_3;
 
         interpolated_5 <= {sample_4[11], sample_4, 4'd0} + ramp_4;
-        weight_5       <= {1'b0, weight[c*8 +: 8]};
+        weight_5       <= edge_4 ? {2'b00, weight[c*8+1 +: 7]} : {1'b0, weight[c*8 +: 8]};
 
         product_6 <= interpolated_5 * weight_5;
       end

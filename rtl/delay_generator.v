@@ -21,6 +21,9 @@ module delay_generator #(
   input  wire [14:0]     column_pitch,
   input  wire [11:0]     capture_length,
   input  wire [31:0]     channel_enable,
+  input  wire            aperture_enable,
+  input  wire [14:0]     aperture_slope,     // u0.15
+  input  wire [14:0]     aperture_min,
 
   input  wire            transmit_write,
   input  wire [11:0]     transmit_address,
@@ -36,6 +39,7 @@ module delay_generator #(
   output reg  [32*4-1:0] column_fraction,
   output reg  [31:0]     column_odd,         // sample n is odd
   output reg  [31:0]     column_valid,
+  output reg  [31:0]     column_edge,        // half weight
 
   output reg             pixel_valid,
   output reg  [19:0]     pixel_side,         // line, depth, angle, first, last
@@ -103,6 +107,9 @@ module delay_generator #(
   reg [15:0] pass_line_step;
   reg [14:0] pass_column_pitch;
   reg [11:0] pass_last_sample;             // CAPTURE_LENGTH - 1
+  reg        pass_aperture_enable;
+  reg [14:0] pass_aperture_slope;
+  reg [14:0] pass_aperture_min;
   reg [23:0] left_offset;                  // dx of column 0, line 0
   reg [23:0] right_offset;                 // dx of column 16, line 0
 
@@ -117,6 +124,9 @@ module delay_generator #(
       pass_line_step    <= line_step;
       pass_column_pitch <= column_pitch;
       pass_last_sample  <= capture_length - 12'd1;
+      pass_aperture_enable <= aperture_enable;
+      pass_aperture_slope  <= aperture_slope;
+      pass_aperture_min    <= aperture_min;
     end
     left_offset  <= line_start_wide + {half_pitch[18:0], 5'd0} - half_pitch;
     right_offset <= line_start_wide - half_pitch;
@@ -166,6 +176,7 @@ module delay_generator #(
   wire [29:0] left_line_increment, right_line_increment;
   wire [29:0] line_increment_step, column_increment_drift, column_increment_step;
   wire [29:0] depth_square_start, depth_increment_start, depth_increment_step;
+  wire [29:0] aperture_product_start, aperture_product_step;
 
   pixel_serial_multiplier #(.WIDTH(24)) left_square_product (
     .clock(clock), .clear(multiply_clear), .accumulate(multiply_accumulate),
@@ -234,6 +245,17 @@ module delay_generator #(
     .multiplier_bit(depth_step_bits[multiplier_index]), .multiplicand(depth_step_twice),
     .product(depth_increment_step));
 
+  // P = z APERTURE_SLOPE is below 2^30 while z is below 2^15
+  pixel_serial_multiplier #(.WIDTH(18)) aperture_start_product (
+    .clock(clock), .clear(multiply_clear), .accumulate(multiply_accumulate),
+    .multiplier_bit(depth_start_bits[multiplier_index]), .multiplicand({3'b000, pass_aperture_slope}),
+    .product(aperture_product_start));
+
+  pixel_serial_multiplier #(.WIDTH(18)) aperture_step_product (
+    .clock(clock), .clear(multiply_clear), .accumulate(multiply_accumulate),
+    .multiplier_bit(depth_step_bits[multiplier_index]), .multiplicand({3'b000, pass_aperture_slope}),
+    .product(aperture_product_step));
+
   // COLUMN SWEEP CONTROL
   // A sweep writes the next line into the shadows in 16 steps. It starts when
   // the first pixel of a line takes the current squares, and lines are at
@@ -259,13 +281,18 @@ module delay_generator #(
 
   wire [32*30-1:0] current_square;
   wire [31:0]      current_inside;
+  wire [32*15-1:0] current_distance;
+  wire [31:0]      current_side;
+  wire [14:0]      left_virtual_distance, right_virtual_distance;
+  wire             left_virtual_inside, right_virtual_inside;
 
-  pixel_lateral_engine left_engine (
+  pixel_lateral_engine #(.VIRTUAL_BEFORE(1)) left_engine (
     .clock                    (clock),
     .load_line                (init_load_line),
     .advance_line             (sweep_advance),
     .load_sweep               (init_load_sweep || sweep_last),
     .step                     (sweep_step),
+    .virtual_step             (sweep_advance),
     .transfer                 (transfer),
     .initial_offset           (left_offset),
     .initial_square           (left_square),
@@ -277,15 +304,20 @@ module delay_generator #(
     .column_increment_drift   (column_increment_drift),
     .column_increment_step    (column_increment_step),
     .current_square           (current_square[16*30-1:0]),
-    .current_inside           (current_inside[15:0])
+    .current_inside           (current_inside[15:0]),
+    .current_distance         (current_distance[16*15-1:0]),
+    .current_side             (current_side[15:0]),
+    .current_virtual_distance (left_virtual_distance),
+    .current_virtual_inside   (left_virtual_inside)
   );
 
-  pixel_lateral_engine right_engine (
+  pixel_lateral_engine #(.VIRTUAL_BEFORE(0)) right_engine (
     .clock                    (clock),
     .load_line                (init_load_line),
     .advance_line             (sweep_advance),
     .load_sweep               (init_load_sweep || sweep_last),
     .step                     (sweep_step),
+    .virtual_step             (sweep_last),
     .transfer                 (transfer),
     .initial_offset           (right_offset),
     .initial_square           (right_square),
@@ -297,7 +329,11 @@ module delay_generator #(
     .column_increment_drift   (column_increment_drift),
     .column_increment_step    (column_increment_step),
     .current_square           (current_square[32*30-1:16*30]),
-    .current_inside           (current_inside[31:16])
+    .current_inside           (current_inside[31:16]),
+    .current_distance         (current_distance[32*15-1:16*15]),
+    .current_side             (current_side[31:16]),
+    .current_virtual_distance (right_virtual_distance),
+    .current_virtual_inside   (right_virtual_inside)
   );
 
   // DEPTH RECURRENCE
@@ -308,8 +344,22 @@ module delay_generator #(
   reg [29:0] depth_increment;
   reg [14:0] depth_value;                  // z modulo 2^15
   reg        depth_outside;                // z has reached 2^15
+  reg [14:0] aperture_start;               // a at DEPTH_START, for the pass
+  reg [14:0] aperture;                     // a
+  reg [29:0] aperture_product;             // P of the next pixel, modulo 2^30
+  reg        aperture_saturated;           // P of the next pixel has reached 2^30
 
   wire [15:0] depth_next = {1'b0, depth_value} + {1'b0, pass_depth_step};
+
+  function [14:0] aperture_width(input [14:0] scaled, input [14:0] minimum);
+    aperture_width = scaled > minimum ? scaled : minimum;
+  endfunction
+
+  // P runs one pixel ahead of a, so that a leaves a flop beside depth_square.
+  // Once P reaches 2^30, a is held at 2^15 - 1, which every abs(dx) below
+  // 2^15 meets as the true a would, so the rule stays exact beyond z = 2^15.
+  wire [29:0] aperture_base = issue_q_begin ? aperture_product_start : aperture_product;
+  wire [30:0] aperture_next = {1'b0, aperture_base} + {1'b0, aperture_product_step};
 
   always @(posedge clock or posedge reset)
     if (reset) begin
@@ -323,18 +373,25 @@ module delay_generator #(
     end
 
   always @(posedge clock) begin
+    aperture_start <= aperture_width(aperture_product_start[29:15], pass_aperture_min);
+
     if (issue_q_valid) begin
       if (issue_q_begin) begin
         depth_square    <= depth_square_start;
         depth_increment <= depth_increment_start;
         depth_value     <= pass_depth_start;
         depth_outside   <= 1'b0;
+        aperture        <= aperture_start;
       end else begin
         depth_square    <= depth_square + depth_increment;
         depth_increment <= depth_increment + depth_increment_step;
         depth_value     <= depth_next[14:0];
         depth_outside   <= depth_outside | depth_next[15];
+        aperture        <= aperture_saturated ? 15'h7FFF
+                                              : aperture_width(aperture_product[29:15], pass_aperture_min);
       end
+      aperture_product   <= aperture_next[29:0];
+      aperture_saturated <= (aperture_saturated && !issue_q_begin) || aperture_next[30];
     end
   end
 
@@ -371,7 +428,7 @@ module delay_generator #(
   reg        radicand_readback;
   reg [4:0]  radicand_readback_column;
   reg [32*30-1:0] radicand;
-  reg [31:0] radicand_tag;
+  reg [32*2-1:0] radicand_tag;             // edge, valid
 
   always @(posedge clock or posedge reset)
     if (reset) begin
@@ -392,9 +449,23 @@ module delay_generator #(
     radicand_readback_column <= readback_column_q;
   end
 
+  // APERTURE
+  // Slots 0 and 33 are the virtual columns one pitch beyond each end of the
+  // array, and slot j + 1 is column j. These are the only compares against a.
+  wire [34*15-1:0] slot_distance = {right_virtual_distance, current_distance, left_virtual_distance};
+  wire [33:0]      slot_lateral  = {right_virtual_inside, current_inside, left_virtual_inside};
+  wire [33:0]      slot_inside;
+
+  genvar s;
+  generate
+    for (s = 0; s < 34; s = s + 1) begin : slot
+      assign slot_inside[s] = slot_lateral[s] && slot_distance[s*15 +: 15] <= aperture;
+    end
+  endgenerate
+
   // SQUARE ROOTS
   wire [32*15-1:0] root;
-  wire [31:0]      root_tag;
+  wire [32*2-1:0]  root_tag;
   reg  [32*16-1:0] delay;                  // D = TX + R below 2^15, and its carry
   wire [15:0]      root_transmit;
 
@@ -403,22 +474,28 @@ module delay_generator #(
     for (c = 0; c < 32; c = c + 1) begin : column
       wire [30:0] total = {1'b0, depth_square} + {1'b0, current_square[c*30 +: 30]};
 
+      // The outer neighbour is one pitch further from the line.
+      wire column_inside = slot_inside[c+1];
+      wire outer_inside  = current_side[c] ? slot_inside[c+2] : slot_inside[c];
+
       always @(posedge clock) begin
-        radicand[c*30 +: 30] <= total[29:0];
-        radicand_tag[c]      <= current_inside[c] & channel_enable[c] & !total[30];
+        radicand[c*30 +: 30]  <= total[29:0];
+        radicand_tag[c*2]     <= current_inside[c] & channel_enable[c] & !total[30]
+                                 & (column_inside | !pass_aperture_enable);
+        radicand_tag[c*2 + 1] <= pass_aperture_enable & column_inside & !outer_inside;
       end
 
       square_root #(
         .ROOT_WIDTH      (15),
         .STEPS_PER_STAGE (SQUARE_ROOT_STEPS_PER_STAGE),
-        .TAG_WIDTH       (1)
+        .TAG_WIDTH       (2)
       ) root_unit (
         .clock    (clock),
         .radicand (radicand[c*30 +: 30]),
-        .tag_in   (radicand_tag[c]),
+        .tag_in   (radicand_tag[c*2 +: 2]),
         .clear    (radicand_readback),
         .root     (root[c*15 +: 15]),
-        .tag_out  (root_tag[c])
+        .tag_out  (root_tag[c*2 +: 2])
       );
 
       // A delay of 2^15 or more is beyond any capture, so only its carry is kept.
@@ -458,7 +535,7 @@ module delay_generator #(
   reg        delay_begin;
   reg        delay_inside;
   reg [4:0]  delay_readback_column;
-  reg [31:0] delay_tag;
+  reg [32*2-1:0] delay_tag;
 
   always @(posedge clock or posedge reset)
     if (reset) begin
@@ -482,7 +559,8 @@ module delay_generator #(
   // HISTORY ADDRESSES
   // Sample n is in bank n mod 2 at n >> 1, and sample n + 1 in the other
   // bank, so the even bank reads (n + 1) >> 1 and the odd bank n >> 1. A
-  // readback marks every column valid so that its samples are not cleared.
+  // readback marks every column valid so that its samples are not cleared,
+  // and no column an edge.
   always @(posedge clock or posedge reset)
     if (reset) begin
       pixel_valid   <= 1'b0;
@@ -509,8 +587,9 @@ module delay_generator #(
         column_fraction[c*4 +: 4]        <= total[3:0];
         column_odd[c]                    <= total[4];
         column_valid[c]                  <= delay_readback ||
-                                            (delay_tag[c] && delay_inside && !total[15] &&
+                                            (delay_tag[c*2] && delay_inside && !total[15] &&
                                              {1'b0, total[14:4]} < pass_last_sample);
+        column_edge[c]                   <= !delay_readback && delay_tag[c*2 + 1];
       end
     end
   endgenerate

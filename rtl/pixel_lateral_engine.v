@@ -1,10 +1,13 @@
 // Lateral squares of sixteen columns, one column per step, for the line after the current one.
-module pixel_lateral_engine (
+module pixel_lateral_engine #(
+  parameter VIRTUAL_BEFORE = 1              // virtual column before the first column, else after the last
+) (
   input  wire           clock,
   input  wire           load_line,          // line start from the initial values
   input  wire           advance_line,       // line start to the next line
   input  wire           load_sweep,         // sweep from the line start
   input  wire           step,               // shift one column into the shadow
+  input  wire           virtual_step,       // step beside the virtual column
   input  wire           transfer,           // shadow to current
 
   input  wire [23:0]    initial_offset,     // dx of the first column
@@ -19,7 +22,11 @@ module pixel_lateral_engine (
   input  wire [29:0]    column_increment_step,   // 2 COLUMN_PITCH^2
 
   output wire [16*30-1:0] current_square,
-  output wire [15:0]    current_inside
+  output wire [15:0]    current_inside,     // abs(dx) below 2^15
+  output wire [16*15-1:0] current_distance, // abs(dx)
+  output wire [15:0]    current_side,       // dx below zero
+  output wire [14:0]    current_virtual_distance,
+  output wire           current_virtual_inside
 );
 
   // Squares are kept modulo 2^30. That is exact for every |dx| below 2^15,
@@ -49,27 +56,54 @@ module pixel_lateral_engine (
   reg [29:0] sweep_square;
   reg [29:0] sweep_increment;
 
+  wire [23:0] sweep_next = sweep_offset - column_pitch;
+
   always @(posedge clock)
     if (load_sweep) begin
       sweep_offset    <= line_offset;
       sweep_square    <= line_square;
       sweep_increment <= line_column_increment;
     end else if (step) begin
-      sweep_offset    <= sweep_offset - column_pitch;
+      sweep_offset    <= sweep_next;
       sweep_square    <= sweep_square + sweep_increment;
       sweep_increment <= sweep_increment + column_increment_step;
     end
 
-  wire sweep_inside = (sweep_offset[23:15] == 9'h000) ||
-                      (sweep_offset[23:15] == 9'h1FF && sweep_offset[14:0] != 15'd0);
+  // Inside bit and abs(dx), which is exact whenever the bit is set
+  function [15:0] lateral(input [23:0] offset);
+    lateral = {(offset[23:15] == 9'h000) || (offset[23:15] == 9'h1FF && offset[14:0] != 15'd0),
+               offset[23] ? 15'd0 - offset[14:0] : offset[14:0]};
+  endfunction
+
+  wire [15:0] sweep_lateral = lateral(sweep_offset);
+
+  // VIRTUAL COLUMN
+  // The left engine's virtual column lies one pitch before its first column,
+  // the right engine's one pitch after its last.
+  wire [23:0] virtual_offset = VIRTUAL_BEFORE ? sweep_offset + column_pitch : sweep_next;
+
+  reg [15:0] shadow_virtual;
+  reg [15:0] current_virtual;
+
+  always @(posedge clock) begin
+    if (virtual_step)
+      shadow_virtual <= lateral(virtual_offset);
+    if (transfer)
+      current_virtual <= shadow_virtual;
+  end
+
+  assign current_virtual_inside   = current_virtual[15];
+  assign current_virtual_distance = current_virtual[14:0];
 
   // SHADOW AND CURRENT
-  reg [16*31-1:0] shadow;
-  reg [16*31-1:0] current;
+  localparam SLOT = 30 + 16 + 1;            // square, inside and distance, side
+
+  reg [16*SLOT-1:0] shadow;
+  reg [16*SLOT-1:0] current;
 
   always @(posedge clock) begin
     if (step)
-      shadow <= {sweep_inside, sweep_square, shadow[16*31-1:31]};
+      shadow <= {sweep_offset[23], sweep_lateral, sweep_square, shadow[16*SLOT-1:SLOT]};
     if (transfer)
       current <= shadow;
   end
@@ -77,8 +111,10 @@ module pixel_lateral_engine (
   genvar c;
   generate
     for (c = 0; c < 16; c = c + 1) begin : column
-      assign current_square[c*30 +: 30] = current[c*31 +: 30];
-      assign current_inside[c]          = current[c*31 + 30];
+      assign current_square[c*30 +: 30]   = current[c*SLOT +: 30];
+      assign current_distance[c*15 +: 15] = current[c*SLOT + 30 +: 15];
+      assign current_inside[c]            = current[c*SLOT + 45];
+      assign current_side[c]              = current[c*SLOT + 46];
     end
   endgenerate
 

@@ -29,6 +29,9 @@ module pixel_pipeline #(
   input  wire [14:0]      column_pitch,
   input  wire [11:0]      capture_length,
   input  wire [31:0]      channel_enable,
+  input  wire             aperture_enable,
+  input  wire [14:0]      aperture_slope,
+  input  wire [14:0]      aperture_min,
 
   // TABLE WRITE PORTS
   input  wire             transmit_write,
@@ -68,6 +71,7 @@ module pixel_pipeline #(
   wire [32*4-1:0] column_fraction;
   wire [31:0]     column_odd;
   wire [31:0]     column_valid;
+  wire [31:0]     column_edge;
   wire            pixel_valid;
   wire [19:0]     pixel_side;
   wire            pixel_begin;
@@ -91,6 +95,9 @@ module pixel_pipeline #(
     .column_pitch         (column_pitch),
     .capture_length       (capture_length),
     .channel_enable       (channel_enable),
+    .aperture_enable      (aperture_enable),
+    .aperture_slope       (aperture_slope),
+    .aperture_min         (aperture_min),
     .transmit_write       (transmit_write),
     .transmit_address     (transmit_address),
     .transmit_data        (transmit_data),
@@ -102,6 +109,7 @@ module pixel_pipeline #(
     .column_fraction      (column_fraction),
     .column_odd           (column_odd),
     .column_valid         (column_valid),
+    .column_edge          (column_edge),
     .pixel_valid          (pixel_valid),
     .pixel_side           (pixel_side),
     .pixel_begin          (pixel_begin),
@@ -129,6 +137,7 @@ module pixel_pipeline #(
     .column_fraction      (column_fraction),
     .column_odd           (column_odd),
     .column_valid         (column_valid),
+    .column_edge          (column_edge),
     .pixel_valid          (pixel_valid),
     .pixel_side           (pixel_side),
     .pixel_begin          (pixel_begin),

@@ -17,6 +17,9 @@ module tb_delay_generator;
   reg [15:0] line_start, line_step;
   reg [11:0] capture_length;
   reg [31:0] channel_enable;
+  reg        aperture_enable = 1'b0;
+  reg [14:0] aperture_slope = 15'd10923;
+  reg [14:0] aperture_min = 15'd98;
   reg        transmit_write = 1'b0;
   reg [11:0] transmit_address = 12'd0;
   reg [15:0] transmit_data = 16'd0;
@@ -39,6 +42,7 @@ module tb_delay_generator;
     .depth_start(depth_start), .depth_step(depth_step), .line_start(line_start),
     .line_step(line_step), .column_pitch(column_pitch), .capture_length(capture_length),
     .channel_enable(channel_enable),
+    .aperture_enable(aperture_enable), .aperture_slope(aperture_slope), .aperture_min(aperture_min),
     .transmit_write(transmit_write), .transmit_address(transmit_address), .transmit_data(transmit_data),
     .readback_request(readback_request), .readback_column(readback_column), .readback_index(readback_index),
     .history_address_even(history_address_even), .history_address_odd(history_address_odd),

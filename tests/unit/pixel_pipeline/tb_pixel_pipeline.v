@@ -27,6 +27,8 @@ module tb_pixel_pipeline;
   reg [31:0] lines = 64, depths = 512, angles = 8, capture_length = 2048;
   reg [31:0] depth_start = 0, depth_step = 32, line_start = 32'h0000f9f8, line_step = 49;
   reg [31:0] column_pitch = 98, fe_mask = 0;
+  reg        aperture_enable = 1'b0;
+  reg [14:0] aperture_slope = 15'd10923, aperture_min = 15'd98;
 
   wire [31:0] channel_enable = {{8{~fe_mask[3]}}, {8{~fe_mask[2]}}, {8{~fe_mask[1]}}, {8{~fe_mask[0]}}};
 
@@ -49,6 +51,7 @@ module tb_pixel_pipeline;
     .depth_start(depth_start[14:0]), .depth_step(depth_step[14:0]), .line_start(line_start[15:0]),
     .line_step(line_step[15:0]), .column_pitch(column_pitch[14:0]),
     .capture_length(capture_length[11:0]), .channel_enable(channel_enable),
+    .aperture_enable(aperture_enable), .aperture_slope(aperture_slope), .aperture_min(aperture_min),
     .transmit_write(transmit_write), .transmit_address(transmit_address), .transmit_data(transmit_data),
     .apodization_write(apodization_write), .apodization_address(apodization_address),
     .apodization_data(apodization_data),
