@@ -305,6 +305,9 @@ module beamformer #(
   wire [7:0]  register_adc_latency;
   wire [3:0]  register_fe_mask;
   wire [63:0] register_angle_weights;
+  wire        register_aperture_enable;
+  wire [14:0] register_aperture_slope;
+  wire [14:0] register_aperture_min;
 
   wire         transmit_write;
   wire [11:0]  transmit_address;
@@ -371,6 +374,9 @@ module beamformer #(
     .register_adc_latency    (register_adc_latency),
     .register_fe_mask        (register_fe_mask),
     .register_angle_weights  (register_angle_weights),
+    .register_aperture_enable (register_aperture_enable),
+    .register_aperture_slope (register_aperture_slope),
+    .register_aperture_min   (register_aperture_min),
     .register_nominal_phase  (register_nominal_phase),
     .nominal_phase_write     (nominal_phase_write),
     .transmit_write          (transmit_write),
@@ -429,6 +435,9 @@ module beamformer #(
   wire [15:0] line_step;
   wire [14:0] column_pitch;
   wire [31:0] channel_enable;
+  wire        aperture_enable;
+  wire [14:0] aperture_slope;
+  wire [14:0] aperture_min;
   wire [63:0] angle_weights;
   wire [63:0] line_busy;
   wire [31:0] frame_info_number;
@@ -469,6 +478,9 @@ module beamformer #(
     .register_adc_latency    (register_adc_latency),
     .register_fe_mask        (register_fe_mask),
     .register_angle_weights  (register_angle_weights),
+    .register_aperture_enable (register_aperture_enable),
+    .register_aperture_slope (register_aperture_slope),
+    .register_aperture_min   (register_aperture_min),
     .fe_usable               (fe_usable),
     .fe_lost                 (fe_lost),
     .event_ref_reset         (event_ref_reset),
@@ -493,6 +505,9 @@ module beamformer #(
     .line_step               (line_step),
     .column_pitch            (column_pitch),
     .channel_enable          (channel_enable),
+    .aperture_enable         (aperture_enable),
+    .aperture_slope          (aperture_slope),
+    .aperture_min            (aperture_min),
     .angle_weights           (angle_weights),
     .line_busy               (line_busy),
     .frame_done              (frame_done),
@@ -557,6 +572,9 @@ module beamformer #(
     .column_pitch         (column_pitch),
     .capture_length       (capture_length),
     .channel_enable       (channel_enable),
+    .aperture_enable      (aperture_enable),
+    .aperture_slope       (aperture_slope),
+    .aperture_min         (aperture_min),
     .transmit_write       (transmit_write),
     .transmit_address     (transmit_address),
     .transmit_data        (transmit_data),

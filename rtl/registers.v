@@ -55,6 +55,9 @@ module registers (
   output reg  [7:0]   register_adc_latency,
   output reg  [3:0]   register_fe_mask,
   output reg  [63:0]  register_angle_weights,
+  output reg          register_aperture_enable,
+  output reg  [14:0]  register_aperture_slope,
+  output reg  [14:0]  register_aperture_min,
   output reg  [11:0]  register_nominal_phase,
   output reg  [3:0]   nominal_phase_write,
 
@@ -220,6 +223,8 @@ module registers (
         8'h1B: decode_value = {16'd0, register_trigger_lead};
         8'h1C: decode_value = {24'd0, register_adc_latency};
         8'h1D: decode_value = {28'd0, register_fe_mask};
+        8'h1E: decode_value = {15'd0, register_aperture_enable, 1'b0, register_aperture_slope};
+        8'h1F: decode_value = {17'd0, register_aperture_min};
         8'b0010_0???: decode_value = {24'd0, selected_weight};
         8'b0010_10??: decode_value = {29'd0, selected_phase};
         8'b0010_11??: begin
@@ -406,6 +411,9 @@ module registers (
       register_adc_latency    <= 8'd8;
       register_fe_mask        <= 4'd0;
       register_angle_weights  <= {8{8'd255}};
+      register_aperture_enable <= 1'b0;
+      register_aperture_slope  <= 15'd10923;
+      register_aperture_min    <= 15'd98;
       history_select          <= 16'd0;
     end else begin
       single              <= 1'b0;
@@ -445,6 +453,11 @@ module registers (
           8'h1B: register_trigger_lead   <= request_data[15:0];
           8'h1C: register_adc_latency    <= request_data[7:0];
           8'h1D: register_fe_mask        <= request_data[3:0];
+          8'h1E: begin
+            register_aperture_enable <= request_data[16];
+            register_aperture_slope  <= request_data[14:0];
+          end
+          8'h1F: register_aperture_min   <= request_data[14:0];
           8'b0010_0???:
             for (weight_entry = 0; weight_entry < 8; weight_entry = weight_entry + 1)
               if (field_index == weight_entry[2:0])

@@ -27,6 +27,9 @@ module sequencer #(
   input  wire [7:0]   register_adc_latency,
   input  wire [3:0]   register_fe_mask,
   input  wire [63:0]  register_angle_weights,
+  input  wire         register_aperture_enable,
+  input  wire [14:0]  register_aperture_slope,
+  input  wire [14:0]  register_aperture_min,
 
   // FRONT ENDS
   input  wire [3:0]   fe_usable,
@@ -57,6 +60,9 @@ module sequencer #(
   output reg  [15:0]  line_step,
   output reg  [14:0]  column_pitch,
   output reg  [31:0]  channel_enable,
+  output reg          aperture_enable,
+  output reg  [14:0]  aperture_slope,
+  output reg  [14:0]  aperture_min,
 
   // BACKEND
   output reg  [63:0]  angle_weights,
@@ -158,6 +164,9 @@ module sequencer #(
       line_start       <= -16'sd1544;
       line_step        <= 16'd49;
       column_pitch     <= 15'd98;
+      aperture_enable  <= 1'b0;
+      aperture_slope   <= 15'd10923;
+      aperture_min     <= 15'd98;
       angle_weights    <= {8{8'd32}};
     end else if (shadow_load) begin
       frame_lines      <= register_lines;
@@ -175,6 +184,9 @@ module sequencer #(
       line_start       <= register_line_start;
       line_step        <= register_line_step;
       column_pitch     <= register_column_pitch;
+      aperture_enable  <= register_aperture_enable;
+      aperture_slope   <= register_aperture_slope;
+      aperture_min     <= register_aperture_min;
       angle_weights    <= register_angle_weights;
     end
 

@@ -80,6 +80,9 @@ module tb_control;
   wire [7:0]  register_adc_latency;
   wire [3:0]  register_fe_mask;
   wire [63:0] register_angle_weights;
+  wire        register_aperture_enable;
+  wire [14:0] register_aperture_slope;
+  wire [14:0] register_aperture_min;
   wire [11:0] register_nominal_phase;
   wire [3:0]  nominal_phase_write;
 
@@ -200,6 +203,9 @@ module tb_control;
     .register_adc_latency    (register_adc_latency),
     .register_fe_mask        (register_fe_mask),
     .register_angle_weights  (register_angle_weights),
+    .register_aperture_enable (register_aperture_enable),
+    .register_aperture_slope (register_aperture_slope),
+    .register_aperture_min   (register_aperture_min),
     .register_nominal_phase  (register_nominal_phase),
     .nominal_phase_write     (nominal_phase_write),
     .transmit_write          (transmit_write),
@@ -242,6 +248,9 @@ module tb_control;
     .register_adc_latency    (register_adc_latency),
     .register_fe_mask        (register_fe_mask),
     .register_angle_weights  (register_angle_weights),
+    .register_aperture_enable (register_aperture_enable),
+    .register_aperture_slope (register_aperture_slope),
+    .register_aperture_min   (register_aperture_min),
     .fe_usable               (fe_usable),
     .fe_lost                 (fe_lost),
     .event_ref_reset         (event_ref_reset),
@@ -1006,8 +1015,8 @@ module tb_control;
     begin
       read_expect(16'h0006, 32'd0, BAD_ADDRESS, "read 0x0006");
       write_expect(16'h000F, 32'd1, BAD_ADDRESS, "write 0x000F");
-      read_expect(16'h001E, 32'd0, BAD_ADDRESS, "read 0x001E");
-      write_expect(16'h001F, 32'd1, BAD_ADDRESS, "write 0x001F");
+      read_expect(16'h0008, 32'd0, BAD_ADDRESS, "read 0x0008");
+      write_expect(16'h003F, 32'd1, BAD_ADDRESS, "write 0x003F");
       read_expect(16'h0032, 32'd0, BAD_ADDRESS, "read 0x0032");
       read_expect(16'h0047, 32'd0, BAD_ADDRESS, "read 0x0047");
       write_expect(16'h0047, 32'd1, BAD_ADDRESS, "write 0x0047");
