@@ -590,14 +590,16 @@ next frame start, like the other frame parameters.
 
 The delay generator forms P by an exact recurrence beside z: it starts each
 line from DEPTH_START x APERTURE_SLOPE and adds DEPTH_STEP x APERTURE_SLOPE
-per pixel, and both products are formed once per pass. The column sweep
-writes abs(dx_j) and the sign of dx_j into the shadows beside X2, with abs(dx)
-of the two virtual columns, so they change at the same line boundary as the
-squares. One compare per column and per virtual column gives inside_j where
-the depth and lateral terms meet. inside_j clears the column's tag, and
-edge_j rides the square root's tag and the column's pipeline to the
-apodization stage, where it shifts W right by one. The trace's column-valid
-bit shows the tag after the aperture.
+per pixel, and both products are formed once per pass. P is kept modulo 2^30
+with a flag that is set once it reaches 2^30, which happens only at z >= 2^15.
+From then on a is held at 2^15 - 1, so inside_j and edge_j keep their exact
+values at every depth. The column sweep writes abs(dx_j) and the sign of dx_j
+into the shadows beside X2, with abs(dx) of the two virtual columns, so they
+change at the same line boundary as the squares. One compare per column and
+per virtual column gives inside_j where the depth and lateral terms meet.
+inside_j clears the column's tag, and edge_j rides the square root's tag and
+the column's pipeline to the apodization stage, where it shifts W right by
+one. The trace's column-valid bit shows the tag after the aperture.
 
 Interpolation and apodization
 -----------------------------
@@ -1637,8 +1639,8 @@ sum_line ...     -      sum_line, sum_depth, sum_angle, sum_first and sum_last, 
 ================ ====== =========================================================
 
 pixel_pipeline also takes the frame's DEPTH_START, DEPTH_STEP, LINE_START,
-LINE_STEP, COLUMN_PITCH, CAPTURE_LENGTH and a 32-bit channel enable, all held
-through a pass, and has the write ports of the transmit and apodization tables.
+LINE_STEP, COLUMN_PITCH, CAPTURE_LENGTH, APERTURE_ENABLE, APERTURE_SLOPE,
+APERTURE_MIN and a 32-bit channel enable, all held through a pass, and has the write ports of the transmit and apodization tables.
 It drives a read address into the even and the odd history bank of every
 column (10 bits each) and takes their data (18 bits each) one cycle later. It
 also serves one history readback at a time while no pass runs.
