@@ -7,8 +7,8 @@ RTL := $(ROOT)/rtl/pixel_pipeline.v $(ROOT)/rtl/delay_generator.v $(ROOT)/rtl/ch
        $(ROOT)/rtl/pixel_lateral_engine.v $(ROOT)/rtl/mem/mem_simple_dual_port.v
 
 # Flops without a reset start from random values in every bench.
-VERILATOR := verilator --binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style \
-             --x-assign unique --x-initial unique
+VERILATOR_OPTIONS := --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique
+VERILATOR := verilator $(VERILATOR_OPTIONS) -j 4
 RANDOM_START := +verilator+rand+reset+2
 
 # Model cases: name, then write_case options
@@ -50,9 +50,12 @@ EDGE_CASES := constant random
 # Issue orders that the delay generator's order check must report, on the normal case
 ORDER_FAULTS := descending_line depth_skipped short_lines line_not_zero
 
-# Planted faults of the aperture rule, each in its own copy of the RTL (plant_faults.py)
+# Planted faults of the aperture rule, each in its own copy of the RTL (plant_faults.py),
+# three built side by side with one compile job each
+FAULT_JOBS := 3
 FAULT_COMMAND = python3 $(HERE)/plant_faults.py --root $(ROOT) --work $(BUILD)/faults --bench $(HERE) \
-                --cases $(BUILD)/cases --rtl "$(patsubst $(ROOT)/%,%,$(RTL))" --verilator "$(VERILATOR)" \
+                --cases $(BUILD)/cases --rtl "$(patsubst $(ROOT)/%,%,$(RTL))" --verilator "verilator $(VERILATOR_OPTIONS) -j 1" \
+                --jobs $(FAULT_JOBS) \
                 --random-start $(RANDOM_START) --delay-runs "$(DELAY_RUNS)" --pixel-runs "$(PIXEL_RUNS)"
 
 .PHONY: all lint build cases run faults clean

@@ -251,10 +251,9 @@ def check_worked_cases():
 
 
 # CASE FILES
-# Expected word per column: [34] edge not checked, [33] edge, [32] valid,
-# [29:20] even address, [17:8] odd address, [7:4] fraction, [0] parity.
-# Every product of a pixel at z >= 2^15 is zero and P is a u30 only below
-# it, so the edge bits of such a pixel are left unchecked.
+# Expected word per column: [33] edge, [32] valid, [29:20] even address,
+# [17:8] odd address, [7:4] fraction, [0] parity. The edge bits are exact at
+# every depth, z >= 2^15 included, although such a pixel has no product.
 def write_case(folder, seed, style):
     rng = random.Random(seed)
     p = choose_parameters(rng, style, seed)
@@ -294,10 +293,9 @@ def write_case(folder, seed, style):
             for line in range(p["LINES"]):
                 for depth in range(p["DEPTHS"]):
                     inside, edge = aperture(p, settings[angle], line, depth)
-                    unchecked = p["DEPTH_START"] + depth * p["DEPTH_STEP"] >= 1 << 15
                     for column in range(COLUMNS):
                         result = column_outputs(p, transmit, line, depth, angle, column)
-                        flags = (4 if unchecked else 0) | (2 if edge[column] and not unchecked else 0)
+                        flags = 2 if edge[column] else 0
                         if result is None or not inside[column]:
                             out.write("%x00000000\n" % flags)
                         else:

@@ -1,4 +1,5 @@
 import argparse
+import concurrent.futures
 import os
 import re
 import shlex
@@ -11,7 +12,64 @@ import sys
 # The copy is built with the bench named and must fail at least one of the
 # runs listed. A text found zero or several times, a copy that does not
 # build and a run that ends without its closing line are all misses.
-FAULTS = []
+PIXEL_APERTURE_RUNS = ("aperture", "aperture_masked", "aperture_masked_weights", "edge_constant", "edge_random")
+
+
+def fault(name, file, old, new, bench="delay", runs=()):
+    return dict(name=name, file=file, old=old, new=new, bench=bench, runs=list(runs))
+
+
+FAULTS = [
+    fault("strict_compare", "rtl/delay_generator.v",
+          "slot_distance[s*15 +: 15] <= aperture;",
+          "slot_distance[s*15 +: 15] < aperture;"),
+    fault("wrap_kept_inside", "rtl/delay_generator.v",
+          "assign slot_inside[s] = slot_lateral[s] && slot_distance",
+          "assign slot_inside[s] = slot_distance"),
+    fault("virtual_inside", "rtl/delay_generator.v",
+          "assign slot_inside[s] = slot_lateral[s]",
+          "assign slot_inside[s] = s == 0 || s == 33 || slot_lateral[s]"),
+    fault("side_inverted", "rtl/delay_generator.v",
+          "current_side[c] ? slot_inside[c+2] : slot_inside[c];",
+          "current_side[c] ? slot_inside[c] : slot_inside[c+2];"),
+    fault("edge_weight_whole", "rtl/channel_datapath.v",
+          "weight_5       <= edge_4 ? {2'b00, weight[c*8+1 +: 7]} : {1'b0, weight[c*8 +: 8]};",
+          "weight_5       <= {1'b0, weight[c*8 +: 8]};", bench="pixel", runs=PIXEL_APERTURE_RUNS),
+    fault("registers_live", "rtl/delay_generator.v",
+          """      pass_aperture_enable <= aperture_enable;
+      pass_aperture_slope  <= aperture_slope;
+      pass_aperture_min    <= aperture_min;
+    end
+""", """    end
+    pass_aperture_enable <= aperture_enable;
+    pass_aperture_slope  <= aperture_slope;
+    pass_aperture_min    <= aperture_min;
+"""),
+    fault("saturation_dropped", "rtl/delay_generator.v",
+          "aperture        <= aperture_saturated ? 15'h7FFF",
+          "aperture        <= 1'b0 ? 15'h7FFF"),
+    fault("minimum_ignored", "rtl/delay_generator.v",
+          "aperture_width = scaled > minimum ? scaled : minimum;",
+          "aperture_width = scaled;"),
+    fault("enable_ignored_for_edges", "rtl/delay_generator.v",
+          "radicand_tag[c*2 + 1] <= pass_aperture_enable & column_inside",
+          "radicand_tag[c*2 + 1] <= column_inside"),
+    fault("enable_ignored_for_valid", "rtl/delay_generator.v",
+          "& (column_inside | !pass_aperture_enable);",
+          "& column_inside;"),
+    fault("readback_edges", "rtl/delay_generator.v",
+          "column_edge[c]                   <= !delay_readback && delay_tag[c*2 + 1];",
+          "column_edge[c]                   <= delay_tag[c*2 + 1];"),
+    fault("masked_column_outside", "rtl/delay_generator.v",
+          "wire column_inside = slot_inside[c+1];",
+          "wire column_inside = slot_inside[c+1] & channel_enable[c];"),
+    fault("trace_shows_edges", "rtl/delay_generator.v",
+          "tap_inside        <= column_valid;",
+          "tap_inside        <= column_valid | column_edge;"),
+    fault("edge_weight_rounded", "rtl/channel_datapath.v",
+          "{2'b00, weight[c*8+1 +: 7]}",
+          "{2'b00, weight[c*8+1 +: 7] + weight[c*8]}", bench="pixel", runs=PIXEL_APERTURE_RUNS),
+]
 
 CLOSING = re.compile(r"^(\d+) passed, (\d+) failed$")
 
@@ -47,7 +105,8 @@ def run(binary, tree, fault, arguments):
     for entry in runs.split():
         fields = entry.split(":")
         name, case, gap = fields[0], fields[1] if fault["bench"] == "pixel" else fields[0], fields[-1]
-        if fault["runs"] and name not in fault["runs"]:
+        # A case with a planted error fails on any RTL
+        if name.endswith("_bad") or (fault["runs"] and name not in fault["runs"]):
             continue
         command = [binary, arguments.random_start, "+case=" + os.path.join(arguments.cases, case), "+gap=" + gap]
         try:
@@ -78,13 +137,10 @@ def main():
     parser.add_argument("--random-start", required=True)
     parser.add_argument("--delay-runs", required=True)
     parser.add_argument("--pixel-runs", required=True)
+    parser.add_argument("--jobs", type=int, default=1, help="faults built and run side by side")
     arguments = parser.parse_args()
 
-    caught = missed = 0
-    if len(FAULTS) < 6:
-        print("fault table holds %d faults, 6 needed" % len(FAULTS))
-        missed += 1
-    for fault in FAULTS:
+    def judge(fault):
         tree, problem = plant(arguments.root, arguments.work, fault)
         binary = build(tree, fault, arguments) if tree else None
         if tree and not binary:
@@ -97,15 +153,18 @@ def main():
         if undecided:
             problem = "no closing line from %s" % ", ".join(undecided)
         if problem:
-            print("fault %s: missed, %s" % (fault["name"], problem))
-            missed += 1
-        elif failing:
-            print("fault %s: caught by %d of %d runs (%s)" % (fault["name"], len(failing), len(outcomes),
-                                                           ", ".join(failing)))
-            caught += 1
-        else:
-            print("fault %s: missed, all %d runs pass" % (fault["name"], len(outcomes)))
-            missed += 1
+            return False, "fault %s: missed, %s" % (fault["name"], problem)
+        if failing:
+            return True, "fault %s: caught by %d of %d runs (%s)" % (fault["name"], len(failing), len(outcomes),
+                                                                  ", ".join(failing))
+        return False, "fault %s: missed, all %d runs pass" % (fault["name"], len(outcomes))
+
+    caught = missed = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        for verdict, line in pool.map(judge, FAULTS):
+            print(line, flush=True)
+            caught += verdict
+            missed += not verdict
     print("%d passed, %d failed" % (caught, missed))
     return 1 if missed else 0
 

@@ -76,7 +76,9 @@ module tb_delay_generator;
     begin
       $display("FATAL: parameters.txt %0s", reason);
       $display("0 passed, 1 failed");
+      // The delay holds the caller until the simulation ends.
       $finish;
+      #1;
     end
   endtask
 
@@ -184,7 +186,7 @@ module tb_delay_generator;
                      history_address_even[column*10 +: 10], history_address_odd[column*10 +: 10],
                      column_fraction[column*4 +: 4], column_odd[column], expected_word);
         end
-        if (status == 1 && !expected_word[34] && column_edge[column] !== expected_word[33]) begin
+        if (status == 1 && column_edge[column] !== expected_word[33]) begin
           pixel_ok = 1'b0;
           if (failed < 10)
             $display("pixel %0d (l %0d k %0d a %0d) column %0d: edge %b, expected %b",
