@@ -281,9 +281,9 @@ module delay_generator #(
 
   wire [32*30-1:0] current_square;
   wire [31:0]      current_inside;
-  wire [32*15-1:0] current_distance;
+  wire [32*15-1:0] current_complement;     // ~abs(dx)
   wire [31:0]      current_side;
-  wire [14:0]      left_virtual_distance, right_virtual_distance;
+  wire [14:0]      left_virtual_complement, right_virtual_complement;
   wire             left_virtual_inside, right_virtual_inside;
 
   pixel_lateral_engine #(.VIRTUAL_BEFORE(1)) left_engine (
@@ -305,9 +305,9 @@ module delay_generator #(
     .column_increment_step    (column_increment_step),
     .current_square           (current_square[16*30-1:0]),
     .current_inside           (current_inside[15:0]),
-    .current_distance         (current_distance[16*15-1:0]),
+    .current_complement       (current_complement[16*15-1:0]),
     .current_side             (current_side[15:0]),
-    .current_virtual_distance (left_virtual_distance),
+    .current_virtual_complement (left_virtual_complement),
     .current_virtual_inside   (left_virtual_inside)
   );
 
@@ -330,9 +330,9 @@ module delay_generator #(
     .column_increment_step    (column_increment_step),
     .current_square           (current_square[32*30-1:16*30]),
     .current_inside           (current_inside[31:16]),
-    .current_distance         (current_distance[32*15-1:16*15]),
+    .current_complement       (current_complement[32*15-1:16*15]),
     .current_side             (current_side[31:16]),
-    .current_virtual_distance (right_virtual_distance),
+    .current_virtual_complement (right_virtual_complement),
     .current_virtual_inside   (right_virtual_inside)
   );
 
@@ -451,15 +451,21 @@ module delay_generator #(
 
   // APERTURE
   // Slots 0 and 33 are the virtual columns one pitch beyond each end of the
-  // array, and slot j + 1 is column j. These are the only compares against a.
-  wire [34*15-1:0] slot_distance = {right_virtual_distance, current_distance, left_virtual_distance};
-  wire [33:0]      slot_lateral  = {right_virtual_inside, current_inside, left_virtual_inside};
+  // array, and slot j + 1 is column j. These are the only compares against a:
+  // a + ~abs(dx) + 1 carries into bit 15 exactly when abs(dx) <= a.
+  wire [34*15-1:0] slot_complement = {right_virtual_complement, current_complement, left_virtual_complement};
+  wire [33:0]      slot_lateral    = {right_virtual_inside, current_inside, left_virtual_inside};
   wire [33:0]      slot_inside;
 
   genvar s;
   generate
     for (s = 0; s < 34; s = s + 1) begin : slot
-      assign slot_inside[s] = slot_lateral[s] && slot_distance[s*15 +: 15] <= aperture;
+      // Only the carry of the sum is used.
+      /* verilator lint_off UNUSEDSIGNAL */
+      wire [15:0] reach = {1'b0, aperture} + {1'b0, slot_complement[s*15 +: 15]} + 16'd1;
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      assign slot_inside[s] = slot_lateral[s] && reach[15];
     end
   endgenerate
 

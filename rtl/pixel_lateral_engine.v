@@ -23,9 +23,9 @@ module pixel_lateral_engine #(
 
   output wire [16*30-1:0] current_square,
   output wire [15:0]    current_inside,     // abs(dx) below 2^15
-  output wire [16*15-1:0] current_distance, // abs(dx)
+  output wire [16*15-1:0] current_complement,  // ~abs(dx)
   output wire [15:0]    current_side,       // dx below zero
-  output wire [14:0]    current_virtual_distance,
+  output wire [14:0]    current_virtual_complement,
   output wire           current_virtual_inside
 );
 
@@ -69,10 +69,12 @@ module pixel_lateral_engine #(
       sweep_increment <= sweep_increment + column_increment_step;
     end
 
-  // Inside bit and abs(dx), which is exact whenever the bit is set
+  // Inside bit and the complement of abs(dx), exact whenever the bit is set.
+  // The complement is kept so that the compares with the aperture are plain
+  // carry chains with no inverters in front (~(-x) is x - 1).
   function [15:0] lateral(input [23:0] offset);
     lateral = {(offset[23:15] == 9'h000) || (offset[23:15] == 9'h1FF && offset[14:0] != 15'd0),
-               offset[23] ? 15'd0 - offset[14:0] : offset[14:0]};
+               offset[23] ? offset[14:0] - 15'd1 : ~offset[14:0]};
   endfunction
 
   wire [15:0] sweep_lateral = lateral(sweep_offset);
@@ -92,11 +94,11 @@ module pixel_lateral_engine #(
       current_virtual <= shadow_virtual;
   end
 
-  assign current_virtual_inside   = current_virtual[15];
-  assign current_virtual_distance = current_virtual[14:0];
+  assign current_virtual_inside     = current_virtual[15];
+  assign current_virtual_complement = current_virtual[14:0];
 
   // SHADOW AND CURRENT
-  localparam SLOT = 30 + 16 + 1;            // square, inside and distance, side
+  localparam SLOT = 30 + 16 + 1;            // square, inside and complement, side
 
   reg [16*SLOT-1:0] shadow;
   reg [16*SLOT-1:0] current;
@@ -111,10 +113,10 @@ module pixel_lateral_engine #(
   genvar c;
   generate
     for (c = 0; c < 16; c = c + 1) begin : column
-      assign current_square[c*30 +: 30]   = current[c*SLOT +: 30];
-      assign current_distance[c*15 +: 15] = current[c*SLOT + 30 +: 15];
-      assign current_inside[c]            = current[c*SLOT + 45];
-      assign current_side[c]              = current[c*SLOT + 46];
+      assign current_square[c*30 +: 30]     = current[c*SLOT +: 30];
+      assign current_complement[c*15 +: 15] = current[c*SLOT + 30 +: 15];
+      assign current_inside[c]              = current[c*SLOT + 45];
+      assign current_side[c]                = current[c*SLOT + 46];
     end
   endgenerate
 
