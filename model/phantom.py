@@ -13,6 +13,7 @@ NOISE_LSB = 2.0                 # rms, added after scaling
 SPECKLE_DENSITY = 0.08          # scatterers per square unit
 SPECKLE_MARGIN = 60.0           # units beyond the array and the image
 POINT_TARGETS = ((0.3, 0.3), (0.5, 0.5), (0.7, 0.7))   # fractions of the pixel window
+SHALLOW_TARGETS = ((0.3, 0.1), (0.5, 0.2), (0.7, 0.3))
 CYST_RADIUS = 0.35              # of the smaller window side
 CYST_DEPTH = 0.35               # of the window depth
 
@@ -33,16 +34,17 @@ def pixel_window(frame):
     return lines.min(), lines.max(), depths.min(), depths.max()
 
 
-def point_phantom(frame):
+def point_phantom(frame, kind="point", fractions=POINT_TARGETS):
     x_first, x_last, z_first, z_last = pixel_window(frame)
     targets = [(x_first + fx * (x_last - x_first), z_first + fz * (z_last - z_first))
-               for fx, fz in POINT_TARGETS]
+               for fx, fz in fractions]
     x, z = np.array(targets).T
-    return Phantom("point", x, z, np.ones(len(targets)), targets, None)
+    return Phantom(kind, x, z, np.ones(len(targets)), targets, None)
 
 
-def cyst_phantom(frame, rng):
-    x_first, x_last, z_first, z_last = pixel_window(frame)
+def speckle(frame, rng):
+    """Scatterers filling every path the capture can hold, as positions and amplitudes."""
+    x_first, x_last, _, _ = pixel_window(frame)
     array_half = geometry.row_half_extent(frame)
     left = min(x_first, -array_half) - SPECKLE_MARGIN
     right = max(x_last, array_half) + SPECKLE_MARGIN
@@ -52,6 +54,12 @@ def cyst_phantom(frame, rng):
     x = rng.uniform(left, right, count)
     z = rng.uniform(0.5, deepest, count)
     amplitude = rng.normal(0.0, 1.0, count)
+    return x, z, amplitude
+
+
+def cyst_phantom(frame, rng):
+    x_first, x_last, z_first, z_last = pixel_window(frame)
+    x, z, amplitude = speckle(frame, rng)
     centre_x = (x_first + x_last) / 2
     centre_z = z_first + CYST_DEPTH * (z_last - z_first)
     radius = CYST_RADIUS * min(x_last - x_first, z_last - z_first)
@@ -62,9 +70,14 @@ def cyst_phantom(frame, rng):
 def make_phantom(kind, frame, rng):
     if kind == "point":
         return point_phantom(frame)
+    if kind == "shallow":
+        return point_phantom(frame, "shallow", SHALLOW_TARGETS)
     if kind == "cyst":
         return cyst_phantom(frame, rng)
-    raise ValueError("phantom must be point or cyst")
+    if kind == "uniform":
+        x, z, amplitude = speckle(frame, rng)
+        return Phantom("uniform", x, z, amplitude, [], None)
+    raise ValueError("phantom must be point, shallow, cyst or uniform")
 
 
 def pulse(time):

@@ -23,11 +23,12 @@ registers.txt holds one write per line as a 4-digit hex address and 8-digit
 hex data: the transmit, apodization and mixer tables over the range the case
 uses, FIR_COEFF, then the frame parameters 0x0010 to 0x001F and ANGLE_WEIGHT
 of the angles used. APERTURE_CONTROL and APERTURE_MIN are always written, with
-the receive aperture disabled unless --aperture is given. Signed fields are written in their own width (s16, s18)
-with zeros above. The other files hold one word per line in lowercase hex, in
-the formats and orders of the specification. A summary of the fixed-point
-path (invalid column-pixels, interpolation fractions seen, saturated words)
-is printed, with the outside and edge column-pixels when the aperture is on.
+the receive aperture disabled unless --aperture is given. Signed fields are
+written in their own width (s16, s18) with zeros above. The other files hold
+one word per line in lowercase hex, in the formats and orders of the
+specification. A summary of the fixed-point path (invalid column-pixels,
+interpolation fractions seen, saturated words) is printed, with the outside
+and edge column-pixels when the aperture is on.
 """
 
 

@@ -13,7 +13,8 @@ import numpy as np
 
 sys.path.insert(0, os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..")))
 
-from model import casefiles, fixed, geometry, metrics, phantom, reference, tables, word_widths  # noqa: E402
+from model import (aperture_profile, casefiles, fixed, geometry, metrics, phantom, reference,  # noqa: E402
+                   tables, word_widths)
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 CORRUPT_CASE = "--corrupt-case" in sys.argv
@@ -116,7 +117,10 @@ def faulty_aperture(frame, fault):
     if fault == "abs-wrap":
         distance = np.abs(dx.astype(np.int16)).astype(np.int64)[:, None, :]
     limit = distance < 2 ** 15
-    covered = distance < half_width[None, :, None] if fault == "strict-compare" else distance <= half_width[None, :, None]
+    if fault == "strict-compare":
+        covered = distance < half_width[None, :, None]
+    else:
+        covered = distance <= half_width[None, :, None]
     inside = np.broadcast_to(limit & covered, shape[:2] + (geometry.COLUMNS + 2,)).copy()
     if fault == "no-virtual-columns":
         inside[:, :, 0] = inside[:, :, -1] = True
@@ -270,7 +274,8 @@ def test_aperture_line_on_a_column():
                 wanted = [j for j in range(l - half_columns, l + half_columns + 1) if 0 <= j < 32]
                 edges = [j for j in (l - half_columns, l + half_columns) if 0 <= j < 32]
                 assert columns_of(inside[l, k]) == wanted, (aperture_min, l, k, columns_of(inside[l, k]))
-                assert columns_of(edge[l, k]) == sorted(set(edges)), (aperture_min, l, k, columns_of(edge[l, k]))
+                assert columns_of(edge[l, k]) == sorted(set(edges)), (aperture_min, l, k,
+                                                                      columns_of(edge[l, k]))
     table_set, samples = noise_case(frame)
     sums, _, _ = scalar_beamform(frame, table_set, samples, aperture=True)
     result = fixed.beamform(frame, table_set, samples)
@@ -584,6 +589,21 @@ def test_full_scale_word_widths():
     output = io.StringIO()
     with contextlib.redirect_stdout(output):
         status = word_widths.main(["--levels", "none"])
+    assert status == 0, output.getvalue()
+
+
+def test_full_scale_word_widths_with_aperture():
+    output = io.StringIO()
+    with contextlib.redirect_stdout(output):
+        status = word_widths.main(["--levels", "none", "--apertures", "1.0,1.5,2.0",
+                                   "--phantoms", "point,cyst,shallow"])
+    assert status == 0, output.getvalue()
+
+
+def test_aperture_end_lines_profile():
+    output = io.StringIO()
+    with contextlib.redirect_stdout(output):
+        status = aperture_profile.main(["--apodization", "flat"])
     assert status == 0, output.getvalue()
 
 
