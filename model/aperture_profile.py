@@ -52,17 +52,25 @@ def profile(f_number, aperture_min, weights, depths, seeds):
 
 
 def decibels(values):
-    return 20 * np.log10(np.maximum(values, 1e-30))
+    with np.errstate(divide="ignore"):
+        return 20 * np.log10(values)
 
 
 def shown(value):
-    return "%+.2f" % value if value > -300 else "zero"
+    return "%+.2f" % value if np.isfinite(value) else "zero"
 
 
 def excess(levels):
-    """Level of each line in dB over the larger of its neighbours."""
+    """Level of each line in dB over the larger of its neighbours; a zero line has none."""
     padded = np.concatenate([[-np.inf], levels, [-np.inf]])
-    return levels - np.maximum(padded[:-2], padded[2:])
+    with np.errstate(invalid="ignore"):
+        steps = levels - np.maximum(padded[:-2], padded[2:])
+    return np.where(np.isfinite(levels), steps, -np.inf)
+
+
+def columns(flags):
+    found = np.flatnonzero(flags).tolist()
+    return ", ".join(str(line) for line in found) if found else "none"
 
 
 def main(arguments=None):
@@ -97,13 +105,16 @@ def main(arguments=None):
                 shown(value) for value in (level_db["fixed"][line], level_db["float"][line],
                                            steps["fixed"][line], steps["float"][line])) + " |")
         largest = {path: (float(step.max()), int(step.argmax())) for path, step in steps.items()}
-        difference = level_db["fixed"] - level_db["float"]
+        both = np.isfinite(level_db["fixed"]) & np.isfinite(level_db["float"])
+        difference = (level_db["fixed"] - level_db["float"])[both]
+        zero = {path: columns(~np.isfinite(value)) for path, value in level_db.items()}
         text += ("\n%s apodization, each path relative to its own largest line\n\n" % name
                  + "\n".join(lines) + "\n\n"
                  + "Largest excess: fixed %+.2f dB at line %d, float %+.2f dB at line %d. "
-                   "Fixed minus float over all lines: %+.2f to %+.2f dB.\n"
+                   "Fixed minus float over the other lines: %+.2f to %+.2f dB. Zero lines: fixed %s, "
+                   "float %s.\n"
                  % (largest["fixed"][0], largest["fixed"][1], largest["float"][0], largest["float"][1],
-                    difference.min(), difference.max()))
+                    difference.min(), difference.max(), zero["fixed"], zero["float"]))
         worst = max(worst, largest["fixed"][0], largest["float"][0])
 
     print(text, end="")
