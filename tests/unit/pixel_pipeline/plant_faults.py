@@ -20,12 +20,13 @@ def fault(name, file, old, new, bench="delay", runs=()):
 
 
 FAULTS = [
+    # a + ~abs(dx) without the + 1 carries only when abs(dx) < a
     fault("strict_compare", "rtl/delay_generator.v",
-          "slot_distance[s*15 +: 15] <= aperture;",
-          "slot_distance[s*15 +: 15] < aperture;"),
+          "{1'b0, slot_complement[s*15 +: 15]} + 16'd1;",
+          "{1'b0, slot_complement[s*15 +: 15]};"),
     fault("wrap_kept_inside", "rtl/delay_generator.v",
-          "assign slot_inside[s] = slot_lateral[s] && slot_distance",
-          "assign slot_inside[s] = slot_distance"),
+          "assign slot_inside[s] = slot_lateral[s] && reach[15];",
+          "assign slot_inside[s] = reach[15];"),
     fault("virtual_inside", "rtl/delay_generator.v",
           "assign slot_inside[s] = slot_lateral[s]",
           "assign slot_inside[s] = s == 0 || s == 33 || slot_lateral[s]"),
