@@ -5,7 +5,7 @@ import random
 
 COLUMNS = 32
 
-# The first seven keep the release 1.0 delay cases, with the aperture cleared
+# The release 1.0 styles run with the aperture cleared and their old cases unchanged
 RELEASE_STYLES = ["normal", "depth_edge", "lateral_edge", "capture_edge", "extreme", "zero"]
 APERTURE_STYLES = ["disabled", "slope_zero", "slope_full", "min_zero", "min_wide", "depth_limits", "deep",
                    "off_array", "on_column", "end_columns", "no_column", "wrap", "lateral_aperture",
