@@ -19,7 +19,8 @@ ifneq ($(.SHELLSTATUS),0)
 $(error source list $(SOURCES) does not expand)
 endif
 
-.PHONY: synth utilization pnr pnr-seeds bitstream check-pins check-pins-test pack-test crossings full variants pnr-dir trace-paths
+.PHONY: synth utilization pnr pnr-seeds bitstream check-pins check-pins-test pack-test crossings full variants pnr-dir trace-paths \
+  variant-seeds variant-taps variant-notaps
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -120,9 +121,11 @@ full: pnr-seeds crossings $(PNR_DIR)/seed-$(SEED)/placement.png
 	$(MAKE) -f $(FLOW)/Makefile bitstream SEED=$(SEED)
 
 # TRACE TAPS AGAINST NO TAPS
-# The same seeds with the trace unit and its taps removed, each clock's worst path and worst path
-# through the trace unit or a tap register in both, and the verdict of the bar.
+# Eight seeds with the trace unit and its taps and the same eight without, each clock's worst path
+# and worst trace path in both, and the verdict of the bar. Each build is its own sub-make, so that
+# make -j places and routes the seeds of both side by side. The crossing check keeps to SEEDS.
 RTL_FILES := $(filter $(ROOT)/rtl/%,$(SOURCE_FILES))
+VARIANT_SEEDS ?= 1 2 3 4 5 6 7 8
 
 $(PNR_DIR)/seed-%/trace_paths.json: $(PNR_DIR)/seed-%/routed.json $(FLOW)/trace_paths.py $(FLOW)/routed_timing.py
 	python3 $(FLOW)/trace_paths.py --routed $< --report $(dir $@)report.json --sdf $(dir $@)routed.sdf \
@@ -133,10 +136,18 @@ trace-paths: $(foreach seed,$(SEEDS),$(PNR_DIR)/seed-$(seed)/trace_paths.json)
 pnr-dir:
 	@echo $(PNR_DIR)
 
-variants:
-	$(MAKE) -f $(FLOW)/Makefile pnr-seeds crossings trace-paths
-	$(MAKE) -f $(FLOW)/Makefile pnr-seeds crossings trace-paths VARIANT=notaps
-	python3 $(FLOW)/compare_variants.py $$($(MAKE) -s --no-print-directory -f $(FLOW)/Makefile pnr-dir) \
+variant-seeds: check-pins $(foreach seed,$(VARIANT_SEEDS),$(PNR_DIR)/seed-$(seed)/report.md $(PNR_DIR)/seed-$(seed)/trace_paths.json)
+	@grep -H '^Summary:' $(filter %.md,$^)
+
+variant-taps:
+	$(MAKE) -f $(FLOW)/Makefile crossings variant-seeds VARIANT=
+
+variant-notaps:
+	$(MAKE) -f $(FLOW)/Makefile crossings variant-seeds VARIANT=notaps
+
+variants: variant-taps variant-notaps
+	python3 $(FLOW)/compare_variants.py --seeds $(VARIANT_SEEDS) \
+	  $$($(MAKE) -s --no-print-directory -f $(FLOW)/Makefile pnr-dir VARIANT=) \
 	  $$($(MAKE) -s --no-print-directory -f $(FLOW)/Makefile pnr-dir VARIANT=notaps) > $(PNR_DIR)/variants.md; \
 	  status=$$?; cat $(PNR_DIR)/variants.md; exit $$status
 
