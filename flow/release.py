@@ -190,7 +190,7 @@ def bitstream(release):
 
 def trace_taps(release):
     verdict = release.figure('variants', r'^trace taps: (met|not met|not decided)$')[-1]
-    misses = len(re.findall(r'^- .* seed \d+: ', release.log('variants'), re.M))
+    misses = len(re.findall(r'^- \S+ seeds? \d[^:]*: ', release.log('variants'), re.M))
     if verdict == 'not decided':
         raise Unparsed('the comparison of the variants did not decide')
     return verdict == 'met', f'{verdict}' + (f', {misses} misses' if misses else '')

@@ -25,6 +25,7 @@ def checks():
               ('icarus-elaborate', 'make -C tests/top icarus-elaborate'),
               ('report', 'make -C tests/report'),
               ('release', 'make -C tests/release'),
+              ('variants', 'make -C tests/variants'),
               ('pins', 'make -C flow check-pins-test'),
               ('pack', 'make -C flow pack-test'),
               ('faults', 'python3 tests/mutation/mutate.py run')]
