@@ -43,12 +43,13 @@ The test command, which CI runs through `.ci/run`:
 It runs side by side: lint of the subsystem, the model tests, every unit
 testbench, the top-level testbench on short frames (Verilator) with no
 bridge refusals and again with random refusals on both bridge flags, an
-Icarus elaboration of that testbench, the tests of the flow report and of
-the release table, the pin check, the hand-off check (every FPGA library
-cell and memory wrapper has the ports of its silicon version, and the
-subsystem RTL instantiates no ECP5 cell), whole-design synthesis with
-nextpnr's packing for the device, and the planted faults, and it ends with
-one `N passed, N failed` line. Logs are in build/ci/.
+Icarus elaboration of that testbench, the tests of the flow report, of
+the release table and of the trace-taps comparison, the pin check, the
+hand-off check (every FPGA library cell and memory wrapper has the ports of
+its silicon version, and the subsystem RTL instantiates no ECP5 cell),
+whole-design synthesis with nextpnr's packing for the device, and the
+planted faults, and it ends with one `N passed, N failed` line. Logs are
+in build/ci/.
 
 Outside CI:
 
@@ -57,7 +58,7 @@ Outside CI:
 | `make full` | every full-size item below side by side, then one table of every status target against its result (build/release/release.md); fails on a miss and on an item that did not run or could not be read |
 | `make model` | both Murphi models, their configurations and planted bugs (needs Debian's rumur) |
 | `make -C flow full` | synthesis, place and route on seeds 1 to 4, reports, crossing check, placement picture, bitstream of seed 1 |
-| `make -C flow variants` | the same seeds with the trace unit and its taps removed, each clock's worst path and worst trace path in both, and the trace-taps verdict |
+| `make -C flow variants -j6` | seeds 1 to 8 with the trace unit and without it, side by side, each clock's worst path and worst trace path in both, the rank test of each clock's least slack and the trace-taps verdict |
 | `make -C flow utilization` | LUT4, FF, DP16KD and MULT18X18D by unit against the estimates |
 | `make -C flow ooc-<unit>` | one unit placed and routed alone, a third above its clock (frontend_capture on front end 0's pads, seeds 1 to 4) |
 | `make -C tests/top full` | the top-level testbench on full-size frames (about an hour) |
