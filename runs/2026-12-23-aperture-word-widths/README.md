@@ -29,14 +29,15 @@ widths.
 
 Every measure is within its limit for every setting and seed, with no
 saturated word. The table gives the worst absolute fixed-minus-float
-difference over the nine point targets and the cyst, for seeds 1 to 3.
+difference over the six point targets and the cyst, for seeds 1 to 3, and the
+misses among the 15 measures of a setting over the three seeds.
 
 | Aperture | CR (dB) | CNR (dB) | GCNR (dB) | Width (px) | Misses |
 |---|---|---|---|---|---|
-| off | 0.024 | 0.004 | 0.011 | 0.068 | 0 of 60 |
-| F 1.0 | 0.023 | 0.004 | 0.009 | 0.068 | 0 of 60 |
-| F 1.5 | 0.013 | 0.001 | 0.081 | 0.068 | 0 of 60 |
-| F 2.0 | 0.019 | 0.002 | 0.063 | 0.067 | 0 of 60 |
+| off | 0.024 | 0.004 | 0.011 | 0.068 | 0 of 45 |
+| F 1.0 | 0.023 | 0.004 | 0.009 | 0.068 | 0 of 45 |
+| F 1.5 | 0.013 | 0.001 | 0.081 | 0.068 | 0 of 45 |
+| F 2.0 | 0.019 | 0.002 | 0.063 | 0.067 | 0 of 45 |
 
 With the aperture off the rows match the release 1.0 record digit for digit.
 The largest frame store word is 52,804 (point), 21,046 (cyst) and 55,483
