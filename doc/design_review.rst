@@ -14,6 +14,8 @@ finding 20 added. Findings 23 to 25 hold for the testbench and the pixel
 pipeline of the build of finding 22, findings 26 and 27, which hold for
 the complete build, came from a reading of the trace unit's limits, and
 finding 28 came from a reading of the host link at a host restart.
+Findings A1 to A4 come from a review of the receive aperture plan of release
+1.1, on the default grid, before its RTL was written.
 The table gives the fix that the specification now carries and the test or
 run that covers it, with its result.
 
@@ -567,3 +569,59 @@ Findings
        restart_mid_trace_dump, restart_mid_command, restart_idle_link,
        restart_write_ff_tail, restart_repeated) pass 6 of 6 beside the CI
        set on the short case, and all six fail on the RTL before the change.
+   * - A1
+     - A 16-bit magnitude compare maps onto eight CCU2C, which the
+       utilization count takes as 16 LUT4. The plan's two compares per column
+       (inside and an edge band) come to 1,024 LUT4 and the change to about
+       1,520 LUT4 against the limit of 1,535.
+     - major
+     - One compare per column and per virtual column. The edge bit is a
+       four-input function of a column's inside bit, its side and its
+       neighbours' inside bits, so the taper is one column wide.
+     - ``make -C flow utilization`` on main and with the aperture: the delay
+       generator grows from 12,617 to 13,680 LUT4 and the interpolation,
+       apodization and channel sum from 2,739 to 2,963, 1,287 LUT4 together
+       against 1,535, with no EBR or multiplier added (passes). The first
+       RTL, with each compare written as abs(dx) <= a, grew by 1,697 LUT4 and
+       missed, because every compare had 15 inverters ahead of its carry
+       chain. The shadows now hold the complement of abs(dx).
+   * - A2
+     - F = 1, APERTURE_MIN 0, line 1 at x = -1495, depths 2 to 4. Only
+       column 0 is inside, and with its outer neighbour beyond the array
+       counted as inside it kept its full W while lines 0, 2 and 3 took W/2,
+       so line 1 sat 6 dB above its neighbours. A column exactly under the
+       line had no side.
+     - major
+     - A virtual column one pitch beyond each end is compared like a real
+       neighbour. A column under the line has both neighbours at one
+       distance, so its side does not matter.
+     - Delay generator unit runs delay_end_columns (lines 0, 1, 62 and 63 at
+       shallow depths), delay_on_column (a line on column 0 and on column 31)
+       and delay_off_left/right, every inside and edge bit equal to the
+       testbench's reference (pass). The planted fault with the virtual
+       columns inside is caught by 12 of 29 delay runs. Lateral profile of a
+       uniform phantom at depths 2 to 4, F = 1, APERTURE_MIN 0, flat
+       apodization: the largest line excess over its neighbours is +0.79 dB
+       fixed and +0.84 dB float, and without the virtual columns line 1 sits
+       +5.72 dB above both neighbours.
+   * - A3
+     - LINE_START -32719, COLUMN_PITCH 98, APERTURE_MIN 32767. Column 16 at
+       dx = -32768 has a 15-bit abs(dx) of 0 and counted as inside, so column
+       15 kept W where the rule gives W/2.
+     - minor
+     - The inside bit also needs abs(dx) < 2^15, in the rule and in the RTL.
+     - Delay generator unit runs delay_wrap_left and delay_wrap_right with
+       that case (pass). The planted fault that drops the 2^15 condition is
+       caught by 5 of 29 delay runs.
+   * - A4
+     - The edge bit travels 12 stages of 32 bits (384 FF) to the weight
+       register and the side bits take 64 more, so the change needs about
+       1,530 to 1,600 FF, not 1,300.
+     - minor
+     - The budget restated with this breakdown. Each root stage added later
+       costs 32 FF.
+     - ``make -C flow utilization``: the delay generator grows from 11,687 to
+       13,257 FF and the channel datapath from 6,094 to 6,222, 1,698 FF
+       together against 1,778 (passes, 80 FF of margin). The complement of
+       abs(dx) and the side bits in the shadow and current registers take
+       1,088 of them.
