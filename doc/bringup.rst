@@ -97,6 +97,13 @@ probe, the reset value): below half a pitch, a shallow pixel between two
 columns has no column inside and is black, and a pixel with only one column
 inside is formed by that column alone at half weight.
 
+An edge column takes W >> 1, so a column whose apodization weight is 1 gives
+nothing while it is an edge. The model's default table is a Hann window over
+the array with W = 1 on the end columns, so with the aperture on, lines 0, 1
+and 63 are black at the shallowest depths, where an end column is their only
+column inside. A table meant for use with the aperture should keep W >= 2
+wherever a column can be an edge.
+
 On a line at x_line the aperture covers the whole array once a reaches past
 both virtual columns, at z = 2F x (abs(x_line) + 33 x COLUMN_PITCH / 2).
 With the default grid and F = 1.5 that is 1.5 cm on the centre lines and 2.9
