@@ -247,13 +247,13 @@
     line = packet_header[8][5:0];
     mask = fx_data_mask[slot];
     bytes = packet_position - 12;
-    if (mask < 0 || !iq_available(mask, fx_decimation[slot])) begin
+    if (mask < 0 || !iq_available(fx_image[slot], mask, fx_decimation[slot])) begin
       note("no expected IQ for the cut line, payload not compared");
       return;
     end
     wrong = 0;
     for (int k = 0; k < bytes; k++) begin
-      expected = expected_iq(mask, line, k / 4, fx_decimation[slot]);
+      expected = expected_iq(fx_image[slot], mask, line, k / 4, fx_decimation[slot]);
       if (packet_words[k / 4][8 * (k % 4) +: 8] !== expected[8 * (k % 4) +: 8]) wrong++;
     end
     if (wrong != 0) error($sformatf("%0d of the %0d payload bytes taken before the stop differ from the model", wrong, bytes));

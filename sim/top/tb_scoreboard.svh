@@ -13,12 +13,19 @@
   bit       fx_union [0:FX_SLOTS-1];             // masked | lost must equal the data mask
   int       fx_flagged [0:FX_SLOTS-1];           // 0, 1 or ANY
   int       fx_restart [0:FX_SLOTS-1];           // first line: 0, 1 or ANY
+  int       fx_image [0:FX_SLOTS-1];             // image of the expected data
 
   // RUN-mode template, used when a frame begins with nothing queued
   bit       run_template = 0;
   int       template_lines;
   int       template_decimation;
   int       template_mask;
+  int       template_image = 0;
+
+  // Frames numbered from image_switch_number on take image_switch_to in place of
+  // their queued image, for a change written while RUN frames stream.
+  longint   image_switch_number = -1;
+  int       image_switch_to = 0;
 
   // Frame being received
   bit          frame_open = 0;
@@ -90,6 +97,7 @@
     fx_union[slot] = union_required;
     fx_flagged[slot] = flagged;
     fx_restart[slot] = restart;
+    fx_image[slot] = programmed_image;
     fx_tail = fx_tail + 1;
     return slot;
   endfunction
@@ -103,6 +111,7 @@
       if (run_template) begin
         int slot;
         slot = push_frame(template_lines, template_decimation, template_mask, only(template_mask), only(0), 0, 0, 0);
+        fx_image[slot] = template_image;
       end else begin
         error($sformatf("line packet of frame %0d with no frame expected", number));
         return;
@@ -113,6 +122,7 @@
     frame_open = 1;
     frame_number = number;
     frame_next_line = 0;
+    if (image_switch_number >= 0 && longint'(number) >= image_switch_number) fx_image[frame_slot] = image_switch_to;
     if (expected_number >= 0 && number != expected_number[31:0])
       error($sformatf("frame number %0d, expected %0d", number, expected_number));
     if (first_number < 0) first_number = number;
@@ -209,8 +219,9 @@
       mask = fx_data_mask[frame_slot];
       if (mask < 0) begin
         // a frame the model cannot give, checked by its header only
-      end else if (!iq_available(mask, fx_decimation[frame_slot])) begin
-        error($sformatf("no expected IQ for front-end mask %b at decimation %0d", mask[3:0], fx_decimation[frame_slot]));
+      end else if (!iq_available(fx_image[frame_slot], mask, fx_decimation[frame_slot])) begin
+        error($sformatf("no expected IQ for front-end mask %b at decimation %0d in image %0d", mask[3:0],
+                        fx_decimation[frame_slot], fx_image[frame_slot]));
       end else if (cut_command >= 0 && !cmd_done[cut_command % CMD_SLOTS]) begin
         // exact data, then zero bytes from wherever the reset fell
         int          first_zero;
@@ -226,7 +237,7 @@
         fixed_bytes = bytes_before_reset(4 * words);
         padded = 0;
         for (int k = 0; k < 4 * words; k++) begin
-          expected = expected_iq(mask, line, k / 4, fx_decimation[frame_slot]);
+          expected = expected_iq(fx_image[frame_slot], mask, line, k / 4, fx_decimation[frame_slot]);
           received = packet_words[k / 4][8 * (k % 4) +: 8];
           wanted = expected[8 * (k % 4) +: 8];
           if (k < first_zero && received !== wanted)
@@ -246,12 +257,12 @@
       end else begin
         mismatches = 0;
         for (int k = 0; k < words; k++) begin
-          expected = expected_iq(mask, line, k, fx_decimation[frame_slot]);
+          expected = expected_iq(fx_image[frame_slot], mask, line, k, fx_decimation[frame_slot]);
           if (packet_words[k] !== expected) begin
             mismatches = mismatches + 1;
             if (mismatches <= 3)
-              error($sformatf("frame %0d line %0d word %0d: %08h, expected %08h (mask %b)", word_a, line, k,
-                              packet_words[k], expected, mask[3:0]));
+              error($sformatf("frame %0d line %0d word %0d: %08h, expected %08h (mask %b, image %0d)", word_a, line, k,
+                              packet_words[k], expected, mask[3:0], fx_image[frame_slot]));
           end
         end
         word_mismatches = word_mismatches + mismatches;

@@ -221,6 +221,7 @@
     programmed_lines = lines;
     programmed_decimation = decimation;
     programmed_fe_mask = 0;
+    programmed_image = 0;
     for (int k = 0; k < register_count; k++)
       if (register_address[k] == REG_FE_MASK) programmed_fe_mask = register_data[k][3:0];
   endtask
@@ -266,6 +267,8 @@
     reg_expect(16'h001B, 32'hFFFFFFFF, 64, "TRIGGER_LEAD");
     reg_expect(16'h001C, 32'hFFFFFFFF, 8, "ADC_LATENCY");
     reg_expect(REG_FE_MASK, 32'hFFFFFFFF, 0, "FE_MASK");
+    reg_expect(REG_APERTURE_CONTROL, 32'hFFFFFFFF, 32'h0000_2AAB, "APERTURE_CONTROL");
+    reg_expect(REG_APERTURE_MIN, 32'hFFFFFFFF, 98, "APERTURE_MIN");
     for (int a = 0; a < 8; a++) reg_expect(16'h0020 + a, 32'hFFFFFFFF, 255, "ANGLE_WEIGHT");
     for (int f = 0; f < 4; f++) reg_expect(16'h0028 + f, 32'hFFFFFFFF, 3, "NOMINAL_PHASE");
     for (int h = 0; h < 7; h++) reg_expect(REG_FIR_COEFF + h, 32'hFFFFFFFF, 0, "FIR_COEFF");
@@ -274,6 +277,9 @@
     reg_write(16'h0019, 32'h0000_0123);
     reg_expect(16'h0019, 32'h0000FFFF, 32'h0000_0123, "LINE_STEP after a write");
     reg_write(16'h0019, 32'd49);
+    reg_write(REG_APERTURE_CONTROL, 32'h0001_5432);
+    reg_expect(REG_APERTURE_CONTROL, 32'hFFFFFFFF, 32'h0001_5432, "APERTURE_CONTROL after a write");
+    reg_write(REG_APERTURE_CONTROL, 32'h0000_2AAB);
 
     // refused accesses
     reg_write_status(REG_ID, 32'h1, 8'b0000_1000, status);
@@ -375,6 +381,7 @@
     template_lines = programmed_lines;
     template_decimation = programmed_decimation;
     template_mask = programmed_fe_mask;
+    template_image = programmed_image;
     run_template = 1;
     next_angle = 0;
     frame_trigger_base = trigger_count;
@@ -531,6 +538,7 @@
     template_lines = small_lines;
     template_decimation = small_decimation;
     template_mask = 0;
+    template_image = programmed_image;
     run_template = 1;
     next_angle = 0;
     frame_trigger_base = trigger_count;
@@ -1024,6 +1032,7 @@
     add_test("history_sample_zero");
     add_test("frame_rate");
     add_test("frame_rate_traced");
+    add_test("frame_rate_aperture");
     add_test("register_latency_full");
     add_test("back_pressure_20ms");
     add_test("clock_loss_mid_pass");
@@ -1100,6 +1109,8 @@
       return 11;
     if (fourstate_test_known(name))
       return 12;
+    if (aperture_test_known(name))
+      return 13;
     return 0;
   endfunction
 

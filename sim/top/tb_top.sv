@@ -124,6 +124,7 @@ module tb_top;
   `include "tb_trace_limits.svh"
   `include "tb_restart.svh"
   `include "tb_fourstate.svh"
+  `include "tb_aperture.svh"
 
   // WATCHDOG
   longint timeout_ms = 50;
@@ -158,6 +159,7 @@ module tb_top;
     else if (test_set == "smoke") plan_smoke();
     else if (test_set == "restart") plan_restart_set();
     else if (test_set == "fourstate") plan_fourstate();
+    else if (test_set == "aperture") plan_aperture_set();
     else begin
       $display("FAIL setup: unknown test set '%s'", test_set);
       tests_failed++;

@@ -141,6 +141,24 @@
     delay = model_transmit[a * 512 + k] + square_root(z * z + dx * dx);
   endtask
 
+  // inside_j of the programmed image; a case without aperture writes has the reset values
+  function automatic bit model_inside(input int l, input int k, input int j);
+    logic [31:0] control;
+    logic [31:0] minimum;
+    longint      z;
+    longint      dx;
+    longint      half_width;
+    control = image_aperture_known[programmed_image] ? image_aperture_control[programmed_image] : 32'h2AAB;
+    minimum = image_aperture_known[programmed_image] ? image_aperture_min[programmed_image] : 98;
+    if (!control[16]) return 1;
+    z = model_depth_start + k * model_depth_step;
+    dx = model_line_start + l * model_line_step - (2 * j - 31) * model_column_pitch / 2;
+    if (dx < 0) dx = -dx;
+    half_width = (z * longint'(control[14:0])) >> 15;
+    if (half_width < longint'(minimum[14:0])) half_width = longint'(minimum[14:0]);
+    return dx < (1 << 15) && dx <= half_width;
+  endfunction
+
   // TRACE CONTROL
   task automatic trace_setup(input int point, input int column, input logic [31:0] trigger,
                              input logic [31:0] frame_number, input logic [31:0] position,
@@ -326,6 +344,7 @@
     longint      sample;
     bit          geometric;
     bit          in_window;
+    bit          column_inside;
     int          compared;
     trace_mismatches = 0;
     angle_of[trigger_at] = trigger_angle;
@@ -350,12 +369,13 @@
       compared++;
       sample = delay >> 4;
       in_window = sample + 1 < capture_length;
+      column_inside = model_inside(l, k, column);
       if (entry[16:0] !== delay[16:0])
         trace_mismatch(e, $sformatf("angle %0d line %0d depth %0d: D %05h, expected %05h", angle_of[e], l, k,
                                     entry[16:0], delay[16:0]));
-      if (entry[37] != in_window)
-        trace_mismatch(e, $sformatf("angle %0d line %0d depth %0d: column-valid bit %0d for n = %0d", angle_of[e],
-                                    l, k, entry[37], sample));
+      if (entry[37] != (in_window && column_inside))
+        trace_mismatch(e, $sformatf("angle %0d line %0d depth %0d: column-valid bit %0d for n = %0d, inside %0d",
+                                    angle_of[e], l, k, entry[37], sample, column_inside));
       if (in_window && (entry[26:17] != ((sample + 1) >> 1) || entry[36:27] != (sample >> 1)))
         trace_mismatch(e, $sformatf("angle %0d line %0d depth %0d: bank addresses %0d %0d for n = %0d", angle_of[e],
                                     l, k, entry[26:17], entry[36:27], sample));
@@ -387,7 +407,7 @@
         if (!((l == pl && k == pk + 1) || (pk == words - 1 && k == 0 && l == (pl + 1) % lines)))
           trace_mismatch(e, $sformatf("line %0d depth %0d after line %0d depth %0d", l, k, pl, pk));
       end
-      expected = expected_iq(0, l, k, programmed_decimation);
+      expected = expected_iq(programmed_image, 0, l, k, programmed_decimation);
       if (entry[31:0] !== expected)
         trace_mismatch(e, $sformatf("line %0d output depth %0d: %08h, expected %08h", l, k, entry[31:0], expected));
     end
@@ -650,14 +670,12 @@
     if (frames_done - base < 2) error($sformatf("only %0d frames in the run", frames_done - base));
   endtask
 
-  task automatic test_trace_delay;
-    int column;
+  task automatic test_trace_delay_column(input int column);
     int trigger_at;
     int entries;
     int post;
     bit ok;
     load_trace_model();
-    column = 13;
     post = 300;
     trace_setup(POINT_DELAY, column, TRIGGER_ANGLE | TRIGGER_LINE | TRIGGER_DEPTH, 0,
                 position(angles - 1, lines > 1 ? 1 : 0, 3), 0, 0, post);
@@ -989,7 +1007,7 @@
 
   task automatic run_trace_test(input string name);
     if (name == "trace_registers") test_trace_registers();
-    else if (name == "trace_delay") test_trace_delay();
+    else if (name == "trace_delay") test_trace_delay_column(13);
     else if (name == "trace_channel_sum") test_trace_channel_sum();
     else if (name == "trace_accumulator") test_trace_accumulator();
     else if (name == "trace_iq") test_trace_iq();

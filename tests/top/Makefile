@@ -25,13 +25,21 @@ CASES ?= $(BUILD)/cases
 MODEL_SOURCES := $(wildcard $(ROOT)/model/*.py)
 MASKS := 1 2 4 8
 
+# Cases with the aperture off must be the release 1.0 cases bit for bit. The digests are of
+# the case files that the model of the release commit writes (make release-digests).
+RELEASE_COMMIT := 57e40ae
+RELEASE_DIGESTS := $(ROOT)/tests/cases/top_release.sha256
+check_release_digests = cd $(CASES) && listed=$$(grep -E '^[0-9a-f]{64}  $(1)(_mask[0-9]+)?/' $(RELEASE_DIGESTS)); \
+  if [ -n "$$listed" ]; then echo "$$listed" | sha256sum --quiet -c - \
+  || { echo "$(1): the model no longer writes the release 1.0 case"; exit 1; }; fi
+
 SIM_ARGS ?=
 SEED ?= 1
 DEFINES ?=                     # -DNETLIST_DUT for the synthesized netlist
 REFUSALS ?= random             # refusal pattern of both bridge flags in ci-refusals
 REFUSAL_SEED ?= 2
 
-.PHONY: ci ci-refusals ci-restart full smoke-icarus fourstate-icarus fourstate-bad icarus-elaborate cases
+.PHONY: ci ci-refusals ci-restart ci-aperture release-digests full smoke-icarus fourstate-icarus fourstate-bad icarus-elaborate cases
 
 ci: $(BUILD)/verilator/tb_top $(CASES)/short/.done
 	$(RUN) $(BUILD)/short.log 1500 $(BUILD)/verilator/tb_top +case=$(CASES)/short +tests=ci +timeout_ms=40 \
@@ -47,9 +55,19 @@ ci-restart: $(BUILD)/verilator/tb_top $(CASES)/short/.done
 	$(RUN) $(BUILD)/short_restart.log 1500 $(BUILD)/verilator/tb_top +case=$(CASES)/short +tests=restart \
 	  +timeout_ms=20 +verilator+rand+reset+2 +verilator+seed+$(SEED) $(SIM_ARGS)
 
-full: $(BUILD)/verilator/tb_top $(CASES)/full/.done
-	$(RUN) $(BUILD)/full.log 36000 $(BUILD)/verilator/tb_top +case=$(CASES)/full +tests=full +timeout_ms=400 \
-	  +verilator+rand+reset+2 +verilator+seed+$(SEED) $(SIM_ARGS)
+# The aperture set runs on the case at F = 1.5, with the same capture at the aperture off
+# (image 1), at F = 1 with APERTURE_MIN 0 (image 2) and at F = 0.55 with APERTURE_MIN 1200,
+# which reaches the end columns (image 3).
+APERTURE_IMAGES := short short_aperture_f1 short_aperture_wide
+
+ci-aperture: $(BUILD)/verilator/tb_top $(CASES)/short_aperture/.done $(APERTURE_IMAGES:%=$(CASES)/%/.done)
+	$(RUN) $(BUILD)/short_aperture.log 1500 $(BUILD)/verilator/tb_top +case=$(CASES)/short_aperture \
+	  +image1=$(CASES)/short +image2=$(CASES)/short_aperture_f1 +image3=$(CASES)/short_aperture_wide \
+	  +tests=aperture +timeout_ms=20 +verilator+rand+reset+2 +verilator+seed+$(SEED) $(SIM_ARGS)
+
+full: $(BUILD)/verilator/tb_top $(CASES)/full/.done $(CASES)/full_aperture/.done
+	$(RUN) $(BUILD)/full.log 36000 $(BUILD)/verilator/tb_top +case=$(CASES)/full +image1=$(CASES)/full_aperture \
+	  +tests=full +timeout_ms=400 +verilator+rand+reset+2 +verilator+seed+$(SEED) $(SIM_ARGS)
 
 smoke-icarus: $(BUILD)/icarus/tb_top.vvp $(CASES)/short/.done
 	$(RUN) $(BUILD)/icarus.log 7200 $(VVP) -n $(BUILD)/icarus/tb_top.vvp +case=$(CASES)/short +tests=smoke \
@@ -83,7 +101,19 @@ fourstate-bad: $(BAD_BUILD)/tb_top.vvp $(CASES)/short/.done
 	else grep -E "bad input|  error|^FAIL|passed," $(BAD_BUILD)/smoke.log; \
 	  echo "PASS fourstate-bad: the output monitor caught the unknown $(BAD_OUTPUT)"; echo "1 passed, 0 failed"; fi
 
-cases: $(CASES)/short/.done
+release-digests:
+	rm -rf $(BUILD)/release-model && mkdir -p $(BUILD)/release-model
+	cd $(ROOT) && git archive $(RELEASE_COMMIT) model tests/cases/top_short.txt tests/cases/top_full.txt \
+	  | tar -x -C $(BUILD)/release-model
+	cd $(BUILD)/release-model && for name in short full; do \
+	  arguments=$$(cat tests/cases/top_$$name.txt); \
+	  $(PYTHON) -m model.write_case --out cases/$$name $$arguments > /dev/null || exit 1; \
+	  for mask in $(MASKS); do $(PYTHON) -m model.write_case --out cases/$${name}_mask$$mask $$arguments \
+	    --masked-front-ends $$mask > /dev/null || exit 1; done; done
+	{ echo "# Written by make -C tests/top release-digests from the model at $(RELEASE_COMMIT)"; \
+	  cd $(BUILD)/release-model/cases && sha256sum */*.hex | sort -k 2; } > $(RELEASE_DIGESTS)
+
+cases: $(CASES)/short/.done $(CASES)/short_aperture/.done $(APERTURE_IMAGES:%=$(CASES)/%/.done)
 
 # BUILD LOCK
 # ci and ci-refusals run side by side on one binary and one set of cases, so
@@ -98,12 +128,13 @@ $(BUILD)/verilator/tb_top: $(TB) $(TB_INCLUDES) $(DUT_SOURCES)
 	mkdir -p $(BUILD)
 	flock $(BUILD)/.lock $(MAKE) --no-print-directory LOCKED=1 $@
 else
-$(CASES)/%/.done: $(ROOT)/tests/cases/top_%.txt $(MODEL_SOURCES)
+$(CASES)/%/.done: $(ROOT)/tests/cases/top_%.txt $(MODEL_SOURCES) $(RELEASE_DIGESTS)
 	rm -rf $(CASES)/$* $(CASES)/$*_mask*
 	cd $(ROOT) && $(PYTHON) -m model.write_case --out $(CASES)/$* $(shell cat $<)
 	cd $(ROOT) && for mask in $(MASKS); do \
 	  $(PYTHON) -m model.write_case --out $(CASES)/$*_mask$$mask $(shell cat $<) --masked-front-ends $$mask \
 	  || exit 1; done
+	$(call check_release_digests,$*)
 	touch $@
 
 $(BUILD)/verilator/tb_top: $(TB) $(TB_INCLUDES) $(DUT_SOURCES)
