@@ -22,6 +22,7 @@ def checks():
               ('top', 'make -C tests/top'),
               ('top-refusals', 'make -C tests/top ci-refusals'),
               ('top-restart', 'make -C tests/top ci-restart'),
+              ('top-aperture', 'make -C tests/top ci-aperture'),
               ('icarus-elaborate', 'make -C tests/top icarus-elaborate'),
               ('report', 'make -C tests/report'),
               ('release', 'make -C tests/release'),

@@ -42,13 +42,14 @@ The test command, which CI runs through `.ci/run`:
 
 It runs side by side: lint of the subsystem, the model tests, every unit
 testbench, the top-level testbench on short frames (Verilator) with no
-bridge refusals and again with random refusals on both bridge flags, an
-Icarus elaboration of that testbench, the tests of the flow report and of
-the release table, the pin check, the hand-off check (every FPGA library
-cell and memory wrapper has the ports of its silicon version, and the
-subsystem RTL instantiates no ECP5 cell), whole-design synthesis with
-nextpnr's packing for the device, and the planted faults, and it ends with
-one `N passed, N failed` line. Logs are in build/ci/.
+bridge refusals and again with random refusals on both bridge flags, its
+restart set and its receive aperture set, an Icarus elaboration of that
+testbench, the tests of the flow report and of the release table, the pin
+check, the hand-off check (every FPGA library cell and memory wrapper has
+the ports of its silicon version, and the subsystem RTL instantiates no ECP5
+cell), whole-design synthesis with nextpnr's packing for the device, and the
+planted faults, and it ends with one `N passed, N failed` line. Logs are in
+build/ci/.
 
 Outside CI:
 

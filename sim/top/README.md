@@ -21,6 +21,8 @@ Trace packets are collected into the entries of one dump. The host checks that t
 
 Line packets are checked against a queue of expected frames. Each entry gives the line count, decimation, the front-end mask of the expected data and the header values allowed for masked, lost, FLAGGED and RESTART. The frame number must count up by one, and it must restart at the power-on value after a core reset. The expected IQ at a larger decimation than the case's is taken from `iq.hex` by keeping every 2^(d - DECIMATION) word.
 
+A run can load up to three more images beside the case (`+image1=DIR` to `+image3=DIR`), each a case folder with its masked variants. An image must have the case's `case.txt`, `channels.hex` and register writes, apart from the values written to APERTURE_CONTROL and APERTURE_MIN, or setup fails. A test selects an image by writing its two aperture registers, and every frame queued after that is compared with that image. A change written while RUN frames stream names the first frame number that takes the new image.
+
 The restart tests use the restart sequence of a host program that knows nothing of the link before it: the sync sequence as one write, behind any bytes already queued, then read and discard until nothing has arrived for 100 us counted from its own start, then LINK_READY as the first packet within 1 ms. It reports each step that fails. The first line packet after LINK_READY is taken once its header is in, before the scoreboard sees it, and compared with the line where the stream stopped.
 
 ## Running
@@ -28,6 +30,7 @@ The restart tests use the restart sequence of a host program that knows nothing 
 | Target | Content |
 |---|---|
 | `make -C tests/top` | CI set on the short case (4 lines x 32 depths, 2 angles, 256 samples), Verilator |
+| `make -C tests/top ci-aperture` | aperture set on the short case at F = 1.5, with images at the aperture off, at F = 1 with APERTURE_MIN 0 and at F = 0.55 with APERTURE_MIN 1200 |
 | `make -C tests/top ci-refusals` | the CI set with both flags refusing at random for the whole run, on seed 2 (`REFUSALS=burst` for burst refusals, `REFUSAL_SEED` for another seed) |
 | `make -C tests/top full` | full case (64 x 512, 8 angles, 2,048 samples): frame rate, pass cycles, 20 ms host stop, latency at full-rate packets |
 | `make -C tests/top smoke-icarus` | link, programming and two frames in Icarus, four-state |
@@ -35,7 +38,7 @@ The restart tests use the restart sequence of a host program that knows nothing 
 | `make -C tests/top fourstate-bad` | smoke set with `status_led[1]` forced to x for 5 ns (`BAD_OUTPUT=usb_data`: `usb_data[3]` during a write), which passes only if the output monitor fails the run |
 | `make -C tests/top coverage` | CI set on a line-coverage build; fails below 90 % of the RTL's lines |
 
-The Makefile writes the cases with `python3 -m model.write_case` into `build/top/cases/`, once unmasked and once per single masked front end, from the arguments in `tests/cases/top_short.txt` and `tests/cases/top_full.txt`. `SIM_ARGS` passes plusargs, for example `+only=core_reset` to run one test after link set-up and programming. The design is compiled from the FPGA build's source list `flow/sources.f`, with the ECP5 primitive models of `sim/ecp5`. `DUT_SOURCES` replaces both.
+The Makefile writes the cases with `python3 -m model.write_case` into `build/top/cases/`, once unmasked and once per single masked front end, from the arguments in `tests/cases/top_short.txt` and `tests/cases/top_full.txt`. The aperture cases are written the same way from `tests/cases/top_short_aperture*.txt` and `top_full_aperture.txt`. A case written with the aperture off must match the digests in `tests/cases/top_release.sha256`, which `make -C tests/top release-digests` takes from the model of the release 1.0 commit, so the images of the CI and full sets stay those of release 1.0 bit for bit. `SIM_ARGS` passes plusargs, for example `+only=core_reset` to run one test after link set-up and programming. The design is compiled from the FPGA build's source list `flow/sources.f`, with the ECP5 primitive models of `sim/ecp5`. `DUT_SOURCES` replaces both.
 
 The run prints one PASS or FAIL line per test and ends with `N passed, N failed`. A test that is not reached before the simulation time limit is counted as failed, and `run_top.sh` fails a run that crashes, exceeds its wall-clock limit, ends without the summary line or prints a line that begins with `%Error` or `ERROR:` (the simulator, the primitive models and the design's own checks, such as the delay generator's issue order check). `ci` and `ci-refusals` can run side by side: the binary and the cases are made under a lock in the build folder.
 
@@ -69,7 +72,7 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 | usb_clock_stop_command, usb_clock_stop_command_high | HISTORY_SELECT holds 0x1234, and the bridge clock stops low for 4 us while the first data byte (0x3C) of a write of 0x5A3C is on the pins, or high for 0.8 us while its last byte (0x00) is. Strobes high from 61 ns after the last edge to the restart. After the restart nothing comes from the FPGA for 50 us, the sync sequence brings LINK_READY, HISTORY_SELECT still holds 0x1234 (0x3C3C would be the first data byte taken four times, 0x5A3C the last one taken once), STICKY.BAD_OPCODE is clear. In both, the usb PLL is reset after the last edge, LOCK falls before the clock returns, the PLL locks again after its reset, and the usb reset is released, and the first strobe comes, only after that fresh lock |
 | usb_clock_stop_packet, usb_clock_stop_packet_high | the bridge clock stops low for 4 us at the first offer of a line packet's payload, or high for 0.8 us after 64 payload bytes, with `usb_txe_n` and `usb_wr_n` low. The payload bytes taken before the stop equal the model, strobes are high from 61 ns after the last edge to the restart, nothing comes for 50 us after it, LINK_READY follows the sync sequence, the first line packet after it carries RESTART, every line received is exact, the next frame is exact, STICKY.BAD_OPCODE is clear, and the usb PLL restarts as in the command tests |
 | trace_registers | trace register reset values and read-back, READ_ONLY and BAD_ADDRESS, DUMP in IDLE and ARMED and ARM in ARMED answered BUSY, register writes while armed answered BUSY and changing nothing, STOP and FORCE ignored in IDLE, an empty dump is one packet |
-| trace_delay | DELAY of column 13, triggered on angle, line and depth, armed before a RUN and dumped while it runs: TRIGGER_AT is the pixel's index, every D equals TX + R computed from the case's registers, the column-valid bit and both bank addresses agree with n = D >> 4, pixels in issue order |
+| trace_delay | DELAY of column 13, triggered on angle, line and depth, armed before a RUN and dumped while it runs: TRIGGER_AT is the pixel's index, every D equals TX + R computed from the case's registers, both bank addresses agree with n = D >> 4, the column-valid bit is set exactly where n + 1 lies in the capture and the column is inside the aperture of the programmed image (always, with the aperture off), pixels in issue order |
 | trace_channel_sum | CHANNEL_SUM triggered on a value: the trigger entry is the first sum equal to it in issue order, every entry equals `channel_sum.hex` |
 | trace_accumulator | ACCUMULATOR_OUTPUT armed during a RUN and triggered on the frame number three ahead: the trigger entry is that frame's first write, the entry before it the last write of the frame before, last-angle entries equal `frame_store.hex` and the others the sum of (S x G) >>> 12 |
 | trace_iq | IQ_OUTPUT triggered on line and output depth: every entry equals `iq.hex` |
@@ -84,6 +87,10 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 | spi_clock_loss | a write to front end 2 whose bit clock stops in mid-transaction completes; writes and reads while the clock is absent; realigned with the offset unchanged |
 | spi_power_down | SPI_POWER_DOWN drives `fe_power_down`, the front end's clock loss is flagged, its SPI port answers, a frame while it is down has it masked, and it realigns after power-up |
 | spi_resets | a transaction across a ref reset, a cap reset of its own front end and a usb reset (with resynchronization) completes; a core reset in mid-transaction cuts it short (discarded, register unchanged), clears SPI_POWER_DOWN, and of the commands streaming behind the reset the first one not answered RESET is accepted, each accepted one reaches the front end and the register holds the last |
+| aperture_next_frame | images 0, 2 and 3 must differ. A SINGLE frame at image 0 with image 2's registers written in its last capture, one at image 2 with image 3's written in its first capture, one at image 3; then RUN frames at image 3 with image 0's registers written in the last capture of the second frame. Each write is answered before its capture ends, each frame equals the image it was started with and the frame after a change the new one |
+| aperture_toggle | images 0 and 1 differ, image 0 has APERTURE_ENABLE set and image 1 clear: SINGLE frames with the enable cleared, set and cleared, each equal to its image |
+| aperture_front_end_loss | clock_loss on front end 0 at image 2 (F = 1, where the aperture edge crosses front end 0) and gap_96ns on front end 3 at image 3 (F = 0.55, where the end columns and the virtual columns are inside), each masked frame equal to that image's masked model |
+| aperture_trace_delay | trace_delay on the column whose inside bit is set for closest to half the frame's pixels in the programmed image |
 | restart_mid_line_packet | RUN frames; the host stops reading in the second half of a line packet's payload (neither the first nor the last line of its frame) and restarts: the payload taken so far equals the model, at most 8 bytes follow the seventh sync byte, LINK_READY is the first packet after the host's 100 us quiet and comes at least 300 us after both the last byte before it and the sync, the next line packet has RESTART and goes on from the cut without repeating a line or skipping a whole frame, no response follows LINK_READY, a whole frame equal to the model, ID, LINES, HISTORY_SELECT, FE_MASK and STICKY.BAD_OPCODE read back |
 | restart_mid_trace_dump | a CHANNEL_SUM trace recorded over three RUN frames is dumped whole, then dumped again and cut in the second half of its second packet: the cut dump carries the count of completed dumps, after LINK_READY the trace reads DONE with the same ENTRIES, the next line goes on from the last one received, a new DUMP is whole, equal to the first and carries the same count as the cut one; then as restart_mid_line_packet |
 | restart_mid_command | six restarts in one RUN, each after the host stopped inside a line packet (for even k in the middle of its frame) with the first k bytes of a write of FE_MASK sent (k = 1 to 6), chosen so that the sync bytes would complete it as a write of 0xF (k = 3 to 6) or to an unmapped address (k = 1, 2): FE_MASK still 0, no response after LINK_READY, RESTART and line order as above |
@@ -97,7 +104,9 @@ Full set: `frame_rate_traced` runs the frame-rate test with a CHANNEL_SUM trace 
 
 Four-state set: link_sync_id, program_case, ref_reset, cap_reset, clock_loss, usb_clock_stop_packet, usb_reset, core_reset and output_monitor, which fails if a domain's reset was never released or nothing was checked, and reports the number of values checked. The set needs a four-state simulator and fails setup in Verilator.
 
-Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_rate (RUN at 42 MB/s with no refusals, at least 170 frames/s, trigger interval, cycles per pass and the readout rate in MB/s reported), register_latency_full, back_pressure_20ms, clock_loss_mid_pass (a 5 us stop in the last pass leaves that frame exact), late_slip_full (late_slip on a 2,048-sample capture, first angle only) and frame_rate_traced (frame_rate with a CHANNEL_SUM trace armed that never fires), and the six restart tests. The restart tests also run in a set of their own on the short case, `make -C tests/top ci-restart`, which CI runs beside the CI set, because each restart waits out a quiet of 300 us and the six take about 7 ms of simulated time.
+Aperture set: link_sync_id, program_case, single_frames (image 0, F = 1.5), aperture_next_frame, aperture_toggle, aperture_front_end_loss, clock_loss and realign_ambiguous at F = 1.5, trace_channel_sum and aperture_trace_delay. CI runs it beside the CI set.
+
+Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_rate (RUN at 42 MB/s with no refusals, at least 170 frames/s, trigger interval, cycles per pass and the readout rate in MB/s reported), register_latency_full, back_pressure_20ms, clock_loss_mid_pass (a 5 us stop in the last pass leaves that frame exact), late_slip_full (late_slip on a 2,048-sample capture, first angle only) frame_rate_traced (frame_rate with a CHANNEL_SUM trace armed that never fires), frame_rate_aperture (frame_rate_traced on image 1, the full-size case at F = 1.5, with every frame compared with that image) and the six restart tests. The restart tests also run in a set of their own on the short case, `make -C tests/top ci-restart`, which CI runs beside the CI set, because each restart waits out a quiet of 300 us and the six take about 7 ms of simulated time.
 
 ## Choices where the specification is silent
 
@@ -130,4 +139,6 @@ Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_
 - The output monitor watches a pin only from the first release of its domain's reset, and on the netlist it finds the resets by the names synthesis kept (`subsystem.resets.usb_reset` and the like). The cap domains have no output pin. A stopped ref clock or a ref reset leaves the pulser pins as they were (they have no reset), which the monitor accepts as long as the value is known.
 - The ref count's origin is not visible at the pins, so late_slip finds the marker phase from the history of a slipped capture, which rests on the capture writing the slipped words up to the marker that catches them. No ref reset may fall between that and the gap.
 - The realignment tests move one front end only, and the skew never drifts across a window edge while a front end stays aligned.
+- The aperture tests use the pixel grid that `model.write_case` gives. The short images are deep (z from 1,024 to 2,016), so z never reaches 2^15, P never saturates, and at F = 1.5 and F = 1 the aperture never reaches the array ends. Only image 3 reaches the end and virtual columns and has APERTURE_MIN above z / 2F (10 depths). abs(dx) equals a at 24 column-pixels of image 3, 4 of image 0 and none of image 2. The worked cases of the design review (LINE_START -32719 with abs(dx) = 2^15, and a line exactly on a column) are not top-level cases.
+- At full size only the frame-rate run has the aperture on, with no mask, no mid-frame change and no DELAY trace.
 - The front-end model follows the specification as read here, and the primitive models carry the assumptions of their own note. No hardware has checked either.
