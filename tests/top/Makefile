@@ -56,8 +56,9 @@ ci-restart: $(BUILD)/verilator/tb_top $(CASES)/short/.done
 	  +timeout_ms=20 +verilator+rand+reset+2 +verilator+seed+$(SEED) $(SIM_ARGS)
 
 # The aperture set runs on the case at F = 1.5, with the same capture at the aperture off
-# (image 1), at F = 1 with APERTURE_MIN 0 (image 2) and at F = 0.55 with APERTURE_MIN 1200,
-# which reaches the end columns (image 3).
+# (image 1), at F = 1 with APERTURE_MIN 0 (image 2) and at F = 0.55 with APERTURE_MIN 1544
+# (image 3). Only APERTURE_MIN brings the end and virtual columns inside at the shallow
+# depths, where the end columns' delays still lie in the 256-sample capture.
 APERTURE_IMAGES := short short_aperture_f1 short_aperture_wide
 
 ci-aperture: $(BUILD)/verilator/tb_top $(CASES)/short_aperture/.done $(APERTURE_IMAGES:%=$(CASES)/%/.done)

@@ -30,7 +30,7 @@ The restart tests use the restart sequence of a host program that knows nothing 
 | Target | Content |
 |---|---|
 | `make -C tests/top` | CI set on the short case (4 lines x 32 depths, 2 angles, 256 samples), Verilator |
-| `make -C tests/top ci-aperture` | aperture set on the short case at F = 1.5, with images at the aperture off, at F = 1 with APERTURE_MIN 0 and at F = 0.55 with APERTURE_MIN 1200 |
+| `make -C tests/top ci-aperture` | aperture set on the short case at F = 1.5, with images at the aperture off, at F = 1 with APERTURE_MIN 0 and at F = 0.55 with APERTURE_MIN 1544 |
 | `make -C tests/top ci-refusals` | the CI set with both flags refusing at random for the whole run, on seed 2 (`REFUSALS=burst` for burst refusals, `REFUSAL_SEED` for another seed) |
 | `make -C tests/top full` | full case (64 x 512, 8 angles, 2,048 samples): frame rate, pass cycles, 20 ms host stop, latency at full-rate packets |
 | `make -C tests/top smoke-icarus` | link, programming and two frames in Icarus, four-state |
@@ -139,6 +139,6 @@ Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_
 - The output monitor watches a pin only from the first release of its domain's reset, and on the netlist it finds the resets by the names synthesis kept (`subsystem.resets.usb_reset` and the like). The cap domains have no output pin. A stopped ref clock or a ref reset leaves the pulser pins as they were (they have no reset), which the monitor accepts as long as the value is known.
 - The ref count's origin is not visible at the pins, so late_slip finds the marker phase from the history of a slipped capture, which rests on the capture writing the slipped words up to the marker that catches them. No ref reset may fall between that and the gap.
 - The realignment tests move one front end only, and the skew never drifts across a window edge while a front end stays aligned.
-- The aperture tests use the pixel grid that `model.write_case` gives. The short images are deep (z from 1,024 to 2,016), so z never reaches 2^15, P never saturates, and at F = 1.5 and F = 1 the aperture never reaches the array ends. Only image 3 reaches the end and virtual columns and has APERTURE_MIN above z / 2F (10 depths). abs(dx) equals a at 24 column-pixels of image 3, 4 of image 0 and none of image 2. The worked cases of the design review (LINE_START -32719 with abs(dx) = 2^15, and a line exactly on a column) are not top-level cases.
+- The aperture tests use the pixel grid that `model.write_case` gives. The short images are deep (z from 1,024 to 2,016), so z never reaches 2^15, P never saturates, and at F = 1.5 and F = 1 the aperture never reaches the array ends. Only image 3 reaches the end and virtual columns, through APERTURE_MIN above z / 2F (22 of 32 depths); each end column is inside with its delay in the capture at 122 column-pixels of the two angles, 42 of them with its virtual column inside too. abs(dx) equals a at 44 column-pixels of image 3, 4 of image 0 and none of image 2. The worked cases of the design review (LINE_START -32719 with abs(dx) = 2^15, and a line exactly on a column) are not top-level cases.
 - At full size only the frame-rate run has the aperture on, with no mask, no mid-frame change and no DELAY trace.
 - The front-end model follows the specification as read here, and the primitive models carry the assumptions of their own note. No hardware has checked either.
