@@ -1516,7 +1516,8 @@ Utilization by unit
 ~~~~~~~~~~~~~~~~~~~
 
 We count each unit of the plan's unit table in the synthesized design. The
-table below is the output of ``make -C flow utilization`` in the release run at 57e40ae. That
+table below is the output of ``make -C flow utilization`` at d721ddc, with the
+receive aperture. That
 target synthesizes the design a second time with its hierarchy kept and
 counts the cells of every module into the unit of its instance, so a unit
 contains its submodules. LUT4 counts the LUT sites taken, two for each carry
@@ -1528,36 +1529,45 @@ Unit                                                                      LUT4 E
 ====================================================================== ======= ======== ========== ======= ====== ==== ========== ====
 LVDS capture, gearing, word alignment                                    5,000    5,500       -9 %   4,728      0    0          0    0
 Banked sample history                                                        0    4,000     -100 %       0     64   64          0    0
-Delay generator and transmit table                                      12,617   11,000      +15 %  11,687      4    4          0    0
-Interpolation, apodization, channel sum                                  2,739   11,500      -76 %   6,094      2    2         64   64
+Delay generator and transmit table                                      13,680   11,000      +24 %  13,257      4    4          0    0
+Interpolation, apodization, channel sum                                  2,963   11,500      -74 %   6,222      2    2         64   64
 Compounding accumulator                                                  2,420    2,500       -3 %     325     64   64          2    4
 RF frame store                                                             567      300      +89 %      23     32   32          0    0
 IQ demodulation and decimation                                           2,099    2,500      -16 %   2,364      2    2         16   16
-Sequencer, sample-time base, registers, SPI, clock and memory wrappers   2,815    3,000       -6 %   2,016      6    0          0    0
+Sequencer, sample-time base, registers, SPI, clock and memory wrappers   2,845    3,000       -5 %   2,078      6    0          0    0
 Trace capture                                                            2,995    4,000      -25 %   1,382     12   12          0    0
 Host bridge, register bus, stream mux                                    1,108    1,500      -26 %     854      2    4          0    0
-Whole design                                                            32,360   45,800      -29 %  29,473    188  184         82   84
-Flat synthesis                                                          31,175                      29,160    188              82
+Whole design                                                            33,677   45,800      -26 %  31,233    188  184         82   84
+Flat synthesis                                                          32,434                      30,914    188              82
 ====================================================================== ======= ======== ========== ======= ====== ==== ========== ====
 
-With its hierarchy kept the design counts 3.8 % more LUT4 and 1.1 % more FF
+With its hierarchy kept the design counts 3.8 % more LUT4 and 1.0 % more FF
 than the flow's flat synthesis, because module boundaries stop constant
 propagation, the removal of unused outputs and the sharing of logic, and ABC
 maps each module alone. nextpnr packs the flat netlist of the same RTL into
-31,287 LUT4 on every seed, the flat count plus its route-through LUTs. The trace tap of every front end is
+32,546 LUT4 on every seed, the flat count plus its route-through LUTs. The trace tap of every front end is
 counted in the capture unit and the other taps in the unit that holds them.
+
+The receive aperture grew the delay generator by 1,063 LUT4 and 1,570 FF and
+the interpolation, apodization and channel sum by 224 LUT4 and 128 FF over
+release 1.0 (12,617 and 2,739 LUT4, 11,687 and 6,094 FF), so the two grew by
+1,287 LUT4 against the limit of 1,535 and by 1,698 FF against 1,778, with no
+EBR or multiplier added. Of the FFs, 1,088 hold the complement of abs(dx) and
+the side bits in the shadow and current registers and 384 carry the edge bits
+to the weight register. Each compare is a carry chain of eight CCU2C on
+a and the complement of abs(dx), so that no inverter stands ahead of it.
 
 The units far from their estimates:
 
 - The banked sample history is its 64 EBRs and no logic. The write address
   and window logic is in the capture unit, the read addresses come from the
   delay generator and the channel datapath takes the read data directly.
-- Interpolation, apodization and channel sum need 2,739 LUT4, because the
+- Interpolation, apodization and channel sum need 2,963 LUT4, because the
   interpolation and apodization products are in the 64 MULT18X18D and the two
   16-input adder trees are carry chains of 692 LUT4, so the unit is mostly
   pipeline registers.
-- The delay generator is 15 % over, from its 32 digit-recurrence square roots
-  of 271 LUT4 each (8,672 in all).
+- The delay generator is 24 % over, from its 32 digit-recurrence square roots
+  of 271 LUT4 each (8,672 in all) and the receive aperture (1,063).
 - The RF frame store spreads 64 lines over 32 EBRs, so its 567 LUT4 are the
   select of one 18-bit word among 32 RAM outputs and the decode of the 64
   read and write enables.
