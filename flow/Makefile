@@ -146,9 +146,9 @@ variant-notaps:
 	$(MAKE) -f $(FLOW)/Makefile crossings variant-seeds VARIANT=notaps
 
 variants: variant-taps variant-notaps
-	python3 $(FLOW)/compare_variants.py --seeds $(VARIANT_SEEDS) \
-	  $$($(MAKE) -s --no-print-directory -f $(FLOW)/Makefile pnr-dir VARIANT=) \
-	  $$($(MAKE) -s --no-print-directory -f $(FLOW)/Makefile pnr-dir VARIANT=notaps) > $(PNR_DIR)/variants.md; \
+	python3 $(FLOW)/compare_variants.py $$($(MAKE) -s --no-print-directory -f $(FLOW)/Makefile pnr-dir VARIANT=) \
+	  $$($(MAKE) -s --no-print-directory -f $(FLOW)/Makefile pnr-dir VARIANT=notaps) --seeds $(VARIANT_SEEDS) \
+	  > $(PNR_DIR)/variants.md; \
 	  status=$$?; cat $(PNR_DIR)/variants.md; exit $$status
 
 # BITSTREAM
