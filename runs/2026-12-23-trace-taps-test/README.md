@@ -115,9 +115,9 @@ the same way with p from 0.05 to 0.08.
 
 - The family holds all ten clocks, so the capture clocks share the 5 % with clocks that have 15
   to 28 ns of slack. Over the five clocks below 10 ns alone the first level would be 0.01, and
-  capture clock 0 would still miss it.
-- The spread behind the detectable loss is itself measured on 16 seeds, so it is uncertain by
-  roughly a third either way.
+  capture clock 0 (p 0.0103) would still not be found to lose.
+- The spread behind the detectable loss is itself measured on 16 seeds (14 degrees of freedom),
+  so its 90 % interval runs from about a quarter below to half above the figure given.
 - The test asks whether the least slack drops, not why. A loss spread over many paths that leaves
   the least slack alone is not seen.
 
