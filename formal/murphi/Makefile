@@ -108,12 +108,14 @@ UNCOVERED_partial-core := $(RESTART_COVERS)|$(USB_COVERS)
 host_link_run = $(MAKE) --no-print-directory host_link VARIANT=$(2) RUMUR_FLAGS="$(3)" \
 	SET="$(SET_$(1)) $(4)" UNCOVERED="$(UNCOVERED_$(1))" EXPECT="$(5)"
 
+# One after another, because each takes four threads.
 host_link-configurations:
-	$(call host_link_run,all,all,$(HOST_LINK_FLAGS))
-	$(call host_link_run,restarts-usb,restarts-usb,$(HOST_LINK_FLAGS))
-	$(call host_link_run,resets,resets,$(HOST_LINK_FLAGS))
-	$(call host_link_run,partial-core,partial-core,$(HOST_LINK_FLAGS))
+	$(foreach configuration,$(HOST_LINK_CONFIGURATIONS),$(MAKE) --no-print-directory host_link-$(configuration) &&) true
 	$(MAKE) --no-print-directory host_link-covers
+
+.PHONY: $(addprefix host_link-,$(HOST_LINK_CONFIGURATIONS))
+$(addprefix host_link-,$(HOST_LINK_CONFIGURATIONS)):
+	$(call host_link_run,$(@:host_link-%=%),$(@:host_link-%=%),$(HOST_LINK_FLAGS))
 
 # Every cover of the model must be hit by one configuration at least
 host_link-covers:
