@@ -30,26 +30,35 @@ model:
 	$(MAKE) -C formal/murphi all mutants
 
 # RELEASE
-# The four-state set on the netlist takes about two and a half hours in Icarus, so it is left
-# out of the release and run by hand (make -C tests/netlist fourstate-icarus).
 # Every full-size item writes its log and exit status to build/release, and release.py reads
 # them into one table of the README's status targets. Items that share a build folder wait for
 # the CI run, which makes the top-level binaries, the short cases and the flow's synthesis first.
+# Each Murphi configuration is an item of its own, so that a time-out marks only its own row,
+# and they run one after another on four threads at most. Both netlist sets wait for one
+# synthesis of the netlist, and its Verilator build takes four jobs.
 RELEASE   := $(abspath $(BUILD))/release
 OOC_UNITS := delay_generator channel_datapath frame_backend registers sequencer frontend_monitor \
              trace_capture frontend_spi host_link frontend_capture
-ITEMS     := ci model flow variants top-full coverage fourstate-top netlist word-widths utilization \
-             $(addprefix ooc-,$(OOC_UNITS))
+HOST_LINK_CONFIGURATIONS := all restarts-usb resets partial-core
+MODEL_ITEMS := model-accumulator $(addprefix model-host_link-,$(HOST_LINK_CONFIGURATIONS) covers mutants)
+ITEMS     := ci $(MODEL_ITEMS) flow variants top-full top-burst coverage fourstate-top netlist-build netlist \
+             netlist-fourstate word-widths utilization $(addprefix ooc-,$(OOC_UNITS))
 
 command_ci                := $(PYTHON) tests/ci.py
-command_model             := $(MAKE) model
+command_model-accumulator := $(MAKE) -C formal/murphi RUMUR_FLAGS="--threads 4" accumulator accumulator-variants \
+                             accumulator-mutants
+$(foreach name,$(HOST_LINK_CONFIGURATIONS) covers mutants,\
+  $(eval command_model-host_link-$(name) := $(MAKE) -C formal/murphi host_link-$(name)))
 command_flow              := $(MAKE) -C flow full; status=$$?; \
                              $(MAKE) -s --no-print-directory -C flow pnr-dir > $(RELEASE)/flow.pnr; exit $$status
 command_variants          := $(MAKE) -C flow variants
 command_top-full          := $(MAKE) -C tests/top full
+command_top-burst         := $(MAKE) -C tests/top ci-refusals REFUSALS=burst
 command_coverage          := $(MAKE) -C tests/top coverage
 command_fourstate-top     := $(MAKE) -C tests/top fourstate-icarus
-command_netlist           := $(MAKE) -C tests/netlist TESTS=ci
+command_netlist-build     := $(MAKE) -C tests/netlist netlist
+command_netlist           := $(MAKE) -C tests/netlist TESTS=ci JOBS=4
+command_netlist-fourstate := $(MAKE) -C tests/netlist fourstate-icarus
 command_word-widths       := $(PYTHON) -m model.word_widths
 command_utilization       := $(MAKE) -C flow utilization
 $(foreach unit,$(OOC_UNITS),$(eval command_ooc-$(unit) := $(MAKE) -C flow ooc-$(unit)))
@@ -71,6 +80,15 @@ $(RELEASE)/utilization.status: $(RELEASE)/ci.status
 $(RELEASE)/top-full.status: $(RELEASE)/ci.status
 $(RELEASE)/coverage.status: $(RELEASE)/ci.status
 $(RELEASE)/fourstate-top.status: $(RELEASE)/ci.status
+$(RELEASE)/top-burst.status: $(RELEASE)/ci.status
+$(RELEASE)/netlist.status: $(RELEASE)/netlist-build.status
+$(RELEASE)/netlist-fourstate.status: $(RELEASE)/netlist-build.status
+$(RELEASE)/model-host_link-all.status: $(RELEASE)/model-accumulator.status
+$(RELEASE)/model-host_link-restarts-usb.status: $(RELEASE)/model-host_link-all.status
+$(RELEASE)/model-host_link-resets.status: $(RELEASE)/model-host_link-restarts-usb.status
+$(RELEASE)/model-host_link-partial-core.status: $(RELEASE)/model-host_link-resets.status
+$(RELEASE)/model-host_link-covers.status: $(RELEASE)/model-host_link-partial-core.status
+$(RELEASE)/model-host_link-mutants.status: $(RELEASE)/model-host_link-covers.status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -99,16 +99,66 @@ def word_widths(release):
     return misses == 0 and status == 0, f'{misses} full-scale misses, exit {status}'
 
 
-def murphi(model):
-    def check(release):
-        log = release.log('model')
-        passed = re.findall(rf'^{model}\S*: passed$', log, re.M)
-        failed = re.findall(rf'^{model}\S*: FAILED.*$', log, re.M)
-        if not passed and not failed:
-            raise Unparsed(f'model.log has no result of {model}')
-        status = release.status('model')
-        return not failed and status == 0, f'{len(passed)} passed, {len(failed)} failed, exit {status}'
-    return check
+def murphi_runs(release, item, model):
+    """Verdict lines of one Murphi item, with the states and seconds of each verifier run."""
+    log = release.log(item)
+    verdicts = re.findall(rf'^({model}\S*): (passed|failed as expected|FAILED.*)$', log, re.M)
+    if not verdicts:
+        raise Unparsed(f'{item}.log has no result of {model}')
+    explored = re.findall(r'^\s*(\d+) states, \d+ rules fired in (\d+)s\.?$', log, re.M)
+    return verdicts, explored, release.status(item)
+
+
+def accumulator_model(release):
+    verdicts, explored, status = murphi_runs(release, 'model-accumulator', 'accumulator')
+    passed = sum(verdict == 'passed' for _, verdict in verdicts)
+    caught = sum(verdict == 'failed as expected' for _, verdict in verdicts)
+    failed = [name for name, verdict in verdicts if verdict.startswith('FAILED')]
+    text = f'{passed} passed, {caught} planted bugs caught, {len(failed)} failed, exit {status}'
+    if explored:
+        text += f'; {int(explored[0][0]):,} states in {explored[0][1]} s'
+    return not failed and passed > 0 and status == 0, text
+
+
+HOST_LINK_CONFIGURATIONS = ('all', 'restarts-usb', 'resets', 'partial-core')
+
+
+def host_link_model(release):
+    results, met, ran = [], True, False
+    for configuration in HOST_LINK_CONFIGURATIONS:
+        item = f'model-host_link-{configuration}'
+        try:
+            verdicts, explored, status = murphi_runs(release, item, f'host_link-{configuration}')
+            ran = True
+            verdict = verdicts[-1][1]
+            figures = f'{int(explored[-1][0]):,} states in {explored[-1][1]} s' if explored else 'no state count'
+            met = met and verdict == 'passed' and status == 0
+            results.append(f'{configuration} {verdict}, {figures}' + (f', exit {status}' if status else ''))
+        except (Missing, Unparsed) as error:
+            met = False
+            results.append(f'{configuration} no result ({error})')
+    try:
+        log = release.log('model-host_link-covers')
+        ran = True
+        covers = re.search(r'^host_link: (\d+) covers, every one hit$', log, re.M)
+        met = met and bool(covers) and release.status('model-host_link-covers') == 0
+        results.append(f'{covers.group(1)} covers, every one hit' if covers else 'covers not all hit')
+    except (Missing, Unparsed) as error:
+        met = False
+        results.append(f'covers no result ({error})')
+    try:
+        verdicts, _, status = murphi_runs(release, 'model-host_link-mutants', 'host_link')
+        ran = True
+        caught = sum(verdict == 'failed as expected' for _, verdict in verdicts)
+        missed = sum(verdict.startswith('FAILED') for _, verdict in verdicts)
+        met = met and not missed and caught > 0 and status == 0
+        results.append(f'{caught} planted bug runs caught, {missed} missed, exit {status}')
+    except (Missing, Unparsed) as error:
+        met = False
+        results.append(f'planted bugs no result ({error})')
+    if not ran:
+        raise Missing('no host link configuration ran')
+    return met, '; '.join(results)
 
 
 def ooc_units(release):
@@ -208,9 +258,37 @@ def host_link(release):
     return met and rate >= 42.0, f'{text}; {rate:.1f} MB/s'
 
 
-def four_state(release):
-    met, text = passes(release, 'fourstate-top')
-    return met, f'RTL {text}'
+# The four-state set of the top-level testbench, every test of which must pass in one run.
+FOUR_STATE_SET = ('link_sync_id', 'program_case', 'ref_reset', 'cap_reset', 'clock_loss', 'usb_clock_stop_packet',
+                  'usb_reset', 'core_reset', 'output_monitor')
+
+
+def four_state(item):
+    def check(release):
+        met, text = passes(release, item)
+        log = release.log(item)
+        missing = [name for name in FOUR_STATE_SET if not re.search(rf'^PASS {name}$', log, re.M)]
+        monitor = re.findall(r'output monitor: (\d+) settled values checked, (\d+) unknown$', log, re.M)
+        if monitor:
+            text += f'; {int(monitor[-1][0]):,} settled values checked, {monitor[-1][1]} unknown'
+        if missing:
+            text += '; not passed: ' + ', '.join(missing)
+        return met and not missing and bool(monitor), text
+    return check
+
+
+def burst_refusals(release):
+    passed, failed, status = release.summary('top-burst')
+    text = f'{passed} passed, {failed} failed, exit {status}'
+    met = failed == 0 and passed > 0 and status == 0
+    try:
+        ci_set = re.search(r'^(?:PASS|FAIL) top: (\d+) passed', release.log('ci'), re.M)
+    except Missing:
+        ci_set = None
+    if ci_set and passed < int(ci_set.group(1)):
+        met = False
+        text += f', against {ci_set.group(1)} tests in the CI set'
+    return met, text
 
 
 def coverage(release):
@@ -237,14 +315,15 @@ CHECKS = [
     ('Word edge rule', all_of(ci_check('top'), ci_check('unit-capture'))),
     ('Issue order check', ci_check('unit-pixel_pipeline')),
     ('CAPTURE_WORDS', ci_check('top')),
+    ('Bridge refusals, CI set with burst refusals', burst_refusals),
     ('Bridge refusals', ci_check('top-refusals')),
     ('Unit sizes', unit_sizes),
     ('Flow report and release checks', all_of(ci_check('report'), ci_check('release'))),
     ('Host restart', all_of(ci_check('top-restart'), lambda release: passes(release, 'top-full'))),
     ('Host link unit testbench', ci_check('unit-host_link')),
     ('Fixed point against floating point', word_widths),
-    ('Accumulator pipeline model', murphi('accumulator')),
-    ('Host link model', murphi('host_link')),
+    ('Accumulator pipeline model', accumulator_model),
+    ('Host link model', host_link_model),
     ('Unit timing out of context', ooc_units),
     ('Whole design at full size', whole_design),
     ('Trace taps against no taps', trace_taps),
@@ -258,7 +337,8 @@ CHECKS = [
     ('Trace unit testbench', ci_check('unit-trace')),
     ('Top-level testbench, CI set', ci_check('top')),
     ('Top-level testbench, full-size set', full_set),
-    ('Four-state Icarus run', four_state),
+    ('Four-state Icarus run on the synthesized netlist', four_state('netlist-fourstate')),
+    ('Four-state Icarus run', four_state('fourstate-top')),
     ('Smoke test on the synthesized netlist', lambda release: passes(release, 'netlist')),
     ('Line coverage', coverage),
     ('CI', ci_total),

@@ -73,12 +73,14 @@ MODELS      ?= $(wildcard $(HERE)/models/*.v)
 ECP5_MODELS ?= $(wildcard $(ROOT)/sim/ecp5/*.v)
 
 # The file is rewritten only when its text changes, so that the testbench is not rebuilt for nothing.
+# The new text goes to a file named for the shell's process id, because the release runs the CI set
+# and the four-state set on the netlist side by side and both pass here.
 $(CELL_LIBRARY): FORCE
 	@mkdir -p $(BUILD)
 	@printf '%s\n' '`timescale 1ns / 1ps' '`define NO_INCLUDES' \
 	  '`include "$(YOSYS_CELLS)/common_sim.vh"' '`include "$(YOSYS_CELLS)/ccu2c_sim.vh"' \
-	  '`undef NO_INCLUDES' >$@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  '`undef NO_INCLUDES' >$@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(SIM_DIR)/cells.txt: $(NETLIST_JSON) $(CELL_LIBRARY) $(MODELS) $(ECP5_MODELS) $(HERE)/cell_models.py $(HERE)/io_buffers.v
 	mkdir -p $(SIM_DIR)

@@ -4,7 +4,8 @@ CASES   := $(ROOT)/tests/cases/release
 CHECK   := python3 $(ROOT)/flow/release.py --readme $(CASES)/README.md
 RESULTS := $(BUILD)/results.txt
 
-TESTS := good-passes miss-fails missing-item-fails missing-seed-fails unparsable-log-fails
+TESTS := good-passes miss-fails missing-item-fails missing-seed-fails unparsable-log-fails \
+         host-link-model-own-row accumulator-model-own-row fourstate-subset-fails burst-short-fails
 
 .PHONY: all tests clean $(addprefix test-,$(TESTS))
 
@@ -21,7 +22,9 @@ clean:
 
 # PLANTED SETS
 # Each copies the good set and damages one item: a coverage below its target, an item that did not
-# run, a seed whose place and route left nothing, and a full-size log without its summary line.
+# run, a seed whose place and route left nothing, a full-size log without its summary line, a host
+# link configuration that reached its time limit, an accumulator bug not caught, a four-state run
+# of the link set-up and the monitor alone, and a burst-refusal run shorter than the CI set.
 $(BUILD)/%/ci.status:
 	mkdir -p $(dir $@)
 	cp -r $(CASES)/good/. $(dir $@)
@@ -42,17 +45,41 @@ $(BUILD)/unparsable/.planted: $(BUILD)/unparsable/ci.status
 	sed -i '/passed, .* failed/d' $(dir $@)top-full.log
 	touch $@
 
+$(BUILD)/host-link-timeout/.planted: $(BUILD)/host-link-timeout/ci.status
+	sed -i -e '/No error found/d' -e '/states, /d' -e 's/verifier exit 0 after 65 s/verifier exit 124 after 300 s/' \
+	  -e 's/host_link-resets: passed/host_link-resets: FAILED, no result within 300 s/' \
+	  $(dir $@)model-host_link-resets.log
+	echo 2 > $(dir $@)model-host_link-resets.status
+	touch $@
+
+$(BUILD)/accumulator-bug/.planted: $(BUILD)/accumulator-bug/ci.status
+	sed -i -e '/error(s) found/d' -e "s/bypass2: failed as expected/bypass2: FAILED, expected an error matching 'read-during-write'/" \
+	  $(dir $@)model-accumulator.log
+	echo 2 > $(dir $@)model-accumulator.status
+	touch $@
+
+$(BUILD)/fourstate-subset/.planted: $(BUILD)/fourstate-subset/ci.status
+	sed -i -e '/PASS \(ref_reset\|cap_reset\|clock_loss\|usb_clock_stop_packet\|usb_reset\|core_reset\)$$/d' \
+	  -e 's/^9 passed/3 passed/' $(dir $@)netlist-fourstate.log
+	touch $@
+
+$(BUILD)/burst-short/.planted: $(BUILD)/burst-short/ci.status
+	sed -i 's/^48 passed/45 passed/' $(dir $@)top-burst.log
+	touch $@
+
 $(BUILD)/good/.planted: $(BUILD)/good/ci.status
 	touch $@
 
 # TESTS
-# expect NAME SET STATUS PHRASE
+# expect NAME SET STATUS PHRASE [SECOND PHRASE]
+comma := ,
 expect = $(CHECK) --logs $(BUILD)/$(2) > $(BUILD)/$(1).txt 2>&1 ; status=$$? ; \
-  if [ $$status -eq $(3) ] && grep -q '$(4)' $(BUILD)/$(1).txt ; then echo "PASS $(1)" ; \
-  else echo "FAIL $(1): exit $$status, expected $(3) and '$(4)'" ; fi >> $(RESULTS)
+  if [ $$status -eq $(3) ] && grep -q '$(4)' $(BUILD)/$(1).txt && grep -q '$(strip $(or $(5),$(4)))' $(BUILD)/$(1).txt ; \
+  then echo "PASS $(1)" ; \
+  else echo "FAIL $(1): exit $$status, expected $(3) and '$(4)' $(if $(5),and '$(strip $(5))')" ; fi >> $(RESULTS)
 
 test-good-passes: $(BUILD)/good/.planted
-	@$(call expect,good-passes,good,0,release: met. 8 met)
+	@$(call expect,good-passes,good,0,release: met. 12 met)
 
 test-miss-fails: $(BUILD)/miss/.planted
 	@$(call expect,miss-fails,miss,1,| 85.0 %.* | MISS |)
@@ -65,3 +92,17 @@ test-missing-seed-fails: $(BUILD)/missing-seed/.planted
 
 test-unparsable-log-fails: $(BUILD)/unparsable/.planted
 	@$(call expect,unparsable-log-fails,unparsable,1,top-full.log has no .N passed.* | UNPARSED |)
+
+test-host-link-model-own-row: $(BUILD)/host-link-timeout/.planted
+	@$(call expect,host-link-model-own-row,host-link-timeout,1,^| Host link model.*resets FAILED.* | MISS |$$,\
+	  ^| Accumulator pipeline model.* | met |$$)
+
+test-accumulator-model-own-row: $(BUILD)/accumulator-bug/.planted
+	@$(call expect,accumulator-model-own-row,accumulator-bug,1,^| Accumulator pipeline model.* 1 failed.* | MISS |$$,\
+	  ^| Host link model.* | met |$$)
+
+test-fourstate-subset-fails: $(BUILD)/fourstate-subset/.planted
+	@$(call expect,fourstate-subset-fails,fourstate-subset,1,^| Four-state Icarus run on the synthesized netlist.*not passed: ref_reset.* | MISS |$$)
+
+test-burst-short-fails: $(BUILD)/burst-short/.planted
+	@$(call expect,burst-short-fails,burst-short,1,^| Bridge refusals$(comma) CI set with burst.*against 48 tests.* | MISS |$$)

@@ -5,10 +5,14 @@
 | Item | Target | Result | Record | Commit |
 |---|---|---|---|---|
 | Fixed point against floating point, point and cyst phantoms at full size | 0.5 dB in CR, CNR and GCNR | met | - | - |
+| Accumulator pipeline model (Murphi) | no error, under 5 min | met | - | - |
+| Host link model (Murphi) | no error, under 5 min | met | - | - |
 | Whole design at full size, every clock with real I/O, seeds 1 to 4 | no hold violation | met | - | - |
 | Trace taps against no taps, same seeds | taps do not move timing | met | - | - |
 | Clock crossings bounded in the routed delays | every crossing within its bound | met | - | - |
 | Top-level testbench, full-size set | at least 170 frames/s | met | - | - |
+| Bridge refusals, CI set with burst refusals on both bridge flags | every check passes | met | - | - |
+| Four-state Icarus run on the synthesized netlist, the whole set in one run | no unknown control output after its domain's reset | met | - | - |
 | Line coverage of the RTL by the CI set | 90 % | met | - | - |
 | CI (`make ci` from a clean clone, empty HOME) | passes | met | - | - |
 | Planted faults | every fault caught | met | - | - |
