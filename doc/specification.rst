@@ -640,6 +640,34 @@ pixel of line l of a last pass only when line l is not busy, and the first
 pixel of a last pass only after the previous frame's frame_done. A host that stops
 reading therefore stalls the pipeline head and loses nothing.
 
+How far the pipeline runs on after the host stops follows from the stream FIFO
+and the frame store. Take a host that stops while it receives line r of frame
+R, with L = LINES, A = ANGLES and W = DEPTHS / 2^DECIMATION + 3 words in a line
+packet.
+
+* A line packet starts only when the stream FIFO has room for all W of its
+  words, and the read side of the host link holds at most five words outside
+  the FIFO's 1,024 (three gathered header words, the head and the fetch
+  register). After line r at most n = floor(1,029 / W) more lines can leave the
+  frame store, so at most r + 1 + n lines are read, counted from line 0 of
+  frame R.
+* The last pass of a frame writes line l only after line l of the frame before
+  it has been read, and a frame starts only after the previous frame_done.
+  Frame R + j can therefore complete only when jL of those lines have been
+  read, and at most m = floor((r + 1 + n) / L) frames after R complete.
+* Every pass fires its trigger before it issues, and only a last pass waits on
+  a busy line. The frame after those m fires all A of its triggers and then
+  stalls in its last pass.
+
+From the first trigger of frame R + 1, at most (m + 1) x A triggers come before
+the host reads again, and no frame beyond R + m + 1 starts. At full size (64 x
+512, eight angles, no decimation) W = 515 and n = 1, so m = 0 unless the host
+stops in one of the last two lines. The next frame's eight triggers are then
+the most, and its last pass stalls at line r + 2 or earlier. The short case
+of the CI set (4 x 32, two angles) has W = 35 and n = 29, so m is 7 or 8 and at
+most 16 or 18 triggers follow frame R. A trace packet in the FIFO only lowers
+these counts.
+
 When the last pixel of a frame's last pass has been written, the frame's
 readout parameters (frame number, LINES, DEPTHS, DECIMATION and the header
 flags) are pushed into a two-entry queue. The readout takes the next entry only

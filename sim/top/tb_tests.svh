@@ -394,15 +394,21 @@
     frames_since_reset = frames_since_reset + (frames_done - frames_at_run_start);
   endtask
 
+  // The bound on the triggers while the host does not read is the rule of
+  // the specification (RF frame store and line interlock), taken from the
+  // line packet the host was receiving when it stopped.
   task automatic test_back_pressure(input longint hold);
     int     base;
     int     triggers_before;
     int     triggers_during;
     longint frame_time;
     bit     ok;
+    int     stop_frame;
+    int     stop_line;
+    int     line_words;
+    int     lines_after;
+    int     frames_after;
     int     allowed;
-    int     frame_words;
-    frame_words = programmed_lines * (3 + (depths >> programmed_decimation));
     host_rate(0);
     base = frames_done;
     frames_at_run_start = frames_done;
@@ -412,21 +418,31 @@
     wait_line_packet(1, 1000 * US + frame_time, ok);
     txe_hold = 1;
     triggers_before = trigger_count;
-    note($sformatf("host stops reading for %0d us, frame period %0d us", hold / US, frame_time / US));
+    stop_frame = header_word(4);
+    stop_line = header_word(8) & 32'h3F;
+
+    // lines that can still leave the frame store, and the frames they let finish
+    line_words = 3 + (depths >> programmed_decimation);
+    lines_after = (1024 + 5) / line_words;
+    frames_after = (stop_line + 1 + lines_after) / programmed_lines;
+    allowed = angles * (stop_frame - int'(frame_done_number[base % 256]) + frames_after + 2)
+              - (triggers_before - frame_trigger_base);
+    note($sformatf("host stops reading for %0d us in line %0d of frame %0d, frame period %0d us, %0d triggers allowed",
+                   hold / US, stop_line, stop_frame, frame_time / US, allowed));
     #(hold);
     triggers_during = trigger_count - triggers_before;
     txe_hold = 0;
     wait_frames(frames_done + 3, 3 * frame_budget() + hold);
     stop_run(2 * frame_budget());
-    // frames that may be formed while the host does not read: those the
-    // 1,024-word stream FIFO holds, and two for the frame store and the
-    // frame being formed
-    allowed = angles * ((1024 + frame_words - 1) / frame_words + 2);
-    if (hold > frame_time * (allowed / angles + 1) && triggers_during > allowed)
+
+    // A head that never stalls fires a trigger every pass, so the stop must
+    // last two passes more than the bound for the count to show the stall.
+    if (hold * angles < (allowed + 2) * frame_time)
+      error($sformatf("a stop of %0d us is too short to show that the pipeline head stalls, %0d us needed",
+                      hold / US, (allowed + 2) * frame_time / angles / US));
+    else if (triggers_during > allowed)
       error($sformatf("%0d triggers while the host did not read, %0d allowed: the pipeline head did not stall",
                       triggers_during, allowed));
-    else if (hold <= frame_time * (allowed / angles + 1))
-      note("the stop was too short to show that the pipeline head stalls");
     note($sformatf("%0d triggers during the stop, %0d frames in all, none lost", triggers_during,
                    frames_done - base));
   endtask

@@ -49,7 +49,7 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 | single_frames | SINGLE frames compared word by word with `iq.hex` and every header field, RESTART on the first packet after power-on, ANGLES triggers per frame of 8 ref cycles each on an oscillator edge, FRAME_COUNT |
 | history_sample_zero | HISTORY_DATA at addresses 0, 1, middle and last of two columns per front end equals the case's samples of the last angle |
 | decimation | frames at DECIMATION + 1 and + 2 |
-| back_pressure | host stops for 800 us in a RUN; frame numbers consecutive, data intact, no more triggers while stopped than the stream FIFO, the frame store and the frame being formed account for |
+| back_pressure | host stops for 800 us in a RUN, inside a line packet; frame numbers consecutive, data intact, no more triggers while stopped than the specification's bound for the line the host stopped in (RF frame store and line interlock), and a stop too short to tell a stalled head from a running one fails |
 | register_latency | 40 reads during RUN frames at 42 MB/s with no refusals; latency within 2,080 bytes at the bridge rate plus 3 us |
 | link_flow_none, link_flow_random, link_flow_burst, link_flow_rate | both flags refusing by the pattern (rate with a two-byte buffer): two frames while at least 100 commands per frame stream in, random-data writes of HISTORY_SELECT and reads of 32 registers of known value; every read value, 7 host bytes taken per command, one response per command and exactly 12 bytes per response plus whole line packets from the FPGA, STICKY.BAD_OPCODE clear |
 | table_write_busy | table and FIR writes during a frame answered BUSY, HISTORY_DATA BUSY, TABLES_WRITABLE clear, STICKY.TABLE_WRITE_REFUSED, nothing changed, writes accepted once writable |
