@@ -35,7 +35,8 @@ model:
 # the CI run, which makes the top-level binaries, the short cases and the flow's synthesis first.
 # Each Murphi configuration is an item of its own, so that a time-out marks only its own row,
 # and they run one after another on four threads at most. Both netlist sets wait for one
-# synthesis of the netlist, and its Verilator build takes four jobs.
+# synthesis of the netlist. The Verilator builds of the netlist and of the coverage run take
+# four jobs.
 RELEASE   := $(abspath $(BUILD))/release
 OOC_UNITS := delay_generator channel_datapath frame_backend registers sequencer frontend_monitor \
              trace_capture frontend_spi host_link frontend_capture
@@ -54,7 +55,7 @@ command_flow              := $(MAKE) -C flow full; status=$$?; \
 command_variants          := $(MAKE) -C flow variants
 command_top-full          := $(MAKE) -C tests/top full
 command_top-burst         := $(MAKE) -C tests/top ci-refusals REFUSALS=burst
-command_coverage          := $(MAKE) -C tests/top coverage
+command_coverage          := $(MAKE) -C tests/top coverage JOBS=4
 command_fourstate-top     := $(MAKE) -C tests/top fourstate-icarus
 command_netlist-build     := $(MAKE) -C tests/netlist netlist
 command_netlist           := $(MAKE) -C tests/netlist TESTS=ci JOBS=4
