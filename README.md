@@ -54,8 +54,8 @@ Outside CI:
 
 | Command | What it does |
 |---|---|
-| `make full` | every full-size item below side by side, then one table of every status target against its result (build/release/release.md); fails on a miss and on an item that did not run or could not be read |
-| `make model` | both Murphi models, their configurations and planted bugs (needs Debian's rumur) |
+| `make -j14 full` | every full-size item below side by side, then one table of every status target against its result (build/release/release.md); fails on a miss and on an item that did not run or could not be read. About 3.5 hours on 15 cores, set by the full-size set and the four-state set on the netlist |
+| `make model` | both Murphi models, their configurations and planted bugs (needs Debian's rumur); `make -C formal/murphi host_link-<configuration>` runs one host link configuration |
 | `make -C flow full` | synthesis, place and route on seeds 1 to 4, reports, crossing check, placement picture, bitstream of seed 1 |
 | `make -C flow variants` | the same seeds with the trace unit and its taps removed, each clock's worst path and worst trace path in both, and the trace-taps verdict |
 | `make -C flow utilization` | LUT4, FF, DP16KD and MULT18X18D by unit against the estimates |
@@ -65,7 +65,7 @@ Outside CI:
 | `make -C tests/top fourstate-icarus` | resets, clock loss and bridge clock stops in Icarus, with every output known after its domain's reset |
 | `make -C tests/top coverage` | line coverage of the RTL by the CI set |
 | `make -C tests/netlist TESTS=ci` | the CI set on the synthesized netlist |
-| `make -C tests/netlist fourstate-icarus` | the four-state set on the synthesized netlist |
+| `make -C tests/netlist fourstate-icarus` | the four-state set on the synthesized netlist (about 2 h 45 min with its synthesis and build) |
 | `python3 -m model.word_widths` | fixed point against floating point at full size |
 
 Every flow stage keys its output folder on a hash of its inputs, so a rerun
@@ -82,7 +82,10 @@ testbench file: the host link model, whose single run exceeded its five
 minutes in the release run and which now runs as four configurations (7a122ce),
 and the figures of the timing budget (doc/timing_budget.rst), which now carry
 the release run's routed delays. The four-state set on the netlist takes about
-two and a half hours in Icarus and is outside the release.
+two and a half hours in Icarus and was outside the release. `make full` now
+runs it beside the full-size set, runs the CI set with burst refusals too, and
+gives each Murphi configuration a status of its own, so that one model's
+time-out no longer marks the other's row (runs/2026-12-23-release-items).
 
 ## Status
 
@@ -107,7 +110,8 @@ commit.
 | Trace unit testbench | every check passes, planted faults caught | met: 406 passed, 0 failed, with the trace FIFO bench; 5 of 5 planted faults caught (3753f98) | tests/unit/trace | 57e40ae |
 | Host link unit testbench | every check passes, mutants caught | met: 50 passed, 0 failed; 17 of 17 mutants caught (feedf60) | tests/unit/host_link | 57e40ae |
 | Top-level testbench, CI set (short frames, stalls, errors, resets, drifting clocks, word-edge drift, trace and its limits, SPI, realignment, late slip, link flow, bridge clock stops) | every IQ word equal to the model, every check passes | met: 48 passed, 0 failed | runs/2026-12-23-release | 57e40ae |
-| Bridge refusals, CI set with random refusals on both bridge flags | every check passes | met: 48 passed, 0 failed (in CI); with burst refusals 45 passed, 0 failed at 343a107 | runs/2026-12-23-release | 57e40ae |
+| Bridge refusals, CI set with random refusals on both bridge flags | every check passes | met: 48 passed, 0 failed (in CI) | runs/2026-12-23-release | 57e40ae |
+| Bridge refusals, CI set with burst refusals on both bridge flags | every check passes | met: 48 passed, 0 failed in 13 min 24 s (45 of 45 at 343a107) | runs/2026-12-23-release-items | 1eb910c |
 | Host restart tests (mid line packet, mid trace dump, each byte of a write, idle link, write ending in 0xFF, repeated) | every check passes, a whole frame equal to the model after each | met on the short case beside the CI set: 8 passed, 0 failed (six restart tests after link set-up and programming); at full size all six passed in the release run | sim/top/README.md, runs/2026-12-23-release | 57e40ae |
 | Word edge rule (specification, Word edges) | FE_OFFSET steps where the rule places it, with both bit-clock polarities, and no mislabel while a skew drifts across it | met: realignment tests and drift_word_edge pass in the CI set; capture unit testbench 445 passed | design review 23 | 57e40ae |
 | Issue order check of the pixel pipeline | every planted wrong order reported | met: 4 of 4 reported with their exact count (290c158); pixel pipeline unit 542,689 passed, 0 failed | tests/unit/pixel_pipeline | 57e40ae |
@@ -115,6 +119,7 @@ commit.
 | CAPTURE_WORDS labels against the pulser | every label exact through TRIGGER_TIME | met: capture_label_origin passes, 2,048 of 2,048 labels; planted errors of 1 and 64 caught (d23a394) | design review 27 | 57e40ae |
 | Top-level testbench, full-size set | every IQ word equal to the model, at least 170 frames/s, with a trace armed | met for the ten tests of the earlier set: 10 passed, 0 failed; 171.9 frames/s with and without a trace armed, 5.816 ms a frame, 42.1 MB/s of readout, late_slip_full passes; and the six restart tests at full size pass too: 16 passed, 0 failed | runs/2026-12-23-release | 57e40ae |
 | Four-state Icarus run (resets, clock loss, bridge clock stop) | no unknown control output after its domain's reset | met: 9 passed, 0 failed, every output known; two planted unknown outputs caught (3ee81b5) | runs/2026-12-23-netlist-and-fourstate | 57e40ae |
+| Four-state Icarus run on the synthesized netlist, the whole set in one run | no unknown control output after its domain's reset | not run whole: through the release item, link_sync_id, program_case and output_monitor passed with every domain watched (6,307 values, 0 unknown); the other tests passed only in separate runs | runs/2026-12-23-release-items, runs/2026-12-23-netlist-and-fourstate | 0c5b7c4 |
 | Smoke test on the synthesized netlist, run as the whole CI set | passes | met: the whole CI set, 48 passed, 0 failed, in Verilator as one sequence (the smoke set is part of it) | runs/2026-12-23-release | 57e40ae |
 | Line coverage of the RTL by the CI set | 90 % | met: 97.6 % (2,502 of 2,563 lines) | runs/2026-12-21-coverage (method) | 57e40ae |
 | CI (`make ci` from a clean clone, empty HOME) | passes, about 20 minutes | met: 544,329 passed, 0 failed in 14.2 minutes, with the full-size set running beside it (48 top-level tests, the same set with random refusals, the restart set, the flow report and release checks) | .ci/run | 5da19ee |
@@ -336,12 +341,20 @@ Each item says what is missing or weak and why.
 - **Four-state run on the netlist in parts only**: the CI set passes on the
   synthesized netlist in Verilator as one sequence (48 of 48, release run),
   and the four-state set passes on the RTL in Icarus, but the four-state set
-  on the netlist takes about two and a half hours in Icarus. Only parts of it
-  have run (link, programming, ref_reset, cap_reset, clock_loss,
+  on the netlist takes about two and a half hours in Icarus. `make full` runs
+  it whole as an item of its own, and that item has not yet run whole. Only
+  parts of it have run (link, programming, ref_reset, cap_reset, clock_loss,
   usb_clock_stop_packet and usb_reset passed, core_reset not run, and the core
   outputs were unwatched in all but clock_loss,
   runs/2026-12-23-netlist-and-fourstate). The output monitor finds the domain
   resets in the netlist by the names synthesis kept.
+- **Back-pressure bound at one stop point**: both back-pressure tests stop the
+  host in line 0 of a frame, where the bound of the specification (RF frame
+  store and line interlock) is 8 triggers at full size and 16 on the short
+  case, and both reach it exactly. A stop in one of the last two lines of a
+  full-size frame, where one more frame may finish, is not run, and the five
+  words that the host link's read side can hold beyond the stream FIFO are
+  taken from the RTL, not measured.
 - **Top-level testbench limits**: an access in the first cycle after a ref or
   capture reset cannot be placed from the pins (the unit testbenches do it);
   the drifting skew stays within 16 +/- 10 ns, and only the realignment tests
