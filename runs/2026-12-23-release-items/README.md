@@ -124,7 +124,11 @@ So the 20 ms stop is now long enough, and both stops land exactly on the bound.
     PASS back_pressure_20ms
     3 passed, 0 failed
 
-The run took 31 min 30 s (37 min 17 s with the build and the cases). A copy of
+The run took 31 min 30 s (37 min 17 s with the build and the cases). With the
+changed test, the CI set ran three times side by side at 0c5b7c4 in about
+15 min each: with no refusals, with random refusals and with burst refusals,
+48 passed, 0 failed in each. Each back_pressure stopped in line 0 of frame 6
+and saw 16 triggers with 16 allowed. A copy of
 the tree, with the bound lowered by one and the short stop cut to 200 us,
 failed both ways:
 
@@ -139,7 +143,5 @@ failed both ways:
   times.
 - The four-state set on the netlist as one whole run. Only the subset above
   went through the item.
-- The whole CI set with the changed back_pressure test. Only that test ran on
-  the short case (`+only=back_pressure`, 3 passed, 0 failed).
 - A back-pressure stop in the last two lines of a full-size frame, where the
   bound allows one more frame.
