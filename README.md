@@ -111,7 +111,7 @@ commit.
 | Host link unit testbench | every check passes, mutants caught | met: 50 passed, 0 failed; 17 of 17 mutants caught (feedf60) | tests/unit/host_link | 57e40ae |
 | Top-level testbench, CI set (short frames, stalls, errors, resets, drifting clocks, word-edge drift, trace and its limits, SPI, realignment, late slip, link flow, bridge clock stops) | every IQ word equal to the model, every check passes | met: 48 passed, 0 failed | runs/2026-12-23-release | 57e40ae |
 | Bridge refusals, CI set with random refusals on both bridge flags | every check passes | met: 48 passed, 0 failed (in CI) | runs/2026-12-23-release | 57e40ae |
-| Bridge refusals, CI set with burst refusals on both bridge flags | every check passes | met: 48 passed, 0 failed in 13 min 24 s (45 of 45 at 343a107) | runs/2026-12-23-release-items | 1eb910c |
+| Bridge refusals, CI set with burst refusals on both bridge flags | every check passes | met: 48 passed, 0 failed at 1eb910c and again at 1432aed, after the aperture RTL (45 of 45 at 343a107) | runs/2026-12-23-release-items | 1432aed |
 | Host restart tests (mid line packet, mid trace dump, each byte of a write, idle link, write ending in 0xFF, repeated) | every check passes, a whole frame equal to the model after each | met on the short case beside the CI set: 8 passed, 0 failed (six restart tests after link set-up and programming); at full size all six passed in the release run | sim/top/README.md, runs/2026-12-23-release | 57e40ae |
 | Word edge rule (specification, Word edges) | FE_OFFSET steps where the rule places it, with both bit-clock polarities, and no mislabel while a skew drifts across it | met: realignment tests and drift_word_edge pass in the CI set; capture unit testbench 445 passed | design review 23 | 57e40ae |
 | Issue order check of the pixel pipeline | every planted wrong order reported | met: 4 of 4 reported with their exact count (290c158); pixel pipeline unit 542,689 passed, 0 failed | tests/unit/pixel_pipeline | 57e40ae |

@@ -72,12 +72,18 @@ MISS and the accumulator row stays met, and in the second only the accumulator
 row reads MISS. Run against main's release.py, the same tests give 4 passed,
 5 failed, the good set and all four new ones.
 
-## Burst refusals at 1eb910c
+## Burst refusals
 
     make -C tests/top ci-refusals REFUSALS=burst
 
-48 passed, 0 failed, in 13 min 24 s after a 5 min 35 s Verilator build on
-3 jobs. release.py reads the log as `48 passed, 0 failed, exit 0 | met`.
+| Commit | Result | Run | Build |
+|---|---|---|---|
+| 1eb910c | 48 passed, 0 failed | 13 min 24 s | 5 min 35 s on 3 jobs |
+| 1432aed (main after the aperture RTL) | 48 passed, 0 failed | 9 min 52 s | about 6 min on 2 jobs |
+
+release.py reads the first log as `48 passed, 0 failed, exit 0 | met`. This
+branch merges into 1432aed without conflict, and on that merged tree
+`+only=back_pressure` on the short case passed with 16 triggers of 16 allowed.
 
 ## Four-state set on the netlist, through the release item
 
