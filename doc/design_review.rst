@@ -14,8 +14,10 @@ finding 20 added. Findings 23 to 25 hold for the testbench and the pixel
 pipeline of the build of finding 22, findings 26 and 27, which hold for
 the complete build, came from a reading of the trace unit's limits, and
 finding 28 came from a reading of the host link at a host restart.
-Findings A1 to A4 come from a review of the receive aperture plan of release
-1.1, on the default grid, before its RTL was written.
+Findings 29 to 32 come from a reading of release 1.0 and one run of its
+release target from a clean checkout. Findings A1 to A4 come from a review
+of the receive aperture plan of release 1.1, on the default grid, before its
+RTL was written.
 The table gives the fix that the specification now carries and the test or
 run that covers it, with its result.
 
@@ -569,6 +571,67 @@ Findings
        restart_mid_trace_dump, restart_mid_command, restart_idle_link,
        restart_write_ff_tail, restart_repeated) pass 6 of 6 beside the CI
        set on the short case, and all six fail on the RTL before the change.
+   * - 29
+     - The trace-taps bar asked each seed's least slack with the trace unit to
+       lie within the range of four seeds without it. With no effect at all a
+       fifth sample falls outside the range of four with probability 2/5, so
+       about 16 of 40 comparisons missed by chance, and release 1.0's 16 and
+       10 misses of 40 could not tell an effect from seed noise.
+     - major
+     - Eight seeds of each build, the same seed numbers, and a one-sided exact
+       Wilcoxon rank-sum test of each clock's least slack with Holm's
+       correction over the clocks at 5 % in all. The worst-path part of the
+       bar is kept. The smallest loss found with 80 % power is 2.11 times the
+       pooled seed spread.
+     - Comparison tests (tests/variants): 17 passed, with no effect passing,
+       a planted 1.2 ns loss failing, eight malformed inputs undecided, the
+       exact p checked against enumeration and 3.0 to 3.9 % false misses in
+       1,500 simulated families. Release 1.0 on seeds 1 to 8: no loss shown
+       on any clock, capture clock 0 the nearest (-0.68 ns, p 0.0103 against
+       0.005) (runs/2026-12-23-trace-taps-test).
+   * - 30
+     - The four-state set on the synthesized netlist (about 2.5 h in Icarus)
+       had never run whole and was not in the release target, nor was the
+       CI set with burst refusals on both bridge flags. The two netlist sets
+       would also have synthesized into one folder side by side, and the
+       cell-library rule wrote one shared temporary file, which failed 200
+       of 400 concurrent runs.
+     - major
+     - Items netlist-build, netlist-fourstate and top-burst in ``make full``,
+       each with its own row; the four-state row needs all nine tests and the
+       output monitor's line, the burst row at least the CI set's count. Both
+       netlist sets wait for one synthesis and the temporary file is named
+       per process.
+     - Burst-refusal CI set 48 passed, 0 failed at 1eb910c and at 1432aed.
+       Netlist four-state through the item on the output monitor test only:
+       3 passed, 0 failed, and the row reads MISS on that subset as it must.
+       Release tests fourstate-subset-fails and burst-short-fails pass. The
+       cell-library rule: 0 of 400 concurrent runs failed. The whole
+       four-state set on the netlist has not run.
+   * - 31
+     - The release table's accumulator pipeline model row read MISS in the
+       release run because the model item as a whole failed on the host
+       link model's time-out.
+     - minor
+     - Each Murphi configuration is an item with its own status, and each row
+       reads only its own items.
+     - Release tests host-link-model-own-row and accumulator-model-own-row
+       pass (9 passed, 0 failed in all); the Murphi chain through the items
+       ran in 526 s with both rows met (runs/2026-12-23-release-items).
+   * - 32
+     - The full-size back_pressure_20ms allowed 8 x (1 + 2) = 24 triggers
+       while the host did not read and checked only a stop longer than four
+       frame periods (23.3 ms), so with its 20 ms stop it noted that the stop
+       was too short and passed. The run saw 8 triggers.
+     - major
+     - The bound is derived in the specification (RF frame store and line
+       interlock) from the stream FIFO, the line interlock and the line the
+       host stopped in, and the test takes that line from the packet header.
+       A stop too short to show the stall fails the test.
+     - Full size: back_pressure_20ms passes with 8 triggers against 8 allowed
+       (31 min 30 s). The short case passes with 16 of 16. The bound less one,
+       in a copy, fails with "the pipeline head did not stall", and a 200 us
+       stop fails as too short (runs/2026-12-23-release-items).
    * - A1
      - A 16-bit magnitude compare maps onto eight CCU2C, which the
        utilization count takes as 16 LUT4. The plan's two compares per column
