@@ -215,6 +215,15 @@ Test                            Use in the ASIC flow
 ``tests/handoff``               the hand-off check below
 =============================== =====================================================================
 
+The receive aperture of release 1.1 is plain logic in the delay generator and
+the channel datapath, so it adds no library cell, memory wrapper or port at
+the subsystem boundary. Its tests are part of the sets above: the aperture
+runs and planted faults of ``tests/unit/pixel_pipeline``, which exercise the
+rule at its limits on the silicon models, and the top-level aperture set
+(``make -C tests/top ci-aperture``), which compares every IQ word with the
+model while the aperture registers change between frames and a front end is
+lost and realigned.
+
 Hand-off check
 --------------
 
