@@ -1296,7 +1296,8 @@ Point Name                      Entry                                           
                                 sample label m [15:0], [52] word aligned, [53] aligned
 1     DELAY                     [16:0] delay D of column j, [26:17] even-bank read address,      every issued pixel
                                 [36:27] odd-bank read address, [37] column valid (D inside
-                                the capture window, column inside and enabled), [46:38]
+                                the capture window, column inside, enabled and
+                                inside the receive aperture), [46:38]
                                 depth, [52:47] line, [53] zero
 2     CHANNEL_SUM               [25:0] channel sum S, [31:26] sign extension, [40:32] depth,      every channel sum
                                 [46:41] line, [49:47] angle, [50] first angle, [51] last angle
