@@ -67,7 +67,9 @@ Outside CI:
 | `make -C tests/top coverage` | line coverage of the RTL by the CI set |
 | `make -C tests/netlist TESTS=ci` | the CI set on the synthesized netlist |
 | `make -C tests/netlist fourstate-icarus` | the four-state set on the synthesized netlist (about 2 h 45 min with its synthesis and build) |
-| `python3 -m model.word_widths` | fixed point against floating point at full size |
+| `python3 -m model.word_widths` | fixed point against floating point at full size; `--apertures off,1.0,1.5,2.0 --phantoms point,cyst,shallow` repeats it with the receive aperture at those F-numbers |
+| `python3 -m model.aperture_profile` | lateral profile of a uniform phantom at the shallowest depths with the receive aperture, fixed and float |
+| `make -C tests/top ci-aperture` | the receive aperture set on short frames (also in CI) |
 
 Every flow stage keys its output folder on a hash of its inputs, so a rerun
 with unchanged inputs does nothing.
