@@ -36,14 +36,15 @@ model:
 # Each Murphi configuration is an item of its own, so that a time-out marks only its own row,
 # and they run one after another on four threads at most. Both netlist sets wait for one
 # synthesis of the netlist. The Verilator builds of the netlist and of the coverage run take
-# four jobs.
+# four jobs. The receive aperture's word-width study and its shallow lateral profile run beside
+# release 1.0's study, each as an item of its own.
 RELEASE   := $(abspath $(BUILD))/release
 OOC_UNITS := delay_generator channel_datapath frame_backend registers sequencer frontend_monitor \
              trace_capture frontend_spi host_link frontend_capture
 HOST_LINK_CONFIGURATIONS := all restarts-usb resets partial-core
 MODEL_ITEMS := model-accumulator $(addprefix model-host_link-,$(HOST_LINK_CONFIGURATIONS) covers mutants)
 ITEMS     := ci $(MODEL_ITEMS) flow variants top-full top-burst coverage fourstate-top netlist-build netlist \
-             netlist-fourstate word-widths utilization $(addprefix ooc-,$(OOC_UNITS))
+             netlist-fourstate word-widths aperture-widths aperture-profile utilization $(addprefix ooc-,$(OOC_UNITS))
 
 command_ci                := $(PYTHON) tests/ci.py
 command_model-accumulator := $(MAKE) -C formal/murphi RUMUR_FLAGS="--threads 4" accumulator accumulator-variants \
@@ -61,6 +62,8 @@ command_netlist-build     := $(MAKE) -C tests/netlist netlist
 command_netlist           := $(MAKE) -C tests/netlist TESTS=ci JOBS=4
 command_netlist-fourstate := $(MAKE) -C tests/netlist fourstate-icarus
 command_word-widths       := $(PYTHON) -m model.word_widths
+command_aperture-widths   := $(PYTHON) -m model.word_widths --apertures off,1.0,1.5,2.0 --phantoms point,cyst,shallow
+command_aperture-profile  := $(PYTHON) -m model.aperture_profile
 command_utilization       := $(MAKE) -C flow utilization
 $(foreach unit,$(OOC_UNITS),$(eval command_ooc-$(unit) := $(MAKE) -C flow ooc-$(unit)))
 

@@ -93,10 +93,12 @@ def ci_total(release):
     return passes(release, 'ci')
 
 
-def word_widths(release):
-    misses = int(release.figure('word-widths', r'^(\d+) full-scale misses')[-1])
-    status = release.status('word-widths')
-    return misses == 0 and status == 0, f'{misses} full-scale misses, exit {status}'
+def word_widths(item):
+    def check(release):
+        misses = int(release.figure(item, r'^(\d+) full-scale misses')[-1])
+        status = release.status(item)
+        return misses == 0 and status == 0, f'{misses} full-scale misses, exit {status}'
+    return check
 
 
 def murphi_runs(release, item, model):
@@ -247,9 +249,48 @@ def trace_taps(release):
 
 
 def full_set(release):
+    """Every frame-rate test of the set must reach 170 frames/s, so the least rate is taken."""
     met, text = passes(release, 'top-full')
-    rate = max(float(value) for value in release.figure('top-full', r'([0-9]+\.[0-9]+) frames/s'))
-    return met and rate >= 170.0, f'{text}; {rate:.1f} frames/s'
+    rate = min(float(value) for value in release.figure('top-full', r'([0-9]+\.[0-9]+) frames/s'))
+    return met and rate >= 170.0, f'{text}; least {rate:.1f} frames/s'
+
+
+def aperture_full(release):
+    met, text = full_set(release)
+    passed = re.search(r'^PASS frame_rate_aperture$', release.log('top-full'), re.M)
+    if not passed:
+        return False, f'frame_rate_aperture did not pass; {text}'
+    return met, f'frame_rate_aperture passed; {text}'
+
+
+# Release 1.0's counts of the two units that the receive aperture grows (make -C flow utilization
+# at 57e40ae), and the growth allowed: a tenth of their LUT4 and FF, no EBR, at most six multipliers.
+APERTURE_UNITS = {'Delay generator and transmit table': {'LUT4': 12617, 'FF': 11687, 'DP16KD': 4, 'MULT18X18D': 0},
+                  'Interpolation, apodization, channel sum': {'LUT4': 2739, 'FF': 6094, 'DP16KD': 2,
+                                                              'MULT18X18D': 64}}
+APERTURE_UNIT_NAMES = {'Delay generator and transmit table': 'delay generator',
+                       'Interpolation, apodization, channel sum': 'channels and sum'}
+APERTURE_GROWTH = {'LUT4': 1535, 'FF': 1778, 'DP16KD': 0, 'MULT18X18D': 6}
+
+
+def aperture_budget(release):
+    log = release.log('utilization')
+    growth = dict.fromkeys(APERTURE_GROWTH, 0)
+    parts = []
+    for unit, before in APERTURE_UNITS.items():
+        match = re.search(rf'^\s*{re.escape(unit)}\s+([0-9,]+)\s+[0-9,]+\s+[+-]?[0-9]+ %\s+([0-9,]+)\s+(\d+)\s+\d+'
+                          rf'\s+(\d+)\s+\d+\s*$', log, re.M)
+        if not match:
+            raise Unparsed(f'utilization.log has no row of {unit}')
+        now = dict(zip(('LUT4', 'FF', 'DP16KD', 'MULT18X18D'), (int(value.replace(',', '')) for value in match.groups())))
+        for column in growth:
+            growth[column] += now[column] - before[column]
+        parts.append(f'{APERTURE_UNIT_NAMES[unit]} {now["LUT4"] - before["LUT4"]:+,} LUT4 {now["FF"] - before["FF"]:+,} FF')
+    met = (growth['LUT4'] < APERTURE_GROWTH['LUT4'] and growth['FF'] < APERTURE_GROWTH['FF']
+           and growth['DP16KD'] <= APERTURE_GROWTH['DP16KD'] and growth['MULT18X18D'] <= APERTURE_GROWTH['MULT18X18D'])
+    status = release.status('utilization')
+    return met and status == 0, (f'{growth["LUT4"]:+,} LUT4, {growth["FF"]:+,} FF, {growth["DP16KD"]:+} DP16KD, '
+                                 f'{growth["MULT18X18D"]:+} MULT18X18D ({", ".join(parts)}), exit {status}')
 
 
 def host_link(release):
@@ -321,7 +362,12 @@ CHECKS = [
     ('Flow report and release checks', all_of(ci_check('report'), ci_check('release'))),
     ('Host restart', all_of(ci_check('top-restart'), lambda release: passes(release, 'top-full'))),
     ('Host link unit testbench', ci_check('unit-host_link')),
-    ('Fixed point against floating point', word_widths),
+    ('Fixed point against floating point', word_widths('word-widths')),
+    ('Receive aperture against floating point', word_widths('aperture-widths')),
+    ('Receive aperture size', aperture_budget),
+    ('Receive aperture unit testbenches', ci_check('unit-pixel_pipeline')),
+    ('Receive aperture top-level set', ci_check('top-aperture')),
+    ('Receive aperture at full size', aperture_full),
     ('Accumulator pipeline model', accumulator_model),
     ('Host link model', host_link_model),
     ('Unit timing out of context', ooc_units),

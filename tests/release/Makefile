@@ -5,7 +5,8 @@ CHECK   := python3 $(ROOT)/flow/release.py --readme $(CASES)/README.md
 RESULTS := $(BUILD)/results.txt
 
 TESTS := good-passes miss-fails missing-item-fails missing-seed-fails unparsable-log-fails \
-         host-link-model-own-row accumulator-model-own-row fourstate-subset-fails burst-short-fails
+         host-link-model-own-row accumulator-model-own-row fourstate-subset-fails burst-short-fails \
+         aperture-growth-fails aperture-full-missing-fails slow-rate-fails
 
 .PHONY: all tests clean $(addprefix test-,$(TESTS))
 
@@ -24,7 +25,9 @@ clean:
 # Each copies the good set and damages one item: a coverage below its target, an item that did not
 # run, a seed whose place and route left nothing, a full-size log without its summary line, a host
 # link configuration that reached its time limit, an accumulator bug not caught, a four-state run
-# of the link set-up and the monitor alone, and a burst-refusal run shorter than the CI set.
+# of the link set-up and the monitor alone, a burst-refusal run shorter than the CI set, a delay
+# generator 620 LUT4 larger (1,907 LUT4 of aperture growth against 1,535), a full-size set without
+# the aperture test, and one frame-rate test of the full-size set at 169.0 frames/s.
 $(BUILD)/%/ci.status:
 	mkdir -p $(dir $@)
 	cp -r $(CASES)/good/. $(dir $@)
@@ -67,6 +70,19 @@ $(BUILD)/burst-short/.planted: $(BUILD)/burst-short/ci.status
 	sed -i 's/^48 passed/45 passed/' $(dir $@)top-burst.log
 	touch $@
 
+$(BUILD)/aperture-growth/.planted: $(BUILD)/aperture-growth/ci.status
+	sed -i 's/^Delay generator and transmit table\( *\)13,680/Delay generator and transmit table\114,300/' \
+	  $(dir $@)utilization.log
+	touch $@
+
+$(BUILD)/aperture-full-missing/.planted: $(BUILD)/aperture-full-missing/ci.status
+	sed -i -e '/^PASS frame_rate_aperture$$/d' -e 's/^11 passed/10 passed/' $(dir $@)top-full.log
+	touch $@
+
+$(BUILD)/slow-rate/.planted: $(BUILD)/slow-rate/ci.status
+	sed -i '0,/171\.9 frames/s//169.0 frames/' $(dir $@)top-full.log
+	touch $@
+
 $(BUILD)/good/.planted: $(BUILD)/good/ci.status
 	touch $@
 
@@ -79,7 +95,7 @@ expect = $(CHECK) --logs $(BUILD)/$(2) > $(BUILD)/$(1).txt 2>&1 ; status=$$? ; \
   else echo "FAIL $(1): exit $$status, expected $(3) and '$(4)' $(if $(5),and '$(strip $(5))')" ; fi >> $(RESULTS)
 
 test-good-passes: $(BUILD)/good/.planted
-	@$(call expect,good-passes,good,0,release: met. 12 met)
+	@$(call expect,good-passes,good,0,release: met. 15 met)
 
 test-miss-fails: $(BUILD)/miss/.planted
 	@$(call expect,miss-fails,miss,1,| 85.0 %.* | MISS |)
@@ -106,3 +122,13 @@ test-fourstate-subset-fails: $(BUILD)/fourstate-subset/.planted
 
 test-burst-short-fails: $(BUILD)/burst-short/.planted
 	@$(call expect,burst-short-fails,burst-short,1,^| Bridge refusals$(comma) CI set with burst.*against 48 tests.* | MISS |$$)
+
+test-aperture-growth-fails: $(BUILD)/aperture-growth/.planted
+	@$(call expect,aperture-growth-fails,aperture-growth,1,^| Receive aperture size.*+1$(comma)907 LUT4.* | MISS |$$)
+
+test-aperture-full-missing-fails: $(BUILD)/aperture-full-missing/.planted
+	@$(call expect,aperture-full-missing-fails,aperture-full-missing,1,^| Receive aperture at full size.*did not pass.* | MISS |$$,\
+	  ^| Top-level testbench$(comma) full-size set.* | met |$$)
+
+test-slow-rate-fails: $(BUILD)/slow-rate/.planted
+	@$(call expect,slow-rate-fails,slow-rate,1,^| Top-level testbench$(comma) full-size set.*least 169.0 frames/s | MISS |$$)

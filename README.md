@@ -98,6 +98,11 @@ commit.
 | Item | Target | Result | Record | Commit |
 |---|---|---|---|---|
 | Fixed point against floating point, point and cyst phantoms at full size | 0.5 dB in CR, CNR and GCNR, one pixel in 6 dB widths | met: 0 misses; 0.010 dB in CR, 0.008 dB in GCNR, 0.07 px at full scale, 0.29 dB in CR at -40 dB | runs/2026-12-23-release | 57e40ae |
+| Receive aperture against floating point, point, cyst and shallow phantoms at full size, F 1.0, 1.5 and 2.0 and off | 0.5 dB in CR, CNR and GCNR, one pixel in 6 dB widths | met: 0 misses of 180; largest differences 0.024 dB in CR, 0.081 dB in GCNR, 0.068 px in width | runs/2026-12-23-aperture-word-widths | bc99463 |
+| Receive aperture size, delay generator and interpolation, apodization and channel sum against release 1.0 | under 1,535 LUT4 and 1,778 FF of growth, no EBR, at most 6 MULT18X18D | met: +1,287 LUT4 and +1,698 FF (delay generator +1,063 and +1,570, channels and sum +224 and +128), no EBR or MULT18X18D added | specification, Utilization by unit | d721ddc |
+| Receive aperture unit testbenches (delay generator and channel datapath against the model at the limits, planted faults of the rule) | every check passes, every planted fault caught | met: pixel pipeline unit 586,735 passed, 0 failed; 14 of 14 planted faults caught | tests/unit/pixel_pipeline | d721ddc |
+| Receive aperture top-level set (registers written mid-frame, enable toggled, front end lost and realigned, trace of the column mask) | every IQ word equal to the model | met: 10 passed, 0 failed | sim/top/README.md | d721ddc |
+| Receive aperture at full size, F 1.5 with a trace armed | every IQ word equal to the model, at least 170 frames/s | met: frame_rate_aperture passes, 171.9 frames/s, 42.1 MB/s | sim/top/README.md | d721ddc |
 | Accumulator pipeline model (Murphi) | no error, under 5 min | met: 1,252,687 states in 31 s (14 s at 7a122ce); 5 planted bugs caught | specification, Accumulator pipeline model | 57e40ae |
 | Host link model (Murphi) | no error, under 5 min | met at 7a122ce: four configurations of 12,191,794 to 19,063,728 states, 54 to 87 s each on four threads, every one of 22 covers hit, 6 planted bugs caught in 2 to 4 configurations each; in the release run the single configuration (57,315,314 states) reached its 300 s limit | specification, Host link model; runs/2026-12-23-release | 7a122ce |
 | Unit timing out of context, a third above the clock | 66.7 MHz core, 125 MHz capture, 80 MHz usb | met: delay generator 92.7, channel datapath 137.3, frame backend 78.7, registers 114.0, sequencer 122.0, frontend_monitor 79.9, trace unit 123.0 (HeAP placer), SPI master 238.8, host link 109.6 usb and 118.7 core, capture unit on front end 0's pads 151.1 to 162.4 on seeds 1 to 4 | runs/2026-12-23-release, runs/2026-12-23-ooc-capture-unit | 57e40ae |
@@ -246,8 +251,6 @@ Each item says what is missing or weak and why.
   trip.
 - **CONTROL write sets RUN and TRIGGER_ENABLE too**, so firmware that writes
   FE_REALIGN alone stops frames and disables the pulser (doc/bringup.rst).
-- **The depth-dependent receive aperture** that follows this build is not
-  started.
 - **Delay generator size**: 12,617 LUT4 against the 11,000 estimate
   (`make -C flow utilization`), from the 32 digit-recurrence square roots
   (271 LUT4 each). The whole pixel pipeline is within its combined estimate.

@@ -11,6 +11,9 @@
 | Trace taps against no taps, same seeds | taps do not move timing | met | - | - |
 | Clock crossings bounded in the routed delays | every crossing within its bound | met | - | - |
 | Top-level testbench, full-size set | at least 170 frames/s | met | - | - |
+| Receive aperture against floating point, F 1.0, 1.5, 2.0 and off | 0.5 dB and one pixel | met | - | - |
+| Receive aperture size, delay generator and channel datapath | under 1,535 LUT4 and 1,778 FF | met | - | - |
+| Receive aperture at full size, F 1.5 with a trace armed | every IQ word equal to the model, 170 frames/s | met | - | - |
 | Bridge refusals, CI set with burst refusals on both bridge flags | every check passes | met | - | - |
 | Four-state Icarus run on the synthesized netlist, the whole set in one run | no unknown control output after its domain's reset | met | - | - |
 | Line coverage of the RTL by the CI set | 90 % | met | - | - |
