@@ -743,19 +743,22 @@ module frontend_capture #(
     end
 
   // TRACE TAP
-  // Every word is copied with the state around it, and the channel is picked from the copy. The
-  // label of a word is counted up in the cycle after it, so it is taken a cycle later than the
-  // word, which holds for three cycles.
+  // The label is followed by a copy counter of its own, so that the label register, which sits on
+  // the capture paths, drives no tap. The entry is formed two cycles after the word is loaded, from
+  // the incremented label, and passes one more register on its way to the FIFO. The FIFO still takes
+  // it four capture cycles after the word register, as the loss bound counts.
   generate
     if (TRACE_TAPS) begin : trace
-      wire [2:0]          channel;
-      reg  [12*LANES-1:0] tap_word;
-      reg  [15:0]         tap_label;
-      reg  [1:0]          tap_word_state;
-      reg                 tap_aligned;
-      reg  [1:0]          tap_valid;
-      reg                 entry_valid;
-      reg  [53:0]         entry;
+      wire [2:0]  channel;
+      reg  [15:0] label_copy;
+      reg  [11:0] tap_marker;
+      reg  [11:0] tap_frame;
+      reg  [11:0] tap_sample;
+      reg         tap_valid;
+      reg         entry_valid;
+      reg  [53:0] entry;
+      reg         output_valid;
+      reg  [53:0] output_entry;
 
       lib_synchronizer #(.WIDTH(3)) trace_channel_sync (
         .clock    (capture_clock),
@@ -764,28 +767,55 @@ module frontend_capture #(
         .data_out (channel)
       );
 
+      // Same reset, updates and precedence as label[15:0]
+      always @(posedge capture_clock or posedge capture_reset)
+        if (capture_reset)
+          label_copy <= 16'd0;
+        else if (word_valid)
+          label_copy <= label_copy + 16'd1;
+        else if (alignment_complete)
+          label_copy <= marker_label[15:0];
+
       always @(posedge capture_clock or posedge capture_reset)
         if (capture_reset) begin
-          tap_valid   <= 2'd0;
-          entry_valid <= 1'b0;
+          tap_valid    <= 1'b0;
+          entry_valid  <= 1'b0;
+          output_valid <= 1'b0;
         end else begin
-          tap_valid   <= {tap_valid[0], word_valid};
-          entry_valid <= tap_valid[1];
+          tap_valid    <= word_valid;
+          entry_valid  <= tap_valid;
+          output_valid <= entry_valid;
         end
 
       always @(posedge capture_clock) begin
-        tap_word       <= word;
-        tap_label      <= label[15:0];
-        tap_word_state <= word_state;
-        tap_aligned    <= sample_aligned;
-        if (tap_valid[1])
-          entry <= {tap_aligned, tap_word_state == WORD_LOCKED, tap_label,
-                    tap_word[12*MARKER +: 12], tap_word[12*FRAME +: 12],
-                    tap_word[12*channel +: 12]};
+        tap_marker <= word[12*MARKER +: 12];
+        tap_frame  <= word[12*FRAME +: 12];
+        tap_sample <= word[12*channel +: 12];
+        if (tap_valid)
+          entry <= {sample_aligned, word_state == WORD_LOCKED, label_copy, tap_marker, tap_frame, tap_sample};
+        output_entry <= entry;
       end
 
-      assign trace_valid = entry_valid;
-      assign trace_entry = entry;
+      assign trace_valid = output_valid;
+      assign trace_entry = output_entry;
+
+`ifndef SYNTHESIS
+      // LABEL COPY CHECK
+      // A copy that drifts from the label gives wrong trace labels with no other sign, so every
+      // cycle it differs is counted and the first ten are shown.
+      /*verilator coverage_off*/
+      integer copy_errors;
+
+      always @(posedge capture_clock or posedge capture_reset)
+        if (capture_reset)
+          copy_errors <= 0;
+        else if (label_copy != label[15:0]) begin
+          copy_errors <= copy_errors + 1;
+          if (copy_errors < 10)
+            $display("ERROR: %m: label copy %0d differs from label %0d", label_copy, label[15:0]);
+        end
+      /*verilator coverage_on*/
+`endif
     end else begin : no_trace
       assign trace_valid = 1'b0;
       assign trace_entry = 54'd0;

@@ -18,7 +18,10 @@ VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wn
 # Rising-edge-only marker sampling, planted in a copy of frontend_capture.
 RISING_ONLY := $(BUILD)/rising_only/frontend_capture.v
 
-.PHONY: all test binaries models bad-input rising-only
+# The trace label copy loading the marker label one too high, planted in a copy.
+LABEL_COPY := $(BUILD)/label_copy/frontend_capture.v
+
+.PHONY: all test binaries models bad-input rising-only label-copy
 
 all: test
 
@@ -37,6 +40,14 @@ $(RISING_ONLY): $(CAPTURE)
 
 $(BUILD)/rising_only/Vcapture_tb: $(TESTBENCH) $(SYNCHRONIZERS) $(SILICON_CELLS) $(UNITS) $(RISING_ONLY)
 	$(VERILATOR) -Mdir $(BUILD)/rising_only $^ >$(BUILD)/rising_only/build.log 2>&1 || (tail -30 $(BUILD)/rising_only/build.log; exit 1)
+
+$(LABEL_COPY): $(CAPTURE)
+	mkdir -p $(dir $@)
+	sed 's/label_copy <= marker_label\[15:0\];/label_copy <= marker_label[15:0] + 16'"'"'d1;/' $< >$@
+	! cmp -s $< $@
+
+$(BUILD)/label_copy/Vcapture_tb: $(TESTBENCH) $(SYNCHRONIZERS) $(SILICON_CELLS) $(UNITS) $(LABEL_COPY)
+	$(VERILATOR) -Mdir $(BUILD)/label_copy $^ >$(BUILD)/label_copy/build.log 2>&1 || (tail -30 $(BUILD)/label_copy/build.log; exit 1)
 
 # Both builds run the whole testbench, the silicon cells and the FPGA cells on
 # the ECP5 models, and the models must also compile in Icarus.
@@ -58,10 +69,15 @@ models:
 	verilator --lint-only --timing -Wno-fatal -Wno-lint -Wno-style --top-module lib_clock_gate $(ECP5_MODELS) $(FPGA_CELLS)
 	verilator --lint-only --timing -Wno-fatal -Wno-lint -Wno-style --top-module DELAYF $(ECP5_MODELS)
 
-# Runs meant to fail: wrong samples from front end 0, and the planted
-# rising-edge-only marker sampling.
+# Runs meant to fail: wrong samples from front end 0, the planted
+# rising-edge-only marker sampling, and the planted label copy.
 bad-input: $(BUILD)/silicon/Vcapture_tb
 	@timeout 100 $< +verilator+quiet +bad_input >$(BUILD)/bad_input.log 2>&1; grep -E "FAIL|passed" $(BUILD)/bad_input.log | tail -12
+
+label-copy: $(BUILD)/label_copy/Vcapture_tb
+	@timeout 100 $< +verilator+quiet >$(BUILD)/label_copy.log 2>&1; \
+	errors=$$(grep -c '^ERROR:' $(BUILD)/label_copy.log); grep -m 3 '^ERROR:' $(BUILD)/label_copy.log; \
+	echo "label copy errors: $$errors"; test $$errors -ne 0 || { echo "planted label copy not caught"; exit 1; }
 
 rising-only: $(BUILD)/rising_only/Vcapture_tb
 	@timeout 100 $< +verilator+quiet >$(BUILD)/rising_only.log 2>&1; grep -E "FAIL|passed|phases" $(BUILD)/rising_only.log | awk '/FAIL|passed/ || $$(NF) != 0 || $$(NF-1) != 0' | tail -40

@@ -15,6 +15,12 @@ for name, path in (("silicon cells", silicon_log), ("fpga cells on ECP5 models",
     for line in lines:
         if line.startswith("FAIL"):
             print(f"{name}: {line}")
+
+    # error lines of the design's own checks
+    errors = [line for line in lines if line.startswith("ERROR:")]
+    if errors:
+        failed += 1
+        print(f"{name}: {len(errors)} error line(s), the first: {errors[0]}")
     if counts:
         passed += int(counts[-1].group(1))
         failed += int(counts[-1].group(2))
