@@ -224,6 +224,7 @@ module frontend_capture #(
   localparam WORD_LOCKED = 2'd2;
 
   integer            word_lane;
+  reg [12*LANES-1:0] word_next;
   reg [1:0]          word_state;
   reg [1:0]          bit_offset;
   reg [1:0]          word_timer;
@@ -236,6 +237,17 @@ module frontend_capture #(
   reg  word_due;
   wire frame_good = word[12*FRAME +: 12] == FRAME_PATTERN;
   wire frame_bad  = word_valid && !frame_good;
+
+  // Constant slices, because an index computed from bit_offset is built with a carry chain.
+  always @* begin
+    for (word_lane = 0; word_lane < LANES; word_lane = word_lane + 1)
+      case (bit_offset)
+        2'd0:    word_next[12*word_lane +: 12] = stream[16*word_lane + 4 +: 12];
+        2'd1:    word_next[12*word_lane +: 12] = stream[16*word_lane + 3 +: 12];
+        2'd2:    word_next[12*word_lane +: 12] = stream[16*word_lane + 2 +: 12];
+        default: word_next[12*word_lane +: 12] = stream[16*word_lane + 1 +: 12];
+      endcase
+  end
 
   // The word load enable drives about 120 flops spread towards the history
   // RAMs, so it comes straight from a flop. It is set one cycle ahead: the
@@ -258,8 +270,7 @@ module frontend_capture #(
       word_timer <= (word_timer == 2'd0) ? 2'd2 : word_timer - 2'd1;
 
       if (word_due)
-        for (word_lane = 0; word_lane < LANES; word_lane = word_lane + 1)
-          word[12*word_lane +: 12] <= stream[16*word_lane + 15 - {30'd0, bit_offset} -: 12];
+        word <= word_next;
 
       case (word_state)
         WORD_SEARCH:
@@ -355,7 +366,10 @@ module frontend_capture #(
         marker_position = 4'd11 - bit_index[3:0];
   end
 
-  wire marker_seen = word_valid && marker_word != {12{marker_level}};
+  // The marker compare is made as the word loads. marker_level cannot move in that cycle,
+  // because a word never loads in the cycle in which the word before it is taken.
+  reg  marker_moved;
+  wire marker_seen = word_valid && marker_moved;
 
   localparam MARKER_SPACING = 7'd64;
 
@@ -374,6 +388,7 @@ module frontend_capture #(
   always @(posedge capture_clock or posedge capture_reset)
     if (capture_reset) begin
       marker_level       <= 1'b0;
+      marker_moved       <= 1'b0;
       label              <= 32'd0;
       words_since_marker <= 7'd0;
       seen_first         <= 1'b0;
@@ -385,6 +400,8 @@ module frontend_capture #(
       label_late         <= 32'd0;
     end else begin
       seen_first <= marker_seen;
+      if (word_due)
+        marker_moved <= word_next[12*MARKER +: 12] != {12{marker_level}};
       if (alignment_complete)
         label <= marker_label;
       if (word_valid) begin
@@ -437,6 +454,35 @@ module frontend_capture #(
       end
     end
 
+  // LABEL CHECK
+  // label_differs is label != marker_label in every cycle, taken from two flops so that the
+  // 32-bit compares end at flops and not at sample_aligned. Words come at least three cycles
+  // apart, seen_first one cycle after a word and seen_second two, so a word count, a marker
+  // label load and an alignment load never fall in one cycle. chosen_differs is loaded in the
+  // seen_first cycle with the compare against the label that marker_label takes, and serves
+  // while seen_second is high. held_differs serves the other cycles and follows the word count
+  // and the alignment load. label + 1 is compared without its carry chain: it equals x exactly
+  // where label ^ x is the carry into each bit, {label & ~x, 1}.
+  wire [31:0] label_step_carry = {label[30:0] & ~marker_label[30:0], 1'b1};
+  wire        step_differs     = (label ^ marker_label) != label_step_carry;
+  reg         chosen_differs;
+  reg         held_differs;
+  wire        label_differs    = seen_second ? chosen_differs : held_differs;
+
+  always @(posedge capture_clock or posedge capture_reset)
+    if (capture_reset) begin
+      chosen_differs <= 1'b0;
+      held_differs   <= 1'b0;
+    end else begin
+      chosen_differs <= shift_late ? label != label_late : shift_early ? label != label_early : label != label_nominal;
+      if (word_valid)
+        held_differs <= step_differs;
+      else if (alignment_complete)
+        held_differs <= 1'b0;
+      else
+        held_differs <= label_differs;
+    end
+
   // SAMPLE ALIGNMENT AND CHECKS
   wire alignment_allowed = word_state == WORD_LOCKED && align_enabled && !ref_held && !core_held && !check_failed;
 
@@ -446,15 +492,26 @@ module frontend_capture #(
   reg        track_toggle;
   reg        marker_passed;
 
-  // The fourth regular marker loads the count of its word.
-  assign alignment_complete = alignment_allowed && !sample_aligned && seen_second
-                            && agreements == 3'd3 && marker_regular;
+  // The fourth regular marker loads the count of its word. No word arrives in the seen_first
+  // cycle ahead of seen_second, so the agreement count, the alignment state and the marker test
+  // are registered there. Only the synchronized levels, which reset asynchronously, are live.
+  reg alignment_ready;
+
+  always @(posedge capture_clock or posedge capture_reset)
+    if (capture_reset)
+      alignment_ready <= 1'b0;
+    else
+      alignment_ready <= alignment_allowed && !sample_aligned && agreements == 3'd3
+                         && spacing_first == MARKER_SPACING && position_first == previous_position
+                         && count_first == expected_count;
+
+  assign alignment_complete = seen_second && alignment_ready && align_enabled && !ref_held && !core_held;
 
   // After alignment a frame word off its pattern, a marker that does not
   // agree with the running count, or a missing marker ends the alignment
   // and is reported as a check error.
   wire check_failure = frame_bad
-                    || (seen_second && label != marker_label)
+                    || (seen_second && label_differs)
                     || (word_valid && !marker_seen && words_since_marker > MARKER_SPACING + 7'd1);
 
   always @(posedge capture_clock or posedge capture_reset)
@@ -487,21 +544,52 @@ module frontend_capture #(
         agreements     <= 3'd0;
       end else if (!sample_aligned) begin
         if (seen_second) begin
-          if (agreements != 3'd0 && marker_regular) begin
+          if (agreements != 3'd0 && marker_regular)
             agreements <= agreements + 3'd1;
-            if (agreements == 3'd3) begin
-              sample_aligned   <= 1'b1;
-              aligned_offset   <= marker_offset;
-              aligned_position <= marker_position_held;
-            end
-          end else
+          else
             agreements <= 3'd1;
         end
       end else if (check_failure) begin
         sample_aligned <= 1'b0;
         check_failed   <= 1'b1;
       end
+
+      if (alignment_complete) begin
+        sample_aligned   <= 1'b1;
+        aligned_offset   <= marker_offset;
+        aligned_position <= marker_position_held;
+      end
     end
+
+`ifndef SYNTHESIS
+  // CHECK MONITOR
+  /*verilator coverage_off*/
+  integer check_errors;
+
+  always @(posedge capture_clock or posedge capture_reset)
+    if (capture_reset)
+      check_errors <= 0;
+    else if (label_differs !== (label != marker_label)) begin
+      check_errors <= check_errors + 1;
+      if (check_errors < 10)
+        $display("ERROR: %m: label_differs is %b with label %h and marker label %h at %0t",
+                 label_differs, label, marker_label, $time);
+    end else if ((word_valid && seen_first) || (word_valid && seen_second) || (seen_first && seen_second)) begin
+      check_errors <= check_errors + 1;
+      if (check_errors < 10)
+        $display("ERROR: %m: a word, seen_first and seen_second fall in one cycle at %0t", $time);
+    end else if (marker_seen !== (word_valid && marker_word != {12{marker_level}})) begin
+      check_errors <= check_errors + 1;
+      if (check_errors < 10)
+        $display("ERROR: %m: marker_seen is %b against its direct test at %0t", marker_seen, $time);
+    end else if (alignment_complete !== (alignment_allowed && !sample_aligned && seen_second
+                                         && agreements == 3'd3 && marker_regular)) begin
+      check_errors <= check_errors + 1;
+      if (check_errors < 10)
+        $display("ERROR: %m: alignment_complete is %b against its direct test at %0t", alignment_complete, $time);
+    end
+  /*verilator coverage_on*/
+`endif
 
   // TRIGGER TIME FROM THE REF DOMAIN
   wire trigger_seen;
