@@ -18,7 +18,10 @@ VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wn
 # Rising-edge-only marker sampling, planted in a copy of frontend_capture.
 RISING_ONLY := $(BUILD)/rising_only/frontend_capture.v
 
-.PHONY: all test binaries models bad-input rising-only
+# A label check flag that follows the word count a cycle late, planted in a copy.
+LABEL_LATE := $(BUILD)/label_late/frontend_capture.v
+
+.PHONY: all test binaries models bad-input rising-only label-late
 
 all: test
 
@@ -37,6 +40,14 @@ $(RISING_ONLY): $(CAPTURE)
 
 $(BUILD)/rising_only/Vcapture_tb: $(TESTBENCH) $(SYNCHRONIZERS) $(SILICON_CELLS) $(UNITS) $(RISING_ONLY)
 	$(VERILATOR) -Mdir $(BUILD)/rising_only $^ >$(BUILD)/rising_only/build.log 2>&1 || (tail -30 $(BUILD)/rising_only/build.log; exit 1)
+
+$(LABEL_LATE): $(CAPTURE)
+	mkdir -p $(dir $@)
+	sed 's/held_differs <= step_differs;/held_differs <= label != marker_label;/' $< >$@
+	! cmp -s $< $@
+
+$(BUILD)/label_late/Vcapture_tb: $(TESTBENCH) $(SYNCHRONIZERS) $(SILICON_CELLS) $(UNITS) $(LABEL_LATE)
+	$(VERILATOR) -Mdir $(BUILD)/label_late $^ >$(BUILD)/label_late/build.log 2>&1 || (tail -30 $(BUILD)/label_late/build.log; exit 1)
 
 # Both builds run the whole testbench, the silicon cells and the FPGA cells on
 # the ECP5 models, and the models must also compile in Icarus.
@@ -65,3 +76,13 @@ bad-input: $(BUILD)/silicon/Vcapture_tb
 
 rising-only: $(BUILD)/rising_only/Vcapture_tb
 	@timeout 100 $< +verilator+quiet >$(BUILD)/rising_only.log 2>&1; grep -E "FAIL|passed|phases" $(BUILD)/rising_only.log | awk '/FAIL|passed/ || $$(NF) != 0 || $$(NF-1) != 0' | tail -40
+
+# The label check monitor must report the planted flag, and the summary must count it as a failure.
+label-late: $(BUILD)/label_late/Vcapture_tb
+	@timeout 100 $< +verilator+quiet >$(BUILD)/label_late.log 2>&1; \
+	  echo "label check errors: $$(grep -c '^ERROR:' $(BUILD)/label_late.log)"; grep -m 2 '^ERROR:' $(BUILD)/label_late.log; \
+	  echo 0 >$(BUILD)/label_late.status; \
+	  python3 summarize.py $(BUILD)/label_late.log $(BUILD)/label_late.log /dev/null $(BUILD)/label_late.status \
+	    >$(BUILD)/label_late.summary; status=$$?; grep -E 'error line|passed' $(BUILD)/label_late.summary; \
+	  if [ $$status -ne 1 ] || ! grep -q '^ERROR: .*label_differs' $(BUILD)/label_late.log; \
+	  then echo "FAIL label-late: the planted flag was not caught"; exit 1; else echo "PASS label-late: the planted flag was caught"; fi

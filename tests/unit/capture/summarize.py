@@ -15,6 +15,13 @@ for name, path in (("silicon cells", silicon_log), ("fpga cells on ECP5 models",
     for line in lines:
         if line.startswith("FAIL"):
             print(f"{name}: {line}")
+
+    # error lines of the design's own checks fail the run, as in the top-level runs
+    errors = [line for line in lines if line.startswith("ERROR:")]
+    if errors:
+        failed += 1
+        print(f"{name}: FAIL {len(errors)} error line(s) from the design's checks, the first: {errors[0]}")
+
     if counts:
         passed += int(counts[-1].group(1))
         failed += int(counts[-1].group(2))
