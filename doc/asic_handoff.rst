@@ -63,7 +63,7 @@ Notes on each cell:
   late, and ready levels low for two cycles after a reset), so a cell with a
   third stage needs those figures checked again. Each bit is synchronized on
   its own. Multi-bit instances carry Gray pointers (11 bits in the stream
-  FIFO, 5 bits in each trace FIFO) or independent levels, never a binary
+  FIFO, 7 bits in each trace FIFO) or independent levels, never a binary
   value.
 * **lib_reset_synchronizer** takes an active-high reset_in from another domain
   and must assert reset_out with no clock running. A stopped capture clock
@@ -121,7 +121,7 @@ mem_simple_dual_port     clock, write_enable, write_address,                   u
 ADDRESS_WIDTH is a third parameter, $clog2(DEPTH) by default. The RTL does
 not rely on reading a word while it is written. The accumulator forwards such
 words through its own bypass, the history is read only after capture_done, and
-the stream FIFO reads a word only after its write pointer has crossed.
+the stream FIFO and the trace FIFOs read a word only after its write pointer has crossed.
 
 The elaborated RTL at TRACE_TAPS = 1 holds these instances:
 
@@ -132,6 +132,8 @@ mem_dual_clock       1024 x 18     64      cap write, core     history, even and
                                            read
 mem_dual_clock       1024 x 36     1       core write, usb     stream FIFO
                                            read
+mem_dual_clock       64 x 54       4       cap write, core     trace crossing FIFO of every front end (removed
+                                           read                with TRACE_TAPS = 0)
 mem_simple_dual_port 512 x 24      64      core                compounding accumulator, one per line
 mem_simple_dual_port 1024 x 18     33      core                RF frame store (32), mixer tables read copy
 mem_simple_dual_port 4096 x 16     2       core                transmit table and its read copy

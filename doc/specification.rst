@@ -190,10 +190,10 @@ usb, core        register requests and responses         toggle handshake with h
                                                          levels both ways
 core, usb        stream words                            dual-clock FIFO with Gray pointers; flushed
                                                          on a reset of either side
-cap, core        trace entries (CAPTURE_WORDS)           16-entry FIFO of flops with Gray pointers,
-                                                         an entry read only after its write pointer
-                                                         has crossed; both pointers cleared by
-                                                         either side's reset
+cap, core        trace entries (CAPTURE_WORDS)           64-entry dual-clock RAM FIFO with Gray
+                                                         pointers, an entry read only after its
+                                                         write pointer has crossed; both pointers
+                                                         cleared by either side's reset
 core, cap        trace column select                     synchronized level, changed only while the
                                                          trace is not recording; a core reset stops
                                                          the trace before it clears the column
@@ -1337,10 +1337,14 @@ EVENTS                       the pulses of the sequencer, the monitor and the ba
 ============================ ==============================================================================
 
 CAPTURE_WORDS is taken in the capture domain of front end j >> 3. Its entries
-cross into the core through a 16-entry dual-clock FIFO per front end with Gray
+cross into the core through a 64-entry dual-clock FIFO per front end with Gray
 pointers, which the core drains one entry a cycle, faster than words arrive.
-The FIFO is reset by either side's reset, and entries lost to a reset are
-simply missing from the trace. The column select reaches the capture domain as
+The FIFO stores its entries in mem_dual_clock, two EBRs in the FPGA build, and
+the floorplan places them beside the front end's bank with its history RAMs, so
+the tap and the FIFO's write side stay near the pads. An entry that finds the
+FIFO full is dropped, which happens only around a reset. The FIFO is reset by
+either side's reset, and entries lost to a reset are simply missing from the
+trace. The column select reaches the capture domain as
 a level that the host changes only while the trace is idle.
 
 The label of an entry is the low 16 bits of the count C of its sample
@@ -1511,8 +1515,9 @@ Accumulator word                abs(t) < 2^24 x 255 / 2^12 < 2^20;         8 ang
                                 eight angles < 2^23                        no saturation
 Frame store                     64 x 512 x 18 bits = 32 x 1Kx18 EBR        one frame
 EBRs                            64 history, 4 transmit, 2 apodization,     24 of 208 free (12 %) in
-                                64 accumulator, 32 frame store,            the plan; 188 used in the
+                                64 accumulator, 32 frame store,            the plan; 196 used in the
                                 2 demodulator, 12 trace, 4 FIFO = 184      build with the table copies
+                                                                           and 8 for the trace FIFOs
 Multipliers                     64 channel, 4 compounding, 16 demodulator  72 of 156 free
                                 = 84
 LUTs                            45,800 estimated of 83,640; 31,080 LUT4    45 % free in the plan,

@@ -47,7 +47,7 @@ SPECIFICATION = [
     {'from': 'usb', 'to': 'core', 'row': 'core, usb: stream words (read pointer)',
      'classes': {'Gray pointer'}, 'name': r'stream\.read_pointer_sync$'},
     {'from': 'cap', 'to': 'core', 'row': 'cap, core: trace entries (CAPTURE_WORDS)',
-     'classes': {'held bus', 'Gray pointer'}, 'name': r'crossing\[\d+\]\.fifo\.write_pointer_sync$'},
+     'classes': {'dual-clock RAM', 'Gray pointer'}, 'name': r'crossing\[\d+\]\.fifo\.(entries|write_pointer_sync)$'},
     {'from': 'core', 'to': 'cap', 'row': 'cap, core: trace entries (read pointer)',
      'classes': {'Gray pointer'}, 'name': r'crossing\[\d+\]\.fifo\.read_pointer_sync$'},
     {'from': 'core', 'to': 'cap', 'row': 'core, cap: trace column select',

@@ -5,10 +5,11 @@ LANES = 8
 ROW_MARGIN = 8      # rows above and below a front end's pads
 RAM_SITES = 2       # EBR sites in a region for each history RAM
 
-# Only the history RAMs are constrained. The static placer ignores regions until it legalises,
-# and legalising thousands of region-bound LUTs and flops from far outside their region did not
-# finish in 10 minutes. The RAMs are legalised first and then held, so the solver draws the
-# capture logic towards them and its pads.
+# Only block RAMs are constrained: the history RAMs and the trace crossing FIFO of each front end.
+# The static placer ignores regions until it legalises, and legalising thousands of region-bound
+# LUTs and flops from far outside their region did not finish in 10 minutes. The RAMs are
+# legalised first and then held, so the solver draws the capture logic, the trace tap and the
+# FIFO's write side towards them and the pads.
 
 
 def location(bel_name):
@@ -36,6 +37,8 @@ netlist = []
 for name, cell in ctx.cells:
     netlist.append((name, cell))
 
+trace_unit = any(name.startswith('subsystem.trace.') for name, _ in netlist)
+
 # The LPF has already fixed every pad, so each LVDS pad's bel gives its bank edge and row.
 pads = {}
 for name, cell in netlist:
@@ -59,13 +62,19 @@ for front_end in range(FRONT_ENDS):
     if not rams:
         raise RuntimeError(f'floorplan: no history RAM under {prefix}')
 
+    # The build without the trace unit has no FIFO. With it, a FIFO left in the fabric is an error.
+    fifo_prefix = f'subsystem.trace.crossing[{front_end}].fifo.'
+    fifo_rams = [name for name, cell in netlist if name.startswith(fifo_prefix) and cell.type == 'DP16KD']
+    if trace_unit and not fifo_rams:
+        raise RuntimeError(f'floorplan: no block RAM under {fifo_prefix}')
+
     # Grow the region inward from the bank until it holds enough EBR sites.
     y0, y1 = max(top, min(rows) - ROW_MARGIN), min(bottom, max(rows) + ROW_MARGIN)
     width = 1
     while True:
         x0, x1 = (left, left + width - 1) if on_left else (right - width + 1, right)
         sites = sum(1 for x, y in ram_sites if x0 <= x <= x1 and y0 <= y <= y1)
-        if sites >= RAM_SITES * len(rams):
+        if sites >= RAM_SITES * len(rams) + len(fifo_rams):
             break
         if width > right - left:
             raise RuntimeError(f'floorplan: the RAMs of front end {front_end} do not fit beside its bank')
@@ -73,9 +82,10 @@ for front_end in range(FRONT_ENDS):
 
     region = f'capture{front_end}'
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
-    for name in rams:
+    for name in rams + fifo_rams:
         ctx.constrainCellToRegion(name, region)
-    print(f'floorplan: {region} X{x0}..X{x1} Y{y0}..Y{y1}, {len(rams)} history RAMs in {sites} EBR sites')
+    print(f'floorplan: {region} X{x0}..X{x1} Y{y0}..Y{y1}, {len(rams)} history and {len(fifo_rams)} trace FIFO RAMs '
+          f'in {sites} EBR sites')
 
 # USB PAD SAMPLES
 # The registers that sample usb_data, and the one that samples the bridge clock toggle, are in

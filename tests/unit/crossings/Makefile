@@ -1,7 +1,8 @@
 ROOT    := $(abspath ../../..)
 BUILD   := $(ROOT)/build/unit/crossings
 CHECK   := python3 $(ROOT)/flow/crossings.py
-LIBRARY := $(ROOT)/rtl/lib/lib_synchronizer.v $(ROOT)/rtl/lib/lib_reset_synchronizer.v $(ROOT)/rtl/trace_fifo.v
+LIBRARY := $(ROOT)/rtl/lib/lib_synchronizer.v $(ROOT)/rtl/lib/lib_reset_synchronizer.v $(ROOT)/fpga/mem/mem_dual_clock.v \
+           $(ROOT)/rtl/trace_fifo.v
 DESIGN  := crossing_pair.v
 DEVICE  := --85k --package CABGA554 --speed 7
 RESULTS := $(BUILD)/results.txt

@@ -1,7 +1,7 @@
 ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit/trace
 
-LIBRARY := $(ROOT)/rtl/mem/mem_simple_dual_port.v $(ROOT)/rtl/lib/lib_synchronizer.v \
+LIBRARY := $(ROOT)/rtl/mem/mem_simple_dual_port.v $(ROOT)/rtl/mem/mem_dual_clock.v $(ROOT)/rtl/lib/lib_synchronizer.v \
            $(ROOT)/rtl/lib/lib_reset_synchronizer.v
 UNITS   := $(ROOT)/rtl/trace_capture.v $(ROOT)/rtl/stream_arbiter.v
 BENCH   := tb_trace.v
