@@ -47,7 +47,8 @@ SPECIFICATION = [
     {'from': 'usb', 'to': 'core', 'row': 'core, usb: stream words (read pointer)',
      'classes': {'Gray pointer'}, 'name': r'stream\.read_pointer_sync$'},
     {'from': 'cap', 'to': 'core', 'row': 'cap, core: trace entries (CAPTURE_WORDS)',
-     'classes': {'dual-clock RAM', 'Gray pointer'}, 'name': r'crossing\[\d+\]\.fifo\.(entries|write_pointer_sync)$'},
+     'classes': {'dual-clock RAM', 'held bus', 'Gray pointer'},
+     'name': r'crossing\[\d+\]\.fifo\.(entries|write_pointer_sync)$'},
     {'from': 'core', 'to': 'cap', 'row': 'cap, core: trace entries (read pointer)',
      'classes': {'Gray pointer'}, 'name': r'crossing\[\d+\]\.fifo\.read_pointer_sync$'},
     {'from': 'core', 'to': 'cap', 'row': 'core, cap: trace column select',
@@ -125,6 +126,12 @@ CLOCK_CONTROLS = {'CLKDIVF': ('RST', 'CDIVX'), 'ECLKSYNCB': ('STOP', 'ECLKO'), '
 
 class CrossingError(Exception):
     pass
+
+
+def ram_width(params):
+    """Data width of a DP16KD's port A, from its binary or decimal parameter text."""
+    text = str(params.get('DATA_WIDTH_A', '18')).strip()
+    return int(text, 2) if text and set(text) <= {'0', '1'} and len(text) > 2 else int(text)
 
 
 def need(condition, message):
@@ -349,11 +356,15 @@ class Timing:
                                      'inputs': {p: clock for p in FF_INPUTS if p in ports}}
         elif kind == 'DP16KD':
             entry = {'outputs': {}, 'inputs': {}, 'edge': 'rising'}
+            # In the 36-bit mode port A writes all 36 data bits and port B reads them.
+            wide = ram_width(params) == 36
             for side in 'AB':
                 clock = self.clock_of(name, 'CLK' + side)
                 for port in ports:
-                    if re.match(rf'^DO{side}\d+$', port):
-                        entry['outputs'][port] = clock
+                    if re.match(r'^DO[AB]\d+$' if wide else rf'^DO{side}\d+$', port):
+                        entry['outputs'][port] = self.clock_of(name, 'CLKB') if wide else clock
+                    elif wide and re.match(r'^DI[AB]\d+$', port):
+                        entry['inputs'][port] = self.clock_of(name, 'CLKA')
                     elif re.match(rf'^(DI|AD|CE|OCE|WE|CS|RST){side}\d*$', port):
                         entry['inputs'][port] = clock
             self.sequential[name] = entry
@@ -599,6 +610,11 @@ def find_crossings(netlist, timing, clocks, arrivals):
     rams = []
     for cell, info in netlist.cells.items():
         if info['type'] != 'DP16KD':
+            continue
+        if ram_width(info.get('parameters', {})) == 36:
+            launch, capture = timing.clock_of(cell, 'CLKA'), timing.clock_of(cell, 'CLKB')
+            if launch and capture and launch != capture:
+                rams.append({'cell': cell, 'launch': launch, 'capture': capture})
             continue
         sides = {}
         for side in 'AB':
