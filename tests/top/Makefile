@@ -66,9 +66,12 @@ ci-aperture: $(BUILD)/verilator/tb_top $(CASES)/short_aperture/.done $(APERTURE_
 	  +image1=$(CASES)/short +image2=$(CASES)/short_aperture_f1 +image3=$(CASES)/short_aperture_wide \
 	  +tests=aperture +timeout_ms=20 +verilator+rand+reset+2 +verilator+seed+$(SEED) $(SIM_ARGS)
 
+# The time-out is of simulated time for the whole set. With frame_rate_aperture and the longer
+# back-pressure stop the set needs more than 400 ms: at 400 ms its last test, restart_repeated
+# (started at 371 ms), was stopped in the release 1.1 run.
 full: $(BUILD)/verilator/tb_top $(CASES)/full/.done $(CASES)/full_aperture/.done
 	$(RUN) $(BUILD)/full.log 36000 $(BUILD)/verilator/tb_top +case=$(CASES)/full +image1=$(CASES)/full_aperture \
-	  +tests=full +timeout_ms=400 +verilator+rand+reset+2 +verilator+seed+$(SEED) $(SIM_ARGS)
+	  +tests=full +timeout_ms=600 +verilator+rand+reset+2 +verilator+seed+$(SEED) $(SIM_ARGS)
 
 smoke-icarus: $(BUILD)/icarus/tb_top.vvp $(CASES)/short/.done
 	$(RUN) $(BUILD)/icarus.log 7200 $(VVP) -n $(BUILD)/icarus/tb_top.vvp +case=$(CASES)/short +tests=smoke \
