@@ -117,8 +117,17 @@ def accumulator_model(release):
     caught = sum(verdict == 'failed as expected' for _, verdict in verdicts)
     failed = [name for name, verdict in verdicts if verdict.startswith('FAILED')]
     text = f'{passed} passed, {caught} planted bugs caught, {len(failed)} failed, exit {status}'
-    if explored:
-        text += f'; {int(explored[0][0]):,} states in {explored[0][1]} s'
+    # The states of the model's own run are the last count printed before its verdict, since the
+    # items print the planted bugs' and variants' runs in the order make takes them.
+    own, last = None, None
+    for line in release.log('model-accumulator').splitlines():
+        count = re.match(r'^\s*(\d+) states, \d+ rules fired in (\d+)s\.?$', line)
+        if count:
+            last = count.groups()
+        elif line.strip() == 'accumulator: passed':
+            own = last
+    if own:
+        text += f'; {int(own[0]):,} states in {own[1]} s'
     return not failed and passed > 0 and status == 0, text
 
 
