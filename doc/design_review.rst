@@ -588,7 +588,13 @@ Findings
        exact p checked against enumeration and 3.0 to 3.9 % false misses in
        1,500 simulated families. Release 1.0 on seeds 1 to 8: no loss shown
        on any clock, capture clock 0 the nearest (-0.68 ns, p 0.0103 against
-       0.005) (runs/2026-12-23-trace-taps-test).
+       0.005) (runs/2026-12-23-trace-taps-test). Release 1.1 on seeds 1 to 8:
+       loss on capture clocks 0 to 3 (-0.52 to -1.16 ns) and usb_io
+       (-1.02 ns), no worst path in the trace unit (runs/2026-12-23-release-1.1).
+       Three attempts missed and none was merged: the trace FIFO in block RAM,
+       the tap off the label register (best: loss on capture clock 2, osc and
+       usb_io) and the capture checks from flops
+       (runs/2026-12-23-trace-taps-tapsfix-c, -tapsfix-a, -tapsfix-b).
    * - 30
      - The four-state set on the synthesized netlist (about 2.5 h in Icarus)
        had never run whole and was not in the release target, nor was the
@@ -606,8 +612,10 @@ Findings
        Netlist four-state through the item on the output monitor test only:
        3 passed, 0 failed, and the row reads MISS on that subset as it must.
        Release tests fourstate-subset-fails and burst-short-fails pass. The
-       cell-library rule: 0 of 400 concurrent runs failed. The whole
-       four-state set on the netlist has not run.
+       cell-library rule: 0 of 400 concurrent runs failed. In the release
+       1.1 run the whole four-state set on the netlist passed in one run
+       (9 passed, 0 failed, 31,077 settled values, 0 unknown) and the burst
+       set passed 48 of 48 (runs/2026-12-23-release-1.1).
    * - 31
      - The release table's accumulator pipeline model row read MISS in the
        release run because the model item as a whole failed on the host

@@ -1546,7 +1546,7 @@ Utilization by unit
 
 We count each unit of the plan's unit table in the synthesized design. The
 table below is the output of ``make -C flow utilization`` at d721ddc, with the
-receive aperture. That
+receive aperture; the release 1.1 run at aec5d29 gave the same counts. That
 target synthesizes the design a second time with its hierarchy kept and
 counts the cells of every module into the unit of its instance, so a unit
 contains its submodules. LUT4 counts the LUT sites taken, two for each carry

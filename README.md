@@ -55,18 +55,18 @@ Outside CI:
 
 | Command | What it does |
 |---|---|
-| `make -j14 full` | every full-size item below side by side, then one table of every status target against its result (build/release/release.md); fails on a miss and on an item that did not run or could not be read. About 3.5 hours on 15 cores, set by the full-size set and the four-state set on the netlist |
+| `make -j14 full` | every full-size item below side by side, then one table of every status target against its result (build/release/release.md); fails on a miss and on an item that did not run or could not be read. 3 h 17 min on 15 cores in the release 1.1 run, set by the place and route of seeds 1 to 8 and the full-size set |
 | `make model` | both Murphi models, their configurations and planted bugs (needs Debian's rumur); `make -C formal/murphi host_link-<configuration>` runs one host link configuration |
 | `make -C flow full` | synthesis, place and route on seeds 1 to 4, reports, crossing check, placement picture, bitstream of seed 1 |
 | `make -C flow variants -j6` | seeds 1 to 8 with the trace unit and without it, side by side, each clock's worst path and worst trace path in both, the rank test of each clock's least slack and the trace-taps verdict |
 | `make -C flow utilization` | LUT4, FF, DP16KD and MULT18X18D by unit against the estimates |
 | `make -C flow ooc-<unit>` | one unit placed and routed alone, a third above its clock (frontend_capture on front end 0's pads, seeds 1 to 4) |
-| `make -C tests/top full` | the top-level testbench on full-size frames (about an hour) |
+| `make -C tests/top full` | the top-level testbench on full-size frames (2 h 46 min in the release 1.1 run) |
 | `make -C tests/top ci-refusals REFUSALS=burst` | the CI set with burst refusals on both bridge flags |
 | `make -C tests/top fourstate-icarus` | resets, clock loss and bridge clock stops in Icarus, with every output known after its domain's reset |
 | `make -C tests/top coverage` | line coverage of the RTL by the CI set |
 | `make -C tests/netlist TESTS=ci` | the CI set on the synthesized netlist |
-| `make -C tests/netlist fourstate-icarus` | the four-state set on the synthesized netlist (about 2 h 45 min with its synthesis and build) |
+| `make -C tests/netlist fourstate-icarus` | the four-state set on the synthesized netlist (2 h 37 min in the release 1.1 run) |
 | `python3 -m model.word_widths` | fixed point against floating point at full size; `--apertures off,1.0,1.5,2.0 --phantoms point,cyst,shallow` repeats it with the receive aperture at those F-numbers |
 | `python3 -m model.aperture_profile` | lateral profile of a uniform phantom at the shallowest depths with the receive aperture, fixed and float |
 | `make -C tests/top ci-aperture` | the receive aperture set on short frames (also in CI) |
@@ -74,12 +74,38 @@ Outside CI:
 Every flow stage keys its output folder on a hash of its inputs, so a rerun
 with unchanged inputs does nothing.
 
+## Release 1.1
+
+Release 1.1 adds the depth-dependent receive aperture to release 1.0: the delay generator
+compares each column's lateral distance with a(z) = max(APERTURE_MIN, z x APERTURE_SLOPE), and
+the apodization halves the weight of a column at the aperture's edge (specification, Receive
+aperture; interface, APERTURE_CONTROL and APERTURE_MIN; bring-up notes, Receive aperture). With
+the aperture off the design gives release 1.0's images bit for bit.
+
+The release commit is aec5d29. `make full` ran from a clean checkout of it with an empty HOME
+(runs/2026-12-23-release-1.1, with a table of release 1.0 against 1.1): every full-size item side
+by side, then one table of every target below against its result, in 3 h 17 min. The table ends
+"not met", 32 met, 5 missed and 1 not run:
+
+- The full-size set's last test, restart_repeated, was stopped by the set's limit of 400 ms of
+  simulated time, after the other 16 tests had passed, since frame_rate_aperture and the longer
+  back-pressure stop had made the set longer. Four rows read that item and show the miss. The
+  limit is 600 ms from edbd031, and restart_repeated alone at full size passes; the whole set
+  has not run again.
+- The trace-taps rank test finds less slack with the trace unit on capture clocks 0 to 3 and
+  usb_io, although every clock meets on every seed. Three attempts to remove it missed (Known
+  issues).
+- The capture floorplan row has no item, as in release 1.0.
+
+Every other target is met, among them every aperture target, the whole design on seeds 1 to 8
+with real I/O, and the four-state set on the synthesized netlist in one run for the first time.
+
 ## Release 1.0
 
 The release commit is 57e40ae. `make full` ran from a clean checkout of it
 with an empty HOME (runs/2026-12-23-release): every full-size item side by
-side, then one table of every target below against its result. The table
-ends "not met", for the reasons in the rows marked not met below. Two items
+side, then one table of every target against its result. The table ended
+"not met", for the reasons given in that record. Two items
 were settled after the release commit, on changes that touch no RTL or
 testbench file: the host link model, whose single run exceeded its five
 minutes in the release run and which now runs as four configurations (7a122ce),
@@ -92,49 +118,49 @@ time-out no longer marks the other's row (runs/2026-12-23-release-items).
 
 ## Status
 
-Every figure is from the release run at 57e40ae unless the row names another
-commit.
+Every figure is from the release 1.1 run at aec5d29 (runs/2026-12-23-release-1.1) unless the
+row names another commit. Release 1.0's figures stand beside them in that record.
 
 | Item | Target | Result | Record | Commit |
 |---|---|---|---|---|
-| Fixed point against floating point, point and cyst phantoms at full size | 0.5 dB in CR, CNR and GCNR, one pixel in 6 dB widths | met: 0 misses; 0.010 dB in CR, 0.008 dB in GCNR, 0.07 px at full scale, 0.29 dB in CR at -40 dB | runs/2026-12-23-release | 57e40ae |
-| Receive aperture against floating point, point, cyst and shallow phantoms at full size, F 1.0, 1.5 and 2.0 and off | 0.5 dB in CR, CNR and GCNR, one pixel in 6 dB widths | met: 0 misses of 180; largest differences 0.024 dB in CR, 0.081 dB in GCNR, 0.068 px in width | runs/2026-12-23-aperture-word-widths | bc99463 |
-| Receive aperture size, delay generator and interpolation, apodization and channel sum against release 1.0 | under 1,535 LUT4 and 1,778 FF of growth, no EBR, at most 6 MULT18X18D | met: +1,287 LUT4 and +1,698 FF (delay generator +1,063 and +1,570, channels and sum +224 and +128), no EBR or MULT18X18D added | specification, Utilization by unit | d721ddc |
-| Receive aperture unit testbenches (delay generator and channel datapath against the model at the limits, planted faults of the rule) | every check passes, every planted fault caught | met: pixel pipeline unit 586,735 passed, 0 failed; 14 of 14 planted faults caught | tests/unit/pixel_pipeline | d721ddc |
-| Receive aperture top-level set (registers written mid-frame, enable toggled, front end lost and realigned, trace of the column mask) | every IQ word equal to the model | met: 10 passed, 0 failed | sim/top/README.md | d721ddc |
-| Receive aperture at full size, F 1.5 with a trace armed | every IQ word equal to the model, at least 170 frames/s | met: frame_rate_aperture passes, 171.9 frames/s, 42.1 MB/s | sim/top/README.md | d721ddc |
-| Accumulator pipeline model (Murphi) | no error, under 5 min | met: 1,252,687 states in 31 s (14 s at 7a122ce); 5 planted bugs caught | specification, Accumulator pipeline model | 57e40ae |
-| Host link model (Murphi) | no error, under 5 min | met at 7a122ce: four configurations of 12,191,794 to 19,063,728 states, 54 to 87 s each on four threads, every one of 22 covers hit, 6 planted bugs caught in 2 to 4 configurations each; in the release run the single configuration (57,315,314 states) reached its 300 s limit | specification, Host link model; runs/2026-12-23-release | 7a122ce |
-| Unit timing out of context, a third above the clock | 66.7 MHz core, 125 MHz capture, 80 MHz usb | met: delay generator 92.7, channel datapath 137.3, frame backend 78.7, registers 114.0, sequencer 122.0, frontend_monitor 79.9, trace unit 123.0 (HeAP placer), SPI master 238.8, host link 109.6 usb and 118.7 core, capture unit on front end 0's pads 151.1 to 162.4 on seeds 1 to 4 | runs/2026-12-23-release, runs/2026-12-23-ooc-capture-unit | 57e40ae |
-| Whole design at full size, every clock with real I/O, seeds 1 to 4 | 50, 31.25, 60 and 93.75 MHz, no hold violation | met on all four seeds: core 68.7 to 72.4 MHz, usb 89.9 to 93.2 MHz, ref 74.2 to 80.1 MHz, capture 109.1 to 139.6 MHz; least slack 1.50 ns (capture clock 0, seed 2), every half-cycle path included; 0 hold violations; router1 578 to 1,562 s a seed | runs/2026-12-23-release | 57e40ae |
-| Trace taps against no taps, same seeds | no clock's worst path in the trace unit or a tap register, and each clock's least slack within the spread of the four seeds without the trace unit | not met: no clock's worst path touches the trace unit or a tap register on any seed (the worst trace path of a capture clock has 3.35 ns or more); 10 of 40 least slacks lie outside the seed spread, capture clock 0 up to 0.55 ns and capture clock 2 up to 0.69 ns below it on paths inside the capture unit, osc 0.67 ns below with 27 ns of slack, capture clock 3 and usb sample above it; every clock met in both builds | runs/2026-12-23-release, runs/2026-12-23-trace-taps | 57e40ae |
-| Utilization | within the device | 31,287 LUT4 (37 %), 29,160 FF, 188 of 208 DP16KD, 82 MULT18X18D, 2 PLLs, 9 global nets | runs/2026-12-23-release | 57e40ae |
-| Unit sizes against the estimates | counted by unit, estimates unchanged | 32,360 LUT4 by unit (31,175 flat); delay generator 12,617 against 11,000, channels and sum 2,739 against 11,500, frame store 567 against 300, history 0 against 4,000 (all block RAM), the rest within 26 % | specification, Sizes and margins | 57e40ae |
-| Clock crossings bounded in the routed delays | every crossing on a listed structure, within its bound | met on seeds 1 to 4 with and without the trace unit; least margin 2.34 ns with it (1,920 destination pins in 218 groups) and 1.88 ns without, both usb sample to usb | runs/2026-12-23-release | 57e40ae |
-| Bitstream | packs | met, seed 1, 1,360,766 bytes | runs/2026-12-23-release | 57e40ae |
-| USB FIFO timing budget | closes with the assumed figures | met: least margin 1.20 ns (usb_data setup with the routed 1.12 ns pad route), 1.27 ns output setup, 1.94 ns usb_rxf_n and usb_txe_n setup; every pad sample register inside its window on seeds 1 to 4; bridge clock check 7.47 ns setup and 4.98 ns hold | doc/timing_budget.rst, runs/2026-12-23-release | 57e40ae |
-| Host link writes and response latency | a byte on every edge the bridge is ready, 42 MB/s; response within one full-rate packet at 42 MB/s | met at full size: 42.1 MB/s readout (3.13 ms a frame) and 171.9 frames/s; worst read latency 48.8 us against 52.5 us during full-rate packets | runs/2026-12-23-release | 57e40ae |
-| SPI master unit testbench | every check passes, timing mutants caught | met: 211 passed, 0 failed; 5 of 5 mutants caught (f6bc6b7) | tests/unit/spi | 57e40ae |
-| Trace unit testbench | every check passes, planted faults caught | met: 406 passed, 0 failed, with the trace FIFO bench; 5 of 5 planted faults caught (3753f98) | tests/unit/trace | 57e40ae |
-| Host link unit testbench | every check passes, mutants caught | met: 50 passed, 0 failed; 17 of 17 mutants caught (feedf60) | tests/unit/host_link | 57e40ae |
-| Top-level testbench, CI set (short frames, stalls, errors, resets, drifting clocks, word-edge drift, trace and its limits, SPI, realignment, late slip, link flow, bridge clock stops) | every IQ word equal to the model, every check passes | met: 48 passed, 0 failed | runs/2026-12-23-release | 57e40ae |
-| Bridge refusals, CI set with random refusals on both bridge flags | every check passes | met: 48 passed, 0 failed (in CI) | runs/2026-12-23-release | 57e40ae |
-| Bridge refusals, CI set with burst refusals on both bridge flags | every check passes | met: 48 passed, 0 failed at 1eb910c and again at 1432aed, after the aperture RTL (45 of 45 at 343a107) | runs/2026-12-23-release-items | 1432aed |
-| Host restart tests (mid line packet, mid trace dump, each byte of a write, idle link, write ending in 0xFF, repeated) | every check passes, a whole frame equal to the model after each | met on the short case beside the CI set: 8 passed, 0 failed (six restart tests after link set-up and programming); at full size all six passed in the release run | sim/top/README.md, runs/2026-12-23-release | 57e40ae |
-| Word edge rule (specification, Word edges) | FE_OFFSET steps where the rule places it, with both bit-clock polarities, and no mislabel while a skew drifts across it | met: realignment tests and drift_word_edge pass in the CI set; capture unit testbench 445 passed | design review 23 | 57e40ae |
-| Issue order check of the pixel pipeline | every planted wrong order reported | met: 4 of 4 reported with their exact count (290c158); pixel pipeline unit 542,689 passed, 0 failed | tests/unit/pixel_pipeline | 57e40ae |
-| CAPTURE_WORDS across a clock loss | at most 3 words sent before the loss missing | met: capture_loss_points passes (19 stops, 2 or 3 missing as the word timing gives) | design review 26 | 57e40ae |
-| CAPTURE_WORDS labels against the pulser | every label exact through TRIGGER_TIME | met: capture_label_origin passes, 2,048 of 2,048 labels; planted errors of 1 and 64 caught (d23a394) | design review 27 | 57e40ae |
-| Top-level testbench, full-size set | every IQ word equal to the model, at least 170 frames/s, with a trace armed | met for the ten tests of the earlier set: 10 passed, 0 failed; 171.9 frames/s with and without a trace armed, 5.816 ms a frame, 42.1 MB/s of readout, late_slip_full passes; and the six restart tests at full size pass too: 16 passed, 0 failed | runs/2026-12-23-release | 57e40ae |
-| Four-state Icarus run (resets, clock loss, bridge clock stop) | no unknown control output after its domain's reset | met: 9 passed, 0 failed, every output known; two planted unknown outputs caught (3ee81b5) | runs/2026-12-23-netlist-and-fourstate | 57e40ae |
-| Four-state Icarus run on the synthesized netlist, the whole set in one run | no unknown control output after its domain's reset | not run whole: through the release item, link_sync_id, program_case and output_monitor passed with every domain watched (6,307 values, 0 unknown); the other tests passed only in separate runs | runs/2026-12-23-release-items, runs/2026-12-23-netlist-and-fourstate | 0c5b7c4 |
-| Smoke test on the synthesized netlist, run as the whole CI set | passes | met: the whole CI set, 48 passed, 0 failed, in Verilator as one sequence (the smoke set is part of it) | runs/2026-12-23-release | 57e40ae |
-| Line coverage of the RTL by the CI set | 90 % | met: 97.6 % (2,502 of 2,563 lines) | runs/2026-12-21-coverage (method) | 57e40ae |
-| CI (`make ci` from a clean clone, empty HOME) | passes, about 20 minutes | met: 544,329 passed, 0 failed in 14.2 minutes, with the full-size set running beside it (48 top-level tests, the same set with random refusals, the restart set, the flow report and release checks) | .ci/run | 5da19ee |
-| Hand-off check: FPGA library cells and memory wrappers against their silicon versions, no ECP5 cell in the subsystem RTL | every port and parameter equal, no FPGA cell | met: 55 passed, 0 failed, 12 planted bad inputs caught | tests/handoff | 57e40ae |
-| Flow report and release checks | a half-cycle path's slack reported against half a period; the release table fails on a miss, a missing item and an unparsable log | met: 5 and 5 passed | tests/report, tests/release | 57e40ae |
-| Capture logic beside its bank (floorplan) | the architecture's placement | not met after three attempts; RAM-only floorplan kept; least capture slack 1.50 ns (true, with the half-cycle paths), capture logic at median columns 47 to 50 for the left bank and 76 to 82 for the right, longest capture net 52 to 87 tiles | runs/2026-12-22-capture-floorplan, runs/2026-12-23-floorplan-reset | 57e40ae |
-| Planted faults | every fault caught | met: 4 of 4 (one in the pin constraints) | tests/mutation/faults.tsv | 57e40ae |
+| Fixed point against floating point, point and cyst phantoms at full size | 0.5 dB in CR, CNR and GCNR, one pixel in 6 dB widths | met: 0 misses; 0.010 dB in CR, 0.008 dB in GCNR, 0.07 px at full scale, 0.29 dB in CR at -40 dB | runs/2026-12-23-release-1.1 | aec5d29 |
+| Receive aperture against floating point, point, cyst and shallow phantoms at full size, F 1.0, 1.5 and 2.0 and off | 0.5 dB in CR, CNR and GCNR, one pixel in 6 dB widths | met: 0 misses in 60 full-scale measures and in the level study at -20 and -40 dB; largest full-scale differences 0.016 dB in CR, 0.003 dB in CNR, 0.063 dB in GCNR, 0.068 px in width; the study over three seeds gave 0 misses of 180 | runs/2026-12-23-release-1.1, runs/2026-12-23-aperture-word-widths | aec5d29 |
+| Receive aperture size, delay generator and interpolation, apodization and channel sum against release 1.0 | under 1,535 LUT4 and 1,778 FF of growth, no EBR, at most 6 MULT18X18D | met: +1,287 LUT4 and +1,698 FF (delay generator +1,063 and +1,570, channels and sum +224 and +128), no EBR or MULT18X18D added | specification, Utilization by unit | aec5d29 |
+| Receive aperture unit testbenches (delay generator and channel datapath against the model at the limits, planted faults of the rule) | every check passes, every planted fault caught | met: pixel pipeline unit 586,735 passed, 0 failed, with 14 of 14 planted faults of the rule caught | tests/unit/pixel_pipeline | aec5d29 |
+| Receive aperture top-level set (registers written mid-frame, enable toggled, front end lost and realigned, trace of the column mask) | every IQ word equal to the model | met: 10 passed, 0 failed; with the aperture off the model writes release 1.0's cases bit for bit | sim/top/README.md | aec5d29 |
+| Receive aperture at full size, F 1.5 with a trace armed | every IQ word equal to the model, at least 170 frames/s | met by the test: frame_rate_aperture passes, 171.9 frames/s, 42.1 MB/s; the row reads MISS in the release table because the full-size item failed on restart_repeated | runs/2026-12-23-release-1.1 | aec5d29 |
+| Accumulator pipeline model (Murphi) | no error, under 5 min | met: 1,252,687 states in 38 s; 5 planted bugs caught | specification, Accumulator pipeline model | aec5d29 |
+| Host link model (Murphi) | no error, under 5 min | met: four configurations of 12,191,794 to 19,063,728 states, 54 to 81 s each on four threads, every one of 22 covers hit, 17 planted-bug runs caught | specification, Host link model | aec5d29 |
+| Unit timing out of context, a third above the clock | 66.7 MHz core, 125 MHz capture, 80 MHz usb | met: delay generator 92.3, channel datapath 125.1, frame backend 78.7, registers 117.2, sequencer 127.6, frontend_monitor 78.7, trace unit 124.5 (HeAP placer), SPI master 238.8, host link 117.4 usb and 126.8 core, capture unit on front end 0's pads 151.1 to 162.4 on seeds 1 to 4 | runs/2026-12-23-release-1.1 | aec5d29 |
+| Whole design at full size, every clock with real I/O, seeds 1 to 4 | 50, 31.25, 60 and 93.75 MHz, no hold violation | met on all four seeds, and on seeds 5 to 8: core 70.3 to 74.2 MHz, usb 75.4 to 99.8 MHz, ref 76.5 to 81.3 MHz, capture 104.8 to 132.3 MHz; least slack 1.12 ns (capture clock 0, seed 3), every half-cycle path included; 0 hold violations; router1 459 to 6,539 s a seed | runs/2026-12-23-release-1.1 | aec5d29 |
+| Trace taps against no taps, same seeds | no clock's worst path in the trace unit or a tap register, and no clock's least slack lower with the trace unit by the rank test on seeds 1 to 8 (5 % over all clocks) | not met: no worst path touches the trace unit or a tap register, but the rank test finds less slack on capture clocks 0 to 3 (-0.52 to -1.16 ns, p 0.0003 to 0.0052) and usb_io (-1.02 ns); three attempts missed, the best leaving capture clock 2, osc and usb_io; every clock meets on every seed of both builds; release 1.0's image met this test | runs/2026-12-23-release-1.1, runs/2026-12-23-trace-taps-tapsfix-a, -tapsfix-b, -tapsfix-c | aec5d29 |
+| Utilization | within the device | 32,546 LUT4 (39 %), 30,914 FF, 188 of 208 DP16KD, 82 MULT18X18D, 2 PLLs, 9 global nets | runs/2026-12-23-release-1.1 | aec5d29 |
+| Unit sizes against the estimates | counted by unit, estimates unchanged | 33,677 LUT4 by unit (32,434 flat); delay generator 13,680 against 11,000, channels and sum 2,963 against 11,500, frame store 567 against 300, history 0 against 4,000 (all block RAM), the rest within 26 % | specification, Sizes and margins | aec5d29 |
+| Clock crossings bounded in the routed delays | every crossing on a listed structure, within its bound | met on seeds 1 to 4 with and without the trace unit; least margin 2.10 ns with it (1,920 destination pins in 218 groups) and 1.19 ns without, both usb sample to usb | runs/2026-12-23-release-1.1 | aec5d29 |
+| Bitstream | packs | met, seed 1, 1,388,550 bytes | runs/2026-12-23-release-1.1 | aec5d29 |
+| USB FIFO timing budget | closes with the assumed figures | met with release 1.0's routed figures: least margin 1.20 ns (usb_data setup), 1.27 ns output setup, 1.94 ns usb_rxf_n and usb_txe_n setup; in release 1.1 every pad sample register is inside its window and the bridge clock check passes on seeds 1 to 4 | doc/timing_budget.rst, runs/2026-12-23-release-1.1 | aec5d29 |
+| Host link writes and response latency | a byte on every edge the bridge is ready, 42 MB/s; response within one full-rate packet at 42 MB/s | met by the tests: 42.1 MB/s readout (3.13 ms a frame) and 171.9 frames/s; worst read latency 48.8 us against 52.5 us; the row reads MISS in the release table because the full-size item failed on restart_repeated | runs/2026-12-23-release-1.1 | aec5d29 |
+| SPI master unit testbench | every check passes, timing mutants caught | met: 211 passed, 0 failed; 5 of 5 mutants caught (f6bc6b7) | tests/unit/spi | aec5d29 |
+| Trace unit testbench | every check passes, planted faults caught | met: 406 passed, 0 failed, with the trace FIFO bench; 5 of 5 planted faults caught (3753f98) | tests/unit/trace | aec5d29 |
+| Host link unit testbench | every check passes, mutants caught | met: 50 passed, 0 failed; 17 of 17 mutants caught (feedf60) | tests/unit/host_link | aec5d29 |
+| Top-level testbench, CI set (short frames, stalls, errors, resets, drifting clocks, word-edge drift, trace and its limits, SPI, realignment, late slip, link flow, bridge clock stops) | every IQ word equal to the model, every check passes | met: 48 passed, 0 failed | runs/2026-12-23-release-1.1 | aec5d29 |
+| Bridge refusals, CI set with random refusals on both bridge flags | every check passes | met: 48 passed, 0 failed (in CI) | runs/2026-12-23-release-1.1 | aec5d29 |
+| Bridge refusals, CI set with burst refusals on both bridge flags | every check passes | met: 48 passed, 0 failed | runs/2026-12-23-release-1.1 | aec5d29 |
+| Host restart tests (mid line packet, mid trace dump, each byte of a write, idle link, write ending in 0xFF, repeated) | every check passes, a whole frame equal to the model after each | short case: 8 passed, 0 failed; full size: five passed in the release run and restart_repeated was stopped by the set's 400 ms limit (MISS); alone at full size with 600 ms it passes (edbd031) | sim/top/README.md, runs/2026-12-23-release-1.1 | aec5d29 |
+| Word edge rule (specification, Word edges) | FE_OFFSET steps where the rule places it, with both bit-clock polarities, and no mislabel while a skew drifts across it | met: realignment tests and drift_word_edge pass in the CI set; capture unit testbench 445 passed | design review 23 | aec5d29 |
+| Issue order check of the pixel pipeline | every planted wrong order reported | met: 4 of 4 reported with their exact count (290c158); pixel pipeline unit 586,735 passed, 0 failed | tests/unit/pixel_pipeline | aec5d29 |
+| CAPTURE_WORDS across a clock loss | at most 3 words sent before the loss missing | met: capture_loss_points passes (19 stops, 2 or 3 missing as the word timing gives) | design review 26 | aec5d29 |
+| CAPTURE_WORDS labels against the pulser | every label exact through TRIGGER_TIME | met: capture_label_origin passes, 2,048 of 2,048 labels; planted errors of 1 and 64 caught (d23a394) | design review 27 | aec5d29 |
+| Top-level testbench, full-size set | every IQ word equal to the model, at least 170 frames/s, with a trace armed | not met in the release run: 16 passed, 1 failed; restart_repeated, the last test, was stopped by the set's limit of 400 ms of simulated time; frame_rate, frame_rate_traced and frame_rate_aperture at 171.9 frames/s; back_pressure_20ms with 8 triggers against 8 allowed. The limit is 600 ms from edbd031, and the set has not run whole with it | runs/2026-12-23-release-1.1 | aec5d29 |
+| Four-state Icarus run (resets, clock loss, bridge clock stop) | no unknown control output after its domain's reset | met: 9 passed, 0 failed, 31,077 settled values, 0 unknown; two planted unknown outputs caught (3ee81b5) | runs/2026-12-23-netlist-and-fourstate | aec5d29 |
+| Four-state Icarus run on the synthesized netlist, the whole set in one run | no unknown control output after its domain's reset | met: 9 passed, 0 failed in one run of about 2 h 37 min, 31,077 settled values, 0 unknown | runs/2026-12-23-release-1.1 | aec5d29 |
+| Smoke test on the synthesized netlist, run as the whole CI set | passes | met: the whole CI set, 48 passed, 0 failed, in Verilator as one sequence | runs/2026-12-23-release-1.1 | aec5d29 |
+| Line coverage of the RTL by the CI set | 90 % | met: 97.6 % (2,546 of 2,607 lines) | runs/2026-12-21-coverage (method) | aec5d29 |
+| CI (`make ci` from a clean clone, empty HOME) | passes, about 20 minutes | CI_RESULT | .ci/run | CI_COMMIT |
+| Hand-off check: FPGA library cells and memory wrappers against their silicon versions, no ECP5 cell in the subsystem RTL | every port and parameter equal, no FPGA cell | met: 55 passed, 0 failed, 12 planted bad inputs caught | tests/handoff | aec5d29 |
+| Flow report and release checks | a half-cycle path's slack reported against half a period; the release table fails on a miss, a missing item and an unparsable log | met: 5 and 12 passed | tests/report, tests/release | aec5d29 |
+| Capture logic beside its bank (floorplan) | the architecture's placement | not met after three attempts (release 1.0); RAM-only floorplan kept; not run again for release 1.1 | runs/2026-12-22-capture-floorplan, runs/2026-12-23-floorplan-reset | 57e40ae |
+| Planted faults | every fault caught | met: 4 of 4 (one in the pin constraints) | tests/mutation/faults.tsv | aec5d29 |
 
 ## Known issues
 
@@ -179,17 +205,23 @@ Each item says what is missing or weak and why.
 - **LVDS budget rests on assumed figures**: the front end's valid window and
   the speed grade 7 DDRX2 setup and hold (the 400 MHz figure of the I/O note
   is used). nextpnr does not time the I/O cells.
-- **Trace taps move the capture clocks' slack within seed noise only in
-  part.** In the release run no clock's worst path touches the trace unit or
-  a tap register on any seed, since the trace FIFO's full flag is registered
-  (3753f98). Still, 10 of the 40 least slacks of the build with the trace
-  unit lie outside the spread of the four seeds without it: capture clock 0
-  up to 0.55 ns and capture clock 2 up to 0.69 ns below it, on paths inside
-  the capture unit whose placement the trace unit changes, osc 0.67 ns
-  below with 27 ns of slack, and capture clock 3 and usb sample above it.
-  The bar counts a gain outside the spread as a miss as well.
+- **Trace taps cost the capture clocks slack on the release 1.1 image.** No
+  clock's worst path touches the trace unit or a tap register on any of eight
+  seeds, but the rank test on seeds 1 to 8 finds less least slack with the
+  trace unit on capture clocks 0 to 3 (-0.52 to -1.16 ns) and usb_io
+  (-1.02 ns); the least capture slack is 1.10 ns with it. Release 1.0's image
+  showed no loss by the same test, so the aperture's growth of the core moved
+  the capture control, which the trace FIFO draws towards the die centre.
+  Three attempts missed: the trace FIFO in block RAM held beside the bank
+  (loss on capture clocks 1 and 2 and osc, and the FIFO's 7-bit full flag
+  became a worst path), the tap taken off the label register (loss on capture
+  clock 2, osc and usb_io; the best of the three) and the capture checks taken
+  from flops (loss on capture clocks 2 and 3 and osc). None was merged
+  (runs/2026-12-23-trace-taps-tapsfix-a, -tapsfix-b, -tapsfix-c). All three
+  leave the capture logic where the placer puts it, since nothing holds it
+  beside its bank (next item).
 - **Capture logic is not held beside its bank.** The floorplan constrains
-  only the history RAMs, and in the release run the capture logic's median
+  only the history RAMs, and in the release 1.0 run the capture logic's median
   column is 47 to 50 for the left bank and 76 to 82 for the right. Three
   attempts to hold it there missed (runs/2026-12-21-floorplan,
   runs/2026-12-22-capture-floorplan): regions per front end and regions per
@@ -202,14 +234,15 @@ Each item says what is missing or weak and why.
   end 0's pads the static placer puts the capture logic at median column 43
   to 48 (runs/2026-12-23-ooc-capture-unit). The longest capture net runs 52
   to 87 tiles, mostly from the write address logic to the history RAMs. The
-  least capture slack of the release run is 1.50 ns (capture clock 0,
-  seed 2).
+  least capture slack of the release 1.1 run is 1.12 ns on seeds 1 to 4
+  (capture clock 0, seed 3) and 1.10 ns on seeds 1 to 8; release 1.0 had
+  1.50 ns.
 - **Falling-edge marker reset**: the falling-edge marker synchronizer has a
   reset synchronizer of its own, fed from the capture reset's osc level and
   the ref reset (e2b2b3e), so no reset release is a half-cycle path. The
   flow report now times each path against its own required time, because
   nextpnr's Fmax had hidden such a path (1.44 ns on capture clock 3 before
-  the change). The only half-cycle paths left in the release run are the
+  the change). The only half-cycle paths left in the release 1.0 run are the
   falling-edge marker samples into the word logic, with 3.21 ns or more.
 - **Trace unit timed out of context with HeAP only**: the flow's static
   placer stalled on the trace buffer's block RAMs out of context. In the whole
@@ -251,9 +284,26 @@ Each item says what is missing or weak and why.
   trip.
 - **CONTROL write sets RUN and TRIGGER_ENABLE too**, so firmware that writes
   FE_REALIGN alone stops frames and disables the pulser (doc/bringup.rst).
-- **Delay generator size**: 12,617 LUT4 against the 11,000 estimate
+- **Delay generator size**: 13,680 LUT4 against the 11,000 estimate
   (`make -C flow utilization`), from the 32 digit-recurrence square roots
-  (271 LUT4 each). The whole pixel pipeline is within its combined estimate.
+  (271 LUT4 each) and the receive aperture (1,063 LUT4). The whole pixel
+  pipeline is within its combined estimate.
+- **Receive aperture limits.** Its FF growth leaves 80 FF of the 1,778
+  allowed, so one more 32-bit stage of edge bits would not fit. An edge column
+  takes W >> 1, so a column of weight 1 gives nothing while it is an edge: with
+  the model's Hann table, whose end columns have W = 1, lines 0, 1 and 63 are
+  black at the shallowest depths (doc/bringup.rst, Receive aperture). The
+  top-level aperture tests run on short frames; the limits (APERTURE_SLOPE and
+  APERTURE_MIN at their ends, z near 2^15, lines off the array, the wrap case)
+  run only in the unit testbenches, and at full size only frame_rate_aperture
+  runs with the aperture on. The phantoms have no element directivity or
+  attenuation, so the study shows what the aperture costs in width and
+  contrast and nothing of what it gains on a probe.
+- **Full-size set not run whole since its limit was raised.** In the release
+  1.1 run it stopped at its 400 ms limit of simulated time in its last test,
+  restart_repeated. The limit is 600 ms from edbd031 and restart_repeated
+  passes alone at full size, but the 17-test set (about 2 h 46 min) has not
+  run again.
 - **Pin plan differs from the plan's one front end per bank.** nextpnr gives
   every bank's first edge-clock user edge clock 0, so both front ends of a
   side share one LVDS bank (6 and 3) and their control pins moved to banks 7
@@ -327,9 +377,9 @@ Each item says what is missing or weak and why.
   at least 16 depths a line), and the runs fail on it. Nothing checks it in
   hardware, and a last line under 16 depths with no later pass start is not
   caught (the DEPTHS register already requires 16).
-- **Place and route run time** is 10 to 26 minutes of router1 a seed at full
-  size with the release run's items side by side, so full-size runs stay
-  outside CI.
+- **Place and route run time** is 8 to 109 minutes of router1 a seed at full
+  size with the release 1.1 run's items side by side (seeds 3 and 8 take
+  6,539 and 3,890 s), so full-size runs stay outside CI.
 - **Protocol models are small and abstract**: the host link model's crossings
   are taken whole or withdrawn, so the Gray-pointer and phantom-toggle hazards
   at a reset rest on the RTL tests, and it does not model the every-edge pin
@@ -344,16 +394,6 @@ Each item says what is missing or weak and why.
 - **Crossing check bounds**: nextpnr's per-pin arrival is the latest over all
   launching clocks, so the figures are upper bounds, and held-bus recognition
   is structural.
-- **Four-state run on the netlist in parts only**: the CI set passes on the
-  synthesized netlist in Verilator as one sequence (48 of 48, release run),
-  and the four-state set passes on the RTL in Icarus, but the four-state set
-  on the netlist takes about two and a half hours in Icarus. `make full` runs
-  it whole as an item of its own, and that item has not yet run whole. Only
-  parts of it have run (link, programming, ref_reset, cap_reset, clock_loss,
-  usb_clock_stop_packet and usb_reset passed, core_reset not run, and the core
-  outputs were unwatched in all but clock_loss,
-  runs/2026-12-23-netlist-and-fourstate). The output monitor finds the domain
-  resets in the netlist by the names synthesis kept.
 - **Back-pressure bound at one stop point**: both back-pressure tests stop the
   host in line 0 of a frame, where the bound of the specification (RF frame
   store and line interlock) is 8 triggers at full size and 16 on the short
