@@ -156,7 +156,7 @@ row names another commit. Release 1.0's figures stand beside them in that record
 | Four-state Icarus run on the synthesized netlist, the whole set in one run | no unknown control output after its domain's reset | met: 9 passed, 0 failed in one run of about 2 h 37 min, 31,077 settled values, 0 unknown | runs/2026-12-23-release-1.1 | aec5d29 |
 | Smoke test on the synthesized netlist, run as the whole CI set | passes | met: the whole CI set, 48 passed, 0 failed, in Verilator as one sequence | runs/2026-12-23-release-1.1 | aec5d29 |
 | Line coverage of the RTL by the CI set | 90 % | met: 97.6 % (2,546 of 2,607 lines) | runs/2026-12-21-coverage (method) | aec5d29 |
-| CI (`make ci` from a clean clone, empty HOME) | passes, about 20 minutes | CI_RESULT | .ci/run | CI_COMMIT |
+| CI (`make ci` from a clean clone, empty HOME) | passes, about 20 minutes | met: 588,421 passed, 0 failed in 13.6 minutes from a clean clone through `.ci/run` (588,421 also in the release run) | .ci/run | 13a5363 |
 | Hand-off check: FPGA library cells and memory wrappers against their silicon versions, no ECP5 cell in the subsystem RTL | every port and parameter equal, no FPGA cell | met: 55 passed, 0 failed, 12 planted bad inputs caught | tests/handoff | aec5d29 |
 | Flow report and release checks | a half-cycle path's slack reported against half a period; the release table fails on a miss, a missing item and an unparsable log | met: 5 and 12 passed | tests/report, tests/release | aec5d29 |
 | Capture logic beside its bank (floorplan) | the architecture's placement | not met after three attempts (release 1.0); RAM-only floorplan kept; not run again for release 1.1 | runs/2026-12-22-capture-floorplan, runs/2026-12-23-floorplan-reset | 57e40ae |
