@@ -90,8 +90,8 @@ by side, then one table of every target below against its result, in 3 h 17 min.
 - The full-size set's last test, restart_repeated, was stopped by the set's limit of 400 ms of
   simulated time, after the other 16 tests had passed, since frame_rate_aperture and the longer
   back-pressure stop had made the set longer. Four rows read that item and show the miss. The
-  limit is 600 ms from edbd031, and restart_repeated alone at full size passes; the whole set
-  has not run again.
+  limit is 600 ms from edbd031, and each test of the set passes at full size in a run of its
+  own; the whole set in one sequence has not run again.
 - The trace-taps rank test finds less slack with the trace unit on capture clocks 0 to 3 and
   usb_io, although every clock meets on every seed. Three attempts to remove it missed (Known
   issues).
@@ -151,7 +151,7 @@ row names another commit. Release 1.0's figures stand beside them in that record
 | Issue order check of the pixel pipeline | every planted wrong order reported | met: 4 of 4 reported with their exact count (290c158); pixel pipeline unit 586,735 passed, 0 failed | tests/unit/pixel_pipeline | aec5d29 |
 | CAPTURE_WORDS across a clock loss | at most 3 words sent before the loss missing | met: capture_loss_points passes (19 stops, 2 or 3 missing as the word timing gives) | design review 26 | aec5d29 |
 | CAPTURE_WORDS labels against the pulser | every label exact through TRIGGER_TIME | met: capture_label_origin passes, 2,048 of 2,048 labels; planted errors of 1 and 64 caught (d23a394) | design review 27 | aec5d29 |
-| Top-level testbench, full-size set | every IQ word equal to the model, at least 170 frames/s, with a trace armed | not met in the release run: 16 passed, 1 failed; restart_repeated, the last test, was stopped by the set's limit of 400 ms of simulated time; frame_rate, frame_rate_traced and frame_rate_aperture at 171.9 frames/s; back_pressure_20ms with 8 triggers against 8 allowed. The limit is 600 ms from edbd031, and the set has not run whole with it | runs/2026-12-23-release-1.1 | aec5d29 |
+| Top-level testbench, full-size set | every IQ word equal to the model, at least 170 frames/s, with a trace armed | not met in the release run: 16 passed, 1 failed; restart_repeated, the last test, was stopped by the set's limit of 400 ms of simulated time; frame_rate, frame_rate_traced and frame_rate_aperture at 171.9 frames/s; back_pressure_20ms with 8 triggers against 8 allowed. The limit is 600 ms from edbd031; since then each of its tests passed at full size in a run of its own (history_sample_zero after single_frames), but the set has not run whole with it | runs/2026-12-23-release-1.1 | aec5d29 |
 | Four-state Icarus run (resets, clock loss, bridge clock stop) | no unknown control output after its domain's reset | met: 9 passed, 0 failed, 31,077 settled values, 0 unknown; two planted unknown outputs caught (3ee81b5) | runs/2026-12-23-netlist-and-fourstate | aec5d29 |
 | Four-state Icarus run on the synthesized netlist, the whole set in one run | no unknown control output after its domain's reset | met: 9 passed, 0 failed in one run of about 2 h 37 min, 31,077 settled values, 0 unknown | runs/2026-12-23-release-1.1 | aec5d29 |
 | Smoke test on the synthesized netlist, run as the whole CI set | passes | met: the whole CI set, 48 passed, 0 failed, in Verilator as one sequence | runs/2026-12-23-release-1.1 | aec5d29 |
@@ -301,9 +301,9 @@ Each item says what is missing or weak and why.
   contrast and nothing of what it gains on a probe.
 - **Full-size set not run whole since its limit was raised.** In the release
   1.1 run it stopped at its 400 ms limit of simulated time in its last test,
-  restart_repeated. The limit is 600 ms from edbd031 and restart_repeated
-  passes alone at full size, but the 17-test set (about 2 h 46 min) has not
-  run again.
+  restart_repeated. The limit is 600 ms from edbd031, and every test of the
+  set then passed at full size in a run of its own, but the 17-test set in
+  one sequence (about 2 h 46 min) has not run again.
 - **Pin plan differs from the plan's one front end per bank.** nextpnr gives
   every bank's first edge-clock user edge clock 0, so both front ends of a
   side share one LVDS bank (6 and 3) and their control pins moved to banks 7

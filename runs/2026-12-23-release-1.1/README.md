@@ -213,6 +213,16 @@ Both restarts got LINK_READY 550 us after the first sync sequence, and the first
 was frame 1 or 2, line 1, with RESTART set. The whole full-size set was not run again with the
 new limit.
 
+Each other test of the full-size set was then run once at full size on its own, side by side
+with the same binary and a limit of 600 ms, after link_sync_id and program_case
+(`+only=<test>`): single_frames, frame_rate, frame_rate_traced, frame_rate_aperture,
+register_latency_full, back_pressure_20ms, clock_loss_mid_pass, late_slip_full and the five
+other restart tests all passed (338 to 1,581 s each; frame_rate 171.9 frames/s; back_pressure_20ms
+8 triggers against 8 allowed, none lost). history_sample_zero failed alone (32 errors), because it
+reads the history that an earlier test's frames leave; after single_frames
+(`+only=single_frames +then=history_sample_zero`) it passed. These runs are not the set in one
+sequence, which remains to be run with the new limit.
+
 ## Not run
 
 The capture floorplan row has no item. The timing budget's figures (doc/timing_budget.rst) were
