@@ -8,6 +8,7 @@ import sys
 SUMMARY = re.compile(r'^(?:\w+: )?(\d+) passed, (\d+) failed')
 REPORT_SUMMARY = re.compile(r'^Summary: worst setup slack (-?[0-9.]+) ns \(([^)]*)\), (\d+) hold violations, '
                             r'(\d+) LUT4, (\d+) DP16KD\.$', re.M)
+STATES = re.compile(r'^\s*(\d+) states, \d+ rules fired in (\d+)s\.?$', re.M)
 SEEDS = (1, 2, 3, 4)
 OOC_UNITS = ('delay_generator', 'channel_datapath', 'frame_backend', 'registers', 'sequencer', 'frontend_monitor',
              'trace_capture', 'frontend_spi', 'host_link', 'frontend_capture')
@@ -107,7 +108,7 @@ def murphi_runs(release, item, model):
     verdicts = re.findall(rf'^({model}\S*): (passed|failed as expected|FAILED.*)$', log, re.M)
     if not verdicts:
         raise Unparsed(f'{item}.log has no result of {model}')
-    explored = re.findall(r'^\s*(\d+) states, \d+ rules fired in (\d+)s\.?$', log, re.M)
+    explored = STATES.findall(log)
     return verdicts, explored, release.status(item)
 
 
@@ -121,7 +122,7 @@ def accumulator_model(release):
     # items print the planted bugs' and variants' runs in the order make takes them.
     own, last = None, None
     for line in release.log('model-accumulator').splitlines():
-        count = re.match(r'^\s*(\d+) states, \d+ rules fired in (\d+)s\.?$', line)
+        count = STATES.match(line)
         if count:
             last = count.groups()
         elif line.strip() == 'accumulator: passed':
