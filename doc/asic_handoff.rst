@@ -224,6 +224,45 @@ rule at its limits on the silicon models, and the top-level aperture set
 model while the aperture registers change between frames and a front end is
 lost and realigned.
 
+Bridge flush (release 1.2)
+--------------------------
+
+Release 1.2 adds one output to ``beamformer``, ``usb_siwu_n``, the flush
+strobe of the USB bridge (specification, Bridge flush). The rest of the
+subsystem boundary is unchanged, and the change adds no library cell, memory
+wrapper, clock or reset.
+
+* The strobe comes from ``rtl/host_bridge.v``: a register decided on
+  usb_clock, gated low while the bridge clock check holds the link halted,
+  a 6-bit counter that keeps two strobes at least 60 cycles apart, and one
+  flop that owes a strobe for bytes written since the last one. The port
+  itself is therefore not a flop output. A chip top level must pass it
+  through one register on usb_clock before its pin, as it does usb_wr_n and
+  usb_rd_n; the FPGA top level has that register in the pin's I/O cell
+  (``usb_siwu_n_q`` in ``fpga/fpga_top.v``). Without it the strobe reaches
+  the pin one cycle early, and the rule that usb_wr_n is high at the strobe's
+  edge and at the four before it no longer holds at the pin.
+* After reset the port is high, and one strobe is owed from the end of each
+  usb reset, so the first cycles after a usb reset may carry a strobe with
+  nothing written.
+* The bridge's pin rules for SIWU, the spacing of 60 cycles (1 us) and the
+  flush time of 50 us are assumed figures of the FPGA timing budget, taken
+  from no bridge measurement. The start procedure's quiets (100 us at the
+  host, 300 us at the FPGA) and the host's 1 ms wait for LINK_READY were
+  derived again against them and did not change. A chip that talks to
+  another bridge, or a bridge measured to need more, must derive those
+  figures again (specification, Bridge flush, and the FPGA timing budget,
+  USB synchronous FIFO).
+* Tests that cover the change and carry over to the ASIC flow: the host_link
+  unit testbench, with planted faults siwu-high, flush-early, flush-halted,
+  flush-between and flush-reset, each of which it must catch; the top-level
+  test link_idle_flush, which times reads on an idle link against the
+  bridge model's latency timer; and ``make -C tests/top siwu-bad``, a
+  release item, which fails link_idle_flush on a copy with the strobe held
+  high.
+* Not run: the strobe against a real bridge. Its timing at the pin is met in
+  the FPGA build only against the assumed bridge figures.
+
 Hand-off check
 --------------
 

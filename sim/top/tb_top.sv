@@ -174,6 +174,12 @@ module tb_top;
       tests_failed++;
       finish_run();
     end
+    // +list names the set's tests in order and runs none of them
+    if ($test$plusargs("list")) begin
+      for (int k = 0; k < plan_size; k++) $display("TEST %s", plan[k]);
+      finish_run();
+      disable main;
+    end
     if (setup_errors != 0) begin
       $display("FAIL setup: the case could not be loaded");
       tests_failed++;

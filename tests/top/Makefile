@@ -39,7 +39,7 @@ DEFINES ?=                     # -DNETLIST_DUT for the synthesized netlist
 REFUSALS ?= random             # refusal pattern of both bridge flags in ci-refusals
 REFUSAL_SEED ?= 2
 
-.PHONY: ci ci-refusals ci-restart ci-aperture limit-bad release-digests full smoke-icarus fourstate-icarus fourstate-bad siwu-bad \
+.PHONY: alone-set ci ci-refusals ci-restart ci-aperture limit-bad release-digests full smoke-icarus fourstate-icarus fourstate-bad siwu-bad \
   icarus-elaborate cases
 
 ci: $(BUILD)/verilator/tb_top $(CASES)/short/.done
@@ -163,6 +163,19 @@ ALONE_WALL_full  := 36000
 alone-%: $(BUILD)/verilator/tb_top $(ALONE_CASES_$(ALONE))
 	$(RUN) $(BUILD)/alone-$(ALONE)/$*.log $(ALONE_WALL_$(ALONE)) $(BUILD)/verilator/tb_top $(ALONE_ARGS_$(ALONE)) \
 	  +only=$* +verilator+rand+reset+2 +verilator+seed+$(SEED) $(SIM_ARGS) > /dev/null
+
+# Every test of the CI set (ALONE=short) or the full-size set (ALONE=full), each alone as above,
+# ALONE_JOBS side by side; the table goes to alone-$(ALONE)/summary.md. ALONE_ONLY names tests in
+# place of the set, for a check on a bad input.
+ALONE_SET_short := ci
+ALONE_SET_full  := full
+ALONE_JOBS ?= 4
+ALONE_ONLY ?=
+
+alone-set: $(BUILD)/verilator/tb_top $(ALONE_CASES_$(ALONE))
+	$(PYTHON) $(ROOT)/tests/top/alone.py --binary $(BUILD)/verilator/tb_top --run $(RUN) --out $(BUILD)/alone-$(ALONE) \
+	  --set $(ALONE_SET_$(ALONE)) --jobs $(ALONE_JOBS) --wall $(ALONE_WALL_$(ALONE)) \
+	  $(if $(strip $(ALONE_ONLY)),--only $(ALONE_ONLY)) -- $(ALONE_ARGS_$(ALONE))
 
 release-digests:
 	rm -rf $(BUILD)/release-model && mkdir -p $(BUILD)/release-model
