@@ -248,6 +248,17 @@ DONE and DUMP outside DONE. HISTORY_DATA answers BUSY unless the sequencer is id
 Reads of the tables return the stored value. An address that is not listed
 answers BAD_ADDRESS.
 
+A DOMAIN_RESET write is executed before the resets it requests take effect.
+With the core bit set its own response is OK when it reached the usb side
+before the core reset did and RESET otherwise, and either answer means the
+core reset follows. Commands behind it that were already taken when the reset
+came are answered RESET, and those that reach the core after the reset are
+executed against the default registers (specification, Resets). A host that
+sends nothing behind the write sees no RESET answer, so it learns of the reset
+from the RESTART flag of the next line packet or by reading a register that
+the reset returns to its default. A write of the usb bit is not answered
+(Commands, above).
+
 Requests that meet
 ------------------
 

@@ -198,7 +198,10 @@ def selected(module, names):
     return [test for test in test_ids(module) if not names or any(named(test, name) for name in names)]
 
 
-def run_here(module, names):
+def run_here(module, names, listed=False):
+    """Runs the tests in this process. With listed, a listed miss that fails is printed MISS and
+    counted neither way, and one that passes fails the set, as in run_apart; run_apart's own
+    children run without it, so that their parent judges them."""
     ids = selected(module, names)
     result = Result()
     suite = unittest.defaultTestLoader.loadTestsFromNames(ids)
@@ -207,9 +210,23 @@ def run_here(module, names):
     except Exception:
         traceback.print_exc()
         result.errors.append((None, "runner"))
-    failed = len(result.failures) + len(result.errors)
-    passed = result.testsRun - len(set(test.id() for test, _ in result.failures + result.errors if test))
-    return max(passed, 0), failed if ids else 1
+    bad = [test.id() if test else None for test, _ in result.failures + result.errors]
+    good = result.testsRun - len(set(name for name in bad if name))
+    missed = set()
+    if listed:
+        for test in ids:
+            short = test.split(".", 1)[1]
+            if short not in LISTED_MISSES:
+                continue
+            if test in bad:
+                missed.add(test)
+                print("MISS %s (listed: %s)" % (short, LISTED_MISSES[short]), flush=True)
+            else:
+                good -= 1
+                bad.append(test)
+                print("FAIL %s: passes, so it leaves the listed misses" % short, flush=True)
+    failed = len([name for name in bad if name not in missed])
+    return max(good, 0), failed if ids else 1
 
 
 # LISTED MISSES
@@ -276,7 +293,7 @@ def main(module, script, default_jobs=1):
     import host
     print("host package: %s" % os.path.dirname(os.path.dirname(os.path.abspath(host.__file__))), flush=True)
     if options.here or options.jobs <= 1:
-        passed, failed = run_here(module, options.names)
+        passed, failed = run_here(module, options.names, listed=not options.here)
     else:
         passed, failed = run_apart(module, os.path.abspath(script), options.names, options.jobs, options.logs,
                                    options.limit)

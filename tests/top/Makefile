@@ -150,8 +150,9 @@ limit-bad: $(BUILD)/verilator/tb_top $(CASES)/short/.done
 	else grep -E "^(PASS|FAIL)|board reset|passed," $(BUILD)/limit-bad.log; \
 	  echo "PASS limit-bad: single_frames failed at its limit and the next test passed"; echo "1 passed, 0 failed"; fi
 
-# One test alone after link_sync_id and program_case, on the short case (ALONE=short) or at full
-# size (ALONE=full), to show that it does not depend on a test before it.
+# One test alone after link_sync_id and program_case, on the short case (ALONE=short or
+# ALONE=restart), at full size (ALONE=full) or on the aperture set's case and images
+# (ALONE=aperture), to show that it does not depend on a test before it.
 ALONE ?= short
 ALONE_ARGS_short := +case=$(CASES)/short
 ALONE_ARGS_full  := +case=$(CASES)/full +image1=$(CASES)/full_aperture
@@ -159,16 +160,26 @@ ALONE_CASES_short := $(CASES)/short/.done
 ALONE_CASES_full  := $(CASES)/full/.done $(CASES)/full_aperture/.done
 ALONE_WALL_short := 1500
 ALONE_WALL_full  := 36000
+ALONE_ARGS_restart  := $(ALONE_ARGS_short)
+ALONE_CASES_restart := $(ALONE_CASES_short)
+ALONE_WALL_restart  := $(ALONE_WALL_short)
+ALONE_ARGS_aperture  := +case=$(CASES)/short_aperture +image1=$(CASES)/short +image2=$(CASES)/short_aperture_f1 \
+                        +image3=$(CASES)/short_aperture_wide
+ALONE_CASES_aperture := $(CASES)/short_aperture/.done $(APERTURE_IMAGES:%=$(CASES)/%/.done)
+ALONE_WALL_aperture  := $(ALONE_WALL_short)
 
 alone-%: $(BUILD)/verilator/tb_top $(ALONE_CASES_$(ALONE))
 	$(RUN) $(BUILD)/alone-$(ALONE)/$*.log $(ALONE_WALL_$(ALONE)) $(BUILD)/verilator/tb_top $(ALONE_ARGS_$(ALONE)) \
 	  +only=$* +verilator+rand+reset+2 +verilator+seed+$(SEED) $(SIM_ARGS) > /dev/null
 
-# Every test of the CI set (ALONE=short) or the full-size set (ALONE=full), each alone as above,
+# Every test of the CI set (ALONE=short), the full-size set (ALONE=full), the restart set
+# (ALONE=restart) or the aperture set (ALONE=aperture), each alone as above,
 # ALONE_JOBS side by side; the table goes to alone-$(ALONE)/summary.md. ALONE_ONLY names tests in
 # place of the set, for a check on a bad input.
-ALONE_SET_short := ci
-ALONE_SET_full  := full
+ALONE_SET_short    := ci
+ALONE_SET_full     := full
+ALONE_SET_restart  := restart
+ALONE_SET_aperture := aperture
 ALONE_JOBS ?= 4
 ALONE_ONLY ?=
 

@@ -7,7 +7,7 @@ A test passes alone when its run ends in a clean summary line and the log holds 
 line. The table of results goes to OUT/summary.md; the run fails when any test fails alone,
 when the set lists no test, or when a run gives no verdict.
 
-Usage: alone.py --binary TB --run RUN_TOP --out DIR --set ci|full [--jobs N] [--wall S]
+Usage: alone.py --binary TB --run RUN_TOP --out DIR --set ci|full|restart|aperture [--jobs N] [--wall S]
                 [--only NAME ...] -- CASE_ARGUMENTS...
 """
 import argparse
@@ -66,7 +66,7 @@ def main():
     parser.add_argument("--binary", required=True)
     parser.add_argument("--run", required=True, help="run_top.sh")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--set", required=True, choices=["ci", "full"])
+    parser.add_argument("--set", required=True, choices=["ci", "full", "restart", "aperture"])
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--wall", type=int, default=1500, help="wall-clock limit of each run, s")
     parser.add_argument("--only", nargs="*", default=None, help="these tests in place of the listed set")
