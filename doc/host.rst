@@ -90,10 +90,11 @@ FPGA is writing the payload of a packet of that type (of that line, for a line
 packet) with at least ``min_left`` payload bytes still to come, whatever the
 host has received of it, and is refused after ``timeout_us``. It times an event
 against the FPGA's stream, which the host sees up to a USB packet or a flush
-later. The testbench answers ``core_reset`` and ``usb_clock`` with ``E``,
-since no pin resets the core alone and the bridge model has no clock stop
-held by the host, so a core reset is placed by the host's own DOMAIN_RESET
-write.
+later. No pin resets the core alone, so ``core_reset`` forces the core
+reset request inside the FPGA for as long as a DOMAIN_RESET write holds it,
+a core reset that no command asked for (not on the synthesized netlist, where
+it is answered ``E``). The testbench answers ``usb_clock`` with ``E``, since
+the bridge model has no clock stop held by the host.
 
 Public API
 ~~~~~~~~~~

@@ -26,6 +26,7 @@ def checks():
               ('top-limit', 'make -C tests/top limit-bad'),
               ('host-codec', 'make -C tests/host codec'),
               ('host-sim', 'make -C tests/host sim'),
+              ('host-transport', 'make -C tests/host transport'),
               ('host-faults', 'make -C tests/host faults'),
               ('icarus-elaborate', 'make -C tests/top icarus-elaborate'),
               ('report', 'make -C tests/report'),

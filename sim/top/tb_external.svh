@@ -6,6 +6,7 @@
   // The simulation stands still while it waits for a line, and time moves only inside S.
   localparam longint EXTERNAL_BOARD_RESET = 2 * US;   // reset_n low, as at power-on
   localparam longint EXTERNAL_SKEW_STEP = 8;          // ps, the most a running front end may move
+  localparam longint EXTERNAL_CORE_REQUEST = 160 * NS; // 8 core cycles, as the registers hold a request
 
   bit           external_mode = 0;
   int           external_in = 0;
@@ -14,6 +15,7 @@
   longint       external_delivered_count = 0;
   longint       external_alarm = 0;
   longint       external_release_at = -1;            // end of a board reset pulse
+  longint       external_core_release_at = -1;       // end of a forced core reset request
   longint       external_lines = 0;
   string        external_words [$];
   event         external_never;
@@ -135,6 +137,19 @@
     external_release_at = -1;
   end
 
+  // CORE RESET REQUEST
+  // No pin resets the core alone, so core_reset forces the registers' core reset request for as
+  // long as a DOMAIN_RESET write of the core bit holds it. The reset controller starts its
+  // 32-cycle reset on the request's rising edge, as for the write, but no command asked for it.
+  initial forever begin : external_core_reset
+    wait (external_core_release_at >= 0);
+    while ($time < external_core_release_at) #(external_core_release_at - $time);
+`ifndef NETLIST_DUT
+    release dut.subsystem.reset_request_core;
+`endif
+    external_core_release_at = -1;
+  end
+
   // BENCH ACTIONS
   // Each acts at once and replies with the time unchanged, except wait_written, which runs the
   // simulation; an empty message is success.
@@ -173,7 +188,15 @@
       next_angle = 0;
 `endif
     end else if (action == "core_reset") begin
-      message = "core_reset: no pin resets the core alone, the host writes DOMAIN_RESET";
+`ifdef NETLIST_DUT
+      message = "core_reset: the netlist keeps no named core reset request to force";
+`else
+      if (external_core_release_at >= 0) message = "core_reset: the last request is still held";
+      else begin
+        force dut.subsystem.reset_request_core = 1'b1;
+        external_core_release_at = $time + EXTERNAL_CORE_REQUEST;
+      end
+`endif
     end else if (action == "fe_clock" || action == "fe_skew") begin
       external_argument(2, ok, f);
       external_argument(3, valid, value);

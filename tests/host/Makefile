@@ -9,7 +9,7 @@ BINARY := $(TOP_BUILD)/verilator/tb_top
 CASES := $(TOP_BUILD)/cases
 SUMMARY := '^[0-9]+ passed, [0-9]+ failed$$'
 
-.PHONY: all codec sim faults testbench
+.PHONY: all codec sim faults transport testbench
 
 # Codec, register table, link on a scripted FPGA, frame assembly and setups: no simulation
 codec:
@@ -23,10 +23,12 @@ codec:
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # The testbench and the short cases are made by the top-level Makefile in a build folder of
-# their own, so that its CI binary is left alone.
+# their own, so that its CI binary is left alone. The sim, faults and transport targets run side
+# by side in CI, so the build holds a lock and the later ones find it made.
 testbench:
-	@$(MAKE) --no-print-directory -C $(ROOT)/tests/top BUILD=$(TOP_BUILD) JOBS=$(JOBS) $(BINARY) cases \
-	  > $(BUILD)/testbench.log 2>&1 || { tail -n 30 $(BUILD)/testbench.log; \
+	@mkdir -p $(TOP_BUILD)
+	@flock $(TOP_BUILD)/.build-lock $(MAKE) --no-print-directory -C $(ROOT)/tests/top BUILD=$(TOP_BUILD) JOBS=$(JOBS) \
+	  $(BINARY) cases > $(BUILD)/testbench.log 2>&1 || { tail -n 30 $(BUILD)/testbench.log; \
 	  echo "sim: the testbench or the short cases could not be made, log $(BUILD)/testbench.log"; \
 	  echo "0 passed, 1 failed"; exit 1; }
 
@@ -36,6 +38,13 @@ sim:
 	HOST_TEST_BINARY=$(BINARY) HOST_TEST_CASES=$(CASES) $(PYTHON) test_sim.py --jobs $(JOBS) --limit $(LIMIT) \
 	  --logs $(BUILD)/sim $(TESTS)
 
+# Transports, the recorder and replay, the simulation protocol against a scripted peer and the
+# external-host testbench end to end
+transport:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory testbench
+	HOST_TEST_BINARY=$(BINARY) HOST_TEST_CASES=$(CASES) $(PYTHON) test_transport.py --here
+
 faults:
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory testbench
@@ -44,7 +53,7 @@ faults:
 
 all:
 	@mkdir -p $(BUILD)
-	@passed=0; failed=0; for target in codec sim faults; do \
+	@passed=0; failed=0; for target in codec transport sim faults; do \
 	  $(MAKE) --no-print-directory $$target > $(BUILD)/$$target.log 2>&1; \
 	  grep -E '^(PASS|FAIL) |^    ' $(BUILD)/$$target.log; \
 	  line=$$(grep -E $(SUMMARY) $(BUILD)/$$target.log | tail -n 1); \

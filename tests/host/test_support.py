@@ -160,6 +160,12 @@ class Result(unittest.TestResult):
         self._line(test, "FAIL", " error")
         print(self._exc_info_to_string(error, test), flush=True)
 
+    def addSubTest(self, test, subtest, error):
+        super().addSubTest(test, subtest, error)
+        if error is not None:
+            self._line(test, "FAIL", " " + subtest._subDescription())
+            print(self._exc_info_to_string(error, test), flush=True)
+
     def addSkip(self, test, reason):
         super().addSkip(test, reason)
         self.failures.append((test, "skipped: " + reason))
@@ -233,8 +239,6 @@ def run_here(module, names, listed=False):
 # Tests that fail for a known reason, given in the README's known issues. Each still runs, and
 # the set fails once one of them passes, so that the list only shrinks.
 LISTED_MISSES = {
-    "Trace.test_one_packet_dump_cut_by_the_bench_core_reset_is_void":
-        "the testbench has no core_reset action, since no pin resets the core alone",
 }
 
 

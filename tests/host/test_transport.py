@@ -566,13 +566,13 @@ class ExternalModeTest(unittest.TestCase):
         self.sim.wait(10e-6)
         for action in (("fe_clock", 1, 0), ("fe_skew", 1, 20000), ("fe_clock", 1, 1), ("txe_pattern", "random"),
                        ("rxf_pattern", "burst"), ("txe_pattern", "none"), ("rxf_pattern", "none"),
-                       ("host_rate", 42), ("image", 0)):
+                       ("host_rate", 42), ("image", 0), ("latency_timer", 1000), ("core_reset",)):
             with self.subTest(action=action):
                 before = self.sim.now_ps
                 self.sim.bench(*action)
                 self.assertEqual(self.sim.now_ps, before)
-        for action, message in ((("core_reset",), "DOMAIN_RESET"), (("usb_clock", 0), "no clock stop"),
-                                (("latency_timer", 1000), "no latency timer"), (("image", 1), "not loaded"),
+        for action, message in ((("core_reset",), "still held"), (("usb_clock", 0), "no clock stop"),
+                                (("latency_timer", 0), "expected"), (("image", 1), "not loaded"),
                                 (("fe_clock", 4, 0), "expected"), (("fe_skew", 2, 30000), "stop its clock"),
                                 (("txe_pattern", "sometimes"), "expected"), (("reboot",), "unknown action")):
             with self.subTest(action=action), self.assertRaisesRegex(BenchError, message):

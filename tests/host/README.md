@@ -8,9 +8,10 @@ Tests of the `host` package written from the interface specification, the specif
 |---|---|---|
 | `make -C tests/host codec` | codec on byte streams, register table against the register map, link on a scripted FPGA, frame assembly, setups; no simulation | 5 s |
 | `make -C tests/host sim` | the simulation set, each test in a testbench run of its own through `host.sim.SimTransport`, three at a time | 4 to 5 minutes |
+| `make -C tests/host transport` | the transports: the simulation protocol against a scripted peer, recorder and replay, the board transport on a fake bridge, the external-host testbench end to end | 30 s |
 | `make -C tests/host faults` | the planted faults, after the tests that must catch them pass on the package as it is | 3 minutes |
-| `make -C tests/host all` | the three, with one total | 7 minutes |
-| `make -C tests/host testbench` | the Verilator testbench and the short cases in `build/top-tests`, which `sim` and `faults` make first | 4 to 6 minutes when the testbench changed |
+| `make -C tests/host all` | the four, with one total | 8 minutes |
+| `make -C tests/host testbench` | the Verilator testbench and the short cases in `build/top-tests`, which `sim`, `transport` and `faults` make first, one at a time under a lock | 4 to 6 minutes when the testbench changed |
 
 Each target ends with `N passed, N failed`. `TESTS=Class.test_name` runs part of the simulation set, `JOBS` sets the parallel runs and `LIMIT` the wall-clock seconds of each (400). A test that crashes, exceeds its limit, or whose testbench reports an error or a nonzero exit fails; every thread's stack is printed 20 s before the limit. The logs are in `build/host-tests`.
 
@@ -22,6 +23,19 @@ Each target ends with `N passed, N failed`. `TESTS=Class.test_name` runs part of
 - **Link on a scripted FPGA**: a model of the FPGA's side of the link in whole picoseconds (sync, 300 us quiet, LINK_READY, in-order responses). Start in one write, commands made void by a restart, 600 pipelined writes within the bridge's 1 KB receive buffer and using at least half of it, a window above 1 KB refused, 1,024 pipelined reads each answering its own command, a response to another address never passed on, Device.stop with a byte arriving half a nanosecond before the stream's quiet ends, and a shadow that keeps state only (no DOMAIN_RESET, TRACE_CONTROL, SPI_COMMAND or STICKY; RUN and TRIGGER_ENABLE alone of CONTROL).
 - **Frame assembly** on packets given by the test: frames in order with I in the real part, a completed frame held until the next packet or a frame period, the last line before a RESET status or a RESTART line marked padded, a RESTART on a later line marking its frame and one on the first line leaving a whole frame unmarked (host software note, Public API), missing, flagged and lost lines.
 - **Setups**: the short setups give the model's `registers.txt` for the short cases with the aperture off and at F = 1.5, and every value outside the range of the register map is refused with every problem listed.
+
+## Transports
+
+`test_transport.py`: the simulation transport against a scripted peer of the protocol (writes
+taken byte by byte, long writes split into lines, waits that end at the first byte or run to
+their deadline, bench actions and their refusals, the session's summary and exit status, a
+testbench that never opens its pipes or ends mid-session, time that goes back, a missing binary
+or case); the recorder and replay (saved arrays, recorded times followed or ignored, streams of
+another format, chunks that do not fit, times that go back); the board transport on a fake
+bridge (whole 64 KB reads, writes in pieces with a read after each, short writes, the package
+importing pyftdi only when a board is opened); and the external-host testbench end to end (link
+start, ID, a register written and read back, every bench action the testbench takes and each
+refusal, and NOMINAL_PHASE across the board and configuration resets).
 
 ## Simulation set
 
@@ -47,7 +61,7 @@ All on the short case (4 lines, 32 depths, 2 angles, 256 samples), programmed fr
 | TableBusy.test_table_write_refused_while_frames_run | TRANSMIT_TABLE and FIR_COEFF writes during RUN answered BUSY, frames unchanged, the table and the shadow keep the programmed value, STICKY.TABLE_WRITE_REFUSED |
 | Trace.test_dump_decoded_against_the_model | CHANNEL_SUM triggered on a value: trigger index the first equal sum, every entry and the fields sum, depth, line and angle equal to the model's channel sums in issue order |
 | Trace.test_one_packet_dump_cut_by_a_domain_reset_is_void | a 251-entry dump cut by a DOMAIN_RESET of the core, which the link sends while it waits between two reads: the packet ends in zero entries and the dump is void; the next frame equals the model |
-| Trace.test_one_packet_dump_cut_by_the_bench_core_reset_is_void | the same cut by the testbench's `core_reset` action |
+| Trace.test_one_packet_dump_cut_by_the_bench_core_reset_is_void | the same cut by the testbench's `core_reset` action, which forces the FPGA's core reset request with no command behind it |
 | Spi.test_read_and_write_the_front_end_model | power-on values of the testbench's front-end models, then a write and read-back on each front end |
 | Calibration.test_calibration_below_the_word_edge | front end 2 at 2 ns: a frame differs from the model with NOMINAL_PHASE 3, the calibration chooses 4 or 5, frames after it equal the model |
 
@@ -68,4 +82,4 @@ In CI from a clean clone at ada1be6: codec 49 passed, 0 failed; simulation 21 pa
 
 ## Not run
 
-The restart and idle latency with the bridge's latency timer, SIWU and 1 KB buffers (not in the bridge model yet); a full-size case; the board and replay transports; the command line; a restart during the quiet or with a command partly sent; a ref reset; decimations other than 0; the bench actions `board_reset`, `image`, `txe_pattern`, `rxf_pattern`, `host_rate` and `usb_clock`.
+The command line (`python3 -m host`); a restart during the quiet or with a command partly sent; a ref reset; decimations other than 0 in the simulation set (the parse rate takes a DECIMATION 3 stream); the board transport against a board. The full-size acquisition runs in the release target only (`tests/host/full.py`).
