@@ -287,6 +287,10 @@ Transport                      Link                                          Lin
                                times
 ============================== ============================================= ======================
 
+The simulation transport runs the Verilator testbench in ``build/top``
+(``make -C tests/top build/top/verilator/tb_top``), or the binary named by
+the environment variable ``SARABURI_SIM_BINARY``.
+
 Every timer of the package runs in link time, so the same commands run
 unchanged on the board and in simulation. In simulation the host cannot slow
 the link, and a run shows nothing of the host's own speed.

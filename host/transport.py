@@ -1,3 +1,5 @@
+import os
+
 import numpy as np
 
 STREAM_FORMAT = "saraburi-rca stream 1"
@@ -177,7 +179,7 @@ def open_transport(spec):
         case_dir, *plusargs = rest.split(",")
         if not case_dir:
             raise TransportError("sim:CASE_DIR[,+plusarg...] expected")
-        return SimTransport(case_dir, plusargs=plusargs)
+        return SimTransport(case_dir, binary=os.environ.get("SARABURI_SIM_BINARY") or None, plusargs=plusargs)
     if kind == "replay":
         if not rest:
             raise TransportError("replay:FILE expected")
