@@ -34,9 +34,53 @@ def names(text):
 
 # DEVICE
 
+class Refused(Exception):
+    """A command line refused before anything is sent."""
+
+
+def check_transport(spec):
+    if not spec:
+        raise Refused("this command needs --transport")
+    kind, _, rest = spec.partition(":")
+    if kind == "sim":
+        case_dir = rest.split(",")[0]
+        if not case_dir or not os.path.isdir(case_dir):
+            raise Refused(f"transport '{spec}': sim:CASE_DIR[,+plusarg...] with a case folder expected")
+    elif kind == "replay":
+        if not rest or not os.path.isfile(rest):
+            raise Refused(f"transport '{spec}': replay:FILE with a recorded stream expected")
+    elif kind != "board":
+        raise Refused(f"transport '{spec}': sim:CASE_DIR, replay:FILE or board[:URL] expected")
+
+
+def check_files(options):
+    for attribute in ("setup", "case"):
+        path = getattr(options, attribute, None)
+        if path and not os.path.isfile(path) and not os.path.isdir(path):
+            raise Refused(f"--{attribute} {path}: no such file")
+
+
+def check_register(options):
+    from host import registers as register_map
+    if options.command != "registers" or not options.name:
+        return
+    try:
+        register = register_map.by_name(options.name)
+    except KeyError as error:
+        raise Refused(error.args[0]) from None
+    if options.action != "write":
+        return
+    values = [item for item in options.values if "=" not in item]
+    fields = [item.split("=", 1)[0] for item in options.values if "=" in item]
+    if len(values) > 1 or (not values and not fields):
+        raise Refused("registers write: one value, or FIELD=VALUE items")
+    unknown = [field for field in fields if field not in register.fields]
+    if unknown:
+        raise Refused(f"registers write: {options.name} has no field {', '.join(unknown)}")
+
+
 def open_device(options, start=True):
-    if not options.transport:
-        raise SystemExit("python3 -m host: this command needs --transport")
+    check_transport(options.transport)
     from host.device import Device
     from host.transport import open_transport
     device = Device(open_transport(options.transport))
@@ -377,7 +421,18 @@ def main(arguments=None):
         print("python3 -m host: registers " + options.action + " needs a name", file=sys.stderr)
         return 2
     try:
+        check_files(options)
+        check_register(options)
+        if options.command != "program" or not getattr(options, "check", False):
+            check_transport(options.transport)
+    except Refused as error:
+        print(f"python3 -m host: {error}", file=sys.stderr)
+        return 2
+    try:
         return options.run(options)
+    except Refused as error:
+        print(f"python3 -m host: {error}", file=sys.stderr)
+        return 2
     except SetupError as error:
         print(error, file=sys.stderr)
         return 2

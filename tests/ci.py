@@ -27,6 +27,7 @@ def checks():
               ('host-codec', 'make -C tests/host codec'),
               ('host-sim', 'make -C tests/host sim'),
               ('host-transport', 'make -C tests/host transport'),
+              ('host-cli', 'make -C tests/host cli'),
               ('host-faults', 'make -C tests/host faults'),
               ('icarus-elaborate', 'make -C tests/top icarus-elaborate'),
               ('report', 'make -C tests/report'),

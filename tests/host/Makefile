@@ -9,7 +9,7 @@ BINARY := $(TOP_BUILD)/verilator/tb_top
 CASES := $(TOP_BUILD)/cases
 SUMMARY := '^[0-9]+ passed, [0-9]+ failed$$'
 
-.PHONY: all codec sim faults transport testbench
+.PHONY: all codec sim faults transport cli testbench
 
 # Codec, register table, link on a scripted FPGA, frame assembly and setups: no simulation
 codec:
@@ -45,6 +45,13 @@ transport:
 	@$(MAKE) --no-print-directory testbench
 	HOST_TEST_BINARY=$(BINARY) HOST_TEST_CASES=$(CASES) $(PYTHON) test_transport.py --here
 
+# The command line, each test running python3 -m host against the testbench in a process of its own
+cli:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory testbench
+	HOST_TEST_BINARY=$(BINARY) HOST_TEST_CASES=$(CASES) $(PYTHON) test_cli.py --jobs $(JOBS) --limit $(LIMIT) \
+	  --logs $(BUILD)/cli $(TESTS)
+
 faults:
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory testbench
@@ -53,7 +60,7 @@ faults:
 
 all:
 	@mkdir -p $(BUILD)
-	@passed=0; failed=0; for target in codec transport sim faults; do \
+	@passed=0; failed=0; for target in codec transport cli sim faults; do \
 	  $(MAKE) --no-print-directory $$target > $(BUILD)/$$target.log 2>&1; \
 	  grep -E '^(PASS|FAIL) |^    ' $(BUILD)/$$target.log; \
 	  line=$$(grep -E $(SUMMARY) $(BUILD)/$$target.log | tail -n 1); \

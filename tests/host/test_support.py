@@ -216,8 +216,10 @@ def run_here(module, names, listed=False):
     except Exception:
         traceback.print_exc()
         result.errors.append((None, "runner"))
-    bad = [test.id() if test else None for test, _ in result.failures + result.errors]
-    good = result.testsRun - len(set(name for name in bad if name))
+    # a failing subtest counts once, as its test
+    bad = sorted(set(getattr(test, "test_case", test).id() if test else None
+                     for test, _ in result.failures + result.errors), key=str)
+    good = result.testsRun - len([name for name in bad if name])
     missed = set()
     if listed:
         for test in ids:

@@ -9,11 +9,12 @@ Tests of the `host` package written from the interface specification, the specif
 | `make -C tests/host codec` | codec on byte streams, register table against the register map, link on a scripted FPGA, frame assembly, setups; no simulation | 5 s |
 | `make -C tests/host sim` | the simulation set, each test in a testbench run of its own through `host.sim.SimTransport`, three at a time | 4 to 5 minutes |
 | `make -C tests/host transport` | the transports: the simulation protocol against a scripted peer, recorder and replay, the board transport on a fake bridge, the external-host testbench end to end | 30 s |
+| `make -C tests/host cli` | the command line, `python3 -m host` run against the testbench through the simulation transport, one test per process, three at a time | 2 minutes |
 | `make -C tests/host faults` | the planted faults, after the tests that must catch them pass on the package as it is | 3 minutes |
-| `make -C tests/host all` | the four, with one total | 8 minutes |
-| `make -C tests/host testbench` | the Verilator testbench and the short cases in `build/top-tests`, which `sim`, `transport` and `faults` make first, one at a time under a lock | 4 to 6 minutes when the testbench changed |
+| `make -C tests/host all` | the five, with one total | 10 minutes |
+| `make -C tests/host testbench` | the Verilator testbench and the short cases in `build/top-tests`, which `sim`, `transport`, `cli` and `faults` make first, one at a time under a lock | 4 to 6 minutes when the testbench changed |
 
-Each target ends with `N passed, N failed`. `TESTS=Class.test_name` runs part of the simulation set, `JOBS` sets the parallel runs and `LIMIT` the wall-clock seconds of each (400). A test that crashes, exceeds its limit, or whose testbench reports an error or a nonzero exit fails; every thread's stack is printed 20 s before the limit. The logs are in `build/host-tests`.
+Each target ends with `N passed, N failed`. `TESTS=Class.test_name` runs part of the simulation set or of the command line, `JOBS` sets the parallel runs and `LIMIT` the wall-clock seconds of each (400). A test that crashes, exceeds its limit, or whose testbench reports an error or a nonzero exit fails; every thread's stack is printed 20 s before the limit. The logs are in `build/host-tests`.
 
 ## Codec and quick sets
 
@@ -36,6 +37,28 @@ bridge (whole 64 KB reads, writes in pieces with a read after each, short writes
 importing pyftdi only when a board is opened); and the external-host testbench end to end (link
 start, ID, a register written and read back, every bench action the testbench takes and each
 refusal, and NOMINAL_PHASE across the board and configuration resets).
+
+## Command line
+
+`test_cli.py` runs `python3 -m host` as a subprocess from the package's root, with `SARABURI_TRANSPORT` unset and `SARABURI_SIM_BINARY` naming the testbench in `build/top-tests`. Every invocation starts its own simulation of the short case from power-on. Where a test needs the commands a run sent, `SARABURI_SIM_BINARY` names a relay written into the test's folder under `build/host-tests/cli-work`, which starts the testbench on pipes of its own and keeps the host's lines.
+
+| Test | Checks |
+|---|---|
+| Help.test_help_of_every_command | `--help` of the top and of every command exits 0, the top lists every command and the exit statuses |
+| Refusals.test_missing_or_malformed_transport | `status` with no transport, `bogus`, `sim:` and `replay:` exit 2 with no traceback |
+| Refusals.test_setup_out_of_range | a setup with LINES 65 and DEPTHS 40, given to `program --check`, `program`, `acquire` and `trace --setup`: exit 2, both problems listed, no register written and no archive |
+| Refusals.test_register_name_outside_the_map | `registers read` and `write` of a name outside the register map exit 2 with no traceback and no write |
+| Status.test_status_decoded_by_field | ID, STATUS, STICKY, CONTROL and TRACE_STATUS by field at power-on, FE_OFFSET 9 and NOMINAL_PHASE 3 on every front end |
+| BringUp.test_bring_up_with_clear_sticky | exit 0, ID, PLL_LOCK, every front end present, aligned and unmasked, FE_OFFSET 9, NOMINAL_PHASE 3, STICKY reported, no register but STICKY written |
+| Registers.test_read_by_name_and_by_field | LINE_STEP and NOMINAL_PHASE 2 at their reset values, the read sent to 0x002A, CONTROL by field |
+| Registers.test_write_by_value_and_by_field | the write of LINE_STEP and of NOMINAL_PHASE 2 sent as given, `CONTROL TRIGGER_ENABLE=1` sent as a read then a write of 0x100, a write of ID exits 1 naming READ_ONLY |
+| Spi.test_read_and_write_the_front_end_model | `spi read` of front ends 1 and 3 gives the model's power-on value, `spi write` sends SPI_COMMAND with the front end, address and data in the fields of the register map |
+| Program.test_program_writes_and_reads_back_the_case | `program --check` runs with no transport, `program` writes exactly the case's `registers.txt` and reads every address back after its write |
+| Calibrate.test_calibrate_one_front_end | `calibrate 2` exits 0, reports every NOMINAL_PHASE, and chooses the phase that the rule of the user guide gives for the correct run |
+| Acquire.test_two_frames_archive_and_picture | `acquire SETUP --frames 2 --out --picture`: exactly the arrays of the frame archive, both frames equal to the model bit for bit, consecutive numbers, WORD_B of every line, no marks, the setup, the frame registers as the case writes them, and a PNG file |
+| Trace.test_iq_output_dump_equals_the_model | an IQ_OUTPUT dump triggered on line 1, depth 0 with TRACE_POST 100: exactly the arrays of the trace archive, WORD_A and WORD_B, TRIGGER_AT, and every entry and field equal to the case's IQ words in stream order |
+
+On the package at 225604b, Refusals.test_missing_or_malformed_transport and Refusals.test_register_name_outside_the_map failed. A missing or malformed `--transport` exited 1 instead of 2, and a register name outside the map ended in a `KeyError` traceback with exit 1, after the simulation and the link had started. The command line now checks the transport, the files named and the register and its fields before it opens anything, and all 13 tests pass (110 s on three jobs). Every check was seen to fail on an edited copy with a wrong expected value or input (27 copies).
 
 ## Simulation set
 
@@ -82,4 +105,4 @@ In CI from a clean clone at ada1be6: codec 49 passed, 0 failed; simulation 21 pa
 
 ## Not run
 
-The command line (`python3 -m host`); a restart during the quiet or with a command partly sent; a ref reset; decimations other than 0 in the simulation set (the parse rate takes a DECIMATION 3 stream); the board transport against a board. The full-size acquisition runs in the release target only (`tests/host/full.py`).
+The command line on the board and replay transports, `spi power-down`, `registers dump` and `table`, `acquire` without a setup, `calibrate --pulse-at`, a marked frame's exit status of 1, and a void trace dump; a restart during the quiet or with a command partly sent; a ref reset; decimations other than 0 in the simulation set (the parse rate takes a DECIMATION 3 stream); the board transport against a board. The full-size acquisition runs in the release target only (`tests/host/full.py`).
