@@ -70,7 +70,9 @@ Line from the host               Reply and action
 ================================ ==================================================================
 ``W <hex>``                      none; the bytes join the queue of the bridge's host side
 ``S <until_ps> <stop>``          runs to ``until_ps``, earlier at the first byte delivered to the
-                                 host (``stop`` 1) or once the host queue is empty (``stop`` 2)
+                                 host (``stop`` 1), once the host queue is empty (``stop`` 2), or
+                                 once bytes have come and paused for 100 ns or reached 512
+                                 (``stop`` 3, a wait for data)
 ``B <action> <arguments>``       runs a testbench action (below), then replies
 ``Q``                            replies, then ends the simulation with its summary
 ================================ ==================================================================

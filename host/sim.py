@@ -199,7 +199,8 @@ class SimTransport(Transport):
         # A wait of any length moves by at least a picosecond, so that a wait to an instant
         # computed in floats, which may fall a rounding short of it, is never a step of nothing.
         steps = round(seconds / PS) if seconds > 0 else 0
-        self.run(self.now_ps + (max(1, steps) if seconds > 0 else 0), 1 if until_data else 0)
+        # A wait for data takes a burst at a time, up to a USB packet, as a board read would.
+        self.run(self.now_ps + (max(1, steps) if seconds > 0 else 0), 3 if until_data else 0)
 
     def bench(self, action, *arguments):
         refused = self.exchange(" ".join(["B", action, *(str(argument) for argument in arguments)]) + "\n")

@@ -7,6 +7,8 @@
   localparam longint EXTERNAL_BOARD_RESET = 2 * US;   // reset_n low, as at power-on
   localparam longint EXTERNAL_SKEW_STEP = 8;          // ps, the most a running front end may move
   localparam longint EXTERNAL_CORE_REQUEST = 160 * NS; // 8 core cycles, as the registers hold a request
+  localparam longint EXTERNAL_GATHER_PAUSE = 100 * NS; // stop 3: a pause that ends a burst
+  localparam int     EXTERNAL_GATHER_BYTES = 512;      // stop 3: one USB packet
 
   bit           external_mode = 0;
   int           external_in = 0;
@@ -106,8 +108,11 @@
 
   // RUN
   // Stop 1 ends at the first byte delivered to the host, stop 2 once the host queue is empty.
-  // The alarm process is the deadline, and it is disabled when a stop condition comes first.
+  // Stop 3 ends once bytes have come and then paused for 100 ns, or at 512 bytes, so that a
+  // stream is read in packets and not a byte a step. The alarm process is the deadline, and it
+  // is disabled when a stop condition comes first.
   task automatic external_run(input longint deadline, input int stop);
+    longint seen;
     if (deadline <= $time) return;
     if (stop == 0) begin
       #(deadline - $time);
@@ -123,7 +128,14 @@
       if ($time >= deadline) break;
       if (stop == 1 && external_delivered.size() != 0) break;
       if (stop == 2 && external_queued() == 0) break;
-      if (stop == 1) @(external_alarm or external_delivered_count);
+      if (stop == 3 && external_delivered.size() >= EXTERNAL_GATHER_BYTES) break;
+      if (stop == 1 || (stop == 3 && external_delivered.size() == 0))
+        @(external_alarm or external_delivered_count);
+      else if (stop == 3) begin
+        seen = external_delivered_count;
+        #(deadline - $time < EXTERNAL_GATHER_PAUSE ? deadline - $time : EXTERNAL_GATHER_PAUSE);
+        if (external_delivered_count == seen) break;
+      end
       else @(external_alarm or usb_cycles or bytes_to_fpga);
     end
     disable fork;
@@ -327,8 +339,8 @@
           external_split(text);
           external_argument(1, ok, deadline);
           external_argument(2, valid, stop);
-          if (!ok || !valid || stop < 0 || stop > 2 || external_words.size() != 3)
-            external_refuse("S <until_ps> <0|1|2> expected");
+          if (!ok || !valid || stop < 0 || stop > 3 || external_words.size() != 3)
+            external_refuse("S <until_ps> <0|1|2|3> expected");
           else begin
             external_run(deadline, int'(stop));
             external_reply();

@@ -1,3 +1,4 @@
+import math
 import os
 import stat
 import struct
@@ -24,6 +25,7 @@ LINE_STEP, NOMINAL_PHASE = 0x0019, 0x0028
 LINK_READY_HEADER = bytes([0xA5, 4, 0, 0]) + bytes(8)
 CYCLE_PS = 16667
 ECHO_CYCLES = 60
+PACKET_BYTES, PAUSE_PS = 512, 100_000   # a wait for data ends at a USB packet or a 100 ns pause
 
 
 # RAW LINK
@@ -114,9 +116,13 @@ def reply():
     host_out.flush()
     delivered = bytearray()
 
+def burst_over(last):
+    return len(delivered) >= %d or (delivered and now - last >= %d)
+
 def run(deadline, stop):
     global now
-    while not (stop == 1 and delivered) and not (stop == 2 and not queue):
+    last = now
+    while not (stop == 1 and delivered) and not (stop == 2 and not queue) and not (stop == 3 and burst_over(last)):
         step = (now // CYCLE + 1) * CYCLE
         if step > deadline:
             now = max(now, deadline)
@@ -124,6 +130,8 @@ def run(deadline, stop):
         now = step
         if queue and mode != "stall":
             pending.append((now + ECHO * CYCLE, queue.pop(0)))
+        if pending and pending[0][0] <= now:
+            last = now
         while pending and pending[0][0] <= now:
             delivered.append(pending.pop(0)[1])
 
@@ -154,7 +162,7 @@ for line in host_in:
         sys.exit(0)
 print("peer: pipe closed without Q")
 print("1 passed, 0 failed")
-''' % (CYCLE_PS, ECHO_CYCLES)
+''' % (CYCLE_PS, ECHO_CYCLES, PACKET_BYTES, PAUSE_PS)
 
 
 class SimTransportProtocolTest(unittest.TestCase):
@@ -197,14 +205,22 @@ class SimTransportProtocolTest(unittest.TestCase):
         self.assertEqual(sim.now_ps, len(data) * CYCLE_PS)
         self.assertGreaterEqual(sim.lines_sent, 3)
 
-    def test_wait_for_data_ends_at_the_first_byte(self):
+    def test_wait_for_data_ends_after_a_burst(self):
         sim = self.session()
         sim.write(b"\x11\x22\x33")
         sim.wait(1e-3, until_data=True)
-        self.assertEqual(sim.now_ps, (1 + ECHO_CYCLES) * CYCLE_PS)
-        self.assertEqual(sim.read(), b"\x11")
+        last_byte = 3 + ECHO_CYCLES
+        self.assertEqual(sim.now_ps, (last_byte + math.ceil(PAUSE_PS / CYCLE_PS)) * CYCLE_PS)
+        self.assertEqual(sim.read(), b"\x11\x22\x33")
+
+    def test_wait_for_data_ends_at_a_usb_packet(self):
+        sim = self.session()
+        sim.bench("echo_cycles", 1000)
+        sim.write(bytes(range(256)) * 3)
         sim.wait(1e-3, until_data=True)
-        self.assertEqual(sim.read(), b"\x22")
+        self.assertEqual(sim.read(), bytes(range(256)) * 2)
+        sim.wait(1e-3, until_data=True)
+        self.assertEqual(sim.read(), bytes(range(256)))
 
     def test_wait_for_data_returns_at_once_with_bytes_kept(self):
         sim = self.session()
@@ -246,7 +262,7 @@ class SimTransportProtocolTest(unittest.TestCase):
         sim.bench("echo_cycles", 2)
         sim.write(b"\x44")
         sim.wait(1e-3, until_data=True)
-        self.assertEqual(sim.now_ps, 3 * CYCLE_PS)
+        self.assertEqual(sim.now_ps, (3 + math.ceil(PAUSE_PS / CYCLE_PS)) * CYCLE_PS)
         with self.assertRaisesRegex(BenchError, "unknown action 'usb_reset'"):
             sim.bench("usb_reset")
 

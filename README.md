@@ -52,8 +52,9 @@ trace-taps comparison, the pin check, the hand-off check (every FPGA library
 cell and memory wrapper has the ports of its silicon version, and the
 subsystem RTL instantiates no ECP5 cell), whole-design synthesis with
 nextpnr's packing for the device, the planted faults, and the host package's
-tests (codec on byte streams, the host set through the testbench's
-external-host mode on short frames, and its planted faults), and it ends with
+tests (codec on byte streams, the transports, the command line and the
+host set through the testbench's external-host mode on short frames, and
+its planted faults), and it ends with
 one `N passed, N failed` line. Logs are in build/ci/.
 
 Outside CI:
@@ -61,7 +62,7 @@ Outside CI:
 | Command | What it does |
 |---|---|
 | `make -j14 full` | every full-size item below side by side, then one table of every status target against its result (build/release/release.md); fails on a miss and on an item that did not run or could not be read. 3 h 17 min on 15 cores in the release 1.1 run, set by the place and route of seeds 1 to 8 and the full-size set |
-| `make -C tests/host all` | the host package's tests alone (codec, simulation set, planted faults); `TESTS=Class.test` runs part of the simulation set |
+| `make -C tests/host all` | the host package's tests alone (codec, transports, simulation set, command line, planted faults); `TESTS=Class.test` runs part of the simulation set or of the command-line tests |
 | `python3 -m host --transport sim:CASE ...` | the host command line (status, registers, bring-up, spi, calibrate, program, acquire, trace); `--transport board` on the bench (doc/host.rst) |
 | `python3 tests/host/full.py --case DIR --binary FILE` | a full-size acquisition through the host package and the testbench, every IQ word against the model and the frame rate in link time |
 | `python3 -m host.sim record` | byte streams of four full-size frames at one angle, DECIMATION 0 and 3, recorded through the testbench (build/streams) |
@@ -74,6 +75,7 @@ Outside CI:
 | `make -C flow ooc-<unit>` | one unit placed and routed alone, a third above its clock (frontend_capture on front end 0's pads, seeds 1 to 4) |
 | `make -C tests/top full` | the top-level testbench on full-size frames (2 h 46 min in the release 1.1 run) |
 | `make -C tests/top ci-refusals REFUSALS=burst` | the CI set with burst refusals on both bridge flags |
+| `make -C tests/top alone-set ALONE=short` | every test of the CI set alone after the link and case set-up, side by side (`ALONE=full`, `restart` or `aperture` for the other sets; `alone-NAME` runs one test) |
 | `make -C tests/top fourstate-icarus` | resets, clock loss and bridge clock stops in Icarus, with every output known after its domain's reset |
 | `make -C tests/top coverage` | line coverage of the RTL by the CI set |
 | `make -C tests/netlist TESTS=ci` | the CI set on the synthesized netlist |
@@ -361,17 +363,13 @@ Each item says what is missing or weak and why.
   whether pyftdi sustains 42 MB/s on a given PC is not measured. The
   calibration's known input on a board (the history address of the pulse's
   first sample) is not established.
-- **Host set misses.** Trace.test_one_packet_dump_cut_by_the_bench_core_reset_is_void
-  fails, because the testbench has no pin that resets the core alone and
-  refuses the core_reset action that the host notes list. It still runs in CI
-  as a listed miss (tests/host/test_support.py), printed MISS, and the set
-  fails if it ever passes while listed; the host's own
-  DOMAIN_RESET write does the same cut, and that test passes. The usb_clock
-  action is refused as well, since the bridge model has no clock stop held by
-  the host. The interface specification does not say how the DOMAIN_RESET
-  write of the core bit is itself answered: the RTL answers it OK and the
-  commands behind it RESET, so the host also checks CONTROL.RUN when the stream
-  falls quiet to find a core reset that no open command reported.
+- **Bench actions of the external-host mode.** No pin resets the core alone,
+  so the testbench's `core_reset` action forces the core reset request inside
+  the FPGA for as long as a DOMAIN_RESET write holds it (from 443a5f7; before
+  that it was refused and the host test of a dump cut by it was a listed
+  miss). It is refused on the synthesized netlist, and `usb_clock` is refused,
+  since the bridge model has no clock stop held by the host. The bridge clock
+  stop is tested by the top-level CI set instead.
 - **Host parse rate in the simulation's reads.** The target is met in 64 KB
   reads, as the board transport reads, but in the reads as the simulation
   delivered them (453 reads, most of them in the programming phase) the
