@@ -19,7 +19,8 @@ release target from a clean checkout, and findings 33 to 35 from a review of
 release 1.1 and its release run. Findings A1 to A4 come from a review of the
 receive aperture plan of release 1.1, on the default grid, before its RTL was
 written, and findings H1 to H4 from a review of the host software plan of
-release 1.2, before the package was written.
+release 1.2, before the package was written. Findings H5 and H6 come from the
+release 1.2 run and from the tests of the host command line.
 The table gives the fix that the specification now carries and the test or
 run that covers it, with its result.
 
@@ -781,6 +782,34 @@ Findings
        DECIMATION 3 on a 15-core machine, one process, under load; in the
        reads as the simulation delivered them DECIMATION 0 gives 31.6 MB/s
        (listed in the README's known issues).
+   * - H5
+     - The simulation transport's wait for data ended at the first byte
+       delivered, so a frame streaming at 42 MB/s cost one exchange over the
+       pipes a byte. The full-size acquisition through the host reached
+       24.9 ms of simulated time in 2 h 25 min (0.9 us a second) and was
+       stopped in the release 1.2 run.
+     - major
+     - The simulation protocol has a stop that ends a wait once bytes have
+       come and paused for 100 ns or reached 512, a USB packet, and the
+       transport waits for data with it (7676a89). A register response still
+       ends its wait within 100 ns of its last byte.
+     - Transport tests of the burst and of the 512-byte packet against a
+       scripted peer: 40 passed. Host sets at 7676a89: codec 49, transports
+       40, command line 13, simulation set 22, planted faults 4, all passed.
+       The full-size acquisition through the host at 7676a89: five frames at
+       eight angles, every IQ word equal to the model, 173.0 frames/s in link
+       time, in 19.8 minutes of wall time (passes; runs/2026-12-24-release-1.2,
+       After the run).
+   * - H6
+     - A command line refused before anything was sent must exit 2, but a
+       missing or malformed transport exited 1, and a register name outside
+       the map started the simulation and the link and ended in a traceback
+       with exit 1.
+     - minor
+     - The command line checks the transport, the files it names and the
+       register and its fields before it opens anything (4afe8f5).
+     - Command-line tests, written from the user guide: 13 passed, of which
+       the two refusal tests failed on the package before the fix.
    * - A1
      - A 16-bit magnitude compare maps onto eight CCU2C, which the
        utilization count takes as 16 LUT4. The plan's two compares per column

@@ -100,8 +100,8 @@ every usb pin, and the release table's row for the USB FIFO timing budget gives
 that run's least margins and routed figures. The row takes the assumed and
 cell-timing figures from the tables of this section, and it fails on a
 negative margin or on a figure that is missing from a seed. The routed figures
-and margins in the tables are those of the release 1.1 place and route on seeds
-1 to 4. The check works with unrounded figures, so its margins can lie 0.01 ns
+and margins in the tables are those of the release 1.2 run on seeds 1 to 4
+(runs/2026-12-24-release-1.2). The check works with unrounded figures, so its margins can lie 0.01 ns
 below the ones shown here.
 
 Times below are after the bridge's rising edge at its own clock pin.
@@ -189,10 +189,10 @@ usb_wr_n:
 =================================================== ======== ======== ===========================
 Item                                                Late     Early    Source
 =================================================== ======== ======== ===========================
-usb_siwu_n at the bridge, as usb_wr_n above         7.40     4.12
+usb_siwu_n at the bridge, as usb_wr_n above         7.50     4.22
 Bridge SIWU setup / hold                            8.00     0.00     assumed
-Setup margin (16.67 - 7.40 - 8.00)                  1.27
-Hold margin (4.12 - 0.00)                                    4.12
+Setup margin (16.67 - 7.50 - 8.00)                  1.17
+Hold margin (4.22 - 0.00)                                    4.22
 =================================================== ======== ======== ===========================
 
 Bridge flush
@@ -240,8 +240,7 @@ paths without timing them, and the crossing check holds nextpnr's worst path of
 the pair (setup included) to the 5.85 ns derived from the PLL settings. Each
 usb_data and usb_wr_n output register is one LUT from usb_txe_n, because the
 host link keeps both outcomes as nets of their own. On seeds 1 to 4 the worst
-path is 3.27 to 3.72 ns against 5.85 ns (place and route run of the osc
-global buffer).
+path is 3.12 to 3.58 ns against 5.85 ns (release 1.2 run).
 
 Bridge clock check
 ~~~~~~~~~~~~~~~~~~
@@ -257,10 +256,10 @@ shortest arrival) after the latest S and the hold time:
 =================================================== ============ ======== ============================
 Item                                                Figure       Margin   Source
 =================================================== ============ ======== ============================
-Clock route from the pad buffer to the toggle       0.66 to 0.95          routed, seeds 1 to 4
-Toggle arrival at the sample register               1.70 to 2.00          routed, clock route included
+Clock route from the pad buffer to the toggle       0.62 to 0.95          routed, seeds 1 to 4
+Toggle arrival at the sample register               1.69 to 2.00          routed, clock route included
 Setup (10.83 - 1.36 - arrival)                                   7.47
-Hold (16.67 + 1.26 + arrival - 14.38 - 0.27)                     4.98
+Hold (16.67 + 1.26 + arrival - 14.38 - 0.27)                     4.97
 =================================================== ============ ======== ============================
 
 The check holds for any arrival up to 9.47 ns, so it does not depend on the
@@ -268,7 +267,7 @@ duty cycle of the bridge or the PLL.
 
 The interface closes on every path with at least 1.17 ns on the assumed
 figures (output setup, with the route from each I/O register to its pad), with
-the routed figures of seeds 1 to 4 of the release 1.1 place and route. The
+the routed figures of seeds 1 to 4 of the release 1.2 run. The
 budget rests on these figures of the routed design, which nextpnr
 shows in its routing but does not time (its delay model has no figures for the
 global network):

@@ -41,7 +41,7 @@ The restart tests use the restart sequence of a host program that knows nothing 
 | `make -C tests/top limit-bad` | single_frames at 1 % of its limit (`LIMIT_PERCENT`) and then history_sample_zero, which passes only if single_frames fails at its limit and history_sample_zero passes after the board reset (also in CI) |
 | `make -C tests/top alone-NAME` | test NAME alone after link_sync_id and program_case, on the short case or at full size with `ALONE=full`; log in `build/top/alone-short/` or `alone-full/` |
 
-The Makefile writes the cases with `python3 -m model.write_case` into `build/top/cases/`, once unmasked and once per single masked front end, from the arguments in `tests/cases/top_short.txt` and `tests/cases/top_full.txt`. The aperture cases are written the same way from `tests/cases/top_short_aperture*.txt` and `top_full_aperture.txt`. A case written with the aperture off must match the digests in `tests/cases/top_release.sha256`, which `make -C tests/top release-digests` takes from the model of the release 1.0 commit, so the images of the CI and full sets stay those of release 1.0 bit for bit. `SIM_ARGS` passes plusargs, for example `+only=core_reset` to run one test after link set-up and programming. The design is compiled from the FPGA build's source list `flow/sources.f`, with the ECP5 primitive models of `sim/ecp5`. `DUT_SOURCES` replaces both.
+The Makefile writes the cases with `python3 -m model.write_case` into `build/top/cases/`, once unmasked and once per single masked front end, from the arguments in `tests/cases/top_short.txt` and `tests/cases/top_full.txt`. The aperture cases are written the same way from `tests/cases/top_short_aperture*.txt` and `top_full_aperture.txt`. A case written with the aperture off must match the digests in `tests/cases/top_release.sha256`, which `make -C tests/top release-digests` takes from the model of the release 1.0 commit, so the images of the CI and full sets stay those of release 1.0 bit for bit. `SIM_ARGS` passes plusargs, for example `+only=core_reset` to run one test after link set-up and programming. `+list` names a set's tests and runs none, and `make -C tests/top alone-set ALONE=short|full|restart|aperture` runs every test of that set alone in this way, side by side, with a table of the results in `build/top/alone-*/summary.md`. The design is compiled from the FPGA build's source list `flow/sources.f`, with the ECP5 primitive models of `sim/ecp5`. `DUT_SOURCES` replaces both.
 
 The run prints one PASS or FAIL line per test and ends with `N passed, N failed`. Each test has a limit of simulated time of its own, worked out from its frames, realignments, link starts, programming, trace dumps, commands and stops for the case loaded (TEST LIMITS in the testbench), and a test that ends within it notes the time it took. A test that reaches its limit is stopped and fails as `FAIL <test>: reached its limit of N ms`. The board reset pin is then pulsed, the link and case are set up again, and the set goes on with the next test. `+limit_of=NAME +limit_percent=P` scales one test's limit. A watchdog above the sum of the limits and one set-up after each ends a run that hangs elsewhere, and counts the tests it did not reach as failed (`+timeout_ms=N` only raises it). A test without a limit fails by name. `run_top.sh` fails a run that crashes, exceeds its wall-clock limit, ends without the summary line or prints a line that begins with `%Error` or `ERROR:` (the simulator, the primitive models and the design's own checks, such as the delay generator's issue order check). `ci` and `ci-refusals` can run side by side: the binary and the cases are made under a lock in the build folder.
 
