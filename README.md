@@ -61,7 +61,7 @@ Outside CI:
 
 | Command | What it does |
 |---|---|
-| `make -j14 full` | every full-size item below side by side, then one table of every status target against its result (build/release/release.md); fails on a miss and on an item that did not run or could not be read. 3 h 17 min on 15 cores in the release 1.1 run, set by the place and route of seeds 1 to 8 and the full-size set |
+| `make -j15 full` | every full-size item below side by side, then one table of every status target against its result (build/release/release.md); fails on a miss and on an item that did not run or could not be read. 3 h 46 min on 15 cores in the release 1.2 run, set by the four-state set on the netlist |
 | `make -C tests/host all` | the host package's tests alone (codec, transports, simulation set, command line, planted faults); `TESTS=Class.test` runs part of the simulation set or of the command-line tests |
 | `python3 -m host --transport sim:CASE ...` | the host command line (status, registers, bring-up, spi, calibrate, program, acquire, trace); `--transport board` on the bench (doc/host.rst) |
 | `python3 tests/host/full.py --case DIR --binary FILE` | a full-size acquisition through the host package and the testbench, every IQ word against the model and the frame rate in link time |
@@ -73,13 +73,13 @@ Outside CI:
 | `make -C flow variants -j6` | seeds 1 to 8 with the trace unit and without it, side by side, each clock's worst path and worst trace path in both, the rank test of each clock's least slack and the trace-taps verdict |
 | `make -C flow utilization` | LUT4, FF, DP16KD and MULT18X18D by unit against the estimates |
 | `make -C flow ooc-<unit>` | one unit placed and routed alone, a third above its clock (frontend_capture on front end 0's pads, seeds 1 to 4) |
-| `make -C tests/top full` | the top-level testbench on full-size frames (2 h 46 min in the release 1.1 run) |
+| `make -C tests/top full` | the top-level testbench on full-size frames (2 h 47 min in the release 1.2 run) |
 | `make -C tests/top ci-refusals REFUSALS=burst` | the CI set with burst refusals on both bridge flags |
 | `make -C tests/top alone-set ALONE=short` | every test of the CI set alone after the link and case set-up, side by side (`ALONE=full`, `restart` or `aperture` for the other sets; `alone-NAME` runs one test) |
 | `make -C tests/top fourstate-icarus` | resets, clock loss and bridge clock stops in Icarus, with every output known after its domain's reset |
 | `make -C tests/top coverage` | line coverage of the RTL by the CI set |
 | `make -C tests/netlist TESTS=ci` | the CI set on the synthesized netlist |
-| `make -C tests/netlist fourstate-icarus` | the four-state set on the synthesized netlist (2 h 37 min in the release 1.1 run) |
+| `make -C tests/netlist fourstate-icarus` | the four-state set on the synthesized netlist (3 h 43 min in the release 1.2 run, with its netlist build) |
 | `python3 -m model.word_widths` | fixed point against floating point at full size; `--apertures off,1.0,1.5,2.0 --phantoms point,cyst,shallow` repeats it with the receive aperture at those F-numbers |
 | `python3 -m model.aperture_profile` | lateral profile of a uniform phantom at the shallowest depths with the receive aperture, fixed and float |
 | `make -C tests/top ci-aperture` | the receive aperture set on short frames (also in CI) |
@@ -87,7 +87,7 @@ Outside CI:
 Every flow stage keys its output folder on a hash of its inputs, so a rerun
 with unchanged inputs does nothing.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
 Release 1.2 adds the host software and the bridge flush to release 1.1. The
 `host` package (doc/host.rst) brings a board up, programs it from a setup
@@ -100,13 +100,43 @@ link; design review H1), and the testbench's bridge model has that timer,
 SIWU and 1 KB buffers each way. Every test of the full-size set has a limit
 of simulated time of its own, and history_sample_zero runs its own frame.
 
-The release run, `make full` from a clean checkout of a release commit, has
-not been made. The figures below that name release 1.2 work come from runs
-of its parts on the integrated build (runs/2026-12-23-bridge-flush-image):
-the CI set, the host set, place and route of seeds 1 to 4 with the crossing
-check and the bitstream, the USB budget from those seeds and the four-state
-set in Icarus. The variants and the rank test, the netlist sets, coverage,
-the out-of-context units and the models were not run again for it.
+The release commit is fc94d4d. `make full` ran from a clean checkout of it
+with an empty HOME (runs/2026-12-24-release-1.2, with a table of release 1.1
+against 1.2): every full-size item side by side, then one table of every
+target below against its result, in 3 h 46 min. The table ends "not met", 40 met, 2 missed, 2
+unparsed and 2 not run:
+
+- The trace-taps rank test finds less slack with the trace unit on ref_clock,
+  capture clock 2 and osc, although every clock meets on every seed of both
+  builds (Known issues).
+- The host's full-size acquisition was stopped after 2 h 25 min at 24.9 ms of
+  simulated time, because the simulation transport's wait for data ended at
+  every byte (design review H5). Stopping it also stopped, by mistake, the first recording
+  of the parse-rate item, which therefore had no streams to measure. With the
+  wait fixed (7676a89) the acquisition passes in 19.8 minutes, 173.0
+  frames/s with every IQ word equal to the model, and the parse rate is met
+  in 64 KB reads on all three streams. Those figures are from 7676a89, run
+  outside the release target.
+- The full-size set measures the readout at the host at 41.8 MB/s against
+  42 MB/s (release 1.1 gave 42.1 MB/s), while the frame rate stays at 171.9
+  frames/s and the host link unit testbench finds a byte taken at every edge
+  with usb_txe_n low. This release's bridge model delivers in 512-byte USB
+  packets and holds a short one for the flush; that this alone costs the
+  0.5 % has not been shown (Known issues).
+- The two host rows read UNPARSED, since their items were stopped, and the
+  capture floorplan and the host on a board have no item.
+
+Every other target is met, among them the full-size set whole in one
+sequence (17 passed, each within its own limit), the USB budget worked out
+from the run's own place and route, the bridge flush and its planted fault,
+and the whole design on seeds 1 to 8 with real I/O.
+
+No RTL, flow or model file changed after the release commit. The later
+commits change the testbench's external-host mode (a core_reset action and a
+wait that ends after a burst), the host package's command line and
+simulation transport, and the tests: every test of four top-level sets was
+run alone (runs/2026-12-24-tests-alone), and CI gained the host transport and
+command-line tests. CI from a clean clone covers them (Status).
 
 ## Release 1.1
 
@@ -152,66 +182,66 @@ time-out no longer marks the other's row (runs/2026-12-23-release-items).
 
 ## Status
 
-Every figure is from the release 1.1 run at aec5d29 (runs/2026-12-23-release-1.1) unless the
-row names another commit. Release 1.0's figures stand beside them in that record. The rows of
-release 1.2's work come from runs of its parts on the integrated build
-(runs/2026-12-23-bridge-flush-image), since its release run has not been made.
+Every figure is from the release 1.2 run at fc94d4d (runs/2026-12-24-release-1.2) unless the
+row names another commit or record. Release 1.1's figures stand beside them in that record's
+table of release 1.1 against 1.2. Where a row names a later commit, the figure comes from a run
+of that commit outside the release target, and the row says what the release run gave.
 
 | Item | Target | Result | Record | Commit |
 |---|---|---|---|---|
-| Fixed point against floating point, point and cyst phantoms at full size | 0.5 dB in CR, CNR and GCNR, one pixel in 6 dB widths | met: 0 misses; 0.010 dB in CR, 0.008 dB in GCNR, 0.07 px at full scale, 0.29 dB in CR at -40 dB | runs/2026-12-23-release-1.1 | aec5d29 |
-| Receive aperture against floating point, point, cyst and shallow phantoms at full size, F 1.0, 1.5 and 2.0 and off | 0.5 dB in CR, CNR and GCNR, one pixel in 6 dB widths | met: 0 misses in 60 full-scale measures and in the level study at -20 and -40 dB; largest full-scale differences 0.016 dB in CR, 0.003 dB in CNR, 0.063 dB in GCNR, 0.068 px in width; the study over three seeds gave 0 misses of 180 | runs/2026-12-23-release-1.1, runs/2026-12-23-aperture-word-widths | aec5d29 |
-| Receive aperture size, delay generator and interpolation, apodization and channel sum against release 1.0 | under 1,535 LUT4 and 1,778 FF of growth, no EBR, at most 6 MULT18X18D | met: +1,287 LUT4 and +1,698 FF (delay generator +1,063 and +1,570, channels and sum +224 and +128), no EBR or MULT18X18D added | specification, Utilization by unit | aec5d29 |
-| Receive aperture unit testbenches (delay generator and channel datapath against the model at the limits, planted faults of the rule) | every check passes, every planted fault caught | met: pixel pipeline unit 586,735 passed, 0 failed, with 14 of 14 planted faults of the rule caught | tests/unit/pixel_pipeline | aec5d29 |
-| Receive aperture top-level set (registers written mid-frame, enable toggled, front end lost and realigned, trace of the column mask) | every IQ word equal to the model | met: 10 passed, 0 failed; with the aperture off the model writes release 1.0's cases bit for bit | sim/top/README.md | aec5d29 |
-| Receive aperture at full size, F 1.5 with a trace armed | every IQ word equal to the model, at least 170 frames/s | met by the test: frame_rate_aperture passes, 171.9 frames/s, 42.1 MB/s; the row reads MISS in the release table because the full-size item failed on restart_repeated | runs/2026-12-23-release-1.1 | aec5d29 |
-| Accumulator pipeline model (Murphi) | no error, under 5 min | met: 1,252,687 states in 38 s; 5 planted bugs caught | specification, Accumulator pipeline model | aec5d29 |
-| Host link model (Murphi) | no error, under 5 min | met: four configurations of 12,191,794 to 19,063,728 states, 54 to 81 s each on four threads, every one of 22 covers hit, 17 planted-bug runs caught | specification, Host link model | aec5d29 |
-| Unit timing out of context, a third above the clock | 66.7 MHz core, 125 MHz capture, 80 MHz usb | met: delay generator 92.3, channel datapath 125.1, frame backend 78.7, registers 117.2, sequencer 127.6, frontend_monitor 78.7, trace unit 124.5 (HeAP placer), SPI master 238.8, host link 117.4 usb and 126.8 core, capture unit on front end 0's pads 151.1 to 162.4 on seeds 1 to 4 | runs/2026-12-23-release-1.1 | aec5d29 |
-| Whole design at full size, every clock with real I/O, seeds 1 to 4 | 50, 31.25, 60 and 93.75 MHz, no hold violation | met on all four seeds, and on seeds 5 to 8: core 70.3 to 74.2 MHz, usb 75.4 to 99.8 MHz, ref 76.5 to 81.3 MHz, capture 104.8 to 132.3 MHz; least slack 1.12 ns (capture clock 0, seed 3), every half-cycle path included; 0 hold violations; router1 459 to 6,539 s a seed | runs/2026-12-23-release-1.1 | aec5d29 |
-| Trace taps against no taps, same seeds | no clock's worst path in the trace unit or a tap register, and no clock's least slack lower with the trace unit by the rank test on seeds 1 to 8 (5 % over all clocks) | not met: no worst path touches the trace unit or a tap register, but the rank test finds less slack on capture clocks 0 to 3 (-0.52 to -1.16 ns, p 0.0003 to 0.0052) and usb_io (-1.02 ns); three attempts missed, the best leaving capture clock 2, osc and usb_io; every clock meets on every seed of both builds; release 1.0's image met this test | runs/2026-12-23-release-1.1, runs/2026-12-23-trace-taps-tapsfix-a, -tapsfix-b, -tapsfix-c | aec5d29 |
-| Utilization | within the device | 32,546 LUT4 (39 %), 30,914 FF, 188 of 208 DP16KD, 82 MULT18X18D, 2 PLLs, 9 global nets | runs/2026-12-23-release-1.1 | aec5d29 |
-| Unit sizes against the estimates | counted by unit, estimates unchanged | 33,677 LUT4 by unit (32,434 flat); delay generator 13,680 against 11,000, channels and sum 2,963 against 11,500, frame store 567 against 300, history 0 against 4,000 (all block RAM), the rest within 26 % | specification, Sizes and margins | aec5d29 |
-| Clock crossings bounded in the routed delays | every crossing on a listed structure, within its bound | met on seeds 1 to 4 with and without the trace unit; least margin 2.10 ns with it (1,920 destination pins in 218 groups) and 1.19 ns without, both usb sample to usb | runs/2026-12-23-release-1.1 | aec5d29 |
-| Bitstream | packs | met, seed 1, 1,388,550 bytes | runs/2026-12-23-release-1.1 | aec5d29 |
-| USB FIFO timing budget | closes with the assumed figures | not met on this build: the release check works out every margin from the seeds' routed figures and stops at usb_siwu_n, which has no output register while it is a constant output; with usb_wr_n's route for it, the release 1.1 place and route on seeds 1 to 4 gives a least margin of 1.17 ns (output setup), 1.36 ns usb_data setup, 1.89 ns usb_rxf_n and usb_txe_n setup and 4.22 ns or more of hold, and the release table's row gives each release run's own figures | doc/timing_budget.rst, runs/2026-12-23-usb-budget | 9709f33 |
-| Host link writes and response latency | a byte on every edge the bridge is ready, 42 MB/s; response within one full-rate packet at 42 MB/s | met by the tests: 42.1 MB/s readout (3.13 ms a frame) and 171.9 frames/s; worst read latency 48.8 us against 52.5 us; the row reads MISS in the release table because the full-size item failed on restart_repeated | runs/2026-12-23-release-1.1 | aec5d29 |
-| Bridge flush (usb_siwu_n after the sender goes idle; link start, restarts and reads with the bridge's 1 ms latency timer and 1 KB buffers) | no partial packet left to the latency timer; a copy with usb_siwu_n held high fails | met by the parts run: link_idle_flush passes in the CI set (reads on an idle link 833 ns to the host, no frame byte longer than 8.7 us in the bridge), restart set 8 passed, host latency-timer tests pass (1.0 us reads); siwu-bad fails link_idle_flush as it must (200.6 us reads against 52.5 us); host link unit 52 passed with five flush mutants caught | design review H1, runs/2026-12-23-bridge-flush-image | ada1be6 |
-| Host package codec (every packet type, status and header field, bad and cut headers, commands with no run of seven 0xFF, register table against the register map) | every check passes | met: 49 passed, 0 failed | tests/host/README.md | ada1be6 |
-| Host package simulation set (link start and restarts, register latency, reset values and access types, programming and read-back, frames equal to the model with the aperture off and on, core and configuration resets with the shadow restored, front-end loss, BUSY table writes, trace dumps, SPI, calibration below the word edge) | every check passes | not met: 21 passed, 1 failed in CI from a clean clone at ada1be6; the failing test, a dump cut by the testbench's core_reset action, is a listed miss from a074c39 (Known issues) | tests/host/README.md | ada1be6 |
-| Host package planted faults (response to the wrong command, padded packet as data, command register replayed, window above the bridge buffer) | every fault caught | met: 4 of 4 caught in CI from a clean clone | tests/host/README.md | ada1be6 |
-| Host full-size acquisition through the simulation | at least 170 frames/s in link time, every IQ word equal to the model | not run to the end: the release item has not run, and a run outside it had not finished at landing | tests/host/full.py | ada1be6 |
-| Host parse rate, link reader and frame assembler on recorded streams | 176,000 line packets/s of 268 bytes and 84 MB/s of 2,060-byte packets, twice the worst legal rates | met in 64 KB reads on streams of four full-size frames at one angle: 861,487 packets/s (179.9 MB/s) at DECIMATION 0 and 1,403,170 packets/s at DECIMATION 3, 15 cores, one process, machine loaded; in the reads as the simulation delivered them DECIMATION 0 gives 31.6 MB/s; the full-size eight-angle stream has not been recorded | doc/design_review.rst H4 | ada1be6 |
-| Full-size set limits per test | each test within a limit of its own, a test at its limit failing by name and the next one starting clean | met for the check: limit-bad passes in CI; the full-size set with its limits per test had passed 13 of its 17 tests in one sequence at landing, every one within its limit, none failed | sim/top/tb_limits.svh | ada1be6 |
-| Host software on a board | runs against a board | not run: no board; the board transport has run only against a fake device | doc/host.rst | ada1be6 |
-| SPI master unit testbench | every check passes, timing mutants caught | met: 211 passed, 0 failed; 5 of 5 mutants caught (f6bc6b7) | tests/unit/spi | aec5d29 |
-| Trace unit testbench | every check passes, planted faults caught | met: 406 passed, 0 failed, with the trace FIFO bench; 5 of 5 planted faults caught (3753f98) | tests/unit/trace | aec5d29 |
-| Host link unit testbench | every check passes, mutants caught | met: 50 passed, 0 failed; 17 of 17 mutants caught (feedf60) | tests/unit/host_link | aec5d29 |
-| Top-level testbench, CI set (short frames, stalls, errors, resets, drifting clocks, word-edge drift, trace and its limits, SPI, realignment, late slip, link flow, bridge clock stops) | every IQ word equal to the model, every check passes | met: 48 passed, 0 failed | runs/2026-12-23-release-1.1 | aec5d29 |
-| Bridge refusals, CI set with random refusals on both bridge flags | every check passes | met: 48 passed, 0 failed (in CI) | runs/2026-12-23-release-1.1 | aec5d29 |
-| Bridge refusals, CI set with burst refusals on both bridge flags | every check passes | met: 48 passed, 0 failed | runs/2026-12-23-release-1.1 | aec5d29 |
-| Host restart tests (mid line packet, mid trace dump, each byte of a write, idle link, write ending in 0xFF, repeated) | every check passes, a whole frame equal to the model after each | short case: 8 passed, 0 failed; full size: five passed in the release run and restart_repeated was stopped by the set's 400 ms limit (MISS); alone at full size with 600 ms it passes (edbd031) | sim/top/README.md, runs/2026-12-23-release-1.1 | aec5d29 |
-| Word edge rule (specification, Word edges) | FE_OFFSET steps where the rule places it, with both bit-clock polarities, and no mislabel while a skew drifts across it | met: realignment tests and drift_word_edge pass in the CI set; capture unit testbench 445 passed | design review 23 | aec5d29 |
-| Issue order check of the pixel pipeline | every planted wrong order reported | met: 4 of 4 reported with their exact count (290c158); pixel pipeline unit 586,735 passed, 0 failed | tests/unit/pixel_pipeline | aec5d29 |
-| CAPTURE_WORDS across a clock loss | at most 3 words sent before the loss missing | met: capture_loss_points passes (19 stops, 2 or 3 missing as the word timing gives) | design review 26 | aec5d29 |
-| CAPTURE_WORDS labels against the pulser | every label exact through TRIGGER_TIME | met: capture_label_origin passes, 2,048 of 2,048 labels; planted errors of 1 and 64 caught (d23a394) | design review 27 | aec5d29 |
-| Top-level testbench, full-size set | every IQ word equal to the model, at least 170 frames/s, with a trace armed | not met in the release run: 16 passed, 1 failed; restart_repeated, the last test, was stopped by the set's limit of 400 ms of simulated time; frame_rate, frame_rate_traced and frame_rate_aperture at 171.9 frames/s; back_pressure_20ms with 8 triggers against 8 allowed. The limit is 600 ms from edbd031; since then each of its tests passed at full size in a run of its own (history_sample_zero after single_frames), but the set has not run whole with it | runs/2026-12-23-release-1.1 | aec5d29 |
-| Four-state Icarus run (resets, clock loss, bridge clock stop) | no unknown control output after its domain's reset | met: 9 passed, 0 failed, 31,077 settled values, 0 unknown; two planted unknown outputs caught (3ee81b5) | runs/2026-12-23-netlist-and-fourstate | aec5d29 |
-| Four-state Icarus run on the synthesized netlist, the whole set in one run | no unknown control output after its domain's reset | met: 9 passed, 0 failed in one run of about 2 h 37 min, 31,077 settled values, 0 unknown | runs/2026-12-23-release-1.1 | aec5d29 |
-| Smoke test on the synthesized netlist, run as the whole CI set | passes | met: the whole CI set, 48 passed, 0 failed, in Verilator as one sequence | runs/2026-12-23-release-1.1 | aec5d29 |
-| Line coverage of the RTL by the CI set | 90 % | met: 97.6 % (2,546 of 2,607 lines) | runs/2026-12-21-coverage (method) | aec5d29 |
-| CI (`make ci` from a clean clone, empty HOME) | passes, about 20 minutes | met: 588,503 passed, 1 failed in 18.7 minutes from a clean clone through `.ci/run` at ada1be6, the one failure the host test that is a listed miss from a074c39, where the host sets ran again in the same clone: 25 passed, 0 failed, the listed miss printed MISS; release 1.1: 588,421 passed in 13.6 minutes at 13a5363. The host sets add about 10 minutes of the run's 18.7 on 15 cores | .ci/run | a074c39 |
-| Hand-off check: FPGA library cells and memory wrappers against their silicon versions, no ECP5 cell in the subsystem RTL | every port and parameter equal, no FPGA cell | met: 55 passed, 0 failed, 12 planted bad inputs caught | tests/handoff | aec5d29 |
-| Flow report and release checks | a half-cycle path's slack reported against half a period; the release table fails on a miss, a missing item and an unparsable log | met: 5 and 12 passed | tests/report, tests/release | aec5d29 |
-| Capture logic beside its bank (floorplan) | the architecture's placement | not met after three attempts (release 1.0); RAM-only floorplan kept; not run again for release 1.1 | runs/2026-12-22-capture-floorplan, runs/2026-12-23-floorplan-reset | 57e40ae |
-| Planted faults | every fault caught | met: 4 of 4 (one in the pin constraints) | tests/mutation/faults.tsv | aec5d29 |
+| Fixed point against floating point, point and cyst phantoms at full size | 0.5 dB in CR, CNR and GCNR, one pixel in 6 dB widths | met: 0 misses; 0.010 dB in CR, 0.008 dB in GCNR, 0.07 px at full scale, 0.29 dB in CR at -40 dB | runs/2026-12-24-release-1.2 | fc94d4d |
+| Receive aperture against floating point, point, cyst and shallow phantoms at full size, F 1.0, 1.5 and 2.0 and off | 0.5 dB in CR, CNR and GCNR, one pixel in 6 dB widths | met: 0 misses in 60 full-scale measures and in the level study at -20 and -40 dB; largest full-scale differences 0.016 dB in CR, 0.003 dB in CNR, 0.063 dB in GCNR, 0.068 px in width; the study over three seeds gave 0 misses of 180 (runs/2026-12-23-aperture-word-widths) | runs/2026-12-24-release-1.2 | fc94d4d |
+| Receive aperture size, delay generator and interpolation, apodization and channel sum against release 1.0 | under 1,535 LUT4 and 1,778 FF of growth, no EBR, at most 6 MULT18X18D | met: +1,287 LUT4 and +1,698 FF (delay generator +1,063 and +1,570, channels and sum +224 and +128), no EBR or MULT18X18D added | specification, Utilization by unit | fc94d4d |
+| Receive aperture unit testbenches (delay generator and channel datapath against the model at the limits, planted faults of the rule) | every check passes, every planted fault caught | met: pixel pipeline unit 586,735 passed, 0 failed, with 14 of 14 planted faults of the rule caught | tests/unit/pixel_pipeline | fc94d4d |
+| Receive aperture top-level set (registers written mid-frame, enable toggled, front end lost and realigned, trace of the column mask) | every IQ word equal to the model | met: 10 passed, 0 failed; with the aperture off the model writes release 1.0's cases bit for bit | sim/top/README.md | fc94d4d |
+| Receive aperture at full size, F 1.5 with a trace armed | every IQ word equal to the model, at least 170 frames/s | met: frame_rate_aperture passes in the full-size set, 171.9 frames/s, 41.8 MB/s | runs/2026-12-24-release-1.2 | fc94d4d |
+| Accumulator pipeline model (Murphi) | no error, under 5 min | met: 1,252,687 states in 34 s; 5 planted bugs caught | runs/2026-12-24-release-1.2 | fc94d4d |
+| Host link model (Murphi) | no error, under 5 min | met: four configurations of 12,191,794 to 19,063,728 states, 52 to 67 s each on four threads, every one of 22 covers hit, 17 planted-bug runs caught | runs/2026-12-24-release-1.2 | fc94d4d |
+| Unit timing out of context, a third above the clock | 66.7 MHz core, 125 MHz capture, 80 MHz usb | met: delay generator 92.3, channel datapath 125.1, frame backend 78.7, registers 117.2, sequencer 127.6, frontend_monitor 78.7, trace unit 124.5 (HeAP placer), SPI master 238.8, host link 112.0 usb and 126.1 core, capture unit on front end 0's pads 151.1 to 162.4 on seeds 1 to 4 | runs/2026-12-24-release-1.2 | fc94d4d |
+| Whole design at full size, every clock with real I/O, seeds 1 to 4 | 50, 31.25, 60 and 93.75 MHz, no hold violation | met on all four seeds, and on seeds 5 to 8: core 69.0 to 72.4 MHz, usb_io 72.9 to 88.6 MHz, ref 71.3 to 74.0 MHz, capture 106.8 to 141.3 MHz on seeds 1 to 4; least slack 1.30 ns (capture clock 0, seed 2), every half-cycle path included, 1.30 ns on seeds 1 to 8 too; 0 hold violations; router1 666 to 1,866 s a seed | runs/2026-12-24-release-1.2 | fc94d4d |
+| Trace taps against no taps, same seeds | no clock's worst path in the trace unit or a tap register, and no clock's least slack lower with the trace unit by the rank test on seeds 1 to 8 (5 % over all clocks) | not met: no worst path touches the trace unit or a tap register on any of eight seeds, but the rank test finds less least slack with the trace unit on ref_clock (-0.93 ns, p 0.00016), capture clock 2 (-1.19 ns, p 0.00008) and osc (-0.23 ns, p 0.0009); every clock meets on every seed of both builds, least 1.30 ns with the trace unit and 1.22 ns without; release 1.1 lost on capture clocks 0 to 3 and usb_io, and its three attempts missed | runs/2026-12-24-release-1.2, runs/2026-12-23-trace-taps-tapsfix-a, -tapsfix-b, -tapsfix-c | fc94d4d |
+| Utilization | within the device | 32,640 LUT4 (39 %), 30,922 FF, 188 of 208 DP16KD, 82 MULT18X18D, 2 PLLs, 9 global nets | runs/2026-12-24-release-1.2 | fc94d4d |
+| Unit sizes against the estimates | counted by unit, estimates unchanged | 33,705 LUT4 by unit (32,640 placed); delay generator 13,680 against 11,000, channels and sum 2,963 against 11,500, frame store 567 against 300, history 0 against 4,000 (all block RAM), the rest within 26 % | specification, Sizes and margins | fc94d4d |
+| Clock crossings bounded in the routed delays | every crossing on a listed structure, within its bound | met on seeds 1 to 4: least margin 2.27 ns (1,920 destination pins in 218 groups), usb sample to usb, seed 2 | runs/2026-12-24-release-1.2 | fc94d4d |
+| Bitstream | packs | met, seed 1, 1,388,564 bytes | runs/2026-12-24-release-1.2 | fc94d4d |
+| USB FIFO timing budget | closes with the assumed figures | met, worked out by the release target from its own seeds 1 to 4: least margin 1.17 ns (output setup, usb_siwu_n the same), usb_data input setup 1.36 ns, usb_rxf_n and usb_txe_n setup 1.89 ns, hold 4.22 ns or more, bridge clock check 7.47 ns setup and 4.97 ns hold; on assumed bridge and PLL figures (Known issues) | doc/timing_budget.rst, runs/2026-12-24-release-1.2 | fc94d4d |
+| Host link writes and response latency | a byte on every edge the bridge is ready, 42 MB/s; response within one full-rate packet at 42 MB/s | not met: the readout at the host is 41.8 MB/s (131,840 bytes a frame in 3.150 ms) against 42 MB/s, with the bridge model's 512-byte USB packets (Known issues); the host link unit testbench finds a byte taken at every edge with usb_txe_n low; 171.9 frames/s; worst read latency 48.8 us against 52.5 us, 73.2 us at the host against 76.9 us | runs/2026-12-24-release-1.2 | fc94d4d |
+| Bridge flush (usb_siwu_n after the sender goes idle; link start, restarts and reads with the bridge's 1 ms latency timer and 1 KB buffers) | no partial packet left to the latency timer; a copy with usb_siwu_n held high fails | met: link_idle_flush passes in the CI set and with random and burst refusals, restart set 8 passed at the short case and six restart tests at full size, host latency-timer tests pass; siwu-bad fails link_idle_flush as it must (13 partial packets left to the latency timer); host link unit 52 passed with five flush mutants caught | design review H1, runs/2026-12-24-release-1.2 | fc94d4d |
+| Host package codec (every packet type, status and header field, bad and cut headers, commands with no run of seven 0xFF, register table against the register map) | every check passes | met: 49 passed, 0 failed; transports 40 passed and the command line 13 passed from 7676a89 (both in CI) | tests/host/README.md, runs/2026-12-24-release-1.2 | fc94d4d |
+| Host package simulation set (link start and restarts, register latency, reset values and access types, programming and read-back, frames equal to the model with the aperture off and on, core and configuration resets with the shadow restored, front-end loss, BUSY table writes, trace dumps, SPI, calibration below the word edge) | every check passes | met: 21 passed in the release run with its one listed miss printed MISS (a dump cut by the testbench's core_reset action, which the testbench refused); the action forces the core reset request from 443a5f7, and the set gives 22 passed, 0 failed with nothing listed | tests/host/README.md, runs/2026-12-24-release-1.2 | fc94d4d, 443a5f7 |
+| Host package planted faults (response to the wrong command, padded packet as data, command register replayed, window above the bridge buffer) | every fault caught | met: 4 of 4 caught | tests/host/README.md, runs/2026-12-24-release-1.2 | fc94d4d |
+| Host full-size acquisition through the simulation | at least 170 frames/s in link time, every IQ word equal to the model | not met in the release run: stopped after 2 h 25 min at 24.9 ms of simulated time, because the wait for data ended at every byte (design review H5). At 7676a89, outside the release target: five frames at eight angles, all 163,840 IQ words equal to the model, 173.0 frames/s in link time, 19.8 minutes of wall time | runs/2026-12-24-release-1.2 | fc94d4d, 7676a89 |
+| Host parse rate, link reader and frame assembler on recorded streams | 176,000 line packets/s of 268 bytes and 84 MB/s of 2,060-byte packets, twice the worst legal rates | not met in the release run: its first recording was stopped with the acquisition, so no stream was measured. At 7676a89, in 64 KB reads on 15 cores: 1,668,105 packets/s (348 MB/s) at DECIMATION 0, 2,897,899 packets/s at DECIMATION 3 and 88.4 MB/s on the full-size eight-angle stream, whose 22,168 short responses set its rate; in the reads as the simulation delivered them 53.4, 14.7 and 6.9 MB/s (shown, not judged) | doc/design_review.rst H4, runs/2026-12-24-release-1.2 | fc94d4d, 7676a89 |
+| Full-size set limits per test | each test within a limit of its own, a test at its limit failing by name and the next one starting clean | met: the full-size set ran whole in one sequence, 17 passed, each test within its own limit and at most 46 % of it; limit-bad passes in CI; every test of the CI, full-size, restart and aperture sets passes alone (84 of 84, runs/2026-12-24-tests-alone) | runs/2026-12-24-release-1.2, runs/2026-12-24-tests-alone | fc94d4d |
+| Host software on a board | runs against a board | not run: no board; the board transport has run only against a fake device | doc/host.rst | fc94d4d |
+| SPI master unit testbench | every check passes, timing mutants caught | met: 211 passed, 0 failed; 5 of 5 mutants caught (f6bc6b7) | tests/unit/spi | fc94d4d |
+| Trace unit testbench | every check passes, planted faults caught | met: 406 passed, 0 failed, with the trace FIFO bench; 5 of 5 planted faults caught (3753f98) | tests/unit/trace | fc94d4d |
+| Host link unit testbench | every check passes, mutants caught | met: 52 passed, 0 failed; 22 of 22 mutants caught, five of them of the flush rule (`make -C tests/unit/host_link mutants` at fca5e4a, whose RTL is the release commit's) | tests/unit/host_link | fc94d4d |
+| Top-level testbench, CI set (short frames, stalls, errors, resets, drifting clocks, word-edge drift, trace and its limits, SPI, realignment, late slip, link flow, bridge clock stops) | every IQ word equal to the model, every check passes | met: 49 passed, 0 failed | runs/2026-12-24-release-1.2 | fc94d4d |
+| Bridge refusals, CI set with random refusals on both bridge flags | every check passes | met: 49 passed, 0 failed (in CI) | runs/2026-12-24-release-1.2 | fc94d4d |
+| Bridge refusals, CI set with burst refusals on both bridge flags | every check passes | met: 49 passed, 0 failed | runs/2026-12-24-release-1.2 | fc94d4d |
+| Host restart tests (mid line packet, mid trace dump, each byte of a write, idle link, write ending in 0xFF, repeated) | every check passes, a whole frame equal to the model after each | met: short case 8 passed, 0 failed; full size six passed in the full-size set, each with a whole frame equal to the model after it | sim/top/README.md, runs/2026-12-24-release-1.2 | fc94d4d |
+| Word edge rule (specification, Word edges) | FE_OFFSET steps where the rule places it, with both bit-clock polarities, and no mislabel while a skew drifts across it | met: realignment tests and drift_word_edge pass in the CI set; capture unit testbench 445 passed | design review 23 | fc94d4d |
+| Issue order check of the pixel pipeline | every planted wrong order reported | met: 4 of 4 reported with their exact count (290c158); pixel pipeline unit 586,735 passed, 0 failed | tests/unit/pixel_pipeline | fc94d4d |
+| CAPTURE_WORDS across a clock loss | at most 3 words sent before the loss missing | met: capture_loss_points passes (19 stops, 2 or 3 missing as the word timing gives) | design review 26 | fc94d4d |
+| CAPTURE_WORDS labels against the pulser | every label exact through TRIGGER_TIME | met: capture_label_origin passes, 2,048 of 2,048 labels; planted errors of 1 and 64 caught (d23a394) | design review 27 | fc94d4d |
+| Top-level testbench, full-size set | every IQ word equal to the model, at least 170 frames/s, with a trace armed | met: 17 passed, 0 failed in one sequence of 416.5 ms of simulated time; frame_rate, frame_rate_traced and frame_rate_aperture at 171.9 frames/s; back_pressure_20ms with 7 triggers against 7 allowed | runs/2026-12-24-release-1.2 | fc94d4d |
+| Four-state Icarus run (resets, clock loss, bridge clock stop) | no unknown control output after its domain's reset | met: 9 passed, 0 failed, 32,473 settled values, 0 unknown; two planted unknown outputs caught (3ee81b5) | runs/2026-12-24-release-1.2 | fc94d4d |
+| Four-state Icarus run on the synthesized netlist, the whole set in one run | no unknown control output after its domain's reset | met: 9 passed, 0 failed in one run (the item took 3 h 43 min), 32,473 settled values, 0 unknown | runs/2026-12-24-release-1.2 | fc94d4d |
+| Smoke test on the synthesized netlist, run as the whole CI set | passes | met: the whole CI set, 49 passed, 0 failed, in Verilator as one sequence | runs/2026-12-24-release-1.2 | fc94d4d |
+| Line coverage of the RTL by the CI set | 90 % | met: 97.6 % (2,560 of 2,622 lines) | runs/2026-12-21-coverage (method) | fc94d4d |
+| CI (`make ci` from a clean clone, empty HOME) | passes, about 20 minutes | met: 588,557 passed, 0 failed in 12.6 minutes from a clean clone through `.ci/run` with an empty HOME at fca5e4a, with the release run's last item beside it; in the release run at fc94d4d 588,503 passed in 18.5 minutes among the other items. The host sets add 128 tests (codec 49, transports 40, command line 13, simulation set 22, planted faults 4) and run beside the top-level sets, the longest of them 7.1 minutes against 12.3 minutes for the CI set with refusals, so they add little to the run's length on 15 cores | .ci/run | fca5e4a |
+| Hand-off check: FPGA library cells and memory wrappers against their silicon versions, no ECP5 cell in the subsystem RTL | every port and parameter equal, no FPGA cell | met: 55 passed, 0 failed, 12 planted bad inputs caught | tests/handoff | fc94d4d |
+| Flow report and release checks | a half-cycle path's slack reported against half a period; the release table fails on a miss, a missing item and an unparsable log | met: 5 and 14 passed | tests/report, tests/release | fc94d4d |
+| Capture logic beside its bank (floorplan) | the architecture's placement | not met after three attempts (release 1.0); RAM-only floorplan kept; not run again for releases 1.1 and 1.2 | runs/2026-12-22-capture-floorplan, runs/2026-12-23-floorplan-reset | 57e40ae |
+| Planted faults | every fault caught | met: 5 of 5 (one in the pin constraints) | tests/mutation/faults.tsv | fc94d4d |
 
 ## Known issues
 
 Each item says what is missing or weak and why.
 
 - **USB FIFO budget rests on assumed figures.** It closes with at least
-  1.17 ns on every path on the release 1.1 place and route, but the PLL's reference route, static phase
+  1.17 ns on every path on the release 1.2 run's seeds 1 to 4, but the PLL's reference route, static phase
   offset and jitter, the differences between the global branches of the usb
   PLL's two outputs and its feedback, and the bridge's own figures are
   assumed, because nextpnr has no delay figures for the global network and
@@ -220,8 +250,8 @@ Each item says what is missing or weak and why.
   sampled by a second output of the usb PLL, and nextpnr does not relate two
   outputs of one PLL, so it neither times these paths nor draws their logic
   together. The crossing check bounds them from the PLL settings (least
-  margin 2.13 ns on seeds 1 to 4, and 1.57 ns on the build without the trace
-  unit, place and route run of the osc global buffer).
+  margin 2.27 ns on seeds 1 to 4 of the release 1.2 run, and 1.57 ns on the
+  build without the trace unit, place and route run of the osc global buffer).
 - **Bridge clock check and stretched cycles.** The check sees a bridge edge
   missing at the sample, so a stop or a pause that loses an edge resets the
   usb side and the usb PLL. A bridge edge late by more than the inputs' setup
@@ -249,21 +279,24 @@ Each item says what is missing or weak and why.
 - **LVDS budget rests on assumed figures**: the front end's valid window and
   the speed grade 7 DDRX2 setup and hold (the 400 MHz figure of the I/O note
   is used). nextpnr does not time the I/O cells.
-- **Trace taps cost the capture clocks slack on the release 1.1 image.** No
-  clock's worst path touches the trace unit or a tap register on any of eight
-  seeds, but the rank test on seeds 1 to 8 finds less least slack with the
-  trace unit on capture clocks 0 to 3 (-0.52 to -1.16 ns) and usb_io
-  (-1.02 ns); the least capture slack is 1.10 ns with it. Release 1.0's image
-  showed no loss by the same test, so the aperture's growth of the core moved
-  the capture control, which the trace FIFO draws towards the die centre.
-  Three attempts missed: the trace FIFO in block RAM held beside the bank
-  (loss on capture clocks 1 and 2 and osc, and the FIFO's 7-bit full flag
-  became a worst path), the tap taken off the label register (loss on capture
-  clock 2, osc and usb_io; the best of the three) and the capture checks taken
-  from flops (loss on capture clocks 2 and 3 and osc). None was merged
-  (runs/2026-12-23-trace-taps-tapsfix-a, -tapsfix-b, -tapsfix-c). All three
-  leave the capture logic where the placer puts it, since nothing holds it
-  beside its bank (next item).
+- **Trace taps cost slack by the rank test.** No clock's worst path touches
+  the trace unit or a tap register on any of eight seeds, and every clock
+  meets on every seed of both builds, but the rank test on seeds 1 to 8 finds
+  less least slack with the trace unit. In the release 1.2 run the loss is on
+  ref_clock (-0.93 ns), capture clock 2 (-1.19 ns) and osc (-0.23 ns), with a
+  least capture slack of 1.30 ns with the trace unit and 1.22 ns without. In
+  release 1.1 it was on capture clocks 0 to 3 (-0.52 to -1.16 ns) and usb_io
+  (-1.02 ns). Release 1.0's image showed no loss by the same test, so the
+  aperture's growth of the core moved the capture control, which the trace
+  FIFO draws towards the die centre, and which clocks lose changes with the
+  image. Three attempts on the release 1.1 image missed: the trace FIFO in
+  block RAM held beside the bank (loss on capture clocks 1 and 2 and osc, and
+  the FIFO's 7-bit full flag became a worst path), the tap taken off the
+  label register (loss on capture clock 2, osc and usb_io; the best of the
+  three) and the capture checks taken from flops (loss on capture clocks 2
+  and 3 and osc). None was merged (runs/2026-12-23-trace-taps-tapsfix-a,
+  -tapsfix-b, -tapsfix-c). All three leave the capture logic where the
+  placer puts it, since nothing holds it beside its bank (next item).
 - **Capture logic is not held beside its bank.** The floorplan constrains
   only the history RAMs, and in the release 1.0 run the capture logic's median
   column is 47 to 50 for the left bank and 76 to 82 for the right. Three
@@ -278,9 +311,9 @@ Each item says what is missing or weak and why.
   end 0's pads the static placer puts the capture logic at median column 43
   to 48 (runs/2026-12-23-ooc-capture-unit). The longest capture net runs 52
   to 87 tiles, mostly from the write address logic to the history RAMs. The
-  least capture slack of the release 1.1 run is 1.12 ns on seeds 1 to 4
-  (capture clock 0, seed 3) and 1.10 ns on seeds 1 to 8; release 1.0 had
-  1.50 ns.
+  least capture slack of the release 1.2 run is 1.30 ns on seeds 1 to 8
+  (capture clock 0, seed 2); release 1.1 had 1.12 ns on seeds 1 to 4 and
+  release 1.0 1.50 ns.
 - **Falling-edge marker reset**: the falling-edge marker synchronizer has a
   reset synchronizer of its own, fed from the capture reset's osc level and
   the ref reset (e2b2b3e), so no reset release is a half-cycle path. The
@@ -343,21 +376,6 @@ Each item says what is missing or weak and why.
   runs with the aperture on. The phantoms have no element directivity or
   attenuation, so the study shows what the aperture costs in width and
   contrast and nothing of what it gains on a probe.
-- **Full-size set not run whole since release 1.1.** In the release 1.1 run
-  it stopped at its 400 ms limit of simulated time in its last test,
-  restart_repeated. Each test now has a limit of its own, derived from its
-  frames, stops and link starts (sim/top/tb_limits.svh), and
-  history_sample_zero runs its own frame. A run of the whole set in one
-  sequence with the bridge flush had passed 13 of its 17 tests, each within
-  its limit, when this work landed; the set must pass whole in the release 1.2
-  run.
-- **Release 1.2 has no release run yet.** The host package, the bridge flush
-  and the per-test limits landed with the parts of the release checks listed
-  in runs/2026-12-23-bridge-flush-image. The variants and the trace-taps rank
-  test, the netlist sets, coverage, the out-of-context units, the models and
-  the word-width studies have not run on this image, and the release table's
-  rows for the host's full-size acquisition and parse rate have not been
-  produced by `make full`.
 - **Host package not run on hardware.** The board transport (pyftdi in 245
   synchronous FIFO mode, 64 KB reads) has run only against a fake device, and
   whether pyftdi sustains 42 MB/s on a given PC is not measured. The
@@ -370,14 +388,28 @@ Each item says what is missing or weak and why.
   miss). It is refused on the synthesized netlist, and `usb_clock` is refused,
   since the bridge model has no clock stop held by the host. The bridge clock
   stop is tested by the top-level CI set instead.
+- **Readout at the host below 42 MB/s.** The full-size set measures 41.8 MB/s
+  from the first byte of a frame at the host to its last (3.150 ms for
+  131,840 bytes, 11 us above the time at 42 MB/s), where release 1.1 measured
+  42.1 MB/s. The RTL of the host link did not change between the two except
+  for the flush strobe, while the bridge model gained 512-byte USB packets, a
+  1 KB buffer each way and the flush. The host link unit testbench finds a
+  byte taken at every edge with usb_txe_n low while the stream FIFO holds
+  data, and the frame rate is 171.9 frames/s. The
+  cause of the 11 us has not been traced, and no attempt to remove it has
+  been made.
+- **Host items of the release 1.2 run.** The full-size acquisition was
+  stopped in the release run after 2 h 25 min, because the simulation
+  transport's wait for data ended at every byte (design review H5), and the
+  parse-rate item lost its first recording with it. Both pass at 7676a89,
+  outside the release target (the acquisition in 19.8 minutes of wall time),
+  but no release run has shown them.
 - **Host parse rate in the simulation's reads.** The target is met in 64 KB
   reads, as the board transport reads, but in the reads as the simulation
-  delivered them (453 reads, most of them in the programming phase) the
-  DECIMATION 0 stream gives 31.6 MB/s against 84 MB/s. The figures vary by up
-  to 30 % with the machine's load.
-- **Host full-size acquisition** through the simulation takes over an hour of
-  wall time at about 30 us of simulated time a second, and no run had finished
-  when this work landed.
+  delivered them the DECIMATION 0 stream gives 53.4 MB/s against 84 MB/s and
+  the full-size stream 6.9 MB/s (7676a89). The figures vary by up to 30 %
+  with the machine's load, and the full-size stream's rate is set by the
+  programming's 22,168 short responses.
 - **Pin plan differs from the plan's one front end per bank.** nextpnr gives
   every bank's first edge-clock user edge clock 0, so both front ends of a
   side share one LVDS bank (6 and 3) and their control pins moved to banks 7
@@ -452,9 +484,9 @@ Each item says what is missing or weak and why.
   at least 16 depths a line), and the runs fail on it. Nothing checks it in
   hardware, and a last line under 16 depths with no later pass start is not
   caught (the DEPTHS register already requires 16).
-- **Place and route run time** is 8 to 109 minutes of router1 a seed at full
-  size with the release 1.1 run's items side by side (seeds 3 and 8 take
-  6,539 and 3,890 s), so full-size runs stay outside CI.
+- **Place and route run time** is 11 to 31 minutes of router1 a seed at full
+  size with the release 1.2 run's items side by side (8 to 109 minutes in
+  release 1.1), so full-size runs stay outside CI.
 - **Protocol models are small and abstract**: the host link model's crossings
   are taken whole or withdrawn, so the Gray-pointer and phantom-toggle hazards
   at a reset rest on the RTL tests, and it does not model the every-edge pin
