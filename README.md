@@ -395,9 +395,13 @@ Each item says what is missing or weak and why.
   for the flush strobe, while the bridge model gained 512-byte USB packets, a
   1 KB buffer each way and the flush. The host link unit testbench finds a
   byte taken at every edge with usb_txe_n low while the stream FIFO holds
-  data, and the frame rate is 171.9 frames/s. The
-  cause of the 11 us has not been traced, and no attempt to remove it has
-  been made.
+  data, and the frame rate is 171.9 frames/s. In the model the host side
+  sends only whole 512-byte packets unless a flush or its timer releases a
+  short one, and its credit is capped at one byte a cycle while it waits, so
+  whenever the FPGA's supply falls behind the drain within a frame the host
+  side idles until a packet fills. That reading of the model is the likely
+  cause, but no run has measured those idle cycles, and no attempt to remove
+  the loss has been made.
 - **Host items of the release 1.2 run.** The full-size acquisition was
   stopped in the release run after 2 h 25 min, because the simulation
   transport's wait for data ended at every byte (design review H5), and the
