@@ -208,7 +208,7 @@ of that commit outside the release target, and the row says what the release run
 | Host link writes and response latency | a byte on every edge the bridge is ready, 42 MB/s; response within one full-rate packet at 42 MB/s | not met: the readout at the host is 41.8 MB/s (131,840 bytes a frame in 3.150 ms) against 42 MB/s, with the bridge model's 512-byte USB packets (Known issues); the host link unit testbench finds a byte taken at every edge with usb_txe_n low; 171.9 frames/s; worst read latency 48.8 us against 52.5 us, 73.2 us at the host against 76.9 us | runs/2026-12-24-release-1.2 | fc94d4d |
 | Bridge flush (usb_siwu_n after the sender goes idle; link start, restarts and reads with the bridge's 1 ms latency timer and 1 KB buffers) | no partial packet left to the latency timer; a copy with usb_siwu_n held high fails | met: link_idle_flush passes in the CI set and with random and burst refusals, restart set 8 passed at the short case and six restart tests at full size, host latency-timer tests pass; siwu-bad fails link_idle_flush as it must (13 partial packets left to the latency timer); host link unit 52 passed with five flush mutants caught | design review H1, runs/2026-12-24-release-1.2 | fc94d4d |
 | Host package codec (every packet type, status and header field, bad and cut headers, commands with no run of seven 0xFF, register table against the register map) | every check passes | met: 49 passed, 0 failed; transports 40 passed and the command line 13 passed from 7676a89 (both in CI) | tests/host/README.md, runs/2026-12-24-release-1.2 | fc94d4d |
-| Host package simulation set (link start and restarts, register latency, reset values and access types, programming and read-back, frames equal to the model with the aperture off and on, core and configuration resets with the shadow restored, front-end loss, BUSY table writes, trace dumps, SPI, calibration below the word edge) | every check passes | met: 21 passed in the release run with its one listed miss printed MISS (a dump cut by the testbench's core_reset action, which the testbench refused); the action forces the core reset request from 443a5f7, and the set gives 22 passed, 0 failed with nothing listed | tests/host/README.md, runs/2026-12-24-release-1.2 | fc94d4d, 443a5f7 |
+| Host package simulation set (link start and restarts, register latency, reset values and access types, programming and read-back, frames equal to the model with the aperture off and on, core and configuration resets with the shadow restored, front-end loss, BUSY table writes, trace dumps, SPI, calibration below the word edge) | every check passes | met from 443a5f7: 22 passed, 0 failed, nothing listed. In the release run 21 passed and the one listed miss failed (printed MISS, which the release table counts neither way): a dump cut by the testbench's core_reset action, which the testbench then refused; the action forces the core reset request from 443a5f7 | tests/host/README.md, runs/2026-12-24-release-1.2 | fc94d4d, 443a5f7 |
 | Host package planted faults (response to the wrong command, padded packet as data, command register replayed, window above the bridge buffer) | every fault caught | met: 4 of 4 caught | tests/host/README.md, runs/2026-12-24-release-1.2 | fc94d4d |
 | Host full-size acquisition through the simulation | at least 170 frames/s in link time, every IQ word equal to the model | not met in the release run: stopped after 2 h 25 min at 24.9 ms of simulated time, because the wait for data ended at every byte (design review H5). At 7676a89, outside the release target: five frames at eight angles, all 163,840 IQ words equal to the model, 173.0 frames/s in link time, 19.8 minutes of wall time | runs/2026-12-24-release-1.2 | fc94d4d, 7676a89 |
 | Host parse rate, link reader and frame assembler on recorded streams | 176,000 line packets/s of 268 bytes and 84 MB/s of 2,060-byte packets, twice the worst legal rates | not met in the release run: its first recording was stopped with the acquisition, so no stream was measured. At 7676a89, in 64 KB reads on 15 cores: 1,668,105 packets/s (348 MB/s) at DECIMATION 0, 2,897,899 packets/s at DECIMATION 3 and 88.4 MB/s on the full-size eight-angle stream, whose 22,168 short responses set its rate; in the reads as the simulation delivered them 53.4, 14.7 and 6.9 MB/s (shown, not judged) | doc/design_review.rst H4, runs/2026-12-24-release-1.2 | fc94d4d, 7676a89 |
