@@ -115,8 +115,9 @@ unparsed and 2 not run:
   of the parse-rate item, which therefore had no streams to measure. With the
   wait fixed (7676a89) the acquisition passes in 19.8 minutes, 173.0
   frames/s with every IQ word equal to the model, and the parse rate is met
-  in 64 KB reads on all three streams. Those figures are from 7676a89, run
-  outside the release target.
+  in 64 KB reads on all three streams. Both items then passed through the
+  release target's own recipes from a clean clone of 56de5a1, outside the
+  release run.
 - The full-size set measures the readout at the host at 41.8 MB/s against
   42 MB/s (release 1.1 gave 42.1 MB/s), while the frame rate stays at 171.9
   frames/s and the host link unit testbench finds a byte taken at every edge
@@ -210,8 +211,8 @@ of that commit outside the release target, and the row says what the release run
 | Host package codec (every packet type, status and header field, bad and cut headers, commands with no run of seven 0xFF, register table against the register map) | every check passes | met: 49 passed, 0 failed; transports 40 passed and the command line 13 passed from 7676a89 (both in CI) | tests/host/README.md, runs/2026-12-24-release-1.2 | fc94d4d |
 | Host package simulation set (link start and restarts, register latency, reset values and access types, programming and read-back, frames equal to the model with the aperture off and on, core and configuration resets with the shadow restored, front-end loss, BUSY table writes, trace dumps, SPI, calibration below the word edge) | every check passes | met from 443a5f7: 22 passed, 0 failed, nothing listed. In the release run 21 passed and the one listed miss failed (printed MISS, which the release table counts neither way): a dump cut by the testbench's core_reset action, which the testbench then refused; the action forces the core reset request from 443a5f7 | tests/host/README.md, runs/2026-12-24-release-1.2 | fc94d4d, 443a5f7 |
 | Host package planted faults (response to the wrong command, padded packet as data, command register replayed, window above the bridge buffer) | every fault caught | met: 4 of 4 caught | tests/host/README.md, runs/2026-12-24-release-1.2 | fc94d4d |
-| Host full-size acquisition through the simulation | at least 170 frames/s in link time, every IQ word equal to the model | not met in the release run: stopped after 2 h 25 min at 24.9 ms of simulated time, because the wait for data ended at every byte (design review H5). At 7676a89, outside the release target: five frames at eight angles, all 163,840 IQ words equal to the model, 173.0 frames/s in link time, 19.8 minutes of wall time | runs/2026-12-24-release-1.2 | fc94d4d, 7676a89 |
-| Host parse rate, link reader and frame assembler on recorded streams | 176,000 line packets/s of 268 bytes and 84 MB/s of 2,060-byte packets, twice the worst legal rates | not met in the release run: its first recording was stopped with the acquisition, so no stream was measured. At 7676a89, in 64 KB reads on 15 cores: 1,668,105 packets/s (348 MB/s) at DECIMATION 0, 2,897,899 packets/s at DECIMATION 3 and 88.4 MB/s on the full-size eight-angle stream, whose 22,168 short responses set its rate; in the reads as the simulation delivered them 53.4, 14.7 and 6.9 MB/s (shown, not judged) | doc/design_review.rst H4, runs/2026-12-24-release-1.2 | fc94d4d, 7676a89 |
+| Host full-size acquisition through the simulation | at least 170 frames/s in link time, every IQ word equal to the model | not met in the release run: stopped after 2 h 25 min at 24.9 ms of simulated time, because the wait for data ended at every byte (design review H5). At 7676a89, and through the release target's own recipe from a clean clone of 56de5a1 (met): five frames at eight angles, all 163,840 IQ words equal to the model, 173.0 frames/s in link time, 15 to 20 minutes of wall time | runs/2026-12-24-release-1.2 | fc94d4d, 56de5a1 |
+| Host parse rate, link reader and frame assembler on recorded streams | 176,000 line packets/s of 268 bytes and 84 MB/s of 2,060-byte packets, twice the worst legal rates | not met in the release run: its first recording was stopped with the acquisition, so no stream was measured. Through the release target's own recipe from a clean clone of 56de5a1, in 64 KB reads on 15 cores (met): 1,926,822 packets/s (402 MB/s) at DECIMATION 0, 3,660,463 packets/s at DECIMATION 3 and 168.7 MB/s on the full-size eight-angle stream; at 7676a89 with the release's last item beside it 1,668,105 packets/s, 2,897,899 packets/s and 88.4 MB/s. In the reads as the simulation delivered them 95.8 MB/s at DECIMATION 0 and 12.6 MB/s at full size (shown, not judged) | doc/design_review.rst H4, runs/2026-12-24-release-1.2 | fc94d4d, 56de5a1 |
 | Full-size set limits per test | each test within a limit of its own, a test at its limit failing by name and the next one starting clean | met: the full-size set ran whole in one sequence, 17 passed, each test within its own limit and at most 46 % of it; limit-bad passes in CI; every test of the CI, full-size, restart and aperture sets passes alone (84 of 84, runs/2026-12-24-tests-alone) | runs/2026-12-24-release-1.2, runs/2026-12-24-tests-alone | fc94d4d |
 | Host software on a board | runs against a board | not run: no board; the board transport has run only against a fake device | doc/host.rst | fc94d4d |
 | SPI master unit testbench | every check passes, timing mutants caught | met: 211 passed, 0 failed; 5 of 5 mutants caught (f6bc6b7) | tests/unit/spi | fc94d4d |
@@ -405,15 +406,17 @@ Each item says what is missing or weak and why.
 - **Host items of the release 1.2 run.** The full-size acquisition was
   stopped in the release run after 2 h 25 min, because the simulation
   transport's wait for data ended at every byte (design review H5), and the
-  parse-rate item lost its first recording with it. Both pass at 7676a89,
-  outside the release target (the acquisition in 19.8 minutes of wall time),
-  but no release run has shown them.
+  parse-rate item lost its first recording with it. Both pass at 7676a89 and
+  through the release target's own recipes from a clean clone of 56de5a1
+  (the acquisition in 15 to 20 minutes of wall time), but no whole release
+  run has shown them.
 - **Host parse rate in the simulation's reads.** The target is met in 64 KB
   reads, as the board transport reads, but in the reads as the simulation
-  delivered them the DECIMATION 0 stream gives 53.4 MB/s against 84 MB/s and
-  the full-size stream 6.9 MB/s (7676a89). The figures vary by up to 30 %
-  with the machine's load, and the full-size stream's rate is set by the
-  programming's 22,168 short responses.
+  delivered them the full-size stream gives 12.6 MB/s against 84 MB/s in
+  11,061 reads (56de5a1, machine otherwise idle; DECIMATION 0 gives
+  95.8 MB/s). The figures vary by half or more with the machine's load, and
+  the full-size stream's rate is set by the programming's 22,168 short
+  responses.
 - **Pin plan differs from the plan's one front end per bank.** nextpnr gives
   every bank's first edge-clock user edge clock 0, so both front ends of a
   side share one LVDS bank (6 and 3) and their control pins moved to banks 7

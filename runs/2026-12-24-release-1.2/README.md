@@ -254,5 +254,19 @@ simulation delivered them, which the target shows and does not judge, DECIMATION
 the fix). A board delivers in USB packets into 64 KB reads, so the 64 KB figures are the ones
 the target judges.
 
-These figures come from 7676a89, not from the release commit, so the release table's two host
-rows stay MISS; the README's status rows give both.
+Both items were then run through the release target's own recipes from a clean clone of 56de5a1
+(the code of 7676a89 and later documents), with an empty HOME, after the CI item they wait for:
+
+    env -i PATH=$PATH HOME= make -j15 $PWD/build/release/host-rates.status
+
+The CI item gave 588,557 passed, 0 failed. flow/release.py read the two host items as met:
+
+| Item | Result | Verdict |
+|---|---|---|
+| Host full-size acquisition through the simulation | 1 passed, 0 failed, exit 0; 173.0 frames/s in link time, 163,840 IQ words compared (15.1 minutes) | met |
+| Host parse rate, 64 KB reads | DECIMATION 0 1,926,822 packets/s (402.3 MB/s); DECIMATION 3 3,660,463 packets/s; full size 168.7 MB/s | met |
+
+With the machine otherwise idle, the reads as the simulation delivered them gave 95.8 MB/s at
+DECIMATION 0 and 12.6 MB/s on the full-size stream (shown, not judged). These figures come
+from 7676a89 and 56de5a1, not from the release commit, so the release table's two host rows
+read UNPARSED for release 1.2; the README's status rows give both.
