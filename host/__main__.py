@@ -39,30 +39,33 @@ class Refused(Exception):
 
 
 def check_transport(spec):
+    from host.transport import TransportError, parse_transport
     if not spec:
         raise Refused("this command needs --transport")
-    kind, _, rest = spec.partition(":")
-    if kind == "sim":
-        case_dir = rest.split(",")[0]
-        if not case_dir or not os.path.isdir(case_dir):
-            raise Refused(f"transport '{spec}': sim:CASE_DIR[,+plusarg...] with a case folder expected")
-    elif kind == "replay":
-        if not rest or not os.path.isfile(rest):
-            raise Refused(f"transport '{spec}': replay:FILE with a recorded stream expected")
-    elif kind != "board":
-        raise Refused(f"transport '{spec}': sim:CASE_DIR, replay:FILE or board[:URL] expected")
+    try:
+        kind, target, _ = parse_transport(spec)
+    except TransportError as error:
+        raise Refused(error) from None
+    if kind == "sim" and not os.path.isdir(target):
+        raise Refused(f"transport '{spec}': no case folder {target}")
+    if kind == "replay" and not os.path.isfile(target):
+        raise Refused(f"transport '{spec}': no recorded stream {target}")
 
 
 def check_files(options):
     for attribute in ("setup", "case"):
         path = getattr(options, attribute, None)
-        if path and not os.path.isfile(path) and not os.path.isdir(path):
+        if path and not os.path.exists(path):
             raise Refused(f"--{attribute} {path}: no such file")
 
 
 def check_register(options):
     from host import registers as register_map
-    if options.command != "registers" or not options.name:
+    if options.command != "registers":
+        return
+    if not options.name:
+        if options.action != "dump":
+            raise Refused(f"registers {options.action} needs a name")
         return
     try:
         register = register_map.by_name(options.name)
@@ -80,7 +83,6 @@ def check_register(options):
 
 
 def open_device(options, start=True):
-    check_transport(options.transport)
     from host.device import Device
     from host.transport import open_transport
     device = Device(open_transport(options.transport))
@@ -147,17 +149,11 @@ def command_registers(options):
         elif options.action == "fields":
             print_fields(options.name, registers.read_fields(options.name, options.index))
         elif options.action == "write":
-            value = None
-            fields = {}
-            for item in options.values:
-                if "=" in item:
-                    field, text = item.split("=", 1)
-                    fields[field] = int(text, 0)
-                elif value is None:
-                    value = int(item, 0)
-                else:
-                    raise SystemExit("python3 -m host: one value, or FIELD=VALUE items")
-            registers.write(options.name, value, options.index, **fields)
+            # check_register has allowed one value at most
+            pairs = [item.split("=", 1) for item in options.values if "=" in item]
+            fields = {field: int(text, 0) for field, text in pairs}
+            values = [int(item, 0) for item in options.values if "=" not in item]
+            registers.write(options.name, values[0] if values else None, options.index, **fields)
         elif options.action == "table":
             values = registers.read_table(options.name, options.count, options.index)
             for offset, value in enumerate(values):
@@ -416,23 +412,17 @@ def parser():
 
 def main(arguments=None):
     options = parser().parse_args(arguments)
-    if getattr(options, "action", None) in ("read", "fields", "write", "table") \
-            and options.command == "registers" and not options.name:
-        print("python3 -m host: registers " + options.action + " needs a name", file=sys.stderr)
-        return 2
+    # every device command opens its transport, and only program --check runs without one
     try:
         check_files(options)
         check_register(options)
-        if options.command != "program" or not getattr(options, "check", False):
+        if options.command != "program" or not options.check:
             check_transport(options.transport)
     except Refused as error:
         print(f"python3 -m host: {error}", file=sys.stderr)
         return 2
     try:
         return options.run(options)
-    except Refused as error:
-        print(f"python3 -m host: {error}", file=sys.stderr)
-        return 2
     except SetupError as error:
         print(error, file=sys.stderr)
         return 2

@@ -172,19 +172,30 @@ class Replay(Transport):
         return bytes(self.written) == self.to_fpga
 
 
-def open_transport(spec):
+def parse_transport(spec):
+    """(kind, target, plusargs) of a transport spec: the case folder of sim, the file of replay,
+    the URL of board or ''."""
     kind, _, rest = spec.partition(":")
     if kind == "sim":
-        from host.sim import SimTransport
         case_dir, *plusargs = rest.split(",")
         if not case_dir:
             raise TransportError("sim:CASE_DIR[,+plusarg...] expected")
-        return SimTransport(case_dir, binary=os.environ.get("SARABURI_SIM_BINARY") or None, plusargs=plusargs)
+        return kind, case_dir, plusargs
     if kind == "replay":
         if not rest:
             raise TransportError("replay:FILE expected")
-        return Replay(rest)
+        return kind, rest, []
     if kind == "board":
-        from host.board import BoardTransport
-        return BoardTransport(rest) if rest else BoardTransport()
+        return kind, rest, []
     raise TransportError(f"transport '{spec}': sim:CASE_DIR, replay:FILE or board[:URL] expected")
+
+
+def open_transport(spec):
+    kind, target, plusargs = parse_transport(spec)
+    if kind == "sim":
+        from host.sim import SimTransport
+        return SimTransport(target, binary=os.environ.get("SARABURI_SIM_BINARY") or None, plusargs=plusargs)
+    if kind == "replay":
+        return Replay(target)
+    from host.board import BoardTransport
+    return BoardTransport(target) if target else BoardTransport()
