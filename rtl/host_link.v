@@ -467,6 +467,7 @@ module host_link (
   reg  [87:0] header_bytes;              // TYPE to WORD_B, next byte in the low bits
   reg  [15:0] payload_left;
   reg  [1:0]  byte_index;
+  reg  [23:0] word_rest;                 // bytes 1 to 3 of the word being sent
   reg         padding;
   reg         dump_end;                  // the packet is the last of a trace dump
 
@@ -480,9 +481,11 @@ module host_link (
   wire in_payload    = sender == PACKET_LINE && !in_header && payload_left != 16'd0;
   wire payload_stray = fifo_valid && fifo_tag != TAG_PAYLOAD;
   wire payload_word  = fifo_valid && fifo_tag == TAG_PAYLOAD && core_ready;
-  wire byte_ready    = sender != PACKET_NONE && (in_header || (in_payload && (padding || payload_word)));
+  wire word_started  = byte_index != 2'd0;
+  wire byte_ready    = sender != PACKET_NONE
+                       && (in_header || (in_payload && (padding || word_started || payload_word)));
   wire byte_sent     = byte_ready && send_ready;
-  wire payload_pop   = byte_sent && !in_header && !padding && byte_index == 2'd3;
+  wire payload_pop   = byte_sent && !in_header && !padding && !word_started;
   wire line_last     = (header_left == 4'd1 && payload_left == 16'd0)
                        || (!in_header && payload_left == 16'd1);
   assign dump_sent   = byte_sent && sender == PACKET_LINE && line_last && dump_end && !padding;
@@ -491,10 +494,11 @@ module host_link (
   assign send_valid   = byte_ready;
   assign send_byte    = header_left == 4'd12 ? PACKET_SYNC
                       : in_header ? header_bytes[7:0]
+                      : word_started ? word_rest[7:0]
                       : padding ? 8'd0
-                      : fifo_word[8 * byte_index +: 8];
+                      : fifo_word[7:0];
   assign send_waiting = byte_ready || slot_start || line_start;
-  assign send_coming  = fifo_valid || gathered != 2'd0;
+  assign send_coming  = fifo_valid || gathered != 2'd0 || sender != PACKET_NONE;
 
   always @(posedge usb_clock or posedge usb_reset)
     if (usb_reset) begin
@@ -503,6 +507,7 @@ module host_link (
       header_bytes <= 88'd0;
       payload_left <= 16'd0;
       byte_index   <= 2'd0;
+      word_rest    <= 24'd0;
       padding      <= 1'b0;
       dump_end     <= 1'b0;
     end else begin
@@ -530,10 +535,11 @@ module host_link (
         dump_end     <= line_type_length[7:0] == TYPE_TRACE && line_word_a[31];
       end else begin
         // A core reset pads the open line packet with zeros to its length, and so does a
-        // header word where payload is due, which stays for the next packet.
+        // header word where payload is due, which stays for the next packet. A word whose
+        // first byte has gone out is finished from word_rest, as the reset clears the head.
         if (sender == PACKET_LINE && !core_ready)
           padding <= 1'b1;
-        if (in_payload && payload_stray)
+        if (in_payload && payload_stray && !word_started)
           padding <= 1'b1;
 
         if (byte_sent) begin
@@ -544,6 +550,10 @@ module host_link (
           end else begin
             payload_left <= payload_left - 16'd1;
             byte_index   <= byte_index + 2'd1;
+            if (word_started)
+              word_rest <= word_rest >> 8;
+            else
+              word_rest <= padding ? 24'd0 : fifo_word[31:8];
           end
           if ((header_left == 4'd1 && sender != PACKET_LINE) || line_last)
             sender <= PACKET_NONE;

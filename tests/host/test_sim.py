@@ -311,9 +311,12 @@ class Link(Simulation):
         after = [packet for packet in packets if packet[0] > cut_at]
         self.assertEqual(after[0][1], codec.TYPE_LINK_READY)
         self.assertLess(after[0][0] - cut_at, FPGA_QUIET + HOST_QUIET + LINK_READY_WAIT)
+        # The first line may share LINK_READY's USB packet and its arrival time, so the
+        # lines after LINK_READY are taken by their place in the stream.
+        ready_position = len(packets) - len(after)
         rest = self.take(frames, 5)
-        lines = [packet for packet in packets_received(self.tap)[0] if packet[1] == codec.TYPE_LINE
-                 and packet[0] > after[0][0]]
+        lines = [packet for packet in packets_received(self.tap)[0][ready_position + 1:]
+                 if packet[1] == codec.TYPE_LINE]
         self.assertTrue(line_fields(lines[0][3])["restart"], "the first line after LINK_READY lacks RESTART")
         whole = [frame for frame in rest if not frame.marks]
         self.assertGreaterEqual(len(whole), 3, "fewer than three unmarked frames after the restart")

@@ -28,7 +28,7 @@ clean:
 # Each mutant breaks one rule in a copy of the RTL, and the bench must report failures for it.
 # nopad, nodiscard, nohold, quietonce, readyearly and runon are counterexamples of the Murphi
 # host link model. siwu-high holds usb_siwu_n high as before the flush strobe.
-MUTANTS := nopad nodiscard nohold quietonce readyearly runon nocut noclear txe-late no-advance no-rxf response-late stray-write half-reset late-response read-unchecked write-unchecked siwu-high flush-early flush-halted flush-between flush-reset
+MUTANTS := nopad nodiscard nohold quietonce readyearly runon nocut noclear txe-late no-advance no-rxf response-late stray-write half-reset late-response read-unchecked write-unchecked siwu-high flush-early flush-halted flush-between flush-reset flush-open pad-midword
 
 mutant_nopad         := 's/(if \(sender == PACKET_LINE && !core_ready\)\n\s*)padding <= 1.b1;/$${1}sender <= PACKET_NONE;/'
 mutant_nodiscard     := 's/cancelled <= 1.b1;/stage <= STAGE_IDLE;/'
@@ -50,7 +50,9 @@ mutant_late-response := 's/reg_response && busy && !dropping && usb_ready_seen/r
 mutant_siwu-high     := 's/assign usb_siwu_n  = !flush_sent;/assign usb_siwu_n  = 1'"'"'b1;/'
 mutant_flush-early   := 's/flush_owed && send_count == 3.d0 && !send_waiting/flush_owed \&\& !send_waiting/'
 mutant_flush-halted  := 's/flush_sent = flush_strobe && !halted;/flush_sent = flush_strobe;/'
-mutant_flush-between := 's/assign send_coming  = fifo_valid \|\| gathered != 2.d0;/assign send_coming  = 1'"'"'b0;/'
+mutant_flush-between := 's/assign send_coming  = fifo_valid \|\| gathered != 2.d0 \|\| sender != PACKET_NONE;/assign send_coming  = 1'"'"'b0;/'
+mutant_flush-open    := 's/ \|\| sender != PACKET_NONE;/;/'
+mutant_pad-midword   := 's/: word_started \? word_rest\[7:0\]\n//'
 mutant_flush-reset   := 's/flush_owed   <= 1.b1;/flush_owed   <= 1'"'"'b0;/'
 
 mutants: $(BUILD)/tb_host_link.vvp
@@ -80,6 +82,8 @@ mutants: $(BUILD)/tb_host_link.vvp
 	    flush-halted)  file=host_bridge.v ; edit=$(mutant_flush-halted) ;; \
 	    flush-between) file=host_link.v   ; edit=$(mutant_flush-between) ;; \
 	    flush-reset)   file=host_bridge.v ; edit=$(mutant_flush-reset) ;; \
+	    flush-open)    file=host_link.v   ; edit=$(mutant_flush-open) ;; \
+	    pad-midword)   file=host_link.v   ; edit=$(mutant_pad-midword) ;; \
 	  esac ; \
 	  perl -0pi -e "$$edit" $$directory/$$file ; \
 	  if cmp -s $(ROOT)/rtl/$$file $$directory/$$file ; then echo "mutant $$mutant changed nothing" ; exit 1 ; fi ; \

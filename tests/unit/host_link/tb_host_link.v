@@ -284,6 +284,7 @@ module tb_host_link;
         error("flush strobe with no byte written since the last");
       if (strobe_reset)
         reset_strobes = reset_strobes + 1;
+      check_strobe_framing;
       strobe_reset   = 1'b0;
       if (bytes_from_fpga < handed_1)
         error("flush strobe while a byte handed to the bridge side waits");
@@ -468,7 +469,7 @@ module tb_host_link;
     integer index;
     integer cut;
     reg [31:0] word;
-    reg [7:0]  expected;
+    reg [31:0] received;
     begin
       line_count = line_count + 1;
       sequence = host_word_a * 64 + host_word_b[5:0];
@@ -485,13 +486,14 @@ module tb_host_link;
       if ((sequence != last_sequence + 1 || (last_padded && restart_after_padding))
           && !host_word_b[16] && last_sequence >= 0)
         error("line after a loss without RESTART");
+      // Padding replaces whole words only.
       cut = -1;
-      for (index = 0; index < host_length; index = index + 1) begin
+      for (index = 0; index < host_length; index = index + 4) begin
         word = payload_word(sequence, index / 4);
-        expected = word[8 * (index % 4) +: 8];
-        if (cut < 0 && payload[index] !== expected)
+        received = {payload[index + 3], payload[index + 2], payload[index + 1], payload[index]};
+        if (cut < 0 && received !== word)
           cut = index;
-        if (cut >= 0 && payload[index] !== 8'h00)
+        if (cut >= 0 && received !== 32'd0)
           error("line payload wrong");
       end
       last_padded = cut >= 0;
@@ -504,6 +506,12 @@ module tb_host_link;
       end
       last_sequence = sequence;
     end
+  endtask
+
+  // A strobe owed to a usb reset may fall inside the cut packet.
+  task check_strobe_framing;
+    if (host_state != HOST_DISCARDING && host_position != 0 && !strobe_reset)
+      error("flush strobe inside a packet");
   endtask
 
   task host_receive(input [7:0] value);
@@ -714,6 +722,7 @@ module tb_host_link;
   integer writer_short = -1;       // payload words actually written, -1 for all
   integer writer_gap_percent = 0;
   integer writer_header_gap = 0;   // cycles before WORD_A and before WORD_B
+  integer writer_payload_gap = 0;  // cycles between WORD_B and the payload
   integer writer_pause = 0;
   integer writer_state = 0;
   integer writer_index = 0;
@@ -789,9 +798,12 @@ module tb_host_link;
               stream_word  <= {4'd3, 15'd0, writer_restart_sent, 10'd0, writer_sequence[5:0]};
               writer_state  = 3;
               writer_index  = 0;
+              writer_pause  = writer_payload_gap;
             end
           default:
-            if (writer_index == (writer_short >= 0 ? writer_short : writer_words)) begin
+            if (writer_pause > 0)
+              writer_pause = writer_pause - 1;
+            else if (writer_index == (writer_short >= 0 ? writer_short : writer_words)) begin
               writer_state    = 0;
               writer_settle   = 2;
               writer_sequence = writer_sequence + 1;
@@ -1321,6 +1333,21 @@ module tb_host_link;
     test_end;
 
     // LINE PACKETS
+    test_begin("payload late after the header and in gaps: no strobe inside a packet");
+    lines_before = line_count;
+    count = strobes;
+    writer_words = 64;
+    writer_payload_gap = 300;
+    writer_gap_percent = 90;
+    writer_lines = 4;
+    wait_settled(400000);
+    check(line_count - lines_before == 4, "4 line packets");
+    check(strobes - count <= 4, "at most one strobe a packet");
+    check(padded_count == 0, "no padding");
+    writer_payload_gap = 0;
+    writer_gap_percent = 0;
+    test_end;
+
     test_begin("line packets from stream words, random txe_n");
     lines_before = line_count;
     txe_mode = 1;
