@@ -395,7 +395,10 @@ module frontend_monitor #(
 
   // ACQUISITION
   // A request waits until every front end of the set that is not lost is
-  // aligned, so a capture after a ref reset starts on realigned counts.
+  // aligned, so a capture after a ref reset starts on realigned counts. The
+  // acquisition then also waits for the aligned front ends outside the set,
+  // which capture too and serve HISTORY_DATA, and it takes a capture that
+  // ends before T comes back (a late start).
   localparam [1:0] ACQUIRE_IDLE    = 2'd0;
   localparam [1:0] ACQUIRE_GATE    = 2'd1;
   localparam [1:0] ACQUIRE_TRIGGER = 2'd2;
@@ -403,15 +406,19 @@ module frontend_monitor #(
 
   reg [1:0]            acquire_state;
   reg [FRONT_ENDS-1:0] waiting;
+  reg [FRONT_ENDS-1:0] waiting_outside;  // aligned front ends outside the set
 
   assign acquisition_active = acquire_state != ACQUIRE_IDLE;
 
   wire [FRONT_ENDS-1:0] still_waiting = waiting & ~fe_lost;
+  wire [FRONT_ENDS-1:0] outside_still = waiting_outside & in_aligned & ~fe_lost;
+  wire [FRONT_ENDS-1:0] left_waiting  = (still_waiting | outside_still) & ~capture_written;
 
   always @(posedge core_clock or posedge core_reset)
     if (core_reset) begin
       acquire_state   <= ACQUIRE_IDLE;
       waiting         <= {FRONT_ENDS{1'b0}};
+      waiting_outside <= {FRONT_ENDS{1'b0}};
       trigger_request <= 1'b0;
       capture_done    <= 1'b0;
       capture_aborted <= 1'b0;
@@ -420,10 +427,12 @@ module frontend_monitor #(
       capture_done    <= 1'b0;
       capture_aborted <= 1'b0;
       waiting         <= still_waiting;
+      waiting_outside <= outside_still;
 
       if (acquire_state != ACQUIRE_IDLE && ref_ready_previous && !ref_ready) begin
         acquire_state   <= ACQUIRE_IDLE;
         waiting         <= {FRONT_ENDS{1'b0}};
+        waiting_outside <= {FRONT_ENDS{1'b0}};
         capture_aborted <= 1'b1;
       end else
         case (acquire_state)
@@ -436,13 +445,18 @@ module frontend_monitor #(
             if (ref_ready && trigger_idle && (still_waiting & ~in_aligned) == {FRONT_ENDS{1'b0}}) begin
               acquire_state   <= ACQUIRE_TRIGGER;
               trigger_request <= 1'b1;
+              waiting_outside <= in_aligned & ~fe_lost & ~still_waiting;
             end
-          ACQUIRE_TRIGGER:
+          ACQUIRE_TRIGGER: begin
+            waiting         <= still_waiting & ~capture_written;
+            waiting_outside <= outside_still & ~capture_written;
             if (trigger_report)
               acquire_state <= ACQUIRE_COLLECT;
+          end
           default: begin
-            waiting <= still_waiting & ~capture_written;
-            if ((still_waiting & ~capture_written) == {FRONT_ENDS{1'b0}}) begin
+            waiting         <= still_waiting & ~capture_written;
+            waiting_outside <= outside_still & ~capture_written;
+            if (left_waiting == {FRONT_ENDS{1'b0}}) begin
               acquire_state <= ACQUIRE_IDLE;
               capture_done  <= 1'b1;
             end

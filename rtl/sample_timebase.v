@@ -84,8 +84,6 @@ module sample_timebase #(
     else
       request_previous <= request_seen;
 
-  wire request_arrived = request_seen ^ request_previous;
-
   // ACKNOWLEDGES FROM THE CAPTURE DOMAINS
   wire [FRONT_ENDS-1:0] acknowledge_seen;
 
@@ -102,8 +100,10 @@ module sample_timebase #(
 
   // TRIGGER DELIVERY
   // T is held on trigger_time until every capture domain that was ready has
-  // answered, then returned to the core. A domain that goes into reset is
-  // dropped and its toggle cleared, as its own side clears too.
+  // answered and the pulse has ended, then returned to the core, so the next
+  // request can neither replace an armed pulse nor run into a pulse. A domain
+  // that goes into reset is dropped and its toggle cleared, as its own side
+  // clears too.
   wire [15:0] lead = (trigger_lead < 16'd2) ? 16'd2 : trigger_lead;   // the pulser needs one cycle to arm
 
   reg                  delivering;
@@ -111,9 +111,23 @@ module sample_timebase #(
   reg                  report_wanted;
   reg                  report_toggle;
   reg                  pulse_armed;
+  reg                  request_pending;
   reg [2:0]            pulse_remaining;
 
   wire [FRONT_ENDS-1:0] acknowledged = ~(acknowledge_seen ^ trigger_toggle);
+  wire                  request_accepted = !delivering && request_pending;
+  wire                  answers_in = (acknowledge_pending & capture_ready_ref & ~acknowledged) == {FRONT_ENDS{1'b0}};
+
+  // A request that meets a delivery waits for it.
+  always @(posedge ref_clock or posedge ref_reset)
+    if (ref_reset)
+      request_pending <= 1'b0;
+    else if (core_held)
+      request_pending <= 1'b0;
+    else if (request_seen ^ request_previous)
+      request_pending <= 1'b1;
+    else if (request_accepted)
+      request_pending <= 1'b0;
 
   always @(posedge ref_clock or posedge ref_reset)
     if (ref_reset) begin
@@ -127,13 +141,13 @@ module sample_timebase #(
       trigger_toggle      <= trigger_toggle & capture_ready_ref;
       acknowledge_pending <= acknowledge_pending & capture_ready_ref & ~acknowledged;
 
-      if (!delivering && request_arrived) begin
+      if (request_accepted) begin
         trigger_time        <= sample_count + {16'd0, lead};
         trigger_toggle      <= (trigger_toggle ^ capture_ready_ref) & capture_ready_ref;
         acknowledge_pending <= capture_ready_ref;
         delivering          <= 1'b1;
         report_wanted       <= 1'b1;
-      end else if (delivering && (acknowledge_pending & capture_ready_ref & ~acknowledged) == {FRONT_ENDS{1'b0}}) begin
+      end else if (delivering && answers_in && !pulse_armed && !pulser_trigger) begin
         delivering <= 1'b0;
         if (report_wanted && !core_held)
           report_toggle <= ~report_toggle;
@@ -151,7 +165,7 @@ module sample_timebase #(
   wire pulse_start = pulse_armed && sample_count + 32'd1 == trigger_time;
   wire pulse_end   = pulser_trigger && pulse_remaining == 3'd0;
 
-  assign pulser_trigger_next = !pulse_end && (pulser_trigger || (!(!delivering && request_arrived) && pulse_start));
+  assign pulser_trigger_next = !pulse_end && (pulser_trigger || pulse_start);
 
   always @(posedge ref_clock or posedge ref_reset)
     if (ref_reset) begin
@@ -159,7 +173,7 @@ module sample_timebase #(
       pulse_remaining <= 3'd0;
       pulser_trigger  <= 1'b0;
     end else begin
-      if (!delivering && request_arrived)
+      if (request_accepted)
         pulse_armed <= 1'b1;
       else if (pulse_start) begin
         pulse_armed     <= 1'b0;

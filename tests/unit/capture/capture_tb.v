@@ -379,6 +379,16 @@ module capture_tb;
   integer    last_trigger_base = 0;
   reg        report_seen = 1'b0;
 
+  integer pulses_at_request = 0;
+  integer reports_before_pulse = 0;
+
+  always @(posedge core_clock) begin
+    if (trigger_request)
+      pulses_at_request = pulses;
+    if (trigger_report && (pulses == pulses_at_request || pulser_trigger))
+      reports_before_pulse = reports_before_pulse + 1;
+  end
+
   always @(posedge core_clock)
     if (trigger_report) begin
       last_trigger      <= trigger_report_time;
@@ -873,6 +883,15 @@ module capture_tb;
     capture_and_check(4'b0011, 16'd0, 12'd64, "labelling");
     capture_and_check(4'b0011, 16'd37, 12'd2048, "full length");
 
+    // EVERY FRONT END MASKED
+    // The aligned front ends capture anyway, so the acquisition waits for them.
+    acquire(4'b0000, 16'd0, 12'd490);
+    check(outcome == 1 && $realtime > last_sample_time(0), "empty set: done after the last sample");
+    compare_history(0, 490);
+    check(history_errors == 0, "empty set: history of front end 0 matches the samples sent");
+    compare_history(1, 490);
+    check(history_errors == 0, "empty set: history of front end 1 matches the samples sent");
+
     // Marker phase sweep across one sample. At each step the skew moves by
     // 0.5 ns, NOMINAL_PHASE is set where the arrival is expected, and front
     // end 0 is realigned until its divider has restarted in both phases.
@@ -1174,6 +1193,7 @@ module capture_tb;
     // Crossings and timing
     check(trigger_arrivals > 0 && early_trigger_violations == 0, "T arrives before the capture start in every capture domain");
     check(pulses > 0 && pulser_errors == 0, "pulser high for 8 ref cycles from instant T");
+    check(reports_before_pulse == 0, "T returned to the core only after its pulse");
     check(count_errors == 0, "sample count advances by one per ref cycle");
     check(late_events == 0, "no late capture reported");
     check(check_error_events[1] + clock_lost_events[1] + offset_changed_events[1] == 0, "front end 1 undisturbed throughout");
