@@ -53,8 +53,8 @@ the specification, section Host link.
 The bridge sends the host full USB packets of 512 bytes and holds a shorter
 remainder until its latency timer expires, at least 1 ms, or until
 usb_siwu_n is strobed. The FPGA strobes usb_siwu_n low for one usb cycle
-whenever it has nothing more to send and every byte it has written is in the
-bridge, so a response or LINK_READY on an idle link, the end of a frame and
+whenever it has nothing more to send, no packet is open and every byte it has
+written is in the bridge, so a response or LINK_READY on an idle link, the end of a frame and
 the bytes cut by a sync all reach the host without waiting for the timer
 (specification, Bridge flush).
 
@@ -274,8 +274,9 @@ History readback while capturing                    Refused with BUSY. Readback 
 Response ready while a line packet is being sent    The response follows that packet, ahead of the next.
 Core reset while a command is open                  The command is answered with RESET once. Its
                                                     remaining bytes are discarded.
-Core reset while a line packet is being sent        The packet is padded to its length with zeros. The
-                                                    next line packet has RESTART set.
+Core reset while a line packet is being sent        The word being sent goes out whole, and the packet is
+                                                    padded from the next word to its length with zeros.
+                                                    The next line packet has RESTART set.
 usb reset while a packet is being sent              The packet is abandoned. The host resynchronizes
                                                     with the sync sequence.
 Host restart while a line packet is being sent      The packet is cut and abandoned. Lines queued in

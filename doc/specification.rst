@@ -242,8 +242,9 @@ Trigger
 For each angle the sequencer requests a trigger (core to ref handshake). The
 ref domain chooses T = C + TRIGGER_LEAD, sends T to every capture domain
 (ref to cap request and acknowledge toggles with T on a held bus) and drives
-the pulser trigger pin high for 8 ref cycles from instant T. It then returns T
-to the core. TRIGGER_LEAD (default 64 samples) must exceed the worst ref to cap
+the pulser trigger pin high for 8 ref cycles from instant T. It returns T to
+the core once every capture domain has answered and the pulse has ended, and
+a request that comes earlier waits, so no request replaces an armed pulse. TRIGGER_LEAD (default 64 samples) must exceed the worst ref to cap
 handshake latency, which a testbench assertion checks in every domain.
 
 History address i of every column holds the ADC sample taken at instant
@@ -252,8 +253,8 @@ T + START_OFFSET + i, for i from 0 to CAPTURE_LENGTH - 1.
 The core keeps the last T returned in the read-only register TRIGGER_TIME,
 which gives the host the origin of the ref count: the pulser pin rises at the
 ref edge at which C equals TRIGGER_TIME, so count C names the sample taken
-C - TRIGGER_TIME samples after that edge. T is returned before instant T, so
-a ref reset in between leaves TRIGGER_TIME naming a pulse that never came.
+C - TRIGGER_TIME samples after that edge. Since T comes back after its pulse,
+TRIGGER_TIME names a pulse that was sent.
 A ref reset also restarts C, and TRIGGER_TIME refers to the old count until
 the next trigger. A core reset clears it to 0.
 
@@ -816,6 +817,10 @@ Frame sequencing and parameters
 -------------------------------
 
 A frame is ANGLES acquisitions, each a capture followed by a beamforming pass.
+An acquisition ends when T has come back and every front end that was aligned
+when the trigger was requested, masked or not, has written its capture. Each
+pass therefore issues after its own pulse, and HISTORY_DATA holds the last
+capture once the sequencer is idle, even with every front end masked.
 The frame parameters (registers 0x0010 to 0x002F) are shadowed: the sequencer
 copies them when it starts a frame and uses the copy throughout. Channel masks
 change only at a frame boundary. The tables (transmit, apodization, mixer) and
@@ -912,8 +917,8 @@ bursts                          While host bytes wait, a write burst ends when n
                                 usb_rd_n low, or when usb_rxf_n is high or the command buffer is
                                 full. With nothing to send the bus stays in read mode.
 usb_siwu_n                      Low at a single edge, the flush strobe, once every byte written
-                                since the last strobe has been taken and the link has nothing more
-                                to send, and once after each usb reset. usb_wr_n is high at that
+                                since the last strobe has been taken, no packet is open and the link
+                                has nothing more to send, and once after each usb reset. usb_wr_n is high at that
                                 edge and at the four before it, and two strobes are at least 60
                                 edges apart (Bridge flush).
 =============================== ===================================================================
@@ -933,9 +938,10 @@ the link therefore strobes usb_siwu_n whenever its sender goes idle with bytes
 written since the last strobe: after the bytes that a sync cuts, after
 LINK_READY, after a response with nothing behind it and after the last line
 packet of a frame. A strobe is decided in a cycle in which every byte handed
-to the bridge side is known to be taken, no byte waits at the sender, no
+to the bridge side is known to be taken, no packet is open at the sender, no
 response or line packet is about to start and the stream FIFO and the line
-header hold no word. Line packets that follow each other through the stream
+header hold no word. A line or trace packet whose next payload word has not
+reached the stream FIFO is still open, so no packet is split by a strobe. Line packets that follow each other through the stream
 FIFO therefore share USB packets, and a frame read out at the link's rate
 leaves a short packet only at its end.
 
@@ -1282,7 +1288,8 @@ Decisions
   the stream FIFO is empty during hunt and quiet and the next line carries
   RESTART.
 * A reset of either side empties the stream FIFO. The usb side pads in place
-  of words it had not yet read.
+  of words it had not yet read, from a word boundary: a word whose first byte
+  has gone out goes out whole.
 * The usb side takes a whole header from the FIFO before it sends SYNC, so a
   core reset inside a header still completes the header and pads the payload.
 * A line packet starts only if no response is waiting, so a response follows
