@@ -1544,22 +1544,34 @@ usb              None. A transaction in progress completes, and its response may
 Frame timing
 ------------
 
-=========================================== =======================
+=========================================== ==========================================
 Step                                        Time
-=========================================== =======================
-Capture, 2,048 samples at 31.25 MHz         65.5 us
-Marker check after the last sample          2.0 us at most
-Beamforming pass, 32,768 pixels at 50 MHz   655.4 us
-One angle                                   723.0 us at most
-Eight angles                                5.78 ms, 173 frames/s
-=========================================== =======================
+=========================================== ==========================================
+Trigger lead, 64 ref cycles                 2.05 us
+Capture, 2,048 samples at 31.25 MHz         65.54 us
+Converter latency, 8 samples                0.26 us
+Marker check after the last sample          2.05 us at most
+Crossings and word transport                0.50 us at most
+Pass lead, 64 core cycles                   1.28 us
+Beamforming pass, 32,768 pixels at 50 MHz   655.36 us
+Drain, 64 core cycles                       1.28 us
+One angle                                   728.32 us at most
+Eight angles                                5.827 ms at most, at least 171.6 frames/s
+=========================================== ==========================================
+
+The crossings are the trigger request from the sequencer into the ref domain,
+the path of a word from the pins to the history and the report of the capture
+to the sequencer. The last angle of a frame waits for frame_done in place of
+the drain, a shorter wait.
 
 A full frame is 32,768 IQ words of 4 bytes, or 131,072 bytes plus 64 headers
-of 12 bytes (131,840 bytes). At 173 frames/s that is 22.8 MB/s against 42 MB/s
-for the bridge at 70 % of 60 MB/s. The host link offers a byte on every usb
-cycle, so the bridge sets the rate. A full-rate readout takes 3.14 ms at
-42 MB/s, within the 5.1 ms of the next frame's capture and seven earlier
-angles, so the frame rate is 173 frames/s at every decimation.
+of 12 bytes (131,840 bytes). At 171.6 frames/s that is 22.6 MB/s against
+42 MB/s for the bridge at 70 % of 60 MB/s. The host link offers a byte on every
+usb cycle, so the bridge sets the rate. A full-rate readout takes 3.14 ms at
+42 MB/s. The next frame's last pass waits for it, but comes at least 5.1 ms
+after the frame ends, since seven angles and the eighth's lead, capture,
+converter latency and pass lead take that long without the two bounded rows.
+The frame rate is therefore the same at every decimation.
 
 Sizes and margins
 -----------------
@@ -1581,10 +1593,11 @@ Multipliers                     64 channel, 4 compounding, 16 demodulator  72 of
                                 = 84
 LUTs                            45,800 estimated of 83,640; 31,080 LUT4    45 % free in the plan,
                                 in the build                               63 % in the build
-Bridge                          22.8 MB/s of 42 MB/s at 173 frames/s       46 % of the bridge free
-Host link writes                one byte every usb cycle, 60 MB/s          19.2 MB/s above 22.8 MB/s
+Bridge                          22.6 MB/s of 42 MB/s (Frame timing)        46 % of the bridge free
+Host link writes                one byte every usb cycle, 60 MB/s          19.4 MB/s above 22.6 MB/s
                                 offered, 42 MB/s at the bridge             at the bridge's 42 MB/s
 Readout window                  3.14 ms at 42 MB/s, 5.1 ms available       2.0 ms
+                                (Frame timing)
 Stream FIFO                     1,024 words of 36 bits                     one full-rate packet of
                                                                            515 words, 509 to spare
 Response latency                one full-rate packet, 2,060 bytes, plus    49 us at 42 MB/s
@@ -1592,17 +1605,9 @@ Response latency                one full-rate packet, 2,060 bytes, plus    49 us
 =============================== ========================================== ==========================
 
 The requirements give about 5.8 ms per eight-angle frame and roughly 170
-frames/s. Our arithmetic gives 8 x (65.5 + 2.0 + 655.4) us = 5.78 ms and
-172.9 frames/s, and 131,072 bytes per frame at that rate is 22.7 MB/s of IQ,
-or 22.8 MB/s with the 64 line headers. These figures agree with the
-requirements' rounded ones, so no figure had to be chosen over another.
-
-The marker check after the last sample costs up to one marker interval per
-angle (64 samples, 2.05 us), or 16.4 us per eight-angle frame, and about half
-that on average. The full-size top-level run measured 5.808 ms a frame
-(172.1 frames/s) without it, so with it a frame takes at most 5.824 ms, or
-171.7 frames/s, above the 170 frames/s required. With it the full-size run
-measures 5.816 ms a frame, 171.9 frames/s.
+frames/s, which the bounds of Frame timing meet. The marker check costs
+about half its bound on average, and the full-size top-level run measures
+5.816 ms a frame, 171.9 frames/s.
 
 Utilization by unit
 ~~~~~~~~~~~~~~~~~~~
