@@ -212,9 +212,6 @@ Section, key                    Register or table        Content
 
 The transmit table, the mixer and the FIR come from the model's own table
 generation (``model.tables.build``) for the frame that the setup gives.
-The interface specification gives no width for START_OFFSET, TRIGGER_LEAD and
-ADC_LATENCY, so the setup checks them against the widths of the register file
-(16, 16 and 8 bits).
 
 Frame and trace files
 ~~~~~~~~~~~~~~~~~~~~~

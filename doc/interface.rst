@@ -142,7 +142,7 @@ Type         Word       Content
 ============ ========== ============================================================
 response     WORD_A     [15:0] address, [23:16] status, [24] write
 response     WORD_B     data read, or data written
-line         WORD_A     frame number
+line         WORD_A     frame number, from 0 after each reset of the core
 line         WORD_B     [5:0] line, [7:6] decimation, [11:8] front ends masked,
                         [15:12] front ends lost during the frame, [16] RESTART,
                         [17] last line of the frame, [18] FLAGGED
@@ -183,8 +183,10 @@ Address  Name             Type  Reset        Content
 0x0003   CONTROL          RW    0            [0] RUN, [1] SINGLE (self-clearing),
                                              [7:4] FE_REALIGN (self-clearing),
                                              [8] TRIGGER_ENABLE
-0x0004   DOMAIN_RESET     WO    0            [0] ref, [1] core, [2] usb, [7:4] cap0-3
-0x0005   FRAME_COUNT      RO    0            frames completed
+0x0004   DOMAIN_RESET     WO    0            [0] ref, [1] core, [2] usb, [7:4] cap0-3;
+                                             reads as 0
+0x0005   FRAME_COUNT      RO    0            frames completed since the last reset of the
+                                             core
 0x0007   TRIGGER_TIME     RO    0            T of the last trigger, the ref count at the
                                              rising edge of pulser_trigger; cleared by a
                                              core reset
@@ -193,14 +195,19 @@ Address  Name             Type  Reset        Content
 0x0012   ANGLES           RW    8            1 to 8
 0x0013   CAPTURE_LENGTH   RW    2048         16 to 2048, even
 0x0014   DECIMATION       RW    0            0 to 3, decimation by 2^DECIMATION
-0x0015   START_OFFSET     RW    0            samples from T to history address 0
+0x0015   START_OFFSET     RW    0            u16, samples from T to history address 0
 0x0016   DEPTH_START      RW    0            u15, 1/16 unit
 0x0017   DEPTH_STEP       RW    32           u15, 1/16 unit
 0x0018   LINE_START       RW    -1544        s16, 1/16 unit
 0x0019   LINE_STEP        RW    49           s16, 1/16 unit
 0x001A   COLUMN_PITCH     RW    98           u15, 1/16 unit, even
-0x001B   TRIGGER_LEAD     RW    64           ref cycles from request to T
-0x001C   ADC_LATENCY      RW    8            samples
+0x001B   TRIGGER_LEAD     RW    64           u16, ref cycles from request to T, at least 2
+                                             (0 and 1 act as 2)
+0x001C   ADC_LATENCY      RW    8            u8, samples, used from each front end's next
+                                             alignment from the core (specification,
+                                             Arrival reference) after the sequencer has
+                                             copied it (while idle or at a frame start), so
+                                             the host writes FE_REALIGN after a change
 0x001D   FE_MASK          RW    0            [3:0] front ends masked by the host
 0x001E   APERTURE_CONTROL RW    0x00002AAB   [14:0] APERTURE_SLOPE, u0.15, 1/(2F);
                                              [16] APERTURE_ENABLE
@@ -229,7 +236,7 @@ Address  Name             Type  Reset        Content
                                              [4] value, [5] flag; FLAGS [8] LOST,
                                              [9] CHECK_ERROR, [10] OFFSET_CHANGED,
                                              [11] REF_RESET, [12] CAPTURE_ABORTED
-0x0064   TRACE_FRAME      RW    0            frame number to match
+0x0064   TRACE_FRAME      RW    0            u32, frame number to match
 0x0065   TRACE_POSITION   RW    0            [2:0] angle, [13:8] line, [24:16] depth
 0x0066   TRACE_VALUE      RW    0            value to match
 0x0067   TRACE_VALUE_MASK RW    0            bits of the value that are compared
@@ -245,8 +252,9 @@ Writes to the tables and to FIR_COEFF are refused with BUSY unless
 TABLES_WRITABLE is set. Writes to TRACE_PROBE through TRACE_POST are refused
 with BUSY unless the trace is IDLE or DONE, and so are ARM outside IDLE and
 DONE and DUMP outside DONE. HISTORY_DATA answers BUSY unless the sequencer is idle.
-Reads of the tables return the stored value. An address that is not listed
-answers BAD_ADDRESS.
+Reads of the tables return the stored value. The tables keep their contents
+through every domain reset and the pin reset. FIR_COEFF returns to 0 with the
+other registers. An address that is not listed answers BAD_ADDRESS.
 
 A DOMAIN_RESET write is executed before the resets it requests take effect.
 With the core bit set its own response is OK when it reached the usb side

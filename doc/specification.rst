@@ -165,7 +165,8 @@ core, ref        trigger request, TRIGGER_LEAD           toggle handshake with T
                                                          bus; cancelled by either reset
 ref, core        trigger time T, trigger sent            toggle handshake with held bus
 ref, cap         trigger time T                          request and acknowledge toggles with a held
-                                                         bus; latency below TRIGGER_LEAD
+                                                         bus; T arrives before the capture's first
+                                                         sample (Trigger)
 ref, cap         marker with the full ref count          marker sampled on both capture edges,
                                                          count on a held bus; the falling-edge
                                                          synchronizer has a reset synchronizer of
@@ -243,8 +244,11 @@ For each angle the sequencer requests a trigger (core to ref handshake). The
 ref domain chooses T = C + TRIGGER_LEAD, sends T to every capture domain
 (ref to cap request and acknowledge toggles with T on a held bus) and drives
 the pulser trigger pin high for 8 ref cycles from instant T. It then returns T
-to the core. TRIGGER_LEAD (default 64 samples) must exceed the worst ref to cap
-handshake latency, which a testbench assertion checks in every domain.
+to the core. The least TRIGGER_LEAD is given in its register row (interface
+specification, Register map). The capture domains need no longer lead, because
+T reaches them before the first sample of the capture, which comes only after
+the converter latency and the assembly of its word. A testbench assertion
+checks this in every capture domain.
 
 History address i of every column holds the ADC sample taken at instant
 T + START_OFFSET + i, for i from 0 to CAPTURE_LENGTH - 1.

@@ -16,8 +16,8 @@ SECTIONS = {
     "front_ends": ("mask",),
 }
 
-# The interface specification gives no width for START_OFFSET, TRIGGER_LEAD
-# and ADC_LATENCY; these are the widths of the register file.
+# Widths of START_OFFSET, TRIGGER_LEAD and ADC_LATENCY in the interface
+# specification's register map.
 TIMING_BITS = {"start_offset": 16, "trigger_lead": 16, "adc_latency": 8}
 
 END_COLUMNS = (0, geometry.COLUMNS - 1)
