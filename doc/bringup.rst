@@ -192,6 +192,8 @@ Frames
 
 CONTROL.TRIGGER_ENABLE drives pulser_enable, up to 3 ref cycles late.
 CONTROL.SINGLE runs one frame and CONTROL.RUN runs frames until it is cleared.
+A SINGLE written while a frame is in progress runs one more frame after it,
+and further SINGLEs before that frame starts add none.
 Each frame sends LINES line packets, and FRAME_COUNT counts the frames
 completed. The header of every line packet names the front ends masked and
 lost during the frame, and carries FLAGGED after a ref reset and RESTART on

@@ -186,5 +186,5 @@ and fails on:
 
 The edge clock and divider of each front end, and the I/O registers of the usb
 and pulser pins, can only be seen in the placed design. The flow report lists
-both and fails if a register is missing, a usb input is sampled on the rising
+both and fails if a register is missing, has another clock or uses the falling
 edge, or a divider is fed from the wrong edge clock.

@@ -138,8 +138,9 @@ core             The frame in progress is lost. The usb side answers any command
                  next line packet carries RESTART. Registers return to their defaults, except the
                  nominal phases and the arrival references, which only the configuration reset
                  clears. Every front end realigns against its held reference.
-capN             That front end is masked until it realigns and unmasked at the next frame
-                 boundary. The other 24 channels keep imaging.
+capN             That front end is masked until it realigns, with its LOST bit set in the frame
+                 in progress, and unmasked at the next frame boundary. The other 24 channels
+                 keep imaging.
 usb              The usb side enters hunt state and discards host bytes until a sync and the
                  quiet after it (Host link, Sync, hold and quiet). The core sees the stream FIFO read side go away, drops the open line,
                  and restarts with RESTART at the next line. Commands in the core complete, but
@@ -472,7 +473,9 @@ flag, marks the frame header (LOST) and holds the capture domain in reset. When
 the clock returns the core stops the edge clock, resets the clock divider,
 restarts the edge clock, releases the domain and waits for word alignment and
 then sample alignment, with no host access. The channels are unmasked at the
-next frame boundary, so every angle of a frame uses one set of channels.
+next frame boundary, so every angle of a frame uses one set of channels. A
+clock that has not been present since the last reset of the core leaves its
+front end masked, with no FE_CLOCK_LOST and no LOST bit.
 
 Banked history
 --------------
@@ -822,7 +825,9 @@ Frame sequencing and parameters
 A frame is ANGLES acquisitions, each a capture followed by a beamforming pass.
 The frame parameters (registers 0x0010 to 0x002F) are shadowed: the sequencer
 copies them when it starts a frame and uses the copy throughout. Channel masks
-change only at a frame boundary. The tables (transmit, apodization, mixer) and
+change only at a frame boundary. A front end that is realigning when a frame
+starts, after any reset or a clock loss, is masked for the whole frame. The
+tables (transmit, apodization, mixer) and
 the FIR coefficients are not shadowed, so the host may write them only while
 the sequencer is idle and the readout has drained. STATUS.TABLES_WRITABLE
 shows that state. A table write at any other time is refused with status BUSY
@@ -910,11 +915,12 @@ bus turnaround                  The FPGA releases usb_data one usb cycle before 
                                 low, and drives usb_data again one cycle after usb_oe_n has risen.
                                 usb_rd_n and usb_wr_n are never low at the same edge, and usb_wr_n
                                 is low only at edges where the FPGA drives usb_data.
-bursts                          While host bytes wait, a write burst ends when nothing is left to
-                                send or after 16 edges with usb_wr_n low, taken or refused. While
-                                bytes wait to be sent, a read burst ends after 8 edges with
-                                usb_rd_n low, or when usb_rxf_n is high or the command buffer is
-                                full. With nothing to send the bus stays in read mode.
+bursts                          While host bytes wait and the command buffer has room for them, a
+                                write burst ends when nothing is left to send or after 16 edges
+                                with usb_wr_n low, taken or refused. While bytes wait to be sent,
+                                a read burst ends after 8 edges with usb_rd_n low, or when
+                                usb_rxf_n is high or the command buffer is full. With nothing to
+                                send the bus stays in read mode.
 usb_siwu_n                      Low at a single edge, the flush strobe, once every byte written
                                 since the last strobe has been taken and the link has nothing more
                                 to send, and once after each usb reset. usb_wr_n is high at that
@@ -1449,7 +1455,8 @@ depth           the entry's depth equals TRACE_POSITION.DEPTH (points 1 to 4; po
                 output depth index)
 value           (entry[31:0] XOR TRACE_VALUE) AND TRACE_VALUE_MASK is zero
 flag            one of the events selected by TRACE_TRIGGER.FLAGS has occurred since the trace was
-                armed (LOST, CHECK_ERROR, OFFSET_CHANGED, REF_RESET, capture aborted)
+                armed (LOST, CHECK_ERROR, OFFSET_CHANGED, REF_RESET, capture aborted). On EVENTS
+                the entry that records the event already meets it.
 =============== ===================================================================================
 
 The line and depth conditions never hold for points 0 and 6. The current frame
@@ -1461,7 +1468,9 @@ TRACE_CONTROL.FORCE makes the next entry the trigger entry whatever the
 conditions. After the trigger the unit writes
 TRACE_POST more entries, the trigger entry not counted, and stops. The buffer
 then holds up to 4,095 - TRACE_POST entries before the trigger, fewer if fewer
-were written. TRACE_CONTROL.STOP stops recording without a trigger.
+were written. TRACE_CONTROL.STOP stops recording without a trigger. STOP in
+TRIGGERED keeps every entry in the buffer, up to 4,096, and TRACE_TRIGGER_AT
+names the trigger entry.
 
 States and readout
 ~~~~~~~~~~~~~~~~~~
