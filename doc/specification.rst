@@ -138,8 +138,9 @@ core             The frame in progress is lost. The usb side answers any command
                  next line packet carries RESTART. Registers return to their defaults, except the
                  nominal phases and the arrival references, which only the configuration reset
                  clears. Every front end realigns against its held reference.
-capN             That front end is masked until it realigns and unmasked at the next frame
-                 boundary. The other 24 channels keep imaging.
+capN             That front end is masked until it realigns, with its LOST bit set in the frame
+                 in progress, and unmasked at the next frame boundary. The other 24 channels
+                 keep imaging.
 usb              The usb side enters hunt state and discards host bytes until a sync and the
                  quiet after it (Host link, Sync, hold and quiet). The core sees the stream FIFO read side go away, drops the open line,
                  and restarts with RESTART at the next line. Commands in the core complete, but
@@ -165,7 +166,8 @@ core, ref        trigger request, TRIGGER_LEAD           toggle handshake with T
                                                          bus; cancelled by either reset
 ref, core        trigger time T, trigger sent            toggle handshake with held bus
 ref, cap         trigger time T                          request and acknowledge toggles with a held
-                                                         bus; latency below TRIGGER_LEAD
+                                                         bus; T arrives before the capture's first
+                                                         sample (Trigger)
 ref, cap         marker with the full ref count          marker sampled on both capture edges,
                                                          count on a held bus; the falling-edge
                                                          synchronizer has a reset synchronizer of
@@ -244,8 +246,12 @@ ref domain chooses T = C + TRIGGER_LEAD, sends T to every capture domain
 (ref to cap request and acknowledge toggles with T on a held bus) and drives
 the pulser trigger pin high for 8 ref cycles from instant T. It returns T to
 the core once every capture domain has answered and the pulse has ended, and
-a request that comes earlier waits, so no request replaces an armed pulse. TRIGGER_LEAD (default 64 samples) must exceed the worst ref to cap
-handshake latency, which a testbench assertion checks in every domain.
+a request that comes earlier waits, so no request replaces an armed pulse.
+The least TRIGGER_LEAD is given in its register row (interface specification,
+Register map). The capture domains need no longer lead, because T reaches them
+before the first sample of the capture, which comes only after the converter
+latency and the assembly of its word. A testbench assertion checks this in
+every capture domain.
 
 History address i of every column holds the ADC sample taken at instant
 T + START_OFFSET + i, for i from 0 to CAPTURE_LENGTH - 1.
@@ -254,8 +260,7 @@ The core keeps the last T returned in the read-only register TRIGGER_TIME,
 which gives the host the origin of the ref count: the pulser pin rises at the
 ref edge at which C equals TRIGGER_TIME, so count C names the sample taken
 C - TRIGGER_TIME samples after that edge. Since T comes back after its pulse,
-TRIGGER_TIME names a pulse that was sent.
-A ref reset also restarts C, and TRIGGER_TIME refers to the old count until
+TRIGGER_TIME names a pulse that was sent. A ref reset also restarts C, and TRIGGER_TIME refers to the old count until
 the next trigger. A core reset clears it to 0.
 
 Labelling samples in the capture domain
@@ -469,7 +474,9 @@ flag, marks the frame header (LOST) and holds the capture domain in reset. When
 the clock returns the core stops the edge clock, resets the clock divider,
 restarts the edge clock, releases the domain and waits for word alignment and
 then sample alignment, with no host access. The channels are unmasked at the
-next frame boundary, so every angle of a frame uses one set of channels.
+next frame boundary, so every angle of a frame uses one set of channels. A
+clock that has not been present since the last reset of the core leaves its
+front end masked, with no FE_CLOCK_LOST and no LOST bit.
 
 Banked history
 --------------
@@ -823,9 +830,11 @@ pass therefore issues after its own pulse, and HISTORY_DATA holds the last
 capture once the sequencer is idle, even with every front end masked.
 The frame parameters (registers 0x0010 to 0x002F) are shadowed: the sequencer
 copies them when it starts a frame and uses the copy throughout. Channel masks
-change only at a frame boundary. The tables (transmit, apodization, mixer) and
-the FIR coefficients are not shadowed, so the host may write them only while
-the sequencer is idle and the readout has drained. STATUS.TABLES_WRITABLE
+change only at a frame boundary. A front end that is realigning when a frame
+starts, after any reset or a clock loss, is masked for the whole frame. The
+tables (transmit, apodization, mixer) and the FIR coefficients are not
+shadowed, so the host may write them only while the sequencer is idle and the
+readout has drained. STATUS.TABLES_WRITABLE
 shows that state. A table write at any other time is refused with status BUSY
 and changes nothing.
 
@@ -911,11 +920,12 @@ bus turnaround                  The FPGA releases usb_data one usb cycle before 
                                 low, and drives usb_data again one cycle after usb_oe_n has risen.
                                 usb_rd_n and usb_wr_n are never low at the same edge, and usb_wr_n
                                 is low only at edges where the FPGA drives usb_data.
-bursts                          While host bytes wait, a write burst ends when nothing is left to
-                                send or after 16 edges with usb_wr_n low, taken or refused. While
-                                bytes wait to be sent, a read burst ends after 8 edges with
-                                usb_rd_n low, or when usb_rxf_n is high or the command buffer is
-                                full. With nothing to send the bus stays in read mode.
+bursts                          While host bytes wait and the command buffer has room for them, a
+                                write burst ends when nothing is left to send or after 16 edges
+                                with usb_wr_n low, taken or refused. While bytes wait to be sent,
+                                a read burst ends after 8 edges with usb_rd_n low, or when
+                                usb_rxf_n is high or the command buffer is full. With nothing to
+                                send the bus stays in read mode.
 usb_siwu_n                      Low at a single edge, the flush strobe, once every byte written
                                 since the last strobe has been taken, no packet is open and the link
                                 has nothing more to send, and once after each usb reset. usb_wr_n is high at that
@@ -1452,7 +1462,8 @@ depth           the entry's depth equals TRACE_POSITION.DEPTH (points 1 to 4; po
                 output depth index)
 value           (entry[31:0] XOR TRACE_VALUE) AND TRACE_VALUE_MASK is zero
 flag            one of the events selected by TRACE_TRIGGER.FLAGS has occurred since the trace was
-                armed (LOST, CHECK_ERROR, OFFSET_CHANGED, REF_RESET, capture aborted)
+                armed (LOST, CHECK_ERROR, OFFSET_CHANGED, REF_RESET, capture aborted). On EVENTS
+                the entry that records the event already meets it.
 =============== ===================================================================================
 
 The line and depth conditions never hold for points 0 and 6. The current frame
@@ -1464,7 +1475,9 @@ TRACE_CONTROL.FORCE makes the next entry the trigger entry whatever the
 conditions. After the trigger the unit writes
 TRACE_POST more entries, the trigger entry not counted, and stops. The buffer
 then holds up to 4,095 - TRACE_POST entries before the trigger, fewer if fewer
-were written. TRACE_CONTROL.STOP stops recording without a trigger.
+were written. TRACE_CONTROL.STOP stops recording without a trigger. STOP in
+TRIGGERED keeps every entry in the buffer, up to 4,096, and TRACE_TRIGGER_AT
+names the trigger entry.
 
 States and readout
 ~~~~~~~~~~~~~~~~~~
@@ -1551,22 +1564,34 @@ usb              None. A transaction in progress completes, and its response may
 Frame timing
 ------------
 
-=========================================== =======================
+=========================================== ==========================================
 Step                                        Time
-=========================================== =======================
-Capture, 2,048 samples at 31.25 MHz         65.5 us
-Marker check after the last sample          2.0 us at most
-Beamforming pass, 32,768 pixels at 50 MHz   655.4 us
-One angle                                   723.0 us at most
-Eight angles                                5.78 ms, 173 frames/s
-=========================================== =======================
+=========================================== ==========================================
+Trigger lead, 64 ref cycles                 2.05 us
+Capture, 2,048 samples at 31.25 MHz         65.54 us
+Converter latency, 8 samples                0.26 us
+Marker check after the last sample          2.05 us at most
+Crossings and word transport                0.50 us at most
+Pass lead, 64 core cycles                   1.28 us
+Beamforming pass, 32,768 pixels at 50 MHz   655.36 us
+Drain, 64 core cycles                       1.28 us
+One angle                                   728.32 us at most
+Eight angles                                5.827 ms at most, at least 171.6 frames/s
+=========================================== ==========================================
+
+The crossings are the trigger request from the sequencer into the ref domain,
+the path of a word from the pins to the history and the report of the capture
+to the sequencer. The last angle of a frame waits for frame_done in place of
+the drain, a shorter wait.
 
 A full frame is 32,768 IQ words of 4 bytes, or 131,072 bytes plus 64 headers
-of 12 bytes (131,840 bytes). At 173 frames/s that is 22.8 MB/s against 42 MB/s
-for the bridge at 70 % of 60 MB/s. The host link offers a byte on every usb
-cycle, so the bridge sets the rate. A full-rate readout takes 3.14 ms at
-42 MB/s, within the 5.1 ms of the next frame's capture and seven earlier
-angles, so the frame rate is 173 frames/s at every decimation.
+of 12 bytes (131,840 bytes). At 171.6 frames/s that is 22.6 MB/s against
+42 MB/s for the bridge at 70 % of 60 MB/s. The host link offers a byte on every
+usb cycle, so the bridge sets the rate. A full-rate readout takes 3.14 ms at
+42 MB/s. The next frame's last pass waits for it, but comes at least 5.1 ms
+after the frame ends, since seven angles and the eighth's lead, capture,
+converter latency and pass lead take that long without the two bounded rows.
+The frame rate is therefore the same at every decimation.
 
 Sizes and margins
 -----------------
@@ -1588,10 +1613,11 @@ Multipliers                     64 channel, 4 compounding, 16 demodulator  72 of
                                 = 84
 LUTs                            45,800 estimated of 83,640; 31,080 LUT4    45 % free in the plan,
                                 in the build                               63 % in the build
-Bridge                          22.8 MB/s of 42 MB/s at 173 frames/s       46 % of the bridge free
-Host link writes                one byte every usb cycle, 60 MB/s          19.2 MB/s above 22.8 MB/s
+Bridge                          22.6 MB/s of 42 MB/s (Frame timing)        46 % of the bridge free
+Host link writes                one byte every usb cycle, 60 MB/s          19.4 MB/s above 22.6 MB/s
                                 offered, 42 MB/s at the bridge             at the bridge's 42 MB/s
 Readout window                  3.14 ms at 42 MB/s, 5.1 ms available       2.0 ms
+                                (Frame timing)
 Stream FIFO                     1,024 words of 36 bits                     one full-rate packet of
                                                                            515 words, 509 to spare
 Response latency                one full-rate packet, 2,060 bytes, plus    49 us at 42 MB/s
@@ -1599,17 +1625,9 @@ Response latency                one full-rate packet, 2,060 bytes, plus    49 us
 =============================== ========================================== ==========================
 
 The requirements give about 5.8 ms per eight-angle frame and roughly 170
-frames/s. Our arithmetic gives 8 x (65.5 + 2.0 + 655.4) us = 5.78 ms and
-172.9 frames/s, and 131,072 bytes per frame at that rate is 22.7 MB/s of IQ,
-or 22.8 MB/s with the 64 line headers. These figures agree with the
-requirements' rounded ones, so no figure had to be chosen over another.
-
-The marker check after the last sample costs up to one marker interval per
-angle (64 samples, 2.05 us), or 16.4 us per eight-angle frame, and about half
-that on average. The full-size top-level run measured 5.808 ms a frame
-(172.1 frames/s) without it, so with it a frame takes at most 5.824 ms, or
-171.7 frames/s, above the 170 frames/s required. With it the full-size run
-measures 5.816 ms a frame, 171.9 frames/s.
+frames/s, which the bounds of Frame timing meet. The marker check costs
+about half its bound on average, and the full-size top-level run measures
+5.816 ms a frame, 171.9 frames/s.
 
 Utilization by unit
 ~~~~~~~~~~~~~~~~~~~
