@@ -6,17 +6,21 @@ import numpy as np
 MARKS = ("missing_line", "restart", "flagged", "padded", "lost")
 
 # FRAME TIMING
-# Specification, Frame timing: a capture of CAPTURE_LENGTH samples after
-# TRIGGER_LEAD, at most 2 us of marker check, and a pass of one pixel per core
-# cycle, for each angle.
+# Specification, Frame timing: for each angle the trigger lead, the capture,
+# the converter latency, at most one marker interval of check, the crossings,
+# and the pass with its lead and drain.
 SAMPLE_RATE = 31.25e6
 CORE_RATE = 50e6
-MARKER_CHECK = 2e-6
+MARKER_CHECK = 64 / SAMPLE_RATE
+CROSSINGS = 0.5e-6
+PASS_LEAD = 64
+PASS_DRAIN = 64
 
 
-def frame_period(lines, depths, angles, capture_length, trigger_lead=64):
+def frame_period(lines, depths, angles, capture_length, trigger_lead=64, adc_latency=8):
     """Longest time between two frames of a run, in seconds."""
-    angle = (trigger_lead + capture_length) / SAMPLE_RATE + MARKER_CHECK + lines * depths / CORE_RATE
+    capture = (trigger_lead + capture_length + adc_latency) / SAMPLE_RATE + MARKER_CHECK + CROSSINGS
+    angle = capture + (PASS_LEAD + lines * depths + PASS_DRAIN) / CORE_RATE
     return angles * angle
 
 
