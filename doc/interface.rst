@@ -308,10 +308,12 @@ Write whose last byte is 0xFF, nothing after it     Executed 1 us after its last
 Line packet and trace packet both waiting           They are sent in turn, one whole packet each.
 Trace dump while frames stream                      Each line packet waits for at most one trace
                                                     packet. A response waits for at most one packet.
-Core reset or usb reset during a dump               The open trace packet is padded (core) or
-                                                    abandoned (usb). After a usb reset the trace
-                                                    stays DONE, can be dumped again, and the
-                                                    abandoned dump is not counted in WORD_B.
+Core reset or usb reset during a dump               The open trace packet is padded (core), from a
+                                                    word boundary as a line packet is, so its last
+                                                    entry of data may be half zero, or abandoned
+                                                    (usb). After a usb reset the trace stays DONE,
+                                                    can be dumped again, and the abandoned dump is
+                                                    not counted in WORD_B.
 SPI_COMMAND written while a transaction runs        Refused with BUSY; the running one completes.
 Core reset during an SPI transaction                Select rises at once and the transaction is
                                                     cut short. SPI_COMMAND is accepted in the
