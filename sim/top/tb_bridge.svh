@@ -68,6 +68,20 @@
   bit           written_aligned = 0;
   logic [31:0]  written_line_frame = 0;             // last line packet the FPGA began
   int           written_line = -1;
+  longint       written_packet_time = 0;            // edge that took the packet's first byte
+  longint       written_first_line_time = 0;        // and that of the last line 0
+  logic [31:0]  written_first_line_frame = 0;
+  bit           written_frame_open = 0;             // a frame's line packets have begun, its last has not ended
+  logic [31:0]  written_frame_number = 0;
+  bit           written_frame_last = 0;             // the line packet being written is its frame's last
+
+  // A strobe inside a packet or a frame of the written stream, until it is judged
+  longint       flush_inside_time = -1;
+  int           flush_inside_position = 0;          // bytes of the packet written before it, 0 between packets
+  int           flush_inside_type = 0;
+  int           flush_inside_length = 0;
+  logic [31:0]  flush_inside_frame = 0;
+  int           flush_inside_errors = 0;
 
   // Refusal patterns, index 0 for usb_txe_n and 1 for usb_rxf_n
   int           flow_pattern [0:1] = '{FLOW_NONE, FLOW_NONE};
@@ -369,6 +383,7 @@
         if (wr_edges != 0) error($sformatf("usb_siwu_n low with usb_wr_n low at the same edge or one of the four before (%b)",
                                            wr_edges));
         if (bytes_from_fpga == siwu_written) siwu_empty++;
+        flush_strobe_written();
         siwu_edge = usb_cycles;
         siwu_written = bytes_from_fpga;
         tx_committed = chip_tx.size();
@@ -470,6 +485,8 @@
       end
       return;
     end
+    if (flush_inside_time >= 0 && flush_inside_position != 0) flush_inside_error();
+    if (written_position == 0) written_packet_time = $time;
     if (written_position < 12) written_header[written_position] = value;
     written_position = written_position + 1;
     if (written_position == 12) begin
@@ -477,12 +494,52 @@
       if (written_header[1] == 8'd2) begin
         written_line_frame = {written_header[7], written_header[6], written_header[5], written_header[4]};
         written_line = written_header[8][5:0];
+        written_frame_last = written_header[10][1];
+        if (written_line == 0) begin
+          written_first_line_time = written_packet_time;
+          written_first_line_frame = written_line_frame;
+        end
+        if (flush_inside_time >= 0 && !written_header[10][0] && written_line_frame == flush_inside_frame)
+          flush_inside_error();
+        flush_inside_time = -1;
+        written_frame_open = 1;
+        written_frame_number = written_line_frame;
       end
     end
-    if (written_position >= 12 && written_position == 12 + written_length) written_position = 0;
+    if (written_position >= 12 && written_position == 12 + written_length) begin
+      written_position = 0;
+      if (written_header[1] == 8'd2 && written_frame_last) written_frame_open = 0;
+    end
   endfunction
 
   function automatic void written_resync();
     written_aligned = 0;
+    written_frame_open = 0;
+    flush_inside_time = -1;
     for (int k = 0; k < 12; k++) written_header[k] = 8'h00;
+  endfunction
+
+  // FLUSH INSIDE A PACKET OR A FRAME
+  // A strobe is judged once the stream goes on: an error if the next byte written continues the packet it fell
+  // in, or if the next line packet after a strobe between two packets continues the frame without RESTART. A
+  // packet cut by a usb reset or a sync never goes on, so the strobe that a usb reset owes passes.
+  function automatic void flush_strobe_written();
+    if (!written_aligned || flush_inside_time >= 0) return;
+    if (written_position == 0 && !written_frame_open) return;
+    flush_inside_time = $time;
+    flush_inside_position = written_position;
+    flush_inside_type = written_position >= 2 ? written_header[1] : -1;
+    flush_inside_length = written_position >= 4 ? 12 + {written_header[3], written_header[2]} : -1;
+    flush_inside_frame = written_frame_number;
+  endfunction
+
+  function automatic void flush_inside_error();
+    flush_inside_errors++;
+    if (flush_inside_position != 0)
+      error($sformatf("SIWU strobe at %0d ns after byte %0d of a packet of type %0d and %0d bytes, which went on",
+                      flush_inside_time / NS, flush_inside_position, flush_inside_type, flush_inside_length));
+    else
+      error($sformatf("SIWU strobe at %0d ns between two line packets of frame %0d", flush_inside_time / NS,
+                      flush_inside_frame));
+    flush_inside_time = -1;
   endfunction

@@ -38,12 +38,16 @@
     endcase
   endfunction
 
+  // With every front end masked no column contributes, so every word is zero.
+  localparam int MASK_ALL = 15;
+
   // Expected IQ word of a line at the decimation of the frame, taken from the
   // case's own decimation by keeping every 2^(d - case) word.
   function automatic logic [31:0] expected_iq(input int image, input int mask, input int line, input int word,
                                               input int frame_decimation);
     int slot;
     int index;
+    if (mask == MASK_ALL) return 32'h0;
     slot = image * IQ_SLOTS + iq_slot(mask);
     index = line * iq_words_per_line + word * (1 << (frame_decimation - decimation));
     return iq_mem[slot * MAX_IQ_WORDS + index];
@@ -51,6 +55,7 @@
 
   function automatic bit iq_available(input int image, input int mask, input int frame_decimation);
     int slot;
+    if (mask == MASK_ALL) return 1;
     slot = iq_slot(mask);
     if (slot < 0 || image < 0 || image >= IMAGES) return 0;
     if (frame_decimation < decimation) return 0;

@@ -78,6 +78,7 @@
     if (name == "frame_rate_aperture")      return derived_time(0, 6, 0, 0, 0, 0, 24, 0);
     if (name == "table_write_busy")         return derived_time(1, 0, 0, 0, 0, 0, 40, 0);
     if (name == "smaller_next_frame")       return derived_time(0, 3, 0, 0, 0, 0, 20, 0);
+    if (name == "trigger_per_angle")        return derived_time(2, 0, 1, 0, 0, 0, 150, 200);
     if (name == "soak")                     return derived_time(soak_frames, 0, 0, 0, 0, 0, 70 * soak_frames,
                                                                 20 * soak_frames);
 
@@ -95,6 +96,8 @@
     if (name == "usb_reset")                return derived_time(2, 0, 0, 3, 0, 0, 20, 220);
     if (name == "core_reset")               return derived_time(5, 0, 5, 0, 5, 0, 230, 200);
     if (name == "link_idle_flush")          return derived_time(1, 0, 0, 1, 0, 0, 16, 2200);
+    if (name == "flush_inside_packet")      return derived_time(2, 0, 0, 0, 0, 0, 40, 200);
+    if (name == "core_reset_padding")       return derived_time(6, 0, 6, 0, 6, 2, 60, 60);
     if (name == "output_monitor")           return derived_time(0, 0, 0, 0, 0, 0, 2, 0);
 
     // skews and realignment

@@ -53,7 +53,8 @@
   int       cut_command = -1;                  // the write, or -1 when no reset is watched
   int       cut_packets = 0;                   // line packets before its response
   int       cut_line = -1;                     // line of the last of them
-  int       cut_zero_bytes = 0;                // its zero bytes at the end of the payload
+  int       cut_zero_bytes = 0;                // its padding, from the first zero word where the model has data
+  int       cut_fixed_bytes = 0;               // its payload bytes that left before the FPGA had the reset
   bit       cut_padded = 0;                    // some of them stand where the model has data
   int       cut_late_lines = 0;                // line packets after the response
 
@@ -223,37 +224,45 @@
         error($sformatf("no expected IQ for front-end mask %b at decimation %0d in image %0d", mask[3:0],
                         fx_decimation[frame_slot], fx_image[frame_slot]));
       end else if (cut_command >= 0 && !cmd_done[cut_command % CMD_SLOTS]) begin
-        // exact data, then zero bytes from wherever the reset fell
-        int          first_zero;
-        int          fixed_bytes;
-        bit          padded;
-        logic [7:0]  received;
-        logic [7:0]  wanted;
+        // A word whose first byte has gone out goes out whole. Every word is the model's or zero, and every
+        // word after the first zero word where the model has data is zero.
+        int first_pad;
+        int fixed_words;
+        int faults;
         if (cut_packets > 0 && cut_padded)
           error($sformatf("frame %0d line %0d follows the padded line %0d before the reset's response",
                           word_a, line, cut_line));
-        first_zero = 4 * words;
-        for (int k = 4 * words - 1; k >= 0 && packet_words[k / 4][8 * (k % 4) +: 8] == 8'h00; k--) first_zero = k;
-        fixed_bytes = bytes_before_reset(4 * words);
-        padded = 0;
-        for (int k = 0; k < 4 * words; k++) begin
-          expected = expected_iq(fx_image[frame_slot], mask, line, k / 4, fx_decimation[frame_slot]);
-          received = packet_words[k / 4][8 * (k % 4) +: 8];
-          wanted = expected[8 * (k % 4) +: 8];
-          if (k < first_zero && received !== wanted)
-            error($sformatf("frame %0d line %0d byte %0d is %02h, neither %02h nor padding", word_a, line, k,
-                            received, wanted));
-          else if (k >= first_zero && wanted != 0) begin
-            padded = 1;
-            if (k < fixed_bytes)
-              error($sformatf("frame %0d line %0d byte %0d is zero although it left before the reset", word_a,
-                              line, k));
+        first_pad = words;
+        fixed_words = (bytes_before_reset(4 * words) + 3) / 4;
+        faults = 0;
+        for (int k = 0; k < words; k++) begin
+          expected = expected_iq(fx_image[frame_slot], mask, line, k, fx_decimation[frame_slot]);
+          if (k > first_pad && packet_words[k] !== 32'h0) begin
+            faults++;
+            if (faults <= 3)
+              error($sformatf("frame %0d line %0d word %0d is %08h after the padding began at word %0d", word_a,
+                              line, k, packet_words[k], first_pad));
+          end else if (k < first_pad && packet_words[k] !== expected) begin
+            if (packet_words[k] !== 32'h0) begin
+              faults++;
+              if (faults <= 3)
+                error($sformatf("frame %0d line %0d word %0d is %08h, neither %08h nor padding", word_a, line, k,
+                                packet_words[k], expected));
+            end else begin
+              first_pad = k;
+              if (k < fixed_words)
+                error($sformatf("frame %0d line %0d word %0d is zero although its first byte left before the reset",
+                                word_a, line, k));
+            end
           end
         end
+        if (faults > 3)
+          error($sformatf("frame %0d line %0d: %0d words neither data nor padding", word_a, line, faults));
         cut_packets = cut_packets + 1;
         cut_line = line;
-        cut_zero_bytes = 4 * words - first_zero;
-        cut_padded = padded;
+        cut_zero_bytes = first_pad < words ? 4 * (words - first_pad) : 0;
+        cut_padded = first_pad < words;
+        cut_fixed_bytes = bytes_before_reset(4 * words);
       end else begin
         mismatches = 0;
         for (int k = 0; k < words; k++) begin

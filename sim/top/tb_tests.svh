@@ -84,6 +84,20 @@
     start_frame(programmed_fe_mask, only(programmed_fe_mask), only(0), 0, 0);
   endtask
 
+  // A SINGLE frame whose LINES and DEPTHS the test has written in place of the case's.
+  task automatic start_sized_frame(input int frame_lines, input int frame_depths, input int data_mask,
+                                   input bit [15:0] masked_ok, input bit [15:0] lost_ok, input int flagged);
+    int slot;
+    slot = push_frame(frame_lines, programmed_decimation, data_mask, masked_ok, lost_ok, 0, flagged,
+                      restart_pending ? 1 : 0);
+    fx_depths[slot] = frame_depths;
+    restart_pending = 0;
+    next_angle = 0;
+    frame_trigger_base = trigger_count;
+    frames_since_reset = frames_since_reset + 1;
+    reg_write(REG_CONTROL, CONTROL_TRIGGER_ENABLE | CONTROL_SINGLE);
+  endtask
+
   task automatic wait_frames(input int target, input longint timeout);
     longint deadline;
     deadline = $time + timeout;
@@ -1047,6 +1061,7 @@
     add_test("single_frames");
     add_test("history_sample_zero");
     add_test("decimation");
+    add_test("trigger_per_angle");
     add_test("back_pressure");
     add_test("register_latency");
     add_test("link_flow_none");
@@ -1054,6 +1069,7 @@
     add_test("link_flow_burst");
     add_test("link_flow_rate");
     add_test("link_idle_flush");
+    add_test("flush_inside_packet");
     add_test("table_write_busy");
     add_test("smaller_next_frame");
     add_test("ref_reset");
@@ -1070,6 +1086,7 @@
     add_test("phase_sweep");
     add_test("usb_reset");
     add_test("core_reset");
+    add_test("core_reset_padding");
     plan_clock_stop_ci();
     plan_trace_ci();
     plan_trace_limits_ci();
@@ -1165,6 +1182,10 @@
       return 12;
     if (aperture_test_known(name))
       return 13;
+    if (stream_test_known(name))
+      return 14;
+    if (trigger_test_known(name))
+      return 15;
     return 0;
   endfunction
 

@@ -125,6 +125,8 @@ module tb_top;
   `include "tb_restart.svh"
   `include "tb_fourstate.svh"
   `include "tb_aperture.svh"
+  `include "tb_stream_tests.svh"
+  `include "tb_trigger_tests.svh"
   `include "tb_limits.svh"
   `include "tb_external.svh"
 

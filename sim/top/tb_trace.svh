@@ -16,6 +16,7 @@
   int          trace_dump_point = 0;
   int          trace_dump_column = 0;
   bit          trace_dump_partial = 0;           // last packet flag before all entries
+  longint      trace_packet_start = 0;           // bytes the FPGA wrote before the last trace packet
 
   // Trace packets with no line packet between them while a frame is part
   // sent. The next line of that frame waits in the readout, so the arbiter
@@ -33,6 +34,7 @@
     logic [31:0] low;
     logic [31:0] high;
     trace_packets = trace_packets + 1;
+    trace_packet_start = packet_start_bytes;
     if (trace_watch_interleave) begin
       if (frame_open && lines_checked == trace_lines_at_packet) trace_run = trace_run + 1;
       else trace_run = 1;

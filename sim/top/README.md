@@ -10,7 +10,7 @@ The testbench drives `fpga_top` at its pins only. It models the board oscillator
 | Front ends | Sample m leaves at (m + ADC_LATENCY) x 32 ns + s, 12 bits MSB first on 8 pairs, two bits per bit-clock period, clock edges mid-bit, frame line high for the first six bits. The skew s of each front end is a triangle of 16 ns +/- 10 ns over 50,000 samples, a quarter period apart between front ends, or a fixed value per front end set by a test (0 to 40 ns are used). A test changes it while that clock is stopped or the board reset is asserted, or ramps it by at most 8 ps a sample with the clock running. |
 | Sample values | The trigger instant T is the oscillator edge at which `pulser_trigger` rises. Sample m carries the case's `channels.hex` value of the current angle while m - T - START_OFFSET lies in the capture, and hashed noise otherwise. Angles are counted per frame, and a test that cancels a capture sets the angle to be triggered again. |
 | Front-end faults | Per front end: clock and data stopped and restarted, one bit-clock edge dropped (later edges come with the other polarity), or a gap of whole samples (3 samples is 96 ns), placed at a chosen sample. |
-| Bridge chip | 60 MHz `usb_clock`. The chip samples `usb_rd_n`, `usb_wr_n`, `usb_oe_n` and `usb_data` at its rising edge and checks 8.0 ns setup and 0 ns hold against their last change. A host byte is taken at an edge with `usb_rd_n` and `usb_rxf_n` low, after `usb_oe_n` was low at the edge before. An FPGA byte is taken at an edge with `usb_wr_n` and `usb_txe_n` low. `usb_rxf_n`, `usb_txe_n` and the read data are unknown from 1.0 ns after the edge and valid from 7.15 ns, and the data pins follow `usb_oe_n` with the same window. A change of any of them outside its window is an error, and so is a `usb_clock` edge that reaches the FPGA pin other than 1.36 ns after the bridge's own. Both sides driving `usb_data` is an error (in Verilator only where the values differ, since the bus has no z there). The chip has a buffer of 1 KB each way. The host's writes queue in front of the receive buffer and move into it at the host rate as room allows, and `usb_rxf_n` shows that buffer. The FPGA's bytes enter the transmit buffer, `usb_txe_n` is high while it is full, and they reach the host at the host rate in USB packets of 512 bytes. A shorter remainder leaves only when `usb_siwu_n` is low at an edge or the latency timer expires, 1 ms after its first byte (`+latency_timer_us=N`, `+latency_trace` notes each release). The chip also checks `usb_siwu_n` against the same setup and hold, and that a strobe lasts one edge, comes at least 60 edges after the last and has `usb_wr_n` high at its edge and the four before. A stopped host stops reading, so the transmit buffer fills before `usb_txe_n` rises. |
+| Bridge chip | 60 MHz `usb_clock`. The chip samples `usb_rd_n`, `usb_wr_n`, `usb_oe_n` and `usb_data` at its rising edge and checks 8.0 ns setup and 0 ns hold against their last change. A host byte is taken at an edge with `usb_rd_n` and `usb_rxf_n` low, after `usb_oe_n` was low at the edge before. An FPGA byte is taken at an edge with `usb_wr_n` and `usb_txe_n` low. `usb_rxf_n`, `usb_txe_n` and the read data are unknown from 1.0 ns after the edge and valid from 7.15 ns, and the data pins follow `usb_oe_n` with the same window. A change of any of them outside its window is an error, and so is a `usb_clock` edge that reaches the FPGA pin other than 1.36 ns after the bridge's own. Both sides driving `usb_data` is an error (in Verilator only where the values differ, since the bus has no z there). The chip has a buffer of 1 KB each way. The host's writes queue in front of the receive buffer and move into it at the host rate as room allows, and `usb_rxf_n` shows that buffer. The FPGA's bytes enter the transmit buffer, `usb_txe_n` is high while it is full, and they reach the host at the host rate in USB packets of 512 bytes. A shorter remainder leaves only when `usb_siwu_n` is low at an edge or the latency timer expires, 1 ms after its first byte (`+latency_timer_us=N`, `+latency_trace` notes each release). The chip also checks `usb_siwu_n` against the same setup and hold, and that a strobe lasts one edge, comes at least 60 edges after the last and has `usb_wr_n` high at its edge and the four before. It parses the FPGA's stream as it takes it, and a strobe that falls inside a packet is an error once the next byte of that packet is written, as is one between two line packets of a frame once the frame's next line packet comes without RESTART. A stopped host stops reading, so the transmit buffer fills before `usb_txe_n` rises. |
 | Refusals | Each flag refuses by one pattern: none, random (high on a cycle with probability `+txe_percent` / `+rxf_percent`, default 30), burst (high runs of mean `+txe_burst` / `+rxf_burst` cycles, default 16, ready runs twice as long) or rate (42 MB/s behind the chip buffer, so a side that moves a byte every cycle finds 70 % of cycles ready). `+txe_pattern` and `+rxf_pattern` set the default for a run. The tests whose bound is stated at a bridge rate (register_latency, register_latency_full, trace_dump_latency, frame_rate and frame_rate_traced) set both flags to none and the host to 42 MB/s for their own run, because refusals on top of the rate would drain below it, and return to the run's default after. `+drop_from_fpga=N` and `+drop_to_fpga=N` make the chip lose byte N of that direction, to show that the checks catch it. |
 | Bridge clock stop | A test arms a condition and a level, and the bridge stops `usb_clock` at that level in the first cycle whose outputs meet it: host byte N shown with `usb_rxf_n` low, or `usb_txe_n` low with `usb_wr_n` low after payload byte N of a line packet. A high stop holds the clock before its falling edge, a low one after it. Every bridge output stays as it was set for the edge that never comes, and the clock restarts on its own grid after the stop (4 us, or 0.8 us, which is shorter than the PLL model's 1.07 us loss time) with the bridge's queue as it was. From 60 ns after the last edge until the restart, `usb_rd_n`, `usb_wr_n` and `usb_siwu_n` must be high. The specification gives 50 ns (three usb cycles), and the PLL model stretches one cycle by up to half a period at the stop. The usb PLL's RST and LOCK and the usb domain reset are probed inside `fpga_top`, since no pin shows them. |
 | Front-end SPI | One model per front end on its `fe_spi_*` pins, with 128 registers of 16 bits. Checks mode 0, 80 ns from select to the first rising edge, clock high and low for 80 ns, MOSI changing only while the clock is low and at least 40 ns after the falling edge and 40 ns before the rising edge, 80 ns from the last falling edge to select, 160 ns of idle select and 24 clocks (each to 1 ns). A read drives MISO 25 ns after the falling edge of clock k - 1 for clocks 8 to 23. A transaction whose select rises early is discarded and counted. Every violation counts as a test error. `fe_power_down` high stops that front end's bit clock. |
@@ -19,7 +19,7 @@ The testbench drives `fpga_top` at its pins only. It models the board oscillator
 
 Trace packets are collected into the entries of one dump. The host checks that the first packet starts at index 0, that each packet starts where the last ended and repeats the first packet's point, column and WORD_B, that the dump counter counts up by one, that no entry has bits above 53 and that the payload is whole entries. The last-packet bit closes the dump. For CAPTURE_WORDS the front-end model logs the word it sent for every sample of the traced column, with whether all twelve bits went out.
 
-Line packets are checked against a queue of expected frames. Each entry gives the line count, decimation, the front-end mask of the expected data and the header values allowed for masked, lost, FLAGGED and RESTART. The frame number must count up by one, and it must restart at the power-on value after a core reset. The expected IQ at a larger decimation than the case's is taken from `iq.hex` by keeping every 2^(d - DECIMATION) word.
+Line packets are checked against a queue of expected frames. Each entry gives the line count, depths, decimation, the front-end mask of the expected data and the header values allowed for masked, lost, FLAGGED and RESTART. A frame with every front end masked is expected to hold zero words, since no column contributes to any pixel. The frame number must count up by one, and it must restart at the power-on value after a core reset. The expected IQ at a larger decimation than the case's is taken from `iq.hex` by keeping every 2^(d - DECIMATION) word.
 
 A run can load up to three more images beside the case (`+image1=DIR` to `+image3=DIR`), each a case folder with its masked variants. An image must have the case's `case.txt`, `channels.hex` and register writes, apart from the values written to APERTURE_CONTROL and APERTURE_MIN, or setup fails. A test selects an image by writing its two aperture registers, and every frame queued after that is compared with that image. A change written while RUN frames stream names the first frame number that takes the new image.
 
@@ -55,10 +55,12 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 | single_frames | SINGLE frames compared word by word with `iq.hex` and every header field, RESTART on the first packet after power-on, ANGLES triggers per frame of 8 ref cycles each on an oscillator edge, FRAME_COUNT |
 | history_sample_zero | a SINGLE frame of its own, then HISTORY_DATA at addresses 0, 1, middle and last of two columns per front end equals the case's samples of the last angle |
 | decimation | frames at DECIMATION + 1 and + 2 |
+| trigger_per_angle | a frame of the case gives the origin of the ref count (TRIGGER_TIME less the instant of the last pulse). Then frames of one line of 16 depths with every front end masked, at 3 angles with 16 samples and a lead of 150, 8 angles with 64 and 400, and 2 angles with 490 and 300: ANGLES pulses, the line packet begun after the last of them, zero words with masked 0xF, TRIGGER_TIME at the last pulse, and HISTORY_DATA of one column per front end at up to five addresses, read as soon as SEQUENCER_IDLE is set, equal to the last capture. The same frame at 3 angles started after a ref reset while every front end realigns (FE_ALIGNED clear before the start): ANGLES pulses, the line packet after the last, and TRIGGER_TIME at the last pulse against the origin of the next frame of the case |
 | back_pressure | host stops for 800 us in a RUN, inside a line packet; frame numbers consecutive, data intact, no more triggers while stopped than the specification's bound for the line the host stopped in (RF frame store and line interlock), and a stop too short to tell a stalled head from a running one fails |
 | register_latency | 40 reads, each sent while the FPGA writes a line packet, during RUN frames at 42 MB/s with no refusals; latency to the bridge taking the response within 2,080 bytes at the bridge rate plus 3 us, and to the host within that plus the chip's 1 KB at the bridge rate |
 | link_flow_none, link_flow_random, link_flow_burst, link_flow_rate | both flags refusing by the pattern (rate with a transmit buffer of one packet and two bytes and a receive buffer of two bytes): two frames while at least 100 commands per frame stream in, random-data writes of HISTORY_SELECT and reads of 32 registers of known value; every read value, 7 host bytes taken per command, one response per command and exactly 12 bytes per response plus whole line packets from the FPGA, STICKY.BAD_OPCODE clear |
 | link_idle_flush | 8 reads of ID, each on an idle link, answered at the host within 52.5 us of the FPGA taking the read; a SINGLE frame on an idle link with no byte longer than that in the bridge; a restart on the idle link at its first attempt and a frame after it; no packet released by the latency timer and a SIWU strobe for every response, frame and LINK_READY |
+| flush_inside_packet | the bridge ready at every edge and the host at 60 MB/s, each frame on an idle link: 2 lines of 512 depths with 1 angle and 1,024 samples (header only), then the case at decimation 2 and 3. No strobe inside a packet or between the line packets of a frame, ANGLES triggers and no packet released by the latency timer |
 | table_write_busy | table and FIR writes during a frame answered BUSY, HISTORY_DATA BUSY, TABLES_WRITABLE clear, STICKY.TABLE_WRITE_REFUSED, nothing changed, writes accepted once writable |
 | smaller_next_frame | frame N (4 lines, front end 2 masked) held in the bridge until frame N+1 (2 lines, unmasked, decimation + 1) has triggered; each frame's packets carry its own size and flags |
 | ref_reset | ref reset in mid-capture: the angle is triggered again, every line FLAGGED, data exact, STICKY.REF_RESET, offsets unchanged, sample zero at address 0 |
@@ -72,7 +74,8 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 | late_slip | the marker phase is found from the slipped history of a mid-capture gap, then a 96 ns gap in front end 3 1 us before the end of the first capture of a frame (or just after its last marker word, if that lies later): LOST names front end 3, FLAGGED clear, data equal to the masked model, STICKY.FE_CHECK_ERROR; the same in the last angle (header only, the model has no frame with one angle masked); realigned and the next frame exact |
 | phase_sweep | skew of all front ends stepped from 6 to 26 ns in six steps, with the bit clock as sent and then inverted; at each step every front end loses its clock and realigns, and a frame, FE_OFFSET and sample zero are checked |
 | usb_reset | reset while a line packet is sent: host resyncs, the first line after the break has RESTART. Reset with sync bytes streaming from the request on: exactly one LINK_READY |
-| core_reset | six resets with reads streaming, each starting one usb cycle later: one response per command in order, the programmed value, then RESET, then the default. Reset during a line packet: the cut packet is the last line packet before the reset's response, which follows at most the packet being sent. Every line packet until that response must equal the model, or equal it up to a point and be zero from there on, only the last may hold zeros where the model has data, bytes that left before the FPGA had the whole reset command must be data, and no line packet follows the response. A reset that cuts no packet (it fell between two, or after the frame) is repeated with a new frame, up to four times. Registers are then at their defaults, and the next frame has RESTART and restarts the frame number |
+| core_reset | six resets with reads streaming, each starting one usb cycle later: one response per command in order, the programmed value, then RESET, then the default. Reset during a line packet: the cut packet is the last line packet before the reset's response, which follows at most the packet being sent. Every line packet until that response must equal the model, or equal it word for word up to a word boundary and hold zero words from there on, only the last may hold zeros where the model has data, words whose first byte left before the FPGA had the whole reset command must be data, and no line packet follows the response. A reset that cuts no packet (it fell between two, or after the frame) is repeated with a new frame, up to four times. Registers are then at their defaults, and the next frame has RESTART and restarts the frame number |
+| core_reset_padding | the bridge ready at every edge and the host at 60 MB/s. Four core resets, sent 0, 1, 2 and 3 usb cycles after the FPGA wrote payload byte 16 of line 1: each cuts a line packet, which the rule of core_reset holds to whole words, and the FPGA takes the four resets at all four byte positions of a word. Then a CHANNEL_SUM trace of one frame, dumped and reset 1 and then 3 cycles after payload byte 322: the packet holds every entry whole, each equal to `channel_sum.hex` up to an entry boundary and zero from there on, and the entries whose first byte left before the FPGA had the reset are data. The case is programmed again after each reset, and FE_OFFSET is unchanged at the end |
 | usb_clock_stop_command, usb_clock_stop_command_high | HISTORY_SELECT holds 0x1234, and the bridge clock stops low for 4 us while the first data byte (0x3C) of a write of 0x5A3C is on the pins, or high for 0.8 us while its last byte (0x00) is. Strobes high from 61 ns after the last edge to the restart. After the restart nothing comes from the FPGA for 50 us, the sync sequence brings LINK_READY, HISTORY_SELECT still holds 0x1234 (0x3C3C would be the first data byte taken four times, 0x5A3C the last one taken once), STICKY.BAD_OPCODE is clear. In both, the usb PLL is reset after the last edge, LOCK falls before the clock returns, the PLL locks again after its reset, and the usb reset is released, and the first strobe comes, only after that fresh lock |
 | usb_clock_stop_packet, usb_clock_stop_packet_high | the bridge clock stops low for 4 us at the first offer of a line packet's payload, or high for 0.8 us after 64 payload bytes, with `usb_txe_n` and `usb_wr_n` low. Every byte the bridge took before the stop reaches the host within 40 us of the restart, flushed by the strobe that follows the FPGA's usb reset, and the payload bytes among them equal the model, strobes are high from 61 ns after the last edge to the restart, nothing comes for 50 us after it, LINK_READY follows the sync sequence, the first line packet after it carries RESTART, every line received is exact, the next frame is exact, STICKY.BAD_OPCODE is clear, and the usb PLL restarts as in the command tests |
 | trace_registers | trace register reset values and read-back, READ_ONLY and BAD_ADDRESS, DUMP in IDLE and ARMED and ARM in ARMED answered BUSY, register writes while armed answered BUSY and changing nothing, STOP and FORCE ignored in IDLE, an empty dump is one packet |
@@ -140,6 +143,7 @@ Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_
 - Loss in mid-pass is tested only in the full set, because a CI pass lasts 2.6 us.
 - The FPGA outputs change at the clock edge in an RTL run, without the pad and board delays of the timing budget, so the setup check shows only which edge launches each output. The bridge output window is modelled, the FPGA side of the budget is not.
 - Which bytes the FPGA counts as taken or used during a bridge clock stop shows at the pins only through the strobes and the usb reset that must follow. The host link unit test checks the counts themselves.
+- A strobe inside a packet is judged only once that packet goes on, so one inside a packet that a sync or a usb reset then cuts passes, the strobe that a usb reset owes among them.
 - A strobe with no byte written since the last one sends an empty packet. The FPGA sends one after each usb reset, which the pins do not show, so the bridge model only counts them. The host link unit test checks one after each usb reset and none otherwise.
 - The Verilator build has no z on `usb_data`, so an FPGA that drives the bus while the bridge is released, or writes with the bus released, is seen only in the Icarus runs. The output monitor is left out of the Verilator build for the same reason.
 - The output monitor watches a pin only from the first release of its domain's reset, and on the netlist it finds the resets by the names synthesis kept (`subsystem.resets.usb_reset` and the like). The cap domains have no output pin. A stopped ref clock or a ref reset leaves the pulser pins as they were (they have no reset), which the monitor accepts as long as the value is known.
