@@ -211,7 +211,7 @@
       reg_write(REG_TRACE_CONTROL, TRACE_STOP);
       dumps_before = trace_dumps_done;
       send_command(OPCODE_WRITE, REG_TRACE_CONTROL, TRACE_DUMP, ALLOW_OK, dump_id);
-      core_reset_after_byte(3, -1, PADDING_TRACE_BYTE, 2 * attempt + 1, id, ok);
+      core_reset_after_byte(3, -1, PADDING_TRACE_BYTE, 1 + 7 * attempt, id, ok);
       if (!ok) return;
       wait_command(id, ok);
       if (!ok) return;

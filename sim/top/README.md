@@ -75,7 +75,7 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 | phase_sweep | skew of all front ends stepped from 6 to 26 ns in six steps, with the bit clock as sent and then inverted; at each step every front end loses its clock and realigns, and a frame, FE_OFFSET and sample zero are checked |
 | usb_reset | reset while a line packet is sent: host resyncs, the first line after the break has RESTART. Reset with sync bytes streaming from the request on: exactly one LINK_READY |
 | core_reset | six resets with reads streaming, each starting one usb cycle later: one response per command in order, the programmed value, then RESET, then the default. Reset during a line packet: the cut packet is the last line packet before the reset's response, which follows at most the packet being sent. Every line packet until that response must equal the model, or equal it word for word up to a word boundary and hold zero words from there on, only the last may hold zeros where the model has data, words whose first byte left before the FPGA had the whole reset command must be data, and no line packet follows the response. A reset that cuts no packet (it fell between two, or after the frame) is repeated with a new frame, up to four times. Registers are then at their defaults, and the next frame has RESTART and restarts the frame number |
-| core_reset_padding | the bridge ready at every edge and the host at 60 MB/s. Four core resets, sent 0, 1, 2 and 3 usb cycles after the FPGA wrote payload byte 16 of line 1: each cuts a line packet, which the rule of core_reset holds to whole words, and the FPGA takes the four resets at all four byte positions of a word. Then a CHANNEL_SUM trace of one frame, dumped and reset 1 and then 3 cycles after payload byte 322: the packet holds every entry whole, each equal to `channel_sum.hex` up to an entry boundary and zero from there on, and the entries whose first byte left before the FPGA had the reset are data. The case is programmed again after each reset, and FE_OFFSET is unchanged at the end |
+| core_reset_padding | the bridge ready at every edge and the host at 60 MB/s. Four core resets, sent 0, 1, 2 and 3 usb cycles after the FPGA wrote payload byte 16 of line 1: each cuts a line packet, which the rule of core_reset holds to whole words, and the FPGA takes the four resets at all four byte positions of a word. Then a CHANNEL_SUM trace of one frame, dumped and reset 1 and then 8 usb cycles after the FPGA wrote payload byte 322, so that one reset falls in the upper and one in the lower word of an entry: the packet holds every entry whole, each equal to `channel_sum.hex` up to an entry boundary and zero from there on, and the entries whose first byte left before the FPGA had the reset are data. The case is programmed again after each reset, and FE_OFFSET is unchanged at the end |
 | usb_clock_stop_command, usb_clock_stop_command_high | HISTORY_SELECT holds 0x1234, and the bridge clock stops low for 4 us while the first data byte (0x3C) of a write of 0x5A3C is on the pins, or high for 0.8 us while its last byte (0x00) is. Strobes high from 61 ns after the last edge to the restart. After the restart nothing comes from the FPGA for 50 us, the sync sequence brings LINK_READY, HISTORY_SELECT still holds 0x1234 (0x3C3C would be the first data byte taken four times, 0x5A3C the last one taken once), STICKY.BAD_OPCODE is clear. In both, the usb PLL is reset after the last edge, LOCK falls before the clock returns, the PLL locks again after its reset, and the usb reset is released, and the first strobe comes, only after that fresh lock |
 | usb_clock_stop_packet, usb_clock_stop_packet_high | the bridge clock stops low for 4 us at the first offer of a line packet's payload, or high for 0.8 us after 64 payload bytes, with `usb_txe_n` and `usb_wr_n` low. Every byte the bridge took before the stop reaches the host within 40 us of the restart, flushed by the strobe that follows the FPGA's usb reset, and the payload bytes among them equal the model, strobes are high from 61 ns after the last edge to the restart, nothing comes for 50 us after it, LINK_READY follows the sync sequence, the first line packet after it carries RESTART, every line received is exact, the next frame is exact, STICKY.BAD_OPCODE is clear, and the usb PLL restarts as in the command tests |
 | trace_registers | trace register reset values and read-back, READ_ONLY and BAD_ADDRESS, DUMP in IDLE and ARMED and ARM in ARMED answered BUSY, register writes while armed answered BUSY and changing nothing, STOP and FORCE ignored in IDLE, an empty dump is one packet |
