@@ -82,6 +82,7 @@
   int           flush_inside_length = 0;
   logic [31:0]  flush_inside_frame = 0;
   int           flush_inside_errors = 0;
+  bit           flush_frame_watch = 0;              // strobes between the line packets of a frame count too
 
   // Refusal patterns, index 0 for usb_txe_n and 1 for usb_rxf_n
   int           flow_pattern [0:1] = '{FLOW_NONE, FLOW_NONE};
@@ -521,11 +522,12 @@
 
   // FLUSH INSIDE A PACKET OR A FRAME
   // A strobe is judged once the stream goes on: an error if the next byte written continues the packet it fell
-  // in, or if the next line packet after a strobe between two packets continues the frame without RESTART. A
-  // packet cut by a usb reset or a sync never goes on, so the strobe that a usb reset owes passes.
+  // in, or, while a test watches frames, if the next line packet after a strobe between two packets continues the
+  // frame without RESTART. A packet cut by a usb reset or a sync never goes on, so the strobe that a usb reset
+  // owes passes.
   function automatic void flush_strobe_written();
     if (!written_aligned || flush_inside_time >= 0) return;
-    if (written_position == 0 && !written_frame_open) return;
+    if (written_position == 0 && !(written_frame_open && flush_frame_watch)) return;
     flush_inside_time = $time;
     flush_inside_position = written_position;
     flush_inside_type = written_position >= 2 ? written_header[1] : -1;

@@ -97,7 +97,7 @@
     if (name == "core_reset")               return derived_time(5, 0, 5, 0, 5, 0, 230, 200);
     if (name == "link_idle_flush")          return derived_time(1, 0, 0, 1, 0, 0, 16, 2200);
     if (name == "flush_inside_packet")      return derived_time(2, 0, 0, 0, 0, 0, 40, 200);
-    if (name == "core_reset_padding")       return derived_time(6, 0, 6, 0, 6, 2, 60, 60);
+    if (name == "core_reset_padding")       return derived_time(6, 0, 6, 0, 1, 2, 250, 60);
     if (name == "output_monitor")           return derived_time(0, 0, 0, 0, 0, 0, 2, 0);
 
     // skews and realignment
@@ -224,6 +224,7 @@
     stop_condition = STOP_NONE;
     ramp_active = 0;
     txe_hold = 0;
+    flush_frame_watch = 0;
     bridge_flow_default();
     host_rate(0);
     response_timeout = 300 * US;

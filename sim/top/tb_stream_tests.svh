@@ -17,8 +17,8 @@
   // Frames on an idle link, with the bridge ready at every edge and the host reading at the link's rate, so that
   // the sender runs the stream dry wherever the readout falls behind it: two lines of 512 depths, whose first
   // header is in the stream FIFO before any of its payload, and the case's short lines at decimation 2 and 3,
-  // which the readout forms while they are read. The bridge model fails a strobe inside a packet or between two
-  // line packets of a frame, in this test as in every other.
+  // which the readout forms while they are read. The bridge model fails a strobe inside a packet in every test,
+  // and in this one also a strobe between two line packets of a frame.
   localparam int FLUSH_LINES = 2;
   localparam int FLUSH_DEPTHS = 512;
   localparam int FLUSH_CAPTURE = 1024;
@@ -44,6 +44,7 @@
     int     flushes_before;
     longint long_frame;
     bridge_pace(60);
+    flush_frame_watch = 1;
     flushes_before = timer_flushes;
 
     // two lines of 512 depths
@@ -67,6 +68,7 @@
     end
     write_case_frame_parameters();
 
+    flush_frame_watch = 0;
     bridge_flow_default();
     host_rate(0);
     if (timer_flushes != flushes_before)
@@ -104,13 +106,14 @@
     send_command(OPCODE_WRITE, REG_DOMAIN_RESET, 32'h2, ALLOW_OK_OR_RESET, id);
   endtask
 
-  // Frame numbers and the dump counter start again after a core reset, and the registers are at their defaults.
+  // Frame numbers and the dump counter start again after a core reset, and the registers below the tables are at
+  // their defaults.
   task automatic program_after_core_reset;
     restart_pending = 1;
     expected_number = first_number;
     frames_since_reset = 0;
     trace_last_number = -1;
-    program_registers();
+    program_registers_below(REG_TRANSMIT);
     wait_aligned(4'hF, 500 * US);
   endtask
 

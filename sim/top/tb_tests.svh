@@ -226,9 +226,15 @@
 
   // Programs every write of registers.txt with at most 64 commands open.
   task automatic program_registers;
+    program_registers_below(17'h10000);
+  endtask
+
+  // The tables keep their contents through every reset, so after one only the writes below them are needed.
+  task automatic program_registers_below(input logic [16:0] limit);
     int id;
     bit ok;
     for (int k = 0; k < register_count; k++) begin
+      if (register_address[k] >= limit) continue;
       while (cmd_next - response_next >= 64) #(200 * NS);
       send_command(OPCODE_WRITE, register_address[k], register_data[k], ALLOW_OK, id);
     end

@@ -10,7 +10,7 @@ The testbench drives `fpga_top` at its pins only. It models the board oscillator
 | Front ends | Sample m leaves at (m + ADC_LATENCY) x 32 ns + s, 12 bits MSB first on 8 pairs, two bits per bit-clock period, clock edges mid-bit, frame line high for the first six bits. The skew s of each front end is a triangle of 16 ns +/- 10 ns over 50,000 samples, a quarter period apart between front ends, or a fixed value per front end set by a test (0 to 40 ns are used). A test changes it while that clock is stopped or the board reset is asserted, or ramps it by at most 8 ps a sample with the clock running. |
 | Sample values | The trigger instant T is the oscillator edge at which `pulser_trigger` rises. Sample m carries the case's `channels.hex` value of the current angle while m - T - START_OFFSET lies in the capture, and hashed noise otherwise. Angles are counted per frame, and a test that cancels a capture sets the angle to be triggered again. |
 | Front-end faults | Per front end: clock and data stopped and restarted, one bit-clock edge dropped (later edges come with the other polarity), or a gap of whole samples (3 samples is 96 ns), placed at a chosen sample. |
-| Bridge chip | 60 MHz `usb_clock`. The chip samples `usb_rd_n`, `usb_wr_n`, `usb_oe_n` and `usb_data` at its rising edge and checks 8.0 ns setup and 0 ns hold against their last change. A host byte is taken at an edge with `usb_rd_n` and `usb_rxf_n` low, after `usb_oe_n` was low at the edge before. An FPGA byte is taken at an edge with `usb_wr_n` and `usb_txe_n` low. `usb_rxf_n`, `usb_txe_n` and the read data are unknown from 1.0 ns after the edge and valid from 7.15 ns, and the data pins follow `usb_oe_n` with the same window. A change of any of them outside its window is an error, and so is a `usb_clock` edge that reaches the FPGA pin other than 1.36 ns after the bridge's own. Both sides driving `usb_data` is an error (in Verilator only where the values differ, since the bus has no z there). The chip has a buffer of 1 KB each way. The host's writes queue in front of the receive buffer and move into it at the host rate as room allows, and `usb_rxf_n` shows that buffer. The FPGA's bytes enter the transmit buffer, `usb_txe_n` is high while it is full, and they reach the host at the host rate in USB packets of 512 bytes. A shorter remainder leaves only when `usb_siwu_n` is low at an edge or the latency timer expires, 1 ms after its first byte (`+latency_timer_us=N`, `+latency_trace` notes each release). The chip also checks `usb_siwu_n` against the same setup and hold, and that a strobe lasts one edge, comes at least 60 edges after the last and has `usb_wr_n` high at its edge and the four before. It parses the FPGA's stream as it takes it, and a strobe that falls inside a packet is an error once the next byte of that packet is written, as is one between two line packets of a frame once the frame's next line packet comes without RESTART. A stopped host stops reading, so the transmit buffer fills before `usb_txe_n` rises. |
+| Bridge chip | 60 MHz `usb_clock`. The chip samples `usb_rd_n`, `usb_wr_n`, `usb_oe_n` and `usb_data` at its rising edge and checks 8.0 ns setup and 0 ns hold against their last change. A host byte is taken at an edge with `usb_rd_n` and `usb_rxf_n` low, after `usb_oe_n` was low at the edge before. An FPGA byte is taken at an edge with `usb_wr_n` and `usb_txe_n` low. `usb_rxf_n`, `usb_txe_n` and the read data are unknown from 1.0 ns after the edge and valid from 7.15 ns, and the data pins follow `usb_oe_n` with the same window. A change of any of them outside its window is an error, and so is a `usb_clock` edge that reaches the FPGA pin other than 1.36 ns after the bridge's own. Both sides driving `usb_data` is an error (in Verilator only where the values differ, since the bus has no z there). The chip has a buffer of 1 KB each way. The host's writes queue in front of the receive buffer and move into it at the host rate as room allows, and `usb_rxf_n` shows that buffer. The FPGA's bytes enter the transmit buffer, `usb_txe_n` is high while it is full, and they reach the host at the host rate in USB packets of 512 bytes. A shorter remainder leaves only when `usb_siwu_n` is low at an edge or the latency timer expires, 1 ms after its first byte (`+latency_timer_us=N`, `+latency_trace` notes each release). The chip also checks `usb_siwu_n` against the same setup and hold, and that a strobe lasts one edge, comes at least 60 edges after the last and has `usb_wr_n` high at its edge and the four before. It parses the FPGA's stream as it takes it, and a strobe that falls inside a packet is an error once the next byte of that packet is written. While flush_inside_packet runs, so is one between two line packets of a frame once the frame's next line packet comes without RESTART. A stopped host stops reading, so the transmit buffer fills before `usb_txe_n` rises. |
 | Refusals | Each flag refuses by one pattern: none, random (high on a cycle with probability `+txe_percent` / `+rxf_percent`, default 30), burst (high runs of mean `+txe_burst` / `+rxf_burst` cycles, default 16, ready runs twice as long) or rate (42 MB/s behind the chip buffer, so a side that moves a byte every cycle finds 70 % of cycles ready). `+txe_pattern` and `+rxf_pattern` set the default for a run. The tests whose bound is stated at a bridge rate (register_latency, register_latency_full, trace_dump_latency, frame_rate and frame_rate_traced) set both flags to none and the host to 42 MB/s for their own run, because refusals on top of the rate would drain below it, and return to the run's default after. `+drop_from_fpga=N` and `+drop_to_fpga=N` make the chip lose byte N of that direction, to show that the checks catch it. |
 | Bridge clock stop | A test arms a condition and a level, and the bridge stops `usb_clock` at that level in the first cycle whose outputs meet it: host byte N shown with `usb_rxf_n` low, or `usb_txe_n` low with `usb_wr_n` low after payload byte N of a line packet. A high stop holds the clock before its falling edge, a low one after it. Every bridge output stays as it was set for the edge that never comes, and the clock restarts on its own grid after the stop (4 us, or 0.8 us, which is shorter than the PLL model's 1.07 us loss time) with the bridge's queue as it was. From 60 ns after the last edge until the restart, `usb_rd_n`, `usb_wr_n` and `usb_siwu_n` must be high. The specification gives 50 ns (three usb cycles), and the PLL model stretches one cycle by up to half a period at the stop. The usb PLL's RST and LOCK and the usb domain reset are probed inside `fpga_top`, since no pin shows them. |
 | Front-end SPI | One model per front end on its `fe_spi_*` pins, with 128 registers of 16 bits. Checks mode 0, 80 ns from select to the first rising edge, clock high and low for 80 ns, MOSI changing only while the clock is low and at least 40 ns after the falling edge and 40 ns before the rising edge, 80 ns from the last falling edge to select, 160 ns of idle select and 24 clocks (each to 1 ns). A read drives MISO 25 ns after the falling edge of clock k - 1 for clocks 8 to 23. A transaction whose select rises early is discarded and counted. Every violation counts as a test error. `fe_power_down` high stops that front end's bit clock. |
@@ -75,7 +75,7 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 | phase_sweep | skew of all front ends stepped from 6 to 26 ns in six steps, with the bit clock as sent and then inverted; at each step every front end loses its clock and realigns, and a frame, FE_OFFSET and sample zero are checked |
 | usb_reset | reset while a line packet is sent: host resyncs, the first line after the break has RESTART. Reset with sync bytes streaming from the request on: exactly one LINK_READY |
 | core_reset | six resets with reads streaming, each starting one usb cycle later: one response per command in order, the programmed value, then RESET, then the default. Reset during a line packet: the cut packet is the last line packet before the reset's response, which follows at most the packet being sent. Every line packet until that response must equal the model, or equal it word for word up to a word boundary and hold zero words from there on, only the last may hold zeros where the model has data, words whose first byte left before the FPGA had the whole reset command must be data, and no line packet follows the response. A reset that cuts no packet (it fell between two, or after the frame) is repeated with a new frame, up to four times. Registers are then at their defaults, and the next frame has RESTART and restarts the frame number |
-| core_reset_padding | the bridge ready at every edge and the host at 60 MB/s. Four core resets, sent 0, 1, 2 and 3 usb cycles after the FPGA wrote payload byte 16 of line 1: each cuts a line packet, which the rule of core_reset holds to whole words, and the FPGA takes the four resets at all four byte positions of a word. Then a CHANNEL_SUM trace of one frame, dumped and reset 1 and then 8 usb cycles after the FPGA wrote payload byte 322, so that one reset falls in the upper and one in the lower word of an entry: the packet holds every entry whole, each equal to `channel_sum.hex` up to an entry boundary and zero from there on, and the entries whose first byte left before the FPGA had the reset are data. The case is programmed again after each reset, and FE_OFFSET is unchanged at the end |
+| core_reset_padding | the bridge ready at every edge and the host at 60 MB/s. Four core resets, sent 0, 1, 2 and 3 usb cycles after the FPGA wrote payload byte 16 of line 1: each cuts a line packet, which the rule of core_reset holds to whole words, and the FPGA takes the four resets at all four byte positions of a word. Then a CHANNEL_SUM trace of one frame, dumped and reset 1 and then 8 usb cycles after the FPGA wrote payload byte 322, so that one reset falls in the upper and one in the lower word of an entry: the packet holds every entry whole, each equal to `channel_sum.hex` up to an entry boundary and zero from there on, and the entries whose first byte left before the FPGA had the reset are data. After each reset the registers below the tables are written again, and the frames after it equal the model with the tables as they were. FE_OFFSET is unchanged at the end |
 | usb_clock_stop_command, usb_clock_stop_command_high | HISTORY_SELECT holds 0x1234, and the bridge clock stops low for 4 us while the first data byte (0x3C) of a write of 0x5A3C is on the pins, or high for 0.8 us while its last byte (0x00) is. Strobes high from 61 ns after the last edge to the restart. After the restart nothing comes from the FPGA for 50 us, the sync sequence brings LINK_READY, HISTORY_SELECT still holds 0x1234 (0x3C3C would be the first data byte taken four times, 0x5A3C the last one taken once), STICKY.BAD_OPCODE is clear. In both, the usb PLL is reset after the last edge, LOCK falls before the clock returns, the PLL locks again after its reset, and the usb reset is released, and the first strobe comes, only after that fresh lock |
 | usb_clock_stop_packet, usb_clock_stop_packet_high | the bridge clock stops low for 4 us at the first offer of a line packet's payload, or high for 0.8 us after 64 payload bytes, with `usb_txe_n` and `usb_wr_n` low. Every byte the bridge took before the stop reaches the host within 40 us of the restart, flushed by the strobe that follows the FPGA's usb reset, and the payload bytes among them equal the model, strobes are high from 61 ns after the last edge to the restart, nothing comes for 50 us after it, LINK_READY follows the sync sequence, the first line packet after it carries RESTART, every line received is exact, the next frame is exact, STICKY.BAD_OPCODE is clear, and the usb PLL restarts as in the command tests |
 | trace_registers | trace register reset values and read-back, READ_ONLY and BAD_ADDRESS, DUMP in IDLE and ARMED and ARM in ARMED answered BUSY, register writes while armed answered BUSY and changing nothing, STOP and FORCE ignored in IDLE, an empty dump is one packet |
