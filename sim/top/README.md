@@ -128,6 +128,8 @@ Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_
 - The FPGA's stream is parsed as the bridge takes it, ahead of the host by up to the chip's buffer. The restart tests take the cut from it (the last line packet the FPGA began before the seventh sync byte), because the lines still in the bridge are discarded with the rest, and register_latency and trace_dump_latency time their reads by it.
 - At most 8 bytes (the host link's send buffer and the pin stages) may follow the seventh byte of a sync sequence.
 - The quiet before LINK_READY is counted from the later of the last byte written and the sync that started it, because a sync starts the quiet and a new sync starts it again. Counted from the last byte written alone, a restart on a link idle for 300 us would bring LINK_READY while the host still discards.
+- A trace packet cut by a core reset is held to whole entries, the unit of its payload (interface, Packets): entries equal to the model up to an entry boundary and zero entries from there on. Padding from a word boundary alone can leave the upper word of an entry zero.
+- flush_inside_packet fails a strobe between two line packets of a frame at every decimation, although the specification states a single short packet at the end only for a frame read out at the link's rate. At decimation 2 and 3 the readout forms the short lines more slowly than the link sends them.
 - After a restart that cut no line packet, the next line may carry RESTART or not. After one that cut a line packet it must. Lines after the cut line may be missing if the next line carries RESTART, but the frame numbers may not go back or skip a frame.
 
 - The angle, line, depth and value conditions are tested with the trace armed while idle, so the pre-trigger count is exact. Armed during a run, as for the frame condition, only its bound is checked.
