@@ -18,7 +18,7 @@
   // the sender runs the stream dry wherever the readout falls behind it: two lines of 512 depths, whose first
   // header is in the stream FIFO before any of its payload, and the case's short lines at decimation 2 and 3,
   // which the readout forms while they are read. The bridge model fails a strobe inside a packet in every test,
-  // and in this one also a strobe between two line packets of a frame.
+  // and in this one also a strobe between two line packets of the frame that is read out at the link's rate.
   localparam int FLUSH_LINES = 2;
   localparam int FLUSH_DEPTHS = 512;
   localparam int FLUSH_CAPTURE = 1024;
@@ -60,6 +60,9 @@
     write_case_frame_parameters();
 
     // short lines
+    // The pass forms these more slowly than the link sends them, so the frame is not read out at the link's rate
+    // and a strobe may fall between its packets (specification, Bridge flush).
+    flush_frame_watch = 0;
     for (int d = 2; d <= 3; d++) begin
       if (d < decimation || (depths >> d) < 1) continue;
       reg_write(REG_DECIMATION, d);
@@ -78,8 +81,7 @@
   // CORE RESET PADDING
   // A core reset while a line or trace packet is being sent, timed from a payload byte of the written stream and
   // moved by one usb cycle at each attempt, so that it falls at every byte of a word. The scoreboard holds each
-  // cut line packet to whole words of data and then zero words, and the test holds the cut trace packet to whole
-  // entries and then zero entries.
+  // cut line packet, and the test each cut trace packet, to whole words of data and then zero words.
   localparam int PADDING_LINE_TRIES = 4;
   localparam int PADDING_TRACE_TRIES = 2;
   localparam int PADDING_LINE_BYTE = 16;              // of line 1
@@ -130,46 +132,52 @@
     return {2'b00, a == angles - 1, a == 0, a, l, k, sum};
   endfunction
 
-  task automatic check_padded_dump(input int reset_id, output int pad_entry);
+  // An entry is two payload words, the lower first, and the padding may begin at either.
+  task automatic check_padded_dump(input int reset_id, output int pad_word);
     int          entries;
-    int          fixed_entries;
+    int          fixed_words;
     int          faults;
     longint      sent;
     logic [53:0] expected;
+    logic [31:0] seen_word;
+    logic [31:0] model_word;
     entries = angles * lines * depths;
     if (trace_entries_in_dump != entries)
       error($sformatf("cut dump of %0d entries, the frame has %0d", trace_entries_in_dump, entries));
     sent = cmd_consumed_bytes[reset_id % CMD_SLOTS] - trace_packet_start - 12;
-    fixed_entries = sent < 0 ? 0 : int'((sent + 7) / 8);
-    pad_entry = entries;
+    fixed_words = sent < 0 ? 0 : int'((sent + 3) / 4);
+    pad_word = 2 * entries;
     faults = 0;
-    for (int e = 0; e < entries && e < TRACE_PACKET_ENTRIES; e++) begin
-      expected = model_sum_entry(e);
-      if (e > pad_entry && trace_entry[e] !== 54'h0) begin
+    for (int w = 0; w < 2 * entries && w < 2 * TRACE_PACKET_ENTRIES; w++) begin
+      expected   = model_sum_entry(w / 2);
+      seen_word  = w % 2 ? {10'd0, trace_entry[w / 2][53:32]} : trace_entry[w / 2][31:0];
+      model_word = w % 2 ? {10'd0, expected[53:32]} : expected[31:0];
+      if (w > pad_word && seen_word !== 32'h0) begin
         faults++;
         if (faults <= 3)
-          error($sformatf("trace entry %0d is %014h after the padding began at entry %0d", e, trace_entry[e],
-                          pad_entry));
-      end else if (e < pad_entry && trace_entry[e] !== expected) begin
-        if (trace_entry[e] !== 54'h0) begin
+          error($sformatf("trace entry %0d word %0d is %08h after the padding began at payload word %0d", w / 2,
+                          w % 2, seen_word, pad_word));
+      end else if (w < pad_word && seen_word !== model_word) begin
+        if (seen_word !== 32'h0) begin
           faults++;
           if (faults <= 3)
-            error($sformatf("trace entry %0d is %014h, neither %014h nor padding", e, trace_entry[e], expected));
+            error($sformatf("trace entry %0d word %0d is %08h, neither %08h nor padding", w / 2, w % 2, seen_word,
+                            model_word));
         end else begin
-          pad_entry = e;
-          if (e < fixed_entries)
-            error($sformatf("trace entry %0d is zero although its first byte left before the reset", e));
+          pad_word = w;
+          if (w < fixed_words)
+            error($sformatf("trace payload word %0d is zero although its first byte left before the reset", w));
         end
       end
     end
-    if (faults > 3) error($sformatf("%0d trace entries neither data nor padding", faults));
+    if (faults > 3) error($sformatf("%0d trace words neither data nor padding", faults));
   endtask
 
   task automatic test_core_reset_padding;
     int     id;
     int     dump_id;
     int     dumps_before;
-    int     pad_entry;
+    int     pad_word;
     int     sent;
     bit     ok;
     bit     offsets [0:3];
@@ -224,10 +232,10 @@
         error("the cut trace packet did not arrive whole");
         return;
       end
-      check_padded_dump(id, pad_entry);
+      check_padded_dump(id, pad_word);
       sent = cmd_consumed_bytes[id % CMD_SLOTS] - trace_packet_start - 12;
-      note($sformatf("attempt %0d: trace packet cut, %0d payload bytes out before the FPGA had the reset, padding from entry %0d",
-                     attempt, sent, pad_entry));
+      note($sformatf("attempt %0d: trace packet cut, %0d payload bytes out before the FPGA had the reset, padding from payload byte %0d",
+                     attempt, sent, 4 * pad_word));
       program_after_core_reset();
     end
 

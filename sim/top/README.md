@@ -60,7 +60,7 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 | register_latency | 40 reads, each sent while the FPGA writes a line packet, during RUN frames at 42 MB/s with no refusals; latency to the bridge taking the response within 2,080 bytes at the bridge rate plus 3 us, and to the host within that plus the chip's 1 KB at the bridge rate |
 | link_flow_none, link_flow_random, link_flow_burst, link_flow_rate | both flags refusing by the pattern (rate with a transmit buffer of one packet and two bytes and a receive buffer of two bytes): two frames while at least 100 commands per frame stream in, random-data writes of HISTORY_SELECT and reads of 32 registers of known value; every read value, 7 host bytes taken per command, one response per command and exactly 12 bytes per response plus whole line packets from the FPGA, STICKY.BAD_OPCODE clear |
 | link_idle_flush | 8 reads of ID, each on an idle link, answered at the host within 52.5 us of the FPGA taking the read; a SINGLE frame on an idle link with no byte longer than that in the bridge; a restart on the idle link at its first attempt and a frame after it; no packet released by the latency timer and a SIWU strobe for every response, frame and LINK_READY |
-| flush_inside_packet | the bridge ready at every edge and the host at 60 MB/s, each frame on an idle link: 2 lines of 512 depths with 1 angle and 1,024 samples (header only), then the case at decimation 2 and 3. No strobe inside a packet or between the line packets of a frame, ANGLES triggers and no packet released by the latency timer |
+| flush_inside_packet | the bridge ready at every edge and the host at 60 MB/s, each frame on an idle link: 2 lines of 512 depths with 1 angle and 1,024 samples (header only), then the case at decimation 2 and 3. No strobe inside a packet, none between the line packets of the 512-depth frame, ANGLES triggers and no packet released by the latency timer |
 | table_write_busy | table and FIR writes during a frame answered BUSY, HISTORY_DATA BUSY, TABLES_WRITABLE clear, STICKY.TABLE_WRITE_REFUSED, nothing changed, writes accepted once writable |
 | smaller_next_frame | frame N (4 lines, front end 2 masked) held in the bridge until frame N+1 (2 lines, unmasked, decimation + 1) has triggered; each frame's packets carry its own size and flags |
 | ref_reset | ref reset in mid-capture: the angle is triggered again, every line FLAGGED, data exact, STICKY.REF_RESET, offsets unchanged, sample zero at address 0 |
@@ -75,7 +75,7 @@ The run prints one PASS or FAIL line per test and ends with `N passed, N failed`
 | phase_sweep | skew of all front ends stepped from 6 to 26 ns in six steps, with the bit clock as sent and then inverted; at each step every front end loses its clock and realigns, and a frame, FE_OFFSET and sample zero are checked |
 | usb_reset | reset while a line packet is sent: host resyncs, the first line after the break has RESTART. Reset with sync bytes streaming from the request on: exactly one LINK_READY |
 | core_reset | six resets with reads streaming, each starting one usb cycle later: one response per command in order, the programmed value, then RESET, then the default. Reset during a line packet: the cut packet is the last line packet before the reset's response, which follows at most the packet being sent. Every line packet until that response must equal the model, or equal it word for word up to a word boundary and hold zero words from there on, only the last may hold zeros where the model has data, words whose first byte left before the FPGA had the whole reset command must be data, and no line packet follows the response. A reset that cuts no packet (it fell between two, or after the frame) is repeated with a new frame, up to four times. Registers are then at their defaults, and the next frame has RESTART and restarts the frame number |
-| core_reset_padding | the bridge ready at every edge and the host at 60 MB/s. Four core resets, sent 0, 1, 2 and 3 usb cycles after the FPGA wrote payload byte 16 of line 1: each cuts a line packet, which the rule of core_reset holds to whole words, and the FPGA takes the four resets at all four byte positions of a word. Then a CHANNEL_SUM trace of one frame, dumped and reset 1 and then 8 usb cycles after the FPGA wrote payload byte 322, so that one reset falls in the upper and one in the lower word of an entry: the packet holds every entry whole, each equal to `channel_sum.hex` up to an entry boundary and zero from there on, and the entries whose first byte left before the FPGA had the reset are data. After each reset the registers below the tables are written again, and the frames after it equal the model with the tables as they were. FE_OFFSET is unchanged at the end |
+| core_reset_padding | the bridge ready at every edge and the host at 60 MB/s. Four core resets, sent 0, 1, 2 and 3 usb cycles after the FPGA wrote payload byte 16 of line 1: each cuts a line packet, which the rule of core_reset holds to whole words, and the FPGA takes the four resets at all four byte positions of a word. Then a CHANNEL_SUM trace of one frame, dumped and reset 1 and then 8 usb cycles after the FPGA wrote payload byte 322, so that one reset falls in the upper and one in the lower word of an entry: the packet holds whole words, each equal to its word of `channel_sum.hex` up to a word boundary and zero from there on, and the words whose first byte left before the FPGA had the reset are data. After each reset the registers below the tables are written again, and the frames after it equal the model with the tables as they were. FE_OFFSET is unchanged at the end |
 | usb_clock_stop_command, usb_clock_stop_command_high | HISTORY_SELECT holds 0x1234, and the bridge clock stops low for 4 us while the first data byte (0x3C) of a write of 0x5A3C is on the pins, or high for 0.8 us while its last byte (0x00) is. Strobes high from 61 ns after the last edge to the restart. After the restart nothing comes from the FPGA for 50 us, the sync sequence brings LINK_READY, HISTORY_SELECT still holds 0x1234 (0x3C3C would be the first data byte taken four times, 0x5A3C the last one taken once), STICKY.BAD_OPCODE is clear. In both, the usb PLL is reset after the last edge, LOCK falls before the clock returns, the PLL locks again after its reset, and the usb reset is released, and the first strobe comes, only after that fresh lock |
 | usb_clock_stop_packet, usb_clock_stop_packet_high | the bridge clock stops low for 4 us at the first offer of a line packet's payload, or high for 0.8 us after 64 payload bytes, with `usb_txe_n` and `usb_wr_n` low. Every byte the bridge took before the stop reaches the host within 40 us of the restart, flushed by the strobe that follows the FPGA's usb reset, and the payload bytes among them equal the model, strobes are high from 61 ns after the last edge to the restart, nothing comes for 50 us after it, LINK_READY follows the sync sequence, the first line packet after it carries RESTART, every line received is exact, the next frame is exact, STICKY.BAD_OPCODE is clear, and the usb PLL restarts as in the command tests |
 | trace_registers | trace register reset values and read-back, READ_ONLY and BAD_ADDRESS, DUMP in IDLE and ARMED and ARM in ARMED answered BUSY, register writes while armed answered BUSY and changing nothing, STOP and FORCE ignored in IDLE, an empty dump is one packet |
@@ -128,8 +128,8 @@ Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_
 - The FPGA's stream is parsed as the bridge takes it, ahead of the host by up to the chip's buffer. The restart tests take the cut from it (the last line packet the FPGA began before the seventh sync byte), because the lines still in the bridge are discarded with the rest, and register_latency and trace_dump_latency time their reads by it.
 - At most 8 bytes (the host link's send buffer and the pin stages) may follow the seventh byte of a sync sequence.
 - The quiet before LINK_READY is counted from the later of the last byte written and the sync that started it, because a sync starts the quiet and a new sync starts it again. Counted from the last byte written alone, a restart on a link idle for 300 us would bring LINK_READY while the host still discards.
-- A trace packet cut by a core reset is held to whole entries, the unit of its payload (interface, Packets): entries equal to the model up to an entry boundary and zero entries from there on. Padding from a word boundary alone can leave the upper word of an entry zero.
-- flush_inside_packet fails a strobe between two line packets of a frame at every decimation, although the specification states a single short packet at the end only for a frame read out at the link's rate. At decimation 2 and 3 the readout forms the short lines more slowly than the link sends them.
+- A trace packet cut by a core reset is held, like a line packet, to whole words of data and then zero words, so the padding may begin at the upper word of an entry and leave that entry half zero (interface, Requests that meet).
+- flush_inside_packet fails a strobe between two line packets only in its frame of 2 lines of 512 depths, which is read out at the link's rate. At decimation 2 and 3 the readout forms the short lines more slowly than the link sends them, so a strobe may fall between packets (specification, Bridge flush).
 - After a restart that cut no line packet, the next line may carry RESTART or not. After one that cut a line packet it must. Lines after the cut line may be missing if the next line carries RESTART, but the frame numbers may not go back or skip a frame.
 
 - The angle, line, depth and value conditions are tested with the trace armed while idle, so the pre-trigger count is exact. Armed during a run, as for the frame condition, only its bound is checked.
