@@ -216,19 +216,31 @@
   // The time from the first byte of a frame's first line packet to the end
   // of its last, over the frames of a run.
   longint readout_start [0:255];
+  longint waits_at_start [0:255];                  // host waits, empty and held, at the readout's start
+  longint waits_at_done [0:255];                   // and when the frame was done
   longint packet_began = 0;
+  longint waits_began = 0;
   int     readout_frame = -1;
   int     position_seen = 0;
+  int     frames_seen = 0;
 
   initial begin : readout_monitor
     forever begin
       @(posedge usb_clock);
-      if (packet_position != 0 && position_seen == 0) packet_began = $time;
+      if (packet_position != 0 && position_seen == 0) begin
+        packet_began = $time;
+        waits_began = host_waits_empty + host_waits_held;
+      end
       position_seen = packet_position;
       if (rx_mode == RX_NORMAL && packet_type == 2 && packet_position >= 12 && packet_header[8][5:0] == 0
           && readout_frame != frames_done) begin
         readout_frame = frames_done;
         readout_start[frames_done % 256] = packet_began;
+        waits_at_start[frames_done % 256] = waits_began;
+      end
+      while (frames_seen < frames_done) begin
+        waits_at_done[frames_seen % 256] = host_waits_empty + host_waits_held;
+        frames_seen++;
       end
     end
   end
@@ -236,12 +248,15 @@
   task automatic report_readout_rate(input int first, input int last);
     longint bytes;
     longint time_sum;
+    longint wait_sum;
     int     count;
     bytes = 0;
     time_sum = 0;
+    wait_sum = 0;
     count = 0;
     for (int f = first; f < last; f++) begin
       time_sum = time_sum + frame_done_time[f % 256] - readout_start[f % 256];
+      wait_sum = wait_sum + waits_at_done[f % 256] - waits_at_start[f % 256];
       count++;
     end
     if (count == 0) return;
@@ -249,4 +264,6 @@
     note($sformatf("readout of %0d frames: %0d bytes each in %0d ns on average, %0d.%0d MB/s", count,
                    bytes / count, time_sum / count / NS, bytes * 1000000 / time_sum,
                    (bytes * 10000000 / time_sum) % 10));
+    note($sformatf("host waits during a readout, %0d usb cycles a frame on average; over the readouts %0d usb cycles in all (empty %0d, held %0d since the start)",
+                   wait_sum / count, wait_sum, host_waits_empty, host_waits_held));
   endtask
