@@ -15,8 +15,9 @@ pipeline of the build of finding 22, findings 26 and 27, which hold for
 the complete build, came from a reading of the trace unit's limits, and
 finding 28 came from a reading of the host link at a host restart.
 Findings 29 to 32 come from a reading of release 1.0 and one run of its
-release target from a clean checkout, and findings 33 to 35 from a review of
-release 1.1 and its release run. Findings A1 to A4 come from a review of the
+release target from a clean checkout, findings 33 to 35 from a review of
+release 1.1 and its release run, and findings 36 to 38 from top-level runs of
+release 1.2 read against the interface and the specification. Findings A1 to A4 come from a review of the
 receive aperture plan of release 1.1, on the default grid, before its RTL was
 written, and findings H1 to H4 from a review of the host software plan of
 release 1.2, before the package was written. Findings H5 and H6 come from the
@@ -697,6 +698,58 @@ Findings
        in that build; with usb_wr_n's route for it the least margin is
        1.17 ns, output setup, against 1.20 ns before
        (runs/2026-12-23-usb-budget). ``make full`` was not run.
+   * - 36
+     - The flush strobe fell inside a line packet. With the bridge ready at
+       every edge, a frame of 2 lines of 512 depths sent the 12 header bytes
+       of line 0, found no payload word in the stream FIFO yet and strobed
+       usb_siwu_n, so the bridge sent the header alone as a short USB packet.
+       Short lines at DECIMATION 2 and 3 did the same after every header. The
+       strobe's conditions left out an open packet whose next payload word
+       had not reached the stream FIFO.
+     - minor
+     - An open packet holds the strobe back (specification, Bridge flush).
+     - Host link unit test 53 passed, with a check that no strobe falls
+       inside a packet and a test with the payload late after the header;
+       mutant flush-open caught. Top-level flush_inside_packet passes; on
+       release 1.2's RTL it fails with a strobe after byte 12 of a 2,060-byte
+       packet and after every header at DECIMATION 2 and 3. The bridge model
+       now fails a strobe inside a packet in every top-level test.
+   * - 37
+     - A core reset padded a packet from inside a word. The sender took each
+       payload byte from the stream FIFO's head and popped the word after its
+       fourth byte, and the reset cleared the head, so word 316 of a line
+       reached the host as 0x0000fffb for 0xffc8fffb, neither data nor
+       padding. A trace packet was cut the same way.
+     - minor
+     - The sender pops a word at its first byte and sends the other three
+       from a copy, so the word whose first byte went out goes out whole and
+       the zeros start at a word boundary (specification, Host link model;
+       interface, Requests that meet).
+     - Host link unit test: padding checked word by word, mutant pad-midword
+       caught. Top-level core_reset_padding passes, with resets at all four
+       byte positions of a word and two in a trace packet, and core_reset
+       holds every cut line to whole words; on release 1.2's RTL both fail.
+   * - 38
+     - Pulses lost with every front end masked. The acquisition ended at the
+       trigger report, which came up to TRIGGER_LEAD ref cycles before instant
+       T, so the sequencer ran its pass and requested the next angle while
+       the pulse was still armed, and the new request replaced it. A
+       three-angle frame had one pulse, its line packet left before any
+       pulse, TRIGGER_TIME could name a pulse that never came, and
+       HISTORY_DATA was served while the last capture still ran.
+     - major
+     - T returns to the core once its pulse has ended, a request that meets a
+       delivery waits, and an acquisition also waits for the captures of the
+       aligned front ends outside the set (specification, Trigger; Frame
+       sequencing and parameters).
+     - Capture unit test 453 passed, with checks that every report follows
+       its pulse and that an acquisition with no front end in its set ends
+       after its last sample with the history exact; release 1.2's RTL fails
+       all three. Top-level trigger_per_angle passes (3, 8 and 2 angles with
+       every front end masked, a frame started while every front end
+       realigns: ANGLES pulses, the line packet after the last pulse,
+       TRIGGER_TIME and the history of the last capture); on release 1.2's
+       RTL it fails.
    * - H1
      - The bridge holds short data for its latency timer, so restarts fail on
        the board. A restart while frames stream: the bridge sends a partial
