@@ -218,6 +218,12 @@
   longint readout_start [0:255];
   longint waits_at_start [0:255];                  // host waits, empty and held, at the readout's start
   longint waits_at_done [0:255];                   // and when the frame was done
+  longint bytes_at_start [0:255];                  // bytes at the host before the first
+  longint bytes_at_done [0:255];
+  int     responses_at_start [0:255];
+  int     responses_at_done [0:255];
+  longint bytes_began = 0;
+  int     responses_began = 0;
   longint packet_began = 0;
   longint waits_began = 0;
   int     readout_frame = -1;
@@ -230,6 +236,8 @@
       if (packet_position != 0 && position_seen == 0) begin
         packet_began = $time;
         waits_began = host_waits_empty + host_waits_held;
+        bytes_began = bytes_to_host - 1;
+        responses_began = responses_seen;
       end
       position_seen = packet_position;
       if (rx_mode == RX_NORMAL && packet_type == 2 && packet_position >= 12 && packet_header[8][5:0] == 0
@@ -237,9 +245,13 @@
         readout_frame = frames_done;
         readout_start[frames_done % 256] = packet_began;
         waits_at_start[frames_done % 256] = waits_began;
+        bytes_at_start[frames_done % 256] = bytes_began;
+        responses_at_start[frames_done % 256] = responses_began;
       end
       while (frames_seen < frames_done) begin
         waits_at_done[frames_seen % 256] = host_waits_empty + host_waits_held;
+        bytes_at_done[frames_seen % 256] = bytes_to_host;
+        responses_at_done[frames_seen % 256] = responses_seen;
         frames_seen++;
       end
     end
@@ -249,14 +261,20 @@
     longint bytes;
     longint time_sum;
     longint wait_sum;
+    longint byte_sum;
+    longint response_sum;
     int     count;
     bytes = 0;
     time_sum = 0;
     wait_sum = 0;
+    byte_sum = 0;
+    response_sum = 0;
     count = 0;
     for (int f = first; f < last; f++) begin
       time_sum = time_sum + frame_done_time[f % 256] - readout_start[f % 256];
       wait_sum = wait_sum + waits_at_done[f % 256] - waits_at_start[f % 256];
+      byte_sum = byte_sum + bytes_at_done[f % 256] - bytes_at_start[f % 256];
+      response_sum = response_sum + responses_at_done[f % 256] - responses_at_start[f % 256];
       count++;
     end
     if (count == 0) return;
@@ -264,6 +282,6 @@
     note($sformatf("readout of %0d frames: %0d bytes each in %0d ns on average, %0d.%0d MB/s", count,
                    bytes / count, time_sum / count / NS, bytes * 1000000 / time_sum,
                    (bytes * 10000000 / time_sum) % 10));
-    note($sformatf("host waits during a readout, %0d usb cycles a frame on average; over the readouts %0d usb cycles in all (empty %0d, held %0d since the start)",
-                   wait_sum / count, wait_sum, host_waits_empty, host_waits_held));
+    note($sformatf("in a readout on average: %0d bytes at the host, %0d responses among them, and %0d usb cycles in which the host could take a byte but the bridge held none that formed a packet",
+                   byte_sum / count, response_sum / count, wait_sum / count));
   endtask

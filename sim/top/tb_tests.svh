@@ -1004,6 +1004,7 @@
 
   task automatic test_frame_rate(input int count);
     int     base;
+    int     last;
     longint period;
     longint interval;
     longint window;
@@ -1016,9 +1017,12 @@
     period = (frame_done_time[(frames_done - 1) % 256] - frame_done_time[(base + 1) % 256])
              / (frames_done - 1 - (base + 1));
     interval = trigger_time[(trigger_count - 1) % TRIGGER_SLOTS] - trigger_time[(trigger_count - 2) % TRIGGER_SLOTS];
+
+    // The STATUS polls of stop_run share the link with the last frames, so the readout is taken before them.
+    last = frames_done;
     stop_run(2 * frame_budget());
     bridge_flow_default();
-    report_readout_rate(base + 1, frames_done);
+    report_readout_rate(base + 1, last);
     window = (64 + start_offset + capture_length + adc_latency) * OSC_PERIOD;
     pass_cycles = (interval - window) / (20 * NS);
     note($sformatf("frame period %0d ns, %0d.%0d frames/s", period / NS, 64'd1000000000000 / period,
