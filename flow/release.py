@@ -412,6 +412,7 @@ CHECKS = [
     ('Full-size set limits per test', all_of(ci_check('top-limit'), lambda release: passes(release, 'top-full'))),
     ('Host restart', all_of(ci_check('top-restart'), lambda release: passes(release, 'top-full'))),
     ('Host link unit testbench', ci_check('unit-host_link')),
+    ('Packet and trigger rules', all_of(ci_check('top'), ci_check('unit-host_link'), ci_check('unit-capture'))),
     ('Fixed point against floating point', word_widths('word-widths')),
     ('Receive aperture against floating point', word_widths('aperture-widths')),
     ('Receive aperture size', aperture_budget),

@@ -113,7 +113,7 @@ Four-state set: link_sync_id, program_case, ref_reset, cap_reset, clock_loss, us
 
 Aperture set: link_sync_id, program_case, single_frames (image 0, F = 1.5), aperture_next_frame, aperture_toggle, aperture_front_end_loss, clock_loss and realign_ambiguous at F = 1.5, trace_channel_sum and aperture_trace_delay. CI runs it beside the CI set.
 
-Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_rate (RUN at 42 MB/s with no refusals, at least 170 frames/s, trigger interval, cycles per pass and the readout rate in MB/s reported), register_latency_full, back_pressure_20ms, clock_loss_mid_pass (a 5 us stop in the last pass leaves that frame exact), late_slip_full (late_slip on a 2,048-sample capture, first angle only) frame_rate_traced (frame_rate with a CHANNEL_SUM trace armed that never fires), frame_rate_aperture (frame_rate_traced on image 1, the full-size case at F = 1.5, with every frame compared with that image) and the six restart tests. The restart tests also run in a set of their own on the short case, `make -C tests/top ci-restart`, which CI runs beside the CI set, because each restart waits out a quiet of 300 us and the six take about 7 ms of simulated time.
+Full set: link_sync_id, program_case, single_frames, history_sample_zero, frame_rate (RUN at 42 MB/s with no refusals, at least 170 frames/s, trigger interval, cycles per pass, and the readout rate in MB/s over the frames read out before the run stops, with the bytes and responses at the host in a readout and the cycles in which the bridge model's host waited for a packet), register_latency_full, back_pressure_20ms, clock_loss_mid_pass (a 5 us stop in the last pass leaves that frame exact), late_slip_full (late_slip on a 2,048-sample capture, first angle only) frame_rate_traced (frame_rate with a CHANNEL_SUM trace armed that never fires), frame_rate_aperture (frame_rate_traced on image 1, the full-size case at F = 1.5, with every frame compared with that image) and the six restart tests. The restart tests also run in a set of their own on the short case, `make -C tests/top ci-restart`, which CI runs beside the CI set, because each restart waits out a quiet of 300 us and the six take about 7 ms of simulated time.
 
 ## Choices where the specification is silent
 

@@ -101,7 +101,7 @@ All on the short case (4 lines, 32 depths, 2 angles, 256 samples), programmed fr
 
 ## Last run
 
-In CI from a clean clone at 4afe8f5: codec 49, transports 39, command line 13, simulation 22 and faults 4 passed, none failed, with no listed miss left (the bench core reset dump test passes since the testbench's `core_reset` action forces the core reset request, 443a5f7). At 7676a89, with the wait for data that takes a burst, `make -C tests/host all` gave codec 49, transports 40, command line 13, simulation 22 and faults 4 passed, none failed. In the release 1.2 run (fc94d4d) the simulation set gave 21 passed with the one listed miss printed MISS.
+In CI from a clean clone at 4afe8f5: codec 49, transports 39, command line 13, simulation 22 and faults 4 passed, none failed, with no listed miss left (the bench core reset dump test passes since the testbench's `core_reset` action forces the core reset request, 443a5f7). At 7676a89, with the wait for data that takes a burst, `make -C tests/host all` gave codec 49, transports 40, command line 13, simulation 22 and faults 4 passed, none failed. In the release 1.2 run (fc94d4d) the simulation set gave 21 passed with the one listed miss printed MISS. In the release 1.3 run (c2a895f) codec 49, transports 40, command line 13, simulation 22 and faults 4 passed, none failed, and the full-size acquisition passed (173.0 frames/s, every IQ word equal to the model).
 
 The full-size acquisition (`tests/host/full.py`) passed at 7676a89 in 19.8 minutes: five frames at eight angles, every IQ word equal to the model, 173.0 frames/s in link time.
 
