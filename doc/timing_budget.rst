@@ -100,8 +100,8 @@ every usb pin, and the release table's row for the USB FIFO timing budget gives
 that run's least margins and routed figures. The row takes the assumed and
 cell-timing figures from the tables of this section, and it fails on a
 negative margin or on a figure that is missing from a seed. The routed figures
-and margins in the tables are those of the release 1.2 run on seeds 1 to 4
-(runs/2026-12-24-release-1.2). The check works with unrounded figures, so its margins can lie 0.01 ns
+and margins in the tables are those of the release 1.3 run on seeds 1 to 4
+(runs/2026-12-25-release-1.3). The check works with unrounded figures, so its margins can lie 0.01 ns
 below the ones shown here.
 
 Times below are after the bridge's rising edge at its own clock pin.
@@ -151,10 +151,10 @@ for this phase):
 Item                                                Late     Early    Source
 =================================================== ======== ======== ===========================
 Data at the pad buffer output (as above)            8.51     2.26
-Route from the pad buffer to the register           0.95     0.68     routed, seeds 1 to 4
-Data at the register                                9.46     2.94
+Route from the pad buffer to the register           1.12     0.68     routed, seeds 1 to 4
+Data at the register                                9.63     2.94
 Register setup / hold                               0.00     0.27     cell timing
-Setup margin (10.83 - 0.00 - 9.46)                  1.37
+Setup margin (10.83 - 0.00 - 9.63)                  1.20
 Hold margin (16.67 + 2.94 - 14.38 - 0.27)                    4.96
 =================================================== ======== ======== ===========================
 
@@ -240,7 +240,7 @@ paths without timing them, and the crossing check holds nextpnr's worst path of
 the pair (setup included) to the 5.85 ns derived from the PLL settings. Each
 usb_data and usb_wr_n output register is one LUT from usb_txe_n, because the
 host link keeps both outcomes as nets of their own. On seeds 1 to 4 the worst
-path is 3.12 to 3.58 ns against 5.85 ns (release 1.2 run).
+path is 3.07 to 3.55 ns against 5.85 ns (release 1.3 run).
 
 Bridge clock check
 ~~~~~~~~~~~~~~~~~~
@@ -257,9 +257,9 @@ shortest arrival) after the latest S and the hold time:
 Item                                                Figure       Margin   Source
 =================================================== ============ ======== ============================
 Clock route from the pad buffer to the toggle       0.62 to 0.95          routed, seeds 1 to 4
-Toggle arrival at the sample register               1.69 to 2.00          routed, clock route included
+Toggle arrival at the sample register               1.70 to 2.00          routed, clock route included
 Setup (10.83 - 1.36 - arrival)                                   7.47
-Hold (16.67 + 1.26 + arrival - 14.38 - 0.27)                     4.97
+Hold (16.67 + 1.26 + arrival - 14.38 - 0.27)                     4.98
 =================================================== ============ ======== ============================
 
 The check holds for any arrival up to 9.47 ns, so it does not depend on the
@@ -267,7 +267,7 @@ duty cycle of the bridge or the PLL.
 
 The interface closes on every path with at least 1.17 ns on the assumed
 figures (output setup, with the route from each I/O register to its pad), with
-the routed figures of seeds 1 to 4 of the release 1.2 run. The
+the routed figures of seeds 1 to 4 of the release 1.3 run. The
 budget rests on these figures of the routed design, which nextpnr
 shows in its routing but does not time (its delay model has no figures for the
 global network):
