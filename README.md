@@ -174,9 +174,8 @@ unparsed and 2 not run:
 - The full-size set measures the readout at the host at 41.8 MB/s against
   42 MB/s (release 1.1 gave 42.1 MB/s), while the frame rate stays at 171.9
   frames/s and the host link unit testbench finds a byte taken at every edge
-  with usb_txe_n low. This release's bridge model delivers in 512-byte USB
-  packets and holds a short one for the flush; that this alone costs the
-  0.5 % has not been shown (Known issues).
+  with usb_txe_n low. The rate was taken over frames whose readout shared
+  the link with the test's own STATUS polls (Release 1.3).
 - The two host rows read UNPARSED, since their items were stopped, and the
   capture floorplan and the host on a board have no item.
 
