@@ -124,7 +124,8 @@ met, 1 missed and 7 not run:
   clocks 0, 2 and 3, although every clock meets on every seed of both builds
   (Known issues).
 - The five rows that read the full-size set read NOT RUN, because the set had
-  not ended. Its 13 tests passed, among them the three frame-rate tests at
+  not ended. Its 13 tests passed (15 of 17 by 04:43, restart_write_ff and
+  restart_repeated not reached), among them the three frame-rate tests at
   171.9 frames/s. They measured the readout at 41.9 MB/s, because the rate was
   taken over frames whose readout shared the link with the test's own STATUS
   polls (10 responses a frame on average). Taken over the frames read out

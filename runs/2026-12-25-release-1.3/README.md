@@ -37,7 +37,9 @@ rows not run:
   set ended this run's row would read 41.9 MB/s as a miss.
 - **Full-size set.** The five rows that read top-full (the aperture at full size, host link
   writes, limits per test, host restart tests and the full-size set) read NOT RUN, because the
-  set had not ended. Its 13 tests that ran passed.
+  set had not ended. Its 13 tests that ran passed. By 04:43, when this record was last written,
+  restart_mid_command and restart_idle_link had passed too (15 of 17); restart_write_ff and
+  restart_repeated were still running, and the run ended there with the session.
 
 The floorplan row and the board row have no item and read NOT RUN.
 
