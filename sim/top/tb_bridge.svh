@@ -41,8 +41,7 @@
   longint       txe_ready_cycles = 0;
   longint       rxf_ready_cycles = 0;
   longint       tx_credit = USB_RATE_FULL;
-  longint       host_waits_empty = 0;               // usb cycles the host could take a byte from an empty buffer
-  longint       host_waits_held = 0;                // and from bytes that form no packet yet
+  longint       host_waits = 0;                     // usb cycles the host could take a byte but none formed a packet
   longint       tx_rate = USB_RATE_FULL;
   int           tx_capacity = USB_BUFFER;
   longint       rx_credit = USB_RATE_FULL;
@@ -408,8 +407,7 @@
       // The credit is capped after the byte, so that a rate below one byte a cycle keeps its pace.
       tx_credit = tx_credit + tx_rate;
       if (!txe_hold && tx_committed == 0 && tx_credit >= 1000) begin
-        if (chip_tx.size() == 0) host_waits_empty++;
-        else host_waits_held++;
+        host_waits++;
       end
       if (!txe_hold && tx_committed > 0 && tx_credit >= 1000) begin
         tx_credit = tx_credit - 1000;

@@ -216,9 +216,9 @@
   // The time from the first byte of a frame's first line packet to the end
   // of its last, over the frames of a run.
   longint readout_start [0:255];
-  longint waits_at_start [0:255];                  // host waits, empty and held, at the readout's start
+  longint waits_at_start [0:255];                  // host_waits at the readout's start
   longint waits_at_done [0:255];                   // and when the frame was done
-  longint bytes_at_start [0:255];                  // bytes at the host before the first
+  longint bytes_at_start [0:255];                  // bytes at the host before the readout's first
   longint bytes_at_done [0:255];
   int     responses_at_start [0:255];
   int     responses_at_done [0:255];
@@ -235,7 +235,7 @@
       @(posedge usb_clock);
       if (packet_position != 0 && position_seen == 0) begin
         packet_began = $time;
-        waits_began = host_waits_empty + host_waits_held;
+        waits_began = host_waits;
         bytes_began = bytes_to_host - 1;
         responses_began = responses_seen;
       end
@@ -249,7 +249,7 @@
         responses_at_start[frames_done % 256] = responses_began;
       end
       while (frames_seen < frames_done) begin
-        waits_at_done[frames_seen % 256] = host_waits_empty + host_waits_held;
+        waits_at_done[frames_seen % 256] = host_waits;
         bytes_at_done[frames_seen % 256] = bytes_to_host;
         responses_at_done[frames_seen % 256] = responses_seen;
         frames_seen++;
